@@ -1,0 +1,610 @@
+# ============================================================================
+# tda_reference.py
+# Bit-exact reference model of the aligner block
+# ============================================================================
+
+import tda_geometry as geo
+
+# ============================================================================
+# Register map
+# ============================================================================
+
+CTRL = 0x000
+STATUS = 0x004
+R0 = 0x008
+PITCH = 0x00C
+CENTER_X = 0x010
+CENTER_Y = 0x014
+PIXEL_STEP = 0x018
+DRAIN_LAG = 0x01C
+READOUT_DELAY = 0x020
+ALPHA = 0x024
+BETA = 0x028
+TRACK_RADIUS = 0x02C
+STRIPS = 0x040
+DROPPED = 0x044
+NO_POSITION = 0x048
+STALE = 0x04C
+OVERFLOW = 0x050
+CORRECTION = 0x054
+RATE = 0x058
+PEAK = 0x05C
+ID = 0x0FC
+
+ID_VALUE = 0x7DA00001
+
+CONFIG_FIELDS = {
+    CTRL:          (0x3, 0),
+    R0:            (0xFFFFFF, 0),
+    PITCH:         (0xFFFFFF, 0),
+    CENTER_X:      (0xFFFFFF, 0),
+    CENTER_Y:      (0xFFFFFF, 0),
+    PIXEL_STEP:    (0x7FF, 0x400),
+    DRAIN_LAG:     (0x3FF, 0x010),
+    READOUT_DELAY: (0x3F, 0x10),
+    ALPHA:         (0xFFFF, 0),
+    BETA:          (0xFFFF, 0),
+    TRACK_RADIUS:  (0xFFFF, 0),
+}
+
+READ_ONLY = (STRIPS, DROPPED, NO_POSITION, STALE, OVERFLOW, CORRECTION, RATE, PEAK, ID)
+
+STATUS_READY = 1 << 0
+STATUS_FLUSH_BUSY = 1 << 1
+STATUS_OVERSPEED = 1 << 2
+STATUS_STRIP_ERROR = 1 << 3
+STATUS_SATURATED_SHIFT = 4
+STATUS_TRACKING = 1 << 8
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+CHANNELS = 4
+STRIP_PIXELS = 4
+FRAME_CYCLES = 5
+QUEUE_DEPTH = 8
+PEAK_WINDOW = 128
+CORRELATION_LIMIT = 65535
+COUNTER_LIMIT = 0xFFFF
+LAGS = tuple(range(-8, 8))
+
+# Cells drained this many cycles before rst_n may be lost with the output path
+RESET_LOSS_WINDOW = 40
+
+
+def signed_field(value, bits):
+    return geo.wrap_signed(value, bits)
+
+
+def xorshift32(value):
+    value ^= (value << 13) & 0xFFFFFFFF
+    value ^= value >> 17
+    value ^= (value << 5) & 0xFFFFFFFF
+    return value & 0xFFFFFFFF
+
+
+def stream_pixel(value):
+    pixel = (value >> 8) & 0xFFF
+    return 0xFFE if pixel == 0xFFF else pixel
+
+
+class ScenarioError(Exception):
+    """A stimulus that leaves the specified behaviour open."""
+
+
+# ============================================================================
+# Correlator arithmetic
+# ============================================================================
+
+def correlator_sample(pixels):
+    """Signed 8-bit sample of one pixel index summed over the channels."""
+    return (sum(pixels) >> 6) - 128
+
+
+def interpolated_old(old, lag, j):
+    """Return m_j(lag) or None when the entry is not formed."""
+    position = 8 * (2 + j) + lag
+    base = position >> 3
+    fraction = position & 7
+    if base > 3 or (fraction != 0 and base + 1 > 3):
+        return None
+    if fraction == 0:
+        return ((8 * old[base]) + 4) >> 3
+    return ((8 - fraction) * old[base] + fraction * old[base + 1] + 4) >> 3
+
+
+def correlate(new, old):
+    """Return the per-lag (S, E) increments of one strip."""
+    increments = []
+    for lag in LAGS:
+        m0 = interpolated_old(old, lag, 0)
+        m1 = interpolated_old(old, lag, 1)
+        if m1 is not None:
+            increments.append((new[0] * m0 + new[1] * m1, m0 * m0 + m1 * m1))
+        else:
+            increments.append((2 * new[0] * m0, 2 * m0 * m0))
+    return increments
+
+
+def lag_beats(lag_a, s_a, e_a, lag_b, s_b, e_b):
+    """True when lag a wins over lag b in the peak search."""
+    if e_a == 0:
+        return False
+    if e_b == 0:
+        return True
+    left = s_a * abs(s_a) * e_b
+    right = s_b * abs(s_b) * e_a
+    if left != right:
+        return left > right
+    if abs(lag_a) != abs(lag_b):
+        return abs(lag_a) < abs(lag_b)
+    return lag_a < lag_b
+
+
+def best_lag(sums, energies):
+    best = None
+    for index, lag in enumerate(LAGS):
+        if best is None or lag_beats(lag, sums[index], energies[index],
+                                     LAGS[best], sums[best], energies[best]):
+            best = index
+    return LAGS[best]
+
+
+# ============================================================================
+# Model
+# ============================================================================
+
+class QueueEntry:
+    def __init__(self, capture, arrival, geometry, angle):
+        self.capture = capture
+        self.arrival = arrival
+        (self.pos_x, self.pos_y, self.step_x, self.step_y,
+         self.unit_x, self.unit_y) = geometry
+        self.bin = (angle >> 11) & 0x7FF
+
+
+class Strip:
+    def __init__(self, start, entry, tag):
+        self.start = start
+        self.entry = entry
+        self.tag = tag
+        self.pixels = []
+        self.drain = None
+
+
+class Emission:
+    def __init__(self, channel, x, y, data, time, contributors, optional=False):
+        self.channel = channel
+        self.x = x
+        self.y = y
+        self.data = data
+        self.time = time
+        self.first, self.last = contributors
+        self.optional = optional
+
+
+class TdaModel:
+    """Cycle-stamped model of the block at its ports.
+
+    Port activity is given cycle by cycle through step(); register accesses and
+    resets are applied between cycles, at points where the stimulus keeps the
+    outcome independent of the clock phase.
+    """
+
+    def __init__(self, cordic_latency=11):
+        self.cordic_latency = cordic_latency
+        self.registers = {offset: reset for offset, (_, reset) in CONFIG_FIELDS.items()}
+        self.emissions = []
+        self.history = {}
+        self.time = 0
+        self.reset_clk_domain(0, lose_cells=False)
+        self.apply_copy()
+
+    # ------------------------------------------------------------------------
+    # Resets and copies
+    # ------------------------------------------------------------------------
+
+    def reset_clk_domain(self, time, lose_cells=True):
+        if lose_cells:
+            for emission in self.emissions:
+                if time - RESET_LOSS_WINDOW <= emission.time <= time and emission.time >= 0:
+                    emission.optional = True
+        self.config = {offset: reset for offset, (_, reset) in CONFIG_FIELDS.items()}
+        self.config[CTRL] = 0
+        self.counters = {STRIPS: 0, DROPPED: 0, NO_POSITION: 0, STALE: 0, OVERFLOW: 0}
+        self.overspeed = False
+        self.strip_error = False
+        self.saturated = [False] * CHANNELS
+        self.turns = 0
+        self.turns_saturating = 0
+        self.previous_angle = 0
+        self.c = 0
+        self.rate = 0
+        self.measured = 0
+        self.peak_lag = 0
+        self.in_flight = []
+        self.queue = []
+        self.drain_index = 0
+        self.skip_overspeed = True
+        self.previous_position = None
+        self.latest_position = (0, 0)
+        self.last_start = None
+        self.strip = None
+        self.pending_drain = None
+        self.grid = [dict() for _ in range(CHANNELS)]
+        self.ready = False
+        self.flush_busy = False
+        self.restart_correlator()
+        self.clk_in_reset_until = time
+
+    def restart_correlator(self):
+        self.sums = [0] * len(LAGS)
+        self.energies = [0] * len(LAGS)
+        self.correlated = 0
+        self.previous_bin = None
+        self.held = None
+        self.window_end = None
+        self.scan_turns = 0
+
+    def apply_copy(self):
+        """Land a full configuration copy in the clk domain."""
+        old_enable = self.config[CTRL] & 1
+        self.config = dict(self.registers)
+        new_enable = self.config[CTRL] & 1
+        if new_enable and not old_enable:
+            self.restart_correlator()
+            self.skip_overspeed = True
+        if old_enable and not new_enable:
+            self.flush()
+
+    def zero_sweep_done(self):
+        """Partitions ready and the copy requested at the end of rst_n landed."""
+        self.ready = True
+        self.apply_copy()
+
+    def reset_apb_domain(self):
+        self.registers = {offset: reset for offset, (_, reset) in CONFIG_FIELDS.items()}
+        self.apply_copy()
+
+    # ------------------------------------------------------------------------
+    # APB
+    # ------------------------------------------------------------------------
+
+    def apb_write(self, address, data):
+        """Write a register; returns the expected pslverr."""
+        offset = address & 0xFFC
+        if offset in CONFIG_FIELDS:
+            mask, _ = CONFIG_FIELDS[offset]
+            self.registers[offset] = data & mask
+            self.apply_copy()
+            return 0
+        if offset == STATUS:
+            if data & STATUS_OVERSPEED:
+                self.overspeed = False
+            if data & STATUS_STRIP_ERROR:
+                self.strip_error = False
+            if data & (0xF << STATUS_SATURATED_SHIFT):
+                self.saturated = [False] * CHANNELS
+            return 0
+        return 1
+
+    def tracking_allowed(self):
+        radius = geo.spiral_radius(self.config[R0], self.config[PITCH], self.turns, self.c)
+        return bool(self.config[CTRL] & 2) and self.turns_saturating >= 2 and \
+            radius >= (self.config[TRACK_RADIUS] << 8)
+
+    def status(self):
+        value = STATUS_READY if self.ready else 0
+        if self.flush_busy:
+            value |= STATUS_FLUSH_BUSY
+        if self.overspeed:
+            value |= STATUS_OVERSPEED
+        if self.strip_error:
+            value |= STATUS_STRIP_ERROR
+        for channel in range(CHANNELS):
+            if self.saturated[channel]:
+                value |= 1 << (STATUS_SATURATED_SHIFT + channel)
+        if self.tracking_allowed():
+            value |= STATUS_TRACKING
+        return value
+
+    def apb_read(self, address):
+        """Return (data, pslverr) of a read in a quiet period."""
+        offset = address & 0xFFC
+        if offset in CONFIG_FIELDS:
+            return self.registers[offset], 0
+        if offset == STATUS:
+            return self.status(), 0
+        if offset in self.counters:
+            return self.counters[offset], 0
+        if offset == CORRECTION:
+            return (self.c >> 8) & 0xFFFFFF, 0
+        if offset == RATE:
+            return self.rate & 0xFFFFFF, 0
+        if offset == PEAK:
+            return (self.turns_saturating << 16) | (self.peak_lag & 0x1F), 0
+        if offset == ID:
+            return ID_VALUE, 0
+        return 0, 1
+
+    # ------------------------------------------------------------------------
+    # Counters and flags
+    # ------------------------------------------------------------------------
+
+    def count(self, offset):
+        self.counters[offset] = min(self.counters[offset] + 1, COUNTER_LIMIT)
+
+    def drop(self):
+        self.count(DROPPED)
+        self.strip_error = True
+
+    # ------------------------------------------------------------------------
+    # Position queue
+    # ------------------------------------------------------------------------
+
+    def discard_stale(self, time):
+        limit = self.config[READOUT_DELAY] + 1
+        kept = []
+        for entry in self.queue:
+            if time - entry.capture > limit:
+                self.count(STALE)
+            else:
+                kept.append(entry)
+        self.queue = kept
+
+    def update_queue(self, time):
+        while self.in_flight and self.in_flight[0].arrival <= time:
+            entry = self.in_flight.pop(0)
+            self.discard_stale(entry.arrival)
+            if len(self.queue) >= QUEUE_DEPTH:
+                self.count(OVERFLOW)
+            else:
+                self.queue.append(entry)
+        self.discard_stale(time)
+
+    def lookup(self, time):
+        delay = self.config[READOUT_DELAY]
+        for index, entry in enumerate(self.queue):
+            if delay - 1 <= time - entry.capture <= delay + 1:
+                return self.queue.pop(index)
+        return None
+
+    def pending_samples(self):
+        return len(self.queue) + len(self.in_flight)
+
+    # ------------------------------------------------------------------------
+    # Encoder
+    # ------------------------------------------------------------------------
+
+    def capture(self, time, angle):
+        if angle < self.previous_angle:
+            self.turns = (self.turns + 1) & 0xFFFF
+            self.turns_saturating = min(self.turns_saturating + 1, 0xFFFF)
+            self.scan_turns += 1
+            if self.window_end is not None:
+                raise ScenarioError(f"wrap at {time} inside an open peak window")
+            self.window_end = time + PEAK_WINDOW
+        self.previous_angle = angle
+        radius = geo.spiral_radius(self.config[R0], self.config[PITCH], self.turns, self.c)
+        geometry = geo.strip_geometry(angle, radius, self.config[PIXEL_STEP],
+                                      self.config[CENTER_X], self.config[CENTER_Y])
+        self.in_flight.append(QueueEntry(time, time + self.cordic_latency, geometry, angle))
+
+    # ------------------------------------------------------------------------
+    # Peak and tracker
+    # ------------------------------------------------------------------------
+
+    def close_turn(self):
+        found = self.correlated > 0 and any(energy > 0 for energy in self.energies)
+        if found:
+            lag = best_lag(self.sums, self.energies)
+            self.peak_lag = lag
+            if self.tracking_allowed():
+                bits = geo.RADIUS_SUM_BITS
+                self.measured = signed_field(self.measured + ((lag * self.config[PIXEL_STEP]) << 3), bits)
+                predicted = signed_field(self.c + self.rate, bits)
+                residual = signed_field(self.measured - predicted, bits)
+                self.c = signed_field(predicted + ((self.config[ALPHA] * residual) >> 16), bits)
+                self.rate = signed_field(self.rate + ((self.config[BETA] * residual) >> 16), bits)
+        self.sums = [0] * len(LAGS)
+        self.energies = [0] * len(LAGS)
+        self.correlated = 0
+        self.window_end = None
+
+    # ------------------------------------------------------------------------
+    # Strips
+    # ------------------------------------------------------------------------
+
+    def input_open(self):
+        return bool(self.config[CTRL] & 1) and self.ready and not self.flush_busy
+
+    def accept(self, time, entry, tag):
+        strip = Strip(time, entry, tag)
+        step = self.config[PIXEL_STEP]
+        lag = signed_field(self.config[DRAIN_LAG], 10)
+        strip.drain = geo.drain_point(entry.pos_x, entry.pos_y, entry.step_x, entry.step_y,
+                                      entry.unit_x, entry.unit_y, step, lag, self.drain_index)
+        self.drain_index = (self.drain_index + 1) % geo.DRAIN_POINTS
+        if not self.skip_overspeed and self.previous_position is not None:
+            if geo.overspeed(self.previous_position[0], self.previous_position[1],
+                             entry.pos_x, entry.pos_y):
+                self.overspeed = True
+        self.skip_overspeed = False
+        self.previous_position = (entry.pos_x, entry.pos_y)
+        self.latest_position = (entry.pos_x, entry.pos_y)
+        self.last_start = time
+        return strip
+
+    def judge_start(self, time, agree, tag):
+        if not agree:
+            self.drop()
+            return
+        if self.last_start is not None and time - self.last_start < FRAME_CYCLES:
+            self.drop()
+            return
+        entry = self.lookup(time)
+        if entry is None:
+            self.count(NO_POSITION)
+            return
+        self.strip = self.accept(time, entry, tag)
+
+    def pixels(self, time, valid, first, data, tag):
+        started = valid & first
+        agree = valid in (0, 0xF) and started in (0, 0xF)
+        strip = self.strip
+        if strip is not None and 1 <= time - strip.start <= 3:
+            if valid == 0xF and started == 0:
+                strip.pixels.append(list(data))
+                if len(strip.pixels) == STRIP_PIXELS:
+                    self.complete(time, strip)
+                    self.strip = None
+                return
+            self.drop()
+            self.pending_drain = (strip.start + STRIP_PIXELS, strip)
+            self.strip = None
+            if started:
+                self.judge_start(time, agree, tag)
+            return
+        if started:
+            self.judge_start(time, agree, tag)
+            if self.strip is not None:
+                self.strip.pixels.append(list(data))
+
+    def complete(self, time, strip):
+        self.count(STRIPS)
+        entry = strip.entry
+        for index, pixel_data in enumerate(strip.pixels):
+            x, y = geo.pixel_position(entry.pos_x, entry.pos_y, entry.step_x, entry.step_y, index)
+            for cell_x, cell_y, weight in geo.bilinear_split(x, y):
+                for channel in range(CHANNELS):
+                    self.update_cell(channel, cell_x, cell_y, pixel_data[channel], weight, strip.tag)
+        self.pending_drain = (strip.start + STRIP_PIXELS, strip)
+        self.correlate_strip(time, strip)
+
+    def update_cell(self, channel, cell_x, cell_y, pixel, weight, tag):
+        key = (geo.bank_of(cell_x, cell_y), geo.bank_address(cell_x, cell_y))
+        cell = self.grid[channel].get(key, [0, 0, None, None])
+        intensity, total, saturated = geo.cell_update(cell[0], cell[1], pixel, weight)
+        if saturated:
+            self.saturated[channel] = True
+        cell[0] = intensity
+        cell[1] = total
+        if tag is not None and weight > 0 and not saturated:
+            cell[2] = tag if cell[2] is None else min(cell[2], tag)
+            cell[3] = tag if cell[3] is None else max(cell[3], tag)
+        self.grid[channel][key] = cell
+
+    def correlate_strip(self, time, strip):
+        samples = [correlator_sample(pixel_data) for pixel_data in strip.pixels]
+        strip_bin = strip.entry.bin
+        if self.previous_bin is None or strip_bin != self.previous_bin:
+            self.held = self.history.get(strip_bin)
+            self.history[strip_bin] = samples
+            self.previous_bin = strip_bin
+        window_open = self.window_end is not None
+        if self.scan_turns >= 2 and not window_open and self.correlated < CORRELATION_LIMIT:
+            if self.held is None:
+                raise ScenarioError(f"strip at {strip.start} correlates bin {strip_bin} never written")
+            for index, (s_add, e_add) in enumerate(correlate(samples, self.held)):
+                self.sums[index] += s_add
+                self.energies[index] += e_add
+            self.correlated += 1
+
+    # ------------------------------------------------------------------------
+    # Drain and flush
+    # ------------------------------------------------------------------------
+
+    def drain(self, time, strip):
+        drain_x, drain_y = strip.drain
+        for cell_x, cell_y in geo.drain_block(drain_x, drain_y):
+            key = (geo.bank_of(cell_x, cell_y), geo.bank_address(cell_x, cell_y))
+            for channel in range(CHANNELS):
+                cell = self.grid[channel].pop(key, None)
+                if cell is not None and (cell[0] or cell[1]):
+                    self.emissions.append(Emission(channel, cell_x, cell_y,
+                                                   (cell[0] << 12) | cell[1], time,
+                                                   (cell[2], cell[3])))
+
+    def flush(self):
+        if self.strip is not None or self.pending_drain is not None:
+            raise ScenarioError("enable falls with a strip in flight")
+        self.flush_busy = True
+        origin_x = ((self.latest_position[0] >> 8) - 32) & 0xFFFF
+        origin_y = ((self.latest_position[1] >> 8) - 16) & 0xFFFF
+        for channel in range(CHANNELS):
+            for (bank, address), cell in sorted(self.grid[channel].items()):
+                if not (cell[0] or cell[1]):
+                    continue
+                residue_x = 2 * (address & 31) + (bank & 1)
+                residue_y = 2 * ((address >> 5) & 15) + (bank >> 1)
+                cell_x = (origin_x + ((residue_x - origin_x) % 64)) & 0xFFFF
+                cell_y = (origin_y + ((residue_y - origin_y) % 32)) & 0xFFFF
+                self.emissions.append(Emission(channel, cell_x, cell_y,
+                                               (cell[0] << 12) | cell[1], -1,
+                                               (cell[2], cell[3])))
+            self.grid[channel] = {}
+
+    def flush_done(self):
+        self.flush_busy = False
+
+    # ------------------------------------------------------------------------
+    # One clock cycle
+    # ------------------------------------------------------------------------
+
+    def step(self, time, encoder=None, pixels=None, tag=None):
+        """Advance to cycle `time` with the port activity of that cycle.
+
+        encoder is an angle or None; pixels is (valid, first, [data per channel])
+        or None.
+        """
+        if time < self.time:
+            raise ScenarioError(f"time runs backwards at {time}")
+        self.time = time
+        if time < self.clk_in_reset_until:
+            return
+
+        if self.window_end is not None and time >= self.window_end:
+            if time > self.window_end:
+                raise ScenarioError("peak window closed between steps")
+            self.close_turn()
+
+        self.update_queue(time)
+
+        if encoder is not None:
+            self.capture(time, encoder)
+
+        if self.pending_drain is not None and self.pending_drain[0] <= time:
+            self.drain(self.pending_drain[0], self.pending_drain[1])
+            self.pending_drain = None
+
+        if self.input_open() or self.strip is not None:
+            if pixels is None:
+                pixels = (0, 0, [0] * CHANNELS)
+            valid, first, data = pixels
+            if self.input_open() or (self.strip is not None and 1 <= time - self.strip.start <= 3):
+                self.pixels(time, valid, first, data, tag)
+
+        if self.pending_drain is not None and self.pending_drain[0] <= time:
+            self.drain(self.pending_drain[0], self.pending_drain[1])
+            self.pending_drain = None
+
+    def busy_until(self):
+        """Latest cycle at which timed work is still pending."""
+        times = [self.time]
+        if self.window_end is not None:
+            times.append(self.window_end)
+        if self.strip is not None:
+            times.append(self.strip.start + STRIP_PIXELS)
+        if self.pending_drain is not None:
+            times.append(self.pending_drain[0])
+        for entry in self.queue + self.in_flight:
+            times.append(entry.capture + self.config[READOUT_DELAY] + 2)
+        return max(times)
+
+    def settle(self, time):
+        """Run idle cycles up to `time`, which must leave nothing pending."""
+        for cycle in range(self.time + 1, time + 1):
+            self.step(cycle)
+        if self.busy_until() > time:
+            raise ScenarioError(f"work still pending at {time}")
