@@ -1,0 +1,333 @@
+# ============================================================================
+# tda_geometry.py
+# Bit-exact CORDIC, radius, splitter and trailing points
+# ============================================================================
+
+import math
+
+import numpy as np
+
+# ============================================================================
+# Formats and constants
+# ============================================================================
+
+ANGLE_BITS = 22
+POSITION_BITS = 24
+POSITION_FRACTION = 8
+STEP_FRACTION = 10
+CELL_FRACTION_BITS = 3
+RADIUS_PATH_BITS = 42
+STEP_PATH_BITS = 26
+ANGLE_PATH_BITS = 27
+RADIUS_SUM_BITS = 40
+CORDIC_ITERATIONS = 22
+
+ANGLE_MODULUS = 1 << ANGLE_BITS
+POSITION_MODULUS = 1 << POSITION_BITS
+QUARTER_TURN = 1 << (ANGLE_BITS - 2)
+
+ATAN_TABLE = tuple(round(math.atan(2.0 ** -i) / (2.0 * math.pi) * 2 ** 26)
+                   for i in range(CORDIC_ITERATIONS))
+
+# The rounded product is 10188014. The design uses 10188013 (the truncated
+# value), so the model keeps that constant to stay equal to the RTL.
+KINV = 10188013
+
+DRAIN_POINTS = 6
+OVERSPEED_LIMIT_SQUARED = 1820
+
+
+def kinv_from_formula():
+    """Return round(2^24 * prod 1/sqrt(1 + 2^-2i)) over the 22 iterations."""
+    gain = 1.0
+    for i in range(CORDIC_ITERATIONS):
+        gain /= math.sqrt(1.0 + 2.0 ** (-2 * i))
+    return round(gain * 2 ** 24)
+
+
+# ============================================================================
+# Integer helpers
+# ============================================================================
+
+def wrap_signed(value, bits):
+    """Wrap an integer to a two's-complement field of the given width."""
+    half = 1 << (bits - 1)
+    return ((value + half) % (1 << bits)) - half
+
+
+def wrap_unsigned(value, bits):
+    """Wrap an integer to an unsigned field of the given width."""
+    return value % (1 << bits)
+
+
+def _wrap_signed_array(values, bits):
+    half = np.int64(1 << (bits - 1))
+    return ((values + half) & np.int64((1 << bits) - 1)) - half
+
+
+# ============================================================================
+# CORDIC
+# ============================================================================
+
+def cordic_rotate(angle, radius, pixel_step):
+    """Rotate the radius, step and unit vectors by a 22-bit angle.
+
+    angle is the unsigned turn fraction, radius the 16.8 radius (24 bits) and
+    pixel_step the 0.10 step magnitude. Returns the raw outputs after the
+    quadrant swap as (x_radius, y_radius, x_step, y_step, x_unit, y_unit),
+    with 16, 22 and 22 fraction bits.
+    """
+    angle = wrap_unsigned(angle, ANGLE_BITS)
+    quadrant = ((angle + (1 << 19)) >> 20) % 4
+    z = wrap_signed(angle - quadrant * QUARTER_TURN, ANGLE_BITS) << 4
+
+    xr = wrap_signed((radius * KINV) >> 16, RADIUS_PATH_BITS)
+    yr = 0
+    xs = wrap_signed((pixel_step * KINV) >> 12, STEP_PATH_BITS)
+    ys = 0
+    xe = wrap_signed(KINV >> 2, STEP_PATH_BITS)
+    ye = 0
+
+    for i in range(CORDIC_ITERATIONS):
+        if z >= 0:
+            xr, yr = xr - (yr >> i), yr + (xr >> i)
+            xs, ys = xs - (ys >> i), ys + (xs >> i)
+            xe, ye = xe - (ye >> i), ye + (xe >> i)
+            z = z - ATAN_TABLE[i]
+        else:
+            xr, yr = xr + (yr >> i), yr - (xr >> i)
+            xs, ys = xs + (ys >> i), ys - (xs >> i)
+            xe, ye = xe + (ye >> i), ye - (xe >> i)
+            z = z + ATAN_TABLE[i]
+        xr = wrap_signed(xr, RADIUS_PATH_BITS)
+        yr = wrap_signed(yr, RADIUS_PATH_BITS)
+        xs = wrap_signed(xs, STEP_PATH_BITS)
+        ys = wrap_signed(ys, STEP_PATH_BITS)
+        xe = wrap_signed(xe, STEP_PATH_BITS)
+        ye = wrap_signed(ye, STEP_PATH_BITS)
+        z = wrap_signed(z, ANGLE_PATH_BITS)
+
+    # Quadrant swap
+    if quadrant == 1:
+        xr, yr, xs, ys, xe, ye = -yr, xr, -ys, xs, -ye, xe
+    elif quadrant == 2:
+        xr, yr, xs, ys, xe, ye = -xr, -yr, -xs, -ys, -xe, -ye
+    elif quadrant == 3:
+        xr, yr, xs, ys, xe, ye = yr, -xr, ys, -xs, ye, -xe
+    return (wrap_signed(xr, RADIUS_PATH_BITS), wrap_signed(yr, RADIUS_PATH_BITS),
+            wrap_signed(xs, STEP_PATH_BITS), wrap_signed(ys, STEP_PATH_BITS),
+            wrap_signed(xe, STEP_PATH_BITS), wrap_signed(ye, STEP_PATH_BITS))
+
+
+def strip_geometry(angle, radius, pixel_step, center_x, center_y):
+    """Return (pos_x, pos_y, step_x, step_y, unit_x, unit_y) of one sample.
+
+    pos is unsigned 16.8 (24 bits); step and unit are signed s1.10.
+    """
+    xr, yr, xs, ys, xe, ye = cordic_rotate(angle, radius, pixel_step)
+    pos_x = wrap_unsigned(center_x + ((xr + (1 << 7)) >> 8), POSITION_BITS)
+    pos_y = wrap_unsigned(center_y + ((yr + (1 << 7)) >> 8), POSITION_BITS)
+    step_x = (xs + (1 << 11)) >> 12
+    step_y = (ys + (1 << 11)) >> 12
+    unit_x = (xe + (1 << 11)) >> 12
+    unit_y = (ye + (1 << 11)) >> 12
+    return pos_x, pos_y, step_x, step_y, unit_x, unit_y
+
+
+def strip_geometry_array(angles, radii, pixel_step, center_x, center_y):
+    """Vector form of strip_geometry over arrays of angles and radii."""
+    angles = np.asarray(angles, dtype=np.int64) & np.int64(ANGLE_MODULUS - 1)
+    radii = np.broadcast_to(np.asarray(radii, dtype=np.int64), angles.shape)
+    quadrant = ((angles + (1 << 19)) >> 20) & 3
+    z = _wrap_signed_array(angles - quadrant * QUARTER_TURN, ANGLE_BITS) << 4
+
+    xr = _wrap_signed_array((radii * KINV) >> 16, RADIUS_PATH_BITS)
+    yr = np.zeros_like(xr)
+    xs = np.full_like(xr, wrap_signed((pixel_step * KINV) >> 12, STEP_PATH_BITS))
+    ys = np.zeros_like(xr)
+    xe = np.full_like(xr, wrap_signed(KINV >> 2, STEP_PATH_BITS))
+    ye = np.zeros_like(xr)
+
+    for i in range(CORDIC_ITERATIONS):
+        sign = np.where(z >= 0, 1, -1).astype(np.int64)
+        xr, yr = xr - sign * (yr >> i), yr + sign * (xr >> i)
+        xs, ys = xs - sign * (ys >> i), ys + sign * (xs >> i)
+        xe, ye = xe - sign * (ye >> i), ye + sign * (xe >> i)
+        z = z - sign * ATAN_TABLE[i]
+        xr = _wrap_signed_array(xr, RADIUS_PATH_BITS)
+        yr = _wrap_signed_array(yr, RADIUS_PATH_BITS)
+        xs = _wrap_signed_array(xs, STEP_PATH_BITS)
+        ys = _wrap_signed_array(ys, STEP_PATH_BITS)
+        xe = _wrap_signed_array(xe, STEP_PATH_BITS)
+        ye = _wrap_signed_array(ye, STEP_PATH_BITS)
+        z = _wrap_signed_array(z, ANGLE_PATH_BITS)
+
+    # Quadrant swap
+    outputs = []
+    for x, y, bits in ((xr, yr, RADIUS_PATH_BITS), (xs, ys, STEP_PATH_BITS),
+                       (xe, ye, STEP_PATH_BITS)):
+        x_out = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [x, -y, -x], y)
+        y_out = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [y, x, -y], -x)
+        outputs.append((_wrap_signed_array(x_out, bits), _wrap_signed_array(y_out, bits)))
+    (xr, yr), (xs, ys), (xe, ye) = outputs
+
+    pos_x = (center_x + ((xr + (1 << 7)) >> 8)) & np.int64(POSITION_MODULUS - 1)
+    pos_y = (center_y + ((yr + (1 << 7)) >> 8)) & np.int64(POSITION_MODULUS - 1)
+    return (pos_x, pos_y, (xs + (1 << 11)) >> 12, (ys + (1 << 11)) >> 12,
+            (xe + (1 << 11)) >> 12, (ye + (1 << 11)) >> 12)
+
+
+# ============================================================================
+# Spiral radius
+# ============================================================================
+
+def radius_sum(r0, pitch, turns, correction):
+    """Return r16 = (R0 << 8) + PITCH * turns + c, signed 40 bits, 16 fraction bits.
+
+    r0 is 16.8, pitch 8.16, turns the 16-bit turn count and correction the
+    signed tracker output c with 16 fraction bits.
+    """
+    turns = wrap_unsigned(turns, 16)
+    return wrap_signed((r0 << 8) + pitch * turns + correction, RADIUS_SUM_BITS)
+
+
+def radius_from_sum(r16):
+    """Return the CORDIC radius (r16 >>> 8) mod 2^24, cells 16.8."""
+    return wrap_unsigned(r16 >> 8, POSITION_BITS)
+
+
+def spiral_radius(r0, pitch, turns, correction):
+    """Return the 16.8 CORDIC radius for the given turn count and correction."""
+    return radius_from_sum(radius_sum(r0, pitch, turns, correction))
+
+
+# ============================================================================
+# Splitter and banks
+# ============================================================================
+
+def pixel_position(pos_x, pos_y, step_x, step_y, pixel_index):
+    """Return the 16.8 position (x, y) of pixel k = pixel_index of a strip."""
+    x = wrap_unsigned(pos_x + ((pixel_index * step_x) >> 2), POSITION_BITS)
+    y = wrap_unsigned(pos_y + ((pixel_index * step_y) >> 2), POSITION_BITS)
+    return x, y
+
+
+def bilinear_split(x, y):
+    """Return the four (cell_x, cell_y, weight) updates of a pixel at (x, y).
+
+    The order is w00, w10, w01, w11. Cell coordinates are 16-bit and wrap.
+    """
+    ix = x >> POSITION_FRACTION
+    iy = y >> POSITION_FRACTION
+    fx = (x >> 5) & 7
+    fy = (y >> 5) & 7
+    ix1 = (ix + 1) & 0xFFFF
+    iy1 = (iy + 1) & 0xFFFF
+    return ((ix, iy, (8 - fx) * (8 - fy)),
+            (ix1, iy, fx * (8 - fy)),
+            (ix, iy1, (8 - fx) * fy),
+            (ix1, iy1, fx * fy))
+
+
+def bank_of(cell_x, cell_y):
+    """Return the bank {cy[0], cx[0]} holding a cell."""
+    return ((cell_y & 1) << 1) | (cell_x & 1)
+
+
+def bank_address(cell_x, cell_y):
+    """Return the 9-bit bank address {cy[4:1], cx[5:1]} of a cell."""
+    return (((cell_y >> 1) & 15) << 5) | ((cell_x >> 1) & 31)
+
+
+def cell_update(intensity, weight, pixel, pixel_weight):
+    """Return (intensity, weight, saturated) after one bank update."""
+    new_intensity = intensity + ((pixel * pixel_weight) >> 4)
+    new_weight = weight + pixel_weight
+    if new_intensity > (1 << 20) - 1 or new_weight > 4095:
+        return intensity, weight, True
+    return new_intensity, new_weight, False
+
+
+# ============================================================================
+# Trailing point
+# ============================================================================
+
+def drain_offset(u_index, pixel_step):
+    """Return the radial offset u_q10 (0.10 cells) for u_index 0..5."""
+    offsets = (-1024, 0, pixel_step, 2 * pixel_step, 3 * pixel_step,
+               3 * pixel_step + 1024)
+    return offsets[u_index]
+
+
+def drain_point(pos_x, pos_y, step_x, step_y, unit_x, unit_y, pixel_step,
+                drain_lag, u_index):
+    """Return the trailing point (drain_x, drain_y), 16.8, of one strip.
+
+    drain_lag is D in signed 8.2 (a 10-bit field value, already signed).
+    """
+    u_q10 = drain_offset(u_index, pixel_step)
+    drain_x = pos_x + ((u_q10 * unit_x) >> 12) + ((drain_lag * step_y) >> 4)
+    drain_y = pos_y + ((u_q10 * unit_y) >> 12) - ((drain_lag * step_x) >> 4)
+    return (wrap_unsigned(drain_x, POSITION_BITS),
+            wrap_unsigned(drain_y, POSITION_BITS))
+
+
+def trailing_point_array(pos_x, pos_y, step_x, step_y, unit_x, unit_y,
+                         u_q10, drain_lag):
+    """Vector trailing point for arbitrary radial offsets u_q10 (0.10 cells)."""
+    drain_x = pos_x + ((u_q10 * unit_x) >> 12) + ((drain_lag * step_y) >> 4)
+    drain_y = pos_y + ((u_q10 * unit_y) >> 12) - ((drain_lag * step_x) >> 4)
+    return (drain_x & np.int64(POSITION_MODULUS - 1),
+            drain_y & np.int64(POSITION_MODULUS - 1))
+
+
+def drain_point_array(pos_x, pos_y, step_x, step_y, unit_x, unit_y,
+                      pixel_step, drain_lag, u_index):
+    """Vector form of drain_point over arrays of strips and u indices."""
+    offsets = np.array([drain_offset(i, pixel_step) for i in range(DRAIN_POINTS)],
+                       dtype=np.int64)
+    u_q10 = offsets[np.asarray(u_index)]
+    return trailing_point_array(pos_x, pos_y, step_x, step_y, unit_x, unit_y,
+                                u_q10, drain_lag)
+
+
+def drain_block(drain_x, drain_y):
+    """Return the four cells (cell_x, cell_y) drained at a trailing point."""
+    cx = drain_x >> POSITION_FRACTION
+    cy = drain_y >> POSITION_FRACTION
+    cx1 = (cx + 1) & 0xFFFF
+    cy1 = (cy + 1) & 0xFFFF
+    return ((cx, cy), (cx1, cy), (cx, cy1), (cx1, cy1))
+
+
+# ============================================================================
+# Overspeed
+# ============================================================================
+
+def overspeed(previous_x, previous_y, pos_x, pos_y):
+    """Return True when the advance between two strip positions exceeds 1/6 cell."""
+    ddx = wrap_signed(pos_x - previous_x, POSITION_BITS)
+    ddy = wrap_signed(pos_y - previous_y, POSITION_BITS)
+    if abs(ddx) >= 256 or abs(ddy) >= 256:
+        return True
+    return ddx * ddx + ddy * ddy > OVERSPEED_LIMIT_SQUARED
+
+
+def overspeed_array(pos_x, pos_y):
+    """Return the overspeed test between successive entries of two arrays."""
+    ddx = _wrap_signed_array(np.diff(np.asarray(pos_x, dtype=np.int64)), POSITION_BITS)
+    ddy = _wrap_signed_array(np.diff(np.asarray(pos_y, dtype=np.int64)), POSITION_BITS)
+    large = (np.abs(ddx) >= 256) | (np.abs(ddy) >= 256)
+    return large | (ddx * ddx + ddy * ddy > OVERSPEED_LIMIT_SQUARED)
+
+
+# ============================================================================
+# Constant table
+# ============================================================================
+
+if __name__ == "__main__":
+    print(f"{'i':>3}  {'T_i':>9}")
+    for i, value in enumerate(ATAN_TABLE):
+        print(f"{i:3d}  {value:9d}")
+    print(f"KINV used      {KINV}")
+    print(f"KINV formula   {kinv_from_formula()}")
