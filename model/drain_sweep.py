@@ -422,12 +422,15 @@ def run_case_sequential(case, options, advance, strips):
     drain = None
     for j in range(strips):
         angle = int(path["angles"][j])
-        if not case["spiral"]:
-            correction = case["jump"] if j >= jump_strip(case, strips) else 0
+        correction = case["jump"] if j >= jump_strip(case, strips) else 0
+        if case["spiral"]:
             radius = geo.spiral_radius(case["r0"], case["pitch"], int(path["turns"][j]),
-                                       correction)
-            if radius != int(path["radii"][j]):
-                raise RuntimeError(f"radius differs at strip {j}")
+                                       correction, angle, case["sense"] < 0)
+        else:
+            radius = geo.radius_from_sum((case["r0"] << 8) + case["pitch"] * int(path["turns"][j])
+                                         + correction)
+        if radius != int(path["radii"][j]):
+            raise RuntimeError(f"radius differs at strip {j}")
         pos_x, pos_y, step_x, step_y, unit_x, unit_y = geo.strip_geometry(
             angle, int(path["radii"][j]), pixel_step, case["center_x"], case["center_y"])
         if any(int(field[j]) != value for field, value in
@@ -508,7 +511,7 @@ def main():
     parser = argparse.ArgumentParser(description="Drain coverage sweep", epilog=epilog,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--families", default=",".join(FAMILIES))
-    parser.add_argument("--radius-model", choices=("step", "spiral"), default="step",
+    parser.add_argument("--radius-model", choices=("step", "spiral"), default="spiral",
                         help="PITCH added per turn, or scaled by the angle travelled")
     parser.add_argument("--cases", type=int, default=16000, help="cases per family")
     parser.add_argument("--offsets", default="-1,0,1S,2S,3S,3S+1",

@@ -181,14 +181,30 @@ def strip_geometry_array(angles, radii, pixel_step, center_x, center_y):
 # Spiral radius
 # ============================================================================
 
-def radius_sum(r0, pitch, turns, correction):
-    """Return r16 = (R0 << 8) + PITCH * turns + c, signed 40 bits, 16 fraction bits.
+def turn_fraction(angle, descending):
+    """Return the angle term f of the radius: the angle, or its complement when descending."""
+    if descending:
+        return (ANGLE_MODULUS - 1) - angle
+    return angle
 
-    r0 is 16.8, pitch 8.16, turns the 16-bit turn count and correction the
-    signed tracker output c with 16 fraction bits.
+
+def turn_wrapped(previous_angle, angle):
+    """Return True when two successive samples differ by more than half a turn."""
+    return abs(angle - previous_angle) > ANGLE_MODULUS // 2
+
+
+def radius_sum(r0, pitch, turns, correction, angle, descending):
+    """Return r16 = (R0 << 8) + PITCH * turns + ((PITCH * f) >> 22) + c.
+
+    The sum is signed 40 bits with 16 fraction bits. r0 is 16.8, pitch 8.16,
+    turns the 16-bit turn count, correction the signed tracker output c with
+    16 fraction bits, and f the turn fraction of the sample's angle. The angle
+    term keeps the radius continuous across the turn wrap, because a stepped
+    radius strands the cells of the old turn's last strips.
     """
     turns = wrap_unsigned(turns, 16)
-    return wrap_signed((r0 << 8) + pitch * turns + correction, RADIUS_SUM_BITS)
+    within = (pitch * turn_fraction(angle, descending)) >> ANGLE_BITS
+    return wrap_signed((r0 << 8) + pitch * turns + within + correction, RADIUS_SUM_BITS)
 
 
 def radius_from_sum(r16):
@@ -196,9 +212,9 @@ def radius_from_sum(r16):
     return wrap_unsigned(r16 >> 8, POSITION_BITS)
 
 
-def spiral_radius(r0, pitch, turns, correction):
-    """Return the 16.8 CORDIC radius for the given turn count and correction."""
-    return radius_from_sum(radius_sum(r0, pitch, turns, correction))
+def spiral_radius(r0, pitch, turns, correction, angle, descending):
+    """Return the 16.8 CORDIC radius of a sample."""
+    return radius_from_sum(radius_sum(r0, pitch, turns, correction, angle, descending))
 
 
 # ============================================================================

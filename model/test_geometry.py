@@ -95,11 +95,18 @@ def test_cordic():
 # ============================================================================
 
 def test_radius():
-    check(geo.spiral_radius(64 << 8, 0, 0, 0) == 64 << 8, "plain radius")
-    check(geo.spiral_radius(64 << 8, 3 << 16, 2, 0) == 70 << 8, "pitch times turns")
-    check(geo.spiral_radius(64 << 8, 0, 0, -(1 << 15)) == (64 << 8) - 128, "negative correction")
-    check(geo.spiral_radius(100 << 8, 1 << 16, 1 << 16, 0) == 100 << 8, "turn count wraps at 16 bits")
-    check(geo.spiral_radius(0, 0, 0, -256) == (1 << 24) - 1, "radius wraps at 24 bits")
+    check(geo.spiral_radius(64 << 8, 0, 0, 0, 0, False) == 64 << 8, "plain radius")
+    check(geo.spiral_radius(64 << 8, 3 << 16, 2, 0, 0, False) == 70 << 8, "pitch times turns")
+    check(geo.spiral_radius(64 << 8, 0, 0, -(1 << 15), 0, False) == (64 << 8) - 128, "negative correction")
+    check(geo.spiral_radius(100 << 8, 1 << 16, 1 << 16, 0, 0, False) == 100 << 8, "turn count wraps at 16 bits")
+    check(geo.spiral_radius(0, 0, 0, -256, 0, False) == (1 << 24) - 1, "radius wraps at 24 bits")
+    check(geo.spiral_radius(64 << 8, 2 << 16, 0, 0, 1 << 21, False) == 65 << 8, "half a turn adds half the pitch")
+    check(geo.spiral_radius(64 << 8, 2 << 16, 0, 0, (1 << 21) - 1, True) == 65 << 8, "descending angle mirrors")
+    last = geo.spiral_radius(64 << 8, 2 << 16, 0, 0, geo.ANGLE_MODULUS - 1, False)
+    check(geo.spiral_radius(64 << 8, 2 << 16, 1, 0, 0, False) - last <= 1, "radius continuous at the wrap")
+    check(geo.turn_wrapped(geo.ANGLE_MODULUS - 5, 3), "wrap forward")
+    check(geo.turn_wrapped(3, geo.ANGLE_MODULUS - 5), "wrap backward")
+    check(not geo.turn_wrapped(100, 5000), "no wrap")
 
 
 # ============================================================================
