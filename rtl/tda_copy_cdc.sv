@@ -1,0 +1,136 @@
+// ============================================================================
+// tda_copy_cdc.sv
+// Four-phase copy of a held word between clocks
+// ============================================================================
+
+module tda_copy_cdc #(
+  parameter int               WIDTH       = 8,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  // Source clock
+  input  logic             source_clk,
+  input  logic             source_rst_n,
+  input  logic             source_start,
+  input  logic [WIDTH-1:0] source_data,
+  output logic             source_free,
+
+  // Destination clock
+  input  logic             dest_clk,
+  input  logic             dest_rst_n,
+  output logic [WIDTH-1:0] dest_data,
+  output logic             dest_update
+);
+
+  logic             request;
+  logic             request_seen;
+  logic [WIDTH-1:0] held_data;
+  logic             acknowledge;
+  logic             acknowledge_seen;
+  logic             load;
+
+  logic             staged;
+  logic [1:0]       confirm_count;
+  logic [WIDTH-1:0] staged_data;
+  logic             capture;
+  logic             commit;
+
+  // ==========================================================================
+  // Source side
+  // ==========================================================================
+
+  assign source_free = !request && !acknowledge_seen;
+  assign load        = source_start && source_free;
+
+  always_ff @(posedge source_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      request <= 1'b0;
+    end else if (load) begin
+      request <= 1'b1;
+    end else if (acknowledge_seen) begin
+      request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge source_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      held_data <= RESET_VALUE;
+    end else if (load) begin
+      held_data <= source_data;
+    end
+  end
+
+  tda_sync u_acknowledge_sync (
+    .clk      (source_clk),
+    .rst_n    (source_rst_n),
+    .async_in (acknowledge),
+    .sync_out (acknowledge_seen)
+  );
+
+  // ==========================================================================
+  // Destination side
+  // ==========================================================================
+
+  tda_sync u_request_sync (
+    .clk      (dest_clk),
+    .rst_n    (dest_rst_n),
+    .async_in (request),
+    .sync_out (request_seen)
+  );
+
+  // A source reset changes the held word without the handshake. The word is
+  // therefore staged and committed only after the request has stayed high
+  // for three more edges, which is long enough for a request that fell
+  // before the capture to show at the synchronizer output.
+  assign capture = request_seen && !acknowledge && !staged;
+  assign commit  = staged && request_seen && (confirm_count == 2'd2);
+
+  always_ff @(posedge dest_clk or negedge dest_rst_n) begin
+    if (!dest_rst_n) begin
+      staged        <= 1'b0;
+      confirm_count <= 2'd0;
+    end else if (capture) begin
+      staged        <= 1'b1;
+      confirm_count <= 2'd0;
+    end else if (staged) begin
+      if (!request_seen || commit) begin
+        staged <= 1'b0;
+      end
+      confirm_count <= confirm_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge dest_clk or negedge dest_rst_n) begin
+    if (!dest_rst_n) begin
+      staged_data <= RESET_VALUE;
+    end else if (capture) begin
+      staged_data <= held_data;
+    end
+  end
+
+  always_ff @(posedge dest_clk or negedge dest_rst_n) begin
+    if (!dest_rst_n) begin
+      acknowledge <= 1'b0;
+    end else if (commit) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge dest_clk or negedge dest_rst_n) begin
+    if (!dest_rst_n) begin
+      dest_data <= RESET_VALUE;
+    end else if (commit) begin
+      dest_data <= staged_data;
+    end
+  end
+
+  always_ff @(posedge dest_clk or negedge dest_rst_n) begin
+    if (!dest_rst_n) begin
+      dest_update <= 1'b0;
+    end else begin
+      dest_update <= commit;
+    end
+  end
+
+endmodule
