@@ -1,0 +1,62 @@
+# ============================================================================
+# model.mk
+# Murphi model checks of the bank pipeline
+# ============================================================================
+
+MODEL_DIR     := model
+MODEL_BUILD   := build/model
+MODELS        := bank_pipeline
+MODEL_THREADS := 2
+MODEL_TIMEOUT := 300
+MODEL_CFLAGS  := -O2 -mcx16
+RUMUR         := rumur
+
+.PHONY: model model-fault
+.SECONDARY:
+
+# ============================================================================
+# Verifiers
+# ============================================================================
+
+$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m $(MODEL_DIR)/model.mk
+	mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --counterexample-trace diff --output $@ $<
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m $(MODEL_DIR)/model.mk
+	$(RUMUR) --threads $(MODEL_THREADS) --counterexample-trace diff --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	gcc $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# ============================================================================
+# Models, every one must pass within the time limit
+# ============================================================================
+
+model: $(MODELS:%=model-run-%)
+
+model-run-%: $(MODEL_BUILD)/%.verifier
+	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$*: FAIL, ran past $(MODEL_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
+	  tail -n 80 $(MODEL_BUILD)/$*.log; echo "$*: FAIL, exit status $$status"; exit 1; fi; \
+	echo "$*: PASS, $$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//')"
+
+# ============================================================================
+# Fault variant
+# ============================================================================
+
+# The bank pipeline with one-deep forwarding must fail on a read that misses
+# the write made two edges earlier. The target passes only on that failure.
+$(MODEL_BUILD)/bank_pipeline_one_forward.m: $(MODEL_DIR)/bank_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  FORWARD_DEPTH     : 2;/  FORWARD_DEPTH     : 1;/' $< > $@
+	grep -q '^  FORWARD_DEPTH     : 1;' $@
+
+model-fault: $(MODEL_BUILD)/bank_pipeline_one_forward.verifier
+	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/bank_pipeline_one_forward.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "bank_pipeline_one_forward: FAIL, ran past $(MODEL_TIMEOUT) s"; exit 1; fi; \
+	sed -n '/error trace for the error/,/End of the error trace/p' $(MODEL_BUILD)/bank_pipeline_one_forward.log; \
+	if [ $$status -ne 0 ] && grep -q "reads the reference cell" $(MODEL_BUILD)/bank_pipeline_one_forward.log; then \
+	  echo "bank_pipeline_one_forward: PASS, counterexample found"; \
+	else \
+	  echo "bank_pipeline_one_forward: FAIL, no counterexample (exit status $$status)"; exit 1; fi
