@@ -1,0 +1,798 @@
+..
+   ============================================================================
+   interface.rst
+   Ports, registers and protocols of the aligner block
+   ============================================================================
+
+Tiang-TDA Interface
+===================
+
+Tiang-TDA aligns the pixel streams of four darkfield collection channels onto a
+Cartesian wafer grid while the wafer spins under a spiral scan. Each channel
+delivers radial strips of four 12-bit pixels. The block turns the encoder angle
+and the tracked spiral radius into a grid position for every strip, splits each
+pixel bilinearly over four grid cells, accumulates intensity and weight per
+cell, and emits every finished cell with its grid coordinates. A correlator
+compares each revolution with the previous one and corrects the spiral radius
+for thermal drift. Configuration and status are reached through APB.
+
+1. Block, Clocks and Resets
+---------------------------
+
+The block is ``tda_top``. It contains the encoder front end, the CORDIC, the
+strip checks, the correlator and tracker, the APB registers and two history
+SRAMs, and four instances of the partition ``tda_chan``. The instances
+``u_chan0`` to ``u_chan3`` stand from west to east, and ``u_chan<c>``
+accumulates channel c. The sizing parameter ``MAC_COLUMNS`` (4 to 12, default
+8) sets the width of the correlator.
+
+The clocks are listed below. The two functional clocks are asynchronous to
+each other, and ``rst_n`` and ``presetn`` reset their domains (section 9).
+
+=======  ========  =====  ==============================================
+Clock    Period    Mode   Domain
+=======  ========  =====  ==============================================
+clk      8.51 ns   func   pixels, encoder, grid, cells, correlator
+pclk     20 ns     func   APB slave and its registers
+both     40 ns     shift  scan shift
+=======  ========  =====  ==============================================
+
+2. Top-Level Ports
+------------------
+
+The ports of ``tda_top`` are given in the following table. A budget counts
+from the mean clock arrival at the port registers. An input budget is the
+latest time after the clock edge at which the input is valid, and an output
+budget is the time that the receiver needs before the next edge. Minimum input
+and output delays are 0 ns.
+
+=================  =====  ===  =====  =============================  ===========
+Port               Width  Dir  Clock  Edge of the die                Budget
+=================  =====  ===  =====  =============================  ===========
+clk                1      in   none   southwest corner               none
+rst_n              1      in   none   southwest corner               asynchronous
+pclk               1      in   none   southwest corner               none
+presetn            1      in   none   southwest corner               asynchronous
+pix_valid          4      in   clk    west                           in 4.5 ns
+pix_first          4      in   clk    west                           in 4.5 ns
+pix_data           48     in   clk    west                           in 4.5 ns
+enc_valid          1      in   clk    south, west end                in 3.4 ns
+enc_angle          22     in   clk    south, west end                in 3.4 ns
+cell_valid         4      out  clk    east                           out 3.8 ns
+cell_x             64     out  clk    east                           out 3.8 ns
+cell_y             64     out  clk    east                           out 3.8 ns
+cell_data          128    out  clk    east                           out 3.8 ns
+apb_psel           1      in   pclk   south                          in 9 ns
+apb_penable        1      in   pclk   south                          in 9 ns
+apb_pwrite         1      in   pclk   south                          in 9 ns
+apb_paddr          12     in   pclk   south                          in 9 ns
+apb_pwdata         32     in   pclk   south                          in 9 ns
+apb_prdata         32     out  pclk   south                          out 9 ns
+apb_pready         1      out  pclk   south                          out 9 ns
+apb_pslverr        1      out  pclk   south                          out 9 ns
+scan_en            1      in   none   south, west end                shift only
+test_mode          1      in   none   south, west end                static
+scan_in            7      in   both   south, west end                shift only
+scan_out           7      out  both   south, east end                shift only
+=================  =====  ===  =====  =============================  ===========
+
+Channel c occupies bits 12c+11 to 12c of ``pix_data``, bit c of ``pix_valid``,
+``pix_first`` and ``cell_valid``, bits 16c+15 to 16c of ``cell_x`` and
+``cell_y``, and bits 32c+31 to 32c of ``cell_data``.
+
+3. Partition Ports
+------------------
+
+3.1 Port List
+~~~~~~~~~~~~~
+
+Every partition is an instance of one hardened master. The partitions are
+chained, so that every lane between the top and a partition enters on the
+west edge of ``u_chan0`` and passes east, or enters on the east edge of
+``u_chan3`` and passes west. The ports of ``tda_chan`` are listed below.
+
+===========  =====  ===  =====  ===========================================
+Port         Width  Dir  Edge   Content
+===========  =====  ===  =====  ===========================================
+clk          1      in   south  main clock
+rst_n        1      in   south  reset from the top's reset pipeline
+scan_en      1      in   south  scan shift enable
+test_mode    1      in   south  test mode
+scan_in      4      in   west   four scan chains
+scan_out     4      out  east   four scan chains
+pix_in       48     in   west   4 pixel lanes of 12 bits
+bc_in        128    in   west   broadcast word
+cell_in      195    in   west   3 cell lanes of 65 bits
+stat_out     12     out  west   4 status lanes of 3 bits
+pix_out      36     out  east   3 pixel lanes
+bc_out       128    out  east   broadcast word
+cell_out     260    out  east   4 cell lanes
+stat_in      9      in   east   3 status lanes
+===========  =====  ===  =====  ===========================================
+
+3.2 Lanes
+~~~~~~~~~
+
+Lane j of a port occupies bits w(j+1)-1 to wj, with w the lane width (12 for
+pixels, 65 for cells, 3 for status). Every lane bit, the broadcast word
+included, is registered once in the partition, in a register at its west
+edge, and every output is driven straight from such a register, so each lane
+passes a partition in one clock edge. The forwarding rules are as follows.
+
+===========  ======================================  ========================
+Lane group   Rule                                    Own lane
+===========  ======================================  ========================
+Pixel        pix_out[j] = pix_in[j+1], j = 0..2      pix_in[0] is consumed
+Broadcast    bc_out = bc_in                          consumed in full
+Cell         cell_out[j] = cell_in[j], j = 0..2      cell_out[3] is generated
+Status       stat_out[j] = stat_in[j-1], j = 1..3    stat_out[0] is generated
+===========  ======================================  ========================
+
+The top drives ``pix_in`` of ``u_chan0`` with channels 0 to 3 on lanes 0 to
+3, and ``bc_in`` of ``u_chan0`` with the broadcast word in the same cycle.
+Each later partition takes ``pix_in[2:0]``, ``bc_in`` and ``cell_in[2:0]``
+from its west neighbor and ``stat_in[2:0]`` from its east neighbor. The top
+ties ``pix_in[3]`` of ``u_chan1`` to ``u_chan3``, ``cell_in`` of ``u_chan0``
+and ``stat_in`` of ``u_chan3`` to 0. As a result every partition sees its own
+pixel on lane 0 in the cycle in which the broadcast word describes it,
+``cell_out`` lane c of ``u_chan3`` carries the cells of channel c, and
+``stat_out`` lane c of ``u_chan0`` carries the status of ``u_chan<c>``.
+
+The cell and status lanes are laid out as follows.
+
+======  ======  =========  ===========================================================
+Lane    Bits    Field      Meaning
+======  ======  =========  ===========================================================
+cell    64      valid      the lane carries a cell in this cycle
+cell    63:48   x          cell column, integer cells
+cell    47:32   y          cell row, integer cells
+cell    31:12   sum        intensity sum, unsigned 20 bits
+cell    11:0    wgt        weight sum, unsigned 12 bits
+status  2       saturated  sticky, an update of the partition saturated since the clear
+status  1       busy       the end-of-scan sweep of the partition is running
+status  0       ready      the zero sweep after rst_n has ended
+======  ======  =========  ===========================================================
+
+3.3 Broadcast Word
+~~~~~~~~~~~~~~~~~~
+
+The broadcast word carries the strip slots and control pulses to every
+partition, with the fields listed below at the offsets of ``tda_pkg``.
+Position, step and trailing point change in the slot of a strip's first
+pixel and hold until the next strip's first pixel.
+
+=======  =========  ===========================================================
+Bits     Field      Meaning
+=======  =========  ===========================================================
+0        pix_valid  slot carries pixel ``index`` of an accepted strip on lane 0
+1        first      with pix_valid, pixel 0 of a strip, restarts the frame
+3:2      index      pixel index k (0 to 3)
+4        abort      one cycle, cancels the strip in progress (section 5.3)
+5        enable     clk copy of CTRL.enable, changes no result at the partition
+6        flush      one cycle, starts the end-of-scan sweep (section 10)
+7        clear      one cycle, clears the saturated flag
+31:8     pos_x      strip position x, unsigned 16.8 cells
+55:32    pos_y      strip position y, unsigned 16.8 cells
+67:56    step_x     radial step x, signed s1.10 cells per pixel
+79:68    step_y     radial step y, signed s1.10 cells per pixel
+103:80   drain_x    trailing point x, unsigned 16.8 cells
+127:104  drain_y    trailing point y, unsigned 16.8 cells
+=======  =========  ===========================================================
+
+``abort`` is 1 only in a slot with pix_valid 0, one to three slots after the
+strip's first pixel. The partition may use ``enable`` to stop clocks while it
+is idle, but the drain, the flush and the zero sweep run regardless of it.
+
+3.4 Budgets
+~~~~~~~~~~~
+
+The partition ports are budgeted against the mean clock arrival at the
+partition's registers, as given in the following table. ``rst_n`` is a timed
+input under the same budget.
+
+=======================  ===========================================
+Item                     Budget (func)
+=======================  ===========================================
+Output valid             at most 3.0 ns after the mean clock
+Output hold              changes at least 0.6 ns after the mean clock
+Input setup              meets setup when valid 5.0 ns after the mean clock
+Input hold               meets hold when changing 0.1 ns after the mean clock
+=======================  ===========================================
+
+4. Number Formats
+-----------------
+
+The block uses the number formats listed below. A format p.q has p integer
+and q fraction bits. The grid wraps at 65,536 cells on each axis.
+
+==================  ==========  ==================  ==================================
+Quantity            Bits        Format              Range or note
+==================  ==========  ==================  ==================================
+Pixel               12          unsigned            0 to 4095
+Encoder angle       22          unsigned 0.22 turn  2048 angle bins, bin = bits 21:11
+Grid position       24          unsigned 16.8       cells, modulo 65,536
+Radial step         12          signed s1.10        cells per pixel, magnitude 0.25 to 1.0
+Unit radial vector  12          signed s1.10        magnitude 1.0
+Cell weight         12          unsigned            64 per full pixel
+Correlator sample   8           signed              two's complement
+==================  ==========  ==================  ==================================
+
+5. Pixel Strips
+---------------
+
+5.1 Stream
+~~~~~~~~~~
+
+A strip is four pixels of one channel on four consecutive cycles, the first
+marked by ``pix_first``, and all four channels deliver their strips on the
+same cycles. Pixel k lies at the strip position plus k times the radial step.
+Strip starts must be at least five cycles apart, so at full rate the stream
+is four valid cycles and one idle cycle.
+
+In a cycle the channels agree when all four ``pix_valid`` bits are equal and
+all four ``pix_valid`` AND ``pix_first`` bits are equal. A start is a cycle
+in which any channel has ``pix_valid`` and ``pix_first`` both 1.
+
+5.2 Acceptance
+~~~~~~~~~~~~~~
+
+The strip input is open when the ``clk`` copy of CTRL.enable is 1, every
+partition reports ready, the configuration copy requested at the end of
+``rst_n`` has landed and STATUS.flush_busy is 0. A start while the input is
+closed is ignored with everything that follows it, and nothing is counted or
+flagged. A strip is accepted when its first pixel is broadcast, and it is
+finished and checked even if the input closes during it. It is complete when
+its pixel 3 is broadcast without an abort. Only complete strips reach the
+grid, the correlator and the history.
+
+5.3 Checks, Drops and Abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the input is open the top judges every cycle as listed in the table
+below. The spacing of a start is counted from the previous accepted start,
+whether or not that strip was aborted later.
+
+=====================================  ==================================================
+Cycle                                  Outcome
+=====================================  ==================================================
+Start, channels agree, at least 5      Accepted if the position queue holds a matching
+cycles after the last accepted start   sample (section 6.2), and pixel 0 is broadcast.
+                                       Otherwise dropped and NO_POSITION counts one.
+Start, channels agree, fewer than 5    Dropped, DROPPED counts one, strip_error is set.
+cycles after the last accepted start
+Start, channels disagree               Dropped, DROPPED counts one, strip_error is set.
+1 to 3 cycles after an accepted        Pixel k is broadcast.
+start, all four valid, no first
+1 to 3 cycles after an accepted        The strip is aborted, DROPPED counts one and
+start, any other pattern               strip_error is set. If the cycle is a start, it is
+                                       then judged as a start, so a new first inside a
+                                       strip counts two.
+Any other cycle with a valid pixel     Ignored, nothing counted.
+=====================================  ==================================================
+
+A strip dropped for spacing or disagreement does not look up the position
+queue. The top sends ``bc.abort`` in the slot in which the fault is found,
+at the latest the slot of pixel 3. No grid update of an aborted strip is made,
+because the abort reaches each partition at least two edges before pixel 0's
+bank write. The trailing point of an aborted strip is drained in its frame,
+and the strip counts as accepted for the drain index and the overspeed check.
+
+5.4 Counters
+~~~~~~~~~~~~
+
+The counters of section 8.2 are 16 bits wide, saturate at 0xFFFF, count each
+event when several fall in one cycle, and clear on ``rst_n`` alone.
+
+6. Encoder
+----------
+
+6.1 Samples and Turns
+~~~~~~~~~~~~~~~~~~~~~
+
+``enc_angle`` is captured in every cycle in which ``enc_valid`` is 1. One
+sample belongs to each strip and leads it by the sensor's readout delay of 16
+to 40 cycles, counted from the sample's cycle on ``enc_`` to the cycle of the
+strip's first pixel on ``pix_``.
+
+A sample whose angle is numerically below the previous sample's is a wrap. The
+turn count (16 bits, wrapping) counts wraps since ``rst_n``, and the wrap
+sample already uses the new count. The previous angle is 0 after ``rst_n``,
+so the first sample is never a wrap. Every sample counts for the wraps,
+including samples that are later dropped at a full queue. Samples are
+captured whether or not the strip input is open.
+
+6.2 Position Queue
+~~~~~~~~~~~~~~~~~~
+
+Every sample enters the CORDIC with the configuration and radius in force in
+its capture cycle, and its position, step and unit vector enter an 8-entry
+position queue at most 12 cycles later. The age of an entry is the number of
+cycles since its sample was on ``enc_``.
+
+At a start that passes the agreement and spacing checks, the queue gives the
+strip its oldest entry whose age lies within READOUT_DELAY - 1 to
+READOUT_DELAY + 1, and removes it. If no entry matches, the strip is dropped
+and NO_POSITION counts one. An entry whose age exceeds READOUT_DELAY + 1 is
+discarded in that cycle and STALE counts one, whether or not the input is
+open. A sample that leaves the CORDIC while the queue holds 8 entries is
+dropped and OVERFLOW counts one.
+
+An extra or a missing sample therefore costs at most one strip and never
+shifts later strips. Samples at least five cycles apart do not overflow the
+queue. READOUT_DELAY values outside 16 to 40 are used as written.
+
+7. Finished Cells
+-----------------
+
+7.1 Output Protocol
+~~~~~~~~~~~~~~~~~~~
+
+In every cycle in which ``cell_valid[c]`` is 1, channel c's slices of
+``cell_x``, ``cell_y`` and ``cell_data`` carry one finished cell. The
+downstream always accepts, so there is no back-pressure. Each channel emits
+at most one cell per cycle. The data fields carry no meaning while
+``cell_valid[c]`` is 0. A cell is emitted only when its data is nonzero, and
+the emitted data is the sum of every update since the cell was last cleared.
+A cell can be emitted more than once in a scan when it is updated again after
+a drain. Cells of one channel leave in the order of their drain cycles, and
+the cells of the end-of-scan sweep after every cell of earlier drains. The
+order within one drain block or within the sweep is free, and the latency
+from a drain cycle to the ports is fixed but not specified.
+
+7.2 Drain
+~~~~~~~~~
+
+Each partition runs a five-cycle frame. A broadcast pixel with ``first`` 1
+sets the frame to 0, pixel k falls in frame cycle k, and the frame free-runs
+from 4 to 0 when no strip arrives. Frame cycle 4 is the drain cycle. In it
+the four banks read the 2 x 2 block of cells floor(q) + {0, 1} on each axis,
+where q is the trailing point (``drain_x``, ``drain_y``) of the latest strip.
+One cell of the block falls in each bank. Every nonzero cell of the block is
+placed in the output queue with its coordinates and cleared. The drain does
+not run during the zero sweep or the end-of-scan sweep.
+
+The output queue of a partition holds four cells and emits at most one per
+cycle. A drain block adds at most four cells once in five cycles and the
+end-of-scan sweep at most one per cycle, so the queue cannot overflow.
+
+8. Registers
+------------
+
+8.1 APB Behaviour
+~~~~~~~~~~~~~~~~~
+
+The slave has zero wait states. ``apb_pready`` is 1 whenever the ``pclk``
+domain is out of reset. While ``presetn`` or its synchronized release is active,
+``apb_pready`` and ``apb_pslverr`` are 0 and no transfer is accepted.
+``apb_pslverr`` is 1 in the access phase of a transfer to an unmapped offset
+or of a write to a read-only register, and such a write is ignored. Reads of
+an unmapped offset return 0. ``apb_paddr[1:0]`` are ignored. Unused bits read
+0 and ignore writes. ``apb_prdata`` carries meaning only in the access phase
+of a read.
+
+8.2 Register Map
+~~~~~~~~~~~~~~~~
+
+The registers are listed below at their byte offsets. Reads of a RW register
+return the value held in the ``pclk`` domain. Read-only values other than ID
+are copies of the ``clk`` domain (section 8.4) and read 0 until the first
+copy after ``presetn`` has landed.
+
+======  =============  ======  ======  ==========  ===========================================
+Offset  Name           Access  Bits    Reset       Meaning
+======  =============  ======  ======  ==========  ===========================================
+0x000   CTRL           RW      1:0     0           [0] enable, [1] track_enable
+0x004   STATUS         RO/W1C  8:0     0           flags, section 8.3
+0x008   R0             RW      23:0    0           start radius, cells, 16.8
+0x00C   PITCH          RW      23:0    0           radius advance per turn, cells, 8.16
+0x010   CENTER_X       RW      23:0    0           spiral center x, cells, 16.8
+0x014   CENTER_Y       RW      23:0    0           spiral center y, cells, 16.8
+0x018   PIXEL_STEP     RW      10:0    0x400       radial step magnitude S, cells per pixel,
+                                                   0.10, specified from 256 to 1024
+0x01C   DRAIN_LAG      RW      9:0     0x010       D, signed 8.2, reset value 4.0
+0x020   READOUT_DELAY  RW      5:0     0x10        sensor lead, cycles, specified 16 to 40
+0x024   ALPHA          RW      15:0    0           tracker gain, 0.16
+0x028   BETA           RW      15:0    0           tracker rate gain, 0.16
+0x02C   TRACK_RADIUS   RW      15:0    0           smallest tracked radius, integer cells
+0x040   STRIPS         RO      15:0    0           complete strips
+0x044   DROPPED        RO      15:0    0           strips dropped or aborted by the checks
+0x048   NO_POSITION    RO      15:0    0           strips dropped without a matching sample
+0x04C   STALE          RO      15:0    0           samples discarded for age
+0x050   OVERFLOW       RO      15:0    0           samples dropped at a full queue
+0x054   CORRECTION     RO      23:0    0           radius correction c, signed 16.8 cells
+0x058   RATE           RO      23:0    0           correction rate, signed 8.16 cells per turn
+0x05C   PEAK           RO      31:16   0           turns since rst_n, saturating at 0xFFFF
+                               4:0     0           last peak lag, signed, 1/8 pixel
+0x0FC   ID             RO      31:0    0x7DA00001  block identifier
+======  =============  ======  ======  ==========  ===========================================
+
+CORRECTION and RATE are not sign-extended above bit 23.
+
+8.3 STATUS
+~~~~~~~~~~
+
+The STATUS fields are listed below. Writing 1 to a W1C bit clears it, and
+writing 1 to any of bits 7:4 clears all four saturated flags through
+``bc.clear``. Writing 0 has no effect, and writes to the RO bits of STATUS are
+ignored without an error.
+
+====  ============  ======  ==================================================================
+Bit   Field         Access  Meaning
+====  ============  ======  ==================================================================
+0     ready         RO      every partition has ended its zero sweep and the configuration
+                            copy requested at the end of rst_n has landed
+1     flush_busy    RO      from the fall of the clk copy of enable until every partition's
+                            end-of-scan sweep has ended
+2     overspeed     W1C     sticky, the scan advanced more than 1/6 cell between accepted strips
+3     strip_error   W1C     sticky, a strip was dropped or aborted by the checks of section 5.3
+7:4   saturated     W1C     sticky, bit 4+c for u_chan<c>, an update saturated
+8     tracking      RO      tracking is allowed now (section 13.8)
+====  ============  ======  ==================================================================
+
+8.4 Copies Between the Clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CTRL and R0 to TRACK_RADIUS are copied from the ``pclk`` domain to the
+``clk`` domain as one set by a toggle request and acknowledge handshake. A
+write to any of them starts a copy, and a write during a copy starts another
+after it, carrying the registers as they are then. The clear requests of a
+STATUS write travel with the next copy. A copy lands whole in one ``clk``
+cycle. STATUS, the counters, CORRECTION, RATE and PEAK are copied back from
+the ``clk`` domain continuously, as one snapshot taken in one ``clk`` cycle.
+
+With both domains out of reset, a write lands in the ``clk`` domain at most
+16 ``pclk`` periods after its access phase, and a status read returns a
+snapshot taken at most 16 ``pclk`` periods earlier. Software that clears
+CTRL.enable therefore waits 32 ``pclk`` periods before it polls flush_busy.
+
+The ``clk`` domain applies a landed copy in its landing cycle, as listed
+below. A strip in flight keeps the position, step and trailing point that it
+was given.
+
+==============================  ==================================================
+Values                          Applied
+==============================  ==================================================
+R0, PITCH, CENTER_X, CENTER_Y,  to samples captured in the landing cycle or later,
+PIXEL_STEP (position path)      a sample keeps the values of its capture cycle
+PIXEL_STEP (drain index S),     to strips whose first pixel is on pix\_ in the
+DRAIN_LAG                       landing cycle or later
+READOUT_DELAY                   to lookups and age checks from the landing cycle on
+enable                          to starts from the landing cycle on, a rise
+                                restarts the correlator, a fall starts the flush
+track_enable, ALPHA, BETA,      at the next tracker update
+TRACK_RADIUS, PIXEL_STEP (M)
+STATUS clears                   in the landing cycle
+==============================  ==================================================
+
+Because the landing cycle depends on the phase of the two clocks, a sample or
+strip near it may use either the old or the new values. A testbench changes
+these values only while CTRL.enable is 0 or allows both outcomes.
+
+9. Resets
+---------
+
+9.1 Assertion and Release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both resets assert asynchronously and reach every flop of their domain, in
+the top and in the partitions. ``rst_n`` is synchronized once in the top. The
+top's ``clk`` logic leaves reset on the second rising edge of ``clk`` after
+``rst_n`` rises, and the partitions leave reset together a fixed number of
+edges later through a reset pipeline of equal depth. ``presetn`` is
+synchronized in the ``pclk`` domain in the same way. While ``test_mode`` is 1
+both synchronizers are bypassed and the partitions take ``rst_n`` from the
+port.
+
+9.2 Each Reset Alone
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset acts on its own domain alone. The other domain keeps its state,
+and a handshake in flight is abandoned on both sides. After either reset the
+two domains return to step, so that the ``clk`` copy equals the APB registers
+and the status reads follow the ``clk`` domain, and no partial copy is
+applied. The effect of each reset is given below.
+
+======================  ====================================  ====================================
+Item                    rst_n alone                           presetn alone
+======================  ====================================  ====================================
+APB registers           kept, writes accepted                 defaults, then copied to clk
+APB transfers           completed normally                    none, pready 0
+Status reads            the last copied values                0 until the first copy lands
+clk configuration       reset values, full copy requested     kept until the defaults land, then
+                        when rst_n ends                       enable falls and the flush runs
+Counters, flags,        cleared                               kept
+turns, tracker, queue
+Partitions              zero sweep of the 512 addresses of    kept
+                        each bank, ready 0 until it ends
+Strip input             closed until ready and the copy       open until the defaults land
+                        has landed
+Cells in flight         lost, cell_valid 0                    emitted
+History SRAMs           kept, unused before two turns         kept
+======================  ====================================  ====================================
+
+9.3 First Cycle After a Reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``presetn`` the first access phase with ``apb_pready`` 1 completes
+normally. A write in that cycle starts its copy after the copy of the
+defaults, so the ``clk`` domain ends with the written value.
+
+After ``rst_n`` an encoder sample in the first cycle after the top leaves
+reset is captured and counts for the turn detection. No strip can use it
+before the zero sweep ends, so it is discarded and counted in STALE. A start
+in that cycle is ignored and not counted, because the strip input is closed.
+
+9.4 Minimum Lengths
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles and ``presetn`` for at
+least 4 ``pclk`` periods, so that the other domain sees the handshake levels
+of the reset domain return to their reset values.
+
+10. End of Scan
+---------------
+
+When the ``clk`` copy of CTRL.enable falls, STATUS.flush_busy rises and the
+top waits 12 cycles for the accepted strips to reach the grid, and until every
+partition is ready. It then sends ``bc.flush``. Each partition reads all 2048
+(bank, address) pairs one per cycle, emits every nonzero cell and clears it.
+The coordinates of a cell are those congruent to its bank and address that
+lie nearest the position of the latest strip (``pos_x``, ``pos_y``). With
+X0 = floor(pos_x) - 32, Y0 = floor(pos_y) - 16, and the cell's residues mx =
+2 address[4:0] + bank[0] and my = 2 address[8:5] + bank[1], the cell is
+emitted at x = X0 + ((mx - X0) mod 64) and y = Y0 + ((my - Y0) mod 32), both
+modulo 65,536. A partition's ``busy`` stays 1 until its sweep has read the
+last pair and its output queue is empty.
+
+No strip is accepted while flush_busy is 1, even if CTRL.enable is 1 again.
+When flush_busy reads 0, every cell of the sweep has left the ``cell_``
+ports. A cell lying outside the 64 x 32 window would appear at the aliased
+coordinates. The drain leaves no such cell when the scan keeps within the
+limits of section 13.4. Every fall of the ``clk`` copy of enable starts a
+flush, including the one caused by ``presetn``.
+
+11. Requests That Meet
+----------------------
+
+Where two requests can meet on one address or resource, the outcome is given
+in the following table.
+
+===============  ================================  ==================================================
+Resource         Requests                          Outcome
+===============  ================================  ==================================================
+Bank cell        read with one or two writes to    Both are forwarded by address, newest first,
+                 the same cell pending             so every update adds to the latest value.
+Bank cell        two pending writes                The newer wins. It already contains the older.
+Bank cell        pixel update and drain clear      Slot order. The drain sees every update of
+                                                   earlier slots, a later update adds to zero.
+Bank cell        update and end-of-scan read       Cannot meet, no strip is accepted during the flush.
+Bank cell        drain and zero sweep              Drains during the sweep are dropped.
+Bank port A      pixel reads and drain read        One per cycle by slot. The four cells of a pixel,
+                                                   and of a drain block, lie in four banks.
+History word     read and write of one bin         Read once and held on entering the bin, then the
+                                                   first strip writes its half. Later strips of the
+                                                   bin use the held copy.
+History word     the two bins of one word          The second bin reads the word afresh and uses its
+                                                   own half only.
+Position queue   arrival and removal in a cycle    Removals first, then the arrival is judged.
+Position queue   two entries inside the window     The older is taken, the younger ages out.
+Strip checks     new first inside a strip          Abort, then a spacing drop, DROPPED counts two.
+Configuration    write while a copy is in flight   A second copy follows, the last write always lands.
+Configuration    copy landing and strip in flight  The strip keeps its values (section 8.4).
+STATUS flag      clear landing and a set in the    Set wins.
+                 same cycle or later
+saturated flag   bc.clear and a saturation in      Set wins.
+                 the same cycle
+Counter          several events in one cycle       Each is counted, the counter holds at 0xFFFF.
+APB              transfer during presetn           pready is 0, no transfer.
+APB              transfer during rst_n alone       Accepted, writes land after rst_n ends.
+Output queue     drain block and flush sweep       Cannot meet, the drain stops during the sweep.
+Output queue     four cells of one drain block     Enter together, leave one per cycle, order free.
+Peak window      wrap inside an open window        Closes a turn without correlated strips, no update.
+Flush            fall of enable in the zero sweep  The flush waits until every partition is ready.
+Flush            rise of enable during the flush   No strip until flush_busy falls.
+===============  ================================  ==================================================
+
+12. Scan and Test
+-----------------
+
+The modes are set by ``test_mode`` and ``scan_en`` as listed below. Both
+clocks run at 25 MHz in shift mode.
+
+==========  =========  =======  ==================================================
+Mode        test_mode  scan_en  Behaviour
+==========  =========  =======  ==================================================
+func        0          0        normal operation
+shift       1          1        chains shift, SRAM enables (MEN) held low,
+                                clock gates open, reset synchronizers bypassed
+capture     1          0        one functional edge, reset synchronizers bypassed
+==========  =========  =======  ==================================================
+
+Holding MEN low keeps shifting from writing the SRAMs. Because the partitions
+take ``rst_n`` from the port in test mode, shifting the reset pipeline cannot
+reset them. Both resets are needed after scan before functional use.
+
+The top's seven chains are listed below. Each partition has four chains
+from ``scan_in[3:0]`` on its west edge to ``scan_out[3:0]`` on its east edge.
+In the RTL ``scan_out`` is tied to 0, and the chains are inserted in the flow.
+
+=====  ================================================================
+Chain  Content
+=====  ================================================================
+0..3   top clk flops, then chain c of u_chan0, u_chan1, u_chan2, u_chan3
+4..5   further top clk flops
+6      pclk flops
+=====  ================================================================
+
+13. Arithmetic
+--------------
+
+13.1 Conventions
+~~~~~~~~~~~~~~~~
+
+The reference model and the RTL follow this section bit for bit. ``>>>`` is
+an arithmetic shift to the right, which floors, and ``>>`` a logical shift of
+an unsigned value. Products are exact, and every sum wraps at its stated
+width. signed(v) is v read as a two's complement number of its width.
+
+13.2 Spiral Radius
+~~~~~~~~~~~~~~~~~~
+
+For a sample captured with turn count ``turns`` (section 6.1) and correction
+c in force::
+
+   r16    = (R0 << 8) + PITCH * turns + c          signed 40 bits, 16 fraction bits
+   radius = (r16 >>> 8) mod 2^24                   unsigned 16.8
+
+13.3 CORDIC
+~~~~~~~~~~~
+
+The CORDIC runs in rotation mode for 22 iterations with one angle path shared
+by three data paths. With a = ``enc_angle``::
+
+   qd = ((a + 2^19) >> 20) mod 4
+   z  = signed(a[19:0]) * 16                       27 bits, units of 2^-26 turn
+
+The angle constants are T_i = round(atan(2^-i) / (2 pi) * 2^26), from T_0 =
+8388608 to T_21 = 5. The gain constant is KINV = 10188013, which is 2^24
+times the product of 1 / sqrt(1 + 2^-2i) over i = 0 to 21 (10,188,013.66),
+truncated.
+
+The three paths start with y = 0 and the following x::
+
+   radius path  x = (radius * KINV) >> 16          signed 42 bits, 16 fraction bits
+   step path    x = (PIXEL_STEP * KINV) >> 12      signed 26 bits, 22 fraction bits
+   unit path    x = KINV >> 2 = 2547003            signed 26 bits, 22 fraction bits
+
+Iteration i, for i = 0 to 21, applies to all three paths at their own width::
+
+   if z >= 0:  x' = x - (y >>> i)   y' = y + (x >>> i)   z' = z - T_i
+   else:       x' = x + (y >>> i)   y' = y - (x >>> i)   z' = z + T_i
+
+After iteration 21 the quadrant maps (x, y) to (x, y), (-y, x), (-x, -y) or
+(y, -x) for qd = 0, 1, 2 or 3, giving (Xr, Yr), (Xs, Ys) and (Xe, Ye). The
+results are::
+
+   pos_x  = (CENTER_X + ((Xr + 2^7) >>> 8)) mod 2^24
+   pos_y  = (CENTER_Y + ((Yr + 2^7) >>> 8)) mod 2^24
+   step_x = (Xs + 2^11) >>> 12                     s1.10
+   step_y = (Ys + 2^11) >>> 12
+   e_x    = (Xe + 2^11) >>> 12                     s1.10
+   e_y    = (Ye + 2^11) >>> 12
+
+13.4 Trailing Point and Overspeed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain index u_idx is 0 after ``rst_n`` and advances by one, modulo 6,
+with every accepted strip, aborted strips included. With S = PIXEL_STEP and
+D = signed(DRAIN_LAG) at the strip's first pixel::
+
+   u_q10   = {-1024, 0, S, 2S, 3S, 3S + 1024}[u_idx]
+   drain_x = (pos_x + ((u_q10 * e_x) >>> 12) + ((D * step_y) >>> 4)) mod 2^24
+   drain_y = (pos_y + ((u_q10 * e_y) >>> 12) - ((D * step_x) >>> 4)) mod 2^24
+
+For every accepted strip other than the first after ``rst_n`` and the first
+after a rise of enable, ddx = signed(pos_x - prev_pos_x) and ddy likewise, as
+24-bit values, with prev_pos the position of the previous accepted strip.
+overspeed is set when abs(ddx) >= 256, abs(ddy) >= 256 or ddx^2 + ddy^2 > 1820
+(1/6 cell is 42.7 in units of 2^-8 cell, and 42.7^2 = 1820).
+
+The drain reads every updated cell and no live cell while the advance stays
+within 1/6 cell per strip, D x S / 1024 lies between 3 and 8 cells, D has the
+sign of the rotation sense and the radius is at least 64 cells.
+
+13.5 Pixel Split and Bank Update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pixel k of a strip, with step_x and step_y sign-extended::
+
+   x  = (pos_x + ((k * step_x) >>> 2)) mod 2^24    ix = x[23:8]   fx = x[7:5]
+   y  = (pos_y + ((k * step_y) >>> 2)) mod 2^24    iy = y[23:8]   fy = y[7:5]
+
+The four weights sum to 64::
+
+   w(ix, iy)     = (8 - fx) (8 - fy)      w(ix + 1, iy)     = fx (8 - fy)
+   w(ix, iy + 1) = (8 - fx) fy            w(ix + 1, iy + 1) = fx fy
+
+Cell (cx, cy) lives in bank {cy[0], cx[0]} at address {cy[4:1], cx[5:1]}, so
+the four banks hold a 64 x 32 window of the grid that wraps. An update with
+pixel value p and weight w computes::
+
+   sum' = sum + ((p * w) >> 4)
+   wgt' = wgt + w
+
+If sum' > 2^20 - 1 or wgt' > 4095, the cell is written back unchanged and the
+partition's saturated flag is set. An update with w = 0 writes the cell back
+unchanged. A drain or end-of-scan read writes 0.
+
+13.6 Correlator
+~~~~~~~~~~~~~~~
+
+The correlator sample k of a complete strip is::
+
+   n_k = ((p_0k + p_1k + p_2k + p_3k) >> 6) - 128      signed 8 bits, p_ck pixel k of channel c
+
+The strip's bin is ``enc_angle[21:11]`` of its sample. The bin selects
+history SRAM bin[10], address bin[9:1] and half bin[0], which occupies bits
+32 half + 31 to 32 half of the 64-bit word, with sample k in bits 8k+7 to 8k
+of the half. A complete strip whose bin differs from the previous complete
+strip's (or the first since a restart) reads the word once, holds its half as
+o_0 to o_3, and writes n_0 to n_3 into that half with the bit mask.
+
+A restart happens at ``rst_n`` and at each rise of the ``clk`` copy of
+enable. It clears the accumulators and the count of correlated strips, forgets
+the previous bin, cancels an open peak window, and sets the scan turn count
+(wraps since the restart) to 0. A complete strip is correlated when, in the
+cycle in which its pixel 3 is on ``pix_``, the scan turn count is at least 2,
+no peak window is open, and fewer than 65,535 strips have been correlated in
+the turn. With ``MAC_COLUMNS`` below 7 a strip that finds the MAC row still
+busy with the previous strip is skipped as well. Correlation uses the held
+half of the strip's bin.
+
+For lag l = -8 to 7 (1/8 pixel) and j = 0, 1::
+
+   P8 = 8 (2 + j) + l      b = P8 >> 3      f = P8 & 7
+   formed when b <= 3 and (f = 0 or b + 1 <= 3)
+   m_j(l) = ((8 - f) o_b + f o_(b+1) + 4) >>> 3    signed 8 bits, no o_(b+1) term when f = 0
+
+For every lag, both products are added when m_1(l) is formed, and the single
+product is doubled otherwise::
+
+   S(l) += n_0 m_0(l) + n_1 m_1(l)        or   S(l) += 2 n_0 m_0(l)
+   E(l) += m_0(l)^2 + m_1(l)^2            or   E(l) += 2 m_0(l)^2
+
+S is signed 32 bits and E unsigned 32 bits. One strip adds at most 2 x 128^2
+= 32,768 to a lag, and 65,535 x 32,768 < 2^31, so no sum wraps.
+
+13.7 Peak
+~~~~~~~~~
+
+A wrap sample on ``enc_`` in cycle w closes the turn and opens a peak window
+from cycle w to cycle w + 127. Strips whose pixel 3 is on ``pix_`` before
+cycle w belong to the closed turn, and strips inside the window are not
+correlated, though they write the history. In cycle w + 128, if the closed
+turn has at least one correlated strip and at least one lag with E(l) > 0,
+the best lag L is found, PEAK[4:0] takes L, and the tracker updates if
+tracking is allowed. The accumulators and the count of correlated strips then
+clear in any case.
+
+Lag a beats lag b when S_a abs(S_a) E_b > S_b abs(S_b) E_a, compared
+exactly. A lag with E = 0 loses to every lag with E > 0. On a tie the lag
+with the smaller abs(l) wins, and then the negative one.
+
+13.8 Tracker
+~~~~~~~~~~~~
+
+Tracking is allowed when track_enable is 1, the turn count since ``rst_n`` is
+at least 2, and radius >= TRACK_RADIUS << 8, with the radius in force in the
+update cycle. M, c and rate are signed 40 bits with 16 fraction bits and are 0
+after ``rst_n``. In cycle w + 128, with a peak L and tracking allowed::
+
+   M    = M + ((L * PIXEL_STEP) << 3)
+   cp   = c + rate
+   res  = M - cp
+   c    = cp + ((ALPHA * res) >>> 16)
+   rate = rate + ((BETA * res) >>> 16)
+
+Samples captured in cycle w + 128 or later use the new c. CORRECTION reads
+bits 23:0 of c >>> 8, and RATE reads bits 23:0 of rate.

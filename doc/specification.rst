@@ -1,0 +1,471 @@
+..
+   ============================================================================
+   specification.rst
+   Architecture, floorplan and clocking of the aligner block
+   ============================================================================
+
+Tiang-TDA Specification
+=======================
+
+Tiang-TDA is the thermal-drift-tracking TDI aligner of the detection ASIC,
+built in IHP SG13G2 for a 117.5 MHz main clock (8.51 ns). Four collection
+channels each deliver a radial strip of four pixels every five cycles. The
+top level ``tda_top`` computes each strip's grid position from the encoder
+angle and the tracked spiral radius, and four instances of one hardened
+partition ``tda_chan`` accumulate the channels onto the grid and emit the
+finished cells. A correlator in the top compares each revolution with the
+previous one and steers the radius. The ports, registers and exact arithmetic
+are given in the document "Tiang-TDA Interface".
+
+1. Design
+---------
+
+1.1 Units
+~~~~~~~~~
+
+The units of both levels are listed below in the order of the data flow.
+
+=====================  ========  ===========================================================
+Unit                   Level     Function
+=====================  ========  ===========================================================
+Encoder front end      top       captures samples, counts turns
+Spiral unit            top       radius = R0 + PITCH x turns + correction
+CORDIC                 top       22 micro-rotations, two per stage, three data paths
+Position queue         top       8 entries with age, matched to strips by READOUT_DELAY
+Strip checks           top       channel agreement, strip length and spacing, abort
+Broadcast register     top       position, step and trailing point per strip
+Drain point unit       top       six trailing points, overspeed check
+Correlator             top       channel sum, history SRAMs, MAC row, peak finder
+Tracker                top       alpha-beta filter on the measured radius offset
+APB registers          top       pclk domain, configuration and status copies
+Lane registers         chan      one register stage per lane at the west edge
+Pixel position         chan      position + k x step
+Splitter               chan      cell and bilinear weights, bank addresses
+Bank engines           chan      one per bank SRAM, read, forward, add, write
+Drain and flush        chan      drain cycle, end-of-scan sweep, zero sweep
+Output queue           chan      4 cells, one per cycle
+=====================  ========  ===========================================================
+
+The planned size is 17,000 cells in the top's own logic and 16,000 in each
+partition, about 81,000 placed cells with 33,000 unique. The correlator's
+``MAC_COLUMNS`` moves the top's size most. It is planned at 8 and accepted
+from 4 to 12, and the first synthesis count decides it (see the run records).
+
+1.2 Throughput
+~~~~~~~~~~~~~~
+
+A strip every five cycles on every channel is the full rate, 23.5 million
+strips per second per channel. The sustained workload of the testbench offers
+that rate and counts the strips whose updates all reached the grid, which must
+be at least 200 per 1,000 cycles. Every unit is built to take one strip per
+five cycles without stalling, and no unit has back-pressure.
+
+2. Data Flow
+------------
+
+2.1 Position Path
+~~~~~~~~~~~~~~~~~
+
+Each encoder sample leads its strip by at least 15 cycles (READOUT_DELAY of 16
+less the matching tolerance of one cycle), while the CORDIC needs at most 12
+cycles from ``enc_valid`` to the position queue. The position is therefore
+ready before the strip's first pixel, and the CORDIC latency stays out of the
+pixel latency. The angle is 22 bits wide so that one angle step, 2 pi / 2^22 =
+1.5e-6 rad, moves a point at the largest radius of 32,768 cells by 0.049 cell,
+below 1/20 cell. Each queue entry carries its capture time, so that an extra
+or a missing sample cannot shift later strips (design review, DR-11). With
+samples five cycles apart and at least 11 cycles in the CORDIC, the queue
+holds at most (41 - 11) / 5 + 1 = 7 entries.
+
+2.2 Partition Pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions are chained. Each registers every lane once at its west edge
+and passes it on from its east edge, so that no top-level net crosses a
+partition and every boundary is a short registered hop across a 40 um
+channel. Pixel data and the broadcast word travel together, and every
+partition sees its pixel in the slot that describes it.
+
+The pixel latency is counted from the cycle in which a pixel is on
+``pix_data`` to the clock edge of its last bank write. The count for the
+farthest partition is given in the following table.
+
+==========================================  ======  ====================
+Stage                                       Edges   Cumulative (u_chan3)
+==========================================  ======  ====================
+Top input register                          1       1
+Top strip register, position attached       1       2
+Lane register in u_chan0 to u_chan3         1 each  6
+Pixel position                              1       7
+Bilinear split, bank addresses              1       8
+Read issued on port A, product started      1       9
+Read data registered, product registered    1       10
+Add and write on port B                     1       11
+==========================================  ======  ====================
+
+The limit is 12 cycles, because the downstream defect detector's alignment
+buffer is sized for it. ``u_chan3`` keeps one cycle of margin and ``u_chan0``
+four.
+
+2.3 Bank Engine
+~~~~~~~~~~~~~~~
+
+The four neighbor cells of a pixel fall into the four banks, selected by the
+parities of the cell's row and column, so every bank takes at most one update
+per cycle. Each bank engine sits beside its SRAM's pin edge. It reads the
+cell on port A, registers the read data at the SRAM pins, adds (pixel x
+weight) >> 4 to the intensity and the weight to the weight field, and writes
+the sum on port B. A read misses the writes made at its own edge and at the
+next one, so the engine forwards both pending writes by address compare,
+newest first. The loop from the forward register through the add back to the
+write port is one cycle by architecture. Drain clears are forwarded in the
+same way as writes of zero. The two fields saturate together, so that the
+mean of a saturated cell stays exact (DR-14).
+
+The forwarding, clearing and abort rules were modelled in Murphi before the
+bank engine's RTL, cycle by cycle, and ``make model`` runs the model outside
+CI. The model has two addresses, two-bit fields that reach saturation within a
+few updates, and a forward depth of two. It leaves out the multiplier, the
+bank selection, the output queue and the end-of-scan sweep. It fixes three
+points, which the RTL follows. An abort cancels the open strip's updates in
+the read and add stages. Drains that fall in the zero sweep are
+dropped. The array keeps its contents through reset, and the zero sweep
+clears it.
+
+2.4 Memory Capacity
+~~~~~~~~~~~~~~~~~~~
+
+The four banks hold 2048 cells, a 64 x 32 window of the grid that wraps.
+Live cells lie between the strip and its trailing point. Radially they span
+the strip (at most 3 cells) with one cell of footprint on each side, and
+tangentially the trailing lag of at most 8 cells with a cell at each end, so
+their region is at most 5 x 10 cells and no axis spans more than 11.2 cells.
+That is well inside the 32-cell period of the window's short axis, so live
+cells never alias. The output queue holds four cells because a drain block
+yields at most four cells once in five cycles.
+
+3. Drain Scheme and Limits
+--------------------------
+
+Frame cycle 4 of every strip frame reads the 2 x 2 block of cells at a
+trailing point q behind the strip, emits the nonzero cells and clears them.
+The point is q = p + u e - D (-dy, dx), with p the strip position, e the unit
+radial vector, (dx, dy) the step and D the drain lag. The radial offset u
+steps through six values on successive strips (one cell inside pixel 0's
+path, the paths of pixels 0 to 3, one cell outside pixel 3's), which lie at
+most one cell apart because the step is at most one cell (DR-1).
+
+The scan may advance at most 1/6 cell per strip. Each trailing point comes
+round once in six strips. A drain block reads cell X for any q within a span
+of two cells on each axis, while a pixel gives X weight over a span of just
+under two cells. Successive visits of one trailing point must therefore lie
+at most one cell apart along the track, or the block can step over a cell,
+and six strips at 1/6 cell make exactly that one cell. The top sets the
+sticky overspeed flag when the advance between accepted strips exceeds the
+limit.
+
+The trailing lag D x S, with S the step magnitude, must lie between 3 and 8
+cells. The lower bound keeps live cells out of the drain. The block reaches
+one cell ahead of q and a pixel's weights reach one cell behind it, so two cells separate them at the least, and one
+more cell covers the rounding of q and its distance from the arc. The upper
+bound keeps q near the arc, because q is placed on the tangent. At a
+distance d behind the strip the tangent leaves a circle of radius r by about
+d^2 / (2 r). Holding that to half a cell at the smallest radius of 64 cells
+gives d^2 <= 64, so d <= 8 cells (DR-2). With the reset values (S = 1.0
+cell, D = 4.0) the lag is 4 cells.
+
+The reference model must sweep direction, phase, step, advance and radius
+correction and show that no updated cell is missed and no live cell is
+drained. Should that sweep find a missed cell, the drain changes to a small
+queue per bank of newly written cells, each drained once it lies two cells
+behind the strip.
+
+At the end of a scan the flush sweep reads all 2048 (bank, address) pairs
+one per cycle, 17.4 us at 117.5 MHz, and gives every remaining cell the
+coordinates nearest the last strip position.
+
+4. Correlator and Tracker
+-------------------------
+
+4.1 History
+~~~~~~~~~~~
+
+The top sums each strip's four channels per pixel and converts the sum to a
+signed 8-bit sample. The history holds one strip per angle bin, 2048 bins per
+turn, in two 512 x 64 single-port SRAMs with two bins to a word, written with
+the bit mask. At most radii several strips fall into one bin. The word is
+read once when a strip enters a new bin and held, the bin's first strip is
+written into its half, and every strip of the bin is correlated against the
+held copy, which is the previous turn's strip (DR-3). A single-port SRAM
+suffices because each bin costs one read and one write.
+
+4.2 Lowering to a Matrix Product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outer half of the old strip overlaps the inner half of the new one. The
+correlation slides the two new samples (pixels 0 and 1) along the old strip
+at 16 lags of 1/8 pixel, from -8/8 to +7/8 around the nominal overlap (DR-4).
+The reference document "Lab 5: Systolic Array with im2col for Convolution",
+section "im2col for Convolution", turns a sliding window into a matrix
+product by copying each window position out as one line of a matrix. Here
+each lag is one window position. Its two old samples, interpolated at the
+lag, form one row of a 16 x 2 matrix, and the product of that matrix with
+the two new samples gives the 16 correlation sums. An entry whose old
+position falls outside the four stored samples is not formed, and a lag with
+one product counts it twice, so that every lag sums the same number of
+products. The energy of the interpolated old samples is summed per lag in the
+same pass, so that the peak can be normalized.
+
+The product runs on a systolic row of ``MAC_COLUMNS`` columns. Each column
+multiplies a signed 8-bit matrix entry by its new sample and squares the
+entry, and it adds both into the lag's 32-bit accumulators. The signed 8-bit
+operands and 32-bit accumulators follow the same reference document, section
+"Integrate Systolic Array to CFU Playground and Run Matmul". The 32 products
+of a strip are tiled over the columns as in its section "Get Everything
+Together". The resulting rate is given in the following table.
+
+===========  =================  ==========================================
+MAC_COLUMNS  Cycles per strip   Strips correlated at full rate
+===========  =================  ==========================================
+4            8                  every other strip
+8            4                  every strip
+12           3                  every strip
+===========  =================  ==========================================
+
+One strip adds at most 2 x 128^2 = 32,768 to a lag. Accumulation therefore
+stops for the rest of a turn after 65,535 correlated strips, because 65,535 x
+32,768 is below 2^31 (DR-13).
+
+4.3 Peak and Tracker
+~~~~~~~~~~~~~~~~~~~~
+
+At each wrap of the angle the turn closes and a peak window of 128 cycles
+opens. The peak finder picks the lag with the largest S / sqrt(E) by exact
+cross multiplication, one pair of lags at a time. Its 15 comparisons of 96-bit
+products at up to eight cycles each, and the tracker update, fit in the
+window. Strips inside the window are not correlated. That loses about 26
+strips per turn, against at least 2,400 strips in a turn at the smallest
+radius of 64 cells and the advance limit of 1/6 cell (2 pi x 64 x 6).
+
+The alpha-beta tracker converts the peak lag to cells, accumulates it into a
+measured radius offset, and updates the correction and its rate with the APB
+gains ALPHA and BETA. Correlation starts two turns after a restart, so that a
+full turn of history stands behind it. The tracker holds below TRACK_RADIUS,
+which software sets to the radius at which every bin receives a strip in each
+turn (2048 strips per turn, so about 54 cells at 1/6 cell per strip).
+
+5. Memories
+-----------
+
+The design holds 18 SRAMs of the kit, listed below. Each is reached through a
+wrapper that ties ``A_DLY`` and ``B_DLY`` to 1, holds the BIST inputs off and
+holds MEN low while ``scan_en`` is 1.
+
+========  ===============================  =====  ==================  ===================
+Use       Macro                            Count  Size (um)           Ports
+========  ===============================  =====  ==================  ===================
+Bank      RM_IHPSG13_2P_512x32_c2_bm_bist  16     685.49 x 219.77     A read, B write
+History   RM_IHPSG13_1P_512x64_c2_bm_bist  2      784.48 x 191.34     one, bit mask
+========  ===============================  =====  ==================  ===================
+
+Four bank SRAMs sit in each partition and both history SRAMs in the top. The
+slow-corner clock-to-output is 6.6 ns, so read data is registered in the first
+cells beside the pins, and an SRAM is never clocked later than its read-data
+registers. Address and data hold times reach 1.0 ns at the slow corner and
+need hold repair. Timing figures that rest on the SRAM's abstract or
+typical-only model are marked as estimates.
+
+6. Floorplan
+------------
+
+6.1 Partition
+~~~~~~~~~~~~~
+
+The two north SRAMs sit on the partition's north edge with their pins facing
+south (R0), and the two south SRAMs on the south edge facing north (MX), each
+pair flush with the west and east core edges. Every SRAM pin edge therefore
+faces one logic band across the full width. Each bank engine sits in its
+SRAM's quadrant of the band, the lane registers run along the band with
+inputs at the west edge, and the lane pins are on Metal3 and Metal5 on the
+west and east edges within the band. ``clk``, ``rst_n``, ``scan_en`` and
+``test_mode`` are on the south edge in the gap between the south SRAMs.
+
+The width is set by the two SRAMs of a row. Two macros of 685.49 um with 40 um
+for their halos and the gap between them need 1,411 um, so the core cannot be
+narrower. Utilization is counted as standard cells and macros over the core
+area at global placement, as OpenROAD reports it, and starts at 52%. The four
+macros cover 4 x 685.49 x 219.77 = 602,600 um2, so the core height is::
+
+   H = (A_cells + 602,600 um2) / (0.52 x W)
+
+with A_cells the standard-cell area of the first synthesis (DR-9). The aspect
+is then checked against 1:1.4. At 1:1.4 a 1,411 um core is 1,008 um high,
+which holds 136,900 um2 of standard cells at 52%. The planned core of 1,440 x
+1,030 um holds 168,700 um2. The outline taken from the first synthesis is
+recorded in the run records. At 1,008 um the band between the two macro rows
+is 1,008 - 2 x 219.77 = 568 um high, less the macro halos. The east edge
+carries 437 lane and scan pins (36 + 128 + 260 + 9 + 4), which spread over
+two layers along more than 500 um of band give each pin more than 2 um of
+edge.
+
+6.2 Top
+~~~~~~~
+
+The partitions stand in a row from west to east with 40 um channels, north of
+a south strip of about 80 um that carries the clock trunk. The top's own
+logic, the history SRAMs and the CORDIC fill a west region about 1,050 um
+wide. The history SRAMs (784.48 um wide) sit on its north edge (R0) and south
+edge (MX) toward its east side, which leaves the southwest corner free for the
+clock, reset, encoder, APB and scan-in pins. The pixel pins are on the west
+edge, the cell pins on the east edge beside ``u_chan3``, and the scan-out pins
+on the south edge at the east end.
+
+With the planned partition outline of 1,440 x 1,030 um, the row needs 1,050 +
+4 x 1,440 + 4 x 40 = 6,970 um, counting the channel between the west region
+and ``u_chan0``. The die of about 7,050 x 1,150 um leaves about 40 um at the
+west and east ends and, above the 1,030 um partitions and the 80 um strip,
+about 20 um at the north and south edges. The die follows the partition
+outline of the first synthesis.
+
+7. Power
+--------
+
+Signals use Metal1 to Metal5. The partition grid uses Metal5 straps, which
+also cross each SRAM's Metal4 supply pins in a macro grid, and TopMetal1
+straps, with the partition's supply pins on TopMetal1. The top adds TopMetal2,
+joined to the partitions' TopMetal1 pins. ``VDDARRAY!`` is tied to VDD. The
+SRAM strips block Metal1 to Metal4, so the accumulate loop and the position
+broadcast cross the macros on Metal5, and the grid's Metal5 straps over the
+macros must leave routing tracks for them.
+
+The static IR drop of the two levels adds, so the limit of 3% per rail is
+shared as 1.5% inside the partition and 1.5% in the top.
+
+8. Clocking
+-----------
+
+8.1 Structure
+~~~~~~~~~~~~~
+
+The clock enters at the southwest corner. The top's tree runs a trunk along
+the south strip and taps each partition's ``clk`` pin, with the taps balanced
+to each other. The partition pins and the top's own sinks are not balanced to
+each other directly. The top balances its registers and the history SRAMs to
+the partition pin arrival plus the partition's mean internal insertion, read
+from the partition's timing view, so that the registers of both levels arrive
+together (DR-8). The top's own tree leaves the trunk close to the tap of
+``u_chan0``, so that the branches not shared across the boundary between the
+top and ``u_chan0`` stay short.
+
+8.2 Insertion and Skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion limit of 5.1 ns and the skew limit of 0.7 ns hold across both
+levels. They are shared as given in the following table, all at the slow
+corner.
+
+=================================================  ========  ========
+Item                                               Budget    Limit
+=================================================  ========  ========
+Top tree, clock port to each partition clk pin     2.9 ns
+Partition tree, clk pin to any register or SRAM    1.7 ns
+Top tree, clock port to any top register or SRAM   4.6 ns
+Total insertion                                    4.6 ns    5.1 ns
+Spread of the mean arrival, partitions and top     0.2 ns
+Skew inside a partition                            0.3 ns
+Skew across both levels                            0.5 ns    0.7 ns
+=================================================  ========  ========
+
+The insertion is 2.9 + 1.7 = 4.6 ns, which leaves 0.5 ns, about twice the 5%
+variation of 0.23 ns on the whole path. The skew is the spread of 0.2 ns plus
+the 0.3 ns inside a partition, 0.5 ns, which leaves 0.2 ns.
+
+8.3 Partition Hops
+~~~~~~~~~~~~~~~~~~
+
+A partition output is valid at most 3.0 ns after the mean clock and changes
+at least 0.6 ns after it. An input must meet setup when it arrives 5.0 ns
+after the mean clock and hold when it changes 0.1 ns after it. The lane
+registers sit at the west edge, so every output crosses the band before it
+leaves, and that path provides the 0.6 ns (DR-10). The unshared branches of
+the top's tree to two neighboring partitions are about 2.45 ns each at the
+slow corner, so 5% variation on both costs about 0.25 ns at the slow corner
+and 0.11 ns at the fast corner. The hop margins are derived in the following
+table.
+
+=================================================  ========  ========
+Term                                               Slow      Fast
+=================================================  ========  ========
+Sender output changes after its mean clock         0.60 ns   0.60 ns
+Spread of the mean arrival                         -0.20 ns  -0.20 ns
+Variation on the unshared branches                 -0.25 ns  -0.11 ns
+Receiver hold requirement                          -0.10 ns  -0.10 ns
+Hold margin                                        0.05 ns   0.19 ns
+=================================================  ========  ========
+
+For setup, the receiver's 5.0 ns less the sender's 3.0 ns, the spread and the
+variation leave 5.0 - 3.0 - 0.2 - 0.25 = 1.55 ns at the slow corner. The
+``cell_`` outputs leave ``u_chan3`` at most 3.0 ns after its mean clock, while
+the output budget allows 8.51 - 3.8 - 0.25 = 4.46 ns, so 1.26 ns remain after
+the spread for the wire to the east pins. Flat timing of both levels with
+extracted parasitics is run by the project's own script, and it checks every
+hop in both directions (lanes east, status west) at both corners.
+
+8.4 Clock Domains
+~~~~~~~~~~~~~~~~~
+
+Configuration is copied from ``pclk`` to ``clk`` and status back by toggle
+request and acknowledge handshakes with two-flop synchronizers and a held data
+bus. One round trip takes at most three ``pclk`` edges and four ``clk``
+edges, 3 x 20 + 4 x 8.51 = 94 ns or 4.7 ``pclk`` periods. A configuration
+write waits for at most one copy in flight and then lands within about ten
+periods. A status snapshot is at most three ``pclk`` edges old when it lands
+and is replaced within one round trip, about 7.7 periods in all. The
+interface bound of 16 ``pclk`` periods for both leaves a margin of about two.
+
+Each reset acts on its own domain alone (DR-6). ``rst_n`` must last 16
+``clk`` cycles (136 ns). That covers the two-edge reset synchronizer and the
+reset pipeline to the partitions, and it gives the ``pclk`` side more than six
+edges to see the handshake levels return to their reset values, where its
+synchronizers need three. ``presetn`` must last 4 ``pclk`` periods (80 ns),
+which covers its synchronizer and gives the ``clk`` side more than nine edges
+for the same purpose. The main reset is synchronized once in the top and
+reaches every partition through a pipeline of equal depth, so that all
+partitions leave reset on the same edge. Its pipeline registers sit on scan
+chains, so in test mode the partitions take ``rst_n`` from the port (DR-7).
+
+When flush_busy reads 0 every cell of the sweep has left the ports. The busy
+bit of ``u_chan0`` needs at least two ``clk`` edges to reach the top and one
+``pclk`` period in the synchronizer, 37 ns in all, while its last cell crosses
+the three later partitions in 3 x 8.51 = 25.5 ns.
+
+9. Scan and Test
+----------------
+
+Scan flops replace every flop. Each partition has four balanced chains from
+``scan_in[3:0]`` on its west edge to ``scan_out[3:0]`` on its east edge, of
+about 450 flops each by the first estimate (DR-9). A lockup latch ends each
+partition chain segment, so that the skew between partitions cannot break the
+shift. The top strings chain c of the four partitions in series, after some
+of its own ``clk`` flops, into top chain c for c = 0 to 3. The top's other
+``clk`` flops form chains 4 and 5, and its ``pclk`` flops chain 6, so the top
+has seven scan inputs and outputs. The chain lengths follow the first
+synthesis and are recorded in the run records.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with
+``scan_en`` on the test enable. In ``shift`` mode ``test_mode`` and
+``scan_en`` are 1, both clocks run at 25 MHz, the reset synchronizers are
+bypassed and every SRAM holds MEN low. The scan shift simulation runs through
+every chain.
+
+10. ECO Provision
+-----------------
+
+A late change to the weight path is expected after sign-off. Pixels at
+full-scale code are saturated and will have to add neither intensity nor
+weight, which gates the update in the bank engines. The change lands as an
+ECO in the partition master with the outline, pins and top untouched. The
+bank engine's multiplier and weight inputs therefore sit beside each bank
+SRAM, and each bank engine has a group of spare cells (gates and one flop)
+placed beside its weight path from the first placement, so that the change
+needs only local routing.
