@@ -1,0 +1,29 @@
+# ============================================================================
+# cts_repair.tcl
+# Timing repair on the built clock tree
+# ============================================================================
+
+# Port budgets count from the mean clock arrival of the built tree, so the
+# constraints are read again in a session that knows the tree is there.
+set ::clock_tree_built 1
+source flow/common/setup.tcl
+flow_read_db $build_dir/5_1_cts.odb
+flow_read_constraints
+set_dont_use $kit_dont_use
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Figures after the tree
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $report_dir/cts_skew.rpt
+report_clock_min_period > $report_dir/cts_period.rpt
+flow_write_figures $report_dir/cts.txt "Clock tree figures" \
+  [concat [flow_area_figures] [flow_timing_figures]]
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 3 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -scene fast -sort_by_slack -group_path_count 5 -digits 3 > $report_dir/cts_hold.rpt
+
+write_db $build_dir/5_cts.odb

@@ -1,0 +1,100 @@
+# ============================================================================
+# synth.tcl
+# Yosys synthesis to the kit's cells
+# ============================================================================
+
+yosys -import
+source flow/common/kit.tcl
+set level $::env(LEVEL)
+source flow/$level/config.tcl
+set build_dir  build/$level
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# RTL file list
+# ----------------------------------------------------------------------------
+# The design file names the RTL once it exists. Until then the package and
+# every file in rtl/ are read, and elaboration keeps what the top needs.
+if {[file exists $design_json]} {
+  package require json
+  set handle [open $design_json]
+  set design [json::json2dict [read $handle]]
+  close $handle
+  set rtl_files [dict get $design files]
+} else {
+  set others [lsearch -all -inline -not -exact [lsort [glob rtl/*.sv]] rtl/tda_pkg.sv]
+  set rtl_files [list rtl/tda_pkg.sv {*}$others]
+}
+puts "RTL files: $rtl_files"
+
+# ----------------------------------------------------------------------------
+# Cells and macros as black boxes
+# ----------------------------------------------------------------------------
+set slow_libs [list $kit_cell_lib(slow)]
+foreach macro $design_macros {
+  lappend slow_libs [kit_macro_file lib $macro slow]
+}
+foreach lib $slow_libs {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+set blackboxes {}
+foreach macro $design_macros {
+  lappend blackboxes --blackboxed-module $macro
+}
+read_slang -D SYNTHESIS --ignore-assertions --top $design_name {*}$blackboxes {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $design_name
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+synth -top $design_name -flatten -run :fine
+synth -top $design_name -noabc -extra-map $synth_adder_map -run fine:check
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Flip-flops are named after the register they hold, so that equivalence
+# checks and scan reports can match them to the RTL.
+splitnets
+yosys rename -wire t:*DFF*
+
+# ----------------------------------------------------------------------------
+# Technology mapping
+# ----------------------------------------------------------------------------
+set dont_use {}
+foreach cell $kit_dont_use {
+  lappend dont_use -dont_use $cell
+}
+
+techmap -map $kit_platform_dir/cells_latch.v
+dfflibmap -liberty $kit_cell_lib(slow) {*}$dont_use
+opt
+setundef -zero
+
+set constraints $build_dir/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell $kit_buffer"
+puts $handle "set_load $synth_abc_load_ff"
+close $handle
+
+abc -script $synth_abc_script -liberty $kit_cell_lib(slow) {*}$dont_use \
+  -constr $constraints -D $synth_period_ps
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
+insbuf -buf sg13g2_buf_1 A X
+
+# ----------------------------------------------------------------------------
+# Checks and netlist
+# ----------------------------------------------------------------------------
+tee -o $report_dir/synth_check.txt check -assert -mapped
+set stat_libs {}
+foreach lib $slow_libs {
+  lappend stat_libs -liberty $lib
+}
+tee -o $report_dir/synth_stat.txt stat {*}$stat_libs
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
