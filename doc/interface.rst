@@ -294,12 +294,14 @@ sample belongs to each strip and leads it by the sensor's readout delay of 16
 to 40 cycles, counted from the sample's cycle on ``enc_`` to the cycle of the
 strip's first pixel on ``pix_``.
 
-A sample whose angle is numerically below the previous sample's is a wrap. The
-turn count (16 bits, wrapping) counts wraps since ``rst_n``, and the wrap
-sample already uses the new count. The previous angle is 0 after ``rst_n``,
-so the first sample is never a wrap. Every sample counts for the wraps,
-including samples that are later dropped at a full queue. Samples are
-captured whether or not the strip input is open.
+A sample whose angle differs from the previous sample's by more than half a
+turn (2^21), in either direction, is a wrap. The turn count (16 bits,
+wrapping) counts wraps since ``rst_n``, and the wrap sample already uses the
+new count. The previous angle is 0 after ``rst_n``, so the first sample is
+never a wrap. Every sample counts for the wraps, including samples that are
+later dropped at a full queue. The scan turns in the sense given by the sign
+of DRAIN_LAG: the angle increases when DRAIN_LAG is 0 or positive and
+decreases when it is negative.
 
 6.2 Position Queue
 ~~~~~~~~~~~~~~~~~~
@@ -313,9 +315,14 @@ At a start that passes the agreement and spacing checks, the queue gives the
 strip its oldest entry whose age lies within READOUT_DELAY - 1 to
 READOUT_DELAY + 1, and removes it. If no entry matches, the strip is dropped
 and NO_POSITION counts one. An entry whose age exceeds READOUT_DELAY + 1 is
-discarded in that cycle and STALE counts one, whether or not the input is
-open. A sample that leaves the CORDIC while the queue holds 8 entries is
-dropped and OVERFLOW counts one.
+discarded in that cycle and STALE counts one. A sample that leaves the
+CORDIC while the queue holds 8 entries after the removals of that cycle is
+dropped and OVERFLOW counts one. Removals (age discards and the strip's own
+lookup) are applied before an arriving entry is pushed.
+
+Samples enter the queue only while the strip input is open (section 5.2).
+While it is closed the queue is empty and nothing is counted in STALE, so
+that the counter does not fill during idle time.
 
 An extra or a missing sample therefore costs at most one strip and never
 shifts later strips. Samples at least five cycles apart do not overflow the
@@ -641,8 +648,15 @@ width. signed(v) is v read as a two's complement number of its width.
 For a sample captured with turn count ``turns`` (section 6.1) and correction
 c in force::
 
-   r16    = (R0 << 8) + PITCH * turns + c          signed 40 bits, 16 fraction bits
-   radius = (r16 >>> 8) mod 2^24                   unsigned 16.8
+   f      = enc_angle                      when DRAIN_LAG >= 0
+   f      = (2^22 - 1) - enc_angle         when DRAIN_LAG < 0
+   r16    = (R0 << 8) + PITCH * turns + ((PITCH * f) >> 22) + c
+                                           signed 40 bits, 16 fraction bits
+   radius = (r16 >>> 8) mod 2^24           unsigned 16.8
+
+The angle term keeps the radius continuous across the wrap. A radius that
+stepped by PITCH at the wrap would move the trailing points outward by up to
+2 cells and strand the last cells of the old turn.
 
 13.3 CORDIC
 ~~~~~~~~~~~
@@ -791,8 +805,11 @@ after ``rst_n``. In cycle w + 128, with a peak L and tracking allowed::
    M    = M + ((L * PIXEL_STEP) << 3)
    cp   = c + rate
    res  = M - cp
-   c    = cp + ((ALPHA * res) >>> 16)
+   c    = c + clamp(cp + ((ALPHA * res) >>> 16) - c, -16384, 16384)
    rate = rate + ((BETA * res) >>> 16)
+
+The change of c in one update is held to 1/4 cell, because a larger jump of
+the radius can leave a cell behind the trailing points.
 
 Samples captured in cycle w + 128 or later use the new c. CORRECTION reads
 bits 23:0 of c >>> 8, and RATE reads bits 23:0 of rate.

@@ -29,7 +29,7 @@ The units of both levels are listed below in the order of the data flow.
 Unit                   Level     Function
 =====================  ========  ===========================================================
 Encoder front end      top       captures samples, counts turns
-Spiral unit            top       radius = R0 + PITCH x turns + correction
+Spiral unit            top       radius = R0 + PITCH x (turns + fraction) + c
 CORDIC                 top       22 micro-rotations, two per stage, three data paths
 Position queue         top       8 entries with age, matched to strips by READOUT_DELAY
 Strip checks           top       channel agreement, strip length and spacing, abort
