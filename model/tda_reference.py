@@ -67,6 +67,7 @@ QUEUE_DEPTH = 8
 PEAK_WINDOW = 128
 CORRELATION_LIMIT = 65535
 COUNTER_LIMIT = 0xFFFF
+CORRECTION_STEP_LIMIT = 1 << 14
 LAGS = tuple(range(-8, 8))
 
 # Cells drained this many cycles before rst_n may be lost with the output path
@@ -290,7 +291,7 @@ class TdaModel:
         return 1
 
     def tracking_allowed(self):
-        radius = geo.spiral_radius(self.config[R0], self.config[PITCH], self.turns, self.c)
+        radius = self.current_radius()
         return bool(self.config[CTRL] & 2) and self.turns_saturating >= 2 and \
             radius >= (self.config[TRACK_RADIUS] << 8)
 
@@ -377,8 +378,15 @@ class TdaModel:
     # Encoder
     # ------------------------------------------------------------------------
 
+    def descending(self):
+        return signed_field(self.config[DRAIN_LAG], 10) < 0
+
+    def current_radius(self):
+        return geo.spiral_radius(self.config[R0], self.config[PITCH], self.turns, self.c,
+                                 self.previous_angle, self.descending())
+
     def capture(self, time, angle):
-        if angle < self.previous_angle:
+        if geo.turn_wrapped(self.previous_angle, angle):
             self.turns = (self.turns + 1) & 0xFFFF
             self.turns_saturating = min(self.turns_saturating + 1, 0xFFFF)
             self.scan_turns += 1
@@ -386,7 +394,7 @@ class TdaModel:
                 raise ScenarioError(f"wrap at {time} inside an open peak window")
             self.window_end = time + PEAK_WINDOW
         self.previous_angle = angle
-        radius = geo.spiral_radius(self.config[R0], self.config[PITCH], self.turns, self.c)
+        radius = self.current_radius()
         geometry = geo.strip_geometry(angle, radius, self.config[PIXEL_STEP],
                                       self.config[CENTER_X], self.config[CENTER_Y])
         self.in_flight.append(QueueEntry(time, time + self.cordic_latency, geometry, angle))
@@ -405,7 +413,9 @@ class TdaModel:
                 self.measured = signed_field(self.measured + ((lag * self.config[PIXEL_STEP]) << 3), bits)
                 predicted = signed_field(self.c + self.rate, bits)
                 residual = signed_field(self.measured - predicted, bits)
-                self.c = signed_field(predicted + ((self.config[ALPHA] * residual) >> 16), bits)
+                change = predicted + ((self.config[ALPHA] * residual) >> 16) - self.c
+                change = max(-CORRECTION_STEP_LIMIT, min(CORRECTION_STEP_LIMIT, change))
+                self.c = signed_field(self.c + change, bits)
                 self.rate = signed_field(self.rate + ((self.config[BETA] * residual) >> 16), bits)
         self.sums = [0] * len(LAGS)
         self.energies = [0] * len(LAGS)

@@ -30,6 +30,7 @@ module tda_tb;
   localparam logic [7:0] OP_FIGURE_START = 8'h0D;
   localparam logic [7:0] OP_FIGURE_STOP  = 8'h0E;
   localparam logic [7:0] OP_CHECK_CELLS  = 8'h0F;
+  localparam logic [7:0] OP_STRIP        = 8'h10;
   localparam logic [7:0] OP_HEADER       = 8'hF0;
   localparam logic [7:0] OP_END          = 8'hFF;
 
@@ -149,6 +150,7 @@ module tda_tb;
   int          unexpected_count;
   bit          quiet_cells;
   bit          finished;
+  bit          verbose;
 
   longint      figure_start_cycle;
   longint      figure_stop_cycle;
@@ -454,7 +456,12 @@ module tda_tb;
             if (slverr !== request.slverr) begin
               report_error($sformatf("APB read %03h: pslverr %b, expected %b",
                                      request.addr, slverr, request.slverr));
-            end else if ((read_data & request.mask) !== (request.data & request.mask)) begin
+            end else if (verbose) begin
+              $display("INFO APB read %03h: %08h, expected %08h under mask %08h",
+                       request.addr, read_data, request.data, request.mask);
+            end
+            if (slverr === request.slverr
+                && (read_data & request.mask) !== (request.data & request.mask)) begin
               report_error($sformatf("APB read %03h: got %08h, expected %08h under mask %08h",
                                      request.addr, read_data, request.data, request.mask));
             end
@@ -577,6 +584,53 @@ module tda_tb;
     end
   endtask
 
+  // Explicit strip: four base values, per pixel or per channel, plus noise
+  bit          strip_active;
+  longint      strip_start;
+  logic [87:0] strip_payload;
+  logic [31:0] strip_state;
+
+  function automatic logic [11:0] strip_pixel(input logic [11:0] base, input logic [31:0] value,
+                                               input int bits);
+    int level;
+    int mask;
+    mask  = (1 << bits) - 1;
+    level = int'(base) + (int'(value >> 8) & mask) - (mask + 1) / 2;
+    if (level < 0) begin
+      level = 0;
+    end
+    if (level > 4094) begin
+      level = 4094;
+    end
+    return 12'(level);
+  endfunction
+
+  task automatic drive_strip(input longint now);
+    int pixel;
+    int bits;
+    logic [11:0] base;
+    if (!strip_active) begin
+      return;
+    end
+    pixel = int'(now - strip_start);
+    if (pixel < 0 || pixel > 3) begin
+      strip_active = 1'b0;
+      return;
+    end
+    bits = int'(strip_payload[68:65]);
+    pix_valid = 4'hF;
+    pix_first = pixel == 0 ? 4'hF : 4'h0;
+    for (int c = 0; c < 4; c++) begin
+      strip_state = xorshift(strip_state);
+      if (strip_payload[64]) begin
+        base = strip_payload[12*c +: 12];
+      end else begin
+        base = strip_payload[12*pixel +: 12];
+      end
+      pix_data[12*c +: 12] = strip_pixel(base, strip_state, bits);
+    end
+  endtask
+
   task automatic drive_idle();
     pix_valid = 4'h0;
     pix_first = 4'h0;
@@ -633,6 +687,7 @@ module tda_tb;
     figure_start_cycle = -1;
     figure_stop_cycle  = -1;
     stream_active    = 1'b0;
+    strip_active     = 1'b0;
     reset_release    = -1;
 
     rst_n       = 1'b0;
@@ -653,6 +708,7 @@ module tda_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    verbose = $test$plusargs("verbose");
     load_vectors();
 
     // Both resets from time zero, longer than their minimum
@@ -670,6 +726,7 @@ module tda_tb;
         reset_release = -1;
       end
       drive_stream(now);
+      drive_strip(now);
 
       while (1) begin
         command = commands[index];
@@ -702,6 +759,13 @@ module tda_tb;
             stream_lead       = int'(payload[65:60]);
             stream_state      = {16'h9E37, payload[81:66]};
             drive_stream(now);
+          end
+          OP_STRIP: begin
+            strip_active  = 1'b1;
+            strip_start   = now;
+            strip_payload = payload;
+            strip_state   = {16'hA5C3, payload[63:48]};
+            drive_strip(now);
           end
           OP_APB_WRITE: begin
             apb_post(APB_WRITE, payload[11:0], payload[43:12], 32'd0, payload[44], 0, 0);

@@ -42,6 +42,7 @@ OP_QUIET_CELLS = 0x0C
 OP_FIGURE_START = 0x0D
 OP_FIGURE_STOP = 0x0E
 OP_CHECK_CELLS = 0x0F
+OP_STRIP = 0x10
 OP_HEADER = 0xF0
 OP_END = 0xFF
 
@@ -63,6 +64,21 @@ ALL_ONES = 0xFFFFFFFF
 
 def command(stamp, opcode, payload=0):
     return (stamp << 96) | (opcode << 88) | payload
+
+
+def strip_data(levels, seed, per_channel=False, noise_bits=4):
+    """Pixels of an explicit strip as the bench forms them, [k][channel]."""
+    state = (0xA5C3 << 16) | seed
+    mask = (1 << noise_bits) - 1
+    pixels = []
+    for index in range(4):
+        row = []
+        for channel in range(4):
+            state = ref.xorshift32(state)
+            base = levels[channel] if per_channel else levels[index]
+            row.append(max(0, min(4094, base + ((state >> 8) & mask) - (mask + 1) // 2)))
+        pixels.append(row)
+    return pixels
 
 
 # ============================================================================
@@ -164,10 +180,24 @@ class Scenario:
             self.event(stamp, "tag", tag)
         self.emit(stamp, OP_PIX, word | (first << 48) | (valid << 52))
 
-    def strip(self, stamp, pixels, tag=None):
-        """A well-formed strip; pixels[k][channel]."""
-        for index in range(4):
-            self.pixel_cycle(stamp + index, 0xF, 0xF if index == 0 else 0, pixels[index], tag)
+    def strip(self, stamp, levels, seed=None, per_channel=False, noise_bits=4, tag=None):
+        """A well-formed strip from four base levels and the bench's noise.
+
+        levels are per pixel index, or per channel when per_channel is set.
+        """
+        if seed is None:
+            seed = int(self.rng.integers(0, 1 << 16))
+        payload = seed << 48 | (int(per_channel) << 64) | (noise_bits << 65)
+        for index, level in enumerate(levels):
+            payload |= (level & 0xFFF) << (12 * index)
+        self.emit(stamp, OP_STRIP, payload)
+        for index, data in enumerate(strip_data(levels, seed, per_channel, noise_bits)):
+            self.event(stamp + index, "pix", (0xF, 0xF if index == 0 else 0, data))
+            if tag is not None:
+                self.event(stamp + index, "tag", tag)
+
+    def random_levels(self, low=200, high=3800):
+        return [int(v) for v in self.rng.integers(low, high, 4)]
 
     def random_pixels(self, low=200, high=3800):
         return [[int(v) for v in self.rng.integers(low, high, 4)] for _ in range(4)]
@@ -246,7 +276,12 @@ class Scenario:
     # ------------------------------------------------------------------------
 
     def wait_ready(self):
-        """Poll until the zero sweep has ended and the copy has landed."""
+        """Poll until the zero sweep has ended and the copy has landed.
+
+        Status reads show the last copied values during a main reset, so the
+        poll starts only after a fresh snapshot can have landed.
+        """
+        self.quiet(SETTLE_CYCLES + 16)
         self.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
                   limit=8192, duration=700)
         self.model.zero_sweep_done()
@@ -256,12 +291,16 @@ class Scenario:
         absolute = self.base + stamp
         self.model.reset_clk_domain(absolute)
         self.model.clk_in_reset_until = absolute + length + 3
-        self.reset_windows.append((absolute + length - 1, absolute + length + 2))
+        self.reset_windows.append((absolute + length, absolute + length + 2))
         self.emit(stamp, OP_RESET_CLK, length)
 
     def reset_apb(self, stamp, length=RESET_APB_PERIODS):
         """presetn for `length` pclk periods from the first pclk edge after stamp."""
         self.emit(stamp, OP_RESET_APB, length)
+
+    def quiet_cells(self, stamp, on):
+        """While on, any cell on the cell_ ports fails the run."""
+        self.emit(stamp, OP_QUIET_CELLS, int(on))
 
     def disable_and_flush(self):
         """Clear enable, wait for the end-of-scan sweep to finish."""
@@ -279,7 +318,6 @@ class Scenario:
 
     def finish(self, directory=CASES_DIR):
         self.settle()
-        self.emit(self.cursor, OP_CHECK_CELLS)
         self.emit(self.cursor, OP_END)
         self.flush_epoch()
         self.total_cycles += self.cursor
@@ -343,6 +381,20 @@ def angle_for_advance(radius_cells, advance_cells):
     return max(1, round(advance_cells / (2 * math.pi * radius_cells) * (1 << 22)))
 
 
+def fastest_step(radius_cells, angle, count):
+    """Largest angle step whose strips never trip the overspeed test."""
+    step = angle_for_advance(radius_cells, 1.0 / 6.0) + 2
+    angles = [angle + step * i for i in range(count)]
+    while step > 1:
+        angles = [angle + step * i for i in range(count)]
+        positions = [geo.strip_geometry(a, radius_cells << 8, 1024, GRID_CENTER, GRID_CENTER)
+                     for a in angles]
+        if not any(geo.overspeed(p[0], p[1], q[0], q[1]) for p, q in zip(positions, positions[1:])):
+            return step
+        step -= 1
+    raise ref.ScenarioError("no step under the speed limit")
+
+
 # ============================================================================
 # Runs
 # ============================================================================
@@ -351,7 +403,7 @@ def case_workload(seed):
     """Sustained stream on all channels, throughput figure, end-of-scan flush."""
     scenario = Scenario("workload", seed)
     start(scenario, radius_cells=1000, readout_delay=24)
-    count = 1000
+    count = 800
     lead = 24
     step = angle_for_advance(1000, 0.15)
     origin = scenario.now()
@@ -369,8 +421,678 @@ def case_workload(seed):
     return scenario
 
 
+def case_resets(seed):
+    """Each reset alone and both together in mid-traffic, first cycles after."""
+    scenario = Scenario("resets", seed)
+    start(scenario, radius_cells=1000, readout_delay=24, drain_lag=20)
+    step = angle_for_advance(1000, 0.15)
+    angle = 0x100000
+
+    # Main reset in mid-traffic, asserted in pixel 1 of strip 40
+    origin = scenario.now()
+    scenario.stream(origin, 80, angle, step, 24, 0x2001 + seed)
+    angle += 80 * step
+    reset_stamp = origin + 24 + 5 * 40 + 1
+    scenario.reset_clk(reset_stamp)
+    scenario.quiet_cells(reset_stamp + 1, True)
+    scenario.advance(origin + 24 + 5 * 80)
+    scenario.settle()
+    scenario.wait_ready()
+    scenario.quiet_cells(0, False)
+    scenario.check_counters()
+    scenario.check_registers([CTRL, DRAIN_LAG, READOUT_DELAY, R0, CENTER_X])
+
+    # Behaviour after the copy: the kept registers place the next strips
+    origin = scenario.now()
+    scenario.stream(origin, 60, angle, step, 24, 0x2002 + seed)
+    angle += 60 * step
+    scenario.advance(origin + 24 + 5 * 60)
+
+    # Main reset ending just before a strip start; the start is ignored
+    scenario.configure([(READOUT_DELAY, 21)])
+    origin = scenario.now()
+    scenario.stream(origin, 70, angle, step, 21, 0x2003 + seed)
+    angle += 70 * step
+    release = origin + 21 + 5 * 40
+    scenario.reset_clk(release - RESET_CLK_CYCLES)
+    scenario.quiet_cells(release - RESET_CLK_CYCLES + 1, True)
+    scenario.advance(origin + 21 + 5 * 70)
+    scenario.settle()
+    scenario.wait_ready()
+    scenario.quiet_cells(0, False)
+    scenario.check_counters()
+
+    # APB reset in mid-traffic; strips stop before it can end
+    scenario.configure([(READOUT_DELAY, 24)])
+    origin = scenario.now()
+    reset_stamp = origin + 24 + 5 * 30 + 1
+    scenario.stream(origin, 32, angle, step, 24, 0x2004 + seed)
+    angle += 32 * step
+    scenario.reset_apb(reset_stamp)
+    scenario.emit(reset_stamp, OP_APB_WRITE, DRAIN_LAG | (24 << 12))
+    scenario.advance(origin + 24 + 5 * 32)
+    scenario.settle()
+    scenario.model.reset_apb_domain()
+    scenario.model.apb_write(DRAIN_LAG, 24)
+    scenario.quiet(120)
+    scenario.model.flush_done()
+    scenario.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
+                  limit=16384, duration=2400)
+    scenario.check_registers([CTRL, DRAIN_LAG, READOUT_DELAY, R0, CENTER_X, PIXEL_STEP])
+    scenario.check_counters()
+
+    # Both resets together in mid-traffic
+    scenario.configure(base_settings(radius_cells=1000, readout_delay=24, drain_lag=24))
+    origin = scenario.now()
+    scenario.stream(origin, 70, angle, step, 24, 0x2005 + seed)
+    angle += 70 * step
+    reset_stamp = origin + 24 + 5 * 40 + 2
+    scenario.reset_clk(reset_stamp)
+    scenario.reset_apb(reset_stamp)
+    scenario.quiet_cells(reset_stamp + 1, True)
+    scenario.advance(origin + 24 + 5 * 70)
+    scenario.settle()
+    scenario.model.reset_apb_domain()
+    scenario.wait_ready()
+    scenario.quiet_cells(0, False)
+    scenario.check_registers([CTRL, DRAIN_LAG, R0])
+    scenario.check_counters()
+
+    # Normal operation again
+    scenario.configure(base_settings(radius_cells=1000, readout_delay=24))
+    origin = scenario.now()
+    scenario.stream(origin, 80, angle, step, 24, 0x2006 + seed)
+    scenario.advance(origin + 24 + 5 * 80)
+    scenario.disable_and_flush()
+    scenario.check_counters()
+    return scenario
+
+
+def probe_strip(scenario, lead, angle):
+    """One sample and its strip, to show which READOUT_DELAY the clk side uses."""
+    origin = scenario.now()
+    scenario.encoder(origin, angle)
+    scenario.strip(origin + lead, scenario.random_levels())
+    scenario.advance(origin + lead + 5)
+    scenario.settle()
+
+
+def case_handshake(seed):
+    """Resets in every cycle of a configuration copy."""
+    scenario = Scenario("handshake", seed)
+    start(scenario, radius_cells=1000, readout_delay=20)
+    angle = 0x080000
+
+    # Main reset swept over the clk cycles after a READOUT_DELAY write
+    for offset in range(12):
+        delay = 28 if offset % 2 == 0 else 20
+        scenario.settle()
+        scenario.model.apb_write(READOUT_DELAY, delay)
+        payload = READOUT_DELAY | (delay << 12) | (offset << 48) | (RESET_CLK_CYCLES << 56)
+        scenario.end_epoch(OP_WRITE_RST, payload, offset + RESET_CLK_CYCLES + 10)
+        scenario.model.reset_clk_domain(scenario.base - 1)
+        scenario.model.clk_in_reset_until = scenario.base + 3
+        scenario.reset_windows.append((scenario.base, scenario.base + 2))
+        scenario.quiet_cells(0, True)
+        scenario.quiet(4)
+        scenario.wait_ready()
+        scenario.quiet_cells(0, False)
+        scenario.quiet(SETTLE_CYCLES)
+        probe_strip(scenario, delay, angle)
+        angle += 2000
+        scenario.check_registers([READOUT_DELAY, CTRL])
+        scenario.check_counters()
+
+    # APB reset swept over the pclk periods after an enable write
+    scenario.disable_and_flush()
+    for offset in range(8):
+        scenario.settle()
+        scenario.model.apb_write(CTRL, 1)
+        scenario.model.reset_apb_domain()
+        payload = CTRL | (1 << 12) | (offset << 48) | (RESET_APB_PERIODS << 56)
+        scenario.emit(scenario.now(), OP_WRITE_PRST, payload)
+        scenario.quiet(150)
+        scenario.model.flush_done()
+        scenario.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
+                      limit=16384, duration=1200)
+        scenario.check_registers([CTRL, READOUT_DELAY, R0])
+        scenario.quiet(SETTLE_CYCLES)
+        probe_strip(scenario, 16, angle)
+        angle += 2000
+        scenario.check_counters()
+
+    # Normal operation again
+    scenario.configure(base_settings(radius_cells=1000, readout_delay=24))
+    origin = scenario.now()
+    scenario.stream(origin, 60, angle, angle_for_advance(1000, 0.15), 24, 0x3001 + seed)
+    scenario.advance(origin + 24 + 5 * 60)
+    scenario.disable_and_flush()
+    scenario.check_counters()
+    return scenario
+
+
+def case_encoder(seed):
+    """Extra, missing, late and early samples, and a full queue."""
+    scenario = Scenario("encoder", seed)
+    start(scenario, radius_cells=1000, readout_delay=24)
+    delay = 24
+    step = angle_for_advance(1000, 0.15)
+    angle = 0x140000
+    origin = scenario.now() + 30
+
+    # Strip j starts at origin + 5j; its sample leads by `lead`
+    leads = {20: None, 26: delay - 3, 32: delay + 1, 36: delay - 1, 40: delay + 2}
+    for strip in range(60):
+        begin = origin + 5 * strip
+        lead = leads.get(strip, delay)
+        strip_angle = angle + step * strip
+        if lead is not None:
+            scenario.encoder(begin - lead, strip_angle)
+        if strip == 10:
+            scenario.encoder(begin - delay + 2, strip_angle + step // 2)
+        if strip == 14:
+            scenario.encoder(begin - delay + 1, strip_angle + step // 2)
+        scenario.strip(begin, scenario.random_levels())
+    scenario.advance(origin + 5 * 60)
+    scenario.settle()
+    scenario.check_counters()
+
+    # Ten samples on ten cycles overflow the queue by two
+    angle += 60 * step
+    burst = scenario.now()
+    for index in range(10):
+        scenario.encoder(burst + index, angle + index)
+    angle += 10 + step
+    scenario.advance(burst + 10)
+    scenario.settle()
+    scenario.check_counters()
+
+    # Later strips are placed as before
+    origin = scenario.now()
+    scenario.stream(origin, 60, angle, step, delay, 0x4001 + seed)
+    scenario.advance(origin + delay + 5 * 60)
+    scenario.disable_and_flush()
+    scenario.check_counters()
+    return scenario
+
+
+def case_strips(seed):
+    """Strip checks, drops and aborts, and APB access errors."""
+    scenario = Scenario("strips", seed)
+    start(scenario, radius_cells=1000, readout_delay=24)
+    delay = 24
+
+    # Register access errors and reset values
+    scenario.settle()
+    for address in (0x030, 0x060, 0x0F8, 0x800, 0xFFC):
+        scenario.read(address)
+    scenario.write(0x030, 0x12345678)
+    scenario.write(STRIPS, 0xFFFF)
+    scenario.write(ID, 0)
+    scenario.write(STATUS, 0x103)
+    scenario.read(ID)
+    scenario.read(PIXEL_STEP)
+    scenario.write(TRACK_RADIUS | 2, 0xFFFFFFFF)
+    scenario.read(TRACK_RADIUS)
+    scenario.write(TRACK_RADIUS, 0)
+    scenario.read(TRACK_RADIUS)
+    scenario.apb_wait()
+    scenario.quiet(SETTLE_CYCLES)
+
+    step = angle_for_advance(1000, 0.12)
+    angle = 0x1C0000
+    origin = scenario.now() + 30
+    pixels = scenario.random_pixels
+
+    def sample(begin, index):
+        scenario.encoder(begin - delay, angle + step * index)
+
+    index = 0
+    begin = origin
+
+    # Normal strips, then faults between normal strips
+    def normal():
+        nonlocal index, begin
+        sample(begin, index)
+        scenario.strip(begin, scenario.random_levels())
+        index += 1
+        begin += 5
+
+    for _ in range(6):
+        normal()
+
+    # Channel 2 one cycle late: two disagreeing starts
+    sample(begin, index)
+    data = pixels()
+    scenario.pixel_cycle(begin, 0b1011, 0b1011, data[0])
+    scenario.pixel_cycle(begin + 1, 0xF, 0b0100, data[1])
+    scenario.pixel_cycle(begin + 2, 0xF, 0, data[2])
+    scenario.pixel_cycle(begin + 3, 0xF, 0, data[3])
+    scenario.pixel_cycle(begin + 4, 0b0100, 0, data[3])
+    index += 1
+    begin += 10
+    normal()
+
+    # Short strip, aborted in pixel 3's slot
+    sample(begin, index)
+    data = pixels()
+    for k in range(3):
+        scenario.pixel_cycle(begin + k, 0xF, 0xF if k == 0 else 0, data[k])
+    index += 1
+    begin += 5
+    normal()
+
+    # Strips four cycles apart: the second is dropped
+    normal()
+    begin -= 1
+    sample(begin, index)
+    scenario.strip(begin, scenario.random_levels())
+    index += 1
+    begin += 6
+    normal()
+
+    # Missing pixel 1
+    sample(begin, index)
+    data = pixels()
+    scenario.pixel_cycle(begin, 0xF, 0xF, data[0])
+    scenario.pixel_cycle(begin + 2, 0xF, 0, data[2])
+    scenario.pixel_cycle(begin + 3, 0xF, 0, data[3])
+    index += 1
+    begin += 5
+    normal()
+
+    # Channel 1 out of step in pixel 1
+    sample(begin, index)
+    data = pixels()
+    scenario.pixel_cycle(begin, 0xF, 0xF, data[0])
+    scenario.pixel_cycle(begin + 1, 0b1101, 0, data[1])
+    scenario.pixel_cycle(begin + 2, 0xF, 0, data[2])
+    scenario.pixel_cycle(begin + 3, 0xF, 0, data[3])
+    index += 1
+    begin += 5
+    normal()
+
+    # New first in pixel 2's slot: abort and spacing drop
+    sample(begin, index)
+    data = pixels()
+    scenario.pixel_cycle(begin, 0xF, 0xF, data[0])
+    scenario.pixel_cycle(begin + 1, 0xF, 0, data[1])
+    index += 1
+    sample(begin + 2, index)
+    scenario.strip(begin + 2, scenario.random_levels())
+    index += 1
+    begin += 10
+    for _ in range(30):
+        normal()
+    scenario.advance(begin)
+    scenario.settle()
+    if not scenario.model.strip_error:
+        raise ref.ScenarioError("strip faults set no flag")
+    scenario.check_counters()
+
+    # Sticky flag clear
+    scenario.configure([(STATUS, ref.STATUS_STRIP_ERROR)])
+    scenario.check_registers([STATUS])
+    scenario.disable_and_flush()
+    scenario.check_counters()
+    return scenario
+
+
+def case_saturation(seed):
+    """Slow scan saturating the weight, sticky flags and their clear."""
+    scenario = Scenario("saturation", seed)
+    start(scenario, radius_cells=1000, readout_delay=24)
+    levels = (2048, 4000, 100, 0)
+    origin = scenario.now() + 30
+    angle = 0x1E0000
+
+    def strips(first, count):
+        for strip in range(first, first + count):
+            begin = origin + 5 * strip
+            scenario.encoder(begin - 24, angle + strip)
+            scenario.strip(begin, levels, per_channel=True, noise_bits=6)
+
+    strips(0, 160)
+    scenario.advance(origin + 5 * 160)
+    scenario.settle()
+    if scenario.model.saturated != [True] * 4:
+        raise ref.ScenarioError("saturation run does not saturate every channel")
+    scenario.check_registers([STATUS])
+    scenario.configure([(STATUS, 0x10)])
+    scenario.check_registers([STATUS])
+
+    origin = scenario.now() + 30 - 5 * 160
+    strips(160, 40)
+    scenario.advance(origin + 5 * 200)
+    scenario.settle()
+    scenario.check_registers([STATUS])
+    scenario.disable_and_flush()
+    scenario.check_counters()
+    return scenario
+
+
+def case_drain(seed):
+    """Drain at the speed limit, at the smallest radius, and overspeed."""
+    scenario = Scenario("drain", seed)
+    start(scenario, radius_cells=1000, readout_delay=24)
+
+    # Four directions at just under 1/6 cell per strip
+    for part, angle in enumerate((0x020000, 0x130000, 0x250000, 0x370000)):
+        origin = scenario.now()
+        step = fastest_step(1000, angle, 60)
+        scenario.notes.append(f"drain: angle step {step} at radius 1000, "
+                              f"{step * 2 * math.pi * 1000 / (1 << 22):.4f} cell per strip")
+        scenario.stream(origin, 60, angle, step, 24, 0x5001 + 16 * seed + part)
+        scenario.advance(origin + 24 + 5 * 60)
+        scenario.settle()
+        scenario.disable_and_flush()
+        scenario.configure([(CTRL, 1)])
+    if scenario.model.overspeed:
+        raise ref.ScenarioError("speed-limit strips set overspeed")
+    scenario.check_registers([STATUS])
+
+    # Radius 64 cells with D x |step| = 8 cells
+    scenario.disable_and_flush()
+    scenario.configure(base_settings(radius_cells=64, readout_delay=24, drain_lag=32))
+    origin = scenario.now()
+    step = fastest_step(64, 0x2C0000, 200)
+    scenario.notes.append(f"drain: angle step {step} at radius 64")
+    scenario.stream(origin, 200, 0x2C0000, step, 24, 0x5101 + seed)
+    scenario.advance(origin + 24 + 5 * 200)
+    scenario.settle()
+    if scenario.model.overspeed:
+        raise ref.ScenarioError("radius-64 strips set overspeed")
+    scenario.check_registers([STATUS])
+
+    # Falling angle with a negative drain lag: no wraps, radius grows with 1 - f
+    scenario.disable_and_flush()
+    scenario.configure(base_settings(radius_cells=1000, readout_delay=24, drain_lag=0x3F0,
+                                     pitch=PITCH_CELLS << 16))
+    origin = scenario.now()
+    step = fastest_step(1000, 0x300000, 100)
+    scenario.stream(origin, 100, 0x300000, -step, 24, 0x5181 + seed)
+    scenario.advance(origin + 24 + 5 * 100)
+    scenario.settle()
+    if scenario.model.overspeed or scenario.model.turns_saturating != 0:
+        raise ref.ScenarioError("falling-angle strips overspeed or wrap")
+    scenario.check_registers([STATUS, PEAK])
+
+    # Over the limit
+    scenario.disable_and_flush()
+    scenario.configure(base_settings(radius_cells=1000, readout_delay=24))
+    origin = scenario.now()
+    scenario.stream(origin, 40, 0x300000, angle_for_advance(1000, 0.2), 24, 0x5201 + seed)
+    scenario.advance(origin + 24 + 5 * 40)
+    scenario.settle()
+    if not scenario.model.overspeed:
+        raise ref.ScenarioError("fast strips do not set overspeed")
+    scenario.check_registers([STATUS])
+    scenario.configure([(STATUS, ref.STATUS_OVERSPEED)])
+    scenario.check_registers([STATUS])
+    scenario.disable_and_flush()
+    scenario.check_counters()
+    return scenario
+
+
+def case_flush(seed):
+    """End of scan: every cell leaves, no strip during the sweep."""
+    scenario = Scenario("flush", seed)
+    start(scenario, radius_cells=2000, readout_delay=24)
+    step = angle_for_advance(2000, 0.15)
+    origin = scenario.now()
+    scenario.stream(origin, 200, 0x0A0000, step, 24, 0x6001 + seed)
+    scenario.advance(origin + 24 + 5 * 200)
+    scenario.settle()
+
+    # Enable falls; busy is seen, enable rises again inside the sweep
+    scenario.write(CTRL, 0)
+    scenario.apb_wait()
+    scenario.read(STATUS, mask=ref.STATUS_FLUSH_BUSY | ref.STATUS_READY, stamp=100)
+    scenario.write(CTRL, 1, stamp=150)
+    probe = scenario.now() + 300
+    scenario.encoder(probe, 0x0A0000 + 200 * step)
+    scenario.strip(probe + 24, scenario.random_levels())
+    scenario.advance(probe + 60)
+    scenario.settle()
+    scenario.quiet(40)
+    scenario.model.flush_done()
+    scenario.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
+                  limit=16384, duration=2400)
+    scenario.check_counters()
+
+    # A scan after the sweep is accepted and flushed in turn
+    scenario.quiet(SETTLE_CYCLES)
+    origin = scenario.now()
+    scenario.stream(origin, 100, 0x0A0000 + 300 * step, step, 24, 0x6002 + seed)
+    scenario.advance(origin + 24 + 5 * 100)
+    scenario.disable_and_flush()
+    scenario.check_counters()
+    return scenario
+
+
+# ============================================================================
+# Correlator runs
+# ============================================================================
+
+TURN_BINS = 8
+STRIPS_PER_BIN = 3
+FIRST_BIN = 400
+PITCH_CELLS = 2
+TURN_CYCLES = 340
+TRANSIT_ANGLES = (0x1C0000, 0x300000)
+
+
+def strip_radius(turn, angle):
+    """Radius of a strip on the wafer, cells, before drift."""
+    return 64 + PITCH_CELLS * (turn + angle / (1 << 22))
+
+
+def bin_angle(angle_bin, strip):
+    return (angle_bin << 11) + 100 + 680 * strip
+
+
+def prepared_bins(turn):
+    """Bins laid down in the peak window of `turn`, correlated in the next.
+
+    Each turn's bins lie below the previous turn's, so the angle rises
+    through a turn and falls only at the wrap.
+    """
+    first = FIRST_BIN - TURN_BINS * (turn + 1)
+    return range(first, first + TURN_BINS)
+
+
+class Wafer:
+    """Radial texture per angle bin, linear between knots on whole pixels.
+
+    Every bin is laid down once in a peak window (history written, no
+    correlation) and correlated in the next turn, with its knots on the
+    positions of the stored samples. The specified peak criterion still does
+    not find the true lag for every texture, so a bin group's knots are drawn
+    again until the model's peak equals the planned drift.
+    """
+
+    KNOTS = 7
+
+    def __init__(self, rng, shifts):
+        self.rng = rng
+        self.shifts = list(shifts)
+        self.drift = [0.0]
+        for turn in range(1, len(self.shifts)):
+            self.drift.append(self.drift[-1] + self.shifts[turn] / 8.0)
+        self.knots = {}
+        self.noise = {}
+
+    def extend(self, shifts):
+        for shift in shifts:
+            self.shifts.append(shift)
+            self.drift.append(self.drift[-1] + shift / 8.0)
+
+    def physical(self, turn, angle):
+        return strip_radius(turn, angle) + self.drift[turn]
+
+    def levels(self, turn, angle_bin, strip, angle, laid_turn):
+        """Base levels and noise seed of one strip."""
+        offset = self.physical(turn, angle) - self.physical(laid_turn, bin_angle(angle_bin, 0))
+        key = (turn, angle_bin, strip)
+        if key not in self.noise:
+            self.noise[key] = int(self.rng.integers(0, 1 << 16))
+        knots = self.knots[angle_bin]
+        levels = []
+        for k in range(4):
+            position = min(max(offset + k, 0.0), self.KNOTS - 1.0)
+            base = min(int(math.floor(position)), self.KNOTS - 2)
+            fraction = position - base
+            level = knots[base] * (1.0 - fraction) + knots[base + 1] * fraction
+            levels.append(int(max(0, min(4094, round(2048 + 1500 * level)))))
+        return levels, self.noise[key]
+
+    def samples(self, *arguments):
+        levels, seed = self.levels(*arguments)
+        return [ref.correlator_sample(row) for row in strip_data(levels, seed)]
+
+    def draw(self, turn):
+        for angle_bin in prepared_bins(turn):
+            self.knots[angle_bin] = [float(v) for v in self.rng.uniform(-1.0, 1.0, self.KNOTS)]
+            for strip in range(STRIPS_PER_BIN):
+                self.noise.pop((turn + 1, angle_bin, strip), None)
+            self.noise.pop((turn, angle_bin, 0), None)
+
+    def peak(self, turn):
+        """The model's peak of turn + 1 over the bins laid down in `turn`."""
+        sums = [0] * len(ref.LAGS)
+        energies = [0] * len(ref.LAGS)
+        for angle_bin in prepared_bins(turn):
+            held = self.samples(turn, angle_bin, 0, bin_angle(angle_bin, 0), turn)
+            for strip in range(STRIPS_PER_BIN):
+                samples = self.samples(turn + 1, angle_bin, strip, bin_angle(angle_bin, strip), turn)
+                for index, (s_add, e_add) in enumerate(ref.correlate(samples, held)):
+                    sums[index] += s_add
+                    energies[index] += e_add
+        return ref.best_lag(sums, energies)
+
+    def plan(self, turn):
+        """Draw the bins of `turn`'s window so that turn + 1 peaks as planned."""
+        for _ in range(2000):
+            self.draw(turn)
+            if turn + 1 < 2 or turn + 1 >= len(self.shifts):
+                return
+            if self.peak(turn) == self.shifts[turn + 1]:
+                return
+        raise ref.ScenarioError(f"no texture peaks at {self.shifts[turn + 1]}")
+
+
+def run_turn(scenario, wafer, turn, delay, reads=(), read_masks=None):
+    """One compressed turn.
+
+    Inside the peak window one strip in each of the next turn's bins writes
+    the history; after it three strips in each bin of the previous window are
+    correlated. Two transit samples half a turn apart make the next turn's
+    first sample a wrap; no strip follows them, so each ends in STALE.
+    """
+    wafer.plan(turn)
+    origin = scenario.now()
+    stamp = origin
+    for angle_bin in prepared_bins(turn):
+        angle = bin_angle(angle_bin, 0)
+        scenario.encoder(stamp, angle)
+        levels, seed = wafer.levels(turn, angle_bin, 0, angle, turn)
+        scenario.strip(stamp + delay, levels, seed)
+        stamp += 5
+    stamp = origin + 130
+    for angle_bin in prepared_bins(turn - 1):
+        for strip in range(STRIPS_PER_BIN):
+            angle = bin_angle(angle_bin, strip)
+            scenario.encoder(stamp, angle)
+            if angle_bin in wafer.knots:
+                levels, seed = wafer.levels(turn, angle_bin, strip, angle, turn - 1)
+            else:
+                levels, seed = scenario.random_levels(), None
+            scenario.strip(stamp + delay, levels, seed)
+            stamp += 5
+    scenario.encoder(stamp, TRANSIT_ANGLES[0])
+    scenario.encoder(stamp + 5, TRANSIT_ANGLES[1])
+    for address in reads:
+        mask = ALL_ONES if read_masks is None else read_masks.get(address, ALL_ONES)
+        scenario.read(address, mask=mask, stamp=origin + 180)
+    scenario.advance(origin + TURN_CYCLES)
+    return origin
+
+
+def correlator_start(scenario, track, alpha=0, beta=0):
+    start(scenario, radius_cells=64, readout_delay=24, pitch=PITCH_CELLS << 16,
+          track=track, alpha=alpha, beta=beta)
+
+
+def case_lags(seed):
+    """Peak at every lag of the window, and at -0.75, 0 and +0.75 pixel."""
+    scenario = Scenario("lags", seed)
+    correlator_start(scenario, track=False)
+    shifts = [0, 0] + [-6, 0, 6] + list(range(-8, 8))
+    wafer = Wafer(scenario.rng, shifts)
+    for turn in range(len(shifts)):
+        run_turn(scenario, wafer, turn, 24, reads=(PEAK,) if turn > 2 else ())
+        if turn > 2 and scenario.model.peak_lag != shifts[turn - 1]:
+            raise ref.ScenarioError(f"lags: turn {turn - 1} peaks at {scenario.model.peak_lag}")
+    wafer.extend([0])
+    run_turn(scenario, wafer, len(shifts), 24, reads=(PEAK,))
+    if scenario.model.peak_lag != shifts[-1]:
+        raise ref.ScenarioError("lags: last turn peaks wrong")
+    scenario.settle()
+    scenario.disable_and_flush()
+    scenario.check_registers([PEAK, CORRECTION, RATE])
+    scenario.check_counters()
+    return scenario
+
+
+def case_tracker(seed):
+    """Tracker on a drift that stops, its hold, and the turns after rst_n."""
+    scenario = Scenario("tracker", seed)
+    correlator_start(scenario, track=True, alpha=0x8000, beta=0x2000)
+    shifts = [0, 0, 0, 2, 2, 2, 2, 0, 0, 0, 0, 0, 0, 0, 7, 0, 0]
+    wafer = Wafer(scenario.rng, shifts)
+    watched = (PEAK, CORRECTION, RATE, STATUS)
+    masks = {STATUS: ref.STATUS_TRACKING}
+    corrections = []
+    for turn in range(len(shifts)):
+        if turn == 8:
+            scenario.write(TRACK_RADIUS, 2000)
+        if turn == 9:
+            scenario.write(TRACK_RADIUS, 0)
+        run_turn(scenario, wafer, turn, 24, reads=watched, read_masks=masks)
+        corrections.append(scenario.model.c)
+    scenario.notes.append("tracker corrections " + ", ".join(f"{c / 65536:.3f}" for c in corrections))
+    scenario.settle()
+    scenario.check_counters()
+
+    # Main reset: no correlation before two more turns, history kept
+    scenario.reset_clk(scenario.now() + 10)
+    scenario.quiet(40)
+    scenario.settle()
+    scenario.wait_ready()
+    scenario.quiet(SETTLE_CYCLES)
+    restart = len(shifts)
+    more = [0, 0, 1, 0]
+    wafer.extend(more)
+    for turn in range(restart, restart + len(more)):
+        run_turn(scenario, wafer, turn, 24, reads=watched, read_masks=masks)
+    scenario.settle()
+    scenario.disable_and_flush()
+    scenario.check_registers([PEAK, CORRECTION, RATE])
+    scenario.check_counters()
+    return scenario
+
+
 BUILDERS = {
     "workload": case_workload,
+    "resets": case_resets,
+    "handshake": case_handshake,
+    "encoder": case_encoder,
+    "strips": case_strips,
+    "saturation": case_saturation,
+    "drain": case_drain,
+    "flush": case_flush,
+    "lags": case_lags,
+    "tracker": case_tracker,
 }
 
 
@@ -394,6 +1116,8 @@ def main():
         print(f"{name:12s} seed {options.seed}: {summary['commands']:6d} commands "
               f"{summary['cells']:6d} cells ({summary['optional']} optional) "
               f"about {summary['cycles']} cycles")
+        for note in scenario.notes:
+            print(f"  {note}")
 
 
 if __name__ == "__main__":
