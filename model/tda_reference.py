@@ -354,15 +354,16 @@ class TdaModel:
                 kept.append(entry)
         self.queue = kept
 
-    def update_queue(self, time):
+    def push_arrivals(self, time):
+        """Entries leaving the CORDIC, after the removals of the cycle."""
         while self.in_flight and self.in_flight[0].arrival <= time:
             entry = self.in_flight.pop(0)
-            self.discard_stale(entry.arrival)
+            if not self.input_open():
+                continue
             if len(self.queue) >= QUEUE_DEPTH:
                 self.count(OVERFLOW)
             else:
                 self.queue.append(entry)
-        self.discard_stale(time)
 
     def lookup(self, time):
         delay = self.config[READOUT_DELAY]
@@ -579,7 +580,11 @@ class TdaModel:
                 raise ScenarioError("peak window closed between steps")
             self.close_turn()
 
-        self.update_queue(time)
+        # The queue holds entries only while the strip input is open
+        if self.input_open():
+            self.discard_stale(time)
+        else:
+            self.queue = []
 
         if encoder is not None:
             self.capture(time, encoder)
@@ -598,6 +603,8 @@ class TdaModel:
         if self.pending_drain is not None and self.pending_drain[0] <= time:
             self.drain(self.pending_drain[0], self.pending_drain[1])
             self.pending_drain = None
+
+        self.push_arrivals(time)
 
     def busy_until(self):
         """Latest cycle at which timed work is still pending."""

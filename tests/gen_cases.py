@@ -88,10 +88,12 @@ def strip_data(levels, seed, per_channel=False, noise_bits=4):
 class Scenario:
     """Builds one bench run and its expectations from the reference model."""
 
-    def __init__(self, name, seed=1, cordic_latency=11):
+    default_latency = 11
+
+    def __init__(self, name, seed=1):
         self.name = name
         self.seed = seed
-        self.model = ref.TdaModel(cordic_latency)
+        self.model = ref.TdaModel(self.default_latency)
         self.rng = np.random.default_rng(seed * 7919 + sum(map(ord, name)))
         self.words = []
         self.epoch_commands = []
@@ -1110,14 +1112,27 @@ def main():
 
     names = options.runs or list(BUILDERS)
     os.makedirs(CASES_DIR, exist_ok=True)
+    status = 0
     for name in names:
         scenario = BUILDERS[name](options.seed)
+        if options.check_latency:
+            # Expectations must not depend on the CORDIC latency (11 or 12)
+            Scenario.default_latency = 12
+            other = BUILDERS[name](options.seed)
+            Scenario.default_latency = 11
+            same_words = other.words == scenario.words
+            same_cells = [(e.channel, e.x, e.y, e.data, e.optional) for e in other.model.emissions] == \
+                [(e.channel, e.x, e.y, e.data, e.optional) for e in scenario.model.emissions]
+            if not (same_words and same_cells):
+                print(f"{name}: expectations change with a 12-cycle CORDIC")
+                status = 1
         summary = scenario.finish()
         print(f"{name:12s} seed {options.seed}: {summary['commands']:6d} commands "
               f"{summary['cells']:6d} cells ({summary['optional']} optional) "
               f"about {summary['cycles']} cycles")
         for note in scenario.notes:
             print(f"  {note}")
+    sys.exit(status)
 
 
 if __name__ == "__main__":
