@@ -31,15 +31,14 @@ module tda_cell_queue
   logic [COORD_BITS-1:0]     entry_y      [DEPTH];
   logic [CELL_DATA_BITS-1:0] entry_data   [DEPTH];
   logic [1:0]                head;
+  logic [1:0]                tail;
   logic [2:0]                count;
   logic                      pop;
-  logic [1:0]                tail;
   logic [2:0]                push_count;
   logic [1:0]                slot         [4];
 
   assign empty = (count == 3'd0);
   assign pop   = ~empty;
-  assign tail  = head + count[1:0];
 
   // Cells of one drain enter in bank order
   always_comb begin
@@ -52,11 +51,14 @@ module tda_cell_queue
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_bank <= '{default: '0};
-      entry_x    <= '{default: '0};
-      entry_y    <= '{default: '0};
-      entry_data <= '{default: '0};
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        entry_bank[entry] <= '0;
+        entry_x[entry]    <= '0;
+        entry_y[entry]    <= '0;
+        entry_data[entry] <= '0;
+      end
       head       <= 2'd0;
+      tail       <= 2'd0;
       count      <= 3'd0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -68,6 +70,7 @@ module tda_cell_queue
         end
       end
       head  <= head + 2'(pop);
+      tail  <= tail + push_count[1:0];
       count <= count - 3'(pop) + push_count;
     end
   end

@@ -165,8 +165,10 @@ module tda_drain
       clear_address  <= '0;
       clear_emit     <= 1'b0;
       origin_valid   <= '0;
-      origin_x_stage <= '{default: '0};
-      origin_y_stage <= '{default: '0};
+      for (int stage = 0; stage < 4; stage++) begin
+        origin_x_stage[stage] <= '0;
+        origin_y_stage[stage] <= '0;
+      end
     end else begin
       clear_valid       <= request_valid;
       clear_address     <= request_address;
