@@ -625,3 +625,32 @@ class TdaModel:
             self.step(cycle)
         if self.busy_until() > time:
             raise ScenarioError(f"work still pending at {time}")
+
+
+# ============================================================================
+# Accumulation limit case
+# ============================================================================
+
+def limit_case():
+    """A turn of 65,536 full-scale strips keeps its peak at +1.
+
+    Lags 1 to 7 gain 32,768 per strip and win on the tie rule. A 65,536th
+    accumulation would wrap them negative and move the peak to 0.
+    """
+    model = TdaModel()
+    model.held = [0, 0, -128, -128]
+    model.previous_bin = 5
+    model.scan_turns = 2
+    for _ in range(CORRELATION_LIMIT + 1):
+        strip = Strip(0, QueueEntry(0, 0, (0, 0, 0, 0, 0, 0), 5 << 11), None)
+        strip.pixels = [[0] * CHANNELS, [2048] * CHANNELS, [2688] * CHANNELS, [2048] * CHANNELS]
+        model.correlate_strip(0, strip)
+    wrapped = [signed_field(value, 32) for value in model.sums]
+    return model.correlated, best_lag(wrapped, model.energies)
+
+
+if __name__ == "__main__":
+    correlated, lag = limit_case()
+    print(f"limit case: {correlated} strips correlated, peak {lag}")
+    if correlated != CORRELATION_LIMIT or lag != 1:
+        raise SystemExit("limit case failed")

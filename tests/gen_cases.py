@@ -1063,6 +1063,13 @@ def case_tracker(seed):
         run_turn(scenario, wafer, turn, 24, reads=watched, read_masks=masks)
         corrections.append(scenario.model.c)
     scenario.notes.append("tracker corrections " + ", ".join(f"{c / 65536:.3f}" for c in corrections))
+
+    # Once the drift has stopped, the correction must stop growing
+    settled = corrections[12:15]
+    if any(later > earlier for earlier, later in zip(settled, settled[1:])):
+        raise ref.ScenarioError("tracker correction still grows after the drift stops")
+    if corrections[15] - corrections[14] != ref.CORRECTION_STEP_LIMIT:
+        raise ref.ScenarioError("tracker step of 7/8 pixel is not clamped")
     scenario.settle()
     scenario.check_counters()
 
