@@ -1,0 +1,280 @@
+// ============================================================================
+// tda_tracker.sv
+// Bit-serial alpha-beta tracker of the measured offset
+// ============================================================================
+
+module tda_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        update,
+  input  logic [4:0]  lag,
+  input  logic [15:0] alpha,
+  input  logic [15:0] beta,
+  input  logic [10:0] pixel_step,
+
+  output logic [39:0] correction,
+  output logic [39:0] rate
+);
+
+  // The update runs once per turn, so every 40-bit operation is done one bit
+  // per cycle, least significant bit first, through one serial adder and one
+  // serial-parallel multiplier.
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    IDLE,
+    OFFSET,
+    PREDICT,
+    RESIDUAL,
+    ALPHA_TERM,
+    BETA_TERM,
+    COMMIT
+  } state_t;
+
+  state_t     state;
+  logic [5:0] bit_count;
+  logic       word_end;
+  logic       product_end;
+  logic       phase_end;
+
+  assign word_end    = bit_count == 6'd39;
+  assign product_end = bit_count == 6'd55;
+  assign phase_end   = ((state == ALPHA_TERM) | (state == BETA_TERM)) ? product_end : word_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state     <= IDLE;
+      bit_count <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          bit_count <= '0;
+          if (update) begin
+            state <= OFFSET;
+          end
+        end
+        COMMIT: begin
+          state <= IDLE;
+        end
+        default: begin
+          bit_count <= phase_end ? 6'd0 : bit_count + 6'd1;
+          if (phase_end) begin
+            state <= state_t'(state + 3'd1);
+          end
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Serial-parallel multiplier
+  // --------------------------------------------------------------------------
+
+  // The multiplicand enters one bit per cycle, sign-extended, and the product
+  // leaves one bit per cycle. Bits 16 to 55 of gain * residual are
+  // (gain * residual) >>> 16.
+  logic [39:0] measured;
+  logic [39:0] predicted;
+  logic [39:0] residual;
+  logic        residual_sign;
+  logic [15:0] gain;
+  logic        multiplicand_bit;
+  logic [15:0] partial;
+  logic [16:0] partial_sum;
+  logic        product_bit;
+
+  always_comb begin
+    case (state)
+      OFFSET: begin
+        gain             = {5'd0, pixel_step};
+        multiplicand_bit = lag[(bit_count < 6'd4) ? bit_count[2:0] : 3'd4];
+      end
+      ALPHA_TERM: begin
+        gain             = alpha;
+        multiplicand_bit = (bit_count < 6'd40) ? residual[0] : residual_sign;
+      end
+      default: begin
+        gain             = beta;
+        multiplicand_bit = (bit_count < 6'd40) ? residual[0] : residual_sign;
+      end
+    endcase
+  end
+
+  assign partial_sum = {1'b0, partial} + (multiplicand_bit ? {1'b0, gain} : 17'd0);
+  assign product_bit = partial_sum[0];
+
+  // Lag * PIXEL_STEP lands three bits up in the measured offset
+  logic [2:0] offset_delay;
+
+  // --------------------------------------------------------------------------
+  // Serial adder
+  // --------------------------------------------------------------------------
+
+  logic addend_a;
+  logic addend_b;
+  logic carry;
+  logic sum_bit;
+  logic carry_next;
+  logic correction_bit;
+  logic rate_bit;
+  logic [5:0] rate_index;
+
+  assign rate_index     = (state == BETA_TERM) ? bit_count - 6'd16 : bit_count;
+  assign correction_bit = (bit_count < 6'd40) ? correction[bit_count] : 1'b0;
+  assign rate_bit       = (rate_index < 6'd40) ? rate[rate_index] : 1'b0;
+
+  always_comb begin
+    case (state)
+      OFFSET: begin
+        addend_a = measured[0];
+        addend_b = offset_delay[2];
+      end
+      PREDICT: begin
+        addend_a = correction_bit;
+        addend_b = rate_bit;
+      end
+      RESIDUAL: begin
+        addend_a = measured[0];
+        addend_b = ~predicted[0];
+      end
+      ALPHA_TERM: begin
+        addend_a = predicted[0];
+        addend_b = product_bit;
+      end
+      default: begin
+        addend_a = rate_bit;
+        addend_b = product_bit;
+      end
+    endcase
+  end
+
+  assign sum_bit    = addend_a ^ addend_b ^ carry;
+  assign carry_next = (addend_a & addend_b) | (addend_a & carry) | (addend_b & carry);
+
+  // --------------------------------------------------------------------------
+  // Control registers
+  // --------------------------------------------------------------------------
+
+  // The subtraction in RESIDUAL starts with a carry of one, and the product
+  // terms are added from product bit 16 on
+  logic product_adding;
+
+  assign product_adding = ((state == ALPHA_TERM) | (state == BETA_TERM)) & (bit_count >= 6'd16);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry         <= 1'b0;
+      partial       <= '0;
+      offset_delay  <= '0;
+      residual_sign <= 1'b0;
+    end else begin
+      if (phase_end | (state == IDLE)) begin
+        carry <= (state == PREDICT);
+      end else if ((state == OFFSET) | (state == PREDICT) | (state == RESIDUAL) | product_adding) begin
+        carry <= carry_next;
+      end
+
+      if (phase_end | (state == IDLE) | (state == PREDICT) | (state == RESIDUAL)) begin
+        partial <= '0;
+      end else begin
+        partial <= partial_sum[16:1];
+      end
+
+      if (state == OFFSET) begin
+        offset_delay <= {offset_delay[1:0], product_bit};
+      end else begin
+        offset_delay <= '0;
+      end
+
+      if (((state == ALPHA_TERM) | (state == BETA_TERM)) & word_end) begin
+        residual_sign <= residual[0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Word registers
+  // --------------------------------------------------------------------------
+
+  logic measured_clk;
+  logic predicted_clk;
+  logic residual_clk;
+  logic output_clk;
+
+  tda_clock_gate u_measured_gate (
+    .clk       (clk),
+    .enable    ((state == OFFSET) | (state == RESIDUAL)),
+    .scan_en   (scan_en),
+    .gated_clk (measured_clk)
+  );
+
+  tda_clock_gate u_predicted_gate (
+    .clk       (clk),
+    .enable    ((state == PREDICT) | (state == RESIDUAL) | ((state == ALPHA_TERM) & product_adding)),
+    .scan_en   (scan_en),
+    .gated_clk (predicted_clk)
+  );
+
+  tda_clock_gate u_residual_gate (
+    .clk       (clk),
+    .enable    ((state == RESIDUAL) | ((state == ALPHA_TERM) & (bit_count < 6'd40)) | (state == BETA_TERM)),
+    .scan_en   (scan_en),
+    .gated_clk (residual_clk)
+  );
+
+  tda_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (state == COMMIT),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  // Measured offset: adds the lag step, then rotates once for the residual
+  always_ff @(posedge measured_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measured <= '0;
+    end else begin
+      measured <= {(state == OFFSET) ? sum_bit : measured[0], measured[39:1]};
+    end
+  end
+
+  // Prediction c + rate, rotated for the residual, then the alpha term added
+  always_ff @(posedge predicted_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predicted <= '0;
+    end else begin
+      predicted <= {(state == RESIDUAL) ? predicted[0] : sum_bit, predicted[39:1]};
+    end
+  end
+
+  // Residual: rotates while it feeds the alpha term, then shifts out into the
+  // beta term while the new rate shifts in behind it
+  always_ff @(posedge residual_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual <= '0;
+    end else begin
+      case (state)
+        RESIDUAL:   residual <= {sum_bit, residual[39:1]};
+        ALPHA_TERM: residual <= {residual[0], residual[39:1]};
+        default:    residual <= {sum_bit, residual[39:1]};
+      endcase
+    end
+  end
+
+  // Both outputs change on the same edge
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction <= '0;
+      rate       <= '0;
+    end else begin
+      correction <= predicted;
+      rate       <= residual;
+    end
+  end
+
+endmodule
