@@ -694,8 +694,10 @@ module tda_tb;
     strip_active     = 1'b0;
     reset_release    = -1;
 
-    rst_n       = 1'b0;
-    presetn     = 1'b0;
+    // Both resets fall after time zero, so that every asynchronous reset
+    // sees an edge even in flops whose clock is gated off at the start.
+    rst_n       = 1'b1;
+    presetn     = 1'b1;
     scan_en     = 1'b0;
     test_mode   = 1'b0;
     scan_in     = 7'd0;
@@ -715,7 +717,10 @@ module tda_tb;
     verbose = $test$plusargs("verbose");
     load_vectors();
 
-    // Both resets from time zero, longer than their minimum
+    // Both resets, longer than their minimum
+    #1;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
     repeat (20) @(negedge clk);
     presetn = 1'b1;
     rst_n   = 1'b1;
