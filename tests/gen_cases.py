@@ -1085,6 +1085,19 @@ def case_tracker(seed):
     for turn in range(restart, restart + len(more)):
         run_turn(scenario, wafer, turn, 24, reads=watched, read_masks=masks)
     scenario.settle()
+    scenario.check_counters()
+
+    # A rise of enable restarts the correlator: two turns without a peak
+    scenario.disable_and_flush()
+    scenario.configure([(CTRL, 3)])
+    restart = len(wafer.shifts)
+    more = [0, 0, -3, 0]
+    wafer.extend(more)
+    for turn in range(restart, restart + len(more)):
+        run_turn(scenario, wafer, turn, 24, reads=watched, read_masks=masks)
+    if scenario.model.peak_lag != -3:
+        raise ref.ScenarioError("tracker: no peak after the enable restart")
+    scenario.settle()
     scenario.disable_and_flush()
     scenario.check_registers([PEAK, CORRECTION, RATE])
     scenario.check_counters()
