@@ -717,6 +717,24 @@ module tda_tb;
     verbose = $test$plusargs("verbose");
     load_vectors();
 
+    // Optional scan-mode prelude; the logic is in an arbitrary state after it
+    if ($test$plusargs("scan_prelude")) begin
+      test_mode = 1'b1;
+      scan_en   = 1'b1;
+      for (int i = 0; i < 40; i++) begin
+        @(negedge clk);
+        scan_in = 7'($urandom);
+        rst_n   = (i % 16) != 5;
+        presetn = (i % 16) != 9;
+      end
+      scan_en = 1'b0;
+      repeat (2) @(negedge clk);
+      test_mode = 1'b0;
+      rst_n     = 1'b1;
+      presetn   = 1'b1;
+      scan_in   = 7'd0;
+    end
+
     // Both resets, longer than their minimum
     #1;
     rst_n   = 1'b0;
