@@ -124,19 +124,19 @@ $$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/stamps/final
 	@$$($(1)_RUN) 8_final $(FLOW_OPENROAD) flow/common/final.tcl
 
 # ----------------------------------------------------------------------------
-# Checks on the globally placed level
+# Checks on the placed level
 # ----------------------------------------------------------------------------
 .PHONY: $(1)-gpl-check $(1)-gpl-check-fault $(1)-check-floorplan $(1)-check-fault
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
-# unconnected supplies, in each mode
-$(1)-gpl-check: $$($(1)_DIR)/4_2_scan.odb
+# unconnected supplies, in each mode, on the placed level
+$(1)-gpl-check: $$($(1)_DIR)/4_place.odb
 	@CHECK_SDC=$$($(1)_SDC) $$($(1)_RUN) check_gpl_func $(FLOW_OPENROAD) flow/common/check_gpl.tcl
 	@CHECK_SDC=$$($(1)_SHIFT) $$($(1)_RUN) check_gpl_shift $(FLOW_OPENROAD) flow/common/check_gpl.tcl
 
 # The same check on a copy of the functional SDC that names a missing port
 # must fail
-$(1)-gpl-check-fault: $$($(1)_DIR)/4_2_scan.odb
+$(1)-gpl-check-fault: $$($(1)_DIR)/4_place.odb
 	@mkdir -p $$($(1)_DIR)/fault
 	@cp $$($(1)_SDC) $$($(1)_DIR)/fault/missing_port.sdc
 	@echo 'set_input_delay -clock clk 1.0 [get_ports no_such_port]' >> $$($(1)_DIR)/fault/missing_port.sdc

@@ -3,16 +3,20 @@
 # Floorplan and scan check of a placed partition
 # ============================================================================
 
-# Run as: openroad -python -exit scripts/check_floorplan.py --db DB --config CONFIG
-
 import argparse
 import fnmatch
+import os
 import re
 import sys
 import traceback
 
-import odb
-from openroad import Design, Tech
+# The check reads the database through OpenROAD's Python. Started from a
+# plain interpreter, it runs itself again inside OpenROAD.
+try:
+    import odb
+    from openroad import Design, Tech
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
 
 sys.path.insert(0, "flow/common")
 from settings import Settings
@@ -20,12 +24,15 @@ from settings import Settings
 # Margins that the checks allow
 UTILIZATION_MARGIN_PCT = 2.0
 ASPECT_MARGIN = 0.10
+LANE_EDGE_UM = 80.0
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--db", required=True)
-parser.add_argument("--config", required=True)
 parser.add_argument("--level", default="tda_chan")
+parser.add_argument("--db", help="default: the level's database after global placement")
+parser.add_argument("--config", help="default: the level's flow settings")
 arguments = parser.parse_args()
+arguments.db = arguments.db or f"build/{arguments.level}/4_2_scan.odb"
+arguments.config = arguments.config or f"flow/{arguments.level}/config.tcl"
 
 results = []
 
@@ -320,6 +327,47 @@ def check_chains():
     report(not disabled, "scan", f"{len(disabled)} scan enables not driven from {enable}")
 
 
+def check_lanes():
+    registers = {}
+    for name in settings.items("floorplan_lane_inputs"):
+        for bterm in port_bits(name):
+            if bterm.getNet() is None:
+                continue
+            for iterm in sinks(bterm.getNet()):
+                if iterm.getInst().getMaster().isSequential():
+                    registers[iterm.getInst().getName()] = iterm.getInst()
+    limit = core.xMin() + int(LANE_EDGE_UM * dbu)
+    far = [name for name, inst in registers.items() if inst.getBBox().xMax() > limit]
+    report(registers and not far, "lanes", f"{len(registers)} lane registers within {LANE_EDGE_UM:.0f} um"
+           f" of the west core edge" + (f"; {len(far)} beyond, such as {far[:3]}" if far else ""))
+
+
+def check_engines():
+    pattern = settings.text("place_bank_pattern")
+    middle_y = (core.yMin() + core.yMax()) // 2
+    middle_x = (core.xMin() + core.xMax()) // 2
+    for sram in srams:
+        levels = plain(sram.getName()).split(".")
+        prefixes = [".".join(levels[:depth]) for depth in range(1, len(levels))]
+        engine = next((prefix for prefix in prefixes if fnmatch.fnmatchcase(prefix, pattern)), None)
+        if engine is None:
+            report(False, "engines", f"{plain(sram.getName())} lies in no instance named {pattern}")
+            continue
+        cells = [inst for inst in block.getInsts()
+                 if plain(inst.getName()).startswith(engine + ".") and not inst.getMaster().isBlock()]
+        if not cells:
+            report(False, "engines", f"{engine} has no cells")
+            continue
+        x = sum((inst.getBBox().xMin() + inst.getBBox().xMax()) // 2 for inst in cells) // len(cells)
+        y = sum((inst.getBBox().yMin() + inst.getBBox().yMax()) // 2 for inst in cells) // len(cells)
+        box = sram.getBBox()
+        west = box.xMin() < middle_x
+        north = box.yMin() > middle_y
+        inside = (x < middle_x) == west and (y > middle_y) == north
+        report(inside, "engines", f"{engine}: {len(cells)} cells centred at ({x / dbu:.0f}, {y / dbu:.0f}),"
+               f" in the {'north' if north else 'south'}{'west' if west else 'east'} quadrant of its SRAM")
+
+
 def check_spares():
     pattern = settings.text("place_bank_pattern")
     spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_bank")]
@@ -329,7 +377,8 @@ def check_spares():
     expected = len(settings.items("place_spare_cells")) + 2
     for sram in srams:
         levels = plain(sram.getName()).split(".")
-        engine = next((part for part in levels if fnmatch.fnmatchcase(part, pattern)), None)
+        prefixes = [".".join(levels[:depth]) for depth in range(1, len(levels))]
+        engine = next((prefix for prefix in prefixes if fnmatch.fnmatchcase(prefix, pattern)), None)
         report(engine is not None, "spares", f"{plain(sram.getName())} lies in a bank engine {pattern}")
     counts = {name: len(members) for name, members in groups.items()}
     report(len(groups) == len(srams) and all(count == expected for count in counts.values()), "spares",
@@ -339,7 +388,7 @@ def check_spares():
 
 
 checks = [check_utilization, check_aspect, check_macros, check_keepouts, check_pins,
-          check_layers, check_chains, check_spares]
+          check_lanes, check_engines, check_layers, check_chains, check_spares]
 for check in checks:
     try:
         check()

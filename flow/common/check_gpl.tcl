@@ -1,10 +1,10 @@
 # ============================================================================
 # check_gpl.tcl
-# Constraint, macro and supply checks after global placement
+# Constraint, placement and supply checks of the placed level
 # ============================================================================
 
 source flow/common/setup.tcl
-flow_read_db $build_dir/4_2_scan.odb
+flow_read_db $build_dir/4_place.odb
 set sdc $::env(CHECK_SDC)
 set failures {}
 
@@ -36,8 +36,12 @@ foreach line [split $unconstrained_log "\n"] {
 }
 
 # ----------------------------------------------------------------------------
-# Macros
+# Placement and macros
 # ----------------------------------------------------------------------------
+if {[catch {check_placement -verbose -report_file $report_dir/check_gpl_placement.rpt} message]} {
+  fail "check_placement: $message"
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]

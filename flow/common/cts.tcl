@@ -16,5 +16,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 detailed_placement
+global_connect
 
 write_db $build_dir/5_1_cts.odb

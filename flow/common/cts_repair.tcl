@@ -16,6 +16,7 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
+global_connect
 
 # Figures after the tree
 estimate_parasitics -placement

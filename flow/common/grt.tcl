@@ -24,6 +24,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
+global_connect
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_final.rpt
 

@@ -9,13 +9,23 @@ flow_read_constraints
 set_dont_use $kit_dont_use
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout
+# Cells held by the floorplan through global placement are released, so that
+# repair can size them and legalization can move them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Slew, capacitance and fanout, then setup
 repair_design
+repair_timing -setup -repair_tns 100
 
 # Legal placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 # Figures at placement
 estimate_parasitics -placement

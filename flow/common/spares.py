@@ -59,8 +59,8 @@ def tie(name, cell_and_pin, x, y):
 # ============================================================================
 # Bank engines
 # ============================================================================
-# A bank engine is found from its SRAM: the SRAM's name down to the first
-# level that matches the bank pattern is the engine's prefix.
+# A bank engine is found from its SRAM: the shortest part of the SRAM's
+# hierarchical name that matches the bank pattern names the engine.
 macro_names = set(settings.items("design_macros"))
 bank_pattern = settings.text("place_bank_pattern")
 weight_pattern = settings.text("place_weight_pattern")
@@ -70,10 +70,11 @@ srams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() 
 engines = []
 for sram in srams:
     levels = plain(sram.getName()).split(".")
-    depth = next((index for index, part in enumerate(levels) if fnmatch.fnmatchcase(part, bank_pattern)), None)
-    if depth is None:
+    prefixes = [".".join(levels[:depth]) for depth in range(1, len(levels))]
+    engine = next((prefix for prefix in prefixes if fnmatch.fnmatchcase(prefix, bank_pattern)), None)
+    if engine is None:
         sys.exit(f"spares: {plain(sram.getName())} lies in no instance named {bank_pattern}")
-    engines.append(".".join(levels[:depth + 1]) + ".")
+    engines.append(engine + ".")
 
 held = []
 clock_net = block.findNet(settings.text("design_clock"))

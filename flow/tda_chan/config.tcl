@@ -41,6 +41,10 @@ set floorplan_west_ports      {pix_in bc_in cell_in stat_out}
 set floorplan_east_ports      {pix_out bc_out cell_out stat_in}
 set floorplan_south_ports     {scan_in rst_n scan_en clk test_mode scan_out}
 set floorplan_side_layers     {Metal3 Metal5}
+
+# Lane registers, set in columns at the west edge of the band
+set floorplan_lane_inputs     {pix_in bc_in cell_in stat_in}
+set floorplan_lane_columns    3
 set floorplan_south_layers    {Metal4}
 
 # ----------------------------------------------------------------------------
@@ -65,7 +69,7 @@ set place_spare_cells {
   sg13g2_and2_2 sg13g2_mux2_2 sg13g2_inv_2 sg13g2_inv_2
   sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_dfrbpq_1
 }
-set place_bank_pattern        {u_bank*}
+set place_bank_pattern        {*engine*}
 set place_weight_pattern      {*weight*}
 
 # Scan

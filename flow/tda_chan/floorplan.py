@@ -211,6 +211,46 @@ for index, bterm in enumerate(south):
     center = int(round((gap_left + (index + 0.5) * south_pitch) / track_x)) * track_x
     add_pin(bterm, south_layers[index % len(south_layers)], center, "south")
 
+# ============================================================================
+# Lane registers
+# ============================================================================
+# Every lane bit is registered once, at the west edge, so that each lane
+# output crosses the band to the east pins. That crossing is the hold margin
+# of the hop between neighbors. The registers are therefore set in columns at
+# the west edge, each in the free row nearest its pin, and held there through
+# global placement.
+lane_registers = []
+for group in settings.items("floorplan_lane_inputs"):
+    for bterm in port_bits(group):
+        net = bterm.getNet()
+        loads = [] if net is None else [iterm.getInst() for iterm in net.getITerms()
+                                         if iterm.isInputSignal() and iterm.getInst().getMaster().isSequential()]
+        if not loads:
+            sys.exit(f"floorplan: lane input {bterm.getName()} reaches no register directly")
+        pin_y = (bterm.getBBox().yMin() + bterm.getBBox().yMax()) // 2
+        lane_registers.extend((pin_y, inst) for inst in loads)
+
+rows = sorted((row for row in block.getRows()
+               if row.getBBox().xMin() == core_x0 and band_bottom <= row.getBBox().yMin()
+               and row.getBBox().yMax() <= band_top),
+              key=lambda row: row.getBBox().yMin())
+columns = int(settings.number("floorplan_lane_columns"))
+column_pitch = max(inst.getMaster().getWidth() for _, inst in lane_registers) + site.getWidth() * 2
+if len(lane_registers) > columns * len(rows):
+    sys.exit(f"floorplan: {len(lane_registers)} lane registers do not fit {columns} columns of the band")
+taken = [0] * len(rows)
+seen = set()
+for pin_y, inst in sorted(lane_registers, key=lambda item: (item[0], item[1].getName())):
+    if inst.getName() in seen:
+        continue
+    seen.add(inst.getName())
+    free = [index for index in range(len(rows)) if taken[index] < columns]
+    index = min(free, key=lambda index: abs(rows[index].getBBox().yMin() + row_height * dbu / 2 - pin_y))
+    inst.setOrient(rows[index].getOrient())
+    inst.setLocation(core_x0 + taken[index] * column_pitch, rows[index].getBBox().yMin())
+    inst.setPlacementStatus("FIRM")
+    taken[index] += 1
+
 unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins()]
 if unplaced:
     sys.exit(f"floorplan: ports without a pin: {unplaced}")
@@ -234,6 +274,7 @@ lines = [
     f"{'utilization_pct':28} {100 * (cell_area + macro_area) / (core_width * core_height):.2f}",
     f"{'band_um':28} {(band_top - band_bottom) / dbu:.2f}",
     f"{'side_pin_pitch_um':28} {pitch / dbu:.3f}",
+    f"{'lane_registers':28} {len(seen)} in {columns} columns at the west edge",
     f"{'sram_floor_binds':28} {'yes' if floor_binds else 'no'}",
 ]
 with open(f"{build_dir}/reports/floorplan.txt", "w") as report:
