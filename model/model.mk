@@ -12,7 +12,7 @@ MODEL_CFLAGS  := -O2 -mcx16
 RUMUR         := rumur
 
 .PHONY: model model-fault
-.SECONDARY:
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
 # ============================================================================
 # Verifiers
