@@ -526,7 +526,7 @@ def case_handshake(seed):
     angle = 0x080000
 
     # Main reset swept over the clk cycles after a READOUT_DELAY write
-    for offset in range(12):
+    for offset in range(16):
         delay = 28 if offset % 2 == 0 else 20
         scenario.settle()
         scenario.model.apb_write(READOUT_DELAY, delay)
