@@ -26,13 +26,16 @@ module tda_tracker (
   // Sequencer
   // --------------------------------------------------------------------------
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     OFFSET,
     PREDICT,
     RESIDUAL,
     ALPHA_TERM,
     BETA_TERM,
+    DELTA,
+    CLAMP,
+    APPLY,
     COMMIT
   } state_t;
 
@@ -58,13 +61,16 @@ module tda_tracker (
             state <= OFFSET;
           end
         end
+        CLAMP: begin
+          state <= APPLY;
+        end
         COMMIT: begin
           state <= IDLE;
         end
         default: begin
           bit_count <= phase_end ? 6'd0 : bit_count + 6'd1;
           if (phase_end) begin
-            state <= state_t'(state + 3'd1);
+            state <= state_t'(state + 4'd1);
           end
         end
       endcase
@@ -117,6 +123,9 @@ module tda_tracker (
 
   logic addend_a;
   logic addend_b;
+  logic clamp_high;
+  logic clamp_low;
+  logic step_bit;
   logic carry;
   logic sum_bit;
   logic carry_next;
@@ -127,6 +136,17 @@ module tda_tracker (
   assign rate_index     = (state == BETA_TERM) ? bit_count - 6'd16 : bit_count;
   assign correction_bit = (bit_count < 6'd40) ? correction[bit_count] : 1'b0;
   assign rate_bit       = (rate_index < 6'd40) ? rate[rate_index] : 1'b0;
+
+  // Step of c, limited to +/- 1/4 cell (16384 with 16 fraction bits)
+  always_comb begin
+    if (clamp_high) begin
+      step_bit = bit_count == 6'd14;
+    end else if (clamp_low) begin
+      step_bit = bit_count >= 6'd14;
+    end else begin
+      step_bit = predicted[0];
+    end
+  end
 
   always_comb begin
     case (state)
@@ -146,9 +166,17 @@ module tda_tracker (
         addend_a = predicted[0];
         addend_b = product_bit;
       end
-      default: begin
+      BETA_TERM: begin
         addend_a = rate_bit;
         addend_b = product_bit;
+      end
+      DELTA: begin
+        addend_a = predicted[0];
+        addend_b = ~correction_bit;
+      end
+      default: begin
+        addend_a = correction_bit;
+        addend_b = step_bit;
       end
     endcase
   end
@@ -160,8 +188,8 @@ module tda_tracker (
   // Control registers
   // --------------------------------------------------------------------------
 
-  // The subtraction in RESIDUAL starts with a carry of one, and the product
-  // terms are added from product bit 16 on
+  // The subtractions in RESIDUAL and DELTA start with a carry of one, and the
+  // product terms are added from product bit 16 on
   logic product_adding;
 
   assign product_adding = ((state == ALPHA_TERM) | (state == BETA_TERM)) & (bit_count >= 6'd16);
@@ -173,13 +201,13 @@ module tda_tracker (
       offset_delay  <= '0;
       residual_sign <= 1'b0;
     end else begin
-      if (phase_end | (state == IDLE)) begin
-        carry <= (state == PREDICT);
-      end else if ((state == OFFSET) | (state == PREDICT) | (state == RESIDUAL) | product_adding) begin
+      if (phase_end | (state == IDLE) | (state == CLAMP)) begin
+        carry <= (state == PREDICT) | (state == BETA_TERM);
+      end else if ((state != COMMIT) & (~((state == ALPHA_TERM) | (state == BETA_TERM)) | product_adding)) begin
         carry <= carry_next;
       end
 
-      if (phase_end | (state == IDLE) | (state == PREDICT) | (state == RESIDUAL)) begin
+      if (phase_end | ~((state == OFFSET) | (state == ALPHA_TERM) | (state == BETA_TERM))) begin
         partial <= '0;
       end else begin
         partial <= partial_sum[16:1];
@@ -194,6 +222,17 @@ module tda_tracker (
       if (((state == ALPHA_TERM) | (state == BETA_TERM)) & word_end) begin
         residual_sign <= residual[0];
       end
+    end
+  end
+
+  // The new c minus the old lies in predicted when DELTA ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_high <= 1'b0;
+      clamp_low  <= 1'b0;
+    end else if (state == CLAMP) begin
+      clamp_high <= ~predicted[39] & ((predicted[38:15] != '0) | (predicted[14] & (predicted[13:0] != '0)));
+      clamp_low  <= predicted[39] & (predicted[38:14] != {25{1'b1}});
     end
   end
 
@@ -215,7 +254,7 @@ module tda_tracker (
 
   tda_clock_gate u_predicted_gate (
     .clk       (clk),
-    .enable    ((state == PREDICT) | (state == RESIDUAL) | ((state == ALPHA_TERM) & product_adding)),
+    .enable    ((state == PREDICT) | (state == RESIDUAL) | ((state == ALPHA_TERM) & product_adding) | (state == DELTA) | (state == APPLY)),
     .scan_en   (scan_en),
     .gated_clk (predicted_clk)
   );
@@ -243,7 +282,8 @@ module tda_tracker (
     end
   end
 
-  // Prediction c + rate, rotated for the residual, then the alpha term added
+  // Prediction c + rate, rotated for the residual, then the alpha term added,
+  // the old c taken off and the limited step added to the old c
   always_ff @(posedge predicted_clk or negedge rst_n) begin
     if (!rst_n) begin
       predicted <= '0;
