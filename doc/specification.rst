@@ -124,9 +124,16 @@ mean of a saturated cell stays exact (DR-14).
 
 The forwarding, clearing and abort rules were modelled in Murphi before the
 bank engine's RTL, cycle by cycle, and ``make model`` runs the model outside
-CI. The model has two addresses, two-bit fields that reach saturation within a
-few updates, and a forward depth of two. It leaves out the multiplier, the
-bank selection, the output queue and the end-of-scan sweep. It fixes three
+CI. The model has one bank of two addresses and one-bit intensity and weight
+fields, so that saturation is reached after one update, and a forward depth
+of two. It explores 556,855 states in about 40 s. A model with two-bit fields
+did not finish within five minutes and was cut down. The model leaves out the
+multiplier, the bilinear split, the frame counter (any cycle may carry any
+request), the output queue, the end-of-scan sweep, the clearing of the sticky
+flag and scan. Its counterexamples, found on deliberately broken variants
+(one-deep forwarding, oldest-first priority, a clear that is not forwarded,
+separate saturation, an aborted update that sets the flag), are replayed as
+directed cases in the bank unit testbench. It fixes three
 points, which the RTL follows. An abort cancels the open strip's updates in
 the read and add stages. Drains that fall in the zero sweep are
 dropped. The array keeps its contents through reset, and the zero sweep
