@@ -13,6 +13,7 @@ module tda_peak (
   input  logic [511:0] lag_energies,
 
   output logic         done,
+  output logic         found,
   output logic [4:0]   best_lag
 );
 
@@ -313,6 +314,7 @@ module tda_peak (
   // Result
   // --------------------------------------------------------------------------
 
+  // Without energy at any lag there is no peak
   logic [3:0] final_index;
 
   assign final_index = wins ? candidate_index : best_index;
@@ -320,10 +322,12 @@ module tda_peak (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done     <= 1'b0;
+      found    <= 1'b0;
       best_lag <= '0;
     end else begin
       done <= (state == DECIDE) & last_candidate;
       if ((state == DECIDE) & last_candidate) begin
+        found    <= wins | ~best_energy_zero;
         best_lag <= {~final_index[3], ~final_index[3], final_index[2:0]};
       end
     end

@@ -45,20 +45,17 @@ module tda_track #(
 
   assign correlation_on = turns[1];
   assign radius_reached = radius >= {track_radius, 8'd0};
+  assign track_allowed  = track_enable & correlation_on & radius_reached;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turns         <= '0;
-      track_allowed <= 1'b0;
-      tracking      <= 1'b0;
+      turns    <= '0;
+      tracking <= 1'b0;
     end else begin
       if (turn_end & ~correlation_on) begin
         turns <= turns + 2'd1;
       end
-      if (turn_end & ~window) begin
-        track_allowed <= track_enable & correlation_on & radius_reached;
-      end
-      tracking <= track_enable & correlation_on & radius_reached;
+      tracking <= track_allowed;
     end
   end
 
@@ -73,6 +70,8 @@ module tda_track #(
   logic       peak_done;
   logic [4:0] best_lag;
   logic       peak_found;
+  logic       energy_found;
+  logic       peak_valid;
 
   assign peak_start = window & (drain_count == 5'(DRAIN_CYCLES - 1));
 
@@ -192,13 +191,17 @@ module tda_track #(
     .lag_sums     (lag_sums),
     .lag_energies (lag_energies),
     .done         (peak_done),
+    .found        (energy_found),
     .best_lag     (best_lag)
   );
+
+  // A peak needs a correlated strip and energy at some lag in the closed turn
+  assign peak_valid = peak_done & peak_found & energy_found;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_lag <= '0;
-    end else if (peak_done & peak_found) begin
+    end else if (peak_valid) begin
       peak_lag <= best_lag;
     end
   end
@@ -211,7 +214,7 @@ module tda_track #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .update     (peak_done & peak_found & track_allowed),
+    .update     (peak_valid & track_allowed),
     .lag        (best_lag),
     .alpha      (alpha),
     .beta       (beta),
