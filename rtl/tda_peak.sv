@@ -24,6 +24,7 @@ module tda_peak (
   typedef enum logic [2:0] {
     IDLE,
     LOAD,
+    ABSOLUTE,
     SQUARE,
     INIT,
     COMPARE,
@@ -55,6 +56,9 @@ module tda_peak (
           end
         end
         LOAD: begin
+          state <= ABSOLUTE;
+        end
+        ABSOLUTE: begin
           state     <= SQUARE;
           bit_count <= '0;
         end
@@ -98,23 +102,24 @@ module tda_peak (
   // Candidate
   // --------------------------------------------------------------------------
 
+  // The sum is read in LOAD and made positive in ABSOLUTE, because the read
+  // multiplexer and the negation do not fit one cycle together
   logic [31:0] read_sum;
   logic [31:0] read_energy;
-  logic [31:0] read_magnitude;
-
-  assign read_sum       = lag_sums[32*candidate_index +: 32];
-  assign read_energy    = lag_energies[32*candidate_index +: 32];
-  assign read_magnitude = read_sum[31] ? -read_sum : read_sum;
-
+  logic [31:0] absolute_sum;
   logic        candidate_clk;
   logic [31:0] magnitude;
   logic        candidate_negative;
   logic        candidate_zero;
   logic        candidate_energy_zero;
 
+  assign read_sum     = lag_sums[32*candidate_index +: 32];
+  assign read_energy  = lag_energies[32*candidate_index +: 32];
+  assign absolute_sum = magnitude[31] ? -magnitude : magnitude;
+
   tda_clock_gate u_candidate_gate (
     .clk       (clk),
-    .enable    (state == LOAD),
+    .enable    ((state == LOAD) | (state == ABSOLUTE)),
     .scan_en   (scan_en),
     .gated_clk (candidate_clk)
   );
@@ -125,11 +130,13 @@ module tda_peak (
       candidate_negative    <= 1'b0;
       candidate_zero        <= 1'b0;
       candidate_energy_zero <= 1'b0;
-    end else begin
-      magnitude             <= read_magnitude;
+    end else if (state == LOAD) begin
+      magnitude             <= read_sum;
       candidate_negative    <= read_sum[31];
       candidate_zero        <= read_sum == '0;
       candidate_energy_zero <= read_energy == '0;
+    end else begin
+      magnitude <= absolute_sum;
     end
   end
 
@@ -146,7 +153,7 @@ module tda_peak (
 
   tda_clock_gate u_square_gate (
     .clk       (clk),
-    .enable    ((state == LOAD) | (state == SQUARE)),
+    .enable    ((state == ABSOLUTE) | (state == SQUARE)),
     .scan_en   (scan_en),
     .gated_clk (square_clk)
   );
@@ -154,8 +161,8 @@ module tda_peak (
   always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
       square <= '0;
-    end else if (state == LOAD) begin
-      square <= {32'd0, read_magnitude};
+    end else if (state == ABSOLUTE) begin
+      square <= {32'd0, absolute_sum};
     end else begin
       square <= {square_sum, square[31:1]};
     end
