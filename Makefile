@@ -16,6 +16,7 @@ export TMPDIR := /tmp
 all: ci
 
 -include flow.mk
+-include flow_top.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,13 @@ set_thread_count 8
 # Views
 # ----------------------------------------------------------------------------
 proc flow_read_views {} {
-  global kit_cell_lib kit_tech_lef kit_cell_lef design_macros
+  global kit_cell_lib kit_tech_lef kit_cell_lef design_macros design_blocks design_block_views
+
+  # Hardened partitions, by the views written from their own database
+  set blocks {}
+  if {[info exists design_blocks]} {
+    set blocks $design_blocks
+  }
 
   define_corners slow fast
   foreach corner {slow fast} {
@@ -24,12 +30,18 @@ proc flow_read_views {} {
     foreach macro $design_macros {
       read_liberty -corner $corner [kit_macro_file lib $macro $corner]
     }
+    foreach block $blocks {
+      read_liberty -corner $corner $design_block_views/${block}_$corner.lib
+    }
   }
 
   read_lef $kit_tech_lef
   read_lef $kit_cell_lef
   foreach macro $design_macros {
     read_lef [kit_macro_file lef $macro]
+  }
+  foreach block $blocks {
+    read_lef $design_block_views/$block.lef
   }
 }
 

@@ -24,6 +24,11 @@ design.readDb(source_db)
 block = design.getBlock()
 database = block.getDataBase()
 
+# A level without spare cells passes its database through
+if not settings.items("place_spare_cells"):
+    design.writeDb(target_db)
+    sys.exit(0)
+
 
 def plain(name):
     return name.replace("\\", "")

@@ -43,6 +43,17 @@ set blackboxes {}
 foreach macro $design_macros {
   lappend blackboxes --blackboxed-module $macro
 }
+
+# Hardened partitions keep their RTL ports and nothing else. Their RTL is
+# still parsed, so the macros inside them are read as empty cells too.
+if {[info exists design_blocks]} {
+  foreach block $design_blocks {
+    lappend blackboxes --blackboxed-module $block
+  }
+  foreach macro $design_block_macros {
+    read_liberty -overwrite -setattr liberty_cell -lib [kit_macro_file lib $macro slow]
+  }
+}
 read_slang -D SYNTHESIS --ignore-assertions --top $design_name {*}$blackboxes {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design_name
@@ -87,6 +98,23 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
 insbuf -buf sg13g2_buf_1 A X
+
+# The partitions' instances carry their masters' internal parameters, which a
+# netlist reader takes for a parameterized cell, so they are dropped.
+if {[info exists design_blocks]} {
+  foreach block $design_blocks {
+    tee -q -o $build_dir/$block.il dump t:$block
+    set handle [open $build_dir/$block.il]
+    set names {}
+    foreach {match name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $handle]] {
+      lappend names $name
+    }
+    close $handle
+    foreach name [lsort -unique $names] {
+      setparam -unset $name t:$block
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Checks and netlist

@@ -1,0 +1,36 @@
+# ============================================================================
+# flow_top.mk
+# Make rules of the top level and the partition's views
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+# The views follow the partition's latest stage: the placed database until
+# the routed one exists.
+CHAN_VIEW_STAGE ?= 4_place
+CHAN_VIEW_DB    := $(chan_DIR)/$(CHAN_VIEW_STAGE).odb
+CHAN_VIEW_DIR   := $(chan_DIR)/views
+CHAN_VIEW_FILES := flow/common/views.tcl flow/common/kit.tcl $(chan_CONFIG) $(chan_SDC)
+CHAN_VIEWS      := $(CHAN_VIEW_DIR)/tda_chan.lef \
+                   $(foreach corner,slow fast typ,$(CHAN_VIEW_DIR)/tda_chan_$(corner).lib)
+
+.PHONY: chan-views
+chan-views: $(CHAN_VIEWS)
+
+# One session per corner, the slow one with the abstract
+$(CHAN_VIEW_DIR)/tda_chan.lef $(CHAN_VIEW_DIR)/tda_chan_slow.lib &: $(CHAN_VIEW_DB) $(CHAN_VIEW_FILES)
+	@VIEW_DB=$< VIEW_DIR=$(CHAN_VIEW_DIR) VIEW_CORNER=slow \
+	  $(chan_RUN) views_slow $(FLOW_OPENROAD) flow/common/views.tcl
+
+$(CHAN_VIEW_DIR)/tda_chan_%.lib: $(CHAN_VIEW_DB) $(CHAN_VIEW_FILES)
+	@VIEW_DB=$< VIEW_DIR=$(CHAN_VIEW_DIR) VIEW_CORNER=$* \
+	  $(chan_RUN) views_$* $(FLOW_OPENROAD) flow/common/views.tcl
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+$(eval $(call FLOW_LEVEL,top,tda_top))
+
+# The top reads the partition by its views from the floorplan on
+$(top_DIR)/2_floorplan.odb: $(CHAN_VIEWS)
