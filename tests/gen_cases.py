@@ -806,6 +806,20 @@ def case_drain(seed):
         raise ref.ScenarioError("radius-64 strips set overspeed")
     scenario.check_registers([STATUS])
 
+    # Shorter radial steps, D x |step| about 4 cells
+    for pixel_step, drain_lag in ((700, 24), (256, 64)):
+        scenario.disable_and_flush()
+        scenario.configure(base_settings(radius_cells=1000, readout_delay=24, drain_lag=drain_lag,
+                                         pixel_step=pixel_step))
+        origin = scenario.now()
+        step = fastest_step(1000, 0x2A0000, 80)
+        scenario.stream(origin, 80, 0x2A0000, step, 24, 0x5141 + pixel_step + seed)
+        scenario.advance(origin + 24 + 5 * 80)
+        scenario.settle()
+    if scenario.model.overspeed:
+        raise ref.ScenarioError("short-step strips set overspeed")
+    scenario.check_registers([STATUS])
+
     # Falling angle with a negative drain lag: no wraps, radius grows with 1 - f
     scenario.disable_and_flush()
     scenario.configure(base_settings(radius_cells=1000, readout_delay=24, drain_lag=0x3F0,
