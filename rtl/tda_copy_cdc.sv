@@ -1,6 +1,6 @@
 // ============================================================================
 // tda_copy_cdc.sv
-// Four-phase copy of a held word between clocks
+// Toggle-handshake copy of a held word between clocks
 // ============================================================================
 
 module tda_copy_cdc #(
@@ -29,6 +29,7 @@ module tda_copy_cdc #(
   logic             load;
 
   logic             staged;
+  logic             staged_level;
   logic [1:0]       confirm_count;
   logic [WIDTH-1:0] staged_data;
   logic             capture;
@@ -38,23 +39,15 @@ module tda_copy_cdc #(
   // Source side
   // ==========================================================================
 
-  assign source_free = !request && !acknowledge_seen;
+  assign source_free = (request == acknowledge_seen);
   assign load        = source_start && source_free;
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
-      request <= 1'b0;
-    end else if (load) begin
-      request <= 1'b1;
-    end else if (acknowledge_seen) begin
-      request <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge source_clk or negedge source_rst_n) begin
-    if (!source_rst_n) begin
+      request   <= 1'b0;
       held_data <= RESET_VALUE;
     end else if (load) begin
+      request   <= !request;
       held_data <= source_data;
     end
   end
@@ -78,21 +71,23 @@ module tda_copy_cdc #(
   );
 
   // A source reset changes the held word without the handshake. The word is
-  // therefore staged and committed only after the request has stayed high
-  // for three more edges, which is long enough for a request that fell
-  // before the capture to show at the synchronizer output.
-  assign capture = request_seen && !acknowledge && !staged;
-  assign commit  = staged && request_seen && (confirm_count == 2'd2);
+  // therefore staged and committed only after the request level has held for
+  // three more edges, long enough for a request that changed before the
+  // capture to show at the synchronizer output.
+  assign capture = (request_seen != acknowledge) && !staged;
+  assign commit  = staged && (request_seen == staged_level) && (confirm_count == 2'd2);
 
   always_ff @(posedge dest_clk or negedge dest_rst_n) begin
     if (!dest_rst_n) begin
       staged        <= 1'b0;
+      staged_level  <= 1'b0;
       confirm_count <= 2'd0;
     end else if (capture) begin
       staged        <= 1'b1;
+      staged_level  <= request_seen;
       confirm_count <= 2'd0;
     end else if (staged) begin
-      if (!request_seen || commit) begin
+      if ((request_seen != staged_level) || commit) begin
         staged <= 1'b0;
       end
       confirm_count <= confirm_count + 2'd1;
@@ -110,26 +105,14 @@ module tda_copy_cdc #(
   always_ff @(posedge dest_clk or negedge dest_rst_n) begin
     if (!dest_rst_n) begin
       acknowledge <= 1'b0;
-    end else if (commit) begin
-      acknowledge <= 1'b1;
-    end else if (!request_seen) begin
-      acknowledge <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge dest_clk or negedge dest_rst_n) begin
-    if (!dest_rst_n) begin
-      dest_data <= RESET_VALUE;
-    end else if (commit) begin
-      dest_data <= staged_data;
-    end
-  end
-
-  always_ff @(posedge dest_clk or negedge dest_rst_n) begin
-    if (!dest_rst_n) begin
+      dest_data   <= RESET_VALUE;
       dest_update <= 1'b0;
     end else begin
       dest_update <= commit;
+      if (commit) begin
+        acknowledge <= staged_level;
+        dest_data   <= staged_data;
+      end
     end
   end
 

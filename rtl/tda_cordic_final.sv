@@ -4,89 +4,58 @@
 // ============================================================================
 
 module tda_cordic_final #(
-  parameter logic signed [26:0] ANGLE_FIRST = 27'sd0
+  parameter int RADIUS_BITS = 34,
+  parameter int STEP_BITS   = 24
 ) (
-  input  logic [23:0]        center_x,
-  input  logic [23:0]        center_y,
+  input  logic [23:0]                  center_x,
+  input  logic [23:0]                  center_y,
 
-  input  logic               in_valid,
-  input  logic [1:0]         in_quadrant,
-  input  logic [10:0]        in_bin,
-  input  logic signed [26:0] in_angle,
-  input  logic signed [41:0] in_radius_x,
-  input  logic signed [41:0] in_radius_y,
-  input  logic signed [25:0] in_step_x,
-  input  logic signed [25:0] in_step_y,
-  input  logic signed [25:0] in_unit_x,
-  input  logic signed [25:0] in_unit_y,
+  input  logic                         in_valid,
+  input  logic                         in_positive,
+  input  logic [1:0]                   in_quadrant,
+  input  logic [10:0]                  in_bin,
+  input  logic signed [RADIUS_BITS-1:0] in_radius_x,
+  input  logic signed [RADIUS_BITS-1:0] in_radius_y,
+  input  logic signed [STEP_BITS-1:0]  in_step_x,
+  input  logic signed [STEP_BITS-1:0]  in_step_y,
+  input  logic signed [STEP_BITS-1:0]  in_unit_x,
+  input  logic signed [STEP_BITS-1:0]  in_unit_y,
 
-  output logic               result_valid,
-  output logic [10:0]        result_bin,
-  output logic [23:0]        result_pos_x,
-  output logic [23:0]        result_pos_y,
-  output logic [11:0]        result_step_x,
-  output logic [11:0]        result_step_y,
-  output logic [11:0]        result_unit_x,
-  output logic [11:0]        result_unit_y
+  output logic                         result_valid,
+  output logic [10:0]                  result_bin,
+  output logic [23:0]                  result_pos_x,
+  output logic [23:0]                  result_pos_y,
+  output logic [11:0]                  result_step_x,
+  output logic [11:0]                  result_step_y,
+  output logic [11:0]                  result_unit_x,
+  output logic [11:0]                  result_unit_y
 );
 
-  localparam int SHIFT_FIRST  = 20;
-  localparam int SHIFT_SECOND = 21;
+  localparam int SHIFT = 21;
 
   // Half an output LSB of the step and unit vectors (22 fraction bits in, 10 out)
   localparam logic [23:0] STEP_HALF = 24'h000800;
 
-  logic               positive_first;
-  logic               positive_second;
+  logic        negate_x;
+  logic        negate_y;
+  logic [31:0] position_offset_x;
+  logic [31:0] position_offset_y;
+  logic [23:0] step_offset_x;
+  logic [23:0] step_offset_y;
 
-  logic signed [41:0] radius_x_mid;
-  logic signed [41:0] radius_y_mid;
-  logic signed [25:0] step_x_mid;
-  logic signed [25:0] step_y_mid;
-  logic signed [25:0] unit_x_mid;
-  logic signed [25:0] unit_y_mid;
+  logic [31:0] radius_x_shifted;
+  logic [31:0] radius_y_shifted;
+  logic [23:0] step_x_shifted;
+  logic [23:0] step_y_shifted;
+  logic [23:0] unit_x_shifted;
+  logic [23:0] unit_y_shifted;
 
-  logic [31:0]        radius_x_shifted;
-  logic [31:0]        radius_y_shifted;
-  logic [23:0]        step_x_shifted;
-  logic [23:0]        step_y_shifted;
-  logic [23:0]        unit_x_shifted;
-  logic [23:0]        unit_y_shifted;
-
-  logic               negate_x;
-  logic               negate_y;
-  logic [31:0]        position_offset_x;
-  logic [31:0]        position_offset_y;
-  logic [23:0]        step_offset_x;
-  logic [23:0]        step_offset_y;
-
-  logic [23:0]        position_x;
-  logic [23:0]        position_y;
-  logic [11:0]        step_x;
-  logic [11:0]        step_y;
-  logic [11:0]        unit_x;
-  logic [11:0]        unit_y;
-
-  // ==========================================================================
-  // Micro-rotation 20
-  // ==========================================================================
-
-  // Only the sign of the last residual is needed
-  assign positive_first  = !in_angle[26];
-  assign positive_second = positive_first ? (in_angle >= ANGLE_FIRST) : (in_angle >= -ANGLE_FIRST);
-
-  assign radius_x_mid = positive_first ? in_radius_x - (in_radius_y >>> SHIFT_FIRST)
-                                       : in_radius_x + (in_radius_y >>> SHIFT_FIRST);
-  assign radius_y_mid = positive_first ? in_radius_y + (in_radius_x >>> SHIFT_FIRST)
-                                       : in_radius_y - (in_radius_x >>> SHIFT_FIRST);
-  assign step_x_mid   = positive_first ? in_step_x - (in_step_y >>> SHIFT_FIRST)
-                                       : in_step_x + (in_step_y >>> SHIFT_FIRST);
-  assign step_y_mid   = positive_first ? in_step_y + (in_step_x >>> SHIFT_FIRST)
-                                       : in_step_y - (in_step_x >>> SHIFT_FIRST);
-  assign unit_x_mid   = positive_first ? in_unit_x - (in_unit_y >>> SHIFT_FIRST)
-                                       : in_unit_x + (in_unit_y >>> SHIFT_FIRST);
-  assign unit_y_mid   = positive_first ? in_unit_y + (in_unit_x >>> SHIFT_FIRST)
-                                       : in_unit_y - (in_unit_x >>> SHIFT_FIRST);
+  logic [23:0] position_x;
+  logic [23:0] position_y;
+  logic [11:0] step_x;
+  logic [11:0] step_y;
+  logic [11:0] unit_x;
+  logic [11:0] unit_y;
 
   // ==========================================================================
   // Rounding offsets
@@ -108,31 +77,19 @@ module tda_cordic_final #(
   // ==========================================================================
 
   // Only the low bits reach the outputs, which wrap at 24 bits
-  assign radius_x_shifted = 32'(radius_x_mid >>> SHIFT_SECOND);
-  assign radius_y_shifted = 32'(radius_y_mid >>> SHIFT_SECOND);
-  assign step_x_shifted   = 24'(step_x_mid >>> SHIFT_SECOND);
-  assign step_y_shifted   = 24'(step_y_mid >>> SHIFT_SECOND);
-  assign unit_x_shifted   = 24'(unit_x_mid >>> SHIFT_SECOND);
-  assign unit_y_shifted   = 24'(unit_y_mid >>> SHIFT_SECOND);
+  assign radius_x_shifted = 32'(in_radius_x >>> SHIFT) ^ {32{!in_positive}};
+  assign radius_y_shifted = 32'(in_radius_y >>> SHIFT) ^ {32{in_positive}};
+  assign step_x_shifted   = 24'(in_step_x >>> SHIFT) ^ {24{!in_positive}};
+  assign step_y_shifted   = 24'(in_step_y >>> SHIFT) ^ {24{in_positive}};
+  assign unit_x_shifted   = 24'(in_unit_x >>> SHIFT) ^ {24{!in_positive}};
+  assign unit_y_shifted   = 24'(in_unit_y >>> SHIFT) ^ {24{in_positive}};
 
-  assign position_x = positive_second
-                    ? 24'((32'(radius_x_mid) - radius_y_shifted + position_offset_x) >> 8)
-                    : 24'((32'(radius_x_mid) + radius_y_shifted + position_offset_x) >> 8);
-  assign position_y = positive_second
-                    ? 24'((32'(radius_y_mid) + radius_x_shifted + position_offset_y) >> 8)
-                    : 24'((32'(radius_y_mid) - radius_x_shifted + position_offset_y) >> 8);
-  assign step_x     = positive_second
-                    ? 12'((24'(step_x_mid) - step_y_shifted + step_offset_x) >> 12)
-                    : 12'((24'(step_x_mid) + step_y_shifted + step_offset_x) >> 12);
-  assign step_y     = positive_second
-                    ? 12'((24'(step_y_mid) + step_x_shifted + step_offset_y) >> 12)
-                    : 12'((24'(step_y_mid) - step_x_shifted + step_offset_y) >> 12);
-  assign unit_x     = positive_second
-                    ? 12'((24'(unit_x_mid) - unit_y_shifted + step_offset_x) >> 12)
-                    : 12'((24'(unit_x_mid) + unit_y_shifted + step_offset_x) >> 12);
-  assign unit_y     = positive_second
-                    ? 12'((24'(unit_y_mid) + unit_x_shifted + step_offset_y) >> 12)
-                    : 12'((24'(unit_y_mid) - unit_x_shifted + step_offset_y) >> 12);
+  assign position_x = 24'((32'(in_radius_x) + radius_y_shifted + position_offset_x + 32'(in_positive)) >> 8);
+  assign position_y = 24'((32'(in_radius_y) + radius_x_shifted + position_offset_y + 32'(!in_positive)) >> 8);
+  assign step_x     = 12'((24'(in_step_x) + step_y_shifted + step_offset_x + 24'(in_positive)) >> 12);
+  assign step_y     = 12'((24'(in_step_y) + step_x_shifted + step_offset_y + 24'(!in_positive)) >> 12);
+  assign unit_x     = 12'((24'(in_unit_x) + unit_y_shifted + step_offset_x + 24'(in_positive)) >> 12);
+  assign unit_y     = 12'((24'(in_unit_y) + unit_x_shifted + step_offset_y + 24'(!in_positive)) >> 12);
 
   // ==========================================================================
   // Quadrant turn

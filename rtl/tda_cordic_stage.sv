@@ -1,130 +1,107 @@
 // ============================================================================
 // tda_cordic_stage.sv
-// Two CORDIC micro-rotations on three vectors
+// Two CORDIC micro-rotations of one vector
 // ============================================================================
 
 module tda_cordic_stage #(
-  parameter int                 ITERATION    = 0,
-  parameter logic signed [26:0] ANGLE_FIRST  = 27'sd0,
-  parameter logic signed [26:0] ANGLE_SECOND = 27'sd0
+  parameter int WIDTH     = 34,
+  parameter int ITERATION = 1
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-
-  input  logic               in_valid,
-  input  logic [1:0]         in_quadrant,
-  input  logic [10:0]        in_bin,
-  input  logic signed [26:0] in_angle,
-  input  logic signed [41:0] in_radius_x,
-  input  logic signed [41:0] in_radius_y,
-  input  logic signed [25:0] in_step_x,
-  input  logic signed [25:0] in_step_y,
-  input  logic signed [25:0] in_unit_x,
-  input  logic signed [25:0] in_unit_y,
-
-  output logic               out_valid,
-  output logic [1:0]         out_quadrant,
-  output logic [10:0]        out_bin,
-  output logic signed [26:0] out_angle,
-  output logic signed [41:0] out_radius_x,
-  output logic signed [41:0] out_radius_y,
-  output logic signed [25:0] out_step_x,
-  output logic signed [25:0] out_step_y,
-  output logic signed [25:0] out_unit_x,
-  output logic signed [25:0] out_unit_y
+  input  logic                    positive_first,
+  input  logic                    positive_second,
+  input  logic signed [WIDTH-1:0] in_x,
+  input  logic signed [WIDTH-1:0] in_y,
+  output logic signed [WIDTH-1:0] out_x,
+  output logic signed [WIDTH-1:0] out_y
 );
 
-  localparam int SHIFT_FIRST  = ITERATION;
-  localparam int SHIFT_SECOND = ITERATION + 1;
+  localparam int SHIFT = ITERATION;
+  localparam int NEXT  = ITERATION + 1;
 
-  logic               positive_first;
-  logic               positive_second;
-  logic signed [26:0] angle_mid;
-  logic signed [26:0] angle_next;
-  logic signed [41:0] radius_x_mid;
-  logic signed [41:0] radius_y_mid;
-  logic signed [41:0] radius_x_next;
-  logic signed [41:0] radius_y_next;
-  logic signed [25:0] step_x_mid;
-  logic signed [25:0] step_y_mid;
-  logic signed [25:0] step_x_next;
-  logic signed [25:0] step_y_next;
-  logic signed [25:0] unit_x_mid;
-  logic signed [25:0] unit_y_mid;
-  logic signed [25:0] unit_x_next;
-  logic signed [25:0] unit_y_next;
+  // The second rotation needs x' >>> NEXT and y' >>> NEXT of the first one.
+  // Each is the sum of the shifted operands plus the carry out of their low
+  // NEXT bits, so both rotations reduce to one multi-operand add per axis
+  // instead of two chained carry chains. A positive residual turns the vector
+  // counterclockwise, and a subtraction adds the complement and a carry.
 
-  // ==========================================================================
-  // Angle residual
-  // ==========================================================================
+  logic signed [WIDTH-1:0] x_term;
+  logic signed [WIDTH-1:0] y_term;
+  logic                    x_carry_in;
+  logic                    y_carry_in;
 
-  assign positive_first  = !in_angle[26];
-  assign angle_mid       = positive_first ? in_angle - ANGLE_FIRST : in_angle + ANGLE_FIRST;
-  assign positive_second = !angle_mid[26];
-  assign angle_next      = positive_second ? angle_mid - ANGLE_SECOND : angle_mid + ANGLE_SECOND;
+  logic signed [WIDTH-1:0] x_high;
+  logic signed [WIDTH-1:0] y_high;
+  logic signed [WIDTH-1:0] x_term_high;
+  logic signed [WIDTH-1:0] y_term_high;
+  logic                    x_low_carry;
+  logic                    y_low_carry;
 
-  // ==========================================================================
-  // First micro-rotation
-  // ==========================================================================
-
-  assign radius_x_mid = positive_first ? in_radius_x - (in_radius_y >>> SHIFT_FIRST)
-                                       : in_radius_x + (in_radius_y >>> SHIFT_FIRST);
-  assign radius_y_mid = positive_first ? in_radius_y + (in_radius_x >>> SHIFT_FIRST)
-                                       : in_radius_y - (in_radius_x >>> SHIFT_FIRST);
-  assign step_x_mid   = positive_first ? in_step_x - (in_step_y >>> SHIFT_FIRST)
-                                       : in_step_x + (in_step_y >>> SHIFT_FIRST);
-  assign step_y_mid   = positive_first ? in_step_y + (in_step_x >>> SHIFT_FIRST)
-                                       : in_step_y - (in_step_x >>> SHIFT_FIRST);
-  assign unit_x_mid   = positive_first ? in_unit_x - (in_unit_y >>> SHIFT_FIRST)
-                                       : in_unit_x + (in_unit_y >>> SHIFT_FIRST);
-  assign unit_y_mid   = positive_first ? in_unit_y + (in_unit_x >>> SHIFT_FIRST)
-                                       : in_unit_y - (in_unit_x >>> SHIFT_FIRST);
+  logic signed [WIDTH-1:0] x_second;
+  logic signed [WIDTH-1:0] x_term_second;
+  logic signed [WIDTH-1:0] y_second;
+  logic signed [WIDTH-1:0] y_term_second;
+  logic [1:0]              x_constant;
+  logic [1:0]              y_constant;
+  logic [WIDTH-1:0]        x_sum   [3];
+  logic [WIDTH-1:0]        x_carry [3];
+  logic [WIDTH-1:0]        y_sum   [3];
+  logic [WIDTH-1:0]        y_carry [3];
 
   // ==========================================================================
-  // Second micro-rotation
+  // First rotation, x' = x + x_term + x_carry_in, y' = y + y_term + y_carry_in
   // ==========================================================================
 
-  assign radius_x_next = positive_second ? radius_x_mid - (radius_y_mid >>> SHIFT_SECOND)
-                                         : radius_x_mid + (radius_y_mid >>> SHIFT_SECOND);
-  assign radius_y_next = positive_second ? radius_y_mid + (radius_x_mid >>> SHIFT_SECOND)
-                                         : radius_y_mid - (radius_x_mid >>> SHIFT_SECOND);
-  assign step_x_next   = positive_second ? step_x_mid - (step_y_mid >>> SHIFT_SECOND)
-                                         : step_x_mid + (step_y_mid >>> SHIFT_SECOND);
-  assign step_y_next   = positive_second ? step_y_mid + (step_x_mid >>> SHIFT_SECOND)
-                                         : step_y_mid - (step_x_mid >>> SHIFT_SECOND);
-  assign unit_x_next   = positive_second ? unit_x_mid - (unit_y_mid >>> SHIFT_SECOND)
-                                         : unit_x_mid + (unit_y_mid >>> SHIFT_SECOND);
-  assign unit_y_next   = positive_second ? unit_y_mid + (unit_x_mid >>> SHIFT_SECOND)
-                                         : unit_y_mid - (unit_x_mid >>> SHIFT_SECOND);
+  assign x_term     = positive_first ? ~(in_y >>> SHIFT) : (in_y >>> SHIFT);
+  assign y_term     = positive_first ? (in_x >>> SHIFT) : ~(in_x >>> SHIFT);
+  assign x_carry_in = positive_first;
+  assign y_carry_in = !positive_first;
 
   // ==========================================================================
-  // Stage register
+  // First results shifted for the second rotation
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid    <= 1'b0;
-      out_quadrant <= 2'd0;
-      out_bin      <= 11'd0;
-      out_angle    <= 27'sd0;
-      out_radius_x <= 42'sd0;
-      out_radius_y <= 42'sd0;
-      out_step_x   <= 26'sd0;
-      out_step_y   <= 26'sd0;
-      out_unit_x   <= 26'sd0;
-      out_unit_y   <= 26'sd0;
-    end else begin
-      out_valid    <= in_valid;
-      out_quadrant <= in_quadrant;
-      out_bin      <= in_bin;
-      out_angle    <= angle_next;
-      out_radius_x <= radius_x_next;
-      out_radius_y <= radius_y_next;
-      out_step_x   <= step_x_next;
-      out_step_y   <= step_y_next;
-      out_unit_x   <= unit_x_next;
-      out_unit_y   <= unit_y_next;
-    end
-  end
+  assign x_high      = in_x >>> NEXT;
+  assign y_high      = in_y >>> NEXT;
+  assign x_term_high = x_term >>> NEXT;
+  assign y_term_high = y_term >>> NEXT;
+
+  assign x_low_carry = 1'(({1'b0, in_x[NEXT-1:0]} + {1'b0, x_term[NEXT-1:0]} + (NEXT + 1)'(x_carry_in)) >> NEXT);
+  assign y_low_carry = 1'(({1'b0, in_y[NEXT-1:0]} + {1'b0, y_term[NEXT-1:0]} + (NEXT + 1)'(y_carry_in)) >> NEXT);
+
+  // ==========================================================================
+  // Second rotation, one sum per axis
+  // ==========================================================================
+
+  // x'' = x' - (y' >>> NEXT) when positive, else x' + (y' >>> NEXT)
+  assign x_second      = positive_second ? ~y_high : y_high;
+  assign x_term_second = positive_second ? ~y_term_high : y_term_high;
+  assign x_constant    = 2'(x_carry_in) + (positive_second ? 2'd2 - 2'(y_low_carry) : 2'(y_low_carry));
+
+  // y'' = y' + (x' >>> NEXT) when positive, else y' - (x' >>> NEXT)
+  assign y_second      = positive_second ? x_high : ~x_high;
+  assign y_term_second = positive_second ? x_term_high : ~x_term_high;
+  assign y_constant    = 2'(y_carry_in) + (positive_second ? 2'(x_low_carry) : 2'd2 - 2'(x_low_carry));
+
+  // ==========================================================================
+  // Carry-save reduction and final add
+  // ==========================================================================
+
+  // Written out as 3:2 compressors, so that only the last add has a carry chain
+  assign x_sum[0]   = in_x ^ x_term ^ x_second;
+  assign x_carry[0] = ((in_x & x_term) | (in_x & x_second) | (x_term & x_second)) <<< 1;
+  assign x_sum[1]   = x_sum[0] ^ x_carry[0] ^ x_term_second;
+  assign x_carry[1] = ((x_sum[0] & x_carry[0]) | (x_sum[0] & x_term_second) | (x_carry[0] & x_term_second)) <<< 1;
+  assign x_sum[2]   = x_sum[1] ^ x_carry[1] ^ WIDTH'(x_constant);
+  assign x_carry[2] = ((x_sum[1] & x_carry[1]) | (x_sum[1] & WIDTH'(x_constant)) | (x_carry[1] & WIDTH'(x_constant))) <<< 1;
+
+  assign y_sum[0]   = in_y ^ y_term ^ y_second;
+  assign y_carry[0] = ((in_y & y_term) | (in_y & y_second) | (y_term & y_second)) <<< 1;
+  assign y_sum[1]   = y_sum[0] ^ y_carry[0] ^ y_term_second;
+  assign y_carry[1] = ((y_sum[0] & y_carry[0]) | (y_sum[0] & y_term_second) | (y_carry[0] & y_term_second)) <<< 1;
+  assign y_sum[2]   = y_sum[1] ^ y_carry[1] ^ WIDTH'(y_constant);
+  assign y_carry[2] = ((y_sum[1] & y_carry[1]) | (y_sum[1] & WIDTH'(y_constant)) | (y_carry[1] & WIDTH'(y_constant))) <<< 1;
+
+  assign out_x = x_sum[2] + x_carry[2];
+  assign out_y = y_sum[2] + y_carry[2];
 
 endmodule

@@ -128,19 +128,11 @@ module tda_drain_point (
   // Drain point, q = p + u e - D (-dy, dx)
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_x     <= 24'd0;
-      drain_y     <= 24'd0;
-      drain_hit   <= 1'b0;
-      drain_stamp <= 8'd0;
-    end else begin
-      drain_x     <= product_pos_x + 24'(offset_product_x >>> 12) + 24'(lag_product_x >>> 4);
-      drain_y     <= product_pos_y + 24'(offset_product_y >>> 12) - 24'(lag_product_y >>> 4);
-      drain_hit   <= product_hit;
-      drain_stamp <= product_stamp;
-    end
-  end
+  // Formed in the cycle of the strip decision and loaded with the strip
+  assign drain_x     = product_pos_x + 24'(offset_product_x >>> 12) + 24'(lag_product_x >>> 4);
+  assign drain_y     = product_pos_y + 24'(offset_product_y >>> 12) - 24'(lag_product_y >>> 4);
+  assign drain_hit   = product_hit;
+  assign drain_stamp = product_stamp;
 
   // ==========================================================================
   // Overspeed, advance between successive strips

@@ -7,7 +7,7 @@ module tda_enc_queue (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        enable,
+  input  logic        input_open,
   input  logic [5:0]  readout_delay,
 
   // CORDIC result
@@ -30,7 +30,7 @@ module tda_enc_queue (
   output logic [11:0] head_step_x,
   output logic [11:0] head_step_y,
 
-  // Entry matching a strip whose first pixel is on the port two cycles on
+  // Entry matching a strip whose first pixel is on the port in the next cycle
   output logic        candidate_hit,
   output logic [7:0]  candidate_stamp,
   output logic [23:0] candidate_pos_x,
@@ -49,8 +49,8 @@ module tda_enc_queue (
   localparam int WIDTH  = 8 + 11 + 2 * 24 + 4 * 12;
 
   // Cycles from the encoder port to the push, and from the candidate search to the first pixel
-  localparam logic [7:0] LATENCY   = 8'd11;
-  localparam logic [7:0] LOOKAHEAD = 8'd2;
+  localparam logic [7:0] LATENCY   = 8'd13;
+  localparam logic [7:0] LOOKAHEAD = 8'd1;
 
   logic [7:0]        cycle_count;
   logic [7:0]        push_stamp;
@@ -100,7 +100,7 @@ module tda_enc_queue (
   assign remove    = pop || stale;
 
   assign kept_valid = remove ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
-  assign push       = push_valid && enable && !kept_valid[DEPTH-1];
+  assign push       = push_valid && input_open && !kept_valid[DEPTH-1];
 
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
@@ -115,7 +115,7 @@ module tda_enc_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
-    end else if (!enable) begin
+    end else if (!input_open) begin
       entry_valid <= '0;
     end else begin
       entry_valid <= kept_valid | load;
@@ -139,8 +139,8 @@ module tda_enc_queue (
       stale_event    <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
-      stale_event    <= stale && !pop;
-      overflow_event <= push_valid && enable && kept_valid[DEPTH-1];
+      stale_event    <= stale && !pop && input_open;
+      overflow_event <= push_valid && input_open && kept_valid[DEPTH-1];
     end
   end
 

@@ -8,6 +8,7 @@ module tda_scan_ctrl (
   input  logic       rst_n,
 
   input  logic       enable,
+  input  logic       partitions_ready,
   input  logic [3:0] partition_busy,
 
   output logic       flush,
@@ -20,15 +21,21 @@ module tda_scan_ctrl (
   // The flush reaches u_chan3 and its busy flag returns within this many cycles
   localparam logic [5:0] ROUND_TRIP_CYCLES = 6'd32;
 
-  typedef enum logic [1:0] {
+  // The last cell of u_chan0 crosses three partitions after its busy flag falls
+  localparam logic [5:0] TAIL_CYCLES = 6'd4;
+
+  typedef enum logic [2:0] {
     IDLE,
     SETTLE,
     START,
-    SWEEP
+    SWEEP,
+    TAIL
   } state_t;
 
   state_t     state;
   logic       enable_previous;
+  logic       enable_fell;
+  logic       fall_pending;
   logic [5:0] wait_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -39,6 +46,19 @@ module tda_scan_ctrl (
     end
   end
 
+  assign enable_fell = enable_previous && !enable;
+
+  // A fall during a running flush starts another one after it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fall_pending <= 1'b0;
+    end else if (state == IDLE) begin
+      fall_pending <= 1'b0;
+    end else if (enable_fell) begin
+      fall_pending <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
@@ -46,26 +66,34 @@ module tda_scan_ctrl (
     end else begin
       case (state)
         IDLE: begin
-          if (enable_previous && !enable) begin
+          if (enable_fell || fall_pending) begin
             state      <= SETTLE;
             wait_count <= SETTLE_CYCLES;
           end
         end
         SETTLE: begin
-          if (wait_count == 6'd0) begin
-            state <= START;
-          end else begin
+          if (wait_count != 6'd0) begin
             wait_count <= wait_count - 6'd1;
+          end else if (partitions_ready) begin
+            state <= START;
           end
         end
         START: begin
           state      <= SWEEP;
           wait_count <= ROUND_TRIP_CYCLES;
         end
-        default: begin
+        SWEEP: begin
           if (wait_count != 6'd0) begin
             wait_count <= wait_count - 6'd1;
           end else if (partition_busy == 4'd0) begin
+            state      <= TAIL;
+            wait_count <= TAIL_CYCLES;
+          end
+        end
+        default: begin
+          if (wait_count != 6'd0) begin
+            wait_count <= wait_count - 6'd1;
+          end else begin
             state <= IDLE;
           end
         end

@@ -14,60 +14,66 @@ module tda_spiral (
   // Configuration and tracker correction (16 fraction bits)
   input  logic [23:0] r0,
   input  logic [23:0] pitch,
+  input  logic        descending,
   input  logic [31:0] correction,
 
-  // Sample to the CORDIC, radius vector selected for its turn
+  // Captured angle
+  output logic [21:0] capture_angle,
+
+  // Radius of the latest sample, one cycle after capture
   output logic        sample_valid,
-  output logic [21:0] sample_angle,
-  output logic [31:0] sample_x0,
+  output logic [23:0] sample_radius,
 
   output logic        turn_end,
-  output logic [23:0] radius,
   output logic [15:0] turns_status
 );
 
-  // Reciprocal CORDIC gain, 24 fraction bits
-  localparam logic [23:0] KINV = 24'd10188013;
+  localparam logic signed [22:0] HALF_TURN = 23'sd2097152;
 
-  logic [21:0] previous_angle;
-  logic        wrap;
-  logic [15:0] turns;
-  logic        turns_overflowed;
+  logic               capture_valid;
+  logic [21:0]        capture_fraction;
+  logic [21:0]        previous_angle;
+  logic signed [22:0] angle_change;
+  logic               wrap;
+  logic [15:0]        turns;
+  logic               turns_overflowed;
 
-  logic [31:0] pitch_low;
-  logic [23:0] pitch_high;
-  logic [31:0] radius_base;
-  logic [23:0] radius_now;
-  logic [23:0] radius_next;
-  logic [31:0] x0_now;
-  logic [31:0] x0_next;
+  logic [31:0]        pitch_low;
+  logic [23:0]        pitch_high;
+  logic [31:0]        base_now;
+  logic [31:0]        base_next;
+  logic [31:0]        base;
 
   // ==========================================================================
   // Encoder input register
   // ==========================================================================
 
+  // The turn fraction f is also registered here, complemented for a
+  // descending scan, to keep the inversion out of the multiplier's cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_valid <= 1'b0;
-      sample_angle <= 22'd0;
+      capture_valid    <= 1'b0;
+      capture_angle    <= 22'd0;
+      capture_fraction <= 22'd0;
     end else begin
-      sample_valid <= enc_valid;
-      sample_angle <= enc_angle;
+      capture_valid    <= enc_valid;
+      capture_angle    <= enc_angle;
+      capture_fraction <= enc_angle ^ {22{descending}};
     end
   end
 
   // ==========================================================================
-  // Turn count
+  // Turn count, a wrap is a step of more than half a turn
   // ==========================================================================
 
-  // The wrapping sample is the first of its turn and takes the new radius
-  assign wrap = sample_valid && (sample_angle < previous_angle);
+  assign angle_change = $signed({1'b0, capture_angle}) - $signed({1'b0, previous_angle});
+  assign wrap         = capture_valid && ((angle_change > HALF_TURN) || (angle_change < -HALF_TURN));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_angle <= 22'd0;
-    end else if (sample_valid) begin
-      previous_angle <= sample_angle;
+    end else if (capture_valid) begin
+      previous_angle <= capture_angle;
     end
   end
 
@@ -90,48 +96,50 @@ module tda_spiral (
   assign turns_status = turns_overflowed ? 16'hFFFF : turns;
 
   // ==========================================================================
-  // Radius, r0 + pitch x turns + correction
+  // Radius base, (r0 << 8) + pitch x turns + correction
   // ==========================================================================
 
-  // Only bits 31:8 of the sum form the 16.8 radius, so the sums wrap at 32 bits
+  // Only bits 31:8 of the sum form the 16.8 radius, so the sums wrap at 32 bits.
+  // A new turn count reaches the base three edges after the wrap, before the
+  // next sample of a stream with samples at least three cycles apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pitch_low   <= 32'd0;
-      pitch_high  <= 24'd0;
-      radius_base <= 32'd0;
+      pitch_low  <= 32'd0;
+      pitch_high <= 24'd0;
     end else begin
-      pitch_low   <= pitch * turns[7:0];
-      pitch_high  <= 24'(pitch * turns[15:8]);
-      radius_base <= {r0, 8'd0} + correction;
+      pitch_low  <= pitch * turns[7:0];
+      pitch_high <= 24'(pitch * turns[15:8]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      radius_now  <= 24'd0;
-      radius_next <= 24'd0;
+      base_now  <= 32'd0;
+      base_next <= 32'd0;
     end else begin
-      radius_now  <= 24'((radius_base + pitch_low + {pitch_high, 8'd0}) >> 8);
-      radius_next <= 24'((radius_base + pitch_low + {pitch_high, 8'd0} + {8'd0, pitch}) >> 8);
+      base_now  <= {r0, 8'd0} + pitch_low + {pitch_high, 8'd0} + correction;
+      base_next <= {r0, 8'd0} + pitch_low + {pitch_high, 8'd0} + correction + {8'd0, pitch};
     end
   end
 
-  assign radius = radius_now;
+  // ==========================================================================
+  // Sample radius, base + ((pitch x f) >> 22)
+  // ==========================================================================
 
-  // ==========================================================================
-  // Radius vector before the rotation, 16 fraction bits
-  // ==========================================================================
+  // The base is an integer, so it joins the product above the 22 fraction bits
+  // and one carry chain gives the floored sum.
+  assign base = wrap ? base_next : base_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x0_now  <= 32'd0;
-      x0_next <= 32'd0;
+      sample_valid  <= 1'b0;
+      sample_radius <= 24'd0;
     end else begin
-      x0_now  <= 32'((48'(radius_now) * 48'(KINV)) >> 16);
-      x0_next <= 32'((48'(radius_next) * 48'(KINV)) >> 16);
+      sample_valid <= capture_valid;
+      if (capture_valid) begin
+        sample_radius <= 24'((54'(pitch) * 54'(capture_fraction) + {base, 22'd0}) >> 30);
+      end
     end
   end
-
-  assign sample_x0 = wrap ? x0_next : x0_now;
 
 endmodule

@@ -110,11 +110,10 @@ module tda_top #(
   logic [15:0]                    track_radius;
 
   // Spiral and CORDIC
+  logic [21:0]                    capture_angle;
   logic                           sample_valid;
-  logic [21:0]                    sample_angle;
-  logic [31:0]                    sample_x0;
-  logic                           turn_end;
   logic [23:0]                    radius;
+  logic                           turn_end;
   logic [15:0]                    turns;
   logic                           result_valid;
   logic [10:0]                    result_bin;
@@ -360,19 +359,19 @@ module tda_top #(
   // ==========================================================================
 
   tda_spiral u_spiral (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .enc_valid    (enc_valid),
-    .enc_angle    (enc_angle),
-    .r0           (r0),
-    .pitch        (pitch),
-    .correction   (correction[31:0]),
-    .sample_valid (sample_valid),
-    .sample_angle (sample_angle),
-    .sample_x0    (sample_x0),
-    .turn_end     (turn_end),
-    .radius       (radius),
-    .turns_status (turns)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .enc_valid     (enc_valid),
+    .enc_angle     (enc_angle),
+    .r0            (r0),
+    .pitch         (pitch),
+    .descending    (drain_lag[9]),
+    .correction    (correction[31:0]),
+    .capture_angle (capture_angle),
+    .sample_valid  (sample_valid),
+    .sample_radius (radius),
+    .turn_end      (turn_end),
+    .turns_status  (turns)
   );
 
   tda_cordic u_cordic (
@@ -381,9 +380,9 @@ module tda_top #(
     .pixel_step    (pixel_step),
     .center_x      (center_x),
     .center_y      (center_y),
+    .capture_angle (capture_angle),
     .sample_valid  (sample_valid),
-    .sample_angle  (sample_angle),
-    .sample_x0     (sample_x0),
+    .sample_radius (radius),
     .result_valid  (result_valid),
     .result_bin    (result_bin),
     .result_pos_x  (result_pos_x),
@@ -397,7 +396,7 @@ module tda_top #(
   tda_enc_queue u_enc_queue (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .enable           (enable),
+    .input_open       (accepting),
     .readout_delay    (readout_delay),
     .push_valid       (result_valid),
     .push_bin         (result_bin),
@@ -494,12 +493,13 @@ module tda_top #(
   );
 
   tda_scan_ctrl u_scan_ctrl (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .enable         (enable),
-    .partition_busy (partition_busy),
-    .flush          (flush),
-    .flush_busy     (flush_busy)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .enable           (enable),
+    .partitions_ready (partitions_ready),
+    .partition_busy   (partition_busy),
+    .flush            (flush),
+    .flush_busy       (flush_busy)
   );
 
   tda_status u_status (
