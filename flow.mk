@@ -41,7 +41,7 @@ $(1)-final:     $$($(1)_DIR)/8_final.gds
 # Synthesis
 $$($(1)_DIR)/stamps/synth: FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ synth_ --rtl \
-	  --files $$(sort $$(wildcard rtl/*.sv)) $$($(1)_CONFIG) $(FLOW_COMMON) flow/common/synth.tcl
+	  --files $$(sort $$(wildcard rtl/*.sv)) $(FLOW_COMMON) flow/common/synth.tcl
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
 	@$$($(1)_RUN) 1_synth env TMPDIR=/tmp $(FLOW_YOSYS) -c flow/common/synth.tcl
@@ -49,7 +49,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
 # Floorplan: netlist preparation with scan flops, then outline, SRAMs and pins
 $$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/1_synth.v FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ floorplan_ place_spare scan_ \
-	  --files $$< $$($(1)_SDC) $$($(1)_CONFIG) $(FLOW_SESSION) flow/common/netlist.tcl \
+	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/netlist.tcl \
 	  flow/common/tracks.tcl flow/$(2)/floorplan.py
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
@@ -59,7 +59,7 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 # Power grid
 $$($(1)_DIR)/stamps/pdn: $$($(1)_DIR)/2_floorplan.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ pdn_ \
-	  --files $$< $$($(1)_CONFIG) $(FLOW_SESSION) flow/common/pdn.tcl flow/$(2)/pdn_grid.tcl
+	  --files $$< $(FLOW_SESSION) flow/common/pdn.tcl flow/$(2)/pdn_grid.tcl
 
 $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/stamps/pdn
 	@$$($(1)_RUN) 3_pdn $(FLOW_OPENROAD) flow/common/pdn.tcl
@@ -67,7 +67,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/stamps/pdn
 # Global placement, spare cells and scan chains
 $$($(1)_DIR)/stamps/gpl: $$($(1)_DIR)/3_pdn.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ place_ scan_ \
-	  --files $$< $$($(1)_SDC) $$($(1)_CONFIG) $(FLOW_SESSION) flow/common/place.tcl \
+	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/place.tcl \
 	  flow/common/spares.py flow/common/scan.py
 
 $$($(1)_DIR)/4_2_scan.odb: $$($(1)_DIR)/stamps/gpl
@@ -80,7 +80,7 @@ $$($(1)_DIR)/4_2_scan.odb: $$($(1)_DIR)/stamps/gpl
 # Repair and legal placement
 $$($(1)_DIR)/stamps/place: $$($(1)_DIR)/4_2_scan.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ \
-	  --files $$< $$($(1)_SDC) $$($(1)_CONFIG) $(FLOW_SESSION) flow/common/place_detail.tcl \
+	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/place_detail.tcl \
 	  flow/common/image.tcl
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/stamps/place
@@ -91,7 +91,7 @@ $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/stamps/place
 # Clock tree and repair against the built tree
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/4_place.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ cts_ \
-	  --files $$< $$($(1)_SDC) $$($(1)_CONFIG) $(FLOW_SESSION) flow/common/cts.tcl \
+	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/cts.tcl \
 	  flow/common/cts_repair.tcl
 
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/stamps/cts
@@ -101,7 +101,7 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/stamps/cts
 # Global routing
 $$($(1)_DIR)/stamps/grt: $$($(1)_DIR)/5_cts.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ cts_ route_ \
-	  --files $$< $$($(1)_SDC) $$($(1)_CONFIG) $(FLOW_SESSION) flow/common/grt.tcl
+	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/grt.tcl
 
 $$($(1)_DIR)/6_grt.odb: $$($(1)_DIR)/stamps/grt
 	@$$($(1)_RUN) 6_grt $(FLOW_OPENROAD) flow/common/grt.tcl
@@ -109,7 +109,7 @@ $$($(1)_DIR)/6_grt.odb: $$($(1)_DIR)/stamps/grt
 # Detailed routing
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/6_grt.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ route_ \
-	  --files $$< $$($(1)_DIR)/6_grt.guide $$($(1)_CONFIG) $(FLOW_SESSION) flow/common/route.tcl
+	  --files $$< $(FLOW_SESSION) flow/common/route.tcl
 
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route
 	@$$($(1)_RUN) 7_route $(FLOW_OPENROAD) flow/common/route.tcl
@@ -117,7 +117,7 @@ $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route
 # Filler, views and GDS
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/7_route.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ \
-	  --files $$< $$($(1)_SDC) $$($(1)_CONFIG) $(FLOW_SESSION) flow/common/final.tcl \
+	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/final.tcl \
 	  flow/common/gds.py
 
 $$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/stamps/final

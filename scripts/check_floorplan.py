@@ -187,13 +187,29 @@ def check_pins():
     report(not others, "pins", f"{len(others)} signal ports outside the listed groups {others[:4]}")
 
 
+def check_pin_pairs():
+    """East pins face the west pins of the next partition that they join."""
+    if arguments.level != "tda_chan":
+        return
+    lane = len(port_bits("cell_out")) // 4
+    pairs = [("pix_out", 0, "pix_in"), ("bc_out", 0, "bc_in"), ("cell_out", lane, "cell_in"),
+             ("stat_in", 0, "stat_out")]
+    for east_name, offset, west_name in pairs:
+        east = port_bits(east_name)[offset:]
+        west = port_bits(west_name)[:len(east)]
+        apart = [f"{first.getName()}/{second.getName()}" for first, second in zip(east, west)
+                 if not first.getBPins() or not second.getBPins()
+                 or first.getBBox().yMin() != second.getBBox().yMin()]
+        report(len(east) == len(west) and not apart, "pin pairs",
+               f"{len(east)} {east_name} pins level with {west_name}" + (f"; apart: {apart[:3]}" if apart else ""))
+
+
 def check_layers():
     signal_layers = settings.items("kit_signal_layers")
-    top = settings.text("route_max_layer")
     route = settings.text("kit_route_layers").split("-")
     pin_layers = settings.items("floorplan_side_layers") + settings.items("floorplan_south_layers")
-    report(top == signal_layers[-1] and route[-1] == signal_layers[-1], "layers",
-           f"signal routing up to {top} and {route[-1]}, limit {signal_layers[-1]}")
+    report(route[-1] == signal_layers[-1] == "Metal5", "layers",
+           f"signal routing on {'-'.join(route)}, signal layers up to {signal_layers[-1]}")
     report(set(pin_layers) <= set(signal_layers), "layers", f"pins on {sorted(set(pin_layers))}")
     levels = {layer.getName(): layer.getRoutingLevel() for layer in tech.getDB().getTech().getLayers()}
     limit = levels[signal_layers[-1]]
@@ -388,7 +404,7 @@ def check_spares():
 
 
 checks = [check_utilization, check_aspect, check_macros, check_keepouts, check_pins,
-          check_lanes, check_engines, check_layers, check_chains, check_spares]
+          check_pin_pairs, check_lanes, check_engines, check_layers, check_chains, check_spares]
 for check in checks:
     try:
         check()

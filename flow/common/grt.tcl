@@ -1,6 +1,6 @@
 # ============================================================================
 # grt.tcl
-# Global routing, antenna and timing repair
+# Global routing with timing and antenna repair
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -13,26 +13,38 @@ set_routing_layers -signal $kit_route_layers -clock $kit_route_layers
 foreach {layer adjustment} $kit_layer_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $report_dir/grt_congestion.rpt
+pin_access
+global_route -verbose -congestion_report_file $report_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# Timing on routed estimates, each repair followed by an incremental route
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+# Hold repair keeps the setup margin, which covers the step from routing
+# estimates to extracted wires on the band-crossing lane outputs.
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+detailed_placement
+tee -variable route_log {global_route -end_incremental -verbose \
+  -congestion_report_file $report_dir/grt_congestion_timing.rpt}
+set overflow -1
+regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $route_log -> overflow
 
 # Antennas
-estimate_parasitics -global_routing
 repair_antennas sg13g2_antennanp -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
-
-# Timing at global route
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin
-detailed_placement
+check_placement -verbose
 global_connect
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_final.rpt
+check_antennas -report_file $report_dir/grt_antenna.rpt
 
 estimate_parasitics -global_routing
 flow_write_figures $report_dir/grt.txt "Global route figures" \
-  [concat [flow_area_figures] [flow_timing_figures]]
+  [concat [flow_area_figures] [flow_timing_figures] [list overflow $overflow]]
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 3 > $report_dir/grt_setup.rpt
 report_checks -path_delay min -scene fast -sort_by_slack -group_path_count 5 -digits 3 > $report_dir/grt_hold.rpt
 
-write_guides $build_dir/6_grt.guide
 write_db $build_dir/6_grt.odb

@@ -6,11 +6,17 @@
 set ::clock_tree_built 1
 source flow/common/setup.tcl
 flow_read_db $build_dir/6_grt.odb
-read_guides $build_dir/6_grt.guide
 
 set_routing_layers -signal $kit_route_layers -clock $kit_route_layers
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $route_max_layer \
-  -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
-check_antennas -report_file $report_dir/route_antenna.rpt
+detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
+
+# Antennas that the router leaves get diodes and another routing pass
+set round 0
+while {[check_antennas -report_file $report_dir/route_antenna.rpt] && $round < $route_antenna_rounds} {
+  repair_antennas sg13g2_antennanp -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
+  global_connect
+  detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
+  incr round
+}
 
 write_db $build_dir/7_route.odb

@@ -52,7 +52,7 @@ def master(name):
 
 def tie(name, cell_and_pin, x, y):
     cell, pin = cell_and_pin
-    inst = odb.dbInst_create(block, master(cell), name)
+    inst = odb.dbInst_create(block, master(cell), f"{name}_tie")
     net = odb.dbNet_create(block, name)
     inst.findITerm(pin).connect(net)
     inst.setLocation(x, y)
@@ -99,8 +99,8 @@ for number, prefix in enumerate(engines):
     x = sum(center(inst)[0] for inst in weight_cells) // len(weight_cells)
     y = sum(center(inst)[1] for inst in weight_cells) // len(weight_cells)
 
-    low = tie(f"spare_bank{number}_tie_low", settings.items("kit_tie_low"), x, y)
-    high = tie(f"spare_bank{number}_tie_high", settings.items("kit_tie_high"), x, y)
+    low = tie(f"spare_bank{number}_low", settings.items("kit_tie_low"), x, y)
+    high = tie(f"spare_bank{number}_high", settings.items("kit_tie_high"), x, y)
     for index, name in enumerate(spare_masters):
         spare = odb.dbInst_create(block, master(name), f"spare_bank{number}_{index}_{name}")
         for iterm in spare.getITerms():

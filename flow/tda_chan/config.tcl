@@ -88,12 +88,14 @@ set cts_cluster_size          8
 set cts_cluster_diameter      60
 set cts_buffer_distance       100
 set cts_setup_margin          0.05
-set cts_hold_margin           0.10
+set cts_hold_margin           0.05
+
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set route_max_layer           Metal5
 set route_antenna_iterations  5
 set route_antenna_margin      20
-set route_hold_margin         0.05
+set route_antenna_rounds      3
+set route_setup_margin        0.30
+set route_hold_margin         0.15
