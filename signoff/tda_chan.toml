@@ -21,6 +21,33 @@ sdc  = ["constraints/tda_chan_func.sdc"]
 name = "shift"
 sdc  = ["constraints/tda_chan_shift.sdc"]
 
+# Port budgets of the partition, from the mean clock arrival. Outputs are
+# valid 3.0 ns after it and change no earlier than 0.6 ns; inputs arrive by
+# 5.0 ns and change no earlier than 0.1 ns. Scan ports in functional mode
+# count from the lockup latch's half period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.1, 6.755]
+output_ns = [-0.6, 2.255]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.1, 22.5]
+output_ns = [-0.6, 18.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.1, 5.0]
+output_ns = [-0.6, 5.51]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
 # Bank memories
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
