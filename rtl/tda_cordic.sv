@@ -42,8 +42,8 @@ module tda_cordic (
 
   // The radius vector stays below 2^32 in magnitude (x0 < 0.6073 x 2^32 before
   // the gain of 1.6468) and the step and unit vectors below 2^23 (PIXEL_STEP up
-  // to 2047), so these widths give exactly the results of the 42- and 26-bit
-  // paths of the arithmetic definition.
+  // to 2047). No sum can wrap, so these widths give the same results as 42-
+  // and 26-bit paths.
   localparam int RADIUS_BITS = 34;
   localparam int STEP_BITS   = 24;
 
