@@ -11,18 +11,19 @@ JOBS        ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-function ci-flow ci-early ci-floorplan model signoff views clean
+.PHONY: all ci ci-function ci-flow ci-early ci-floorplan ci-latency model signoff views clean
 
 all: ci
 
 -include flow.mk
+-include flow_top.mk
 -include flow_top.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-flow ci-early ci-floorplan ci-latency
 	@echo "ci: every step passed"
 
 ci-function:
@@ -38,6 +39,22 @@ ci-early: chan-gpl-check top-synth
 ci-floorplan: chan-gpl-check
 	$(PYTHON) scripts/check_floorplan.py --level tda_chan
 	$(MAKE) chan-check-fault
+
+# Pixel latency, with a limit that the design must miss as the bad input
+ci-latency: latency latency-fault
+
+.PHONY: latency latency-fault
+latency:
+	$(PYTHON) scripts/pixel_latency.py --limit 12
+
+latency-fault:
+	@if $(PYTHON) scripts/pixel_latency.py --limit 10 > build/latency/fault.log 2>&1; then \
+	  echo "latency check passed a 10-cycle limit"; exit 1; \
+	elif grep -q "^LATENCY FAIL [0-9]* cycles against the limit of 10" build/latency/fault.log; then \
+	  echo "latency check failed on a 10-cycle limit, as it must"; \
+	else \
+	  cat build/latency/fault.log; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level
