@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=resets +seed=1",
+      "+test=resets +seed=1 +scan_prelude",
       "+test=handshake +seed=1",
       "+test=encoder +seed=1",
       "+test=strips +seed=1",
@@ -73,7 +73,8 @@
       "+test=drain +seed=1",
       "+test=flush +seed=1",
       "+test=lags +seed=1",
-      "+test=tracker +seed=1"
+      "+test=tracker +seed=1",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+9"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_chan0"
