@@ -34,3 +34,6 @@ $(eval $(call FLOW_LEVEL,top,tda_top))
 
 # The top reads the partition by its views from the floorplan on
 $(top_DIR)/2_floorplan.odb: $(CHAN_VIEWS)
+
+# Every stage that times the top reads its flow-only exceptions
+$(foreach stage,2_floorplan 4_2_scan 4_place 5_cts 6_grt,$(top_DIR)/$(stage).odb): flow/tda_top/flow.sdc

@@ -77,7 +77,7 @@ proc flow_read_sdc {path} {
 # The functional SDC holds scan_en and test_mode by case analysis. The flow
 # frees them again, so that shift paths get hold repair at the functional period.
 proc flow_read_constraints {} {
-  global design_sdc design_scan_controls scan_enable_port
+  global design_sdc design_scan_controls scan_enable_port design_flow_sdc
   flow_read_sdc $design_sdc
   unset_case_analysis [get_ports $design_scan_controls]
 
@@ -86,6 +86,11 @@ proc flow_read_constraints {} {
   # launching edge.
   set_multicycle_path -setup 4 -from [get_ports $scan_enable_port]
   set_multicycle_path -hold 3 -from [get_ports $scan_enable_port]
+
+  # Exceptions of a level that only the flow's free test controls need
+  if {[info exists design_flow_sdc]} {
+    flow_read_sdc $design_flow_sdc
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,104 @@
+# ============================================================================
+# config.tcl
+# Flow settings of the top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design_name           tda_top
+set design_json           design.json
+set design_macros         RM_IHPSG13_1P_512x64_c2_bm_bist
+set design_blocks         tda_chan
+set design_block_views    build/tda_chan/views
+set design_block_macros   RM_IHPSG13_2P_512x32_c2_bm_bist
+set design_partitions     {u_chan0 u_chan1 u_chan2 u_chan3}
+set design_clock          clk
+set design_sdc            constraints/tda_top_func.sdc
+set design_sdc_shift      constraints/tda_top_shift.sdc
+set design_flow_sdc       flow/tda_top/flow.sdc
+# test_mode stays at its functional value in the flow: it is constant in
+# every mode and selects only the reset bypass and the partitions' rst_n.
+set design_scan_controls  scan_en
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_abc_script      $::env(FLOW_HOME)/scripts/abc_area.script
+set synth_adder_map       $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set synth_period_ps       8510
+set synth_abc_load_ff     6.0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Partitions in a row north of the south strip, one channel apart. The west
+# region width follows from the utilization of the top's cells and the
+# history SRAMs over that region.
+set floorplan_utilization     0.52
+set floorplan_channel         40.0
+set floorplan_south_strip     80.0
+set floorplan_east_strip      40.0
+set floorplan_core_margin     {7.68 7.56}
+set floorplan_halo            12.0
+set floorplan_row_min_width   10.0
+set floorplan_partition_orient R0
+set floorplan_north_orient    R0
+set floorplan_south_orient    MX
+
+# Port groups by edge; the south group runs east from the southwest corner
+set floorplan_west_ports      {pix_valid pix_first pix_data}
+set floorplan_east_ports      {cell_valid cell_x cell_y cell_data}
+set floorplan_south_ports {
+  clk pclk rst_n presetn enc_valid enc_angle
+  apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr
+  scan_en test_mode scan_in
+}
+set floorplan_side_layers     {Metal3 Metal5}
+set floorplan_south_layers    {Metal2 Metal4}
+set floorplan_side_pitch      2.52
+set floorplan_south_pitch     2.88
+set floorplan_corner_offset   20.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set pdn_rail_width            0.44
+set pdn_top_width             2.2
+set pdn_top_pitch             75.6
+set pdn_top_offset            13.6
+set pdn_upper_width           10.0
+set pdn_upper_spacing         40.0
+set pdn_upper_pitch           100.0
+set pdn_upper_offset          20.0
+set pdn_macro_width           2.0
+set pdn_macro_spacing         2.0
+set pdn_macro_pitch           24.0
+set pdn_macro_offset          6.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The top carries no spare cells: the late change lands in the partition.
+set place_density             0.60
+set place_timing_driven       1
+set place_spare_cells         {}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains               7
+set scan_in_port              scan_in
+set scan_out_port             scan_out
+set scan_enable_port          scan_en
+
+# Chains 0 to 3 run through the partitions' chains of the same number, chains
+# 4 and 5 hold the other clk flops and chain 6 the pclk flops.
+set scan_chain_clocks         {clk clk clk clk clk clk pclk}
+set scan_partition_chains     4
+set scan_partition_db         build/tda_chan/4_2_scan.odb
+set scan_sync_first_stages    {*sync.stage1*}
+
+# A chain that ends at a top port ends on its last flop. A lockup latch there
+# would leave the chain half a period to reach its pin at the east end.
+set scan_end_lockup           0
