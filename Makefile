@@ -17,7 +17,6 @@ all: ci
 
 -include flow.mk
 -include flow_top.mk
--include flow_top.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
