@@ -751,17 +751,43 @@ history SRAM bin[10], address bin[9:1] and half bin[0], which occupies bits
 32 half + 31 to 32 half of the 64-bit word, with sample k in bits 8k+7 to 8k
 of the half. A complete strip whose bin differs from the previous complete
 strip's (or the first since a restart) reads the word once, holds its half as
-o_0 to o_3, and writes n_0 to n_3 into that half with the bit mask.
+o_0 to o_3, and writes n_0 to n_3 into that half with the bit mask. Later
+strips of the same bin use the held half and write nothing.
 
-A restart happens at ``rst_n`` and at each rise of the ``clk`` copy of
-enable. It clears the accumulators and the count of correlated strips, forgets
-the previous bin, cancels an open peak window, and sets the scan turn count
-(wraps since the restart) to 0. A complete strip is correlated when, in the
-cycle in which its pixel 3 is on ``pix_``, the scan turn count is at least 2,
-no peak window is open, and fewer than 65,535 strips have been correlated in
-the turn. With ``MAC_COLUMNS`` below 7 a strip that finds the MAC row still
-busy with the previous strip is skipped as well. Correlation uses the held
-half of the strip's bin.
+A restart happens at ``rst_n`` and in the landing cycle of a copy that
+raises the ``clk`` copy of enable. It clears the accumulators and the count
+of correlated strips, forgets the previous bin, cancels an open peak window
+with its peak search, and sets the scan turn count (wraps since the restart)
+to 0. A tracker update already running completes, and M, c, rate and PEAK
+keep their values.
+
+A complete strip whose pixel 3 is on ``pix_`` in cycle p is correlated when
+all of the following hold:
+
+- the scan turn count, over the wrap samples on ``enc_`` before cycle p, is
+  at least 2,
+- p lies in no peak window (section 13.7),
+- fewer than 65,535 strips have been correlated since the accumulators last
+  cleared,
+- the MAC row is free, that is, p comes at least 2 ceil(16 / MAC_COLUMNS)
+  cycles after pixel 3 of the last correlated strip.
+
+A strip that is not correlated still reads and writes the history as above.
+The cycles that the row takes per strip are listed below.
+
+===========  ================  ==============================================
+MAC_COLUMNS  Cycles per strip  Strips correlated at one start every 5 cycles
+===========  ================  ==============================================
+4, 5         8                 every other strip
+6, 7         6                 every other strip
+8 to 12      4                 every strip
+===========  ================  ==============================================
+
+At the default of 4 columns, a strip is skipped exactly when its pixel 3 is
+on ``pix_`` fewer than 8 cycles after pixel 3 of the last correlated strip.
+In a run of strips 5 cycles apart, the first strip after a peak window is
+correlated, the next is skipped, and so on alternately. Strips 8 or more
+cycles apart are all correlated.
 
 For lag l = -8 to 7 (1/8 pixel) and j = 0, 1::
 
@@ -781,14 +807,39 @@ S is signed 32 bits and E unsigned 32 bits. One strip adds at most 2 x 128^2
 13.7 Peak
 ~~~~~~~~~
 
-A wrap sample on ``enc_`` in cycle w closes the turn and opens a peak window
-from cycle w to cycle w + 127. Strips whose pixel 3 is on ``pix_`` before
-cycle w belong to the closed turn, and strips inside the window are not
-correlated, though they write the history. In cycle w + 128, if the closed
-turn has at least one correlated strip and at least one lag with E(l) > 0,
-the best lag L is found, PEAK[4:0] takes L, and the tracker updates if
-tracking is allowed. The accumulators and the count of correlated strips then
-clear in any case.
+A wrap sample on ``enc_`` in cycle w, with no peak window open, closes the
+turn and opens a peak window from cycle w to cycle w + 1537. Strips whose
+pixel 3 is on ``pix_`` before cycle w belong to the closed turn. Strips whose
+pixel 3 is on ``pix_`` in cycles w to w + 1537 are not correlated, though
+they write the history, and correlation resumes with pixel 3 in cycle
+w + 1538. A wrap sample in cycles w + 1 to w + 1537 falls inside the window.
+It counts as a turn and closes a turn without correlated strips, and it opens
+no window and changes neither PEAK nor the tracker.
+
+The window is long because the peak search compares the lags one at a time
+on a bit-serial multiplier. The wrap reaches the correlator in cycle w + 2,
+and a complete strip reaches it 2 cycles after its pixel 3, so cycles on
+``enc_`` and ``pix_`` compare directly. The MAC row then drains for 16
+cycles, and the search takes 35 cycles for the first lag and 99 for each of
+the other 15.
+The events of one window are listed below, in ``clk`` cycles from cycle w.
+
+===========  =================================================================
+Cycle        Event
+===========  =================================================================
+w            wrap sample on ``enc_``, first cycle in which pixel 3 of a strip
+             is not correlated
+w + 1537     last cycle in which pixel 3 of a strip is not correlated
+w + 1538     pixel 3 of a strip is correlated again (section 13.6)
+w + 1540     the ``clk`` copy of PEAK[4:0] holds L, and the accumulators and
+             the count of correlated strips are clear
+w + 1854     CORRECTION and RATE hold the updated c and rate (section 13.8)
+===========  =================================================================
+
+PEAK takes L only if the closed turn has at least one correlated strip and
+at least one lag with E(l) > 0. The accumulators and the count clear in any
+case. An APB read returns the new values once the status copy of section 8.4
+has carried them.
 
 Lag a beats lag b when S_a abs(S_a) E_b > S_b abs(S_b) E_a, compared
 exactly. A lag with E = 0 loses to every lag with E > 0. On a tie the lag
@@ -797,10 +848,9 @@ with the smaller abs(l) wins, and then the negative one.
 13.8 Tracker
 ~~~~~~~~~~~~
 
-Tracking is allowed when track_enable is 1, the turn count since ``rst_n`` is
-at least 2, and radius >= TRACK_RADIUS << 8, with the radius in force in the
-update cycle. M, c and rate are signed 40 bits with 16 fraction bits and are 0
-after ``rst_n``. In cycle w + 128, with a peak L and tracking allowed::
+M, c and rate are signed 40 bits with 16 fraction bits, are 0 after
+``rst_n`` and keep their values through a restart. When the window of a wrap
+in cycle w finds a peak L with tracking allowed, the tracker computes::
 
    M    = M + ((L * PIXEL_STEP) << 3)
    cp   = c + rate
@@ -811,5 +861,12 @@ after ``rst_n``. In cycle w + 128, with a peak L and tracking allowed::
 The change of c in one update is held to 1/4 cell, because a larger jump of
 the radius can leave a cell behind the trailing points.
 
-Samples captured in cycle w + 128 or later use the new c. CORRECTION reads
-bits 23:0 of c >>> 8, and RATE reads bits 23:0 of rate.
+Tracking is allowed when track_enable is 1, at least two wraps have been
+counted since ``rst_n``, and radius >= TRACK_RADIUS << 8. The conditions are
+taken in cycle w + 1539, with the radius of the latest sample on ``enc_`` up
+to cycle w + 1537. The update reads PIXEL_STEP, ALPHA and BETA bit by bit in
+cycles w + 1540 to w + 1853, so a copy that changes them in those cycles
+gives an update with a mix of old and new values. The new c and rate appear
+together in cycle w + 1854, and samples on ``enc_`` in cycle w + 1854 or
+later use the new c. CORRECTION reads bits 23:0 of c >>> 8, and RATE reads
+bits 23:0 of rate.

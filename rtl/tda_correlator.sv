@@ -40,6 +40,9 @@ module tda_correlator #(
     if (!rst_n) begin
       running <= 1'b0;
       step    <= '0;
+    end else if (clear) begin
+      running <= 1'b0;
+      step    <= '0;
     end else if (start) begin
       running <= 1'b1;
       step    <= '0;

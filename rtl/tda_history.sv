@@ -7,6 +7,7 @@ module tda_history (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        restart,
 
   // Strip in
   input  logic        strip_valid,
@@ -37,13 +38,16 @@ module tda_history (
       lookup_correlate <= 1'b0;
     end else begin
       lookup_valid     <= strip_valid;
-      lookup_correlate <= strip_valid & strip_correlate;
+      lookup_correlate <= strip_valid & strip_correlate & ~restart;
     end
   end
 
+  // Every clock gate of the history stays open during reset, so that a reset
+  // already low at power-up, which has no falling edge in simulation, still
+  // reaches the gated flops
   tda_clock_gate u_lookup_gate (
     .clk       (clk),
-    .enable    (strip_valid),
+    .enable    (strip_valid | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (lookup_clk)
   );
@@ -69,6 +73,8 @@ module tda_history (
     if (!rst_n) begin
       last_bin       <= '0;
       last_bin_valid <= 1'b0;
+    end else if (restart) begin
+      last_bin_valid <= 1'b0;
     end else if (lookup_valid) begin
       last_bin       <= lookup_bin;
       last_bin_valid <= 1'b1;
@@ -93,14 +99,14 @@ module tda_history (
       update_new_bin   <= 1'b0;
     end else begin
       update_valid     <= lookup_valid;
-      update_correlate <= lookup_correlate;
+      update_correlate <= lookup_correlate & ~restart;
       update_new_bin   <= new_bin;
     end
   end
 
   tda_clock_gate u_update_gate (
     .clk       (clk),
-    .enable    (lookup_valid),
+    .enable    (lookup_valid | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (update_clk)
   );
@@ -155,7 +161,7 @@ module tda_history (
     // Sample 0 of each half is never correlated and is left out.
     tda_clock_gate u_hold_gate (
       .clk       (clk),
-      .enable    (write_access),
+      .enable    (write_access | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (hold_clk)
     );
@@ -196,13 +202,13 @@ module tda_history (
       hist_correlate <= 1'b0;
     end else begin
       hist_valid     <= update_valid;
-      hist_correlate <= update_correlate;
+      hist_correlate <= update_correlate & ~restart;
     end
   end
 
   tda_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (update_valid),
+    .enable    (update_valid | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );

@@ -25,9 +25,11 @@ module tda_lag_matrix (
   logic [31:8] old_copy;
   logic [15:0] new_copy;
 
+  // The gate stays open during reset, so that a reset without a falling edge
+  // in simulation still clears the copy
   tda_clock_gate u_copy_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (load | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (copy_clk)
   );

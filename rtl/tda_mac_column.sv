@@ -36,7 +36,7 @@ module tda_mac_column #(
       stage_old   <= '0;
       stage_new   <= '0;
     end else begin
-      stage_valid <= operand_valid;
+      stage_valid <= operand_valid & ~clear;
       stage_slot  <= operand_slot;
       stage_old   <= operand_old;
       stage_new   <= operand_new;
@@ -75,7 +75,7 @@ module tda_mac_column #(
       product       <= '0;
       square        <= '0;
     end else begin
-      product_valid <= stage_valid;
+      product_valid <= stage_valid & ~clear;
       product_slot  <= stage_slot;
       product       <= stage_new * stage_old;
       square        <= square_rows;
@@ -86,8 +86,9 @@ module tda_mac_column #(
   // Accumulators
   // --------------------------------------------------------------------------
 
-  // A clear only marks the lags empty. The first product after it replaces the
-  // old sum instead of adding to it, which saves a clear gate on every bit.
+  // A clear only marks the lags empty and drops the products in flight. The
+  // first product after it replaces the old sum instead of adding to it, which
+  // saves a clear gate on every bit.
   logic [LAGS-1:0] filled;
   logic [31:0]     selected_sum;
   logic [31:0]     selected_energy;
@@ -122,7 +123,9 @@ module tda_mac_column #(
   assign next_sum    = selected_sum + 32'(product);
   assign next_energy = selected_energy + {17'd0, square};
 
-  // Each lag's pair of accumulators is clocked only when it adds
+  // Each lag's pair of accumulators is clocked only when it adds. The gate stays
+  // open during reset, so that a reset without a falling edge in simulation
+  // still clears the accumulators.
   for (genvar s = 0; s < LAGS; s++) begin : lag
     logic        lag_clk;
     logic [31:0] sum;
@@ -130,7 +133,7 @@ module tda_mac_column #(
 
     tda_clock_gate u_gate (
       .clk       (clk),
-      .enable    (product_valid & (product_slot == 2'(s))),
+      .enable    ((product_valid & (product_slot == 2'(s))) | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (lag_clk)
     );

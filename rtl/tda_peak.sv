@@ -8,6 +8,7 @@ module tda_peak (
   input  logic         rst_n,
   input  logic         scan_en,
 
+  input  logic         restart,
   input  logic         start,
   input  logic [511:0] lag_sums,
   input  logic [511:0] lag_energies,
@@ -43,6 +44,11 @@ module tda_peak (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      state     <= IDLE;
+      candidate <= '0;
+      bit_count <= '0;
+      high_half <= 1'b0;
+    end else if (restart) begin
       state     <= IDLE;
       candidate <= '0;
       bit_count <= '0;
@@ -117,9 +123,11 @@ module tda_peak (
   assign read_energy  = lag_energies[32*candidate_index +: 32];
   assign absolute_sum = magnitude[31] ? -magnitude : magnitude;
 
+  // Every clock gate of the search stays open during reset, so that a reset
+  // without a falling edge in simulation still reaches the gated registers
   tda_clock_gate u_candidate_gate (
     .clk       (clk),
-    .enable    ((state == LOAD) | (state == ABSOLUTE)),
+    .enable    ((state == LOAD) | (state == ABSOLUTE) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (candidate_clk)
   );
@@ -153,7 +161,7 @@ module tda_peak (
 
   tda_clock_gate u_square_gate (
     .clk       (clk),
-    .enable    ((state == ABSOLUTE) | (state == SQUARE)),
+    .enable    ((state == ABSOLUTE) | (state == SQUARE) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (square_clk)
   );
@@ -212,7 +220,7 @@ module tda_peak (
 
   tda_clock_gate u_low_gate (
     .clk       (clk),
-    .enable    ((state == COMPARE) & ~high_half),
+    .enable    (((state == COMPARE) & ~high_half) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (low_clk)
   );
@@ -229,7 +237,7 @@ module tda_peak (
 
   tda_clock_gate u_compare_gate (
     .clk       (clk),
-    .enable    ((state == LOAD) | ((state == COMPARE) & high_half)),
+    .enable    ((state == LOAD) | ((state == COMPARE) & high_half) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (compare_clk)
   );
@@ -279,7 +287,7 @@ module tda_peak (
 
   tda_clock_gate u_best_gate (
     .clk       (clk),
-    .enable    (take),
+    .enable    (take | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (best_clk)
   );
@@ -302,7 +310,7 @@ module tda_peak (
 
   tda_clock_gate u_best_energy_gate (
     .clk       (clk),
-    .enable    (take | ((state == COMPARE) & high_half)),
+    .enable    (take | ((state == COMPARE) & high_half) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (best_energy_clk)
   );
@@ -323,8 +331,10 @@ module tda_peak (
 
   // Without energy at any lag there is no peak
   logic [3:0] final_index;
+  logic       finish;
 
   assign final_index = wins ? candidate_index : best_index;
+  assign finish      = (state == DECIDE) & last_candidate & ~restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,8 +342,8 @@ module tda_peak (
       found    <= 1'b0;
       best_lag <= '0;
     end else begin
-      done <= (state == DECIDE) & last_candidate;
-      if ((state == DECIDE) & last_candidate) begin
+      done <= finish;
+      if (finish) begin
         found    <= wins | ~best_energy_zero;
         best_lag <= {~final_index[3], ~final_index[3], final_index[2:0]};
       end

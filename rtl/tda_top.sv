@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tda_top #(
-  parameter int MAC_COLUMNS = 8
+  parameter int MAC_COLUMNS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -187,6 +187,7 @@ module tda_top #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]                     peak_lag;
   logic                           tracking;
+  logic                           restart;
 
   // Partition chain
   logic [3*PIXEL_BITS-1:0]        pix_link     [4];
@@ -531,12 +532,17 @@ module tda_top #(
   // Drift tracker
   // ==========================================================================
 
+  // Restart at each rise of the enable copy, which the broadcast word holds
+  // one cycle late
+  assign restart = enable && !broadcast[BC_ENABLE];
+
   tda_track #(
     .MAC_COLUMNS (MAC_COLUMNS)
   ) u_track (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .restart       (restart),
     .strip_valid   (strip_valid),
     .strip_samples (strip_samples),
     .strip_bin     (strip_bin),

@@ -4,11 +4,12 @@
 // ============================================================================
 
 module tda_track #(
-  parameter int MAC_COLUMNS = 8
+  parameter int MAC_COLUMNS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        restart,
 
   // Accepted strips
   input  logic        strip_valid,
@@ -35,25 +36,37 @@ module tda_track #(
   // Turn control
   // --------------------------------------------------------------------------
 
-  // Correlation starts in the third turn, because the first turn end closes a
-  // partial turn and the second a full turn of history
-  logic [1:0] turns;
+  // Correlation starts in the third scan turn, because the first turn end
+  // closes a partial turn and the second a full turn of history. The turns
+  // since reset are kept apart, because a restart does not stop the tracker.
+  logic [1:0] scan_turns;
+  logic [1:0] reset_turns;
   logic       window;
   logic       correlation_on;
   logic       radius_reached;
   logic       track_allowed;
 
-  assign correlation_on = turns[1];
+  assign correlation_on = scan_turns[1];
   assign radius_reached = radius >= {track_radius, 8'd0};
-  assign track_allowed  = track_enable & correlation_on & radius_reached;
+  assign track_allowed  = track_enable & reset_turns[1] & radius_reached;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turns    <= '0;
-      tracking <= 1'b0;
+      scan_turns <= '0;
+    end else if (restart) begin
+      scan_turns <= '0;
+    end else if (turn_end & ~correlation_on) begin
+      scan_turns <= scan_turns + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_turns <= '0;
+      tracking    <= 1'b0;
     end else begin
-      if (turn_end & ~correlation_on) begin
-        turns <= turns + 2'd1;
+      if (turn_end & ~reset_turns[1]) begin
+        reset_turns <= reset_turns + 2'd1;
       end
       tracking <= track_allowed;
     end
@@ -62,7 +75,7 @@ module tda_track #(
   // From a turn end until the accumulators are cleared, the row drains, the
   // peak search reads the accumulators and no strip is correlated. A turn end
   // inside this window closes a turn without correlated strips and starts
-  // nothing.
+  // nothing. The window lasts 1,538 cycles, set by the peak search.
   localparam int DRAIN_CYCLES = 16;
 
   logic [4:0] drain_count;
@@ -77,6 +90,9 @@ module tda_track #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      window      <= 1'b0;
+      drain_count <= '0;
+    end else if (restart) begin
       window      <= 1'b0;
       drain_count <= '0;
     end else if (window) begin
@@ -106,6 +122,7 @@ module tda_track #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .restart         (restart),
     .strip_valid     (strip_valid),
     .strip_samples   (strip_samples),
     .strip_bin       (strip_bin),
@@ -124,16 +141,18 @@ module tda_track #(
   // at 65,535 strips so that no accumulator can wrap
   logic        row_ready;
   logic        accept;
+  logic        row_clear;
   logic [15:0] correlated;
 
-  assign accept = hist_valid & hist_correlate & row_ready & (correlated != 16'hFFFF);
+  assign accept    = hist_valid & hist_correlate & row_ready & (correlated != 16'hFFFF);
+  assign row_clear = peak_done | restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       correlated <= '0;
       peak_found <= 1'b0;
     end else begin
-      if (peak_done) begin
+      if (row_clear) begin
         correlated <= '0;
       end else if (accept) begin
         correlated <= correlated + 16'd1;
@@ -171,7 +190,7 @@ module tda_track #(
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .start        (accept),
-    .clear        (peak_done),
+    .clear        (row_clear),
     .old_matrix   (old_matrix),
     .new_matrix   (new_matrix),
     .ready        (row_ready),
@@ -187,6 +206,7 @@ module tda_track #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .restart      (restart),
     .start        (peak_start),
     .lag_sums     (lag_sums),
     .lag_energies (lag_energies),

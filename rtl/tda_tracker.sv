@@ -240,6 +240,8 @@ module tda_tracker (
   // Word registers
   // --------------------------------------------------------------------------
 
+  // The gates stay open during reset, so that a reset without a falling edge in
+  // simulation still clears M, c and rate
   logic measured_clk;
   logic predicted_clk;
   logic residual_clk;
@@ -247,28 +249,28 @@ module tda_tracker (
 
   tda_clock_gate u_measured_gate (
     .clk       (clk),
-    .enable    ((state == OFFSET) | (state == RESIDUAL)),
+    .enable    ((state == OFFSET) | (state == RESIDUAL) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (measured_clk)
   );
 
   tda_clock_gate u_predicted_gate (
     .clk       (clk),
-    .enable    ((state == PREDICT) | (state == RESIDUAL) | ((state == ALPHA_TERM) & product_adding) | (state == DELTA) | (state == APPLY)),
+    .enable    ((state == PREDICT) | (state == RESIDUAL) | ((state == ALPHA_TERM) & product_adding) | (state == DELTA) | (state == APPLY) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (predicted_clk)
   );
 
   tda_clock_gate u_residual_gate (
     .clk       (clk),
-    .enable    ((state == RESIDUAL) | ((state == ALPHA_TERM) & (bit_count < 6'd40)) | (state == BETA_TERM)),
+    .enable    ((state == RESIDUAL) | ((state == ALPHA_TERM) & (bit_count < 6'd40)) | (state == BETA_TERM) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (residual_clk)
   );
 
   tda_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (state == COMMIT),
+    .enable    ((state == COMMIT) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
