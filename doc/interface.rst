@@ -24,7 +24,7 @@ strip checks, the correlator and tracker, the APB registers and two history
 SRAMs, and four instances of the partition ``tda_chan``. The instances
 ``u_chan0`` to ``u_chan3`` stand from west to east, and ``u_chan<c>``
 accumulates channel c. The sizing parameter ``MAC_COLUMNS`` (4 to 12, default
-8) sets the width of the correlator.
+4) sets the width of the correlator.
 
 The clocks are listed below. The two functional clocks are asynchronous to
 each other, and ``rst_n`` and ``presetn`` reset their domains (section 9).

@@ -48,8 +48,10 @@ Output queue           chan      4 cells, one per cycle
 
 The planned size is 17,000 cells in the top's own logic and 16,000 in each
 partition, about 81,000 placed cells with 33,000 unique. The correlator's
-``MAC_COLUMNS`` moves the top's size most. It is planned at 8 and accepted
-from 4 to 12, and the first synthesis count decides it (see the run records).
+``MAC_COLUMNS`` moves the top's size most. It was planned at 8 and is accepted
+from 4 to 12. The first synthesis put the top's own logic far above its plan,
+so ``MAC_COLUMNS`` is set to 4, the value nearest the planned size (see the
+run record of the first synthesis).
 
 1.2 Throughput
 ~~~~~~~~~~~~~~
@@ -236,7 +238,7 @@ MAC_COLUMNS  Cycles per strip   Strips correlated at full rate
 ===========  =================  ==========================================
 4            8                  every other strip
 8            4                  every strip
-12           3                  every strip
+12           4                  every strip
 ===========  =================  ==========================================
 
 One strip adds at most 2 x 128^2 = 32,768 to a lag. Accumulation therefore
@@ -246,13 +248,17 @@ stops for the rest of a turn after 65,535 correlated strips, because 65,535 x
 4.3 Peak and Tracker
 ~~~~~~~~~~~~~~~~~~~~
 
-At each wrap of the angle the turn closes and a peak window of 128 cycles
+At each wrap of the angle the turn closes and a peak window of 1,538 cycles
 opens. The peak finder picks the lag with the largest S / sqrt(E) by exact
-cross multiplication, one pair of lags at a time. Its 15 comparisons of 96-bit
-products at up to eight cycles each, and the tracker update, fit in the
-window. Strips inside the window are not correlated. That loses about 26
-strips per turn, against at least 2,400 strips in a turn at the smallest
-radius of 64 cells and the advance limit of 1/6 cell (2 pi x 64 x 6).
+cross multiplication, one lag at a time, with a shift-add multiplier. It
+takes 35 cycles for the first lag and 99 for each of the other 15, after 16
+cycles in which the MAC row drains. A bit-serial tracker update follows in 314
+cycles. Strips inside the window are not correlated, though they write the
+history. At one strip every 5 cycles that loses about 308 strips per turn,
+against at least 2,400 strips in a turn at the smallest radius of 64 cells
+and the advance limit of 1/6 cell (2 pi x 64 x 6). The sequential search was
+chosen over a pipelined 32 x 32 multiplier, which would shorten the window to
+about 128 cycles for about 4,000 more cells.
 
 The alpha-beta tracker converts the peak lag to cells, accumulates it into a
 measured radius offset, and updates the correction and its rate with the APB
