@@ -64,11 +64,16 @@ CHANNELS = 4
 STRIP_PIXELS = 4
 FRAME_CYCLES = 5
 QUEUE_DEPTH = 8
-PEAK_WINDOW = 128
 CORRELATION_LIMIT = 65535
 COUNTER_LIMIT = 0xFFFF
 CORRECTION_STEP_LIMIT = 1 << 14
 LAGS = tuple(range(-8, 8))
+MAC_COLUMNS = 4
+
+# Peak window and tracker update, in cycles from the wrap sample on enc_
+PEAK_WINDOW = 1538
+TRACK_DECISION = 1539
+TRACK_UPDATE = 1854
 
 # Cells drained this many cycles before rst_n may be lost with the output path
 RESET_LOSS_WINDOW = 40
@@ -113,6 +118,11 @@ def interpolated_old(old, lag, j):
     if fraction == 0:
         return ((8 * old[base]) + 4) >> 3
     return ((8 - fraction) * old[base] + fraction * old[base + 1] + 4) >> 3
+
+
+def mac_row_cycles(columns=MAC_COLUMNS):
+    """Cycles between pixel 3 of two correlated strips."""
+    return 2 * -(-16 // columns)
 
 
 def correlate(new, old):
@@ -224,6 +234,8 @@ class TdaModel:
         self.rate = 0
         self.measured = 0
         self.peak_lag = 0
+        self.update = None
+        self.sample_radius = self.current_radius()
         self.in_flight = []
         self.queue = []
         self.drain_index = 0
@@ -246,6 +258,7 @@ class TdaModel:
         self.previous_bin = None
         self.held = None
         self.window_end = None
+        self.last_correlated = None
         self.scan_turns = 0
 
     def apply_copy(self):
@@ -290,8 +303,9 @@ class TdaModel:
             return 0
         return 1
 
-    def tracking_allowed(self):
-        radius = self.current_radius()
+    def tracking_allowed(self, radius=None):
+        if radius is None:
+            radius = self.current_radius()
         return bool(self.config[CTRL] & 2) and self.turns_saturating >= 2 and \
             radius >= (self.config[TRACK_RADIUS] << 8)
 
@@ -391,11 +405,11 @@ class TdaModel:
             self.turns = (self.turns + 1) & 0xFFFF
             self.turns_saturating = min(self.turns_saturating + 1, 0xFFFF)
             self.scan_turns += 1
-            if self.window_end is not None:
-                raise ScenarioError(f"wrap at {time} inside an open peak window")
-            self.window_end = time + PEAK_WINDOW
+            if self.window_end is None:
+                self.window_end = time + PEAK_WINDOW
         self.previous_angle = angle
         radius = self.current_radius()
+        self.sample_radius = radius
         geometry = geo.strip_geometry(angle, radius, self.config[PIXEL_STEP],
                                       self.config[CENTER_X], self.config[CENTER_Y])
         self.in_flight.append(QueueEntry(time, time + self.cordic_latency, geometry, angle))
@@ -404,24 +418,32 @@ class TdaModel:
     # Peak and tracker
     # ------------------------------------------------------------------------
 
-    def close_turn(self):
+    def close_turn(self, time):
+        """End of the peak window; `time` is its first cycle after the window.
+
+        The tracking decision uses the radius of the latest sample before this
+        cycle, and c and rate land TRACK_UPDATE - PEAK_WINDOW cycles later.
+        """
         found = self.correlated > 0 and any(energy > 0 for energy in self.energies)
         if found:
             lag = best_lag(self.sums, self.energies)
             self.peak_lag = lag
-            if self.tracking_allowed():
-                bits = geo.RADIUS_SUM_BITS
-                self.measured = signed_field(self.measured + ((lag * self.config[PIXEL_STEP]) << 3), bits)
-                predicted = signed_field(self.c + self.rate, bits)
-                residual = signed_field(self.measured - predicted, bits)
-                change = predicted + ((self.config[ALPHA] * residual) >> 16) - self.c
-                change = max(-CORRECTION_STEP_LIMIT, min(CORRECTION_STEP_LIMIT, change))
-                self.c = signed_field(self.c + change, bits)
-                self.rate = signed_field(self.rate + ((self.config[BETA] * residual) >> 16), bits)
+            if self.tracking_allowed(self.sample_radius):
+                self.update = (time + TRACK_UPDATE - PEAK_WINDOW, lag)
         self.sums = [0] * len(LAGS)
         self.energies = [0] * len(LAGS)
         self.correlated = 0
         self.window_end = None
+
+    def track(self, lag):
+        bits = geo.RADIUS_SUM_BITS
+        self.measured = signed_field(self.measured + ((lag * self.config[PIXEL_STEP]) << 3), bits)
+        predicted = signed_field(self.c + self.rate, bits)
+        residual = signed_field(self.measured - predicted, bits)
+        change = predicted + ((self.config[ALPHA] * residual) >> 16) - self.c
+        change = max(-CORRECTION_STEP_LIMIT, min(CORRECTION_STEP_LIMIT, change))
+        self.c = signed_field(self.c + change, bits)
+        self.rate = signed_field(self.rate + ((self.config[BETA] * residual) >> 16), bits)
 
     # ------------------------------------------------------------------------
     # Strips
@@ -507,20 +529,26 @@ class TdaModel:
         self.grid[channel][key] = cell
 
     def correlate_strip(self, time, strip):
+        """History access and correlation of a strip whose pixel 3 is at `time`."""
         samples = [correlator_sample(pixel_data) for pixel_data in strip.pixels]
         strip_bin = strip.entry.bin
         if self.previous_bin is None or strip_bin != self.previous_bin:
             self.held = self.history.get(strip_bin)
             self.history[strip_bin] = samples
             self.previous_bin = strip_bin
-        window_open = self.window_end is not None
-        if self.scan_turns >= 2 and not window_open and self.correlated < CORRELATION_LIMIT:
-            if self.held is None:
-                raise ScenarioError(f"strip at {strip.start} correlates bin {strip_bin} never written")
-            for index, (s_add, e_add) in enumerate(correlate(samples, self.held)):
-                self.sums[index] += s_add
-                self.energies[index] += e_add
-            self.correlated += 1
+        if self.window_end is not None or self.scan_turns < 2:
+            return
+        if self.correlated >= CORRELATION_LIMIT:
+            return
+        if self.last_correlated is not None and time - self.last_correlated < mac_row_cycles():
+            return
+        if self.held is None:
+            raise ScenarioError(f"strip at {strip.start} correlates bin {strip_bin} never written")
+        for index, (s_add, e_add) in enumerate(correlate(samples, self.held)):
+            self.sums[index] += s_add
+            self.energies[index] += e_add
+        self.correlated += 1
+        self.last_correlated = time
 
     # ------------------------------------------------------------------------
     # Drain and flush
@@ -578,7 +606,13 @@ class TdaModel:
         if self.window_end is not None and time >= self.window_end:
             if time > self.window_end:
                 raise ScenarioError("peak window closed between steps")
-            self.close_turn()
+            self.close_turn(time)
+
+        if self.update is not None and time >= self.update[0]:
+            if time > self.update[0]:
+                raise ScenarioError("tracker update landed between steps")
+            self.track(self.update[1])
+            self.update = None
 
         # The queue holds entries only while the strip input is open
         if self.input_open():
@@ -611,6 +645,8 @@ class TdaModel:
         times = [self.time]
         if self.window_end is not None:
             times.append(self.window_end)
+        if self.update is not None:
+            times.append(self.update[0])
         if self.strip is not None:
             times.append(self.strip.start + STRIP_PIXELS)
         if self.pending_drain is not None:
@@ -641,10 +677,11 @@ def limit_case():
     model.held = [0, 0, -128, -128]
     model.previous_bin = 5
     model.scan_turns = 2
-    for _ in range(CORRELATION_LIMIT + 1):
-        strip = Strip(0, QueueEntry(0, 0, (0, 0, 0, 0, 0, 0), 5 << 11), None)
+    spacing = mac_row_cycles()
+    for index in range(CORRELATION_LIMIT + 1):
+        strip = Strip(spacing * index, QueueEntry(0, 0, (0, 0, 0, 0, 0, 0), 5 << 11), None)
         strip.pixels = [[0] * CHANNELS, [2048] * CHANNELS, [2688] * CHANNELS, [2048] * CHANNELS]
-        model.correlate_strip(0, strip)
+        model.correlate_strip(spacing * index + 3, strip)
     wrapped = [signed_field(value, 32) for value in model.sums]
     return model.correlated, best_lag(wrapped, model.energies)
 

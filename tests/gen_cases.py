@@ -894,13 +894,30 @@ TURN_BINS = 8
 STRIPS_PER_BIN = 3
 FIRST_BIN = 400
 PITCH_CELLS = 2
-TURN_CYCLES = 340
+TURN_CYCLES = 2100
 TRANSIT_ANGLES = (0x1C0000, 0x300000)
+STRIP_LEAD = 24
+
+# Turn layout in cycles from the wrap sample
+READ_OFFSET = ref.TRACK_UPDATE + SETTLE_CYCLES
+INNER_WRAP_OFFSET = 700
+TRANSIT_OFFSET = 2040
 
 
 def strip_radius(turn, angle):
     """Radius of a strip on the wafer, cells, before drift."""
     return 64 + PITCH_CELLS * (turn + angle / (1 << 22))
+
+
+def correlated_strips(count, spacing):
+    """Strips of a run, pixel 3 every `spacing` cycles, that find the MAC row free."""
+    chosen = []
+    last = None
+    for index in range(count):
+        if last is None or spacing * (index - last) >= ref.mac_row_cycles():
+            chosen.append(index)
+            last = index
+    return chosen
 
 
 def bin_angle(angle_bin, strip):
@@ -929,8 +946,9 @@ class Wafer:
 
     KNOTS = 7
 
-    def __init__(self, rng, shifts):
+    def __init__(self, rng, shifts, spacing=5):
         self.rng = rng
+        self.spacing = spacing
         self.shifts = list(shifts)
         self.drift = [0.0]
         for turn in range(1, len(self.shifts)):
@@ -977,9 +995,12 @@ class Wafer:
         """The model's peak of turn + 1 over the bins laid down in `turn`."""
         sums = [0] * len(ref.LAGS)
         energies = [0] * len(ref.LAGS)
-        for angle_bin in prepared_bins(turn):
+        chosen = correlated_strips(TURN_BINS * STRIPS_PER_BIN, self.spacing)
+        for group, angle_bin in enumerate(prepared_bins(turn)):
             held = self.samples(turn, angle_bin, 0, bin_angle(angle_bin, 0), turn)
             for strip in range(STRIPS_PER_BIN):
+                if group * STRIPS_PER_BIN + strip not in chosen:
+                    continue
                 samples = self.samples(turn + 1, angle_bin, strip, bin_angle(angle_bin, strip), turn)
                 for index, (s_add, e_add) in enumerate(ref.correlate(samples, held)):
                     sums[index] += s_add
@@ -997,13 +1018,16 @@ class Wafer:
         raise ref.ScenarioError(f"no texture peaks at {self.shifts[turn + 1]}")
 
 
-def run_turn(scenario, wafer, turn, delay, reads=(), read_masks=None):
-    """One compressed turn.
+def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False):
+    """One compressed turn, starting with its wrap sample.
 
     Inside the peak window one strip in each of the next turn's bins writes
-    the history; after it three strips in each bin of the previous window are
-    correlated. Two transit samples half a turn apart make the next turn's
-    first sample a wrap; no strip follows them, so each ends in STALE.
+    the history. The first strip after the window has its pixel 3 in the
+    window's first free cycle, and three strips in each bin of the previous
+    window follow it, wafer.spacing cycles apart. The registers are read once
+    the tracker update has landed. Two transit samples half a turn apart make
+    the next turn's first sample a wrap. No strip follows them, so each ends
+    in STALE.
     """
     wafer.plan(turn)
     origin = scenario.now()
@@ -1012,9 +1036,15 @@ def run_turn(scenario, wafer, turn, delay, reads=(), read_masks=None):
         angle = bin_angle(angle_bin, 0)
         scenario.encoder(stamp, angle)
         levels, seed = wafer.levels(turn, angle_bin, 0, angle, turn)
-        scenario.strip(stamp + delay, levels, seed)
+        scenario.strip(stamp + STRIP_LEAD, levels, seed)
         stamp += 5
-    stamp = origin + 130
+
+    # A wrap and its return inside the window count two turns and start nothing
+    if inner_wrap:
+        scenario.encoder(origin + INNER_WRAP_OFFSET, TRANSIT_ANGLES[1])
+        scenario.encoder(origin + INNER_WRAP_OFFSET + 5, bin_angle(prepared_bins(turn)[0], 0))
+
+    stamp = origin + ref.PEAK_WINDOW - STRIP_LEAD - 3
     for angle_bin in prepared_bins(turn - 1):
         for strip in range(STRIPS_PER_BIN):
             angle = bin_angle(angle_bin, strip)
@@ -1023,13 +1053,13 @@ def run_turn(scenario, wafer, turn, delay, reads=(), read_masks=None):
                 levels, seed = wafer.levels(turn, angle_bin, strip, angle, turn - 1)
             else:
                 levels, seed = scenario.random_levels(), None
-            scenario.strip(stamp + delay, levels, seed)
-            stamp += 5
-    scenario.encoder(stamp, TRANSIT_ANGLES[0])
-    scenario.encoder(stamp + 5, TRANSIT_ANGLES[1])
+            scenario.strip(stamp + STRIP_LEAD, levels, seed)
+            stamp += wafer.spacing
     for address in reads:
         mask = ALL_ONES if read_masks is None else read_masks.get(address, ALL_ONES)
-        scenario.read(address, mask=mask, stamp=origin + 180)
+        scenario.read(address, mask=mask, stamp=origin + READ_OFFSET)
+    scenario.encoder(origin + TRANSIT_OFFSET, TRANSIT_ANGLES[0])
+    scenario.encoder(origin + TRANSIT_OFFSET + 5, TRANSIT_ANGLES[1])
     scenario.advance(origin + TURN_CYCLES)
     return origin
 
@@ -1046,11 +1076,11 @@ def case_lags(seed):
     shifts = [0, 0] + [-6, 0, 6] + list(range(-8, 8))
     wafer = Wafer(scenario.rng, shifts)
     for turn in range(len(shifts)):
-        run_turn(scenario, wafer, turn, 24, reads=(PEAK,) if turn > 2 else ())
+        run_turn(scenario, wafer, turn, reads=(PEAK,) if turn > 2 else (), inner_wrap=turn == 7)
         if turn > 2 and scenario.model.peak_lag != shifts[turn - 1]:
             raise ref.ScenarioError(f"lags: turn {turn - 1} peaks at {scenario.model.peak_lag}")
     wafer.extend([0])
-    run_turn(scenario, wafer, len(shifts), 24, reads=(PEAK,))
+    run_turn(scenario, wafer, len(shifts), reads=(PEAK,))
     if scenario.model.peak_lag != shifts[-1]:
         raise ref.ScenarioError("lags: last turn peaks wrong")
     scenario.settle()
@@ -1065,7 +1095,7 @@ def case_tracker(seed):
     scenario = Scenario("tracker", seed)
     correlator_start(scenario, track=True, alpha=0x8000, beta=0x2000)
     shifts = [0, 0, 0, 2, 2, 2, 2, 0, 0, 0, 0, 0, 0, 0, 7, 0, 0]
-    wafer = Wafer(scenario.rng, shifts)
+    wafer = Wafer(scenario.rng, shifts, spacing=ref.mac_row_cycles())
     watched = (PEAK, CORRECTION, RATE, STATUS)
     masks = {STATUS: ref.STATUS_TRACKING}
     corrections = []
@@ -1074,7 +1104,7 @@ def case_tracker(seed):
             scenario.write(TRACK_RADIUS, 2000)
         if turn == 9:
             scenario.write(TRACK_RADIUS, 0)
-        run_turn(scenario, wafer, turn, 24, reads=watched, read_masks=masks)
+        run_turn(scenario, wafer, turn, reads=watched, read_masks=masks, inner_wrap=turn == 4)
         corrections.append(scenario.model.c)
     scenario.notes.append("tracker corrections " + ", ".join(f"{c / 65536:.3f}" for c in corrections))
 
@@ -1097,7 +1127,7 @@ def case_tracker(seed):
     more = [0, 0, 1, 0]
     wafer.extend(more)
     for turn in range(restart, restart + len(more)):
-        run_turn(scenario, wafer, turn, 24, reads=watched, read_masks=masks)
+        run_turn(scenario, wafer, turn, reads=watched, read_masks=masks)
     scenario.settle()
     scenario.check_counters()
 
@@ -1108,7 +1138,7 @@ def case_tracker(seed):
     more = [0, 0, -3, 0]
     wafer.extend(more)
     for turn in range(restart, restart + len(more)):
-        run_turn(scenario, wafer, turn, 24, reads=watched, read_masks=masks)
+        run_turn(scenario, wafer, turn, reads=watched, read_masks=masks)
     if scenario.model.peak_lag != -3:
         raise ref.ScenarioError("tracker: no peak after the enable restart")
     scenario.settle()
