@@ -1,19 +1,26 @@
 // ============================================================================
 // tda_correlator_tb.sv
-// Correlator accumulation stop and turn clear
+// Correlator accumulation limit, turn clear and restart
 // ============================================================================
 
 `timescale 1ns/1ps
 
 module tda_correlator_tb;
 
-  localparam int LIMIT_STRIPS = 65535;
-  localparam int STRIP_CYCLES = 5;
-  localparam int WINDOW_WAIT  = 300;
-  localparam logic [10:0] BIN = 11'd5;
+  localparam int LIMIT_STRIPS    = 65535;
+  localparam int STRIP_CYCLES    = 8;
+  localparam int WINDOW_WAIT     = 1600;
+  localparam int RESTART_DELAY   = 100;
+  localparam int WATCHDOG_CYCLES = 700000;
+
+  // Bins 20 and 21 share one history word
+  localparam logic [10:0] BIN_FIRST = 11'd10;
+  localparam logic [10:0] BIN_LOW   = 11'd20;
+  localparam logic [10:0] BIN_HIGH  = 11'd21;
 
   logic        clk;
   logic        rst_n;
+  logic        restart;
   logic        strip_valid;
   logic [31:0] strip_samples;
   logic [10:0] strip_bin;
@@ -31,6 +38,7 @@ module tda_correlator_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
+    .restart       (restart),
     .strip_valid   (strip_valid),
     .strip_samples (strip_samples),
     .strip_bin     (strip_bin),
@@ -61,7 +69,7 @@ module tda_correlator_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (cycle > 400000) begin
+    if (cycle > WATCHDOG_CYCLES) begin
       $display("ERROR watchdog expired");
       $display("BENCH FAIL");
       $finish;
@@ -73,23 +81,38 @@ module tda_correlator_tb;
     return {8'(n3), 8'(n2), 8'(n1), 8'(n0)};
   endfunction
 
-  task automatic send_strips(input int count, input logic [31:0] value);
+  // Strips STRIP_CYCLES apart, so that the MAC row is free for every one
+  task automatic send_strips(input int count, input logic [10:0] bin, input logic [31:0] value);
     for (int i = 0; i < count; i++) begin
       @(negedge clk);
       strip_valid   = 1'b1;
       strip_samples = value;
-      strip_bin     = BIN;
+      strip_bin     = bin;
       @(negedge clk);
       strip_valid = 1'b0;
       repeat (STRIP_CYCLES - 2) @(negedge clk);
     end
   endtask
 
-  task automatic end_turn();
+  task automatic pulse_turn_end();
     repeat (20) @(negedge clk);
     turn_end = 1'b1;
     @(negedge clk);
     turn_end = 1'b0;
+  endtask
+
+  // The window runs for 1,538 cycles from the turn end, and the peak lands 2 cycles later
+  task automatic end_turn();
+    pulse_turn_end();
+    repeat (WINDOW_WAIT) @(negedge clk);
+  endtask
+
+  task automatic end_turn_with_restart();
+    pulse_turn_end();
+    repeat (RESTART_DELAY) @(negedge clk);
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
     repeat (WINDOW_WAIT) @(negedge clk);
   endtask
 
@@ -106,6 +129,7 @@ module tda_correlator_tb;
     error_count   = 0;
     cycle         = 0;
     rst_n         = 1'b0;
+    restart       = 1'b0;
     strip_valid   = 1'b0;
     strip_samples = 32'd0;
     strip_bin     = 11'd0;
@@ -115,22 +139,42 @@ module tda_correlator_tb;
     repeat (20) @(negedge clk);
 
     // Two turns of history before correlation starts
-    send_strips(1, samples(30, -20, 10, 5));
+    send_strips(1, BIN_FIRST, samples(30, -20, 10, 5));
     end_turn();
-    send_strips(1, samples(0, 0, -128, -128));
+    send_strips(1, BIN_LOW, samples(0, 0, -128, -128));
+    send_strips(1, BIN_HIGH, samples(-120, -20, 0, 0));
     end_turn();
 
     // One strip past the limit. Lags 1..7 gain 32,768 per strip and win on
-    // the tie rule; a 65,536th accumulation would wrap them negative and move
+    // the tie rule. A 65,536th accumulation would wrap them negative and move
     // the peak to 0.
-    send_strips(LIMIT_STRIPS + 1, samples(-128, 0, 20, 0));
+    send_strips(LIMIT_STRIPS + 1, BIN_LOW, samples(-128, 0, 20, 0));
     end_turn();
     expect_peak(1, "turn of 65,536 full-scale strips");
 
-    // The next turn starts from cleared sums and peaks on its own data
-    send_strips(100, samples(-120, -20, 0, 0));
+    // Cleared sums, and the other half of the word read afresh. The held
+    // half of bin 20 would give -8 here.
+    send_strips(100, BIN_HIGH, samples(30, -20, 10, 5));
     end_turn();
-    expect_peak(-8, "turn after the limit");
+    expect_peak(-1, "turn after the limit");
+
+    // A restart inside the window cancels the peak search, which would give -8
+    send_strips(100, BIN_LOW, samples(-128, 0, 20, 0));
+    end_turn_with_restart();
+    expect_peak(-1, "restart inside the peak window");
+
+    // No correlation in the two turns after the restart, which would give 1 and 0
+    send_strips(20, BIN_FIRST, samples(30, -20, 10, 5));
+    end_turn();
+    expect_peak(-1, "first turn after the restart");
+    send_strips(20, BIN_HIGH, samples(0, 0, -128, -128));
+    end_turn();
+    expect_peak(-1, "second turn after the restart");
+
+    // Correlation resumes on sums cleared by the restart
+    send_strips(20, BIN_FIRST, samples(0, -128, -128, 0));
+    end_turn();
+    expect_peak(1, "third turn after the restart");
 
     if (error_count > 0) begin
       $display("BENCH FAIL");

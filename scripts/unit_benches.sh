@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ============================================================================
+# unit_benches.sh
+# Builds and runs the bank and correlator unit testbenches
+# ============================================================================
+
+set -euo pipefail
+
+BUILD=${UNIT_BUILD:-build/unit}
+JOBS=${UNIT_JOBS:-4}
+KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+SRAM=$KIT/sg13g2_sram/verilog
+CELLS=$KIT/sg13g2_stdcell/verilog
+BENCHES=${*:-tda_bank_tb tda_correlator_tb}
+
+# Sources
+read -r -a RTL <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+MODELS=(
+  "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$CELLS/sg13g2_stdcell.v"
+  "$CELLS/sg13g2_udp.v"
+)
+for path in "${RTL[@]}" "${MODELS[@]}"; do
+  if [[ ! -f $path ]]; then
+    echo "unit benches: missing source $path"
+    exit 1
+  fi
+done
+
+# Build and run each bench
+status=0
+for bench in $BENCHES; do
+  mkdir -p "$BUILD/$bench"
+  log=$BUILD/$bench/run.log
+  if ! verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+       --top-module "$bench" --Mdir "$BUILD/$bench" -o "$bench" \
+       "${RTL[@]}" "${MODELS[@]}" "tests/$bench.sv" > "$BUILD/$bench/build.log" 2>&1; then
+    tail -n 40 "$BUILD/$bench/build.log"
+    echo "$bench: FAIL, build"
+    status=1
+    continue
+  fi
+  start=$(date +%s.%N)
+  if ! "$BUILD/$bench/$bench" +verilator+quiet > "$log" 2>&1; then
+    echo "$bench: simulation exited with an error"
+  fi
+  seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')
+  # Verilator's own $finish note starts with "- " and is not the bench's line
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [[ $last == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$log"; then
+    printf '%s: PASS, %.2f s\n' "$bench" "$seconds"
+  else
+    tail -n 20 "$log"
+    echo "$bench: FAIL"
+    status=1
+  fi
+done
+exit $status
