@@ -903,6 +903,9 @@ READ_OFFSET = ref.TRACK_UPDATE + SETTLE_CYCLES
 INNER_WRAP_OFFSET = 700
 TRANSIT_OFFSET = 2040
 
+# Strips on a bin whose history holds zero samples add nothing to any lag
+PROBE_ANGLE = 0x180000
+
 
 def strip_radius(turn, angle):
     """Radius of a strip on the wafer, cells, before drift."""
@@ -1018,7 +1021,7 @@ class Wafer:
         raise ref.ScenarioError(f"no texture peaks at {self.shifts[turn + 1]}")
 
 
-def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False):
+def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False, probe=False):
     """One compressed turn, starting with its wrap sample.
 
     Inside the peak window one strip in each of the next turn's bins writes
@@ -1055,6 +1058,10 @@ def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False)
                 levels, seed = scenario.random_levels(), None
             scenario.strip(stamp + STRIP_LEAD, levels, seed)
             stamp += wafer.spacing
+    if probe:
+        stamp = origin + ref.TRACK_UPDATE - 1 + turn % 2
+        scenario.encoder(stamp, PROBE_ANGLE)
+        scenario.strip(stamp + STRIP_LEAD, [2048] * 4, noise_bits=0)
     for address in reads:
         mask = ALL_ONES if read_masks is None else read_masks.get(address, ALL_ONES)
         scenario.read(address, mask=mask, stamp=origin + READ_OFFSET)
@@ -1062,6 +1069,44 @@ def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False)
     scenario.encoder(origin + TRANSIT_OFFSET + 5, TRANSIT_ANGLES[1])
     scenario.advance(origin + TURN_CYCLES)
     return origin
+
+
+def sample_strip(scenario, origin, offset, angle_bin, samples):
+    """A strip with pixel 3 at origin + offset and exact correlator samples."""
+    stamp = origin + offset - STRIP_LEAD - 3
+    scenario.encoder(stamp, bin_angle(angle_bin, 0))
+    levels = [16 * (sample + 128) for sample in samples]
+    scenario.strip(stamp + STRIP_LEAD, levels, noise_bits=0)
+
+
+def edge_turns(scenario):
+    """Strips on both edges of the peak window.
+
+    The first turn's only correlated strip peaks at -8. Its strip in the
+    window's last cycle would move the peak to 6. The second turn's only
+    strip has its pixel 3 in the first cycle after the window and peaks at 1.
+    """
+    history = ((120, (0, 0, -128, -128)), (122, (30, -20, 10, 5)), (124, (30, -20, 10, 5)))
+    plan = (
+        (history, ((120, (-128, 0, 20, 0), ref.PEAK_WINDOW - 1),
+                   (122, (-120, -20, 0, 0), ref.PEAK_WINDOW + 7)), -8),
+        (((126, (0, 0, 0, 0)),), ((124, (0, -128, -128, 0), ref.PEAK_WINDOW),), 1),
+        (((127, (0, 0, 0, 0)),), (), None),
+    )
+    closing = None
+    for window, strips, peak in plan:
+        origin = scenario.now()
+        for index, (angle_bin, samples) in enumerate(window):
+            sample_strip(scenario, origin, STRIP_LEAD + 3 + 5 * index, angle_bin, samples)
+        for angle_bin, samples, offset in strips:
+            sample_strip(scenario, origin, offset, angle_bin, samples)
+        scenario.read(PEAK, stamp=origin + READ_OFFSET)
+        scenario.encoder(origin + TRANSIT_OFFSET, TRANSIT_ANGLES[0])
+        scenario.encoder(origin + TRANSIT_OFFSET + 5, TRANSIT_ANGLES[1])
+        scenario.advance(origin + TURN_CYCLES)
+        if closing is not None and scenario.model.peak_lag != closing:
+            raise ref.ScenarioError(f"edge turn peaks at {scenario.model.peak_lag}")
+        closing = peak
 
 
 def correlator_start(scenario, track, alpha=0, beta=0):
@@ -1083,6 +1128,7 @@ def case_lags(seed):
     run_turn(scenario, wafer, len(shifts), reads=(PEAK,))
     if scenario.model.peak_lag != shifts[-1]:
         raise ref.ScenarioError("lags: last turn peaks wrong")
+    edge_turns(scenario)
     scenario.settle()
     scenario.disable_and_flush()
     scenario.check_registers([PEAK, CORRECTION, RATE])
@@ -1104,7 +1150,8 @@ def case_tracker(seed):
             scenario.write(TRACK_RADIUS, 2000)
         if turn == 9:
             scenario.write(TRACK_RADIUS, 0)
-        run_turn(scenario, wafer, turn, reads=watched, read_masks=masks, inner_wrap=turn == 4)
+        run_turn(scenario, wafer, turn, reads=watched, read_masks=masks, inner_wrap=turn == 4,
+                 probe=True)
         corrections.append(scenario.model.c)
     scenario.notes.append("tracker corrections " + ", ".join(f"{c / 65536:.3f}" for c in corrections))
 
@@ -1127,7 +1174,7 @@ def case_tracker(seed):
     more = [0, 0, 1, 0]
     wafer.extend(more)
     for turn in range(restart, restart + len(more)):
-        run_turn(scenario, wafer, turn, reads=watched, read_masks=masks)
+        run_turn(scenario, wafer, turn, reads=watched, read_masks=masks, probe=True)
     scenario.settle()
     scenario.check_counters()
 
@@ -1138,7 +1185,7 @@ def case_tracker(seed):
     more = [0, 0, -3, 0]
     wafer.extend(more)
     for turn in range(restart, restart + len(more)):
-        run_turn(scenario, wafer, turn, reads=watched, read_masks=masks)
+        run_turn(scenario, wafer, turn, reads=watched, read_masks=masks, probe=True)
     if scenario.model.peak_lag != -3:
         raise ref.ScenarioError("tracker: no peak after the enable restart")
     scenario.settle()
