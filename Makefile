@@ -11,7 +11,7 @@ JOBS        ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-function ci-flow ci-early ci-floorplan ci-latency model signoff views clean
+.PHONY: all ci ci-function ci-units ci-flow ci-early ci-floorplan ci-latency model signoff views clean
 
 all: ci
 
@@ -22,22 +22,23 @@ all: ci
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-function ci-flow ci-early ci-floorplan ci-latency
+ci: ci-function ci-units ci-flow ci-early ci-floorplan ci-latency
 	@echo "ci: every step passed"
 
 ci-function:
-	$(SIGNOFF) run signoff/tda_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/ci/top_function
+	$(SIGNOFF) run signoff/tda_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/ci/top_function
 	$(SIGNOFF) run signoff/tda_chan.toml -j $(JOBS) --only lock,design,bench --out build/ci/chan_function
 
-ci-flow: chan-gpl-check
+ci-units:
+	UNIT_BUILD=build/ci/unit bash scripts/unit_benches.sh
+
+ci-flow: chan-gpl-check chan-gpl-check-fault
 
 ci-early: chan-gpl-check top-synth
-	$(SIGNOFF) run signoff/tda_chan.toml -j $(JOBS) --early build/tda_chan/4_place.odb --out build/ci/chan_early
+	$(SIGNOFF) run signoff/tda_chan.toml -j $(JOBS) --early build/tda_chan/4_2_scan.odb --out build/ci/chan_early
 	$(SIGNOFF) run signoff/tda_top.toml -j $(JOBS) --early build/tda_top/1_synth.v --out build/ci/top_early
 
-ci-floorplan: chan-gpl-check
-	$(PYTHON) scripts/check_floorplan.py --level tda_chan
-	$(MAKE) chan-check-fault
+ci-floorplan: chan-check-floorplan chan-check-fault
 
 # Pixel latency, with a limit that the design must miss as the bad input
 ci-latency: latency latency-fault
