@@ -1,6 +1,6 @@
 // ============================================================================
 // tda_cordic.sv
-// Pipelined CORDIC for grid position and step
+// Time-shared CORDIC for grid position and step
 // ============================================================================
 
 module tda_cordic (
@@ -19,6 +19,7 @@ module tda_cordic (
 
   // Result, written straight into the position queue
   output logic        result_valid,
+  output logic        result_skipped,
   output logic [10:0] result_bin,
   output logic [23:0] result_pos_x,
   output logic [23:0] result_pos_y,
@@ -31,14 +32,10 @@ module tda_cordic (
   // Reciprocal CORDIC gain, 24 fraction bits, truncated
   localparam logic [23:0] KINV = 24'd10188013;
 
-  // atan(2^-i) in units of 2^-26 turn
-  localparam logic signed [26:0] ANGLE [22] = '{
-    27'sd8388608, 27'sd4952084, 27'sd2616545, 27'sd1328199, 27'sd666677,
-    27'sd333664,  27'sd166872,  27'sd83441,   27'sd41721,   27'sd20861,
-    27'sd10430,   27'sd5215,    27'sd2608,    27'sd1304,    27'sd652,
-    27'sd326,     27'sd163,     27'sd81,      27'sd41,      27'sd20,
-    27'sd10,      27'sd5
-  };
+  // atan(2^-i) in units of 2^-26 turn for i = 0 to 2
+  localparam logic signed [26:0] ANGLE_0 = 27'sd8388608;
+  localparam logic signed [26:0] ANGLE_1 = 27'sd4952084;
+  localparam logic signed [26:0] ANGLE_2 = 27'sd2616545;
 
   // The radius vector stays below 2^32 in magnitude (x0 < 0.6073 x 2^32 before
   // the gain of 1.6468) and the step and unit vectors below 2^23 (PIXEL_STEP up
@@ -49,156 +46,149 @@ module tda_cordic (
 
   localparam logic signed [STEP_BITS-1:0] UNIT_X0 = STEP_BITS'(KINV >> 2);
 
-  // Angle stages 0 to 10 find two directions each and run one stage ahead of
-  // the vectors. Vector stage 0 is the start vector, stage 1 holds rotations
-  // 0 to 2 and stage k rotations up to 2k. direction[j] is registered with
-  // vector stage j - 2.
-  localparam int ANGLE_STAGES  = 11;
-  localparam int VECTOR_STAGES = 11;
+  // An engine is busy for ten cycles, so three engines take any sample that
+  // has at most two others in the nine cycles before it.
+  localparam int ENGINES = 3;
 
-  logic signed [26:0] angle_in       [ANGLE_STAGES];
-  logic signed [26:0] angle_below    [ANGLE_STAGES];
-  logic signed [26:0] angle_above    [ANGLE_STAGES];
-  logic               positive_first [ANGLE_STAGES];
-  logic               positive_second[ANGLE_STAGES];
-  logic signed [26:0] angle_residual [ANGLE_STAGES-1];
-  logic [21:0]        direction      [ANGLE_STAGES+2];
+  // Cycles from the claim to the result
+  localparam int SKIP_DELAY = 10;
 
-  logic [1:0]         quadrant;
-  logic [10:0]        bin;
+  logic signed [26:0]            angle_start;
+  logic signed [26:0]            angle_middle;
+  logic                          positive_start_first;
+  logic                          positive_start_second;
 
-  logic [31:0]        radius_x0;
-  logic signed [STEP_BITS-1:0] step_x0;
+  logic [1:0]                    quadrant;
+  logic [10:0]                   bin;
+  logic signed [26:0]            angle_residual;
+  logic [1:0]                    direction_start;
 
-  logic               vector_valid    [VECTOR_STAGES];
-  logic [1:0]         vector_quadrant [VECTOR_STAGES];
-  logic [10:0]        vector_bin      [VECTOR_STAGES];
-  logic signed [RADIUS_BITS-1:0] radius_x        [VECTOR_STAGES];
-  logic signed [RADIUS_BITS-1:0] radius_y        [VECTOR_STAGES];
-  logic signed [STEP_BITS-1:0] step_x          [VECTOR_STAGES];
-  logic signed [STEP_BITS-1:0] step_y          [VECTOR_STAGES];
-  logic signed [STEP_BITS-1:0] unit_x          [VECTOR_STAGES];
-  logic signed [STEP_BITS-1:0] unit_y          [VECTOR_STAGES];
+  logic                          claim_valid;
+  logic [1:0]                    claim_quadrant;
+  logic [10:0]                   claim_bin;
+  logic signed [26:0]            claim_angle;
+  logic [2:0]                    claim_direction;
+  logic [47:0]                   radius_wide;
+  logic [47:0]                   radius_product;
+  logic [31:0]                   radius_x0;
+  logic signed [STEP_BITS-1:0]   step_x0;
 
-  logic signed [RADIUS_BITS-1:0] radius_x_next   [VECTOR_STAGES];
-  logic signed [RADIUS_BITS-1:0] radius_y_next   [VECTOR_STAGES];
-  logic signed [STEP_BITS-1:0] step_x_next     [VECTOR_STAGES];
-  logic signed [STEP_BITS-1:0] step_y_next     [VECTOR_STAGES];
-  logic signed [STEP_BITS-1:0] unit_x_next     [VECTOR_STAGES];
-  logic signed [STEP_BITS-1:0] unit_y_next     [VECTOR_STAGES];
+  logic [ENGINES-1:0]            engine_free;
+  logic [ENGINES-1:0]            engine_start;
+  logic                          skip;
+  logic [SKIP_DELAY-1:0]         skip_delay;
+
+  logic signed [RADIUS_BITS-1:0] radius_x_first;
+  logic signed [RADIUS_BITS-1:0] radius_y_first;
+  logic signed [STEP_BITS-1:0]   step_x_first;
+  logic signed [STEP_BITS-1:0]   step_y_first;
+  logic signed [STEP_BITS-1:0]   unit_x_first;
+  logic signed [STEP_BITS-1:0]   unit_y_first;
+
+  logic                          engine_finish   [ENGINES];
+  logic                          engine_positive [ENGINES];
+  logic [1:0]                    engine_quadrant [ENGINES];
+  logic [10:0]                   engine_bin      [ENGINES];
+  logic signed [RADIUS_BITS-1:0] engine_radius_x [ENGINES];
+  logic signed [RADIUS_BITS-1:0] engine_radius_y [ENGINES];
+  logic signed [STEP_BITS-1:0]   engine_step_x   [ENGINES];
+  logic signed [STEP_BITS-1:0]   engine_step_y   [ENGINES];
+  logic signed [STEP_BITS-1:0]   engine_unit_x   [ENGINES];
+  logic signed [STEP_BITS-1:0]   engine_unit_y   [ENGINES];
+
+  logic                          last_valid;
+  logic                          last_positive;
+  logic [1:0]                    last_quadrant;
+  logic [10:0]                   last_bin;
+  logic signed [RADIUS_BITS-1:0] last_radius_x;
+  logic signed [RADIUS_BITS-1:0] last_radius_y;
+  logic signed [STEP_BITS-1:0]   last_step_x;
+  logic signed [STEP_BITS-1:0]   last_step_y;
+  logic signed [STEP_BITS-1:0]   last_unit_x;
+  logic signed [STEP_BITS-1:0]   last_unit_y;
 
   // ==========================================================================
-  // Quadrant and residual angle
+  // Quadrant and micro-rotations 0 and 1 of the angle
   // ==========================================================================
 
-  // Nearest multiple of a quarter turn; the residual is the low 20 bits as a signed value
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quadrant <= 2'd0;
-      bin      <= 11'd0;
-    end else begin
-      quadrant <= capture_angle[21:20] + {1'b0, capture_angle[19]};
-      bin      <= capture_angle[21:11];
-    end
-  end
+  // The quadrant is the nearest quarter turn, and the residual the low 20 bits as a signed value
+  assign angle_start = {{3{capture_angle[19]}}, capture_angle[19:0], 4'd0};
 
-  assign angle_in[0] = {{3{capture_angle[19]}}, capture_angle[19:0], 4'd0};
-
-  // ==========================================================================
-  // Angle path
-  // ==========================================================================
-
-  assign direction[0] = 22'd0;
-
-  for (genvar stage = 0; stage < ANGLE_STAGES; stage++) begin : g_angle
-    if (stage > 0) begin : g_input
-      assign angle_in[stage] = angle_residual[stage - 1];
-    end
-
-    // Both signs of the first step and all four sums of the pair are formed
-    // from the stage input, so one adder and a select lie in the cycle.
-    assign positive_first[stage]  = !angle_in[stage][26];
-    assign angle_below[stage]     = angle_in[stage] - ANGLE[2 * stage];
-    assign angle_above[stage]     = angle_in[stage] + ANGLE[2 * stage];
-    assign positive_second[stage] = positive_first[stage] ? !angle_below[stage][26] : !angle_above[stage][26];
-
-    if (stage < ANGLE_STAGES - 1) begin : g_residual
-      logic signed [26:0] residual_below_below;
-      logic signed [26:0] residual_below_above;
-      logic signed [26:0] residual_above_below;
-      logic signed [26:0] residual_above_above;
-
-      assign residual_below_below = angle_in[stage] - (ANGLE[2 * stage] + ANGLE[2 * stage + 1]);
-      assign residual_below_above = angle_in[stage] - (ANGLE[2 * stage] - ANGLE[2 * stage + 1]);
-      assign residual_above_below = angle_in[stage] + (ANGLE[2 * stage] - ANGLE[2 * stage + 1]);
-      assign residual_above_above = angle_in[stage] + (ANGLE[2 * stage] + ANGLE[2 * stage + 1]);
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          angle_residual[stage] <= 27'sd0;
-        end else begin
-          case ({positive_first[stage], positive_second[stage]})
-            2'b11:   angle_residual[stage] <= residual_below_below;
-            2'b10:   angle_residual[stage] <= residual_below_above;
-            2'b01:   angle_residual[stage] <= residual_above_below;
-            default: angle_residual[stage] <= residual_above_above;
-          endcase
-        end
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        direction[stage + 1] <= 22'd0;
-      end else begin
-        direction[stage + 1]                <= direction[stage];
-        direction[stage + 1][2 * stage]     <= positive_first[stage];
-        direction[stage + 1][2 * stage + 1] <= positive_second[stage];
-      end
-    end
-  end
+  assign positive_start_first  = !angle_start[26];
+  assign angle_middle          = positive_start_first ? angle_start - ANGLE_0 : angle_start + ANGLE_0;
+  assign positive_start_second = !angle_middle[26];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      direction[ANGLE_STAGES + 1] <= 22'd0;
+      quadrant        <= 2'd0;
+      bin             <= 11'd0;
+      angle_residual  <= 27'sd0;
+      direction_start <= 2'd0;
     end else begin
-      direction[ANGLE_STAGES + 1] <= direction[ANGLE_STAGES];
+      quadrant        <= capture_angle[21:20] + {1'b0, capture_angle[19]};
+      bin             <= capture_angle[21:11];
+      direction_start <= {positive_start_second, positive_start_first};
+      angle_residual  <= positive_start_second ? angle_middle - ANGLE_1 : angle_middle + ANGLE_1;
     end
   end
 
   // ==========================================================================
-  // Start vectors
+  // Micro-rotation 2 of the angle and start vectors
   // ==========================================================================
+
+  // KINV in signed digits, 2^23 + 2^21 - 2^18 - 2^15 - 2^12 + 2^10 + 2^8 - 2^4 - 2^2 + 1,
+  // which needs ten partial products instead of fifteen
+  assign radius_wide    = 48'(sample_radius);
+  assign radius_product = (radius_wide << 23) + (radius_wide << 21) - (radius_wide << 18) - (radius_wide << 15)
+                        - (radius_wide << 12) + (radius_wide << 10) + (radius_wide << 8) - (radius_wide << 4)
+                        - (radius_wide << 2) + radius_wide;
 
   // Radius vector, 16 fraction bits, and step vector, 22 fraction bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      radius_x0 <= 32'd0;
-      step_x0   <= '0;
+      claim_valid     <= 1'b0;
+      claim_quadrant  <= 2'd0;
+      claim_bin       <= 11'd0;
+      claim_angle     <= 27'sd0;
+      claim_direction <= 3'd0;
+      radius_x0       <= 32'd0;
+      step_x0         <= '0;
     end else begin
-      radius_x0 <= 32'((48'(sample_radius) * 48'(KINV)) >> 16);
-      step_x0   <= STEP_BITS'((35'(pixel_step) * 35'(KINV)) >> 12);
+      claim_valid     <= sample_valid;
+      claim_quadrant  <= quadrant;
+      claim_bin       <= bin;
+      claim_angle     <= angle_residual[26] ? angle_residual + ANGLE_2 : angle_residual - ANGLE_2;
+      claim_direction <= {!angle_residual[26], direction_start};
+      radius_x0       <= 32'(radius_product >> 16);
+      step_x0         <= STEP_BITS'((35'(pixel_step) * 35'(KINV)) >> 12);
+    end
+  end
+
+  // ==========================================================================
+  // Engine claim
+  // ==========================================================================
+
+  // The lowest free engine takes the sample. A sample that finds every engine
+  // busy still leaves at the normal time, marked as skipped, so that the
+  // position queue ages and counts it like any other.
+  always_comb begin
+    engine_start = '0;
+    skip         = claim_valid;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (skip && engine_free[engine]) begin
+        engine_start[engine] = 1'b1;
+        skip                 = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      vector_valid[0]    <= 1'b0;
-      vector_quadrant[0] <= 2'd0;
-      vector_bin[0]      <= 11'd0;
+      skip_delay <= '0;
     end else begin
-      vector_valid[0]    <= sample_valid;
-      vector_quadrant[0] <= quadrant;
-      vector_bin[0]      <= bin;
+      skip_delay <= {skip_delay[SKIP_DELAY-2:0], skip};
     end
   end
-
-  assign radius_x[0] = {{(RADIUS_BITS - 32){1'b0}}, radius_x0};
-  assign radius_y[0] = '0;
-  assign step_x[0]   = step_x0;
-  assign step_y[0]   = '0;
-  assign unit_x[0]   = UNIT_X0;
-  assign unit_y[0]   = '0;
 
   // ==========================================================================
   // Micro-rotations 0 to 2
@@ -207,101 +197,99 @@ module tda_cordic (
   tda_cordic_first #(
     .WIDTH (RADIUS_BITS)
   ) u_radius_first (
-    .positive (direction[2][2:0]),
-    .in_x     (radius_x[0]),
-    .out_x    (radius_x_next[0]),
-    .out_y    (radius_y_next[0])
+    .positive (claim_direction),
+    .in_x     ({{(RADIUS_BITS - 32){1'b0}}, radius_x0}),
+    .out_x    (radius_x_first),
+    .out_y    (radius_y_first)
   );
 
   tda_cordic_first #(
     .WIDTH (STEP_BITS)
   ) u_step_first (
-    .positive (direction[2][2:0]),
-    .in_x     (step_x[0]),
-    .out_x    (step_x_next[0]),
-    .out_y    (step_y_next[0])
+    .positive (claim_direction),
+    .in_x     (step_x0),
+    .out_x    (step_x_first),
+    .out_y    (step_y_first)
   );
 
   tda_cordic_first #(
     .WIDTH (STEP_BITS)
   ) u_unit_first (
-    .positive (direction[2][2:0]),
-    .in_x     (unit_x[0]),
-    .out_x    (unit_x_next[0]),
-    .out_y    (unit_y_next[0])
+    .positive (claim_direction),
+    .in_x     (UNIT_X0),
+    .out_x    (unit_x_first),
+    .out_y    (unit_y_first)
   );
 
+
   // ==========================================================================
-  // Micro-rotations 3 to 20, two per stage
+  // Engines for micro-rotations 3 to 20
   // ==========================================================================
 
-  for (genvar stage = 1; stage < VECTOR_STAGES - 1; stage++) begin : g_vector
-    tda_cordic_stage #(
-      .WIDTH     (RADIUS_BITS),
-      .ITERATION (2 * stage + 1)
-    ) u_radius (
-      .positive_first  (direction[stage + 2][2 * stage + 1]),
-      .positive_second (direction[stage + 2][2 * stage + 2]),
-      .in_x            (radius_x[stage]),
-      .in_y            (radius_y[stage]),
-      .out_x           (radius_x_next[stage]),
-      .out_y           (radius_y_next[stage])
-    );
-
-    tda_cordic_stage #(
-      .WIDTH     (STEP_BITS),
-      .ITERATION (2 * stage + 1)
-    ) u_step (
-      .positive_first  (direction[stage + 2][2 * stage + 1]),
-      .positive_second (direction[stage + 2][2 * stage + 2]),
-      .in_x            (step_x[stage]),
-      .in_y            (step_y[stage]),
-      .out_x           (step_x_next[stage]),
-      .out_y           (step_y_next[stage])
-    );
-
-    tda_cordic_stage #(
-      .WIDTH     (STEP_BITS),
-      .ITERATION (2 * stage + 1)
-    ) u_unit (
-      .positive_first  (direction[stage + 2][2 * stage + 1]),
-      .positive_second (direction[stage + 2][2 * stage + 2]),
-      .in_x            (unit_x[stage]),
-      .in_y            (unit_y[stage]),
-      .out_x           (unit_x_next[stage]),
-      .out_y           (unit_y_next[stage])
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
+    tda_cordic_engine #(
+      .RADIUS_BITS (RADIUS_BITS),
+      .STEP_BITS   (STEP_BITS)
+    ) u_engine (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .start          (engine_start[engine]),
+      .start_angle    (claim_angle),
+      .first_quadrant (claim_quadrant),
+      .first_bin      (claim_bin),
+      .first_radius_x (radius_x_first),
+      .first_radius_y (radius_y_first),
+      .first_step_x   (step_x_first),
+      .first_step_y   (step_y_first),
+      .first_unit_x   (unit_x_first),
+      .first_unit_y   (unit_y_first),
+      .free           (engine_free[engine]),
+      .finish         (engine_finish[engine]),
+      .positive_last  (engine_positive[engine]),
+      .quadrant       (engine_quadrant[engine]),
+      .bin            (engine_bin[engine]),
+      .radius_x       (engine_radius_x[engine]),
+      .radius_y       (engine_radius_y[engine]),
+      .step_x         (engine_step_x[engine]),
+      .step_y         (engine_step_y[engine]),
+      .unit_x         (engine_unit_x[engine]),
+      .unit_y         (engine_unit_y[engine])
     );
   end
 
   // ==========================================================================
-  // Vector registers
+  // Finished engine
   // ==========================================================================
 
-  for (genvar stage = 1; stage < VECTOR_STAGES; stage++) begin : g_register
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        vector_valid[stage]    <= 1'b0;
-        vector_quadrant[stage] <= 2'd0;
-        vector_bin[stage]      <= 11'd0;
-        radius_x[stage]        <= '0;
-        radius_y[stage]        <= '0;
-        step_x[stage]          <= '0;
-        step_y[stage]          <= '0;
-        unit_x[stage]          <= '0;
-        unit_y[stage]          <= '0;
-      end else begin
-        vector_valid[stage]    <= vector_valid[stage - 1];
-        vector_quadrant[stage] <= vector_quadrant[stage - 1];
-        vector_bin[stage]      <= vector_bin[stage - 1];
-        radius_x[stage]        <= radius_x_next[stage - 1];
-        radius_y[stage]        <= radius_y_next[stage - 1];
-        step_x[stage]          <= step_x_next[stage - 1];
-        step_y[stage]          <= step_y_next[stage - 1];
-        unit_x[stage]          <= unit_x_next[stage - 1];
-        unit_y[stage]          <= unit_y_next[stage - 1];
+  // Claims are at least a cycle apart, so at most one engine finishes per cycle
+  always_comb begin
+    last_valid    = skip_delay[SKIP_DELAY-1];
+    last_positive = 1'b0;
+    last_quadrant = 2'd0;
+    last_bin      = 11'd0;
+    last_radius_x = '0;
+    last_radius_y = '0;
+    last_step_x   = '0;
+    last_step_y   = '0;
+    last_unit_x   = '0;
+    last_unit_y   = '0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (engine_finish[engine]) begin
+        last_valid    = 1'b1;
+        last_positive = last_positive | engine_positive[engine];
+        last_quadrant = last_quadrant | engine_quadrant[engine];
+        last_bin      = last_bin | engine_bin[engine];
+        last_radius_x = last_radius_x | engine_radius_x[engine];
+        last_radius_y = last_radius_y | engine_radius_y[engine];
+        last_step_x   = last_step_x | engine_step_x[engine];
+        last_step_y   = last_step_y | engine_step_y[engine];
+        last_unit_x   = last_unit_x | engine_unit_x[engine];
+        last_unit_y   = last_unit_y | engine_unit_y[engine];
       end
     end
   end
+
+  assign result_skipped = skip_delay[SKIP_DELAY-1];
 
   // ==========================================================================
   // Micro-rotation 21 with rounding and quadrant
@@ -313,16 +301,16 @@ module tda_cordic (
   ) u_final (
     .center_x      (center_x),
     .center_y      (center_y),
-    .in_valid      (vector_valid[VECTOR_STAGES - 1]),
-    .in_positive   (direction[ANGLE_STAGES + 1][21]),
-    .in_quadrant   (vector_quadrant[VECTOR_STAGES - 1]),
-    .in_bin        (vector_bin[VECTOR_STAGES - 1]),
-    .in_radius_x   (radius_x[VECTOR_STAGES - 1]),
-    .in_radius_y   (radius_y[VECTOR_STAGES - 1]),
-    .in_step_x     (step_x[VECTOR_STAGES - 1]),
-    .in_step_y     (step_y[VECTOR_STAGES - 1]),
-    .in_unit_x     (unit_x[VECTOR_STAGES - 1]),
-    .in_unit_y     (unit_y[VECTOR_STAGES - 1]),
+    .in_valid      (last_valid),
+    .in_positive   (last_positive),
+    .in_quadrant   (last_quadrant),
+    .in_bin        (last_bin),
+    .in_radius_x   (last_radius_x),
+    .in_radius_y   (last_radius_y),
+    .in_step_x     (last_step_x),
+    .in_step_y     (last_step_y),
+    .in_unit_x     (last_unit_x),
+    .in_unit_y     (last_unit_y),
     .result_valid  (result_valid),
     .result_bin    (result_bin),
     .result_pos_x  (result_pos_x),

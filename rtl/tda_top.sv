@@ -116,6 +116,7 @@ module tda_top #(
   logic                           turn_end;
   logic [15:0]                    turns;
   logic                           result_valid;
+  logic                           result_skipped;
   logic [10:0]                    result_bin;
   logic [23:0]                    result_pos_x;
   logic [23:0]                    result_pos_y;
@@ -376,22 +377,23 @@ module tda_top #(
   );
 
   tda_cordic u_cordic (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .pixel_step    (pixel_step),
-    .center_x      (center_x),
-    .center_y      (center_y),
-    .capture_angle (capture_angle),
-    .sample_valid  (sample_valid),
-    .sample_radius (radius),
-    .result_valid  (result_valid),
-    .result_bin    (result_bin),
-    .result_pos_x  (result_pos_x),
-    .result_pos_y  (result_pos_y),
-    .result_step_x (result_step_x),
-    .result_step_y (result_step_y),
-    .result_unit_x (result_unit_x),
-    .result_unit_y (result_unit_y)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .pixel_step     (pixel_step),
+    .center_x       (center_x),
+    .center_y       (center_y),
+    .capture_angle  (capture_angle),
+    .sample_valid   (sample_valid),
+    .sample_radius  (radius),
+    .result_valid   (result_valid),
+    .result_skipped (result_skipped),
+    .result_bin     (result_bin),
+    .result_pos_x   (result_pos_x),
+    .result_pos_y   (result_pos_y),
+    .result_step_x  (result_step_x),
+    .result_step_y  (result_step_y),
+    .result_unit_x  (result_unit_x),
+    .result_unit_y  (result_unit_y)
   );
 
   tda_enc_queue u_enc_queue (
@@ -400,6 +402,7 @@ module tda_top #(
     .input_open       (accepting),
     .readout_delay    (readout_delay),
     .push_valid       (result_valid),
+    .push_skipped     (result_skipped),
     .push_bin         (result_bin),
     .push_pos_x       (result_pos_x),
     .push_pos_y       (result_pos_y),
