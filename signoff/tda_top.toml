@@ -21,6 +21,64 @@ sdc  = ["constraints/tda_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/tda_top_shift.sdc"]
 
+# Port budgets beyond the specification's functional ones. Resets are
+# released through synchronizers, scan ports count from the lockup latch's
+# half period, and shift mode keeps the functional input and output budgets.
+[[timing.port]]
+name      = "scan_en"
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 6.755]
+output_ns = [0.0, 2.255]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 22.5]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 1.0]
+
+[[timing.port]]
+name      = "presetn"
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "pix_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+
+[[timing.port]]
+name      = "enc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+
+[[timing.port]]
+name      = "cell_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name      = "*"
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
 # Memories and the hardened partition
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
