@@ -308,8 +308,12 @@ decreases when it is negative.
 
 Every sample enters the CORDIC with the configuration and radius in force in
 its capture cycle, and its position, step and unit vector enter an 8-entry
-position queue at most 12 cycles later. The age of an entry is the number of
-cycles since its sample was on ``enc_``.
+position queue 14 cycles later. The age of an entry is the number of cycles
+since its sample was on ``enc_``. A sample that arrives while the CORDIC's
+three engines are all busy (more than two other samples in the nine cycles
+before it) is not computed. It enters the queue at the same time as a skipped
+entry, which counts for OVERFLOW and STALE like any other entry but never
+matches a strip.
 
 At a start that passes the agreement and spacing checks, the queue gives the
 strip its oldest entry whose age lies within READOUT_DELAY - 1 to

@@ -30,7 +30,7 @@ Unit                   Level     Function
 =====================  ========  ===========================================================
 Encoder front end      top       captures samples, counts turns
 Spiral unit            top       radius = R0 + PITCH x (turns + fraction) + c
-CORDIC                 top       22 micro-rotations, two per stage, three data paths
+CORDIC                 top       22 micro-rotations on three engines in turn, three data paths
 Position queue         top       8 entries with age, matched to strips by READOUT_DELAY
 Strip checks           top       channel agreement, strip length and spacing, abort
 Broadcast register     top       position, step and trailing point per strip
@@ -69,15 +69,30 @@ five cycles without stalling, and no unit has back-pressure.
 ~~~~~~~~~~~~~~~~~
 
 Each encoder sample leads its strip by at least 15 cycles (READOUT_DELAY of 16
-less the matching tolerance of one cycle), while the CORDIC needs at most 12
-cycles from ``enc_valid`` to the position queue. The position is therefore
-ready before the strip's first pixel, and the CORDIC latency stays out of the
-pixel latency. The angle is 22 bits wide so that one angle step, 2 pi / 2^22 =
-1.5e-6 rad, moves a point at the largest radius of 32,768 cells by 0.049 cell,
-below 1/20 cell. Each queue entry carries its capture time, so that an extra
-or a missing sample cannot shift later strips (design review, DR-11). With
-samples five cycles apart and at least 11 cycles in the CORDIC, the queue
-holds at most (41 - 11) / 5 + 1 = 7 entries.
+less the matching tolerance of one cycle). The CORDIC enters a sample's
+position into the queue 14 cycles after its cycle on ``enc_``, so the
+position is ready before the strip's first pixel, and the CORDIC latency
+stays out of the pixel latency. The planned 12 cycles could not be kept,
+because the continuous spiral radius adds a multiply-add in front of the
+rotations (DR-21). The margin of one cycle is used up at the smallest
+READOUT_DELAY of 16.
+
+The rotations run on three identical engines used in turn, two rotations per
+cycle, with the first three and the last rotation shared. A pipelined CORDIC
+with one stage per rotation pair held about 37,000 cells, more than the
+top's planned size, while samples arrive only once per strip. An engine is
+busy for 10 cycles, so samples five cycles apart and one extra sample one to
+four cycles after a regular one are computed. A sample that finds every
+engine busy is not computed. It still enters the queue at the regular time
+as a skipped entry, which ages, fills the queue and goes stale like any
+other entry but never matches a strip.
+
+The angle is 22 bits wide so that one angle step, 2 pi / 2^22 = 1.5e-6 rad,
+moves a point at the largest radius of 32,768 cells by 0.049 cell, below 1/20
+cell. Each queue entry carries its capture time, so that an extra or a
+missing sample cannot shift later strips (DR-11, DR-17). With samples five
+cycles apart and 14 cycles in the CORDIC, the queue holds at most
+(41 - 14) / 5 + 1 = 6 entries.
 
 2.2 Partition Pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
