@@ -1,0 +1,66 @@
+..
+   ============================================================================
+   synthesis_01.rst
+   First synthesis of both levels and the sizing
+   ============================================================================
+
+First Synthesis and Sizing
+==========================
+
+1. Counts
+=========
+
+Both levels were synthesized at full size from their first complete RTL with
+the flow's synthesis stage (Yosys with ``read_slang``, ABC mapped for delay
+against the slow library). The partition was read alone, and the top with
+``tda_chan`` as a black box. The counts are given in the following table.
+Buffers are the ones that ABC inserts and the floorplan stage removes.
+
+=========================  ===========  =========  ===========  ===============
+Level                      All cells    Flops      Buffers      Cell area (um2)
+=========================  ===========  =========  ===========  ===============
+``tda_chan``               10,473       1,781      719          165,777
+``tda_top`` (own logic)    181,241      7,544      93,542       2,076,112
+=========================  ===========  =========  ===========  ===============
+
+The partition has about 7,970 logic cells against the planned 16,000. Nothing
+was added to reach the planned size. Its outline therefore follows from its
+real cell area at 52% utilization (see the partition's run records).
+
+The top's own logic came to about 87,700 cells without buffers, five times
+the planned 17,000 and well above the ceiling of 51,000 that the size check
+allows (1.5 times the 34,000 of the specification's cell setting). A
+hierarchical count of the front end gave the following split:
+
+=============================  ==========
+Unit                           Cells
+=============================  ==========
+CORDIC, pipelined              42,900
+Spiral radius                  6,132
+Drain point                    5,379
+Position queue                 3,829
+Clock-domain copies            2,085
+APB, ingress, status           1,884
+Tracking, 8 MAC columns        12,928
+=============================  ==========
+
+2. Decisions
+============
+
+The pipelined CORDIC accepted one sample in every cycle, while samples come
+once per strip. It was replaced by three iterative engines used in turn,
+which keep the arithmetic bit for bit (the reference model's 12,000 vectors
+gave no mismatch). The CORDIC alone fell from 37,081 to 19,488 cells in a
+plain mapping against the slow library, and from 104,583 to 45,502 with the
+flow's delay-oriented mapping.
+
+``MAC_COLUMNS`` was set to 4, the value nearest the planned size. The
+tracking subsystem then holds 9,892 cells against 12,928 at 8 columns, and
+every other strip is correlated at the full strip rate.
+
+3. Open
+=======
+
+The top's own logic remains above its plan after both changes, and the flow's
+delay-oriented mapping inflates it further. The size check of the top is
+listed as open with its figure from the latest synthesis.
