@@ -1,13 +1,13 @@
 # ============================================================================
 # flow_top.mk
-# Make rules of the top level and the partition's views
+# Top-level make rules and partition views
 # ============================================================================
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
-# The views follow the partition's latest stage: the placed database until
-# the routed one exists.
+# The views are written from the partition's placed database until the
+# routed one exists.
 CHAN_VIEW_STAGE ?= 4_place
 CHAN_VIEW_DB    := $(chan_DIR)/$(CHAN_VIEW_STAGE).odb
 CHAN_VIEW_DIR   := $(chan_DIR)/views
