@@ -247,8 +247,14 @@ module tda_ingress
       strip_valid   <= 1'b0;
     end else begin
       strip_valid <= send && (send_index == 2'd3);
-      if (send) begin
-        strip_samples[8 * send_index +: 8] <= sample;
+
+      // Each byte is written at a fixed place. A part-select at a run-time
+      // offset is lowered by Yosys to a shift with a negative base, which
+      // Verilator simulates wrongly, so mutant runs would see zeros here.
+      for (int i = 0; i < 4; i++) begin
+        if (send && (send_index == 2'(i))) begin
+          strip_samples[8 * i +: 8] <= sample;
+        end
       end
     end
   end
