@@ -249,8 +249,8 @@ module tda_ingress
       strip_valid <= send && (send_index == 2'd3);
 
       // Each byte is written at a fixed place. A part-select at a run-time
-      // offset is lowered by Yosys to a shift with a negative base, which
-      // Verilator simulates wrongly, so mutant runs would see zeros here.
+      // offset becomes a shift with a negative base in the netlist that
+      // Yosys writes, and that shift is simulated wrongly in mutant runs.
       for (int i = 0; i < 4; i++) begin
         if (send && (send_index == 2'(i))) begin
           strip_samples[8 * i +: 8] <= sample;
