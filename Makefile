@@ -63,5 +63,22 @@ signoff: chan-final top-final
 	$(SIGNOFF) run signoff/tda_chan.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/tda_top.toml -j $(JOBS)
 
+# ----------------------------------------------------------------------------
+# Hand-off views of the top
+# ----------------------------------------------------------------------------
+VIEW_OUT := build/views
+
+views: top-final
+	@mkdir -p $(VIEW_OUT)
+	@for corner in slow fast typ; do \
+	  LEVEL=tda_top VIEW_DB=build/tda_top/8_final.odb VIEW_DIR=$(VIEW_OUT) VIEW_CORNER=$$corner \
+	    openroad -exit -no_init flow/common/views.tcl > $(VIEW_OUT)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp build/tda_top/8_final.gds $(VIEW_OUT)/tda_top.gds
+	cp build/tda_top/8_final.v $(VIEW_OUT)/tda_top.v
+	cp build/tda_top/8_final.spef $(VIEW_OUT)/tda_top.spef
+	cp constraints/tda_top_func.sdc constraints/tda_top_shift.sdc $(VIEW_OUT)/
+	@echo "views: written to $(VIEW_OUT)"
+
 clean:
 	rm -rf build/tda_chan build/tda_top build/ci build/signoff
