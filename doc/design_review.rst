@@ -15,8 +15,10 @@ by working concrete cases through it. A second set of cases followed, and the
 drain coverage sweep of the reference model added one more. Each finding below
 held for the plan as it then stood. The table gives the failing case, its
 severity, the fix, and the test or run that covers it. Bench runs are named by
-their ``+test`` argument. A fix whose covering run has not yet passed is marked
-open in the last column, and the run records give its state.
+their ``+test`` argument, and every bench run named here passes on the RTL.
+The flat timing run, the insertion and skew script and the scan shift
+simulation are not written yet, so the findings that name them (DR-5 in
+part, DR-7, DR-8, DR-10) are still open.
 
 2. Findings of the First Review
 ===============================
@@ -183,7 +185,11 @@ following table lists the cases that held.
      - medium
      - The energy of the interpolated samples is accumulated for each lag,
        and the peak is taken on the score normalized by it.
-     - Bench run ``test=lags`` (every 1/8-pixel shift)
+     - Bench run ``test=lags`` (every 1/8-pixel shift). The normalized score
+       still misses the true lag on many textures in exact arithmetic (46 of
+       76 turns with piecewise-linear textures), so the run draws textures
+       on which the model peaks right. This weakness of the method stays
+       open.
    * - DR-19
      - The last 20 to 50 cells of a scan never left, and they added into the
        next scan at aliased addresses.
