@@ -79,7 +79,7 @@ $$($(1)_DIR)/4_2_scan.odb: $$($(1)_DIR)/stamps/gpl
 
 # Repair and legal placement
 $$($(1)_DIR)/stamps/place: $$($(1)_DIR)/4_2_scan.odb FORCE
-	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ \
+	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ place_port_ \
 	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/place_detail.tcl \
 	  flow/common/image.tcl
 
@@ -106,19 +106,21 @@ $$($(1)_DIR)/stamps/grt: $$($(1)_DIR)/5_cts.odb FORCE
 $$($(1)_DIR)/6_grt.odb: $$($(1)_DIR)/stamps/grt
 	@$$($(1)_RUN) 6_grt $(FLOW_OPENROAD) flow/common/grt.tcl
 
-# Detailed routing
+# Detailed routing, then repair on extracted parasitics and routing again
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/6_grt.odb FORCE
-	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ route_ \
-	  --files $$< $(FLOW_SESSION) flow/common/route.tcl
+	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ route_ repair_ \
+	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/route.tcl \
+	  flow/common/route_repair.tcl flow/common/extract.tcl
 
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route
-	@$$($(1)_RUN) 7_route $(FLOW_OPENROAD) flow/common/route.tcl
+	@$$($(1)_RUN) 7_1_route $(FLOW_OPENROAD) flow/common/route.tcl
+	@$$($(1)_RUN) 7_2_route_repair $(FLOW_OPENROAD) flow/common/route_repair.tcl
 
 # Filler, views and GDS
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/7_route.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ \
 	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/final.tcl \
-	  flow/common/gds.py
+	  flow/common/extract.tcl flow/common/gds.py
 
 $$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/stamps/final
 	@$$($(1)_RUN) 8_final $(FLOW_OPENROAD) flow/common/final.tcl

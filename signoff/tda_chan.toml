@@ -48,9 +48,12 @@ output_ns = [-0.6, 5.51]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
-# Bank memories
+# Bank memories, and the top's history memories for the top's testbench
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Scan inserted by the flow
 [[inserted]]
@@ -63,3 +66,8 @@ reason = "flops are swapped for scan flops and stitched into chains after placem
 what   = "latch"
 names  = ["*lockup*"]
 reason = "lockup latches at the chain ends"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the top takes the partition's reset from its rst_n port in test mode, so test_mode only completes the south edge's pin set"

@@ -30,12 +30,8 @@ exec klayout -zz -rd tech=$kit_klayout_tech -rd layer_map=$kit_layer_map \
   -rd top=$design_name -rd out=$build_dir/8_final.gds -r flow/common/gds.py >@ stdout 2>@ stderr
 
 # Figures on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_platform_dir/rcx_patterns.rules
-write_spef $build_dir/8_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/8_final.spef
-}
+source flow/common/extract.tcl
+flow_extract $build_dir/8_final.spef
 set markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
   set handle [open $report_dir/route_drc.rpt]
@@ -46,3 +42,19 @@ flow_write_figures $report_dir/final.txt "Final figures" \
   [concat [flow_area_figures] [flow_timing_figures] [list drc_markers $markers]]
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 3 > $report_dir/final_setup.rpt
 report_checks -path_delay min -scene fast -sort_by_slack -group_path_count 5 -digits 3 > $report_dir/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+
+# Clock insertion without derates, against the partition's tree budget
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach scene {slow fast} {
+  report_clock_latency -scene $scene -digits 3 > $report_dir/final_clock_$scene.rpt
+}
+set handle [open $report_dir/final_clock_slow.rpt a]
+foreach pin [get_pins -hierarchical *u_sram/*_CLK] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    puts $handle [format "%-48s %.3f" [get_full_name $pin] $arrival]
+  }
+}
+close $handle

@@ -24,6 +24,9 @@ set kit_macro_suffix(typ)  typ_1p20V_25C
 
 # RC and tracks
 set kit_set_rc       $kit_platform_dir/setRC.tcl
+set kit_rcx_rules    $kit_platform_dir/rcx_patterns.rules
+set kit_rc_scale(slow) 1.12
+set kit_rc_scale(fast) 0.88
 set kit_track_pitch_x 0.48
 set kit_track_pitch_y 0.42
 set kit_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -43,6 +46,7 @@ set kit_dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 set kit_tie_high     {sg13g2_tiehi L_HI}
 set kit_tie_low      {sg13g2_tielo L_LO}
 set kit_buffer       sg13g2_buf_4
+set kit_buffer_pattern sg13g2_buf_*
 set kit_fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set kit_lockup_latch sg13g2_dllrq_1
 

@@ -19,4 +19,4 @@ while {[check_antennas -report_file $report_dir/route_antenna.rpt] && $round < $
   incr round
 }
 
-write_db $build_dir/7_route.odb
+write_db $build_dir/7_1_route.odb

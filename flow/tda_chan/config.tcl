@@ -69,6 +69,7 @@ set place_spare_cells {
   sg13g2_and2_2 sg13g2_mux2_2 sg13g2_inv_2 sg13g2_inv_2
   sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_dfrbpq_1
 }
+set place_port_buffers        1
 set place_bank_pattern        {*engine*}
 set place_weight_pattern      {*weight*}
 
@@ -99,3 +100,17 @@ set route_antenna_margin      20
 set route_antenna_rounds      3
 set route_setup_margin        0.30
 set route_hold_margin         0.15
+
+# ----------------------------------------------------------------------------
+# Repair after detailed routing
+# ----------------------------------------------------------------------------
+# The setup margin covers the change of the wires when the block is routed
+# again. A delay cell is put ahead of an output buffer only where the
+# port keeps at least the reserve of setup slack.
+set repair_setup_margin       0.15
+set repair_hold_margin        0.05
+set repair_slew_margin        10
+set repair_cap_margin         10
+set repair_hold_cell          sg13g2_dlygate4sd1_1
+set repair_hold_rounds        3
+set repair_hold_setup_reserve 0.50

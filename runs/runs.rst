@@ -1,0 +1,36 @@
+..
+   ============================================================================
+   runs.rst
+   Table of flow runs by level
+   ============================================================================
+
+Flow Runs
+=========
+
+1. Channel Partition
+====================
+
+The runs of the channel partition ``tda_chan`` are listed in the following
+table. Slack is in ns, with setup at the slow corner and hold at the fast
+corner. Runs 1 to 5 stop at placement and are timed with ideal clocks. From
+run 10 on, the flow times the routed block with the capacitance of its
+extraction rules scaled to each corner, as sign-off does, and the last row
+gives the figures of the sign-off run. Area is the standard-cell area in
+um2, without fill and macros.
+
+=====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
+Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area     Record
+=====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
+1      tda_chan  placement       -1.788    -294.0    -0.506    n/a       n/a    125,259  tda_chan_01-09
+2      tda_chan  placement       0.000     0         -0.503    n/a       n/a    202,638  tda_chan_01-09
+3      tda_chan  placement       -1.312    -256.5    -0.508    n/a       n/a    207,903  tda_chan_01-09
+4      tda_chan  placement       -0.041    -0.859    -0.508    n/a       n/a    207,954  tda_chan_01-09
+5      tda_chan  placement       -0.041    -0.859    -0.508    n/a       n/a    207,954  tda_chan_01-09
+6      tda_chan  GDS             -0.153    -0.317    -0.096    0         0      244,186  tda_chan_01-09
+7      tda_chan  GDS             -0.408    -2.485    -0.012    0         0      247,259  tda_chan_01-09
+8      tda_chan  GDS             -0.056    -0.071    -0.127    0         0      241,900  tda_chan_01-09
+9      tda_chan  GDS             -0.111    -0.111    -0.074    0         0      244,489  tda_chan_01-09
+9 so   tda_chan  sign-off        -0.283    -0.703    -0.080    0         0      244,489  tda_chan_01-09
+10     tda_chan  route repair    +0.052    0         -0.075    0         n/a    n/a      tda_chan_10
+11     tda_chan  route repair    -0.051    -0.082    +0.017    0         0      n/a      tda_chan_11
+=====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
