@@ -80,7 +80,8 @@
       "+test=flush +seed=1",
       "+test=lags +seed=1",
       "+test=tracker +seed=1",
-      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=geometry +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -13,7 +13,7 @@ module tda_tb;
 
   // Command word: cycle stamp within the epoch, opcode, payload
   localparam int COMMAND_WORDS  = 32768;
-  localparam int EXPECTED_WORDS = 16384;
+  localparam int EXPECTED_WORDS = 65536;
 
   localparam logic [7:0] OP_PIX          = 8'h01;
   localparam logic [7:0] OP_ENC          = 8'h02;
@@ -502,6 +502,35 @@ module tda_tb;
     end
   end
 
+  // Outputs held at their reset values while each reset is asserted. The
+  // check starts at the third edge of the reset, because the RTL as Yosys
+  // reads it can still show the random start state at the first two.
+  bit reset_seen;
+  int rst_low_cycles;
+  int prst_low_cycles;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b0) begin
+      rst_low_cycles <= rst_low_cycles + 1;
+      if (rst_low_cycles >= 2 && cell_valid !== 4'h0) begin
+        report_error($sformatf("cell_valid %b during rst_n", cell_valid));
+      end
+    end else begin
+      rst_low_cycles <= 0;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (reset_seen && presetn === 1'b0) begin
+      prst_low_cycles <= prst_low_cycles + 1;
+      if (prst_low_cycles >= 2 && {apb_pready, apb_pslverr} !== 2'b00) begin
+        report_error($sformatf("pready %b pslverr %b during presetn", apb_pready, apb_pslverr));
+      end
+    end else begin
+      prst_low_cycles <= 0;
+    end
+  end
+
   task automatic apb_post(input int kind, input logic [11:0] addr, input logic [31:0] data,
                           input logic [31:0] mask, input logic slverr, input int delay,
                           input int length);
@@ -682,6 +711,9 @@ module tda_tb;
     int           index;
 
     monitor_on       = 1'b0;
+    reset_seen       = 1'b0;
+    rst_low_cycles   = 0;
+    prst_low_cycles  = 0;
     error_count      = 0;
     emitted_count    = 0;
     unexpected_count = 0;
@@ -739,6 +771,7 @@ module tda_tb;
     #1;
     rst_n   = 1'b0;
     presetn = 1'b0;
+    reset_seen = 1'b1;
     repeat (20) @(negedge clk);
     presetn = 1'b1;
     rst_n   = 1'b1;

@@ -887,6 +887,97 @@ def case_flush(seed):
 
 
 # ============================================================================
+# Geometry and registers
+# ============================================================================
+
+GEOMETRY_SEGMENTS = (
+    # radius, center x, center y, pixel step, drain lag, start angle, strips
+    (300,   32768, 32768, 1024, 0x010, 0x060000,   60),
+    (300,   32768, 32768, 1024, 0x3F0, 0x160000,   60),
+    (1500,  20000, 45000,  600, 0x020, 0x260000,   60),
+    (1500,  20000, 45000,  600, 0x3E0, 0x360000,   60),
+    (4000,  40000, 30000,  300, 0x3F6, 0x0E0000,   60),
+    (4000,  40000, 30000,  300, 0x00A, 0x1E0000,   60),
+    (9000,  32768, 32768,  900, 0x018, 0x2E0000,   60),
+    (9000,  32768, 32768,  900, 0x3E8, 0x3E0000,   60),
+    (13000, 30000, 34000, 1024, 0x010, 0x3A0000,   60),
+    (13000, 30000, 34000, 1024, 0x3F0, 0x1A0000,   60),
+    (700,   32768, 32768, 1024, 0x010, 0x010000, 2000),
+    (2500,  25000, 40000,  800, 0x3F0, 0x1F0000, 2000),
+    (6000,  38000, 28000, 1024, 0x014, 0x220000, 2000),
+    (12000, 32768, 32768,  500, 0x3EC, 0x3F0000, 2000),
+)
+
+
+def case_geometry(seed):
+    """Strips in every quadrant at several radii, centers and steps; APB errors."""
+    scenario = Scenario("geometry", seed)
+    scenario.wait_ready()
+
+    # Refused writes leave CTRL and the configuration alone
+    scenario.write(CTRL, 2)
+    scenario.write(R0, 0x123456)
+    scenario.write(STRIPS, 3)
+    scenario.read(ID)
+    scenario.write(0x100, 1)
+    scenario.read(CTRL)
+    scenario.read(0x200)
+    scenario.read(R0)
+    scenario.read(R0)
+    scenario.write(PEAK, 0)
+    scenario.read(CTRL)
+    scenario.read(CTRL)
+    scenario.write(ID, 0)
+    scenario.read(PITCH)
+    scenario.read(PITCH)
+    scenario.read(ID)
+    scenario.apb_wait()
+    scenario.quiet(SETTLE_CYCLES)
+
+    # Segments spread over the grid, turning in the sense of the drain lag
+    for part, (radius, center_x, center_y, pixel_step, drain_lag, angle, count) in \
+            enumerate(GEOMETRY_SEGMENTS):
+        scenario.disable_and_flush()
+        settings = base_settings(radius_cells=radius, readout_delay=24, pixel_step=pixel_step,
+                                 drain_lag=drain_lag)
+        settings[0] = (CENTER_X, (center_x << 8) | (0x5A + part))
+        settings[1] = (CENTER_Y, (center_y << 8) | (0xA3 - part))
+        settings[2] = (R0, (radius << 8) | (17 * part + 9))
+        scenario.configure(settings)
+        direction = -1 if drain_lag & 0x200 else 1
+        step = direction * angle_for_advance(radius, 0.15)
+        origin = scenario.now()
+        scenario.stream(origin, count, angle, step, 24, 0x7001 + 16 * seed + part)
+        scenario.advance(origin + 24 + 5 * count)
+        scenario.settle()
+
+    # Flush window around a last strip far from the earlier ones, then stale samples
+    scenario.disable_and_flush()
+    scenario.configure(base_settings(radius_cells=1500, readout_delay=24))
+    angle = 0x020000
+    step = angle_for_advance(1500, 0.12)
+    origin = scenario.now()
+    scenario.stream(origin, 20, angle, step, 24, 0x7101 + seed)
+    scenario.advance(origin + 24 + 5 * 20)
+    scenario.settle()
+    for jump in (angle_for_advance(1500, 9), angle_for_advance(1500, 21)):
+        origin = scenario.now()
+        scenario.encoder(origin, angle + 20 * step + jump)
+        scenario.strip(origin + 24, scenario.random_levels())
+        scenario.advance(origin + 40)
+        scenario.settle()
+    origin = scenario.now()
+    for index in range(6):
+        scenario.encoder(origin + 5 * index, angle - 40 * step * (index + 1))
+    scenario.advance(origin + 30)
+    scenario.settle()
+    scenario.disable_and_flush()
+    scenario.check_counters()
+    scenario.check_registers([CTRL, R0, CENTER_X, PIXEL_STEP, ID])
+    return scenario
+
+
+# ============================================================================
 # Correlator runs
 # ============================================================================
 
@@ -896,6 +987,18 @@ FIRST_BIN = 400
 PITCH_CELLS = 2
 TURN_CYCLES = 2100
 TRANSIT_ANGLES = (0x1C0000, 0x300000)
+
+# Upper history SRAM: bins from 1024, transit angles that still give one wrap per turn
+UPPER_BIN_OFFSET = 1024
+UPPER_TRANSIT_ANGLES = (0x180000, 0x040000)
+history_bin_offset = 0
+transit_angles = TRANSIT_ANGLES
+
+
+def use_history_half(upper):
+    global history_bin_offset, transit_angles
+    history_bin_offset = UPPER_BIN_OFFSET if upper else 0
+    transit_angles = UPPER_TRANSIT_ANGLES if upper else TRANSIT_ANGLES
 STRIP_LEAD = 24
 
 # Turn layout in cycles from the wrap sample
@@ -933,7 +1036,7 @@ def prepared_bins(turn):
     Each turn's bins lie below the previous turn's, so the angle rises
     through a turn and falls only at the wrap.
     """
-    first = FIRST_BIN - TURN_BINS * (turn + 1)
+    first = history_bin_offset + FIRST_BIN - TURN_BINS * (turn + 1)
     return range(first, first + TURN_BINS)
 
 
@@ -1044,7 +1147,7 @@ def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False,
 
     # A wrap and its return inside the window count two turns and start nothing
     if inner_wrap:
-        scenario.encoder(origin + INNER_WRAP_OFFSET, TRANSIT_ANGLES[1])
+        scenario.encoder(origin + INNER_WRAP_OFFSET, transit_angles[1])
         scenario.encoder(origin + INNER_WRAP_OFFSET + 5, bin_angle(prepared_bins(turn)[0], 0))
 
     stamp = origin + ref.PEAK_WINDOW - STRIP_LEAD - 3
@@ -1065,8 +1168,8 @@ def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False,
     for address in reads:
         mask = ALL_ONES if read_masks is None else read_masks.get(address, ALL_ONES)
         scenario.read(address, mask=mask, stamp=origin + READ_OFFSET)
-    scenario.encoder(origin + TRANSIT_OFFSET, TRANSIT_ANGLES[0])
-    scenario.encoder(origin + TRANSIT_OFFSET + 5, TRANSIT_ANGLES[1])
+    scenario.encoder(origin + TRANSIT_OFFSET, transit_angles[0])
+    scenario.encoder(origin + TRANSIT_OFFSET + 5, transit_angles[1])
     scenario.advance(origin + TURN_CYCLES)
     return origin
 
@@ -1116,6 +1219,7 @@ def correlator_start(scenario, track, alpha=0, beta=0):
 
 def case_lags(seed):
     """Peak at every lag of the window, and at -0.75, 0 and +0.75 pixel."""
+    use_history_half(False)
     scenario = Scenario("lags", seed)
     correlator_start(scenario, track=False)
     shifts = [0, 0] + [-6, 0, 6] + list(range(-8, 8))
@@ -1138,6 +1242,7 @@ def case_lags(seed):
 
 def case_tracker(seed):
     """Tracker on a drift that stops, its hold, and the turns after rst_n."""
+    use_history_half(True)
     scenario = Scenario("tracker", seed)
     correlator_start(scenario, track=True, alpha=0x8000, beta=0x2000)
     shifts = [0, 0, 0, 2, 2, 2, 2, 0, 0, 0, 0, 0, 0, 0, 7, 0, 0]
@@ -1206,6 +1311,7 @@ BUILDERS = {
     "flush": case_flush,
     "lags": case_lags,
     "tracker": case_tracker,
+    "geometry": case_geometry,
 }
 
 
