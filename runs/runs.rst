@@ -21,16 +21,21 @@ um2, without fill and macros.
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
 Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area     Record
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
-1      tda_chan  placement       -1.788    -294.0    -0.506    n/a       n/a    125,259  tda_chan_01-09
-2      tda_chan  placement       0.000     0         -0.503    n/a       n/a    202,638  tda_chan_01-09
-3      tda_chan  placement       -1.312    -256.5    -0.508    n/a       n/a    207,903  tda_chan_01-09
-4      tda_chan  placement       -0.041    -0.859    -0.508    n/a       n/a    207,954  tda_chan_01-09
-5      tda_chan  placement       -0.041    -0.859    -0.508    n/a       n/a    207,954  tda_chan_01-09
-6      tda_chan  GDS             -0.153    -0.317    -0.096    0         0      244,186  tda_chan_01-09
-7      tda_chan  GDS             -0.408    -2.485    -0.012    0         0      247,259  tda_chan_01-09
-8      tda_chan  GDS             -0.056    -0.071    -0.127    0         0      241,900  tda_chan_01-09
-9      tda_chan  GDS             -0.111    -0.111    -0.074    0         0      244,489  tda_chan_01-09
-9 so   tda_chan  sign-off        -0.283    -0.703    -0.080    0         0      244,489  tda_chan_01-09
-10     tda_chan  route repair    +0.052    0         -0.075    0         n/a    n/a      tda_chan_10
-11     tda_chan  route repair    -0.051    -0.082    +0.017    0         0      n/a      tda_chan_11
+1      tda_chan  placement       -1.788    -294.0    -0.506    n/a       n/a    125,259  Runs 1 to 9
+2      tda_chan  placement       0.000     0         -0.503    n/a       n/a    202,638  Runs 1 to 9
+3      tda_chan  placement       -1.312    -256.5    -0.508    n/a       n/a    207,903  Runs 1 to 9
+4      tda_chan  placement       -0.041    -0.859    -0.508    n/a       n/a    207,954  Runs 1 to 9
+5      tda_chan  placement       -0.041    -0.859    -0.508    n/a       n/a    207,954  Runs 1 to 9
+6      tda_chan  GDS             -0.153    -0.317    -0.096    0         0      244,186  Runs 1 to 9
+7      tda_chan  GDS             -0.408    -2.485    -0.012    0         0      247,259  Runs 1 to 9
+8      tda_chan  GDS             -0.056    -0.071    -0.127    0         0      241,900  Runs 1 to 9
+9      tda_chan  GDS             -0.111    -0.111    -0.074    0         0      244,489  Runs 1 to 9
+9 so   tda_chan  sign-off        -0.283    -0.703    -0.080    0         0      244,489  Runs 1 to 9
+10     tda_chan  route repair    +0.052    0         -0.075    0         n/a    n/a      Run 10
+11     tda_chan  route repair    -0.051    -0.082    +0.017    0         0      n/a      Run 11
+12     tda_chan  GDS             -0.198    -0.499    -0.108    0         0      254,459  Run 12
+12 so  tda_chan  sign-off        -0.256    -0.976    -0.090    0         0      254,459  Run 12
+13     tda_chan  GDS             -0.943    -32.211   -0.137    0         0      257,347  Run 13
+14     tda_chan  GDS             -0.198    -0.499    -0.108    0         0      254,459  Run 14
+14 so  tda_chan  sign-off        -0.256    -0.976    -0.090    0         0      254,459  Run 14
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
