@@ -951,6 +951,21 @@ def case_geometry(seed):
         scenario.advance(origin + 24 + 5 * count)
         scenario.settle()
 
+    # Samples in threes, so that the third CORDIC engine places every other strip
+    scenario.disable_and_flush()
+    scenario.configure(base_settings(radius_cells=2200, readout_delay=24))
+    angle = 0x2A0000
+    rate = angle_for_advance(2200, 0.15) / 8
+    origin = scenario.now()
+    for group in range(300):
+        stamp = origin + 13 * group
+        for offset in (0, 5, 8):
+            scenario.encoder(stamp + offset, angle + round(rate * (13 * group + offset)))
+        scenario.strip(stamp + 24, scenario.random_levels())
+        scenario.strip(stamp + 32, scenario.random_levels())
+    scenario.advance(origin + 13 * 300 + 40)
+    scenario.settle()
+
     # Flush window around a last strip far from the earlier ones, then stale samples
     scenario.disable_and_flush()
     scenario.configure(base_settings(radius_cells=1500, readout_delay=24))
