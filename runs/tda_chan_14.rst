@@ -37,7 +37,7 @@ Figure                          Run 14        Budget
 Setup WNS slow, both modes      -0.256 ns     0
 Hold WNS fast, both modes       -0.090 ns     0
 Clock insertion, mean (slow)    1.543 ns      n/a
-Clock insertion, latest (slow)  1.661 ns      1.7 ns
+Clock insertion, latest (slow)  1.659 ns      1.7 ns
 Clock skew (slow)               0.253 ns      0.3 ns
 Standard-cell area              254,459 um2   n/a
 Utilization                     56.2%         n/a
@@ -51,8 +51,10 @@ Power (workload)                43.9 mW       n/a
 Every setup miss is a lane output at slow (bc_out[10] worst, 11 of 440
 outputs) and every hold miss a lane output at fast (bc_out[4] worst, 3 of
 440). Register-to-register paths, the SRAM read paths and the reset recovery
-path pass in both modes. The SRAM clock pins are reached at 1.47 to 1.49 ns,
-before the earliest read-data register. The listed misses stand in the
+path pass in both modes. At slow the clock reaches the registers between 1.406 ns (a spare flop)
+and 1.659 ns (a lockup latch), the SRAM clock pins at 1.476 to 1.486 ns and
+the SRAM read-data registers from 1.509 ns on, so every SRAM is clocked
+before its read-data registers. The tree keeps the fanout limit of 8. The listed misses stand in the
 pending list with their figures.
 
 3. Not Done

@@ -51,7 +51,7 @@ foreach scene {slow fast} {
   report_clock_latency -scene $scene -digits 3 > $report_dir/final_clock_$scene.rpt
 }
 set handle [open $report_dir/final_clock_slow.rpt a]
-foreach pin [get_pins -hierarchical *u_sram/*_CLK] {
+foreach pin [get_pins -hierarchical {*u_sram/A_CLK *u_sram/B_CLK}] {
   set arrival [get_property $pin arrival_max_rise]
   if {[string is double -strict $arrival]} {
     puts $handle [format "%-48s %.3f" [get_full_name $pin] $arrival]
