@@ -909,6 +909,18 @@ GEOMETRY_SEGMENTS = (
 )
 
 
+def burst_strips(scenario, origin, groups, angle, step):
+    """Samples in threes, so that the third CORDIC engine places every other strip."""
+    rate = step / 8
+    for group in range(groups):
+        stamp = origin + 13 * group
+        for offset in (0, 5, 8):
+            scenario.encoder(stamp + offset, angle + round(rate * (13 * group + offset)))
+        scenario.strip(stamp + 24, scenario.random_levels())
+        scenario.strip(stamp + 32, scenario.random_levels())
+    scenario.advance(origin + 13 * groups + 40)
+
+
 def case_geometry(seed):
     """Strips in every quadrant at several radii, centers and steps; APB errors."""
     scenario = Scenario("geometry", seed)
@@ -947,23 +959,17 @@ def case_geometry(seed):
         direction = -1 if drain_lag & 0x200 else 1
         step = direction * angle_for_advance(radius, 0.15)
         origin = scenario.now()
-        scenario.stream(origin, count, angle, step, 24, 0x7001 + 16 * seed + part)
-        scenario.advance(origin + 24 + 5 * count)
+        if count < 1000:
+            scenario.stream(origin, count, angle, step, 24, 0x7001 + 16 * seed + part)
+            scenario.advance(origin + 24 + 5 * count)
+        else:
+            burst_strips(scenario, origin, count // 2, angle, step)
         scenario.settle()
 
-    # Samples in threes, so that the third CORDIC engine places every other strip
+    # Samples in threes on their own
     scenario.disable_and_flush()
     scenario.configure(base_settings(radius_cells=2200, readout_delay=24))
-    angle = 0x2A0000
-    rate = angle_for_advance(2200, 0.15) / 8
-    origin = scenario.now()
-    for group in range(300):
-        stamp = origin + 13 * group
-        for offset in (0, 5, 8):
-            scenario.encoder(stamp + offset, angle + round(rate * (13 * group + offset)))
-        scenario.strip(stamp + 24, scenario.random_levels())
-        scenario.strip(stamp + 32, scenario.random_levels())
-    scenario.advance(origin + 13 * 300 + 40)
+    burst_strips(scenario, scenario.now(), 300, 0x2A0000, angle_for_advance(2200, 0.15))
     scenario.settle()
 
     # Flush window around a last strip far from the earlier ones, then stale samples
