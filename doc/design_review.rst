@@ -162,7 +162,8 @@ following table lists the cases that held.
      - high
      - ``enc_angle`` is 22 bits, and the CORDIC runs 22 micro-rotations, two
        per stage.
-     - Drain coverage sweep family largest-radius, bench run ``test=drain``
+     - Drain coverage sweep family largest-radius, bench runs ``test=drain``
+       and ``test=geometry`` (radii to 13,000 cells in all four quadrants)
    * - DR-16
      - The tracker took the per-turn lag as its residual. A steady drift of
        1/8 pixel per turn ran the correction to 68 pixels in 100 turns, and
