@@ -19,6 +19,8 @@ below and in `signoff/pending`.
 
 ![Top level at placement: the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_place.png)
 
+The routed partition is shown in `runs/tda_chan_final.png`.
+
 ## Targets and Results
 
 The table gives each target of the specification against the latest
@@ -29,19 +31,22 @@ measured figure and the run or check that gave it. Figures come from commit
 |---|---|---|---|
 | Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | bench run `test=workload` |
 | Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | `make latency` |
-| Bench runs on the RTL | all pass | 11 of 11 | `signoff run --only bench` |
+| Bench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` |
 | RTL line and branch coverage | at least 90% | pass | `signoff run --only coverage` |
-| Mutants caught, all modules | at least 26 of 30 | 20 of 30 (open) | `signoff run --only mutants` |
+| Mutants caught, all modules | at least 26 of 30 | 22 of 30 (open) | `signoff run --only mutants` |
 | Mutants caught, control logic | at least 14 of 20 | pass | `signoff run --only mutants` |
 | Top's own logic, synthesized | at most 51,000 cells | 73,139 (open) | top run 3 |
 | Partition, synthesized | at most 48,000 cells | 10,473 | first synthesis |
 | Setup at placement, slow corner, 5% OCV | WNS at least -0.43 ns | partition -0.041, top -0.315 | partition run 5, top run 3 |
 | Partition outline and utilization | about 1:1.4 at 52% | 1.305 at 52.8% | partition run 5 |
 | Channels between partitions | at most 40 um | 39.84 um | top run 3 |
-| Partition setup and hold after routing | no violation | see `runs/runs.rst` | partition runs 6 to 13 |
-| Clock insertion and skew, both levels | 5.1 ns and 0.7 ns | not measured across levels | open |
-| Static IR drop per rail and level | 1.5% | partition only, see its sign-off run | open at the top |
-| DRC and LVS | no marker | partition only, see its sign-off run | open at the top |
+| Partition setup after routing, slow, extracted | WNS 0 | -0.256 ns, 11 of 440 lane outputs (open) | partition run 14, sign-off |
+| Partition hold after routing, fast, extracted | WNS 0 | -0.090 ns, 3 of 440 lane outputs (open) | partition run 14, sign-off |
+| Partition clock insertion and skew | 1.7 ns and 0.3 ns | 1.659 ns and 0.253 ns | partition run 14, sign-off |
+| Partition DRC, LVS, routing | no marker | 0, clean, 0 | partition run 14, sign-off |
+| Partition static IR drop, worst rail | 1.5% | 0.076% | partition run 14, sign-off |
+| Top clock insertion and skew across both levels | 5.1 ns and 0.7 ns | not measured, no top clock tree | open |
+| Top static IR drop, DRC and LVS | 1.5%, no marker | not run, top not routed | open |
 
 ## State
 
@@ -53,8 +58,10 @@ levels and through GDS for the partition, and CI.
 
 Open: the top's size is above its ceiling, the mutant bar over all modules
 is not met, the partition's lane outputs miss their 2.4 ns window by up to
-0.26 ns after the second route, and the top has no clock tree, routing,
-flat timing or sign-off run yet. The RTL is not frozen. `signoff/pending`
+0.26 ns after the second route (every other item of the partition's sign-off
+run passes), and the top has no clock tree, routing, flat timing or sign-off
+run yet. The scan shift simulation and the four-state simulation of the top
+are not written. The RTL is not frozen. `signoff/pending`
 lists each open item with its figure.
 
 ## Building and Testing
