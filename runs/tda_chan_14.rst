@@ -54,8 +54,16 @@ outputs) and every hold miss a lane output at fast (bc_out[4] worst, 3 of
 path pass in both modes. At slow the clock reaches the registers between 1.406 ns (a spare flop)
 and 1.659 ns (a lockup latch), the SRAM clock pins at 1.476 to 1.486 ns and
 the SRAM read-data registers from 1.509 ns on, so every SRAM is clocked
-before its read-data registers. The tree keeps the fanout limit of 8. The listed misses stand in the
-pending list with their figures.
+before its read-data registers. The tree keeps the fanout limit of 8. The full sign-off run on this database ended as follows, with the four
+output slack items open on the pending list and every other check passed,
+bench, gate simulation, coverage, mutants, DRC and LVS among them. Its
+figures were recorded.
+
+.. code-block:: text
+
+   OPEN  slack        38 of 42 items passed, 59 s
+   PASS  drc          3 of 3 items passed, 479 s
+   SIGNOFF OPEN tda_chan (not signed off): 27 passed; open: slack; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 3. Not Done
 ===========
