@@ -39,3 +39,19 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 14     tda_chan  GDS             -0.198    -0.499    -0.108    0         0      254,459  Run 14
 14 so  tda_chan  sign-off        -0.256    -0.976    -0.090    0         0      254,459  Run 14
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
+
+2. Top Level
+============
+
+The runs of the top ``tda_top`` are listed in the following table, with the
+same columns. They stop at placement and are timed with ideal clocks and the
+partition's views from its placed database. Area is the standard-cell area of
+the top's own logic in um2.
+
+=====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
+Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
+=====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
+1      tda_top   placement       -2.822    -123.9    -0.167    n/a       n/a    1,486,438  Top runs 1 to 3
+2      tda_top   placement       -1.75     n/a       n/a       n/a       n/a    n/a        Top runs 1 to 3
+3      tda_top   placement       -0.315    -10.0     -0.236    n/a       n/a    1,254,487  Top runs 1 to 3
+=====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
