@@ -24,8 +24,10 @@ The routed partition is shown in `runs/tda_chan_final.png`.
 ## Targets and Results
 
 The table gives each target of the specification against the latest
-measured figure and the run or check that gave it. Figures come from commit
-`HEAD` of this landing unless the run record names another.
+measured figure and the run or check that gave it. The bench, coverage,
+mutant and latency figures come from commit `d5c30f1`, the partition's
+sign-off figures from `6f7b3b8` (partition run 14), and the top's placement
+figures from top run 3 on the RTL of `dc63c8e`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
