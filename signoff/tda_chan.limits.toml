@@ -27,3 +27,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at 52% utilization of cells and macros, kept through the late change
+[[goal]]
+figure = "die_area_um2"
+max    = 1564000
