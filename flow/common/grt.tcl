@@ -33,14 +33,22 @@ estimate_parasitics -global_routing
 
 # Timing on routed estimates, each repair followed by an incremental route
 global_route -start_incremental
-repair_design
+set margins {}
+if {[info exists route_slew_margin]} {
+  set margins [list -slew_margin $route_slew_margin -cap_margin $route_cap_margin]
+}
+repair_design {*}$margins
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 if {![info exists route_repair_setup] || $route_repair_setup} {
-  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  set bounds {}
+  if {[info exists route_setup_passes]} {
+    set bounds [list -max_passes $route_setup_passes -max_repairs_per_pass $route_setup_repairs]
+  }
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 {*}$bounds
   flow_remove_chains
 }
 # Hold repair keeps the setup margin, which covers the step from routing

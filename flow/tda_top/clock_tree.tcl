@@ -45,6 +45,51 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
+# ----------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ----------------------------------------------------------------------------
+# The tree builder left the root of one gated net driving 16 buffers of
+# its tree in top run 6. Their loads are split by position
+# into groups within the cluster size, each behind a buffer of its own.
+set split_buffers 0
+foreach net [$block getNets] {
+  set loads {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        incr sinks
+      }
+    }
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  if {($sinks == 0 && ![string match clkbuf_* $driver]) || [llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set ordered [lsort -real -index 0 [lmap iterm $loads {
+    list [expr {[[$iterm getBBox] xCenter] * $to_um}] [expr {[[$iterm getBBox] yCenter] * $to_um}] \
+      [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]]
+  set groups [expr {([llength $ordered] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    set group [lrange $ordered $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
+      -location [list $x $y] -buffer_name clock_split_$split_buffers -net_name clock_split_net_$split_buffers
+    incr split_buffers
+  }
+  puts "Clock net [$net getName] split: [llength $loads] loads in $groups groups"
+}
+puts "Clock split buffers: $split_buffers"
+
 set clock_net [[$block findBTerm $design_clock] getNet]
 set top_roots {}
 foreach iterm [$clock_net getITerms] {
@@ -205,3 +250,15 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts [format "Partition pins %.3f ns, partition insertion %.3f ns, top sinks %.3f ns (%d sinks), %d delay buffers" \
   $partition_arrival $partition_insertion $top_arrival [llength $top_sinks] $delays]
+
+# ----------------------------------------------------------------------------
+# Nets held by case analysis
+# ----------------------------------------------------------------------------
+# Repair skips a net that case analysis holds constant, which left test_mode
+# unbuffered across all four partitions (5.85 ns at its edge diodes in top
+# run 6). Its constant is lifted for one design repair, which buffers it like
+# any other net, and the next stage reads it back from the constraints.
+foreach port $cts_case_nets {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin

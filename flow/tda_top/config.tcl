@@ -138,6 +138,12 @@ set cts_trunk_pitch           800.0
 set cts_tap_tolerance         0.03
 set cts_max_buffers           40
 
+# test_mode is held by case analysis in every mode, so it is buffered by a
+# design repair of its own after the tree
+set cts_case_nets             {test_mode}
+set cts_slew_margin           20
+set cts_cap_margin            20
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -147,8 +153,25 @@ set route_antenna_margin      20
 set route_antenna_rounds      3
 set route_setup_margin        0.10
 
-# Setup repair on global routes did not finish its first pass over 1,007
-# endpoints in ten minutes (top run 6). Setup is repaired after the clock
-# tree, and only hold is repaired on global routes.
-set route_repair_setup        0
+# Setup repair on global routes is bounded to two passes of at most 200
+# repairs each, because one unbounded pass over 1,007 endpoints did not end
+# in ten minutes (top run 6). Slew and capacitance keep a margin for the edge
+# diodes and the step to extracted wires (347 fF against 300 in top run 6).
+set route_repair_setup        1
+set route_setup_passes        2
+set route_setup_repairs       200
+set route_slew_margin         20
+set route_cap_margin          20
 set route_hold_margin         0.10
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+# The last misses are repaired on the routed database, and only the nets
+# that the repair touches are routed again.
+set repair_setup_margin       0.05
+set repair_hold_margin        0.05
+set repair_slew_margin        10
+set repair_cap_margin         10
+set repair_reroute            touched
+set repair_lane_rounds        0
