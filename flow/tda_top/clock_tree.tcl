@@ -257,8 +257,10 @@ puts [format "Partition pins %.3f ns, partition insertion %.3f ns, top sinks %.3
 # Repair skips a net that case analysis holds constant, which left test_mode
 # unbuffered across all four partitions (5.85 ns at its edge diodes in top
 # run 6). Its constant is lifted for one design repair, which buffers it like
-# any other net, and the next stage reads it back from the constraints.
+# any other net, with a repeater at least every 1,400 um (the resizer's
+# optimum for sg13g2_buf_8 is 1,471 um), and the next stage reads the
+# constant back from the constraints.
 foreach port $cts_case_nets {
   unset_case_analysis [get_ports $port]
 }
-repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
+repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin -max_wire_length $cts_case_wire_length

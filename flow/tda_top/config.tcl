@@ -143,6 +143,7 @@ set cts_max_buffers           40
 set cts_case_nets             {test_mode}
 set cts_slew_margin           20
 set cts_cap_margin            20
+set cts_case_wire_length      1400
 
 # ----------------------------------------------------------------------------
 # Routing
