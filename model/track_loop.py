@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+# ============================================================================
+# track_loop.py
+# Closed-loop drift tracking on the reference model
+# ============================================================================
+
+import argparse
+import os
+import sys
+import time
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", "tests"))
+
+import gen_cases as cases  # noqa: E402
+import tda_reference as ref  # noqa: E402
+
+FRACTION = 1 << 16
+
+# Bin groups are reused every BLOCKS turns. All of them lie below bin 384, so
+# that the transit samples at bin 1536 always make the next turn's first
+# sample a wrap, and no step inside a turn reaches half a turn.
+BLOCKS = 48
+
+
+# ============================================================================
+# Wafer and model
+# ============================================================================
+
+class LoopWafer(cases.Wafer):
+    """The test cases' piecewise-linear wafer, drawn once per bin group.
+
+    The bins of a turn are reused every BLOCKS turns, and no texture is drawn
+    again to make the peak come out right.
+    """
+
+    def bins(self, turn):
+        first = cases.TURN_BINS * (turn % BLOCKS)
+        return range(first, first + cases.TURN_BINS)
+
+    def draw(self, turn):
+        for angle_bin in self.bins(turn):
+            self.knots[angle_bin] = [float(v) for v in self.rng.uniform(-1.0, 1.0, self.KNOTS)]
+
+    def offset(self, turn, reference):
+        """True radius offset of `turn` from `reference`, cells."""
+        return self.drift[turn] - self.drift[reference]
+
+
+class LoopModel(ref.TdaModel):
+    """Reference model whose tracker input can be replaced or faulted."""
+
+    def __init__(self, latency, peak, fault):
+        super().__init__(latency)
+        self.peak_source = peak
+        self.fault = fault
+        self.nearest_lag = 0
+        self.peaks = []
+
+    def track(self, lag):
+        self.peaks.append(lag)
+        if self.peak_source == "nearest":
+            lag = self.nearest_lag
+        if self.fault == "sign":
+            lag = -lag
+        super().track(lag)
+
+
+# ============================================================================
+# One turn
+# ============================================================================
+
+def loop_turn(scenario, wafer, turn):
+    """One compressed turn in the layout of the test cases' correlator runs.
+
+    One strip of every bin of this turn's group writes the history inside the
+    peak window. After the window, three strips in every bin of the previous
+    turn's group are correlated against it. Two transit samples make the next
+    turn's first sample a wrap.
+    """
+    wafer.draw(turn)
+    origin = scenario.now()
+    stamp = origin
+    for angle_bin in wafer.bins(turn):
+        angle = cases.bin_angle(angle_bin, 0)
+        scenario.encoder(stamp, angle)
+        levels, seed = wafer.levels(turn, angle_bin, 0, angle, turn)
+        scenario.strip(stamp + cases.STRIP_LEAD, levels, seed)
+        stamp += 5
+
+    stamp = origin + ref.PEAK_WINDOW - cases.STRIP_LEAD - 3
+    for angle_bin in wafer.bins(turn - 1):
+        for strip in range(cases.STRIPS_PER_BIN):
+            angle = cases.bin_angle(angle_bin, strip)
+            scenario.encoder(stamp, angle)
+            if turn > 0:
+                levels, seed = wafer.levels(turn, angle_bin, strip, angle, turn - 1)
+            else:
+                levels, seed = scenario.random_levels(), None
+            scenario.strip(stamp + cases.STRIP_LEAD, levels, seed)
+            stamp += wafer.spacing
+
+    scenario.encoder(origin + cases.TRANSIT_OFFSET, cases.TRANSIT_ANGLES[0])
+    scenario.encoder(origin + cases.TRANSIT_OFFSET + 5, cases.TRANSIT_ANGLES[1])
+    scenario.advance(origin + cases.TURN_CYCLES)
+
+
+# ============================================================================
+# Closed loop
+# ============================================================================
+
+def run_loop(drift, options):
+    """Track a steady drift of `drift` lags per turn for options.turns updates.
+
+    Turn 1 is the first history that is correlated, so the true offset is
+    counted from it. The update that closes turn k lands early in turn k + 1
+    of a full-length turn, so its correction is held against the offset of
+    turn k + 1.
+    """
+    scenario = cases.Scenario("track", options.seed)
+    scenario.model = LoopModel(cases.Scenario.default_latency, options.peak, options.fault)
+    cases.correlator_start(scenario, track=True, alpha=options.alpha, beta=options.beta)
+    last_turn = options.turns + 2
+    wafer = LoopWafer(scenario.rng, [0.0] + [drift] * last_turn, spacing=5)
+    model = scenario.model
+
+    rows = []
+    for turn in range(last_turn + 1):
+        if turn >= 3:
+            true_shift = 8.0 * wafer.offset(turn - 1, turn - 2)
+            model.nearest_lag = int(np.floor(true_shift + 0.5))
+        updates = len(model.peaks)
+        loop_turn(scenario, wafer, turn)
+        if turn < 3:
+            continue
+        if len(model.peaks) != updates + 1:
+            raise ref.ScenarioError(f"turn {turn}: {len(model.peaks) - updates} tracker updates")
+        offset = wafer.offset(turn, 1)
+        correction = model.c / FRACTION
+        rows.append({
+            "turn": turn,
+            "offset": offset,
+            "correction": correction,
+            "error": correction - offset,
+            "peak": model.peaks[-1],
+            "nearest": model.nearest_lag,
+        })
+    return rows
+
+
+def summarize(name, drift, rows):
+    errors = np.array([row["error"] for row in rows])
+    late = errors[len(errors) // 2:]
+    slope = np.polyfit(np.arange(late.size), late, 1)[0] if late.size > 1 else 0.0
+    misses = sum(1 for row in rows if row["peak"] != row["nearest"])
+    return {
+        "name": name,
+        "drift": drift,
+        "max": float(np.max(np.abs(errors))),
+        "mean": float(np.mean(np.abs(errors))),
+        "final": float(errors[-1]),
+        "slope": float(slope),
+        "misses": misses,
+        "updates": len(rows),
+    }
+
+
+def write_table(path, results):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("# Generated by model/track_loop.py\n")
+        handle.write("# scenario  turn  offset_cells  correction_cells  error_cells  peak  nearest\n")
+        for name, rows in results:
+            for row in rows:
+                handle.write(f"{name:9s} {row['turn']:5d} {row['offset']:13.5f} "
+                             f"{row['correction']:17.5f} {row['error']:12.5f} "
+                             f"{row['peak']:5d} {row['nearest']:8d}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Closed-loop drift tracking on the reference model")
+    parser.add_argument("--turns", type=int, default=200, help="tracker updates per scenario")
+    parser.add_argument("--drift", type=float, default=0.25,
+                        help="steady drift, lags (1/8 pixel) per turn")
+    parser.add_argument("--bound", type=float, default=0.5, help="largest tracked error, cells")
+    parser.add_argument("--alpha", type=lambda text: int(text, 0), default=0x8000)
+    parser.add_argument("--beta", type=lambda text: int(text, 0), default=0x2000)
+    parser.add_argument("--peak", choices=("model", "nearest"), default="model",
+                        help="the model's peak, or the lag nearest the true shift")
+    parser.add_argument("--fault", choices=("none", "sign"), default="none",
+                        help="sign: the tracker takes the peak with its sign inverted")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--table", default=None, help="turn-by-turn errors to this file")
+    options = parser.parse_args()
+
+    print(f"Tracker gains           ALPHA 0x{options.alpha:04x}, BETA 0x{options.beta:04x}")
+    print(f"Peak                    {options.peak}, fault {options.fault}")
+    print(f"Steady drift            {options.drift} lag per turn "
+          f"({options.drift / 8.0:.5f} cell at PIXEL_STEP 1.0)")
+    began = time.time()
+    scenarios = (("zero", 0.0), ("steady", options.drift))
+    results = []
+    summaries = []
+    try:
+        for name, drift in scenarios:
+            rows = run_loop(drift, options)
+            results.append((name, rows))
+            summaries.append(summarize(name, drift, rows))
+    except (ref.ScenarioError, KeyError, ValueError) as error:
+        print(f"TRACK FAIL could not run: {error}")
+        sys.exit(2)
+    if options.table:
+        write_table(options.table, results)
+
+    # Summary table
+    print()
+    print(f"{'scenario':9s} {'lag/turn':>8s} {'updates':>7s} {'misses':>6s} {'max':>8s} "
+          f"{'mean':>8s} {'final':>8s} {'late slope':>11s}")
+    for item in summaries:
+        print(f"{item['name']:9s} {item['drift']:8.3f} {item['updates']:7d} {item['misses']:6d} "
+              f"{item['max']:8.3f} {item['mean']:8.3f} {item['final']:+8.3f} "
+              f"{item['slope']:+11.5f}")
+    print("(errors in cells, mean of the absolute error, slope in cells per turn over the "
+          "second half)")
+    print(f"Run time {time.time() - began:.1f} s")
+
+    worst = max(summaries, key=lambda item: item["max"])
+    if any(item["updates"] != options.turns for item in summaries):
+        print(f"TRACK FAIL {worst['updates']} updates instead of {options.turns}")
+        sys.exit(1)
+    if worst["max"] > options.bound:
+        print(f"TRACK FAIL max error {worst['max']:.3f} cells beyond bound {options.bound} "
+              f"({worst['name']} drift)")
+        sys.exit(1)
+    print(f"TRACK PASS max error {worst['max']:.3f} cells within bound {options.bound}")
+
+
+if __name__ == "__main__":
+    main()
