@@ -60,3 +60,33 @@ model-fault: $(MODEL_BUILD)/bank_pipeline_one_forward.verifier
 	  echo "bank_pipeline_one_forward: PASS, counterexample found"; \
 	else \
 	  echo "bank_pipeline_one_forward: FAIL, no counterexample (exit status $$status)"; exit 1; fi
+
+# ============================================================================
+# Closed-loop drift tracking
+# ============================================================================
+
+PYTHON      ?= python3
+TRACK_BUILD := build/track
+TRACK_ENV   := OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4
+
+.PHONY: track-loop track-loop-fault
+
+track-loop:
+	@mkdir -p $(TRACK_BUILD)
+	$(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_loop.py --table $(TRACK_BUILD)/errors.txt
+
+# The exact peak at one lag per turn must pass, and the same run with the
+# peak's sign inverted must fail on the bound. The target passes only then.
+track-loop-fault:
+	@mkdir -p $(TRACK_BUILD)
+	@status=0; $(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_loop.py --peak nearest --drift 1 \
+	  > $(TRACK_BUILD)/exact.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q "^TRACK PASS" $(TRACK_BUILD)/exact.log; then \
+	  cat $(TRACK_BUILD)/exact.log; echo "track-loop-fault: FAIL, the exact peak does not pass"; exit 1; fi
+	@status=0; $(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_loop.py --peak nearest --drift 1 --fault sign \
+	  > $(TRACK_BUILD)/sign.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^TRACK FAIL max error [0-9.]* cells beyond bound" $(TRACK_BUILD)/sign.log; then \
+	  echo "track-loop-fault: PASS, exact peak $$(grep '^TRACK PASS' $(TRACK_BUILD)/exact.log | cut -d' ' -f3-)"; \
+	  echo "track-loop-fault: PASS, inverted peak $$(grep '^TRACK FAIL' $(TRACK_BUILD)/sign.log | cut -d' ' -f3-)"; \
+	else \
+	  cat $(TRACK_BUILD)/sign.log; echo "track-loop-fault: FAIL, the inverted peak is not caught (exit status $$status)"; exit 1; fi

@@ -195,6 +195,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--table", default=None, help="turn-by-turn errors to this file")
     options = parser.parse_args()
+    if options.turns < 2:
+        parser.error("at least two tracker updates are needed")
 
     print(f"Tracker gains           ALPHA 0x{options.alpha:04x}, BETA 0x{options.beta:04x}")
     print(f"Peak                    {options.peak}, fault {options.fault}")
