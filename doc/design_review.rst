@@ -186,15 +186,24 @@ following table lists the cases that held.
      - Bench run ``test=encoder``
    * - DR-18
      - With linear interpolation the correlation score is linear between
-       whole lags, so most fractional lags could never be the peak.
-     - medium
+       whole lags, so most fractional lags could never be the peak. In
+       closed loop the normalized score still sends the correction away by
+       about 0.055 cell per turn with no drift, because lags +1 to +7 form
+       one doubled product that beats the true lag on about half of the
+       turns. A drift below half a lag per turn is never measured.
+     - high
      - The energy of the interpolated samples is accumulated for each lag,
-       and the peak is taken on the score normalized by it.
+       and the peak is taken on the score normalized by it. The closed-loop
+       fault is not fixed. It needs a change of the correlator's score and a
+       measurement finer than one lag.
      - Bench run ``test=lags`` (every 1/8-pixel shift). The normalized score
        still misses the true lag on many textures in exact arithmetic (46 of
        76 turns with piecewise-linear textures), so the run draws textures
-       on which the model peaks right. This weakness of the method stays
-       open.
+       on which the model peaks right. ``make track-loop``
+       (``model/track_loop.py``, 200 updates on those textures without
+       selection) fails with 12.717 cells of error at zero drift and 7.061
+       cells at 1/4 lag per turn, against a bound of half a cell.
+       ``make track-loop-fault`` passes. This weakness stays open.
    * - DR-19
      - The last 20 to 50 cells of a scan never left, and they added into the
        next scan at aliased addresses.

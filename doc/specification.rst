@@ -282,6 +282,52 @@ full turn of history stands behind it. The tracker holds below TRACK_RADIUS,
 which software sets to the radius at which every bin receives a strip in each
 turn (2048 strips per turn, so about 54 cells at 1/6 cell per strip).
 
+4.4 Closed-Loop Tracking
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the history holds sensor samples, the correction never changes what
+the correlator sees. Each turn's lag is a fresh measurement of the drift
+since the previous turn, and every error of the peak stays in the measured
+offset for good. The tracked radius error is the correction less the true
+radius offset since the first correlated turn. It is taken in the turn after
+each update, in which the correction is used.
+
+``make track-loop`` (script ``model/track_loop.py``) runs the reference model
+cycle by cycle for 200 tracker updates with ALPHA = 0x8000 and BETA = 0x2000,
+at PIXEL_STEP 1.0 and PITCH of 2 cells. The textures are the piecewise-linear
+wafer of the test case generator, drawn once per turn with no selection. The
+run keeps the compressed turn of the bench's correlator runs, 2,100 cycles
+with 8 bins laid in the peak window and 12 of their 24 later strips
+correlated, and the old strip of every bin lies on the texture's knots. The
+check passes when the error stays within half a cell, beyond which a pixel's
+largest bilinear weight falls into the wrong cell. In the nearest-lag rows
+the tracker is handed the lag nearest the true shift in place of the peak
+(option ``--peak nearest``, with ``--drift 1`` for the last row, which
+``make track-loop-fault`` runs as its passing case). A miss is an update whose lag differs from that nearest lag, and the mean is
+taken over the absolute error. The figures are listed below.
+
+=================  ===========  ======  ==========  ===========  ============  =======
+Drift per turn     Tracker lag  Misses  Max (cell)  Mean (cell)  Final (cell)  Bounded
+=================  ===========  ======  ==========  ===========  ============  =======
+0                  peak         102     12.717      6.583        +12.717       no
+1/4 lag (1/32 px)  peak         107     7.061       3.816        +7.061        no
+0                  nearest lag  0       0.000       0.000        0.000         yes
+1/4 lag (1/32 px)  nearest lag  0       6.281       3.172        -6.281        no
+1 lag (1/8 px)     nearest lag  0       0.212       0.128        -0.125        yes
+=================  ===========  ======  ==========  ===========  ============  =======
+
+The error is not bounded, and ``make track-loop`` fails. Lags +1 to +7 form
+one product, because their second old position lies beyond sample 3. For one
+strip the doubled product scores 2 n_0^2 whenever n_0 and m_0 agree in sign,
+while the true lag scores at most n_0^2 + n_1^2. Lag +1 therefore wins on
+about half of the turns whatever the shift, and with no drift at all the
+correction gains about 0.055 cell per turn. The nearest-lag rows show a
+second limit. A drift below half a lag per turn rounds to lag 0 in every
+turn, so it is never measured and the error grows at the drift rate. A drift
+of 1/4 cell per turn or more cannot be caught up either, because the change
+of c is clamped to 1/4 cell per update. These faults are open under DR-18 of
+the document "Tiang-TDA Design Review Findings".
+
 5. Memories
 -----------
 
