@@ -44,21 +44,6 @@ foreach inst [$block getInsts] {
   dict set routed_insts [$inst getName] [inst_signature $inst]
 }
 
-# Pins of every routed net, to find the nets that the repair touches
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set routed_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
-    dict set routed_nets [$net getName] [net_signature $net]
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -232,40 +217,15 @@ global_connect
 # ----------------------------------------------------------------------------
 # Second route
 # ----------------------------------------------------------------------------
-# By default every signal wire is removed and the block is routed again on
-# the updated guides. The detailed router cannot read back some of its own
-# wires to off-grid SRAM pins and ports (DRT-1010), and with the other wires
-# kept it did not converge on the partition. A level that sets
-# repair_reroute to touched keeps every wire whose net kept its pins and
-# cells, and routes the rest.
-set reroute all
-if {[info exists repair_reroute]} {
-  set reroute $repair_reroute
-}
-set destroyed 0
+# Every signal wire is removed and the block is routed again on the updated
+# guides. The detailed router cannot read back some of its own wires to
+# off-grid SRAM pins and ports (DRT-1010), and with the other wires kept it
+# did not converge.
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set touched 1
-  if {$reroute eq "touched" && [dict exists $routed_nets [$net getName]]
-      && [dict get $routed_nets [$net getName]] eq [net_signature $net]} {
-    set touched 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $routed_insts [$inst getName]]
-          || [dict get $routed_insts [$inst getName]] ne [inst_signature $inst]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
     odb::dbWire_destroy [$net getWire]
-    incr destroyed
   }
 }
-puts "Second route: $destroyed nets rerouted ($reroute)"
 global_route -end_incremental -congestion_report_file $report_dir/route_repair_congestion.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
 

@@ -164,15 +164,3 @@ set route_setup_repairs       200
 set route_slew_margin         20
 set route_cap_margin          20
 set route_hold_margin         0.10
-
-# ----------------------------------------------------------------------------
-# Repair on extracted parasitics
-# ----------------------------------------------------------------------------
-# The last misses are repaired on the routed database, and only the nets
-# that the repair touches are routed again.
-set repair_setup_margin       0.05
-set repair_hold_margin        0.05
-set repair_slew_margin        10
-set repair_cap_margin         10
-set repair_reroute            touched
-set repair_lane_rounds        0
