@@ -551,6 +551,52 @@ module tda_tb;
     end
   end
 
+  // pready is 0 until the pclk domain leaves reset on the second edge after
+  // presetn rises, and 1 in every cycle from the third edge on, because the
+  // slave has no wait states
+  int prst_high_edges;
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      prst_high_edges <= 0;
+    end else if (prst_high_edges < 3) begin
+      prst_high_edges <= prst_high_edges + 1;
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (monitor_on && presetn === 1'b1) begin
+      if (prst_high_edges < 2 && {apb_pready, apb_pslverr} !== 2'b00) begin
+        report_error($sformatf("pready %b pslverr %b %0d edges after presetn rose",
+                               apb_pready, apb_pslverr, prst_high_edges));
+      end
+      if (prst_high_edges >= 3 && apb_pready !== 1'b1) begin
+        report_error($sformatf("pready %b with the pclk domain out of reset", apb_pready));
+      end
+    end
+  end
+
+  // No cell leaves before the zero sweep of 512 addresses has ended, and
+  // the top itself leaves reset two edges after rst_n rises
+  localparam int RESET_QUIET_EDGES = 2 + 512;
+
+  int rst_high_edges;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      rst_high_edges <= 0;
+    end else if (rst_high_edges < RESET_QUIET_EDGES) begin
+      rst_high_edges <= rst_high_edges + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (reset_seen && rst_n === 1'b1 && rst_high_edges < RESET_QUIET_EDGES
+        && cell_valid !== 4'h0) begin
+      report_error($sformatf("cell_valid %b %0d edges after rst_n rose", cell_valid, rst_high_edges));
+    end
+  end
+
   task automatic apb_post(input int kind, input logic [11:0] addr, input logic [31:0] data,
                           input logic [31:0] mask, input logic slverr, input int delay,
                           input int length);
@@ -734,6 +780,8 @@ module tda_tb;
     reset_seen       = 1'b0;
     rst_low_cycles   = 0;
     prst_low_cycles  = 0;
+    rst_high_edges   = RESET_QUIET_EDGES;
+    prst_high_edges  = 3;
     error_count      = 0;
     emitted_count    = 0;
     unexpected_count = 0;
