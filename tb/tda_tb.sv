@@ -376,6 +376,7 @@ module tda_tb;
     logic [31:0] data;
     logic [31:0] mask;
     logic        slverr;
+    logic        zero_ok;
     int          delay;
     int          length;
   } apb_request_t;
@@ -463,8 +464,10 @@ module tda_tb;
               $display("INFO APB read %03h: %08h, expected %08h under mask %08h",
                        request.addr, read_data, request.data, request.mask);
             end
+            // A status read before the first copy after presetn may also return 0
             if (slverr === request.slverr
-                && (read_data & request.mask) !== (request.data & request.mask)) begin
+                && (read_data & request.mask) !== (request.data & request.mask)
+                && !(request.zero_ok && read_data === 32'd0)) begin
               report_error($sformatf("APB read %03h: got %08h, expected %08h under mask %08h",
                                      request.addr, read_data, request.data, request.mask));
             end
@@ -599,15 +602,16 @@ module tda_tb;
 
   task automatic apb_post(input int kind, input logic [11:0] addr, input logic [31:0] data,
                           input logic [31:0] mask, input logic slverr, input int delay,
-                          input int length);
+                          input int length, input logic zero_ok = 1'b0);
     apb_request_t request;
-    request.kind   = kind;
-    request.addr   = addr;
-    request.data   = data;
-    request.mask   = mask;
-    request.slverr = slverr;
-    request.delay  = delay;
-    request.length = length;
+    request.kind    = kind;
+    request.addr    = addr;
+    request.data    = data;
+    request.mask    = mask;
+    request.slverr  = slverr;
+    request.zero_ok = zero_ok;
+    request.delay   = delay;
+    request.length  = length;
     apb_queue.push_back(request);
   endtask
 
@@ -900,7 +904,8 @@ module tda_tb;
             apb_post(APB_WRITE, payload[11:0], payload[43:12], 32'd0, payload[44], 0, 0);
           end
           OP_APB_READ: begin
-            apb_post(APB_READ, payload[11:0], payload[43:12], payload[75:44], payload[76], 0, 0);
+            apb_post(APB_READ, payload[11:0], payload[43:12], payload[75:44], payload[76], 0, 0,
+                     payload[77]);
           end
           OP_APB_WAIT: begin
             apb_wait_idle();

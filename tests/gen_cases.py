@@ -516,6 +516,7 @@ def case_resets(seed):
     scenario.quiet_cells(0, False)
     scenario.check_registers([CTRL, DRAIN_LAG, R0])
     scenario.check_counters()
+    reset_edges(scenario)
 
     # Normal operation again
     scenario.configure(base_settings(radius_cells=1000, readout_delay=24))
@@ -525,6 +526,83 @@ def case_resets(seed):
     scenario.disable_and_flush()
     scenario.check_counters()
     return scenario
+
+
+def expect_read(scenario, stamp, address, value, zero_ok=False):
+    """A read whose expected value the scenario states itself."""
+    scenario.emit(stamp, OP_APB_READ, (address & 0xFFF) | ((value & ALL_ONES) << 12)
+                  | (ALL_ONES << 44) | (int(zero_ok) << 77))
+
+
+def reset_edges(scenario):
+    """APB traffic during a long rst_n, and the first cycles after each reset.
+
+    The top leaves reset on the second clk edge after rst_n rises, so the
+    sample two cycles after the release is the first one captured. Its angle
+    turns the later sample at 0x280000 from a wrap against the reset angle 0
+    into a plain step, so PEAK shows whether it was captured.
+    """
+    step = angle_for_advance(1000, 0.15)
+    scenario.configure(base_settings(radius_cells=1000, readout_delay=24, drain_lag=20,
+                                     pixel_step=960))
+    origin = scenario.now()
+    scenario.stream(origin, 30, 0x240000, step, 24, 0x2101 + scenario.seed)
+    scenario.advance(origin + 24 + 5 * 30)
+    scenario.settle()
+
+    # Main reset alone, with reads and a write while it is low
+    length = 400
+    stamp = scenario.now()
+    scenario.reset_clk(stamp, length)
+    scenario.quiet_cells(stamp + 1, True)
+    release = stamp + length
+    scenario.model.clk_in_reset_until = scenario.base + release + 2
+    scenario.reset_windows[-1] = (scenario.base + release, scenario.base + release + 1)
+    for address in (CTRL, R0, PIXEL_STEP, DRAIN_LAG, READOUT_DELAY):
+        expect_read(scenario, stamp + 40, address, scenario.model.registers[address])
+    scenario.emit(stamp + 80, OP_APB_WRITE, READOUT_DELAY | (22 << 12))
+    scenario.model.registers[READOUT_DELAY] = 22
+    expect_read(scenario, stamp + 120, READOUT_DELAY, 22)
+
+    # Sample and start in the first cycle after the top leaves reset
+    first = release + 2
+    scenario.encoder(first, 0x180000)
+    scenario.strip(first, scenario.random_levels())
+    scenario.advance(first + 8)
+    scenario.wait_ready()
+    scenario.quiet_cells(0, False)
+    scenario.quiet(SETTLE_CYCLES)
+    origin = scenario.now()
+    scenario.encoder(origin, 0x280000)
+    scenario.advance(origin + 60)
+    scenario.settle()
+    if scenario.model.turns_saturating != 0 or not geo.turn_wrapped(0, 0x280000):
+        raise ref.ScenarioError("first sample after rst_n does not decide the wrap")
+    scenario.check_registers([PEAK, READOUT_DELAY])
+    scenario.check_counters()
+
+    # The write made during rst_n landed with the copy at its end
+    probe_strip(scenario, 22, 0x2A0000)
+    scenario.check_counters()
+
+    # APB reset alone, read back in the first access phases after it
+    scenario.configure([(READOUT_DELAY, 24)])
+    scenario.settle()
+    stamp = scenario.now()
+    current = {address: scenario.model.apb_read(address)[0] for address in (STRIPS, STALE)}
+    scenario.reset_apb(stamp)
+    for address, value in current.items():
+        expect_read(scenario, stamp, address, value, zero_ok=True)
+    expect_read(scenario, stamp, ID, ref.ID_VALUE)
+    for address in (CTRL, R0, PIXEL_STEP, DRAIN_LAG, READOUT_DELAY):
+        expect_read(scenario, stamp, address, ref.CONFIG_FIELDS[address][1])
+    scenario.model.reset_apb_domain()
+    scenario.quiet(120)
+    scenario.model.flush_done()
+    scenario.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
+                  limit=16384, duration=2400)
+    scenario.check_registers([CTRL, R0, DRAIN_LAG, STRIPS, STALE])
+    scenario.check_counters()
 
 
 def probe_strip(scenario, lead, angle):
