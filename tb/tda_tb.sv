@@ -464,7 +464,7 @@ module tda_tb;
               $display("INFO APB read %03h: %08h, expected %08h under mask %08h",
                        request.addr, read_data, request.data, request.mask);
             end
-            // A status read before the first copy after presetn may also return 0
+            // A status read that may come before a copy lands may also return 0
             if (slverr === request.slverr
                 && (read_data & request.mask) !== (request.data & request.mask)
                 && !(request.zero_ok && read_data === 32'd0)) begin

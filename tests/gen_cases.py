@@ -550,14 +550,19 @@ def reset_edges(scenario):
     scenario.advance(origin + 24 + 5 * 30)
     scenario.settle()
 
-    # Main reset alone, with reads and a write while it is low
+    # Main reset alone, with reads and a write while it is low. A status copy
+    # in flight when rst_n falls can land the reset values, so the status
+    # reads may also return 0.
     length = 400
     stamp = scenario.now()
+    copied = {address: scenario.model.apb_read(address)[0] for address in (STRIPS, STATUS)}
     scenario.reset_clk(stamp, length)
     scenario.quiet_cells(stamp + 1, True)
     release = stamp + length
     scenario.model.clk_in_reset_until = scenario.base + release + 2
     scenario.reset_windows[-1] = (scenario.base + release, scenario.base + release + 1)
+    for address, value in copied.items():
+        expect_read(scenario, stamp + 40, address, value, zero_ok=True)
     for address in (CTRL, R0, PIXEL_STEP, DRAIN_LAG, READOUT_DELAY):
         expect_read(scenario, stamp + 40, address, scenario.model.registers[address])
     scenario.emit(stamp + 80, OP_APB_WRITE, READOUT_DELAY | (22 << 12))
