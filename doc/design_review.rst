@@ -11,8 +11,10 @@ Tiang-TDA Design Review Findings
 ========
 
 The architecture was reviewed before design work against the requirements alone,
-by working concrete cases through it. A second set of cases followed, and the
-drain coverage sweep of the reference model added one more. Each finding below
+by working concrete cases through it. A second set of cases followed, the
+drain coverage sweep of the reference model added one more, and the reset
+tests of the bench found four places where the specification and the RTL
+differ. Each finding below
 held for the plan as it then stood. The table gives the failing case, its
 severity, the fix, and the test or run that covers it. Bench runs are named by
 their ``+test`` argument, and every bench run named here passes on the RTL.
@@ -239,3 +241,56 @@ below.
        change of correction is held to 1/4 cell per turn, below the 0.375
        cell that the sweep showed safe.
      - Drain coverage sweep family turn-wrap
+
+5. Findings of the Reset Tests
+==============================
+
+The reset tests of bench run ``test=resets`` found the cases below, in which
+the specification and the RTL differ. The RTL and the reference model agree
+in each, and the bench checks what they do. The specification is not changed
+on this branch, so every row stays open until its text is corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - A 400-cycle ``rst_n`` alone after 30 strips. When a status copy is in
+       flight at the fall, the ``pclk`` side lands the ``clk`` side's reset
+       word, and STRIPS and STATUS read 0 during the reset. The run from a
+       random start state reads 0, and the run after the scan prelude reads
+       30. Section 9.2 gives only the last copied values.
+     - low
+     - None in the RTL. Section 9.2 is to name both outcomes.
+     - Bench run ``test=resets``, which accepts both
+   * - DR-23
+     - An encoder sample in the first cycle after the top leaves reset is not
+       counted in STALE, because the strip input is closed, as section 6.2
+       states. Section 9.3 says that it is counted.
+     - low
+     - None in the RTL. Section 9.3 is to follow section 6.2.
+     - Bench run ``test=resets`` (STALE after the zero sweep)
+   * - DR-24
+     - A first sample at 0x300000 after ``rst_n`` lies more than half a turn
+       from the reset angle 0 and counts a turn, so PEAK[31:16] reads 1.
+       Section 6.1 says that the first sample is never a wrap.
+     - low
+     - None in the RTL. Section 6.1 is to say that a first sample above
+       2^21 is a wrap.
+     - A trial of ``test=resets`` with that first sample. The committed run
+       uses 0x180000, which is no wrap, and checks that it sets the previous
+       angle.
+   * - DR-25
+     - ``apb_pready`` rises on the third ``pclk`` edge after ``presetn``
+       rises, one edge after the domain leaves reset (section 9.1), although
+       section 8.1 has it 1 whenever the domain is out of reset.
+     - low
+     - None in the RTL. Section 8.1 is to say that ``apb_pready`` rises on
+       the first edge after the domain leaves reset.
+     - Every bench run, which leaves the cycle between the second and third
+       edges unjudged
