@@ -537,10 +537,11 @@ def expect_read(scenario, stamp, address, value, zero_ok=False):
 def reset_edges(scenario):
     """APB traffic during a long rst_n, and the first cycles after each reset.
 
-    The top leaves reset on the second clk edge after rst_n rises, so the
-    sample two cycles after the release is the first one captured. Its angle
+    The top leaves reset on the second clk edge after rst_n rises, so a
+    sample one cycle after the release is lost and one two cycles after it
+    is the first captured. The first would count two wraps, and the second
     turns the later sample at 0x280000 from a wrap against the reset angle 0
-    into a plain step, so PEAK shows whether it was captured.
+    into a plain step, so PEAK reads 0 turns only when both edges are right.
     """
     step = angle_for_advance(1000, 0.15)
     scenario.configure(base_settings(radius_cells=1000, readout_delay=24, drain_lag=20,
@@ -560,7 +561,7 @@ def reset_edges(scenario):
     scenario.quiet_cells(stamp + 1, True)
     release = stamp + length
     scenario.model.clk_in_reset_until = scenario.base + release + 2
-    scenario.reset_windows[-1] = (scenario.base + release, scenario.base + release + 1)
+    scenario.reset_windows.pop()
     for address, value in copied.items():
         expect_read(scenario, stamp + 40, address, value, zero_ok=True)
     for address in (CTRL, R0, PIXEL_STEP, DRAIN_LAG, READOUT_DELAY):
@@ -569,8 +570,10 @@ def reset_edges(scenario):
     scenario.model.registers[READOUT_DELAY] = 22
     expect_read(scenario, stamp + 120, READOUT_DELAY, 22)
 
-    # Sample and start in the first cycle after the top leaves reset
+    # Samples on both sides of the edge on which the top leaves reset, and a
+    # start in the first cycle after it
     first = release + 2
+    scenario.encoder(first - 1, 0x3C0000)
     scenario.encoder(first, 0x180000)
     scenario.strip(first, scenario.random_levels())
     scenario.advance(first + 8)
