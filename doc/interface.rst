@@ -309,11 +309,9 @@ decreases when it is negative.
 Every sample enters the CORDIC with the configuration and radius in force in
 its capture cycle, and its position, step and unit vector enter an 8-entry
 position queue 14 cycles later. The age of an entry is the number of cycles
-since its sample was on ``enc_``. A sample that arrives while the CORDIC's
-three engines are all busy (more than two other samples in the nine cycles
-before it) is not computed. It enters the queue at the same time as a skipped
-entry, which counts for OVERFLOW and STALE like any other entry but never
-matches a strip.
+since its sample was on ``enc_``. The CORDIC takes a sample in every cycle,
+so every sample is computed and enters the queue, however closely it follows
+the one before.
 
 At a start that passes the agreement and spacing checks, the queue gives the
 strip its oldest entry whose age lies within READOUT_DELAY - 1 to
@@ -665,38 +663,42 @@ stepped by PITCH at the wrap would move the trailing points outward by up to
 13.3 CORDIC
 ~~~~~~~~~~~
 
-The CORDIC runs in rotation mode for 22 iterations with one angle path shared
-by three data paths. With a = ``enc_angle``::
+The radius vector, the radial step and the unit vector of a sample point
+along one direction, so the CORDIC turns a unit vector alone, in rotation
+mode for 22 iterations, and the position and the step are products of that
+vector. With a = ``enc_angle``::
 
    qd = ((a + 2^19) >> 20) mod 4
    z  = signed(a[19:0]) * 16                       27 bits, units of 2^-26 turn
 
 The angle constants are T_i = round(atan(2^-i) / (2 pi) * 2^26), from T_0 =
-8388608 to T_21 = 5. The gain constant is KINV = 10188013, which is 2^24
-times the product of 1 / sqrt(1 + 2^-2i) over i = 0 to 21 (10,188,013.66),
-truncated.
+8388608 to T_21 = 5. The gain constant is KU = 40752055, which is 2^26 times
+the product of 1 / sqrt(1 + 2^-2i) over i = 0 to 21 (40,752,054.9), rounded.
 
-The three paths start with y = 0 and the following x::
+The vector starts on the axis of the quadrant, as a signed 28-bit value with
+26 fraction bits::
 
-   radius path  x = (radius * KINV) >> 16          signed 42 bits, 16 fraction bits
-   step path    x = (PIXEL_STEP * KINV) >> 12      signed 26 bits, 22 fraction bits
-   unit path    x = KINV >> 2 = 2547003            signed 26 bits, 22 fraction bits
+   (x, y) = (KU, 0), (0, KU), (-KU, 0) or (0, -KU)    for qd = 0, 1, 2 or 3
 
-Iteration i, for i = 0 to 21, applies to all three paths at their own width::
+Iteration i, for i = 0 to 21, is::
 
    if z >= 0:  x' = x - (y >>> i)   y' = y + (x >>> i)   z' = z - T_i
    else:       x' = x + (y >>> i)   y' = y - (x >>> i)   z' = z + T_i
 
-After iteration 21 the quadrant maps (x, y) to (x, y), (-y, x), (-x, -y) or
-(y, -x) for qd = 0, 1, 2 or 3, giving (Xr, Yr), (Xs, Ys) and (Xe, Ye). The
-results are::
+After iteration 21 the unit vector is E = (x >>> 4, y >>> 4), signed 24 bits
+with 22 fraction bits, and the results are::
 
-   pos_x  = (CENTER_X + ((Xr + 2^7) >>> 8)) mod 2^24
-   pos_y  = (CENTER_Y + ((Yr + 2^7) >>> 8)) mod 2^24
-   step_x = (Xs + 2^11) >>> 12                     s1.10
-   step_y = (Ys + 2^11) >>> 12
-   e_x    = (Xe + 2^11) >>> 12                     s1.10
-   e_y    = (Ye + 2^11) >>> 12
+   pos_x  = (CENTER_X + ((radius * Ex + 2^21) >>> 22)) mod 2^24
+   pos_y  = (CENTER_Y + ((radius * Ey + 2^21) >>> 22)) mod 2^24
+   step_x = (PIXEL_STEP * Ex + 2^21) >>> 22        s1.10
+   step_y = (PIXEL_STEP * Ey + 2^21) >>> 22
+   e_x    = (Ex + 2^11) >>> 12                     s1.10
+   e_y    = (Ey + 2^11) >>> 12
+
+No sum of this section wraps. Before iteration i (i of 1 or more) the
+residual satisfies abs(z) <= T_(i-1), because abs(z) <= T_0 at the start and
+T_(i-1) <= 2 T_i for every i, so the angle path can narrow from stage to
+stage. abs(x) and abs(y) stay below 1.0000001 in units of 2^26.
 
 13.4 Trailing Point and Overspeed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,7 +30,7 @@ Unit                   Level     Function
 =====================  ========  ===========================================================
 Encoder front end      top       captures samples, counts turns
 Spiral unit            top       radius = R0 + PITCH x (turns + fraction) + c
-CORDIC                 top       22 micro-rotations on three engines in turn, three data paths
+CORDIC                 top       unit vector in 11 pipelined stages, products for position and step
 Position queue         top       8 entries with age, matched to strips by READOUT_DELAY
 Strip checks           top       channel agreement, strip length and spacing, abort
 Broadcast register     top       position, step and trailing point per strip
@@ -77,15 +77,55 @@ because the continuous spiral radius adds a multiply-add in front of the
 rotations (DR-21). The margin of one cycle is used up at the smallest
 READOUT_DELAY of 16.
 
-The rotations run on three identical engines used in turn, two rotations per
-cycle, with the first three and the last rotation shared. A pipelined CORDIC
-with one stage per rotation pair held about 37,000 cells, more than the
-top's planned size, while samples arrive only once per strip. An engine is
-busy for 10 cycles, so samples five cycles apart and one extra sample one to
-four cycles after a regular one are computed. A sample that finds every
-engine busy is not computed. It still enters the queue at the regular time
-as a skipped entry, which ages, fills the queue and goes stale like any
-other entry but never matches a strip.
+The radius vector, the radial step and the unit vector of a sample all point
+along one direction, so the CORDIC rotates a unit vector alone and forms the
+position and the step as products of it. Its 22 micro-rotations run in 11
+pipelined stages of two, each with fixed shifts, and two more stages
+multiply the vector by the radius and by PIXEL_STEP. Every stage takes a
+sample in every cycle, so an early, late or extra sample is computed like a
+regular one, and the queue's age match decides which strip takes it. A reset
+clears every stage's valid bit, so a sample in flight is lost and leaves no
+entry.
+
+The stage schedule, counted in edges after the sample's cycle on ``enc_``, is
+given in the following table.
+
+=====  ===================================================================
+Edge   Stage
+=====  ===================================================================
+1      encoder input register, angle and turn fraction
+2      spiral radius, quadrant start vector and micro-rotations 0 and 1
+3-12   micro-rotations 2 to 21, two per stage
+13     partial products of radius x E and PIXEL_STEP x E
+14     sums, rounding and center, entry into the position queue
+=====  ===================================================================
+
+Micro-rotations 0 and 1 start from an axis, so their result is one of 16
+constant vectors and needs no adder. Each later stage has two chained
+additions per axis, with a shift that is fixed by the stage. The widths of
+the position path follow from the accuracy that the splitter needs, 1/8 cell
+at the largest radius of 32,768 cells, which is a relative error of 3.8e-6.
+They are derived in the following table.
+
+==========================  ===============  ===================================================
+Quantity                    Width            Derivation
+==========================  ===============  ===================================================
+Unit vector x, y            s1.26, 28 bits   each rotation floors two shifted values, below
+                                             2^-26 each, so 22 rotations at a gain of 1.65 leave
+                                             less than 5.4e-7, or 0.018 cell at 32,768 cells
+Angle residual z            25 to 4 bits     abs(z) <= T_(i-1) before rotation i
+Rounded unit vector E       s1.22, 24 bits   flooring costs at most 2^-22, or 0.008 cell
+Radius x E                  24 x 24 bits     radius 16.8, product with 30 fraction bits
+PIXEL_STEP x E              11 x 24 bits     step s1.10, rounded from 32 fraction bits
+Unit output e               s1.10, 12 bits   rounded from E
+==========================  ===============  ===================================================
+
+The error of the position against the exact product of radius, cosine and
+sine is at most 0.034 cell at a radius of 32,768 cells over 200,000 random
+angles and the quadrant edges (``make cordic-accuracy``). The three-engine
+CORDIC that this replaces carried radius, step and unit vector through the
+rotations on separate paths, which tripled the adders and needed variable
+shifts (synthesis record, section 5).
 
 The angle is 22 bits wide so that one angle step, 2 pi / 2^22 = 1.5e-6 rad,
 moves a point at the largest radius of 32,768 cells by 0.049 cell, below 1/20
