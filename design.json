@@ -10,12 +10,11 @@
     "rtl/tda_chan_lanes.sv",
     "rtl/tda_clock_gate.sv",
     "rtl/tda_copy_cdc.sv",
+    "rtl/tda_cordic_pkg.sv",
+    "rtl/tda_cordic_stage.sv",
+    "rtl/tda_cordic_tree.sv",
+    "rtl/tda_cordic_scale.sv",
     "rtl/tda_cordic.sv",
-    "rtl/tda_cordic_engine.sv",
-    "rtl/tda_cordic_final.sv",
-    "rtl/tda_cordic_first.sv",
-    "rtl/tda_cordic_rotate.sv",
-    "rtl/tda_cordic_shift.sv",
     "rtl/tda_correlator.sv",
     "rtl/tda_drain.sv",
     "rtl/tda_drain_point.sv",

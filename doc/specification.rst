@@ -94,15 +94,23 @@ given in the following table.
 Edge   Stage
 =====  ===================================================================
 1      encoder input register, angle and turn fraction
-2      spiral radius, quadrant start vector and micro-rotations 0 and 1
-3-12   micro-rotations 2 to 21, two per stage
-13     partial products of radius x E and PIXEL_STEP x E
-14     sums, rounding and center, entry into the position queue
+2      spiral radius, quadrant, micro-rotations 0 and 1 of the angle
+3      micro-rotations 2 and 3 of the angle
+4-12   micro-rotations 4 to 21, two per stage
+13     radix-8 Booth products of radius x E and PIXEL_STEP x E in
+       carry-save form, rounding carry of the low halves, unit output e
+14     sums and center, entry into the position queue
 =====  ===================================================================
 
-Micro-rotations 0 and 1 start from an axis, so their result is one of 16
-constant vectors and needs no adder. Each later stage has two chained
-additions per axis, with a shift that is fixed by the stage. The widths of
+The vector starts on an axis, so after micro-rotations 0 to 3 it is one of
+32 constants, selected by the quadrant and the directions of rotations 0, 2
+and 3. Rotation 1 always turns against rotation 0, because rotation 0 leaves
+the residual with the opposite sign. Edges 2 and 3 therefore register only
+these bits and the angle residual, and the first adders of the vector are
+those of micro-rotation 4. Each later stage has two chained additions per
+axis, with a shift that is fixed by the stage. The Booth digits of E select
+multiples of the radius and of PIXEL_STEP, and the triples of both are
+formed beforehand, the radius's at edge 12. The widths of
 the position path follow from the accuracy that the splitter needs, 1/8 cell
 at the largest radius of 32,768 cells, which is a relative error of 3.8e-6.
 They are derived in the following table.

@@ -12,7 +12,6 @@ module tda_enc_queue (
 
   // CORDIC result
   input  logic        push_valid,
-  input  logic        push_skipped,
   input  logic [10:0] push_bin,
   input  logic [23:0] push_pos_x,
   input  logic [23:0] push_pos_y,
@@ -47,7 +46,7 @@ module tda_enc_queue (
 
   localparam int DEPTH  = 8;
   localparam int SEARCH = 4;
-  localparam int WIDTH  = 1 + 8 + 11 + 2 * 24 + 4 * 12;
+  localparam int WIDTH  = 8 + 11 + 2 * 24 + 4 * 12;
 
   // Cycles from the encoder port to the push, and from the candidate search to the first pixel
   localparam logic [7:0] LATENCY   = 8'd13;
@@ -72,7 +71,7 @@ module tda_enc_queue (
   logic [SEARCH-1:0] not_too_old;
   logic [SEARCH-1:0] old_enough;
   logic              match;
-  logic [WIDTH-13:0] match_entry;
+  logic [WIDTH-12:0] match_entry;
 
   // ==========================================================================
   // Time stamp
@@ -88,7 +87,7 @@ module tda_enc_queue (
 
   // Stamped with the cycle in which the sample was on the encoder port
   assign push_stamp = cycle_count - LATENCY;
-  assign push_entry = {push_skipped, push_bin, push_pos_x, push_pos_y, push_step_x, push_step_y,
+  assign push_entry = {push_bin, push_pos_x, push_pos_y, push_step_x, push_step_y,
                        push_unit_x, push_unit_y, push_stamp};
 
   // ==========================================================================
@@ -146,7 +145,7 @@ module tda_enc_queue (
   end
 
   assign head_valid = entry_valid[0];
-  assign {head_bin, head_pos_x, head_pos_y, head_step_x, head_step_y} = entry[0][WIDTH-2:32];
+  assign {head_bin, head_pos_x, head_pos_y, head_step_x, head_step_y} = entry[0][WIDTH-1:32];
   assign head_stamp = entry[0][7:0];
 
   // ==========================================================================
@@ -155,22 +154,21 @@ module tda_enc_queue (
 
   // Entries are in arrival order and the stale ones leave one per cycle, so
   // the match is the first of the oldest four that is not too old by then.
-  // A sample skipped by the CORDIC holds a place and ages, but never matches.
   always_comb begin
     for (int index = 0; index < SEARCH; index++) begin
       search_age[index]  = cycle_count + LOOKAHEAD - entry[index][7:0];
-      not_too_old[index] = entry_valid[index] && !entry[index][WIDTH-1] && ({1'b0, search_age[index]} <= age_limit);
+      not_too_old[index] = entry_valid[index] && ({1'b0, search_age[index]} <= age_limit);
       old_enough[index]  = ({1'b0, search_age[index]} + 9'd1 >= {3'd0, readout_delay});
     end
   end
 
   always_comb begin
     match       = 1'b0;
-    match_entry = entry[0][WIDTH-13:0];
+    match_entry = entry[0][WIDTH-12:0];
     for (int index = SEARCH - 1; index >= 0; index--) begin
       if (not_too_old[index]) begin
         match       = old_enough[index];
-        match_entry = entry[index][WIDTH-13:0];
+        match_entry = entry[index][WIDTH-12:0];
       end
     end
   end

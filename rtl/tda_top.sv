@@ -116,7 +116,6 @@ module tda_top #(
   logic                           turn_end;
   logic [15:0]                    turns;
   logic                           result_valid;
-  logic                           result_skipped;
   logic [10:0]                    result_bin;
   logic [23:0]                    result_pos_x;
   logic [23:0]                    result_pos_y;
@@ -386,7 +385,6 @@ module tda_top #(
     .sample_valid   (sample_valid),
     .sample_radius  (radius),
     .result_valid   (result_valid),
-    .result_skipped (result_skipped),
     .result_bin     (result_bin),
     .result_pos_x   (result_pos_x),
     .result_pos_y   (result_pos_y),
@@ -402,7 +400,6 @@ module tda_top #(
     .input_open       (accepting),
     .readout_delay    (readout_delay),
     .push_valid       (result_valid),
-    .push_skipped     (result_skipped),
     .push_bin         (result_bin),
     .push_pos_x       (result_pos_x),
     .push_pos_y       (result_pos_y),
