@@ -306,12 +306,14 @@ decreases when it is negative.
 6.2 Position Queue
 ~~~~~~~~~~~~~~~~~~
 
-Every sample enters the CORDIC with the configuration and radius in force in
-its capture cycle, and its position, step and unit vector enter an 8-entry
-position queue 14 cycles later. The age of an entry is the number of cycles
-since its sample was on ``enc_``. The CORDIC takes a sample in every cycle,
-so every sample is computed and enters the queue, however closely it follows
-the one before.
+Every sample enters the CORDIC with the radius in force in its capture
+cycle, and its position, step and unit vector enter an 8-entry position
+queue 14 cycles later. The CORDIC reads PIXEL_STEP 12 cycles and CENTER_X
+and CENTER_Y 13 cycles after the capture cycle, so a copy that lands while a
+sample is in the CORDIC can give it the new values. The age of an entry is
+the number of cycles since its sample was on ``enc_``. The CORDIC takes a
+sample in every cycle, so every sample is computed and enters the queue,
+however closely it follows the one before.
 
 At a start that passes the agreement and spacing checks, the queue gives the
 strip its oldest entry whose age lies within READOUT_DELAY - 1 to
@@ -461,8 +463,11 @@ was given.
 ==============================  ==================================================
 Values                          Applied
 ==============================  ==================================================
-R0, PITCH, CENTER_X, CENTER_Y,  to samples captured in the landing cycle or later,
-PIXEL_STEP (position path)      a sample keeps the values of its capture cycle
+R0, PITCH                       to samples captured in the landing cycle or later,
+                                a sample keeps the values of its capture cycle
+PIXEL_STEP (position path),     to samples captured up to 12 (PIXEL_STEP) or 13
+CENTER_X, CENTER_Y              (CENTER_X, CENTER_Y) cycles before the landing
+                                cycle or later (section 6.2)
 PIXEL_STEP (drain index S),     to strips whose first pixel is on pix\_ in the
 DRAIN_LAG                       landing cycle or later
 READOUT_DELAY                   to lookups and age checks from the landing cycle on
@@ -673,7 +678,7 @@ vector. With a = ``enc_angle``::
 
 The angle constants are T_i = round(atan(2^-i) / (2 pi) * 2^26), from T_0 =
 8388608 to T_21 = 5. The gain constant is KU = 40752055, which is 2^26 times
-the product of 1 / sqrt(1 + 2^-2i) over i = 0 to 21 (40,752,054.9), rounded.
+the product of 1 / sqrt(1 + 2^-2i) over i = 0 to 21 (40,752,054.6), rounded.
 
 The vector starts on the axis of the quadrant, as a signed 28-bit value with
 26 fraction bits::
@@ -696,9 +701,11 @@ with 22 fraction bits, and the results are::
    e_y    = (Ey + 2^11) >>> 12
 
 No sum of this section wraps. Before iteration i (i of 1 or more) the
-residual satisfies abs(z) <= T_(i-1), because abs(z) <= T_0 at the start and
-T_(i-1) <= 2 T_i for every i, so the angle path can narrow from stage to
-stage. abs(x) and abs(y) stay below 1.0000001 in units of 2^26.
+residual satisfies abs(z) <= T_(i-1), so the angle path can narrow from
+stage to stage. The bound follows from abs(z) <= T_0 at the start and
+T_(i-1) <= 2 T_i, except at i = 17 and 19, where T_(i-1) = 2 T_i + 1 and the
+reference model shows it for every start residual. abs(x) and abs(y) never
+exceed 2^26 + 8, which the model shows for every angle.
 
 13.4 Trailing Point and Overspeed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

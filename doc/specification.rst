@@ -118,22 +118,31 @@ They are derived in the following table.
 ==========================  ===============  ===================================================
 Quantity                    Width            Derivation
 ==========================  ===============  ===================================================
-Unit vector x, y            s1.26, 28 bits   each rotation floors two shifted values, below
-                                             2^-26 each, so 22 rotations at a gain of 1.65 leave
-                                             less than 5.4e-7, or 0.018 cell at 32,768 cells
-Angle residual z            25 to 4 bits     abs(z) <= T_(i-1) before rotation i
+Angle residual z            24 to 6 bits     abs(z) <= T_(i-1) before rotation i, so the
+                                             register before rotation i holds
+                                             ceil(log2(T_(i-1) + 1)) + 1 bits, 24 before
+                                             rotation 2 and 6 before rotation 20. The residual
+                                             after rotation 21 and the rounding of the table
+                                             leave at most 16 x 2^-26 turn, or 0.049 cell
+Unit vector x, y            s1.26, 28 bits   abs(x), abs(y) <= 2^26 + 8. Each rotation floors
+                                             two shifted values, below 2^-26 each, so 22
+                                             rotations at a gain of 1.65 leave less than
+                                             5.4e-7, or 0.018 cell at 32,768 cells
 Rounded unit vector E       s1.22, 24 bits   flooring costs at most 2^-22, or 0.008 cell
-Radius x E                  24 x 24 bits     radius 16.8, product with 30 fraction bits
-PIXEL_STEP x E              11 x 24 bits     step s1.10, rounded from 32 fraction bits
+Radius x E                  46 bits          8 Booth rows of 27 bits, 30 fraction bits, kept
+                                             modulo 2^46 because the position wraps at 2^24
+PIXEL_STEP x E              34 bits          8 Booth rows of 14 bits, abs < 2^33, step s1.10
+                                             rounded from 32 fraction bits
 Unit output e               s1.10, 12 bits   rounded from E
 ==========================  ===============  ===================================================
 
 The error of the position against the exact product of radius, cosine and
-sine is at most 0.034 cell at a radius of 32,768 cells over 200,000 random
-angles and the quadrant edges (``make cordic-accuracy``). The three-engine
-CORDIC that this replaces carried radius, step and unit vector through the
-rotations on separate paths, which tripled the adders and needed variable
-shifts (synthesis record, section 5).
+sine is at most 0.039 cell at a radius of 32,768 cells over every one of the
+2^22 angles, and at most 0.034 cell over 200,000 random angles and radii up
+to that radius (``make cordic-accuracy``). The angle error dominates it. The
+three-engine CORDIC that this replaces carried radius, step and unit vector
+through the rotations on separate paths, which tripled the adders and needed
+variable shifts (synthesis record, section 5).
 
 The angle is 22 bits wide so that one angle step, 2 pi / 2^22 = 1.5e-6 rad,
 moves a point at the largest radius of 32,768 cells by 0.049 cell, below 1/20

@@ -1,6 +1,6 @@
 # ============================================================================
 # model.mk
-# Murphi model checks of the bank pipeline
+# Bank pipeline model, CORDIC accuracy and drain sweep
 # ============================================================================
 
 MODEL_DIR     := model
@@ -11,7 +11,7 @@ MODEL_TIMEOUT := 300
 MODEL_CFLAGS  := -O2 -mcx16
 RUMUR         := rumur
 
-.PHONY: model model-fault
+.PHONY: model model-fault cordic-accuracy cordic-accuracy-fault drain-sweep
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
 # ============================================================================
@@ -60,3 +60,37 @@ model-fault: $(MODEL_BUILD)/bank_pipeline_one_forward.verifier
 	  echo "bank_pipeline_one_forward: PASS, counterexample found"; \
 	else \
 	  echo "bank_pipeline_one_forward: FAIL, no counterexample (exit status $$status)"; exit 1; fi
+
+# ============================================================================
+# CORDIC accuracy
+# ============================================================================
+
+# Position error of the bit-exact CORDIC against radius x cos and sin, every
+# angle at the largest radius and random radii, against 1/8 cell
+cordic-accuracy:
+	@mkdir -p $(MODEL_BUILD)
+	cd $(MODEL_DIR) && $(PYTHON) cordic_accuracy.py
+
+# With 18 iterations the residual angle alone moves a point at the largest
+# radius by about a quarter cell, so the check must fail
+cordic-accuracy-fault:
+	@mkdir -p $(MODEL_BUILD)
+	@status=0; (cd $(MODEL_DIR) && $(PYTHON) cordic_accuracy.py --iterations 18) \
+	  > $(MODEL_BUILD)/cordic_accuracy_fault.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^CORDIC ACCURACY FAIL max" $(MODEL_BUILD)/cordic_accuracy_fault.log; then \
+	  echo "cordic-accuracy-fault: 18 iterations fail, as they must"; \
+	else \
+	  cat $(MODEL_BUILD)/cordic_accuracy_fault.log; \
+	  echo "cordic-accuracy-fault: 18 iterations gave exit $$status without a FAIL line"; exit 1; \
+	fi
+
+# ============================================================================
+# Drain coverage sweep
+# ============================================================================
+
+SWEEP_PROCESSES := 4
+
+drain-sweep:
+	@mkdir -p $(MODEL_BUILD)
+	cd $(MODEL_DIR) && $(PYTHON) drain_sweep.py --processes $(SWEEP_PROCESSES) \
+	  | tee $(CURDIR)/$(MODEL_BUILD)/drain_sweep.log

@@ -16,11 +16,16 @@ POSITION_BITS = 24
 POSITION_FRACTION = 8
 STEP_FRACTION = 10
 CELL_FRACTION_BITS = 3
-RADIUS_PATH_BITS = 42
-STEP_PATH_BITS = 26
-ANGLE_PATH_BITS = 27
 RADIUS_SUM_BITS = 40
 CORDIC_ITERATIONS = 22
+
+# Unit vector s1.26 through the rotations, E = (x >>> 4, y >>> 4) s1.22 after
+VECTOR_BITS = 28
+VECTOR_FRACTION = 26
+UNIT_BITS = 24
+UNIT_SHIFT = 4
+UNIT_FRACTION = VECTOR_FRACTION - UNIT_SHIFT
+STEP_BITS = 12
 
 ANGLE_MODULUS = 1 << ANGLE_BITS
 POSITION_MODULUS = 1 << POSITION_BITS
@@ -29,20 +34,30 @@ QUARTER_TURN = 1 << (ANGLE_BITS - 2)
 ATAN_TABLE = tuple(round(math.atan(2.0 ** -i) / (2.0 * math.pi) * 2 ** 26)
                    for i in range(CORDIC_ITERATIONS))
 
-# The rounded product is 10188014. The design uses 10188013 (the truncated
-# value), so the model keeps that constant to stay equal to the RTL.
-KINV = 10188013
+# Residual bound before iteration i, T_(i-1), with T_0 before iteration 0
+RESIDUAL_BOUND = (ATAN_TABLE[0],) + ATAN_TABLE[:-1]
+
+# Gain over the 22 iterations, 26 fraction bits, rounded
+KU = 40752055
+
+# Largest abs(x) and abs(y) over every angle, found by an exhaustive run of
+# cordic_unit_array (make cordic-accuracy)
+VECTOR_LIMIT = (1 << VECTOR_FRACTION) + 8
 
 DRAIN_POINTS = 6
 OVERSPEED_LIMIT_SQUARED = 1820
 
 
-def kinv_from_formula():
-    """Return round(2^24 * prod 1/sqrt(1 + 2^-2i)) over the 22 iterations."""
+def ku_from_formula():
+    """Return round(2^26 * prod 1/sqrt(1 + 2^-2i)) over the 22 iterations."""
     gain = 1.0
     for i in range(CORDIC_ITERATIONS):
         gain /= math.sqrt(1.0 + 2.0 ** (-2 * i))
-    return round(gain * 2 ** 24)
+    return round(gain * 2 ** VECTOR_FRACTION)
+
+
+class RangeFault(ArithmeticError):
+    """A CORDIC value outside the bound that its width is derived from."""
 
 
 # ============================================================================
@@ -65,58 +80,64 @@ def _wrap_signed_array(values, bits):
     return ((values + half) & np.int64((1 << bits) - 1)) - half
 
 
+def _fits_signed(value, bits):
+    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
+
+
 # ============================================================================
 # CORDIC
 # ============================================================================
 
-def cordic_rotate(angle, radius, pixel_step):
-    """Rotate the radius, step and unit vectors by a 22-bit angle.
-
-    angle is the unsigned turn fraction, radius the 16.8 radius (24 bits) and
-    pixel_step the 0.10 step magnitude. Returns the raw outputs after the
-    quadrant swap as (x_radius, y_radius, x_step, y_step, x_unit, y_unit),
-    with 16, 22 and 22 fraction bits.
-    """
+def cordic_start(angle):
+    """Return (quadrant, z, x, y) before iteration 0 for a 22-bit angle."""
     angle = wrap_unsigned(angle, ANGLE_BITS)
     quadrant = ((angle + (1 << 19)) >> 20) % 4
-    z = wrap_signed(angle - quadrant * QUARTER_TURN, ANGLE_BITS) << 4
+    z = wrap_signed(angle, 20) * 16
+    x, y = ((KU, 0), (0, KU), (-KU, 0), (0, -KU))[quadrant]
+    return quadrant, z, x, y
 
-    xr = wrap_signed((radius * KINV) >> 16, RADIUS_PATH_BITS)
-    yr = 0
-    xs = wrap_signed((pixel_step * KINV) >> 12, STEP_PATH_BITS)
-    ys = 0
-    xe = wrap_signed(KINV >> 2, STEP_PATH_BITS)
-    ye = 0
 
+def cordic_unit(angle):
+    """Return the rotated unit vector E = (Ex, Ey), signed s1.22, of an angle.
+
+    Raises RangeFault when a residual leaves its bound abs(z) <= T_(i-1) or a
+    vector component exceeds VECTOR_LIMIT, the bounds that the widths of the
+    pipeline rest on.
+    """
+    _, z, x, y = cordic_start(angle)
     for i in range(CORDIC_ITERATIONS):
+        if abs(z) > RESIDUAL_BOUND[i]:
+            raise RangeFault(f"angle {angle}: residual {z} before iteration {i}")
         if z >= 0:
-            xr, yr = xr - (yr >> i), yr + (xr >> i)
-            xs, ys = xs - (ys >> i), ys + (xs >> i)
-            xe, ye = xe - (ye >> i), ye + (xe >> i)
-            z = z - ATAN_TABLE[i]
+            x, y, z = x - (y >> i), y + (x >> i), z - ATAN_TABLE[i]
         else:
-            xr, yr = xr + (yr >> i), yr - (xr >> i)
-            xs, ys = xs + (ys >> i), ys - (xs >> i)
-            xe, ye = xe + (ye >> i), ye - (xe >> i)
-            z = z + ATAN_TABLE[i]
-        xr = wrap_signed(xr, RADIUS_PATH_BITS)
-        yr = wrap_signed(yr, RADIUS_PATH_BITS)
-        xs = wrap_signed(xs, STEP_PATH_BITS)
-        ys = wrap_signed(ys, STEP_PATH_BITS)
-        xe = wrap_signed(xe, STEP_PATH_BITS)
-        ye = wrap_signed(ye, STEP_PATH_BITS)
-        z = wrap_signed(z, ANGLE_PATH_BITS)
+            x, y, z = x + (y >> i), y - (x >> i), z + ATAN_TABLE[i]
+        if abs(x) > VECTOR_LIMIT or abs(y) > VECTOR_LIMIT:
+            raise RangeFault(f"angle {angle}: vector ({x}, {y}) after iteration {i}")
+    return x >> UNIT_SHIFT, y >> UNIT_SHIFT
 
-    # Quadrant swap
-    if quadrant == 1:
-        xr, yr, xs, ys, xe, ye = -yr, xr, -ys, xs, -ye, xe
-    elif quadrant == 2:
-        xr, yr, xs, ys, xe, ye = -xr, -yr, -xs, -ys, -xe, -ye
-    elif quadrant == 3:
-        xr, yr, xs, ys, xe, ye = yr, -xr, ys, -xs, ye, -xe
-    return (wrap_signed(xr, RADIUS_PATH_BITS), wrap_signed(yr, RADIUS_PATH_BITS),
-            wrap_signed(xs, STEP_PATH_BITS), wrap_signed(ys, STEP_PATH_BITS),
-            wrap_signed(xe, STEP_PATH_BITS), wrap_signed(ye, STEP_PATH_BITS))
+
+def cordic_rotate(angle, radius, pixel_step):
+    """Return the unrounded products of one sample.
+
+    angle is the unsigned turn fraction, radius the 16.8 radius (24 bits) and
+    pixel_step the 0.10 step magnitude. Returns (radius x Ex, radius x Ey,
+    PIXEL_STEP x Ex, PIXEL_STEP x Ey, Ex, Ey) with 30, 32 and 22 fraction bits.
+    """
+    unit_x, unit_y = cordic_unit(angle)
+    return (radius * unit_x, radius * unit_y, pixel_step * unit_x, pixel_step * unit_y,
+            unit_x, unit_y)
+
+
+def _round_products(xr, yr, xs, ys, xe, ye, center_x, center_y):
+    half = 1 << (UNIT_FRACTION - 1)
+    pos_x = (center_x + ((xr + half) >> UNIT_FRACTION)) % POSITION_MODULUS
+    pos_y = (center_y + ((yr + half) >> UNIT_FRACTION)) % POSITION_MODULUS
+    step_x = (xs + half) >> UNIT_FRACTION
+    step_y = (ys + half) >> UNIT_FRACTION
+    unit_x = (xe + (1 << 11)) >> 12
+    unit_y = (ye + (1 << 11)) >> 12
+    return pos_x, pos_y, step_x, step_y, unit_x, unit_y
 
 
 def strip_geometry(angle, radius, pixel_step, center_x, center_y):
@@ -124,57 +145,44 @@ def strip_geometry(angle, radius, pixel_step, center_x, center_y):
 
     pos is unsigned 16.8 (24 bits); step and unit are signed s1.10.
     """
-    xr, yr, xs, ys, xe, ye = cordic_rotate(angle, radius, pixel_step)
-    pos_x = wrap_unsigned(center_x + ((xr + (1 << 7)) >> 8), POSITION_BITS)
-    pos_y = wrap_unsigned(center_y + ((yr + (1 << 7)) >> 8), POSITION_BITS)
-    step_x = (xs + (1 << 11)) >> 12
-    step_y = (ys + (1 << 11)) >> 12
-    unit_x = (xe + (1 << 11)) >> 12
-    unit_y = (ye + (1 << 11)) >> 12
-    return pos_x, pos_y, step_x, step_y, unit_x, unit_y
+    geometry = _round_products(*cordic_rotate(angle, radius, pixel_step), center_x, center_y)
+    for value in geometry[2:]:
+        if not _fits_signed(value, STEP_BITS):
+            raise RangeFault(f"angle {angle}: step or unit {value} beyond s1.10")
+    return geometry
+
+
+def cordic_unit_array(angles):
+    """Vector form of cordic_unit over an array of angles, with the same checks."""
+    angles = np.asarray(angles, dtype=np.int64) & np.int64(ANGLE_MODULUS - 1)
+    quadrant = ((angles + (1 << 19)) >> 20) & 3
+    z = _wrap_signed_array(angles, 20) * 16
+    axis = np.array([[KU, 0], [0, KU], [-KU, 0], [0, -KU]], dtype=np.int64)
+    x = axis[quadrant, 0]
+    y = axis[quadrant, 1]
+    for i in range(CORDIC_ITERATIONS):
+        if np.any(np.abs(z) > RESIDUAL_BOUND[i]):
+            raise RangeFault(f"residual beyond T_(i-1) before iteration {i}")
+        sign = np.where(z >= 0, 1, -1).astype(np.int64)
+        x, y = x - sign * (y >> i), y + sign * (x >> i)
+        z = z - sign * ATAN_TABLE[i]
+        if np.any(np.abs(x) > VECTOR_LIMIT) or np.any(np.abs(y) > VECTOR_LIMIT):
+            raise RangeFault(f"vector beyond {VECTOR_LIMIT} after iteration {i}")
+    return x >> UNIT_SHIFT, y >> UNIT_SHIFT
 
 
 def strip_geometry_array(angles, radii, pixel_step, center_x, center_y):
     """Vector form of strip_geometry over arrays of angles and radii."""
-    angles = np.asarray(angles, dtype=np.int64) & np.int64(ANGLE_MODULUS - 1)
+    angles = np.asarray(angles, dtype=np.int64)
     radii = np.broadcast_to(np.asarray(radii, dtype=np.int64), angles.shape)
-    quadrant = ((angles + (1 << 19)) >> 20) & 3
-    z = _wrap_signed_array(angles - quadrant * QUARTER_TURN, ANGLE_BITS) << 4
-
-    xr = _wrap_signed_array((radii * KINV) >> 16, RADIUS_PATH_BITS)
-    yr = np.zeros_like(xr)
-    xs = np.full_like(xr, wrap_signed((pixel_step * KINV) >> 12, STEP_PATH_BITS))
-    ys = np.zeros_like(xr)
-    xe = np.full_like(xr, wrap_signed(KINV >> 2, STEP_PATH_BITS))
-    ye = np.zeros_like(xr)
-
-    for i in range(CORDIC_ITERATIONS):
-        sign = np.where(z >= 0, 1, -1).astype(np.int64)
-        xr, yr = xr - sign * (yr >> i), yr + sign * (xr >> i)
-        xs, ys = xs - sign * (ys >> i), ys + sign * (xs >> i)
-        xe, ye = xe - sign * (ye >> i), ye + sign * (xe >> i)
-        z = z - sign * ATAN_TABLE[i]
-        xr = _wrap_signed_array(xr, RADIUS_PATH_BITS)
-        yr = _wrap_signed_array(yr, RADIUS_PATH_BITS)
-        xs = _wrap_signed_array(xs, STEP_PATH_BITS)
-        ys = _wrap_signed_array(ys, STEP_PATH_BITS)
-        xe = _wrap_signed_array(xe, STEP_PATH_BITS)
-        ye = _wrap_signed_array(ye, STEP_PATH_BITS)
-        z = _wrap_signed_array(z, ANGLE_PATH_BITS)
-
-    # Quadrant swap
-    outputs = []
-    for x, y, bits in ((xr, yr, RADIUS_PATH_BITS), (xs, ys, STEP_PATH_BITS),
-                       (xe, ye, STEP_PATH_BITS)):
-        x_out = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [x, -y, -x], y)
-        y_out = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [y, x, -y], -x)
-        outputs.append((_wrap_signed_array(x_out, bits), _wrap_signed_array(y_out, bits)))
-    (xr, yr), (xs, ys), (xe, ye) = outputs
-
-    pos_x = (center_x + ((xr + (1 << 7)) >> 8)) & np.int64(POSITION_MODULUS - 1)
-    pos_y = (center_y + ((yr + (1 << 7)) >> 8)) & np.int64(POSITION_MODULUS - 1)
-    return (pos_x, pos_y, (xs + (1 << 11)) >> 12, (ys + (1 << 11)) >> 12,
-            (xe + (1 << 11)) >> 12, (ye + (1 << 11)) >> 12)
+    unit_x, unit_y = cordic_unit_array(angles)
+    geometry = _round_products(radii * unit_x, radii * unit_y, pixel_step * unit_x,
+                               pixel_step * unit_y, unit_x, unit_y, center_x, center_y)
+    limit = 1 << (STEP_BITS - 1)
+    for value in geometry[2:]:
+        if np.any(value < -limit) or np.any(value >= limit):
+            raise RangeFault("step or unit beyond s1.10")
+    return geometry
 
 
 # ============================================================================
@@ -345,5 +353,5 @@ if __name__ == "__main__":
     print(f"{'i':>3}  {'T_i':>9}")
     for i, value in enumerate(ATAN_TABLE):
         print(f"{i:3d}  {value:9d}")
-    print(f"KINV used      {KINV}")
-    print(f"KINV formula   {kinv_from_formula()}")
+    print(f"KU used        {KU}")
+    print(f"KU formula     {ku_from_formula()}")
