@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # unit_benches.sh
-# Builds and runs the bank and correlator unit testbenches
+# Builds and runs the unit testbenches
 # ============================================================================
 
 set -euo pipefail
@@ -11,7 +11,7 @@ JOBS=${UNIT_JOBS:-4}
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 SRAM=$KIT/sg13g2_sram/verilog
 CELLS=$KIT/sg13g2_stdcell/verilog
-BENCHES=${*:-tda_bank_tb tda_correlator_tb}
+BENCHES=${*:-tda_bank_tb tda_correlator_tb tda_cordic_tb}
 
 # Sources
 read -r -a RTL <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
@@ -56,6 +56,30 @@ for bench in $BENCHES; do
     tail -n 20 "$log"
     echo "$bench: FAIL"
     status=1
+    continue
+  fi
+
+  # The CORDIC bench must fail on its trace with one expected bit inverted
+  if [[ $bench == tda_cordic_tb ]]; then
+    fault=$BUILD/$bench/fault_vectors.hex
+    python3 - tests/cases/cordic_vectors.hex "$fault" <<'FLIP'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+results = [n for n, line in enumerate(lines) if not line.startswith("//") and n > 2
+           and (int(line, 16) >> 107) & 1]
+target = results[len(results) // 2]
+lines[target] = f"{int(lines[target], 16) ^ (1 << 40):054x}"
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+FLIP
+    "$BUILD/$bench/$bench" +verilator+quiet +vectors="$fault" > "$BUILD/$bench/fault.log" 2>&1 || true
+    last=$(grep -v '^- ' "$BUILD/$bench/fault.log" | tail -n 1)
+    if [[ $last == "BENCH FAIL" ]] && grep -q "^ERROR cycle" "$BUILD/$bench/fault.log"; then
+      echo "$bench: fails on a trace with one inverted bit, as it must"
+    else
+      tail -n 20 "$BUILD/$bench/fault.log"
+      echo "$bench: FAIL, a trace with one inverted bit passed"
+      status=1
+    fi
   fi
 done
 exit $status
