@@ -874,8 +874,7 @@ def case_drain(seed):
     scenario.check_registers([STATUS])
 
     # Stationary strips with no drain lag, the trailing point of the sixth
-    # radial offset on a cell corner from above and from below. Strips 15
-    # cycles apart all take the first CORDIC engine.
+    # radial offset on a cell corner from above and from below, 15 cycles apart
     scenario.disable_and_flush()
     scenario.configure(base_settings(radius_cells=1000, readout_delay=24, drain_lag=0))
     for index in range(16):
@@ -952,9 +951,20 @@ GEOMETRY_SEGMENTS = (
     (12000, 32768, 32768,  500, 0x3EC, 0x3F0000, 2000),
 )
 
+# The largest radius across each quadrant edge, where the CORDIC's start axis
+# changes, turning each way
+LARGEST_RADIUS = 32767
+QUADRANT_EDGE_SEGMENTS = (
+    # drain lag, quadrant edge
+    (0x010, 0x080000),
+    (0x3F0, 0x180000),
+    (0x010, 0x280000),
+    (0x3F0, 0x380000),
+)
+
 
 def burst_strips(scenario, origin, groups, angle, step):
-    """Samples in threes, so that the third CORDIC engine places every other strip."""
+    """Samples in threes 5 and 3 cycles apart, the middle one without a strip."""
     rate = step / 8
     for group in range(groups):
         stamp = origin + 13 * group
@@ -1008,6 +1018,19 @@ def case_geometry(seed):
             scenario.advance(origin + 24 + 5 * count)
         else:
             burst_strips(scenario, origin, count // 2, angle, step)
+        scenario.settle()
+
+    # Largest radius, 30 strips on each side of a quadrant edge
+    for part, (drain_lag, edge) in enumerate(QUADRANT_EDGE_SEGMENTS):
+        scenario.disable_and_flush()
+        settings = base_settings(radius_cells=LARGEST_RADIUS, readout_delay=24, drain_lag=drain_lag)
+        settings[2] = (R0, (LARGEST_RADIUS << 8) | (0x31 * part + 0x40))
+        scenario.configure(settings)
+        direction = -1 if drain_lag & 0x200 else 1
+        step = direction * angle_for_advance(LARGEST_RADIUS, 0.15)
+        origin = scenario.now()
+        scenario.stream(origin, 60, edge - 30 * step, step, 24, 0x7081 + 16 * seed + part)
+        scenario.advance(origin + 24 + 5 * 60)
         scenario.settle()
 
     # Samples in threes on their own
