@@ -225,6 +225,44 @@ That is well inside the 32-cell period of the window's short axis, so live
 cells never alias. The output queue holds four cells because a drain block
 yields at most four cells once in five cycles.
 
+2.5 Front-End Widths
+~~~~~~~~~~~~~~~~~~~~
+
+The widths of the spiral unit, the drain point unit and the position queue
+follow from the formulas of the document "Tiang-TDA Interface", sections
+6.2, 13.2 and 13.4, and from the ranges of the values that they take. The
+CORDIC's outputs lie within abs(step) <= 2047 and abs(e) <= 1024 for every
+angle and PIXEL_STEP, because abs(E) <= 2^22 + 1, which the reference model
+checks. The widths are derived in the following table.
+
+=====================  ===============  ==================================================
+Quantity               Width            Derivation
+=====================  ===============  ==================================================
+PITCH x turns          32 bits          only r16 bits 31:8 reach the radius, so the sums
+                                        wrap at 2^32, PITCH x turns[15:8] to 24 bits
+Radius base            32 bits          (R0 << 8) + PITCH x turns + c, and with PITCH
+                                        added for a wrap sample, modulo 2^32
+PITCH x f              24 x 22 bits     enters above the base's 22 zero fraction bits in a
+                                        54-bit sum, of which bits 53:30 are the radius
+u_q10                  s14              -1024 to 3 x 2047 + 1024 = 7165
+u_q10 x e              24 bits          abs < 7165 x 1024 < 2^23, floored to 12 bits at
+                                        the product register
+D x step               21 bits          abs <= 512 x 2047 < 2^20, floored to 17 bits at
+                                        the product register
+Advance per axis       6 bits           an advance of 43/256 cell or more exceeds the
+                                        limit alone, because 43^2 = 1849 > 1820
+Squared advances       11 bits, sum 12  42^2 = 1764
+Queue time stamp       7 bits           an age passes READOUT_DELAY + 1 <= 64 before it
+                                        is discarded, and the stale entries ahead leave
+                                        one per cycle, so every age stays below 128
+Queue entry            114 bits         bin 11, position 2 x 24, step and e 4 x 12,
+                                        stamp 7
+=====================  ===============  ==================================================
+
+The spiral unit keeps every bit, because PITCH and f span their registers
+and the low bits of PITCH x f carry into bit 22. The queue gives the
+ingress its stamps as 8 bits with the top bit 0.
+
 3. Drain Scheme and Limits
 --------------------------
 

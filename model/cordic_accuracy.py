@@ -31,7 +31,8 @@ def position_error(angles, radii):
     A radius of 32,768 cells reaches half the grid, so the difference is
     taken modulo the grid.
     """
-    pos_x, pos_y, _, _, _, _ = geo.strip_geometry_array(angles, radii, 1024, CENTER, CENTER)
+    pos_x, pos_y, _, _, _, _ = geo.strip_geometry_array(angles, radii, geo.STEP_LIMIT, CENTER,
+                                                        CENTER)
     theta = 2.0 * math.pi * angles / geo.ANGLE_MODULUS
     radius = radii / 256.0
     return np.hypot(wrapped_difference(pos_x, radius * np.cos(theta)),
@@ -52,7 +53,8 @@ def main():
     geo.KU = options.gain
 
     # Every angle at the largest radius, which holds the quadrant edges and
-    # checks the residual and vector bounds of the model on every angle.
+    # checks the model's bounds on every angle, with the largest PIXEL_STEP
+    # for the range of the step.
     angles = np.arange(geo.ANGLE_MODULUS, dtype=np.int64)
     largest = np.full(angles.shape, LARGEST_RADIUS_CELLS << 8, dtype=np.int64)
     try:

@@ -27,6 +27,10 @@ UNIT_SHIFT = 4
 UNIT_FRACTION = VECTOR_FRACTION - UNIT_SHIFT
 STEP_BITS = 12
 
+# Ranges of the rounded outputs, which the trailing-point widths rest on
+STEP_LIMIT = (1 << (STEP_BITS - 1)) - 1
+UNIT_LIMIT = 1 << STEP_FRACTION
+
 ANGLE_MODULUS = 1 << ANGLE_BITS
 POSITION_MODULUS = 1 << POSITION_BITS
 QUARTER_TURN = 1 << (ANGLE_BITS - 2)
@@ -78,10 +82,6 @@ def wrap_unsigned(value, bits):
 def _wrap_signed_array(values, bits):
     half = np.int64(1 << (bits - 1))
     return ((values + half) & np.int64((1 << bits) - 1)) - half
-
-
-def _fits_signed(value, bits):
-    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
 
 
 # ============================================================================
@@ -146,9 +146,9 @@ def strip_geometry(angle, radius, pixel_step, center_x, center_y):
     pos is unsigned 16.8 (24 bits); step and unit are signed s1.10.
     """
     geometry = _round_products(*cordic_rotate(angle, radius, pixel_step), center_x, center_y)
-    for value in geometry[2:]:
-        if not _fits_signed(value, STEP_BITS):
-            raise RangeFault(f"angle {angle}: step or unit {value} beyond s1.10")
+    for value, limit in zip(geometry[2:], (STEP_LIMIT, STEP_LIMIT, UNIT_LIMIT, UNIT_LIMIT)):
+        if abs(value) > limit:
+            raise RangeFault(f"angle {angle}: step or unit {value} beyond {limit}")
     return geometry
 
 
@@ -178,10 +178,9 @@ def strip_geometry_array(angles, radii, pixel_step, center_x, center_y):
     unit_x, unit_y = cordic_unit_array(angles)
     geometry = _round_products(radii * unit_x, radii * unit_y, pixel_step * unit_x,
                                pixel_step * unit_y, unit_x, unit_y, center_x, center_y)
-    limit = 1 << (STEP_BITS - 1)
-    for value in geometry[2:]:
-        if np.any(value < -limit) or np.any(value >= limit):
-            raise RangeFault("step or unit beyond s1.10")
+    for value, limit in zip(geometry[2:], (STEP_LIMIT, STEP_LIMIT, UNIT_LIMIT, UNIT_LIMIT)):
+        if np.any(np.abs(value) > limit):
+            raise RangeFault(f"step or unit beyond {limit}")
     return geometry
 
 

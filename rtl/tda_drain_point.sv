@@ -35,18 +35,27 @@ module tda_drain_point (
   output logic        overspeed_event
 );
 
-  // Advance limit of 1/6 cell, squared, in (1/256 cell)^2
-  localparam logic [16:0] ADVANCE_LIMIT = 17'd1820;
+  // Advance limit of 1/6 cell, squared, in (1/256 cell)^2. An advance of
+  // 43/256 cell on one axis already exceeds it, because 43^2 = 1849.
+  localparam logic [11:0] ADVANCE_LIMIT = 12'd1820;
+  localparam logic [23:0] NEAR_LIMIT    = 24'd42;
 
   logic [2:0]         offset_index;
   logic signed [13:0] offset;
   logic [12:0]        step_twice;
   logic [12:0]        step_three;
 
-  logic signed [25:0] offset_product_x;
-  logic signed [25:0] offset_product_y;
-  logic signed [21:0] lag_product_x;
-  logic signed [21:0] lag_product_y;
+  // Only the bits above the floors are kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [23:0] offset_product_x;
+  logic signed [23:0] offset_product_y;
+  logic signed [20:0] lag_product_x;
+  logic signed [20:0] lag_product_y;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [11:0] offset_term_x;
+  logic signed [11:0] offset_term_y;
+  logic signed [16:0] lag_term_x;
+  logic signed [16:0] lag_term_y;
   logic [23:0]        product_pos_x;
   logic [23:0]        product_pos_y;
   logic               product_hit;
@@ -55,17 +64,18 @@ module tda_drain_point (
   logic               have_previous;
   logic [23:0]        previous_x;
   logic [23:0]        previous_y;
+  logic [23:0]        advance_x;
+  logic [23:0]        advance_y;
+  logic               near_x;
+  logic               near_y;
   logic               difference_valid;
-  logic [23:0]        difference_x;
-  logic [23:0]        difference_y;
-  logic               small_x;
-  logic               small_y;
-  logic [7:0]         magnitude_x;
-  logic [7:0]         magnitude_y;
+  logic               difference_far;
+  logic [5:0]         magnitude_x;
+  logic [5:0]         magnitude_y;
   logic               square_valid;
   logic               far;
-  logic [15:0]        square_x;
-  logic [15:0]        square_y;
+  logic [10:0]        square_x;
+  logic [10:0]        square_y;
 
   // ==========================================================================
   // Radial offset, one of six per strip in turn
@@ -102,25 +112,33 @@ module tda_drain_point (
   // Products
   // ==========================================================================
 
+  // The CORDIC gives abs(e) <= 1024 and abs(step) <= 2047, so abs(u e) stays
+  // below 2^23 and abs(D step) below 2^20. Each product is floored before it
+  // is added, so only its bits above the shift are registered.
+  assign offset_product_x = offset * $signed(candidate_unit_x);
+  assign offset_product_y = offset * $signed(candidate_unit_y);
+  assign lag_product_x    = $signed(drain_lag) * $signed(candidate_step_y);
+  assign lag_product_y    = $signed(drain_lag) * $signed(candidate_step_x);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_product_x <= 26'sd0;
-      offset_product_y <= 26'sd0;
-      lag_product_x    <= 22'sd0;
-      lag_product_y    <= 22'sd0;
-      product_pos_x    <= 24'd0;
-      product_pos_y    <= 24'd0;
-      product_hit      <= 1'b0;
-      product_stamp    <= 8'd0;
+      offset_term_x <= 12'sd0;
+      offset_term_y <= 12'sd0;
+      lag_term_x    <= 17'sd0;
+      lag_term_y    <= 17'sd0;
+      product_pos_x <= 24'd0;
+      product_pos_y <= 24'd0;
+      product_hit   <= 1'b0;
+      product_stamp <= 8'd0;
     end else begin
-      offset_product_x <= offset * $signed(candidate_unit_x);
-      offset_product_y <= offset * $signed(candidate_unit_y);
-      lag_product_x    <= $signed(drain_lag) * $signed(candidate_step_y);
-      lag_product_y    <= $signed(drain_lag) * $signed(candidate_step_x);
-      product_pos_x    <= candidate_pos_x;
-      product_pos_y    <= candidate_pos_y;
-      product_hit      <= candidate_hit;
-      product_stamp    <= candidate_stamp;
+      offset_term_x <= offset_product_x[23:12];
+      offset_term_y <= offset_product_y[23:12];
+      lag_term_x    <= lag_product_x[20:4];
+      lag_term_y    <= lag_product_y[20:4];
+      product_pos_x <= candidate_pos_x;
+      product_pos_y <= candidate_pos_y;
+      product_hit   <= candidate_hit;
+      product_stamp <= candidate_stamp;
     end
   end
 
@@ -129,8 +147,8 @@ module tda_drain_point (
   // ==========================================================================
 
   // Formed in the cycle of the strip decision and loaded with the strip
-  assign drain_x     = product_pos_x + 24'(offset_product_x >>> 12) + 24'(lag_product_x >>> 4);
-  assign drain_y     = product_pos_y + 24'(offset_product_y >>> 12) - 24'(lag_product_y >>> 4);
+  assign drain_x     = product_pos_x + 24'(offset_term_x) + 24'(lag_term_x);
+  assign drain_y     = product_pos_y + 24'(offset_term_y) - 24'(lag_term_y);
   assign drain_hit   = product_hit;
   assign drain_stamp = product_stamp;
 
@@ -138,14 +156,22 @@ module tda_drain_point (
   // Overspeed, advance between successive strips
   // ==========================================================================
 
+  // An axis within 42/256 cell keeps its magnitude for the square, and any
+  // larger advance is over the limit by itself.
+  assign advance_x   = strip_pos_x - previous_x;
+  assign advance_y   = strip_pos_y - previous_y;
+  assign near_x      = (advance_x <= NEAR_LIMIT) || (advance_x >= -NEAR_LIMIT);
+  assign near_y      = (advance_y <= NEAR_LIMIT) || (advance_y >= -NEAR_LIMIT);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       have_previous    <= 1'b0;
       previous_x       <= 24'd0;
       previous_y       <= 24'd0;
       difference_valid <= 1'b0;
-      difference_x     <= 24'd0;
-      difference_y     <= 24'd0;
+      difference_far   <= 1'b0;
+      magnitude_x      <= 6'd0;
+      magnitude_y      <= 6'd0;
     end else begin
       difference_valid <= strip_sent && have_previous && enable;
       if (!enable) begin
@@ -154,33 +180,26 @@ module tda_drain_point (
         have_previous <= 1'b1;
       end
       if (strip_sent) begin
-        previous_x   <= strip_pos_x;
-        previous_y   <= strip_pos_y;
-        difference_x <= strip_pos_x - previous_x;
-        difference_y <= strip_pos_y - previous_y;
+        previous_x     <= strip_pos_x;
+        previous_y     <= strip_pos_y;
+        difference_far <= !near_x || !near_y;
+        magnitude_x    <= advance_x[23] ? 6'(-advance_x[5:0]) : advance_x[5:0];
+        magnitude_y    <= advance_y[23] ? 6'(-advance_y[5:0]) : advance_y[5:0];
       end
     end
   end
-
-  // Below 256 in magnitude, so the low byte of the magnitude is exact
-  assign small_x = (difference_x[23:8] == 16'h0000)
-                || ((difference_x[23:8] == 16'hFFFF) && (difference_x[7:0] != 8'd0));
-  assign small_y = (difference_y[23:8] == 16'h0000)
-                || ((difference_y[23:8] == 16'hFFFF) && (difference_y[7:0] != 8'd0));
-  assign magnitude_x = difference_x[23] ? 8'(-difference_x[7:0]) : difference_x[7:0];
-  assign magnitude_y = difference_y[23] ? 8'(-difference_y[7:0]) : difference_y[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
       far          <= 1'b0;
-      square_x     <= 16'd0;
-      square_y     <= 16'd0;
+      square_x     <= 11'd0;
+      square_y     <= 11'd0;
     end else begin
       square_valid <= difference_valid;
-      far          <= !small_x || !small_y;
-      square_x     <= magnitude_x * magnitude_x;
-      square_y     <= magnitude_y * magnitude_y;
+      far          <= difference_far;
+      square_x     <= {5'd0, magnitude_x} * {5'd0, magnitude_x};
+      square_y     <= {5'd0, magnitude_y} * {5'd0, magnitude_y};
     end
   end
 

@@ -46,32 +46,38 @@ module tda_enc_queue (
 
   localparam int DEPTH  = 8;
   localparam int SEARCH = 4;
-  localparam int WIDTH  = 8 + 11 + 2 * 24 + 4 * 12;
+
+  // An entry is discarded once its age passes READOUT_DELAY + 1 <= 64, and
+  // the stale ones ahead of it leave one per cycle, so no age reaches 128.
+  // The stamps wrap at 7 bits, and the ports give them the ingress's 8.
+  localparam int STAMP_BITS = 7;
+  localparam int WIDTH      = STAMP_BITS + 11 + 2 * 24 + 4 * 12;
 
   // Cycles from the encoder port to the push, and from the candidate search to the first pixel
-  localparam logic [7:0] LATENCY   = 8'd13;
-  localparam logic [7:0] LOOKAHEAD = 8'd1;
+  localparam logic [STAMP_BITS-1:0] LATENCY   = 7'd13;
+  localparam logic [STAMP_BITS-1:0] LOOKAHEAD = 7'd1;
 
-  logic [7:0]        cycle_count;
-  logic [7:0]        push_stamp;
-  logic [WIDTH-1:0]  push_entry;
+  logic [STAMP_BITS-1:0] cycle_count;
+  logic [STAMP_BITS-1:0] push_stamp;
+  logic [WIDTH-1:0]      push_entry;
 
-  logic [DEPTH-1:0]  entry_valid;
-  logic [WIDTH-1:0]  entry [DEPTH];
+  logic [DEPTH-1:0]      entry_valid;
+  logic [WIDTH-1:0]      entry [DEPTH];
 
-  logic [8:0]        age_limit;
-  logic [7:0]        head_age;
-  logic              stale;
-  logic              remove;
-  logic [DEPTH-1:0]  kept_valid;
-  logic              push;
-  logic [DEPTH-1:0]  load;
+  logic [STAMP_BITS-1:0] age_limit;
+  logic [STAMP_BITS-1:0] head_age;
+  logic                  stale;
+  logic                  remove;
+  logic [DEPTH-1:0]      kept_valid;
+  logic                  push;
+  logic [DEPTH-1:0]      load;
 
-  logic [7:0]        search_age  [SEARCH];
-  logic [SEARCH-1:0] not_too_old;
-  logic [SEARCH-1:0] old_enough;
-  logic              match;
-  logic [WIDTH-12:0] match_entry;
+  logic [STAMP_BITS-1:0] search_age  [SEARCH];
+  logic [SEARCH-1:0]     not_too_old;
+  logic [SEARCH-1:0]     old_enough;
+  logic                  match;
+  logic [WIDTH-12:0]     match_entry;
+  logic [STAMP_BITS-1:0] candidate_time;
 
   // ==========================================================================
   // Time stamp
@@ -79,9 +85,9 @@ module tda_enc_queue (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_count <= 8'd0;
+      cycle_count <= '0;
     end else begin
-      cycle_count <= cycle_count + 8'd1;
+      cycle_count <= cycle_count + 7'd1;
     end
   end
 
@@ -94,9 +100,9 @@ module tda_enc_queue (
   // Removal and insertion
   // ==========================================================================
 
-  assign age_limit = {3'd0, readout_delay} + 9'd1;
-  assign head_age  = cycle_count - entry[0][7:0];
-  assign stale     = entry_valid[0] && ({1'b0, head_age} > age_limit);
+  assign age_limit = {1'b0, readout_delay} + 7'd1;
+  assign head_age  = cycle_count - entry[0][STAMP_BITS-1:0];
+  assign stale     = entry_valid[0] && (head_age > age_limit);
   assign remove    = pop || stale;
 
   assign kept_valid = remove ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
@@ -145,8 +151,8 @@ module tda_enc_queue (
   end
 
   assign head_valid = entry_valid[0];
-  assign {head_bin, head_pos_x, head_pos_y, head_step_x, head_step_y} = entry[0][WIDTH-1:32];
-  assign head_stamp = entry[0][7:0];
+  assign {head_bin, head_pos_x, head_pos_y, head_step_x, head_step_y} = entry[0][WIDTH-1:STAMP_BITS+24];
+  assign head_stamp = {1'b0, entry[0][STAMP_BITS-1:0]};
 
   // ==========================================================================
   // Candidate search
@@ -156,9 +162,9 @@ module tda_enc_queue (
   // the match is the first of the oldest four that is not too old by then.
   always_comb begin
     for (int index = 0; index < SEARCH; index++) begin
-      search_age[index]  = cycle_count + LOOKAHEAD - entry[index][7:0];
-      not_too_old[index] = entry_valid[index] && ({1'b0, search_age[index]} <= age_limit);
-      old_enough[index]  = ({1'b0, search_age[index]} + 9'd1 >= {3'd0, readout_delay});
+      search_age[index]  = cycle_count + LOOKAHEAD - entry[index][STAMP_BITS-1:0];
+      not_too_old[index] = entry_valid[index] && (search_age[index] <= age_limit);
+      old_enough[index]  = ({1'b0, search_age[index]} + 8'd1 >= {2'd0, readout_delay});
     end
   end
 
@@ -189,11 +195,13 @@ module tda_enc_queue (
       candidate_step_y <= 12'd0;
       candidate_unit_x <= 12'd0;
       candidate_unit_y <= 12'd0;
-      candidate_stamp  <= 8'd0;
+      candidate_time   <= '0;
     end else begin
       {candidate_pos_x, candidate_pos_y, candidate_step_x, candidate_step_y,
-       candidate_unit_x, candidate_unit_y, candidate_stamp} <= match_entry;
+       candidate_unit_x, candidate_unit_y, candidate_time} <= match_entry;
     end
   end
+
+  assign candidate_stamp = {1'b0, candidate_time};
 
 endmodule
