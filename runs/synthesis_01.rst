@@ -98,3 +98,62 @@ the period.
 The flow's mapping was kept. The size check of the top stays open at 73,145
 logic cells. Meeting the ceiling of 51,000 needs a smaller CORDIC datapath
 at the same sample rate, which was not attempted before the RTL freeze.
+
+5. Position Path
+================
+
+The three-engine CORDIC held 45,479 of the cells of the CORDIC alone and set
+every failing setup endpoint of top run 6. Its engines carried radius, step
+and unit vector on separate paths with variable shifters, so each cycle
+chained two additions behind a shift of up to 21 places. The position path
+was changed after the RTL freeze to rotate a unit vector alone, two
+micro-rotations per stage with fixed shifts, and to form position and step
+as radix-8 Booth products of the rotated vector (specification, section
+2.1). The first four rotations start from an axis and are one of 32
+constants, so the vector's first adders are those of rotation 4. The drain
+point and the position queue were narrowed to the widths that their formulas
+and value ranges need (specification, section 2.5), and the spiral unit
+kept every bit.
+
+The units were synthesized alone, from the frozen RTL (commit 698a214) and
+from the changed RTL, with the settings of the flow's synthesis stage
+(``scripts/unit_cells.tcl``), and the top with the flow's synthesis stage
+(``make top-synth``, the frozen tree exported from commit 698a214 into the
+build folder). The counts are given in the following table. Logic cells
+leave out buffers and ties, as the size check does.
+
+=============================  ===========  ===========  ===========  ===========
+Unit                           All cells,   All cells,   Logic cells  Logic cells
+                               before       after        before       after
+=============================  ===========  ===========  ===========  ===========
+CORDIC                         45,479       28,980       34,973       22,717
+Spiral unit                    8,990        8,990        8,560        8,560
+Drain point unit               8,083        7,688        7,702        7,426
+Position queue                 9,136        7,977        8,355        7,295
+Top's own logic (flattened)    150,733      125,575      73,183       60,721
+=============================  ===========  ===========  ===========  ===========
+
+The flattened top ends at these lines of its report::
+
+   before    150733 2.33E+06 cells
+   after     125575 1.94E+06 cells
+
+The CORDIC holds 1,232 flip-flops against 782, because every stage takes a
+sample in every cycle. An unplaced timing check of the CORDIC alone
+(OpenSTA on the unit's netlist, slow library, no wires, ideal clock of
+8.51 ns with 0.25 ns uncertainty) gave these worst paths::
+
+   before    _89210_/D (sg13g2_dfrbpq_1)    8.06    7.03    1.03 (MET)
+   after     _54656_/D (sg13g2_dfrbpq_1)    8.07    5.23    2.84 (MET)
+
+In a run that names the flip-flops after their registers, the worst path
+after the change runs from the register of the four directions through the
+32-entry table and the two additions of rotations 4 and 5, and the paths
+through the Booth products end by 5.0 ns.
+
+Not checked here: placement, routing and the timing of the placed top with
+scan flops, the size check itself (which needs the partition's views), and
+the mutants of the top's bench. ABC's restructuring moves the count of a
+unit by a few hundred cells between runs whose RTL differs only elsewhere,
+so the drain point and queue figures carry that uncertainty. The top's own
+logic stays above the size ceiling of 51,000 by about 9,700 cells.
