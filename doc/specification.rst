@@ -109,11 +109,13 @@ the residual with the opposite sign. Edges 2 and 3 therefore register only
 these bits and the angle residual, and the first adders of the vector are
 those of micro-rotation 4. Each later stage has two chained additions per
 axis, with a shift that is fixed by the stage. The Booth digits of E select
-multiples of the radius and of PIXEL_STEP, and the triples of both are
-formed beforehand, the radius's at edge 12. The widths of
-the position path follow from the accuracy that the splitter needs, 1/8 cell
-at the largest radius of 32,768 cells, which is a relative error of 3.8e-6.
-They are derived in the following table.
+multiples of the radius and of PIXEL_STEP. The triple of the radius is
+registered at edge 12, and that of PIXEL_STEP is formed from its
+configuration register.
+
+The widths of the position path follow from the accuracy that the splitter
+needs, 1/8 cell at the largest radius of 32,768 cells, which is a relative
+error of 3.8e-6. They are derived in the following table.
 
 ==========================  ===============  ===================================================
 Quantity                    Width            Derivation

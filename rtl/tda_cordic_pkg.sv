@@ -11,7 +11,7 @@ package tda_cordic_pkg;
   // Rounded unit vector E, signed, 1 integer and 22 fraction bits
   localparam int UNIT_BITS   = 24;
 
-  // Stages of two rotations after rotations 0 and 1
+  // Stages of rotations 2 to 21, two per stage
   localparam int STAGES      = 10;
 
   // Gain over the 22 rotations, 26 fraction bits, rounded
