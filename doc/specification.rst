@@ -30,7 +30,7 @@ Unit                   Level     Function
 =====================  ========  ===========================================================
 Encoder front end      top       captures samples, counts turns
 Spiral unit            top       radius = R0 + PITCH x (turns + fraction) + c
-CORDIC                 top       22 micro-rotations on three engines in turn, three data paths
+CORDIC                 top       unit vector in 11 pipelined stages, products for position and step
 Position queue         top       8 entries with age, matched to strips by READOUT_DELAY
 Strip checks           top       channel agreement, strip length and spacing, abort
 Broadcast register     top       position, step and trailing point per strip
@@ -77,15 +77,74 @@ because the continuous spiral radius adds a multiply-add in front of the
 rotations (DR-21). The margin of one cycle is used up at the smallest
 READOUT_DELAY of 16.
 
-The rotations run on three identical engines used in turn, two rotations per
-cycle, with the first three and the last rotation shared. A pipelined CORDIC
-with one stage per rotation pair held about 37,000 cells, more than the
-top's planned size, while samples arrive only once per strip. An engine is
-busy for 10 cycles, so samples five cycles apart and one extra sample one to
-four cycles after a regular one are computed. A sample that finds every
-engine busy is not computed. It still enters the queue at the regular time
-as a skipped entry, which ages, fills the queue and goes stale like any
-other entry but never matches a strip.
+The radius vector, the radial step and the unit vector of a sample all point
+along one direction, so the CORDIC rotates a unit vector alone and forms the
+position and the step as products of it. Its 22 micro-rotations run in 11
+pipelined stages of two, each with fixed shifts, and two more stages
+multiply the vector by the radius and by PIXEL_STEP. Every stage takes a
+sample in every cycle, so an early, late or extra sample is computed like a
+regular one, and the queue's age match decides which strip takes it. A reset
+clears every stage's valid bit, so a sample in flight is lost and leaves no
+entry.
+
+The stage schedule, counted in edges after the sample's cycle on ``enc_``, is
+given in the following table.
+
+=====  ===================================================================
+Edge   Stage
+=====  ===================================================================
+1      encoder input register, angle and turn fraction
+2      spiral radius, quadrant, micro-rotations 0 and 1 of the angle
+3      micro-rotations 2 and 3 of the angle
+4-12   micro-rotations 4 to 21, two per stage
+13     radix-8 Booth products of radius x E and PIXEL_STEP x E in
+       carry-save form, rounding carry of the low halves, unit output e
+14     sums and center, entry into the position queue
+=====  ===================================================================
+
+The vector starts on an axis, so after micro-rotations 0 to 3 it is one of
+32 constants, selected by the quadrant and the directions of rotations 0, 2
+and 3. Rotation 1 always turns against rotation 0, because rotation 0 leaves
+the residual with the opposite sign. Edges 2 and 3 therefore register only
+these bits and the angle residual, and the first adders of the vector are
+those of micro-rotation 4. Each later stage has two chained additions per
+axis, with a shift that is fixed by the stage. The Booth digits of E select
+multiples of the radius and of PIXEL_STEP. The triple of the radius is
+registered at edge 12, and that of PIXEL_STEP is formed from its
+configuration register.
+
+The widths of the position path follow from the accuracy that the splitter
+needs, 1/8 cell at the largest radius of 32,768 cells, which is a relative
+error of 3.8e-6. They are derived in the following table.
+
+==========================  ===============  ===================================================
+Quantity                    Width            Derivation
+==========================  ===============  ===================================================
+Angle residual z            24 to 6 bits     abs(z) <= T_(i-1) before rotation i, so the
+                                             register before rotation i holds
+                                             ceil(log2(T_(i-1) + 1)) + 1 bits, 24 before
+                                             rotation 2 and 6 before rotation 20. The residual
+                                             after rotation 21 and the rounding of the table
+                                             leave at most 16 x 2^-26 turn, or 0.049 cell
+Unit vector x, y            s1.26, 28 bits   abs(x), abs(y) <= 2^26 + 8. Each rotation floors
+                                             two shifted values, below 2^-26 each, so 22
+                                             rotations at a gain of 1.65 leave less than
+                                             5.4e-7, or 0.018 cell at 32,768 cells
+Rounded unit vector E       s1.22, 24 bits   flooring costs at most 2^-22, or 0.008 cell
+Radius x E                  46 bits          8 Booth rows of 27 bits, 30 fraction bits, kept
+                                             modulo 2^46 because the position wraps at 2^24
+PIXEL_STEP x E              34 bits          8 Booth rows of 14 bits, abs < 2^33, step s1.10
+                                             rounded from 32 fraction bits
+Unit output e               s1.10, 12 bits   rounded from E
+==========================  ===============  ===================================================
+
+The error of the position against the exact product of radius, cosine and
+sine is at most 0.039 cell at a radius of 32,768 cells over every one of the
+2^22 angles, and at most 0.034 cell over 200,000 random angles and radii up
+to that radius (``make cordic-accuracy``). The angle error dominates it. The
+three-engine CORDIC that this replaces carried radius, step and unit vector
+through the rotations on separate paths, which tripled the adders and needed
+variable shifts (synthesis record, section 5).
 
 The angle is 22 bits wide so that one angle step, 2 pi / 2^22 = 1.5e-6 rad,
 moves a point at the largest radius of 32,768 cells by 0.049 cell, below 1/20
@@ -167,6 +226,44 @@ their region is at most 5 x 10 cells and no axis spans more than 11.2 cells.
 That is well inside the 32-cell period of the window's short axis, so live
 cells never alias. The output queue holds four cells because a drain block
 yields at most four cells once in five cycles.
+
+2.5 Front-End Widths
+~~~~~~~~~~~~~~~~~~~~
+
+The widths of the spiral unit, the drain point unit and the position queue
+follow from the formulas of the document "Tiang-TDA Interface", sections
+6.2, 13.2 and 13.4, and from the ranges of the values that they take. The
+CORDIC's outputs lie within abs(step) <= 2047 and abs(e) <= 1024 for every
+angle and PIXEL_STEP, because abs(E) <= 2^22 + 1, which the reference model
+checks. The widths are derived in the following table.
+
+=====================  ===============  ==================================================
+Quantity               Width            Derivation
+=====================  ===============  ==================================================
+PITCH x turns          32 bits          only r16 bits 31:8 reach the radius, so the sums
+                                        wrap at 2^32, PITCH x turns[15:8] to 24 bits
+Radius base            32 bits          (R0 << 8) + PITCH x turns + c, and with PITCH
+                                        added for a wrap sample, modulo 2^32
+PITCH x f              24 x 22 bits     enters above the base's 22 zero fraction bits in a
+                                        54-bit sum, of which bits 53:30 are the radius
+u_q10                  s14              -1024 to 3 x 2047 + 1024 = 7165
+u_q10 x e              24 bits          abs < 7165 x 1024 < 2^23, floored to 12 bits at
+                                        the product register
+D x step               21 bits          abs <= 512 x 2047 < 2^20, floored to 17 bits at
+                                        the product register
+Advance per axis       6 bits           an advance of 43/256 cell or more exceeds the
+                                        limit alone, because 43^2 = 1849 > 1820
+Squared advances       11 bits, sum 12  42^2 = 1764
+Queue time stamp       7 bits           an age passes READOUT_DELAY + 1 <= 64 before it
+                                        is discarded, and the stale entries ahead leave
+                                        one per cycle, so every age stays below 128
+Queue entry            114 bits         bin 11, position 2 x 24, step and e 4 x 12,
+                                        stamp 7
+=====================  ===============  ==================================================
+
+The spiral unit keeps every bit, because PITCH and f span their registers
+and the low bits of PITCH x f carry into bit 22. The queue gives the
+ingress its stamps as 8 bits with the top bit 0.
 
 3. Drain Scheme and Limits
 --------------------------
