@@ -297,8 +297,8 @@ strip's first pixel on ``pix_``.
 A sample whose angle differs from the previous sample's by more than half a
 turn (2^21), in either direction, is a wrap. The turn count (16 bits,
 wrapping) counts wraps since ``rst_n``, and the wrap sample already uses the
-new count. The previous angle is 0 after ``rst_n``, so the first sample is
-never a wrap. Every sample counts for the wraps, including samples that are
+new count. The first sample after ``rst_n`` is never a wrap, whatever its
+angle, and it only sets the previous angle. Every sample counts for the wraps, including samples that are
 later dropped at a full queue. The scan turns in the sense given by the sign
 of DRAIN_LAG: the angle increases when DRAIN_LAG is 0 or positive and
 decreases when it is negative.

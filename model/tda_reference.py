@@ -230,6 +230,7 @@ class TdaModel:
         self.turns = 0
         self.turns_saturating = 0
         self.previous_angle = 0
+        self.angle_seen = False
         self.c = 0
         self.rate = 0
         self.measured = 0
@@ -401,13 +402,14 @@ class TdaModel:
                                  self.previous_angle, self.descending())
 
     def capture(self, time, angle):
-        if geo.turn_wrapped(self.previous_angle, angle):
+        if self.angle_seen and geo.turn_wrapped(self.previous_angle, angle):
             self.turns = (self.turns + 1) & 0xFFFF
             self.turns_saturating = min(self.turns_saturating + 1, 0xFFFF)
             self.scan_turns += 1
             if self.window_end is None:
                 self.window_end = time + PEAK_WINDOW
         self.previous_angle = angle
+        self.angle_seen = True
         radius = self.current_radius()
         self.sample_radius = radius
         geometry = geo.strip_geometry(angle, radius, self.config[PIXEL_STEP],

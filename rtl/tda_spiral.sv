@@ -33,6 +33,7 @@ module tda_spiral (
   logic               capture_valid;
   logic [21:0]        capture_fraction;
   logic [21:0]        previous_angle;
+  logic               angle_seen;
   logic signed [22:0] angle_change;
   logic               wrap;
   logic [15:0]        turns;
@@ -63,17 +64,20 @@ module tda_spiral (
   end
 
   // ==========================================================================
-  // Turn count, a wrap is a step of more than half a turn
+  // Turn count, a wrap is a step of more than half a turn from the previous
+  // sample; the first sample after reset has none
   // ==========================================================================
 
   assign angle_change = $signed({1'b0, capture_angle}) - $signed({1'b0, previous_angle});
-  assign wrap         = capture_valid && ((angle_change > HALF_TURN) || (angle_change < -HALF_TURN));
+  assign wrap         = capture_valid && angle_seen && ((angle_change > HALF_TURN) || (angle_change < -HALF_TURN));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_angle <= 22'd0;
+      angle_seen     <= 1'b0;
     end else if (capture_valid) begin
       previous_angle <= capture_angle;
+      angle_seen     <= 1'b1;
     end
   end
 

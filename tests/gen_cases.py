@@ -539,9 +539,11 @@ def reset_edges(scenario):
 
     The top leaves reset on the second clk edge after rst_n rises, so a
     sample one cycle after the release is lost and one two cycles after it
-    is the first captured. The first would count two wraps, and the second
-    turns the later sample at 0x280000 from a wrap against the reset angle 0
-    into a plain step, so PEAK reads 0 turns only when both edges are right.
+    is the first captured. The first would count two wraps. The second lies
+    more than half a turn from the reset angle 0 but is never a wrap, and it
+    turns the later sample at 0x280000 from a wrap against 0 into a plain
+    step, so PEAK reads 0 turns only when both edges and the first-sample
+    rule are right.
     """
     step = angle_for_advance(1000, 0.15)
     scenario.configure(base_settings(radius_cells=1000, readout_delay=24, drain_lag=20,
@@ -574,7 +576,7 @@ def reset_edges(scenario):
     # start in the first cycle after it
     first = release + 2
     scenario.encoder(first - 1, 0x3C0000)
-    scenario.encoder(first, 0x180000)
+    scenario.encoder(first, 0x300000)
     scenario.strip(first, scenario.random_levels())
     scenario.advance(first + 8)
     scenario.wait_ready()
