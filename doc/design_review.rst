@@ -256,8 +256,8 @@ below.
 
 The reset tests of bench run ``test=resets`` found the cases below, in which
 the specification and the RTL differ. The RTL and the reference model agree
-in each, and the bench checks what they do. The specification is not changed
-on this branch, so every row stays open until its text is corrected.
+in each, and the bench checks what they do. The text of the specification
+was corrected for DR-22, DR-23 and DR-25, and the RTL for DR-24.
 
 .. list-table::
    :header-rows: 1
@@ -275,31 +275,162 @@ on this branch, so every row stays open until its text is corrected.
        random start state reads 0, and the run after the scan prelude reads
        30. Section 9.2 gives only the last copied values.
      - low
-     - None in the RTL. Section 9.2 is to name both outcomes.
+     - None in the RTL. Section 9.2 names both outcomes.
      - Bench run ``test=resets``, which accepts both
    * - DR-23
      - An encoder sample in the first cycle after the top leaves reset is not
        counted in STALE, because the strip input is closed, as section 6.2
        states. Section 9.3 says that it is counted.
      - low
-     - None in the RTL. Section 9.3 is to follow section 6.2.
+     - None in the RTL. Section 9.3 now follows section 6.2.
      - Bench run ``test=resets`` (STALE after the zero sweep)
    * - DR-24
      - A first sample at 0x300000 after ``rst_n`` lies more than half a turn
        from the reset angle 0 and counts a turn, so PEAK[31:16] reads 1.
        Section 6.1 says that the first sample is never a wrap.
      - low
-     - None in the RTL. Section 6.1 is to say that a first sample above
-       2^21 is a wrap.
-     - A trial of ``test=resets`` with that first sample. The committed run
-       uses 0x180000, which is no wrap, and checks that it sets the previous
-       angle.
+     - The first sample after ``rst_n`` is never a wrap, in the RTL, the
+       reference model and section 6.1 (also finding DR-27).
+     - Bench run ``test=resets``, whose first sample is 0x300000 and whose
+       PEAK read expects 0 turns
    * - DR-25
      - ``apb_pready`` rises on the third ``pclk`` edge after ``presetn``
        rises, one edge after the domain leaves reset (section 9.1), although
        section 8.1 has it 1 whenever the domain is out of reset.
      - low
-     - None in the RTL. Section 8.1 is to say that ``apb_pready`` rises on
-       the first edge after the domain leaves reset.
+     - None in the RTL. Section 8.1 says that ``apb_pready`` rises on the
+       first edge after the domain leaves reset.
      - Every bench run, which leaves the cycle between the second and third
        edges unjudged
+
+6. Findings of the Position Path Review
+=======================================
+
+The redesigned position path (the document "Tiang-TDA Specification",
+section 2.1, and the document "Tiang-TDA Interface", sections 6 and 13.1 to
+13.4) was reviewed against the requirements alone, before its RTL, by
+working the cases below bit-exactly in small scripts: widths at the largest
+radius and at every quadrant edge over all 2^22 angles, the queue with
+samples early, late, extra and missing at READOUT_DELAY 16 and 40, and a
+reset in mid-computation. The slot schedule held in every case, and the
+1/8-cell accuracy holds at the largest radius of the 16.8 format (0.078
+cell). The faults found are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - Section 13.2 adds c to a sum with 16 fraction bits, while CORRECTION
+       is given as 16.8, so c = 1.0 cell read as 0x000100 would move the
+       radius by 1/256 cell.
+     - low
+     - None in the RTL, where c has 16 fraction bits (section 13.8).
+       Section 13.2 now gives c's format and that CORRECTION shows c >>> 8.
+     - Bench run ``test=tracker`` (positions after nonzero corrections)
+   * - DR-27
+     - A first sample above 2^21 after ``rst_n`` (0x200001, 0x300000) is
+       more than half a turn from the reset angle 0 and counted a wrap, so
+       half of all start angles put the scan one PITCH out.
+     - high
+     - The first sample after ``rst_n`` only sets the previous angle (RTL,
+       reference model, section 6.1).
+     - Bench run ``test=resets`` (first sample 0x300000, PEAK reads 0 turns)
+   * - DR-28
+     - Section 9.3 counted the sample of the first cycle after ``rst_n`` in
+       STALE, while section 6.2 queues nothing while the strip input is
+       closed.
+     - medium
+     - Section 9.3 follows section 6.2, as the RTL does (DR-23).
+     - Bench run ``test=resets`` (STALE after the zero sweep)
+   * - DR-29
+     - Section 13.4 gave the drain lag as D x S / 1024 cells. With D in
+       quarter pixels the lag is D x S / 4096, so the reset values D = 16
+       and S = 1024 (4 cells) read as 16.
+     - medium
+     - Text corrected to D x S / 4096.
+     - Drain coverage sweep (``make drain-sweep``), which sets the lag in
+       cells
+   * - DR-30
+     - The accuracy figure of 0.034 cell was a random-sample figure. Over
+       every angle the error at 32,768 cells is 0.039 cell (a = 0x1E89E4),
+       and 0.078 cell at the largest 16.8 radius.
+     - low
+     - Section 2.1 gives 0.039 cell over every angle, and
+       ``make cordic-accuracy`` sweeps every angle.
+     - ``make cordic-accuracy`` and its fault target
+   * - DR-31
+     - The reason given for abs(z) <= T_(i-1), T_(i-1) <= 2 T_i, fails for
+       three i, and the residual widths were given as 27 bits and as 25 to
+       4 bits. A 4-bit residual before rotation 21 turns it the wrong way
+       for 900,052 angles.
+     - low
+     - The bound is checked by the reference model on every call over all
+       angles, and section 2.1 gives the registered widths of 24 to 6 bits
+       that the RTL uses.
+     - Model assertions in ``make cordic-accuracy``, CORDIC unit bench
+   * - DR-32
+     - The unrounded KU was given as 40,752,054.9 (it is 40,752,054.6), the
+       vector bound as 1.0000001 (67,108,872 = 1.00000012 is reached), and
+       E as rounded, although it is floored.
+     - low
+     - Figures and wording corrected in sections 2.1 and 13.3.
+     - Model assertions, CORDIC unit bench
+   * - DR-33
+     - Section 2.1 gave the radius as the reason for 14 cycles to the queue,
+       while its own schedule computes the radius at edge 2 and uses it at
+       edge 13.
+     - low
+     - None. The 14 cycles are the 11 rotation stages and the two product
+       stages after the input register.
+     - Review of the stage table against the RTL's registers
+   * - DR-34
+     - The first age at which an entry can match was given once as 14 (the
+       stage table) and once as 15 (removals before the push). At
+       READOUT_DELAY 15 with strips one cycle early the two readings give
+       different strips.
+     - low
+     - Section 6.2 states that an entry arrives at age 14 and can first
+       match at 15.
+     - Bench run ``test=encoder``
+   * - DR-35
+     - "Samples at least five cycles apart do not overflow the queue" fails
+       above READOUT_DELAY 53, which the 6-bit register allows (OVERFLOW 6
+       over 60 strips at 55).
+     - low
+     - Section 6.2 limits the statement to READOUT_DELAY 53 and gives the
+       count of entries.
+     - None; READOUT_DELAY above 40 lies outside the sensor's range
+   * - DR-36
+     - The turn count wraps at 16 bits while PEAK[31:16], also turns since
+       ``rst_n``, saturates, and the sections did not say which one the
+       tracker's condition reads.
+     - low
+     - Section 6.1 names both counts and what reads each.
+     - None at 65,536 turns, which no bench run reaches
+   * - DR-37
+     - Whether STALE, OVERFLOW and NO_POSITION wrap, and which READOUT_DELAY
+       applies to entries already queued when it is rewritten, were not in
+       the reviewed sections.
+     - low
+     - None. Section 5.4 makes every counter saturate at 0xFFFF, and the
+       lookup and the age discards read the READOUT_DELAY in force in their
+       own cycle, as the reference model does.
+     - Bench run ``test=encoder`` for the counters; no run rewrites
+       READOUT_DELAY with entries queued
+   * - DR-38
+     - After ``rst_n`` alone in mid-scan the turn count restarts at 0 with
+       R0 kept, so every later position is PITCH x turns short, and no
+       software action was stated. A copy landing just before the zero
+       sweep ends can leave a sample computed with the reset values.
+     - low
+     - None. Both cases are left open as weaknesses: the specification
+       states no software action after ``rst_n`` alone, and no rule keeps a
+       sample captured before the copy lands out of the queue.
+     - None
+

@@ -296,10 +296,12 @@ strip's first pixel on ``pix_``.
 
 A sample whose angle differs from the previous sample's by more than half a
 turn (2^21), in either direction, is a wrap. The turn count (16 bits,
-wrapping) counts wraps since ``rst_n``, and the wrap sample already uses the
-new count. The first sample after ``rst_n`` is never a wrap, whatever its
-angle, and it only sets the previous angle. Every sample counts for the wraps, including samples that are
-later dropped at a full queue. The scan turns in the sense given by the sign
+wrapping) counts wraps since ``rst_n`` for the spiral radius, and the wrap
+sample already uses the new count. PEAK[31:16] and the tracker's condition of
+two turns since ``rst_n`` (section 13.8) read a second count of the same
+wraps, which saturates at 0xFFFF. The first sample after ``rst_n`` is never a wrap,
+whatever its angle, and only sets the previous angle. Every sample counts
+for the wraps, including samples that are later dropped at a full queue. The scan turns in the sense given by the sign
 of DRAIN_LAG: the angle increases when DRAIN_LAG is 0 or positive and
 decreases when it is negative.
 
@@ -319,7 +321,9 @@ At a start that passes the agreement and spacing checks, the queue gives the
 strip its oldest entry whose age lies within READOUT_DELAY - 1 to
 READOUT_DELAY + 1, and removes it. If no entry matches, the strip is dropped
 and NO_POSITION counts one. An entry whose age exceeds READOUT_DELAY + 1 is
-discarded in that cycle and STALE counts one. A sample that leaves the
+discarded in that cycle and STALE counts one. An entry arrives at age 14,
+after the removals of its cycle, so it can first be matched at age 15. A
+sample that leaves the
 CORDIC while the queue holds 8 entries after the removals of that cycle is
 dropped and OVERFLOW counts one. Removals (age discards and the strip's own
 lookup) are applied before an arriving entry is pushed.
@@ -330,7 +334,9 @@ that the counter does not fill during idle time.
 
 An extra or a missing sample therefore costs at most one strip and never
 shifts later strips. Samples at least five cycles apart do not overflow the
-queue. READOUT_DELAY values outside 16 to 40 are used as written.
+queue while READOUT_DELAY is 53 or less, since a queue of 8 entries holds
+floor((READOUT_DELAY + 1 - 15) / 5) + 1 of them. READOUT_DELAY values
+outside 16 to 40 are used as written.
 
 7. Finished Cells
 -----------------
@@ -372,8 +378,9 @@ end-of-scan sweep at most one per cycle, so the queue cannot overflow.
 8.1 APB Behaviour
 ~~~~~~~~~~~~~~~~~
 
-The slave has zero wait states. ``apb_pready`` is 1 whenever the ``pclk``
-domain is out of reset. While ``presetn`` or its synchronized release is active,
+The slave has zero wait states. ``apb_pready`` rises on the first ``pclk``
+edge after the domain leaves reset (the third edge after ``presetn`` rises)
+and stays 1 until the next reset. While ``presetn`` or its synchronized release is active,
 ``apb_pready`` and ``apb_pslverr`` are 0 and no transfer is accepted.
 ``apb_pslverr`` is 1 in the access phase of a transfer to an unmapped offset
 or of a write to a read-only register, and such a write is ignored. Reads of
@@ -511,7 +518,8 @@ Item                    rst_n alone                           presetn alone
 ======================  ====================================  ====================================
 APB registers           kept, writes accepted                 defaults, then copied to clk
 APB transfers           completed normally                    none, pready 0
-Status reads            the last copied values                0 until the first copy lands
+Status reads            the last copied values, or 0 when a   0 until the first copy lands
+                        copy in flight lands the reset word
 clk configuration       reset values, full copy requested     kept until the defaults land, then
                         when rst_n ends                       enable falls and the flush runs
 Counters, flags,        cleared                               kept
@@ -532,9 +540,10 @@ normally. A write in that cycle starts its copy after the copy of the
 defaults, so the ``clk`` domain ends with the written value.
 
 After ``rst_n`` an encoder sample in the first cycle after the top leaves
-reset is captured and counts for the turn detection. No strip can use it
-before the zero sweep ends, so it is discarded and counted in STALE. A start
-in that cycle is ignored and not counted, because the strip input is closed.
+reset is captured and sets the previous angle for the turn detection. The
+strip input is still closed, so its entry never enters the queue and is not
+counted in STALE (section 6.2). A start in that cycle is ignored and not
+counted for the same reason.
 
 9.4 Minimum Lengths
 ~~~~~~~~~~~~~~~~~~~
@@ -653,7 +662,8 @@ width. signed(v) is v read as a two's complement number of its width.
 ~~~~~~~~~~~~~~~~~~
 
 For a sample captured with turn count ``turns`` (section 6.1) and correction
-c in force::
+c in force (signed, 16 fraction bits, section 13.8, of which CORRECTION shows
+c >>> 8)::
 
    f      = enc_angle                      when DRAIN_LAG >= 0
    f      = (2^22 - 1) - enc_angle         when DRAIN_LAG < 0
@@ -725,7 +735,7 @@ overspeed is set when abs(ddx) >= 256, abs(ddy) >= 256 or ddx^2 + ddy^2 > 1820
 (1/6 cell is 42.7 in units of 2^-8 cell, and 42.7^2 = 1820).
 
 The drain reads every updated cell and no live cell while the advance stays
-within 1/6 cell per strip, D x S / 1024 lies between 3 and 8 cells, D has the
+within 1/6 cell per strip, D x S / 4096 lies between 3 and 8 cells, D has the
 sign of the rotation sense and the radius is at least 64 cells.
 
 13.5 Pixel Split and Bank Update

@@ -72,9 +72,9 @@ Each encoder sample leads its strip by at least 15 cycles (READOUT_DELAY of 16
 less the matching tolerance of one cycle). The CORDIC enters a sample's
 position into the queue 14 cycles after its cycle on ``enc_``, so the
 position is ready before the strip's first pixel, and the CORDIC latency
-stays out of the pixel latency. The planned 12 cycles could not be kept,
-because the continuous spiral radius adds a multiply-add in front of the
-rotations (DR-21). The margin of one cycle is used up at the smallest
+stays out of the pixel latency. The 14 cycles are the input register, 11
+rotation stages and two product stages (DR-33). The entry can first be
+matched at age 15, so the margin of one cycle is used up at the smallest
 READOUT_DELAY of 16.
 
 The radius vector, the radial step and the unit vector of a sample all point
