@@ -4,18 +4,9 @@
 # ============================================================================
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 5608bd7..2536340 100644
+index 5608bd7..c09f8f2 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -208,7 +208,7 @@ and q fraction bits. The grid wraps at 65,536 cells on each axis.
- ==================  ==========  ==================  ==================================
- Quantity            Bits        Format              Range or note
- ==================  ==========  ==================  ==================================
--Pixel               12          unsigned            0 to 4095
-+Pixel               12          unsigned            0 to 4095, 4095 is full scale
- Encoder angle       22          unsigned 0.22 turn  2048 angle bins, bin = bits 21:11
- Grid position       24          unsigned 16.8       cells, modulo 65,536
- Radial step         12          signed s1.10        cells per pixel, magnitude 0.25 to 1.0
 @@ -578,6 +578,10 @@ Bank cell        pixel update and drain clear      Slot order. The drain sees ev
                                                     earlier slots, a later update adds to zero.
  Bank cell        update and end-of-scan read       Cannot meet, no strip is accepted during the flush.
