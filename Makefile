@@ -8,6 +8,8 @@ SHELL       := /bin/bash
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
 JOBS        ?= 8
+# --record renews runs/signoff.csv from a whole run of make signoff
+SIGNOFF_RECORD ?=
 
 export TMPDIR := /tmp
 
@@ -73,7 +75,7 @@ signoff: chan-final chan-views top-final
 	@failed=""; \
 	mkdir -p build/signoff; \
 	for level in tda_chan tda_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) 2>&1 | tee build/signoff/$$level.log || true; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) $(SIGNOFF_RECORD) 2>&1 | tee build/signoff/$$level.log || true; \
 	  grep -q "^SIGNOFF PASS" build/signoff/$$level.log || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \

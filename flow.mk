@@ -79,9 +79,9 @@ $$($(1)_DIR)/4_2_scan.odb: $$($(1)_DIR)/stamps/gpl
 
 # Repair and legal placement
 $$($(1)_DIR)/stamps/place: $$($(1)_DIR)/4_2_scan.odb FORCE
-	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ place_port_ \
+	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ place_port_ place_repair_ \
 	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/place_detail.tcl \
-	  flow/common/image.tcl
+	  flow/common/chains.tcl flow/common/image.tcl
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/stamps/place
 	@$$($(1)_RUN) 4_3_place $(FLOW_OPENROAD) flow/common/place_detail.tcl

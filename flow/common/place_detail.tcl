@@ -21,6 +21,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_design
 repair_timing -setup -repair_tns 100
 
+# A level that sets place_repair_chains removes the single-load buffer chains
+# that the repair left and repairs again by sizing alone
+if {[info exists place_repair_chains] && $place_repair_chains} {
+  source flow/common/chains.tcl
+  if {[flow_remove_chains]} {
+    repair_timing -setup -repair_tns 100 -skip_buffering
+    flow_remove_chains
+  }
+}
+
 set block [ord::get_db_block]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 

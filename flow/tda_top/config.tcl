@@ -25,11 +25,11 @@ set design_scan_controls  scan_en
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# ABC's own mapping and Sklansky trees gave 49,650 logic cells, but ABC's
-# area rewriting turned the trees into ripple chains and the CORDIC engines
-# then missed by 8 ns at placement (synthesis record, section 4). The sizing
-# script with Kogge-Stone trees stays.
-set synth_abc_script      $::env(FLOW_HOME)/scripts/abc_area.script
+# ABC's own mapping with Kogge-Stone trees, chosen from placed timing over
+# the sizing script, which gave 61,379 logic cells against the ceiling of
+# 51,000, and ABC's own mapping with Yosys's chains, whose ripple carries
+# missed by 5.8 ns (synthesis record, section 6).
+set synth_abc_script      ""
 set synth_adder_map       $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 set synth_period_ps       8510
 set synth_abc_load_ff     6.0
@@ -88,8 +88,12 @@ set pdn_macro_offset          6.0
 # Placement
 # ----------------------------------------------------------------------------
 # The top carries no spare cells: the late change lands in the partition.
-set place_density             0.60
+# At 0.60 the timing-driven placer's buffering stopped on this netlist
+# (RSZ-2008). The chains that the repair strings on long carries are
+# removed after it (synthesis record, section 6).
+set place_density             0.66
 set place_timing_driven       1
+set place_repair_chains       1
 set place_spare_cells         {}
 
 # ----------------------------------------------------------------------------
