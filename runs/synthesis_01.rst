@@ -157,3 +157,52 @@ the mutants of the top's bench. ABC's restructuring moves the count of a
 unit by a few hundred cells between runs whose RTL differs only elsewhere,
 so the drain point and queue figures carry that uncertainty. The top's own
 logic stays above the size ceiling of 51,000 by about 9,700 cells.
+
+6. Mapping of the Changed Top
+=============================
+
+With the changed position path (RTL of commit 5371872 merged into the flow
+of commit 55143f3) the top was synthesized with three mappings and each
+placed with the flow's floorplan and placement stages, scan flops in. The
+size check's count leaves out buffers and ties. The results are given in the
+following table, with the placed slack at the slow corner after the
+placement stage's repair.
+
+=====  ======================================  ===========  ==============================
+Case   ABC script, carry trees                 Logic cells  Placed setup WNS (slow)
+=====  ======================================  ===========  ==============================
+V1     sizing script, Kogge-Stone              61,379       not placed, above 51,000
+V2     ABC's own mapping, Kogge-Stone          46,493       -2.219 ns at density 0.66
+V3     ABC's own mapping, Yosys's chains       43,970       -5.761 ns at density 0.60
+=====  ======================================  ===========  ==============================
+
+V3 misses on ripple carries. Its worst path runs from the captured angle
+through the spiral unit's 24 x 22-bit product into the radius register, and
+the CORDIC stages (-3.09 ns), the lag sums (-3.07 ns) and the Booth rows
+(-2.62 ns) miss as well. ABC's delay target does not move this mapping: at
+5.5 ns and 4.0 ns the netlist was the same as at 8.51 ns, since ABC's own
+estimate of its best mapping is 8,931 ps.
+
+V2 with the flow's placement density of 0.60 stopped in the timing-driven
+placer's buffering::
+
+   [CRITICAL RSZ-2008] buffering pin _81576_/X: wire step options empty
+
+At a density of 0.66 it placed. Its worst path, into ``radius[3]``, holds
+about 6.6 ns of logic and 3.5 ns of single-load ``rebuffer`` chains that the
+setup repair left in two places, and the worst CORDIC stage path of the same
+mapping placed without timing-driven placement (-2.639 ns) holds 5.2 ns of
+logic and 5 ns of such chains. With the timing-driven placer's resizing
+dropped (``-keep_resize_below_overflow 0``) V2 placed at density 0.60 but
+missed by 2.849 ns with a larger total.
+
+V2 was chosen: it is the only mapping within the size ceiling whose logic
+fits the period. The flow places the top at density 0.66, and the placement
+stage removes the repair's chains and repairs again by sizing alone
+(``place_repair_chains``), as the global route stage already did. The
+placed slack of that setting is recorded in the run record of top run 7.
+
+Not checked: a per-module mapping (the sizing script for the CORDIC and
+correlator only), which would need the hierarchy kept through ABC, and which
+the CORDIC's cell count argues against (7,000 more cells for the CORDIC with
+its hierarchy kept, section 5).
