@@ -43,7 +43,9 @@ module tda_spiral (
   logic [23:0]        pitch_high;
   logic [31:0]        base_now;
   logic [31:0]        base_next;
-  logic [31:0]        base;
+  logic [53:0]        product;
+  logic [23:0]        radius_now;
+  logic [23:0]        radius_next;
 
   // ==========================================================================
   // Encoder input register
@@ -131,8 +133,12 @@ module tda_spiral (
   // ==========================================================================
 
   // The base is an integer, so it joins the product above the 22 fraction bits
-  // and one carry chain gives the floored sum.
-  assign base = wrap ? base_next : base_now;
+  // and one carry chain gives the floored sum. Both bases are added, and the
+  // wrap selects the sum at the register, so that the turn detection runs
+  // beside the product and not ahead of its carry chain.
+  assign product     = 54'(pitch) * 54'(capture_fraction);
+  assign radius_now  = 24'((product + {base_now, 22'd0}) >> 30);
+  assign radius_next = 24'((product + {base_next, 22'd0}) >> 30);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,7 +147,7 @@ module tda_spiral (
     end else begin
       sample_valid <= capture_valid;
       if (capture_valid) begin
-        sample_radius <= 24'((54'(pitch) * 54'(capture_fraction) + {base, 22'd0}) >> 30);
+        sample_radius <= wrap ? radius_next : radius_now;
       end
     end
   end

@@ -45,8 +45,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 if {![info exists route_repair_setup] || $route_repair_setup} {
   set bounds {}
-  if {[info exists route_setup_passes]} {
-    set bounds [list -max_passes $route_setup_passes -max_repairs_per_pass $route_setup_repairs]
+  if {[info exists route_setup_bounds]} {
+    set bounds $route_setup_bounds
   }
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 {*}$bounds
   flow_remove_chains

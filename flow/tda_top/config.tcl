@@ -31,7 +31,9 @@ set design_scan_controls  scan_en
 # missed by 5.8 ns (synthesis record, section 6).
 set synth_abc_script      ""
 set synth_adder_map       $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-set synth_period_ps       8510
+# ABC's delay target lies 2 ns inside the period, because its estimate has no
+# wires and the placed paths came out about 2.5 ns longer (top run 7).
+set synth_period_ps       6500
 set synth_abc_load_ff     6.0
 
 # ----------------------------------------------------------------------------
@@ -158,13 +160,14 @@ set route_antenna_margin      20
 set route_antenna_rounds      3
 set route_setup_margin        0.10
 
-# Setup repair on global routes is bounded to two passes of at most 200
-# repairs each, because one unbounded pass over 1,007 endpoints did not end
-# in ten minutes (top run 6). Slew and capacitance keep a margin for the edge
-# diodes and the step to extracted wires (347 fF against 300 in top run 6).
+# Setup repair on global routes is bounded to two passes of sizing and pin
+# swaps, because one unbounded pass over 1,007 endpoints did not end in ten
+# minutes (top run 6), and the buffering moves of a pass bounded to 200
+# repairs stopped the resizer on an assertion (top run 7). Slew and
+# capacitance keep a margin for the edge diodes and the step to extracted
+# wires (347 fF against 300 in top run 6).
 set route_repair_setup        1
-set route_setup_passes        2
-set route_setup_repairs       200
+set route_setup_bounds        {-max_passes 2 -skip_buffering -skip_buffer_removal}
 set route_slew_margin         20
 set route_cap_margin          20
 set route_hold_margin         0.10
