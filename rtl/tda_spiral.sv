@@ -34,6 +34,10 @@ module tda_spiral (
   logic [21:0]        capture_fraction;
   logic [21:0]        previous_angle;
   logic               angle_seen;
+  logic [21:0]        latest_angle;
+  logic               latest_seen;
+  logic               next_wrap;
+  logic               capture_wrap;
   logic signed [22:0] angle_change;
   logic               wrap;
   logic [15:0]        turns;
@@ -43,9 +47,21 @@ module tda_spiral (
   logic [23:0]        pitch_high;
   logic [31:0]        base_now;
   logic [31:0]        base_next;
-  logic [53:0]        product;
-  logic [23:0]        radius_now;
-  logic [23:0]        radius_next;
+  logic [31:0]        base;
+
+  // ==========================================================================
+  // Turn count, a wrap is a step of more than half a turn from the previous
+  // sample; the first sample after reset has none
+  // ==========================================================================
+
+  // The wrap is decided in the input cycle against the latest captured angle
+  // and registered with the sample, so that the radius cycle only selects
+  // between the two registered bases.
+  assign latest_angle = capture_valid ? capture_angle : previous_angle;
+  assign latest_seen  = capture_valid || angle_seen;
+  assign angle_change = $signed({1'b0, enc_angle}) - $signed({1'b0, latest_angle});
+  assign next_wrap    = enc_valid && latest_seen && ((angle_change > HALF_TURN) || (angle_change < -HALF_TURN));
+  assign wrap         = capture_wrap;
 
   // ==========================================================================
   // Encoder input register
@@ -58,20 +74,14 @@ module tda_spiral (
       capture_valid    <= 1'b0;
       capture_angle    <= 22'd0;
       capture_fraction <= 22'd0;
+      capture_wrap     <= 1'b0;
     end else begin
       capture_valid    <= enc_valid;
       capture_angle    <= enc_angle;
       capture_fraction <= enc_angle ^ {22{descending}};
+      capture_wrap     <= next_wrap;
     end
   end
-
-  // ==========================================================================
-  // Turn count, a wrap is a step of more than half a turn from the previous
-  // sample; the first sample after reset has none
-  // ==========================================================================
-
-  assign angle_change = $signed({1'b0, capture_angle}) - $signed({1'b0, previous_angle});
-  assign wrap         = capture_valid && angle_seen && ((angle_change > HALF_TURN) || (angle_change < -HALF_TURN));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,12 +143,8 @@ module tda_spiral (
   // ==========================================================================
 
   // The base is an integer, so it joins the product above the 22 fraction bits
-  // and one carry chain gives the floored sum. Both bases are added, and the
-  // wrap selects the sum at the register, so that the turn detection runs
-  // beside the product and not ahead of its carry chain.
-  assign product     = 54'(pitch) * 54'(capture_fraction);
-  assign radius_now  = 24'((product + {base_now, 22'd0}) >> 30);
-  assign radius_next = 24'((product + {base_next, 22'd0}) >> 30);
+  // and one carry chain gives the floored sum.
+  assign base = wrap ? base_next : base_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,7 +153,7 @@ module tda_spiral (
     end else begin
       sample_valid <= capture_valid;
       if (capture_valid) begin
-        sample_radius <= wrap ? radius_next : radius_now;
+        sample_radius <= 24'((54'(pitch) * 54'(capture_fraction) + {base, 22'd0}) >> 30);
       end
     end
   end
