@@ -887,7 +887,8 @@ the radius can leave a cell behind the trailing points.
 Tracking is allowed when track_enable is 1, at least two wraps have been
 counted since ``rst_n``, and radius >= TRACK_RADIUS << 8. The conditions are
 taken in cycle w + 1539, with the radius of the latest sample on ``enc_`` up
-to cycle w + 1537. The update reads PIXEL_STEP, ALPHA and BETA bit by bit in
+to cycle w + 1536, because the radius is registered three edges after the
+sample's cycle on ``enc_``. The update reads PIXEL_STEP, ALPHA and BETA bit by bit in
 cycles w + 1540 to w + 1853, so a copy that changes them in those cycles
 gives an update with a mix of old and new values. The new c and rate appear
 together in cycle w + 1854, and samples on ``enc_`` in cycle w + 1854 or

@@ -93,9 +93,9 @@ given in the following table.
 =====  ===================================================================
 Edge   Stage
 =====  ===================================================================
-1      encoder input register, angle and turn fraction
-2      spiral radius, quadrant, micro-rotations 0 and 1 of the angle
-3      micro-rotations 2 and 3 of the angle
+1      encoder input register, angle, turn fraction and wrap
+2      spiral products, quadrant, micro-rotations 0 and 1 of the angle
+3      spiral radius, micro-rotations 2 and 3 of the angle
 4-12   micro-rotations 4 to 21, two per stage
 13     radix-8 Booth products of radius x E and PIXEL_STEP x E in
        carry-save form, rounding carry of the low halves, unit output e

@@ -237,6 +237,7 @@ class TdaModel:
         self.peak_lag = 0
         self.update = None
         self.sample_radius = self.current_radius()
+        self.recent_radii = []
         self.in_flight = []
         self.queue = []
         self.drain_index = 0
@@ -411,7 +412,7 @@ class TdaModel:
         self.previous_angle = angle
         self.angle_seen = True
         radius = self.current_radius()
-        self.sample_radius = radius
+        self.recent_radii = (self.recent_radii + [(time, radius)])[-3:]
         geometry = geo.strip_geometry(angle, radius, self.config[PIXEL_STEP],
                                       self.config[CENTER_X], self.config[CENTER_Y])
         self.in_flight.append(QueueEntry(time, time + self.cordic_latency, geometry, angle))
@@ -423,9 +424,13 @@ class TdaModel:
     def close_turn(self, time):
         """End of the peak window; `time` is its first cycle after the window.
 
-        The tracking decision uses the radius of the latest sample before this
-        cycle, and c and rate land TRACK_UPDATE - PEAK_WINDOW cycles later.
+        The tracking decision uses the radius of the latest sample two or more
+        cycles before this one, since the radius is registered two edges after
+        its capture, and c and rate land TRACK_UPDATE - PEAK_WINDOW cycles later.
         """
+        for captured, radius in self.recent_radii:
+            if captured <= time - 2:
+                self.sample_radius = radius
         found = self.correlated > 0 and any(energy > 0 for energy in self.energies)
         if found:
             lag = best_lag(self.sums, self.energies)

@@ -12,7 +12,8 @@ module tda_cordic (
   input  logic [23:0] center_x,
   input  logic [23:0] center_y,
 
-  // Sample from the spiral unit, angle one cycle ahead of the radius
+  // Sample from the spiral unit, valid one cycle and radius two cycles after
+  // the angle
   input  logic [21:0] capture_angle,
   input  logic        sample_valid,
   input  logic [23:0] sample_radius,
@@ -62,7 +63,7 @@ module tda_cordic (
 
   logic [STAGES-1:0]              stage_valid;
   logic [10:0]                    stage_bin    [STAGES];
-  logic [23:0]                    stage_radius [STAGES];
+  logic [23:0]                    stage_radius [1:STAGES-1];
   logic signed [VECTOR_BITS-1:0]  stage_x      [1:STAGES];
   logic signed [VECTOR_BITS-1:0]  stage_y      [1:STAGES];
   logic signed [FIRST_BITS-1:0]   stage_z      [1:STAGES];
@@ -170,16 +171,20 @@ module tda_cordic (
       stage_valid   <= '0;
       radius_triple <= 26'd0;
       for (int stage = 0; stage < STAGES; stage++) begin
-        stage_bin[stage]    <= 11'd0;
+        stage_bin[stage] <= 11'd0;
+      end
+      for (int stage = 1; stage < STAGES; stage++) begin
         stage_radius[stage] <= 24'd0;
       end
     end else begin
       stage_valid     <= {stage_valid[STAGES-2:0], sample_valid};
       radius_triple   <= {2'b00, stage_radius[STAGES-2]} + {1'b0, stage_radius[STAGES-2], 1'b0};
       stage_bin[0]    <= start_bin;
-      stage_radius[0] <= sample_radius;
+      stage_radius[1] <= sample_radius;
       for (int stage = 1; stage < STAGES; stage++) begin
-        stage_bin[stage]    <= stage_bin[stage-1];
+        stage_bin[stage] <= stage_bin[stage-1];
+      end
+      for (int stage = 2; stage < STAGES; stage++) begin
         stage_radius[stage] <= stage_radius[stage-1];
       end
     end

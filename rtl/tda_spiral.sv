@@ -20,7 +20,7 @@ module tda_spiral (
   // Captured angle
   output logic [21:0] capture_angle,
 
-  // Radius of the latest sample, one cycle after capture
+  // Valid of the latest sample one cycle after capture, its radius two
   output logic        sample_valid,
   output logic [23:0] sample_radius,
 
@@ -47,7 +47,10 @@ module tda_spiral (
   logic [23:0]        pitch_high;
   logic [31:0]        base_now;
   logic [31:0]        base_next;
-  logic [31:0]        base;
+  logic               product_valid;
+  logic [34:0]        product_low;
+  logic [34:0]        product_high;
+  logic [31:0]        product_base;
 
   // ==========================================================================
   // Turn count, a wrap is a step of more than half a turn from the previous
@@ -139,22 +142,36 @@ module tda_spiral (
   end
 
   // ==========================================================================
-  // Sample radius, base + ((pitch x f) >> 22)
+  // Sample radius, base + ((pitch x f) >> 22), over two edges
   // ==========================================================================
 
-  // The base is an integer, so it joins the product above the 22 fraction bits
-  // and one carry chain gives the floored sum.
-  assign base = wrap ? base_next : base_now;
-
+  // The CORDIC needs the radius only for its products, so the product is
+  // split at bit 11 of f and summed one edge later. The base is an integer,
+  // so it joins the product above the 22 fraction bits and one carry chain
+  // gives the floored sum.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid  <= 1'b0;
-      sample_radius <= 24'd0;
+      product_valid <= 1'b0;
+      product_low   <= 35'd0;
+      product_high  <= 35'd0;
+      product_base  <= 32'd0;
     end else begin
-      sample_valid <= capture_valid;
+      sample_valid  <= capture_valid;
+      product_valid <= capture_valid;
       if (capture_valid) begin
-        sample_radius <= 24'((54'(pitch) * 54'(capture_fraction) + {base, 22'd0}) >> 30);
+        product_low  <= pitch * capture_fraction[10:0];
+        product_high <= pitch * capture_fraction[21:11];
+        product_base <= wrap ? base_next : base_now;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_radius <= 24'd0;
+    end else if (product_valid) begin
+      sample_radius <= 24'(((54'(product_high) << 11) + 54'(product_low) + {product_base, 22'd0}) >> 30);
     end
   end
 

@@ -37,6 +37,7 @@ class Trace:
         self.reset = []
         self.angle = []
         self.radius = []
+        self.valid = []
         self.overrides = {}
         self.samples = []
         self.cursor = 0
@@ -47,17 +48,20 @@ class Trace:
             self.reset.append(False)
             self.angle.append(int(self.rng.integers(0, 1 << 22)))
             self.radius.append(None)
+            self.valid.append(False)
 
     # ------------------------------------------------------------------------
     # Stimulus
     # ------------------------------------------------------------------------
 
     def issue(self, angle, radius, pixel_step=None, center=None):
-        """Angle in the cursor cycle and the radius in the next, as the spiral gives them."""
+        """Angle in the cursor cycle, its valid in the next and its radius in the
+        one after, as the spiral gives them."""
         cycle = self.cursor
-        self.grow(cycle + 2)
+        self.grow(cycle + 3)
         self.angle[cycle] = angle
-        self.radius[cycle + 1] = radius
+        self.valid[cycle + 1] = True
+        self.radius[cycle + 2] = radius
         if pixel_step is not None:
             self.overrides[(cycle + STEP_READ, "pixel_step")] = pixel_step
         if center is not None:
@@ -101,7 +105,7 @@ class Trace:
                 continue
             angle = self.angle[capture]
             pos_x, pos_y, step_x, step_y, unit_x, unit_y = geo.strip_geometry(
-                angle, self.radius[capture + 1], pixel_step[capture + STEP_READ],
+                angle, self.radius[capture + 2], pixel_step[capture + STEP_READ],
                 center_x[done], center_y[done])
             results[done] = ((angle >> 11) & 0x7FF, pos_x, pos_y, step_x & 0xFFF,
                              step_y & 0xFFF, unit_x & 0xFFF, unit_y & 0xFFF)
@@ -115,7 +119,7 @@ class Trace:
                 radius = self.radius[cycle]
                 word = int(not self.reset[cycle])
                 word = (word << 22) | self.angle[cycle]
-                word = (word << 1) | int(radius is not None)
+                word = (word << 1) | int(self.valid[cycle])
                 word = (word << 24) | (radius or 0)
                 word = (word << 11) | pixel_step[cycle]
                 word = (word << 24) | center_x[cycle]
