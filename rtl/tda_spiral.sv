@@ -48,8 +48,10 @@ module tda_spiral (
   logic [31:0]        base_now;
   logic [31:0]        base_next;
   logic               product_valid;
-  logic [34:0]        product_low;
-  logic [34:0]        product_high;
+  logic [29:0]        product_0;
+  logic [29:0]        product_1;
+  logic [28:0]        product_2;
+  logic [28:0]        product_3;
   logic [31:0]        product_base;
 
   // ==========================================================================
@@ -146,22 +148,27 @@ module tda_spiral (
   // ==========================================================================
 
   // The CORDIC needs the radius only for its products, so the product is
-  // split at bit 11 of f and summed one edge later. The base is an integer,
+  // formed in four slices of f (bits 5:0, 11:6, 16:12 and 21:17) and summed
+  // one edge later. The base is an integer,
   // so it joins the product above the 22 fraction bits and one carry chain
   // gives the floored sum.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid  <= 1'b0;
       product_valid <= 1'b0;
-      product_low   <= 35'd0;
-      product_high  <= 35'd0;
+      product_0     <= 30'd0;
+      product_1     <= 30'd0;
+      product_2     <= 29'd0;
+      product_3     <= 29'd0;
       product_base  <= 32'd0;
     end else begin
       sample_valid  <= capture_valid;
       product_valid <= capture_valid;
       if (capture_valid) begin
-        product_low  <= pitch * capture_fraction[10:0];
-        product_high <= pitch * capture_fraction[21:11];
+        product_0    <= pitch * capture_fraction[5:0];
+        product_1    <= pitch * capture_fraction[11:6];
+        product_2    <= pitch * capture_fraction[16:12];
+        product_3    <= pitch * capture_fraction[21:17];
         product_base <= wrap ? base_next : base_now;
       end
     end
@@ -171,7 +178,8 @@ module tda_spiral (
     if (!rst_n) begin
       sample_radius <= 24'd0;
     end else if (product_valid) begin
-      sample_radius <= 24'(((54'(product_high) << 11) + 54'(product_low) + {product_base, 22'd0}) >> 30);
+      sample_radius <= 24'(((54'(product_3) << 17) + (54'(product_2) << 12) + (54'(product_1) << 6)
+                            + 54'(product_0) + {product_base, 22'd0}) >> 30);
     end
   end
 
