@@ -20,6 +20,7 @@ all: ci
 -include model/model.mk
 -include verify.mk
 -include timing.mk
+-include eco_flow.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
