@@ -94,7 +94,7 @@ $(CHAN_ECO_DIR)/views/tda_chan_%.lib: $(CHAN_ECO_DIR)/8_final.odb $(CHAN_VIEW_FI
 
 # Picture of the changed area
 $(CHAN_ECO_DIR)/reports/eco_area.png: $(CHAN_ECO_DIR)/8_final.odb flow/eco/image.tcl
-	@IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(CHAN_ECO_RUN) 6_image $(FLOW_OPENROAD) flow/eco/image.tcl
+	@IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(CHAN_ECO_RUN) 6_image openroad -gui -exit -no_init flow/eco/image.tcl
 
 chan-eco-image: $(CHAN_ECO_DIR)/reports/eco_area.png
 

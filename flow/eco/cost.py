@@ -31,7 +31,7 @@ def census(block):
         nets = tuple(sorted((iterm.getMTerm().getName(), iterm.getNet().getName())
                             for iterm in inst.getITerms() if iterm.getNet() is not None))
         cells[inst.getName()] = (master.getName(), inst.getLocation(), nets,
-                                 master.getWidth() * master.getHeight() / unit / unit)
+                                 master.getWidth() * master.getHeight() / unit / unit, not master.isBlock())
     wires = {}
     for net in block.getNets():
         if not net.isSpecial() and net.getWire() is not None:
@@ -67,9 +67,10 @@ before = figures(f"{arguments.reports}/start.txt")
 after = figures(f"{arguments.reports}/final.txt")
 
 rows = [
-    ("cells, fill aside", len(start_cells), len(eco_cells)),
-    ("cell area (um2)", round(sum(cell[3] for cell in start_cells.values()), 1),
-     round(sum(cell[3] for cell in eco_cells.values()), 1)),
+    ("cells, fill aside", sum(1 for cell in start_cells.values() if cell[4]),
+     sum(1 for cell in eco_cells.values() if cell[4])),
+    ("cell area (um2)", round(sum(cell[3] for cell in start_cells.values() if cell[4]), 1),
+     round(sum(cell[3] for cell in eco_cells.values() if cell[4]), 1)),
     ("signal wire (um)", round(sum(start_wires.values())), round(sum(eco_wires.values()))),
     ("setup WNS, slow (ns)", before["setup_worst_slow_ns"], after["setup_worst_slow_ns"]),
     ("hold WNS, fast (ns)", before["hold_worst_fast_ns"], after["hold_worst_fast_ns"]),

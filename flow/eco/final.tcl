@@ -49,7 +49,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 # Paths through the patch cells, worst first
 set patch_pins {}
-foreach cell [get_cells -quiet {spare_* eco_* *add_full_scale*}] {
+foreach cell [get_cells -quiet {spare_*_sg13g2_* eco_* *add_full_scale*}] {
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && $net ne "NULL"} {
