@@ -8,9 +8,10 @@ CHAN_ECO_DIR           := build/tda_chan_eco
 CHAN_ECO_START         := $(chan_DIR)/8_final.odb
 CHAN_ECO_THREADS       ?= 4
 CHAN_ECO_ROUTE_THREADS ?= 8
+CHAN_ECO_REACH         ?= 400
 CHAN_ECO_ENV           := LEVEL=tda_chan ECO_DIR=$(CHAN_ECO_DIR) ECO_TREE=$(ECO_TREE) ECO_START=$(CHAN_ECO_START) \
                           ECO_THREADS=$(CHAN_ECO_THREADS) ECO_ROUTE_THREADS=$(CHAN_ECO_ROUTE_THREADS)
-CHAN_ECO_RUN           := $(CHAN_ECO_ENV) flow/common/run.sh tda_chan_eco
+CHAN_ECO_RUN           := $(CHAN_ECO_ENV) flow/common/run.sh $(notdir $(CHAN_ECO_DIR))
 CHAN_ECO_VIEWS         := $(CHAN_ECO_DIR)/views/tda_chan.lef \
                           $(foreach corner,slow fast typ,$(CHAN_ECO_DIR)/views/tda_chan_$(corner).lib)
 
@@ -62,7 +63,7 @@ $(CHAN_ECO_DIR)/1_synth.json: $(CHAN_ECO_DIR)/1_synth.v flow/eco/compare.tcl
 $(CHAN_ECO_DIR)/patch/patch.tcl: $(CHAN_ECO_DIR)/1_synth.json $(CHAN_ECO_START) flow/eco/patch.py \
                                  flow/eco/netlist.py
 	@$(CHAN_ECO_RUN) 2_patch $(FLOW_ODBPY) flow/eco/patch.py --db $(CHAN_ECO_START) \
-	  --netlist $(CHAN_ECO_DIR)/1_synth.json --out $(CHAN_ECO_DIR)/patch
+	  --netlist $(CHAN_ECO_DIR)/1_synth.json --out $(CHAN_ECO_DIR)/patch --reach $(CHAN_ECO_REACH)
 
 # Edits, placement of added cells and incremental routing
 $(CHAN_ECO_DIR)/8_1_route.odb: $(CHAN_ECO_DIR)/patch/patch.tcl flow/eco/route.tcl $(chan_SDC) $(FLOW_SESSION)
@@ -136,7 +137,7 @@ top-eco-stages: $(TOP_ECO_DIR)/8_final.gds
 $(TOP_ECO_DIR)/8_final.gds: $(top_DIR)/8_final.gds $(CHAN_ECO_DIR)/8_final.gds $(CHAN_ECO_VIEWS) \
                             flow/eco/top.tcl flow/common/gds.py
 	@ECO_DIR=$(TOP_ECO_DIR) CHAN_ECO_LEF=$(CHAN_ECO_DIR)/views/tda_chan.lef $(TOP_ECO_ENV) \
-	  flow/common/run.sh tda_top_eco top_eco $(FLOW_OPENROAD) flow/eco/top.tcl
+	  flow/common/run.sh $(notdir $(TOP_ECO_DIR)) top_eco $(FLOW_OPENROAD) flow/eco/top.tcl
 
 # A partition abstract whose first pin is moved by one track must stop the
 # reassembly
@@ -145,7 +146,7 @@ top-eco-check-fault: $(CHAN_ECO_VIEWS)
 	@awk '/^ *PIN / && !pin { pin = 1 } pin == 1 && /^ *RECT / { $$2 += 0.48; $$4 += 0.48; pin = 2 } { print }' \
 	  $(CHAN_ECO_DIR)/views/tda_chan.lef > $(TOP_ECO_DIR)/fault/tda_chan.lef
 	@if ECO_DIR=$(TOP_ECO_DIR)/fault CHAN_ECO_LEF=$(TOP_ECO_DIR)/fault/tda_chan.lef $(TOP_ECO_ENV) \
-	    flow/common/run.sh tda_top_eco top_eco_fault $(FLOW_OPENROAD) flow/eco/top.tcl > /dev/null; then \
+	    flow/common/run.sh $(notdir $(TOP_ECO_DIR)) top_eco_fault $(FLOW_OPENROAD) flow/eco/top.tcl > /dev/null; then \
 	  echo "top-eco-check-fault: a partition with a moved pin was reassembled"; exit 1; \
 	elif grep -q "^TOP ECO FAIL: pin .* differs from the top's master" $(TOP_ECO_DIR)/logs/top_eco_fault.log; then \
 	  grep "^TOP ECO FAIL" $(TOP_ECO_DIR)/logs/top_eco_fault.log | cut -c 1-120; \

@@ -7,7 +7,6 @@ import hashlib
 import json
 import random
 import re
-from heapq import heappop, heappush
 
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1

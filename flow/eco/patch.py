@@ -53,7 +53,6 @@ tech = Tech()
 design = Design(tech)
 design.readDb(arguments.db)
 block = design.getBlock()
-database = block.getDataBase()
 old = model.read_odb_netlist(block, cells)
 
 differ, missing, agree = model.compare(old, new, arguments.seed, held, ignored)
