@@ -132,8 +132,10 @@ def nearest_group(place):
 # Rectification
 # ============================================================================
 # Each round takes the database net whose replacement by a two-input function
-# of itself and a new register mends the most differing points and breaks
-# none. Points that no such net mends get the new netlist's cone instead.
+# of itself and one other signal mends the most differing points and breaks
+# none. The other signal is a new register's output or, failing that, a net
+# of the new netlist that the database lacks. Points that no replacement
+# mends get the new netlist's whole cone instead.
 mask = model.MASK
 values = old.values
 new_values = new.values
@@ -278,11 +280,23 @@ for net, value in enumerate(old.values):
     signature_index.setdefault(value, []).append(net)
 cone_nodes = []
 
+# Nets behind a replaced net are not reused, since a cone that read one of
+# them would close a loop through the replacement
+downstream = set()
+stack = list(range(len(old.net_index), len(old.net_names)))
+while stack:
+    net = stack.pop()
+    for node, _ in old.loads.get(net, []):
+        out = old.nodes[node][0]
+        if out not in downstream:
+            downstream.add(out)
+            stack.append(out)
+
 
 def reuse(value, place):
     """The database net nearest to place that carries this function."""
     found = [net for net in signature_index.get(value, [])
-             if net_location(net) is not None and net not in old.constants]
+             if net_location(net) is not None and net not in old.constants and net not in downstream]
     if not found:
         return None
     return min(found, key=lambda net: distance(net_location(net), place))
