@@ -71,3 +71,18 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 6      tda_top   GDS             -0.578    -117.0    -0.024    0         0      1,313,733  Top runs 4 to 6
 6 so   tda_top   sign-off        -0.578    -117.0    -0.022    0         0      1,313,733  Top runs 4 to 6
 =====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
+
+3. Channel Partition ECO
+========================
+
+The ECO runs of the channel partition start from the signed-off database of
+run 18 and are listed in the following table, with the same columns. Area
+is the standard-cell area without fill and macros, spare cells included.
+
+=====  ============  ==============  ========  ========  ========  ========  =====  =======  ===========================
+Run    Level         Stage reached   WNS       TNS       Hold      Overflow  DRC    Area     Record
+=====  ============  ==============  ========  ========  ========  ========  =====  =======  ===========================
+1      tda_chan_eco  GDS             +0.099    0         +0.047    n/a       0      265,949  ECO run 1
+1 so   tda_chan_eco  sign-off        +0.086    0         +0.047    n/a       0      265,949  ECO run 1
+=====  ============  ==============  ========  ========  ========  ========  =====  =======  ===========================
+
