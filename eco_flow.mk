@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_flow.mk
-# Partition ECO on the signed-off database and the reassembled top
+# Partition ECO and the top reassembled with it
 # ============================================================================
 
 ECO_TREE               ?= build/eco/tree

@@ -1,7 +1,7 @@
 ..
    ============================================================================
    tda_chan_eco_01.rst
-   Channel partition ECO run 1, full-scale pixels on spare cells
+   Channel partition ECO run 1 on spare cells
    ============================================================================
 
 Channel Partition ECO Run 1
@@ -146,8 +146,9 @@ slack at the fast corner:
    5.196 v g_bank[0].u_engine.read_update$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
    4.184   slack (MET)
 
-The picture below shows the changed area. The spare cells used are
-highlighted, and the patch's nets are drawn over the cells.
+The picture below shows the changed area, as ``make chan-eco-image`` writes
+it. The spare cells used are highlighted, and the patch's nets are drawn
+over the cells.
 
 .. image:: tda_chan_eco_area.png
    :width: 600

@@ -1,6 +1,6 @@
 # ============================================================================
 # tda_chan_eco.toml
-# Sign-off configuration of the channel partition after the late change
+# Sign-off configuration of the partition after the ECO
 # ============================================================================
 
 include  = "signoff/tda_chan.limits.toml"

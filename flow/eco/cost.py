@@ -1,6 +1,6 @@
 # ============================================================================
 # cost.py
-# Cells, wire and slack of the ECO against the signed-off database
+# ECO cost in cells, wire and slack
 # ============================================================================
 
 import argparse

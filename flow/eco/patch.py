@@ -1,6 +1,6 @@
 # ============================================================================
 # patch.py
-# Functional patch of the routed partition onto its spare cells
+# Functional patch of the routed partition onto spare cells
 # ============================================================================
 
 import argparse
@@ -563,7 +563,7 @@ for operation, choices in implementations.items():
         if signals["out"] != operations[operation](signals["n"], signals["F"]):
             sys.exit(f"patch: an implementation of {operation} computes another function")
 
-shared_inverters = {}
+group_inverters = {}
 flag_nets = {output["flag"]: output["net"] for output in cone_outputs if output["kind"] == "flag"}
 for index, (net, flag, source, operation, mended) in enumerate(replacements):
     place = net_location(net)
@@ -574,7 +574,7 @@ for index, (net, flag, source, operation, mended) in enumerate(replacements):
         free = list(pool)
         needs = [master for master, _ in choice]
         if any(pins.get(pin) == "~F" for _, pins in choice for pin in pins) and \
-                (group, flag) not in shared_inverters:
+                (group, flag) not in group_inverters:
             needs.append(inverters[0])
         missing_spares = sum(1 for master in needs if take(master, place, free) is None)
         rank = (missing_spares, len(needs))
@@ -586,11 +586,11 @@ for index, (net, flag, source, operation, mended) in enumerate(replacements):
     local = {"n": ("old", net), "F": flag_reference, "out": ("wire", f"replace{index}"),
              "~n": ("wire", f"invert{index}"), 0: ("tie", 0), 1: ("tie", 1)}
     if any(pins.get(pin) == "~F" for _, pins in choice for pin in pins):
-        if (group, flag) not in shared_inverters:
-            shared_inverters[(group, flag)] = ("wire", f"inverted_{group}_{len(shared_inverters)}")
-            add_cell(inverters[0], {"A": flag_reference, "Y": shared_inverters[(group, flag)]},
+        if (group, flag) not in group_inverters:
+            group_inverters[(group, flag)] = ("wire", f"inverted_{group}_{len(group_inverters)}")
+            add_cell(inverters[0], {"A": flag_reference, "Y": group_inverters[(group, flag)]},
                      place, "replace")
-        local["~F"] = shared_inverters[(group, flag)]
+        local["~F"] = group_inverters[(group, flag)]
     for master, pins in choice:
         add_cell(master, {pin: local[value] for pin, value in pins.items()}, place, "replace")
 
