@@ -23,6 +23,7 @@ all: ci
 -include verify.mk
 -include timing.mk
 -include eco.mk
+-include eco_flow.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
