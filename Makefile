@@ -65,19 +65,35 @@ latency-fault:
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Every level from its RTL to GDS, the sign-off command at every level, then
-# the project's own checks. Each step runs even after one fails, and the
-# target fails at the end unless every level gives SIGNOFF PASS and every
-# check passes.
+# Every level from its RTL to GDS, the late change as an ECO on the
+# partition's database, the sign-off command at every level, then the
+# project's own checks. The partition levels run side by side, then the top
+# levels, whose levels check reads the partitions' reports. Each step runs
+# even after one fails, and the target fails at the end unless every level's
+# last log gives SIGNOFF PASS and every check passes. SIGNOFF_LEVELS names
+# the levels that are run again: a partition level whose log stands from the
+# same build can be left out while the top is still being built.
 SIGNOFF_CHECKS := chan-check-floorplan top-check-floorplan scan-shift four-state latency \
-                  flat-timing clock-insertion ir-share
+                  flat-timing clock-insertion ir-share $(ECO_SIGNOFF_CHECKS)
+SIGNOFF_ALL    := tda_chan tda_chan_eco tda_top tda_top_eco
+SIGNOFF_LEVELS ?= $(SIGNOFF_ALL)
 
-signoff: chan-final chan-views top-final
+.PHONY: signoff-partitions
+signoff-partitions: chan-final chan-views chan-eco
+	@mkdir -p build/signoff
+	@for level in $(filter tda_chan%,$(SIGNOFF_LEVELS)); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) $(SIGNOFF_RECORD) > build/signoff/$$level.log 2>&1 & \
+	done; wait
+	@for level in $(filter tda_chan%,$(SIGNOFF_LEVELS)); do tail -n 1 build/signoff/$$level.log; done
+
+signoff: signoff-partitions top-final top-eco
 	@failed=""; \
-	mkdir -p build/signoff; \
-	for level in tda_chan tda_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) $(SIGNOFF_RECORD) 2>&1 | tee build/signoff/$$level.log || true; \
-	  grep -q "^SIGNOFF PASS" build/signoff/$$level.log || failed="$$failed $$level"; \
+	for level in $(filter tda_top%,$(SIGNOFF_LEVELS)); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) $(SIGNOFF_RECORD) > build/signoff/$$level.log 2>&1 & \
+	done; wait; \
+	for level in $(SIGNOFF_ALL); do \
+	  tail -n 1 build/signoff/$$level.log 2>/dev/null || echo "$$level: no sign-off log"; \
+	  grep -q "^SIGNOFF PASS" build/signoff/$$level.log 2>/dev/null || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
