@@ -12,9 +12,14 @@ ECO_RUN     := test=saturation,seed=1
 .PHONY: eco-tree eco-cases eco-cases-check eco-cases-check-fault eco-units eco-units-fault \
         eco-bench eco-bench-fault eco-bench-frozen-cases eco-latency eco-check
 
-eco-check: eco-cases-check eco-cases-check-fault eco-units eco-units-fault eco-bench \
+eco-check: eco-design-check eco-cases-check eco-cases-check-fault eco-units eco-units-fault eco-bench \
            eco-bench-fault eco-bench-frozen-cases eco-latency
 	@echo "eco-check: every step passed"
+
+# The ECO design files follow the frozen ones (eco/design_files.py)
+.PHONY: eco-design-check
+eco-design-check:
+	$(PYTHON) eco/design_files.py --check
 
 # ----------------------------------------------------------------------------
 # Patched tree

@@ -10,12 +10,11 @@
     "build/eco/tree/rtl/tda_chan_lanes.sv",
     "build/eco/tree/rtl/tda_clock_gate.sv",
     "build/eco/tree/rtl/tda_copy_cdc.sv",
+    "build/eco/tree/rtl/tda_cordic_pkg.sv",
+    "build/eco/tree/rtl/tda_cordic_stage.sv",
+    "build/eco/tree/rtl/tda_cordic_tree.sv",
+    "build/eco/tree/rtl/tda_cordic_scale.sv",
     "build/eco/tree/rtl/tda_cordic.sv",
-    "build/eco/tree/rtl/tda_cordic_engine.sv",
-    "build/eco/tree/rtl/tda_cordic_final.sv",
-    "build/eco/tree/rtl/tda_cordic_first.sv",
-    "build/eco/tree/rtl/tda_cordic_rotate.sv",
-    "build/eco/tree/rtl/tda_cordic_shift.sv",
     "build/eco/tree/rtl/tda_correlator.sv",
     "build/eco/tree/rtl/tda_drain.sv",
     "build/eco/tree/rtl/tda_drain_point.sv",
