@@ -51,6 +51,7 @@ eco-generate: eco-tree
 	cp -r $(ECO_TREE)/model $(ECO_TREE)/tests $(ECO_DIR)/cases/
 	rm -f $(ECO_DIR)/cases/tests/cases/*.hex
 	$(PYTHON) $(ECO_DIR)/cases/tests/gen_cases.py --check-latency > $(ECO_DIR)/cases/gen_cases.log
+	$(PYTHON) $(ECO_DIR)/cases/tests/gen_cordic.py > $(ECO_DIR)/cases/gen_cordic.log
 
 # $(1) folder of the changed run's cases: the generator writes every case of
 # the frozen tree, the changed run as in $(1) and every other run unchanged

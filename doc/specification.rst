@@ -498,6 +498,29 @@ west and east ends and, above the 1,030 um partitions and the 80 um strip,
 about 20 um at the north and south edges. The die follows the partition
 outline of the first synthesis.
 
+The west region is sized from the synthesized netlist, at 58% utilization of
+the top's cells and the history SRAMs less a growth of 15% for the repair of
+global placement, which places it at 52.2% (DR-9). With the changed position
+path (top run 7) the floorplan stage gives the figures of the following
+table, about 1.8 times the planned west region, because the top's own logic
+is 2.7 times its planned size.
+
+============================  ==========================
+Item                          Top run 7
+============================  ==========================
+Cell area of the top          845,837 um2
+History SRAMs                 300,205 um2
+West region                   1,872.96 x 1,171.80 um
+Utilization of the region     52.2%
+Partition outline             1,426.56 x 1,096.20 um
+Die                           7,794.24 x 1,186.92 um
+Partition origins (x)         1,920.48, 3,386.88, 4,853.28, 6,319.68 um
+============================  ==========================
+
+The history SRAMs sit at x = 1,095.84 um, toward the east side of the
+region, with their pin edges facing the band between them. The CORDIC is not
+fenced, and its place within the region is left to the timing-driven placer.
+
 7. Power
 --------
 
