@@ -102,20 +102,35 @@ signoff: signoff-partitions top-final top-eco
 	echo "signoff: every level and check passed"
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the top
+# Hand-off views of both levels and of the ECO partition
 # ----------------------------------------------------------------------------
+# Each timing view is written in a session with one corner loaded. The top
+# with the ECO partition keeps the top's own views and netlist, since its
+# layout is the top's, and takes its GDS from the reassembly.
 VIEW_OUT := build/views
 
-views: top-final
-	@mkdir -p $(VIEW_OUT)
+views: top-final top-eco
+	@rm -rf $(VIEW_OUT)
+	@mkdir -p $(VIEW_OUT)/tda_chan $(VIEW_OUT)/tda_chan_eco $(VIEW_OUT)/tda_top $(VIEW_OUT)/tda_top_eco
 	@for corner in slow fast typ; do \
-	  LEVEL=tda_top VIEW_DB=build/tda_top/8_final.odb VIEW_DIR=$(VIEW_OUT) VIEW_CORNER=$$corner \
-	    openroad -exit -no_init flow/common/views.tcl > $(VIEW_OUT)/views_$$corner.log 2>&1 || exit 1; \
+	  LEVEL=tda_top VIEW_DB=build/tda_top/8_final.odb VIEW_DIR=$(VIEW_OUT)/tda_top VIEW_CORNER=$$corner \
+	    openroad -exit -no_init flow/common/views.tcl > $(VIEW_OUT)/tda_top/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp build/tda_top/8_final.gds $(VIEW_OUT)/tda_top.gds
-	cp build/tda_top/8_final.v $(VIEW_OUT)/tda_top.v
-	cp build/tda_top/8_final.spef $(VIEW_OUT)/tda_top.spef
-	cp constraints/tda_top_func.sdc constraints/tda_top_shift.sdc $(VIEW_OUT)/
+	@for level in tda_chan tda_chan_eco tda_top; do \
+	  cp build/$$level/8_final.gds $(VIEW_OUT)/$$level/$${level%_eco}.gds; \
+	  cp build/$$level/8_final.v $(VIEW_OUT)/$$level/$${level%_eco}.v; \
+	  for corner in slow fast; do cp build/$$level/8_final_$$corner.spef $(VIEW_OUT)/$$level/$${level%_eco}_$$corner.spef; done; \
+	done
+	@for level in tda_chan tda_chan_eco; do \
+	  cp build/$$level/views/tda_chan.lef build/$$level/views/tda_chan_*.lib $(VIEW_OUT)/$$level/; \
+	  cp constraints/tda_chan_func.sdc constraints/tda_chan_shift.sdc $(VIEW_OUT)/$$level/; \
+	done
+	@cp constraints/tda_top_func.sdc constraints/tda_top_shift.sdc $(VIEW_OUT)/tda_top/
+	@cp build/tda_top_eco/8_final.gds $(VIEW_OUT)/tda_top_eco/tda_top.gds
+	@for view in tda_top.lef tda_top_slow.lib tda_top_fast.lib tda_top_typ.lib tda_top.v tda_top_slow.spef \
+	             tda_top_fast.spef tda_top_func.sdc tda_top_shift.sdc; do \
+	  cp $(VIEW_OUT)/tda_top/$$view $(VIEW_OUT)/tda_top_eco/; \
+	done
 	@echo "views: written to $(VIEW_OUT)"
 
 clean:
