@@ -74,7 +74,9 @@ latency-fault:
 # the levels that are run again: a partition level whose log stands from the
 # same build can be left out while the top is still being built.
 SIGNOFF_CHECKS := chan-check-floorplan top-check-floorplan scan-shift four-state latency \
-                  flat-timing clock-insertion ir-share $(ECO_SIGNOFF_CHECKS)
+                  flat-timing clock-insertion $(ECO_SIGNOFF_CHECKS)
+# Checks that read the levels' sign-off reports run after them
+SIGNOFF_REPORT_CHECKS := ir-share
 SIGNOFF_ALL    := tda_chan tda_chan_eco tda_top tda_top_eco
 SIGNOFF_LEVELS ?= $(SIGNOFF_ALL)
 
@@ -86,17 +88,25 @@ signoff-partitions: chan-final chan-views chan-eco
 	done; wait
 	@for level in $(filter tda_chan%,$(SIGNOFF_LEVELS)); do tail -n 1 build/signoff/$$level.log; done
 
+# The top levels are signed off in the background while the checks that need
+# only the databases run
 signoff: signoff-partitions top-final top-eco
 	@failed=""; \
 	for level in $(filter tda_top%,$(SIGNOFF_LEVELS)); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) $(SIGNOFF_RECORD) > build/signoff/$$level.log 2>&1 & \
-	done; wait; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -n 1 build/signoff/$$check.log)"; \
+	done; \
+	wait; \
+	for check in $(SIGNOFF_REPORT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -n 1 build/signoff/$$check.log)"; \
+	done; \
 	for level in $(SIGNOFF_ALL); do \
 	  tail -n 1 build/signoff/$$level.log 2>/dev/null || echo "$$level: no sign-off log"; \
 	  grep -q "^SIGNOFF PASS" build/signoff/$$level.log 2>/dev/null || failed="$$failed $$level"; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
