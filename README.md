@@ -24,52 +24,50 @@ The routed partition is shown in `runs/tda_chan_final.png`.
 ## Targets and Results
 
 The table gives each target of the specification against the latest
-measured figure and the run or check that gave it. The bench, coverage and
-mutant figures come from commit `deec326`, the partition's sign-off figures
-from partition run 18 rebuilt at `d77395f`, and the top's figures from top
-run 6 (flow at `a98f8c5`, RTL at `633c6ff`).
+measured figure and the run or check that gave it. The figures come from one
+build from an empty build folder at commit `0e28ba5` (RTL) with the flow of
+`cd55ce3`: the partition rebuilt (partition run 19, equal in function to run
+18 but placed again), its ECO, and top run 7. The checks were run by
+`make signoff SIGNOFF_RECORD=--record` on that build.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | bench run `test=workload` |
 | Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | `make latency` |
-| Bench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench` |
-| RTL line and branch coverage | at least 90% | 99.3% and 98.9% | `signoff run --only coverage` |
-| Mutants caught, all modules | at least 26 of 30 | 24 of 30 (open) | `signoff run --only mutants` |
-| Mutants caught, control logic | at least 14 of 20 | 16 of 20 | `signoff run --only mutants` |
-| Top's own logic, synthesized | at most 51,000 cells | 73,145 (open) | top run 6 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition run 18 |
-| Partition clock insertion and skew | 1.7 ns and 0.3 ns | see run 18 record | partition run 18 |
-| Channels between partitions | at most 40 um | 39.84 um | top run 6, floorplan check |
-| Top setup after routing, slow, extracted | WNS 0 | -0.578 ns (open) | top run 6, final stage |
-| Top hold after routing, fast, extracted | WNS 0 | -0.024 ns, flow-only path | top run 6, final stage |
-| Top DRC, LVS and routing | no marker | 0, clean, 0 | top run 6, sign-off |
-| Clock insertion across both levels, slow | at most 5.1 ns | 3.588 ns | `make clock-insertion`, top run 6 |
-| Clock skew across both levels, slow | at most 0.7 ns | 0.555 ns | `make clock-insertion`, top run 6 |
-| Flat timing, every partition hop, both directions | no miss | least hold 0.563 ns, least setup 0.573 ns | `make flat-timing`, top run 6 |
-| Static IR drop, both levels added | at most 3% per rail | 0.210% (VDD) | `make ir-share`, top run 6 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass (open) | top run 6, run record |
-| Scan shift through every chain | every chain | 4 partition and 7 top chains | `make scan-shift` |
-| Control outputs known after reset | no X | pass | `make four-state` |
+| Bench runs on the RTL | all pass | 16 of 16 items | `signoff run --only bench` |
+| Mutants caught, all modules | at least 26 of 30 | 22 of 30 (open) | top run 7 sign-off |
+| Top's own logic, synthesized | at most 51,000 cells | pass (48,354 cells with buffers) | top run 7 sign-off, size |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition run 19 |
+| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | partition ECO on run 19 |
+| Top setup, slow, extracted | WNS 0 | -1.497 ns (open) | top run 7 sign-off |
+| Top hold, fast, extracted | WNS 0 | -0.010 ns on scan_in[5] (open) | top run 7 sign-off |
+| Top DRC after routing | no marker | 0 markers | top run 7, final stage |
+| Static IR drop, both levels added | at most 3% per rail | 0.202% (VDD) | `make ir-share`, run 7 |
+| Top power, sustained workload | none | 221 mW | top run 7 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass (open) | top run 7 sign-off |
+| Closed-loop tracking | error bounded | not bounded, 12.7 cells in 200 turns (open) | `make track-loop` |
 
 ## State
 
-Closed: the specification and its review table, the Murphi model of the bank
-pipeline, the bit-exact reference model with its drain coverage sweep, the
-RTL of both levels, the self-checking testbench and two unit testbenches,
-constraints by mode for both levels, the partition to a signed-off GDS, the
-top to a routed GDS with its own clock trunk, the scan shift and four-state
-simulations, the floorplan and scan check of both levels, and CI.
+The position path was redesigned after the RTL freeze of `633c6ff`, with the
+reasons in the synthesis record (sections 5 and 6) and a review of the
+changed sections (review findings DR-26 to DR-38): the CORDIC rotates a unit
+vector alone in pipelined stages and forms position and step by products,
+and the spiral unit spreads its product over two edges. The RTL is frozen
+again at commit `0e28ba5`.
 
-The RTL is frozen at commit `633c6ff`. A later RTL change needs a reason
-from a report, a review finding or a failing test, and lands as a patch in
-`eco/` once the late change is asked for.
+The late change (full-scale pixels add nothing) is a patch in `eco/` and a
+metal-only ECO on the partition's database (`flow/eco/`, 13 spare cells, no
+cell added), signed off by `signoff/tda_chan_eco.toml`.
 
-Open: the top's size is above its ceiling, the mutant bar over all modules
-is not met (the six survivors are listed with their reasons), and the top
-misses setup after routing on the CORDIC engines' result paths. The top is
-not signed off. `signoff/pending` lists each open item with its figure, and
-`runs/tda_top_04-06.rst` records the top's sign-off run.
+Not signed off: the top misses setup by 1.497 ns in the CORDIC's last
+stage, hold by 10 ps on one scan input, two SRAM pin limits by small
+amounts, and the mutant bar. A timing ECO on the top's routed database was
+tried three times and left the detailed router with DRT-1010 or with
+801,376 violations, so the top has none. The closed-loop tracker error is
+not bounded (DR-18). The top with the ECO partition was not signed off on
+run 7. `signoff/pending` lists each open item with its figure and cause.
+Release 1.0 is not declared.
 
 ## Building and Testing
 
