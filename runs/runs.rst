@@ -70,6 +70,8 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 5      tda_top   clock tree      -0.732    -120.1    n/a       n/a       n/a    n/a        Top runs 4 to 6
 6      tda_top   GDS             -0.578    -117.0    -0.024    0         0      1,313,733  Top runs 4 to 6
 6 so   tda_top   sign-off        -0.578    -117.0    -0.022    0         0      1,313,733  Top runs 4 to 6
+7      tda_top   GDS             -1.497    -98.13    -0.019    0         0      1,025,216  README, synthesis record 6
+7 so   tda_top   sign-off        -1.497    -98.18    -0.010    0         0      1,025,216  README, synthesis record 6
 =====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO
