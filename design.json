@@ -11,6 +11,7 @@
     "rtl/tda_clock_gate.sv",
     "rtl/tda_copy_cdc.sv",
     "rtl/tda_cordic_pkg.sv",
+    "rtl/tda_cordic_sum.sv",
     "rtl/tda_cordic_stage.sv",
     "rtl/tda_cordic_tree.sv",
     "rtl/tda_cordic_scale.sv",

@@ -77,3 +77,11 @@ four-state-fault:
 	  echo "four-state-fault: the check did not fail on apb_pslverr alone (exit $$status)"; \
 	  exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Restructured units against the frozen RTL
+# ----------------------------------------------------------------------------
+# Needs the repository's history, since the frozen units are read from it.
+.PHONY: restructure-compare
+restructure-compare:
+	bash tests/compare/run.sh

@@ -35,6 +35,7 @@
       "rtl/tda_cfg_cdc.sv",
       "rtl/tda_copy_cdc.sv",
       "rtl/tda_cordic_pkg.sv",
+      "rtl/tda_cordic_sum.sv",
       "rtl/tda_cordic_stage.sv",
       "rtl/tda_cordic_tree.sv",
       "rtl/tda_cordic_scale.sv",

@@ -11,6 +11,7 @@
     "build/eco/tree/rtl/tda_clock_gate.sv",
     "build/eco/tree/rtl/tda_copy_cdc.sv",
     "build/eco/tree/rtl/tda_cordic_pkg.sv",
+    "build/eco/tree/rtl/tda_cordic_sum.sv",
     "build/eco/tree/rtl/tda_cordic_stage.sv",
     "build/eco/tree/rtl/tda_cordic_tree.sv",
     "build/eco/tree/rtl/tda_cordic_scale.sv",

@@ -434,3 +434,71 @@ cell). The faults found are listed in the following table.
        sample captured before the copy lands out of the queue.
      - None
 
+
+7. Findings of the Timing Restructure Review
+============================================
+
+The CORDIC stages, the square and the accumulator select of the MAC column
+and the spiral's wrap test were restructured for timing after top run 7,
+with the same results bit for bit. The changed text of section 2.1 and the
+squarer sentence of the correlator section were reviewed against the
+requirements and the changed RTL, with a bit-level model of the stages run
+over all 2^22 angles, after the RTL was written. Every check of the one-sum
+form and of the registered direction held, at quadrant edges in the first
+and the last stage and with negative operands. Each changed unit was also
+run against the frozen unit of commit 0e28ba5 for 3,000,000 cycles of random
+inputs with resets (``make restructure-compare``), with no difference, and
+each comparison fails on an altered copy of the changed RTL. The findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - The residual width rule abs(z) <= T_(i-1) does not follow from the
+       rounded constants at rotations 10, 17 and 19 (20,861 > 2 x 10,430),
+       and the registered direction's width cut relies on it.
+     - text
+     - Section 2.1 states that the bound holds because no angle reaches
+       such a residual.
+     - ``make cordic-accuracy``, which asserts the residual and vector
+       bounds for every one of the 2^22 angles
+   * - DR-40
+     - "The first stage forms it itself" read as the stage of rotations 0
+       and 1. The stage of rotations 4 and 5 forms the direction of
+       rotation 5, so a residual addition still lies ahead of its vector.
+     - text
+     - Section 2.1 names the stage by its rotations.
+     - Timing of the stage of rotations 4 and 5 in each top run
+   * - DR-41
+     - The exactness of the one-sum form holds only while no rotation's
+       result wraps in 28 bits, and the text did not say that a residual
+       of 0 counts as positive. Zero residuals reach the registered
+       rotations (angle code 0x014E2 at rotation 11, 0x00008 at rotation
+       21).
+     - text
+     - Section 2.1 gives the condition and the rule for 0.
+     - ``make cordic-accuracy`` (vector bound); CORDIC unit testbench
+       against the reference model, which turns positive at z = 0; no
+       directed case for the two codes
+   * - DR-42
+     - (-128)^2 = 2^14 fits 15 bits only unsigned, and (-128) x (-128) is
+       the only product that needs 16 signed bits.
+     - risk
+     - Section 4 states that the square is kept as an unsigned 15-bit
+       value and the product as 16 signed bits. The RTL zero-extends the
+       square.
+     - Every one of the 256 operands compared with the old squarer; no
+       bench strip of all -128 samples
+   * - DR-43
+     - ``in_second`` of the first stage and ``out_second`` and ``out_z`` of
+       the last stage are unused.
+     - text
+     - None. Synthesis removes them, and lint reports them.
+     - None

@@ -107,10 +107,22 @@ The vector starts on an axis, so after micro-rotations 0 to 3 it is one of
 and 3. Rotation 1 always turns against rotation 0, because rotation 0 leaves
 the residual with the opposite sign. Edges 2 and 3 therefore register only
 these bits and the angle residual, and the first adders of the vector are
-those of micro-rotation 4. Each later stage has two chained additions per
-axis, with a shift that is fixed by the stage. The Booth digits of E select
-multiples of the radius and of PIXEL_STEP. The triple of the radius is
-registered at edge 12, and that of PIXEL_STEP is formed from its
+those of micro-rotation 4. Each later stage applies two rotations with
+shifts that are fixed by the stage, as one sum per axis. The operand of the
+second rotation is the first rotation's result shifted, which equals the sum
+of the two shifted operands of the first rotation and the carry out of their
+low bits. This holds for integers in two's complement, and so in 28 bits
+while no result of a rotation wraps, which the bound abs(x), abs(y) <= 2^26
++ 8 of the width table ensures. Each axis then adds four vectors and three
+single bits, in two rows of 3:2 compressors and one carry chain
+(``tda_cordic_sum``) which gives the results of two chained additions bit
+for bit. The direction of a stage's second rotation is the sign of the
+residual between its two rotations, and a residual of 0 counts as positive.
+The stage before registers it from its own residual, so that from rotation 7
+on no addition of the residual lies ahead of the vector's. The stage of
+rotations 4 and 5 forms the direction of rotation 5 itself. The Booth digits
+of E select multiples of the radius and of PIXEL_STEP. The triple of the
+radius is registered at edge 12, and that of PIXEL_STEP is formed from its
 configuration register.
 
 The widths of the position path follow from the accuracy that the splitter
@@ -137,6 +149,12 @@ PIXEL_STEP x E              34 bits          8 Booth rows of 14 bits, abs < 2^33
                                              rounded from 32 fraction bits
 Unit output e               s1.10, 12 bits   rounded from E
 ==========================  ===============  ===================================================
+
+The residual bound does not follow from the rounded constants alone at
+rotations 10, 17 and 19, where T_(i-1) exceeds 2 T_i (20,861 against
+2 x 10,430 at rotation 10). It holds because no angle reaches such a
+residual, and ``make cordic-accuracy`` asserts it, with the bound on x and y,
+for every one of the 2^22 angles.
 
 The error of the position against the exact product of radius, cosine and
 sine is at most 0.039 cell at a radius of 32,768 cells over every one of the
@@ -339,7 +357,9 @@ same pass, so that the peak can be normalized.
 
 The product runs on a systolic row of ``MAC_COLUMNS`` columns. Each column
 multiplies a signed 8-bit matrix entry by its new sample and squares the
-entry, and it adds both into the lag's 32-bit accumulators. The signed 8-bit
+entry by the same signed multiplication, and it adds both into the lag's
+32-bit accumulators. The square reaches (-128)^2 = 2^14 and is kept as an
+unsigned 15-bit value, while the product keeps 16 signed bits. The signed 8-bit
 operands and 32-bit accumulators follow the same reference document, section
 "Integrate Systolic Array to CFU Playground and Run Matmul". The 32 products
 of a strip are tiled over the columns as in its section "Get Everything

@@ -67,6 +67,7 @@ module tda_cordic (
   logic signed [VECTOR_BITS-1:0]  stage_x      [1:STAGES];
   logic signed [VECTOR_BITS-1:0]  stage_y      [1:STAGES];
   logic signed [FIRST_BITS-1:0]   stage_z      [1:STAGES];
+  logic                           stage_second [1:STAGES];
 
   logic [25:0]                    radius_triple;
   logic [12:0]                    step_triple;
@@ -134,6 +135,10 @@ module tda_cordic (
   assign {stage_x[1], stage_y[1]} = first_table[first_index];
   assign stage_z[1]               = first_residual;
 
+  // The first stage forms the direction of rotation 5 itself, and every
+  // stage registers that of the next stage's second rotation.
+  assign stage_second[1]          = 1'b0;
+
   // ==========================================================================
   // Rotations 4 to 21
   // ==========================================================================
@@ -147,14 +152,16 @@ module tda_cordic (
     tda_cordic_stage #(
       .STAGE (stage)
     ) u_stage (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .in_x  (stage_x[stage-1]),
-      .in_y  (stage_y[stage-1]),
-      .in_z  (stage_z[stage-1][IN_BITS-1:0]),
-      .out_x (stage_x[stage]),
-      .out_y (stage_y[stage]),
-      .out_z (residual)
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .in_x       (stage_x[stage-1]),
+      .in_y       (stage_y[stage-1]),
+      .in_z       (stage_z[stage-1][IN_BITS-1:0]),
+      .in_second  (stage_second[stage-1]),
+      .out_x      (stage_x[stage]),
+      .out_y      (stage_y[stage]),
+      .out_z      (residual),
+      .out_second (stage_second[stage])
     );
 
     assign stage_z[stage] = FIRST_BITS'(residual);

@@ -51,22 +51,11 @@ module tda_mac_column #(
   logic [1:0]         product_slot;
   logic signed [15:0] product;
   logic        [14:0] square;
-  logic        [7:0]  magnitude;
-  logic        [14:0] square_rows;
+  logic signed [15:0] square_full;
 
-  // Square of the magnitude as a squarer: row i holds bit i alone on the
-  // diagonal and the bits above it once, at twice their weight, so the array
-  // is about half that of a multiplier
-  assign magnitude = stage_old[7] ? -stage_old : stage_old;
-
-  always_comb begin
-    square_rows = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (magnitude[i]) begin
-        square_rows = square_rows + ((15'(magnitude >> (i + 1)) << (2 * i + 2)) | (15'd1 << (2 * i)));
-      end
-    end
-  end
+  // The square is formed like the product, as a signed multiplication of the
+  // operand by itself. At most (-128)^2 = 2^14, so 15 bits hold it.
+  assign square_full = stage_old * stage_old;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,7 +67,7 @@ module tda_mac_column #(
       product_valid <= stage_valid & ~clear;
       product_slot  <= stage_slot;
       product       <= stage_new * stage_old;
-      square        <= square_rows;
+      square        <= square_full[14:0];
     end
   end
 
@@ -90,6 +79,8 @@ module tda_mac_column #(
   // first product after it replaces the old sum instead of adding to it, which
   // saves a clear gate on every bit.
   logic [LAGS-1:0] filled;
+  logic [LAGS-1:0] filled_next;
+  logic [LAGS-1:0] product_select;
   logic [31:0]     selected_sum;
   logic [31:0]     selected_energy;
   logic [31:0]     next_sum;
@@ -98,13 +89,34 @@ module tda_mac_column #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filled <= '0;
-    end else if (clear) begin
-      filled <= '0;
+    end else begin
+      filled <= filled_next;
+    end
+  end
+
+  // The lag that a product adds to is known a cycle ahead, so its one-hot
+  // select is registered beside the product, from the slot and the filled
+  // flags that the product cycle will see. This keeps the slot decode out of
+  // the accumulator's cycle.
+  always_comb begin
+    filled_next = filled;
+    if (clear) begin
+      filled_next = '0;
     end else if (product_valid) begin
       for (int s = 0; s < LAGS; s++) begin
         if (product_slot == 2'(s)) begin
-          filled[s] <= 1'b1;
+          filled_next[s] = 1'b1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_select <= '0;
+    end else begin
+      for (int s = 0; s < LAGS; s++) begin
+        product_select[s] <= (stage_slot == 2'(s)) & filled_next[s];
       end
     end
   end
@@ -113,7 +125,7 @@ module tda_mac_column #(
     selected_sum    = '0;
     selected_energy = '0;
     for (int s = 0; s < LAGS; s++) begin
-      if ((product_slot == 2'(s)) & filled[s]) begin
+      if (product_select[s]) begin
         selected_sum    = sums[32*s +: 32];
         selected_energy = energies[32*s +: 32];
       end

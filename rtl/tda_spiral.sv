@@ -28,8 +28,6 @@ module tda_spiral (
   output logic [15:0] turns_status
 );
 
-  localparam logic signed [22:0] HALF_TURN = 23'sd2097152;
-
   logic               capture_valid;
   logic [21:0]        capture_fraction;
   logic [21:0]        previous_angle;
@@ -38,7 +36,8 @@ module tda_spiral (
   logic               latest_seen;
   logic               next_wrap;
   logic               capture_wrap;
-  logic signed [22:0] angle_change;
+  logic               step_up;
+  logic               step_down;
   logic               wrap;
   logic [15:0]        turns;
   logic               turns_overflowed;
@@ -47,6 +46,10 @@ module tda_spiral (
   logic [23:0]        pitch_high;
   logic [31:0]        base_now;
   logic [31:0]        base_next;
+  logic [31:0]        base_now_sum;
+  logic [31:0]        base_now_carry;
+  logic [31:0]        base_next_sum;
+  logic [31:0]        base_next_carry;
   logic               product_valid;
   logic [29:0]        product_0;
   logic [29:0]        product_1;
@@ -62,10 +65,15 @@ module tda_spiral (
   // The wrap is decided in the input cycle against the latest captured angle
   // and registered with the sample, so that the radius cycle only selects
   // between the two registered bases.
+  // A step of more than half a turn upward needs the latest angle below half
+  // a turn and the new one above it with larger low bits, and a downward one
+  // the reverse, so one comparison of the low 21 bits decides it without a
+  // subtraction. The encoder's input budget leaves this cycle little time.
   assign latest_angle = capture_valid ? capture_angle : previous_angle;
   assign latest_seen  = capture_valid || angle_seen;
-  assign angle_change = $signed({1'b0, enc_angle}) - $signed({1'b0, latest_angle});
-  assign next_wrap    = enc_valid && latest_seen && ((angle_change > HALF_TURN) || (angle_change < -HALF_TURN));
+  assign step_up      = !latest_angle[21] && enc_angle[21] && (enc_angle[20:0] > latest_angle[20:0]);
+  assign step_down    = latest_angle[21] && !enc_angle[21] && (enc_angle[20:0] < latest_angle[20:0]);
+  assign next_wrap    = enc_valid && latest_seen && (step_up || step_down);
   assign wrap         = capture_wrap;
 
   // ==========================================================================
@@ -133,13 +141,32 @@ module tda_spiral (
     end
   end
 
+  // Both bases are carry-save sums with one carry chain each
+  tda_cordic_tree #(
+    .WIDTH    (32),
+    .OPERANDS (4)
+  ) u_base_now_tree (
+    .operands ({{r0, 8'd0}, pitch_low, {pitch_high, 8'd0}, correction}),
+    .sum      (base_now_sum),
+    .carry    (base_now_carry)
+  );
+
+  tda_cordic_tree #(
+    .WIDTH    (32),
+    .OPERANDS (5)
+  ) u_base_next_tree (
+    .operands ({{r0, 8'd0}, pitch_low, {pitch_high, 8'd0}, correction, {8'd0, pitch}}),
+    .sum      (base_next_sum),
+    .carry    (base_next_carry)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base_now  <= 32'd0;
       base_next <= 32'd0;
     end else begin
-      base_now  <= {r0, 8'd0} + pitch_low + {pitch_high, 8'd0} + correction;
-      base_next <= {r0, 8'd0} + pitch_low + {pitch_high, 8'd0} + correction + {8'd0, pitch};
+      base_now  <= base_now_sum + base_now_carry;
+      base_next <= base_next_sum + base_next_carry;
     end
   end
 

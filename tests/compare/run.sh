@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Restructured units against the frozen RTL
+# ============================================================================
+
+set -euo pipefail
+
+FROZEN=${FROZEN:-0e28ba5}
+BUILD=${COMPARE_BUILD:-build/compare}
+CELLS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p "$BUILD/frozen" "$BUILD/fault"
+
+# Frozen units under their own module names
+for file in tda_cordic tda_cordic_stage tda_cordic_scale tda_cordic_tree tda_mac_column tda_spiral; do
+  git show "$FROZEN:rtl/$file.sv" \
+    | sed -E 's/\btda_(cordic|cordic_stage|cordic_scale|cordic_tree|mac_column|spiral)\b/frozen_\1/g' \
+    > "$BUILD/frozen/$file.sv"
+done
+
+# Altered copies of the changed RTL, one for each bench
+sed 's/(second_positive ^ y_low_carry)/(second_positive)/' rtl/tda_cordic_stage.sv > "$BUILD/fault/tda_cordic_stage.sv"
+sed 's/(stage_slot == 2.(s)) & filled_next\[s\]/(stage_slot == 2'"'"'(s))/' rtl/tda_mac_column.sv > "$BUILD/fault/tda_mac_column.sv"
+sed 's/(enc_angle\[20:0\] > latest_angle\[20:0\])/(enc_angle[20:0] >= latest_angle[20:0])/' rtl/tda_spiral.sv > "$BUILD/fault/tda_spiral.sv"
+for file in tda_cordic_stage tda_mac_column tda_spiral; do
+  if cmp -s "rtl/$file.sv" "$BUILD/fault/$file.sv"; then
+    echo "compare: the altered copy of $file is unchanged"
+    exit 1
+  fi
+done
+
+declare -A SOURCES=(
+  [cordic_compare_tb]="rtl/tda_cordic_pkg.sv rtl/tda_cordic_sum.sv rtl/tda_cordic_stage.sv rtl/tda_cordic_tree.sv rtl/tda_cordic_scale.sv rtl/tda_cordic.sv"
+  [mac_compare_tb]="rtl/tda_clock_gate.sv rtl/tda_mac_column.sv"
+  [spiral_compare_tb]="rtl/tda_cordic_tree.sv rtl/tda_spiral.sv"
+)
+declare -A FROZEN_SOURCES=(
+  [cordic_compare_tb]="tda_cordic_stage tda_cordic_tree tda_cordic_scale tda_cordic"
+  [mac_compare_tb]="tda_mac_column"
+  [spiral_compare_tb]="tda_spiral"
+)
+
+# Builds one bench and prints its last line
+run_bench() {
+  local bench=$1 folder=$2
+  shift 2
+  local frozen=()
+  for file in ${FROZEN_SOURCES[$bench]}; do
+    frozen+=("$BUILD/frozen/$file.sv")
+  done
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module "$bench" --Mdir "$folder" -o "$bench" \
+    "$CELLS/sg13g2_stdcell.v" "$CELLS/sg13g2_udp.v" "${frozen[@]}" "$@" \
+    "tests/compare/$bench.sv" > "$folder.build.log" 2>&1
+  "$folder/$bench" +verilator+quiet | grep -v '^- ' | tail -n 1
+}
+
+status=0
+for bench in cordic_compare_tb mac_compare_tb spiral_compare_tb; do
+  result=$(run_bench "$bench" "$BUILD/$bench" ${SOURCES[$bench]}) || result="build or run error"
+  echo "$bench: $result"
+  [[ $result == "COMPARE PASS" ]] || status=1
+
+  faulty=()
+  for path in ${SOURCES[$bench]}; do
+    name=$(basename "$path")
+    if [[ -f $BUILD/fault/$name ]]; then
+      faulty+=("$BUILD/fault/$name")
+    else
+      faulty+=("$path")
+    fi
+  done
+  result=$(run_bench "$bench" "$BUILD/${bench}_fault" "${faulty[@]}") || result="build or run error"
+  if [[ $result == "COMPARE FAIL" ]]; then
+    echo "$bench: fails on the altered copy, as it must"
+  else
+    echo "$bench: the altered copy gave '$result'"
+    status=1
+  fi
+done
+exit $status
