@@ -95,6 +95,11 @@ set_input_delay  {*}$apb_outside -min 0.0 $apb_scan_in
 set_output_delay {*}$apb_outside -max [expr {$pclk_period / 2 - 2.0}] $apb_scan_out
 set_output_delay {*}$apb_outside -min 0.0 $apb_scan_out
 
+# scan_en is held at 0 here, so no flop selects its scan input, and the shift
+# mode checks scan_in's setup at the shift clock. Hold stays checked, since
+# the delay cells at these pins serve both modes.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # ============================================================================
 # Resets
 # ============================================================================

@@ -303,6 +303,15 @@ module tda_tb;
   // Outputs are judged only once the first reset has acted
   bit monitor_on;
 
+  // Scan inputs carry random bits in functional mode. The functional SDC
+  // drops their setup check there, so every run shows that no flop takes
+  // them while scan_en is 0.
+  always @(negedge clk) begin
+    if (monitor_on && !scan_en && !test_mode) begin
+      scan_in <= 7'($urandom);
+    end
+  end
+
   always @(negedge clk) begin
     if (monitor_on) begin
       for (int c = 0; c < 4; c++) begin

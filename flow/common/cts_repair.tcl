@@ -13,6 +13,14 @@ set_dont_use $kit_dont_use
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+
+# Where the repair strings single-load rebuffer chains on long carries, as in
+# placement, they are taken out and the paths repaired by sizing alone.
+source flow/common/chains.tcl
+if {[info exists cts_repair_chains] && $cts_repair_chains && [flow_remove_chains]} {
+  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -skip_buffering
+  flow_remove_chains
+}
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose

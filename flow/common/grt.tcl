@@ -15,9 +15,11 @@ foreach {layer adjustment} $kit_layer_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Chains left by the repair after the clock tree
-estimate_parasitics -placement
+# Chains left by the repair after the clock tree. Placement parasitics are
+# estimated only for their repair, since left standing across the antenna
+# cells they stop the repair on global routes (EST-0104).
 if {[flow_remove_chains]} {
+  estimate_parasitics -placement
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffering
   flow_remove_chains
@@ -53,6 +55,18 @@ if {![info exists route_repair_setup] || $route_repair_setup} {
 }
 # Hold repair keeps the setup margin, which covers the step from routing
 # estimates to extracted wires on the band-crossing lane outputs.
+# Inputs whose first register stands at the pin get a delay cell there,
+# because hold repair stops on them one buffer short (RSZ-0064).
+if {[info exists route_hold_delay_ports]} {
+  set index 0
+  foreach port [get_ports $route_hold_delay_ports] {
+    set loads [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction==input"]
+    insert_buffer -buffer_cell $route_hold_delay_cell -load_pins $loads \
+      -buffer_name port_hold_$index -net_name port_hold_${index}_net
+    incr index
+  }
+  puts "Port delay cells inserted: $index"
+}
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 detailed_placement
 tee -variable route_log {global_route -end_incremental -verbose \

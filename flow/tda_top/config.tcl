@@ -42,9 +42,11 @@ set synth_abc_load_ff     6.0
 # Partitions in a row north of the south strip, one channel apart. The west
 # region width follows from the utilization of the top's cells and the
 # history SRAMs over that region, with the growth of timing repair in global
-# placement. At 52% the CORDIC engines spread over a wider region and missed
-# by 0.457 ns at placement against 0.207 ns at 58% (top runs 4 and 5).
-set floorplan_utilization     0.58
+# placement. A denser region shortens the wires of the top's adder chains:
+# at a west region utilization of 52% the placed setup was -0.304 ns, and at
+# 59% -0.141 ns with a total of -0.95 ns (top runs 8 and 9), with no
+# overflow at global route.
+set floorplan_utilization     0.66
 set floorplan_repair_growth   0.15
 set floorplan_channel         40.0
 set floorplan_south_strip     80.0
@@ -90,10 +92,11 @@ set pdn_macro_offset          6.0
 # Placement
 # ----------------------------------------------------------------------------
 # The top carries no spare cells: the late change lands in the partition.
-# At 0.60 the timing-driven placer's buffering stopped on this netlist
-# (RSZ-2008). The chains that the repair strings on long carries are
-# removed after it (synthesis record, section 6).
-set place_density             0.66
+# At 0.60 the timing-driven placer's buffering stopped on an earlier netlist
+# (RSZ-2008). The density follows the denser west region. The chains that the
+# repair strings on long carries are removed after it (synthesis record,
+# section 6).
+set place_density             0.72
 set place_timing_driven       1
 set place_repair_chains       1
 set place_spare_cells         {}
@@ -132,6 +135,10 @@ set cts_buffer_distance       100
 set cts_setup_margin          0.05
 set cts_hold_margin           0.05
 
+# The repair after the tree strung rebuffer chains of up to 40 cells on the
+# CORDIC stages, which read 1.3 ns worse once placed (top run 7)
+set cts_repair_chains         1
+
 # Partition trunk along the south strip, a strong buffer every 800 um, and
 # taps that match the nearer partitions to the farthest within 30 ps. Clock
 # wires are estimated on Metal5, since the platform's clock estimate is four
@@ -165,9 +172,15 @@ set route_setup_margin        0.10
 # minutes (top run 6), and the buffering moves of a pass bounded to 200
 # repairs stopped the resizer on an assertion (top run 7). Slew and
 # capacitance keep a margin for the edge diodes and the step to extracted
-# wires (347 fF against 300 in top run 6).
+# wires, which took a history SRAM's A_MEN to 0.616 ns against 0.595 and an
+# A_DOUT net to 64.6 fF against 64 at a margin of 20% (top run 7).
 set route_repair_setup        1
 set route_setup_bounds        {-max_passes 2 -skip_buffering -skip_buffer_removal}
-set route_slew_margin         20
-set route_cap_margin          20
+set route_slew_margin         35
+set route_cap_margin          35
 set route_hold_margin         0.10
+
+# The scan inputs' first flops stand at the south edge, and hold repair left
+# scan_in[5] 0.036 ns short with one buffer (top run 7)
+set route_hold_delay_ports    {scan_in[*]}
+set route_hold_delay_cell     sg13g2_dlygate4sd1_1
