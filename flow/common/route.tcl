@@ -20,3 +20,11 @@ while {[check_antennas -report_file $report_dir/route_antenna.rpt] && $round < $
 }
 
 write_db $build_dir/7_1_route.odb
+
+# A level repaired on its kept wires reads this extraction in the repair
+# session, since an extraction in that session drops the router's patches
+# from the wires that it keeps.
+if {[info exists repair_reroute] && $repair_reroute eq "incremental"} {
+  source flow/common/extract.tcl
+  flow_extract $build_dir/7_1_route.spef
+}

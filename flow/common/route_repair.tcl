@@ -23,7 +23,14 @@ foreach {layer adjustment} $kit_layer_adjust {
 }
 
 # Timing on extracted wires
-flow_extract $build_dir/7_1_route.spef
+set incremental [expr {[info exists repair_reroute] && $repair_reroute eq "incremental"}]
+if {$incremental} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/7_1_route_$corner.spef
+  }
+} else {
+  flow_extract $build_dir/7_1_route.spef
+}
 flow_write_figures $report_dir/route_extracted.txt "Routed figures before repair" [flow_timing_figures]
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 3 > $report_dir/route_extracted_setup.rpt
 report_checks -path_delay min -scene fast -sort_by_slack -group_path_count 5 -digits 3 > $report_dir/route_extracted_hold.rpt
@@ -217,17 +224,72 @@ global_connect
 # ----------------------------------------------------------------------------
 # Second route
 # ----------------------------------------------------------------------------
-# Every signal wire is removed and the block is routed again on the updated
-# guides. The detailed router cannot read back some of its own wires to
-# off-grid SRAM pins and ports (DRT-1010), and with the other wires kept it
-# did not converge.
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
-    odb::dbWire_destroy [$net getWire]
+proc destroy_wires {nets} {
+  set count 0
+  foreach net [lsort -unique $nets] {
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
   }
+  return $count
 }
-global_route -end_incremental -congestion_report_file $report_dir/route_repair_congestion.rpt
-detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
+
+if {$incremental} {
+  # Only the nets of new, resized and moved cells lose their wires. The
+  # router cannot read back some of its own wires to off-grid SRAM pins and
+  # ports (DRT-1010), or finds a pin without an access point (DRT-1231), so
+  # each net that it names loses its wires too and the route is run again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_insts $name] || [dict get $routed_insts $name] ne [inst_signature $inst]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend touched [$iterm getNet]
+        }
+      }
+    }
+  }
+  puts "Wires removed: [destroy_wires $touched] nets of changed cells"
+  global_route -end_incremental -congestion_report_file $report_dir/route_repair_congestion.rpt
+  for {set attempt 0} {1} {incr attempt} {
+    set failed [catch {
+      tee -file $report_dir/route_repair_$attempt.log \
+        [list detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1]
+    } message]
+    if {!$failed} {
+      break
+    }
+    set handle [open $report_dir/route_repair_$attempt.log]
+    set text [read $handle]
+    close $handle
+    set rejected {}
+    foreach {match name} [regexp -all -inline {DRT-1010\] [^\n]* on net (\S+)} $text] {
+      lappend rejected [$block findNet $name]
+    }
+    foreach {match name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $text] {
+      foreach iterm [[$block findInst $name] getITerms] {
+        lappend rejected [$iterm getNet]
+      }
+    }
+    if {$attempt >= 4 || ![llength $rejected]} {
+      error "detailed route failed: $message"
+    }
+    puts "Route attempt $attempt rejected: [destroy_wires $rejected] more wires removed"
+  }
+} else {
+  # Every signal wire is removed and the block is routed again on the
+  # updated guides, since with the other wires kept the router did not
+  # converge on the partition.
+  set nets {}
+  foreach net [$block getNets] {
+    lappend nets $net
+  }
+  destroy_wires $nets
+  global_route -end_incremental -congestion_report_file $report_dir/route_repair_congestion.rpt
+  detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
+}
 
 # Antennas on the new wires
 set round 0

@@ -184,3 +184,17 @@ set route_hold_margin         0.10
 # scan_in[5] 0.036 ns short with one buffer (top run 7)
 set route_hold_delay_ports    {scan_in[*]}
 set route_hold_delay_cell     sg13g2_dlygate4sd1_1
+
+# ----------------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------------
+# Setup is repaired by sizing on the extraction of the first route, and only
+# the nets of changed cells are routed again. The resizer estimates a changed
+# net from placement, which read 0.7 ns better than its new route on one
+# path of top run 8, so the setup margin is wide.
+set repair_reroute            incremental
+set repair_setup_margin       0.30
+set repair_hold_margin        0.03
+set repair_slew_margin        10
+set repair_cap_margin         10
+set repair_lane_rounds        0
