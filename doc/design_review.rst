@@ -103,8 +103,11 @@ The fourteen findings of the first review are listed in the following table.
      - high
      - The top's sinks are balanced to the partition pin arrival plus the
        partition's mean insertion. The top's tree leaves the trunk near the
-       tap of ``u_chan0``.
-     - Flat timing run, insertion and skew script
+       tap of ``u_chan0``. Built so on top run 10, the level means lie within
+       0.230 ns (slow), above the 0.2 ns budget, and the skew across both
+       levels is 0.460 ns against 0.7 ns (specification, section 8.2).
+     - ``make clock-insertion`` and ``make flat-timing`` on top run 10,
+       every hop passing
    * - DR-9
      - 52% of the planned core could not be filled by the listed logic, and
        the flop count was overstated.
@@ -439,17 +442,17 @@ cell). The faults found are listed in the following table.
 ============================================
 
 The CORDIC stages, the square and the accumulator select of the MAC column
-and the spiral's wrap test were restructured for timing after top run 7,
-with the same results bit for bit. The changed text of section 2.1 and the
-squarer sentence of the correlator section were reviewed against the
-requirements and the changed RTL, with a bit-level model of the stages run
-over all 2^22 angles, after the RTL was written. Every check of the one-sum
-form and of the registered direction held, at quadrant edges in the first
-and the last stage and with negative operands. Each changed unit was also
-run against the frozen unit of commit 0e28ba5 for 3,000,000 cycles of random
-inputs with resets (``make restructure-compare``), with no difference, and
-each comparison fails on an altered copy of the changed RTL. The findings
-are listed in the following table.
+and the spiral's wrap test and radius bases were restructured for timing
+after top run 7, with the same results bit for bit. The changed text of
+section 2.1 and the squarer sentence of the correlator section were reviewed
+against the requirements and the changed RTL, with a bit-level model of the
+stages run over all 2^22 angles, after the RTL was written. Every check of
+the one-sum form and of the registered direction held, at quadrant edges in
+the first and the last stage and with negative operands. Each changed unit
+was also run against the frozen unit of commit 0e28ba5 for 3,000,000 cycles
+of random inputs with resets (``make restructure-compare``), with no
+difference, and each comparison fails on an altered copy of the changed RTL.
+The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1

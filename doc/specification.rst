@@ -518,28 +518,31 @@ west and east ends and, above the 1,030 um partitions and the 80 um strip,
 about 20 um at the north and south edges. The die follows the partition
 outline of the first synthesis.
 
-The west region is sized from the synthesized netlist, at 58% utilization of
+The west region is sized from the synthesized netlist, at 66% utilization of
 the top's cells and the history SRAMs less a growth of 15% for the repair of
-global placement, which places it at 52.2% (DR-9). With the changed position
-path (top run 7) the floorplan stage gives the figures of the following
-table, about 1.8 times the planned west region, because the top's own logic
-is 2.7 times its planned size.
+global placement, which places it at 59.4% (DR-9). A denser region shortens
+the top's adder chains: at 52% the same netlist placed 0.16 ns worse (top
+runs 8 and 9). The repair grew the cells by about 6% rather than 15%, so the
+region holds 62.1% after placement, outside the floorplan check's 66% +/- 2.
+With the restructured RTL (top run 10) the floorplan stage gives the figures
+of the following table, about 1.6 times the planned west region, because the
+top's own logic is about three times its planned size.
 
 ============================  ==========================
-Item                          Top run 7
+Item                          Top run 10
 ============================  ==========================
-Cell area of the top          845,837 um2
+Cell area of the top          883,849 um2
 History SRAMs                 300,205 um2
-West region                   1,872.96 x 1,171.80 um
-Utilization of the region     52.2%
+West region                   1,702.56 x 1,171.80 um
+Utilization of the region     59.4%
 Partition outline             1,426.56 x 1,096.20 um
-Die                           7,794.24 x 1,186.92 um
-Partition origins (x)         1,920.48, 3,386.88, 4,853.28, 6,319.68 um
+Die                           7,623.84 x 1,186.92 um
+Partition origins (x)         1,750.08, 3,216.48, 4,682.88, 6,149.28 um
 ============================  ==========================
 
-The history SRAMs sit at x = 1,095.84 um, toward the east side of the
-region, with their pin edges facing the band between them. The CORDIC is not
-fenced, and its place within the region is left to the timing-driven placer.
+The history SRAMs sit at x = 925.44 um, toward the east side of the region,
+with their pin edges facing the band between them. The CORDIC is not fenced,
+and its place within the region is left to the timing-driven placer.
 
 7. Power
 --------
@@ -604,6 +607,31 @@ Skew across both levels                            0.5 ns    0.7 ns
 The insertion is 2.9 + 1.7 = 4.6 ns, which leaves 0.5 ns, about twice the 5%
 variation of 0.23 ns on the whole path. The skew is the spread of 0.2 ns plus
 the 0.3 ns inside a partition, 0.5 ns, which leaves 0.2 ns.
+
+The arrivals measured on top run 10 by ``make clock-insertion`` are given in
+the following table, in ns at the slow corner.
+
+=========  ======  ======  ======
+Level      Min     Mean    Max
+=========  ======  ======  ======
+Top        3.121   3.310   3.390
+u_chan0    2.933   3.082   3.165
+u_chan1    2.930   3.080   3.162
+u_chan2    2.962   3.111   3.194
+u_chan3    2.948   3.097   3.180
+=========  ======  ======  ======
+
+The spread of the level means is 0.230 ns at the slow corner and 0.102 ns
+at the fast corner, above its 0.2 ns budget, because the top's own
+registers arrive about 0.2 ns after the partitions'. The skew limit holds
+with margin all the same. The skew across both levels is at most the spread
+plus the latest level's rise above its mean and the earliest level's fall
+below its mean, 0.230 + 0.080 + 0.150 = 0.460 ns at the slow corner, which
+is the measured skew and 0.24 ns inside the 0.7 ns limit. At the fast corner
+the measured skew is 0.196 ns. A hop sees only the spread between the two
+levels that it joins, at most 0.031 ns between partitions and 0.228 ns
+between the top and ``u_chan0``, and the flat timing run times every hop on
+the measured arrivals (section 8.3).
 
 8.3 Partition Hops
 ~~~~~~~~~~~~~~~~~~

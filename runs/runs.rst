@@ -48,6 +48,10 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 17 so  tda_chan  sign-off        +0.187    0         +0.050    0         0      265,942  Run 17
 18     tda_chan  GDS             +0.136    0         +0.052    0         0      266,038  Run 18
 18 so  tda_chan  sign-off        +0.122    0         +0.052    0         0      266,038  Run 18
+19     tda_chan  GDS             0.000     0         0.000     0         0      265,750  Clean build of top run 7
+19 so  tda_chan  sign-off        +0.183    0         +0.054    0         0      265,750  Clean build of top run 7
+20     tda_chan  GDS             0.000     0         0.000     0         0      265,957  Top runs 8 to 10
+20 so  tda_chan  sign-off        +0.203    0         +0.043    0         0      265,957  Top runs 8 to 10
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
 
 2. Top Level
@@ -58,7 +62,11 @@ same columns. Runs 1 to 3 are timed with ideal clocks and the partition's
 views from its placed database, and later runs with the views of the
 partition's final database (partition run 14). Run 6 is timed on extracted
 parasitics at GDS, and its last row gives the sign-off run. Area is the
-standard-cell area of the top's own logic in um2.
+standard-cell area of the top's own logic in um2. A row marked e is the
+repair after routing tried on that run's routed database. Run 8 is timed
+with the functional SDC of its time, which still checked the setup of
+``scan_in``, and at global route every run reads about 0.1 to 0.7 ns worse
+than on its extraction.
 
 =====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -72,6 +80,12 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 6 so   tda_top   sign-off        -0.578    -117.0    -0.022    0         0      1,313,733  Top runs 4 to 6
 7      tda_top   GDS             -1.497    -98.13    -0.019    0         0      1,025,216  README, synthesis record 6
 7 so   tda_top   sign-off        -1.497    -98.18    -0.010    0         0      1,025,216  README, synthesis record 6
+8      tda_top   GDS             -1.160    -11.14    -0.011    0         0      1,030,316  Top runs 8 to 10
+8e     tda_top   route repair    -0.710    -6.974    0.000     n/a       0      n/a        Top runs 8 to 10
+9      tda_top   global route    -1.062    -11.51    0.000     0         n/a    1,014,498  Top runs 8 to 10
+10     tda_top   GDS             -0.634    -16.90    -0.037    0         0      1,021,883  Top runs 8 to 10
+10 so  tda_top   sign-off        -0.634    -16.89    -0.037    0         0      1,021,883  Top runs 8 to 10
+10e    tda_top   route repair    -0.607    -12.36    0.000     n/a       0      n/a        Top runs 8 to 10
 =====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

@@ -206,3 +206,60 @@ Not checked: a per-module mapping (the sizing script for the CORDIC and
 correlator only), which would need the hierarchy kept through ABC, and which
 the CORDIC's cell count argues against (7,000 more cells for the CORDIC with
 its hierarchy kept, section 5).
+
+7. Timing Restructure of the Top
+================================
+
+Top run 7 missed setup by 1.497 ns, and every long path of the top was an
+adder chain that ABC had mapped as a ripple carry: the CORDIC stages' two
+chained 28-bit additions, the MAC column's squarer of seven chained row
+additions, its accumulator behind a decode of the lag slot, the spiral's
+wrap test by a subtraction behind the encoder's 3.4 ns input budget, and the
+spiral's radius bases as chains of five operands. ABC recovers area on every
+path up to the longest one that it maps, which it put at 6,798 ps for the
+netlist of run 7. With a delay target of 4,500 ps the netlist came out the
+same, cell for cell. The longest path therefore sets the depth of all the
+others, and only a shorter structure moves it.
+
+Each unit was restructured with the same results bit for bit (review
+findings DR-39 to DR-43, ``make restructure-compare``). The CORDIC stage
+adds four vectors and three bits per axis in two rows of 3:2 compressors and
+one carry chain, and the direction of its second rotation is registered by
+the stage before. The square is the signed product of the operand with
+itself. The lag select is registered one cycle ahead as a one-hot vector.
+The wrap test compares the low 21 bits once, and both radius bases are
+carry-save sums. ABC's own estimate of its longest path fell from 6,798 ps
+to 5,739 ps.
+
+The units were synthesized alone with the flow's settings
+(``scripts/unit_cells.tcl``) from the frozen RTL (commit 0e28ba5) and from
+the changed RTL, and the top with the flow's synthesis stage. The logic
+cells (buffers and ties aside) are given in the following table.
+
+==========================  ===========  ===========
+Unit                        Frozen RTL   Changed RTL
+==========================  ===========  ===========
+CORDIC                      15,795       18,167
+Correlator                  9,487        10,522
+Spiral unit                 6,665        6,992
+Top's own logic             46,232       50,238
+==========================  ===========  ===========
+
+The top stays within the size check's 51,000 cells by 762 (top run 10
+sign-off). The top was placed with each step (top runs 8 and 9, runs table),
+and the slack at the slow corner after placement and after the clock tree is
+given in the following table.
+
+===============================================  ===========  ===========
+Netlist and floorplan                            Placed WNS   After tree
+===============================================  ===========  ===========
+Frozen RTL, west region at 52% (top run 7)       -1.048 ns    -2.277 ns
+All but the radius bases, 52% (top run 8)       -0.304 ns    -0.170 ns
+Every change, west region at 59% (top run 9)     -0.141 ns    -0.009 ns
+===============================================  ===========  ===========
+
+Two other mappings were synthesized and not placed. ABC on the CORDIC's
+cells apart from the rest gave the rest a longest path of 5,728 ps, with
+50,600 logic cells before the change of the radius bases, too close to the
+size ceiling. The carry-save sum mapped as a module of its own came to
+3,634 ps at any delay target, no faster than in place.

@@ -17,7 +17,7 @@ in four two-port bank SRAMs each, and drain finished cells on the east edge.
 The block holds 18 SRAMs. It is not signed off: the open items are listed
 below and in `signoff/pending`.
 
-![Top level after routing: the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_final.png)
+![Top level after routing (top run 10): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_10_final.png)
 
 The routed partition is shown in `runs/tda_chan_final.png`.
 
@@ -25,49 +25,60 @@ The routed partition is shown in `runs/tda_chan_final.png`.
 
 The table gives each target of the specification against the latest
 measured figure and the run or check that gave it. The figures come from one
-build from an empty build folder at commit `0e28ba5` (RTL) with the flow of
-`cd55ce3`: the partition rebuilt (partition run 19, equal in function to run
-18 but placed again), its ECO, and top run 7. The checks were run by
-`make signoff SIGNOFF_RECORD=--record` on that build.
+build from an empty build folder at commit `912d295`: the partition rebuilt
+(partition run 20, equal in function to run 18 but placed again), its ECO,
+and top run 10. The checks were run by `make signoff SIGNOFF_RECORD=--record`
+on that build, and `runs/signoff.csv` holds the recorded figures of all four
+levels.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | bench run `test=workload` |
 | Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | `make latency` |
-| Bench runs on the RTL | all pass | 16 of 16 items | `signoff run --only bench` |
-| Mutants caught, all modules | at least 26 of 30 | 22 of 30 (open) | top run 7 sign-off |
-| Top's own logic, synthesized | at most 51,000 cells | pass (48,354 cells with buffers) | top run 7 sign-off, size |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition run 19 |
-| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | partition ECO on run 19 |
-| Top setup, slow, extracted | WNS 0 | -1.497 ns (open) | top run 7 sign-off |
-| Top hold, fast, extracted | WNS 0 | -0.010 ns on scan_in[5] (open) | top run 7 sign-off |
-| Top DRC after routing | no marker | 0 markers | top run 7, final stage |
-| Static IR drop, both levels added | at most 3% per rail | 0.202% (VDD) | `make ir-share`, run 7 |
-| Top power, sustained workload | none | 221 mW | top run 7 sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass (open) | top run 7 sign-off |
+| Bench runs on the RTL | all pass | 16 of 16 items | top run 10 sign-off, bench |
+| Mutants caught, all modules | at least 26 of 30 | 22 of 30 (open) | top run 10 sign-off |
+| Top's own logic, synthesized | at most 51,000 cells | 50,238 logic cells | top run 10 sign-off, size |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition run 20 |
+| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | partition ECO on run 20 |
+| Top setup, slow, extracted | WNS 0 | -0.634 ns (open) | top run 10 sign-off |
+| Top hold, fast, extracted | WNS 0 | -0.037 ns on a history SRAM's A_DIN (open) | top run 10 sign-off |
+| Top electrical items | all pass | 18 of 19, 349 ports without a buffer (open) | top run 10 sign-off |
+| Top DRC and LVS | clean | pass | top run 10 sign-off |
+| Clock insertion, both levels | at most 5.1 ns | 3.390 ns (slow) | `make clock-insertion`, run 10 |
+| Clock skew, both levels | at most 0.7 ns | 0.460 ns slow, 0.196 ns fast | `make clock-insertion`, run 10 |
+| Static IR drop, both levels added | at most 3% per rail | 0.183% (VDD), 0.158% (VSS) | `make ir-share`, run 10 |
+| Power, sustained workload | none | top 221.1 mW, partition 44.0 mW | run 10 and partition run 20 sign-off |
+| Top floorplan check | all pass | 84 of 85, west region at 62.1% against 66% (open) | `make top-check-floorplan`, run 10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass (open) | top run 10 sign-off |
+| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN on the top's own misses (open) | top run 10 with partition ECO |
 | Closed-loop tracking | error bounded | not bounded, 12.7 cells in 200 turns (open) | `make track-loop` |
 
 ## State
 
-The position path was redesigned after the RTL freeze of `633c6ff`, with the
-reasons in the synthesis record (sections 5 and 6) and a review of the
-changed sections (review findings DR-26 to DR-38): the CORDIC rotates a unit
-vector alone in pipelined stages and forms position and step by products,
-and the spiral unit spreads its product over two edges. The RTL is frozen
-again at commit `0e28ba5`.
+The top's long paths were restructured after top run 7 with the same
+results bit for bit (synthesis record, section 7, review findings DR-39 to
+DR-43): the CORDIC stages add their two rotations as one carry-save sum, the
+spiral's wrap test and radius bases and the MAC column's square and lag
+select lost their chained carries. `make restructure-compare` runs each
+changed unit against the frozen RTL of `0e28ba5`. The RTL is frozen again at
+commit `21476cf`. Setup at sign-off went from -1.497 ns to -0.634 ns, and
+the top's logic stays within the size check.
 
 The late change (full-scale pixels add nothing) is a patch in `eco/` and a
 metal-only ECO on the partition's database (`flow/eco/`, 13 spare cells, no
 cell added), signed off by `signoff/tda_chan_eco.toml`.
 
-Not signed off: the top misses setup by 1.497 ns in the CORDIC's last
-stage, hold by 10 ps on one scan input, two SRAM pin limits by small
-amounts, and the mutant bar. A timing ECO on the top's routed database was
-tried three times and left the detailed router with DRT-1010 or with
-801,376 violations, so the top has none. The closed-loop tracker error is
-not bounded (DR-18). The top with the ECO partition was not signed off on
-run 7. `signoff/pending` lists each open item with its figure and cause.
-Release 1.0 is not declared.
+Not signed off: the top misses setup by 0.634 ns into the correlator's lag
+accumulators, hold by 37 ps on one SRAM data pin, the port buffer item and
+the mutant bar. The floorplan check fails on the west region's utilization.
+A repair stage after routing (`flow/common/route_repair.tcl`, incremental
+routing of changed nets) routes clean but gained 27 ps on run 10's database
+(run record of top runs 8 to 10). It is in the flow since commit `39f5394`,
+after the recorded build, and its result was not signed off. The kit's
+stricter antenna deck was run on top run 10's GDS only as noted in
+`signoff/pending` and the run record. The closed-loop tracker error is not
+bounded (DR-18). `signoff/pending` lists each open item with its figure and
+cause. Release 1.0 is not declared.
 
 ## Building and Testing
 
@@ -90,6 +101,9 @@ failing on a bad input.
 | `make scan-shift`, `make four-state` | scan shift through every chain, four-state simulation of the top |
 | `make flat-timing`, `make clock-insertion`, `make ir-share` | flat timing, clock insertion and skew, and the IR-drop share over both levels |
 | `make chan-check-floorplan`, `make top-check-floorplan` | the floorplan and scan check of each level |
+| `make restructure-compare` | each restructured unit against the frozen RTL of `0e28ba5`, and an altered copy of each that must fail (needs the repository's history) |
+| `make cordic-accuracy`, `make track-loop` | the CORDIC's position error over every angle, and the tracker in closed loop |
+| `make eco-check`, `make chan-eco`, `make top-eco` | the late change: patched benches, the partition ECO and the top reassembled with it |
 | `make signoff` | every level to GDS, the sign-off command at every level and the checks above (outside CI, hours) |
 
 Each check above has a target with the suffix `-fault` that shows it failing
