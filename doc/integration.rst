@@ -85,3 +85,312 @@ written while ``scan_en`` is 1.
 The static IR-drop limit of 3% per rail is shared as 1.5% inside the
 partition and 1.5% in the top. The chip grid must feed the block's TopMetal2
 straps so that the drop ahead of them is negligible against that share.
+
+The worst static drops of the sign-off runs of top run 10 with partition
+run 20 (clean build) are given below, as ``make ir-share`` reads them from
+the two sign-off reports. The partition's drop counts from its TopMetal1
+supply pins, so a cell in a partition sees the sum of both levels.
+
+==========  ====  ================  ========  ===============================
+Level       Rail  Worst drop (mV)   Drop (%)  Worst point
+==========  ====  ================  ========  ===============================
+tda_top     VDD   1.31              0.1089    clock_top_delay_3329687
+tda_top     VSS   1.18              0.0985    clkbuf_leaf_330_clk_regs
+tda_chan    VDD   0.890             0.0742    clkbuf_0_clk_regs
+tda_chan    VSS   0.712             0.0593    hold6944
+Sum         VDD                     0.1831
+Sum         VSS                     0.1578
+==========  ====  ================  ========  ===============================
+
+Every level passes its share and both sums pass the 3% limit. The analysis
+is static, with ideal supplies on the pin shapes of each level (36 per rail
+on TopMetal2 in the top, 18 for VDD and 19 for VSS on TopMetal1 in the
+partition). The percentages are taken against the 1.20 V supply stated in
+the IR reports. The power of top run 10 is 221.14 mW, with each partition
+counted at the 43.98 mW of partition run 20.
+
+7. Partition Port Budgets
+=========================
+
+Every port of ``tda_chan`` except ``clk`` is budgeted against the mean
+clock arrival at the partition's registers, as the Tiang-TDA Interface,
+section 3.4, defines it. The windows that the partition's sign-off
+configuration holds are listed in the following table. Each mode's
+constraints must be at least as strict as its window. Every input is driven
+by ``sg13g2_buf_4`` and every output is loaded with 10 fF.
+
+==================================  ======  ================  =================
+Ports                               Mode    Input min/max     Output min/max
+==================================  ======  ================  =================
+Lanes, rst_n, scan_en, test_mode    both    0.1 / 5.0 ns      -0.6 / 5.51 ns
+scan_in, scan_out                   func    0.1 / 6.755 ns    -0.6 / 2.255 ns
+scan_in, scan_out                   shift   0.1 / 22.5 ns     -0.6 / 18.0 ns
+==================================  ======  ================  =================
+
+The lane windows follow from the partition hops of the Tiang-TDA
+Specification, section 8.3. Every lane bit is registered at the west edge
+and every output leaves straight from such a register after crossing the
+band, so an output is valid 3.0 ns after the mean clock (8.51 - 3.0 = 5.51 ns
+of output delay) and changes no earlier than 0.6 ns (-0.6 ns). The
+partitions stand in a row with 40 um channels (section 6.2), and each
+neighbor's clock pin hangs off the south trunk on an unshared branch of
+about 2.45 ns at the slow corner. With 0.2 ns for the spread of the mean
+arrivals and 0.25 ns (slow) or 0.11 ns (fast) for 5% variation on both
+branches, an input that is valid by 5.0 ns leaves 5.0 - 3.0 - 0.2 - 0.25 =
+1.55 ns of setup margin, and an input that may change at 0.1 ns leaves a hold
+margin of 0.05 ns at slow and 0.19 ns at fast. At the east end the cell
+outputs of ``u_chan3`` use the same 3.0 ns against the top's output budget
+of 8.51 - 3.8 - 0.25 = 4.46 ns, which leaves 1.26 ns after the spread for the
+wire to the east pins. ``rst_n`` comes from the top's reset pipeline and is
+timed under the lane budget.
+
+Each partition scan chain ends on a lockup latch that opens on the falling
+edge (Tiang-TDA Specification, section 9), so ``scan_out`` changes half a
+period after the clock and ``scan_in`` is budgeted from the same half
+period. The input window is the
+half period plus 2.5 ns (4.255 + 2.5 = 6.755 ns in func, 20 + 2.5 = 22.5 ns in
+shift at 40 ns) and the output window the half period less 2.0 ns (2.255 ns
+and 18.0 ns). The specification does not derive the 2.5 ns and 2.0 ns terms.
+They are the values of the partition's constraints.
+
+8. Flat Timing
+==============
+
+``make flat-timing`` times the top and its four partitions flat in OpenSTA,
+in one session for each mode (func, shift) and corner (slow, fast). A
+session reads the final netlists of both levels, with one definition of the
+partition for its four instances, and the extracted parasitics of the
+corner. The top's SPEF is read before the partition's, because a top SPEF
+read last replaces the nets that cross partition pins and leaves their
+drivers almost without load. The clocks are propagated, and the top's
+constraints of the mode take the port budgets from the mean arrival over the
+registers of both levels. A session fails if more than ten loaded drivers
+lack parasitics.
+
+Every partition pin is grouped by what drives its net in the top. A pin
+driven by another partition is a hop, named by its lane group, and a pin
+driven by the top's logic or ports, or an output that reaches them, belongs
+to the top-to-partition or partition-to-top group. Pins tied off in the top
+are not timed. The worst setup and hold path of each of the 21 groups and of
+all paths together are reported, and a group without a timed path fails.
+
+All figures below come from top run 10 with partition run 20, clean build.
+Every parasitic was annotated in all four sessions, and 240 partition pins
+are tied off in the top. The least setup slack of each group class is given
+in the following table, in ns.
+
+====================================  =========  =========  ==========  ==========
+Paths                                 func slow  func fast  shift slow  shift fast
+====================================  =========  =========  ==========  ==========
+Top to partition (4 groups)           1.438      2.975      17.183      18.720
+Lanes east, pix, bc, cell (9 groups)  4.270      6.615      35.760      38.105
+Scan east (3 groups)                  0.859      2.810      16.604      18.555
+Status west (3 groups)                4.691      6.759      36.181      38.249
+Partition to top (2 groups)           0.060      1.100      0.060       1.100
+Top's own paths                       -0.634     not found  not found   not found
+====================================  =========  =========  ==========  ==========
+
+The least hold slack of the same classes is given in the following table,
+in ns.
+
+====================================  =========  =========  ==========  ==========
+Paths                                 func slow  func fast  shift slow  shift fast
+====================================  =========  =========  ==========  ==========
+Top to partition (4 groups)           1.291      0.493      1.291       0.493
+Lanes east, pix, bc, cell (9 groups)  2.548      1.003      2.548       1.003
+Scan east (3 groups)                  5.341      4.632      21.086      20.377
+Status west (3 groups)                2.318      0.936      2.318       0.936
+Partition to top (2 groups)           1.677      0.625      1.677       0.625
+Top's own paths                       0.038      -0.037     0.268       0.072
+====================================  =========  =========  ==========  ==========
+
+Every partition hop passes in both directions, in both modes at both
+corners. The least setup slack of a hop, 0.060 ns, is the scan path from the
+lockup latch of ``u_chan3`` to ``scan_out[0]``. The script reports no
+separate group for the top's own paths, so their figures are those of the
+worst path over the whole design where that path lies in the top. At func
+fast and in both shift sessions the worst setup path is the hop to
+``scan_out[0]``, so the top's own least setup slack there was not found in
+the reports (it is no less than 1.100 ns at fast and 0.060 ns at slow).
+
+The run fails on the top's own paths alone. Setup misses by 0.634 ns at
+func slow into the correlator's lag accumulators
+(``u_track.u_correlator.column[2].u_column.product_select[2]`` to
+``u_track.lag_sums[94]``), and hold misses by 0.037 ns at func fast from
+``u_track.u_history.memory[0].u_sram.write_data[9]`` to ``A_DIN[41]`` of the
+history SRAM ``u_track.u_history.memory[1].u_sram.u_sram``. Both shift
+sessions pass. The top's sign-off of run 10, which times the partitions by
+their Liberty views and not flat, gives the same -0.634 ns and -0.037 ns on
+the same two paths.
+
+9. Clock Insertion and Skew
+===========================
+
+``make clock-insertion`` reads the same flat design and measures the rising
+edge of each clock at every flop and SRAM clock pin of both levels (13,783
+clock pins, 18 SRAMs among them). The lockup latches and the clock gates'
+latches are not counted as sinks. Insertion is measured without the 5%
+derates, because the limits are nominal and the budget margin holds the
+variation. The results of top run 10 with partition run 20, clean build, are
+given in the following table.
+
+=========================================  ========  ========  ========
+Item                                       Slow      Fast      Limit
+=========================================  ========  ========  ========
+``clk`` insertion, worst sink              3.390 ns  1.495 ns  5.1 ns
+``clk`` skew across both levels            0.460 ns  0.196 ns  0.7 ns
+``clk`` spread of the level means          0.230 ns  0.102 ns
+``pclk`` insertion, worst sink             1.146 ns  0.473 ns  5.1 ns
+``pclk`` skew                              0.163 ns  0.070 ns  0.7 ns
+=========================================  ========  ========  ========
+
+The ``clk`` arrivals of each level, from the same run, are given in the
+following table in ns.
+
+=========  =====  =====================  =====================
+Level      Sinks  Slow min/mean/max      Fast min/mean/max
+=========  =====  =====================  =====================
+top        5864   3.121 / 3.310 / 3.390  1.377 / 1.464 / 1.495
+u_chan0    1801   2.933 / 3.082 / 3.165  1.299 / 1.361 / 1.401
+u_chan1    1801   2.930 / 3.080 / 3.162  1.314 / 1.377 / 1.416
+u_chan2    1801   2.962 / 3.111 / 3.194  1.339 / 1.402 / 1.441
+u_chan3    1801   2.948 / 3.097 / 3.180  1.338 / 1.400 / 1.440
+=========  =====  =====================  =====================
+
+The partition's own tree, as its timing views of partition run 20 (clean
+build) report it from the ``clk`` pin, is given in the following table. The
+skew is that of the rising edge.
+
+======  ===============  ===============  ========
+Corner  Rise min/max     Fall min/max     Skew
+======  ===============  ===============  ========
+slow    1.127 / 1.490    1.186 / 1.549    0.362 ns
+typ     0.717 / 0.950    0.766 / 1.002    0.233 ns
+fast    0.495 / 0.654    0.520 / 0.681    0.159 ns
+======  ===============  ===============  ========
+
+Both limits hold at both corners. Against the budgets of the Tiang-TDA
+Specification, section 8.2, the partition tree stays within 1.7 ns and the
+skew across both levels within 0.5 ns, but the spread of the level means
+(0.230 ns against 0.2 ns) and the partition's own skew (0.362 ns against
+0.3 ns) exceed theirs. The hop margins of the specification, section 8.3,
+assume the 0.2 ns spread. The flat run of section 8 times every hop with the
+measured arrivals and finds them all met.
+
+10. Late Change
+===============
+
+After sign-off a pixel at full-scale code (4,095) is taken as saturated and
+adds neither intensity nor weight to the grid. Each bank engine drops such an
+update as it enters the read stage, where an aborted update is also dropped.
+The read is made but no write follows, so the cell keeps its value and the
+saturated flag is not set. The gate is a twelve-input AND of the update
+pixel ahead of the ``read_update`` register, outside the accumulate loop,
+and it adds no register. The outline, pins and top are unchanged.
+
+The RTL, reference model, case generator and bank testbench changes are held
+in ``eco/saturated_pixel.patch``. The frozen tree stays as it is, so that
+make still rebuilds the signed-off database. The change is built as follows:
+
+1. ``make eco-tree`` copies the committed files to ``build/eco/tree`` and
+   applies the patch without fuzz, after a dry run, so that a patch that does
+   not apply leaves no half-patched tree.
+2. ``make eco-check`` runs the patched bank and top-level testbenches, the
+   frozen cases on the patched RTL and the latency probe, and shows the
+   frozen RTL failing on full-scale pixels alone.
+3. ``make chan-eco`` synthesizes the patched tree with the project's own
+   synthesis script, finds the changed registers by module, patches the
+   change onto spare cells of the signed-off partition database within
+   400 um, routes incrementally, and writes the netlist, GDS, parasitics,
+   views, cost report and a compare check against the new netlist.
+4. ``signoff run signoff/tda_chan_eco.toml`` signs off the ECO partition at
+   the partition's limits, with outline, pins, pin order, ports, placement,
+   clock tree, base layers and TopMetal1 held to the signed-off database.
+5. ``make top-eco`` checks the ECO partition's outline and every pin against
+   the top's partition master and streams the top's GDS again with the ECO
+   layout. The top's own database is not changed.
+6. ``make flat-timing-eco`` repeats the flat timing of section 8 with the ECO
+   partition, and ``signoff run signoff/tda_top_eco.toml`` signs off the
+   reassembled top.
+
+``make signoff`` builds both ECO levels after the frozen ones, signs them
+off and runs ``make flat-timing-eco`` and ``make chan-eco-check``.
+
+The patch uses 13 spare cells (nand2, nor2, inv and mux2) of all four bank
+groups on both partition runs, so it is metal-only. No cell is added, moved
+or removed. The cost is given in the following table, first for ECO run 1 on
+partition run 18 as the run record Channel Partition ECO Run 1, section 4,
+gives it, then for the ECO on partition run 20 of the clean build as its
+cost report gives it. Slack is the worst slack of the whole partition, at
+sign-off for run 18 and from the flow's own extraction for run 20.
+
+=================================  ========================  ========================
+Figure                             ECO run 1 on run 18       ECO on run 20, clean
+=================================  ========================  ========================
+Spares used                        13                        13
+Cells added                        0                         0
+Signal wire before (um)            1,349,125                 1,346,866
+Signal wire after (um)             1,357,602                 1,355,362
+Setup WNS slow, before/after (ns)  +0.0863 / +0.0862         0.215 / 0.217
+Hold WNS fast, before/after (ns)   +0.0459 / +0.0471         0.043 / 0.044
+ECO sign-off                       SIGNOFF PASS, 30 checks   SIGNOFF PASS, 30 checks
+=================================  ========================  ========================
+
+The changed path to ``read_update`` has 4.184 ns of setup slack at slow and
+0.465 ns of hold slack at fast in ECO run 1, and 4.151 ns and 0.484 ns in the
+ECO on partition run 20.
+
+The top with the ECO partition was reassembled on top run 10 with the ECO on
+partition run 20, timed flat and signed off. In the flat run every hop stays
+within 5 ps and every other group within 8 ps of top run 10 with partition
+run 20, and the run fails on the same two paths of the top's own logic as
+section 8 gives. Sign-off of the reassembled top ended in SIGNOFF FAIL with
+26 checks passed. It leaves the same slack, electrical and mutant items open
+as top run 10. Its size and record checks failed only because each still
+held a pending row under which nothing failed, and both rows have since been
+removed, so that its figures are now recorded.
+
+11. Integration Checks
+======================
+
+The state of the integration checks on top run 10 with partition run 20
+(clean build) is listed below.
+
+- Partition run 20 signed off (SIGNOFF PASS, 29 checks), and the ECO
+  partition on it as well (SIGNOFF PASS, 30 checks).
+- Top run 10 did not sign off (SIGNOFF OPEN, 27 checks passed). Slack,
+  electrical and mutants are open. It misses setup by 0.634 ns into the
+  correlator's lag accumulators (61 of 14,755 endpoints) and hold by
+  0.037 ns at fast (0.001 ns at typ) on a history SRAM's ``A_DIN``, and it
+  misses the mutant bar (22 of 30 caught, against 26). The electrical item
+  ``port_buffers`` fails with 349 ports that meet logic with no buffer
+  between (``apb_paddr[10]`` among them). The slew and capacitance items on two
+  history SRAM pins that failed on top run 7 now pass.
+- The top with the ECO partition was reassembled, timed flat and signed off
+  on top run 10 with the ECO on partition run 20 (section 10). It did not
+  sign off (SIGNOFF FAIL, 26 checks passed), with the same items open as top
+  run 10.
+- The floorplan check of top run 10 failed on utilization alone. Cells and
+  history SRAMs fill 62.08% of the west region (1702.56 x 1171.80 um)
+  against a target of 66% +/- 2, with 244 cells east of the region not
+  counted. The other 84 items pass.
+- DRC passed at both levels. The top's DRC treats the partition and the
+  history SRAMs as black boxes, and density was not checked at either level.
+- LVS is sign-off's own check, which passed at both levels. The top's LVS
+  treats the partition as a black box checked by the partition's run, and
+  the SRAMs of both levels are black boxes. The stock flow's ``make lvs`` is
+  not used.
+- The antenna check of sign-off passed on top run 10 but did not cover the
+  inputs of ``tda_chan``, whose abstract has no ANTENNAGATEAREA. A stricter
+  copy of the kit's antenna deck, which counts no diode that only a higher
+  metal joins, was run on the GDS of top run 10. It marks three gates at
+  cumulative ratios of 200.9, 202.4 and 209.5 against 200, one in the top
+  and two in the partition (run record of top runs 8 to 10, section 6).
+- Flat timing, clock insertion and the IR-drop share were run on top run 10
+  with partition run 20 as given in sections 6, 8 and 9. Every partition
+  hop, both clock limits and every IR share pass.
+- The closed-loop drift tracker is not bounded. Its radius error reaches
+  12.717 cells after 200 turns at zero drift against a bound of 0.5 cell
+  (``make track-loop``).
+- The block is not signed off, and each open item stands in
+  ``signoff/pending`` with its figure and cause.

@@ -254,7 +254,7 @@ given in the following table.
 Netlist and floorplan                            Placed WNS   After tree
 ===============================================  ===========  ===========
 Frozen RTL, west region at 52% (top run 7)       -1.048 ns    -2.277 ns
-All but the radius bases, 52% (top run 8)       -0.304 ns    -0.170 ns
+All but the radius bases, 52% (top run 8)        -0.304 ns    -0.170 ns
 Every change, west region at 59% (top run 9)     -0.141 ns    -0.009 ns
 ===============================================  ===========  ===========
 

@@ -95,7 +95,10 @@ The accumulators are clocked through their lag's clock gate, whose branch
 arrives about 0.4 ns before the column's free-running registers (3.165 ns
 against 3.564 ns on the worst path, 0.151 ns of it given back as
 pessimism), and the 32-bit add behind the one-hot select is still a ripple
-carry of about 20 cells. The SRAM pin items of run 7 pass at the 35% margins.
+carry of about 20 cells. The accumulate loop on its own gated clock, from
+``lag_sums`` back to ``lag_sums``, misses by 0.029 ns, so a later gated
+clock alone would not close the unit, while the scan hold into the same
+registers has only 0.080 ns at the fast corner. The SRAM pin items of run 7 pass at the 35% margins.
 The port buffers that run 7 had came from a repair that ran only after a
 chain removal at global route, which had nothing to remove in run 10.
 
@@ -124,10 +127,34 @@ changed cell to route again, so that variant was dropped. The stage in the
 flow is the second one (margin 0.30). A build from an empty folder at the
 current commit runs it, and no sign-off of its result has been run.
 
-6. Not Done
-===========
+6. Stricter Antenna Deck
+========================
+
+The kit's antenna deck counts a driver that only a higher metal joins as a
+protection diode. A stricter copy, which counts no such diode, was run with
+KLayout on the GDS of top run 10, in 20 minutes::
+
+   klayout -b -r strict.drc -rd input=build/tda_top/8_final.gds -rd topcell=tda_top
+
+It marks three gates, each on every layer from the one where the sum
+crosses the limit, as given in the following table.
+
+==========  ====================  ======================
+Cell        Cumulative ratio      Limit
+==========  ====================  ======================
+tda_top     200.9 (Metal4 up)     200
+tda_chan    202.4 (Metal4 up)     200
+tda_chan    209.5 (Metal3 up)     200
+==========  ====================  ======================
+
+The sign-off antenna check passes on the same GDS, and the kit's own deck
+was not run apart from it. The three gates are left as they are and listed
+as a weakness.
+
+7. Not Done
+============
 
 The lag accumulators were not retimed and their clock gates not balanced
 against the free-running branch, and the ports were not buffered after
-placement. The kit's stricter antenna deck was not run on the top's GDS.
+placement.
 Top run 10 is not signed off, and each miss stands in ``signoff/pending``.

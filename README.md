@@ -74,9 +74,10 @@ the mutant bar. The floorplan check fails on the west region's utilization.
 A repair stage after routing (`flow/common/route_repair.tcl`, incremental
 routing of changed nets) routes clean but gained 27 ps on run 10's database
 (run record of top runs 8 to 10). It is in the flow since commit `39f5394`,
-after the recorded build, and its result was not signed off. The kit's
-stricter antenna deck was run on top run 10's GDS only as noted in
-`signoff/pending` and the run record. The closed-loop tracker error is not
+after the recorded build, and its result was not signed off. A stricter copy
+of the kit's antenna deck, run by hand on top run 10's GDS, marks three
+gates at cumulative ratios of 200.9 to 209.5 against 200 (one in the top, two
+in the partition), which are left as a listed weakness. The closed-loop tracker error is not
 bounded (DR-18). `signoff/pending` lists each open item with its figure and
 cause. Release 1.0 is not declared.
 
