@@ -86,6 +86,7 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 10     tda_top   GDS             -0.634    -16.90    -0.037    0         0      1,021,883  Top runs 8 to 10
 10 so  tda_top   sign-off        -0.634    -16.89    -0.037    0         0      1,021,883  Top runs 8 to 10
 10e    tda_top   route repair    -0.607    -12.36    0.000     n/a       0      n/a        Top runs 8 to 10
+11     tda_top   GDS             -0.519    -9.939    0.000     0         0      n/a        Top runs 8 to 10
 =====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

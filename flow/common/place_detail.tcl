@@ -153,6 +153,9 @@ foreach bterm $ports {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq $design_clock} {
     continue
   }
+  if {[info exists place_port_buffer_skip] && [$bterm getName] in $place_port_buffer_skip} {
+    continue
+  }
   set direct 0
   foreach iterm [$net getITerms] {
     if {![string match $kit_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {

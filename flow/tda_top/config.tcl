@@ -97,6 +97,11 @@ set pdn_macro_offset          6.0
 # repair strings on long carries are removed after it (synthesis record,
 # section 6).
 set place_density             0.72
+
+# Every port that meets logic gets a buffer beside it, as sign-off asks. The
+# second clock is left to the tree builder.
+set place_port_buffers        1
+set place_port_buffer_skip    {pclk}
 set place_timing_driven       1
 set place_repair_chains       1
 set place_spare_cells         {}

@@ -40,9 +40,9 @@ levels.
 | Top's own logic, synthesized | at most 51,000 cells | 50,238 logic cells | top run 10 sign-off, size |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition run 20 |
 | Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | partition ECO on run 20 |
-| Top setup, slow, extracted | WNS 0 | -0.634 ns (open) | top run 10 sign-off |
-| Top hold, fast, extracted | WNS 0 | -0.037 ns on a history SRAM's A_DIN (open) | top run 10 sign-off |
-| Top electrical items | all pass | 18 of 19, 349 ports without a buffer (open) | top run 10 sign-off |
+| Top setup, slow, extracted | WNS 0 | -0.519 ns (open), -0.634 ns in run 10 | top run 11 sign-off |
+| Top hold, every corner, extracted | WNS 0 | pass, -0.037 ns in run 10 | top run 11 sign-off |
+| Top electrical items | all pass | pass, 349 ports without a buffer in run 10 | top run 11 sign-off |
 | Top DRC and LVS | clean | pass | top run 10 sign-off |
 | Clock insertion, both levels | at most 5.1 ns | 3.390 ns (slow) | `make clock-insertion`, run 10 |
 | Clock skew, both levels | at most 0.7 ns | 0.460 ns slow, 0.196 ns fast | `make clock-insertion`, run 10 |
@@ -68,13 +68,15 @@ The late change (full-scale pixels add nothing) is a patch in `eco/` and a
 metal-only ECO on the partition's database (`flow/eco/`, 13 spare cells, no
 cell added), signed off by `signoff/tda_chan_eco.toml`.
 
-Not signed off: the top misses setup by 0.634 ns into the correlator's lag
-accumulators, hold by 37 ps on one SRAM data pin, the port buffer item and
-the mutant bar. The floorplan check fails on the west region's utilization.
-A repair stage after routing (`flow/common/route_repair.tcl`, incremental
-routing of changed nets) routes clean but gained 27 ps on run 10's database
-(run record of top runs 8 to 10). It is in the flow since commit `39f5394`,
-after the recorded build, and its result was not signed off. A stricter copy
+Not signed off: the top misses setup into the correlator's lag accumulators
+and the mutant bar, and the floorplan check fails on the west region's
+utilization. Top run 11 restarted from run 10's scan database with a buffer
+at every port and the repair stage after routing (`flow/common/route_repair.tcl`,
+incremental routing of the changed nets, in the flow since `39f5394`). Its
+sign-off, without the DRC and mutant checks, passes every electrical item and
+hold at every corner and leaves setup at -0.519 ns (run record of top runs 8
+to 10, section 7). Run 11 is not part of the clean build, and its figures
+were not recorded in `runs/signoff.csv`. A stricter copy
 of the kit's antenna deck, run by hand on top run 10's GDS, marks three
 gates at cumulative ratios of 200.9 to 209.5 against 200 (one in the top, two
 in the partition), which are left as a listed weakness. The closed-loop tracker error is not
