@@ -178,7 +178,11 @@ back. A sign-off run without the DRC and mutant checks (which take 36 and
               to u_track.lag_sums[478]; 49 of 14755 endpoints miss, by 9.935 ns in all
 
 Every electrical item and hold at every corner pass on run 11. The lag
-accumulators remain the only setup miss.
+accumulators remain the only setup miss. LVS ended in an error on the
+partition (``inside/tda_chan``: nothing shows that this macro is clean),
+because the folder of run 11 held no sign-off of the partition, whose own
+sign-off passed in the clean build. Run 11's LVS of the top was therefore
+not completed.
 
 8. Not Done
 ============
