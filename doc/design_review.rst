@@ -295,7 +295,7 @@ was corrected for DR-22, DR-23 and DR-25, and the RTL for DR-24.
      - The first sample after ``rst_n`` is never a wrap, in the RTL, the
        reference model and section 6.1 (also finding DR-27).
      - Bench run ``test=resets``, whose first sample is 0x300000 and whose
-       PEAK read expects 0 turns
+       PEAK read expects the one turn of the later sample at 0x080000
    * - DR-25
      - ``apb_pready`` rises on the third ``pclk`` edge after ``presetn``
        rises, one edge after the domain leaves reset (section 9.1), although
@@ -343,7 +343,7 @@ cell). The faults found are listed in the following table.
      - high
      - The first sample after ``rst_n`` only sets the previous angle (RTL,
        reference model, section 6.1).
-     - Bench run ``test=resets`` (first sample 0x300000, PEAK reads 0 turns)
+     - Bench run ``test=resets`` (first sample 0x300000, PEAK reads 1 turn)
    * - DR-28
      - Section 9.3 counted the sample of the first cycle after ``rst_n`` in
        STALE, while section 6.2 queues nothing while the strip input is

@@ -539,11 +539,12 @@ def reset_edges(scenario):
 
     The top leaves reset on the second clk edge after rst_n rises, so a
     sample one cycle after the release is lost and one two cycles after it
-    is the first captured. The first would count two wraps. The second lies
-    more than half a turn from the reset angle 0 but is never a wrap, and it
-    turns the later sample at 0x280000 from a wrap against 0 into a plain
-    step, so PEAK reads 0 turns only when both edges and the first-sample
-    rule are right.
+    is the first captured. The three samples at 0x080000, 0x300000 and
+    0x080000 are each more than half a turn from the one before, and the
+    second is also more than half a turn from the reset angle 0. PEAK reads
+    one turn only when the top leaves reset on exactly the second edge and
+    the first sample sets the previous angle. One edge early gives two
+    turns, one edge late gives none, and a previous angle of 0 gives two.
     """
     step = angle_for_advance(1000, 0.15)
     scenario.configure(base_settings(radius_cells=1000, readout_delay=24, drain_lag=20,
@@ -575,7 +576,7 @@ def reset_edges(scenario):
     # Samples on both sides of the edge on which the top leaves reset, and a
     # start in the first cycle after it
     first = release + 2
-    scenario.encoder(first - 1, 0x3C0000)
+    scenario.encoder(first - 1, 0x080000)
     scenario.encoder(first, 0x300000)
     scenario.strip(first, scenario.random_levels())
     scenario.advance(first + 8)
@@ -583,10 +584,10 @@ def reset_edges(scenario):
     scenario.quiet_cells(0, False)
     scenario.quiet(SETTLE_CYCLES)
     origin = scenario.now()
-    scenario.encoder(origin, 0x280000)
+    scenario.encoder(origin, 0x080000)
     scenario.advance(origin + 60)
     scenario.settle()
-    if scenario.model.turns_saturating != 0 or not geo.turn_wrapped(0, 0x280000):
+    if scenario.model.turns_saturating != 1 or not geo.turn_wrapped(0, 0x300000):
         raise ref.ScenarioError("first sample after rst_n does not decide the wrap")
     scenario.check_registers([PEAK, READOUT_DELAY])
     scenario.check_counters()
