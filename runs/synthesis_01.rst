@@ -263,3 +263,55 @@ cells apart from the rest gave the rest a longest path of 5,728 ps, with
 50,600 logic cells before the change of the radius bases, too close to the
 size ceiling. The carry-save sum mapped as a module of its own came to
 3,634 ps at any delay target, no faster than in place.
+
+8. Accumulator Cones
+====================
+
+After the restructure the top's worst paths at sign-off ran from the MAC
+columns' one-hot lag select into the lag accumulators (top run 11, -0.519 ns
+at the slow corner). Each column adds the selected lag's sum to the product
+and the selected lag's energy to the square, every cycle, and ABC had mapped
+both adds as ripple carries of about 25 cells. ABC's own script leaves a cone
+at the depth that its estimate puts within the common target, and it put the
+accumulator cones at 4.7 ns (sums) and 4.1 ns (energies) for any delay
+target. Placed and routed, the same cones took 7.7 ns.
+
+The synthesis stage therefore maps named register cones before the rest
+(``synth_fast_cones``). A cone is the combinational input cone of the named
+registers' D pins, up to the registers before it, and it is mapped by ABC
+with a script of its own: structural choices (``&synch2``) and mapping with
+delay relaxation (``&nf -R``). The rest of the design is then mapped as
+before, and the mapped cones are left alone.
+
+One MAC column was synthesized alone to compare scripts on each cone. The
+logic cells of the column (buffers and ties aside, 1,677 with ABC's own
+script) and ABC's estimate of the cone are given in the following table.
+
+=======================================  ============  ============  ============
+Script on the cone                       Sums cone     Energy cone   Extra cells
+=======================================  ============  ============  ============
+ABC's own script (any target)            4,663 ps      4,106 ps      0
+``&st; &synch2; &nf``                    2,537 ps      2,324 ps      144, 136
+``&st; &nf``                             2,263 ps      2,314 ps      132, 130
+``&st; &synch2; &nf -R``                 2,642 ps      2,695 ps      93, 69
+``dch; map``                             2,503 ps      2,970 ps      182, 96
+=======================================  ============  ============  ============
+
+In the whole top the cones share the lag select's decode with the rest, and
+the counts move with the order in which the cones are mapped. The top's
+logic cells are given in the following table.
+
+==================================================  ===========  ==================
+Cones mapped first                                  Logic cells  Sums, energies
+==================================================  ===========  ==================
+None (top run 10)                                   50,238       4,663, 4,106 ps
+Sums, ``&synch2; &nf``                              50,794       2,629 ps, none
+Sums only, ``&synch2; &nf -R``                      50,579       2,645 ps, none
+Sums, then energies, both ``&synch2; &nf -R``       51,131       2,645, 2,916 ps
+Energies, then sums, both ``&synch2; &nf -R``       50,964       2,645, 2,916 ps
+==================================================  ===========  ==================
+
+The flow maps the energies first and then the sums, both with
+``&synch2; &nf -R``, which keeps the top within the size check's 51,000
+cells by 36. With only the sums mapped so, the energy adds became the worst
+paths at global route (-0.793 ns, top run 12), so both cones are needed.

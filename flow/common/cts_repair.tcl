@@ -12,6 +12,11 @@ flow_read_constraints
 set_dont_use $kit_dont_use
 estimate_parasitics -placement
 
+# Endpoints whose paths read much better on placement estimates than on
+# global routes are repaired against a wider setup uncertainty
+if {[info exists cts_setup_pins]} {
+  set_clock_uncertainty -setup $cts_setup_pin_uncertainty [get_pins $cts_setup_pins]
+}
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 
 # Where the repair strings single-load rebuffer chains on long carries, as in
@@ -22,6 +27,9 @@ if {[info exists cts_repair_chains] && $cts_repair_chains && [flow_remove_chains
   flow_remove_chains
 }
 repair_timing -hold -hold_margin $cts_hold_margin
+if {[info exists cts_setup_pins]} {
+  unset_clock_uncertainty -setup [get_pins $cts_setup_pins]
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -101,6 +101,27 @@ set abc_scripts {}
 if {$synth_abc_script ne ""} {
   set abc_scripts [list -script $synth_abc_script]
 }
+
+# Named register cones are mapped first, each with a delay target and a
+# script of its own.
+# ABC recovers area on every path that meets the common target by its own
+# estimate, which has no wires, so a wide add that fits it comes out as a
+# ripple carry and misses once placed. The cones are the combinational input
+# cones of the named registers, up to the registers before them.
+if {[info exists synth_fast_cones]} {
+  foreach {pattern period_ps script} $synth_fast_cones {
+    select -set fast_registers c:$pattern
+    select -set fast_cone @fast_registers %ci1:+\[D\] %cie* @fast_registers %d
+    puts "Fast cone $pattern, delay target $period_ps ps"
+    select -assert-min 1 @fast_registers
+    select -assert-min 1 t:\$_* @fast_cone %i
+    select -count @fast_registers
+    select -count t:\$_* @fast_cone %i
+    abc -script $script -liberty $kit_cell_lib(slow) {*}$dont_use \
+      -constr $constraints -D $period_ps @fast_cone
+  }
+}
+
 abc {*}$abc_scripts -liberty $kit_cell_lib(slow) {*}$dont_use \
   -constr $constraints -D $synth_period_ps
 

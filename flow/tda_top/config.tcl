@@ -36,6 +36,17 @@ set synth_adder_map       $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 set synth_period_ps       6500
 set synth_abc_load_ff     6.0
 
+# The correlator's lag accumulators add a 32-bit sum and energy every cycle,
+# and ABC's own mapping gives both adds ripple carries for any target (4.7 ns
+# and 4.1 ns in its estimate, -0.519 ns at sign-off in top run 11). Their
+# cones are mapped first with structural choices and delay relaxation, the
+# energies first, which keeps the top within the size ceiling (synthesis
+# record, section 8).
+set synth_fast_cones {
+  u_track.lag_energies*  3000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
+  u_track.lag_sums*      3000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
+}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -45,9 +56,11 @@ set synth_abc_load_ff     6.0
 # placement. A denser region shortens the wires of the top's adder chains:
 # at a west region utilization of 52% the placed setup was -0.304 ns, and at
 # 59% -0.141 ns with a total of -0.95 ns (top runs 8 and 9), with no
-# overflow at global route.
+# overflow at global route. Placement grew the cells by about 7% rather than
+# the 15% that the region was once sized for, which left it at 62.1% (top
+# run 10), so it is sized for 7% and holds 65.2% after placement (top run 12).
 set floorplan_utilization     0.66
-set floorplan_repair_growth   0.15
+set floorplan_repair_growth   0.07
 set floorplan_channel         40.0
 set floorplan_south_strip     80.0
 set floorplan_east_strip      40.0
@@ -93,10 +106,10 @@ set pdn_macro_offset          6.0
 # ----------------------------------------------------------------------------
 # The top carries no spare cells: the late change lands in the partition.
 # At 0.60 the timing-driven placer's buffering stopped on an earlier netlist
-# (RSZ-2008). The density follows the denser west region. The chains that the
-# repair strings on long carries are removed after it (synthesis record,
-# section 6).
-set place_density             0.72
+# (RSZ-2008), and so it did at 0.72 in the region sized for 8% growth. The
+# density follows the denser west region. The chains that the repair strings
+# on long carries are removed after it (synthesis record, section 6).
+set place_density             0.78
 
 # Every port that meets logic gets a buffer beside it, as sign-off asks. The
 # second clock is left to the tree builder.
@@ -143,6 +156,16 @@ set cts_hold_margin           0.05
 # The repair after the tree strung rebuffer chains of up to 40 cells on the
 # CORDIC stages, which read 1.3 ns worse once placed (top run 7)
 set cts_repair_chains         1
+
+# The lag accumulators and the spiral's pitch products read 0.7 to 0.9 ns
+# better after the tree than at global route, more than the rest, because
+# their adders spread across the region (top run 12). They are repaired here
+# against 0.4 ns more setup uncertainty than the constraints give.
+set cts_setup_pins {
+  u_track.lag_sums*/CLK u_track.lag_energies*/CLK
+  u_spiral.pitch_low*/CLK u_spiral.pitch_high*/CLK
+}
+set cts_setup_pin_uncertainty 0.65
 
 # Partition trunk along the south strip, a strong buffer every 800 um, and
 # taps that match the nearer partitions to the farthest within 30 ps. Clock
