@@ -111,11 +111,12 @@ $$($(1)_DIR)/6_grt.odb: $$($(1)_DIR)/stamps/grt
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/6_grt.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ route_ repair_ \
 	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/route.tcl \
-	  flow/common/route_repair.tcl flow/common/extract.tcl
+	  flow/common/route_repair.tcl flow/common/extract.tcl $$(wildcard flow/$(2)/route_round.tcl)
 
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route
 	@$$($(1)_RUN) 7_1_route $(FLOW_OPENROAD) flow/common/route.tcl
 	@$$($(1)_RUN) 7_2_route_repair $(FLOW_OPENROAD) flow/common/route_repair.tcl
+	@$$(if $$(wildcard flow/$(2)/route_round.tcl),$$($(1)_RUN) 7_3_route_round $(FLOW_OPENROAD) flow/$(2)/route_round.tcl)
 
 # Filler, views and GDS
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/7_route.odb FORCE
