@@ -116,13 +116,14 @@ $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/6_grt.odb FORCE
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route
 	@$$($(1)_RUN) 7_1_route $(FLOW_OPENROAD) flow/common/route.tcl
 	@$$($(1)_RUN) 7_2_route_repair $(FLOW_OPENROAD) flow/common/route_repair.tcl
-	@$$(if $$(wildcard flow/$(2)/route_round.tcl),$$($(1)_RUN) 7_3_route_round $(FLOW_OPENROAD) flow/$(2)/route_round.tcl)
+	@$$(if $$(wildcard flow/$(2)/route_round.tcl),REPAIR_ROUND=2 $$($(1)_RUN) 7_3_route_round $(FLOW_OPENROAD) flow/$(2)/route_round.tcl)
+	@$$(if $$(wildcard flow/$(2)/route_round.tcl),REPAIR_ROUND=3 $$($(1)_RUN) 7_4_route_round $(FLOW_OPENROAD) flow/$(2)/route_round.tcl)
 
 # Filler, views and GDS
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/7_route.odb FORCE
-	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ \
+	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ final_ \
 	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/final.tcl \
-	  flow/common/extract.tcl flow/common/gds.py
+	  flow/common/extract.tcl flow/common/gds.py $$($(1)_FINAL_FILES)
 
 $$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/stamps/final
 	@$$($(1)_RUN) 8_final $(FLOW_OPENROAD) flow/common/final.tcl

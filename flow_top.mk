@@ -33,6 +33,9 @@ $(CHAN_VIEW_DIR)/tda_chan_%.lib: $(CHAN_VIEW_DB) $(CHAN_VIEW_FILES)
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
+# The top's GDS streams the partition's layout, so the final stage is redone
+# when that changes
+top_FINAL_FILES := $(chan_DIR)/8_final.gds
 $(eval $(call FLOW_LEVEL,top,tda_top))
 
 # The top reads the partition by its views from the floorplan on

@@ -21,7 +21,7 @@ source flow/common/kit.tcl
 source [lindex $argv 0]
 set entries {}
 foreach name [lsort [info globals]] {
-  if {![regexp {^(kit|design|synth|floorplan|pdn|place|scan|cts|route)_} $name]} continue
+  if {![regexp {^(kit|design|synth|floorplan|pdn|place|scan|cts|route|repair|final)_} $name]} continue
   if {[array exists $name]} {
     foreach key [lsort [array names $name]] {
       lappend entries [entry ${name}($key) [set ${name}($key)]]
