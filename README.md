@@ -36,7 +36,7 @@ levels.
 | Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | bench run `test=workload` |
 | Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | `make latency` |
 | Bench runs on the RTL | all pass | 16 of 16 items | top run 10 sign-off, bench |
-| Mutants caught, all modules | at least 26 of 30 | 23 of 30 (open), 22 in run 10 | `signoff run --only design,bench,mutants` on commit `975fb54` |
+| Mutants caught, all modules | at least 26 of 30 | 23 of 30 (open), 22 in run 10 | `signoff run --only design,bench,mutants` on commit `a7f5c3f` |
 | Top's own logic, synthesized | at most 51,000 cells | 50,238 logic cells | top run 10 sign-off, size |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition run 20 |
 | Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | partition ECO on run 20 |
