@@ -519,28 +519,29 @@ about 20 um at the north and south edges. The die follows the partition
 outline of the first synthesis.
 
 The west region is sized from the synthesized netlist, at 66% utilization of
-the top's cells and the history SRAMs less a growth of 15% for the repair of
-global placement, which places it at 59.4% (DR-9). A denser region shortens
-the top's adder chains: at 52% the same netlist placed 0.16 ns worse (top
-runs 8 and 9). The repair grew the cells by about 6% rather than 15%, so the
-region holds 62.1% after placement, outside the floorplan check's 66% +/- 2.
-With the restructured RTL (top run 10) the floorplan stage gives the figures
-of the following table, about 1.6 times the planned west region, because the
-top's own logic is about three times its planned size.
+the top's cells and the history SRAMs less the growth that the repair of
+global placement adds (DR-9). A denser region shortens the top's adder
+chains: at 52% the same netlist placed 0.16 ns worse (top runs 8 and 9). The
+repair grows the cells by about 7% (top run 12), so the region is sized for
+7% at a placement density of 0.78. It holds 62.7% at the floorplan and 65.3%
+after placement, within the floorplan check's 66% +/- 2. The west region is
+about 1.5 times the planned one, because the top's own logic is about three
+times its planned size. The floorplan stage of top run 13 gives the figures
+of the following table.
 
 ============================  ==========================
-Item                          Top run 10
+Item                          Top run 13
 ============================  ==========================
-Cell area of the top          883,849 um2
+Cell area of the top          891,489 um2
 History SRAMs                 300,205 um2
-West region                   1,702.56 x 1,171.80 um
-Utilization of the region     59.4%
+West region                   1,621.92 x 1,171.80 um
+Utilization of the region     62.7% (floorplan)
 Partition outline             1,426.56 x 1,096.20 um
-Die                           7,623.84 x 1,186.92 um
-Partition origins (x)         1,750.08, 3,216.48, 4,682.88, 6,149.28 um
+Die                           7,543.20 x 1,186.92 um
+Partition origins (x)         1,669.44, 3,135.84, 4,602.24, 6,068.64 um
 ============================  ==========================
 
-The history SRAMs sit at x = 925.44 um, toward the east side of the region,
+The history SRAMs sit at x = 844.80 um, toward the east side of the region,
 with their pin edges facing the band between them. The CORDIC is not fenced,
 and its place within the region is left to the timing-driven placer.
 

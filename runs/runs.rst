@@ -87,6 +87,13 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 10 so  tda_top   sign-off        -0.634    -16.89    -0.037    0         0      1,021,883  Top runs 8 to 10
 10e    tda_top   route repair    -0.607    -12.36    0.000     n/a       0      n/a        Top runs 8 to 10
 11     tda_top   GDS             -0.519    -9.939    0.000     0         0      n/a        Top runs 8 to 10
+12a    tda_top   global place.   n/a       n/a       n/a       n/a       n/a    n/a        Top runs 12 and 13
+12b    tda_top   global route    -0.609    -11.0     n/a       n/a       n/a    n/a        Top runs 12 and 13
+12c    tda_top   global place.   n/a       n/a       n/a       n/a       n/a    n/a        Top runs 12 and 13
+12d    tda_top   global route    -0.793    -30.3     n/a       n/a       n/a    n/a        Top runs 12 and 13
+12e    tda_top   global route    -0.623    -8.37     n/a       n/a       n/a    n/a        Top runs 12 and 13
+12f    tda_top   global route    -0.623    -7.83     n/a       n/a       n/a    n/a        Top runs 12 and 13
+12g    tda_top   route repair    -0.101    -0.130    n/a       n/a       0      n/a        Top runs 12 and 13
 =====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

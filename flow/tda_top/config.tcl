@@ -115,7 +115,12 @@ set place_density             0.78
 # second clock is left to the tree builder.
 set place_port_buffers        1
 set place_port_buffer_skip    {pclk}
-set place_timing_driven       1
+# Timing-driven placement is off. Its resizing added 12% of cell area in
+# mid-placement and took 6% back in its second pass, after which the overflow
+# stayed near 0.19 and the placer stopped at 5,000 iterations (top run 13a,
+# GPL-1010), as it had in run 12c. The repair after placement sizes and
+# buffers the same paths.
+set place_timing_driven       0
 set place_repair_chains       1
 set place_spare_cells         {}
 
