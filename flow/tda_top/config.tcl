@@ -109,18 +109,20 @@ set pdn_macro_offset          6.0
 # (RSZ-2008), and so it did at 0.72 in the region sized for 8% growth. The
 # density follows the denser west region. The chains that the repair strings
 # on long carries are removed after it (synthesis record, section 6).
-set place_density             0.78
+set place_density             0.76
 
 # Every port that meets logic gets a buffer beside it, as sign-off asks. The
 # second clock is left to the tree builder.
 set place_port_buffers        1
 set place_port_buffer_skip    {pclk}
-# Timing-driven placement is off. Its resizing added 12% of cell area in
-# mid-placement and took 6% back in its second pass, after which the overflow
-# stayed near 0.19 and the placer stopped at 5,000 iterations (top run 13a,
-# GPL-1010), as it had in run 12c. The repair after placement sizes and
-# buffers the same paths.
-set place_timing_driven       0
+
+# On this netlist the placer's overflow stalls near 0.2 and it reverts to its
+# best snapshot (GPL-0998), timing-driven or not (top runs 13a to 13c). At
+# 0.78 with timing-driven resizing it ran to 5,000 iterations instead, and
+# placed at -4.59 ns; without resizing it placed at -0.43 ns (TNS -43 ns).
+# At 0.76 with resizing the snapshot placed at -0.30 ns (TNS -1.1 ns) and
+# led at global route.
+set place_timing_driven       1
 set place_repair_chains       1
 set place_spare_cells         {}
 
