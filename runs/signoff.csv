@@ -1,32 +1,32 @@
 name,figure,value
 tda_chan,bench_cycles,7144
 tda_chan,bench_strips_per_kcycle,200
-tda_chan,cell_area_um2,265957
+tda_chan,cell_area_um2,265989
 tda_chan,core_area_um2,1.52562e+06
 tda_chan,die_area_um2,1.5638e+06
 tda_chan,excepted_endpoints,0
 tda_chan,exceptions,4
-tda_chan,hold_slack_ns,0.043494
+tda_chan,hold_slack_ns,0.054743
 tda_chan,period_ns,8.51
-tda_chan,power_mw,43.9756
-tda_chan,setup_slack_ns,0.203326
+tda_chan,power_mw,43.9963
+tda_chan,setup_slack_ns,0.182135
 tda_chan,synth_cells,10469
 tda_chan,timed_endpoints,11782
-tda_chan,wire_length_um,1.33876e+06
+tda_chan,wire_length_um,1.34576e+06
 tda_chan_eco,bench_cycles,7144
 tda_chan_eco,bench_strips_per_kcycle,200
-tda_chan_eco,cell_area_um2,265957
+tda_chan_eco,cell_area_um2,265989
 tda_chan_eco,core_area_um2,1.52562e+06
 tda_chan_eco,die_area_um2,1.5638e+06
 tda_chan_eco,excepted_endpoints,0
 tda_chan_eco,exceptions,4
-tda_chan_eco,hold_slack_ns,0.043677
+tda_chan_eco,hold_slack_ns,0.054993
 tda_chan_eco,period_ns,8.51
-tda_chan_eco,power_mw,44.012
-tda_chan_eco,setup_slack_ns,0.204027
+tda_chan_eco,power_mw,44.0319
+tda_chan_eco,setup_slack_ns,0.142433
 tda_chan_eco,synth_cells,10295
 tda_chan_eco,timed_endpoints,11782
-tda_chan_eco,wire_length_um,1.34725e+06
+tda_chan_eco,wire_length_um,1.35423e+06
 tda_top,bench_cycles,7144
 tda_top,bench_strips_per_kcycle,200
 tda_top,cell_area_um2,1.02188e+06

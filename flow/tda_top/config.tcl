@@ -234,11 +234,11 @@ set repair_slew_margin        10
 set repair_cap_margin         10
 set repair_lane_rounds        0
 
-# Further rounds on the repaired route's own extraction (route_round.tcl).
-# Top run 12g left -0.101 ns after the second round at 0.30 ns, on three
-# endpoints whose changed nets again read better in the estimate than
-# routed, so a third round, run only while a miss remains, asks for more.
-set repair_round_margins      {0.30 0.50}
+# Further rounds on the repaired route's own extraction (route_round.tcl),
+# one margin a round. A third round at 0.50 ns rerouted 281 nets, and setup
+# went from -0.078 ns to -0.397 ns on paths that had passed (top run 13), so
+# the route stage ends after the second round.
+set repair_round_margins      {0.30}
 if {[info exists ::env(REPAIR_ROUND)] && $::env(REPAIR_ROUND) > 1} {
   set repair_setup_margin [lindex $repair_round_margins [expr {$::env(REPAIR_ROUND) - 2}]]
 }

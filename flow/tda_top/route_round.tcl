@@ -8,12 +8,14 @@
 # better than their new route. Each further round works on the repaired
 # route's own extraction and fixes what the round before left (top run 12).
 # REPAIR_ROUND numbers the round from 2, and config.tcl gives each round its
-# setup margin. A round after the second runs only while the route before it
-# still misses setup or hold.
+# setup margin. A round without a margin is skipped, and a round after the
+# second runs only while the route before it still misses setup or hold.
 #
 # The repair script reads the route to repair by name, so the repaired route
 # takes that name, and the route and reports that a round starts from are
 # kept beside it under the name of the round that made them.
+source flow/common/kit.tcl
+source flow/tda_top/config.tcl
 set build_dir build/tda_top
 set report_dir $build_dir/reports
 set round $::env(REPAIR_ROUND)
@@ -28,6 +30,10 @@ proc round_figure {path name} {
   return $value
 }
 
+if {$round - 2 >= [llength $repair_round_margins]} {
+  puts "Route round $round skipped: no margin is set for it"
+  exit
+}
 if {$round > 2} {
   set setup [round_figure $report_dir/route_repaired.txt setup_wns_slow_ns]
   set hold  [round_figure $report_dir/route_repaired.txt hold_wns_fast_ns]
