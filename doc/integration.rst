@@ -86,28 +86,28 @@ The static IR-drop limit of 3% per rail is shared as 1.5% inside the
 partition and 1.5% in the top. The chip grid must feed the block's TopMetal2
 straps so that the drop ahead of them is negligible against that share.
 
-The worst static drops of the sign-off runs of top run 10 with partition
-run 20 (clean build) are given below, as ``make ir-share`` reads them from
-the two sign-off reports. The partition's drop counts from its TopMetal1
-supply pins, so a cell in a partition sees the sum of both levels.
+The worst static drops of the sign-off runs of top run 13 and the partition
+of the same build are given below, as ``make ir-share`` reads them from the
+two sign-off reports. The partition's drop counts from its TopMetal1 supply
+pins, so a cell in a partition sees the sum of both levels.
 
 ==========  ====  ================  ========  ===============================
 Level       Rail  Worst drop (mV)   Drop (%)  Worst point
 ==========  ====  ================  ========  ===============================
-tda_top     VDD   1.31              0.1089    clock_top_delay_3329687
-tda_top     VSS   1.18              0.0985    clkbuf_leaf_330_clk_regs
-tda_chan    VDD   0.890             0.0742    clkbuf_0_clk_regs
-tda_chan    VSS   0.712             0.0593    hold6944
-Sum         VDD                     0.1831
-Sum         VSS                     0.1578
+tda_top     VDD   1.59              0.1323    clock_top_delay_3228415
+tda_top     VSS   1.56              0.1302    clock_top_delay_2528408
+tda_chan    VDD   0.887             0.0739    clkbuf_0_clk_regs
+tda_chan    VSS   0.750             0.0625    clkbuf_leaf_242_clk_regs
+Sum         VDD                     0.2062
+Sum         VSS                     0.1927
 ==========  ====  ================  ========  ===============================
 
 Every level passes its share and both sums pass the 3% limit. The analysis
 is static, with ideal supplies on the pin shapes of each level (36 per rail
 on TopMetal2 in the top, 18 for VDD and 19 for VSS on TopMetal1 in the
 partition). The percentages are taken against the 1.20 V supply stated in
-the IR reports. The power of top run 10 is 221.14 mW, with each partition
-counted at the 43.98 mW of partition run 20.
+the IR reports. The power of top run 13 is 220.96 mW, with each partition
+counted at the 44.00 mW of its own sign-off run.
 
 7. Partition Port Budgets
 =========================
@@ -174,20 +174,20 @@ to the top-to-partition or partition-to-top group. Pins tied off in the top
 are not timed. The worst setup and hold path of each of the 21 groups and of
 all paths together are reported, and a group without a timed path fails.
 
-All figures below come from top run 10 with partition run 20, clean build.
-Every parasitic was annotated in all four sessions, and 240 partition pins
-are tied off in the top. The least setup slack of each group class is given
-in the following table, in ns.
+All figures below come from top run 13 with the partition of the same
+build. Every parasitic was annotated in all four sessions, and 240 partition
+pins are tied off in the top. The least setup slack of each group class is
+given in the following table, in ns.
 
 ====================================  =========  =========  ==========  ==========
 Paths                                 func slow  func fast  shift slow  shift fast
 ====================================  =========  =========  ==========  ==========
-Top to partition (4 groups)           1.438      2.975      17.183      18.720
-Lanes east, pix, bc, cell (9 groups)  4.270      6.615      35.760      38.105
-Scan east (3 groups)                  0.859      2.810      16.604      18.555
-Status west (3 groups)                4.691      6.759      36.181      38.249
-Partition to top (2 groups)           0.060      1.100      0.060       1.100
-Top's own paths                       -0.634     not found  not found   not found
+Top to partition (4 groups)           1.301      2.942      17.182      18.687
+Lanes east, pix, bc, cell (9 groups)  4.129      6.565      35.619      38.055
+Scan east (3 groups)                  0.861      2.791      16.606      18.536
+Status west (3 groups)                4.782      6.816      36.272      38.306
+Partition to top (2 groups)           0.236      1.189      0.236       1.189
+Top's own paths                       -0.078     not found  not found   not found
 ====================================  =========  =========  ==========  ==========
 
 The least hold slack of the same classes is given in the following table,
@@ -196,32 +196,31 @@ in ns.
 ====================================  =========  =========  ==========  ==========
 Paths                                 func slow  func fast  shift slow  shift fast
 ====================================  =========  =========  ==========  ==========
-Top to partition (4 groups)           1.291      0.493      1.291       0.493
-Lanes east, pix, bc, cell (9 groups)  2.548      1.003      2.548       1.003
-Scan east (3 groups)                  5.341      4.632      21.086      20.377
-Status west (3 groups)                2.318      0.936      2.318       0.936
-Partition to top (2 groups)           1.677      0.625      1.677       0.625
-Top's own paths                       0.038      -0.037     0.268       0.072
+Top to partition (4 groups)           1.445      0.573      1.445       0.573
+Lanes east, pix, bc, cell (9 groups)  2.516      0.985      2.516       0.985
+Status west (3 groups)                2.289      0.904      2.290       0.904
+Scan east (3 groups)                  5.305      4.621      21.050      20.366
+Partition to top (2 groups)           1.472      0.527      1.472       0.527
+Top's own paths                       0.176      0.037      0.284       0.051
 ====================================  =========  =========  ==========  ==========
 
 Every partition hop passes in both directions, in both modes at both
-corners. The least setup slack of a hop, 0.060 ns, is the scan path from the
-lockup latch of ``u_chan3`` to ``scan_out[0]``. The script reports no
-separate group for the top's own paths, so their figures are those of the
-worst path over the whole design where that path lies in the top. At func
-fast and in both shift sessions the worst setup path is the hop to
-``scan_out[0]``, so the top's own least setup slack there was not found in
-the reports (it is no less than 1.100 ns at fast and 0.060 ns at slow).
+corners. The least setup slack of a hop, 0.236 ns, is the scan path from the
+lockup latch of ``u_chan3`` to ``scan_out[0]``, and the least hold slack of a
+hop is 0.527 ns from ``u_chan0`` to the top. The script reports no separate
+group for the top's own paths, so their figures are those of the worst path
+over the whole design where that path lies in the top. At func fast and in
+both shift sessions the worst setup path is the hop to ``scan_out[0]``, so
+the top's own least setup slack there was not found in the reports.
 
-The run fails on the top's own paths alone. Setup misses by 0.634 ns at
-func slow into the correlator's lag accumulators
-(``u_track.u_correlator.column[2].u_column.product_select[2]`` to
-``u_track.lag_sums[94]``), and hold misses by 0.037 ns at func fast from
-``u_track.u_history.memory[0].u_sram.write_data[9]`` to ``A_DIN[41]`` of the
-history SRAM ``u_track.u_history.memory[1].u_sram.u_sram``. Both shift
-sessions pass. The top's sign-off of run 10, which times the partitions by
-their Liberty views and not flat, gives the same -0.634 ns and -0.037 ns on
-the same two paths.
+The run fails on the top's own paths alone. Setup misses by 0.078 ns at
+func slow from the configuration register ``pitch[1]`` to
+``u_spiral.pitch_low[29]``. Hold passes in every session, at least 0.037 ns
+at func fast into a byte mask pin of a history SRAM. The top's sign-off of
+run 13, which times the partitions by their Liberty views and not flat,
+gives the same -0.078 ns on the same path. The same four sessions on the top
+with the ECO partition give the same worst paths, every group within 40 ps,
+and fail on the same setup path alone.
 
 9. Clock Insertion and Skew
 ===========================
@@ -231,17 +230,17 @@ edge of each clock at every flop and SRAM clock pin of both levels (13,783
 clock pins, 18 SRAMs among them). The lockup latches and the clock gates'
 latches are not counted as sinks. Insertion is measured without the 5%
 derates, because the limits are nominal and the budget margin holds the
-variation. The results of top run 10 with partition run 20, clean build, are
-given in the following table.
+variation. The results of top run 13 with the partition of the same build
+are given in the following table.
 
 =========================================  ========  ========  ========
 Item                                       Slow      Fast      Limit
 =========================================  ========  ========  ========
-``clk`` insertion, worst sink              3.390 ns  1.495 ns  5.1 ns
-``clk`` skew across both levels            0.460 ns  0.196 ns  0.7 ns
-``clk`` spread of the level means          0.230 ns  0.102 ns
-``pclk`` insertion, worst sink             1.146 ns  0.473 ns  5.1 ns
-``pclk`` skew                              0.163 ns  0.070 ns  0.7 ns
+``clk`` insertion, worst sink              3.505 ns  1.572 ns  5.1 ns
+``clk`` skew across both levels            0.650 ns  0.271 ns  0.7 ns
+``clk`` spread of the level means          0.400 ns  0.172 ns
+``pclk`` insertion, worst sink             1.017 ns  0.425 ns  5.1 ns
+``pclk`` skew                              0.203 ns  0.086 ns  0.7 ns
 =========================================  ========  ========  ========
 
 The ``clk`` arrivals of each level, from the same run, are given in the
@@ -250,32 +249,34 @@ following table in ns.
 =========  =====  =====================  =====================
 Level      Sinks  Slow min/mean/max      Fast min/mean/max
 =========  =====  =====================  =====================
-top        5864   3.121 / 3.310 / 3.390  1.377 / 1.464 / 1.495
-u_chan0    1801   2.933 / 3.082 / 3.165  1.299 / 1.361 / 1.401
-u_chan1    1801   2.930 / 3.080 / 3.162  1.314 / 1.377 / 1.416
-u_chan2    1801   2.962 / 3.111 / 3.194  1.339 / 1.402 / 1.441
-u_chan3    1801   2.948 / 3.097 / 3.180  1.338 / 1.400 / 1.440
+top        5864   3.208 / 3.408 / 3.505  1.442 / 1.538 / 1.572
+u_chan0    1801   2.910 / 3.063 / 3.138  1.304 / 1.368 / 1.395
+u_chan1    1801   2.934 / 3.087 / 3.162  1.324 / 1.387 / 1.415
+u_chan2    1801   2.867 / 3.021 / 3.096  1.302 / 1.366 / 1.393
+u_chan3    1801   2.855 / 3.008 / 3.083  1.303 / 1.367 / 1.394
 =========  =====  =====================  =====================
 
-The partition's own tree, as its timing views of partition run 20 (clean
-build) report it from the ``clk`` pin, is given in the following table. The
-skew is that of the rising edge.
+The partition's own tree, as its timing views in the same build report it
+from the ``clk`` pin, is given in the following table. The skew is that of
+the rising edge.
 
 ======  ===============  ===============  ========
 Corner  Rise min/max     Fall min/max     Skew
 ======  ===============  ===============  ========
-slow    1.127 / 1.490    1.186 / 1.549    0.362 ns
-typ     0.717 / 0.950    0.766 / 1.002    0.233 ns
-fast    0.495 / 0.654    0.520 / 0.681    0.159 ns
+slow    1.132 / 1.491    1.191 / 1.548    0.359 ns
+typ     0.721 / 0.946    0.770 / 0.996    0.225 ns
+fast    0.499 / 0.647    0.523 / 0.674    0.149 ns
 ======  ===============  ===============  ========
 
-Both limits hold at both corners. Against the budgets of the Tiang-TDA
-Specification, section 8.2, the partition tree stays within 1.7 ns and the
-skew across both levels within 0.5 ns, but the spread of the level means
-(0.230 ns against 0.2 ns) and the partition's own skew (0.362 ns against
-0.3 ns) exceed theirs. The hop margins of the specification, section 8.3,
-assume the 0.2 ns spread. The flat run of section 8 times every hop with the
-measured arrivals and finds them all met.
+Both limits hold at both corners, the skew at slow with 0.050 ns of margin,
+against 0.240 ns in top run 10. The top's registers arrive 0.4 ns after the
+partitions' at slow, against 0.23 ns in run 10. The cause was not traced. Against
+the budgets of the Tiang-TDA Specification, section 8.2, the partition tree
+stays within 1.7 ns, but the skew across both levels (0.650 ns against
+0.5 ns), the spread of the level means (0.400 ns against 0.2 ns) and the
+partition's own skew (0.359 ns against 0.3 ns) exceed theirs. The hop margins
+of the specification, section 8.3, assume the 0.2 ns spread. The flat run of
+section 8 times every hop with the measured arrivals and finds them all met.
 
 10. Late Change
 ===============
@@ -320,75 +321,69 @@ The patch uses 13 spare cells (nand2, nor2, inv and mux2) of all four bank
 groups on both partition runs, so it is metal-only. No cell is added, moved
 or removed. The cost is given in the following table, first for ECO run 1 on
 partition run 18 as the run record Channel Partition ECO Run 1, section 4,
-gives it, then for the ECO on partition run 20 of the clean build as its
-cost report gives it. Slack is the worst slack of the whole partition, at
-sign-off for run 18 and from the flow's own extraction for run 20.
+gives it, then for the ECO on the partition of top run 13's build as its cost
+report gives it. Slack is the worst slack of the whole partition, at
+sign-off for run 18 and from the flow's own extraction for run 13's build.
 
 =================================  ========================  ========================
-Figure                             ECO run 1 on run 18       ECO on run 20, clean
+Figure                             ECO run 1 on run 18       ECO in run 13's build
 =================================  ========================  ========================
 Spares used                        13                        13
 Cells added                        0                         0
-Signal wire before (um)            1,349,125                 1,346,866
-Signal wire after (um)             1,357,602                 1,355,362
-Setup WNS slow, before/after (ns)  +0.0863 / +0.0862         0.215 / 0.217
-Hold WNS fast, before/after (ns)   +0.0459 / +0.0471         0.043 / 0.044
+Signal wire before (um)            1,349,125                 1,353,775
+Signal wire after (um)             1,357,602                 1,362,262
+Setup WNS slow, before/after (ns)  +0.0863 / +0.0862         0.195 / 0.158
+Hold WNS fast, before/after (ns)   +0.0459 / +0.0471         0.055 / 0.055
 ECO sign-off                       SIGNOFF PASS, 30 checks   SIGNOFF PASS, 30 checks
 =================================  ========================  ========================
 
 The changed path to ``read_update`` has 4.184 ns of setup slack at slow and
-0.465 ns of hold slack at fast in ECO run 1, and 4.151 ns and 0.484 ns in the
-ECO on partition run 20.
+0.465 ns of hold slack at fast in ECO run 1. In run 13's build the ECO
+rerouted 51 nets and rewired 14 cells.
 
-The top with the ECO partition was reassembled on top run 10 with the ECO on
-partition run 20, timed flat and signed off. In the flat run every hop stays
-within 5 ps and every other group within 8 ps of top run 10 with partition
-run 20, and the run fails on the same two paths of the top's own logic as
-section 8 gives. Sign-off of the reassembled top ended in SIGNOFF FAIL with
-26 checks passed. It leaves the same slack, electrical and mutant items open
-as top run 10. Its size and record checks failed only because each still
-held a pending row under which nothing failed, and both rows have since been
-removed, so that its figures are now recorded.
+The top with the ECO partition was reassembled on top run 13, timed flat and
+signed off. In the flat run every group stays within 40 ps of top run 13
+with the frozen partition, and the run fails on the same setup path of the
+top's own logic as section 8 gives. Sign-off of the reassembled top ended
+in SIGNOFF OPEN with 28 checks passed. It leaves the same slack and mutant
+items open as top run 13.
 
 11. Integration Checks
 ======================
 
-The state of the integration checks on top run 10 with partition run 20
-(clean build) is listed below.
+The state of the integration checks on top run 13 and the partition of the
+same build is listed below.
 
-- Partition run 20 signed off (SIGNOFF PASS, 29 checks), and the ECO
-  partition on it as well (SIGNOFF PASS, 30 checks).
-- Top run 10 did not sign off (SIGNOFF OPEN, 27 checks passed). Slack,
-  electrical and mutants are open. It misses setup by 0.634 ns into the
-  correlator's lag accumulators (61 of 14,755 endpoints) and hold by
-  0.037 ns at fast (0.001 ns at typ) on a history SRAM's ``A_DIN``, and it
-  misses the mutant bar (22 of 30 caught, against 26). The electrical item
-  ``port_buffers`` fails with 349 ports that meet logic with no buffer
-  between (``apb_paddr[10]`` among them). The slew and capacitance items on two
-  history SRAM pins that failed on top run 7 now pass.
+- The partition signed off (SIGNOFF PASS, 29 checks), and the ECO partition
+  on it as well (SIGNOFF PASS, 30 checks).
+- Top run 13 did not sign off (SIGNOFF OPEN, 28 checks passed). Slack and
+  mutants are open. It misses setup by 0.078 ns at slow on 4 of 14,755
+  endpoints (``pitch[1]`` to ``u_spiral.pitch_low[29]`` the worst), and it
+  misses the mutant bar (23 of 30 caught, against 26). Hold and all 19
+  electrical items pass.
 - The top with the ECO partition was reassembled, timed flat and signed off
-  on top run 10 with the ECO on partition run 20 (section 10). It did not
-  sign off (SIGNOFF FAIL, 26 checks passed), with the same items open as top
-  run 10.
-- The floorplan check of top run 10 failed on utilization alone. Cells and
-  history SRAMs fill 62.08% of the west region (1702.56 x 1171.80 um)
-  against a target of 66% +/- 2, with 244 cells east of the region not
-  counted. The other 84 items pass.
+  on top run 13 (section 10). It did not sign off (SIGNOFF OPEN, 28 checks
+  passed), with the same items open as top run 13.
+- The floorplan check of top run 13 passed all 85 items. Cells and history
+  SRAMs fill 65.40% of the west region (1621.92 x 1171.80 um) against a
+  target of 66% +/- 2.
 - DRC passed at both levels. The top's DRC treats the partition and the
   history SRAMs as black boxes, and density was not checked at either level.
 - LVS is sign-off's own check, which passed at both levels. The top's LVS
   treats the partition as a black box checked by the partition's run, and
   the SRAMs of both levels are black boxes. The stock flow's ``make lvs`` is
   not used.
-- The antenna check of sign-off passed on top run 10 but did not cover the
+- The antenna check of sign-off passed on top run 13 but did not cover the
   inputs of ``tda_chan``, whose abstract has no ANTENNAGATEAREA. A stricter
   copy of the kit's antenna deck, which counts no diode that only a higher
   metal joins, was run on the GDS of top run 10. It marks three gates at
   cumulative ratios of 200.9, 202.4 and 209.5 against 200, one in the top
-  and two in the partition (run record of top runs 8 to 10, section 6).
-- Flat timing, clock insertion and the IR-drop share were run on top run 10
-  with partition run 20 as given in sections 6, 8 and 9. Every partition
-  hop, both clock limits and every IR share pass.
+  and two in the partition (run record of top runs 8 to 10, section 6). It
+  was not run on top run 13.
+- Flat timing, clock insertion and the IR-drop share were run on top run 13
+  as given in sections 6, 8 and 9. Every partition hop, both clock limits
+  and every IR share pass, and flat timing fails on the top's own setup
+  path as sign-off does.
 - The closed-loop drift tracker is not bounded. Its radius error reaches
   12.717 cells after 200 turns at zero drift against a bound of 0.5 cell
   (``make track-loop``).

@@ -523,7 +523,7 @@ the top's cells and the history SRAMs less the growth that the repair of
 global placement adds (DR-9). A denser region shortens the top's adder
 chains: at 52% the same netlist placed 0.16 ns worse (top runs 8 and 9). The
 repair grows the cells by about 7% (top run 12), so the region is sized for
-7% at a placement density of 0.78. It holds 62.7% at the floorplan and 65.3%
+7% at a placement density of 0.76. It holds 62.7% at the floorplan and 65.4%
 after placement, within the floorplan check's 66% +/- 2. The west region is
 about 1.5 times the planned one, because the top's own logic is about three
 times its planned size. The floorplan stage of top run 13 gives the figures

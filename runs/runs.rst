@@ -66,7 +66,9 @@ standard-cell area of the top's own logic in um2. A row marked e is the
 repair after routing tried on that run's routed database. Run 8 is timed
 with the functional SDC of its time, which still checked the setup of
 ``scan_in``, and at global route every run reads about 0.1 to 0.7 ns worse
-than on its extraction.
+than on its extraction. Rows 12a to 12g and 13a to 13c are placement
+experiments judged at global route, and row 13r3 is run 13's route with the
+third repair round that was then taken out.
 
 =====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -94,6 +96,12 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 12e    tda_top   global route    -0.623    -8.37     n/a       n/a       n/a    n/a        Top runs 12 and 13
 12f    tda_top   global route    -0.623    -7.83     n/a       n/a       n/a    n/a        Top runs 12 and 13
 12g    tda_top   route repair    -0.101    -0.130    n/a       n/a       0      n/a        Top runs 12 and 13
+13a    tda_top   placement       -4.594    -5724     -0.131    n/a       n/a    n/a        Top runs 12 and 13
+13b    tda_top   global route    -0.914    -17.21    0.000     0         n/a    n/a        Top runs 12 and 13
+13c    tda_top   global route    -0.749    -3.947    0.000     0         n/a    n/a        Top runs 12 and 13
+13r3   tda_top   GDS             -0.397    -1.304    0.000     0         0      n/a        Top runs 12 and 13
+13     tda_top   GDS             -0.078    -0.153    0.000     0         0      1,034,600  Top runs 12 and 13
+13 so  tda_top   sign-off        -0.078    -0.153    +0.037    0         0      1,034,600  Top runs 12 and 13
 =====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

@@ -17,71 +17,87 @@ in four two-port bank SRAMs each, and drain finished cells on the east edge.
 The block holds 18 SRAMs. It is not signed off: the open items are listed
 below and in `signoff/pending`.
 
-![Top level after routing (top run 10): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_10_final.png)
+![Top level after routing (top run 13): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_13_final.png)
 
 The routed partition is shown in `runs/tda_chan_final.png`.
 
 ## Targets and Results
 
 The table gives each target of the specification against the latest
-measured figure and the run or check that gave it. The figures come from one
-build from an empty build folder at commit `912d295`: the partition rebuilt
-(partition run 20, equal in function to run 18 but placed again), its ECO,
-and top run 10. The checks were run by `make signoff SIGNOFF_RECORD=--record`
-on that build, and `runs/signoff.csv` holds the recorded figures of all four
-levels.
+measured figure and the run or check that gave it. The figures come from
+one build, top run 13 with the partition and its ECO, whose top level was
+signed off at commit `e21cda4`. How that build was run
+is given under State. `runs/signoff.csv` holds the recorded figures of all
+four levels.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | bench run `test=workload` |
-| Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | `make latency` |
-| Bench runs on the RTL | all pass | 16 of 16 items | top run 10 sign-off, bench |
-| Mutants caught, all modules | at least 26 of 30 | 23 of 30 (open), 22 in run 10 | `signoff run --only design,bench,mutants` on commit `a7f5c3f` |
-| Top's own logic, synthesized | at most 51,000 cells | 50,238 logic cells | top run 10 sign-off, size |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition run 20 |
-| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | partition ECO on run 20 |
-| Top setup, slow, extracted | WNS 0 | -0.519 ns (open), -0.634 ns in run 10 | top run 11 sign-off |
-| Top hold, every corner, extracted | WNS 0 | pass, -0.037 ns in run 10 | top run 11 sign-off |
-| Top electrical items | all pass | pass, 349 ports without a buffer in run 10 | top run 11 sign-off |
-| Top DRC and LVS | clean | pass | top run 10 sign-off |
-| Clock insertion, both levels | at most 5.1 ns | 3.390 ns (slow) | `make clock-insertion`, run 10 |
-| Clock skew, both levels | at most 0.7 ns | 0.460 ns slow, 0.196 ns fast | `make clock-insertion`, run 10 |
-| Static IR drop, both levels added | at most 3% per rail | 0.183% (VDD), 0.158% (VSS) | `make ir-share`, run 10 |
-| Power, sustained workload | none | top 221.1 mW, partition 44.0 mW | run 10 and partition run 20 sign-off |
-| Top floorplan check | all pass | 84 of 85, west region at 62.1% against 66% (open) | `make top-check-floorplan`, run 10 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass (open) | top run 10 sign-off |
-| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN on the top's own misses (open) | top run 10 with partition ECO |
+| Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | `make latency`, run 13 |
+| Bench runs on the RTL | all pass | 16 of 16 items | top run 13 sign-off, bench |
+| Mutants caught, all modules | at least 26 of 30 | 23 of 30 (open) | top run 13 sign-off, mutants |
+| Top's own logic, synthesized | at most 51,000 cells | 50,964 logic cells | top run 13 sign-off, size |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition in run 13's build |
+| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | partition ECO in run 13's build |
+| Top setup, slow, extracted | WNS 0 | -0.078 ns, 4 of 14,755 endpoints, TNS -0.153 ns (open) | top run 13 sign-off |
+| Top hold, every corner, extracted | WNS 0 | pass, least 0.037 ns | top run 13 sign-off |
+| Top electrical items | all pass | 19 of 19 | top run 13 sign-off |
+| Top DRC and LVS | clean | pass (DRC 3 of 3, LVS 11 of 11) | top run 13 sign-off |
+| Clock insertion, both levels | at most 5.1 ns | 3.505 ns (slow), 1.572 ns (fast) | `make clock-insertion`, run 13 |
+| Clock skew, both levels | at most 0.7 ns | 0.650 ns slow, 0.271 ns fast | `make clock-insertion`, run 13 |
+| Static IR drop, both levels added | at most 3% per rail | 0.206% (VDD), 0.193% (VSS) | `make ir-share`, run 13 |
+| Power, sustained workload | none | top 221.0 mW with each partition at 44.0 mW | run 13 sign-off |
+| Top floorplan check | all pass | 85 of 85, west region at 65.40% | `make top-check-floorplan`, run 13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, slack and mutants open | top run 13 sign-off |
+| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, slack and mutants open | top run 13 with partition ECO |
+| Flat timing across both levels | every path passes | every partition hop passes, least setup 0.236 ns and hold 0.527 ns; fails on the top's own -0.078 ns (open) | `make flat-timing`, run 13 |
 | Closed-loop tracking | error bounded | not bounded, 12.7 cells in 200 turns (open) | `make track-loop` |
 
 ## State
 
-The top's long paths were restructured after top run 7 with the same
-results bit for bit (synthesis record, section 7, review findings DR-39 to
-DR-43): the CORDIC stages add their two rotations as one carry-save sum, the
-spiral's wrap test and radius bases and the MAC column's square and lag
-select lost their chained carries. `make restructure-compare` runs each
-changed unit against the frozen RTL of `0e28ba5`. The RTL is frozen again at
-commit `21476cf`. Setup at sign-off went from -1.497 ns to -0.634 ns, and
-the top's logic stays within the size check.
+The design is not signed off. The top misses setup by 0.078 ns on four
+endpoints at the slow corner, two from the configuration register `pitch`
+into the spiral's pitch products and two from the CORDIC's start residual
+into its first stage. The mutant
+check catches 23 of 30 against 26, and no stimulus within the interface
+specification tells the seven survivors apart (`signoff/pending`). The
+closed-loop tracker error is not bounded (DR-18), and the correlator change
+that would bound it was not made. The clock skew across both levels holds
+its 0.7 ns limit with 0.050 ns to spare at slow, because the top's registers
+arrive 0.4 ns after the partitions' (integration notes, section 9). Release
+1.0 is not declared.
+
+The RTL is frozen at commit `21476cf`. Since then only the flow and the
+tests changed. The top's synthesis maps the lag accumulators' cones first
+with ABC's structural choices (synthesis record, section 8). The west region
+is sized for the measured 7% repair growth. The clock-tree repair times the
+accumulators and the spiral's products against 0.4 ns more setup
+uncertainty, and two repair rounds after routing work on the route's own
+extraction. The run records of top runs 12 and 13 give the figures.
+
+Run 13 started from an empty build folder at commit `a7f5c3f`, with the
+partition first. The partition and its ECO gave SIGNOFF PASS there. The
+top's global placement did not converge with the settings of the
+experiments (run 13a), so the top was placed again from its floorplan
+without timing-driven resizing at `5ec33a2` (run 13b). The folder was then
+copied once, and the copy placed the top at density 0.76 at `1adacdb`
+(run 13c), which led at global route and was carried on. In the copy the
+partition's views were written again from the same database, the top was
+placed from its floorplan, and the route stage ran again at `e21cda4` after
+a third repair round had made setup worse. Each stage was redone when the
+content of its inputs changed. The partitions were signed off in the copy
+at `1adacdb`, whose partition inputs are those of `e21cda4`. `make signoff
+SIGNOFF_LEVELS="tda_top tda_top_eco" SIGNOFF_RECORD=--record` then ran the
+two top levels and every project check at `e21cda4`. A single `make
+signoff` from a clean checkout at that commit was not run.
 
 The late change (full-scale pixels add nothing) is a patch in `eco/` and a
 metal-only ECO on the partition's database (`flow/eco/`, 13 spare cells, no
-cell added), signed off by `signoff/tda_chan_eco.toml`.
-
-Not signed off: the top misses setup into the correlator's lag accumulators
-and the mutant bar, and the floorplan check fails on the west region's
-utilization. Top run 11 restarted from run 10's scan database with a buffer
-at every port and the repair stage after routing (`flow/common/route_repair.tcl`,
-incremental routing of the changed nets, in the flow since `39f5394`). Its
-sign-off, without the DRC and mutant checks, passes every electrical item and
-hold at every corner and leaves setup at -0.519 ns (run record of top runs 8
-to 10, section 7). Run 11 is not part of the clean build, and its figures
-were not recorded in `runs/signoff.csv`. A stricter copy
-of the kit's antenna deck, run by hand on top run 10's GDS, marks three
-gates at cumulative ratios of 200.9 to 209.5 against 200 (one in the top, two
-in the partition), which are left as a listed weakness. The closed-loop tracker error is not
-bounded (DR-18). `signoff/pending` lists each open item with its figure and
-cause. Release 1.0 is not declared.
+cell added), signed off by `signoff/tda_chan_eco.toml`. A stricter copy of
+the kit's antenna deck was run by hand on top run 10's GDS and marks three
+gates at cumulative ratios of 200.9 to 209.5 against 200 (one in the top,
+two in the partition). It was not run on top run 13. `signoff/pending`
+lists each open item with its figure and cause.
 
 ## Building and Testing
 
