@@ -58,9 +58,14 @@ foreach inst [$block getInsts] {
 # centered in their window afterwards. Setup is repaired by sizing alone,
 # because the resizer fails on the held chains when it builds buffer trees
 # from the global routes (RSZ-0074) or weighs a buffer's removal.
+# A level's config can leave design repair out and narrow the setup moves
+# further (repair_design_skip, repair_setup_moves).
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+if {![info exists repair_design_skip] || !$repair_design_skip} {
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+}
+set setup_moves [expr {[info exists repair_setup_moves] ? $repair_setup_moves : {}}]
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal {*}$setup_moves
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
 
 # ----------------------------------------------------------------------------

@@ -235,10 +235,22 @@ set repair_cap_margin         10
 set repair_lane_rounds        0
 
 # Further rounds on the repaired route's own extraction (route_round.tcl),
-# one margin a round. A third round at 0.50 ns rerouted 281 nets, and setup
-# went from -0.078 ns to -0.397 ns on paths that had passed (top run 13), so
-# the route stage ends after the second round.
-set repair_round_margins      {0.30}
+# one margin a round. A third round at 0.50 ns with every resizer move
+# rerouted 281 nets, and setup went from -0.078 ns to -0.397 ns on paths that
+# had passed (top run 13). The third round is now the ECO of the last paths:
+# it sizes cells up and nothing else. Pin swaps and cloned gates are left
+# out, since a swap moves a net to another pin, and the resizer then times
+# that net without its extracted wire: in top run 13 the second round claimed
+# +0.240 ns after 8 sizings and 79 pin swaps and routed to -0.078 ns. Design
+# repair is left out too, since a buffer that it inserts drives a new net
+# that the resizer times without any wire: on top run 13's route it put a
+# buf_1 on a fanout net of 0.103 pF, which routed to -0.340 ns.
+set repair_round_margins      {0.30 0.10}
+set repair_round_sizing       {3}
 if {[info exists ::env(REPAIR_ROUND)] && $::env(REPAIR_ROUND) > 1} {
   set repair_setup_margin [lindex $repair_round_margins [expr {$::env(REPAIR_ROUND) - 2}]]
+  if {$::env(REPAIR_ROUND) in $repair_round_sizing} {
+    set repair_design_skip    1
+    set repair_setup_moves    {-skip_pin_swap -skip_gate_cloning}
+  }
 }
