@@ -118,6 +118,7 @@ $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route
 	@$$($(1)_RUN) 7_2_route_repair $(FLOW_OPENROAD) flow/common/route_repair.tcl
 	@$$(if $$(wildcard flow/$(2)/route_round.tcl),REPAIR_ROUND=2 $$($(1)_RUN) 7_3_route_round $(FLOW_OPENROAD) flow/$(2)/route_round.tcl)
 	@$$(if $$(wildcard flow/$(2)/route_round.tcl),REPAIR_ROUND=3 $$($(1)_RUN) 7_4_route_round $(FLOW_OPENROAD) flow/$(2)/route_round.tcl)
+	@$$(if $$(wildcard flow/$(2)/route_round.tcl),REPAIR_ROUND=4 $$($(1)_RUN) 7_5_route_round $(FLOW_OPENROAD) flow/$(2)/route_round.tcl)
 
 # Filler, views and GDS
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/7_route.odb FORCE

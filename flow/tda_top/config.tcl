@@ -244,9 +244,11 @@ set repair_lane_rounds        0
 # +0.240 ns after 8 sizings and 79 pin swaps and routed to -0.078 ns. Design
 # repair is left out too, since a buffer that it inserts drives a new net
 # that the resizer times without any wire: on top run 13's route it put a
-# buf_1 on a fanout net of 0.103 pF, which routed to -0.340 ns.
-set repair_round_margins      {0.30 0.10}
-set repair_round_sizing       {3}
+# buf_1 on a fanout net of 0.103 pF, which routed to -0.340 ns. Sizing alone
+# took that route from -0.078 ns to +0.032 ns with 15 cells. A fourth round,
+# the same ECO again, runs only if the third leaves a miss.
+set repair_round_margins      {0.30 0.10 0.10}
+set repair_round_sizing       {3 4}
 if {[info exists ::env(REPAIR_ROUND)] && $::env(REPAIR_ROUND) > 1} {
   set repair_setup_margin [lindex $repair_round_margins [expr {$::env(REPAIR_ROUND) - 2}]]
   if {$::env(REPAIR_ROUND) in $repair_round_sizing} {
