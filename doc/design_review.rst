@@ -103,10 +103,12 @@ The fourteen findings of the first review are listed in the following table.
      - high
      - The top's sinks are balanced to the partition pin arrival plus the
        partition's mean insertion. The top's tree leaves the trunk near the
-       tap of ``u_chan0``. Built so on top run 10, the level means lie within
-       0.230 ns (slow), above the 0.2 ns budget, and the skew across both
-       levels is 0.460 ns against 0.7 ns (specification, section 8.2).
-     - ``make clock-insertion`` and ``make flat-timing`` on top run 10,
+       tap of ``u_chan0``. Built so on top run 13e, the level means lie
+       within 0.406 ns (slow), twice the 0.2 ns budget, and the skew across
+       both levels is 0.656 ns against 0.7 ns, because the tree is balanced
+       on placement estimates that the routed clock misses by about 0.2 ns
+       each way (specification, section 8.2).
+     - ``make clock-insertion`` and ``make flat-timing`` on top run 13e,
        every hop passing
    * - DR-9
      - 52% of the planned core could not be filled by the listed logic, and

@@ -86,7 +86,7 @@ The static IR-drop limit of 3% per rail is shared as 1.5% inside the
 partition and 1.5% in the top. The chip grid must feed the block's TopMetal2
 straps so that the drop ahead of them is negligible against that share.
 
-The worst static drops of the sign-off runs of top run 13 and the partition
+The worst static drops of the sign-off runs of top run 13e and the partition
 of the same build are given below, as ``make ir-share`` reads them from the
 two sign-off reports. The partition's drop counts from its TopMetal1 supply
 pins, so a cell in a partition sees the sum of both levels.
@@ -94,19 +94,19 @@ pins, so a cell in a partition sees the sum of both levels.
 ==========  ====  ================  ========  ===============================
 Level       Rail  Worst drop (mV)   Drop (%)  Worst point
 ==========  ====  ================  ========  ===============================
-tda_top     VDD   1.59              0.1323    clock_top_delay_3228415
-tda_top     VSS   1.56              0.1302    clock_top_delay_2528408
+tda_top     VDD   1.59              0.1327    clock_top_delay_3228415
+tda_top     VSS   1.57              0.1305    clock_top_delay_2528408
 tda_chan    VDD   0.887             0.0739    clkbuf_0_clk_regs
 tda_chan    VSS   0.750             0.0625    clkbuf_leaf_242_clk_regs
-Sum         VDD                     0.2062
-Sum         VSS                     0.1927
+Sum         VDD                     0.2066
+Sum         VSS                     0.1930
 ==========  ====  ================  ========  ===============================
 
 Every level passes its share and both sums pass the 3% limit. The analysis
 is static, with ideal supplies on the pin shapes of each level (36 per rail
 on TopMetal2 in the top, 18 for VDD and 19 for VSS on TopMetal1 in the
 partition). The percentages are taken against the 1.20 V supply stated in
-the IR reports. The power of top run 13 is 220.96 mW, with each partition
+the IR reports. The power of top run 13e is 220.96 mW, with each partition
 counted at the 44.00 mW of its own sign-off run.
 
 7. Partition Port Budgets
@@ -174,7 +174,7 @@ to the top-to-partition or partition-to-top group. Pins tied off in the top
 are not timed. The worst setup and hold path of each of the 21 groups and of
 all paths together are reported, and a group without a timed path fails.
 
-All figures below come from top run 13 with the partition of the same
+All figures below come from top run 13e with the partition of the same
 build. Every parasitic was annotated in all four sessions, and 240 partition
 pins are tied off in the top. The least setup slack of each group class is
 given in the following table, in ns.
@@ -182,12 +182,12 @@ given in the following table, in ns.
 ====================================  =========  =========  ==========  ==========
 Paths                                 func slow  func fast  shift slow  shift fast
 ====================================  =========  =========  ==========  ==========
-Top to partition (4 groups)           1.301      2.942      17.182      18.687
+Top to partition (4 groups)           1.295      2.938      17.176      18.683
 Lanes east, pix, bc, cell (9 groups)  4.129      6.565      35.619      38.055
 Scan east (3 groups)                  0.861      2.791      16.606      18.536
 Status west (3 groups)                4.782      6.816      36.272      38.306
-Partition to top (2 groups)           0.236      1.189      0.236       1.189
-Top's own paths                       -0.078     not found  not found   not found
+Partition to top (2 groups)           0.242      1.191      0.242       1.191
+Top's own paths                       0.032      not found  not found   not found
 ====================================  =========  =========  ==========  ==========
 
 The least hold slack of the same classes is given in the following table,
@@ -196,31 +196,33 @@ in ns.
 ====================================  =========  =========  ==========  ==========
 Paths                                 func slow  func fast  shift slow  shift fast
 ====================================  =========  =========  ==========  ==========
-Top to partition (4 groups)           1.445      0.573      1.445       0.573
-Lanes east, pix, bc, cell (9 groups)  2.516      0.985      2.516       0.985
-Status west (3 groups)                2.289      0.904      2.290       0.904
+Top to partition (4 groups)           1.450      0.576      1.450       0.576
+Lanes east, pix, bc, cell (9 groups)  2.517      0.985      2.517       0.985
+Status west (3 groups)                2.290      0.905      2.290       0.905
 Scan east (3 groups)                  5.305      4.621      21.050      20.366
-Partition to top (2 groups)           1.472      0.527      1.472       0.527
-Top's own paths                       0.176      0.037      0.284       0.051
+Partition to top (2 groups)           1.466      0.523      1.466       0.523
+Top's own paths                       0.176      0.037      0.284       0.048
 ====================================  =========  =========  ==========  ==========
 
 Every partition hop passes in both directions, in both modes at both
-corners. The least setup slack of a hop, 0.236 ns, is the scan path from the
+corners. The least setup slack of a hop, 0.242 ns, is the scan path from the
 lockup latch of ``u_chan3`` to ``scan_out[0]``, and the least hold slack of a
-hop is 0.527 ns from ``u_chan0`` to the top. The script reports no separate
+hop is 0.523 ns from ``u_chan0`` to the top. The script reports no separate
 group for the top's own paths, so their figures are those of the worst path
 over the whole design where that path lies in the top. At func fast and in
 both shift sessions the worst setup path is the hop to ``scan_out[0]``, so
 the top's own least setup slack there was not found in the reports.
 
-The run fails on the top's own paths alone. Setup misses by 0.078 ns at
-func slow from the configuration register ``pitch[1]`` to
-``u_spiral.pitch_low[29]``. Hold passes in every session, at least 0.037 ns
-at func fast into a byte mask pin of a history SRAM. The top's sign-off of
-run 13, which times the partitions by their Liberty views and not flat,
-gives the same -0.078 ns on the same path. The same four sessions on the top
-with the ECO partition give the same worst paths, every group within 40 ps,
-and fail on the same setup path alone.
+The run passes in every session. The top's own least setup slack is
+0.032 ns at func slow, from the CORDIC's ``start_residual[23]`` to
+``first_residual[19]``, and its least hold slack 0.037 ns at func fast into a
+byte mask pin of a history SRAM. The top's sign-off of run 13e, which times
+the partitions by their Liberty views and not flat, gives the same 0.032 ns
+on the same path. Top run 13 failed here by 0.078 ns before the sizing round
+of the route stage (run record of top runs 13d, 13e and 14).
+The same four sessions on the top with the ECO partition
+(``make flat-timing-eco``) pass as well, with every group within 40 ps of
+these figures.
 
 9. Clock Insertion and Skew
 ===========================
@@ -230,15 +232,15 @@ edge of each clock at every flop and SRAM clock pin of both levels (13,783
 clock pins, 18 SRAMs among them). The lockup latches and the clock gates'
 latches are not counted as sinks. Insertion is measured without the 5%
 derates, because the limits are nominal and the budget margin holds the
-variation. The results of top run 13 with the partition of the same build
+variation. The results of top run 13e with the partition of the same build
 are given in the following table.
 
 =========================================  ========  ========  ========
 Item                                       Slow      Fast      Limit
 =========================================  ========  ========  ========
-``clk`` insertion, worst sink              3.505 ns  1.572 ns  5.1 ns
-``clk`` skew across both levels            0.650 ns  0.271 ns  0.7 ns
-``clk`` spread of the level means          0.400 ns  0.172 ns
+``clk`` insertion, worst sink              3.511 ns  1.576 ns  5.1 ns
+``clk`` skew across both levels            0.656 ns  0.275 ns  0.7 ns
+``clk`` spread of the level means          0.406 ns  0.176 ns
 ``pclk`` insertion, worst sink             1.017 ns  0.425 ns  5.1 ns
 ``pclk`` skew                              0.203 ns  0.086 ns  0.7 ns
 =========================================  ========  ========  ========
@@ -249,10 +251,10 @@ following table in ns.
 =========  =====  =====================  =====================
 Level      Sinks  Slow min/mean/max      Fast min/mean/max
 =========  =====  =====================  =====================
-top        5864   3.208 / 3.408 / 3.505  1.442 / 1.538 / 1.572
-u_chan0    1801   2.910 / 3.063 / 3.138  1.304 / 1.368 / 1.395
+top        5864   3.215 / 3.414 / 3.511  1.447 / 1.542 / 1.576
+u_chan0    1801   2.910 / 3.064 / 3.139  1.304 / 1.368 / 1.396
 u_chan1    1801   2.934 / 3.087 / 3.162  1.324 / 1.387 / 1.415
-u_chan2    1801   2.867 / 3.021 / 3.096  1.302 / 1.366 / 1.393
+u_chan2    1801   2.868 / 3.021 / 3.096  1.302 / 1.366 / 1.393
 u_chan3    1801   2.855 / 3.008 / 3.083  1.303 / 1.367 / 1.394
 =========  =====  =====================  =====================
 
@@ -268,12 +270,15 @@ typ     0.721 / 0.946    0.770 / 0.996    0.225 ns
 fast    0.499 / 0.647    0.523 / 0.674    0.149 ns
 ======  ===============  ===============  ========
 
-Both limits hold at both corners, the skew at slow with 0.050 ns of margin,
+Both limits hold at both corners, the skew at slow with 0.044 ns of margin,
 against 0.240 ns in top run 10. The top's registers arrive 0.4 ns after the
-partitions' at slow, against 0.23 ns in run 10. The cause was not traced. Against
-the budgets of the Tiang-TDA Specification, section 8.2, the partition tree
-stays within 1.7 ns, but the skew across both levels (0.650 ns against
-0.5 ns), the spread of the level means (0.400 ns against 0.2 ns) and the
+partitions' at slow, against 0.23 ns in run 10. The top's tree is balanced
+on placement estimates, which put the partition pins 0.21 ns later and the
+top's sinks 0.18 ns earlier than the routed clock does (Tiang-TDA
+Specification, section 8.2). Against the budgets of the same section, the
+partition tree stays within 1.7 ns, but the skew across both levels
+(0.656 ns against 0.5 ns), the spread of the level means (0.406 ns against
+0.2 ns) and the
 partition's own skew (0.359 ns against 0.3 ns) exceed theirs. The hop margins
 of the specification, section 8.3, assume the 0.2 ns spread. The flat run of
 section 8 times every hop with the measured arrivals and finds them all met.
@@ -341,49 +346,47 @@ The changed path to ``read_update`` has 4.184 ns of setup slack at slow and
 0.465 ns of hold slack at fast in ECO run 1. In run 13's build the ECO
 rerouted 51 nets and rewired 14 cells.
 
-The top with the ECO partition was reassembled on top run 13, timed flat and
-signed off. In the flat run every group stays within 40 ps of top run 13
-with the frozen partition, and the run fails on the same setup path of the
-top's own logic as section 8 gives. Sign-off of the reassembled top ended
-in SIGNOFF OPEN with 28 checks passed. It leaves the same slack and mutant
-items open as top run 13.
+The top with the ECO partition was reassembled on top run 13e, timed flat
+and signed off. In the flat run every group stays within 40 ps of top run
+13e with the frozen partition, and every group passes (section 8). Sign-off
+of the reassembled top ended in SIGNOFF OPEN with 29 checks passed. It leaves the same mutant item
+open as top run 13e.
 
 11. Integration Checks
 ======================
 
-The state of the integration checks on top run 13 and the partition of the
+The state of the integration checks on top run 13e and the partition of the
 same build is listed below.
 
 - The partition signed off (SIGNOFF PASS, 29 checks), and the ECO partition
   on it as well (SIGNOFF PASS, 30 checks).
-- Top run 13 did not sign off (SIGNOFF OPEN, 28 checks passed). Slack and
-  mutants are open. It misses setup by 0.078 ns at slow on 4 of 14,755
-  endpoints (``pitch[1]`` to ``u_spiral.pitch_low[29]`` the worst), and it
-  misses the mutant bar (23 of 30 caught, against 26). Hold and all 19
-  electrical items pass.
+- Top run 13e did not sign off (SIGNOFF OPEN, 29 checks passed). Only mutants are open: 23 of
+  30 caught, against 26. Setup passes at +0.032 ns at slow, hold at
+  +0.037 ns at fast, and all 19 electrical items pass.
 - The top with the ECO partition was reassembled, timed flat and signed off
-  on top run 13 (section 10). It did not sign off (SIGNOFF OPEN, 28 checks
-  passed), with the same items open as top run 13.
-- The floorplan check of top run 13 passed all 85 items. Cells and history
-  SRAMs fill 65.40% of the west region (1621.92 x 1171.80 um) against a
-  target of 66% +/- 2.
+  on top run 13e (section 10), with the same item open.
+- The floorplan check of top run 13 passed all 85 items, and run 13e keeps
+  its placement. Cells and history SRAMs fill 65.40% of the west region
+  (1621.92 x 1171.80 um) against a target of 66% +/- 2.
+- A build from an empty folder (top run 14) did not reproduce the top's
+  placement and was stopped at -1.791 ns after its first repair round (run
+  record of top runs 13d, 13e and 14, section 4).
 - DRC passed at both levels. The top's DRC treats the partition and the
   history SRAMs as black boxes, and density was not checked at either level.
 - LVS is sign-off's own check, which passed at both levels. The top's LVS
   treats the partition as a black box checked by the partition's run, and
   the SRAMs of both levels are black boxes. The stock flow's ``make lvs`` is
   not used.
-- The antenna check of sign-off passed on top run 13 but did not cover the
+- The antenna check of sign-off passed on top run 13e but did not cover the
   inputs of ``tda_chan``, whose abstract has no ANTENNAGATEAREA. A stricter
-  copy of the kit's antenna deck, which counts no diode that only a higher
-  metal joins, was run on the GDS of top run 10. It marks three gates at
-  cumulative ratios of 200.9, 202.4 and 209.5 against 200, one in the top
-  and two in the partition (run record of top runs 8 to 10, section 6). It
-  was not run on top run 13.
-- Flat timing, clock insertion and the IR-drop share were run on top run 13
-  as given in sections 6, 8 and 9. Every partition hop, both clock limits
-  and every IR share pass, and flat timing fails on the top's own setup
-  path as sign-off does.
+  copy of the kit's antenna deck, which counts a diode only from the layer
+  that joins it, was written again by hand and run on the GDS of top run
+  13e. It marks two gates at cumulative ratios of 200.7 and 210.2 against
+  200, one in the top and one in the partition (run record of top runs 13d,
+  13e and 14, section 6).
+- Flat timing, clock insertion and the IR-drop share were run on top run
+  13e as given in sections 6, 8 and 9. Every path of flat timing, both
+  clock limits and every IR share pass.
 - The closed-loop drift tracker is not bounded. Its radius error reaches
   12.717 cells after 200 turns at zero drift against a bound of 0.5 cell
   (``make track-loop``).

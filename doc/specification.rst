@@ -609,30 +609,41 @@ The insertion is 2.9 + 1.7 = 4.6 ns, which leaves 0.5 ns, about twice the 5%
 variation of 0.23 ns on the whole path. The skew is the spread of 0.2 ns plus
 the 0.3 ns inside a partition, 0.5 ns, which leaves 0.2 ns.
 
-The arrivals measured on top run 10 by ``make clock-insertion`` are given in
-the following table, in ns at the slow corner.
+The arrivals measured on top run 13e by ``make clock-insertion`` are given
+in the following table, in ns at the slow corner.
 
 =========  ======  ======  ======
 Level      Min     Mean    Max
 =========  ======  ======  ======
-Top        3.121   3.310   3.390
-u_chan0    2.933   3.082   3.165
-u_chan1    2.930   3.080   3.162
-u_chan2    2.962   3.111   3.194
-u_chan3    2.948   3.097   3.180
+Top        3.215   3.414   3.511
+u_chan0    2.910   3.064   3.139
+u_chan1    2.934   3.087   3.162
+u_chan2    2.868   3.021   3.096
+u_chan3    2.855   3.008   3.083
 =========  ======  ======  ======
 
-The spread of the level means is 0.230 ns at the slow corner and 0.102 ns
-at the fast corner, above its 0.2 ns budget, because the top's own
-registers arrive about 0.2 ns after the partitions'. The skew limit holds
-with margin all the same. The skew across both levels is at most the spread
-plus the latest level's rise above its mean and the earliest level's fall
-below its mean, 0.230 + 0.080 + 0.150 = 0.460 ns at the slow corner, which
-is the measured skew and 0.24 ns inside the 0.7 ns limit. At the fast corner
-the measured skew is 0.196 ns. A hop sees only the spread between the two
-levels that it joins, at most 0.031 ns between partitions and 0.228 ns
-between the top and ``u_chan0``, and the flat timing run times every hop on
-the measured arrivals (section 8.3).
+The spread of the level means is 0.406 ns at the slow corner and 0.176 ns
+at the fast corner, twice its 0.2 ns budget at slow, because the top's own
+registers arrive about 0.4 ns after the partitions'. The skew across both
+levels is at most the spread plus the latest level's rise above its mean and
+the earliest level's fall below its mean, 0.406 + 0.097 + 0.153 = 0.656 ns
+at the slow corner, which is the measured skew and 0.044 ns inside the
+0.7 ns limit. At the fast corner the measured skew is 0.275 ns. The skew
+limit holds, but without the margin that the budget plans, and the 0.5 ns
+skew budget is exceeded.
+
+The spread comes from the estimates on which the top's tree is balanced.
+At the clock tree stage the top's sinks are delayed to the partition pin
+arrival plus the middle of the partition's shortest and longest tree paths,
+1.928 + 1.306 = 3.234 ns in run 13, on placement estimates of the wires. On
+the routed clock the partition pins are reached at about 1.72 ns (the
+partitions' earliest sinks less the shortest path of 1.192 ns), 0.21 ns
+earlier, and the top's sinks average 3.414 ns, 0.18 ns later. Balancing the
+top's chain of delay buffers on the routed clock would remove most of the
+spread; it has not been done. A hop sees only the spread between the two
+levels that it joins, at most 0.079 ns between partitions and up to
+0.406 ns between the top and ``u_chan3``, and the flat timing run times
+every hop on the measured arrivals (section 8.3).
 
 8.3 Partition Hops
 ~~~~~~~~~~~~~~~~~~

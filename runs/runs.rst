@@ -68,41 +68,47 @@ with the functional SDC of its time, which still checked the setup of
 ``scan_in``, and at global route every run reads about 0.1 to 0.7 ns worse
 than on its extraction. Rows 12a to 12g and 13a to 13c are placement
 experiments judged at global route, and row 13r3 is run 13's route with the
-third repair round that was then taken out.
+third repair round that was then taken out. Rows 13d and 13e are the sizing
+round tried on run 13's route in a copy of its folder, and row 14 is the
+build from an empty folder, stopped in its repair rounds.
 
-=====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
-Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
-=====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
-1      tda_top   placement       -2.822    -123.9    -0.167    n/a       n/a    1,486,438  Top runs 1 to 3
-2      tda_top   placement       -1.75     n/a       n/a       n/a       n/a    n/a        Top runs 1 to 3
-3      tda_top   placement       -0.315    -10.0     -0.236    n/a       n/a    1,254,487  Top runs 1 to 3
-4      tda_top   global route    -0.236    -2.169    0.000     n/a       n/a    1,291,836  Top runs 4 to 6
-5      tda_top   clock tree      -0.732    -120.1    n/a       n/a       n/a    n/a        Top runs 4 to 6
-6      tda_top   GDS             -0.578    -117.0    -0.024    0         0      1,313,733  Top runs 4 to 6
-6 so   tda_top   sign-off        -0.578    -117.0    -0.022    0         0      1,313,733  Top runs 4 to 6
-7      tda_top   GDS             -1.497    -98.13    -0.019    0         0      1,025,216  README, synthesis record 6
-7 so   tda_top   sign-off        -1.497    -98.18    -0.010    0         0      1,025,216  README, synthesis record 6
-8      tda_top   GDS             -1.160    -11.14    -0.011    0         0      1,030,316  Top runs 8 to 10
-8e     tda_top   route repair    -0.710    -6.974    0.000     n/a       0      n/a        Top runs 8 to 10
-9      tda_top   global route    -1.062    -11.51    0.000     0         n/a    1,014,498  Top runs 8 to 10
-10     tda_top   GDS             -0.634    -16.90    -0.037    0         0      1,021,883  Top runs 8 to 10
-10 so  tda_top   sign-off        -0.634    -16.89    -0.037    0         0      1,021,883  Top runs 8 to 10
-10e    tda_top   route repair    -0.607    -12.36    0.000     n/a       0      n/a        Top runs 8 to 10
-11     tda_top   GDS             -0.519    -9.939    0.000     0         0      n/a        Top runs 8 to 10
-12a    tda_top   global place.   n/a       n/a       n/a       n/a       n/a    n/a        Top runs 12 and 13
-12b    tda_top   global route    -0.609    -11.0     n/a       n/a       n/a    n/a        Top runs 12 and 13
-12c    tda_top   global place.   n/a       n/a       n/a       n/a       n/a    n/a        Top runs 12 and 13
-12d    tda_top   global route    -0.793    -30.3     n/a       n/a       n/a    n/a        Top runs 12 and 13
-12e    tda_top   global route    -0.623    -8.37     n/a       n/a       n/a    n/a        Top runs 12 and 13
-12f    tda_top   global route    -0.623    -7.83     n/a       n/a       n/a    n/a        Top runs 12 and 13
-12g    tda_top   route repair    -0.101    -0.130    n/a       n/a       0      n/a        Top runs 12 and 13
-13a    tda_top   placement       -4.594    -5724     -0.131    n/a       n/a    n/a        Top runs 12 and 13
-13b    tda_top   global route    -0.914    -17.21    0.000     0         n/a    n/a        Top runs 12 and 13
-13c    tda_top   global route    -0.749    -3.947    0.000     0         n/a    n/a        Top runs 12 and 13
-13r3   tda_top   GDS             -0.397    -1.304    0.000     0         0      n/a        Top runs 12 and 13
-13     tda_top   GDS             -0.078    -0.153    0.000     0         0      1,034,600  Top runs 12 and 13
-13 so  tda_top   sign-off        -0.078    -0.153    +0.037    0         0      1,034,600  Top runs 12 and 13
-=====  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
+======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
+Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
+======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
+1       tda_top   placement       -2.822    -123.9    -0.167    n/a       n/a    1,486,438  Top runs 1 to 3
+2       tda_top   placement       -1.75     n/a       n/a       n/a       n/a    n/a        Top runs 1 to 3
+3       tda_top   placement       -0.315    -10.0     -0.236    n/a       n/a    1,254,487  Top runs 1 to 3
+4       tda_top   global route    -0.236    -2.169    0.000     n/a       n/a    1,291,836  Top runs 4 to 6
+5       tda_top   clock tree      -0.732    -120.1    n/a       n/a       n/a    n/a        Top runs 4 to 6
+6       tda_top   GDS             -0.578    -117.0    -0.024    0         0      1,313,733  Top runs 4 to 6
+6 so    tda_top   sign-off        -0.578    -117.0    -0.022    0         0      1,313,733  Top runs 4 to 6
+7       tda_top   GDS             -1.497    -98.13    -0.019    0         0      1,025,216  README, synthesis record 6
+7 so    tda_top   sign-off        -1.497    -98.18    -0.010    0         0      1,025,216  README, synthesis record 6
+8       tda_top   GDS             -1.160    -11.14    -0.011    0         0      1,030,316  Top runs 8 to 10
+8e      tda_top   route repair    -0.710    -6.974    0.000     n/a       0      n/a        Top runs 8 to 10
+9       tda_top   global route    -1.062    -11.51    0.000     0         n/a    1,014,498  Top runs 8 to 10
+10      tda_top   GDS             -0.634    -16.90    -0.037    0         0      1,021,883  Top runs 8 to 10
+10 so   tda_top   sign-off        -0.634    -16.89    -0.037    0         0      1,021,883  Top runs 8 to 10
+10e     tda_top   route repair    -0.607    -12.36    0.000     n/a       0      n/a        Top runs 8 to 10
+11      tda_top   GDS             -0.519    -9.939    0.000     0         0      n/a        Top runs 8 to 10
+12a     tda_top   global place.   n/a       n/a       n/a       n/a       n/a    n/a        Top runs 12 and 13
+12b     tda_top   global route    -0.609    -11.0     n/a       n/a       n/a    n/a        Top runs 12 and 13
+12c     tda_top   global place.   n/a       n/a       n/a       n/a       n/a    n/a        Top runs 12 and 13
+12d     tda_top   global route    -0.793    -30.3     n/a       n/a       n/a    n/a        Top runs 12 and 13
+12e     tda_top   global route    -0.623    -8.37     n/a       n/a       n/a    n/a        Top runs 12 and 13
+12f     tda_top   global route    -0.623    -7.83     n/a       n/a       n/a    n/a        Top runs 12 and 13
+12g     tda_top   route repair    -0.101    -0.130    n/a       n/a       0      n/a        Top runs 12 and 13
+13a     tda_top   placement       -4.594    -5724     -0.131    n/a       n/a    n/a        Top runs 12 and 13
+13b     tda_top   global route    -0.914    -17.21    0.000     0         n/a    n/a        Top runs 12 and 13
+13c     tda_top   global route    -0.749    -3.947    0.000     0         n/a    n/a        Top runs 12 and 13
+13r3    tda_top   GDS             -0.397    -1.304    0.000     0         0      n/a        Top runs 12 and 13
+13      tda_top   GDS             -0.078    -0.153    0.000     0         0      1,034,600  Top runs 12 and 13
+13 so   tda_top   sign-off        -0.078    -0.153    +0.037    0         0      1,034,600  Top runs 12 and 13
+13d     tda_top   route repair    -0.340    -0.817    0.000     n/a       0      n/a        Top runs 13d, 13e and 14
+13e     tda_top   GDS             +0.032    0.000     0.000     0         0      1,034,683  Top runs 13d, 13e and 14
+13e so  tda_top   sign-off        +0.032    0.000     +0.037    0         0      1,034,683  Top runs 13d, 13e and 14
+14      tda_top   route repair    -1.791    -131.9    0.000     0         n/a    n/a        Top runs 13d, 13e and 14
+======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO
 ========================

@@ -29,31 +29,31 @@ tda_chan_eco,timed_endpoints,11782
 tda_chan_eco,wire_length_um,1.35423e+06
 tda_top,bench_cycles,7144
 tda_top,bench_strips_per_kcycle,200
-tda_top,cell_area_um2,1.0346e+06
+tda_top,cell_area_um2,1.03468e+06
 tda_top,core_area_um2,8.82112e+06
 tda_top,die_area_um2,8.95317e+06
 tda_top,excepted_endpoints,1359
 tda_top,exceptions,21
-tda_top,hold_slack_ns,0.036792
+tda_top,hold_slack_ns,0.036794
 tda_top,max_delays_ns,48.51
 tda_top,period_ns,8.51
 tda_top,power_mw,220.964
-tda_top,setup_slack_ns,-0.077504
+tda_top,setup_slack_ns,0.031939
 tda_top,synth_cells,53280
 tda_top,timed_endpoints,42989
-tda_top,wire_length_um,3.34525e+06
+tda_top,wire_length_um,3.34535e+06
 tda_top_eco,bench_cycles,7144
 tda_top_eco,bench_strips_per_kcycle,200
-tda_top_eco,cell_area_um2,1.0346e+06
+tda_top_eco,cell_area_um2,1.03468e+06
 tda_top_eco,core_area_um2,8.82112e+06
 tda_top_eco,die_area_um2,8.95317e+06
 tda_top_eco,excepted_endpoints,1359
 tda_top_eco,exceptions,21
-tda_top_eco,hold_slack_ns,0.036792
+tda_top_eco,hold_slack_ns,0.036794
 tda_top_eco,max_delays_ns,48.51
 tda_top_eco,period_ns,8.51
-tda_top_eco,power_mw,221.106
-tda_top_eco,setup_slack_ns,-0.077504
+tda_top_eco,power_mw,221.107
+tda_top_eco,setup_slack_ns,0.031939
 tda_top_eco,synth_cells,53280
 tda_top_eco,timed_endpoints,42989
-tda_top_eco,wire_length_um,3.34525e+06
+tda_top_eco,wire_length_um,3.34535e+06
