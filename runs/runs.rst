@@ -69,8 +69,9 @@ with the functional SDC of its time, which still checked the setup of
 than on its extraction. Rows 12a to 12g and 13a to 13c are placement
 experiments judged at global route, and row 13r3 is run 13's route with the
 third repair round that was then taken out. Rows 13d and 13e are the sizing
-round tried on run 13's route in a copy of its folder, and row 14 is the
-build from an empty folder, stopped in its repair rounds.
+round tried on run 13's route in a copy of its folder, row 14 is the
+build from an empty folder, stopped in its repair rounds, and row 14s its
+first repair run again with sizing alone.
 
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -108,6 +109,7 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 13e     tda_top   GDS             +0.032    0.000     0.000     0         0      1,034,683  Top runs 13d, 13e and 14
 13e so  tda_top   sign-off        +0.032    0.000     +0.037    0         0      1,034,683  Top runs 13d, 13e and 14
 14      tda_top   route repair    -1.791    -131.9    0.000     0         n/a    n/a        Top runs 13d, 13e and 14
+14s     tda_top   route repair    -0.426    -6.903    0.000     n/a       0      n/a        Top runs 13d, 13e and 14
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

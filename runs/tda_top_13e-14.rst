@@ -28,6 +28,8 @@ Run    Third round on the routed database            Setup (TNS)  Hold       End
 13e    sizing only at 0.10 ns margin                 +0.032       +0.037     sign-off
 14     clean build at ``3fcb591``; not reached       -1.791       0.000      stopped in round 2
        (first round)                                 (-131.9)
+14s    first repair of run 14 by hand, sizing only   -0.426       0.000      route
+       at 0.30 ns margin                             (-6.903)
 =====  ============================================  ===========  =========  ================
 
 2. Sizing ECO Round
@@ -58,8 +60,9 @@ split the net with an ``sg13g2_buf_1``, and the resizer timed the new
    pitch[5] -> u_spiral.base_next[31]   -0.340   fanout28890 (buf_1): 0.485 ns, slew 0.533 ns
 
 Run 13e left design repair, pin swaps and gate cloning out of the round
-(``repair_round_sizing``). The 15 resized cells moved in legalization by up
-to a few sites, the router rerouted their nets with 0 violations left, and
+(``repair_round_sizing``). Legalization moved the 15 resized cells by
+72.4 um in all and 17.6 um at most, the router rerouted their nets with 0
+violations left, and
 the route's own extraction gave::
 
    u_cordic.start_residual[23] -> u_cordic.first_residual[19]   +0.032
@@ -170,6 +173,24 @@ every resizer move, reported +0.074 ns after 723 sizings, 765 pin swaps and
 on a route (run 13e), so the build could not close, and it was stopped in
 the second round. No sign-off of the top was run on it.
 
+To judge the second cause, the first repair was run again by hand on run
+14's first route with sizing alone, as in the third round (run 14s, design
+repair, pin swaps and gate cloning left out by a setting in a scratch copy
+of the configuration, not committed). The resizer sized 902 cells up and
+reported -0.288 ns. Legalization moved 790 cells, 114.4 um at most, the
+router ended with 0 violations, and the route's own extraction gave
+-0.426 ns, TNS -6.903 ns, in 29 minutes::
+
+   first route, extracted               setup -2.034   TNS -131.9 (before the round)
+   first repair, every move (run 14)    setup -1.791   TNS -131.9   claimed +0.074
+   first repair, sizing alone (14s)     setup -0.426   TNS -6.903   claimed -0.288
+
+With sizing alone the resizer's claim missed the route by 0.14 ns, against
+1.87 ns with every move. The flow was not changed to it, because a first
+repair without design repair leaves the slew and capacitance items that
+design repair fixed in run 14 (19 nets, 7 buffers) to a sizing that was not
+tried, and no build was left to try it in.
+
 Run 14 shows that a build from an empty folder does not reproduce run 13's
 placement. The partition's views differ from build to build, and the top's
 placer stops near 0.2 overflow at a point that decides how many of its
@@ -223,6 +244,9 @@ The two gates are left as they are and listed as a weakness.
 ===========
 
 - The cause of the top placer's stall near 0.2 overflow was not found.
+- Sizing alone in the first and second repair rounds, which took run 14's
+  first route to -0.426 ns (run 14s), was not put into the flow.
+- No build from an empty folder reached sign-off at the final commit.
 - The clock spread was traced (section 5) but not closed.
 - The two gates of the stricter antenna deck were not given diodes.
 - The scan stitching stage stops loudly when placement buffers a

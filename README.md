@@ -110,7 +110,8 @@ placement stopped near 0.2 overflow before its second timing-driven pass had
 taken its buffers back, with 67,033 cells after placement against run
 13's 60,060, and the
 first route read -2.034 ns. The first repair round left -1.791 ns, and the
-build was stopped. Its partition figures are not those of `runs/signoff.csv`,
+build was stopped. Run again by hand with sizing alone, the first repair
+took that route to -0.426 ns (run 14s); the flow was not changed to it. Its partition figures are not those of `runs/signoff.csv`,
 which holds run 13's build. A `make signoff` from a clean checkout therefore
 does not give the top's figures above (`signoff/pending`, `clean_build`).
 
