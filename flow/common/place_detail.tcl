@@ -173,8 +173,11 @@ foreach bterm $ports {
 puts "Port buffers inserted: $port_buffers"
 
 # Legal placement
+# optimize_mirroring is left out: on the same database it mirrored 6,423 to
+# 6,430 cells from run to run, at one thread as at eight, so the placement and
+# every stage after it differed between two builds of one commit. Without it
+# two runs write the same database; the legalized HPWL is 1.2% longer.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
