@@ -62,6 +62,11 @@ foreach inst [$block getInsts] {
 # further (repair_design_skip, repair_setup_moves).
 global_route -start_incremental
 if {![info exists repair_design_skip] || !$repair_design_skip} {
+  # A level can raise the fanout limit for this repair alone, when the only
+  # loads that routing adds are the router's antenna diodes
+  if {[info exists repair_design_max_fanout]} {
+    set_max_fanout $repair_design_max_fanout [current_design]
+  }
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 }
 set setup_moves [expr {[info exists repair_setup_moves] ? $repair_setup_moves : {}}]

@@ -223,6 +223,13 @@ foreach pin [all_registers -clock $design_clock -clock_pins] {
 }
 set partition_arrival [mean_arrival [get_pins $partition_pin_names]]
 set target [expr {$partition_arrival + $partition_insertion}]
+
+# The balance rests on placement estimates, which the routed clock does not
+# keep: cts_top_offset moves the target by the error that a routed build
+# measured (config.tcl gives the run and the figures).
+if {[info exists cts_top_offset]} {
+  set target [expr {$target + $cts_top_offset}]
+}
 set top_arrival [mean_arrival $top_sinks]
 set delays 0
 set root_x [expr {$clock_port_x + $cts_trunk_offset}]
@@ -248,8 +255,8 @@ for {set round 0} {$round < 6} {incr round} {
   }
   set top_arrival $now
 }
-puts [format "Partition pins %.3f ns, partition insertion %.3f ns, top sinks %.3f ns (%d sinks), %d delay buffers" \
-  $partition_arrival $partition_insertion $top_arrival [llength $top_sinks] $delays]
+puts [format "Partition pins %.3f ns, partition insertion %.3f ns, top sinks %.3f ns (%d sinks), %d delay buffers, target %.3f ns" \
+  $partition_arrival $partition_insertion $top_arrival [llength $top_sinks] $delays $target]
 
 # ----------------------------------------------------------------------------
 # Nets held by case analysis

@@ -123,6 +123,19 @@ set place_port_buffer_skip    {pclk}
 # At 0.76 with resizing the snapshot placed at -0.30 ns (TNS -1.1 ns) and
 # led at global route.
 set place_timing_driven       1
+
+# The first timing-driven pass, at 0.63 overflow, only weights nets: its
+# resizing is kept only below 0.3 overflow, so that the second pass, near 0.2,
+# buffers on a nearly spread placement. The placer stalls near 0.2 overflow
+# whatever the setting, and in run 14 it reverted to its snapshot before the
+# second pass, which kept the first pass's 5,519 buffers from 0.63 overflow:
+# placed setup -0.438 ns (TNS -2.7 ns) with 67,033 cells. On run 14's netlist
+# and partition views (placement trials 15a to 15d, without mirroring) the
+# same setting placed at -0.459 ns (TNS -4.1 ns), every pass virtual at
+# -0.246 ns (TNS -29.6 ns) and -0.734 ns with a pass at 0.35 as well, and the
+# first pass virtual with the second kept at -0.232 ns (TNS -0.31 ns) with
+# 65,780 cells.
+set place_keep_resize_overflow 0.3
 set place_repair_chains       1
 set place_spare_cells         {}
 
@@ -186,6 +199,18 @@ set cts_trunk_pitch           800.0
 set cts_tap_tolerance         0.03
 set cts_max_buffers           40
 
+# The top's tree is balanced on placement estimates. On run 13's routed and
+# extracted clock the partition pins were reached 0.21 ns earlier and the
+# top's sinks 0.17 ns later than the estimates that the balance used, which
+# left the levels' mean arrivals 0.400 ns apart at slow (spread budget
+# 0.2 ns) and the skew 0.650 ns against its limit of 0.7 ns (specification,
+# section 8.2). The top's target is moved by that error. Every top register
+# moves with it, so the top's own paths keep their slack. At run 13e's
+# route the least margins that the move shortens were 1.96 ns (setup from
+# the pixel and encoder inputs, slow) and 0.576 ns (hold from the top into a
+# partition, fast).
+set cts_top_offset            -0.38
+
 # test_mode is held by case analysis in every mode, so it is buffered by a
 # design repair of its own after the tree
 set cts_case_nets             {test_mode}
@@ -234,25 +259,34 @@ set repair_slew_margin        10
 set repair_cap_margin         10
 set repair_lane_rounds        0
 
+# Every round sizes cells alone for setup: pin swaps and cloned gates are left
+# out, since a swap moves a net to another pin, and the resizer then times
+# that net without its extracted wire. In top run 13 the second round claimed
+# +0.240 ns after 8 sizings and 79 pin swaps and routed to -0.078 ns, and in
+# top run 14 the first round with every move claimed +0.074 ns and routed to
+# -1.791 ns, where sizing alone on the same route reached -0.426 ns with a
+# claim 0.14 ns off (run 14s). Design repair stays in the first two rounds for
+# slew and capacitance, but not for fanout: placement repaired fanout, and the
+# only loads that routing adds are the router's antenna diodes. In top run 13
+# a diode was the ninth load of a 0.103 pF net, and design repair put a buf_1
+# on it that routed to -0.340 ns.
+set repair_setup_moves        {-skip_pin_swap -skip_gate_cloning}
+set repair_design_max_fanout  1000
+
 # Further rounds on the repaired route's own extraction (route_round.tcl),
 # one margin a round. A third round at 0.50 ns with every resizer move
 # rerouted 281 nets, and setup went from -0.078 ns to -0.397 ns on paths that
-# had passed (top run 13). The third round is now the ECO of the last paths:
-# it sizes cells up and nothing else. Pin swaps and cloned gates are left
-# out, since a swap moves a net to another pin, and the resizer then times
-# that net without its extracted wire: in top run 13 the second round claimed
-# +0.240 ns after 8 sizings and 79 pin swaps and routed to -0.078 ns. Design
-# repair is left out too, since a buffer that it inserts drives a new net
-# that the resizer times without any wire: on top run 13's route it put a
-# buf_1 on a fanout net of 0.103 pF, which routed to -0.340 ns. Sizing alone
-# took that route from -0.078 ns to +0.032 ns with 15 cells. A fourth round,
-# the same ECO again, runs only if the third leaves a miss.
+# had passed (top run 13). The third and fourth rounds are the ECO of the
+# last paths: they size cells up and nothing else, without design repair,
+# since a buffer that it inserts drives a new net that the resizer times
+# without any wire. Sizing alone took run 13's route from -0.078 ns to
+# +0.032 ns with 15 cells (run 13e). A round after the second runs only if
+# the round before leaves a miss.
 set repair_round_margins      {0.30 0.10 0.10}
 set repair_round_sizing       {3 4}
 if {[info exists ::env(REPAIR_ROUND)] && $::env(REPAIR_ROUND) > 1} {
   set repair_setup_margin [lindex $repair_round_margins [expr {$::env(REPAIR_ROUND) - 2}]]
   if {$::env(REPAIR_ROUND) in $repair_round_sizing} {
     set repair_design_skip    1
-    set repair_setup_moves    {-skip_pin_swap -skip_gate_cloning}
   }
 }
