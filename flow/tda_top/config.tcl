@@ -203,13 +203,15 @@ set cts_max_buffers           40
 # extracted clock the partition pins were reached 0.21 ns earlier and the
 # top's sinks 0.17 ns later than the estimates that the balance used, which
 # left the levels' mean arrivals 0.400 ns apart at slow (spread budget
-# 0.2 ns) and the skew 0.650 ns against its limit of 0.7 ns (specification,
-# section 8.2). The top's target is moved by that error. Every top register
-# moves with it, so the top's own paths keep their slack. At run 13e's
-# route the least margins that the move shortens were 1.96 ns (setup from
-# the pixel and encoder inputs, slow) and 0.576 ns (hold from the top into a
-# partition, fast).
-set cts_top_offset            -0.38
+# 0.2 ns) and the skew at 0.650 ns against its limit of 0.7 ns
+# (specification, section 8.2). cts_top_offset can move the top's target by
+# such an error, but it stays at 0: the top's port budgets count from the
+# mean arrival of the top's own registers, so a top tree moved earlier takes
+# the same time from every output that a partition drives. With the target
+# moved by -0.38 ns the partition's scan_out[0] path read -1.071 ns at global
+# route against -0.749 ns in run 13 (top run 15e), and it has only the port
+# buffer at the top to repair.
+set cts_top_offset            0.0
 
 # test_mode is held by case analysis in every mode, so it is buffered by a
 # design repair of its own after the tree
