@@ -181,9 +181,13 @@ set cts_repair_chains         1
 # better after the tree than at global route, more than the rest, because
 # their adders spread across the region (top run 12). They are repaired here
 # against 0.4 ns more setup uncertainty than the constraints give.
+# The CORDIC's first stage, from the start residual into the first residual
+# and the first carry bits of stage 2, read -0.034 ns after the tree and
+# -0.952 ns at global route in top run 16r, and joins them.
 set cts_setup_pins {
   u_track.lag_sums*/CLK u_track.lag_energies*/CLK
   u_spiral.pitch_low*/CLK u_spiral.pitch_high*/CLK
+  u_cordic.first_residual*/CLK u_cordic.g_stage*first_bit*/CLK
 }
 set cts_setup_pin_uncertainty 0.65
 
