@@ -213,7 +213,13 @@ skew of more than about 0.15 ns would widen the clock skew across both
 levels, which held its 0.7 ns limit by 0.044 ns in run 13e. The stage needs fewer logic
 levels, which is a change of the frozen RTL or of
 the top's mapping, whose size was 50,964 logic cells in run 13 against
-the ceiling of 51,000. Neither was made.
+the ceiling of 51,000. One mapping was tried in a scratch folder at
+``7739d2c``: the cone of ``first_residual`` mapped first for delay, as the
+accumulators' cones are (``synth_fast_cones``). ABC mapped it to 301 gates
+at 2.99 ns in its estimate without wires, against the 33 cells of the
+routed path, but the top grew from 53,286 to 53,592 cells with scan flops,
+306 more, which puts its logic about 270 cells over the ceiling. It was not
+taken, and no build ran with it.
 
 The fanout limit raised for design repair after routing did not take
 effect: run 16's first round still found 6 nets over the fanout limit and
