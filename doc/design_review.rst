@@ -107,9 +107,11 @@ The fourteen findings of the first review are listed in the following table.
        within 0.406 ns (slow), twice the 0.2 ns budget, and the skew across
        both levels is 0.656 ns against 0.7 ns, because the tree is balanced
        on placement estimates that the routed clock misses by about 0.2 ns
-       each way (specification, section 8.2).
-     - ``make clock-insertion`` and ``make flat-timing`` on top run 13e,
-       every hop passing
+       each way (specification, section 8.2). In top run 16, built from an
+       empty folder, the means lie within 0.270 ns and the skew is 0.531 ns
+       at slow.
+     - ``make clock-insertion`` and ``make flat-timing`` on top runs 13e and
+       16, every hop passing
    * - DR-9
      - 52% of the planned core could not be filled by the listed logic, and
        the flop count was overstated.

@@ -371,6 +371,22 @@ same build is listed below.
 - A build from an empty folder (top run 14) did not reproduce the top's
   placement and was stopped at -1.791 ns after its first repair round (run
   record of top runs 13d, 13e and 14, section 4).
+- The next build from an empty folder, top run 16, repeats stage by stage,
+  and the partition and its ECO gave SIGNOFF PASS in it (setup +0.196 ns,
+  hold +0.052 ns). The top and the top with the ECO partition gave SIGNOFF
+  FAIL: setup -0.663 ns on the CORDIC's first stage, three history SRAM
+  data pins at up to 0.6056 ns of slew against 0.5952 ns, and mutants 23 of
+  30. The top's floorplan check failed on utilization (68.04% of the west
+  region). Flat timing passed every partition hop in both modes at both
+  corners (least hop setup 0.372 ns at slow, least hop hold 0.457 ns at
+  fast) and failed only on the top's own setup path; flat timing with the
+  ECO partition stopped on that failure and was not compared. Clock
+  insertion was 3.398 ns and skew 0.531 ns at slow, 1.512 ns and 0.202 ns
+  at fast, and the IR share over both levels 0.1798% (VDD) and 0.2023%
+  (VSS), all within their limits (run record of top runs 15 and 16,
+  section 7). The figures of sections 6 to 10 are those of run 13e, which
+  the repository does not rebuild; ``make views`` on a build of the
+  repository writes the views of a build such as run 16.
 - DRC passed at both levels. The top's DRC treats the partition and the
   history SRAMs as black boxes, and density was not checked at either level.
 - LVS is sign-off's own check, which passed at both levels. The top's LVS

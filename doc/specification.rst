@@ -645,6 +645,32 @@ levels that it joins, at most 0.079 ns between partitions and up to
 0.406 ns between the top and ``u_chan3``, and the flat timing run times
 every hop on the measured arrivals (section 8.3).
 
+In top run 16, the build from an empty folder, the tree was balanced on the
+same estimates, with the partition pins estimated at 1.826 ns and the top's
+sinks at 3.138 ns against a target of 3.130 ns. ``make clock-insertion``
+measured the following arrivals, in ns at the slow corner.
+
+=========  ======  ======  ======
+Level      Min     Mean    Max
+=========  ======  ======  ======
+Top        3.105   3.273   3.398
+u_chan0    2.925   3.062   3.117
+u_chan1    2.948   3.084   3.139
+u_chan2    2.880   3.017   3.071
+u_chan3    2.867   3.004   3.059
+=========  ======  ======  ======
+
+The spread of the level means is 0.270 ns at slow and 0.080 ns at fast, and
+the skew across both levels 0.531 ns at slow (0.169 ns inside the limit)
+and 0.202 ns at fast, with an insertion of 3.398 ns and 1.512 ns. The
+spread still exceeds its 0.2 ns budget at slow. Moving the top's target
+earlier by the error that run 13 measured was tried (top run 15e) and taken
+back: the top's port budgets count from the mean arrival of the top's own
+registers, so a top tree moved earlier takes the same time from each output
+that a partition drives, and the path from ``u_chan3``'s scan lockup latch
+to ``scan_out[0]`` read -1.071 ns at global route against -0.749 ns in run
+13 (run record of top runs 15 and 16, section 4).
+
 8.3 Partition Hops
 ~~~~~~~~~~~~~~~~~~
 

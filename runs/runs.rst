@@ -52,6 +52,8 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 19 so  tda_chan  sign-off        +0.183    0         +0.054    0         0      265,750  Clean build of top run 7
 20     tda_chan  GDS             0.000     0         0.000     0         0      265,957  Top runs 8 to 10
 20 so  tda_chan  sign-off        +0.203    0         +0.043    0         0      265,957  Top runs 8 to 10
+21     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top runs 15 and 16
+21 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top runs 15 and 16
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
 
 2. Top Level
@@ -110,6 +112,14 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 13e so  tda_top   sign-off        +0.032    0.000     +0.037    0         0      1,034,683  Top runs 13d, 13e and 14
 14      tda_top   route repair    -1.791    -131.9    0.000     0         n/a    n/a        Top runs 13d, 13e and 14
 14s     tda_top   route repair    -0.426    -6.903    0.000     n/a       0      n/a        Top runs 13d, 13e and 14
+15a     tda_top   placement       -0.246    -29.6     -0.104    n/a       n/a    n/a        Top runs 15 and 16
+15b     tda_top   placement       -0.734    -53.4     -0.088    n/a       n/a    n/a        Top runs 15 and 16
+15c     tda_top   placement       -0.232    -0.309    -0.095    n/a       n/a    n/a        Top runs 15 and 16
+15d     tda_top   placement       -0.459    -4.057    -0.048    n/a       n/a    n/a        Top runs 15 and 16
+15e     tda_top   global route    -1.071    -10.43    0.000     0         n/a    n/a        Top runs 15 and 16
+16r     tda_top   route repair    -0.978    -10.43    0.000     n/a       0      n/a        Top runs 15 and 16
+16      tda_top   GDS             -0.664    -2.871    0.000     0         0      1,089,790  Top runs 15 and 16
+16 so   tda_top   sign-off        -0.663    -2.870    +0.046    0         0      1,089,790  Top runs 15 and 16
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

@@ -66,7 +66,8 @@ difference between their layouts, and it reports the first differing
 instance when one of them is compared with run 14's partition. The SPEF
 files differ in their ``*DATE`` line alone. The global routing databases
 differ in checksum, but their logs and the routes made from them are the
-same. The partition of run 16 has the same netlist, DEF and views again.
+same. The partition of run 16 (partition run 21 in the run table) has the
+same netlist, DEF and views again.
 
 3. Top Placement
 ================
@@ -226,3 +227,92 @@ effect: run 16's first round still found 6 nets over the fanout limit and
 inserted 9 buffers on 14 nets for them and for 6 slew and 2 capacitance
 items. Why ``set_max_fanout`` on the design did not lift the limit was not
 traced.
+
+7. Run 16 to Sign-off
+=====================
+
+Run 16's top stages gave, setup at slow in ns (TNS in brackets):
+
+========================  ==================  =========
+Stage                     Setup (TNS)         Cells
+========================  ==================  =========
+Placement                 -0.071 (-0.077)     65,779
+Clock tree                -0.006 (-0.006)     68,272
+Global route, own         -0.811 (-7.887)     70,393
+First route, extracted    -0.753 (-38.84)
+First repair round        -0.678 (-27.29)
+Second round              -0.706 (-22.82)
+Third round               -0.664 (-2.873)
+Fourth round              -0.664 (-2.871)
+========================  ==================  =========
+
+The third round sized 3 cells and the fourth none. Hold met at every stage
+after the tree. The route took 36 minutes and the four rounds 52 minutes in
+all, with run 16r's route running beside it until its first round ended.
+
+The sign-off command ran at every level with ``--record``; the figures are
+in ``runs/signoff.csv``::
+
+   SIGNOFF PASS tda_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tda_chan_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF FAIL tda_top (not signed off): 27 passed; failed: electrical; open: mutants, slack; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF FAIL tda_top_eco (not signed off): 27 passed; failed: electrical; open: mutants, slack; not applicable: frozen, rebuilt, faults, record
+
+The partition met setup by 0.196 ns and hold by 0.052 ns, and its ECO by
+0.196 and 0.052 ns. At the top, setup missed by 0.663 ns on 8 of 14,755
+endpoints (TNS 2.87 ns), all on the CORDIC's first stage, and hold met by
+0.046 ns. The electrical group failed on slew at three data pins of the
+second history SRAM::
+
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst u_track.u_history.memory[1].u_sram.u_sram/A_DIN[2] 0.6056 ns (at most 0.5952), u_track.u_history.memory[1].u_sram.u_sram/A_DIN[34] 0.6002 ns (at most 0.5952)
+
+The flow's own final report lists the same three pins, and the flow does
+not stop on it. Why the design repair of the first two rounds left them was
+not traced. DRC passed 3 of 3, LVS 11 of 11, mutants 23 of 30 as before,
+and the top's power on the sustained workload was 223.45 mW (223.59 mW with
+the ECO partition), with each partition at 44.06 mW. The top's logic was
+50,964 cells against 51,000, as in run 13.
+
+The project's checks in the same build gave the following results.
+
+======================  ==========================================================
+Check                   Result
+======================  ==========================================================
+Partition floorplan     pass, 64 items
+Top floorplan           fail: utilization 68.04% of the west region against
+                        66% +/- 2, every other item passes
+Scan shift              pass, 7 chains
+Four-state simulation   pass
+Pixel latency           pass
+Flat timing             fails on the top's own setup, -0.663 ns (func slow);
+                        every hop passes, least hop setup 0.372 ns
+                        (``u_chan3`` to ``scan_out[3]``) and hold 0.457 ns
+                        (top to ``u_chan0``, fast); least hold 0.046 ns
+Flat timing, ECO        not compared: it stops where flat timing fails
+ECO check               pass, 5,246 compare points agree over 8,192 vectors
+                        (written by the ECO stage of the same build)
+Clock insertion         pass, 3.398 ns insertion and 0.531 ns skew at slow,
+                        1.512 ns and 0.202 ns at fast
+IR share                pass, 0.1798% (VDD) and 0.2023% (VSS) over both levels
+======================  ==========================================================
+
+The skew fell from 0.656 ns in run 13e to 0.531 ns at slow, and the
+spread of the levels' mean arrivals from 0.406 ns to 0.270 ns (0.080 ns at
+fast), since the partition pins were estimated 0.10 ns earlier at the clock
+tree stage (1.826 ns against 1.928 ns) and the top's target moved with
+them; why the estimate moved was not traced. The stricter
+antenna deck was not run on run 16.
+
+8. Not Done
+===========
+
+- The CORDIC's first stage was not shortened, and no build closed top
+  setup from an empty folder.
+- The three history SRAM slews of run 16 were not traced or fixed.
+- The top's west region was not resized for the buffers that the second
+  timing-driven pass now keeps.
+- The cause of the placer's stall near 0.2 overflow was not found.
+- Why the fanout limit raised for design repair after routing did not take
+  effect was not traced.
+- The stricter antenna deck was not run on run 16, and its two gates on run
+  13e were not given diodes.

@@ -17,113 +17,102 @@ in four two-port bank SRAMs each, and drain finished cells on the east edge.
 The block holds 18 SRAMs. It is not signed off: the open items are listed
 below and in `signoff/pending`.
 
-![Top level after routing (top run 13e): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_13e_final.png)
+![Top level after routing (top run 16, the build from an empty folder): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_16_final.png)
 
 The routed partition is shown in `runs/tda_chan_final.png`.
 
 ## Targets and Results
 
-The table gives each target of the specification against the latest
-measured figure and the run or check that gave it. The top's figures come
-from top run 13e: the routed database of top run 13 with the sizing round of
-the route stage run on it, in a copy of run 13's build folder, with the
-partition and its ECO of the same build. The partition's figures come from
-that build too. How it was run is given under State. `runs/signoff.csv`
-holds the recorded figures of all four levels.
+The table gives each target of the specification against two builds. Top
+run 16 is the build of every level from an empty folder by
+`make signoff SIGNOFF_RECORD=--record`, with the flow of commit `9cf7ef0`
+(how it was started is given under State); `runs/signoff.csv` holds its
+recorded figures at all four levels. Top run 13e is the best top database:
+top run 13's routed database with the sizing round of the route stage run
+on it by hand in a copy of run 13's build folder, signed off at `3fcb591`.
+The repository does not rebuild run 13e.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | bench run `test=workload` |
-| Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | `make latency`, run 13e |
-| Bench runs on the RTL | all pass | 16 of 16 items | top run 13e sign-off, bench |
-| Mutants caught, all modules | at least 26 of 30 | 23 of 30 (open) | top run 13e sign-off, mutants |
-| Top's own logic, synthesized | at most 51,000 cells | 50,964 logic cells | top run 13e sign-off, size |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition in run 13's build |
-| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | partition ECO in run 13's build |
-| Top setup, slow, extracted | WNS 0 | +0.032 ns | top run 13e sign-off |
-| Top hold, every corner, extracted | WNS 0 | pass, least +0.037 ns (fast) | top run 13e sign-off |
-| Top electrical items | all pass | 19 of 19 | top run 13e sign-off |
-| Top DRC and LVS | clean | pass (DRC 3 of 3, LVS 11 of 11) | top run 13e sign-off |
-| Clock insertion, both levels | at most 5.1 ns | 3.511 ns (slow), 1.576 ns (fast) | `make clock-insertion`, run 13e |
-| Clock skew, both levels | at most 0.7 ns | 0.656 ns slow, 0.275 ns fast | `make clock-insertion`, run 13e |
-| Static IR drop, both levels added | at most 3% per rail | 0.207% (VDD), 0.193% (VSS) | `make ir-share`, run 13e |
-| Power, sustained workload | none | top 221.0 mW with each partition at 44.0 mW | run 13e sign-off |
-| Top floorplan check | all pass | 85 of 85, west region at 65.40% | `make top-check-floorplan`, run 13 (placement unchanged in 13e) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | top run 13e sign-off |
-| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | top run 13e with partition ECO |
-| Flat timing across both levels | every path passes | passes in both modes at both corners, least setup 0.032 ns (the top's own path); least hop setup 0.242 ns and hold 0.523 ns | `make flat-timing`, run 13e |
-| Build from an empty folder | every level signs off | partitions pass; the top was stopped at -1.791 ns after its first repair round (open) | `make signoff`, top run 14 |
-| Closed-loop tracking | error bounded | not bounded, 12.7 cells in 200 turns (open) | `make track-loop` |
+| Target | Limit | Run 16 (empty folder) | Run 13e (best) | Source |
+|---|---|---|---|---|
+| Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | 200 | bench run `test=workload` |
+| Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | 11 | `make latency` |
+| Bench runs on the RTL | all pass | 16 of 16 | 16 of 16 | sign-off, bench |
+| Mutants caught, all modules | at least 26 of 30 | 23 of 30 (open) | 23 of 30 (open) | sign-off, mutants |
+| Top's own logic, synthesized | at most 51,000 cells | 50,964 logic cells | 50,964 logic cells | sign-off, size |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | sign-off of `tda_chan` |
+| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | sign-off of `tda_chan_eco` |
+| Top setup, slow, extracted | WNS 0 | -0.663 ns on 8 of 14,755 endpoints, TNS -2.87 ns (open) | +0.032 ns | sign-off, slack |
+| Top hold, every corner, extracted | WNS 0 | pass, least +0.046 ns (fast) | pass, least +0.037 ns (fast) | sign-off, slack; flat timing |
+| Top electrical items | all pass | 17 of 19: three history SRAM `A_DIN` pins at up to 0.6056 ns against 0.5952 ns (open) | 19 of 19 | sign-off, electrical |
+| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | DRC 3 of 3, LVS 11 of 11 | sign-off |
+| Clock insertion, both levels | at most 5.1 ns | 3.398 ns slow, 1.512 ns fast | 3.511 ns slow, 1.576 ns fast | `make clock-insertion` |
+| Clock skew, both levels | at most 0.7 ns | 0.531 ns slow, 0.202 ns fast | 0.656 ns slow, 0.275 ns fast | `make clock-insertion` |
+| Static IR drop, both levels added | at most 3% per rail | 0.180% (VDD), 0.202% (VSS) | 0.207% (VDD), 0.193% (VSS) | `make ir-share` |
+| Power, sustained workload | none | top 223.4 mW, each partition 44.1 mW | top 221.0 mW, each partition 44.0 mW | sign-off, power |
+| Top floorplan check | all pass | fails on utilization: 68.04% of the west region against 66% +/- 2 (open) | 85 of 85, 65.40% (run 13) | `make top-check-floorplan` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; electrical fails, slack and mutants open | SIGNOFF OPEN, 29 checks pass, mutants open | sign-off of `tda_top` |
+| Top with the ECO partition | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; electrical fails, slack and mutants open (power 223.6 mW) | SIGNOFF OPEN, 29 checks pass, mutants open | sign-off of `tda_top_eco` |
+| Flat timing across both levels | every path passes | fails only on the top's own setup (-0.663 ns, func slow); every partition hop passes, least hop setup 0.372 ns and hold 0.457 ns | passes; least hop setup 0.242 ns and hold 0.523 ns | `make flat-timing` |
+| Scan shift and four-state simulation | pass | pass, 7 chains | pass, 7 chains | `make scan-shift`, `make four-state` |
+| Build from an empty folder | every level signs off | partitions pass; the top misses as above (open) | not built so | `make signoff` |
+| Closed-loop tracking | error bounded | not bounded, 12.7 cells in 200 turns (open) | same RTL | `make track-loop` |
 
 ## State
 
-The design is not signed off. Top run 13e meets setup and hold at every
-corner in both modes in the sign-off command (setup +0.032 ns at slow, hold
-+0.037 ns at fast), and flat timing across both levels passes. Its sign-off
-stays open on mutants alone: the check catches 23 of 30 against 26, and no
-stimulus within the interface specification tells the seven survivors apart
-(`signoff/pending`). The closed-loop tracker error is not bounded (DR-18),
-and the correlator change that would bound it was not made. The clock skew
-across both levels holds its 0.7 ns limit with 0.044 ns to spare at slow,
-because the top's registers arrive 0.4 ns after the partitions'; the cause
-was traced to the estimates that the top's tree is balanced on (run record
-of top runs 13d, 13e and 14, section 5). A build from an empty folder does
-not reproduce the top's timing (top run 14, below). Release 1.0 is not
-declared.
+The design is not signed off, and release 1.0 is not declared.
+
+The build of every level from an empty folder now repeats: two partition
+builds of one commit give the same databases, netlists, DEF and views, and
+their GDS files differ in date stamps alone, since the placement stage no
+longer runs `optimize_mirroring`, which mirrored a different number of cells
+from run to run. The top's placement database was the same in runs 15e, 16r
+and 16. Run 16 gives SIGNOFF PASS at the partition and its ECO. At the top
+it misses setup by 0.663 ns on the CORDIC's first stage, a path of 33 gates
+that sizing after routing does not shorten, and three history SRAM data
+pins are 1.7% over their slew limit. Its top placement keeps the buffers
+that the second timing-driven pass adds, which puts the west region at
+68.04% against the floorplan check's 66% +/- 2. The run record of top runs
+15 and 16 gives the figures and causes, and `signoff/pending` lists each
+open item with its best figure.
+
+Top run 13e remains the only top database that meets setup and hold at
+every corner in the sign-off command (setup +0.032 ns, hold +0.037 ns), with
+flat timing passing. It stays open on mutants alone: 23 of 30 are caught
+against 26, and no stimulus within the interface specification tells the
+seven survivors apart. It came from run 13's build folder, copied, with
+stages redone at later commits and the sizing round, the final stage and
+the reassembly with the ECO partition run by hand (run records of top runs
+12 and 13 and of top runs 13d, 13e and 14). The closed-loop tracker error is
+not bounded (DR-18), and the correlator change that would bound it was not
+made.
+
+Run 16 was started as `make signoff SIGNOFF_RECORD=--record` in an empty
+folder on a fresh clone at `c0239d1`. While its partition was being signed
+off, and before any stage of the top had run, the clone was moved to
+`9cf7ef0`, which changes only the top's configuration (the CORDIC's
+first-stage endpoints in the clock-tree repair), and later to `1f762e1`,
+which changes the pending list and the records alone. The top's sign-off and
+the project's checks ran at `1f762e1`. Run 16r, run 15e's folder carried on
+at `c0239d1` from the clock-tree stage, reached -0.978 ns after its first
+repair round and was stopped.
 
 The RTL is frozen at commit `21476cf`. Since then only the flow and the
-tests changed. The top's synthesis maps the lag accumulators' cones first
-with ABC's structural choices (synthesis record, section 8). The west region
-is sized for the measured 7% repair growth. The clock-tree repair times the
-accumulators and the spiral's products against 0.4 ns more setup
-uncertainty. After routing a first repair and a second round work with every
-resizer move on the route's own extraction, and a third round, with a fourth
-only if the third leaves a miss, sizes cells alone. The run records of top
-runs 12 and 13 and of top runs 13d, 13e and 14 give the figures.
-
-Run 13 started from an empty build folder at commit `a7f5c3f`, with the
-partition first. The partition and its ECO gave SIGNOFF PASS there. The
-top's global placement did not converge with the settings of the
-experiments (run 13a), so the top was placed again from its floorplan
-without timing-driven resizing at `5ec33a2` (run 13b). The folder was then
-copied once, and the copy placed the top at density 0.76 at `1adacdb`
-(run 13c), which led at global route and was carried on. In the copy the
-partition's views were written again from the same database, the top was
-placed from its floorplan, and the route stage ran at `e21cda4`, ending at
--0.078 ns after two repair rounds. Each stage was redone when the content
-of its inputs changed, and the partitions were signed off in the copy at
-`1adacdb`, whose partition inputs are those of `e21cda4`.
-
-Run 13e is that routed database, copied once more, with the sizing round
-that is now the route stage's third round (`flow/tda_top/config.tcl`,
-`repair_round_sizing`) run on it by hand with the scripts of `a49d5c3`, and
-the final stage and the reassembly with the ECO partition run by hand. The
-sign-off command ran on it at both top levels with `--record`, and the
-project's checks ran on it, at `3fcb591`, whose flow files are those of
-`a49d5c3` but for a fourth round that is skipped when the third meets
-timing. The floorplan check was not run again, as the sizing round leaves
-the placement as it was.
-
-Top run 14 ran `make signoff SIGNOFF_RECORD=--record` from an empty folder
-at `3fcb591`. The partition and its ECO gave SIGNOFF PASS. The top's global
-placement stopped near 0.2 overflow before its second timing-driven pass had
-taken its buffers back, with 67,033 cells after placement against run
-13's 60,060, and the
-first route read -2.034 ns. The first repair round left -1.791 ns, and the
-build was stopped. Run again by hand with sizing alone, the first repair
-took that route to -0.426 ns (run 14s); the flow was not changed to it. Its partition figures are not those of `runs/signoff.csv`,
-which holds run 13's build. A `make signoff` from a clean checkout therefore
-does not give the top's figures above (`signoff/pending`, `clean_build`).
+tests changed. The flow's changes since run 13 are: no mirroring in
+placement; the first timing-driven placement pass only weights nets, and
+the second keeps its buffers; every repair round after routing sizes cells
+without pin swaps or cloned gates; and the CORDIC's first stage is repaired
+after the clock tree against 0.4 ns more setup uncertainty, as the
+accumulators are.
 
 The late change (full-scale pixels add nothing) is a patch in `eco/` and a
 metal-only ECO on the partition's database (`flow/eco/`, 13 spare cells, no
-cell added), signed off by `signoff/tda_chan_eco.toml`. A stricter copy of
-the kit's antenna deck, which counts a diode only from the layer that joins
-it, was written again by hand outside the repository and run on top run
-13e's GDS. It marks two gates at cumulative ratios of 200.7 and 210.2
-against 200, one in the top and one in the partition; the sign-off antenna
-check passes on the same GDS. `signoff/pending` lists each open item with
-its figure and cause.
+cell added), signed off by `signoff/tda_chan_eco.toml`; it gave SIGNOFF PASS
+in run 16's build. A stricter copy of the kit's antenna deck, which counts a
+diode only from the layer that joins it, was written again by hand outside
+the repository and run on top run 13e's GDS. It marks two gates at
+cumulative ratios of 200.7 and 210.2 against 200, one in the top and one in
+the partition; the sign-off antenna check passes on the same GDS. It was
+not run on run 16.
 
 ## Building and Testing
 
