@@ -267,8 +267,14 @@ second history SRAM::
    fail slew/func/slow_1p08V_125C: 3 pins over; worst u_track.u_history.memory[1].u_sram.u_sram/A_DIN[2] 0.6056 ns (at most 0.5952), u_track.u_history.memory[1].u_sram.u_sram/A_DIN[34] 0.6002 ns (at most 0.5952)
 
 The flow's own final report lists the same three pins, and the flow does
-not stop on it. Why the design repair of the first two rounds left them was
-not traced. DRC passed 3 of 3, LVS 11 of 11, mutants 23 of 30 as before,
+not stop on it. Each pair of these pins is driven by one placement buffer,
+``place33499`` (``A_DIN[2]`` and ``A_DIN[34]``) and ``place33535``
+(``A_DIN[1]`` and ``A_DIN[33]``), both ``sg13g2_buf_2``. Timed on each
+kept route of the stage, ``A_DIN[2]`` read 0.6528 ns on the first route,
+0.6050 ns after the first round and 0.6056 ns after the second and the
+fourth, with the drivers at size 2 throughout. Why the design repair of the
+first two rounds, at a 10% slew margin, did not size these drivers was not
+traced. DRC passed 3 of 3, LVS 11 of 11, mutants 23 of 30 as before,
 and the top's power on the sustained workload was 223.45 mW (223.59 mW with
 the ECO partition), with each partition at 44.06 mW. The top's logic was
 50,964 cells against 51,000, as in run 13.
