@@ -39,8 +39,16 @@ module tda_cordic (
 
   localparam logic signed [CAPTURE_BITS-1:0] ANGLE_0 = CAPTURE_BITS'(angle_constant(0));
   localparam logic signed [CAPTURE_BITS-1:0] ANGLE_1 = CAPTURE_BITS'(angle_constant(1));
-  localparam logic signed [START_BITS-1:0]   ANGLE_2 = START_BITS'(angle_constant(2));
-  localparam logic signed [MIDDLE_BITS-1:0]  ANGLE_3 = MIDDLE_BITS'(angle_constant(3));
+  localparam logic signed [MIDDLE_BITS-1:0]  ANGLE_2 = MIDDLE_BITS'(angle_constant(2));
+
+  // Rotations 2 and 3 together: the residual after both is the start
+  // residual plus one of four constants, TURN_<2><3>, where P marks a
+  // rotation that subtracts its angle (positive residual) and N one that
+  // adds it
+  localparam logic signed [MIDDLE_BITS-1:0]  TURN_PP = MIDDLE_BITS'(-angle_constant(2) - angle_constant(3));
+  localparam logic signed [MIDDLE_BITS-1:0]  TURN_PN = MIDDLE_BITS'(-angle_constant(2) + angle_constant(3));
+  localparam logic signed [MIDDLE_BITS-1:0]  TURN_NP = MIDDLE_BITS'( angle_constant(2) - angle_constant(3));
+  localparam logic signed [MIDDLE_BITS-1:0]  TURN_NN = MIDDLE_BITS'( angle_constant(2) + angle_constant(3));
 
   logic signed [CAPTURE_BITS-1:0] angle_start;
   logic                           positive_start;
@@ -55,6 +63,8 @@ module tda_cordic (
   logic                           positive_third;
   logic signed [MIDDLE_BITS-1:0]  angle_third;
   logic                           positive_fourth;
+  logic signed [FIRST_BITS-1:0]   fourth_against;
+  logic signed [FIRST_BITS-1:0]   fourth_along;
   logic signed [FIRST_BITS-1:0]   angle_fourth;
 
   logic [4:0]                     first_index;
@@ -106,10 +116,33 @@ module tda_cordic (
   // Rotations 2 and 3 of the angle
   // ==========================================================================
 
+  // The direction of rotation 3 is the sign of the residual after rotation
+  // 2. Both residuals after rotation 3 are formed beside it, each as one
+  // addition of a constant, and the sign selects one (carry select), so the
+  // two additions are not chained. The sums are taken modulo 2^MIDDLE_BITS
+  // and cut to FIRST_BITS, as the truncations of the chained form were
+  // (FIRST_BITS < MIDDLE_BITS), so every residual is the same bit for bit.
+  // The three additions are written bit by bit: with one side constant but
+  // for the direction of rotation 2, the mapper reduces them to a short
+  // chain, where a parallel-prefix adder map would add about 130 cells.
+  function automatic logic [MIDDLE_BITS-1:0] constant_sum(input logic [MIDDLE_BITS-1:0] value,
+                                                          input logic [MIDDLE_BITS-1:0] addend);
+    logic                   carry;
+    logic [MIDDLE_BITS-1:0] sum;
+    carry = 1'b0;
+    for (int bit_index = 0; bit_index < MIDDLE_BITS; bit_index++) begin
+      sum[bit_index] = value[bit_index] ^ addend[bit_index] ^ carry;
+      carry          = (value[bit_index] & addend[bit_index]) | (carry & (value[bit_index] ^ addend[bit_index]));
+    end
+    return sum;
+  endfunction
+
   assign positive_third  = !start_residual[START_BITS-1];
-  assign angle_third     = MIDDLE_BITS'(positive_third ? start_residual - ANGLE_2 : start_residual + ANGLE_2);
+  assign angle_third     = constant_sum(MIDDLE_BITS'(start_residual), positive_third ? -ANGLE_2 : ANGLE_2);
   assign positive_fourth = !angle_third[MIDDLE_BITS-1];
-  assign angle_fourth    = FIRST_BITS'(positive_fourth ? angle_third - ANGLE_3 : angle_third + ANGLE_3);
+  assign fourth_against  = FIRST_BITS'(constant_sum(MIDDLE_BITS'(start_residual), positive_third ? TURN_PP : TURN_NP));
+  assign fourth_along    = FIRST_BITS'(constant_sum(MIDDLE_BITS'(start_residual), positive_third ? TURN_PN : TURN_NN));
+  assign angle_fourth    = positive_fourth ? fourth_against : fourth_along;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

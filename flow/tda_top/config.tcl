@@ -41,10 +41,14 @@ set synth_abc_load_ff     6.0
 # and 4.1 ns in its estimate, -0.519 ns at sign-off in top run 11). Their
 # cones are mapped first with structural choices and delay relaxation, the
 # energies first, which keeps the top within the size ceiling (synthesis
-# record, section 8).
+# record, section 8). The CORDIC's first residual, a carry select of three
+# additions of constants, is mapped after them in the same way: ABC puts it
+# at 2.94 ns, and the top comes to 50,754 logic cells against 51,051 when
+# it is left to the common mapping (synthesis record, section 9).
 set synth_fast_cones {
-  u_track.lag_energies*  3000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
-  u_track.lag_sums*      3000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
+  u_track.lag_energies*    3000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
+  u_track.lag_sums*        3000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
+  u_cordic.first_residual* 4000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
 }
 
 # ----------------------------------------------------------------------------
@@ -59,8 +63,11 @@ set synth_fast_cones {
 # overflow at global route. Placement grew the cells by about 7% rather than
 # the 15% that the region was once sized for, which left it at 62.1% (top
 # run 10), so it is sized for 7% and holds 65.2% after placement (top run 12).
+# Since the second timing-driven pass keeps its buffers, the cells grew by
+# about 10%, to 68.04% of the region at sign-off (top run 16), so it is
+# sized for 10%.
 set floorplan_utilization     0.66
-set floorplan_repair_growth   0.07
+set floorplan_repair_growth   0.10
 set floorplan_channel         40.0
 set floorplan_south_strip     80.0
 set floorplan_east_strip      40.0

@@ -7,6 +7,8 @@
 set -euo pipefail
 
 FROZEN=${FROZEN:-0e28ba5}
+# The CORDIC's carry-select first stage came after the freeze at 21476cf
+FROZEN_EQUIV=${FROZEN_EQUIV:-21476cf}
 BUILD=${COMPARE_BUILD:-build/compare}
 CELLS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$BUILD/frozen" "$BUILD/fault"
@@ -78,4 +80,35 @@ for bench in cordic_compare_tb mac_compare_tb spiral_compare_tb; do
     status=1
   fi
 done
+
+# The CORDIC's first stage as a carry select, proven register by register
+# against the frozen unit, and an altered copy (the two residuals swapped in
+# the select) that the proof must reject
+git show "$FROZEN_EQUIV:rtl/tda_cordic.sv" | sed -E 's/\btda_cordic\b/frozen_cordic/' > "$BUILD/frozen/equiv_cordic.sv"
+sed 's/positive_fourth ? fourth_against : fourth_along/positive_fourth ? fourth_along : fourth_against/' \
+  rtl/tda_cordic.sv > "$BUILD/equiv_fault_cordic.sv"
+if cmp -s rtl/tda_cordic.sv "$BUILD/equiv_fault_cordic.sv"; then
+  echo "compare: the altered copy of tda_cordic is unchanged"
+  exit 1
+fi
+prove() {
+  local changed=$1 log=$2
+  sed -e "s#@CHANGED@#$changed#" -e "s#@FROZEN@#$BUILD/frozen/equiv_cordic.sv#" \
+    tests/compare/cordic_equiv.ys.in > "$log.ys"
+  timeout 1800 yosys -q -l "$log" "$log.ys" > /dev/null 2>&1
+}
+prove rtl/tda_cordic.sv "$BUILD/cordic_equiv.log" & proof=$!
+prove "$BUILD/equiv_fault_cordic.sv" "$BUILD/cordic_equiv_fault.log" & fault=$!
+if wait $proof && grep -q "Equivalence successfully proven" "$BUILD/cordic_equiv.log"; then
+  echo "cordic_equiv: $(grep -o '[0-9]* are proven and [0-9]* are unproven' "$BUILD/cordic_equiv.log")"
+else
+  echo "cordic_equiv: not proven (see $BUILD/cordic_equiv.log)"
+  status=1
+fi
+if ! wait $fault && grep -q "unproven \$equiv cells" "$BUILD/cordic_equiv_fault.log"; then
+  echo "cordic_equiv: fails on the altered copy, as it must"
+else
+  echo "cordic_equiv: the altered copy was not rejected"
+  status=1
+fi
 exit $status
