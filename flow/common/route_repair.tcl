@@ -60,6 +60,83 @@ foreach inst [$block getInsts] {
 # from the global routes (RSZ-0074) or weighs a buffer's removal.
 # A level's config can leave design repair out and narrow the setup moves
 # further (repair_design_skip, repair_setup_moves).
+# Design repair below times the nets on global-route estimates, which can put
+# the slew of a long net into a macro at half its extracted value: A_DIN[2]
+# of a history SRAM read 0.33 ns so against 0.65 ns extracted in top run 16,
+# and its sg13g2_buf_2 driver was never sized. A level that sets
+# repair_macro_slew therefore first sizes, on the extracted wires still
+# loaded, the driver of every macro input whose slew lies within
+# repair_slew_margin of the macro's own limit (the least max_transition in
+# its slow Liberty), one drive strength at a time until the pin fits.
+proc macro_slew_limit {macro} {
+  set handle [open [kit_macro_file lib $macro slow]]
+  set text [read $handle]
+  close $handle
+  set limits [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?\s*;} $text]
+  if {![llength $limits]} {
+    error "route repair: no max_transition in the slow Liberty of $macro"
+  }
+  set least ""
+  foreach {match value} $limits {
+    if {$least eq "" || $value < $least} {
+      set least $value
+    }
+  }
+  return $least
+}
+
+proc stronger_cells {master} {
+  global kit_dont_use
+  if {![regexp {^(.*_)([0-9]+)$} $master match base size]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells */${base}*] {
+    set name [get_name $cell]
+    if {[regexp "^${base}(\[0-9\]+)\$" $name match other] && $other > $size && $name ni $kit_dont_use} {
+      lappend sizes $other
+    }
+  }
+  return [lmap other [lsort -integer -unique $sizes] {string cat $base $other}]
+}
+
+if {[info exists repair_macro_slew] && $repair_macro_slew} {
+  set macro_resized 0
+  set macro_over 0
+  foreach macro $design_macros {
+    set target [expr {[macro_slew_limit $macro] * (1.0 - $repair_slew_margin / 100.0)}]
+    foreach pin [get_pins -of_objects [get_cells -quiet -filter "ref_name==$macro"] -filter "direction==input"] {
+      if {[get_property $pin slew_max] <= $target} {
+        continue
+      }
+      set driver_pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver_pin] != 1} {
+        continue
+      }
+      set driver [get_cells -of_objects $driver_pin]
+      set before [get_property $driver ref_name]
+      set slew_before [get_property $pin slew_max]
+      foreach stronger [stronger_cells $before] {
+        if {[get_property $pin slew_max] <= $target} {
+          break
+        }
+        replace_cell $driver $stronger
+      }
+      set slew [get_property $pin slew_max]
+      puts [format "Macro slew: %s %.3f ns, driver %s %s -> %s, %.3f ns (target %.3f ns)" \
+        [get_full_name $pin] $slew_before [get_full_name $driver] $before \
+        [get_property $driver ref_name] $slew $target]
+      if {[get_property $driver ref_name] ne $before} {
+        incr macro_resized
+      }
+      if {$slew > $target} {
+        incr macro_over
+      }
+    }
+  }
+  puts "Macro slew: $macro_resized drivers sized, $macro_over pins still over their target"
+}
+
 global_route -start_incremental
 if {![info exists repair_design_skip] || !$repair_design_skip} {
   # A level can raise the fanout limit for this repair alone, when the only

@@ -269,6 +269,10 @@ set repair_reroute            incremental
 set repair_setup_margin       0.30
 set repair_hold_margin        0.03
 set repair_slew_margin        10
+# Drivers of history SRAM inputs are sized on the extracted wires before
+# design repair, which times on global-route estimates (route_repair.tcl;
+# three A_DIN pins over 0.5952 ns at sign-off in top run 16)
+set repair_macro_slew         1
 set repair_cap_margin         10
 set repair_lane_rounds        0
 
