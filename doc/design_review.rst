@@ -509,3 +509,50 @@ The findings are listed in the following table.
      - text
      - None. Synthesis removes them, and lint reports them.
      - None
+
+
+8. Findings of the CORDIC First Stage Review
+============================================
+
+After top run 16 the first stage of the CORDIC (edge 3, rotations 2 and 3)
+was rewritten as a carry select, with the same results bit for bit (section
+2.1 and the synthesis record, section 9). The changed text of section 2.1 and
+the changed RTL were reviewed against the requirements after the RTL was
+written. The review ran its own models (a Python model, a C model, the RTL
+under Verilator and a SAT query) over all 2^24 values of the residual that
+edge 2 registers. Every model agreed with the two chained additions of the
+frozen unit. The widths are 25 bits for the captured angle, 24 for the start
+residual, 23 for the constant sums and 22 for the first residual. The four
+constants are -3,944,744 (+T_2 +T_3 taken as rotations against the
+residual), -1,288,346, +1,288,346 and +3,944,744. Cases checked at the edges:
+a start residual of +4,952,068 selects the positive second and fourth
+rotation and leaves +1,007,324; -4,952,084 leaves -1,007,340; 0 counts as
+positive and leaves -1,288,346; -1 leaves +1,288,345; +1 leaves -1,288,345;
+plus and minus the rotation-2 angle both leave -1,328,199. The reachable
+start residuals are 2^20 values, all 4 or 12 modulo 16, and their first
+residuals lie within +/-1,328,196. Beyond a start residual of magnitude
+6,810,849 both forms wrap the same way. One edge after reset leaves index
+5'b00010 and residual -1,288,346 in both forms. The findings are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-44
+     - No failing case. The RTL comment calls the form a carry select,
+       although the two candidates are additions of constants rather than
+       carry chains of one sum, and its claim of about 130 cells more for a
+       prefix adder rests on the synthesis record alone.
+     - text
+     - None. The synthesis record, section 9, gives the cell counts of
+       each form (prefix adder 131 logic cells more than the form built).
+     - ``make restructure-compare``: the first stage proven equal to the
+       unit of commit 21476cf register by register (28,096 equivalences,
+       none unproven), and an altered copy with the candidates swapped
+       rejected

@@ -107,7 +107,13 @@ The vector starts on an axis, so after micro-rotations 0 to 3 it is one of
 and 3. Rotation 1 always turns against rotation 0, because rotation 0 leaves
 the residual with the opposite sign. Edges 2 and 3 therefore register only
 these bits and the angle residual, and the first adders of the vector are
-those of micro-rotation 4. Each later stage applies two rotations with
+those of micro-rotation 4. After rotations 2 and 3 the residual is the one
+of edge 2 plus one of four constants, plus or minus T_2 and plus or minus
+T_3. Edge 3 forms both candidates for the direction of rotation 2, each as
+one addition, and selects one by the sign of the residual after rotation 2,
+which is the direction of rotation 3 (carry select). Every sum is taken
+modulo 2^23 and cut to the 22 bits of the register, as the two chained
+additions were, so the residual is the same bit for bit. Each later stage applies two rotations with
 shifts that are fixed by the stage, as one sum per axis. The operand of the
 second rotation is the first rotation's result shifted, which equals the sum
 of the two shifted operands of the first rotation and the carry out of their

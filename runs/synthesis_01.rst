@@ -315,3 +315,62 @@ The flow maps the energies first and then the sums, both with
 ``&synch2; &nf -R``, which keeps the top within the size check's 51,000
 cells by 36. With only the sums mapped so, the energy adds became the worst
 paths at global route (-0.793 ns, top run 12), so both cones are needed.
+
+9. CORDIC First Stage
+=====================
+
+The top's worst paths at sign-off ran from the start residual into the
+first residual of the CORDIC (top run 16, -0.663 ns at the slow corner).
+The register of edge 3 took two chained additions, rotation 3 adding or
+subtracting its angle by the sign of rotation 2's result. ABC mapped the
+chain in 30 cells at 5.76 ns by its own estimate, and placed and routed it
+took 33 cells of about 0.27 ns each. Sizing after routing moved the path by
+0.05 ns or less.
+
+The residual after both rotations is the start residual plus one of four
+constants, so edge 3 now forms both candidates for the direction of
+rotation 2 beside the sign of the residual after rotation 2, which selects
+one (specification, section 2.1). The RTL changed after the freeze for this
+path alone. ``make restructure-compare`` proves the changed unit equal to
+the frozen one register by register (Yosys ``equiv_make``, ``equiv_simple``
+and ``equiv_induct``, 28,096 equivalences, none unproven) and rejects an
+altered copy that swaps the two candidates. The random comparison of 3,000,000
+cycles against commit 0e28ba5 passes as well.
+
+The CORDIC was synthesized alone with the flow's settings, and the same
+script timed the first residual with OpenSTA on the unit's netlist (slow
+library, no wires, ideal clock of 8.51 ns). The results are given in the
+following table.
+
+==========================================  ==========  ===============
+First stage                                 All cells   First residual
+==========================================  ==========  ===============
+Chained additions (frozen RTL)              18,759      5,761 ps
+Carry select, Yosys adders (Kogge-Stone)    18,916      4,321 ps
+Carry select, additions bit by bit          18,736      2,998 ps
+==========================================  ==========  ===============
+
+With Yosys's adders the parallel-prefix map turns each addition into a full
+tree, while an addition written bit by bit, with one side constant but for
+one sign, reduces to a short chain in ABC. The RTL therefore writes the
+three additions bit by bit. In the whole top the count still moved with
+ABC's order of work, as given in the following table (flow synthesis,
+logic cells without buffers and ties).
+
+==================================================  ===========
+Top synthesis                                       Logic cells
+==================================================  ===========
+Frozen RTL (top run 16)                             50,964
+Carry select, Yosys adders                          51,095
+Carry select bit by bit, common mapping             51,051
+Same, delay target 6,600 ps                         51,051
+Same, sums mapped before energies                   51,006
+Same, first residual mapped first, ``&nf`` 5 ns     50,791
+Same, first residual mapped first, as the sums      50,754
+==================================================  ===========
+
+The flow maps the first residual's cone after the accumulators with the
+same script at a 4,000 ps target (``synth_fast_cones``). ABC puts the cone
+at 131 cells and 2,936 ps, and the top at 50,754 logic cells, 246 within
+the size ceiling. Placed timing of this netlist is in the run record of top
+run 17.
