@@ -387,6 +387,17 @@ same build is listed below.
   section 7). The figures of sections 6 to 10 are those of run 13e, which
   the repository does not rebuild; ``make views`` on a build of the
   repository writes the views of a build such as run 16.
+- Top run 17, the next build from an empty folder, ran without a stop at
+  ``eb4c62d``. The partition and its ECO gave SIGNOFF PASS with run 16's
+  figures. At the top, setup missed by 0.323 ns on two endpoints of the
+  CORDIC's scaling (the CORDIC's first stage now meets by 2.029 ns), three
+  clock pins of one history SRAM register were at 160 ps against the
+  typical corner's 150 ps, and mutants were 24 of 30; every electrical item
+  and the floorplan check passed (65.88%). Flat timing passed every
+  partition hop (least hop setup 0.356 ns at slow, least hop hold 0.472 ns
+  at fast) and failed only on the top's own setup path. Clock insertion was
+  3.352 ns and skew 0.485 ns at slow, 1.488 ns and 0.184 ns at fast (run
+  record of top run 17, section 5).
 - DRC passed at both levels. The top's DRC treats the partition and the
   history SRAMs as black boxes, and density was not checked at either level.
 - LVS is sign-off's own check, which passed at both levels. The top's LVS

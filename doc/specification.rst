@@ -527,27 +527,28 @@ outline of the first synthesis.
 The west region is sized from the synthesized netlist, at 66% utilization of
 the top's cells and the history SRAMs less the growth that the repair of
 global placement adds (DR-9). A denser region shortens the top's adder
-chains: at 52% the same netlist placed 0.16 ns worse (top runs 8 and 9). The
-repair grows the cells by about 7% (top run 12), so the region is sized for
-7% at a placement density of 0.76. It holds 62.7% at the floorplan and 65.4%
-after placement, within the floorplan check's 66% +/- 2. The west region is
-about 1.5 times the planned one, because the top's own logic is about three
-times its planned size. The floorplan stage of top run 13 gives the figures
-of the following table.
+chains: at 52% the same netlist placed 0.16 ns worse (top runs 8 and 9).
+Placement that keeps the buffers of its second timing-driven pass grows the
+cells by about 9 to 10% (top runs 16 and 17), so the region is sized for 10%
+at a placement density of 0.76. In top run 17 it holds 61.4% at the
+floorplan and 65.88% on the final database, within the floorplan check's
+66% +/- 2. The west region is about 1.6 times the planned one, because the
+top's own logic is about three times its planned size. The floorplan stage
+of top run 17 gives the figures of the following table.
 
 ============================  ==========================
-Item                          Top run 13
+Item                          Top run 17
 ============================  ==========================
-Cell area of the top          891,489 um2
+Cell area of the top          890,290 um2
 History SRAMs                 300,205 um2
-West region                   1,621.92 x 1,171.80 um
-Utilization of the region     62.7% (floorplan)
+West region                   1,654.56 x 1,171.80 um
+Utilization of the region     61.4% (floorplan)
 Partition outline             1,426.56 x 1,096.20 um
-Die                           7,543.20 x 1,186.92 um
-Partition origins (x)         1,669.44, 3,135.84, 4,602.24, 6,068.64 um
+Die                           7,575.84 x 1,186.92 um
+Partition origins (x)         1,702.08, 3,168.48, 4,634.88, 6,101.28 um
 ============================  ==========================
 
-The history SRAMs sit at x = 844.80 um, toward the east side of the region,
+The history SRAMs sit at x = 877.44 um, toward the east side of the region,
 with their pin edges facing the band between them. The CORDIC is not fenced,
 and its place within the region is left to the timing-driven placer.
 
@@ -676,6 +677,27 @@ registers, so a top tree moved earlier takes the same time from each output
 that a partition drives, and the path from ``u_chan3``'s scan lockup latch
 to ``scan_out[0]`` read -1.071 ns at global route against -0.749 ns in run
 13 (run record of top runs 15 and 16, section 4).
+
+In top run 17, the build from an empty folder, the tree was balanced with
+the partition pins estimated at 1.830 ns and the top's sinks at 3.118 ns
+against a target of 3.134 ns. ``make clock-insertion`` measured the
+following arrivals, in ns at the slow corner.
+
+=========  ======  ======  ======
+Level      Min     Mean    Max
+=========  ======  ======  ======
+Top        3.034   3.241   3.352
+u_chan0    2.919   3.056   3.111
+u_chan1    2.944   3.081   3.136
+u_chan2    2.877   3.014   3.069
+u_chan3    2.867   3.004   3.059
+=========  ======  ======  ======
+
+The spread of the level means is 0.237 ns at slow and 0.081 ns at fast, and
+the skew across both levels 0.485 ns at slow (0.215 ns inside the limit)
+and 0.184 ns at fast, with an insertion of 3.352 ns and 1.488 ns. The
+spread still exceeds its 0.2 ns budget at slow, by 0.037 ns, and the skew
+keeps within the 0.5 ns budget.
 
 8.3 Partition Hops
 ~~~~~~~~~~~~~~~~~~

@@ -54,6 +54,8 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 20 so  tda_chan  sign-off        +0.203    0         +0.043    0         0      265,957  Top runs 8 to 10
 21     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top runs 15 and 16
 21 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top runs 15 and 16
+22     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top run 17
+22 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 17
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
 
 2. Top Level
@@ -120,6 +122,10 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 16r     tda_top   route repair    -0.978    -10.43    0.000     n/a       0      n/a        Top runs 15 and 16
 16      tda_top   GDS             -0.664    -2.871    0.000     0         0      1,089,790  Top runs 15 and 16
 16 so   tda_top   sign-off        -0.663    -2.870    +0.046    0         0      1,089,790  Top runs 15 and 16
+17t     tda_top   global route    -0.582    -3.961    0.000     0         n/a    n/a        Top run 17
+17      tda_top   GDS             -0.323    -0.409    0.000     0         0      1,069,400  Top run 17
+17 so   tda_top   sign-off        -0.323    -0.408    +0.050    0         0      1,069,400  Top run 17
+17x     tda_top   route repair    -0.264    -0.286    0.000     n/a       0      n/a        Top run 17
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO
