@@ -120,14 +120,27 @@ $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route
 	@$$(if $$(wildcard flow/$(2)/route_round.tcl),REPAIR_ROUND=3 $$($(1)_RUN) 7_4_route_round $(FLOW_OPENROAD) flow/$(2)/route_round.tcl)
 	@$$(if $$(wildcard flow/$(2)/route_round.tcl),REPAIR_ROUND=4 $$($(1)_RUN) 7_5_route_round $(FLOW_OPENROAD) flow/$(2)/route_round.tcl)
 
+# Scripted ECO of the last violations on the routed database, for a level
+# that has one (route_eco.tcl); its stamp is its own, so that a change of the
+# ECO redoes the ECO and not the route
+$(1)_ROUTED := $$(if $$(wildcard flow/$(2)/route_eco.tcl),$$($(1)_DIR)/7_eco.odb,$$($(1)_DIR)/7_route.odb)
+
+$$($(1)_DIR)/stamps/closure: $$($(1)_DIR)/7_route.odb FORCE
+	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ route_ repair_ closure_ \
+	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/extract.tcl \
+	  $$(wildcard flow/$(2)/route_eco.tcl)
+
+$$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/stamps/closure
+	@$$($(1)_RUN) 7_6_route_eco $(FLOW_OPENROAD) flow/$(2)/route_eco.tcl
+
 # Filler, views and GDS
-$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/7_route.odb FORCE
+$$($(1)_DIR)/stamps/final: $$($(1)_ROUTED) FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ final_ \
 	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/final.tcl \
 	  flow/common/extract.tcl flow/common/gds.py $$($(1)_FINAL_FILES)
 
 $$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/stamps/final
-	@$$($(1)_RUN) 8_final $(FLOW_OPENROAD) flow/common/final.tcl
+	@ROUTED_DB=$$($(1)_ROUTED) $$($(1)_RUN) 8_final $(FLOW_OPENROAD) flow/common/final.tcl
 
 # ----------------------------------------------------------------------------
 # Checks on the placed level

@@ -5,7 +5,8 @@
 
 set ::clock_tree_built 1
 source flow/common/setup.tcl
-flow_read_db $build_dir/7_route.odb
+# The routed database, or the scripted ECO's where the level has one
+flow_read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build_dir/7_route.odb"}]
 flow_read_constraints
 
 # Filler cells only: the kit's decap cells break Metal1 spacing

@@ -301,6 +301,31 @@ set repair_design_max_fanout  1000
 # the round before leaves a miss.
 set repair_round_margins      {0.30 0.10 0.10}
 set repair_round_sizing       {3 4}
+# Scripted ECO of the last violations on the repaired route (route_eco.tcl).
+# Clock sinks are held at 0.20 ns at the slow corner, which is about 136 ps
+# at the typical corner where the limit is 150 ps (0.2355 ns slow read
+# 160 ps typical in top run 17). A flop that still misses setup is delayed
+# by sg13g2_buf_2 cells on its clock pin, at most four, to +0.05 ns, while
+# the paths that it launches keep 0.5 ns and its clock stays within 0.15 ns
+# of the latest top register. That bounds the skew over both levels at
+# 0.15 ns above the 0.485 ns of top run 17, under the 0.7 ns limit; one
+# sg13g2_buf_2 adds about 0.105 ns at the slow corner (run 17 trial).
+set closure_clock_slew       0.20
+set closure_setup_target     0.05
+set closure_setup_margin     0.05
+set closure_skew_buffer      sg13g2_buf_2
+set closure_skew_buffers     4
+set closure_skew_overshoot   0.15
+set closure_launch_margin    0.50
+# A flop that launches a missing path is clocked one tree level earlier, at
+# most two levels, onto a net with fewer than 8 loads, and no earlier than
+# the earliest top register. The step's rounding carry starts from all eleven
+# bits of the pixel step within a few picoseconds (top run 17), so an
+# endpoint takes up to twenty such moves.
+set closure_advances         20
+set closure_advance_levels   2
+set closure_fanout           8
+
 if {[info exists ::env(REPAIR_ROUND)] && $::env(REPAIR_ROUND) > 1} {
   set repair_setup_margin [lindex $repair_round_margins [expr {$::env(REPAIR_ROUND) - 2}]]
   if {$::env(REPAIR_ROUND) in $repair_round_sizing} {
