@@ -17,7 +17,10 @@ FLOW_SESSION  := $(FLOW_COMMON) flow/common/setup.tcl
 # ----------------------------------------------------------------------------
 # $(1) short name of the targets, $(2) level. Each stage output depends on a
 # content stamp of its inputs; the stamp rule always runs but rewrites the
-# stamp only when the content of an input or a setting has changed.
+# stamp only when the content of an input or a setting has changed. A level
+# adds inputs by content, never by date: $(1)_STAGE_FILES to every stage that
+# times the level, $(1)_FLOORPLAN_FILES to the floorplan and
+# $(1)_FINAL_FILES to the final stage.
 define FLOW_LEVEL
 
 $(1)_DIR    := build/$(2)
@@ -49,8 +52,8 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
 # Floorplan: netlist preparation with scan flops, then outline, SRAMs and pins
 $$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/1_synth.v FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ floorplan_ place_spare scan_ \
-	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/netlist.tcl \
-	  flow/common/tracks.tcl flow/$(2)/floorplan.py
+	  --files $$< $$($(1)_SDC) $$($(1)_STAGE_FILES) $(FLOW_SESSION) flow/common/netlist.tcl \
+	  flow/common/tracks.tcl flow/$(2)/floorplan.py $$($(1)_FLOORPLAN_FILES)
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 	@$$($(1)_RUN) 2_1_netlist $(FLOW_OPENROAD) flow/common/netlist.tcl
@@ -67,7 +70,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/stamps/pdn
 # Global placement, spare cells and scan chains
 $$($(1)_DIR)/stamps/gpl: $$($(1)_DIR)/3_pdn.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ place_ scan_ \
-	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/place.tcl \
+	  --files $$< $$($(1)_SDC) $$($(1)_STAGE_FILES) $(FLOW_SESSION) flow/common/place.tcl \
 	  flow/common/spares.py flow/common/scan.py
 
 $$($(1)_DIR)/4_2_scan.odb: $$($(1)_DIR)/stamps/gpl
@@ -80,7 +83,7 @@ $$($(1)_DIR)/4_2_scan.odb: $$($(1)_DIR)/stamps/gpl
 # Repair and legal placement
 $$($(1)_DIR)/stamps/place: $$($(1)_DIR)/4_2_scan.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ place_port_ place_repair_ \
-	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/place_detail.tcl \
+	  --files $$< $$($(1)_SDC) $$($(1)_STAGE_FILES) $(FLOW_SESSION) flow/common/place_detail.tcl \
 	  flow/common/chains.tcl flow/common/image.tcl
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/stamps/place
@@ -91,7 +94,7 @@ $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/stamps/place
 # Clock tree and repair against the built tree
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/4_place.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ cts_ \
-	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/cts.tcl \
+	  --files $$< $$($(1)_SDC) $$($(1)_STAGE_FILES) $(FLOW_SESSION) flow/common/cts.tcl \
 	  flow/common/cts_repair.tcl $$(wildcard flow/$(2)/clock_tree.tcl)
 
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/stamps/cts
@@ -101,7 +104,7 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/stamps/cts
 # Global routing
 $$($(1)_DIR)/stamps/grt: $$($(1)_DIR)/5_cts.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ cts_ route_ \
-	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/grt.tcl flow/common/chains.tcl \
+	  --files $$< $$($(1)_SDC) $$($(1)_STAGE_FILES) $(FLOW_SESSION) flow/common/grt.tcl flow/common/chains.tcl \
 	  $$(wildcard flow/$(2)/partition_antennas.tcl)
 
 $$($(1)_DIR)/6_grt.odb: $$($(1)_DIR)/stamps/grt
@@ -110,7 +113,7 @@ $$($(1)_DIR)/6_grt.odb: $$($(1)_DIR)/stamps/grt
 # Detailed routing, then repair on extracted parasitics and routing again
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/6_grt.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ route_ repair_ \
-	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/route.tcl \
+	  --files $$< $$($(1)_SDC) $$($(1)_STAGE_FILES) $(FLOW_SESSION) flow/common/route.tcl \
 	  flow/common/route_repair.tcl flow/common/extract.tcl $$(wildcard flow/$(2)/route_round.tcl)
 
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route
@@ -127,7 +130,7 @@ $(1)_ROUTED := $$(if $$(wildcard flow/$(2)/route_eco.tcl),$$($(1)_DIR)/7_eco.odb
 
 $$($(1)_DIR)/stamps/closure: $$($(1)_DIR)/7_route.odb FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ route_ repair_ closure_ \
-	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/extract.tcl \
+	  --files $$< $$($(1)_SDC) $$($(1)_STAGE_FILES) $(FLOW_SESSION) flow/common/extract.tcl \
 	  $$(wildcard flow/$(2)/route_eco.tcl)
 
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/stamps/closure
@@ -136,7 +139,7 @@ $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/stamps/closure
 # Filler, views and GDS
 $$($(1)_DIR)/stamps/final: $$($(1)_ROUTED) FORCE
 	@$$($(1)_STAMP) $$@ --prefixes kit_ design_ final_ \
-	  --files $$< $$($(1)_SDC) $(FLOW_SESSION) flow/common/final.tcl \
+	  --files $$< $$($(1)_SDC) $$($(1)_STAGE_FILES) $(FLOW_SESSION) flow/common/final.tcl \
 	  flow/common/extract.tcl flow/common/gds.py $$($(1)_FINAL_FILES)
 
 $$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/stamps/final

@@ -33,16 +33,15 @@ $(CHAN_VIEW_DIR)/tda_chan_%.lib: $(CHAN_VIEW_DB) $(CHAN_VIEW_FILES)
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
-# The top's GDS streams the partition's layout, so the final stage is redone
-# when that changes
-top_FINAL_FILES := $(chan_DIR)/8_final.gds
+# The top's inputs from the partition and its flow-only exceptions join the
+# stamps by content, so that a partition view written again with the same
+# content, or a fresh checkout, redoes nothing. The top reads the partition by
+# its views from the floorplan on, every stage that times the top reads its
+# flow-only exceptions, and the top's GDS streams the partition's layout.
+top_FLOORPLAN_FILES := $(CHAN_VIEWS)
+top_STAGE_FILES     := flow/tda_top/flow.sdc
+top_FINAL_FILES     := $(chan_DIR)/8_final.gds
 $(eval $(call FLOW_LEVEL,top,tda_top))
 
-# The top reads the partition by its views from the floorplan on
-$(top_DIR)/2_floorplan.odb: $(CHAN_VIEWS)
-
-# Every stage that times the top reads its flow-only exceptions
-$(foreach stage,2_floorplan 4_2_scan 4_place 5_cts 6_grt,$(top_DIR)/$(stage).odb): flow/tda_top/flow.sdc
-
-# The top's GDS holds the partition's layout
-$(top_DIR)/8_final.gds: $(chan_DIR)/8_final.gds
+$(top_DIR)/stamps/floorplan: $(CHAN_VIEWS)
+$(top_DIR)/stamps/final: $(chan_DIR)/8_final.gds
