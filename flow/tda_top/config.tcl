@@ -318,12 +318,14 @@ set closure_skew_buffers     4
 set closure_skew_overshoot   0.15
 set closure_launch_margin    0.50
 # A flop that launches a missing path is clocked one tree level earlier, at
-# most two levels, onto a net with fewer than 8 loads, and no earlier than
-# the earliest top register. The step's rounding carry starts from all eleven
+# most two levels, onto a net with fewer than 8 loads, no earlier than the
+# earliest top register, and only while the paths into it keep 0.8 ns, which
+# covers the 0.15 ns that each level takes from them. The step's rounding carry starts from all eleven
 # bits of the pixel step within a few picoseconds (top run 17), so an
 # endpoint takes up to twenty such moves.
 set closure_advances         20
 set closure_advance_levels   2
+set closure_input_margin     0.80
 set closure_fanout           8
 
 if {[info exists ::env(REPAIR_ROUND)] && $::env(REPAIR_ROUND) > 1} {

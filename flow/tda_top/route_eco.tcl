@@ -205,7 +205,7 @@ puts "Useful skew: $skew_buffers buffers on [llength $endpoints] flops"
 
 # A flop that launches a path which still misses is clocked one level earlier:
 # its clock pin moves from its leaf net to the net that drives the leaf's
-# buffer, while the paths into it keep closure_launch_margin, that net stays
+# buffer, while the paths into it keep closure_input_margin, that net stays
 # within the kit's fanout limit and the flop's clock arrives no earlier than
 # the earliest top register. Each endpoint takes at most closure_advances
 # such moves, each on the start of its worst path, and a flop moves at most
@@ -253,7 +253,7 @@ foreach name $endpoints {
       set value [get_property $input slack_max]
       expr {$value eq "" || $value eq "INF" ? 1e9 : $value}
     }]]
-    if {$parent_sinks >= $closure_fanout || $d_slack < $closure_launch_margin + 0.3} {
+    if {$parent_sinks >= $closure_fanout || $d_slack < $closure_input_margin} {
       puts [format "Launch advance: %s kept, %d loads on %s, input slack %.3f ns" \
         $flop_name $parent_sinks [$parent getName] $d_slack]
       break
