@@ -109,9 +109,12 @@ The fourteen findings of the first review are listed in the following table.
        on placement estimates that the routed clock misses by about 0.2 ns
        each way (specification, section 8.2). In top run 16, built from an
        empty folder, the means lie within 0.270 ns and the skew is 0.531 ns
-       at slow.
-     - ``make clock-insertion`` and ``make flat-timing`` on top runs 13e and
-       16, every hop passing
+       at slow, and in top run 17 within 0.237 ns and 0.485 ns. The top's
+       route ECO stage may delay a flop's clock by up to 0.15 ns past the
+       latest top register for setup; in top run 17e, that stage on run
+       17's route, the skew is 0.636 ns at slow with the means unchanged.
+     - ``make clock-insertion`` and ``make flat-timing`` on top runs 13e,
+       16, 17 and 17e, every hop passing
    * - DR-9
      - 52% of the planned core could not be filled by the listed logic, and
        the flop count was overstated.

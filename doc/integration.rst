@@ -398,6 +398,21 @@ same build is listed below.
   at fast) and failed only on the top's own setup path. Clock insertion was
   3.352 ns and skew 0.485 ns at slow, 1.488 ns and 0.184 ns at fast (run
   record of top run 17, section 5).
+- Top run 17e is run 17's build folder, copied, with the top's route ECO
+  stage run on its repaired route, then the final stage, the reassembly with
+  the ECO partition, the sign-off command at both top levels and the
+  project's checks, by hand at ``61d2009`` (run record of top run 17e). The
+  stage sized one clock leaf driver, delayed the clock of three flops with
+  four buffers and clocked nine flops one or two tree levels earlier.
+  The top and the top with the ECO
+  partition give SIGNOFF OPEN with 29 checks passed and mutants (24 of 30)
+  open: setup +0.038 ns at slow, hold +0.050 ns at fast, 16 of 16 clock
+  items and 19 of 19 electrical items, DRC 3 of 3 and LVS 11 of 11. Flat timing passes in both modes at both corners (least
+  setup 0.038 ns at slow, least hold 0.050 ns at fast, least hop setup
+  0.357 ns and hop hold 0.472 ns). Clock insertion is 3.504 ns and skew
+  0.636 ns at slow, 1.544 ns and 0.240 ns at fast, the skew over the
+  0.5 ns budget of the specification, section 8.2, and within the 0.7 ns
+  limit.
 - DRC passed at both levels. The top's DRC treats the partition and the
   history SRAMs as black boxes, and density was not checked at either level.
 - LVS is sign-off's own check, which passed at both levels. The top's LVS

@@ -699,6 +699,40 @@ and 0.184 ns at fast, with an insertion of 3.352 ns and 1.488 ns. The
 spread still exceeds its 0.2 ns budget at slow, by 0.037 ns, and the skew
 keeps within the 0.5 ns budget.
 
+The top's route ends with a scripted ECO stage (``flow/tda_top/route_eco.tcl``)
+that uses the clock tree for the last setup misses. A flop that still misses
+gets up to four ``sg13g2_buf_2`` cells on its clock pin, while its clock
+stays within 0.15 ns of the latest top register and the paths that it
+launches keep 0.5 ns; a flop that launches a missing path is clocked up to
+two tree levels earlier, no earlier than the earliest top register. The
+stage also sizes up any clock leaf driver whose sinks are slower than
+0.20 ns at slow, about 136 ps at the typical corner against its 150 ps
+limit. The skew across both levels may thus grow by up to 0.15 ns over that
+of the balanced tree, within the 0.7 ns limit but not within the 0.5 ns
+budget. In top run 17e, the stage run on run 17's route, it delayed the
+clock of two flops of ``u_cordic.u_scale_x.step_round`` by 0.11 and
+0.20 ns and of one flop of ``u_spiral.product_2`` by 0.11 ns, clocked nine
+flops that start the rounding carry one or two levels earlier, and sized
+one leaf driver from ``sg13g2_buf_8`` to ``sg13g2_buf_16``.
+``make clock-insertion`` measured the following arrivals, in ns at the slow
+corner.
+
+=========  ======  ======  ======
+Level      Min     Mean    Max
+=========  ======  ======  ======
+Top        2.969   3.241   3.504
+u_chan0    2.920   3.056   3.111
+u_chan1    2.944   3.081   3.136
+u_chan2    2.877   3.014   3.069
+u_chan3    2.868   3.004   3.059
+=========  ======  ======  ======
+
+The spread of the level means stays at 0.237 ns at slow and 0.081 ns at
+fast. The skew across both levels is 0.636 ns at slow (0.064 ns inside the
+limit, 0.136 ns over the budget) and 0.240 ns at fast, with an insertion of
+3.504 ns and 1.544 ns; the latest sink is the delayed
+``u_cordic.u_scale_x.step_round[1]``.
+
 8.3 Partition Hops
 ~~~~~~~~~~~~~~~~~~
 

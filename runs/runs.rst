@@ -75,7 +75,10 @@ experiments judged at global route, and row 13r3 is run 13's route with the
 third repair round that was then taken out. Rows 13d and 13e are the sizing
 round tried on run 13's route in a copy of its folder, row 14 is the
 build from an empty folder, stopped in its repair rounds, and row 14s its
-first repair run again with sizing alone.
+first repair run again with sizing alone. Row 17et gives the last trial of
+the route ECO stage on run 17's route, with the figure that the stage
+claimed before its route, and rows 17e the committed stage on run 17's
+route in a copy of run 17's folder.
 
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -126,6 +129,9 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 17      tda_top   GDS             -0.323    -0.409    0.000     0         0      1,069,400  Top run 17
 17 so   tda_top   sign-off        -0.323    -0.408    +0.050    0         0      1,069,400  Top run 17
 17x     tda_top   route repair    -0.264    -0.286    0.000     n/a       0      n/a        Top run 17
+17et    tda_top   route ECO       +0.054    0.000     0.000     n/a       n/a    n/a        Top run 17e
+17e     tda_top   GDS             +0.038    0.000     0.000     0         0      1,069,473  Top run 17e
+17e so  tda_top   sign-off        +0.038    0.000     +0.050    0         0      1,069,473  Top run 17e
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

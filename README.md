@@ -17,80 +17,89 @@ in four two-port bank SRAMs each, and drain finished cells on the east edge.
 The block holds 18 SRAMs. It is not signed off: the open items are listed
 below and in `signoff/pending`.
 
-![Top level after routing (top run 17, the build from an empty folder): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_17_final.png)
+![Top level after routing (top run 17e, the route ECO stage on run 17's build): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_17e_final.png)
 
 The routed partition is shown in `runs/tda_chan_final.png`. The picture is
-written by `flow/common/image.tcl` from run 17's final database at 4 um a
+written by `flow/common/image.tcl` from run 17e's final database at 4 um a
 pixel.
 
 ## Targets and Results
 
-The table gives each target of the specification against two builds. Top
-run 17 is the build of every level from an empty folder by
+The table gives each target of the specification against two top
+databases. Top run 17 is the build of every level from an empty folder by
 `make signoff SIGNOFF_RECORD=--record` on a fresh clone at `eb4c62d`, run
-once without a stop; `runs/signoff.csv` holds its recorded figures at all
-four levels. Its last commit that changes a build input is `0166713`; the
-commits after it change records alone. Top run 13e is the best top
-database: top run 13's routed database with the sizing round of the route
-stage run on it by hand in a copy of run 13's build folder, signed off at
-`3fcb591`. The repository does not rebuild run 13e.
+once without a stop. Top run 17e is run 17's build folder, copied, with the
+top's route ECO stage (`flow/tda_top/route_eco.tcl`, commit `9acd8d0`) run
+on run 17's repaired route, then the final stage, the reassembly with the
+ECO partition, the sign-off command with `--record` at both top levels and
+the project's checks, run by hand at `61d2009`. Run 17e is not a build from
+an empty folder; its partition levels are those of run 17.
+`runs/signoff.csv`, written by the sign-off command's `--record`, holds run
+17e's figures at the two top levels and run 17's at the two partition
+levels; run 17's top figures are in its run record.
 
-| Target | Limit | Run 17 (empty folder) | Run 13e (best) | Source |
+| Target | Limit | Run 17e (ECO stage on run 17) | Run 17 (empty folder) | Source |
 |---|---|---|---|---|
 | Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | 200 | bench run `test=workload` |
 | Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | 11 | `make latency` |
 | Bench runs on the RTL | all pass | 16 of 16 | 16 of 16 | sign-off, bench |
-| Mutants caught, all modules | at least 26 of 30 | 24 of 30 (open) | 23 of 30 (open) | sign-off, mutants |
-| Top's own logic, synthesized | at most 51,000 cells | 50,754 logic cells | 50,964 logic cells | sign-off, size; synthesis record 9 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | sign-off of `tda_chan` |
-| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | sign-off of `tda_chan_eco` |
-| Top setup, slow, extracted | WNS 0 | -0.323 ns on 2 of 14,755 endpoints, TNS -0.41 ns (open) | +0.032 ns | sign-off, slack |
-| Top hold, every corner, extracted | WNS 0 | pass, least +0.050 ns (fast) | pass, least +0.037 ns (fast) | sign-off, slack; flat timing |
+| Mutants caught, all modules | at least 26 of 30 | 24 of 30 (open) | 24 of 30 (open) | sign-off, mutants |
+| Top's own logic, synthesized | at most 51,000 cells | 50,754 logic cells | 50,754 logic cells | sign-off, size; synthesis record 9 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 17's) | SIGNOFF PASS, 29 checks | sign-off of `tda_chan` |
+| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run 17's) | SIGNOFF PASS, 30 checks | sign-off of `tda_chan_eco` |
+| Top setup, slow, extracted | WNS 0 | pass, +0.038 ns (func slow), TNS 0 | -0.323 ns on 2 of 14,755 endpoints, TNS -0.41 ns (open) | sign-off, slack |
+| Top hold, every corner, extracted | WNS 0 | pass, least +0.050 ns (fast) | pass, least +0.050 ns (fast) | sign-off, slack; flat timing |
 | Top electrical items | all pass | 19 of 19 | 19 of 19 | sign-off, electrical |
-| Top clock items | all pass | 14 of 16: three clock pins of one history SRAM register at 160 ps against 150 ps at the typical corner (open) | 16 of 16 | sign-off, clocks |
+| Top clock items | all pass | 16 of 16 | 14 of 16: three clock pins of one history SRAM register at 160 ps against 150 ps at the typical corner (open) | sign-off, clocks |
 | Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | DRC 3 of 3, LVS 11 of 11 | sign-off |
-| Clock insertion, both levels | at most 5.1 ns | 3.352 ns slow, 1.488 ns fast | 3.511 ns slow, 1.576 ns fast | `make clock-insertion` |
-| Clock skew, both levels | at most 0.7 ns | 0.485 ns slow, 0.184 ns fast | 0.656 ns slow, 0.275 ns fast | `make clock-insertion` |
-| Static IR drop, both levels added | at most 3% per rail | 0.189% (VDD), 0.173% (VSS) | 0.207% (VDD), 0.193% (VSS) | `make ir-share` |
-| Power, sustained workload | none | top 222.8 mW, each partition 44.1 mW | top 221.0 mW, each partition 44.0 mW | sign-off, power |
-| Top floorplan check | all pass | 85 of 85, west region at 65.88% | 85 of 85, 65.40% (run 13) | `make top-check-floorplan` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; clocks fails, slack and mutants open, and electrical fails only on the stale pending row of run 16 (19 of 19 items pass; with the row removed, electrical passes and clocks is open) | SIGNOFF OPEN, 29 checks pass, mutants open | sign-off of `tda_top` |
-| Top with the ECO partition | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass, as the top (power 222.9 mW) | SIGNOFF OPEN, 29 checks pass, mutants open | sign-off of `tda_top_eco` |
-| Flat timing across both levels | every path passes | fails only on the top's own setup (-0.323 ns, func slow); every partition hop passes, least hop setup 0.356 ns and hold 0.472 ns | passes; least hop setup 0.242 ns and hold 0.523 ns | `make flat-timing` |
+| Clock insertion, both levels | at most 5.1 ns | 3.504 ns slow, 1.544 ns fast | 3.352 ns slow, 1.488 ns fast | `make clock-insertion` |
+| Clock skew, both levels | at most 0.7 ns | 0.636 ns slow, 0.240 ns fast | 0.485 ns slow, 0.184 ns fast | `make clock-insertion` |
+| Static IR drop, both levels added | at most 3% per rail | 0.189% (VDD), 0.173% (VSS) | 0.189% (VDD), 0.173% (VSS) | `make ir-share` |
+| Power, sustained workload | none | top 222.8 mW, each partition 44.1 mW | top 222.8 mW, each partition 44.1 mW | sign-off, power |
+| Top floorplan check | all pass | 85 of 85, west region at 65.88% (run 17's placement) | 85 of 85, west region at 65.88% | `make top-check-floorplan` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | SIGNOFF FAIL, 26 checks pass; clocks fails, slack and mutants open, and electrical fails only on the stale pending row of run 16 (19 of 19 items pass; with the row removed, electrical passes and clocks is open) | sign-off of `tda_top` |
+| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 223.0 mW) | SIGNOFF FAIL, 26 checks pass, as the top (power 222.9 mW) | sign-off of `tda_top_eco` |
+| Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.038 ns, least hold 0.050 ns, least hop setup 0.357 ns and hold 0.472 ns; with the ECO partition every group within 17 ps | fails only on the top's own setup (-0.323 ns, func slow); every partition hop passes, least hop setup 0.356 ns and hold 0.472 ns | `make flat-timing`, `make flat-timing-eco` |
 | Scan shift and four-state simulation | pass | pass, 7 chains | pass, 7 chains | `make scan-shift`, `make four-state` |
-| Build from an empty folder | every level signs off | partitions pass; the top misses as above (open) | not built so | `make signoff` |
+| Build from an empty folder | every level signs off | not built so | partitions pass; the top misses as above (open) | `make signoff` |
 | Closed-loop tracking | error bounded | not bounded, 12.7 cells in 200 turns (open) | same RTL | `make track-loop` |
 
 ## State
 
 The design is not signed off, and release 1.0 is not declared.
 
-Top run 17 is the build of every level from an empty folder at `eb4c62d`,
-started once and run to its end without a stop or a change of checkout. The
-partition and its ECO give SIGNOFF PASS with the same figures as in run 16.
-The CORDIC's first stage, which held the top's worst paths in runs 13 to
-16, now meets setup by 2.029 ns: edge 3 forms both candidates of rotations
-2 and 3 as additions of constants and selects one (specification, section
-2.1; synthesis record, section 9; DR-44). Every history SRAM pin meets its
-slew limit, since the first repair round sizes the drivers of macro inputs
-on the extracted route, and the west region, sized for 10% growth, passes
-the floorplan check at 65.88%. The top misses setup by 0.323 ns on two
-endpoints, the carry of the step's rounding sum in the CORDIC's scaling,
-and three clock pins of one history SRAM register are 7% over the typical
-corner's clock slew limit. The run record of top run 17 gives the figures
-and causes, and `signoff/pending` lists each open item with its best
-figure.
+Top run 17e is the best top database. It is top run 17's build folder,
+copied, with the top's route ECO stage run on run 17's repaired route and
+the later stages and the sign-off run by hand at `61d2009`. The stage sizes
+up a clock leaf driver over the slew target, delays the clock of flops that
+still miss setup within 0.15 ns of the latest top register, and clocks the
+flops that start those paths one or two tree levels earlier (specification,
+section 8.2; run record of top run 17e). On run 17 it sized one leaf driver,
+delayed three flops with four buffers and moved nine flops' clock pins.
+The top and the top with the ECO partition give SIGNOFF OPEN with 29
+checks passed: setup meets by 0.038 ns at slow and hold by 0.050 ns at
+fast, every clock pin meets the slew limit (138 ps against 150 ps at the
+typical corner), all 19 electrical items pass, DRC and LVS pass, and only
+mutants are open. Flat timing passes at both levels, with the frozen and
+with the ECO partition, and clock skew is 0.636 ns at slow against the
+0.7 ns limit, over the specification's 0.5 ns budget.
 
-Top run 13e remains the only top database that meets setup and hold at
-every corner in the sign-off command (setup +0.032 ns, hold +0.037 ns), with
-flat timing passing. It stays open on mutants alone. It came from run 13's
-build folder, copied, with stages redone at later commits and the sizing
-round, the final stage and the reassembly with the ECO partition run by
-hand (run records of top runs 12 and 13 and of top runs 13d, 13e and 14).
-Mutants are at 24 of 30 against 26 in run 17, and no stimulus within the
-interface specification tells the six survivors apart. The closed-loop
-tracker error is not bounded (DR-18), and the correlator change that would
-bound it was not made.
+Top run 17 is the last build of every level from an empty folder, at
+`eb4c62d`, started once and run to its end without a stop or a change of
+checkout. The partition and its ECO give SIGNOFF PASS. The top misses setup
+by 0.323 ns on the carry of the step's rounding sum in the CORDIC's scaling,
+and three clock pins of one history SRAM register are 7% over the typical
+corner's clock slew limit; the ECO stage of run 17e was written for these
+two items. No build from an empty folder has run with the ECO stage, so
+`make signoff` from a clean checkout is not shown to sign off the top. Its
+commit also puts the top's partition views and flow-only SDC into the
+stage stamps by content (`53e9af9`), since a fresh clone on a copy of run
+17's folder redid the top from its floorplan on dates alone.
+
+Mutants are at 24 of 30 against 26 in runs 17 and 17e, and no stimulus
+within the interface specification tells the six survivors apart. The
+closed-loop tracker error is not bounded (DR-18), and the correlator change
+that would bound it was not made.
 
 The RTL was frozen at commit `21476cf`. Commit `07b60a3` changed it after
 the freeze for the CORDIC's first stage alone, because sizing after
