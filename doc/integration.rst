@@ -425,7 +425,8 @@ same build is listed below.
   that joins it, was written again by hand and run on the GDS of top run
   13e. It marks two gates at cumulative ratios of 200.7 and 210.2 against
   200, one in the top and one in the partition (run record of top runs 13d,
-  13e and 14, section 6).
+  13e and 14, section 6). On top run 17e's GDS it marks two gates of the
+  top at 210.2 and 202.5 (run record of top run 17e, section 4).
 - Flat timing, clock insertion and the IR-drop share were run on top run
   13e as given in sections 6, 8 and 9. Every path of flat timing, both
   clock limits and every IR share pass.

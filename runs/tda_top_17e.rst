@@ -191,6 +191,13 @@ The skew's latest sink is the delayed ``u_cordic.u_scale_x.step_round[1]``
 at 3.504 ns, 0.152 ns after run 17's latest sink, so the skew across both
 levels rose from 0.485 to 0.636 ns.
 
+The kit's antenna deck, copied by hand outside the repository so that a
+diode counts only from the layer that joins it, ran on run 17e's GDS in 56
+minutes. It marks two gates of the top's west region, near
+(1101.6, 173.2) um and (1320.7, 215.2) um, at cumulative ratios of 210.2
+and 202.5 against 200, from Metal3 and Metal4 up; the sign-off antenna
+check passes on the same GDS. They were not repaired.
+
 After the run, the input margin of a launch advance, written in the script
 as the launch margin plus 0.3 ns, became the setting
 ``closure_input_margin`` at the same 0.80 ns (``5532dd1``).

@@ -117,7 +117,10 @@ diode only from the layer that joins it, was written by hand outside the
 repository and run on top run 13e's GDS. It marks two gates at cumulative
 ratios of 200.7 and 210.2 against 200, one in the top and one in the
 partition; the sign-off antenna check passes on the same GDS. It was not
-run on runs 16 and 17.
+run on runs 16 and 17. On top run 17e's GDS the same deck, written again
+by hand outside the repository, took 56 minutes and marks two gates, both
+in the top's west region, at cumulative ratios of 210.2 and 202.5 against
+200; the sign-off antenna check passes there too.
 
 ## Building and Testing
 
