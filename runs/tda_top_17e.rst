@@ -40,7 +40,7 @@ partition, the sign-off command at both top levels and the project's checks
 run by hand at ``61d2009`` (section 4). ``make signoff`` on a fresh clone
 at that commit, started on a copy of the same folder, redid the top from its
 floorplan, because two inputs of the top's stamps were judged by date
-rather than content; it was stopped after placement. Commit ``53e9af9``
+rather than content; it was stopped during placement. Commit ``53e9af9``
 puts both inputs into the stamps by content.
 
 2. Mapping the Rounding Cones for Delay (Run 17m)
@@ -52,7 +52,7 @@ step. Synthesis was run with ``u_cordic.u_scale_?.step_round*`` added to
 gates (123 outputs, since it reaches the high bits of the step's tree) in
 1,694 gates at 4,635 ps by its own estimate, and the top grew from 53,068
 to 53,222 cells. OpenSTA on both netlists without wires, at the slow
-corner, gave:
+corner, gave the following worst setup slack into each group, in ns:
 
 =====================================  ==========  ==========
 Endpoints                              Run 17      Run 17m
@@ -64,8 +64,9 @@ Endpoints                              Run 17      Run 17m
 ``first_residual``                     5.046       5.046
 =====================================  ==========  ==========
 
-Without wires the path has 3 ns to spare: the 3.4 ns that run 17 lost on it
-are wires and placement buffers. ``pixel_step[3]`` drives both scaling
+Without wires, with an ideal clock and no uncertainty, the path has 3 ns to
+spare; of the 3.4 ns that run 17 lost on it, 0.25 ns is the clock
+uncertainty and most of the rest wires and placement buffers. ``pixel_step[3]`` drives both scaling
 units' Booth rows and the step's triple across the west region, and the
 path's last carries run 250 um east to the register. The mapping gained
 0.19 ns on the path and took 0.39 ns from the position's rounding, and any
