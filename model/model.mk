@@ -91,6 +91,18 @@ track-loop-fault:
 	else \
 	  cat $(TRACK_BUILD)/sign.log; echo "track-loop-fault: FAIL, the inverted peak is not caught (exit status $$status)"; exit 1; fi
 
+# Every peak candidate through the same scenarios, three runs at a time, each
+# on one thread so that the table repeats
+CANDIDATE_ENV       := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1
+CANDIDATE_PROCESSES := 3
+
+.PHONY: track-candidates
+
+track-candidates:
+	@mkdir -p $(TRACK_BUILD)
+	$(CANDIDATE_ENV) $(PYTHON) $(MODEL_DIR)/track_candidates.py \
+	  --processes $(CANDIDATE_PROCESSES) --table $(TRACK_BUILD)/candidates.txt
+
 # ============================================================================
 # CORDIC accuracy
 # ============================================================================
