@@ -36,14 +36,17 @@ class Candidate:
     score     normalized: S / sqrt(E); ncc: S / sqrt(E N);
               squares: 2S - E; residual: 2S - E - N
     fit       none, centred (peak and both neighbours), segment (three
-              lags inside one interpolation segment) or global (a parabola
-              on fixed lags in each segment, the higher vertex taken)
+              lags inside one interpolation segment), global (a parabola
+              on fixed lags in each segment, the higher vertex taken) or
+              integer (global on lags -2 to +2 with a rounded vertex)
     prior     with both vertices within a lag of the shared whole pixel,
               the side of the tracker's rate is taken
+    extra_bits    bits of the interpolated old sample kept below its LSB
+    row_cycles    cycles of the MAC row per strip, when not the reference's
     """
 
     def __init__(self, name, products, score, fit, fraction_bits=6, row_cycles=None,
-                 prior=False, points=((-2, -1, 0), (0, 1, 2))):
+                 prior=False, points=((-2, -1, 0), (0, 1, 2)), extra_bits=0):
         self.name = name
         self.products = products
         self.score = score
@@ -52,6 +55,7 @@ class Candidate:
         self.row_cycles = row_cycles
         self.prior = prior
         self.points = points
+        self.extra_bits = extra_bits
 
 
 CANDIDATES = (
@@ -70,7 +74,12 @@ CANDIDATES = (
     Candidate("squares-global",     "single", "squares",    "global"),
     Candidate("global-all-lags",    "single", "squares",    "global", points=(None, None)),
     Candidate("global-prior",       "single", "squares",    "global", prior=True),
-    Candidate("global-prior-every", "single", "squares",    "global", prior=True, row_cycles=4),
+    Candidate("global-wide1",       "single", "squares",    "global", extra_bits=1),
+    Candidate("global-wide2",       "single", "squares",    "global", extra_bits=2),
+    Candidate("integer-every",      "single", "squares",    "integer", row_cycles=4),
+    Candidate("integer-wide",       "single", "squares",    "integer", extra_bits=1),
+    Candidate("integer-wide-every", "single", "squares",    "integer", extra_bits=1,
+              row_cycles=4),
 )
 
 BY_NAME = {candidate.name: candidate for candidate in CANDIDATES}
@@ -80,8 +89,22 @@ BY_NAME = {candidate.name: candidate for candidate in CANDIDATES}
 # Scores and peak
 # ============================================================================
 
-def increments(products, new, old):
-    """Per-lag (S, E, N) increments of one strip."""
+def interpolated(old, lag, extra_bits):
+    """Old sample at lag for column 0, rounded to extra_bits below the sample LSB."""
+    position = 16 + lag
+    base = position >> 3
+    fraction = position & 7
+    exact = (8 - fraction) * old[base] + fraction * old[base + 1] if fraction else 8 * old[base]
+    shift = 3 - extra_bits
+    return (exact + (1 << shift >> 1)) >> shift if shift else exact
+
+
+def increments(products, new, old, extra_bits=0):
+    """Per-lag (S, E, N) increments of one strip.
+
+    With extra bits the interpolated sample keeps them into the multiplier,
+    and the product and square are rounded back to the sample's scale.
+    """
     result = []
     if products == "pair":
         for lag, (s_add, e_add) in zip(ref.LAGS, ref.correlate(new, old)):
@@ -90,9 +113,16 @@ def increments(products, new, old):
             else:
                 result.append((s_add, e_add, new[0] * new[0] + new[1] * new[1]))
         return result
+    if extra_bits == 0:
+        for lag in ref.LAGS:
+            m0 = ref.interpolated_old(old, lag, 0)
+            result.append((new[0] * m0, m0 * m0, new[0] * new[0]))
+        return result
     for lag in ref.LAGS:
-        m0 = ref.interpolated_old(old, lag, 0)
-        result.append((new[0] * m0, m0 * m0, new[0] * new[0]))
+        wide = interpolated(old, lag, extra_bits)
+        product = (new[0] * wide + (1 << extra_bits >> 1)) >> extra_bits
+        square = (wide * wide + (1 << (2 * extra_bits) >> 1)) >> (2 * extra_bits)
+        result.append((product, square, new[0] * new[0]))
     return result
 
 
@@ -205,6 +235,38 @@ def global_fit(candidate, levels, rate=0):
     return max(found, key=lambda item: item[0])[1]
 
 
+def integer_fit(candidate, levels, rate=0):
+    """Global fit on lags -2 to +2 in the arithmetic of a sequential datapath.
+
+    Each side's vertex is divided out to fraction_bits, and the sides are
+    compared by their rise above lag 0, |c| v^2, with that rounded vertex.
+    Returns the position in 2^-fraction_bits lag.
+    """
+    scale = 1 << candidate.fraction_bits
+    y = {lag: levels[ref.LAGS.index(lag)] for lag in range(-2, 3)}
+    sides = (
+        (-1, y[-2] - y[0], y[-2] - 2 * y[-1] + y[0], -8 * scale, 0),
+        (1, y[0] - y[2], y[0] - 2 * y[1] + y[2], 0, 7 * scale),
+    )
+    found = []
+    for middle, numerator, curvature, low, high in sides:
+        if curvature >= 0:
+            found.append((0, 0, False))
+            continue
+        position = middle * scale + round_half_up(Fraction(numerator * scale, 2 * curvature))
+        position = min(max(position, low), high)
+        if position * middle <= 0:
+            found.append((0, 0, False))
+            continue
+        found.append((-curvature * position * position, position, abs(position) < scale))
+
+    if candidate.prior and rate != 0 and found[0][2] and found[1][2]:
+        return found[1][1] if rate > 0 else found[0][1]
+    if found[0][0] == found[1][0]:
+        return 0
+    return max(found)[1]
+
+
 def round_half_up(value):
     return math.floor(value + Fraction(1, 2)) if isinstance(value, Fraction) else \
         math.floor(value + 0.5)
@@ -222,8 +284,11 @@ def measure(candidate, sums, energies, news, rate=0):
 
     levels = [level(candidate.score, *values) for values in zip(sums, energies, news)]
     scale = 1 << candidate.fraction_bits
-    if candidate.fit == "global":
-        total = round_half_up(global_fit(candidate, levels, rate) * scale)
+    if candidate.fit in ("global", "integer"):
+        if candidate.fit == "global":
+            total = round_half_up(global_fit(candidate, levels, rate) * scale)
+        else:
+            total = integer_fit(candidate, levels, rate)
         peak = (total + scale // 2) // scale
         return peak, total - peak * scale
     offset = min(max(fit(candidate, peak, levels) - peak, Fraction(-1, 2)), Fraction(1, 2))
@@ -270,7 +335,8 @@ class CandidateModel(loop.LoopModel):
 
         samples = [ref.correlator_sample(pixel_data) for pixel_data in strip.pixels]
         for index, (s_add, e_add, n_add) in enumerate(
-                increments(self.candidate.products, samples, self.held)):
+                increments(self.candidate.products, samples, self.held,
+                           self.candidate.extra_bits)):
             self.candidate_sums[index] += s_add
             self.candidate_energies[index] += e_add
             self.candidate_news[index] += n_add
