@@ -21,6 +21,7 @@ import track_loop as loop  # noqa: E402
 SEGMENTS = {
     "pair":   ((-8, 0), (1, 7)),
     "single": ((-8, 0), (0, 7)),
+    "direct": ((-8, 0), (0, 7)),
 }
 
 
@@ -32,9 +33,10 @@ class Candidate:
     """One way of scoring the lags and reading the peak.
 
     products  pair: the specified 16 x 2 matrix, one-product lags doubled;
-              single: column 0 alone, one real product at every lag
+              single: column 0 alone, one real product at every lag;
+              direct: column 0 alone, 2nm - m^2 accumulated as one sum
     score     normalized: S / sqrt(E); ncc: S / sqrt(E N);
-              squares: 2S - E; residual: 2S - E - N
+              squares: 2S - E; residual: 2S - E - N; direct: that sum
     fit       none, centred (peak and both neighbours), segment (three
               lags inside one interpolation segment), global (a parabola
               on fixed lags in each segment, the higher vertex taken) or
@@ -80,6 +82,9 @@ CANDIDATES = (
     Candidate("integer-wide",       "single", "squares",    "integer", extra_bits=1),
     Candidate("integer-wide-every", "single", "squares",    "integer", extra_bits=1,
               row_cycles=4),
+    Candidate("direct-every",       "direct", "direct",     "integer", row_cycles=4),
+    Candidate("direct-wide-every",  "direct", "direct",     "integer", extra_bits=1,
+              row_cycles=4),
 )
 
 BY_NAME = {candidate.name: candidate for candidate in CANDIDATES}
@@ -103,9 +108,17 @@ def increments(products, new, old, extra_bits=0):
     """Per-lag (S, E, N) increments of one strip.
 
     With extra bits the interpolated sample keeps them into the multiplier,
-    and the product and square are rounded back to the sample's scale.
+    and the product and square are rounded back to the sample's scale. The
+    direct products form S = 2nm - m^2 in one multiplication, rounded once.
     """
     result = []
+    if products == "direct":
+        for lag in ref.LAGS:
+            wide = interpolated(old, lag, extra_bits)
+            level = wide * ((new[0] << (extra_bits + 1)) - wide)
+            rounded = (level + (1 << (2 * extra_bits) >> 1)) >> (2 * extra_bits)
+            result.append((rounded, wide * wide, new[0] * new[0]))
+        return result
     if products == "pair":
         for lag, (s_add, e_add) in zip(ref.LAGS, ref.correlate(new, old)):
             if ref.interpolated_old(old, lag, 1) is None:
@@ -134,6 +147,8 @@ def rank(score, s, e, n):
         return Fraction(s * abs(s), e * n) if e > 0 and n > 0 else None
     if score == "squares":
         return 2 * s - e
+    if score == "direct":
+        return s
     return 2 * s - e - n
 
 
