@@ -114,19 +114,23 @@ def loop_turn(scenario, wafer, turn):
 # Closed loop
 # ============================================================================
 
-def run_loop(drift, options):
+def run_loop(drift, options, model_class=LoopModel, shifts=None):
     """Track a steady drift of `drift` lags per turn for options.turns updates.
 
     Turn 1 is the first history that is correlated, so the true offset is
     counted from it. The update that closes turn k lands early in turn k + 1
     of a full-length turn, so its correction is held against the offset of
-    turn k + 1.
+    turn k + 1. model_class may replace LoopModel with a subclass that takes
+    the same arguments, and shifts may replace the steady drift with the
+    wafer's shift of every turn, in lags.
     """
     scenario = cases.Scenario("track", options.seed)
-    scenario.model = LoopModel(cases.Scenario.default_latency, options.peak, options.fault)
+    scenario.model = model_class(cases.Scenario.default_latency, options.peak, options.fault)
     cases.correlator_start(scenario, track=True, alpha=options.alpha, beta=options.beta)
     last_turn = options.turns + 2
-    wafer = LoopWafer(scenario.rng, [0.0] + [drift] * last_turn, spacing=5)
+    if shifts is None:
+        shifts = [0.0] + [drift] * last_turn
+    wafer = LoopWafer(scenario.rng, shifts, spacing=5)
     model = scenario.model
 
     rows = []
