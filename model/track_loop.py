@@ -114,7 +114,8 @@ def loop_turn(scenario, wafer, turn):
 # Closed loop
 # ============================================================================
 
-def run_loop(drift, options, model_class=LoopModel, shifts=None):
+def run_loop(drift, options, model_class=LoopModel, shifts=None, wafer_class=LoopWafer,
+             settings=None):
     """Track a steady drift of `drift` lags per turn for options.turns updates.
 
     Turn 1 is the first history that is correlated, so the true offset is
@@ -122,15 +123,21 @@ def run_loop(drift, options, model_class=LoopModel, shifts=None):
     of a full-length turn, so its correction is held against the offset of
     turn k + 1. model_class may replace LoopModel with a subclass that takes
     the same arguments, and shifts may replace the steady drift with the
-    wafer's shift of every turn, in lags.
+    wafer's shift of every turn, in lags. wafer_class may replace LoopWafer
+    with a callable that takes the same arguments, and settings may replace
+    the correlator runs' PITCH, PIXEL_STEP and DRAIN_LAG.
     """
     scenario = cases.Scenario("track", options.seed)
     scenario.model = model_class(cases.Scenario.default_latency, options.peak, options.fault)
-    cases.correlator_start(scenario, track=True, alpha=options.alpha, beta=options.beta)
+    if settings is None:
+        cases.correlator_start(scenario, track=True, alpha=options.alpha, beta=options.beta)
+    else:
+        cases.start(scenario, radius_cells=64, readout_delay=24, track=True,
+                    alpha=options.alpha, beta=options.beta, **settings)
     last_turn = options.turns + 2
     if shifts is None:
         shifts = [0.0] + [drift] * last_turn
-    wafer = LoopWafer(scenario.rng, shifts, spacing=5)
+    wafer = wafer_class(scenario.rng, shifts, spacing=5)
     model = scenario.model
 
     rows = []
