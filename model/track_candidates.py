@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import functools
 import math
 import multiprocessing
 import os
@@ -17,6 +18,7 @@ sys.path.insert(0, HERE)
 
 import tda_reference as ref  # noqa: E402
 import track_loop as loop  # noqa: E402
+import gen_cases as cases  # noqa: E402
 
 SEGMENTS = {
     "pair":   ((-8, 0), (1, 7)),
@@ -393,6 +395,351 @@ class CandidateModel(loop.LoopModel):
 
 
 # ============================================================================
+# Segment fit with unshifted sums
+# ============================================================================
+
+class Revised:
+    """A revised peak measurement on unshifted sums of w (4n - w).
+
+    strips    every: every strip that finds the MAC row free;
+              first: only the first strip of each bin
+    advance   mean: the mean advance of the correlated strips over their
+              bin's first strip is taken off the measured offset; none
+    fraction_bits   bits of the vertex below the whole lag that the
+                    tracker takes
+    """
+
+    def __init__(self, name, strips="every", advance="mean", fraction_bits=6):
+        self.name = name
+        self.strips = strips
+        self.advance = advance
+        self.fraction_bits = fraction_bits
+
+
+REVISED = (
+    Revised("segment-mean"),
+    Revised("segment-fine", fraction_bits=12),
+    Revised("segment-first", strips="first", advance="none"),
+    Revised("segment-raw", advance="none"),
+)
+
+REVISED_BY_NAME = {candidate.name: candidate for candidate in REVISED}
+
+# Orthogonal weights of a least-squares parabola on eight equally spaced lags
+LINEAR_WEIGHTS = (-7, -5, -3, -1, 1, 3, 5, 7)
+SQUARE_WEIGHTS = (7, 1, -3, -5, -5, -3, 1, 7)
+
+# Per side: first fitted lag, centre of the fitted lags and the side's
+# limits in half lags, and the offset of lag 0 from the centre in half lags.
+# Lag -8 is left out so that the two fits mirror each other about lag 0. A
+# side fitted further from lag 0 has the noisier vertex there, and choosing
+# between sides of unequal noise biases a small shift.
+SIDES = (
+    (-7, -7, -16, 0, 7),
+    (0, 7, 0, 14, -7),
+)
+
+
+def unshifted_increments(new, old):
+    """Per-lag w (4n - w) of one strip, 19 bits signed, with no rounding."""
+    result = []
+    for lag in ref.LAGS:
+        wide = interpolated(old, lag, 1)
+        result.append(wide * ((new[0] << 2) - wide))
+    return result
+
+
+def segment_peak(sums, fraction_bits=6):
+    """Vertex in 2^-fraction_bits lag, and whether it lies on the window's outer edge.
+
+    The score is quadratic in the lag across each interpolation segment, so
+    the left side is fitted on lags -7 to 0 and the right on 0 to 7, and each
+    vertex is clamped to its own segment. The rise over lag 0 is taken on
+    the fitted parabola at the vertex rounded to 1/64 lag, and only the side
+    so chosen is divided out further.
+    """
+    found = []
+    for first, centre, low, high, origin in SIDES:
+        levels = sums[first + 8:first + 16]
+        slope = sum(weight * value for weight, value in zip(LINEAR_WEIGHTS, levels))
+        curvature = sum(weight * value for weight, value in zip(SQUARE_WEIGHTS, levels))
+        if curvature >= 0:
+            found.append((0, 0, False, slope, curvature, centre, low, high))
+            continue
+        position = 32 * centre + round_half_up(Fraction(-64 * slope, curvature))
+        position = min(max(position, 32 * low), 32 * high)
+        rise = position * (curvature * (position + 64 * origin) + 128 * slope)
+        found.append((rise, position, position in (-512, 448), slope, curvature, centre, low,
+                      high))
+
+    if found[0][0] == found[1][0] or max(found)[0] <= 0:
+        return 0, False
+    _, position, edge, slope, curvature, centre, low, high = max(found)
+    if fraction_bits == 6 or edge:
+        return position << fraction_bits >> 6, edge
+    half = 1 << fraction_bits >> 1
+    position = centre * half + round_half_up(Fraction(-2 * half * slope, curvature))
+    return min(max(position, low * half), high * half), False
+
+
+class RevisedModel(loop.LoopModel):
+    """Loop model whose tracker takes the segment fit of unshifted sums.
+
+    A turn whose vertex lies on the window's outer edge is not measured, and
+    the measured offset advances by the tracked rate instead.
+    """
+
+    candidate = REVISED[0]
+    record = []
+    rejects = []
+
+    def __init__(self, latency, peak, fault):
+        super().__init__(latency, peak, fault)
+        self.clear_candidate()
+        self.candidate_last = None
+        self.first_angle = None
+        self.pending = None
+
+    def clear_candidate(self):
+        self.candidate_sums = [0] * len(ref.LAGS)
+        self.candidate_count = 0
+        self.advance_sum = 0
+
+    def capture(self, time, angle):
+        super().capture(time, angle)
+        self.in_flight[-1].angle = angle
+
+    def correlate_strip(self, time, strip):
+        entering = self.previous_bin is None or strip.entry.bin != self.previous_bin
+        super().correlate_strip(time, strip)
+        angle = strip.entry.angle
+        if self.descending():
+            angle = (1 << 22) - 1 - angle
+        if entering:
+            self.first_angle = angle
+        taken = self.window_end is None and self.scan_turns >= 2 and self.held is not None \
+            and self.candidate_count < ref.CORRELATION_LIMIT \
+            and (self.candidate_last is None or time - self.candidate_last >= 4)
+        if self.candidate.strips == "first":
+            taken = taken and entering
+        if not taken:
+            return
+
+        samples = [ref.correlator_sample(pixel_data) for pixel_data in strip.pixels]
+        for index, value in enumerate(unshifted_increments(samples, self.held)):
+            self.candidate_sums[index] += value
+        self.advance_sum += angle - self.first_angle
+        self.candidate_count += 1
+        self.candidate_last = time
+
+    def close_turn(self, time):
+        bits = self.candidate.fraction_bits
+        result = None
+        if self.candidate_count > 0:
+            position, edge = segment_peak(self.candidate_sums, bits)
+
+            # A strip at angle f lies PITCH (f - f0) / 2^22 cells beyond its
+            # bin's first strip at f0, which was also the held strip's angle
+            # a turn earlier. All strips of a bin share the held samples and
+            # so the curvature, and the fitted vertex holds their mean
+            # advance. It is taken off in cells, so PIXEL_STEP does not enter.
+            advance = 0
+            if self.candidate.advance == "mean":
+                mean = (self.advance_sum << 8) // self.candidate_count
+                advance = (self.config[ref.PITCH] * mean + (1 << 29)) >> 30
+            result = (position, edge, advance)
+        self.clear_candidate()
+
+        previous = self.update
+        super().close_turn(time)
+        if self.update is None or self.update is previous:
+            return
+
+        # A turn without a correlated strip gives no update
+        if result is None:
+            self.update = previous
+            return
+        whole = (result[0] + (1 << bits >> 1)) >> bits
+        self.update = (self.update[0], whole)
+        self.peak_lag = whole
+        self.pending = result
+
+    def track(self, lag):
+        self.peaks.append(lag)
+        self.used.append(lag)
+        position, edge, advance = self.pending
+        step_size = self.config[ref.PIXEL_STEP] << 3
+        if edge:
+            step = self.rate
+        else:
+            whole_step = (position * self.config[ref.PIXEL_STEP]) << 3
+            step = (whole_step >> self.candidate.fraction_bits) - advance
+        self.record.append(step / step_size)
+        self.rejects.append(edge)
+        self.measured = ref.signed_field(self.measured + step, ref.geo.RADIUS_SUM_BITS)
+        ref.TdaModel.track(self, 0)
+
+
+# ============================================================================
+# Review scenarios
+# ============================================================================
+
+class ReviewWafer(loop.LoopWafer):
+    """Loop wafer with other textures, noise, brightness and pixel step.
+
+    texture   knots: the test cases' piecewise-linear wafer;
+              low: knots of sigma 2 LSB of the correlator sample;
+              gradient: 1 to 3 LSB per pixel of either sign
+    noise     sigma of fresh noise per pixel and strip, LSB of the sample
+    steps     (turn, LSB) brightness steps of every strip from that turn
+    """
+
+    def __init__(self, rng, shifts, spacing=5, texture="knots", noise=0.0, steps=(),
+                 pixel_cells=1.0, pitch_cells=cases.PITCH_CELLS):
+        super().__init__(rng, shifts, spacing)
+        self.texture = texture
+        self.noise_sigma = noise
+        self.steps = steps
+        self.pixel_cells = pixel_cells
+        self.pitch_cells = pitch_cells
+        self.drift = [value * pixel_cells for value in self.drift]
+
+    def draw(self, turn):
+        if self.texture == "knots":
+            super().draw(turn)
+            return
+        for angle_bin in self.bins(turn):
+            if self.texture == "low":
+                knots = self.rng.normal(0.0, 2 * 16 / 1500.0, self.KNOTS)
+            else:
+                slope = self.rng.uniform(1.0, 3.0) * self.rng.choice((-1.0, 1.0)) * 16 / 1500.0
+                base = self.rng.uniform(-0.5, 0.5)
+                knots = [base + slope * (k - 3) for k in range(self.KNOTS)]
+            self.knots[angle_bin] = [float(v) for v in knots]
+
+    def physical(self, turn, angle):
+        return 64 + self.pitch_cells * (turn + angle / (1 << 22)) + self.drift[turn]
+
+    def levels(self, turn, angle_bin, strip, angle, laid_turn):
+        offset = self.physical(turn, angle) - self.physical(laid_turn, cases.bin_angle(angle_bin, 0))
+        offset /= self.pixel_cells
+        key = (turn, angle_bin, strip)
+        if key not in self.noise:
+            self.noise[key] = int(self.rng.integers(0, 1 << 16))
+        brightness = 16 * sum(size for start, size in self.steps if turn >= start)
+        knots = self.knots[angle_bin]
+        levels = []
+        for k in range(4):
+            position = min(max(offset + k, 0.0), self.KNOTS - 1.0)
+            base = min(int(math.floor(position)), self.KNOTS - 2)
+            fraction = position - base
+            level = 2048 + 1500 * (knots[base] * (1.0 - fraction) + knots[base + 1] * fraction)
+            if self.noise_sigma:
+                level += self.rng.normal(0.0, 16 * self.noise_sigma)
+            levels.append(int(max(0, min(4094, round(level + brightness)))))
+        return levels, self.noise[key]
+
+
+class Review:
+    def __init__(self, name, drift, turns=200, texture="knots", noise=0.0, steps=(),
+                 pixel_step=1024):
+        self.name = name
+        self.drift = drift
+        self.turns = turns
+        self.texture = texture
+        self.noise = noise
+        self.steps = steps
+        self.pixel_step = pixel_step
+
+
+# At PIXEL_STEP 256 the pitch is two pixels, 0.5 cell, and DRAIN_LAG is 16.0
+# so that D x S / 4096 stays at 4 cells.
+REVIEWS = (
+    Review("knots", 0.0),
+    Review("knots", 0.25),
+    Review("knots", 1.0),
+    Review("low-contrast", 0.0, texture="low"),
+    Review("low-contrast", 0.25, texture="low"),
+    Review("smooth", 0.0, texture="gradient"),
+    Review("smooth", 0.25, texture="gradient"),
+    Review("noisy", 0.0, texture="gradient", noise=1.0),
+    Review("brightness", 0.0, texture="gradient", steps=((50, 10), (100, -10), (150, 10))),
+    Review("pixel-step", 3.0, pixel_step=256),
+    Review("long", 0.0, turns=2000),
+    Review("long", 0.1, turns=2000),
+    Review("long", 0.25, turns=2000),
+)
+
+
+def run_review(job):
+    name, review, options = job
+    options = argparse.Namespace(**vars(options))
+    options.turns = review.turns
+    if name in REVISED_BY_NAME:
+        model_class = type("Model", (RevisedModel,),
+                           {"candidate": REVISED_BY_NAME[name], "record": [], "rejects": []})
+    else:
+        model_class = type("Model", (CandidateModel,),
+                           {"candidate": BY_NAME[name], "record": []})
+    shifts = [0.0] + [review.drift] * (review.turns + 2)
+    pixel_cells = review.pixel_step / 1024.0
+    wafer_class = functools.partial(
+        ReviewWafer, texture=review.texture, noise=review.noise, steps=review.steps,
+        pixel_cells=pixel_cells, pitch_cells=cases.PITCH_CELLS * pixel_cells)
+    settings = None
+    if review.pixel_step != 1024:
+        settings = {"pixel_step": review.pixel_step,
+                    "pitch": int(cases.PITCH_CELLS * pixel_cells * (1 << 16)),
+                    "drain_lag": 16 * 1024 // review.pixel_step}
+    began = time.time()
+    try:
+        rows = loop.run_loop(review.drift, options, model_class, shifts, wafer_class, settings)
+    except (ref.ScenarioError, KeyError, ValueError) as error:
+        return {"name": name, "review": review, "error": str(error)}
+    item = loop.summarize(name, review.drift, rows)
+    item["review"] = review
+    errors = [value - shifts[index + 2] for index, value in enumerate(model_class.record)]
+    item["bias"] = sum(errors) / len(errors)
+    item["spread"] = math.sqrt(sum((value - item["bias"]) ** 2 for value in errors) / len(errors))
+    item["worst"] = max(abs(value) for value in errors)
+    item["rejects"] = sum(getattr(model_class, "rejects", []))
+    item["bounded"] = item["updates"] == review.turns and item["max"] <= options.bound
+    item["seconds"] = time.time() - began
+    return item
+
+
+def write_review(path, options, results):
+    lines = [
+        "# Generated by model/track_candidates.py --review",
+        f"# ALPHA 0x{options.alpha:04x}, BETA 0x{options.beta:04x}, seed {options.seed}, "
+        f"bound {options.bound} cell",
+        "# drift in lags per turn; max, mean and final tracked error in cells; slope of the",
+        "# error over the second half in cells per 1000 turns; bias, spread and largest",
+        "# error of the measured shift in lags; held: turns whose vertex lay on the",
+        "# window's edge",
+        f"{'scenario':13s} {'step':>5s} {'drift':>6s} {'candidate':19s} {'updates':>7s} "
+        f"{'max':>7s} {'mean':>7s} {'final':>8s} {'slope':>8s} {'bias':>8s} {'spread':>7s} "
+        f"{'worst':>7s} {'held':>5s} {'bounded':>7s}",
+    ]
+    for item in results:
+        review = item["review"]
+        head = f"{review.name:13s} {review.pixel_step:5d} {review.drift:6.3f} {item['name']:19s}"
+        if "error" in item:
+            lines.append(f"{head} could not run: {item['error']}")
+            continue
+        lines.append(f"{head} {item['updates']:7d} {item['max']:7.3f} {item['mean']:7.3f} "
+                     f"{item['final']:+8.3f} {1000 * item['slope']:+8.4f} {item['bias']:+8.4f} "
+                     f"{item['spread']:7.4f} {item['worst']:7.2f} {item['rejects']:5d} "
+                     f"{'yes' if item['bounded'] else 'no':>7s}")
+    text = "\n".join(lines) + "\n"
+    if path:
+        os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+        with open(path, "w") as handle:
+            handle.write(text)
+    return text
+
+
+# ============================================================================
 # Runs
 # ============================================================================
 
@@ -453,11 +800,16 @@ def write_table(path, options, results):
 
 def main():
     parser = argparse.ArgumentParser(description="Closed-loop tracking of peak candidates")
-    parser.add_argument("--candidates", default=",".join(c.name for c in CANDIDATES),
-                        help="comma-separated names")
+    parser.add_argument("--candidates", default=None,
+                        help="comma-separated names; every candidate of section 4.5's study, or "
+                             "with --review direct-wide-every and the revised candidates")
     parser.add_argument("--drifts", default="0,0.25,1", help="lags per turn, comma-separated")
     parser.add_argument("--profile", choices=("steady", "reverse"), default="steady",
                         help="reverse: the drift changes sign after half of the turns")
+    parser.add_argument("--review", action="store_true",
+                        help="run the review scenarios in place of the drifts")
+    parser.add_argument("--scenarios", default=None,
+                        help="with --review, comma-separated scenario names (default all)")
     parser.add_argument("--turns", type=int, default=200)
     parser.add_argument("--bound", type=float, default=0.5)
     parser.add_argument("--alpha", type=lambda text: int(text, 0), default=0x8000)
@@ -467,29 +819,53 @@ def main():
     parser.add_argument("--table", default=None)
     options = parser.parse_args()
 
+    if options.candidates is None:
+        options.candidates = ",".join(["direct-wide-every"] + [c.name for c in REVISED]) \
+            if options.review else ",".join(c.name for c in CANDIDATES)
+    known = dict(BY_NAME, **REVISED_BY_NAME) if options.review else BY_NAME
     names = [name for name in options.candidates.split(",") if name]
-    unknown = [name for name in names if name not in BY_NAME]
+    unknown = [name for name in names if name not in known]
     if unknown:
         parser.error(f"unknown candidates: {', '.join(unknown)}")
-    drifts = [float(text) for text in options.drifts.split(",")]
     options.peak = "model"
     options.fault = "none"
-    jobs = [(name, drift, options) for name in names for drift in drifts]
+    if options.review:
+        chosen = None if options.scenarios is None else set(options.scenarios.split(","))
+        reviews = [review for review in REVIEWS if chosen is None or review.name in chosen]
+        if not reviews:
+            parser.error("no review scenario chosen")
+
+        # Longest runs first so that the pool stays busy
+        jobs = [(name, review, options) for review in reviews for name in names]
+        order = sorted(range(len(jobs)), key=lambda index: -jobs[index][1].turns)
+        worker = run_review
+    else:
+        drifts = [float(text) for text in options.drifts.split(",")]
+        jobs = [(name, drift, options) for name in names for drift in drifts]
+        order = list(range(len(jobs)))
+        worker = run_one
 
     began = time.time()
     if options.processes == 1:
-        results = [run_one(job) for job in jobs]
+        finished = [worker(jobs[index]) for index in order]
     else:
         with multiprocessing.get_context("fork").Pool(options.processes) as pool:
-            results = pool.map(run_one, jobs, chunksize=1)
-    print(write_table(options.table, options, results), end="")
+            finished = pool.map(worker, [jobs[index] for index in order], chunksize=1)
+    results = [None] * len(jobs)
+    for index, item in zip(order, finished):
+        results[index] = item
+    if options.review:
+        print(write_review(options.table, options, results), end="")
+    else:
+        print(write_table(options.table, options, results), end="")
     print(f"Run time {time.time() - began:.1f} s")
 
     # Verdict per candidate
     failed = [item for item in results if "error" in item]
     bounded = [name for name in names
                if all(item.get("bounded") for item in results if item["name"] == name)]
-    print(f"Bounded at every drift: {', '.join(bounded) if bounded else 'none'}")
+    where = "in every scenario" if options.review else "at every drift"
+    print(f"Bounded {where}: {', '.join(bounded) if bounded else 'none'}")
     if failed:
         print(f"CANDIDATES FAIL {len(failed)} runs could not run")
         sys.exit(2)
