@@ -96,12 +96,19 @@ track-loop-fault:
 CANDIDATE_ENV       := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1
 CANDIDATE_PROCESSES := 3
 
-.PHONY: track-candidates
+.PHONY: track-candidates track-candidates-review
 
 track-candidates:
 	@mkdir -p $(TRACK_BUILD)
 	$(CANDIDATE_ENV) $(PYTHON) $(MODEL_DIR)/track_candidates.py \
 	  --processes $(CANDIDATE_PROCESSES) --table $(TRACK_BUILD)/candidates.txt
+
+# The segment-fit candidates and direct-wide-every through textures of low
+# contrast, gradients, a brightness step, PIXEL_STEP 256 and 2,000 updates
+track-candidates-review:
+	@mkdir -p $(TRACK_BUILD)
+	$(CANDIDATE_ENV) $(PYTHON) $(MODEL_DIR)/track_candidates.py --review \
+	  --processes $(CANDIDATE_PROCESSES) --table $(TRACK_BUILD)/review.txt
 
 # ============================================================================
 # CORDIC accuracy
