@@ -207,7 +207,11 @@ following table lists the cases that held.
      - The energy of the interpolated samples is accumulated for each lag,
        and the peak is taken on the score normalized by it. The closed-loop
        fault is not fixed. It needs a change of the correlator's score and a
-       measurement finer than one lag.
+       measurement finer than one lag. A correction of both was derived on
+       the reference model (specification, section 4.5), and its review
+       (section 9) left four high findings. A revised measurement answers
+       them on the model's knots scenarios, but not yet on low-contrast,
+       gradient and brightness scenarios. It is not in the RTL.
      - Bench run ``test=lags`` (every 1/8-pixel shift). The normalized score
        still misses the true lag on many textures in exact arithmetic (46 of
        76 turns with piecewise-linear textures), so the run draws textures
@@ -559,3 +563,161 @@ the following table.
        unit of commit 21476cf register by register (28,096 equivalences,
        none unproven), and an altered copy with the candidates swapped
        rejected
+
+9. Findings of the Peak Correction Review
+=========================================
+
+Section 4.5 of the specification plans a correction of the closed-loop
+fault of DR-18, which was derived and measured on the reference model only.
+Its first text was reviewed against the requirements alone, with the
+sections of the specification and the interface specification that it
+touches, by working concrete cases through small models of the arithmetic,
+of turns of 2,400 strips and of the tracker's equations. The timing, the
+restart behaviour and the cell estimates were reasoned, not run. The
+correction is not in the RTL, so no finding below is covered by a bench
+run. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-45
+     - The increment (w (4n - w) + 2) >> 2 is 2nm - m^2 + 1/4 at every
+       lag with an odd w, which is every fractional lag, and exact at lag 0
+       and lags -8 and 0 of each segment end. Seven strips with new and old
+       samples (10, 10, 14) and one with n = 11 score 820 at lag 0 and 821
+       at lag 1, although the squared difference is 1.0 against 2.0. On
+       texture of 2 LSB the vertex wanders 0.39 lag per turn, and on a
+       gradient of 1 to 3 LSB per pixel it moves +0.44 to +0.50 lag in
+       every turn.
+     - high
+     - The revised measurement of section 4.5 accumulates w (4n - w)
+       without rounding in 35-bit sums.
+     - ``make track-candidates-review`` (model only): the revised
+       measurement's bias on the knots rows is at most 0.0018 lag per
+       turn, and on the gradient at 1/4 lag per turn +0.002 lag against
+       +0.21. The low-contrast and gradient rows stay unbounded (open).
+   * - DR-46
+     - The vertex has no outer limit. Scores of -2,000, -1,000, 0, 1,000
+       and 1,999 on lags -2 to +2 give a vertex at +1,000.5 lags, which
+       overflows PEAK[4:0] and moves M by 125 cells. A brightness step of
+       10 LSB between turns on a gradient gives vertices of +13.6 to
+       +32.6 lags.
+     - high
+     - Each vertex is clamped to its interpolation segment, and a
+       vertex on the window's outer edge is not measured, the measured
+       offset then advancing by the tracked rate.
+     - ``make track-candidates-review``: the three brightness steps
+       were held at the edge. A step measured inside the window, as one
+       draw gave at -5.5 lags, is bounded but not removed (open).
+   * - DR-47
+     - Only lags -2 to +2 are read, so 11 of the 16 lags that the
+       requirements ask for are accumulated and never used, and only new
+       pixel 0 of the overlapping half is correlated. At a PIXEL_STEP of
+       256 a drift of 3 lags per turn is lost (6.25 cells in 200 turns),
+       because the fit, not the tracker's clamp, is then the limit.
+     - high
+     - The fit takes lags -7 to 0 and 0 to 7, so every lag but -8 is
+       read. The correlation still uses new pixel 0 alone.
+     - ``make track-candidates-review``: PIXEL_STEP 256 at 3 lags
+       per turn stays within 0.159 cell. The single new pixel is open.
+   * - DR-48
+     - The spiral's advance between a bin's first strip and its later
+       strips is measured as drift. The rows of section 4.5 at 0 and 1/4
+       lag per turn end at their largest error, +0.095 cell, which would
+       pass half a cell after about 1,050 to 1,540 turns.
+     - high
+     - The mean advance of the turn's correlated strips over their
+       bins' first strips, times PITCH, is taken off the measured offset
+       in cells.
+     - ``make track-candidates-review``: 2,000 updates at 0, 0.1 and
+       1/4 lag per turn end within 0.210, 0.497 and 0.109 cell at seed 1.
+       At seed 3 and 0.1 lag per turn it ends at 0.564 cell, over
+       the bound (open).
+   * - DR-49
+     - The increment is written with ``>>``, while section 13 writes
+       ``>>>`` for signed shifts. Widened to 32 bits without sign, w = -256
+       and n = 127 give 1,073,692,928 in place of -48,896.
+     - medium
+     - The shifts of signed values are written ``>>>``, with every width.
+     - Open, with the RTL.
+   * - DR-50
+     - No width is given for the curvature (34 bits on 32-bit sums), the
+       numerator (35 bits), the dividend (37 to 40 bits) or the rise
+       products (47 to 53 bits). The rise is -C v^2 / 2, twice what the
+       text names, and the text does not say whether it takes the rounded
+       or the exact vertex. Curvatures of -524,288 and -525,336 with
+       vertices +0.50390625 and -0.5 pick a different side for each.
+     - medium
+     - Every width and the vertex that the rise takes are given with the
+       RTL's text.
+     - Open, with the RTL.
+   * - DR-51
+     - Rounding half up is not defined for negative vertices. A divider on
+       magnitudes rounds -32.5/64 to -33, and rounding away from zero
+       makes -0.5 lag a whole lag of -1 with a fraction of +32, which
+       overflows PEAK[10:5]. The register table has no PEAK[10:5].
+     - medium
+     - Whole = (V + 32) >>> 6 and fraction = V - 64 whole, from -32 to
+       +31, with the register table changed together with the RTL.
+     - Open, with the RTL.
+   * - DR-52
+     - The tracker's formula in the interface specification, section 13.8,
+       still adds (L PIXEL_STEP) << 3. With V in 1/64 lag the product must
+       be shifted right by 3, which drops three bits, or M needs 19
+       fraction bits. V needs 10 bits with a segment clamp.
+     - medium
+     - The formula, the widths and the rounding are given with the RTL.
+     - Open, with the RTL.
+   * - DR-53
+     - No rule says when PEAK and the tracker stay unchanged. A turn with
+       no correlated strip scores 0 at every lag, and scores of -625,
+       -225, -25, -225 and -625 give two concave sides whose vertices lie
+       on the wrong side of lag 0.
+     - medium
+     - No kept vertex gives lag 0, and a turn with no correlated strip
+       leaves PEAK, c and rate unchanged, as in section 13.7.
+     - Open, with the RTL.
+   * - DR-54
+     - The vertex is ready about 76 cycles after the wrap, but the peak
+       window stays 1,538 cycles, and about 308 strips per turn are still
+       lost. Sections 13.6 to 13.8 keep the row rule of 2 ceil(16 /
+       MAC_COLUMNS) cycles and the cycles w + 1854 and w + 1540 to
+       w + 1853, and the cycle in which the vertex is latched is not
+       given, so a restart after it would change PEAK without an update.
+     - medium
+     - The window is shortened, or its length is derived, and sections
+       13.6 to 13.8 are written again with the RTL.
+     - Open, with the RTL.
+   * - DR-55
+     - The limit of 43,919 strips is not carried into section 13.6 (which
+       says 65,535) nor into DR-13's bound of section 4.2. At 12 pi r
+       strips per turn the limit is reached at a radius of about 1,165
+       cells, against 1,738 before.
+     - medium
+     - The revised measurement's 35-bit sums keep the limit of 65,535
+       strips.
+     - Open, with the RTL.
+   * - DR-56
+     - Section 4.2's description of the MAC column (signed 8-bit operands,
+       the square on the same multiplier, 16-bit products) stays, while
+       the planned column multiplies 9 by 11 bits into 19 bits and forms
+       no square. The requirements allow this, since the correlator may
+       follow the reference document, but section 4.5 must list what
+       changes in 4.2 and 13.6 to 13.7.
+     - medium
+     - Section 4.2 and the interface specification, sections 13.6 and
+       13.7, are written again with the RTL.
+     - Open, with the RTL.
+   * - DR-57
+     - A placeholder was left in the text of section 4.5, and its table
+       rested on one seed.
+     - text
+     - The placeholder was replaced by the table of the review scenarios
+       and runs at seeds 2 and 3.
+     - ``make track-candidates-review`` and the seed runs of section 4.5

@@ -451,6 +451,95 @@ of 1/4 cell per turn or more cannot be caught up either, because the change
 of c is clamped to 1/4 cell per update. These faults are open under DR-18 of
 the document "Tiang-TDA Design Review Findings".
 
+4.5 Planned Correction of the Peak
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The correction below was derived and measured on the reference model only.
+It is not in the RTL of this design, which still behaves as sections 4.2 to
+4.4 describe, and its cost was estimated, not synthesized.
+``make track-candidates`` (script ``model/track_candidates.py``) runs 22
+first measurements of the peak through the scenarios of section 4.4, and
+``make track-candidates-review`` runs the revised measurement and the best
+first one through the scenarios that the review of the first one called
+for (the document "Tiang-TDA Design Review Findings", section 9).
+
+Every lag forms one real product, from new pixel 0 and the old sample
+interpolated at position 2 + lag/8, so that no lag is doubled. The
+interpolated sample keeps one bit below the sample LSB, a signed 9-bit
+value w = (8 - f) a + f b rounded to half LSBs, for old samples a and b and
+a fraction f in eighths. Each lag accumulates w (4n - w), which is four
+times 2nm - m^2 for the new sample n and the old sample m = w/2, with no
+rounding. Since n^2 is common to every lag, the largest sum marks the
+smallest sum of squared differences, and no energy is kept. One strip adds
+between -195,584 and +65,536 to a lag, so 35-bit signed sums keep the limit
+of 65,535 strips per turn. With four MAC columns the row takes four cycles
+per strip, so every strip is correlated.
+
+The score is exactly quadratic in the lag inside each interpolation
+segment. The peak fits a least-squares parabola to lags -7 to 0 and another
+to lags 0 to 7, clamps each vertex to its own segment and rounds it to 1/64
+lag. Lag -8 is left out so that the two fits mirror each other about lag 0,
+because sides of unequal noise bias the choice on a small shift. The side
+whose parabola rises higher above lag 0 is taken. No concave side gives lag
+0, a vertex on the outer edge (-8 or +7) is not measured and the measured
+offset then advances by the tracked rate, and a turn with no correlated
+strip gives no update. A correlated strip at angle f lies PITCH (f - f0) /
+2^22 cells beyond its bin's first strip at f0, and the mean of that advance
+over the turn's correlated strips is taken off the measured offset in cells.
+
+The following table gives the tracked error, in cells, of the first
+measurement (one shifted sum per lag, a vertex per side from lags -2 to +2,
+row ``direct-wide-every``) and of the revised one (row ``segment-mean``),
+from ``make track-candidates-review`` at seed 1. The scenarios of section
+4.4 are the rows named knots. Low contrast draws the knots at a sigma of 2
+LSB of the correlator sample, the gradient rows draw 1 to 3 LSB per pixel,
+with fresh noise of 1 LSB per pixel in the noisy row, and the brightness
+row steps every strip by 10 LSB at turns 50, 100 and 150.
+
+===========================  ===========  ========  =================  =================
+Scenario                     PIXEL_STEP   Drift     First (max/final)  Revised (max/final)
+                                          (lag)
+===========================  ===========  ========  =================  =================
+Knots, 200 updates           1024         0         0.095 / +0.095     0.031 / -0.006
+Knots, 200 updates           1024         1/4       0.095 / +0.095     0.071 / -0.045
+Knots, 200 updates           1024         1         0.214 / -0.047     0.215 / -0.111
+Knots, 200 updates           256          3         0.158 / -0.014     0.159 / -0.089
+Knots, 2,000 updates         1024         0         0.422 / +0.422     0.210 / -0.205
+Knots, 2,000 updates         1024         0.1       0.953 / -0.905     0.497 / -0.472
+Knots, 2,000 updates         1024         1/4       0.900 / +0.900     0.109 / -0.025
+Low contrast                 1024         0         2.242 / +2.209     0.881 / +0.881
+Low contrast                 1024         1/4       1.249 / -0.120     2.572 / -2.463
+Gradient                     1024         0         2.790 / +1.711     1.370 / +0.518
+Gradient                     1024         1/4       5.244 / +5.244     1.003 / +0.013
+Gradient and noise           1024         0         3.563 / -0.857     6.686 / -6.424
+Brightness steps             1024         0         2.304 / +1.073     1.478 / +0.626
+===========================  ===========  ========  =================  =================
+
+At seeds 2 and 3, run with ``model/track_candidates.py --review --scenarios
+knots,long,pixel-step`` on the same two rows, the revised measurement ends
+2,000 updates within 0.343, 0.409 and 0.093 cell (seed 2) and 0.404, 0.564
+and 0.126 cell (seed 3) at 0, 0.1 and 1/4 lag per turn, so it misses half a
+cell once, at seed 3 and 0.1 lag per turn, with a bias of -0.0022 lag per
+turn. The first measurement misses at 0.1 lag per turn at both seeds (1.045
+and 1.172 cells) and at 1/4 lag per turn at seed 2 (0.602 cell).
+
+The revised measurement stays within half a cell on every knots row at seeds
+1 and 2, but not at seed 3 over 2,000 updates, nor in the review's
+low-contrast, gradient and brightness rows, where the first one fails too. In
+the model's compressed turn of eight bins one turn's measurement spreads 0.4
+to 2.3 lags there, so the tracked error is a random walk. Whether the full
+turn of 2,048 bins bounds it was not run, and no measurement of the turn's
+contrast gates the update yet. The cost was estimated from scratch syntheses
+of the first measurement's units and the widths added since: the correlator
+loses the energy sums and the shared square, and gains three bits per
+accumulator, the fit, the clamped divider, the rise products and the
+advance, for about 1,300 to 1,550 cells fewer than the present correlator
+and peak finder. The peak then takes about 100 to 150 cycles, within the
+peak window, and the tracker about 20 to 40 cycles more, which moves the
+cycle in which c and rate land. Sections 4.2, 4.3 and the interface
+specification, sections 13.6 to 13.8 and the register PEAK, are written
+again with the RTL.
+
 5. Memories
 -----------
 

@@ -98,8 +98,13 @@ stage stamps by content (`53e9af9`), since a fresh clone on a copy of run
 
 Mutants are at 24 of 30 against 26 in runs 17 and 17e, and no stimulus
 within the interface specification tells the six survivors apart. The
-closed-loop tracker error is not bounded (DR-18), and the correlator change
-that would bound it was not made.
+closed-loop tracker error is not bounded (DR-18). A correction of the
+correlator's score and of the peak was derived on the reference model and
+reviewed (specification, section 4.5, and the design review findings,
+section 9). On the model it keeps the error within half a cell in the
+scenarios of the bounded check over 2,000 updates at two of three seeds
+(0.564 cell at the third), but not in the review's low-contrast, gradient
+and brightness scenarios, and it is not in the RTL.
 
 The RTL was frozen at commit `21476cf`. Commit `07b60a3` changed it after
 the freeze for the CORDIC's first stage alone, because sizing after
@@ -145,11 +150,12 @@ failing on a bad input.
 | `make chan-check-floorplan`, `make top-check-floorplan` | the floorplan and scan check of each level |
 | `make restructure-compare` | each restructured unit against the frozen RTL of `0e28ba5` by random simulation, the CORDIC's carry-select first stage proven equal to the unit of `21476cf` register by register, and an altered copy of each that must fail (needs the repository's history) |
 | `make cordic-accuracy`, `make track-loop` | the CORDIC's position error over every angle, and the tracker in closed loop |
+| `make track-candidates`, `make track-candidates-review` | tables of the peak measurements studied for the tracker's planned correction (a study on the model, not a check) |
 | `make eco-check`, `make chan-eco`, `make top-eco` | the late change: patched benches, the partition ECO and the top reassembled with it |
 | `make signoff` | every level to GDS, the sign-off command at every level and the checks above (outside CI, hours) |
 
-Each check above has a target with the suffix `-fault` that shows it failing
-on a bad input.
+Each check above, the study tables aside, has a target with the suffix
+`-fault` that shows it failing on a bad input.
 
 ## Tools
 
