@@ -20,10 +20,12 @@ import tda_reference as ref  # noqa: E402
 
 FRACTION = 1 << 16
 
-# Bin groups are reused every BLOCKS turns. All of them lie below bin 384, so
-# that the transit samples at bin 1536 always make the next turn's first
-# sample a wrap, and no step inside a turn reaches half a turn.
+# Bin groups are reused every BLOCKS turns, or as often as WRAP_BINS allows
+# for a wider turn. Every group lies below bin 512, so that the transit sample
+# at bin 1536 always makes the next turn's first sample a wrap, and no step
+# inside a turn reaches half a turn.
 BLOCKS = 48
+WRAP_BINS = 512
 
 
 # ============================================================================
@@ -37,9 +39,19 @@ class LoopWafer(cases.Wafer):
     again to make the peak come out right.
     """
 
+    turn_bins = cases.TURN_BINS
+
     def bins(self, turn):
-        first = cases.TURN_BINS * (turn % BLOCKS)
-        return range(first, first + cases.TURN_BINS)
+        blocks = min(BLOCKS, WRAP_BINS // self.turn_bins)
+        if blocks < 2:
+            raise ValueError(f"{self.turn_bins} bins per turn leave no second bin group")
+        first = self.turn_bins * (turn % blocks)
+        return range(first, first + self.turn_bins)
+
+    def stretch(self):
+        """Cycles that the turn gains for the correlated strips beyond the compressed turn's."""
+        extra = max(0, self.turn_bins - cases.TURN_BINS)
+        return self.spacing * cases.STRIPS_PER_BIN * extra
 
     def draw(self, turn):
         for angle_bin in self.bins(turn):
@@ -75,13 +87,21 @@ class LoopModel(ref.TdaModel):
 # One turn
 # ============================================================================
 
+def largest_turn_bins(spacing=5):
+    """Most bins per turn with every write inside the peak window and two groups below WRAP_BINS."""
+    inside = (ref.PEAK_WINDOW - cases.STRIP_LEAD - 4) // spacing + 1
+    return min(WRAP_BINS // 2, inside)
+
+
 def loop_turn(scenario, wafer, turn):
     """One compressed turn in the layout of the test cases' correlator runs.
 
     One strip of every bin of this turn's group writes the history inside the
     peak window. After the window, three strips in every bin of the previous
     turn's group are correlated against it. Two transit samples make the next
-    turn's first sample a wrap.
+    turn's first sample a wrap. A turn of more bins is stretched so that its
+    correlated strips end as far ahead of the transit samples as in the
+    compressed turn.
     """
     wafer.draw(turn)
     origin = scenario.now()
@@ -105,9 +125,10 @@ def loop_turn(scenario, wafer, turn):
             scenario.strip(stamp + cases.STRIP_LEAD, levels, seed)
             stamp += wafer.spacing
 
-    scenario.encoder(origin + cases.TRANSIT_OFFSET, cases.TRANSIT_ANGLES[0])
-    scenario.encoder(origin + cases.TRANSIT_OFFSET + 5, cases.TRANSIT_ANGLES[1])
-    scenario.advance(origin + cases.TURN_CYCLES)
+    stretch = wafer.stretch()
+    scenario.encoder(origin + cases.TRANSIT_OFFSET + stretch, cases.TRANSIT_ANGLES[0])
+    scenario.encoder(origin + cases.TRANSIT_OFFSET + stretch + 5, cases.TRANSIT_ANGLES[1])
+    scenario.advance(origin + cases.TURN_CYCLES + stretch)
 
 
 # ============================================================================
