@@ -96,7 +96,7 @@ track-loop-fault:
 CANDIDATE_ENV       := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1
 CANDIDATE_PROCESSES := 3
 
-.PHONY: track-candidates track-candidates-review
+.PHONY: track-candidates track-candidates-review track-candidates-bins
 
 track-candidates:
 	@mkdir -p $(TRACK_BUILD)
@@ -109,6 +109,18 @@ track-candidates-review:
 	@mkdir -p $(TRACK_BUILD)
 	$(CANDIDATE_ENV) $(PYTHON) $(MODEL_DIR)/track_candidates.py --review \
 	  --processes $(CANDIDATE_PROCESSES) --table $(TRACK_BUILD)/review.txt
+
+# The revised and the first measurement on turns of 8, 64 and 256 bins, in
+# about 13 minutes on three processes. A turn is stretched by 15 cycles for
+# every bin beyond 8 so that its correlated strips end before the transit.
+TRACK_BINS           := 8,64,256
+TRACK_BINS_SCENARIOS := knots,low-contrast,smooth,noisy,brightness
+
+track-candidates-bins:
+	@mkdir -p $(TRACK_BUILD)
+	$(CANDIDATE_ENV) $(PYTHON) $(MODEL_DIR)/track_candidates.py --review \
+	  --candidates direct-wide-every,segment-mean --scenarios $(TRACK_BINS_SCENARIOS) \
+	  --bins $(TRACK_BINS) --processes $(CANDIDATE_PROCESSES) --table $(TRACK_BUILD)/bins.txt
 
 # ============================================================================
 # CORDIC accuracy
