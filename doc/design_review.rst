@@ -210,8 +210,9 @@ following table lists the cases that held.
        measurement finer than one lag. A correction of both was derived on
        the reference model (specification, section 4.5), and its review
        (section 9) left four high findings. A revised measurement answers
-       them on the model's knots scenarios, but not yet on low-contrast,
-       gradient and brightness scenarios. It is not in the RTL.
+       them on the model's knots scenarios, and at zero drift on
+       low-contrast and gradient texture, but keeps a bias of about 0.05
+       lag per turn there at 1/4 lag per turn. It is not in the RTL.
      - Bench run ``test=lags`` (every 1/8-pixel shift). The normalized score
        still misses the true lag on many textures in exact arithmetic (46 of
        76 turns with piecewise-linear textures), so the run draws textures
@@ -601,7 +602,9 @@ run. The findings are listed in the following table.
      - ``make track-candidates-review`` (model only): the revised
        measurement's bias on the knots rows is at most 0.0018 lag per
        turn, and on the gradient at 1/4 lag per turn +0.002 lag against
-       +0.21. The low-contrast and gradient rows stay unbounded (open).
+       +0.21. ``make track-candidates-bins``: at 256 bins per turn the
+       low-contrast and gradient rows stay within 0.5 cell at zero drift,
+       but keep a bias of about 0.05 lag per turn at 1/4 lag (open).
    * - DR-46
      - The vertex has no outer limit. Scores of -2,000, -1,000, 0, 1,000
        and 1,999 on lags -2 to +2 give a vertex at +1,000.5 lags, which

@@ -523,22 +523,51 @@ cell once, at seed 3 and 0.1 lag per turn, with a bias of -0.0022 lag per
 turn. The first measurement misses at 0.1 lag per turn at both seeds (1.045
 and 1.172 cells) and at 1/4 lag per turn at seed 2 (0.602 cell).
 
-The revised measurement stays within half a cell on every knots row at seeds
-1 and 2, but not at seed 3 over 2,000 updates, nor in the review's
-low-contrast, gradient and brightness rows, where the first one fails too. In
-the model's compressed turn of eight bins one turn's measurement spreads 0.4
-to 2.3 lags there, so the tracked error is a random walk. Whether the full
-turn of 2,048 bins bounds it was not run, and no measurement of the turn's
-contrast gates the update yet. The cost was estimated from scratch syntheses
-of the first measurement's units and the widths added since: the correlator
-loses the energy sums and the shared square, and gains three bits per
-accumulator, the fit, the clamped divider, the rise products and the
-advance, for about 1,300 to 1,550 cells fewer than the present correlator
-and peak finder. The peak then takes about 100 to 150 cycles, within the
-peak window, and the tracker about 20 to 40 cycles more, which moves the
-cycle in which c and rate land. Sections 4.2, 4.3 and the interface
-specification, sections 13.6 to 13.8 and the register PEAK, are written
-again with the RTL.
+The revised measurement stays within half a cell on every knots row at
+seeds 1 and 2, but not at seed 3 over 2,000 updates, nor in the review's
+low-contrast, gradient and brightness rows, where the first one fails too.
+The model's compressed turn holds eight bins, and ``make
+track-candidates-bins`` runs both measurements on turns of 8, 64 and 256
+bins at seed 1 to show how much of that is the short turn. The following
+table gives the revised measurement's largest error in cells and the bias of
+its measured shift in lags per turn.
+
+==========================  ======  ================  ================  ================
+Scenario                    Drift   8 bins            64 bins           256 bins
+                            (lag)
+==========================  ======  ================  ================  ================
+Knots                       0       0.031 / -0.000    0.058 / -0.002    0.062 / -0.003
+Knots                       1/4     0.071 / -0.001    0.054 / -0.000    0.082 / -0.002
+Knots                       1       0.215 / +0.001    0.213 / -0.000    0.213 / -0.002
+Low contrast                0       0.881 / +0.035    0.242 / +0.008    0.251 / +0.007
+Low contrast                1/4     2.572 / -0.097    0.399 / -0.002    1.213 / +0.050
+Gradient                    0       1.370 / +0.022    0.277 / -0.004    0.151 / -0.006
+Gradient                    1/4     1.003 / +0.002    1.258 / -0.050    1.623 / -0.063
+Gradient and noise          0       6.686 / -0.255    2.926 / +0.025    3.074 / -0.048
+Brightness steps            0       1.478 / +0.026    0.617 / +0.006    0.349 / -0.001
+==========================  ======  ================  ================  ================
+
+With more bins the spread of a turn's measurement falls, and at 256 bins
+the low-contrast, gradient and brightness rows at zero drift stay within
+half a cell. At 1/4 lag per turn a bias of about 0.05 lag per turn remains
+on low contrast and on the gradient, with the same sign at seeds 2 and 3,
+and fresh noise of 1 LSB per pixel keeps a spread of about 1.4 lags at every
+bin count. On the knots the revised measurement reads about -0.0023 lag per
+turn at 256 bins, which is the size of the advance that it takes off. The
+causes of these biases were not found, and turns of 2,048 bins were not
+run. The first measurement's bias on the gradient at 1/4 lag grows with the
+bins, to +0.668 lag per turn at 256. No measurement of the turn's contrast
+gates the update yet.
+
+The cost was estimated from scratch syntheses of the first measurement's
+units and the widths added since. The correlator loses the energy sums and
+the shared square and gains three bits per accumulator, the fit, the
+clamped divider, the rise products and the advance, for about 1,300 to
+1,550 cells fewer than the present correlator and peak finder. The peak then
+takes about 100 to 150 cycles, within the peak window, and the tracker about
+20 to 40 cycles more, which moves the cycle in which c and rate land.
+Sections 4.2, 4.3 and the interface specification, sections 13.6 to 13.8
+and the register PEAK, are written again with the RTL.
 
 5. Memories
 -----------

@@ -103,8 +103,9 @@ correlator's score and of the peak was derived on the reference model and
 reviewed (specification, section 4.5, and the design review findings,
 section 9). On the model it keeps the error within half a cell in the
 scenarios of the bounded check over 2,000 updates at two of three seeds
-(0.564 cell at the third), but not in the review's low-contrast, gradient
-and brightness scenarios, and it is not in the RTL.
+(0.564 cell at the third), and at zero drift on low-contrast and gradient
+texture in turns of 256 bins, but it keeps a bias of about 0.05 lag per
+turn on that texture at a drift of 1/4 lag per turn. It is not in the RTL.
 
 The RTL was frozen at commit `21476cf`. Commit `07b60a3` changed it after
 the freeze for the CORDIC's first stage alone, because sizing after
