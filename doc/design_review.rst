@@ -112,9 +112,10 @@ The fourteen findings of the first review are listed in the following table.
        at slow, and in top run 17 within 0.237 ns and 0.485 ns. The top's
        route ECO stage may delay a flop's clock by up to 0.15 ns past the
        latest top register for setup; in top run 17e, that stage on run
-       17's route, the skew is 0.636 ns at slow with the means unchanged.
+       17's route, the skew is 0.636 ns at slow with the means unchanged,
+       and top run 18 built the same layout from an empty folder.
      - ``make clock-insertion`` and ``make flat-timing`` on top runs 13e,
-       16, 17 and 17e, every hop passing
+       16, 17, 17e and 18, every hop passing
    * - DR-9
      - 52% of the planned core could not be filled by the listed logic, and
        the flop count was overstated.

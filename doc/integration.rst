@@ -413,6 +413,12 @@ same build is listed below.
   0.636 ns at slow, 1.544 ns and 0.240 ns at fast, the skew over the
   0.5 ns budget of the specification, section 8.2, and within the 0.7 ns
   limit.
+- Top run 18 is the build of every level from an empty folder at
+  ``5be79ca``, the first with the route ECO stage (run record of top run
+  18). It repeated run 17 at every stage up to the ECO stage, and its final
+  DEF and netlist are identical to run 17e's. Flat timing (with the frozen
+  and with the ECO partition) and the clock insertion and skew gave run
+  17e's figures above.
 - DRC passed at both levels. The top's DRC treats the partition and the
   history SRAMs as black boxes, and density was not checked at either level.
 - LVS is sign-off's own check, which passed at both levels. The top's LVS

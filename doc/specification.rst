@@ -827,7 +827,8 @@ stage also sizes up any clock leaf driver whose sinks are slower than
 0.20 ns at slow, about 136 ps at the typical corner against its 150 ps
 limit. The skew across both levels may thus grow by up to 0.15 ns over that
 of the balanced tree, within the 0.7 ns limit but not within the 0.5 ns
-budget. In top run 17e, the stage run on run 17's route, it delayed the
+budget. In top run 17e, the stage run on run 17's route, and in top run
+18, built from an empty folder with the same result, it delayed the
 clock of two flops of ``u_cordic.u_scale_x.step_round`` by 0.11 and
 0.20 ns and of one flop of ``u_spiral.product_2`` by 0.11 ns, clocked nine
 flops that start the rounding carry one or two levels earlier, and sized

@@ -56,6 +56,8 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 21 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top runs 15 and 16
 22     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top run 17
 22 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 17
+23     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top run 18
+23 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 18
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
 
 2. Top Level
@@ -78,7 +80,8 @@ build from an empty folder, stopped in its repair rounds, and row 14s its
 first repair run again with sizing alone. Row 17et gives the last trial of
 the route ECO stage on run 17's route, with the figure that the stage
 claimed before its route, and rows 17e the committed stage on run 17's
-route in a copy of run 17's folder.
+route in a copy of run 17's folder. Run 18 is the build of every level from
+an empty folder with the route ECO stage.
 
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -132,6 +135,7 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 17et    tda_top   route ECO       +0.054    0.000     0.000     n/a       n/a    n/a        Top run 17e
 17e     tda_top   GDS             +0.038    0.000     0.000     0         0      1,069,473  Top run 17e
 17e so  tda_top   sign-off        +0.038    0.000     +0.050    0         0      1,069,473  Top run 17e
+18      tda_top   GDS             0.000     0.000     0.000     0         0      1,069,473  Top run 18
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

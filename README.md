@@ -61,12 +61,22 @@ levels; run 17's top figures are in its run record.
 | Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 223.0 mW) | SIGNOFF FAIL, 26 checks pass, as the top (power 222.9 mW) | sign-off of `tda_top_eco` |
 | Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.038 ns, least hold 0.050 ns, least hop setup 0.357 ns and hold 0.472 ns; with the ECO partition every group within 17 ps | fails only on the top's own setup (-0.323 ns, func slow); every partition hop passes, least hop setup 0.356 ns and hold 0.472 ns | `make flat-timing`, `make flat-timing-eco` |
 | Scan shift and four-state simulation | pass | pass, 7 chains | pass, 7 chains | `make scan-shift`, `make four-state` |
-| Build from an empty folder | every level signs off | not built so | partitions pass; the top misses as above (open) | `make signoff` |
+| Build from an empty folder | every level signs off | top run 18 at `5be79ca`: partitions pass, also with `--release`; the top gives run 17e's layout, and its sign-off had ended every group but DRC as run 17e when recorded (verdict not recorded) | partitions pass; the top misses as above (open) | `make signoff` |
 | Closed-loop tracking | error bounded | not bounded, 12.7 cells in 200 turns (open) | same RTL | `make track-loop` |
 
 ## State
 
 The design is not signed off, and release 1.0 is not declared.
+
+Top run 18 is a build of every level from an empty folder at `5be79ca`, the
+first with the route ECO stage, started once without a stop (run record of
+top run 18). The partition and its ECO give SIGNOFF PASS, also with
+`--release`. The top repeated run 17 at every stage up to the ECO stage,
+and its final DEF and netlist are identical to those of run 17e. Flat
+timing, clock insertion and the other project checks that had ended gave
+run 17e's figures. When the records were written the top's sign-off had
+ended every group but DRC with run 17e's results (mutants open, all else
+passing); its DRC, verdicts and recorded figures were not yet in.
 
 Top run 17e is the best top database. It is top run 17's build folder,
 copied, with the top's route ECO stage run on run 17's repaired route and
