@@ -51,7 +51,7 @@ module tda_apb (
   input  logic [15:0] status_overflow,
   input  logic [23:0] status_correction,
   input  logic [23:0] status_rate,
-  input  logic [4:0]  status_peak_lag,
+  input  logic [10:0] status_peak,
   input  logic [15:0] status_turns
 );
 
@@ -187,7 +187,7 @@ module tda_apb (
       ADDR_OVERFLOW:      read_value = {16'd0, status_overflow};
       ADDR_CORRECTION:    read_value = {8'd0, status_correction};
       ADDR_RATE:          read_value = {8'd0, status_rate};
-      ADDR_PEAK:          read_value = {status_turns, 11'd0, status_peak_lag};
+      ADDR_PEAK:          read_value = {status_turns, 5'd0, status_peak};
       ADDR_ID:            read_value = ID_VALUE;
       default:            read_value = 32'd0;
     endcase

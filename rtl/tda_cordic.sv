@@ -15,12 +15,14 @@ module tda_cordic (
   // Sample from the spiral unit, valid one cycle and radius two cycles after
   // the angle
   input  logic [21:0] capture_angle,
+  input  logic [10:0] capture_offset,
   input  logic        sample_valid,
   input  logic [23:0] sample_radius,
 
   // Result, written straight into the position queue
   output logic        result_valid,
   output logic [10:0] result_bin,
+  output logic [10:0] result_offset,
   output logic [23:0] result_pos_x,
   output logic [23:0] result_pos_y,
   output logic [11:0] result_step_x,
@@ -59,6 +61,7 @@ module tda_cordic (
   logic                           start_positive;
   logic signed [START_BITS-1:0]   start_residual;
   logic [10:0]                    start_bin;
+  logic [10:0]                    start_offset;
 
   logic                           positive_third;
   logic signed [MIDDLE_BITS-1:0]  angle_third;
@@ -73,6 +76,7 @@ module tda_cordic (
 
   logic [STAGES-1:0]              stage_valid;
   logic [10:0]                    stage_bin    [STAGES];
+  logic [10:0]                    stage_offset [STAGES];
   logic [23:0]                    stage_radius [1:STAGES-1];
   logic signed [VECTOR_BITS-1:0]  stage_x      [1:STAGES];
   logic signed [VECTOR_BITS-1:0]  stage_y      [1:STAGES];
@@ -104,11 +108,13 @@ module tda_cordic (
       start_positive <= 1'b0;
       start_residual <= '0;
       start_bin      <= 11'd0;
+      start_offset   <= 11'd0;
     end else begin
       start_quadrant <= capture_angle[21:20] + {1'b0, capture_angle[19]};
       start_positive <= positive_start;
       start_residual <= angle_second;
       start_bin      <= capture_angle[21:11];
+      start_offset   <= capture_offset;
     end
   end
 
@@ -201,7 +207,7 @@ module tda_cordic (
   end
 
   // ==========================================================================
-  // Valid, bin and radius beside the rotations
+  // Valid, bin, angle offset and radius beside the rotations
   // ==========================================================================
 
   // The triple of the radius is formed a stage ahead of the products, to
@@ -211,7 +217,8 @@ module tda_cordic (
       stage_valid   <= '0;
       radius_triple <= 26'd0;
       for (int stage = 0; stage < STAGES; stage++) begin
-        stage_bin[stage] <= 11'd0;
+        stage_bin[stage]    <= 11'd0;
+        stage_offset[stage] <= 11'd0;
       end
       for (int stage = 1; stage < STAGES; stage++) begin
         stage_radius[stage] <= 24'd0;
@@ -220,9 +227,11 @@ module tda_cordic (
       stage_valid     <= {stage_valid[STAGES-2:0], sample_valid};
       radius_triple   <= {2'b00, stage_radius[STAGES-2]} + {1'b0, stage_radius[STAGES-2], 1'b0};
       stage_bin[0]    <= start_bin;
+      stage_offset[0] <= start_offset;
       stage_radius[1] <= sample_radius;
       for (int stage = 1; stage < STAGES; stage++) begin
-        stage_bin[stage] <= stage_bin[stage-1];
+        stage_bin[stage]    <= stage_bin[stage-1];
+        stage_offset[stage] <= stage_offset[stage-1];
       end
       for (int stage = 2; stage < STAGES; stage++) begin
         stage_radius[stage] <= stage_radius[stage-1];
@@ -240,11 +249,13 @@ module tda_cordic (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
-      result_bin   <= 11'd0;
+      result_valid  <= 1'b0;
+      result_bin    <= 11'd0;
+      result_offset <= 11'd0;
     end else begin
-      result_valid <= stage_valid[STAGES-1];
-      result_bin   <= stage_bin[STAGES-1];
+      result_valid  <= stage_valid[STAGES-1];
+      result_bin    <= stage_bin[STAGES-1];
+      result_offset <= stage_offset[STAGES-1];
     end
   end
 

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tda_correlator #(
-  parameter int MAC_COLUMNS = 8
+  parameter int MAC_COLUMNS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -12,29 +12,29 @@ module tda_correlator #(
 
   input  logic         start,
   input  logic         clear,
-  input  logic [255:0] old_matrix,
-  input  logic [255:0] new_matrix,
-  output logic         ready,
 
-  // Lag index i (lag i-8) at bits 32i+31:32i
-  output logic [511:0] lag_sums,
-  output logic [511:0] lag_energies
+  // Entry of lag index i (lag i-8) at bits 9i+8:9i
+  input  logic [143:0] entries,
+  input  logic [7:0]   new_sample,
+
+  // Sum of lag index read_lag, one cycle after the index
+  input  logic         read_enable,
+  input  logic [3:0]   read_lag,
+  output logic [34:0]  read_sum
 );
 
-  // Column c owns lags c, c+MAC_COLUMNS, ... and takes two steps for each
-  localparam int LAG_SLOTS = (16 + MAC_COLUMNS - 1) / MAC_COLUMNS;
-  localparam int STEPS     = 2 * LAG_SLOTS;
+  // Column c owns lags c, c+MAC_COLUMNS, ... and takes one step for each
+  localparam int STEPS = (16 + MAC_COLUMNS - 1) / MAC_COLUMNS;
 
   // --------------------------------------------------------------------------
   // Step sequencer
   // --------------------------------------------------------------------------
 
   logic       running;
-  logic [2:0] step;
+  logic [1:0] step;
   logic       last_step;
 
-  assign last_step = step == 3'(STEPS - 1);
-  assign ready     = ~running | last_step;
+  assign last_step = step == 2'(STEPS - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,7 +48,7 @@ module tda_correlator #(
       step    <= '0;
     end else if (running) begin
       running <= ~last_step;
-      step    <= last_step ? 3'd0 : step + 3'd1;
+      step    <= last_step ? 2'd0 : step + 2'd1;
     end
   end
 
@@ -56,34 +56,30 @@ module tda_correlator #(
   // Columns
   // --------------------------------------------------------------------------
 
+  logic [1:0]  read_slot;
+  logic [34:0] column_sums [MAC_COLUMNS];
+
+  assign read_slot = 2'(read_lag / 4'(MAC_COLUMNS));
+
   for (genvar c = 0; c < MAC_COLUMNS; c++) begin : column
     localparam int COLUMN_LAGS = (16 - c + MAC_COLUMNS - 1) / MAC_COLUMNS;
 
-    logic                      operand_valid;
-    logic [7:0]                operand_old;
-    logic [7:0]                operand_new;
-    logic [7:0]                old_entries [8];
-    logic [7:0]                new_entries [8];
-    logic [7:0]                entry_valid;
-    logic [COLUMN_LAGS*32-1:0] sums;
-    logic [COLUMN_LAGS*32-1:0] energies;
+    logic       operand_valid;
+    logic [8:0] column_entries [4];
+    logic [3:0] entry_valid;
 
-    // Step k takes entry (lag c + (k/2)*MAC_COLUMNS, column k%2)
-    for (genvar k = 0; k < 8; k++) begin : entry
-      if (k < 2 * COLUMN_LAGS) begin : used
-        assign old_entries[k] = old_matrix[16*(c+(k/2)*MAC_COLUMNS) + 8*(k%2) +: 8];
-        assign new_entries[k] = new_matrix[16*(c+(k/2)*MAC_COLUMNS) + 8*(k%2) +: 8];
-        assign entry_valid[k] = 1'b1;
+    // Step k takes the entry of lag c + k*MAC_COLUMNS
+    for (genvar k = 0; k < 4; k++) begin : entry
+      if (k < COLUMN_LAGS) begin : used
+        assign column_entries[k] = entries[9*(c+k*MAC_COLUMNS) +: 9];
+        assign entry_valid[k]    = 1'b1;
       end else begin : idle
-        assign old_entries[k] = '0;
-        assign new_entries[k] = '0;
-        assign entry_valid[k] = 1'b0;
+        assign column_entries[k] = '0;
+        assign entry_valid[k]    = 1'b0;
       end
     end
 
     assign operand_valid = running & entry_valid[step];
-    assign operand_old   = old_entries[step];
-    assign operand_new   = new_entries[step];
 
     tda_mac_column #(
       .LAGS (COLUMN_LAGS)
@@ -92,17 +88,22 @@ module tda_correlator #(
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .operand_valid (operand_valid),
-      .operand_slot  (step[2:1]),
-      .operand_old   (operand_old),
-      .operand_new   (operand_new),
+      .operand_slot  (step),
+      .operand_entry (column_entries[step]),
+      .operand_new   (new_sample),
       .clear         (clear),
-      .sums          (sums),
-      .energies      (energies)
+      .read_enable   (read_enable),
+      .read_slot     (read_slot),
+      .selected_sum  (column_sums[c])
     );
+  end
 
-    for (genvar s = 0; s < COLUMN_LAGS; s++) begin : lag
-      assign lag_sums[32*(c+s*MAC_COLUMNS) +: 32]     = sums[32*s +: 32];
-      assign lag_energies[32*(c+s*MAC_COLUMNS) +: 32] = energies[32*s +: 32];
+  always_comb begin
+    read_sum = '0;
+    for (int c = 0; c < MAC_COLUMNS; c++) begin
+      if (read_lag % 4'(MAC_COLUMNS) == 4'(c)) begin
+        read_sum = column_sums[c];
+      end
     end
   end
 

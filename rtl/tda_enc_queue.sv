@@ -13,6 +13,7 @@ module tda_enc_queue (
   // CORDIC result
   input  logic        push_valid,
   input  logic [10:0] push_bin,
+  input  logic [10:0] push_offset,
   input  logic [23:0] push_pos_x,
   input  logic [23:0] push_pos_y,
   input  logic [11:0] push_step_x,
@@ -25,6 +26,7 @@ module tda_enc_queue (
   output logic        head_valid,
   output logic [7:0]  head_stamp,
   output logic [10:0] head_bin,
+  output logic [10:0] head_offset,
   output logic [23:0] head_pos_x,
   output logic [23:0] head_pos_y,
   output logic [11:0] head_step_x,
@@ -51,7 +53,7 @@ module tda_enc_queue (
   // the stale ones ahead of it leave one per cycle, so no age reaches 128.
   // The stamps wrap at 7 bits, and the ports give them the ingress's 8.
   localparam int STAMP_BITS = 7;
-  localparam int WIDTH      = STAMP_BITS + 11 + 2 * 24 + 4 * 12;
+  localparam int WIDTH      = STAMP_BITS + 2 * 11 + 2 * 24 + 4 * 12;
 
   // Cycles from the encoder port to the push, and from the candidate search to the first pixel
   localparam logic [STAMP_BITS-1:0] LATENCY   = 7'd13;
@@ -76,7 +78,7 @@ module tda_enc_queue (
   logic [SEARCH-1:0]     not_too_old;
   logic [SEARCH-1:0]     old_enough;
   logic                  match;
-  logic [WIDTH-12:0]     match_entry;
+  logic [WIDTH-23:0]     match_entry;
   logic [STAMP_BITS-1:0] candidate_time;
 
   // ==========================================================================
@@ -93,7 +95,7 @@ module tda_enc_queue (
 
   // Stamped with the cycle in which the sample was on the encoder port
   assign push_stamp = cycle_count - LATENCY;
-  assign push_entry = {push_bin, push_pos_x, push_pos_y, push_step_x, push_step_y,
+  assign push_entry = {push_bin, push_offset, push_pos_x, push_pos_y, push_step_x, push_step_y,
                        push_unit_x, push_unit_y, push_stamp};
 
   // ==========================================================================
@@ -151,7 +153,7 @@ module tda_enc_queue (
   end
 
   assign head_valid = entry_valid[0];
-  assign {head_bin, head_pos_x, head_pos_y, head_step_x, head_step_y} = entry[0][WIDTH-1:STAMP_BITS+24];
+  assign {head_bin, head_offset, head_pos_x, head_pos_y, head_step_x, head_step_y} = entry[0][WIDTH-1:STAMP_BITS+24];
   assign head_stamp = {1'b0, entry[0][STAMP_BITS-1:0]};
 
   // ==========================================================================
@@ -170,11 +172,11 @@ module tda_enc_queue (
 
   always_comb begin
     match       = 1'b0;
-    match_entry = entry[0][WIDTH-12:0];
+    match_entry = entry[0][WIDTH-23:0];
     for (int index = SEARCH - 1; index >= 0; index--) begin
       if (not_too_old[index]) begin
         match       = old_enough[index];
-        match_entry = entry[index][WIDTH-12:0];
+        match_entry = entry[index][WIDTH-23:0];
       end
     end
   end

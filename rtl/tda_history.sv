@@ -13,13 +13,16 @@ module tda_history (
   input  logic        strip_valid,
   input  logic [31:0] strip_samples,
   input  logic [10:0] strip_bin,
+  input  logic [10:0] strip_offset,
   input  logic        strip_correlate,
 
-  // Strip out, with samples 1 to 3 held for its bin
+  // Strip out, with samples 1 to 3 held for its bin and the angle offset
+  // over the bin's first strip, modulo 2^11
   output logic        hist_valid,
   output logic        hist_correlate,
-  output logic [15:0] hist_new,
-  output logic [23:0] hist_old
+  output logic [7:0]  hist_new,
+  output logic [23:0] hist_old,
+  output logic [10:0] hist_advance
 );
 
   // --------------------------------------------------------------------------
@@ -29,6 +32,7 @@ module tda_history (
   logic        lookup_valid;
   logic        lookup_correlate;
   logic [10:0] lookup_bin;
+  logic [10:0] lookup_offset;
   logic [31:0] lookup_samples;
   logic        lookup_clk;
 
@@ -55,9 +59,11 @@ module tda_history (
   always_ff @(posedge lookup_clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_bin     <= '0;
+      lookup_offset  <= '0;
       lookup_samples <= '0;
     end else begin
       lookup_bin     <= strip_bin;
+      lookup_offset  <= strip_offset;
       lookup_samples <= strip_samples;
     end
   end
@@ -89,6 +95,7 @@ module tda_history (
   logic        update_correlate;
   logic        update_new_bin;
   logic [10:0] update_bin;
+  logic [10:0] update_offset;
   logic [31:0] update_samples;
   logic        update_clk;
 
@@ -114,9 +121,11 @@ module tda_history (
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_bin     <= '0;
+      update_offset  <= '0;
       update_samples <= '0;
     end else begin
       update_bin     <= lookup_bin;
+      update_offset  <= lookup_offset;
       update_samples <= lookup_samples;
     end
   end
@@ -181,16 +190,20 @@ module tda_history (
   // Output stage
   // --------------------------------------------------------------------------
 
-  logic hold_memory;
-  logic hold_half;
+  // The strip that reads the word also holds its angle offset
+  logic        hold_memory;
+  logic        hold_half;
+  logic [10:0] first_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_memory <= 1'b0;
-      hold_half   <= 1'b0;
+      hold_memory  <= 1'b0;
+      hold_half    <= 1'b0;
+      first_offset <= '0;
     end else if (update_valid & update_new_bin) begin
-      hold_memory <= update_bin[10];
-      hold_half   <= update_bin[0];
+      hold_memory  <= update_bin[10];
+      hold_half    <= update_bin[0];
+      first_offset <= update_offset;
     end
   end
 
@@ -215,9 +228,11 @@ module tda_history (
 
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hist_new <= '0;
+      hist_new     <= '0;
+      hist_advance <= '0;
     end else begin
-      hist_new <= update_samples[15:0];
+      hist_new     <= update_samples[7:0];
+      hist_advance <= update_new_bin ? 11'd0 : update_offset - first_offset;
     end
   end
 

@@ -28,6 +28,7 @@ module tda_ingress
   input  logic                           head_valid,
   input  logic [7:0]                     head_stamp,
   input  logic [10:0]                    head_bin,
+  input  logic [10:0]                    head_offset,
   input  logic [POS_BITS-1:0]            head_pos_x,
   input  logic [POS_BITS-1:0]            head_pos_y,
   input  logic [STEP_BITS-1:0]           head_step_x,
@@ -42,6 +43,7 @@ module tda_ingress
   output logic                           strip_valid,
   output logic [31:0]                    strip_samples,
   output logic [10:0]                    strip_bin,
+  output logic [10:0]                    strip_offset,
 
   // Events
   output logic                           strip_sent,
@@ -210,6 +212,7 @@ module tda_ingress
       broadcast[BC_DRAIN_X +: POS_BITS]   <= '0;
       broadcast[BC_DRAIN_Y +: POS_BITS]   <= '0;
       strip_bin                           <= 11'd0;
+      strip_offset                        <= 11'd0;
     end else if (start) begin
       broadcast[BC_POS_X +: POS_BITS]     <= head_pos_x;
       broadcast[BC_POS_Y +: POS_BITS]     <= head_pos_y;
@@ -218,6 +221,7 @@ module tda_ingress
       broadcast[BC_DRAIN_X +: POS_BITS]   <= drain_x;
       broadcast[BC_DRAIN_Y +: POS_BITS]   <= drain_y;
       strip_bin                           <= head_bin;
+      strip_offset                        <= head_offset;
     end
   end
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // tda_lag_matrix.sv
-// Interpolated lag matrix of held old samples
+// Interpolated old samples of the 16 lags
 // ============================================================================
 
 module tda_lag_matrix (
@@ -10,11 +10,11 @@ module tda_lag_matrix (
 
   input  logic         load,
   input  logic [23:0]  old_samples,
-  input  logic [15:0]  new_samples,
+  input  logic [7:0]   new_sample,
 
-  // Entry for lag index i (lag i-8) and column j at bits 16i+8j+7:16i+8j
-  output logic [255:0] old_matrix,
-  output logic [255:0] new_matrix
+  // Entry of lag index i (lag i-8) at bits 9i+8:9i, signed half LSBs
+  output logic [143:0] entries,
+  output logic [7:0]   new_copy
 );
 
   // --------------------------------------------------------------------------
@@ -23,7 +23,6 @@ module tda_lag_matrix (
 
   logic        copy_clk;
   logic [31:8] old_copy;
-  logic [15:0] new_copy;
 
   // The gate stays open during reset, so that a reset without a falling edge
   // in simulation still clears the copy
@@ -40,7 +39,7 @@ module tda_lag_matrix (
       new_copy <= '0;
     end else begin
       old_copy <= old_samples;
-      new_copy <= new_samples;
+      new_copy <= new_sample;
     end
   end
 
@@ -48,52 +47,34 @@ module tda_lag_matrix (
   // Interpolation
   // --------------------------------------------------------------------------
 
-  // Entry (i, j) reads old position 8 + i + 8j in eighths of a pixel, so only
-  // positions 8 to 24 are formed and old sample 0 is never used.
-  // ((8-f)*a + f*b + 4) >>> 3 is formed as a + ((f*(b-a) + 4) >>> 3), which is
-  // equal and shares b-a between the positions of one sample pair.
+  // Lag index i reads old position 8 + i in eighths of a pixel.
+  // ((8-f)*a + f*b + 2) >>> 2 is formed as 2a + ((f*(b-a) + 2) >>> 2), which
+  // is equal and shares b-a between the lags of one sample pair. The entry
+  // lies within -256 to +254, so the sum is formed modulo 512.
   logic signed [8:0] pair_difference [1:2];
-  logic        [7:0] position_value [8:24];
 
   for (genvar b = 1; b <= 2; b++) begin : pair
     assign pair_difference[b] = 9'(signed'(old_copy[8*b+8 +: 8])) - 9'(signed'(old_copy[8*b +: 8]));
   end
 
-  for (genvar p = 8; p <= 24; p++) begin : position
-    localparam int BASE     = p / 8;
-    localparam int FRACTION = p % 8;
+  for (genvar i = 0; i < 16; i++) begin : lag
+    localparam int BASE     = (8 + i) / 8;
+    localparam int FRACTION = (8 + i) % 8;
+
+    logic [8:0] doubled;
+
+    assign doubled = {old_copy[8*BASE +: 8], 1'b0};
 
     if (FRACTION == 0) begin : on_sample
-      assign position_value[p] = old_copy[8*BASE +: 8];
+      assign entries[9*i +: 9] = doubled;
     end else begin : between_samples
       logic signed [11:0] scaled;
-      logic        [7:0]  offset;
+      logic        [8:0]  offset;
 
-      // The sum is in range, so it is formed modulo 256
-      assign scaled = 12'(pair_difference[BASE]) * 12'(FRACTION) + 12'sd4;
-      assign offset = 8'(scaled >>> 3);
+      assign scaled = 12'(pair_difference[BASE]) * 12'(FRACTION) + 12'sd2;
+      assign offset = 9'(scaled >>> 2);
 
-      assign position_value[p] = old_copy[8*BASE +: 8] + offset;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Matrix
-  // --------------------------------------------------------------------------
-
-  // Positive lags have no old sample for column 1, so column 0 is repeated
-  // with the first new sample to give every lag two products
-  for (genvar i = 0; i < 16; i++) begin : lag
-    for (genvar j = 0; j < 2; j++) begin : column
-      localparam int POSITION = 8 + i + 8 * j;
-
-      if (POSITION <= 24) begin : formed
-        assign old_matrix[16*i+8*j +: 8] = position_value[POSITION];
-        assign new_matrix[16*i+8*j +: 8] = new_copy[8*j +: 8];
-      end else begin : repeated
-        assign old_matrix[16*i+8*j +: 8] = position_value[8+i];
-        assign new_matrix[16*i+8*j +: 8] = new_copy[7:0];
-      end
+      assign entries[9*i +: 9] = doubled + offset;
     end
   end
 

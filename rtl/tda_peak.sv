@@ -1,22 +1,35 @@
 // ============================================================================
 // tda_peak.sv
-// Normalised correlation peak by sequential cross multiplication
+// Bit-serial parabola fit and mean advance of a turn
 // ============================================================================
 
 module tda_peak (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
 
-  input  logic         restart,
-  input  logic         start,
-  input  logic [511:0] lag_sums,
-  input  logic [511:0] lag_energies,
+  input  logic        restart,
+  input  logic        start,
 
-  output logic         done,
-  output logic         found,
-  output logic [4:0]   best_lag
+  // Lag sums through the correlator, one cycle after the index
+  output logic        read_enable,
+  output logic [3:0]  read_lag,
+  input  logic [34:0] read_sum,
+
+  // Closed turn
+  input  logic [15:0] strips,
+  input  logic [26:0] advance_sum,
+  input  logic [23:0] pitch,
+
+  // Held until the next search
+  output logic [9:0]  vertex,
+  output logic        vertex_edge,
+  output logic [12:0] advance
 );
+
+  // Both sides are fitted at once, least significant bit first. Every pass
+  // has a setup cycle and then one cycle per bit. The sums D and C are held
+  // in 39 bits, the remainder in 49 and the rise doubled in 57.
 
   // --------------------------------------------------------------------------
   // Sequencer
@@ -24,329 +37,572 @@ module tda_peak (
 
   typedef enum logic [2:0] {
     IDLE,
-    LOAD,
-    ABSOLUTE,
-    SQUARE,
-    INIT,
-    COMPARE,
-    DECIDE
-  } state_t;
+    FIT,
+    NUMERATOR,
+    DIVIDE,
+    RISE,
+    QUOTIENT,
+    PRODUCT
+  } phase_t;
 
-  state_t     state;
-  logic [3:0] candidate;
-  logic [4:0] bit_count;
-  logic       high_half;
+  phase_t     phase;
+  logic [3:0] pass;
+  logic [5:0] bit_count;
+  logic [5:0] bit_index;
+  logic       bit_cycle;
+  logic       setup;
+  logic [5:0] pass_bits;
   logic       last_bit;
-  logic       last_candidate;
+  logic       last_pass;
 
-  assign last_bit       = bit_count == 5'd31;
-  assign last_candidate = candidate == 4'd15;
+  assign bit_index = bit_count - 6'd1;
+  assign bit_cycle = (phase != IDLE) & (bit_count != 6'd0);
+  assign setup     = (phase != IDLE) & (bit_count == 6'd0);
+  assign last_bit  = bit_count == pass_bits;
+
+  always_comb begin
+    case (phase)
+      FIT:       pass_bits = 6'd39;
+      NUMERATOR: pass_bits = 6'd49;
+      DIVIDE:    pass_bits = 6'd49;
+      RISE:      pass_bits = 6'd57;
+      QUOTIENT:  pass_bits = 6'd19;
+      default:   pass_bits = 6'd43;
+    endcase
+  end
+
+  // Lag indices 1 to 15 in the fit, eight quotient bits in the division
+  always_comb begin
+    case (phase)
+      FIT:     last_pass = pass == 4'd15;
+      DIVIDE:  last_pass = pass == 4'd7;
+      default: last_pass = 1'b1;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      candidate <= '0;
+      phase     <= IDLE;
+      pass      <= '0;
       bit_count <= '0;
-      high_half <= 1'b0;
     end else if (restart) begin
-      state     <= IDLE;
-      candidate <= '0;
+      phase     <= IDLE;
+      pass      <= '0;
       bit_count <= '0;
-      high_half <= 1'b0;
+    end else if (phase == IDLE) begin
+      if (start) begin
+        phase <= FIT;
+        pass  <= 4'd1;
+      end
+    end else if (!last_bit) begin
+      bit_count <= bit_count + 6'd1;
     end else begin
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state     <= LOAD;
-            candidate <= '0;
-          end
-        end
-        LOAD: begin
-          state <= ABSOLUTE;
-        end
-        ABSOLUTE: begin
-          state     <= SQUARE;
-          bit_count <= '0;
-        end
-        SQUARE: begin
-          bit_count <= bit_count + 5'd1;
-          if (last_bit) begin
-            state <= (candidate == 4'd0) ? INIT : COMPARE;
-          end
-        end
-        INIT: begin
-          state     <= LOAD;
-          candidate <= 4'd1;
-        end
-        COMPARE: begin
-          high_half <= ~high_half;
-          if (high_half) begin
-            bit_count <= bit_count + 5'd1;
-            if (last_bit) begin
-              state <= DECIDE;
-            end
-          end
-        end
-        DECIDE: begin
-          state     <= last_candidate ? IDLE : LOAD;
-          candidate <= candidate + 4'd1;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
-    end
-  end
-
-  // Candidates in order of preference, so that a tie keeps the earlier lag:
-  // 0, -1, +1, -2, +2, ... +7, -8
-  logic [3:0] candidate_index;
-
-  assign candidate_index = candidate[0] ? 4'd7 - {1'b0, candidate[3:1]} : 4'd8 + {1'b0, candidate[3:1]};
-
-  // --------------------------------------------------------------------------
-  // Candidate
-  // --------------------------------------------------------------------------
-
-  // The sum is read in LOAD and made positive in ABSOLUTE, because the read
-  // multiplexer and the negation do not fit one cycle together
-  logic [31:0] read_sum;
-  logic [31:0] read_energy;
-  logic [31:0] absolute_sum;
-  logic        candidate_clk;
-  logic [31:0] magnitude;
-  logic        candidate_negative;
-  logic        candidate_zero;
-  logic        candidate_energy_zero;
-
-  assign read_sum     = lag_sums[32*candidate_index +: 32];
-  assign read_energy  = lag_energies[32*candidate_index +: 32];
-  assign absolute_sum = magnitude[31] ? -magnitude : magnitude;
-
-  // Every clock gate of the search stays open during reset, so that a reset
-  // without a falling edge in simulation still reaches the gated registers
-  tda_clock_gate u_candidate_gate (
-    .clk       (clk),
-    .enable    ((state == LOAD) | (state == ABSOLUTE) | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (candidate_clk)
-  );
-
-  always_ff @(posedge candidate_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      magnitude             <= '0;
-      candidate_negative    <= 1'b0;
-      candidate_zero        <= 1'b0;
-      candidate_energy_zero <= 1'b0;
-    end else if (state == LOAD) begin
-      magnitude             <= read_sum;
-      candidate_negative    <= read_sum[31];
-      candidate_zero        <= read_sum == '0;
-      candidate_energy_zero <= read_energy == '0;
-    end else begin
-      magnitude <= absolute_sum;
+      bit_count <= '0;
+      pass      <= pass + 4'd1;
+      if (last_pass) begin
+        phase <= (phase == PRODUCT) ? IDLE : phase_t'(phase + 3'd1);
+        pass  <= '0;
+      end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Square
+  // Lag sum stream
   // --------------------------------------------------------------------------
 
-  // Shift-add, one multiplier bit per cycle
-  logic        square_clk;
-  logic [63:0] square;
-  logic [32:0] square_sum;
+  // The setup cycle of each lag lets the correlator's select settle. Y, 2Y,
+  // 4Y and 8Y leave the delay line together.
+  logic       y_bit;
+  logic [2:0] y_delay;
+  logic [3:0] y_terms;
 
-  assign square_sum = {1'b0, square[63:32]} + (square[0] ? {1'b0, magnitude} : 33'd0);
-
-  tda_clock_gate u_square_gate (
-    .clk       (clk),
-    .enable    ((state == ABSOLUTE) | (state == SQUARE) | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (square_clk)
-  );
-
-  always_ff @(posedge square_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square <= '0;
-    end else if (state == ABSOLUTE) begin
-      square <= {32'd0, absolute_sum};
-    end else begin
-      square <= {square_sum, square[31:1]};
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Cross products
-  // --------------------------------------------------------------------------
-
-  // difference = candidate square * best energy - best square * candidate
-  // energy, one energy bit per two cycles: a carry-save stage, then the carry
-  // propagate add split at bit 33 over the two cycles, because a 66-bit ripple
-  // does not fit one cycle. The bits shifted out below the accumulator only
-  // matter for equality.
-  logic        best_clk;
-  logic        best_energy_clk;
-  logic        compare_clk;
-  logic [63:0] best_square;
-  logic [31:0] best_energy;
-  logic        best_negative;
-  logic        best_zero;
-  logic        best_energy_zero;
-  logic [3:0]  best_index;
-  logic [31:0] candidate_energy;
-
-  logic signed [65:0] difference;
-  logic               difference_low;
-  logic        [65:0] add_term;
-  logic        [65:0] subtract_term;
-  logic        [65:0] partial_sum;
-  logic        [65:0] partial_carry;
-  logic signed [65:0] next_difference;
-  logic        [33:0] low_result;
-  logic        [32:0] high_result;
-  logic        [32:0] low_sum;
-  logic               low_carry;
-  logic               low_clk;
-
-  assign add_term      = best_energy[0] ? {2'b00, square} : 66'd0;
-  assign subtract_term = candidate_energy[0] ? ~{2'b00, best_square} : {66{1'b1}};
-  assign partial_sum   = difference ^ add_term ^ subtract_term;
-  assign partial_carry = {(difference[64:0] & add_term[64:0]) | (difference[64:0] & subtract_term[64:0]) | (add_term[64:0] & subtract_term[64:0]), 1'b1};
-
-  assign low_result      = {1'b0, partial_sum[32:0]} + {1'b0, partial_carry[32:0]};
-  assign high_result     = partial_sum[65:33] + partial_carry[65:33] + {32'd0, low_carry};
-  assign next_difference = {high_result, low_sum};
-
-  tda_clock_gate u_low_gate (
-    .clk       (clk),
-    .enable    (((state == COMPARE) & ~high_half) | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (low_clk)
-  );
-
-  always_ff @(posedge low_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low_sum   <= '0;
-      low_carry <= 1'b0;
-    end else begin
-      low_sum   <= low_result[32:0];
-      low_carry <= low_result[33];
-    end
-  end
-
-  tda_clock_gate u_compare_gate (
-    .clk       (clk),
-    .enable    ((state == LOAD) | ((state == COMPARE) & high_half) | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (compare_clk)
-  );
-
-  // Both energies rotate once per bit and are back in place after 32
-  always_ff @(posedge compare_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      candidate_energy <= '0;
-      difference       <= '0;
-      difference_low   <= 1'b0;
-    end else if (state == LOAD) begin
-      candidate_energy <= read_energy;
-      difference       <= '0;
-      difference_low   <= 1'b0;
-    end else begin
-      candidate_energy <= {candidate_energy[0], candidate_energy[31:1]};
-      difference       <= next_difference >>> 1;
-      difference_low   <= difference_low | next_difference[0];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Decision
-  // --------------------------------------------------------------------------
-
-  logic difference_positive;
-  logic difference_negative;
-  logic candidate_positive;
-  logic best_positive;
-  logic greater;
-  logic wins;
-  logic take;
-
-  assign difference_negative = difference[65];
-  assign difference_positive = ~difference[65] & ((difference != '0) | difference_low);
-  assign candidate_positive  = ~candidate_negative & ~candidate_zero;
-  assign best_positive       = ~best_negative & ~best_zero;
-
-  assign greater = (candidate_positive & ~best_positive)
-                 | (candidate_zero & best_negative)
-                 | (candidate_positive & best_positive & difference_positive)
-                 | (candidate_negative & best_negative & difference_negative);
-
-  // A lag without energy never wins, and any lag with energy beats it
-  assign wins = ~candidate_energy_zero & (best_energy_zero | greater);
-  assign take = (state == INIT) | ((state == DECIDE) & wins);
-
-  tda_clock_gate u_best_gate (
-    .clk       (clk),
-    .enable    (take | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (best_clk)
-  );
-
-  always_ff @(posedge best_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      best_square      <= '0;
-      best_negative    <= 1'b0;
-      best_zero        <= 1'b0;
-      best_energy_zero <= 1'b0;
-      best_index       <= '0;
-    end else begin
-      best_square      <= square;
-      best_negative    <= candidate_negative;
-      best_zero        <= candidate_zero;
-      best_energy_zero <= candidate_energy_zero;
-      best_index       <= candidate_index;
-    end
-  end
-
-  tda_clock_gate u_best_energy_gate (
-    .clk       (clk),
-    .enable    (take | ((state == COMPARE) & high_half) | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (best_energy_clk)
-  );
-
-  always_ff @(posedge best_energy_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      best_energy <= '0;
-    end else if (state == COMPARE) begin
-      best_energy <= {best_energy[0], best_energy[31:1]};
-    end else begin
-      best_energy <= candidate_energy;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Result
-  // --------------------------------------------------------------------------
-
-  // Without energy at any lag there is no peak
-  logic [3:0] final_index;
-  logic       finish;
-
-  assign final_index = wins ? candidate_index : best_index;
-  assign finish      = (state == DECIDE) & last_candidate & ~restart;
+  assign read_enable = phase == FIT;
+  assign read_lag    = pass;
+  assign y_bit       = (bit_index < 6'd35) ? read_sum[bit_index] : read_sum[34];
+  assign y_terms     = {y_delay, y_bit};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done     <= 1'b0;
-      found    <= 1'b0;
-      best_lag <= '0;
+      y_delay <= '0;
+    end else if (setup) begin
+      y_delay <= '0;
     end else begin
-      done <= finish;
-      if (finish) begin
-        found    <= wins | ~best_energy_zero;
-        best_lag <= {~final_index[3], ~final_index[3], final_index[2:0]};
+      y_delay <= {y_delay[1:0], y_bit};
+    end
+  end
+
+  // Weight of Y_k in D (2k - 7) or C (7, 1, -3, -5, -5, -3, 1, 7) as
+  // {negative, second negative, second term, shift}: 2^shift Y plus a
+  // second term Y, so 1, 3 = 2 + 1, 5 = 4 + 1 and 7 = 8 - 1.
+  function automatic logic [4:0] weight_terms(input logic [2:0] k, input logic curvature);
+    logic signed [4:0] weight;
+    logic              negative;
+    logic [2:0]        magnitude;
+    logic [1:0]        shift;
+    logic              second;
+    logic              second_negative;
+
+    if (curvature) begin
+      case (k)
+        3'd0, 3'd7: weight = 5'sd7;
+        3'd1, 3'd6: weight = 5'sd1;
+        3'd2, 3'd5: weight = -5'sd3;
+        default:    weight = -5'sd5;
+      endcase
+    end else begin
+      weight = 5'({2'b00, k, 1'b0}) - 5'sd7;
+    end
+
+    negative  = weight[4];
+    magnitude = 3'(negative ? -weight : weight);
+    case (magnitude)
+      3'd1: begin
+        shift           = 2'd0;
+        second          = 1'b0;
+        second_negative = 1'b0;
       end
+      3'd3: begin
+        shift           = 2'd1;
+        second          = 1'b1;
+        second_negative = negative;
+      end
+      3'd5: begin
+        shift           = 2'd2;
+        second          = 1'b1;
+        second_negative = negative;
+      end
+      default: begin
+        shift           = 2'd3;
+        second          = 1'b1;
+        second_negative = ~negative;
+      end
+    endcase
+    return {negative, second_negative, second, shift};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Register clocks
+  // --------------------------------------------------------------------------
+
+  // D and C rotate once per pass, and hold their sign for the longer passes.
+  // Every gate stays open during reset, so that a reset without a falling
+  // edge in simulation still reaches the gated registers.
+  logic sums_clk;
+  logic remainder_clk;
+  logic sums_shift;
+  logic remainder_shift;
+
+  assign sums_shift      = bit_cycle & (bit_index < 6'd39) & (phase != QUOTIENT) & (phase != PRODUCT);
+  assign remainder_shift = bit_cycle & ((phase == NUMERATOR) | (phase == DIVIDE));
+
+  tda_clock_gate u_sums_gate (
+    .clk       (clk),
+    .enable    (sums_shift | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (sums_clk)
+  );
+
+  tda_clock_gate u_remainder_gate (
+    .clk       (clk),
+    .enable    (remainder_shift | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (remainder_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Sides
+  // --------------------------------------------------------------------------
+
+  logic signed [9:0] side_vertex [2];
+  logic              rise_bit    [2];
+
+  for (genvar side = 0; side < 2; side++) begin : fit_side
+    // Vertex 32h + quotient, its limits and the origin term 64o, 1/64 lag
+    localparam logic signed [10:0] HALF   = side ? 11'sd224 : -11'sd224;
+    localparam logic signed [9:0]  ORIGIN = side ? -10'sd448 : 10'sd448;
+    localparam logic signed [10:0] LOW    = side ? 11'sd0 : -11'sd448;
+    localparam logic signed [10:0] HIGH   = side ? 11'sd448 : 11'sd0;
+    localparam logic [3:0]         FIRST  = side ? 4'd8 : 4'd1;
+
+    logic [38:0] slope;
+    logic [38:0] curvature;
+    logic [48:0] remainder;
+
+    // ------------------------------------------------------------------------
+    // Fit, D and C over lags -7 to 0 (left) or 0 to 7 (right)
+    // ------------------------------------------------------------------------
+
+    logic       lag_used;
+    logic [2:0] k;
+    logic [4:0] slope_terms;
+    logic [4:0] curvature_terms;
+    logic [1:0] slope_carry;
+    logic [1:0] curvature_carry;
+    logic       slope_base;
+    logic       curvature_base;
+    logic       slope_first;
+    logic       curvature_first;
+    logic       slope_second;
+    logic       curvature_second;
+    logic [2:0] slope_total;
+    logic [2:0] curvature_total;
+
+    assign lag_used        = side ? (pass >= 4'd8) : (pass <= 4'd8);
+    assign k               = 3'(pass - FIRST);
+    assign slope_terms     = weight_terms(k, 1'b0);
+    assign curvature_terms = weight_terms(k, 1'b1);
+
+    // The side's first lag starts the sums from 0
+    assign slope_base     = (pass != FIRST) & slope[0];
+    assign curvature_base = (pass != FIRST) & curvature[0];
+
+    assign slope_first      = y_terms[slope_terms[1:0]] ^ slope_terms[4];
+    assign curvature_first  = y_terms[curvature_terms[1:0]] ^ curvature_terms[4];
+    assign slope_second     = slope_terms[2] & (y_bit ^ slope_terms[3]);
+    assign curvature_second = curvature_terms[2] & (y_bit ^ curvature_terms[3]);
+
+    assign slope_total     = {2'd0, slope_base} + {2'd0, slope_first} + {2'd0, slope_second}
+                           + {1'b0, slope_carry};
+    assign curvature_total = {2'd0, curvature_base} + {2'd0, curvature_first} + {2'd0, curvature_second}
+                           + {1'b0, curvature_carry};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slope_carry     <= '0;
+        curvature_carry <= '0;
+      end else if (setup) begin
+        slope_carry     <= 2'(slope_terms[4]) + 2'(slope_terms[2] & slope_terms[3]);
+        curvature_carry <= 2'(curvature_terms[4]) + 2'(curvature_terms[2] & curvature_terms[3]);
+      end else begin
+        slope_carry     <= slope_total[2:1];
+        curvature_carry <= curvature_total[2:1];
+      end
+    end
+
+    always_ff @(posedge sums_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slope     <= '0;
+        curvature <= '0;
+      end else if ((phase == FIT) & lag_used) begin
+        slope     <= {slope_total[0], slope[38:1]};
+        curvature <= {curvature_total[0], curvature[38:1]};
+      end else begin
+        slope     <= {slope[0], slope[38:1]};
+        curvature <= {curvature[0], curvature[38:1]};
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Streams of D, C, 128 D and 512 C, sign-extended
+    // ------------------------------------------------------------------------
+
+    logic       slope_bit;
+    logic       curvature_bit;
+    logic [6:0] slope_delay;
+    logic [8:0] curvature_delay;
+    logic       slope_scaled;
+    logic       curvature_scaled;
+
+    assign slope_bit        = (bit_index < 6'd39) ? slope[0] : slope[38];
+    assign curvature_bit    = (bit_index < 6'd39) ? curvature[0] : curvature[38];
+    assign slope_scaled     = slope_delay[6];
+    assign curvature_scaled = curvature_delay[8];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slope_delay     <= '0;
+        curvature_delay <= '0;
+      end else if (setup) begin
+        slope_delay     <= '0;
+        curvature_delay <= '0;
+      end else begin
+        slope_delay     <= {slope_delay[5:0], slope_bit};
+        curvature_delay <= {curvature_delay[7:0], curvature_bit};
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Division, floor((128 D - C) / (-2 C)) + 256 in nine bits
+    // ------------------------------------------------------------------------
+
+    // Non-restoring on the doubled remainder with B = -512 C: the numerator
+    // N = 128 D - C is the first remainder, N + B < 0 clamps to the low
+    // limit and N - B >= 0 to the high one.
+    logic       divisor_bit;
+    logic [1:0] numerator_total;
+    logic [1:0] step_total;
+    logic [1:0] low_total;
+    logic [1:0] high_total;
+    logic       remainder_bit;
+    logic       remainder_carry;
+    logic       low_carry;
+    logic       high_carry;
+    logic       remainder_delay;
+    logic       remainder_negative;
+    logic       below_low;
+    logic       above_high;
+    logic [8:0] quotient;
+
+    assign divisor_bit     = curvature_scaled ^ remainder_negative;
+    assign numerator_total = {1'b0, slope_scaled} + {1'b0, ~curvature_bit} + {1'b0, remainder_carry};
+    assign step_total      = {1'b0, remainder_delay} + {1'b0, divisor_bit} + {1'b0, remainder_carry};
+    assign low_total       = {1'b0, numerator_total[0]} + {1'b0, ~curvature_scaled} + {1'b0, low_carry};
+    assign high_total      = {1'b0, numerator_total[0]} + {1'b0, curvature_scaled} + {1'b0, high_carry};
+    assign remainder_bit   = (phase == NUMERATOR) ? numerator_total[0] : step_total[0];
+
+    always_ff @(posedge remainder_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        remainder <= '0;
+      end else begin
+        remainder <= {remainder_bit, remainder[48:1]};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        remainder_carry <= 1'b0;
+        low_carry       <= 1'b0;
+        high_carry      <= 1'b0;
+        remainder_delay <= 1'b0;
+      end else if (setup) begin
+        remainder_carry <= (phase == NUMERATOR) | remainder_negative;
+        low_carry       <= 1'b1;
+        high_carry      <= 1'b0;
+        remainder_delay <= 1'b0;
+      end else begin
+        remainder_carry <= (phase == NUMERATOR) ? numerator_total[1] : step_total[1];
+        low_carry       <= low_total[1];
+        high_carry      <= high_total[1];
+        remainder_delay <= remainder[0];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        remainder_negative <= 1'b0;
+        below_low          <= 1'b0;
+        above_high         <= 1'b0;
+        quotient           <= '0;
+      end else if (remainder_shift & last_bit) begin
+        remainder_negative <= remainder_bit;
+        quotient           <= {quotient[7:0], ~remainder_bit};
+        if (phase == NUMERATOR) begin
+          below_low  <= low_total[0];
+          above_high <= ~high_total[0];
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Vertex, taken in the setup cycle of the rise
+    // ------------------------------------------------------------------------
+
+    logic signed [10:0] candidate;
+    logic signed [9:0]  vertex_next;
+
+    assign candidate = 11'(signed'({~quotient[8], quotient[7:0]})) + HALF;
+
+    always_comb begin
+      if (!curvature[38]) begin
+        vertex_next = '0;
+      end else if (below_low || (candidate < LOW)) begin
+        vertex_next = 10'(LOW);
+      end else if (above_high || (candidate > HIGH)) begin
+        vertex_next = 10'(HIGH);
+      end else begin
+        vertex_next = 10'(candidate);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        side_vertex[side] <= '0;
+      end else if (setup & (phase == RISE)) begin
+        side_vertex[side] <= vertex_next;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Rise, 2 V (C (V + 64 o) + 128 D)
+    // ------------------------------------------------------------------------
+
+    // Two serial-parallel multipliers in a row, the first over C with
+    // V + 64o and the second over its sum with 128 D, with V. The register
+    // between them doubles the rise.
+    logic signed [9:0]  origin_gain;
+    logic signed [9:0]  first_partial;
+    logic signed [10:0] first_sum;
+    logic signed [9:0]  second_partial;
+    logic signed [10:0] second_sum;
+    logic [1:0]         inner_total;
+    logic               inner_carry;
+    logic               inner_bit;
+
+    assign origin_gain = side_vertex[side] + ORIGIN;
+    assign first_sum   = 11'(first_partial) + (curvature_bit ? 11'(origin_gain) : 11'sd0);
+    assign inner_total = {1'b0, first_sum[0]} + {1'b0, slope_scaled} + {1'b0, inner_carry};
+    assign second_sum  = 11'(second_partial) + (inner_bit ? 11'(side_vertex[side]) : 11'sd0);
+
+    assign rise_bit[side] = second_sum[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_partial  <= '0;
+        second_partial <= '0;
+        inner_carry    <= 1'b0;
+        inner_bit      <= 1'b0;
+      end else if (setup) begin
+        first_partial  <= '0;
+        second_partial <= '0;
+        inner_carry    <= 1'b0;
+        inner_bit      <= 1'b0;
+      end else begin
+        first_partial  <= first_sum[10:1];
+        second_partial <= second_sum[10:1];
+        inner_carry    <= inner_total[1];
+        inner_bit      <= inner_total[0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Side choice
+  // --------------------------------------------------------------------------
+
+  // The rises are never negative, so their difference alone decides
+  logic [1:0] compare_total;
+  logic       compare_carry;
+  logic       rise_differs;
+  logic       right_higher;
+
+  assign compare_total = {1'b0, rise_bit[0]} + {1'b0, ~rise_bit[1]} + {1'b0, compare_carry};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_carry <= 1'b0;
+      rise_differs  <= 1'b0;
+      right_higher  <= 1'b0;
+    end else if (phase == RISE) begin
+      if (setup) begin
+        compare_carry <= 1'b1;
+        rise_differs  <= 1'b0;
+      end else begin
+        compare_carry <= compare_total[1];
+        rise_differs  <= rise_differs | compare_total[0];
+        if (last_bit) begin
+          right_higher <= compare_total[0];
+        end
+      end
+    end
+  end
+
+  // Equal rises, 0 on both sides included, carry no peak
+  always_comb begin
+    if (!rise_differs) begin
+      vertex      = '0;
+      vertex_edge = 1'b1;
+    end else if (right_higher) begin
+      vertex      = side_vertex[1];
+      vertex_edge = side_vertex[1] == 10'sd448;
+    end else begin
+      vertex      = side_vertex[0];
+      vertex_edge = side_vertex[0] == -10'sd448;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Mean advance, (PITCH x floor((A << 8) / N) + 2^29) >> 30
+  // --------------------------------------------------------------------------
+
+  // A gains at most 2,047 per strip, so the quotient is below 2^19 and the
+  // division starts from A >> 11. The product then takes PITCH one bit at a
+  // time against the quotient. Both run on one 20-bit adder after the fit,
+  // so that the advance of the previous turn holds while the tracker reads
+  // it, even when the next window opens at once.
+  logic        work_clk;
+  logic        quotient_clk;
+  logic        advance_clk;
+  logic [18:0] work;
+  logic [18:0] mean;
+  logic        dividend_bit;
+  logic        pitch_bit;
+  logic [19:0] adder_a;
+  logic [19:0] adder_b;
+  logic [19:0] adder_sum;
+  logic        fits;
+  logic [1:0]  round_total;
+  logic        round_carry;
+
+  assign dividend_bit = (bit_index < 6'd11) ? advance_sum[5'd10 - bit_index[4:0]] : 1'b0;
+  assign pitch_bit    = (bit_index < 6'd24) ? pitch[bit_index[4:0]] : 1'b0;
+
+  always_comb begin
+    if (phase == QUOTIENT) begin
+      adder_a = {3'd0, work[15:0], dividend_bit};
+      adder_b = ~{4'd0, strips};
+    end else begin
+      adder_a = {1'b0, work};
+      adder_b = pitch_bit ? {1'b0, mean} : 20'd0;
+    end
+  end
+
+  assign adder_sum   = adder_a + adder_b + {19'd0, phase == QUOTIENT};
+  assign fits        = ~adder_sum[19];
+  assign round_total = {1'b0, adder_sum[0]} + {1'b0, bit_index == 6'd29} + {1'b0, round_carry};
+
+  tda_clock_gate u_work_gate (
+    .clk       (clk),
+    .enable    ((phase == QUOTIENT) | (phase == PRODUCT) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (work_clk)
+  );
+
+  tda_clock_gate u_quotient_gate (
+    .clk       (clk),
+    .enable    ((bit_cycle & (phase == QUOTIENT)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (quotient_clk)
+  );
+
+  tda_clock_gate u_advance_gate (
+    .clk       (clk),
+    .enable    ((bit_cycle & (phase == PRODUCT) & (bit_index >= 6'd30)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (advance_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work        <= '0;
+      round_carry <= 1'b0;
+    end else if (phase == QUOTIENT) begin
+      if (setup) begin
+        work <= {3'd0, advance_sum[26:11]};
+      end else begin
+        work <= {3'd0, fits ? adder_sum[15:0] : adder_a[15:0]};
+      end
+    end else if (setup) begin
+      work        <= '0;
+      round_carry <= 1'b0;
+    end else begin
+      work        <= adder_sum[19:1];
+      round_carry <= round_total[1];
+    end
+  end
+
+  always_ff @(posedge quotient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mean <= '0;
+    end else begin
+      mean <= {mean[17:0], fits};
+    end
+  end
+
+  always_ff @(posedge advance_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance <= '0;
+    end else begin
+      advance <= {round_total[0], advance[12:1]};
     end
   end
 

@@ -17,8 +17,9 @@ module tda_spiral (
   input  logic        descending,
   input  logic [31:0] correction,
 
-  // Captured angle
+  // Captured angle, and bits 10:0 of the turn fraction f
   output logic [21:0] capture_angle,
+  output logic [10:0] capture_offset,
 
   // Valid of the latest sample one cycle after capture, its radius two
   output logic        sample_valid,
@@ -123,6 +124,8 @@ module tda_spiral (
   end
 
   assign turns_status = turns_overflowed ? 16'hFFFF : turns;
+
+  assign capture_offset = capture_fraction[10:0];
 
   // ==========================================================================
   // Radius base, (r0 << 8) + pitch x turns + correction

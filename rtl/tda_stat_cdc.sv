@@ -20,7 +20,7 @@ module tda_stat_cdc (
   input  logic [15:0] overflow,
   input  logic [23:0] correction,
   input  logic [23:0] rate,
-  input  logic [4:0]  peak_lag,
+  input  logic [10:0] peak,
   input  logic [15:0] turns,
 
   // APB clock
@@ -39,18 +39,18 @@ module tda_stat_cdc (
   output logic [15:0] apb_overflow,
   output logic [23:0] apb_correction,
   output logic [23:0] apb_rate,
-  output logic [4:0]  apb_peak_lag,
+  output logic [10:0] apb_peak,
   output logic [15:0] apb_turns
 );
 
-  localparam int WIDTH = 9 + 5 * 16 + 2 * 24 + 5 + 16;
+  localparam int WIDTH = 9 + 5 * 16 + 2 * 24 + 11 + 16;
 
   logic [WIDTH-1:0] source_word;
   logic [WIDTH-1:0] dest_word;
 
   assign source_word = {
     turns,
-    peak_lag,
+    peak,
     rate,
     correction,
     overflow,
@@ -85,7 +85,7 @@ module tda_stat_cdc (
 
   assign {
     apb_turns,
-    apb_peak_lag,
+    apb_peak,
     apb_rate,
     apb_correction,
     apb_overflow,

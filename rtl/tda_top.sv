@@ -88,7 +88,7 @@ module tda_top #(
   logic [15:0]                    status_overflow;
   logic [23:0]                    status_correction;
   logic [23:0]                    status_rate;
-  logic [4:0]                     status_peak_lag;
+  logic [10:0]                    status_peak;
   logic [15:0]                    status_turns;
 
   // Configuration copy in the main clock
@@ -111,12 +111,14 @@ module tda_top #(
 
   // Spiral and CORDIC
   logic [21:0]                    capture_angle;
+  logic [10:0]                    capture_offset;
   logic                           sample_valid;
   logic [23:0]                    radius;
   logic                           turn_end;
   logic [15:0]                    turns;
   logic                           result_valid;
   logic [10:0]                    result_bin;
+  logic [10:0]                    result_offset;
   logic [23:0]                    result_pos_x;
   logic [23:0]                    result_pos_y;
   logic [11:0]                    result_step_x;
@@ -129,6 +131,7 @@ module tda_top #(
   logic                           head_valid;
   logic [7:0]                     head_stamp;
   logic [10:0]                    head_bin;
+  logic [10:0]                    head_offset;
   logic [23:0]                    head_pos_x;
   logic [23:0]                    head_pos_y;
   logic [11:0]                    head_step_x;
@@ -160,6 +163,7 @@ module tda_top #(
   logic                           strip_valid;
   logic [31:0]                    strip_samples;
   logic [10:0]                    strip_bin;
+  logic [10:0]                    strip_offset;
   logic                           strip_sent;
   logic [23:0]                    strip_pos_x;
   logic [23:0]                    strip_pos_y;
@@ -185,7 +189,7 @@ module tda_top #(
   logic [39:0]                    correction;
   logic [39:0]                    rate;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [4:0]                     peak_lag;
+  logic [10:0]                    peak;
   logic                           tracking;
   logic                           restart;
 
@@ -269,7 +273,7 @@ module tda_top #(
     .status_overflow           (status_overflow),
     .status_correction         (status_correction),
     .status_rate               (status_rate),
-    .status_peak_lag           (status_peak_lag),
+    .status_peak               (status_peak),
     .status_turns              (status_turns)
   );
 
@@ -334,7 +338,7 @@ module tda_top #(
     .overflow        (overflow),
     .correction      (correction[31:8]),
     .rate            (rate[23:0]),
-    .peak_lag        (peak_lag),
+    .peak            (peak),
     .turns           (turns),
     .pclk            (pclk),
     .prst_n          (apb_rst_n),
@@ -351,7 +355,7 @@ module tda_top #(
     .apb_overflow    (status_overflow),
     .apb_correction  (status_correction),
     .apb_rate        (status_rate),
-    .apb_peak_lag    (status_peak_lag),
+    .apb_peak        (status_peak),
     .apb_turns       (status_turns)
   );
 
@@ -360,19 +364,20 @@ module tda_top #(
   // ==========================================================================
 
   tda_spiral u_spiral (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .enc_valid     (enc_valid),
-    .enc_angle     (enc_angle),
-    .r0            (r0),
-    .pitch         (pitch),
-    .descending    (drain_lag[9]),
-    .correction    (correction[31:0]),
-    .capture_angle (capture_angle),
-    .sample_valid  (sample_valid),
-    .sample_radius (radius),
-    .turn_end      (turn_end),
-    .turns_status  (turns)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .enc_valid      (enc_valid),
+    .enc_angle      (enc_angle),
+    .r0             (r0),
+    .pitch          (pitch),
+    .descending     (drain_lag[9]),
+    .correction     (correction[31:0]),
+    .capture_angle  (capture_angle),
+    .capture_offset (capture_offset),
+    .sample_valid   (sample_valid),
+    .sample_radius  (radius),
+    .turn_end       (turn_end),
+    .turns_status   (turns)
   );
 
   tda_cordic u_cordic (
@@ -382,10 +387,12 @@ module tda_top #(
     .center_x       (center_x),
     .center_y       (center_y),
     .capture_angle  (capture_angle),
+    .capture_offset (capture_offset),
     .sample_valid   (sample_valid),
     .sample_radius  (radius),
     .result_valid   (result_valid),
     .result_bin     (result_bin),
+    .result_offset  (result_offset),
     .result_pos_x   (result_pos_x),
     .result_pos_y   (result_pos_y),
     .result_step_x  (result_step_x),
@@ -401,6 +408,7 @@ module tda_top #(
     .readout_delay    (readout_delay),
     .push_valid       (result_valid),
     .push_bin         (result_bin),
+    .push_offset      (result_offset),
     .push_pos_x       (result_pos_x),
     .push_pos_y       (result_pos_y),
     .push_step_x      (result_step_x),
@@ -411,6 +419,7 @@ module tda_top #(
     .head_valid       (head_valid),
     .head_stamp       (head_stamp),
     .head_bin         (head_bin),
+    .head_offset      (head_offset),
     .head_pos_x       (head_pos_x),
     .head_pos_y       (head_pos_y),
     .head_step_x      (head_step_x),
@@ -475,6 +484,7 @@ module tda_top #(
     .head_valid        (head_valid),
     .head_stamp        (head_stamp),
     .head_bin          (head_bin),
+    .head_offset       (head_offset),
     .head_pos_x        (head_pos_x),
     .head_pos_y        (head_pos_y),
     .head_step_x       (head_step_x),
@@ -485,6 +495,7 @@ module tda_top #(
     .strip_valid       (strip_valid),
     .strip_samples     (strip_samples),
     .strip_bin         (strip_bin),
+    .strip_offset      (strip_offset),
     .strip_sent        (strip_sent),
     .strip_pos_x       (strip_pos_x),
     .strip_pos_y       (strip_pos_y),
@@ -546,16 +557,18 @@ module tda_top #(
     .strip_valid   (strip_valid),
     .strip_samples (strip_samples),
     .strip_bin     (strip_bin),
+    .strip_offset  (strip_offset),
     .turn_end      (turn_end),
     .track_enable  (track_enable),
     .alpha         (alpha),
     .beta          (beta),
     .pixel_step    (pixel_step),
+    .pitch         (pitch),
     .radius        (radius),
     .track_radius  (track_radius),
     .correction    (correction),
     .rate          (rate),
-    .peak_lag      (peak_lag),
+    .peak          (peak),
     .tracking      (tracking)
   );
 

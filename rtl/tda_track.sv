@@ -15,6 +15,7 @@ module tda_track #(
   input  logic        strip_valid,
   input  logic [31:0] strip_samples,
   input  logic [10:0] strip_bin,
+  input  logic [10:0] strip_offset,
   input  logic        turn_end,
 
   // Configuration
@@ -22,13 +23,14 @@ module tda_track #(
   input  logic [15:0] alpha,
   input  logic [15:0] beta,
   input  logic [10:0] pixel_step,
+  input  logic [23:0] pitch,
   input  logic [23:0] radius,
   input  logic [15:0] track_radius,
 
-  // Tracker state
+  // Tracker state and PEAK[10:0], {E, V}
   output logic [39:0] correction,
   output logic [39:0] rate,
-  output logic [4:0]  peak_lag,
+  output logic [10:0] peak,
   output logic        tracking
 );
 
@@ -72,37 +74,33 @@ module tda_track #(
     end
   end
 
-  // From a turn end until the accumulators are cleared, the row drains, the
-  // peak search reads the accumulators and no strip is correlated. A turn end
-  // inside this window closes a turn without correlated strips and starts
-  // nothing. The window lasts 1,538 cycles, set by the peak search.
-  localparam int DRAIN_CYCLES = 16;
+  // From a turn end the window runs for 1,538 cycles, in which the row
+  // drains, the peak search reads the sums and no strip is correlated. A turn
+  // end inside it closes a turn without correlated strips and starts nothing.
+  // Its last cycle takes the result, also in the cycle of a restart.
+  localparam logic [10:0] SEARCH_START = 11'd15;
+  localparam logic [10:0] WINDOW_LAST  = 11'd1536;
 
-  logic [4:0] drain_count;
-  logic       peak_start;
-  logic       peak_done;
-  logic [4:0] best_lag;
-  logic       peak_found;
-  logic       energy_found;
-  logic       peak_valid;
+  logic [10:0] window_count;
+  logic        window_end;
+  logic        search_start;
 
-  assign peak_start = window & (drain_count == 5'(DRAIN_CYCLES - 1));
+  assign window_end   = window & (window_count == WINDOW_LAST);
+  assign search_start = window & (window_count == SEARCH_START);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window      <= 1'b0;
-      drain_count <= '0;
+      window       <= 1'b0;
+      window_count <= '0;
     end else if (restart) begin
-      window      <= 1'b0;
-      drain_count <= '0;
+      window       <= 1'b0;
+      window_count <= '0;
     end else if (window) begin
-      window <= ~peak_done;
-      if (drain_count != 5'(DRAIN_CYCLES)) begin
-        drain_count <= drain_count + 5'd1;
-      end
+      window       <= ~window_end;
+      window_count <= window_count + 11'd1;
     end else if (turn_end) begin
-      window      <= 1'b1;
-      drain_count <= '0;
+      window       <= 1'b1;
+      window_count <= '0;
     end
   end
 
@@ -113,8 +111,9 @@ module tda_track #(
   logic        strip_correlate;
   logic        hist_valid;
   logic        hist_correlate;
-  logic [15:0] hist_new;
+  logic [7:0]  hist_new;
   logic [23:0] hist_old;
+  logic [10:0] hist_advance;
 
   assign strip_correlate = correlation_on & ~window & ~turn_end;
 
@@ -126,40 +125,48 @@ module tda_track #(
     .strip_valid     (strip_valid),
     .strip_samples   (strip_samples),
     .strip_bin       (strip_bin),
+    .strip_offset    (strip_offset),
     .strip_correlate (strip_correlate),
     .hist_valid      (hist_valid),
     .hist_correlate  (hist_correlate),
     .hist_new        (hist_new),
-    .hist_old        (hist_old)
+    .hist_old        (hist_old),
+    .hist_advance    (hist_advance)
   );
 
   // --------------------------------------------------------------------------
   // Strip acceptance
   // --------------------------------------------------------------------------
 
-  // A strip that finds the row busy is not correlated, and the count stops
-  // at 65,535 strips so that no accumulator can wrap
-  logic        row_ready;
+  // The count stops at 65,535 strips so that no sum can wrap
   logic        accept;
   logic        row_clear;
+  logic        count_clk;
   logic [15:0] correlated;
+  logic [26:0] advance_sum;
 
-  assign accept    = hist_valid & hist_correlate & row_ready & (correlated != 16'hFFFF);
-  assign row_clear = peak_done | restart;
+  assign accept    = hist_valid & hist_correlate & (correlated != 16'hFFFF);
+  assign row_clear = window_end | restart;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate stays open during reset, so that a reset without a falling edge
+  // in simulation still clears the count
+  tda_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (accept | row_clear | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      correlated <= '0;
-      peak_found <= 1'b0;
+      correlated  <= '0;
+      advance_sum <= '0;
+    end else if (row_clear) begin
+      correlated  <= '0;
+      advance_sum <= '0;
     end else begin
-      if (row_clear) begin
-        correlated <= '0;
-      end else if (accept) begin
-        correlated <= correlated + 16'd1;
-      end
-      if (peak_start) begin
-        peak_found <= correlated != '0;
-      end
+      correlated  <= correlated + 16'd1;
+      advance_sum <= advance_sum + 27'(hist_advance);
     end
   end
 
@@ -167,10 +174,11 @@ module tda_track #(
   // Lag matrix and correlator
   // --------------------------------------------------------------------------
 
-  logic [255:0] old_matrix;
-  logic [255:0] new_matrix;
-  logic [511:0] lag_sums;
-  logic [511:0] lag_energies;
+  logic [143:0] entries;
+  logic [7:0]   new_sample;
+  logic         read_enable;
+  logic [3:0]   read_lag;
+  logic [34:0]  read_sum;
 
   tda_lag_matrix u_lag_matrix (
     .clk         (clk),
@@ -178,51 +186,60 @@ module tda_track #(
     .scan_en     (scan_en),
     .load        (accept),
     .old_samples (hist_old),
-    .new_samples (hist_new),
-    .old_matrix  (old_matrix),
-    .new_matrix  (new_matrix)
+    .new_sample  (hist_new),
+    .entries     (entries),
+    .new_copy    (new_sample)
   );
 
   tda_correlator #(
     .MAC_COLUMNS (MAC_COLUMNS)
   ) u_correlator (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .start        (accept),
-    .clear        (row_clear),
-    .old_matrix   (old_matrix),
-    .new_matrix   (new_matrix),
-    .ready        (row_ready),
-    .lag_sums     (lag_sums),
-    .lag_energies (lag_energies)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (accept),
+    .clear       (row_clear),
+    .entries     (entries),
+    .new_sample  (new_sample),
+    .read_enable (read_enable),
+    .read_lag    (read_lag),
+    .read_sum    (read_sum)
   );
 
   // --------------------------------------------------------------------------
   // Peak search
   // --------------------------------------------------------------------------
 
+  logic [9:0]  vertex;
+  logic        vertex_edge;
+  logic [12:0] advance;
+  logic        peak_valid;
+
   tda_peak u_peak (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .restart      (restart),
-    .start        (peak_start),
-    .lag_sums     (lag_sums),
-    .lag_energies (lag_energies),
-    .done         (peak_done),
-    .found        (energy_found),
-    .best_lag     (best_lag)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .restart     (restart),
+    .start       (search_start),
+    .read_enable (read_enable),
+    .read_lag    (read_lag),
+    .read_sum    (read_sum),
+    .strips      (correlated),
+    .advance_sum (advance_sum),
+    .pitch       (pitch),
+    .vertex      (vertex),
+    .vertex_edge (vertex_edge),
+    .advance     (advance)
   );
 
-  // A peak needs a correlated strip and energy at some lag in the closed turn
-  assign peak_valid = peak_done & peak_found & energy_found;
+  // A peak needs a correlated strip in the closed turn
+  assign peak_valid = window_end & (correlated != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak_lag <= '0;
+      peak <= '0;
     end else if (peak_valid) begin
-      peak_lag <= best_lag;
+      peak <= {vertex_edge, vertex};
     end
   end
 
@@ -231,16 +248,18 @@ module tda_track #(
   // --------------------------------------------------------------------------
 
   tda_tracker u_tracker (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .update     (peak_valid & track_allowed),
-    .lag        (best_lag),
-    .alpha      (alpha),
-    .beta       (beta),
-    .pixel_step (pixel_step),
-    .correction (correction),
-    .rate       (rate)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .update      (peak_valid & track_allowed),
+    .vertex      (peak[9:0]),
+    .vertex_edge (peak[10]),
+    .advance     (advance),
+    .alpha       (alpha),
+    .beta        (beta),
+    .pixel_step  (pixel_step),
+    .correction  (correction),
+    .rate        (rate)
   );
 
 endmodule

@@ -9,7 +9,9 @@ module tda_tracker (
   input  logic        scan_en,
 
   input  logic        update,
-  input  logic [4:0]  lag,
+  input  logic [9:0]  vertex,
+  input  logic        vertex_edge,
+  input  logic [12:0] advance,
   input  logic [15:0] alpha,
   input  logic [15:0] beta,
   input  logic [10:0] pixel_step,
@@ -29,6 +31,7 @@ module tda_tracker (
   typedef enum logic [3:0] {
     IDLE,
     OFFSET,
+    ADVANCE,
     PREDICT,
     RESIDUAL,
     ALPHA_TERM,
@@ -42,12 +45,21 @@ module tda_tracker (
   state_t     state;
   logic [5:0] bit_count;
   logic       word_end;
+  logic       offset_end;
   logic       product_end;
   logic       phase_end;
 
   assign word_end    = bit_count == 6'd39;
+  assign offset_end  = bit_count == 6'd42;
   assign product_end = bit_count == 6'd55;
-  assign phase_end   = ((state == ALPHA_TERM) | (state == BETA_TERM)) ? product_end : word_end;
+
+  always_comb begin
+    case (state)
+      OFFSET:                 phase_end = offset_end;
+      ALPHA_TERM, BETA_TERM:  phase_end = product_end;
+      default:                phase_end = word_end;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,7 +95,8 @@ module tda_tracker (
 
   // The multiplicand enters one bit per cycle, sign-extended, and the product
   // leaves one bit per cycle. Bits 16 to 55 of gain * residual are
-  // (gain * residual) >>> 16.
+  // (gain * residual) >>> 16, and bits 3 to 42 of PIXEL_STEP * V are
+  // (V * PIXEL_STEP) >>> 3. A vertex on its limit adds no product.
   logic [39:0] measured;
   logic [39:0] predicted;
   logic [39:0] residual;
@@ -97,8 +110,8 @@ module tda_tracker (
   always_comb begin
     case (state)
       OFFSET: begin
-        gain             = {5'd0, pixel_step};
-        multiplicand_bit = lag[(bit_count < 6'd4) ? bit_count[2:0] : 3'd4];
+        gain             = vertex_edge ? 16'd0 : {5'd0, pixel_step};
+        multiplicand_bit = vertex[(bit_count < 6'd9) ? bit_count[3:0] : 4'd9];
       end
       ALPHA_TERM: begin
         gain             = alpha;
@@ -114,9 +127,6 @@ module tda_tracker (
   assign partial_sum = {1'b0, partial} + (multiplicand_bit ? {1'b0, gain} : 17'd0);
   assign product_bit = partial_sum[0];
 
-  // Lag * PIXEL_STEP lands three bits up in the measured offset
-  logic [2:0] offset_delay;
-
   // --------------------------------------------------------------------------
   // Serial adder
   // --------------------------------------------------------------------------
@@ -131,11 +141,16 @@ module tda_tracker (
   logic carry_next;
   logic correction_bit;
   logic rate_bit;
+  logic advance_bit;
+  logic rate_high;
+  logic rate_low;
+  logic rate_step_bit;
   logic [5:0] rate_index;
 
   assign rate_index     = (state == BETA_TERM) ? bit_count - 6'd16 : bit_count;
   assign correction_bit = (bit_count < 6'd40) ? correction[bit_count] : 1'b0;
   assign rate_bit       = (rate_index < 6'd40) ? rate[rate_index] : 1'b0;
+  assign advance_bit    = (bit_count < 6'd13) ? advance[bit_count[3:0]] : 1'b0;
 
   // Step of c, limited to +/- 1/4 cell (16384 with 16 fraction bits)
   always_comb begin
@@ -148,11 +163,26 @@ module tda_tracker (
     end
   end
 
+  // New rate, limited to the same 1/4 cell per turn
+  always_comb begin
+    if (rate_high) begin
+      rate_step_bit = bit_count == 6'd14;
+    end else if (rate_low) begin
+      rate_step_bit = bit_count >= 6'd14;
+    end else begin
+      rate_step_bit = residual[0];
+    end
+  end
+
   always_comb begin
     case (state)
       OFFSET: begin
         addend_a = measured[0];
-        addend_b = offset_delay[2];
+        addend_b = product_bit;
+      end
+      ADVANCE: begin
+        addend_a = measured[0];
+        addend_b = vertex_edge ? rate_bit : ~advance_bit;
       end
       PREDICT: begin
         addend_a = correction_bit;
@@ -188,22 +218,26 @@ module tda_tracker (
   // Control registers
   // --------------------------------------------------------------------------
 
-  // The subtractions in RESIDUAL and DELTA start with a carry of one, and the
-  // product terms are added from product bit 16 on
+  // The subtractions in ADVANCE, RESIDUAL and DELTA start with a carry of one,
+  // the gain terms are added from product bit 16 on and the pixel step term
+  // from product bit 3 on
   logic product_adding;
+  logic offset_adding;
 
   assign product_adding = ((state == ALPHA_TERM) | (state == BETA_TERM)) & (bit_count >= 6'd16);
+  assign offset_adding  = (state == OFFSET) & (bit_count >= 6'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry         <= 1'b0;
       partial       <= '0;
-      offset_delay  <= '0;
       residual_sign <= 1'b0;
     end else begin
       if (phase_end | (state == IDLE) | (state == CLAMP)) begin
-        carry <= (state == PREDICT) | (state == BETA_TERM);
-      end else if ((state != COMMIT) & (~((state == ALPHA_TERM) | (state == BETA_TERM)) | product_adding)) begin
+        carry <= ((state == OFFSET) & ~vertex_edge) | (state == PREDICT) | (state == BETA_TERM);
+      end else if ((state == OFFSET) ? offset_adding
+                 : ((state == ALPHA_TERM) | (state == BETA_TERM)) ? product_adding
+                 : (state != COMMIT)) begin
         carry <= carry_next;
       end
 
@@ -213,26 +247,25 @@ module tda_tracker (
         partial <= partial_sum[16:1];
       end
 
-      if (state == OFFSET) begin
-        offset_delay <= {offset_delay[1:0], product_bit};
-      end else begin
-        offset_delay <= '0;
-      end
-
       if (((state == ALPHA_TERM) | (state == BETA_TERM)) & word_end) begin
         residual_sign <= residual[0];
       end
     end
   end
 
-  // The new c minus the old lies in predicted when DELTA ends
+  // The new c minus the old lies in predicted when DELTA ends, and the new
+  // rate in residual since BETA_TERM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clamp_high <= 1'b0;
       clamp_low  <= 1'b0;
+      rate_high  <= 1'b0;
+      rate_low   <= 1'b0;
     end else if (state == CLAMP) begin
       clamp_high <= ~predicted[39] & ((predicted[38:15] != '0) | (predicted[14] & (predicted[13:0] != '0)));
       clamp_low  <= predicted[39] & (predicted[38:14] != {25{1'b1}});
+      rate_high  <= ~residual[39] & ((residual[38:15] != '0) | (residual[14] & (residual[13:0] != '0)));
+      rate_low   <= residual[39] & (residual[38:14] != {25{1'b1}});
     end
   end
 
@@ -249,7 +282,7 @@ module tda_tracker (
 
   tda_clock_gate u_measured_gate (
     .clk       (clk),
-    .enable    ((state == OFFSET) | (state == RESIDUAL) | ~rst_n),
+    .enable    (offset_adding | (state == ADVANCE) | (state == RESIDUAL) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (measured_clk)
   );
@@ -263,7 +296,8 @@ module tda_tracker (
 
   tda_clock_gate u_residual_gate (
     .clk       (clk),
-    .enable    ((state == RESIDUAL) | ((state == ALPHA_TERM) & (bit_count < 6'd40)) | (state == BETA_TERM) | ~rst_n),
+    .enable    ((state == RESIDUAL) | ((state == ALPHA_TERM) & (bit_count < 6'd40)) | (state == BETA_TERM)
+                | (state == APPLY) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (residual_clk)
   );
@@ -275,12 +309,13 @@ module tda_tracker (
     .gated_clk (output_clk)
   );
 
-  // Measured offset: adds the lag step, then rotates once for the residual
+  // Measured offset: adds the vertex step and takes off the advance, or adds
+  // the rate, then rotates once for the residual
   always_ff @(posedge measured_clk or negedge rst_n) begin
     if (!rst_n) begin
       measured <= '0;
     end else begin
-      measured <= {(state == OFFSET) ? sum_bit : measured[0], measured[39:1]};
+      measured <= {(state == RESIDUAL) ? measured[0] : sum_bit, measured[39:1]};
     end
   end
 
@@ -295,14 +330,15 @@ module tda_tracker (
   end
 
   // Residual: rotates while it feeds the alpha term, then shifts out into the
-  // beta term while the new rate shifts in behind it
+  // beta term while the new rate shifts in behind it, and rotates through
+  // the rate limit
   always_ff @(posedge residual_clk or negedge rst_n) begin
     if (!rst_n) begin
       residual <= '0;
     end else begin
       case (state)
-        RESIDUAL:   residual <= {sum_bit, residual[39:1]};
         ALPHA_TERM: residual <= {residual[0], residual[39:1]};
+        APPLY:      residual <= {rate_step_bit, residual[39:1]};
         default:    residual <= {sum_bit, residual[39:1]};
       endcase
     end
