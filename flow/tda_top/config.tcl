@@ -36,19 +36,18 @@ set synth_adder_map       $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 set synth_period_ps       6500
 set synth_abc_load_ff     6.0
 
-# The correlator's lag accumulators add a 32-bit sum and energy every cycle,
-# and ABC's own mapping gives both adds ripple carries for any target (4.7 ns
-# and 4.1 ns in its estimate, -0.519 ns at sign-off in top run 11). Their
-# cones are mapped first with structural choices and delay relaxation, the
-# energies first, which keeps the top within the size ceiling (synthesis
-# record, section 8). The CORDIC's first residual, a carry select of three
-# additions of constants, is mapped after them in the same way: ABC puts it
-# at 2.94 ns, and the top comes to 50,754 logic cells against 51,051 when
-# it is left to the common mapping (synthesis record, section 9).
+# The correlator's lag accumulators add a 19-bit product into a 35-bit sum
+# every cycle, and ABC's own mapping gives the add a ripple carry for any
+# target (the earlier 32-bit sums read 4.7 ns in its estimate and -0.519 ns at
+# sign-off in top run 11, synthesis record, section 8). Their cones are
+# mapped first with structural choices and delay relaxation, which puts them
+# at 2.88 ns in ABC's estimate. The CORDIC's first residual, a carry select
+# of three additions of constants, is mapped after them in the same way,
+# because ABC puts it at 2.94 ns when it is left to the common mapping
+# (synthesis record, section 9). The top then comes to 49,094 logic cells.
 set synth_fast_cones {
-  u_track.lag_energies*    3000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
-  u_track.lag_sums*        3000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
-  u_cordic.first_residual* 4000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
+  u_track.u_correlator.column*.u_column.lag*.sum* 3000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
+  u_cordic.first_residual*                        4000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
 }
 
 # ----------------------------------------------------------------------------
@@ -186,13 +185,13 @@ set cts_repair_chains         1
 
 # The lag accumulators and the spiral's pitch products read 0.7 to 0.9 ns
 # better after the tree than at global route, more than the rest, because
-# their adders spread across the region (top run 12). They are repaired here
-# against 0.4 ns more setup uncertainty than the constraints give.
-# The CORDIC's first stage, from the start residual into the first residual
-# and the first carry bits of stage 2, read -0.034 ns after the tree and
-# -0.952 ns at global route in top run 16r, and joins them.
+# their adders spread across the region (top run 12, with the earlier 32-bit
+# sums). They are repaired here against 0.4 ns more setup uncertainty than
+# the constraints give. The CORDIC's first stage, from the start residual
+# into the first residual and the first carry bits of stage 2, read -0.034 ns
+# after the tree and -0.952 ns at global route in top run 16r, and joins them.
 set cts_setup_pins {
-  u_track.lag_sums*/CLK u_track.lag_energies*/CLK
+  u_track.u_correlator.column*.u_column.lag*.sum*/CLK
   u_spiral.pitch_low*/CLK u_spiral.pitch_high*/CLK
   u_cordic.first_residual*/CLK u_cordic.g_stage*first_bit*/CLK
 }
