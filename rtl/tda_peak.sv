@@ -23,22 +23,24 @@ module tda_peak (
 
   // Held until the next search
   output logic [9:0]  vertex,
+  output logic [15:0] vertex_fine,
   output logic        vertex_edge,
   output logic [12:0] advance
 );
 
   // Both sides are fitted at once, least significant bit first. Every pass
   // has a setup cycle and then one cycle per bit. The sums D and C are held
-  // in 39 bits, the remainder in 49 and the rise doubled in 57.
+  // in 39 bits, the remainder in 42 and the rise doubled in 57.
 
   // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     FIT,
     NUMERATOR,
+    SCALE,
     DIVIDE,
     RISE,
     QUOTIENT,
@@ -63,19 +65,20 @@ module tda_peak (
   always_comb begin
     case (phase)
       FIT:       pass_bits = 6'd39;
-      NUMERATOR: pass_bits = 6'd49;
-      DIVIDE:    pass_bits = 6'd49;
+      NUMERATOR: pass_bits = 6'd42;
+      SCALE:     pass_bits = 6'd42;
+      DIVIDE:    pass_bits = 6'd42;
       RISE:      pass_bits = 6'd57;
       QUOTIENT:  pass_bits = 6'd19;
       default:   pass_bits = 6'd43;
     endcase
   end
 
-  // Lag indices 1 to 15 in the fit, eight quotient bits in the division
+  // Lag indices 1 to 15 in the fit, 16 quotient bits in the division
   always_comb begin
     case (phase)
       FIT:     last_pass = pass == 4'd15;
-      DIVIDE:  last_pass = pass == 4'd7;
+      DIVIDE:  last_pass = pass == 4'd15;
       default: last_pass = 1'b1;
     endcase
   end
@@ -100,7 +103,7 @@ module tda_peak (
       bit_count <= '0;
       pass      <= pass + 4'd1;
       if (last_pass) begin
-        phase <= (phase == PRODUCT) ? IDLE : phase_t'(phase + 3'd1);
+        phase <= (phase == PRODUCT) ? IDLE : phase_t'(phase + 4'd1);
         pass  <= '0;
       end
     end
@@ -193,7 +196,7 @@ module tda_peak (
   logic remainder_shift;
 
   assign sums_shift      = bit_cycle & (bit_index < 6'd39) & (phase != QUOTIENT) & (phase != PRODUCT);
-  assign remainder_shift = bit_cycle & ((phase == NUMERATOR) | (phase == DIVIDE));
+  assign remainder_shift = bit_cycle & ((phase == NUMERATOR) | (phase == SCALE) | (phase == DIVIDE));
 
   tda_clock_gate u_sums_gate (
     .clk       (clk),
@@ -213,8 +216,9 @@ module tda_peak (
   // Sides
   // --------------------------------------------------------------------------
 
-  logic signed [9:0] side_vertex [2];
-  logic              rise_bit    [2];
+  logic signed [9:0]  side_vertex [2];
+  logic signed [15:0] side_fine   [2];
+  logic               rise_bit    [2];
 
   for (genvar side = 0; side < 2; side++) begin : fit_side
     // Vertex 32h + quotient, its limits and the origin term 64o, 1/64 lag
@@ -226,7 +230,7 @@ module tda_peak (
 
     logic [38:0] slope;
     logic [38:0] curvature;
-    logic [48:0] remainder;
+    logic [41:0] remainder;
 
     // ------------------------------------------------------------------------
     // Fit, D and C over lags -7 to 0 (left) or 0 to 7 (right)
@@ -293,20 +297,20 @@ module tda_peak (
     end
 
     // ------------------------------------------------------------------------
-    // Streams of D, C, 128 D and 512 C, sign-extended
+    // Streams of D, C, 128 D and 4 C, sign-extended
     // ------------------------------------------------------------------------
 
     logic       slope_bit;
     logic       curvature_bit;
     logic [6:0] slope_delay;
-    logic [8:0] curvature_delay;
+    logic [1:0] curvature_delay;
     logic       slope_scaled;
     logic       curvature_scaled;
 
     assign slope_bit        = (bit_index < 6'd39) ? slope[0] : slope[38];
     assign curvature_bit    = (bit_index < 6'd39) ? curvature[0] : curvature[38];
     assign slope_scaled     = slope_delay[6];
-    assign curvature_scaled = curvature_delay[8];
+    assign curvature_scaled = curvature_delay[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -317,62 +321,69 @@ module tda_peak (
         curvature_delay <= '0;
       end else begin
         slope_delay     <= {slope_delay[5:0], slope_bit};
-        curvature_delay <= {curvature_delay[7:0], curvature_bit};
+        curvature_delay <= {curvature_delay[0], curvature_bit};
       end
     end
 
     // ------------------------------------------------------------------------
-    // Division, floor((128 D - C) / (-2 C)) + 256 in nine bits
+    // Division, F = floor(8192 D / (-C)) + 2^15 in 16 bits
     // ------------------------------------------------------------------------
 
-    // Non-restoring on the doubled remainder with B = -512 C: the numerator
-    // N = 128 D - C is the first remainder, N + B < 0 clamps to the low
-    // limit and N - B >= 0 to the high one.
-    logic       divisor_bit;
+    // Long division of X = 2^13 (D - 4C) by -C, which is F + 2^15 with the
+    // quotient offset: G = D - 4C < 0 clamps to the low limit, and the first
+    // remainder (G >>> 3) + C >= 0 to the high one. The remainder stays
+    // non-restoring, and G[2:0] enter as the first three dividend bits.
     logic [1:0] numerator_total;
+    logic [1:0] scale_total;
     logic [1:0] step_total;
-    logic [1:0] low_total;
-    logic [1:0] high_total;
+    logic       scaled_bit;
+    logic       divisor_bit;
     logic       remainder_bit;
     logic       remainder_carry;
-    logic       low_carry;
-    logic       high_carry;
     logic       remainder_delay;
     logic       remainder_negative;
     logic       below_low;
     logic       above_high;
-    logic [8:0] quotient;
+    logic [2:0] dividend_low;
+    logic       dividend_next;
+    logic [15:0] quotient;
 
-    assign divisor_bit     = curvature_scaled ^ remainder_negative;
-    assign numerator_total = {1'b0, slope_scaled} + {1'b0, ~curvature_bit} + {1'b0, remainder_carry};
+    assign scaled_bit      = (bit_index < 6'd39) ? remainder[3] : below_low;
+    assign divisor_bit     = curvature_bit ^ remainder_negative;
+    assign numerator_total = {1'b0, slope_bit} + {1'b0, ~curvature_scaled} + {1'b0, remainder_carry};
+    assign scale_total     = {1'b0, scaled_bit} + {1'b0, curvature_bit} + {1'b0, remainder_carry};
     assign step_total      = {1'b0, remainder_delay} + {1'b0, divisor_bit} + {1'b0, remainder_carry};
-    assign low_total       = {1'b0, numerator_total[0]} + {1'b0, ~curvature_scaled} + {1'b0, low_carry};
-    assign high_total      = {1'b0, numerator_total[0]} + {1'b0, curvature_scaled} + {1'b0, high_carry};
-    assign remainder_bit   = (phase == NUMERATOR) ? numerator_total[0] : step_total[0];
+    assign dividend_next   = (phase == DIVIDE) && (pass < 4'd3) ? dividend_low[2 - pass[1:0]] : 1'b0;
+
+    always_comb begin
+      case (phase)
+        NUMERATOR: remainder_bit = numerator_total[0];
+        SCALE:     remainder_bit = scale_total[0];
+        default:   remainder_bit = step_total[0];
+      endcase
+    end
 
     always_ff @(posedge remainder_clk or negedge rst_n) begin
       if (!rst_n) begin
         remainder <= '0;
       end else begin
-        remainder <= {remainder_bit, remainder[48:1]};
+        remainder <= {remainder_bit, remainder[41:1]};
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         remainder_carry <= 1'b0;
-        low_carry       <= 1'b0;
-        high_carry      <= 1'b0;
         remainder_delay <= 1'b0;
       end else if (setup) begin
-        remainder_carry <= (phase == NUMERATOR) | remainder_negative;
-        low_carry       <= 1'b1;
-        high_carry      <= 1'b0;
-        remainder_delay <= 1'b0;
+        remainder_carry <= (phase == NUMERATOR) | ((phase == DIVIDE) & remainder_negative);
+        remainder_delay <= dividend_next;
       end else begin
-        remainder_carry <= (phase == NUMERATOR) ? numerator_total[1] : step_total[1];
-        low_carry       <= low_total[1];
-        high_carry      <= high_total[1];
+        case (phase)
+          NUMERATOR: remainder_carry <= numerator_total[1];
+          SCALE:     remainder_carry <= scale_total[1];
+          default:   remainder_carry <= step_total[1];
+        endcase
         remainder_delay <= remainder[0];
       end
     end
@@ -382,13 +393,19 @@ module tda_peak (
         remainder_negative <= 1'b0;
         below_low          <= 1'b0;
         above_high         <= 1'b0;
+        dividend_low       <= '0;
         quotient           <= '0;
-      end else if (remainder_shift & last_bit) begin
-        remainder_negative <= remainder_bit;
-        quotient           <= {quotient[7:0], ~remainder_bit};
-        if (phase == NUMERATOR) begin
-          below_low  <= low_total[0];
-          above_high <= ~high_total[0];
+      end else if (remainder_shift) begin
+        if ((phase == NUMERATOR) & (bit_index < 6'd3)) begin
+          dividend_low <= {remainder_bit, dividend_low[2:1]};
+        end
+        if (last_bit) begin
+          remainder_negative <= remainder_bit;
+          case (phase)
+            NUMERATOR: below_low  <= remainder_bit;
+            SCALE:     above_high <= ~remainder_bit;
+            default:   quotient   <= {quotient[14:0], ~remainder_bit};
+          endcase
         end
       end
     end
@@ -397,28 +414,53 @@ module tda_peak (
     // Vertex, taken in the setup cycle of the rise
     // ------------------------------------------------------------------------
 
+    // With F the quotient, V = 32h + ((F >>> 1) + 32) >>> 6 and Vf = 2048h +
+    // (F + 1) >>> 1, each clamped to its limits
+    logic signed [15:0] fraction;
     logic signed [10:0] candidate;
+    logic signed [16:0] fine_candidate;
     logic signed [9:0]  vertex_next;
+    logic signed [15:0] fine_next;
 
-    assign candidate = 11'(signed'({~quotient[8], quotient[7:0]})) + HALF;
+    assign fraction       = {~quotient[15], quotient[14:0]};
+    assign candidate      = 11'(((fraction >>> 1) + 16'sd32) >>> 6) + HALF;
+    assign fine_candidate = ((17'(fraction) + 17'sd1) >>> 1) + 17'(HALF) * 17'sd64;
 
     always_comb begin
       if (!curvature[38]) begin
         vertex_next = '0;
-      end else if (below_low || (candidate < LOW)) begin
+        fine_next   = '0;
+      end else if (below_low) begin
         vertex_next = 10'(LOW);
-      end else if (above_high || (candidate > HIGH)) begin
+        fine_next   = 16'(LOW) * 16'sd64;
+      end else if (above_high) begin
         vertex_next = 10'(HIGH);
+        fine_next   = 16'(HIGH) * 16'sd64;
       end else begin
-        vertex_next = 10'(candidate);
+        if (candidate < LOW) begin
+          vertex_next = 10'(LOW);
+        end else if (candidate > HIGH) begin
+          vertex_next = 10'(HIGH);
+        end else begin
+          vertex_next = 10'(candidate);
+        end
+        if (fine_candidate < 17'(LOW) * 17'sd64) begin
+          fine_next = 16'(LOW) * 16'sd64;
+        end else if (fine_candidate > 17'(HIGH) * 17'sd64) begin
+          fine_next = 16'(HIGH) * 16'sd64;
+        end else begin
+          fine_next = 16'(fine_candidate);
+        end
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         side_vertex[side] <= '0;
+        side_fine[side]   <= '0;
       end else if (setup & (phase == RISE)) begin
         side_vertex[side] <= vertex_next;
+        side_fine[side]   <= fine_next;
       end
     end
 
@@ -500,12 +542,15 @@ module tda_peak (
   always_comb begin
     if (!rise_differs) begin
       vertex      = '0;
+      vertex_fine = '0;
       vertex_edge = 1'b1;
     end else if (right_higher) begin
       vertex      = side_vertex[1];
+      vertex_fine = side_fine[1];
       vertex_edge = side_vertex[1] == 10'sd448;
     end else begin
       vertex      = side_vertex[0];
+      vertex_fine = side_fine[0];
       vertex_edge = side_vertex[0] == -10'sd448;
     end
   end

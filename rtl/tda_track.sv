@@ -211,6 +211,7 @@ module tda_track #(
   // --------------------------------------------------------------------------
 
   logic [9:0]  vertex;
+  logic [15:0] vertex_fine;
   logic        vertex_edge;
   logic [12:0] advance;
   logic        peak_valid;
@@ -228,11 +229,14 @@ module tda_track #(
     .advance_sum (advance_sum),
     .pitch       (pitch),
     .vertex      (vertex),
+    .vertex_fine (vertex_fine),
     .vertex_edge (vertex_edge),
     .advance     (advance)
   );
 
-  // A peak needs a correlated strip in the closed turn
+  // A peak needs a correlated strip in the closed turn. The tracker reads the
+  // fine vertex straight from the search, which holds it until its next rise
+  // pass, long after the update.
   assign peak_valid = window_end & (correlated != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -252,7 +256,7 @@ module tda_track #(
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .update      (peak_valid & track_allowed),
-    .vertex      (peak[9:0]),
+    .vertex_fine (vertex_fine),
     .vertex_edge (peak[10]),
     .advance     (advance),
     .alpha       (alpha),

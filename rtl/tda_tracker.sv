@@ -9,7 +9,7 @@ module tda_tracker (
   input  logic        scan_en,
 
   input  logic        update,
-  input  logic [9:0]  vertex,
+  input  logic [15:0] vertex_fine,
   input  logic        vertex_edge,
   input  logic [12:0] advance,
   input  logic [15:0] alpha,
@@ -30,8 +30,8 @@ module tda_tracker (
 
   typedef enum logic [3:0] {
     IDLE,
-    OFFSET,
     ADVANCE,
+    OFFSET,
     PREDICT,
     RESIDUAL,
     ALPHA_TERM,
@@ -45,17 +45,17 @@ module tda_tracker (
   state_t     state;
   logic [5:0] bit_count;
   logic       word_end;
-  logic       offset_end;
+  logic       advance_end;
   logic       product_end;
   logic       phase_end;
 
   assign word_end    = bit_count == 6'd39;
-  assign offset_end  = bit_count == 6'd42;
+  assign advance_end = bit_count == 6'd42;
   assign product_end = bit_count == 6'd55;
 
   always_comb begin
     case (state)
-      OFFSET:                 phase_end = offset_end;
+      ADVANCE:                phase_end = advance_end;
       ALPHA_TERM, BETA_TERM:  phase_end = product_end;
       default:                phase_end = word_end;
     endcase
@@ -70,7 +70,7 @@ module tda_tracker (
         IDLE: begin
           bit_count <= '0;
           if (update) begin
-            state <= OFFSET;
+            state <= ADVANCE;
           end
         end
         CLAMP: begin
@@ -95,13 +95,18 @@ module tda_tracker (
 
   // The multiplicand enters one bit per cycle, sign-extended, and the product
   // leaves one bit per cycle. Bits 16 to 55 of gain * residual are
-  // (gain * residual) >>> 16, and bits 3 to 42 of PIXEL_STEP * V are
-  // (V * PIXEL_STEP) >>> 3. A vertex on its limit adds no product.
+  // (gain * residual) >>> 16. PIXEL_STEP * Vf starts in the last 9 cycles of
+  // ADVANCE, so that OFFSET adds bits 9 to 48, (Vf * PIXEL_STEP) >>> 9. A
+  // vertex on its limit adds no product.
   logic [39:0] measured;
   logic [39:0] predicted;
   logic [39:0] residual;
   logic        residual_sign;
   logic [15:0] gain;
+  logic [5:0]  fine_index;
+
+  assign fine_index = (state == ADVANCE) ? bit_count - 6'd34 : bit_count + 6'd9;
+
   logic        multiplicand_bit;
   logic [15:0] partial;
   logic [16:0] partial_sum;
@@ -109,9 +114,9 @@ module tda_tracker (
 
   always_comb begin
     case (state)
-      OFFSET: begin
+      ADVANCE, OFFSET: begin
         gain             = vertex_edge ? 16'd0 : {5'd0, pixel_step};
-        multiplicand_bit = vertex[(bit_count < 6'd9) ? bit_count[3:0] : 4'd9];
+        multiplicand_bit = vertex_fine[(fine_index < 6'd15) ? fine_index[3:0] : 4'd15];
       end
       ALPHA_TERM: begin
         gain             = alpha;
@@ -147,10 +152,17 @@ module tda_tracker (
   logic rate_step_bit;
   logic [5:0] rate_index;
 
-  assign rate_index     = (state == BETA_TERM) ? bit_count - 6'd16 : bit_count;
+  always_comb begin
+    case (state)
+      ADVANCE:   rate_index = bit_count - 6'd3;
+      BETA_TERM: rate_index = bit_count - 6'd16;
+      default:   rate_index = bit_count;
+    endcase
+  end
+
   assign correction_bit = (bit_count < 6'd40) ? correction[bit_count] : 1'b0;
   assign rate_bit       = (rate_index < 6'd40) ? rate[rate_index] : 1'b0;
-  assign advance_bit    = (bit_count < 6'd13) ? advance[bit_count[3:0]] : 1'b0;
+  assign advance_bit    = (rate_index < 6'd13) ? advance[rate_index[3:0]] : 1'b0;
 
   // Step of c, limited to +/- 1/4 cell (16384 with 16 fraction bits)
   always_comb begin
@@ -219,13 +231,16 @@ module tda_tracker (
   // --------------------------------------------------------------------------
 
   // The subtractions in ADVANCE, RESIDUAL and DELTA start with a carry of one,
-  // the gain terms are added from product bit 16 on and the pixel step term
-  // from product bit 3 on
+  // the gain terms are added from product bit 16 on, and ADVANCE adds from
+  // its fourth cycle, once PEAK holds E
   logic product_adding;
-  logic offset_adding;
+  logic advance_adding;
+  logic multiplying;
 
   assign product_adding = ((state == ALPHA_TERM) | (state == BETA_TERM)) & (bit_count >= 6'd16);
-  assign offset_adding  = (state == OFFSET) & (bit_count >= 6'd3);
+  assign advance_adding = (state == ADVANCE) & (bit_count >= 6'd3);
+  assign multiplying    = ((state == ADVANCE) & (bit_count >= 6'd34)) | (state == OFFSET)
+                        | (state == ALPHA_TERM) | (state == BETA_TERM);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,15 +248,17 @@ module tda_tracker (
       partial       <= '0;
       residual_sign <= 1'b0;
     end else begin
-      if (phase_end | (state == IDLE) | (state == CLAMP)) begin
-        carry <= ((state == OFFSET) & ~vertex_edge) | (state == PREDICT) | (state == BETA_TERM);
-      end else if ((state == OFFSET) ? offset_adding
+      if ((state == ADVANCE) & ~advance_adding) begin
+        carry <= ~vertex_edge;
+      end else if (phase_end | (state == IDLE) | (state == CLAMP)) begin
+        carry <= (state == PREDICT) | (state == BETA_TERM);
+      end else if ((state == ADVANCE) ? advance_adding
                  : ((state == ALPHA_TERM) | (state == BETA_TERM)) ? product_adding
                  : (state != COMMIT)) begin
         carry <= carry_next;
       end
 
-      if (phase_end | ~((state == OFFSET) | (state == ALPHA_TERM) | (state == BETA_TERM))) begin
+      if ((phase_end & (state != ADVANCE)) | ~multiplying) begin
         partial <= '0;
       end else begin
         partial <= partial_sum[16:1];
@@ -282,7 +299,7 @@ module tda_tracker (
 
   tda_clock_gate u_measured_gate (
     .clk       (clk),
-    .enable    (offset_adding | (state == ADVANCE) | (state == RESIDUAL) | ~rst_n),
+    .enable    (advance_adding | (state == OFFSET) | (state == RESIDUAL) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (measured_clk)
   );

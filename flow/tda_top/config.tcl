@@ -41,10 +41,10 @@ set synth_abc_load_ff     6.0
 # target (the earlier 32-bit sums read 4.7 ns in its estimate and -0.519 ns at
 # sign-off in top run 11, synthesis record, section 8). Their cones are
 # mapped first with structural choices and delay relaxation, which puts them
-# at 2.88 ns in ABC's estimate. The CORDIC's first residual, a carry select
+# at 2.95 ns in ABC's estimate. The CORDIC's first residual, a carry select
 # of three additions of constants, is mapped after them in the same way,
 # because ABC puts it at 2.94 ns when it is left to the common mapping
-# (synthesis record, section 9). The top then comes to 49,094 logic cells.
+# (synthesis record, section 9). The top then comes to 49,380 logic cells.
 set synth_fast_cones {
   u_track.u_correlator.column*.u_column.lag*.sum* 3000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
   u_cordic.first_residual*                        4000  {+strash;&get,-n;&st;&synch2;&nf,-R,1000,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
