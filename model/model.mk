@@ -75,8 +75,9 @@ track-loop:
 	@mkdir -p $(TRACK_BUILD)
 	$(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_loop.py --table $(TRACK_BUILD)/errors.txt
 
-# The exact peak at one lag per turn must pass, and the same run with the
-# peak's sign inverted must fail on the bound. The target passes only then.
+# The exact shift at one lag per turn, handed to the tracker as V with E = 0,
+# must pass, and the same run with its sign inverted must fail on the bound.
+# The target passes only then.
 track-loop-fault:
 	@mkdir -p $(TRACK_BUILD)
 	@status=0; $(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_loop.py --peak nearest --drift 1 \
@@ -104,7 +105,9 @@ track-candidates:
 	  --processes $(CANDIDATE_PROCESSES) --table $(TRACK_BUILD)/candidates.txt
 
 # The segment-fit candidates and direct-wide-every through textures of low
-# contrast, gradients, a brightness step, PIXEL_STEP 256 and 2,000 updates
+# contrast, gradients, a brightness step, PIXEL_STEP 256 and 2,000 updates.
+# It fails when segment-mean's V, E or adv differ from the reference's own in
+# any turn.
 track-candidates-review:
 	@mkdir -p $(TRACK_BUILD)
 	$(CANDIDATE_ENV) $(PYTHON) $(MODEL_DIR)/track_candidates.py --review \

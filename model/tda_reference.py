@@ -3,6 +3,8 @@
 # Bit-exact reference model of the aligner block
 # ============================================================================
 
+from collections import namedtuple
+
 import tda_geometry as geo
 
 # ============================================================================
@@ -73,7 +75,7 @@ MAC_COLUMNS = 4
 # Peak window and tracker update, in cycles from the wrap sample on enc_
 PEAK_WINDOW = 1538
 TRACK_DECISION = 1539
-TRACK_UPDATE = 1854
+TRACK_UPDATE = 1897
 
 # Cells drained this many cycles before rst_n may be lost with the output path
 RESET_LOSS_WINDOW = 40
@@ -100,66 +102,147 @@ class ScenarioError(Exception):
 
 
 # ============================================================================
+# Widths
+# ============================================================================
+
+class WidthError(OverflowError):
+    """A value beyond the width that the interface specification gives it."""
+
+
+def check_signed(value, bits, name):
+    if not -(1 << (bits - 1)) <= value < (1 << (bits - 1)):
+        raise WidthError(f"{name} {value} exceeds signed {bits} bits")
+    return value
+
+
+def check_unsigned(value, bits, name):
+    if not 0 <= value < (1 << bits):
+        raise WidthError(f"{name} {value} exceeds unsigned {bits} bits")
+    return value
+
+
+def check_range(value, low, high, name):
+    if not low <= value <= high:
+        raise WidthError(f"{name} {value} outside {low} to {high}")
+    return value
+
+
+# ============================================================================
 # Correlator arithmetic
 # ============================================================================
 
+SAMPLE_BITS = 8
+ENTRY_BITS = 9
+SUM_BITS = 35
+ADVANCE_SUM_BITS = 27
+OFFSET_BITS = 11
+VERTEX_BITS = 10
+FIT_BITS = 39
+RISE_BITS = 55
+ADVANCE_BITS = 13
+PRODUCT_LOW = -195584
+PRODUCT_HIGH = 65536
+
+# Peak fit per side: first fitted lag, centre h and offset o of lag 0 in
+# half lags, and the vertex limits in 1/64 lag
+PEAK_SIDES = (
+    (-7, -7, 7, -448, 0),
+    (0, 7, -7, 0, 448),
+)
+SLOPE_WEIGHTS = (-7, -5, -3, -1, 1, 3, 5, 7)
+CURVATURE_WEIGHTS = (7, 1, -3, -5, -5, -3, 1, 7)
+EDGE_VERTICES = (-448, 448)
+
+SideFit = namedtuple("SideFit", "slope curvature vertex rise")
+
+
 def correlator_sample(pixels):
     """Signed 8-bit sample of one pixel index summed over the channels."""
-    return (sum(pixels) >> 6) - 128
-
-
-def interpolated_old(old, lag, j):
-    """Return m_j(lag) or None when the entry is not formed."""
-    position = 8 * (2 + j) + lag
-    base = position >> 3
-    fraction = position & 7
-    if base > 3 or (fraction != 0 and base + 1 > 3):
-        return None
-    if fraction == 0:
-        return ((8 * old[base]) + 4) >> 3
-    return ((8 - fraction) * old[base] + fraction * old[base + 1] + 4) >> 3
+    return check_signed((sum(pixels) >> 6) - 128, SAMPLE_BITS, "sample")
 
 
 def mac_row_cycles(columns=MAC_COLUMNS):
-    """Cycles between pixel 3 of two correlated strips."""
-    return 2 * -(-16 // columns)
+    """Cycles that the MAC row takes per strip."""
+    return -(-16 // columns)
 
 
-def correlate(new, old):
-    """Return the per-lag (S, E) increments of one strip."""
-    increments = []
+def interpolated(old, lag):
+    """w(lag), the old sample at position 2 + lag/8 in half LSBs."""
+    position = 16 + lag
+    base = position >> 3
+    fraction = position & 7
+    exact = (8 - fraction) * old[base] + (fraction * old[base + 1] if fraction else 0)
+    return check_signed((exact + 2) >> 2, ENTRY_BITS, f"w({lag})")
+
+
+def strip_increments(new, old):
+    """Per-lag w (4 n_0 - w) of one strip, lags -8 to 7."""
+    result = []
     for lag in LAGS:
-        m0 = interpolated_old(old, lag, 0)
-        m1 = interpolated_old(old, lag, 1)
-        if m1 is not None:
-            increments.append((new[0] * m0 + new[1] * m1, m0 * m0 + m1 * m1))
-        else:
-            increments.append((2 * new[0] * m0, 2 * m0 * m0))
-    return increments
+        entry = interpolated(old, lag)
+        product = entry * ((new[0] << 2) - entry)
+        result.append(check_range(product, PRODUCT_LOW, PRODUCT_HIGH, f"product at lag {lag}"))
+    return result
 
 
-def lag_beats(lag_a, s_a, e_a, lag_b, s_b, e_b):
-    """True when lag a wins over lag b in the peak search."""
-    if e_a == 0:
-        return False
-    if e_b == 0:
-        return True
-    left = s_a * abs(s_a) * e_b
-    right = s_b * abs(s_b) * e_a
-    if left != right:
-        return left > right
-    if abs(lag_a) != abs(lag_b):
-        return abs(lag_a) < abs(lag_b)
-    return lag_a < lag_b
+def angle_offset(angle, descending):
+    """Bits 10:0 of the scan angle f of a sample."""
+    if descending:
+        angle = (1 << 22) - 1 - angle
+    return angle & ((1 << OFFSET_BITS) - 1)
 
 
-def best_lag(sums, energies):
-    best = None
-    for index, lag in enumerate(LAGS):
-        if best is None or lag_beats(lag, sums[index], energies[index],
-                                     LAGS[best], sums[best], energies[best]):
-            best = index
-    return LAGS[best]
+def advance_increment(offset, first_offset):
+    """Angle advance of a strip over its bin's first strip, mod 2^11."""
+    return (offset - first_offset) % (1 << OFFSET_BITS)
+
+
+def fit_side(levels, centre, origin, low, high):
+    slope = check_signed(sum(weight * value for weight, value in zip(SLOPE_WEIGHTS, levels)),
+                         FIT_BITS, "D")
+    curvature = check_signed(
+        sum(weight * value for weight, value in zip(CURVATURE_WEIGHTS, levels)), FIT_BITS, "C")
+    if curvature >= 0:
+        return SideFit(slope, curvature, 0, 0)
+    vertex = 32 * centre + (128 * slope - curvature) // (-2 * curvature)
+    vertex = min(max(vertex, low), high)
+    rise = vertex * (curvature * (vertex + 64 * origin) + 128 * slope)
+    return SideFit(slope, curvature, vertex, check_unsigned(rise, RISE_BITS, "R"))
+
+
+def fit_peak(sums):
+    """Peak of the 16 sums of lags -8 to 7.
+
+    Returns (V, E, (left, right)), V in 1/64 lag, E set when V is its side's
+    outer limit or the turn has no peak, and each side as SideFit(D, C, V, R).
+    """
+    if len(sums) != len(LAGS):
+        raise ValueError(f"{len(sums)} sums instead of {len(LAGS)}")
+    for lag, value in zip(LAGS, sums):
+        check_signed(value, SUM_BITS, f"S({lag})")
+    sides = tuple(fit_side(sums[first + 8:first + 16], centre, origin, low, high)
+                  for first, centre, origin, low, high in PEAK_SIDES)
+    left, right = sides
+    if left.rise == right.rise:
+        return 0, True, sides
+    vertex = left.vertex if left.rise > right.rise else right.vertex
+    check_signed(vertex, VERTEX_BITS, "V")
+    return vertex, vertex in EDGE_VERTICES, sides
+
+
+def mean_advance(advance_sum, count, pitch):
+    """adv, the mean advance of the correlated strips in cells, 16 fraction bits."""
+    check_unsigned(advance_sum, ADVANCE_SUM_BITS, "A")
+    check_range(count, 1, CORRELATION_LIMIT, "N")
+    advance = (pitch * ((advance_sum << 8) // count) + (1 << 29)) >> 30
+    return check_unsigned(advance, ADVANCE_BITS, "adv")
+
+
+def tracker_step(vertex, edge, advance, pixel_step, rate):
+    """Step of the measured offset M for one update."""
+    if edge:
+        return rate
+    return ((vertex * pixel_step) >> 3) - advance
 
 
 # ============================================================================
@@ -167,12 +250,14 @@ def best_lag(sums, energies):
 # ============================================================================
 
 class QueueEntry:
-    def __init__(self, capture, arrival, geometry, angle):
+    def __init__(self, capture, arrival, geometry, angle, descending=False):
         self.capture = capture
         self.arrival = arrival
         (self.pos_x, self.pos_y, self.step_x, self.step_y,
          self.unit_x, self.unit_y) = geometry
+        self.angle = angle
         self.bin = (angle >> 11) & 0x7FF
+        self.offset = angle_offset(angle, descending)
 
 
 class Strip:
@@ -234,8 +319,11 @@ class TdaModel:
         self.c = 0
         self.rate = 0
         self.measured = 0
-        self.peak_lag = 0
+        self.peak_vertex = 0
+        self.peak_edge = False
         self.update = None
+        self.result_time = None
+        self.last_wrap = None
         self.sample_radius = self.current_radius()
         self.recent_radii = []
         self.in_flight = []
@@ -253,15 +341,26 @@ class TdaModel:
         self.restart_correlator()
         self.clk_in_reset_until = time
 
-    def restart_correlator(self):
-        self.sums = [0] * len(LAGS)
-        self.energies = [0] * len(LAGS)
-        self.correlated = 0
+    def restart_correlator(self, landing=None):
+        """Restart of the correlator landing in cycle `landing`, None at rst_n.
+
+        The correlator sees wraps 2 cycles after their sample, so a wrap
+        sampled in the cycle before the landing still counts and opens a
+        window. A window's result taken in the landing cycle or earlier is
+        kept.
+        """
+        self.clear_turn()
         self.previous_bin = None
         self.held = None
+        self.first_offset = None
         self.window_end = None
-        self.last_correlated = None
         self.scan_turns = 0
+        if landing is None or self.result_time is None or landing < self.result_time:
+            self.closed = None
+            self.result_time = None
+        if landing is not None and self.last_wrap == landing - 1:
+            self.scan_turns = 1
+            self.window_end = self.last_wrap + PEAK_WINDOW
 
     def apply_copy(self):
         """Land a full configuration copy in the clk domain."""
@@ -269,7 +368,7 @@ class TdaModel:
         self.config = dict(self.registers)
         new_enable = self.config[CTRL] & 1
         if new_enable and not old_enable:
-            self.restart_correlator()
+            self.restart_correlator(self.time + 1)
             self.skip_overspeed = True
         if old_enable and not new_enable:
             self.flush()
@@ -340,7 +439,8 @@ class TdaModel:
         if offset == RATE:
             return self.rate & 0xFFFFFF, 0
         if offset == PEAK:
-            return (self.turns_saturating << 16) | (self.peak_lag & 0x1F), 0
+            return (self.turns_saturating << 16) | (int(self.peak_edge) << 10) | \
+                (self.peak_vertex & 0x3FF), 0
         if offset == ID:
             return ID_VALUE, 0
         return 0, 1
@@ -406,7 +506,8 @@ class TdaModel:
         if self.angle_seen and geo.turn_wrapped(self.previous_angle, angle):
             self.turns = (self.turns + 1) & 0xFFFF
             self.turns_saturating = min(self.turns_saturating + 1, 0xFFFF)
-            self.scan_turns += 1
+            self.scan_turns = min(self.scan_turns + 1, 2)
+            self.last_wrap = time
             if self.window_end is None:
                 self.window_end = time + PEAK_WINDOW
         self.previous_angle = angle
@@ -415,42 +516,67 @@ class TdaModel:
         self.recent_radii = (self.recent_radii + [(time, radius)])[-3:]
         geometry = geo.strip_geometry(angle, radius, self.config[PIXEL_STEP],
                                       self.config[CENTER_X], self.config[CENTER_Y])
-        self.in_flight.append(QueueEntry(time, time + self.cordic_latency, geometry, angle))
+        self.in_flight.append(QueueEntry(time, time + self.cordic_latency, geometry, angle,
+                                         self.descending()))
 
     # ------------------------------------------------------------------------
     # Peak and tracker
     # ------------------------------------------------------------------------
 
-    def close_turn(self, time):
-        """End of the peak window; `time` is its first cycle after the window.
+    def clear_turn(self):
+        self.sums = [0] * len(LAGS)
+        self.advance_sum = 0
+        self.correlated = 0
 
-        The tracking decision uses the radius of the latest sample two or more
-        cycles before this one, since the radius is registered two edges after
-        its capture, and c and rate land TRACK_UPDATE - PEAK_WINDOW cycles later.
+    def decision_radius(self, time):
+        """Radius of the latest sample three or more cycles before `time`.
+
+        The radius is registered three edges after its sample's cycle.
         """
         for captured, radius in self.recent_radii:
-            if captured <= time - 2:
+            if captured <= time - 3:
                 self.sample_radius = radius
-        found = self.correlated > 0 and any(energy > 0 for energy in self.energies)
-        if found:
-            lag = best_lag(self.sums, self.energies)
-            self.peak_lag = lag
-            if self.tracking_allowed(self.sample_radius):
-                self.update = (time + TRACK_UPDATE - PEAK_WINDOW, lag)
-        self.sums = [0] * len(LAGS)
-        self.energies = [0] * len(LAGS)
-        self.correlated = 0
-        self.window_end = None
+        return self.sample_radius
 
-    def track(self, lag):
+    def close_window(self, time):
+        """End of the peak window; `time` is its first cycle after the window."""
+        self.closed = (self.sums, self.advance_sum, self.correlated)
+        self.clear_turn()
+        self.window_end = None
+        self.result_time = time + TRACK_DECISION - PEAK_WINDOW
+
+    def take_result(self, time):
+        """Peak and tracking decision of the closed turn.
+
+        adv takes PITCH as configured here, and c and rate land
+        TRACK_UPDATE - TRACK_DECISION cycles later.
+        """
+        radius = self.decision_radius(time)
+        sums, advance_sum, count = self.closed
+        if count > 0:
+            vertex, edge, _ = fit_peak(sums)
+            advance = mean_advance(advance_sum, count, self.config[PITCH])
+            self.peak_vertex = vertex
+            self.peak_edge = edge
+            if self.tracking_allowed(radius):
+                self.update = (time + TRACK_UPDATE - TRACK_DECISION, vertex, edge, advance)
+        self.closed = None
+        self.result_time = None
+
+    def track(self, vertex, edge, advance):
+        self.follow(tracker_step(vertex, edge, advance, self.config[PIXEL_STEP], self.rate))
+
+    def follow(self, step):
+        """Add `step` to M and update c and rate."""
         bits = geo.RADIUS_SUM_BITS
-        self.measured = signed_field(self.measured + ((lag * self.config[PIXEL_STEP]) << 3), bits)
+        self.measured = signed_field(self.measured + step, bits)
         predicted = signed_field(self.c + self.rate, bits)
         residual = signed_field(self.measured - predicted, bits)
         change = predicted + ((self.config[ALPHA] * residual) >> 16) - self.c
         change = max(-CORRECTION_STEP_LIMIT, min(CORRECTION_STEP_LIMIT, change))
         self.c = signed_field(self.c + change, bits)
-        self.rate = signed_field(self.rate + ((self.config[BETA] * residual) >> 16), bits)
+        rate = self.rate + ((self.config[BETA] * residual) >> 16)
+        self.rate = max(-CORRECTION_STEP_LIMIT, min(CORRECTION_STEP_LIMIT, rate))
 
     # ------------------------------------------------------------------------
     # Strips
@@ -535,27 +661,35 @@ class TdaModel:
             cell[3] = tag if cell[3] is None else max(cell[3], tag)
         self.grid[channel][key] = cell
 
+    def access_history(self, strip, samples):
+        """Read and write the history word; True for a bin's first strip."""
+        strip_bin = strip.entry.bin
+        if self.previous_bin is not None and strip_bin == self.previous_bin:
+            return False
+        self.held = self.history.get(strip_bin)
+        self.history[strip_bin] = samples
+        self.previous_bin = strip_bin
+        self.first_offset = strip.entry.offset
+        return True
+
     def correlate_strip(self, time, strip):
         """History access and correlation of a strip whose pixel 3 is at `time`."""
         samples = [correlator_sample(pixel_data) for pixel_data in strip.pixels]
-        strip_bin = strip.entry.bin
-        if self.previous_bin is None or strip_bin != self.previous_bin:
-            self.held = self.history.get(strip_bin)
-            self.history[strip_bin] = samples
-            self.previous_bin = strip_bin
+        self.access_history(strip, samples)
         if self.window_end is not None or self.scan_turns < 2:
             return
         if self.correlated >= CORRELATION_LIMIT:
             return
-        if self.last_correlated is not None and time - self.last_correlated < mac_row_cycles():
-            return
         if self.held is None:
-            raise ScenarioError(f"strip at {strip.start} correlates bin {strip_bin} never written")
-        for index, (s_add, e_add) in enumerate(correlate(samples, self.held)):
-            self.sums[index] += s_add
-            self.energies[index] += e_add
+            raise ScenarioError(f"strip at {strip.start} correlates bin {strip.entry.bin} "
+                                "never written")
+        for index, value in enumerate(strip_increments(samples, self.held)):
+            self.sums[index] = check_signed(self.sums[index] + value, SUM_BITS,
+                                            f"S({LAGS[index]})")
+        self.advance_sum = check_unsigned(
+            self.advance_sum + advance_increment(strip.entry.offset, self.first_offset),
+            ADVANCE_SUM_BITS, "A")
         self.correlated += 1
-        self.last_correlated = time
 
     # ------------------------------------------------------------------------
     # Drain and flush
@@ -613,12 +747,17 @@ class TdaModel:
         if self.window_end is not None and time >= self.window_end:
             if time > self.window_end:
                 raise ScenarioError("peak window closed between steps")
-            self.close_turn(time)
+            self.close_window(time)
+
+        if self.result_time is not None and time >= self.result_time:
+            if time > self.result_time:
+                raise ScenarioError("peak result taken between steps")
+            self.take_result(time)
 
         if self.update is not None and time >= self.update[0]:
             if time > self.update[0]:
                 raise ScenarioError("tracker update landed between steps")
-            self.track(self.update[1])
+            self.track(*self.update[1:])
             self.update = None
 
         # The queue holds entries only while the strip input is open
@@ -652,6 +791,8 @@ class TdaModel:
         times = [self.time]
         if self.window_end is not None:
             times.append(self.window_end)
+        if self.result_time is not None:
+            times.append(self.result_time)
         if self.update is not None:
             times.append(self.update[0])
         if self.strip is not None:
@@ -675,26 +816,56 @@ class TdaModel:
 # ============================================================================
 
 def limit_case():
-    """A turn of 65,536 full-scale strips keeps its peak at +1.
+    """A turn of 65,536 strips at the extremes of the product and the advance.
 
-    Lags 1 to 7 gain 32,768 per strip and win on the tie rule. A 65,536th
-    accumulation would wrap them negative and move the peak to 0.
+    Every lag adds -195,584 per strip and every strip after the bin's first
+    adds 2,047 to A. The count stops at 65,535, and S, A and adv stay within
+    their widths at the largest PITCH. Equal sums leave no peak.
     """
     model = TdaModel()
-    model.held = [0, 0, -128, -128]
-    model.previous_bin = 5
+    model.history[5] = [0, -128, -128, -128]
     model.scan_turns = 2
     spacing = mac_row_cycles()
     for index in range(CORRELATION_LIMIT + 1):
-        strip = Strip(spacing * index, QueueEntry(0, 0, (0, 0, 0, 0, 0, 0), 5 << 11), None)
-        strip.pixels = [[0] * CHANNELS, [2048] * CHANNELS, [2688] * CHANNELS, [2048] * CHANNELS]
+        angle = (5 << 11) + (1 if index == 0 else 0)
+        strip = Strip(spacing * index, QueueEntry(0, 0, (0, 0, 0, 0, 0, 0), angle), None)
+        strip.pixels = [[4095] * CHANNELS, [0] * CHANNELS, [0] * CHANNELS, [0] * CHANNELS]
         model.correlate_strip(spacing * index + 3, strip)
-    wrapped = [signed_field(value, 32) for value in model.sums]
-    return model.correlated, best_lag(wrapped, model.energies)
+    advance = mean_advance(model.advance_sum, model.correlated, 0xFFFFFF)
+    return model.correlated, model.sums, model.advance_sum, advance, fit_peak(model.sums)
+
+
+def width_faults():
+    """Inputs one step beyond each checked width; returns those not caught."""
+    faults = {
+        "S": lambda: fit_peak([0] * 15 + [1 << (SUM_BITS - 1)]),
+        "D": lambda: fit_peak([0] * 8 + [1 - (1 << (SUM_BITS - 1))] * 4
+                              + [(1 << (SUM_BITS - 1)) - 1] * 4),
+        "A": lambda: mean_advance(1 << ADVANCE_SUM_BITS, 1, 0),
+        "N": lambda: mean_advance(0, CORRELATION_LIMIT + 1, 0),
+        "w": lambda: interpolated([0, 0, 256, 0], 0),
+        "product": lambda: strip_increments([128, 0, 0, 0], [0, -128, -128, -128]),
+        "sample": lambda: correlator_sample([16384, 0, 0, 0]),
+    }
+    missed = []
+    for name, fault in faults.items():
+        try:
+            fault()
+        except WidthError:
+            continue
+        missed.append(name)
+    return missed
 
 
 if __name__ == "__main__":
-    correlated, lag = limit_case()
-    print(f"limit case: {correlated} strips correlated, peak {lag}")
-    if correlated != CORRELATION_LIMIT or lag != 1:
+    correlated, sums, advance_sum, advance, peak = limit_case()
+    print(f"limit case: {correlated} strips correlated, S {min(sums)} to {max(sums)}, "
+          f"A {advance_sum}, adv {advance} at PITCH 0xFFFFFF, peak V {peak[0]} E {int(peak[1])}")
+    expected_sum = CORRELATION_LIMIT * PRODUCT_LOW
+    if correlated != CORRELATION_LIMIT or sums != [expected_sum] * len(LAGS) or \
+            advance_sum != (CORRELATION_LIMIT - 1) * 2047 or peak[:2] != (0, True):
         raise SystemExit("limit case failed")
+    missed = width_faults()
+    if missed:
+        raise SystemExit(f"width checks miss {', '.join(missed)}")
+    print("width checks: S, D, A, N, w, product and sample raise beyond their widths")

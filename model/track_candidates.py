@@ -28,6 +28,111 @@ SEGMENTS = {
 
 
 # ============================================================================
+# Earlier design
+# ============================================================================
+
+# The block's first correlator, against which the first candidates were
+# measured: 16 x 2 products and energies per lag, the MAC row free after
+# 2 ceil(16 / MAC_COLUMNS) cycles, and the lag of the largest S |S| / E.
+
+def earlier_row_cycles(columns=ref.MAC_COLUMNS):
+    return 2 * -(-16 // columns)
+
+
+def interpolated_old(old, lag, j):
+    """Return m_j(lag) or None when the entry is not formed."""
+    position = 8 * (2 + j) + lag
+    base = position >> 3
+    fraction = position & 7
+    if base > 3 or (fraction != 0 and base + 1 > 3):
+        return None
+    if fraction == 0:
+        return ((8 * old[base]) + 4) >> 3
+    return ((8 - fraction) * old[base] + fraction * old[base + 1] + 4) >> 3
+
+
+def correlate(new, old):
+    """Return the per-lag (S, E) increments of one strip."""
+    increments = []
+    for lag in ref.LAGS:
+        m0 = interpolated_old(old, lag, 0)
+        m1 = interpolated_old(old, lag, 1)
+        if m1 is not None:
+            increments.append((new[0] * m0 + new[1] * m1, m0 * m0 + m1 * m1))
+        else:
+            increments.append((2 * new[0] * m0, 2 * m0 * m0))
+    return increments
+
+
+def lag_beats(lag_a, s_a, e_a, lag_b, s_b, e_b):
+    """True when lag a wins over lag b in the peak search."""
+    if e_a == 0:
+        return False
+    if e_b == 0:
+        return True
+    left = s_a * abs(s_a) * e_b
+    right = s_b * abs(s_b) * e_a
+    if left != right:
+        return left > right
+    if abs(lag_a) != abs(lag_b):
+        return abs(lag_a) < abs(lag_b)
+    return lag_a < lag_b
+
+
+def best_lag(sums, energies):
+    best = None
+    for index, lag in enumerate(ref.LAGS):
+        if best is None or lag_beats(lag, sums[index], energies[index],
+                                     ref.LAGS[best], sums[best], energies[best]):
+            best = index
+    return ref.LAGS[best]
+
+
+class EarlierCorrelator:
+    """Strip choice and peak condition of the earlier correlator."""
+
+    def __init__(self):
+        self.last = None
+        self.clear()
+
+    def clear(self):
+        self.energies = [0] * len(ref.LAGS)
+        self.count = 0
+
+    def take(self, time, strip, samples, held):
+        """Accumulate a strip that finds the row free; True when taken."""
+        if self.count >= ref.CORRELATION_LIMIT:
+            return False
+        if self.last is not None and time - self.last < earlier_row_cycles():
+            return False
+        if held is None:
+            raise ref.ScenarioError(f"strip at {strip.start} correlates bin {strip.entry.bin} "
+                                    "never written")
+        for index, (_, e_add) in enumerate(correlate(samples, held)):
+            self.energies[index] += e_add
+        self.count += 1
+        self.last = time
+        return True
+
+    def found(self):
+        return self.count > 0 and any(energy > 0 for energy in self.energies)
+
+
+class EarlierTracker:
+    """The earlier tracker, whose rate is not clamped."""
+
+    def follow(self, step):
+        bits = ref.geo.RADIUS_SUM_BITS
+        self.measured = ref.signed_field(self.measured + step, bits)
+        predicted = ref.signed_field(self.c + self.rate, bits)
+        residual = ref.signed_field(self.measured - predicted, bits)
+        change = predicted + ((self.config[ref.ALPHA] * residual) >> 16) - self.c
+        change = max(-ref.CORRECTION_STEP_LIMIT, min(ref.CORRECTION_STEP_LIMIT, change))
+        self.c = ref.signed_field(self.c + change, bits)
+        self.rate = ref.signed_field(self.rate + ((self.config[ref.BETA] * residual) >> 16), bits)
+
+
+# ============================================================================
 # Candidates
 # ============================================================================
 
@@ -46,7 +151,7 @@ class Candidate:
     prior     with both vertices within a lag of the shared whole pixel,
               the side of the tracker's rate is taken
     extra_bits    bits of the interpolated old sample kept below its LSB
-    row_cycles    cycles of the MAC row per strip, when not the reference's
+    row_cycles    cycles of the MAC row per strip, when not the earlier row's
     """
 
     def __init__(self, name, products, score, fit, fraction_bits=6, row_cycles=None,
@@ -122,15 +227,15 @@ def increments(products, new, old, extra_bits=0):
             result.append((rounded, wide * wide, new[0] * new[0]))
         return result
     if products == "pair":
-        for lag, (s_add, e_add) in zip(ref.LAGS, ref.correlate(new, old)):
-            if ref.interpolated_old(old, lag, 1) is None:
+        for lag, (s_add, e_add) in zip(ref.LAGS, correlate(new, old)):
+            if interpolated_old(old, lag, 1) is None:
                 result.append((s_add, e_add, 2 * new[0] * new[0]))
             else:
                 result.append((s_add, e_add, new[0] * new[0] + new[1] * new[1]))
         return result
     if extra_bits == 0:
         for lag in ref.LAGS:
-            m0 = ref.interpolated_old(old, lag, 0)
+            m0 = interpolated_old(old, lag, 0)
             result.append((new[0] * m0, m0 * m0, new[0] * new[0]))
         return result
     for lag in ref.LAGS:
@@ -293,7 +398,7 @@ def measure(candidate, sums, energies, news, rate=0):
     """Peak lag and its fraction in 2^-fraction_bits lag."""
     ranks = [rank(candidate.score, *values) for values in zip(sums, energies, news)]
     if candidate.score == "normalized":
-        peak = ref.best_lag(sums, energies)
+        peak = best_lag(sums, energies)
     else:
         peak = ref.LAGS[best_index(ranks)]
     if candidate.fit == "none":
@@ -316,11 +421,13 @@ def measure(candidate, sums, energies, news, rate=0):
 # Model
 # ============================================================================
 
-class CandidateModel(loop.LoopModel):
+class CandidateModel(EarlierTracker, loop.LoopModel):
     """Loop model whose tracker takes the candidate's peak and fraction.
 
-    The reference correlator still runs beside it, so that the strips, the
-    peak window and the tracking decision stay those of the reference.
+    The earlier correlator's strip choice and peak condition decide which
+    strips a candidate of the earlier row takes and which turns update,
+    so that every candidate sees the strips, the peak window, the tracking
+    decision and the tracker of the earlier design.
     """
 
     candidate = BY_NAME["reference"]
@@ -332,6 +439,10 @@ class CandidateModel(loop.LoopModel):
         self.candidate_last = None
         self.pending_fraction = 0
 
+    def restart_correlator(self, landing=None):
+        super().restart_correlator(landing)
+        self.earlier = EarlierCorrelator()
+
     def clear_candidate(self):
         self.candidate_sums = [0] * len(ref.LAGS)
         self.candidate_energies = [0] * len(ref.LAGS)
@@ -339,18 +450,20 @@ class CandidateModel(loop.LoopModel):
         self.candidate_count = 0
 
     def correlate_strip(self, time, strip):
-        before = self.correlated
-        super().correlate_strip(time, strip)
+        samples = [ref.correlator_sample(pixel_data) for pixel_data in strip.pixels]
+        self.access_history(strip, samples)
+        if self.window_end is not None or self.scan_turns < 2:
+            return
+        earlier = self.earlier.take(time, strip, samples, self.held)
         rows = self.candidate.row_cycles
         if rows is None:
-            taken = self.correlated != before
+            taken = earlier
         else:
-            taken = self.window_end is None and self.scan_turns >= 2 and self.held is not None \
-                and (self.candidate_last is None or time - self.candidate_last >= rows)
+            taken = self.held is not None and \
+                (self.candidate_last is None or time - self.candidate_last >= rows)
         if not taken:
             return
 
-        samples = [ref.correlator_sample(pixel_data) for pixel_data in strip.pixels]
         for index, (s_add, e_add, n_add) in enumerate(
                 increments(self.candidate.products, samples, self.held,
                            self.candidate.extra_bits)):
@@ -360,21 +473,24 @@ class CandidateModel(loop.LoopModel):
         self.candidate_count += 1
         self.candidate_last = time
 
-    def close_turn(self, time):
+    def close_window(self, time):
         result = None
         if self.candidate_count > 0 and any(self.candidate_energies):
             result = measure(self.candidate, self.candidate_sums, self.candidate_energies,
                              self.candidate_news, self.rate)
         self.clear_candidate()
 
-        previous = self.update
-        super().close_turn(time)
-        if self.update is None or self.update is previous:
+        # The earlier design decided in the window's first free cycle
+        radius = self.decision_radius(time + 1)
+        found = self.earlier.found()
+        self.earlier.clear()
+        self.clear_turn()
+        self.window_end = None
+        if not found or not self.tracking_allowed(radius):
             return
         if result is None:
             raise ref.ScenarioError(f"turn closing at {time} has no candidate peak")
-        self.update = (self.update[0], result[0])
-        self.peak_lag = result[0]
+        self.update = (time + ref.TRACK_UPDATE - ref.PEAK_WINDOW, result[0])
         self.pending_fraction = result[1]
 
     def track(self, lag):
@@ -390,8 +506,7 @@ class CandidateModel(loop.LoopModel):
 
         # The fraction enters the measured offset ahead of the whole lag
         step = ((fraction * self.config[ref.PIXEL_STEP]) << 3) >> bits
-        self.measured = ref.signed_field(self.measured + step, ref.geo.RADIUS_SUM_BITS)
-        ref.TdaModel.track(self, lag)
+        self.follow(step + ((lag * self.config[ref.PIXEL_STEP]) << 3))
 
 
 # ============================================================================
@@ -482,16 +597,19 @@ def segment_peak(sums, fraction_bits=6):
     return min(max(position, low * half), high * half), False
 
 
-class RevisedModel(loop.LoopModel):
+class RevisedModel(EarlierTracker, loop.LoopModel):
     """Loop model whose tracker takes the segment fit of unshifted sums.
 
     A turn whose vertex lies on the window's outer edge is not measured, and
-    the measured offset advances by the tracked rate instead.
+    the measured offset advances by the tracked rate instead. The reference
+    correlator runs beside it, and for segment-mean every turn's sums, V, E
+    and adv are compared with the reference's own.
     """
 
     candidate = REVISED[0]
     record = []
     rejects = []
+    comparisons = []
 
     def __init__(self, latency, peak, fault):
         super().__init__(latency, peak, fault)
@@ -499,15 +617,12 @@ class RevisedModel(loop.LoopModel):
         self.candidate_last = None
         self.first_angle = None
         self.pending = None
+        self.candidate_result = None
 
     def clear_candidate(self):
         self.candidate_sums = [0] * len(ref.LAGS)
         self.candidate_count = 0
-        self.advance_sum = 0
-
-    def capture(self, time, angle):
-        super().capture(time, angle)
-        self.in_flight[-1].angle = angle
+        self.candidate_advance = 0
 
     def correlate_strip(self, time, strip):
         entering = self.previous_bin is None or strip.entry.bin != self.previous_bin
@@ -528,11 +643,11 @@ class RevisedModel(loop.LoopModel):
         samples = [ref.correlator_sample(pixel_data) for pixel_data in strip.pixels]
         for index, value in enumerate(unshifted_increments(samples, self.held)):
             self.candidate_sums[index] += value
-        self.advance_sum += angle - self.first_angle
+        self.candidate_advance += angle - self.first_angle
         self.candidate_count += 1
         self.candidate_last = time
 
-    def close_turn(self, time):
+    def close_window(self, time):
         bits = self.candidate.fraction_bits
         result = None
         if self.candidate_count > 0:
@@ -545,13 +660,47 @@ class RevisedModel(loop.LoopModel):
             # advance. It is taken off in cells, so PIXEL_STEP does not enter.
             advance = 0
             if self.candidate.advance == "mean":
-                mean = (self.advance_sum << 8) // self.candidate_count
+                mean = (self.candidate_advance << 8) // self.candidate_count
                 advance = (self.config[ref.PITCH] * mean + (1 << 29)) >> 30
             result = (position, edge, advance)
+        if self.candidate.name == "segment-mean" and (self.correlated or self.candidate_count):
+            self.comparisons.append(self.compare(result))
+        self.candidate_result = result
         self.clear_candidate()
+        super().close_window(time)
 
+    def compare(self, result):
+        """Causes by which the reference's measurement of the turn differs.
+
+        The reference clamps the left vertex at -448 where segment-mean
+        clamps at -512, gives E = 1 to a turn without a peak, and adds each
+        strip's advance mod 2^11.
+        """
+        if self.sums != self.candidate_sums or self.correlated != self.candidate_count:
+            return {"sums"}
+        if result is None:
+            return set()
+        vertex, edge, _ = ref.fit_peak(self.sums)
+        advance = ref.mean_advance(self.advance_sum, self.correlated, self.config[ref.PITCH])
+        causes = set()
+        if (vertex, edge) != result[:2]:
+            first, centre, origin, _, high = ref.PEAK_SIDES[0]
+            left = ref.fit_side(self.sums[first + 8:first + 16], centre, origin, -512, high)
+            if left.curvature < 0 and left.vertex < -448:
+                causes.add("left limit")
+            elif result[:2] == (0, False) and (vertex, edge) == (0, True):
+                causes.add("no peak")
+            else:
+                causes.add("vertex")
+        if advance != result[2]:
+            causes.add("advance mod 2^11" if self.candidate_advance < 0 else "advance")
+        return causes
+
+    def take_result(self, time):
+        result = self.candidate_result
+        self.candidate_result = None
         previous = self.update
-        super().close_turn(time)
+        super().take_result(time)
         if self.update is None or self.update is previous:
             return
 
@@ -559,9 +708,9 @@ class RevisedModel(loop.LoopModel):
         if result is None:
             self.update = previous
             return
+        bits = self.candidate.fraction_bits
         whole = (result[0] + (1 << bits >> 1)) >> bits
         self.update = (self.update[0], whole)
-        self.peak_lag = whole
         self.pending = result
 
     def track(self, lag):
@@ -576,8 +725,7 @@ class RevisedModel(loop.LoopModel):
             step = (whole_step >> self.candidate.fraction_bits) - advance
         self.record.append(step / step_size)
         self.rejects.append(edge)
-        self.measured = ref.signed_field(self.measured + step, ref.geo.RADIUS_SUM_BITS)
-        ref.TdaModel.track(self, 0)
+        self.follow(step)
 
 
 # ============================================================================
@@ -678,7 +826,8 @@ def run_review(job):
     options.turns = review.turns
     if name in REVISED_BY_NAME:
         model_class = type("Model", (RevisedModel,),
-                           {"candidate": REVISED_BY_NAME[name], "record": [], "rejects": []})
+                           {"candidate": REVISED_BY_NAME[name], "record": [], "rejects": [],
+                            "comparisons": []})
     else:
         model_class = type("Model", (CandidateModel,),
                            {"candidate": BY_NAME[name], "record": []})
@@ -706,6 +855,12 @@ def run_review(job):
     item["spread"] = math.sqrt(sum((value - item["bias"]) ** 2 for value in errors) / len(errors))
     item["worst"] = max(abs(value) for value in errors)
     item["rejects"] = sum(getattr(model_class, "rejects", []))
+    if name == "segment-mean":
+        causes = {}
+        for turn_causes in model_class.comparisons:
+            for cause in turn_causes or ("equal",):
+                causes[cause] = causes.get(cause, 0) + 1
+        item["causes"] = causes
     item["bounded"] = item["updates"] == review.turns and item["max"] <= options.bound
     item["seconds"] = time.time() - began
     return item
@@ -908,6 +1063,19 @@ def main():
                   f"{item['name']}: {item.get('seconds', 0.0):.1f} s")
     elif options.review:
         print(write_review(options.table, options, results), end="")
+    # Turns in which the reference's own measurement differs from segment-mean
+    unexplained = []
+    if options.review:
+        compared = [item for item in results if "causes" in item]
+        if compared:
+            print("Reference against segment-mean, turns by cause (equal, left limit -448, "
+                  "no peak E = 1, advance mod 2^11)")
+        for item in compared:
+            causes = ", ".join(f"{cause} {count}" for cause, count in sorted(item["causes"].items()))
+            print(f"  {item['review'].name:13s} {item['review'].drift:6.3f} {item['bins']:4d} bins: "
+                  f"{causes}")
+            if set(item["causes"]) - {"equal", "left limit", "no peak", "advance mod 2^11"}:
+                unexplained.append(item)
     else:
         print(write_table(options.table, options, results), end="")
     print(f"Run time {time.time() - began:.1f} s")
@@ -921,6 +1089,10 @@ def main():
     if failed:
         print(f"CANDIDATES FAIL {len(failed)} runs could not run")
         sys.exit(2)
+    if unexplained:
+        print(f"CANDIDATES FAIL the reference differs from segment-mean beyond the changed "
+              f"rules in {len(unexplained)} runs")
+        sys.exit(1)
 
 
 if __name__ == "__main__":
