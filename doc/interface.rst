@@ -420,7 +420,8 @@ Offset  Name           Access  Bits    Reset       Meaning
 0x054   CORRECTION     RO      23:0    0           radius correction c, signed 16.8 cells
 0x058   RATE           RO      23:0    0           correction rate, signed 8.16 cells per turn
 0x05C   PEAK           RO      31:16   0           turns since rst_n, saturating at 0xFFFF
-                               4:0     0           last peak lag, signed, 1/8 pixel
+                               10      0           E, the last turn had no measured vertex
+                               9:0     0           V, the last vertex, signed, 1/64 lag
 0x0FC   ID             RO      31:0    0x7DA00001  block identifier
 ======  =============  ======  ======  ==========  ===========================================
 
@@ -480,8 +481,9 @@ DRAIN_LAG                       landing cycle or later
 READOUT_DELAY                   to lookups and age checks from the landing cycle on
 enable                          to starts from the landing cycle on, a rise
                                 restarts the correlator, a fall starts the flush
-track_enable, ALPHA, BETA,      at the next tracker update
-TRACK_RADIUS, PIXEL_STEP (M)
+track_enable, ALPHA, BETA,      at the next tracker update, PITCH (adv) in the
+TRACK_RADIUS, PIXEL_STEP (M),   next peak window
+PITCH (adv)
 STATUS clears                   in the landing cycle
 ==============================  ==================================================
 
@@ -777,55 +779,59 @@ strip's (or the first since a restart) reads the word once, holds its half as
 o_0 to o_3, and writes n_0 to n_3 into that half with the bit mask. Later
 strips of the same bin use the held half and write nothing.
 
+The strip's angle offset is bits 10:0 of the scan angle f of its sample
+(section 13.2), which grows along the scan in either sense because DRAIN_LAG
+gives the sense (section 6.1). The strip that reads the word holds its
+offset as g_0.
+
 A restart happens at ``rst_n`` and in the landing cycle of a copy that
-raises the ``clk`` copy of enable. It clears the accumulators and the count
-of correlated strips, forgets the previous bin, cancels an open peak window
-with its peak search, and sets the scan turn count (wraps since the restart)
-to 0. A tracker update already running completes, and M, c, rate and PEAK
-keep their values.
+raises the ``clk`` copy of enable. It clears the sums, the advance sum and
+the count of correlated strips, forgets the previous bin, cancels a peak
+window whose result has not been taken (section 13.7), and sets the scan
+turn count to 0. The scan turn count counts the wraps that reach the
+correlator since the restart and saturates at 2. A wrap reaches the
+correlator 2 cycles after its sample on ``enc_``, and a wrap that reaches it
+in the cycle of a restart is not counted and opens no window. A restart by
+enable lets a tracker update already running complete and keeps M, c, rate
+and PEAK. ``rst_n`` clears them (section 13.8).
 
 A complete strip whose pixel 3 is on ``pix_`` in cycle p is correlated when
 all of the following hold:
 
 - the scan turn count, over the wrap samples on ``enc_`` before cycle p, is
-  at least 2,
+  2,
 - p lies in no peak window (section 13.7),
-- fewer than 65,535 strips have been correlated since the accumulators last
-  cleared,
-- the MAC row is free, that is, p comes at least 2 ceil(16 / MAC_COLUMNS)
-  cycles after pixel 3 of the last correlated strip.
+- fewer than 65,535 strips have been correlated since the sums last
+  cleared.
+
+The MAC row takes the cycles per strip given below. Complete strips are at
+least 4 cycles apart, so the row is always free for the next strip and
+every strip that meets the conditions above is correlated.
+
+===========  ================
+MAC_COLUMNS  Cycles per strip
+===========  ================
+4, 5         4
+6, 7         3
+8 to 12      2
+===========  ================
 
 A strip that is not correlated still reads and writes the history as above.
-The cycles that the row takes per strip are listed below.
+For lag l = -8 to 7 (1/8 pixel) the old sample is interpolated at position
+2 + l/8 to half an LSB::
 
-===========  ================  ==============================================
-MAC_COLUMNS  Cycles per strip  Strips correlated at one start every 5 cycles
-===========  ================  ==============================================
-4, 5         8                 every other strip
-6, 7         6                 every other strip
-8 to 12      4                 every strip
-===========  ================  ==============================================
+   P = 16 + l      b = P >> 3      f = P & 7
+   w(l) = ((8 - f) o_b + f o_(b+1) + 2) >>> 2      signed 9 bits, w(l) = 2 o_b when f = 0
 
-At the default of 4 columns, a strip is skipped exactly when its pixel 3 is
-on ``pix_`` fewer than 8 cycles after pixel 3 of the last correlated strip.
-In a run of strips 5 cycles apart, the first strip after a peak window is
-correlated, the next is skipped, and so on alternately. Strips 8 or more
-cycles apart are all correlated.
+Lag -8 reads o_1 alone, lags -7 to -1 read o_1 and o_2, lag 0 reads o_2
+alone, and lags 1 to 7 read o_2 and o_3. o_0 and n_1 to n_3 take no part. A
+correlated strip adds to every lag, and to the advance sum A::
 
-For lag l = -8 to 7 (1/8 pixel) and j = 0, 1::
+   S(l) += w(l) (4 n_0 - w(l))                     S signed 35 bits
+   A    += (offset - g_0) mod 2^11                 A unsigned 27 bits
 
-   P8 = 8 (2 + j) + l      b = P8 >> 3      f = P8 & 7
-   formed when b <= 3 and (f = 0 or b + 1 <= 3)
-   m_j(l) = ((8 - f) o_b + f o_(b+1) + 4) >>> 3    signed 8 bits, no o_(b+1) term when f = 0
-
-For every lag, both products are added when m_1(l) is formed, and the single
-product is doubled otherwise::
-
-   S(l) += n_0 m_0(l) + n_1 m_1(l)        or   S(l) += 2 n_0 m_0(l)
-   E(l) += m_0(l)^2 + m_1(l)^2            or   E(l) += 2 m_0(l)^2
-
-S is signed 32 bits and E unsigned 32 bits. One strip adds at most 2 x 128^2
-= 32,768 to a lag, and 65,535 x 32,768 < 2^31, so no sum wraps.
+w(l) (4 n_0 - w(l)) lies between -195,584 and +65,536, and A gains at most
+2,047 per strip, so no sum wraps within 65,535 strips.
 
 13.7 Peak
 ~~~~~~~~~
@@ -834,18 +840,17 @@ A wrap sample on ``enc_`` in cycle w, with no peak window open, closes the
 turn and opens a peak window from cycle w to cycle w + 1537. Strips whose
 pixel 3 is on ``pix_`` before cycle w belong to the closed turn. Strips whose
 pixel 3 is on ``pix_`` in cycles w to w + 1537 are not correlated, though
-they write the history, and correlation resumes with pixel 3 in cycle
-w + 1538. A wrap sample in cycles w + 1 to w + 1537 falls inside the window.
-It counts as a turn and closes a turn without correlated strips, and it opens
-no window and changes neither PEAK nor the tracker.
+they write the history, and the first strip correlated after the window,
+with pixel 3 in cycle w + 1538 or later, is the first of the next turn. A
+wrap sample in cycles w + 1 to w + 1537 falls inside the window. It counts
+as a turn and closes a turn without correlated strips, and it opens no
+window and changes neither the running search, PEAK nor the tracker.
 
-The window is long because the peak search compares the lags one at a time
-on a bit-serial multiplier. The wrap reaches the correlator in cycle w + 2,
-and a complete strip reaches it 2 cycles after its pixel 3, so cycles on
-``enc_`` and ``pix_`` compare directly. The MAC row then drains for 16
-cycles, and the search takes 35 cycles for the first lag and 99 for each of
-the other 15.
-The events of one window are listed below, in ``clk`` cycles from cycle w.
+The result of the window is taken in cycle w + 1539. A restart whose landing
+cycle is w + 1538 or earlier cancels the window, so PEAK and the tracker
+stay unchanged. A later restart leaves the result and its update to
+complete. The events of one window are listed below, in ``clk`` cycles from
+cycle w.
 
 ===========  =================================================================
 Cycle        Event
@@ -853,44 +858,74 @@ Cycle        Event
 w            wrap sample on ``enc_``, first cycle in which pixel 3 of a strip
              is not correlated
 w + 1537     last cycle in which pixel 3 of a strip is not correlated
-w + 1538     pixel 3 of a strip is correlated again (section 13.6)
-w + 1540     the ``clk`` copy of PEAK[4:0] holds L, and the accumulators and
-             the count of correlated strips are clear
-w + 1854     CORRECTION and RATE hold the updated c and rate (section 13.8)
+w + 1538     pixel 3 of a strip is correlated again, into the next turn
+w + 1539     result taken, with the tracking conditions (section 13.8)
+w + 1540     the ``clk`` copy of PEAK[10:0] holds V and E
+w + 1897     CORRECTION and RATE hold the updated c and rate (section 13.8)
 ===========  =================================================================
 
-PEAK takes L only if the closed turn has at least one correlated strip and
-at least one lag with E(l) > 0. The accumulators and the count clear in any
-case. An APB read returns the new values once the status copy of section 8.4
-has carried them.
+PEAK takes V and E only if the closed turn has at least one correlated
+strip (N >= 1). An APB read returns the new values once the status copy of
+section 8.4 has carried them.
 
-Lag a beats lag b when S_a abs(S_a) E_b > S_b abs(S_b) E_a, compared
-exactly. A lag with E = 0 loses to every lag with E > 0. On a tie the lag
-with the smaller abs(l) wins, and then the negative one.
+The peak is fitted on each side of lag 0 with the sums Y_k, k = 0 to 7,
+taken from lags -7 to 0 on the left (Y_k = S(k - 7)) and from lags 0 to 7
+on the right (Y_k = S(k)). Lag -8 takes no part. Each side forms::
+
+   D    = sum over k of (2k - 7) Y_k                                   signed 39 bits
+   C    = sum over k of q_k Y_k,  q = (7, 1, -3, -5, -5, -3, 1, 7)     signed 39 bits
+   V    = clamp(32 h + floor((128 D - C) / (-2 C)), lo, hi)             when C < 0
+   Vf   = clamp(2048 h + floor((8192 D - C) / (-2 C)), 64 lo, 64 hi)   when C < 0, signed 16 bits
+   R    = V (C (V + 64 o) + 128 D)                                      unsigned 55 bits
+
+with h = -7, o = 7, lo = -448 and hi = 0 on the left and h = 7, o = -7,
+lo = 0 and hi = 448 on the right. The quotient is exact before the clamp,
+so a divider may stop once its result passes the clamp. V and Vf are the
+side's vertex rounded half up to 1/64 and to 1/4096 lag, and R is the rise
+above lag 0 at V, which is never negative. One division gives both: with F
+= floor(8192 D / (-C)), V = (2048 h + (F >>> 1) + 32) >>> 6 and Vf = (4096 h +
+F + 1) >>> 1 before their clamps. A side with C >= 0 gives Vf = 0, V = 0
+and R = 0. The side with the larger R is taken,
+with its Vf and V, and E = 1 when V is that side's outer limit (-448 or
+448). When
+both sides give the same R, which includes R = 0 on both, the turn has no
+peak: Vf = 0, V = 0 and E = 1. A vertex at exactly +1/128 lag thus rounds to V = 1
+with R = 0 and gives no peak.
 
 13.8 Tracker
 ~~~~~~~~~~~~
 
 M, c and rate are signed 40 bits with 16 fraction bits, are 0 after
-``rst_n`` and keep their values through a restart. When the window of a wrap
-in cycle w finds a peak L with tracking allowed, the tracker computes::
+``rst_n`` and keep their values through a restart by enable. When the window
+of a wrap in cycle w takes a peak Vf, V, E with tracking allowed and N >= 1
+strips correlated in the closed turn, the tracker computes the following
+lines in order, each with the values of the lines above::
 
-   M    = M + ((L * PIXEL_STEP) << 3)
+   adv  = (PITCH * floor((A << 8) / N) + 2^29) >> 30
+   step = rate                                     when E = 1
+   step = ((Vf * PIXEL_STEP) >>> 9) - adv          when E = 0
+   M    = M + step
    cp   = c + rate
    res  = M - cp
    c    = c + clamp(cp + ((ALPHA * res) >>> 16) - c, -16384, 16384)
-   rate = rate + ((BETA * res) >>> 16)
+   rate = clamp(rate + ((BETA * res) >>> 16), -16384, 16384)
 
-The change of c in one update is held to 1/4 cell, because a larger jump of
-the radius can leave a cell behind the trailing points.
+PITCH is unsigned 8.16 cells per turn, PIXEL_STEP unsigned 0.10 cells per
+pixel, and ALPHA and BETA unsigned 0.16. adv is below 2^13. A turn whose
+vertex lies on an outer limit, or which has no peak, is not measured, and M
+then advances by the tracked rate. The change of c in one update is held to
+1/4 cell, because a larger jump of the radius can leave a cell behind the
+trailing points, and rate is held to the same 1/4 cell per turn, so that
+turns that are not measured cannot drive it beyond what c can follow.
 
 Tracking is allowed when track_enable is 1, at least two wraps have been
-counted since ``rst_n``, and radius >= TRACK_RADIUS << 8. The conditions are
-taken in cycle w + 1539, with the radius of the latest sample on ``enc_`` up
-to cycle w + 1536, because the radius is registered three edges after the
-sample's cycle on ``enc_``. The update reads PIXEL_STEP, ALPHA and BETA bit by bit in
-cycles w + 1540 to w + 1853, so a copy that changes them in those cycles
-gives an update with a mix of old and new values. The new c and rate appear
-together in cycle w + 1854, and samples on ``enc_`` in cycle w + 1854 or
-later use the new c. CORRECTION reads bits 23:0 of c >>> 8, and RATE reads
-bits 23:0 of rate.
+counted since ``rst_n``, and radius >= TRACK_RADIUS << 8.
+The conditions are taken in cycle w + 1539, with the radius of the latest
+sample on ``enc_`` up to cycle w + 1536, because the radius is registered
+three edges after the sample's cycle on ``enc_``. adv reads PITCH in cycles
+w + 16 to w + 1539, and the update reads PIXEL_STEP, ALPHA and BETA bit by
+bit in cycles w + 1540 to w + 1896, so a copy that changes them in those
+cycles gives an update with a mix of old and new values. The new c and rate
+appear together in cycle w + 1897, and samples on ``enc_`` in cycle w + 1897
+or later use the new c. CORRECTION reads bits 23:0 of c >>> 8, and RATE
+reads bits 23:0 of rate.

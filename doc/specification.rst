@@ -348,68 +348,102 @@ suffices because each bin costs one read and one write.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outer half of the old strip overlaps the inner half of the new one. The
-correlation slides the two new samples (pixels 0 and 1) along the old strip
-at 16 lags of 1/8 pixel, from -8/8 to +7/8 around the nominal overlap (DR-4).
-The reference document "Lab 5: Systolic Array with im2col for Convolution",
+correlation compares new pixel 0 with the old strip at 16 lags of 1/8 pixel,
+from -8/8 to +7/8 around the nominal overlap at old position 2 (DR-4). The
+reference document "Lab 5: Systolic Array with im2col for Convolution",
 section "im2col for Convolution", turns a sliding window into a matrix
 product by copying each window position out as one line of a matrix. Here
-each lag is one window position. Its two old samples, interpolated at the
-lag, form one row of a 16 x 2 matrix, and the product of that matrix with
-the two new samples gives the 16 correlation sums. An entry whose old
-position falls outside the four stored samples is not formed, and a lag with
-one product counts it twice, so that every lag sums the same number of
-products. The energy of the interpolated old samples is summed per lag in the
-same pass, so that the peak can be normalized.
+each lag is one window position, and its line holds the old sample
+interpolated at position 2 + lag/8. Every lag forms exactly one real
+product, so that no lag scores a doubled product. Lags -8 to -1 interpolate
+between old samples 1 and 2 and lags 0 to 7 between samples 2 and 3.
+
+The requirements correlate the overlapping half of the new strip, pixels 0
+and 1. Pixel 1 at a positive lag would need old sample 4, which is not
+stored, so it could score only the negative lags. Sides of unequal weight
+bias the choice between them on a small shift (section 4.5), so pixel 1
+takes no part, and the correlation rests on half the overlapping samples.
+
+The interpolated sample keeps one bit below the sample LSB, a signed 9-bit
+value w = (8 - f) a + f b rounded to half LSBs, for old samples a and b and a
+fraction f in eighths. Each lag accumulates w (4n - w), which is four times
+2nm - m^2 for the new sample n and the old sample m = w/2, with no further
+rounding. Because n^2 is common to every lag, the largest sum marks the
+smallest sum of squared differences, and no energy is kept. One strip adds
+between -195,584 and +65,536 to a lag, so 35-bit signed sums keep the limit
+of 65,535 strips per turn (DR-13).
 
 The product runs on a systolic row of ``MAC_COLUMNS`` columns. Each column
-multiplies a signed 8-bit matrix entry by its new sample and squares the
-entry by the same signed multiplication, and it adds both into the lag's
-32-bit accumulators. The square reaches (-128)^2 = 2^14 and is kept as an
-unsigned 15-bit value, while the product keeps 16 signed bits. The signed 8-bit
-operands and 32-bit accumulators follow the same reference document, section
-"Integrate Systolic Array to CFU Playground and Run Matmul". The 32 products
-of a strip are tiled over the columns as in its section "Get Everything
-Together". The resulting rate is given in the following table.
+multiplies the 9-bit entry by the 11-bit term 4n - w and adds the 19-bit
+product into the lag's 35-bit accumulator. The reference document's signed
+8-bit operands (section "Integrate Systolic Array to CFU Playground and Run
+Matmul") widen by one bit for the half LSB and by two for 4n, and its 32-bit
+accumulators by three for the wider products. The 16 products of a strip are
+tiled over the columns as in its section "Get Everything Together". At the
+default of 4 columns the row takes 4 cycles per strip, so every strip is
+correlated, where the requirements' estimate expected every other one.
 
-===========  =================  ==========================================
-MAC_COLUMNS  Cycles per strip   Strips correlated at full rate
-===========  =================  ==========================================
-4            8                  every other strip
-8            4                  every strip
-12           4                  every strip
-===========  =================  ==========================================
-
-One strip adds at most 2 x 128^2 = 32,768 to a lag. Accumulation therefore
-stops for the rest of a turn after 65,535 correlated strips, because 65,535 x
-32,768 is below 2^31 (DR-13).
+Beside the sums, the correlator adds up the angle offset of every correlated
+strip over its bin's first strip (section 4.3).
 
 4.3 Peak and Tracker
 ~~~~~~~~~~~~~~~~~~~~
 
 At each wrap of the angle the turn closes and a peak window of 1,538 cycles
-opens. The peak finder picks the lag with the largest S / sqrt(E) by exact
-cross multiplication, one lag at a time, with a shift-add multiplier. It
-takes 35 cycles for the first lag and 99 for each of the other 15, after 16
-cycles in which the MAC row drains. A bit-serial tracker update follows in 314
-cycles. Strips inside the window are not correlated, though they write the
-history. At one strip every 5 cycles that loses about 308 strips per turn,
-against at least 2,400 strips in a turn at the smallest radius of 64 cells
-and the advance limit of 1/6 cell (2 pi x 64 x 6). The sequential search was
-chosen over a pipelined 32 x 32 multiplier, which would shorten the window to
-about 128 cycles for about 4,000 more cells.
+opens. Inside each interpolation segment w is linear in the lag but for its
+rounding to half LSBs, so the score is close to a parabola there. The peak
+finder therefore fits a least-squares parabola to lags -7 to 0 and another
+to lags 0 to 7. Lag -8 is left out so
+that the two fits mirror each other about lag 0, because sides of unequal
+noise bias the choice on a small shift. On random ramps of 2,000 strips the
+rounding of w moved the vertex by at most 4/64 lag against exact
+interpolation. The side whose parabola rises higher above lag 0, at its
+vertex rounded to 1/64 lag, is taken. The tracker takes that vertex to
+1/4096 lag, because the mean advance that is taken off it is smaller than
+1/64 lag (0.0026 lag at a PITCH of 2 cells), and a vertex rounded to 1/64
+lag in turns of little spread rounds the advance away before it is taken
+off.
 
-The alpha-beta tracker converts the peak lag to cells, accumulates it into a
-measured radius offset, and updates the correction and its rate with the APB
-gains ALPHA and BETA. Correlation starts two turns after a restart, so that a
-full turn of history stands behind it. The tracker holds below TRACK_RADIUS,
-which software sets to the radius at which every bin receives a strip in each
-turn (2048 strips per turn, so about 54 cells at 1/6 cell per strip).
+A vertex is clamped to 7 lags on either side. A vertex at that limit lies
+beyond the range that the fit resolves, and a turn with no concave side or
+with equal rises carries no shift. Such turns are not measured, and the
+measured offset advances by the tracked rate instead. The rate is held to
+1/4 cell per turn, the largest step of the correction, so that a run of
+such turns cannot drive it further than the correction can follow. A turn
+with no correlated strip gives no update.
+
+Strips of one bin are all compared with the bin's first strip of the
+previous turn. A strip at scan angle f lies PITCH (f - f0) / 2^22 cells
+beyond its bin's first strip at f0, so the vertex holds the advance of the
+turn's correlated strips as well as the drift. The mean of that advance is
+taken off the measured offset in cells, so that the spiral's own advance is
+not tracked as drift. The vertex weights each strip by its contrast, and the
+held strip of the previous turn lay at its own first offset, so the mean is
+correct to within PITCH x 2047 / 2^22 cells, 0.001 cell at a PITCH of 2
+cells.
+
+The fit, the two divisions and the rise products take about 300 cycles after
+the MAC row drains. The window keeps the 1,538 cycles of the earlier design
+because the turn layouts that verify the correlator in the testbench and in
+the reference model rest on it. Strips inside the window are not correlated,
+though they write the history. At one strip every 5 cycles that loses about
+308 strips per turn, 13% of the 2,400 strips in a turn at the smallest
+radius of 64 cells and the advance limit of 1/6 cell (2 pi x 64 x 6). A
+window sized to the search would keep about 240 of them and is left open.
+
+The alpha-beta tracker converts the vertex to cells, takes off the mean
+advance, accumulates the result into a measured radius offset, and updates
+the correction and its rate with the APB gains ALPHA and BETA. Correlation
+starts two turns after a restart, so that a full turn of history stands
+behind it. The tracker holds below TRACK_RADIUS, which software sets to the
+radius at which every bin receives a strip in each turn (2048 strips per
+turn, so about 54 cells at 1/6 cell per strip).
 
 4.4 Closed-Loop Tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Because the history holds sensor samples, the correction never changes what
-the correlator sees. Each turn's lag is a fresh measurement of the drift
+the correlator sees. Each turn's vertex is a fresh measurement of the drift
 since the previous turn, and every error of the peak stays in the measured
 offset for good. The tracked radius error is the correction less the true
 radius offset since the first correlated turn. It is taken in the turn after
@@ -423,69 +457,53 @@ run keeps the compressed turn of the bench's correlator runs, 2,100 cycles
 with 8 bins laid in the peak window and 12 of their 24 later strips
 correlated, and the old strip of every bin lies on the texture's knots. The
 check passes when the error stays within half a cell, beyond which a pixel's
-largest bilinear weight falls into the wrong cell. In the nearest-lag rows
-the tracker is handed the lag nearest the true shift in place of the peak
-(option ``--peak nearest``, with ``--drift 1`` for the last row, which
-``make track-loop-fault`` runs as its passing case). A miss is an update whose lag differs from that nearest lag, and the mean is
-taken over the absolute error. The figures are listed below.
+largest bilinear weight falls into the wrong cell. In the exact-shift rows
+the tracker is handed the true drift (V in 1/64 and Vf in 1/4096 lag) in
+place of the fit, with E = 0 and adv as measured (option ``--peak
+nearest``, with ``--drift 1`` for the last row, which ``make
+track-loop-fault`` runs as its passing case and again with the sign
+inverted as its failing case). A miss is an update whose
+V, rounded to a whole lag, differs from the lag nearest the true shift, and
+the mean is taken over the absolute error. The figures of seed 1 are listed
+below.
 
-=================  ===========  ======  ==========  ===========  ============  =======
-Drift per turn     Tracker lag  Misses  Max (cell)  Mean (cell)  Final (cell)  Bounded
-=================  ===========  ======  ==========  ===========  ============  =======
-0                  peak         102     12.717      6.583        +12.717       no
-1/4 lag (1/32 px)  peak         107     7.061       3.816        +7.061        no
-0                  nearest lag  0       0.000       0.000        0.000         yes
-1/4 lag (1/32 px)  nearest lag  0       6.281       3.172        -6.281        no
-1 lag (1/8 px)     nearest lag  0       0.212       0.128        -0.125        yes
-=================  ===========  ======  ==========  ===========  ============  =======
+=================  ============  ======  ==========  ===========  ============  =======
+Drift per turn     Input         Misses  Max (cell)  Mean (cell)  Final (cell)  Bounded
+=================  ============  ======  ==========  ===========  ============  =======
+0                  peak          0       0.056       0.013        +0.056        yes
+1/4 lag (1/32 px)  peak          0       0.054       0.032        -0.028        yes
+0                  exact shift   0       0.064       0.032        -0.064        yes
+1/4 lag (1/32 px)  exact shift   0       0.095       0.064        -0.095        yes
+1 lag (1/8 px)     exact shift   0       0.213       0.160        -0.189        yes
+=================  ============  ======  ==========  ===========  ============  =======
 
-The error is not bounded, and ``make track-loop`` fails. Lags +1 to +7 form
-one product, because their second old position lies beyond sample 3. For one
-strip the doubled product scores 2 n_0^2 whenever n_0 and m_0 agree in sign,
-while the true lag scores at most n_0^2 + n_1^2. Lag +1 therefore wins on
-about half of the turns whatever the shift, and with no drift at all the
-correction gains about 0.055 cell per turn. The nearest-lag rows show a
-second limit. A drift below half a lag per turn rounds to lag 0 in every
-turn, so it is never measured and the error grows at the drift rate. A drift
-of 1/4 cell per turn or more cannot be caught up either, because the change
-of c is clamped to 1/4 cell per update. These faults are open under DR-18 of
-the document "Tiang-TDA Design Review Findings".
+The error is bounded in every row, and ``make track-loop`` passes. At zero
+drift 105 of the 200 turns have their vertex exactly at lag 0, which gives
+both sides a rise of 0, so they are not measured and M advances by the rate.
+The exact-shift rows take the drift alone while adv is still taken off, so
+they end at the advance of 200 turns, -0.064 cell. The drift of 1 lag per
+turn is caught up within the clamp of 1/4 cell per update.
 
-4.5 Planned Correction of the Peak
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+4.5 Choice of the Measurement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The correction below was derived and measured on the reference model only.
-It is not in the RTL of this design, which still behaves as sections 4.2 to
-4.4 describe, and its cost was estimated, not synthesized.
-``make track-candidates`` (script ``model/track_candidates.py``) runs 22
-first measurements of the peak through the scenarios of section 4.4, and
-``make track-candidates-review`` runs the revised measurement and the best
-first one through the scenarios that the review of the first one called
-for (the document "Tiang-TDA Design Review Findings", section 9).
-
-Every lag forms one real product, from new pixel 0 and the old sample
-interpolated at position 2 + lag/8, so that no lag is doubled. The
-interpolated sample keeps one bit below the sample LSB, a signed 9-bit
-value w = (8 - f) a + f b rounded to half LSBs, for old samples a and b and
-a fraction f in eighths. Each lag accumulates w (4n - w), which is four
-times 2nm - m^2 for the new sample n and the old sample m = w/2, with no
-rounding. Since n^2 is common to every lag, the largest sum marks the
-smallest sum of squared differences, and no energy is kept. One strip adds
-between -195,584 and +65,536 to a lag, so 35-bit signed sums keep the limit
-of 65,535 strips per turn. With four MAC columns the row takes four cycles
-per strip, so every strip is correlated.
-
-The score is exactly quadratic in the lag inside each interpolation
-segment. The peak fits a least-squares parabola to lags -7 to 0 and another
-to lags 0 to 7, clamps each vertex to its own segment and rounds it to 1/64
-lag. Lag -8 is left out so that the two fits mirror each other about lag 0,
-because sides of unequal noise bias the choice on a small shift. The side
-whose parabola rises higher above lag 0 is taken. No concave side gives lag
-0, a vertex on the outer edge (-8 or +7) is not measured and the measured
-offset then advances by the tracked rate, and a turn with no correlated
-strip gives no update. A correlated strip at angle f lies PITCH (f - f0) /
-2^22 cells beyond its bin's first strip at f0, and the mean of that advance
-over the turn's correlated strips is taken off the measured offset in cells.
+The earlier correlator formed two products per lag and doubled the single
+product of lags +1 to +7, and its peak took the lag with the largest S /
+sqrt(E). Lags +1 to +7 then won about half of the turns whatever the shift,
+and ``make track-loop`` ended 12.717 cells off after 200 turns with no
+drift (DR-18). ``make track-candidates`` (script
+``model/track_candidates.py``) runs 22 first measurements of the peak
+through the scenarios of section 4.4, and ``make track-candidates-review``
+runs the revised measurement and the best first one through the scenarios
+that the review of the first one called for (the document "Tiang-TDA Design
+Review Findings", section 9). The revised measurement, named
+``segment-mean`` in the tables below, is the design of sections 4.2 and 4.3
+before the findings of the redesign review (the same document, section 10):
+it clamps the left vertex at 8 lags, measures a turn without a peak as lag
+0, leaves the rate unclamped and gives the tracker the vertex at 1/64 lag.
+``make track-candidates-review`` also checks that the reference model's
+measurement equals ``segment-mean`` in every turn except where one of these
+rules, or the rounding of V from Vf, explains the difference.
 
 The following table gives the tracked error, in cells, of the first
 measurement (one shifted sum per lag, a vertex per side from lags -2 to +2,
@@ -549,25 +567,32 @@ Brightness steps            0       1.478 / +0.026    0.617 / +0.006    0.349 / 
 
 With more bins the spread of a turn's measurement falls, and at 256 bins
 the low-contrast, gradient and brightness rows at zero drift stay within
-half a cell. At 1/4 lag per turn a bias of about 0.05 lag per turn remains
-on low contrast and on the gradient, with the same sign at seeds 2 and 3,
-and fresh noise of 1 LSB per pixel keeps a spread of about 1.4 lags at every
-bin count. On the knots the revised measurement reads about -0.0023 lag per
-turn at 256 bins, which is the size of the advance that it takes off. The
-causes of these biases were not found, and turns of 2,048 bins were not
-run. The first measurement's bias on the gradient at 1/4 lag grows with the
-bins, to +0.668 lag per turn at 256. No measurement of the turn's contrast
-gates the update yet.
+half a cell. Two biases remain in these rows, and probes of the measurement
+with scratch scripts outside the repository traced both. On the knots,
+``segment-mean`` reads about -0.0023 lag per turn at 256 bins. It rounded
+the vertex to 1/64 lag before the advance of about 0.0026 lag was taken
+off, and with the small spread of long turns the rounding returned the bare
+shift in every turn. The design therefore gives the tracker Vf in 1/4096
+lag, and in the same probes a vertex of 12 fraction bits took that bias to
+-0.0001 lag per turn at 1/4 lag per turn.
 
-The cost was estimated from scratch syntheses of the first measurement's
-units and the widths added since. The correlator loses the energy sums and
-the shared square and gains three bits per accumulator, the fit, the
-clamped divider, the rise products and the advance, for about 1,300 to
-1,550 cells fewer than the present correlator and peak finder. The peak then
-takes about 100 to 150 cycles, within the peak window, and the tracker about
-20 to 40 cycles more, which moves the cycle in which c and rate land.
-Sections 4.2, 4.3 and the interface specification, sections 13.6 to 13.8
-and the register PEAK, are written again with the RTL.
+On low contrast and the gradient at 1/4 lag per turn a bias of about 0.05
+lag per turn remains. The held strip's errors enter the score through the
+square of w. The noise of the interpolated old sample is smallest between
+samples, which pulls each side's vertex towards the middle of its segment
+by about 8 V / b^2 lag for a noise variance V of the old sample and a
+texture slope b in LSB per pixel. The half-LSB rounding of w adds a fixed
+pattern for each small integer slope, from +0.60 to -0.24 lag. Both fall
+with the square of the slope, so textures of 1 to 3 LSB per pixel are
+affected and the knots, at about 77 LSB per pixel, are not. Wider
+correlator samples with each lag's sum corrected by the expected noise
+variance removed the bias in the probes (-0.003 and -0.001 lag per turn on
+the gradient at 64 and 256 bins). That needs a wider history and a
+calibrated noise variance, and is not in this design. Fresh noise of 1 LSB
+per pixel keeps a spread of about 1.4 lags at every bin count, turns of
+2,048 bins were not run, and no measurement of the turn's contrast gates
+the update. The synthesized cost of the design is given in the synthesis
+record, section 10.
 
 5. Memories
 -----------

@@ -137,6 +137,7 @@ SUM_BITS = 35
 ADVANCE_SUM_BITS = 27
 OFFSET_BITS = 11
 VERTEX_BITS = 10
+FINE_BITS = 16
 FIT_BITS = 39
 RISE_BITS = 55
 ADVANCE_BITS = 13
@@ -153,7 +154,7 @@ SLOPE_WEIGHTS = (-7, -5, -3, -1, 1, 3, 5, 7)
 CURVATURE_WEIGHTS = (7, 1, -3, -5, -5, -3, 1, 7)
 EDGE_VERTICES = (-448, 448)
 
-SideFit = namedtuple("SideFit", "slope curvature vertex rise")
+SideFit = namedtuple("SideFit", "slope curvature vertex rise fine")
 
 
 def correlator_sample(pixels):
@@ -203,18 +204,21 @@ def fit_side(levels, centre, origin, low, high):
     curvature = check_signed(
         sum(weight * value for weight, value in zip(CURVATURE_WEIGHTS, levels)), FIT_BITS, "C")
     if curvature >= 0:
-        return SideFit(slope, curvature, 0, 0)
+        return SideFit(slope, curvature, 0, 0, 0)
     vertex = 32 * centre + (128 * slope - curvature) // (-2 * curvature)
     vertex = min(max(vertex, low), high)
+    fine = 2048 * centre + (8192 * slope - curvature) // (-2 * curvature)
+    fine = check_signed(min(max(fine, 64 * low), 64 * high), FINE_BITS, "Vf")
     rise = vertex * (curvature * (vertex + 64 * origin) + 128 * slope)
-    return SideFit(slope, curvature, vertex, check_unsigned(rise, RISE_BITS, "R"))
+    return SideFit(slope, curvature, vertex, check_unsigned(rise, RISE_BITS, "R"), fine)
 
 
 def fit_peak(sums):
     """Peak of the 16 sums of lags -8 to 7.
 
     Returns (V, E, (left, right)), V in 1/64 lag, E set when V is its side's
-    outer limit or the turn has no peak, and each side as SideFit(D, C, V, R).
+    outer limit or the turn has no peak, and each side as SideFit(D, C, V, R,
+    Vf) with Vf in 1/4096 lag.
     """
     if len(sums) != len(LAGS):
         raise ValueError(f"{len(sums)} sums instead of {len(LAGS)}")
@@ -230,6 +234,14 @@ def fit_peak(sums):
     return vertex, vertex in EDGE_VERTICES, sides
 
 
+def fine_vertex(sides):
+    """Vf of the side that fit_peak takes, 0 for a turn without a peak."""
+    left, right = sides
+    if left.rise == right.rise:
+        return 0
+    return left.fine if left.rise > right.rise else right.fine
+
+
 def mean_advance(advance_sum, count, pitch):
     """adv, the mean advance of the correlated strips in cells, 16 fraction bits."""
     check_unsigned(advance_sum, ADVANCE_SUM_BITS, "A")
@@ -238,11 +250,11 @@ def mean_advance(advance_sum, count, pitch):
     return check_unsigned(advance, ADVANCE_BITS, "adv")
 
 
-def tracker_step(vertex, edge, advance, pixel_step, rate):
-    """Step of the measured offset M for one update."""
+def tracker_step(fine, edge, advance, pixel_step, rate):
+    """Step of the measured offset M for one update, from Vf in 1/4096 lag."""
     if edge:
         return rate
-    return ((vertex * pixel_step) >> 3) - advance
+    return ((fine * pixel_step) >> 9) - advance
 
 
 # ============================================================================
@@ -554,17 +566,18 @@ class TdaModel:
         radius = self.decision_radius(time)
         sums, advance_sum, count = self.closed
         if count > 0:
-            vertex, edge, _ = fit_peak(sums)
+            vertex, edge, sides = fit_peak(sums)
             advance = mean_advance(advance_sum, count, self.config[PITCH])
             self.peak_vertex = vertex
             self.peak_edge = edge
             if self.tracking_allowed(radius):
-                self.update = (time + TRACK_UPDATE - TRACK_DECISION, vertex, edge, advance)
+                self.update = (time + TRACK_UPDATE - TRACK_DECISION, vertex, edge, advance,
+                               fine_vertex(sides))
         self.closed = None
         self.result_time = None
 
-    def track(self, vertex, edge, advance):
-        self.follow(tracker_step(vertex, edge, advance, self.config[PIXEL_STEP], self.rate))
+    def track(self, vertex, edge, advance, fine):
+        self.follow(tracker_step(fine, edge, advance, self.config[PIXEL_STEP], self.rate))
 
     def follow(self, step):
         """Add `step` to M and update c and rate."""

@@ -81,23 +81,24 @@ class LoopModel(ref.TdaModel):
         self.fault = fault
         self.nearest_lag = 0
         self.exact_vertex = 0
+        self.exact_fine = 0
         self.peaks = []
         self.used = []
         self.vertices = []
         self.edges = []
         self.held = []
 
-    def track(self, vertex, edge, advance):
+    def track(self, vertex, edge, advance, fine):
         self.peaks.append(whole_lag(vertex))
         self.vertices.append(vertex)
         self.edges.append(edge)
         if self.peak_source == "nearest":
-            vertex, edge = self.exact_vertex, False
+            vertex, edge, fine = self.exact_vertex, False, self.exact_fine
         if self.fault == "sign":
-            vertex = -vertex
+            vertex, fine = -vertex, -fine
         self.used.append(whole_lag(vertex))
         self.held.append(edge)
-        super().track(vertex, edge, advance)
+        super().track(vertex, edge, advance, fine)
 
 
 # ============================================================================
@@ -184,6 +185,7 @@ def run_loop(drift, options, model_class=LoopModel, shifts=None, wafer_class=Loo
             true_shift = 8.0 * wafer.offset(turn - 1, turn - 2)
             model.nearest_lag = int(np.floor(true_shift + 0.5))
             model.exact_vertex = int(np.floor(64.0 * true_shift + 0.5))
+            model.exact_fine = int(np.floor(4096.0 * true_shift + 0.5))
         updates = len(model.peaks)
         loop_turn(scenario, wafer, turn)
         if turn < 3:
