@@ -16,7 +16,9 @@ stages run by hand (run record of top run 17e). Run 18 is the build of
 every level from an empty folder, ``make signoff SIGNOFF_RECORD=--record``
 on a fresh clone at ``5be79ca``, the first with the route ECO stage
 (``7_6_route_eco``) and with the top's stamps judged by content. It was
-started at 00:08 and ran without a stop or a change of checkout. No build
+started at 00:08 and ran without a change of checkout. The end of the
+session stopped the top's sign-off during DRC, and that step alone was run
+again (section 4). No build
 input changed between run 17e's stage and this commit. Slack is in ns,
 setup at the slow corner and hold at the fast corner.
 
@@ -88,13 +90,21 @@ partition levels it gave::
    SIGNOFF PASS tda_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS tda_chan_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The top's two sign-off runs started at 04:50. When this record was written,
-at 06:05, every group of both had ended as in run 17e except DRC, which was
-still running (run 17's DRC took 77 minutes). Electrical passed 19 of 19
-items, slack 42 of 42, clocks 16 of 16, LVS 11 of 11, power 4 of 4 and IR
-2 of 2, and mutants were open at 24 of 30 with the six survivors of runs 17
-and 17e. The verdicts, the top's rows of ``runs/signoff.csv`` and the IR
-share, which runs after the sign-off, were therefore not recorded.
+The top's two sign-off runs started at 04:50 and were stopped with the
+session at about 06:25, while DRC was running (run 17's DRC took 77
+minutes). Both were run again by hand in the same folder and clone, with
+``signoff run signoff/LEVEL.toml -j 7 --record``, from 06:28, followed by
+``make ir-share``. Their DRC took 90 and 92 minutes beside each other. They
+gave::
+
+   SIGNOFF OPEN tda_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN tda_top_eco (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+Every group passed as in run 17e: electrical 19 of 19 items, slack 42 of
+42, clocks 16 of 16, DRC 3 of 3, LVS 11 of 11, power 4 of 4 and IR 2 of 2.
+Mutants are open at 24 of 30 with the six survivors of runs 17 and 17e. The
+figures that ``--record`` wrote equal run 17e's in every row, so
+``runs/signoff.csv`` is unchanged.
 
 Beside the build, the partition and its ECO were also run with
 ``--release`` into folders of their own, at 4 cores, after their sign-off
@@ -121,15 +131,15 @@ ECO check               pass, 5,246 compare points agree over 8,192 vectors
                         (written by the ECO stage of the same build)
 Clock insertion         pass, 3.504 ns insertion and 0.636 ns skew at slow,
                         1.544 ns and 0.240 ns at fast
-IR share                not ended when this was written
+IR share                pass, 0.189% (VDD) and 0.173% (VSS) over both levels
+                        against 3%
 ======================  ==========================================================
 
 5. Not Done
 ===========
 
-- The top's DRC, verdicts and IR share had not ended when this record was
-  written. With run 17e's layout they are expected to repeat run 17e's
-  SIGNOFF OPEN, but that was not seen here.
+- The top's sign-off in the build was stopped with the session during DRC
+  and was run again by hand in the same folder, as described in section 4.
 - The top's sign-off stays open on mutants (24 of 30 against 26), with the
   six survivors argued untellable in ``signoff/pending``.
 - The stricter antenna deck was not run on run 18. Run 18's layout is run
