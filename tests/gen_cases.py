@@ -1518,6 +1518,906 @@ def case_tracker(seed):
     return scenario
 
 
+# ============================================================================
+# Tracker unit vectors
+# ============================================================================
+# The unit testbench of tda_track replays these. The correlator, fit and
+# tracker formulas are written out again here rather than taken from the
+# reference model, so that the unit bench checks the model as well as the RTL.
+
+# turn_end and strip_valid reach tda_track 2 cycles after the wrap sample on
+# enc_ and pixel 3 on pix_, so each cycle below is 2 less than the same event
+# counted on the ports of the top
+UNIT_WINDOW = 1538
+UNIT_PITCH_READ = (14, 1535)
+UNIT_DECISION = 1537
+UNIT_PEAK = 1538
+UNIT_GAINS_READ = (1538, 1894)
+UNIT_UPDATE = 1895
+
+UNIT_COLUMNS = 4
+UNIT_ROW_CYCLES = -(-16 // UNIT_COLUMNS)
+UNIT_LIMIT = 65535
+UNIT_TURN = 2100
+UNIT_LAGS = tuple(range(-8, 8))
+FIT_WEIGHTS = (7, 1, -3, -5, -5, -3, 1, 7)
+STATE_BITS = 40
+STEP_LIMIT = 1 << 14
+SPACER_BIN = 2047
+UNIT_VECTORS = os.path.join(CASES_DIR, "track_vectors.hex")
+
+
+def signed_bits(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def pack_samples(samples):
+    return sum((sample & 0xFF) << (8 * index) for index, sample in enumerate(samples))
+
+
+def lag_entry(old, lag):
+    """Old sample interpolated at position 2 + lag/8, in half LSBs."""
+    position = 16 + lag
+    base = position >> 3
+    fraction = position & 7
+    if fraction == 0:
+        return 2 * old[base]
+    return ((8 - fraction) * old[base] + fraction * old[base + 1] + 2) >> 2
+
+
+def lag_products(old, new):
+    products = []
+    for lag in UNIT_LAGS:
+        entry = lag_entry(old, lag)
+        products.append(entry * (4 * new - entry))
+    return products
+
+
+def side_fit(values, left):
+    """Vertex V (1/64 lag) and rise R of one side's parabola."""
+    center, offset, low, high = (-7, 7, -512, 0) if left else (7, -7, 0, 448)
+    slope = sum((2 * k - 7) * y for k, y in enumerate(values))
+    curve = sum(q * y for q, y in zip(FIT_WEIGHTS, values))
+    if curve >= 0:
+        return 0, 0
+    vertex = 32 * center + (128 * slope - curve) // (-2 * curve)
+    vertex = max(low, min(high, vertex))
+    return vertex, vertex * (curve * (vertex + 64 * offset) + 128 * slope)
+
+
+def fit_peak(sums):
+    """Peak (V, E) and both sides' (V, R) from the 16 lag sums."""
+    left = side_fit([sums[k + 1] for k in range(8)], True)
+    right = side_fit([sums[k + 8] for k in range(8)], False)
+    if left[1] == right[1] or max(left[1], right[1]) <= 0:
+        return (0, 0), left, right
+    if left[1] > right[1]:
+        return (left[0], int(left[0] == -512)), left, right
+    return (right[0], int(right[0] == 448)), left, right
+
+
+def pair_sums(pairs):
+    """Lag sums of strips given as (old samples, new sample 0)."""
+    sums = [0] * len(UNIT_LAGS)
+    for old, new in pairs:
+        sums = [s + p for s, p in zip(sums, lag_products(old, new))]
+    return sums
+
+
+def peak_of(pairs):
+    return fit_peak(pair_sums(pairs))[0]
+
+
+def differs(pairs, others, what):
+    if peak_of(pairs) == peak_of(others):
+        raise ref.ScenarioError(f"track unit: {what} does not change the peak")
+
+
+def mean_advance(pitch, offset_sum, count):
+    return (pitch * ((offset_sum << 8) // count) + (1 << 29)) >> 30
+
+
+class TrackWindow:
+    def __init__(self, start, sums, offset_sum, count, expect):
+        self.start = start
+        self.sums = sums
+        self.offset_sum = offset_sum
+        self.count = count
+        self.expect = expect
+        self.cancelled = False
+        self.fit = None
+        self.result = None
+
+
+class TrackUnit:
+    """Outputs of tda_track over the stimulus, from the formulas."""
+
+    def __init__(self):
+        self.history = {}
+        self.config_timeline = []
+        self.notes = []
+        self.clamps = {"up": 0, "down": 0, "free": 0}
+        self.updates = []
+        self.power_on()
+
+    def power_on(self):
+        self.correction = 0
+        self.rate = 0
+        self.measured = 0
+        self.peak = 0
+        self.wraps = 0
+        self.scan_wraps = 0
+        self.window = None
+        self.pending = []
+        self.clear_turn()
+        self.previous_bin = None
+        self.held = None
+        self.first_offset = 0
+        self.last_correlated = None
+
+    def clear_turn(self):
+        self.sums = [0] * len(UNIT_LAGS)
+        self.offset_sum = 0
+        self.count = 0
+
+    # ------------------------------------------------------------------------
+    # Settings in force
+    # ------------------------------------------------------------------------
+
+    def config_at(self, cycle):
+        current = None
+        for stamp, values in self.config_timeline:
+            if stamp <= cycle:
+                current = values
+        return current
+
+    def steady_config(self, first, last, keys):
+        values = self.config_at(first)
+        for stamp, later in self.config_timeline:
+            if first < stamp <= last and any(later[key] != values[key] for key in keys):
+                raise ref.ScenarioError(f"track unit: {', '.join(keys)} change in cycles {first} to {last}")
+        return values
+
+    def tracking_allowed(self, cycle):
+        config = self.config_at(cycle)
+        return (config["track_enable"] == 1 and self.wraps >= 2
+                and config["radius"] >= config["track_radius"] << 8)
+
+    # ------------------------------------------------------------------------
+    # Landings
+    # ------------------------------------------------------------------------
+
+    def schedule(self, cycle, kind, window):
+        self.pending.append((cycle, kind, window))
+        self.pending.sort(key=lambda item: item[0])
+
+    def land(self, cycle):
+        while self.pending and self.pending[0][0] <= cycle:
+            _, kind, window = self.pending.pop(0)
+            if kind == "peak":
+                self.land_peak(window)
+            else:
+                self.land_update(window)
+
+    def land_peak(self, window):
+        expect = window.expect
+        if expect.get("cancelled"):
+            if not window.cancelled:
+                raise ref.ScenarioError(f"track unit: {expect['name']} is not cancelled")
+            if window.count and fit_peak(window.sums)[0] == self.decoded_peak():
+                raise ref.ScenarioError(f"track unit: {expect['name']} would keep PEAK anyway")
+        if "count" in expect and window.count != expect["count"]:
+            raise ref.ScenarioError(f"track unit: {expect['name']} correlates {window.count} strips, "
+                                f"not {expect['count']}")
+        if window.cancelled:
+            self.notes.append(f"{window.start:08x} {expect['name']}: window cancelled")
+            return
+        if window.count == 0:
+            self.notes.append(f"{window.start:08x} {expect['name']}: no correlated strip")
+            return
+        (vertex, edge), left, right = fit_peak(window.sums)
+        window.fit = (vertex, edge)
+        if "intent" in expect and not expect["intent"](vertex, edge):
+            raise ref.ScenarioError(f"track unit: {expect['name']} peaks at V {vertex} E {edge}")
+        self.peak = (edge << 10) | (vertex & 0x3FF)
+        sums = " ".join(str(value) for value in window.sums)
+        self.notes.append(f"{window.start:08x} {expect['name']}: N {window.count} A {window.offset_sum}, "
+                          f"left V {left[0]} R {left[1]}, right V {right[0]} R {right[1]}, "
+                          f"peak V {vertex} E {edge}")
+        self.notes.append(f"  lag sums -8 to 7: {sums}")
+        allowed = self.tracking_allowed(window.start + UNIT_DECISION)
+        if "update" in expect and allowed != expect["update"]:
+            raise ref.ScenarioError(f"track unit: {expect['name']} tracking allowed {allowed}")
+        if allowed:
+            self.schedule(window.start + UNIT_UPDATE, "update", window)
+
+    def decoded_peak(self):
+        return signed_bits(self.peak & 0x3FF, 10), self.peak >> 10
+
+    def tracker_step(self, window, pitch, gains):
+        """M, c and rate after the update of `window` with these settings."""
+        vertex, edge = window.fit
+        advance = mean_advance(pitch, window.offset_sum, window.count)
+        if advance >= 1 << 14:
+            raise ref.ScenarioError("track unit: advance beyond its range")
+        step = self.rate if edge else ((vertex * gains["pixel_step"]) >> 3) - advance
+        measured = signed_bits(self.measured + step, STATE_BITS)
+        predicted = signed_bits(self.correction + self.rate, STATE_BITS)
+        residual = signed_bits(measured - predicted, STATE_BITS)
+        change = predicted + ((gains["alpha"] * residual) >> 16) - self.correction
+        if change != signed_bits(change, STATE_BITS):
+            raise ref.ScenarioError("track unit: correction change beyond 40 bits")
+        limited = max(-STEP_LIMIT, min(STEP_LIMIT, change))
+        correction = signed_bits(self.correction + limited, STATE_BITS)
+        rate = signed_bits(self.rate + ((gains["beta"] * residual) >> 16), STATE_BITS)
+        return measured, correction, rate, (advance, step, change, limited)
+
+    def land_update(self, window):
+        if window.cancelled:
+            return
+        start = window.start
+        pitch = self.steady_config(start + UNIT_PITCH_READ[0], start + UNIT_PITCH_READ[1],
+                                   ("pitch",))["pitch"]
+        gains = self.steady_config(start + UNIT_GAINS_READ[0], start + UNIT_GAINS_READ[1],
+                                   ("pixel_step", "alpha", "beta"))
+        measured, correction, rate, result = self.tracker_step(window, pitch, gains)
+        expect = window.expect
+        for variant in expect.get("variants", ()):
+            other = self.tracker_step(window, variant.get("pitch", pitch), dict(gains, **variant))
+            if other[1:3] == (correction, rate):
+                raise ref.ScenarioError(f"track unit: {expect['name']} gives the same update with {variant}")
+        if expect.get("result") is not None and not expect["result"](self, result):
+            raise ref.ScenarioError(f"track unit: {expect['name']} update {result} rate {self.rate}")
+        advance, step, change, limited = result
+        if limited != change:
+            self.clamps["up" if limited > 0 else "down"] += 1
+        else:
+            self.clamps["free"] += 1
+        self.measured, self.correction, self.rate = measured, correction, rate
+        window.result = result
+        self.updates.append(window)
+        self.notes.append(f"{start + UNIT_UPDATE:08x} {expect['name']}: adv {advance} step {step} "
+                          f"change {change} applied {limited}, c {correction} rate {rate}")
+
+    # ------------------------------------------------------------------------
+    # Inputs of one cycle
+    # ------------------------------------------------------------------------
+
+    def reset(self):
+        for _, _, window in self.pending:
+            window.cancelled = True
+        if self.window is not None:
+            self.window.cancelled = True
+        self.power_on()
+
+    def in_window(self, cycle):
+        return self.window is not None and cycle <= self.window.start + UNIT_WINDOW - 1
+
+    def restart(self, cycle):
+        self.clear_turn()
+        self.previous_bin = None
+        self.scan_wraps = 0
+        if self.in_window(cycle):
+            self.window.cancelled = True
+        self.window = None
+
+    def turn_end(self, cycle, expect):
+        self.wraps = min(self.wraps + 1, 0xFFFF)
+        self.scan_wraps += 1
+        if self.in_window(cycle):
+            if expect is not None:
+                raise ref.ScenarioError(f"track unit: wrap at {cycle} in a window closes {expect['name']}")
+            return
+        window = TrackWindow(cycle, self.sums, self.offset_sum, self.count, expect or {"name": "wrap"})
+        self.window = window
+        self.clear_turn()
+        self.schedule(cycle + UNIT_PEAK, "peak", window)
+
+    def strip(self, cycle, strip_bin, samples, offset):
+        if self.previous_bin is None or strip_bin != self.previous_bin:
+            self.held = self.history.get(strip_bin)
+            self.first_offset = offset
+            self.history[strip_bin] = list(samples)
+            self.previous_bin = strip_bin
+        if self.scan_wraps < 2 or self.in_window(cycle) or self.count >= UNIT_LIMIT:
+            return
+        if self.last_correlated is not None and cycle - self.last_correlated < UNIT_ROW_CYCLES:
+            return
+        if self.held is None:
+            raise ref.ScenarioError(f"track unit: strip at {cycle} correlates bin {strip_bin} never written")
+        self.sums = [s + p for s, p in zip(self.sums, lag_products(self.held, samples[0]))]
+        self.offset_sum += (offset - self.first_offset) % 2048
+        self.count += 1
+        self.last_correlated = cycle
+
+
+class TrackVectors:
+    """Stimulus and expected outputs of the tracker unit testbench."""
+
+    CHECK, RESET, CONFIG, RESTART, TURN, STRIP = range(6)
+
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(7001 + seed)
+        self.records = []
+        self.now = 0
+        self.case_name = None
+        self.measuring = None
+        self.closing = ()
+        self.config = {"track_enable": 0, "alpha": 0, "beta": 0, "pixel_step": 1024,
+                       "pitch": 0, "radius": 64 << 8, "track_radius": 0}
+        self.set_config(0)
+
+    # ------------------------------------------------------------------------
+    # Stimulus
+    # ------------------------------------------------------------------------
+
+    def record(self, cycle, order, kind, *fields):
+        self.records.append((cycle, order, len(self.records), kind, fields))
+
+    def case(self, name, note):
+        self.case_name = name
+        self.record(self.now, self.CHECK, "case", name, note)
+
+    def reset(self, cycle, length):
+        self.record(cycle, self.RESET, "rst", length)
+
+    def set_config(self, cycle, **values):
+        unknown = set(values) - set(self.config)
+        if unknown:
+            raise ref.ScenarioError(f"track unit: unknown setting {unknown}")
+        self.config = dict(self.config, **values)
+        self.record(cycle, self.CONFIG, "config", dict(self.config))
+
+    def restart(self, cycle):
+        self.record(cycle, self.RESTART, "restart")
+
+    def turn_end(self, cycle, expect=None):
+        self.record(cycle, self.TURN, "turn", expect)
+
+    def strip(self, cycle, strip_bin, samples, offset=0):
+        self.record(cycle, self.STRIP, "strip", strip_bin, tuple(samples), offset)
+
+    def burst(self, cycle, count, spacing, strip_bin, samples, offset=0):
+        self.record(cycle, self.STRIP, "burst", count, spacing, strip_bin, tuple(samples), offset)
+        return cycle + count * spacing
+
+    # ------------------------------------------------------------------------
+    # Checks
+    # ------------------------------------------------------------------------
+
+    def check_peak(self, cycle, label, name=None):
+        self.record(cycle, self.CHECK, "peak", label, name or self.case_name)
+
+    def check_track(self, cycle, label, name=None):
+        self.record(cycle, self.CHECK, "track", label, name or self.case_name)
+
+    def check_tracking(self, cycle, label):
+        self.record(cycle, self.CHECK, "tracking", label, self.case_name)
+
+    def check_landing(self, start, name):
+        """PEAK, CORRECTION and RATE on both sides of their landing cycles."""
+        self.check_peak(start + UNIT_PEAK - 1, "before", name)
+        self.check_peak(start + UNIT_PEAK, "landed", name)
+        self.check_track(start + UNIT_UPDATE - 1, "before", name)
+        self.check_track(start + UNIT_UPDATE, "landed", name)
+
+    # ------------------------------------------------------------------------
+    # Turns
+    # ------------------------------------------------------------------------
+
+    def turn(self, lay=(), strips=(), spacing=5, length=UNIT_TURN, name=None, events=(),
+             closing=(), **expect):
+        """A turn_end at the cursor, history laid in its window, then strips.
+
+        The turn_end closes the strips of the previous call, whose events in
+        `closing` are placed now, from this turn_end. `expect` describes the
+        landing of this call's own strips at the next turn_end. A spacer strip
+        ends the laid history, so that the first strip after the window enters
+        a new bin and reads the word afresh. Another spacer starts the window,
+        so that a bin left by the previous strip is written again.
+        """
+        start = self.now
+        self.turn_end(start, self.measuring)
+        if self.measuring is not None:
+            self.check_landing(start, self.measuring["name"])
+        for offset, kind, *values in tuple(self.closing) + tuple(events):
+            if kind == "restart":
+                self.restart(start + offset)
+            elif kind == "wrap":
+                self.turn_end(start + offset)
+            elif kind == "reset":
+                self.reset(start + offset, values[0])
+            elif kind == "config":
+                self.set_config(start + offset, **values[0])
+            elif kind == "strip":
+                self.strip(start + offset, *values)
+        self.strip(start + 3, SPACER_BIN, (0, 0, 0, 0))
+        stamp = start + 8
+        for strip_bin, samples in lay:
+            self.strip(stamp, strip_bin, samples)
+            stamp += 5
+        if stamp > start + UNIT_WINDOW - 10:
+            raise ref.ScenarioError("track unit: laid history overruns the window")
+        self.strip(start + UNIT_WINDOW - 8, SPACER_BIN, (0, 0, 0, 0))
+        stamp = start + UNIT_WINDOW
+        for strip_bin, samples, offset in strips:
+            self.strip(stamp, strip_bin, samples, offset)
+            stamp += spacing
+        self.measuring = dict(expect, name=name or self.case_name)
+        self.closing = closing
+        self.now = max(start + length, stamp + 20)
+        return start
+
+    # ------------------------------------------------------------------------
+    # Replay
+    # ------------------------------------------------------------------------
+
+    def replay(self):
+        """Vector lines with the expected outputs at every check."""
+        unit = TrackUnit()
+        lines = []
+        checks = 0
+        stable_from = 0
+        busy_until = -1
+        for cycle, _, _, kind, fields in sorted(self.records, key=lambda item: item[:3]):
+            unit.land(cycle)
+            lines.extend(f"// {note}" for note in unit.notes)
+            unit.notes = []
+            if cycle < busy_until and kind not in ("peak", "track", "case"):
+                raise ref.ScenarioError(f"track unit: {kind} at {cycle} inside a burst")
+            if kind == "case":
+                lines.append(f"// {fields[0]}: {fields[1]}")
+            elif kind == "peak":
+                lines.append(f"{cycle:08x} peak {unit.peak:03x} {fields[0]} {fields[1]}")
+                checks += 1
+            elif kind == "track":
+                lines.append(f"{cycle:08x} track {unit.correction & (1 << 40) - 1:010x} "
+                             f"{unit.rate & (1 << 40) - 1:010x} {fields[0]} {fields[1]}")
+                checks += 1
+            elif kind == "tracking":
+                if cycle - stable_from < 4:
+                    raise ref.ScenarioError(f"track unit: tracking checked at {cycle}, "
+                                        f"{cycle - stable_from} cycles after a change")
+                lines.append(f"{cycle:08x} tracking {int(unit.tracking_allowed(cycle - 1))} "
+                             f"{fields[0]} {fields[1]}")
+                checks += 1
+            elif kind == "rst":
+                unit.reset()
+                stable_from = cycle + fields[0]
+                lines.append(f"{cycle:08x} rst {fields[0]:x}")
+            elif kind == "config":
+                values = fields[0]
+                unit.config_timeline.append((cycle, values))
+                stable_from = cycle
+                lines.append(f"{cycle:08x} config {values['track_enable']:x} {values['alpha']:04x} "
+                             f"{values['beta']:04x} {values['pixel_step']:03x} {values['pitch']:06x} "
+                             f"{values['radius']:06x} {values['track_radius']:04x}")
+            elif kind == "restart":
+                unit.restart(cycle)
+                lines.append(f"{cycle:08x} restart")
+            elif kind == "turn":
+                unit.turn_end(cycle, fields[0])
+                stable_from = cycle
+                lines.append(f"{cycle:08x} turn")
+            elif kind == "strip":
+                strip_bin, samples, offset = fields
+                unit.strip(cycle, strip_bin, samples, offset)
+                lines.append(f"{cycle:08x} strip {pack_samples(samples):08x} {strip_bin:03x} {offset:03x}")
+            elif kind == "burst":
+                count, spacing, strip_bin, samples, offset = fields
+                for index in range(count):
+                    unit.strip(cycle + index * spacing, strip_bin, samples, offset)
+                busy_until = cycle + count * spacing
+                lines.append(f"{cycle:08x} burst {count:05x} {spacing:x} {pack_samples(samples):08x} "
+                             f"{strip_bin:03x} {offset:03x}")
+        unit.land(1 << 40)
+        lines.extend(f"// {note}" for note in unit.notes)
+        return lines, checks, unit
+
+    def write(self, path=UNIT_VECTORS):
+        lines, checks, unit = self.replay()
+        with open(path, "w") as handle:
+            handle.write("// Generated by tests/gen_cases.py, do not edit\n")
+            handle.write("// tda_track unit: cycle, record, fields in hex, expected outputs\n")
+            handle.write(f"{0:08x} columns {UNIT_COLUMNS:x}\n")
+            for line in lines:
+                handle.write(line + "\n")
+            handle.write(f"{self.now:08x} end {checks:x}\n")
+        return checks, unit
+
+
+def random_samples(rng):
+    return tuple(int(v) for v in rng.integers(-128, 128, 4))
+
+
+def mirrored(samples):
+    """History whose lag sums mirror those of `samples` about lag 0."""
+    return (samples[0], samples[3], samples[2], samples[1])
+
+
+def fit_sides(pairs):
+    return fit_peak(pair_sums(pairs))
+
+
+def draw_strips(rng, count, accept):
+    """Random history and `count` new samples whose peak `accept` takes."""
+    while True:
+        old = random_samples(rng)
+        news = [int(v) for v in rng.integers(-128, 128, count)]
+        if accept(old, news, *fit_sides([(old, new) for new in news])):
+            return old, news
+
+
+def peak_is(expected):
+    return lambda vertex, edge: (vertex, edge) == expected
+
+
+def unclamped(unit, result):
+    return result[2] == result[3]
+
+
+def track_unit_cases(seed):
+    vectors = TrackVectors(seed)
+    rng = vectors.rng
+    turn = vectors.turn
+    tracked = {"track_enable": 1, "alpha": 0x6000, "beta": 0x1000, "pixel_step": 256,
+               "pitch": 0x020000, "radius": 200 << 8, "track_radius": 100}
+
+    def any_peak(old, news, peak, left, right):
+        return peak[0] != 0 and peak[1] == 0
+
+    # ------------------------------------------------------------------------
+    # Reset values and the first two turns
+    # ------------------------------------------------------------------------
+    vectors.case("reset", "outputs after rst_n, tracking after two wraps, correlation from the third turn")
+    vectors.reset(0, 10)
+    vectors.check_peak(12, "reset")
+    vectors.check_track(12, "reset")
+    vectors.check_tracking(20, "disabled")
+    vectors.set_config(24, **tracked)
+    vectors.check_tracking(40, "no_wrap")
+    vectors.now = 60
+    history, news = draw_strips(rng, 1, any_peak)
+    start = turn(lay=[(30, history)], strips=[(30, (news[0], 1, 2, 3), 0)], name="reset_first_turn",
+                 count=0)
+    vectors.check_tracking(start + 100, "one_wrap")
+    history, news = draw_strips(rng, 1, any_peak)
+    start = turn(lay=[(31, history)], strips=[(31, (news[0], 4, 5, 6), 0)], name="reset_second_turn",
+                 count=1, intent=peak_is(peak_of([(history, news[0])])))
+    vectors.check_tracking(start + 100, "two_wraps")
+
+    # ------------------------------------------------------------------------
+    # Lag sums of known strips
+    # ------------------------------------------------------------------------
+    # Bins 20 and 21 share a word of the lower SRAM, 1044 and 1045 one of the upper
+    vectors.case("sums", "one known strip per turn, its 16 lag sums listed with the peak")
+    for strip_bin in (20, 21, 1044, 1045):
+        history, news = draw_strips(rng, 1, any_peak)
+        new = (news[0],) + random_samples(rng)[1:]
+        turn(lay=[(strip_bin, history)], strips=[(strip_bin, new, 0)], name=f"sums_bin_{strip_bin}",
+             count=1, intent=peak_is(peak_of([(history, new[0])])))
+
+    # Products at both bounds, -195,584 at lag 0 of bin 1500 and +65,536 at lag 0 of bin 1501
+    bounds = [((0, 40, -128, 90), 127), ((0, -100, -128, 30), -128)]
+    if lag_products(*bounds[0])[8] != -195584 or lag_products(*bounds[1])[8] != 65536:
+        raise ref.ScenarioError("track unit: bound strips miss the product bounds")
+    turn(lay=[(1500, bounds[0][0]), (1501, bounds[1][0])],
+         strips=[(1500, (127, -1, -1, -1), 0), (1501, (-128, 0, 0, 0), 0)], name="sums_bounds", count=2)
+
+    # Entering a bin again within a turn reads the word that its first strip wrote
+    olds = [random_samples(rng) for _ in range(2)]
+    news = [random_samples(rng) for _ in range(3)]
+    turn(lay=[(20, olds[0]), (21, olds[1])],
+         strips=[(20, news[0], 0), (21, news[1], 0), (20, news[2], 0)], name="sums_reentry", count=3)
+    differs([(olds[0], news[0][0]), (olds[1], news[1][0]), (news[0], news[2][0])],
+            [(olds[0], news[0][0]), (olds[1], news[1][0]), (olds[0], news[2][0])], "reading the word again")
+
+    # ------------------------------------------------------------------------
+    # Fit
+    # ------------------------------------------------------------------------
+    vectors.case("fit", "peaks on each side, at lag 0, on the outer edges, no concave side, equal rises")
+
+    def competing(left_wins):
+        def accept(old, news, peak, left, right):
+            return (left[1] > 0 and right[1] > 0 and peak[1] == 0 and peak[0] != 0
+                    and (peak[0] < 0) == left_wins)
+        return draw_strips(rng, 2, accept)
+
+    history, news = competing(False)
+    turn(lay=[(40, history)], strips=[(40, (new, 0, 0, 0), 0) for new in news], name="fit_right",
+         intent=lambda vertex, edge: 0 < vertex < 448 and edge == 0)
+    history, news = competing(True)
+    turn(lay=[(41, history)], strips=[(41, (new, 0, 0, 0), 0) for new in news], name="fit_left",
+         intent=lambda vertex, edge: -512 < vertex < 0 and edge == 0)
+
+    # New sample equal to old sample 2, with old samples 1 and 3 on either side and
+    # differences in multiples of 4, so that w needs no rounding
+    zero = (0, -59, 25, 89)
+    (_, _), left, right = fit_sides([(zero, 25)])
+    if left != (0, 0) or right != (0, 0):
+        raise ref.ScenarioError("track unit: the lag 0 strip rises on a side")
+    turn(lay=[(42, zero)], strips=[(42, (25, 0, 0, 0), 0), (42, (25, 3, 3, 3), 0)], name="fit_zero",
+         intent=peak_is((0, 0)))
+
+    # Old samples giving w = 16 lag: the fit is exact, with its vertex at n/8 lag
+    # on the right and at -n/8 lag on the left
+    ramp_right = (0, 0, 0, 64)
+    ramp_left = (0, 64, 0, 0)
+    for name, ramp, news, expected in (
+            ("fit_right_inside", ramp_right, [56] * 7 + [55], (447, 0)),
+            ("fit_right_edge", ramp_right, [56] * 8, (448, 1)),
+            ("fit_right_beyond", ramp_right, [60], (448, 1)),
+            ("fit_left_inside", ramp_left, [64] * 7 + [63], (-511, 0)),
+            ("fit_left_edge", ramp_left, [64] * 8, (-512, 1)),
+            ("fit_left_beyond", ramp_left, [70], (-512, 1))):
+        turn(lay=[(44, ramp)], strips=[(44, (new, 0, 0, 0), 9 * index) for index, new in enumerate(news)],
+             spacing=4, name=name, intent=peak_is(expected),
+             result=(lambda unit, result: result[1] == unit.rate != 0) if expected[1] else None)
+
+    # No concave side: a flat history, and one whose rounding bends both sides upward
+    turn(lay=[(46, (0, 17, 17, 17))], strips=[(46, (90, 0, 0, 0), 0), (46, (-3, 0, 0, 0), 700)],
+         name="fit_flat", intent=peak_is((0, 0)))
+    convex = (0, -6, -5, -6)
+    sums = pair_sums([(convex, -128)])
+    if sum(q * y for q, y in zip(FIT_WEIGHTS, sums[1:9])) <= 0 or \
+            sum(q * y for q, y in zip(FIT_WEIGHTS, sums[8:16])) <= 0:
+        raise ref.ScenarioError("track unit: the convex strip has a concave side")
+    turn(lay=[(47, convex)], strips=[(47, (-128, 0, 0, 0), 0), (47, (-128, 0, 0, 0), 1500)],
+         name="fit_convex", intent=peak_is((0, 0)), result=lambda unit, result: result[0] > 0)
+
+    # Equal rises from mirrored histories, then the same pair one LSB apart
+    pairs = [(ramp_right, 20), (ramp_left, 20)]
+    if fit_sides(pairs)[1][1] != fit_sides(pairs)[2][1]:
+        raise ref.ScenarioError("track unit: ramps do not rise equally")
+    turn(lay=[(48, ramp_right), (49, ramp_left)], strips=[(48, (20, 0, 0, 0), 0), (49, (20, 0, 0, 0), 0)],
+         name="fit_equal_ramps", intent=peak_is((0, 0)))
+    while True:
+        history = random_samples(rng)
+        new = int(rng.integers(-128, 128))
+        (_, _), left, right = fit_sides([(history, new), (mirrored(history), new)])
+        if left[1] == right[1] > 0:
+            break
+    turn(lay=[(50, history), (51, mirrored(history))],
+         strips=[(50, (new, 0, 0, 0), 0), (51, (new, 0, 0, 0), 0)], name="fit_equal_random",
+         intent=peak_is((0, 0)))
+    turn(lay=[(48, ramp_right), (49, ramp_left)], strips=[(48, (21, 0, 0, 0), 0), (49, (20, 0, 0, 0), 0)],
+         name="fit_unequal", intent=peak_is((168, 0)))
+
+    # ------------------------------------------------------------------------
+    # Angle advance
+    # ------------------------------------------------------------------------
+    vectors.case("advance", "several strips per bin at rising offsets, the mean advance taken off")
+    wide_pitch = 0x400000
+    strips = []
+    lay = []
+    for strip_bin, offsets in ((60, (100, 400, 700, 1000)), (61, (1900, 2000, 50, 300)),
+                               (62, (5, 5, 2047, 1024))):
+        history, news = draw_strips(rng, 4, any_peak)
+        lay.append((strip_bin, history))
+        strips += [(strip_bin, (new, 0, 0, 0), offset) for new, offset in zip(news, offsets)]
+    turn(lay=lay, strips=strips, name="advance_ascending",
+         closing=((-10, "config", {"pitch": wide_pitch}),),
+         result=lambda unit, result: result[0] > 100 and unclamped(unit, result),
+         variants=({"pitch": 0},))
+
+    # A falling angle as the top delivers it: bins fall, offsets (bits 10:0 of f) rise in a bin
+    strips = []
+    lay = []
+    for strip_bin in (600, 599, 598):
+        history, news = draw_strips(rng, 4, any_peak)
+        lay.append((strip_bin, history))
+        for index, new in enumerate(news):
+            angle = (strip_bin << 11) + 2000 - 600 * index
+            strips.append((strip_bin, (new, 0, 0, 0), ~angle & 0x7FF))
+    turn(lay=lay, strips=strips, name="advance_descending",
+         result=lambda unit, result: result[0] > 100 and unclamped(unit, result),
+         variants=({"pitch": 0},))
+
+    # ------------------------------------------------------------------------
+    # Strip spacing
+    # ------------------------------------------------------------------------
+    vectors.case("spacing", "strips 4 and 5 cycles apart all correlated, 3 apart every other one")
+
+    def spaced(count):
+        def accept(old, news, peak, left, right):
+            every = [(old, new) for new in news]
+            return peak[1] == 0 and peak_of(every) != peak_of(every[::2])
+        return draw_strips(rng, count, accept)
+
+    for spacing, count, correlated in ((4, 9, 9), (5, 7, 7), (3, 9, 5)):
+        history, news = spaced(count)
+        turn(lay=[(70 + spacing, history)],
+             strips=[(70 + spacing, (new, 0, 0, 0), 40 * index) for index, new in enumerate(news)],
+             spacing=spacing, name=f"spacing_{spacing}", count=correlated,
+             intent=peak_is(peak_of([(history, new) for new in news][::1 if correlated == count else 2])))
+
+    # ------------------------------------------------------------------------
+    # Peak window
+    # ------------------------------------------------------------------------
+    vectors.case("window", "strips and wraps on the first and last cycles of the peak window")
+    while True:
+        histories = [random_samples(rng) for _ in range(4)]
+        samples = [random_samples(rng) for _ in range(5)]
+        closed = [(histories[0], samples[0][0]), (histories[1], samples[1][0])]
+        others = (closed[1:], closed[:1], closed + [(histories[2], samples[2][0])],
+                  closed + [(histories[3], samples[3][0])])
+        if all(peak_of(closed) != peak_of(other) for other in others) and peak_of(closed)[1] == 0:
+            break
+    turn(lay=list(zip((80, 81, 82, 83), histories)), strips=[(80, samples[0], 0)],
+         name="window_edges_closed", count=2,
+         closing=((0, "strip", 82, samples[2], 0), (UNIT_WINDOW - 1, "strip", 83, samples[3], 0)))
+    vectors.strip(vectors.now - 1, 81, samples[1])
+    turn(strips=[(81, samples[4], 0)], name="window_edges_next", count=1,
+         intent=peak_is(peak_of([(samples[1], samples[4][0])])))
+
+    # Wraps inside the window count as turns only
+    for wrap in (700, UNIT_WINDOW - 1):
+        history, news = draw_strips(rng, 3, any_peak)
+        turn(lay=[(84, history)], strips=[(84, (new, 0, 0, 0), 0) for new in news],
+             events=((wrap, "wrap"),), name=f"window_inner_wrap_{wrap}", count=3,
+             intent=peak_is(peak_of([(history, new) for new in news])))
+
+    # A wrap in the first cycle after the window opens the next one
+    history, news = draw_strips(rng, 2, any_peak)
+    turn(lay=[(85, history)], strips=[(85, (new, 0, 0, 0), 0) for new in news], name="window_before_rewrap",
+         intent=peak_is(peak_of([(history, new) for new in news])))
+    start = turn(lay=[(86, history)], strips=[(86, (news[0], 0, 0, 0), 0)])
+    vectors.turn_end(start + UNIT_WINDOW, None)
+    vectors.check_landing(start + UNIT_WINDOW, "window_rewrap")
+    vectors.measuring = {"name": "window_rewrap_strips", "count": 0}
+    vectors.now = start + UNIT_WINDOW + UNIT_TURN
+
+    # ------------------------------------------------------------------------
+    # Turn without correlated strips
+    # ------------------------------------------------------------------------
+    vectors.case("empty", "a turn whose strips all fall in the window: PEAK kept, no update")
+    history, news = draw_strips(rng, 2, any_peak)
+    turn(lay=[(87, history)], strips=[(87, (new, 0, 0, 0), 0) for new in news], name="empty_before",
+         intent=peak_is(peak_of([(history, new) for new in news])))
+    turn(lay=[(88, random_samples(rng)), (89, random_samples(rng))], name="empty_turn", count=0)
+    start = turn(name="empty_after")
+    vectors.check_peak(start + 2000, "kept", "empty_turn")
+    vectors.check_track(start + 2000, "kept", "empty_turn")
+
+    # ------------------------------------------------------------------------
+    # Restart
+    # ------------------------------------------------------------------------
+    vectors.case("restart", "restart inside the window and during the update, two turns without correlation")
+    history, news = draw_strips(rng, 2, any_peak)
+    forgotten = [random_samples(rng) for _ in range(2)]
+    turn(lay=[(90, history)], strips=[(90, (new, 0, 0, 0), 0) for new in news], name="restart_in_window",
+         cancelled=True,
+         closing=((90, "strip", 92, forgotten[0], 0), (100, "restart"), (110, "strip", 92, forgotten[1], 0),
+                  (1600, "strip", 90, (50, 0, 0, 0), 0)))
+    turn(strips=[(90, (-50, 0, 0, 0), 0)], name="restart_first_turn", count=0)
+    turn(strips=[(90, (-40, 0, 0, 0), 0)], name="restart_second_turn", count=0)
+    history = random_samples(rng)
+    probes = [random_samples(rng) for _ in range(2)]
+    turn(lay=[(93, history)], strips=[(92, probes[0], 0), (93, probes[1], 0)], name="restart_third_turn",
+         count=2, intent=peak_is(peak_of([(forgotten[1], probes[0][0]), (history, probes[1][0])])))
+    differs([(forgotten[1], probes[0][0]), (history, probes[1][0])],
+            [(forgotten[0], probes[0][0]), (history, probes[1][0])], "the bin written after the restart")
+
+    history, news = draw_strips(rng, 2, any_peak)
+    turn(lay=[(94, history)], strips=[(94, (new, 0, 0, 0), 0) for new in news], name="restart_in_update",
+         update=True, closing=((1700, "restart"), (1710, "strip", 94, (30, 0, 0, 0), 0)))
+    history, news = draw_strips(rng, 2, any_peak)
+    turn(lay=[(95, history)], name="restart_after_update", count=0)
+    turn(events=((700, "wrap"),), strips=[(95, (new, 0, 0, 0), 0) for new in news],
+         name="restart_wrap_counted", count=2, intent=peak_is(peak_of([(history, new) for new in news])))
+
+    # ------------------------------------------------------------------------
+    # Tracker settings
+    # ------------------------------------------------------------------------
+    vectors.case("settings", "tracking decided in the cycle before PEAK lands, settings read in their cycles")
+
+    def measurement(strip_bin, name, **expect):
+        history, news = draw_strips(rng, 2, any_peak)
+        return dict(lay=[(strip_bin, history)], name=name,
+                    strips=[(strip_bin, (new, 0, 0, 0), 900 * index) for index, new in enumerate(news)],
+                    **expect)
+
+    def config(offset, **values):
+        return (offset, "config", values)
+
+    low_radius = 99 << 8
+    turn(**measurement(101, "settings_enable_falls_after", update=True),
+         closing=(config(UNIT_DECISION + 1, track_enable=0), config(2000, track_enable=1)))
+    turn(**measurement(102, "settings_enable_low_at_decision", update=False),
+         closing=(config(UNIT_DECISION, track_enable=0), config(UNIT_DECISION + 1, track_enable=1)))
+    turn(**measurement(103, "settings_radius_falls_after", update=True),
+         closing=(config(UNIT_DECISION + 1, radius=low_radius), config(2000, radius=200 << 8)))
+    turn(**measurement(104, "settings_radius_low_at_decision", update=False),
+         closing=(config(UNIT_DECISION, radius=low_radius), config(UNIT_DECISION + 1, radius=200 << 8)))
+    turn(**measurement(105, "settings_gains_after_update", update=True,
+                       variants=({"pixel_step": 1024, "alpha": 0x2000, "beta": 0x4000},)),
+         closing=(config(UNIT_UPDATE, pixel_step=1024, alpha=0x2000, beta=0x4000),))
+    turn(**measurement(106, "settings_gains_before_read", update=True,
+                       variants=({"pixel_step": 1024, "alpha": 0x2000, "beta": 0x4000},)),
+         closing=(config(UNIT_GAINS_READ[0] - 1, pixel_step=600, alpha=0x7000, beta=0x0800),))
+    turn(**measurement(107, "settings_pitch_after_read", update=True,
+                       variants=({"pitch": 0x7FFFFF},)),
+         closing=(config(UNIT_PITCH_READ[1] + 1, pitch=0x7FFFFF),))
+    turn(**measurement(108, "settings_pitch_before_read", update=True,
+                       variants=({"pitch": 0x7FFFFF},)),
+         closing=(config(UNIT_PITCH_READ[0] - 1, pitch=0x100000),))
+
+    # ------------------------------------------------------------------------
+    # Clamp of the correction step
+    # ------------------------------------------------------------------------
+    vectors.case("clamp", "large steps at full PIXEL_STEP hit both limits of the correction change")
+    for name, ramp, news, limit in (("clamp_up", ramp_right, [56] * 7 + [55], STEP_LIMIT),
+                                    ("clamp_down", ramp_left, [64] * 7 + [63], -STEP_LIMIT)):
+        turn(lay=[(120, ramp)], strips=[(120, (new, 0, 0, 0), 0) for new in news], spacing=4, name=name,
+             closing=(config(-10, pixel_step=1024, alpha=0x8000, beta=0x2000),),
+             result=lambda unit, result, limit=limit: result[3] == limit != result[2])
+
+    # ------------------------------------------------------------------------
+    # Main reset
+    # ------------------------------------------------------------------------
+    vectors.case("rst_n", "rst_n during an update: outputs clear, history kept")
+    kept, news = draw_strips(rng, 1, any_peak)
+    probe = (news[0],) + random_samples(rng)[1:]
+    history, news = draw_strips(rng, 2, any_peak)
+    turn(lay=[(130, history), (131, kept)], strips=[(130, (new, 0, 0, 0), 0) for new in news],
+         name="rst_n_in_update",
+         closing=(config(-10, pixel_step=256, alpha=0x6000, beta=0x1000), (1700, "reset", 16)))
+    start = turn(name="rst_n_reset_turn", count=0)
+    vectors.check_peak(start + 1720, "reset")
+    vectors.check_track(start + 1720, "reset")
+    vectors.check_tracking(start + 1730, "reset")
+    start = turn(name="rst_n_first_turn", count=0)
+    vectors.check_tracking(start + 100, "one_wrap")
+    start = turn(strips=[(131, probe, 0)], name="rst_n_kept_history", count=1,
+                 intent=peak_is(peak_of([(kept, probe[0])])))
+    vectors.check_tracking(start + 100, "two_wraps")
+    differs([(kept, probe[0])], [((0, 0, 0, 0), probe[0])], "clearing the history")
+
+    # ------------------------------------------------------------------------
+    # Limit of 65,535 strips per turn
+    # ------------------------------------------------------------------------
+    vectors.case("limit", "65,535 strips at the product bound, then a turn stopped at the limit")
+    while True:
+        extreme = (0, int(rng.integers(-128, 128)), -128, int(rng.integers(-128, 128)))
+        sums = [UNIT_LIMIT * value for value in lag_products(extreme, 127)]
+        peak = fit_peak(sums)[0]
+        if peak != (0, 0) and all(
+                fit_peak([signed_bits(value, bits) for value in sums])[0] != peak for bits in (32, 34)):
+            break
+    start = vectors.now
+    turn(lay=[(140, extreme)], length=UNIT_WINDOW + 4 * UNIT_LIMIT + 200, name="limit_bound_sums",
+         count=UNIT_LIMIT, intent=peak_is(peak))
+    vectors.burst(start + UNIT_WINDOW, UNIT_LIMIT, 4, 140, (127, 0, 0, 0))
+
+    strong = ramp_right
+    start = vectors.now
+    turn(lay=[(141, (0, 0, 0, 0)), (142, strong)], length=UNIT_WINDOW + 4 * UNIT_LIMIT + 200,
+         name="limit_stop", count=UNIT_LIMIT, intent=peak_is((0, 0)),
+         closing=(config(-10, pitch=0xFFFFFF),), result=lambda unit, result: result[0] > 8000)
+    vectors.strip(start + UNIT_WINDOW, 141, (100, 0, 0, 0), 1)
+    end = vectors.burst(start + UNIT_WINDOW + 4, UNIT_LIMIT - 1, 4, 141, (100, 0, 0, 0), 0)
+    vectors.strip(end, 142, (20, 0, 0, 0))
+    if peak_of([(strong, 20)]) == (0, 0):
+        raise ref.ScenarioError("track unit: the limit strips do not show the stop")
+
+    # Sums and count cleared after the limit
+    history, news = draw_strips(rng, 2, any_peak)
+    turn(lay=[(143, history)], strips=[(143, (new, 0, 0, 0), 0) for new in news], name="limit_cleared",
+         count=2, intent=peak_is(peak_of([(history, new) for new in news])),
+         closing=(config(-10, pitch=0x020000),))
+    turn(name="final")
+    return vectors
+
+
+def write_track_unit(seed):
+    vectors = track_unit_cases(seed)
+    checks, unit = vectors.write()
+    if min(unit.clamps.values()) < 1:
+        raise ref.ScenarioError(f"track unit: correction clamps {unit.clamps}")
+    return checks, unit
+
+
 BUILDERS = {
     "workload": case_workload,
     "resets": case_resets,
@@ -1530,6 +2430,10 @@ BUILDERS = {
     "lags": case_lags,
     "tracker": case_tracker,
     "geometry": case_geometry,
+}
+
+UNIT_RUNS = {
+    "track_unit": write_track_unit,
 }
 
 
@@ -1545,10 +2449,15 @@ def main():
                         help="also build with a 12-cycle CORDIC and compare")
     options = parser.parse_args()
 
-    names = options.runs or list(BUILDERS)
+    names = options.runs or list(BUILDERS) + list(UNIT_RUNS)
     os.makedirs(CASES_DIR, exist_ok=True)
     status = 0
     for name in names:
+        if name in UNIT_RUNS:
+            checks, unit = UNIT_RUNS[name](options.seed)
+            print(f"{name:12s} seed {options.seed}: {checks:6d} checks, {len(unit.updates)} updates, "
+                  f"clamped {unit.clamps['up']} up and {unit.clamps['down']} down")
+            continue
         scenario = BUILDERS[name](options.seed)
         if options.check_latency:
             # Expectations must not depend on the CORDIC latency (11 or 12)
