@@ -1,22 +1,19 @@
 // ============================================================================
 // tda_correlator_tb.sv
-// Correlator accumulation limit, turn clear and restart
+// Correlator, peak fit and tracker unit testbench
 // ============================================================================
 
 `timescale 1ns/1ps
 
 module tda_correlator_tb;
 
-  localparam int LIMIT_STRIPS    = 65535;
-  localparam int STRIP_CYCLES    = 8;
-  localparam int WINDOW_WAIT     = 1600;
-  localparam int RESTART_DELAY   = 100;
-  localparam int WATCHDOG_CYCLES = 700000;
+  localparam int MAC_COLUMNS = 4;
 
-  // Bins 20 and 21 share one history word
-  localparam logic [10:0] BIN_FIRST = 11'd10;
-  localparam logic [10:0] BIN_LOW   = 11'd20;
-  localparam logic [10:0] BIN_HIGH  = 11'd21;
+  // ==========================================================================
+  // Clock and DUT
+  // ==========================================================================
+
+  real period_ns;
 
   logic        clk;
   logic        rst_n;
@@ -24,17 +21,30 @@ module tda_correlator_tb;
   logic        strip_valid;
   logic [31:0] strip_samples;
   logic [10:0] strip_bin;
+  logic [10:0] strip_offset;
   logic        turn_end;
+  logic        track_enable;
+  logic [15:0] alpha;
+  logic [15:0] beta;
+  logic [10:0] pixel_step;
+  logic [23:0] pitch;
+  logic [23:0] radius;
+  logic [15:0] track_radius;
   logic [39:0] correction;
   logic [39:0] rate;
-  logic [4:0]  peak_lag;
+  logic [10:0] peak;
   logic        tracking;
 
-  real    period_ns;
-  int     error_count;
-  longint cycle;
+  initial begin
+    period_ns = 8.51;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
-  tda_track dut (
+  tda_track #(
+    .MAC_COLUMNS (MAC_COLUMNS)
+  ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
@@ -42,146 +52,245 @@ module tda_correlator_tb;
     .strip_valid   (strip_valid),
     .strip_samples (strip_samples),
     .strip_bin     (strip_bin),
+    .strip_offset  (strip_offset),
     .turn_end      (turn_end),
-    .track_enable  (1'b0),
-    .alpha         (16'd0),
-    .beta          (16'd0),
-    .pixel_step    (11'd1024),
-    .radius        (24'd64 << 8),
-    .track_radius  (16'd0),
+    .track_enable  (track_enable),
+    .alpha         (alpha),
+    .beta          (beta),
+    .pixel_step    (pixel_step),
+    .pitch         (pitch),
+    .radius        (radius),
+    .track_radius  (track_radius),
     .correction    (correction),
     .rate          (rate),
-    .peak_lag      (peak_lag),
+    .peak          (peak),
     .tracking      (tracking)
   );
 
-  initial begin
-    period_ns = 8.51;
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 8.51;
-    end
-    clk = 1'b0;
-    forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
-    end
-  end
+  // ==========================================================================
+  // Timeline
+  // ==========================================================================
 
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-    if (cycle > WATCHDOG_CYCLES) begin
-      $display("ERROR watchdog expired");
-      $display("BENCH FAIL");
-      $finish;
-    end
-  end
+  // Inputs change at the falling edge, so a record of cycle n is sampled on
+  // the rising edge that ends cycle n. Checks read the outputs at the same
+  // falling edge, before the inputs of that cycle change.
+  longint cycle;
+  longint release_cycle;
 
-  // Samples n0..n3, sample k in bits 8k+7:8k
-  function automatic logic [31:0] samples(input int n0, input int n1, input int n2, input int n3);
-    return {8'(n3), 8'(n2), 8'(n1), 8'(n0)};
+  // A burst repeats one strip at a fixed spacing while later records of the
+  // vectors, checks only, are replayed alongside it
+  longint      burst_next;
+  longint      burst_left;
+  longint      burst_spacing;
+  logic [31:0] burst_samples;
+  logic [10:0] burst_bin;
+  logic [10:0] burst_offset;
+
+  task automatic drive_strip(input logic [31:0] samples, input logic [10:0] bin, input logic [10:0] offset);
+    strip_valid   = 1'b1;
+    strip_samples = samples;
+    strip_bin     = bin;
+    strip_offset  = offset;
+  endtask
+
+  task automatic drive_burst();
+    if (burst_left > 0 && cycle == burst_next) begin
+      drive_strip(burst_samples, burst_bin, burst_offset);
+      burst_left--;
+      burst_next += burst_spacing;
+    end
+  endtask
+
+  task automatic advance_to(input longint target);
+    while (cycle < target) begin
+      @(negedge clk);
+      cycle++;
+      strip_valid = 1'b0;
+      turn_end    = 1'b0;
+      restart     = 1'b0;
+      if (cycle == release_cycle) begin
+        rst_n = 1'b1;
+      end
+      drive_burst();
+    end
+  endtask
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  int checks;
+  int errors;
+
+  function automatic string peak_text(input logic [10:0] value);
+    return $sformatf("V %0d E %0d", $signed(value[9:0]), value[10]);
   endfunction
 
-  // Strips STRIP_CYCLES apart, so that the MAC row is free for every one
-  task automatic send_strips(input int count, input logic [10:0] bin, input logic [31:0] value);
-    for (int i = 0; i < count; i++) begin
-      @(negedge clk);
-      strip_valid   = 1'b1;
-      strip_samples = value;
-      strip_bin     = bin;
-      @(negedge clk);
-      strip_valid = 1'b0;
-      repeat (STRIP_CYCLES - 2) @(negedge clk);
-    end
-  endtask
-
-  task automatic pulse_turn_end();
-    repeat (20) @(negedge clk);
-    turn_end = 1'b1;
-    @(negedge clk);
-    turn_end = 1'b0;
-  endtask
-
-  // The window runs for 1,538 cycles from the turn end, and the peak lands 2 cycles later
-  task automatic end_turn();
-    pulse_turn_end();
-    repeat (WINDOW_WAIT) @(negedge clk);
-  endtask
-
-  task automatic end_turn_with_restart();
-    pulse_turn_end();
-    repeat (RESTART_DELAY) @(negedge clk);
-    restart = 1'b1;
-    @(negedge clk);
-    restart = 1'b0;
-    repeat (WINDOW_WAIT) @(negedge clk);
-  endtask
-
-  task automatic expect_peak(input int lag, input string label);
-    if ($signed(peak_lag) !== lag) begin
-      error_count++;
-      $display("ERROR %s: peak lag %0d, expected %0d", label, $signed(peak_lag), lag);
+  task automatic check_peak(input logic [10:0] expected, input string label, input string name);
+    checks++;
+    if (peak !== expected) begin
+      errors++;
+      $display("ERROR cycle %0d  %s  PEAK %s: %s, expected %s", cycle, name, label, peak_text(peak),
+               peak_text(expected));
     end else begin
-      $display("INFO %s: peak lag %0d", label, lag);
+      $display("PASS  cycle %0d  %s  PEAK %s: %s", cycle, name, label, peak_text(peak));
     end
   endtask
+
+  task automatic check_track(input logic [39:0] expected_correction, input logic [39:0] expected_rate,
+                             input string label, input string name);
+    checks++;
+    if (correction !== expected_correction || rate !== expected_rate) begin
+      errors++;
+      $display("ERROR cycle %0d  %s  CORRECTION and RATE %s: c %0d rate %0d, expected c %0d rate %0d",
+               cycle, name, label, $signed(correction), $signed(rate), $signed(expected_correction),
+               $signed(expected_rate));
+    end else begin
+      $display("PASS  cycle %0d  %s  CORRECTION and RATE %s: c %0d rate %0d", cycle, name, label,
+               $signed(correction), $signed(rate));
+    end
+  endtask
+
+  task automatic check_tracking(input logic expected, input string label, input string name);
+    checks++;
+    if (tracking !== expected) begin
+      errors++;
+      $display("ERROR cycle %0d  %s  tracking %s: %b, expected %b", cycle, name, label, tracking, expected);
+    end else begin
+      $display("PASS  cycle %0d  %s  tracking %s: %b", cycle, name, label, tracking);
+    end
+  endtask
+
+  task automatic finish(input string reason);
+    $display("%0d checks, %0d errors", checks, errors);
+    if (reason != "") begin
+      $display("%s", reason);
+    end
+    if (reason == "" && errors == 0 && checks > 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "tda_correlator_tb failed");
+    end
+  endtask
+
+  // ==========================================================================
+  // Vector replay
+  // ==========================================================================
+
+  string       path;
+  string       line;
+  string       record;
+  string       label;
+  string       name;
+  int          file;
+  int          fields;
+  longint      stamp;
+  logic [39:0] value_a;
+  logic [39:0] value_b;
+  logic [31:0] samples;
+  logic [10:0] bin;
+  logic [10:0] offset;
+  logic        finished;
 
   initial begin
-    error_count   = 0;
     cycle         = 0;
+    release_cycle = -1;
+    burst_left    = 0;
+    checks        = 0;
+    errors        = 0;
+    finished      = 1'b0;
     rst_n         = 1'b0;
     restart       = 1'b0;
     strip_valid   = 1'b0;
-    strip_samples = 32'd0;
-    strip_bin     = 11'd0;
     turn_end      = 1'b0;
-    repeat (20) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (20) @(negedge clk);
+    strip_samples = '0;
+    strip_bin     = '0;
+    strip_offset  = '0;
+    {track_enable, alpha, beta, pixel_step, pitch, radius, track_radius} = '0;
 
-    // Two turns of history before correlation starts
-    send_strips(1, BIN_FIRST, samples(30, -20, 10, 5));
-    end_turn();
-    send_strips(1, BIN_LOW, samples(0, 0, -128, -128));
-    send_strips(1, BIN_HIGH, samples(-120, -20, 0, 0));
-    end_turn();
-
-    // One strip past the limit. Lags 1..7 gain 32,768 per strip and win on
-    // the tie rule. A 65,536th accumulation would wrap them negative and move
-    // the peak to 0.
-    send_strips(LIMIT_STRIPS + 1, BIN_LOW, samples(-128, 0, 20, 0));
-    end_turn();
-    expect_peak(1, "turn of 65,536 full-scale strips");
-
-    // Cleared sums, and the other half of the word read afresh. The held
-    // half of bin 20 would give -8 here.
-    send_strips(100, BIN_HIGH, samples(30, -20, 10, 5));
-    end_turn();
-    expect_peak(-1, "turn after the limit");
-
-    // A restart inside the window cancels the peak search, which would give -8
-    send_strips(100, BIN_LOW, samples(-128, 0, 20, 0));
-    end_turn_with_restart();
-    expect_peak(-1, "restart inside the peak window");
-
-    // No correlation in the two turns after the restart, which would give 1 and 0
-    send_strips(20, BIN_FIRST, samples(30, -20, 10, 5));
-    end_turn();
-    expect_peak(-1, "first turn after the restart");
-    send_strips(20, BIN_HIGH, samples(0, 0, -128, -128));
-    end_turn();
-    expect_peak(-1, "second turn after the restart");
-
-    // Correlation resumes on sums cleared by the restart
-    send_strips(20, BIN_FIRST, samples(0, -128, -128, 0));
-    end_turn();
-    expect_peak(1, "third turn after the restart");
-
-    if (error_count > 0) begin
-      $display("BENCH FAIL");
-    end else begin
-      $display("BENCH PASS");
+    if (!$value$plusargs("vectors=%s", path)) begin
+      path = "tests/cases/track_vectors.hex";
     end
-    $finish;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      finish($sformatf("cannot open %s", path));
+    end
+    @(negedge clk);
+
+    while (!finished && $fgets(line, file) > 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//") begin
+        continue;
+      end
+      fields = $sscanf(line, "%h %s", stamp, record);
+      if (fields != 2) begin
+        finish($sformatf("unreadable record: %s", line));
+      end
+      if (stamp < cycle) begin
+        finish($sformatf("record for cycle %0d reached at cycle %0d", stamp, cycle));
+      end
+      advance_to(stamp);
+
+      case (record)
+        "columns": begin
+          void'($sscanf(line, "%h %s %h", stamp, record, value_a));
+          if (value_a != MAC_COLUMNS) begin
+            finish($sformatf("vectors for MAC_COLUMNS %0d, bench at %0d", value_a, MAC_COLUMNS));
+          end
+        end
+        "rst": begin
+          void'($sscanf(line, "%h %s %h", stamp, record, value_a));
+          rst_n         = 1'b0;
+          release_cycle = cycle + longint'(value_a);
+        end
+        "config": begin
+          void'($sscanf(line, "%h %s %h %h %h %h %h %h %h", stamp, record, track_enable, alpha, beta,
+                        pixel_step, pitch, radius, track_radius));
+        end
+        "restart": restart = 1'b1;
+        "turn": turn_end = 1'b1;
+        "strip": begin
+          void'($sscanf(line, "%h %s %h %h %h", stamp, record, samples, bin, offset));
+          drive_strip(samples, bin, offset);
+        end
+        "burst": begin
+          void'($sscanf(line, "%h %s %h %h %h %h %h", stamp, record, burst_left, burst_spacing, burst_samples,
+                        burst_bin, burst_offset));
+          burst_next = cycle;
+          drive_burst();
+        end
+        "peak": begin
+          void'($sscanf(line, "%h %s %h %s %s", stamp, record, value_a, label, name));
+          check_peak(value_a[10:0], label, name);
+        end
+        "track": begin
+          void'($sscanf(line, "%h %s %h %h %s %s", stamp, record, value_a, value_b, label, name));
+          check_track(value_a, value_b, label, name);
+        end
+        "tracking": begin
+          void'($sscanf(line, "%h %s %h %s %s", stamp, record, value_a, label, name));
+          check_tracking(value_a[0], label, name);
+        end
+        "end": begin
+          void'($sscanf(line, "%h %s %h", stamp, record, value_a));
+          if (value_a != longint'(checks)) begin
+            finish($sformatf("%0d checks run, the vectors hold %0d", checks, value_a));
+          end
+          finished = 1'b1;
+        end
+        default: finish($sformatf("unknown record: %s", line));
+      endcase
+    end
+
+    $fclose(file);
+    if (burst_left > 0) begin
+      finish($sformatf("%0d strips of a burst left at the end record", burst_left));
+    end
+    if (!finished) begin
+      finish($sformatf("%s ends without its end record", path));
+    end
+    finish("");
   end
 
 endmodule
