@@ -1529,14 +1529,14 @@ def case_tracker(seed):
 # enc_ and pixel 3 on pix_, so each cycle below is 2 less than the same event
 # counted on the ports of the top
 UNIT_WINDOW = 1538
-UNIT_PITCH_READ = (14, 1535)
-UNIT_DECISION = 1537
+UNIT_PITCH_READ = (14, 1537)
+UNIT_RESULT = 1537
 UNIT_PEAK = 1538
 UNIT_GAINS_READ = (1538, 1894)
 UNIT_UPDATE = 1895
 
 UNIT_COLUMNS = 4
-UNIT_ROW_CYCLES = -(-16 // UNIT_COLUMNS)
+UNIT_STRIP_SPACING = 4
 UNIT_LIMIT = 65535
 UNIT_TURN = 2100
 UNIT_LAGS = tuple(range(-8, 8))
@@ -1574,27 +1574,46 @@ def lag_products(old, new):
     return products
 
 
+def within(value, bits, name, signed=True):
+    low, high = (-(1 << (bits - 1)), 1 << (bits - 1)) if signed else (0, 1 << bits)
+    if not low <= value < high:
+        raise ref.ScenarioError(f"track unit: {name} {value} beyond {bits} bits")
+    return value
+
+
 def side_fit(values, left):
-    """Vertex V (1/64 lag) and rise R of one side's parabola."""
-    center, offset, low, high = (-7, 7, -512, 0) if left else (7, -7, 0, 448)
-    slope = sum((2 * k - 7) * y for k, y in enumerate(values))
-    curve = sum(q * y for q, y in zip(FIT_WEIGHTS, values))
+    """Vertex V (1/64 lag), fine vertex Vf (1/4096 lag) and rise R of one side."""
+    center, offset, low, high = (-7, 7, -448, 0) if left else (7, -7, 0, 448)
+    slope = within(sum((2 * k - 7) * y for k, y in enumerate(values)), 39, "D")
+    curve = within(sum(q * y for q, y in zip(FIT_WEIGHTS, values)), 39, "C")
     if curve >= 0:
-        return 0, 0
+        return 0, 0, 0
     vertex = 32 * center + (128 * slope - curve) // (-2 * curve)
+    fine = 2048 * center + (8192 * slope - curve) // (-2 * curve)
+
+    # Both vertices from the one quotient that the text allows the RTL
+    quotient = (8192 * slope) // (-curve)
+    if vertex != (2048 * center + (quotient >> 1) + 32) >> 6 or fine != (4096 * center + quotient + 1) >> 1:
+        raise ref.ScenarioError("track unit: the single quotient gives other vertices")
+
     vertex = max(low, min(high, vertex))
-    return vertex, vertex * (curve * (vertex + 64 * offset) + 128 * slope)
+    fine = within(max(64 * low, min(64 * high, fine)), 16, "Vf")
+    rise = within(vertex * (curve * (vertex + 64 * offset) + 128 * slope), 55, "R", signed=False)
+    return vertex, fine, rise
 
 
 def fit_peak(sums):
-    """Peak (V, E) and both sides' (V, R) from the 16 lag sums."""
+    """Peak (V, Vf, E) and both sides' (V, Vf, R) from the 16 lag sums.
+
+    Equal rises, R = 0 on both sides included, leave no peak, which the
+    tracker treats as a vertex on the limit.
+    """
     left = side_fit([sums[k + 1] for k in range(8)], True)
     right = side_fit([sums[k + 8] for k in range(8)], False)
-    if left[1] == right[1] or max(left[1], right[1]) <= 0:
-        return (0, 0), left, right
-    if left[1] > right[1]:
-        return (left[0], int(left[0] == -512)), left, right
-    return (right[0], int(right[0] == 448)), left, right
+    if left[2] == right[2]:
+        return (0, 0, 1), left, right
+    taken = left if left[2] > right[2] else right
+    return (taken[0], taken[1], int(abs(taken[0]) == 448)), left, right
 
 
 def pair_sums(pairs):
@@ -1605,8 +1624,14 @@ def pair_sums(pairs):
     return sums
 
 
+def peak_of_sums(sums):
+    vertex, _, edge = fit_peak(sums)[0]
+    return vertex, edge
+
+
 def peak_of(pairs):
-    return fit_peak(pair_sums(pairs))[0]
+    """(V, E) of strips given as (old samples, new sample 0)."""
+    return peak_of_sums(pair_sums(pairs))
 
 
 def differs(pairs, others, what):
@@ -1637,7 +1662,8 @@ class TrackUnit:
         self.history = {}
         self.config_timeline = []
         self.notes = []
-        self.clamps = {"up": 0, "down": 0, "free": 0}
+        self.clamps = {"up": 0, "down": 0, "rate": 0}
+        self.fine_seen = 0
         self.updates = []
         self.power_on()
 
@@ -1654,7 +1680,8 @@ class TrackUnit:
         self.previous_bin = None
         self.held = None
         self.first_offset = 0
-        self.last_correlated = None
+        self.last_strip = None
+        self.restart_cycle = None
 
     def clear_turn(self):
         self.sums = [0] * len(UNIT_LAGS)
@@ -1705,7 +1732,7 @@ class TrackUnit:
         if expect.get("cancelled"):
             if not window.cancelled:
                 raise ref.ScenarioError(f"track unit: {expect['name']} is not cancelled")
-            if window.count and fit_peak(window.sums)[0] == self.decoded_peak():
+            if window.count and peak_of_sums(window.sums) == self.decoded_peak():
                 raise ref.ScenarioError(f"track unit: {expect['name']} would keep PEAK anyway")
         if "count" in expect and window.count != expect["count"]:
             raise ref.ScenarioError(f"track unit: {expect['name']} correlates {window.count} strips, "
@@ -1716,17 +1743,17 @@ class TrackUnit:
         if window.count == 0:
             self.notes.append(f"{window.start:08x} {expect['name']}: no correlated strip")
             return
-        (vertex, edge), left, right = fit_peak(window.sums)
-        window.fit = (vertex, edge)
+        (vertex, fine, edge), left, right = fit_peak(window.sums)
+        window.fit = (vertex, fine, edge)
         if "intent" in expect and not expect["intent"](vertex, edge):
             raise ref.ScenarioError(f"track unit: {expect['name']} peaks at V {vertex} E {edge}")
         self.peak = (edge << 10) | (vertex & 0x3FF)
         sums = " ".join(str(value) for value in window.sums)
         self.notes.append(f"{window.start:08x} {expect['name']}: N {window.count} A {window.offset_sum}, "
-                          f"left V {left[0]} R {left[1]}, right V {right[0]} R {right[1]}, "
-                          f"peak V {vertex} E {edge}")
+                          f"left V {left[0]} Vf {left[1]} R {left[2]}, "
+                          f"right V {right[0]} Vf {right[1]} R {right[2]}, peak V {vertex} Vf {fine} E {edge}")
         self.notes.append(f"  lag sums -8 to 7: {sums}")
-        allowed = self.tracking_allowed(window.start + UNIT_DECISION)
+        allowed = self.tracking_allowed(window.start + UNIT_RESULT)
         if "update" in expect and allowed != expect["update"]:
             raise ref.ScenarioError(f"track unit: {expect['name']} tracking allowed {allowed}")
         if allowed:
@@ -1735,13 +1762,17 @@ class TrackUnit:
     def decoded_peak(self):
         return signed_bits(self.peak & 0x3FF, 10), self.peak >> 10
 
-    def tracker_step(self, window, pitch, gains):
-        """M, c and rate after the update of `window` with these settings."""
-        vertex, edge = window.fit
-        advance = mean_advance(pitch, window.offset_sum, window.count)
-        if advance >= 1 << 14:
-            raise ref.ScenarioError("track unit: advance beyond its range")
-        step = self.rate if edge else ((vertex * gains["pixel_step"]) >> 3) - advance
+    def tracker_step(self, window, pitch, gains, coarse=False):
+        """M, c and rate after the update of `window` with these settings.
+
+        With `coarse` the step takes the 1/64-lag vertex, which the fine
+        vertex must differ from in most updates for the bench to tell them apart.
+        """
+        vertex, fine, edge = window.fit
+        advance = within(mean_advance(pitch, window.offset_sum, window.count), 13, "adv", signed=False)
+        if coarse:
+            fine = 64 * vertex
+        step = self.rate if edge else ((fine * gains["pixel_step"]) >> 9) - advance
         measured = signed_bits(self.measured + step, STATE_BITS)
         predicted = signed_bits(self.correction + self.rate, STATE_BITS)
         residual = signed_bits(measured - predicted, STATE_BITS)
@@ -1750,8 +1781,9 @@ class TrackUnit:
             raise ref.ScenarioError("track unit: correction change beyond 40 bits")
         limited = max(-STEP_LIMIT, min(STEP_LIMIT, change))
         correction = signed_bits(self.correction + limited, STATE_BITS)
-        rate = signed_bits(self.rate + ((gains["beta"] * residual) >> 16), STATE_BITS)
-        return measured, correction, rate, (advance, step, change, limited)
+        rate_change = self.rate + ((gains["beta"] * residual) >> 16)
+        rate = max(-STEP_LIMIT, min(STEP_LIMIT, rate_change))
+        return measured, correction, rate, (advance, step, change, limited, rate_change, rate)
 
     def land_update(self, window):
         if window.cancelled:
@@ -1769,16 +1801,19 @@ class TrackUnit:
                 raise ref.ScenarioError(f"track unit: {expect['name']} gives the same update with {variant}")
         if expect.get("result") is not None and not expect["result"](self, result):
             raise ref.ScenarioError(f"track unit: {expect['name']} update {result} rate {self.rate}")
-        advance, step, change, limited = result
+        advance, step, change, limited, rate_change, _ = result
         if limited != change:
             self.clamps["up" if limited > 0 else "down"] += 1
-        else:
-            self.clamps["free"] += 1
+        if rate != rate_change:
+            self.clamps["rate"] += 1
+        if not window.fit[2] and self.tracker_step(window, pitch, gains, coarse=True)[1:3] != (correction, rate):
+            self.fine_seen += 1
         self.measured, self.correction, self.rate = measured, correction, rate
         window.result = result
         self.updates.append(window)
         self.notes.append(f"{start + UNIT_UPDATE:08x} {expect['name']}: adv {advance} step {step} "
-                          f"change {change} applied {limited}, c {correction} rate {rate}")
+                          f"change {change} applied {limited}, rate change {rate_change}, "
+                          f"c {correction} rate {rate}")
 
     # ------------------------------------------------------------------------
     # Inputs of one cycle
@@ -1795,16 +1830,22 @@ class TrackUnit:
         return self.window is not None and cycle <= self.window.start + UNIT_WINDOW - 1
 
     def restart(self, cycle):
+        """Clears the turn and cancels a window whose result is not yet taken."""
         self.clear_turn()
         self.previous_bin = None
         self.scan_wraps = 0
-        if self.in_window(cycle):
+        self.restart_cycle = cycle
+        if self.window is not None and cycle < self.window.start + UNIT_RESULT:
             self.window.cancelled = True
-        self.window = None
+            self.window = None
 
     def turn_end(self, cycle, expect):
         self.wraps = min(self.wraps + 1, 0xFFFF)
-        self.scan_wraps += 1
+        if cycle == self.restart_cycle:
+            if expect is not None:
+                raise ref.ScenarioError(f"track unit: wrap at {cycle} on a restart closes {expect['name']}")
+            return
+        self.scan_wraps = min(self.scan_wraps + 1, 2)
         if self.in_window(cycle):
             if expect is not None:
                 raise ref.ScenarioError(f"track unit: wrap at {cycle} in a window closes {expect['name']}")
@@ -1815,6 +1856,9 @@ class TrackUnit:
         self.schedule(cycle + UNIT_PEAK, "peak", window)
 
     def strip(self, cycle, strip_bin, samples, offset):
+        if self.last_strip is not None and cycle - self.last_strip < UNIT_STRIP_SPACING:
+            raise ref.ScenarioError(f"track unit: strips at {self.last_strip} and {cycle}")
+        self.last_strip = cycle
         if self.previous_bin is None or strip_bin != self.previous_bin:
             self.held = self.history.get(strip_bin)
             self.first_offset = offset
@@ -1822,14 +1866,11 @@ class TrackUnit:
             self.previous_bin = strip_bin
         if self.scan_wraps < 2 or self.in_window(cycle) or self.count >= UNIT_LIMIT:
             return
-        if self.last_correlated is not None and cycle - self.last_correlated < UNIT_ROW_CYCLES:
-            return
         if self.held is None:
             raise ref.ScenarioError(f"track unit: strip at {cycle} correlates bin {strip_bin} never written")
         self.sums = [s + p for s, p in zip(self.sums, lag_products(self.held, samples[0]))]
         self.offset_sum += (offset - self.first_offset) % 2048
         self.count += 1
-        self.last_correlated = cycle
 
 
 class TrackVectors:
@@ -1906,8 +1947,8 @@ class TrackVectors:
     # Turns
     # ------------------------------------------------------------------------
 
-    def turn(self, lay=(), strips=(), spacing=5, length=UNIT_TURN, name=None, events=(),
-             closing=(), **expect):
+    def turn(self, lay=(), strips=(), spacing=5, first=UNIT_WINDOW, length=UNIT_TURN, name=None,
+             events=(), closing=(), **expect):
         """A turn_end at the cursor, history laid in its window, then strips.
 
         The turn_end closes the strips of the previous call, whose events in
@@ -1932,7 +1973,7 @@ class TrackVectors:
                 self.set_config(start + offset, **values[0])
             elif kind == "strip":
                 self.strip(start + offset, *values)
-        self.strip(start + 3, SPACER_BIN, (0, 0, 0, 0))
+        self.strip(start + 4, SPACER_BIN, (0, 0, 0, 0))
         stamp = start + 8
         for strip_bin, samples in lay:
             self.strip(stamp, strip_bin, samples)
@@ -1940,7 +1981,7 @@ class TrackVectors:
         if stamp > start + UNIT_WINDOW - 10:
             raise ref.ScenarioError("track unit: laid history overruns the window")
         self.strip(start + UNIT_WINDOW - 8, SPACER_BIN, (0, 0, 0, 0))
-        stamp = start + UNIT_WINDOW
+        stamp = start + first
         for strip_bin, samples, offset in strips:
             self.strip(stamp, strip_bin, samples, offset)
             stamp += spacing
@@ -2041,7 +2082,7 @@ def fit_sides(pairs):
 
 
 def draw_strips(rng, count, accept):
-    """Random history and `count` new samples whose peak `accept` takes."""
+    """Random history and `count` new samples whose fit `accept` takes."""
     while True:
         old = random_samples(rng)
         news = [int(v) for v in rng.integers(-128, 128, count)]
@@ -2049,12 +2090,20 @@ def draw_strips(rng, count, accept):
             return old, news
 
 
+def any_peak(old, news, peak, left, right):
+    return peak[0] != 0 and peak[2] == 0
+
+
 def peak_is(expected):
     return lambda vertex, edge: (vertex, edge) == expected
 
 
 def unclamped(unit, result):
-    return result[2] == result[3]
+    return result[2] == result[3] and result[4] == result[5]
+
+
+def follows_rate(unit, result):
+    return result[1] == unit.rate != 0
 
 
 def track_unit_cases(seed):
@@ -2064,8 +2113,15 @@ def track_unit_cases(seed):
     tracked = {"track_enable": 1, "alpha": 0x6000, "beta": 0x1000, "pixel_step": 256,
                "pitch": 0x020000, "radius": 200 << 8, "track_radius": 100}
 
-    def any_peak(old, news, peak, left, right):
-        return peak[0] != 0 and peak[1] == 0
+    def config(offset, **values):
+        return (offset, "config", values)
+
+    def measured(strip_bin, name, count=2, offsets=(0, 900), **expect):
+        """Lay and strips of a turn with a peak inside the limits."""
+        history, news = draw_strips(rng, count, any_peak)
+        return dict(lay=[(strip_bin, history)], name=name, count=count,
+                    strips=[(strip_bin, (new, 0, 0, 0), offset) for new, offset in zip(news, offsets)],
+                    intent=peak_is(peak_of([(history, new) for new in news])), **expect)
 
     # ------------------------------------------------------------------------
     # Reset values and the first two turns
@@ -2078,13 +2134,11 @@ def track_unit_cases(seed):
     vectors.set_config(24, **tracked)
     vectors.check_tracking(40, "no_wrap")
     vectors.now = 60
-    history, news = draw_strips(rng, 1, any_peak)
-    start = turn(lay=[(30, history)], strips=[(30, (news[0], 1, 2, 3), 0)], name="reset_first_turn",
-                 count=0)
+    start = turn(**measured(30, "reset_first_turn", count=1), )
+    vectors.measuring["count"] = 0
+    vectors.measuring.pop("intent")
     vectors.check_tracking(start + 100, "one_wrap")
-    history, news = draw_strips(rng, 1, any_peak)
-    start = turn(lay=[(31, history)], strips=[(31, (news[0], 4, 5, 6), 0)], name="reset_second_turn",
-                 count=1, intent=peak_is(peak_of([(history, news[0])])))
+    start = turn(**measured(31, "reset_second_turn", count=1))
     vectors.check_tracking(start + 100, "two_wraps")
 
     # ------------------------------------------------------------------------
@@ -2103,24 +2157,28 @@ def track_unit_cases(seed):
     if lag_products(*bounds[0])[8] != -195584 or lag_products(*bounds[1])[8] != 65536:
         raise ref.ScenarioError("track unit: bound strips miss the product bounds")
     turn(lay=[(1500, bounds[0][0]), (1501, bounds[1][0])],
-         strips=[(1500, (127, -1, -1, -1), 0), (1501, (-128, 0, 0, 0), 0)], name="sums_bounds", count=2)
+         strips=[(1500, (127, -1, -1, -1), 0), (1501, (-128, 0, 0, 0), 0)], name="sums_bounds", count=2,
+         intent=peak_is(peak_of(bounds)))
 
     # Entering a bin again within a turn reads the word that its first strip wrote
-    olds = [random_samples(rng) for _ in range(2)]
-    news = [random_samples(rng) for _ in range(3)]
+    while True:
+        olds = [random_samples(rng) for _ in range(2)]
+        news = [random_samples(rng) for _ in range(3)]
+        pairs = [(olds[0], news[0][0]), (olds[1], news[1][0]), (news[0], news[2][0])]
+        if peak_of(pairs) != peak_of(pairs[:2] + [(olds[0], news[2][0])]):
+            break
     turn(lay=[(20, olds[0]), (21, olds[1])],
-         strips=[(20, news[0], 0), (21, news[1], 0), (20, news[2], 0)], name="sums_reentry", count=3)
-    differs([(olds[0], news[0][0]), (olds[1], news[1][0]), (news[0], news[2][0])],
-            [(olds[0], news[0][0]), (olds[1], news[1][0]), (olds[0], news[2][0])], "reading the word again")
+         strips=[(20, news[0], 0), (21, news[1], 0), (20, news[2], 0)], name="sums_reentry", count=3,
+         intent=peak_is(peak_of(pairs)))
 
     # ------------------------------------------------------------------------
     # Fit
     # ------------------------------------------------------------------------
-    vectors.case("fit", "peaks on each side, at lag 0, on the outer edges, no concave side, equal rises")
+    vectors.case("fit", "peaks on each side, the limits, no concave side, equal rises")
 
     def competing(left_wins):
         def accept(old, news, peak, left, right):
-            return (left[1] > 0 and right[1] > 0 and peak[1] == 0 and peak[0] != 0
+            return (left[2] > 0 and right[2] > 0 and peak[2] == 0 and peak[0] != 0
                     and (peak[0] < 0) == left_wins)
         return draw_strips(rng, 2, accept)
 
@@ -2129,58 +2187,63 @@ def track_unit_cases(seed):
          intent=lambda vertex, edge: 0 < vertex < 448 and edge == 0)
     history, news = competing(True)
     turn(lay=[(41, history)], strips=[(41, (new, 0, 0, 0), 0) for new in news], name="fit_left",
-         intent=lambda vertex, edge: -512 < vertex < 0 and edge == 0)
+         intent=lambda vertex, edge: -448 < vertex < 0 and edge == 0)
 
-    # New sample equal to old sample 2, with old samples 1 and 3 on either side and
-    # differences in multiples of 4, so that w needs no rounding
+    # New sample equal to old sample 2, old samples 1 and 3 on either side in
+    # steps of 4, so that w needs no rounding: the vertex lies on lag 0
     zero = (0, -59, 25, 89)
-    (_, _), left, right = fit_sides([(zero, 25)])
-    if left != (0, 0) or right != (0, 0):
+    if fit_sides([(zero, 25)])[1:] != ((0, 0, 0), (0, 0, 0)):
         raise ref.ScenarioError("track unit: the lag 0 strip rises on a side")
     turn(lay=[(42, zero)], strips=[(42, (25, 0, 0, 0), 0), (42, (25, 3, 3, 3), 0)], name="fit_zero",
-         intent=peak_is((0, 0)))
+         intent=peak_is((0, 1)), result=follows_rate)
 
-    # Old samples giving w = 16 lag: the fit is exact, with its vertex at n/8 lag
-    # on the right and at -n/8 lag on the left
+    # Old samples giving w = 16 lag: each fit is exact, with its vertex at n/8
+    # lag on the right and at -n/8 lag on the left
     ramp_right = (0, 0, 0, 64)
     ramp_left = (0, 64, 0, 0)
     for name, ramp, news, expected in (
             ("fit_right_inside", ramp_right, [56] * 7 + [55], (447, 0)),
-            ("fit_right_edge", ramp_right, [56] * 8, (448, 1)),
+            ("fit_right_limit", ramp_right, [56] * 8, (448, 1)),
             ("fit_right_beyond", ramp_right, [60], (448, 1)),
-            ("fit_left_inside", ramp_left, [64] * 7 + [63], (-511, 0)),
-            ("fit_left_edge", ramp_left, [64] * 8, (-512, 1)),
-            ("fit_left_beyond", ramp_left, [70], (-512, 1))):
+            ("fit_left_inside", ramp_left, [56] * 7 + [55], (-447, 0)),
+            ("fit_left_limit", ramp_left, [56] * 8, (-448, 1)),
+            ("fit_left_beyond", ramp_left, [62], (-448, 1))):
         turn(lay=[(44, ramp)], strips=[(44, (new, 0, 0, 0), 9 * index) for index, new in enumerate(news)],
-             spacing=4, name=name, intent=peak_is(expected),
-             result=(lambda unit, result: result[1] == unit.rate != 0) if expected[1] else None)
+             spacing=4, name=name, intent=peak_is(expected), result=follows_rate if expected[1] else None)
+
+    # A vertex at exactly 1/128 lag rounds to V = 1 with no rise
+    half = [(ramp_right, 1)] + [(ramp_right, 0)] * 15
+    if fit_sides(half)[2] != (1, 32, 0):
+        raise ref.ScenarioError("track unit: the half-step vertex does not round to V = 1")
+    turn(lay=[(45, ramp_right)], strips=[(45, (new, 0, 0, 0), 0) for _, new in half], spacing=4,
+         name="fit_half_step", intent=peak_is((0, 1)), result=follows_rate)
 
     # No concave side: a flat history, and one whose rounding bends both sides upward
     turn(lay=[(46, (0, 17, 17, 17))], strips=[(46, (90, 0, 0, 0), 0), (46, (-3, 0, 0, 0), 700)],
-         name="fit_flat", intent=peak_is((0, 0)))
+         name="fit_flat", intent=peak_is((0, 1)), result=follows_rate)
     convex = (0, -6, -5, -6)
     sums = pair_sums([(convex, -128)])
     if sum(q * y for q, y in zip(FIT_WEIGHTS, sums[1:9])) <= 0 or \
             sum(q * y for q, y in zip(FIT_WEIGHTS, sums[8:16])) <= 0:
         raise ref.ScenarioError("track unit: the convex strip has a concave side")
     turn(lay=[(47, convex)], strips=[(47, (-128, 0, 0, 0), 0), (47, (-128, 0, 0, 0), 1500)],
-         name="fit_convex", intent=peak_is((0, 0)), result=lambda unit, result: result[0] > 0)
+         name="fit_convex", intent=peak_is((0, 1)), result=follows_rate)
 
     # Equal rises from mirrored histories, then the same pair one LSB apart
     pairs = [(ramp_right, 20), (ramp_left, 20)]
-    if fit_sides(pairs)[1][1] != fit_sides(pairs)[2][1]:
+    if fit_sides(pairs)[1][2] != fit_sides(pairs)[2][2]:
         raise ref.ScenarioError("track unit: ramps do not rise equally")
     turn(lay=[(48, ramp_right), (49, ramp_left)], strips=[(48, (20, 0, 0, 0), 0), (49, (20, 0, 0, 0), 0)],
-         name="fit_equal_ramps", intent=peak_is((0, 0)))
+         name="fit_equal_ramps", intent=peak_is((0, 1)), result=follows_rate)
     while True:
         history = random_samples(rng)
         new = int(rng.integers(-128, 128))
-        (_, _), left, right = fit_sides([(history, new), (mirrored(history), new)])
-        if left[1] == right[1] > 0:
+        (_, _, _), left, right = fit_sides([(history, new), (mirrored(history), new)])
+        if left[2] == right[2] > 0:
             break
     turn(lay=[(50, history), (51, mirrored(history))],
          strips=[(50, (new, 0, 0, 0), 0), (51, (new, 0, 0, 0), 0)], name="fit_equal_random",
-         intent=peak_is((0, 0)))
+         intent=peak_is((0, 1)), result=follows_rate)
     turn(lay=[(48, ramp_right), (49, ramp_left)], strips=[(48, (21, 0, 0, 0), 0), (49, (20, 0, 0, 0), 0)],
          name="fit_unequal", intent=peak_is((168, 0)))
 
@@ -2188,7 +2251,6 @@ def track_unit_cases(seed):
     # Angle advance
     # ------------------------------------------------------------------------
     vectors.case("advance", "several strips per bin at rising offsets, the mean advance taken off")
-    wide_pitch = 0x400000
     strips = []
     lay = []
     for strip_bin, offsets in ((60, (100, 400, 700, 1000)), (61, (1900, 2000, 50, 300)),
@@ -2196,10 +2258,9 @@ def track_unit_cases(seed):
         history, news = draw_strips(rng, 4, any_peak)
         lay.append((strip_bin, history))
         strips += [(strip_bin, (new, 0, 0, 0), offset) for new, offset in zip(news, offsets)]
-    turn(lay=lay, strips=strips, name="advance_ascending",
-         closing=((-10, "config", {"pitch": wide_pitch}),),
-         result=lambda unit, result: result[0] > 100 and unclamped(unit, result),
-         variants=({"pitch": 0},))
+    turn(lay=lay, strips=strips, name="advance_ascending", closing=(config(-10, pitch=0x400000),),
+         intent=lambda vertex, edge: edge == 0,
+         result=lambda unit, result: result[0] > 100 and unclamped(unit, result), variants=({"pitch": 0},))
 
     # A falling angle as the top delivers it: bins fall, offsets (bits 10:0 of f) rise in a bin
     strips = []
@@ -2210,53 +2271,53 @@ def track_unit_cases(seed):
         for index, new in enumerate(news):
             angle = (strip_bin << 11) + 2000 - 600 * index
             strips.append((strip_bin, (new, 0, 0, 0), ~angle & 0x7FF))
-    turn(lay=lay, strips=strips, name="advance_descending",
-         result=lambda unit, result: result[0] > 100 and unclamped(unit, result),
-         variants=({"pitch": 0},))
+    turn(lay=lay, strips=strips, name="advance_descending", intent=lambda vertex, edge: edge == 0,
+         result=lambda unit, result: result[0] > 100 and unclamped(unit, result), variants=({"pitch": 0},))
 
     # ------------------------------------------------------------------------
     # Strip spacing
     # ------------------------------------------------------------------------
-    vectors.case("spacing", "strips 4 and 5 cycles apart all correlated, 3 apart every other one")
+    vectors.case("spacing", "strips 4 and 5 cycles apart, every one correlated")
 
-    def spaced(count):
-        def accept(old, news, peak, left, right):
-            every = [(old, new) for new in news]
-            return peak[1] == 0 and peak_of(every) != peak_of(every[::2])
-        return draw_strips(rng, count, accept)
+    def spaced(old, news, peak, left, right):
+        every = [(old, new) for new in news]
+        return peak[2] == 0 and peak_of(every) != peak_of(every[::2])
 
-    for spacing, count, correlated in ((4, 9, 9), (5, 7, 7), (3, 9, 5)):
-        history, news = spaced(count)
+    for spacing, count in ((4, 9), (5, 7)):
+        history, news = draw_strips(rng, count, spaced)
         turn(lay=[(70 + spacing, history)],
              strips=[(70 + spacing, (new, 0, 0, 0), 40 * index) for index, new in enumerate(news)],
-             spacing=spacing, name=f"spacing_{spacing}", count=correlated,
-             intent=peak_is(peak_of([(history, new) for new in news][::1 if correlated == count else 2])))
+             spacing=spacing, name=f"spacing_{spacing}", count=count,
+             intent=peak_is(peak_of([(history, new) for new in news])))
 
     # ------------------------------------------------------------------------
     # Peak window
     # ------------------------------------------------------------------------
     vectors.case("window", "strips and wraps on the first and last cycles of the peak window")
+    # Strips are at least 4 cycles apart, so each edge pair spans two turns: the
+    # first cycle after a window and the cycle before the next wrap, then the
+    # window's last cycle, then its first cycle
     while True:
         histories = [random_samples(rng) for _ in range(4)]
-        samples = [random_samples(rng) for _ in range(5)]
-        closed = [(histories[0], samples[0][0]), (histories[1], samples[1][0])]
-        others = (closed[1:], closed[:1], closed + [(histories[2], samples[2][0])],
-                  closed + [(histories[3], samples[3][0])])
-        if all(peak_of(closed) != peak_of(other) for other in others) and peak_of(closed)[1] == 0:
+        samples = [random_samples(rng) for _ in range(6)]
+        first = [(histories[0], samples[0][0]), (histories[1], samples[1][0])]
+        second = [(samples[1], samples[4][0])]
+        third = [(samples[2], samples[5][0])]
+        others = ((first, first[1:]), (first, first[:1]), (second, second + [(histories[3], samples[3][0])]),
+                  (second, second + [(histories[2], samples[2][0])]), (third, [(histories[2], samples[5][0])]))
+        if all(peak_of(one) != peak_of(other) for one, other in others):
             break
     turn(lay=list(zip((80, 81, 82, 83), histories)), strips=[(80, samples[0], 0)],
-         name="window_edges_closed", count=2,
-         closing=((0, "strip", 82, samples[2], 0), (UNIT_WINDOW - 1, "strip", 83, samples[3], 0)))
+         name="window_first_and_before_wrap", count=2, intent=peak_is(peak_of(first)),
+         closing=((UNIT_WINDOW - 1, "strip", 83, samples[3], 0),))
     vectors.strip(vectors.now - 1, 81, samples[1])
-    turn(strips=[(81, samples[4], 0)], name="window_edges_next", count=1,
-         intent=peak_is(peak_of([(samples[1], samples[4][0])])))
+    turn(strips=[(81, samples[4], 0)], first=UNIT_WINDOW + 4, name="window_last_cycle", count=1,
+         intent=peak_is(peak_of(second)), closing=((0, "strip", 82, samples[2], 0),))
+    turn(strips=[(82, samples[5], 0)], name="window_first_cycle", count=1, intent=peak_is(peak_of(third)))
 
     # Wraps inside the window count as turns only
     for wrap in (700, UNIT_WINDOW - 1):
-        history, news = draw_strips(rng, 3, any_peak)
-        turn(lay=[(84, history)], strips=[(84, (new, 0, 0, 0), 0) for new in news],
-             events=((wrap, "wrap"),), name=f"window_inner_wrap_{wrap}", count=3,
-             intent=peak_is(peak_of([(history, new) for new in news])))
+        turn(**measured(84, f"window_inner_wrap_{wrap}", count=3, offsets=(0, 0, 0)), events=((wrap, "wrap"),))
 
     # A wrap in the first cycle after the window opens the next one
     history, news = draw_strips(rng, 2, any_peak)
@@ -2272,9 +2333,7 @@ def track_unit_cases(seed):
     # Turn without correlated strips
     # ------------------------------------------------------------------------
     vectors.case("empty", "a turn whose strips all fall in the window: PEAK kept, no update")
-    history, news = draw_strips(rng, 2, any_peak)
-    turn(lay=[(87, history)], strips=[(87, (new, 0, 0, 0), 0) for new in news], name="empty_before",
-         intent=peak_is(peak_of([(history, new) for new in news])))
+    turn(**measured(87, "empty_before"))
     turn(lay=[(88, random_samples(rng)), (89, random_samples(rng))], name="empty_turn", count=0)
     start = turn(name="empty_after")
     vectors.check_peak(start + 2000, "kept", "empty_turn")
@@ -2283,75 +2342,89 @@ def track_unit_cases(seed):
     # ------------------------------------------------------------------------
     # Restart
     # ------------------------------------------------------------------------
-    vectors.case("restart", "restart inside the window and during the update, two turns without correlation")
-    history, news = draw_strips(rng, 2, any_peak)
+    vectors.case("restart", "restart in the window, at the result and in the update, two turns after it")
+
+    # Inside the window, between a strip that enters bin 92 and one that enters it again
     forgotten = [random_samples(rng) for _ in range(2)]
-    turn(lay=[(90, history)], strips=[(90, (new, 0, 0, 0), 0) for new in news], name="restart_in_window",
-         cancelled=True,
+    turn(**measured(90, "restart_in_window", cancelled=True),
          closing=((90, "strip", 92, forgotten[0], 0), (100, "restart"), (110, "strip", 92, forgotten[1], 0),
                   (1600, "strip", 90, (50, 0, 0, 0), 0)))
     turn(strips=[(90, (-50, 0, 0, 0), 0)], name="restart_first_turn", count=0)
     turn(strips=[(90, (-40, 0, 0, 0), 0)], name="restart_second_turn", count=0)
-    history = random_samples(rng)
-    probes = [random_samples(rng) for _ in range(2)]
+    while True:
+        history = random_samples(rng)
+        probes = [random_samples(rng) for _ in range(2)]
+        pairs = [(forgotten[1], probes[0][0]), (history, probes[1][0])]
+        if peak_of(pairs) != peak_of([(forgotten[0], probes[0][0])] + pairs[1:]):
+            break
     turn(lay=[(93, history)], strips=[(92, probes[0], 0), (93, probes[1], 0)], name="restart_third_turn",
-         count=2, intent=peak_is(peak_of([(forgotten[1], probes[0][0]), (history, probes[1][0])])))
-    differs([(forgotten[1], probes[0][0]), (history, probes[1][0])],
-            [(forgotten[0], probes[0][0]), (history, probes[1][0])], "the bin written after the restart")
+         count=2, intent=peak_is(peak_of(pairs)))
 
+    # In the last cycle before the result is taken, and in the cycle it is taken
+    turn(**measured(97, "restart_before_result", cancelled=True), closing=((UNIT_RESULT - 1, "restart"),))
+    turn(name="restart_edge_first", count=0)
+    turn(name="restart_edge_second", count=0)
+    turn(**measured(98, "restart_at_result", update=True), closing=((UNIT_RESULT, "restart"),))
+    turn(name="restart_late_first", count=0)
+    turn(name="restart_late_second", count=0)
+
+    # During the update, with a wrap in the restart's own cycle, which is not counted
+    turn(**measured(94, "restart_in_update", update=True),
+         closing=((1700, "restart"), (1700, "wrap"), (1710, "strip", 94, (30, 0, 0, 0), 0)))
+    turn(lay=[(95, random_samples(rng))], name="restart_after_update", count=0)
+    turn(strips=[(95, (60, 0, 0, 0), 0), (95, (-60, 0, 0, 0), 0)], name="restart_wrap_not_counted", count=0,
+         closing=((1700, "restart"),))
+
+    # A wrap inside the window counts towards the two turns
     history, news = draw_strips(rng, 2, any_peak)
-    turn(lay=[(94, history)], strips=[(94, (new, 0, 0, 0), 0) for new in news], name="restart_in_update",
-         update=True, closing=((1700, "restart"), (1710, "strip", 94, (30, 0, 0, 0), 0)))
-    history, news = draw_strips(rng, 2, any_peak)
-    turn(lay=[(95, history)], name="restart_after_update", count=0)
-    turn(events=((700, "wrap"),), strips=[(95, (new, 0, 0, 0), 0) for new in news],
+    turn(lay=[(96, history)], name="restart_before_inner_wrap", count=0)
+    turn(events=((700, "wrap"),), strips=[(96, (new, 0, 0, 0), 0) for new in news],
          name="restart_wrap_counted", count=2, intent=peak_is(peak_of([(history, new) for new in news])))
 
     # ------------------------------------------------------------------------
     # Tracker settings
     # ------------------------------------------------------------------------
-    vectors.case("settings", "tracking decided in the cycle before PEAK lands, settings read in their cycles")
-
-    def measurement(strip_bin, name, **expect):
-        history, news = draw_strips(rng, 2, any_peak)
-        return dict(lay=[(strip_bin, history)], name=name,
-                    strips=[(strip_bin, (new, 0, 0, 0), 900 * index) for index, new in enumerate(news)],
-                    **expect)
-
-    def config(offset, **values):
-        return (offset, "config", values)
-
+    vectors.case("settings", "tracking decided with the result, PITCH and the gains read in their cycles")
     low_radius = 99 << 8
-    turn(**measurement(101, "settings_enable_falls_after", update=True),
-         closing=(config(UNIT_DECISION + 1, track_enable=0), config(2000, track_enable=1)))
-    turn(**measurement(102, "settings_enable_low_at_decision", update=False),
-         closing=(config(UNIT_DECISION, track_enable=0), config(UNIT_DECISION + 1, track_enable=1)))
-    turn(**measurement(103, "settings_radius_falls_after", update=True),
-         closing=(config(UNIT_DECISION + 1, radius=low_radius), config(2000, radius=200 << 8)))
-    turn(**measurement(104, "settings_radius_low_at_decision", update=False),
-         closing=(config(UNIT_DECISION, radius=low_radius), config(UNIT_DECISION + 1, radius=200 << 8)))
-    turn(**measurement(105, "settings_gains_after_update", update=True,
-                       variants=({"pixel_step": 1024, "alpha": 0x2000, "beta": 0x4000},)),
-         closing=(config(UNIT_UPDATE, pixel_step=1024, alpha=0x2000, beta=0x4000),))
-    turn(**measurement(106, "settings_gains_before_read", update=True,
-                       variants=({"pixel_step": 1024, "alpha": 0x2000, "beta": 0x4000},)),
+    gains = {"pixel_step": 1024, "alpha": 0x2000, "beta": 0x4000}
+    turn(**measured(101, "settings_enable_falls_after", update=True),
+         closing=(config(UNIT_RESULT + 1, track_enable=0), config(2000, track_enable=1)))
+    turn(**measured(102, "settings_enable_low_at_result", update=False),
+         closing=(config(UNIT_RESULT, track_enable=0), config(UNIT_RESULT + 1, track_enable=1)))
+    turn(**measured(103, "settings_radius_falls_after", update=True),
+         closing=(config(UNIT_RESULT + 1, radius=low_radius), config(2000, radius=200 << 8)))
+    turn(**measured(104, "settings_radius_low_at_result", update=False),
+         closing=(config(UNIT_RESULT, radius=low_radius), config(UNIT_RESULT + 1, radius=200 << 8)))
+    turn(**measured(105, "settings_gains_after_update", update=True, variants=(gains,)),
+         closing=(config(UNIT_UPDATE, **gains),))
+    turn(**measured(106, "settings_gains_before_read", update=True, variants=(gains,)),
          closing=(config(UNIT_GAINS_READ[0] - 1, pixel_step=600, alpha=0x7000, beta=0x0800),))
-    turn(**measurement(107, "settings_pitch_after_read", update=True,
-                       variants=({"pitch": 0x7FFFFF},)),
+    turn(**measured(107, "settings_pitch_after_read", update=True, variants=({"pitch": 0x7FFFFF},)),
          closing=(config(UNIT_PITCH_READ[1] + 1, pitch=0x7FFFFF),))
-    turn(**measurement(108, "settings_pitch_before_read", update=True,
-                       variants=({"pitch": 0x7FFFFF},)),
+    turn(**measured(108, "settings_pitch_before_read", update=True, variants=({"pitch": 0x7FFFFF},)),
          closing=(config(UNIT_PITCH_READ[0] - 1, pitch=0x100000),))
 
     # ------------------------------------------------------------------------
-    # Clamp of the correction step
+    # Limits of the correction change and the rate
     # ------------------------------------------------------------------------
-    vectors.case("clamp", "large steps at full PIXEL_STEP hit both limits of the correction change")
-    for name, ramp, news, limit in (("clamp_up", ramp_right, [56] * 7 + [55], STEP_LIMIT),
-                                    ("clamp_down", ramp_left, [64] * 7 + [63], -STEP_LIMIT)):
-        turn(lay=[(120, ramp)], strips=[(120, (new, 0, 0, 0), 0) for new in news], spacing=4, name=name,
-             closing=(config(-10, pixel_step=1024, alpha=0x8000, beta=0x2000),),
-             result=lambda unit, result, limit=limit: result[3] == limit != result[2])
+    vectors.case("clamp", "large steps at full PIXEL_STEP hit the limits of the change of c and of the rate")
+    # The turn before each clamped one brings M back towards c
+    def change_limited(limit):
+        return lambda unit, result: result[3] == limit != result[2]
+
+    def rate_limited(limit):
+        return lambda unit, result: result[5] == limit != result[4]
+
+    for name, ramp, alpha, beta, limited in (
+            ("clamp_up", ramp_right, 0x8000, 0x2000, change_limited(STEP_LIMIT)),
+            ("clamp_return", ramp_left, 0x8000, 0x2000, None),
+            ("clamp_down", ramp_left, 0x8000, 0x2000, change_limited(-STEP_LIMIT)),
+            ("clamp_rate_return", ramp_right, 0x8000, 0x2000, None),
+            ("clamp_rate_up", ramp_right, 0x1000, 0xFFFF, rate_limited(STEP_LIMIT)),
+            ("clamp_rate_down", ramp_left, 0x1000, 0xFFFF, None),
+            ("clamp_rate_down_again", ramp_left, 0x1000, 0xFFFF, rate_limited(-STEP_LIMIT))):
+        turn(lay=[(120, ramp)], strips=[(120, (new, 0, 0, 0), 0) for new in [56] * 7 + [55]], spacing=4,
+             name=name, closing=(config(-10, pixel_step=1024, alpha=alpha, beta=beta),), result=limited)
 
     # ------------------------------------------------------------------------
     # Main reset
@@ -2377,35 +2450,32 @@ def track_unit_cases(seed):
     # ------------------------------------------------------------------------
     # Limit of 65,535 strips per turn
     # ------------------------------------------------------------------------
-    vectors.case("limit", "65,535 strips at the product bound, then a turn stopped at the limit")
-    while True:
-        extreme = (0, int(rng.integers(-128, 128)), -128, int(rng.integers(-128, 128)))
-        sums = [UNIT_LIMIT * value for value in lag_products(extreme, 127)]
-        peak = fit_peak(sums)[0]
-        if peak != (0, 0) and all(
-                fit_peak([signed_bits(value, bits) for value in sums])[0] != peak for bits in (32, 34)):
-            break
-    start = vectors.now
-    turn(lay=[(140, extreme)], length=UNIT_WINDOW + 4 * UNIT_LIMIT + 200, name="limit_bound_sums",
-         count=UNIT_LIMIT, intent=peak_is(peak))
-    vectors.burst(start + UNIT_WINDOW, UNIT_LIMIT, 4, 140, (127, 0, 0, 0))
+    # Sums beyond 34 bits at lags -8 to -6 with the advance sum at its largest,
+    # then a turn whose 65,536th strip would leave a peak where there is none
+    vectors.case("limit", "65,535 strips at the sum and advance bounds, then a turn stopped at the limit")
+    extreme = (0, -128, 127, 127)
+    sums = [UNIT_LIMIT * value for value in lag_products(extreme, 126)]
+    peak = peak_of_sums(sums)
+    if peak[1] != 0 or min(sums) >= -(1 << 33) or any(
+            peak_of_sums([signed_bits(value, bits) for value in sums]) == peak for bits in (32, 34)):
+        raise ref.ScenarioError("track unit: the bound strips do not need 35-bit sums")
+    start = turn(lay=[(140, extreme)], length=UNIT_WINDOW + 4 * UNIT_LIMIT + 200, name="limit_bound_sums",
+                 count=UNIT_LIMIT, intent=peak_is(peak), closing=(config(-10, pitch=0xFFFFFF),),
+                 result=lambda unit, result: result[0] > 8000)
+    vectors.strip(start + UNIT_WINDOW, 140, (126, 0, 0, 0), 1)
+    vectors.burst(start + UNIT_WINDOW + 4, UNIT_LIMIT - 1, 4, 140, (126, 0, 0, 0), 0)
 
     strong = ramp_right
-    start = vectors.now
-    turn(lay=[(141, (0, 0, 0, 0)), (142, strong)], length=UNIT_WINDOW + 4 * UNIT_LIMIT + 200,
-         name="limit_stop", count=UNIT_LIMIT, intent=peak_is((0, 0)),
-         closing=(config(-10, pitch=0xFFFFFF),), result=lambda unit, result: result[0] > 8000)
-    vectors.strip(start + UNIT_WINDOW, 141, (100, 0, 0, 0), 1)
-    end = vectors.burst(start + UNIT_WINDOW + 4, UNIT_LIMIT - 1, 4, 141, (100, 0, 0, 0), 0)
+    if peak_of([(strong, 20)]) == (0, 1):
+        raise ref.ScenarioError("track unit: the strip past the limit leaves no peak")
+    start = turn(lay=[(141, (0, 0, 0, 0)), (142, strong)], length=UNIT_WINDOW + 4 * UNIT_LIMIT + 200,
+                 name="limit_stop", count=UNIT_LIMIT, intent=peak_is((0, 1)), result=follows_rate,
+                 closing=(config(-10, pitch=0x020000),))
+    end = vectors.burst(start + UNIT_WINDOW, UNIT_LIMIT, 4, 141, (100, 0, 0, 0))
     vectors.strip(end, 142, (20, 0, 0, 0))
-    if peak_of([(strong, 20)]) == (0, 0):
-        raise ref.ScenarioError("track unit: the limit strips do not show the stop")
 
     # Sums and count cleared after the limit
-    history, news = draw_strips(rng, 2, any_peak)
-    turn(lay=[(143, history)], strips=[(143, (new, 0, 0, 0), 0) for new in news], name="limit_cleared",
-         count=2, intent=peak_is(peak_of([(history, new) for new in news])),
-         closing=(config(-10, pitch=0x020000),))
+    turn(**measured(143, "limit_cleared"))
     turn(name="final")
     return vectors
 
@@ -2413,8 +2483,10 @@ def track_unit_cases(seed):
 def write_track_unit(seed):
     vectors = track_unit_cases(seed)
     checks, unit = vectors.write()
-    if min(unit.clamps.values()) < 1:
-        raise ref.ScenarioError(f"track unit: correction clamps {unit.clamps}")
+    measured = sum(1 for window in unit.updates if not window.fit[2])
+    if min(unit.clamps.values()) < 1 or unit.fine_seen < measured // 2:
+        raise ref.ScenarioError(f"track unit: clamps {unit.clamps}, fine vertex seen in {unit.fine_seen} "
+                                f"of {measured} updates")
     return checks, unit
 
 
@@ -2456,7 +2528,8 @@ def main():
         if name in UNIT_RUNS:
             checks, unit = UNIT_RUNS[name](options.seed)
             print(f"{name:12s} seed {options.seed}: {checks:6d} checks, {len(unit.updates)} updates, "
-                  f"clamped {unit.clamps['up']} up and {unit.clamps['down']} down")
+                  f"change of c clamped {unit.clamps['up']} up and {unit.clamps['down']} down, "
+                  f"rate {unit.clamps['rate']}, fine vertex seen in {unit.fine_seen}")
             continue
         scenario = BUILDERS[name](options.seed)
         if options.check_latency:
