@@ -569,15 +569,16 @@ the following table.
 9. Findings of the Peak Correction Review
 =========================================
 
-Section 4.5 of the specification plans a correction of the closed-loop
-fault of DR-18, which was derived and measured on the reference model only.
-Its first text was reviewed against the requirements alone, with the
-sections of the specification and the interface specification that it
-touches, by working concrete cases through small models of the arithmetic,
-of turns of 2,400 strips and of the tracker's equations. The timing, the
-restart behaviour and the cell estimates were reasoned, not run. The
-correction is not in the RTL, so no finding below is covered by a bench
-run. The findings are listed in the following table.
+A first correction of the closed-loop fault of DR-18 was derived and
+measured on the reference model. Its text was reviewed against the
+requirements alone, with the sections of the specification and the
+interface specification that it touches, by working concrete cases through
+small models of the arithmetic, of turns of 2,400 strips and of the
+tracker's equations. The timing, the restart behaviour and the cell
+estimates were reasoned, not run. The revised measurement that answered
+the findings is now the design (specification, sections 4.2 to 4.5), after
+the further findings of section 10. The findings are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +650,7 @@ run. The findings are listed in the following table.
        and n = 127 give 1,073,692,928 in place of -48,896.
      - medium
      - The shifts of signed values are written ``>>>``, with every width.
-     - Open, with the RTL.
+     - Interface specification, section 13.6, which writes the shifts of signed values ``>>>``
    * - DR-50
      - No width is given for the curvature (34 bits on 32-bit sums), the
        numerator (35 bits), the dividend (37 to 40 bits) or the rise
@@ -660,7 +661,7 @@ run. The findings are listed in the following table.
      - medium
      - Every width and the vertex that the rise takes are given with the
        RTL's text.
-     - Open, with the RTL.
+     - DR-66, and unit testbench ``tda_correlator_tb``, case ``limit``
    * - DR-51
      - Rounding half up is not defined for negative vertices. A divider on
        magnitudes rounds -32.5/64 to -33, and rounding away from zero
@@ -669,7 +670,7 @@ run. The findings are listed in the following table.
      - medium
      - Whole = (V + 32) >>> 6 and fraction = V - 64 whole, from -32 to
        +31, with the register table changed together with the RTL.
-     - Open, with the RTL.
+     - V and Vf are defined by floor in the interface specification, section 13.7, and PEAK holds V itself. Unit testbench, case ``fit``
    * - DR-52
      - The tracker's formula in the interface specification, section 13.8,
        still adds (L PIXEL_STEP) << 3. With V in 1/64 lag the product must
@@ -677,7 +678,7 @@ run. The findings are listed in the following table.
        fraction bits. V needs 10 bits with a segment clamp.
      - medium
      - The formula, the widths and the rounding are given with the RTL.
-     - Open, with the RTL.
+     - Interface specification, section 13.8 (step from Vf, 16 fraction bits). Unit testbench, cases ``clamp`` and ``settings``
    * - DR-53
      - No rule says when PEAK and the tracker stay unchanged. A turn with
        no correlated strip scores 0 at every lag, and scores of -625,
@@ -686,7 +687,7 @@ run. The findings are listed in the following table.
      - medium
      - No kept vertex gives lag 0, and a turn with no correlated strip
        leaves PEAK, c and rate unchanged, as in section 13.7.
-     - Open, with the RTL.
+     - DR-58 and DR-65. Unit testbench, cases ``fit`` and ``empty``
    * - DR-54
      - The vertex is ready about 76 cycles after the wrap, but the peak
        window stays 1,538 cycles, and about 308 strips per turn are still
@@ -697,7 +698,7 @@ run. The findings are listed in the following table.
      - medium
      - The window is shortened, or its length is derived, and sections
        13.6 to 13.8 are written again with the RTL.
-     - Open, with the RTL.
+     - The window keeps 1,538 cycles (DR-78, open). Sections 13.6 to 13.8 give every cycle. Unit testbench, cases ``window`` and ``restart``
    * - DR-55
      - The limit of 43,919 strips is not carried into section 13.6 (which
        says 65,535) nor into DR-13's bound of section 4.2. At 12 pi r
@@ -706,7 +707,7 @@ run. The findings are listed in the following table.
      - medium
      - The revised measurement's 35-bit sums keep the limit of 65,535
        strips.
-     - Open, with the RTL.
+     - Unit testbench, case ``limit`` (65,535 strips at the bounds of S and A)
    * - DR-56
      - Section 4.2's description of the MAC column (signed 8-bit operands,
        the square on the same multiplier, 16-bit products) stays, while
@@ -717,7 +718,7 @@ run. The findings are listed in the following table.
      - medium
      - Section 4.2 and the interface specification, sections 13.6 and
        13.7, are written again with the RTL.
-     - Open, with the RTL.
+     - Specification, section 4.2, and interface specification, sections 13.6 and 13.7, written with the RTL
    * - DR-57
      - A placeholder was left in the text of section 4.5, and its table
        rested on one seed.
@@ -725,3 +726,161 @@ run. The findings are listed in the following table.
      - The placeholder was replaced by the table of the review scenarios
        and runs at seeds 2 and 3.
      - ``make track-candidates-review`` and the seed runs of section 4.5
+
+10. Findings of the Tracker Redesign Review
+===========================================
+
+The new text of the specification, sections 4.2 and 4.3, and of the
+interface specification, sections 13.6 to 13.8 and the register PEAK, was
+reviewed before the RTL against the requirements alone. Widths, the fit, the
+vertex rounding, hand parabolas, staircase cases of the rounded interpolation
+and runs of the tracker's equations were worked through small scripts, and
+the window, restart and reset timing and the trace to the requirements were
+read. The findings and their coverage are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-58
+     - A turn with no concave side or with equal rises gave V = 0 as a
+       measurement, so that M and c walked by the mean advance in every
+       featureless turn (-0.98 cell over 2,000 flat turns at a PITCH of 2
+       cells).
+     - high
+     - Such a turn has no peak (E = 1), and M advances by the rate.
+     - Unit testbench ``tda_correlator_tb``, case ``fit`` (no concave side, equal rises), and ``make track-loop`` (105 turns held at zero drift)
+   * - DR-59
+     - The rate had no limit while c moves by at most 1/4 cell per update,
+       so turns that are not measured drove it without bound once it
+       passed 16,384 (2.8e11 within 355 turns).
+     - high
+     - The rate is clamped to 1/4 cell per turn.
+     - Unit testbench ``tda_correlator_tb``, case ``clamp``
+   * - DR-60
+     - The cycle in which the sums clear was not given, and the first
+       strip after the window could be read as part of either turn.
+     - high
+     - The strip with pixel 3 in cycle w + 1538 is the first of the next
+       turn, and the result is taken in cycle w + 1539.
+     - Unit testbench ``tda_correlator_tb``, case ``window``
+   * - DR-61
+     - Only new pixel 0 is correlated, while the requirements correlate the
+       overlapping half, pixels 0 and 1.
+     - medium
+     - Kept, with the reason in the specification, section 4.2. Pixel 1
+       could score only the negative lags.
+     - Deviation listed in the README
+   * - DR-62
+     - The text called ``rst_n`` a restart that keeps M, c, rate and PEAK.
+     - medium
+     - Only a restart by enable keeps them, and ``rst_n`` clears them.
+     - Unit testbench ``tda_correlator_tb``, case ``rst_n``
+   * - DR-63
+     - A restart at cycle w + 1538 or w + 1539, or in the cycle of a wrap,
+       was undefined.
+     - medium
+     - A restart landing in cycle w + 1538 or earlier cancels the window,
+       a later one leaves the result. A wrap that reaches the correlator in
+       the cycle of a restart is not counted.
+     - Unit testbench ``tda_correlator_tb``, case ``restart``
+   * - DR-64
+     - The next window's search could overlap a running update.
+     - medium
+     - The peak search and the tracker are separate units, and the tracker
+       takes V, E and adv when it starts.
+     - Unit testbench ``tda_correlator_tb``, case ``window`` (a wrap in the first cycle after the window, during the update)
+   * - DR-65
+     - 13.8 named no condition N >= 1 for the division by N.
+     - medium
+     - Stated.
+     - Unit testbench ``tda_correlator_tb``, case ``empty``
+   * - DR-66
+     - The widths of D, C, the quotient and R were not given.
+     - medium
+     - D and C signed 39 bits, R unsigned 55 bits, the quotient exact
+       before the clamp.
+     - Unit testbench ``tda_correlator_tb``, case ``limit``, and the reference model's width checks (``python3 model/tda_reference.py``)
+   * - DR-67
+     - The formats of PIXEL_STEP, ALPHA and BETA were not given beside the
+       formulas.
+     - medium
+     - Stated in section 13.8.
+     - Text
+   * - DR-68
+     - The left clamp at -512 reached one lag beyond the left fit's data,
+       so the sides did not mirror each other.
+     - medium
+     - Both sides are clamped to 7 lags (-448 and 448).
+     - Unit testbench ``tda_correlator_tb``, case ``fit`` (both limits)
+   * - DR-69
+     - The score is not exactly quadratic because w is rounded. One strip
+       with old samples (0, 0, 1) and n = 0 gives V = 32 where exact
+       interpolation gives 0.
+     - medium
+     - The text gives the rounding's effect, at most 4/64 lag on random
+       ramps of 2,000 strips, and keeps half-LSB interpolation.
+     - Unit testbench ``tda_correlator_tb``, case ``fit`` and ``sums``, whose vectors follow the rounded w
+   * - DR-70
+     - The row's cycle table gave 3 cycles at 5 columns, where
+       ceil(16 / 5) = 4.
+     - medium
+     - Corrected, and given once.
+     - Text
+   * - DR-71
+     - The row-free condition can never be false, since complete strips are
+       at least 4 cycles apart, so its logic could not be tested.
+     - medium
+     - Dropped from the conditions, with the reason.
+     - Unit testbench ``tda_correlator_tb``, case ``spacing`` (strips 4 and 5 cycles apart, every one correlated)
+   * - DR-72
+     - The width and saturation of the scan turn count were not given.
+     - medium
+     - The count saturates at 2.
+     - Unit testbench ``tda_correlator_tb``, case ``reset``
+   * - DR-73
+     - The mean advance is only approximately what the vertex holds,
+       because the vertex weights strips by contrast and the held strip lay
+       at its own offset.
+     - low
+     - The bound, PITCH x 2047 / 2^22 cells, is given.
+     - Text
+   * - DR-74
+     - The offset grows along the scan only if DRAIN_LAG gives the sense of
+       the encoder.
+     - low
+     - The text points to section 6.1, which sets the sense by DRAIN_LAG.
+     - Open: the RTL takes the offset from the scan angle f of the spiral unit, and no bench run checks adv on a descending scan
+   * - DR-75
+     - The order of the tracker's lines was not stated.
+     - low
+     - In order, each with the values of the lines above.
+     - Unit testbench ``tda_correlator_tb``, case ``clamp`` and ``settings``
+   * - DR-76
+     - Lag -8 reads o_1 alone, not o_1 and o_2.
+     - low
+     - Corrected.
+     - Text
+   * - DR-77
+     - A vertex at exactly +1/128 lag rounds to V = 1 with R = 0.
+     - low
+     - Kept and stated, it gives no peak.
+     - Text
+   * - DR-78
+     - The window keeps 1,538 cycles for the turn layouts of the testbench
+       and the model, and loses about 13% of the strips at the smallest
+       radius.
+     - low
+     - Kept and listed as open in the specification, section 4.3.
+     - Open
+   * - DR-79
+     - The cycle in which PEAK[31:16] counts and the content of bits 15:11
+       were not given.
+     - low
+     - Bits 15:11 read 0, and the count follows section 6.1.
+     - Text, unused bits read 0 (interface specification, section 8.2)
