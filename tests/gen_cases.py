@@ -1183,24 +1183,14 @@ READ_OFFSET = ref.TRACK_UPDATE + SETTLE_CYCLES
 INNER_WRAP_OFFSET = 700
 TRANSIT_OFFSET = 2040
 
-# Strips on a bin whose history holds zero samples add nothing to any lag
+# Strips on a bin whose history holds zero samples add nothing to any lag sum,
+# though they count among the correlated strips
 PROBE_ANGLE = 0x180000
 
 
 def strip_radius(turn, angle):
     """Radius of a strip on the wafer, cells, before drift."""
     return 64 + PITCH_CELLS * (turn + angle / (1 << 22))
-
-
-def correlated_strips(count, spacing):
-    """Strips of a run, pixel 3 every `spacing` cycles, that find the MAC row free."""
-    chosen = []
-    last = None
-    for index in range(count):
-        if last is None or spacing * (index - last) >= ref.mac_row_cycles():
-            chosen.append(index)
-            last = index
-    return chosen
 
 
 def bin_angle(angle_bin, strip):
@@ -1222,16 +1212,20 @@ class Wafer:
 
     Every bin is laid down once in a peak window (history written, no
     correlation) and correlated in the next turn, with its knots on the
-    positions of the stored samples. The specified peak criterion still does
-    not find the true lag for every texture, so a bin group's knots are drawn
-    again until the model's peak equals the planned drift.
+    positions of the stored samples. With `select`, a bin group's knots are
+    drawn again until the model's fit finds the planned shift to within
+    SHIFT_TOLERANCE, or an outer limit for a shift of 7 lags or more, so that
+    every planned kind of peak is seen. Without it every texture is drawn
+    once, as in a closed loop.
     """
 
     KNOTS = 7
+    SHIFT_TOLERANCE = 24
 
-    def __init__(self, rng, shifts, spacing=5):
+    def __init__(self, rng, shifts, spacing=5, select=True):
         self.rng = rng
         self.spacing = spacing
+        self.select = select
         self.shifts = list(shifts)
         self.drift = [0.0]
         for turn in range(1, len(self.shifts)):
@@ -1275,30 +1269,31 @@ class Wafer:
             self.noise.pop((turn, angle_bin, 0), None)
 
     def peak(self, turn):
-        """The model's peak of turn + 1 over the bins laid down in `turn`."""
+        """The model's V and E of turn + 1 over the bins laid down in `turn`."""
         sums = [0] * len(ref.LAGS)
-        energies = [0] * len(ref.LAGS)
-        chosen = correlated_strips(TURN_BINS * STRIPS_PER_BIN, self.spacing)
-        for group, angle_bin in enumerate(prepared_bins(turn)):
+        for angle_bin in prepared_bins(turn):
             held = self.samples(turn, angle_bin, 0, bin_angle(angle_bin, 0), turn)
             for strip in range(STRIPS_PER_BIN):
-                if group * STRIPS_PER_BIN + strip not in chosen:
-                    continue
                 samples = self.samples(turn + 1, angle_bin, strip, bin_angle(angle_bin, strip), turn)
-                for index, (s_add, e_add) in enumerate(ref.correlate(samples, held)):
-                    sums[index] += s_add
-                    energies[index] += e_add
-        return ref.best_lag(sums, energies)
+                sums = [total + add for total, add in zip(sums, ref.strip_increments(samples, held))]
+        vertex, edge, _ = ref.fit_peak(sums)
+        return vertex, edge
+
+    def planned(self, shift, vertex, edge):
+        """True when V and E are the planned peak of a shift in lags."""
+        if abs(shift) >= 7:
+            return bool(edge) and abs(vertex) == 448
+        return not edge and abs(vertex - 64 * shift) <= self.SHIFT_TOLERANCE
 
     def plan(self, turn):
         """Draw the bins of `turn`'s window so that turn + 1 peaks as planned."""
         for _ in range(2000):
             self.draw(turn)
-            if turn + 1 < 2 or turn + 1 >= len(self.shifts):
+            if not self.select or turn + 1 < 2 or turn + 1 >= len(self.shifts):
                 return
-            if self.peak(turn) == self.shifts[turn + 1]:
+            if self.planned(self.shifts[turn + 1], *self.peak(turn)):
                 return
-        raise ref.ScenarioError(f"no texture peaks at {self.shifts[turn + 1]}")
+        raise ref.ScenarioError(f"no texture peaks at {self.shifts[turn + 1]} lags")
 
 
 def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False, probe=False):
@@ -1359,74 +1354,101 @@ def sample_strip(scenario, origin, offset, angle_bin, samples):
     scenario.strip(stamp + STRIP_LEAD, levels, noise_bits=0)
 
 
-def edge_turns(scenario):
-    """Strips on both edges of the peak window.
+def exact_turns(scenario, plan):
+    """Turns of strips with exact correlator samples, one per entry of `plan`.
 
-    The first turn's only correlated strip peaks at -8. Its strip in the
-    window's last cycle would move the peak to 6. The second turn's only
-    strip has its pixel 3 in the first cycle after the window and peaks at 1.
+    Each entry holds the history written in the window as (bin, samples),
+    the strips as (bin, samples, cycle of pixel 3 from the wrap sample), the
+    (old, new) sample pairs that the strips correlate, pairs that the window
+    keeps out, and the peak (V, E) expected with the model's fit, or None for
+    a turn that must leave PEAK as it is. Spacer strips start and end the
+    window's history, so that its first bin is written again and the first
+    strip after it reads its bin afresh. The PEAK read of each turn shows
+    the peak of the turn before it.
     """
-    history = ((120, (0, 0, -128, -128)), (122, (30, -20, 10, 5)), (124, (30, -20, 10, 5)))
-    plan = (
-        (history, ((120, (-128, 0, 20, 0), ref.PEAK_WINDOW - 1),
-                   (122, (-120, -20, 0, 0), ref.PEAK_WINDOW + 7)), -8),
-        (((126, (0, 0, 0, 0)),), ((124, (0, -128, -128, 0), ref.PEAK_WINDOW),), 1),
-        (((127, (0, 0, 0, 0)),), (), None),
-    )
     closing = None
-    for window, strips, peak in plan:
+    for name, window, strips, pairs, excluded, expected in tuple(plan) + (("close", (), (), (), (), None),):
         origin = scenario.now()
-        for index, (angle_bin, samples) in enumerate(window):
-            sample_strip(scenario, origin, STRIP_LEAD + 3 + 5 * index, angle_bin, samples)
+        spacer = ((SPACER_BIN_TOP, (0,) * 4),)
+        for index, (angle_bin, history) in enumerate(spacer + tuple(window) + spacer):
+            sample_strip(scenario, origin, STRIP_LEAD + 3 + 5 * index, angle_bin, history)
         for angle_bin, samples, offset in strips:
             sample_strip(scenario, origin, offset, angle_bin, samples)
         scenario.read(PEAK, stamp=origin + READ_OFFSET)
         scenario.encoder(origin + TRANSIT_OFFSET, TRANSIT_ANGLES[0])
         scenario.encoder(origin + TRANSIT_OFFSET + 5, TRANSIT_ANGLES[1])
+        before = (scenario.model.peak_vertex, scenario.model.peak_edge)
         scenario.advance(origin + TURN_CYCLES)
-        if closing is not None and scenario.model.peak_lag != closing:
-            raise ref.ScenarioError(f"edge turn peaks at {scenario.model.peak_lag}")
-        closing = peak
+        if closing is not None:
+            peak = (scenario.model.peak_vertex, bool(scenario.model.peak_edge))
+            if closing[0] is not None and peak != closing[0]:
+                raise ref.ScenarioError(f"{closing[1]}: model peaks at {peak}, planned {closing[0]}")
+            if closing[0] is None and (scenario.model.peak_vertex, scenario.model.peak_edge) != before:
+                raise ref.ScenarioError(f"{closing[1]}: PEAK changes in a turn without correlated strips")
+        if expected is not None:
+            expected = (expected[0], bool(expected[1]))
+            if model_peak(pairs) != expected:
+                raise ref.ScenarioError(f"{name}: fit gives {model_peak(pairs)}, planned {expected}")
+            if excluded and model_peak(tuple(pairs) + tuple(excluded)) == expected:
+                raise ref.ScenarioError(f"{name}: the strips kept out of the turn would not show")
+        closing = (expected, name)
 
 
-# Flat history level, new samples n0 and n1, and the lag that the tie rule picks
-TIE_TURNS = (
-    (2,   (100, -100), 1),
-    (34,  (60, 60),    0),
-    (-77, (-50, -50),  0),
-    (127, (90, -90),   1),
-    (-45, (-128, 127), 1),
+def model_peak(pairs):
+    """The model's (V, E) of strips given as (old samples, new samples)."""
+    sums = [0] * len(ref.LAGS)
+    for old, new in pairs:
+        sums = [total + add for total, add in zip(sums, ref.strip_increments(new, old))]
+    vertex, edge, _ = ref.fit_peak(sums)
+    return vertex, bool(edge)
+
+
+# Bins of the exact turns, below the prepared bins of every textured turn
+SPACER_BIN_TOP = 200
+HISTORY_A = (30, -20, 10, 5)
+RAMP_RIGHT = (0, 0, 0, 64)
+RAMP_LEFT = (0, 64, 0, 0)
+
+# Strips with pixel 3 in the window's last cycle and in its first free cycle
+EDGE_PLAN = (
+    ("window_last_cycle",
+     ((120, (0, 0, -128, -128)), (122, HISTORY_A)),
+     ((120, (-128, 0, 20, 0), ref.PEAK_WINDOW - 1), (122, (-120, -20, 0, 0), ref.PEAK_WINDOW + 7)),
+     ((HISTORY_A, (-120, -20, 0, 0)),), (((0, 0, -128, -128), (-128, 0, 20, 0)),), (-448, 1)),
+    ("window_first_cycle",
+     ((124, HISTORY_A),),
+     ((124, (0, -128, -128, 0), ref.PEAK_WINDOW),),
+     ((HISTORY_A, (0, -128, -128, 0)),), (), None),
 )
-TIE_BIN = 100
 
-
-def tie_turns(scenario):
-    """Exact ties between lags on a flat history.
-
-    With every stored sample equal, each formed entry m equals the stored
-    level, so lags of one kind add the same S and E. Equal new samples tie
-    all 16 lags and lag 0 wins. New samples of opposite sign cancel at the
-    lags that pair both samples, and the lags above 0, which double n0, tie
-    so that lag +1 wins. Any wrong product or square of a lag breaks the
-    tie. A strip of another bin
-    on each side of the flat one makes the flat strip write its bin and the
-    correlated strip read it afresh.
-    """
-    closing = None
-    for level, samples, peak in TIE_TURNS + ((0, (0, 0), None),):
-        origin = scenario.now()
-        window = ((TIE_BIN + 2, (0,) * 4), (TIE_BIN, (level,) * 4), (TIE_BIN + 2, (0,) * 4))
-        for index, (angle_bin, history) in enumerate(window):
-            sample_strip(scenario, origin, STRIP_LEAD + 3 + 5 * index, angle_bin, history)
-        if peak is not None:
-            sample_strip(scenario, origin, ref.PEAK_WINDOW + 7, TIE_BIN, samples + (0, 0))
-        scenario.read(PEAK, stamp=origin + READ_OFFSET)
-        scenario.encoder(origin + TRANSIT_OFFSET, TRANSIT_ANGLES[0])
-        scenario.encoder(origin + TRANSIT_OFFSET + 5, TRANSIT_ANGLES[1])
-        scenario.advance(origin + TURN_CYCLES)
-        if closing is not None and scenario.model.peak_lag != closing:
-            raise ref.ScenarioError(f"tie turn peaks at {scenario.model.peak_lag}, not {closing}")
-        closing = peak
+# Peaks of the fit: on each side, on each outer limit, at lag 0 with no rise,
+# equal rises, no concave side, and a turn with no correlated strip. On the
+# ramps w = 16 lag, so that the vertex of new sample n lies at n/8 lag on the
+# right and at -n/8 lag on the left.
+FIT_PLAN = (
+    ("fit_right", ((121, RAMP_RIGHT),), ((121, (20, 0, 0, 0), ref.PEAK_WINDOW + 7),),
+     ((RAMP_RIGHT, (20, 0, 0, 0)),), (), (160, 0)),
+    ("fit_left", ((123, RAMP_LEFT),), ((123, (20, 0, 0, 0), ref.PEAK_WINDOW + 7),),
+     ((RAMP_LEFT, (20, 0, 0, 0)),), (), (-160, 0)),
+    ("fit_right_limit", ((125, RAMP_RIGHT),), ((125, (60, 0, 0, 0), ref.PEAK_WINDOW + 7),),
+     ((RAMP_RIGHT, (60, 0, 0, 0)),), (), (448, 1)),
+    ("fit_left_limit", ((127, RAMP_LEFT),), ((127, (60, 0, 0, 0), ref.PEAK_WINDOW + 7),),
+     ((RAMP_LEFT, (60, 0, 0, 0)),), (), (-448, 1)),
+    ("fit_zero", ((126, (0, -59, 25, 89)),), ((126, (25, 0, 0, 0), ref.PEAK_WINDOW + 7),),
+     (((0, -59, 25, 89), (25, 0, 0, 0)),), (), (0, 1)),
+    ("fit_equal_rises", ((121, RAMP_RIGHT), (123, RAMP_LEFT)),
+     ((121, (20, 0, 0, 0), ref.PEAK_WINDOW + 7), (123, (20, 0, 0, 0), ref.PEAK_WINDOW + 12)),
+     ((RAMP_RIGHT, (20, 0, 0, 0)), (RAMP_LEFT, (20, 0, 0, 0))), (), (0, 1)),
+    ("fit_unequal_rises", ((121, RAMP_RIGHT), (123, RAMP_LEFT)),
+     ((121, (21, 0, 0, 0), ref.PEAK_WINDOW + 7), (123, (20, 0, 0, 0), ref.PEAK_WINDOW + 12)),
+     ((RAMP_RIGHT, (21, 0, 0, 0)), (RAMP_LEFT, (20, 0, 0, 0))), (), (168, 0)),
+    ("fit_flat", ((125, (0, 17, 17, 17)),), ((125, (90, 0, 0, 0), ref.PEAK_WINDOW + 7),),
+     (((0, 17, 17, 17), (90, 0, 0, 0)),), (), (0, 1)),
+    ("fit_right_again", ((121, RAMP_RIGHT),), ((121, (-20, 0, 0, 0), ref.PEAK_WINDOW + 7),),
+     ((RAMP_RIGHT, (-20, 0, 0, 0)),), (), None),
+    ("fit_no_correlated_strip", ((123, RAMP_LEFT),), ((123, (30, 0, 0, 0), ref.PEAK_WINDOW - 20),),
+     (), (), None),
+)
 
 
 def correlator_start(scenario, track, alpha=0, beta=0):
@@ -1434,23 +1456,27 @@ def correlator_start(scenario, track, alpha=0, beta=0):
           track=track, alpha=alpha, beta=beta)
 
 
+# Textured turns, shifts in lags, planned to the fit's V within 3/8 lag or to an outer limit
+LAG_SHIFTS = (-6, 0.5, 6, -7.5, -4.5, -2.25, -1, -0.25, 1.25, 2, 3.5, 5, 7.5)
+
+
 def case_lags(seed):
-    """Peak at every lag of the window, and at -0.75, 0 and +0.75 pixel."""
+    """Textured peaks over the window's range, its edges, and exact peaks of the fit."""
     use_history_half(False)
     scenario = Scenario("lags", seed)
     correlator_start(scenario, track=False)
-    shifts = [0, 0] + [-6, 0, 6] + list(range(-8, 8))
+    shifts = [0, 0] + list(LAG_SHIFTS)
     wafer = Wafer(scenario.rng, shifts)
     for turn in range(len(shifts)):
         run_turn(scenario, wafer, turn, reads=(PEAK,) if turn > 2 else (), inner_wrap=turn == 7)
-        if turn > 2 and scenario.model.peak_lag != shifts[turn - 1]:
-            raise ref.ScenarioError(f"lags: turn {turn - 1} peaks at {scenario.model.peak_lag}")
+        if turn > 2 and not wafer.planned(shifts[turn - 1], scenario.model.peak_vertex,
+                                          scenario.model.peak_edge):
+            raise ref.ScenarioError(f"lags: turn {turn - 1} peaks at V {scenario.model.peak_vertex}")
     wafer.extend([0])
     run_turn(scenario, wafer, len(shifts), reads=(PEAK,))
-    if scenario.model.peak_lag != shifts[-1]:
+    if not wafer.planned(shifts[-1], scenario.model.peak_vertex, scenario.model.peak_edge):
         raise ref.ScenarioError("lags: last turn peaks wrong")
-    edge_turns(scenario)
-    tie_turns(scenario)
+    exact_turns(scenario, EDGE_PLAN + FIT_PLAN)
     scenario.settle()
     scenario.disable_and_flush()
     scenario.check_registers([PEAK, CORRECTION, RATE])
@@ -1463,8 +1489,8 @@ def case_tracker(seed):
     use_history_half(True)
     scenario = Scenario("tracker", seed)
     correlator_start(scenario, track=True, alpha=0x8000, beta=0x2000)
-    shifts = [0, 0, 0, 2, 2, 2, 2, 0, 0, 0, 0, 0, 0, 0, 7, 0, 0]
-    wafer = Wafer(scenario.rng, shifts, spacing=ref.mac_row_cycles())
+    shifts = [0, 0, 0, 2, 2, 2, 2, 0, 0, 0, 0, 0, 0, 0, 6, 0, 0]
+    wafer = Wafer(scenario.rng, shifts)
     watched = (PEAK, CORRECTION, RATE, STATUS)
     masks = {STATUS: ref.STATUS_TRACKING}
     corrections = []
@@ -1478,12 +1504,13 @@ def case_tracker(seed):
         corrections.append(scenario.model.c)
     scenario.notes.append("tracker corrections " + ", ".join(f"{c / 65536:.3f}" for c in corrections))
 
-    # Once the drift has stopped, the correction must stop growing
+    # Once the drift has stopped, the correction must stop growing, and a
+    # step of 6 lags at full PIXEL_STEP moves it by the largest change
     settled = corrections[12:15]
     if any(later > earlier for earlier, later in zip(settled, settled[1:])):
         raise ref.ScenarioError("tracker correction still grows after the drift stops")
     if corrections[15] - corrections[14] != ref.CORRECTION_STEP_LIMIT:
-        raise ref.ScenarioError("tracker step of 7/8 pixel is not clamped")
+        raise ref.ScenarioError("tracker step of 6 lags is not clamped")
     scenario.settle()
     scenario.check_counters()
 
@@ -1509,7 +1536,7 @@ def case_tracker(seed):
     wafer.extend(more)
     for turn in range(restart, restart + len(more)):
         run_turn(scenario, wafer, turn, reads=watched, read_masks=masks, probe=True)
-    if scenario.model.peak_lag != -3:
+    if not wafer.planned(-3, scenario.model.peak_vertex, scenario.model.peak_edge):
         raise ref.ScenarioError("tracker: no peak after the enable restart")
     scenario.settle()
     scenario.disable_and_flush()
@@ -1517,6 +1544,50 @@ def case_tracker(seed):
     scenario.check_counters()
     return scenario
 
+
+LOOP_TURNS = 36
+LOOP_DRIFT = 0.25
+LOOP_BOUND = 0.5
+
+
+def case_loop(seed):
+    """Closed-loop tracking of a steady drift of 1/4 lag per turn.
+
+    Every texture is drawn once. The first sample after the copy is no wrap,
+    so turn 1 lays the first history that is correlated and the first update
+    lands in turn 3. The update that closes turn k - 1 lands in turn k, so the
+    correction after turn k is held against the true offset of turn k from
+    turn 1.
+    """
+    use_history_half(False)
+    scenario = Scenario("loop", seed)
+    correlator_start(scenario, track=True, alpha=0x8000, beta=0x2000)
+    wafer = Wafer(scenario.rng, [0.0] + [LOOP_DRIFT] * LOOP_TURNS, select=False)
+    model = scenario.model
+    updates = []
+    track = model.track
+
+    def counted(*values):
+        updates.append(values)
+        track(*values)
+
+    model.track = counted
+    worst = 0.0
+    for turn in range(LOOP_TURNS):
+        run_turn(scenario, wafer, turn, reads=(CORRECTION, RATE, PEAK) if turn >= 3 else ())
+        if turn >= 3:
+            if len(updates) != turn - 2:
+                raise ref.ScenarioError(f"loop: {len(updates)} updates after turn {turn}")
+            error = model.c / 65536 - (wafer.drift[turn] - wafer.drift[1])
+            worst = max(worst, abs(error))
+    if worst > LOOP_BOUND:
+        raise ref.ScenarioError(f"loop: tracked error {worst:.3f} cells beyond {LOOP_BOUND}")
+    scenario.notes.append(f"loop: {len(updates)} updates, largest tracked error {worst:.3f} cell")
+    scenario.settle()
+    scenario.disable_and_flush()
+    scenario.check_registers([PEAK, CORRECTION, RATE])
+    scenario.check_counters()
+    return scenario
 
 # ============================================================================
 # Tracker unit vectors
@@ -1751,7 +1822,8 @@ class TrackUnit:
         sums = " ".join(str(value) for value in window.sums)
         self.notes.append(f"{window.start:08x} {expect['name']}: N {window.count} A {window.offset_sum}, "
                           f"left V {left[0]} Vf {left[1]} R {left[2]}, "
-                          f"right V {right[0]} Vf {right[1]} R {right[2]}, peak V {vertex} Vf {fine} E {edge}")
+                          f"right V {right[0]} Vf {right[1]} R {right[2]}, "
+                          f"peak V {vertex} Vf {fine} E {edge}")
         self.notes.append(f"  lag sums -8 to 7: {sums}")
         allowed = self.tracking_allowed(window.start + UNIT_RESULT)
         if "update" in expect and allowed != expect["update"]:
@@ -1806,7 +1878,8 @@ class TrackUnit:
             self.clamps["up" if limited > 0 else "down"] += 1
         if rate != rate_change:
             self.clamps["rate"] += 1
-        if not window.fit[2] and self.tracker_step(window, pitch, gains, coarse=True)[1:3] != (correction, rate):
+        coarse = self.tracker_step(window, pitch, gains, coarse=True)
+        if not window.fit[2] and coarse[1:3] != (correction, rate):
             self.fine_seen += 1
         self.measured, self.correction, self.rate = measured, correction, rate
         window.result = result
@@ -2303,8 +2376,10 @@ def track_unit_cases(seed):
         first = [(histories[0], samples[0][0]), (histories[1], samples[1][0])]
         second = [(samples[1], samples[4][0])]
         third = [(samples[2], samples[5][0])]
-        others = ((first, first[1:]), (first, first[:1]), (second, second + [(histories[3], samples[3][0])]),
-                  (second, second + [(histories[2], samples[2][0])]), (third, [(histories[2], samples[5][0])]))
+        others = ((first, first[1:]), (first, first[:1]),
+                  (second, second + [(histories[3], samples[3][0])]),
+                  (second, second + [(histories[2], samples[2][0])]),
+                  (third, [(histories[2], samples[5][0])]))
         if all(peak_of(one) != peak_of(other) for one, other in others):
             break
     turn(lay=list(zip((80, 81, 82, 83), histories)), strips=[(80, samples[0], 0)],
@@ -2317,7 +2392,8 @@ def track_unit_cases(seed):
 
     # Wraps inside the window count as turns only
     for wrap in (700, UNIT_WINDOW - 1):
-        turn(**measured(84, f"window_inner_wrap_{wrap}", count=3, offsets=(0, 0, 0)), events=((wrap, "wrap"),))
+        turn(**measured(84, f"window_inner_wrap_{wrap}", count=3, offsets=(0, 0, 0)),
+             events=((wrap, "wrap"),))
 
     # A wrap in the first cycle after the window opens the next one
     history, news = draw_strips(rng, 2, any_peak)
@@ -2501,6 +2577,7 @@ BUILDERS = {
     "flush": case_flush,
     "lags": case_lags,
     "tracker": case_tracker,
+    "loop": case_loop,
     "geometry": case_geometry,
 }
 
