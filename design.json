@@ -80,7 +80,6 @@
       "+test=flush +seed=1",
       "+test=lags +seed=1",
       "+test=tracker +seed=1",
-      "+test=loop +seed=1",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=geometry +seed=1"
     ],

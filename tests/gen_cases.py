@@ -1485,7 +1485,7 @@ def case_lags(seed):
 
 
 def case_tracker(seed):
-    """Tracker on a drift that stops, its hold, and the turns after rst_n."""
+    """Tracker on a drift that stops, its hold, the turns after rst_n, and the closed loop."""
     use_history_half(True)
     scenario = Scenario("tracker", seed)
     correlator_start(scenario, track=True, alpha=0x8000, beta=0x2000)
@@ -1542,6 +1542,15 @@ def case_tracker(seed):
     scenario.disable_and_flush()
     scenario.check_registers([PEAK, CORRECTION, RATE])
     scenario.check_counters()
+
+    # Closed loop from a main reset, which clears M, c and rate
+    scenario.configure([(CTRL, 3)])
+    scenario.reset_clk(scenario.now() + 10)
+    scenario.quiet(40)
+    scenario.settle()
+    scenario.wait_ready()
+    scenario.quiet(SETTLE_CYCLES)
+    loop_turns(scenario)
     return scenario
 
 
@@ -1550,18 +1559,16 @@ LOOP_DRIFT = 0.25
 LOOP_BOUND = 0.5
 
 
-def case_loop(seed):
+def loop_turns(scenario):
     """Closed-loop tracking of a steady drift of 1/4 lag per turn.
 
-    Every texture is drawn once. The first sample after the copy is no wrap,
+    Every texture is drawn once. The first sample after rst_n is no wrap,
     so turn 1 lays the first history that is correlated and the first update
     lands in turn 3. The update that closes turn k - 1 lands in turn k, so the
     correction after turn k is held against the true offset of turn k from
     turn 1.
     """
     use_history_half(False)
-    scenario = Scenario("loop", seed)
-    correlator_start(scenario, track=True, alpha=0x8000, beta=0x2000)
     wafer = Wafer(scenario.rng, [0.0] + [LOOP_DRIFT] * LOOP_TURNS, select=False)
     model = scenario.model
     updates = []
@@ -1583,11 +1590,11 @@ def case_loop(seed):
     if worst > LOOP_BOUND:
         raise ref.ScenarioError(f"loop: tracked error {worst:.3f} cells beyond {LOOP_BOUND}")
     scenario.notes.append(f"loop: {len(updates)} updates, largest tracked error {worst:.3f} cell")
+    model.track = track
     scenario.settle()
     scenario.disable_and_flush()
     scenario.check_registers([PEAK, CORRECTION, RATE])
     scenario.check_counters()
-    return scenario
 
 # ============================================================================
 # Tracker unit vectors
@@ -2577,7 +2584,6 @@ BUILDERS = {
     "flush": case_flush,
     "lags": case_lags,
     "tracker": case_tracker,
-    "loop": case_loop,
     "geometry": case_geometry,
 }
 
