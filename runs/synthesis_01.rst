@@ -374,3 +374,35 @@ same script at a 4,000 ps target (``synth_fast_cones``). ABC puts the cone
 at 131 cells and 2,936 ps, and the top at 50,754 logic cells, 246 within
 the size ceiling. Placed timing of this netlist is in the run record of top
 run 17.
+
+10. Revised Tracker
+===================
+
+The tracker's correlator, peak and tracker were written again for the
+revised measurement (specification, sections 4.2 to 4.5, and DR-18). The RTL
+changed after the freeze for this reason alone. The sums lose the energies
+and widen to 35 bits, the search runs bit-serially inside the peak window,
+and the tracker gains a phase for the mean advance. The units were
+synthesized alone with the flow's settings (``scripts/unit_cells.tcl``), and
+the top with the flow's synthesis stage. The logic cells (buffers and ties
+aside) are given in the following table.
+
+==========================  ===========  ===========
+Unit                        Run 18 RTL   Revised RTL
+==========================  ===========  ===========
+Tracking subsystem          11,532       9,734
+Peak search                 2,558        1,879
+Tracker                     654          750
+Top's own logic             50,754       49,380
+==========================  ===========  ===========
+
+The accumulator cone of the flow (``synth_fast_cones``) now names the 560
+flops of the 35-bit sums, and ABC puts it at 2.95 ns. The energy cone is
+gone. The mapping of the top is otherwise that of section 9. ``MAC_COLUMNS``
+stays at 4, which now correlates every strip. The top stays within the size
+check's 51,000 cells by 1,620. Placed, on a west region that the floorplan
+sized at 1,621.92 um from the new netlist (1,654.56 um in top run 18), the
+slow corner's setup was -0.412 ns, with the five failing endpoints in the
+CORDIC's step rounding and the spiral unit, paths that start at the
+PIXEL_STEP and PITCH configuration registers, as in top run 18 (-0.309 ns).
+No path of the tracker was among the 20 worst (top run 19p, runs table).

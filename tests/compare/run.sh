@@ -9,9 +9,19 @@ set -euo pipefail
 FROZEN=${FROZEN:-0e28ba5}
 # The CORDIC's carry-select first stage came after the freeze at 21476cf
 FROZEN_EQUIV=${FROZEN_EQUIV:-21476cf}
+# The restructured units as the routed layouts hold them. The revised tracker
+# changed the MAC column and passes the angle offset through the CORDIC and
+# the spiral unit, so the compare takes them from the commit before it.
+RESTRUCTURED=${RESTRUCTURED:-07b60a3}
 BUILD=${COMPARE_BUILD:-build/compare}
 CELLS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-mkdir -p "$BUILD/frozen" "$BUILD/fault"
+mkdir -p "$BUILD/frozen" "$BUILD/fault" "$BUILD/rtl"
+
+# Restructured units
+for file in tda_cordic_pkg tda_cordic_sum tda_cordic_stage tda_cordic_tree tda_cordic_scale tda_cordic \
+            tda_clock_gate tda_mac_column tda_spiral; do
+  git show "$RESTRUCTURED:rtl/$file.sv" > "$BUILD/rtl/$file.sv"
+done
 
 # Frozen units under their own module names
 for file in tda_cordic tda_cordic_stage tda_cordic_scale tda_cordic_tree tda_mac_column tda_spiral; do
@@ -21,20 +31,20 @@ for file in tda_cordic tda_cordic_stage tda_cordic_scale tda_cordic_tree tda_mac
 done
 
 # Altered copies of the changed RTL, one for each bench
-sed 's/(second_positive ^ y_low_carry)/(second_positive)/' rtl/tda_cordic_stage.sv > "$BUILD/fault/tda_cordic_stage.sv"
-sed 's/(stage_slot == 2.(s)) & filled_next\[s\]/(stage_slot == 2'"'"'(s))/' rtl/tda_mac_column.sv > "$BUILD/fault/tda_mac_column.sv"
-sed 's/(enc_angle\[20:0\] > latest_angle\[20:0\])/(enc_angle[20:0] >= latest_angle[20:0])/' rtl/tda_spiral.sv > "$BUILD/fault/tda_spiral.sv"
+sed 's/(second_positive ^ y_low_carry)/(second_positive)/' "$BUILD/rtl/tda_cordic_stage.sv" > "$BUILD/fault/tda_cordic_stage.sv"
+sed 's/(stage_slot == 2.(s)) & filled_next\[s\]/(stage_slot == 2'"'"'(s))/' "$BUILD/rtl/tda_mac_column.sv" > "$BUILD/fault/tda_mac_column.sv"
+sed 's/(enc_angle\[20:0\] > latest_angle\[20:0\])/(enc_angle[20:0] >= latest_angle[20:0])/' "$BUILD/rtl/tda_spiral.sv" > "$BUILD/fault/tda_spiral.sv"
 for file in tda_cordic_stage tda_mac_column tda_spiral; do
-  if cmp -s "rtl/$file.sv" "$BUILD/fault/$file.sv"; then
+  if cmp -s "$BUILD/rtl/$file.sv" "$BUILD/fault/$file.sv"; then
     echo "compare: the altered copy of $file is unchanged"
     exit 1
   fi
 done
 
 declare -A SOURCES=(
-  [cordic_compare_tb]="rtl/tda_cordic_pkg.sv rtl/tda_cordic_sum.sv rtl/tda_cordic_stage.sv rtl/tda_cordic_tree.sv rtl/tda_cordic_scale.sv rtl/tda_cordic.sv"
-  [mac_compare_tb]="rtl/tda_clock_gate.sv rtl/tda_mac_column.sv"
-  [spiral_compare_tb]="rtl/tda_cordic_tree.sv rtl/tda_spiral.sv"
+  [cordic_compare_tb]="$BUILD/rtl/tda_cordic_pkg.sv $BUILD/rtl/tda_cordic_sum.sv $BUILD/rtl/tda_cordic_stage.sv $BUILD/rtl/tda_cordic_tree.sv $BUILD/rtl/tda_cordic_scale.sv $BUILD/rtl/tda_cordic.sv"
+  [mac_compare_tb]="$BUILD/rtl/tda_clock_gate.sv $BUILD/rtl/tda_mac_column.sv"
+  [spiral_compare_tb]="$BUILD/rtl/tda_cordic_tree.sv $BUILD/rtl/tda_spiral.sv"
 )
 declare -A FROZEN_SOURCES=(
   [cordic_compare_tb]="tda_cordic_stage tda_cordic_tree tda_cordic_scale tda_cordic"
@@ -86,8 +96,8 @@ done
 # the select) that the proof must reject
 git show "$FROZEN_EQUIV:rtl/tda_cordic.sv" | sed -E 's/\btda_cordic\b/frozen_cordic/' > "$BUILD/frozen/equiv_cordic.sv"
 sed 's/positive_fourth ? fourth_against : fourth_along/positive_fourth ? fourth_along : fourth_against/' \
-  rtl/tda_cordic.sv > "$BUILD/equiv_fault_cordic.sv"
-if cmp -s rtl/tda_cordic.sv "$BUILD/equiv_fault_cordic.sv"; then
+  "$BUILD/rtl/tda_cordic.sv" > "$BUILD/equiv_fault_cordic.sv"
+if cmp -s "$BUILD/rtl/tda_cordic.sv" "$BUILD/equiv_fault_cordic.sv"; then
   echo "compare: the altered copy of tda_cordic is unchanged"
   exit 1
 fi
@@ -97,7 +107,7 @@ prove() {
     tests/compare/cordic_equiv.ys.in > "$log.ys"
   timeout 1800 yosys -q -l "$log" "$log.ys" > /dev/null 2>&1
 }
-prove rtl/tda_cordic.sv "$BUILD/cordic_equiv.log" & proof=$!
+prove "$BUILD/rtl/tda_cordic.sv" "$BUILD/cordic_equiv.log" & proof=$!
 prove "$BUILD/equiv_fault_cordic.sv" "$BUILD/cordic_equiv_fault.log" & fault=$!
 if wait $proof && grep -q "Equivalence successfully proven" "$BUILD/cordic_equiv.log"; then
   echo "cordic_equiv: $(grep -o '[0-9]* are proven and [0-9]* are unproven' "$BUILD/cordic_equiv.log")"
