@@ -436,8 +436,10 @@ same build is listed below.
 - Flat timing, clock insertion and the IR-drop share were run on top run
   13e as given in sections 6, 8 and 9. Every path of flat timing, both
   clock limits and every IR share pass.
-- The closed-loop drift tracker is not bounded. Its radius error reaches
-  12.717 cells after 200 turns at zero drift against a bound of 0.5 cell
-  (``make track-loop``).
+- The closed-loop drift tracker of the signed-off layouts (top run 18) is
+  not bounded. Its radius error reaches 12.717 cells after 200 turns at
+  zero drift against a bound of 0.5 cell. The revised tracker RTL passes
+  ``make track-loop`` (0.056 cell) and every bench run, but was only placed
+  (top run 19p), so no hand-off view holds it.
 - The block is not signed off, and each open item stands in
   ``signoff/pending`` with its figure and cause.

@@ -405,4 +405,6 @@ sized at 1,621.92 um from the new netlist (1,654.56 um in top run 18), the
 slow corner's setup was -0.412 ns, with the five failing endpoints in the
 CORDIC's step rounding and the spiral unit, paths that start at the
 PIXEL_STEP and PITCH configuration registers, as in top run 18 (-0.309 ns).
-No path of the tracker was among the 20 worst (top run 19p, runs table).
+No path of the tracker was among the 20 worst. At global route the same
+paths failed by up to 0.918 ns against 0.582 ns in top run 18 (run record
+of top run 19p).

@@ -1,0 +1,75 @@
+..
+   ============================================================================
+   tda_top_19p.rst
+   Top run 19p: the revised tracker placed and routed globally
+   ============================================================================
+
+Top Run 19p
+===========
+
+1. Run
+======
+
+The revised tracker (specification, sections 4.2 to 4.5) changed the top's
+RTL. Run 19p took it from synthesis through global route to judge its size
+and timing before a full build. It ran ``make top-grt`` in a clone at
+``0a52106`` with the RTL of ``ae32c13``, in a build folder that held a copy
+of top run 18's partition folder. The partition's synthesis ran again
+because its stamp reads every RTL file, and its later stages and views
+were taken from run 18 by content. Slack is in ns at the slow corner, hold
+at the fast corner.
+
+2. Results
+==========
+
+The top's own logic came to 49,380 cells against 50,754 in run 18, and the
+floorplan sized the west region at 1,621.92 um against 1,654.56 um. The
+stages are compared with run 18 in the following table.
+
+==================  ==================  ==================
+Stage               Run 18              Run 19p
+==================  ==================  ==================
+Placement           -0.309, 63,913      -0.412, 67,186
+Clock tree          0.000, 66,321       -0.050, 69,518
+Global route        -0.582, 68,478      -0.918, 71,914
+Global route TNS    -3.961              -14.72
+Wire length         5,151,081 um        5,707,468 um
+Overflow            0                   0
+==================  ==================  ==================
+
+Each cell gives the worst setup slack and the placed cells. At global route
+the failing endpoints start at the PIXEL_STEP and PITCH configuration
+registers, as in run 18::
+
+   u_cordic.u_scale_x.step_round[0]$_DFF_PN0_   -0.918
+   u_cordic.u_scale_x.step_round[1]$_DFF_PN0_   -0.874
+   u_spiral.pitch_low[30]$_DFF_PN0_             -0.643
+   u_cordic.u_scale_y.step_round[0]$_DFF_PN0_   -0.632
+   u_spiral.pitch_low[29]$_DFF_PN0_             -0.618
+
+After the tree the tracker's worst endpoint was ``u_track.u_tracker.partial``
+at +0.010 ns, from the tracker's state through the gain select into the
+serial multiplier's 17-bit add. Hold met at every stage after the tree.
+
+3. Diagnosis
+============
+
+The netlist is 1,374 logic cells smaller, yet the placed design has 3,273
+more cells and 11% more wire at global route. PITCH now also feeds the
+tracker's mean advance, at the far side of the west region from the spiral
+unit, and the worst paths of run 18 start at the same configuration
+registers, so their longer nets are the likely cause of the larger misses.
+This was not traced further, and the cell growth was not broken down.
+
+4. Not Done
+===========
+
+- No detailed route, repair rounds, ECO stage or sign-off ran on the
+  revised RTL. Its setup at global route is 0.34 ns worse than run 18's,
+  which the route stage's repair rounds and the ECO stage closed from
+  -0.582 ns.
+- A copy of PITCH kept beside the tracker, or a pipeline register after
+  the configuration copy, was not tried.
+
+The placed top is shown in ``runs/tda_top_19p_place.png``, written by
+``flow/common/image.tcl`` at placement and reduced to 2,000 pixels across.

@@ -100,9 +100,10 @@ lag per turn over 200 turns). On the RTL every bench run passes, with the
 tracker run extended by 33 closed-loop updates at 1/4 lag per turn, and the
 unit testbench of the tracker (313 checks, expected values computed from the
 formulas apart from the model) passes. The top's own logic falls to 49,380
-cells. The revised RTL was placed (top run 19p, -0.412 ns at slow, the
-failing paths outside the tracker) but not routed, so no signed-off layout
-holds it, and the RTL is not declared frozen again. The next step is a
+cells. The revised RTL was placed and routed globally (top run 19p: -0.412 ns
+placed and -0.918 ns at global route at slow, against -0.309 and -0.582
+ns in run 18, with the failing paths outside the tracker and no overflow),
+but not routed, so no signed-off layout holds it, and the RTL is not declared frozen again. The next step is a
 build from an empty folder on it. The correlation uses new pixel 0 alone,
 where the requirements name the overlapping half (pixels 0 and 1), because
 pixel 1 could score only the negative lags (DR-61). On low-contrast and
@@ -152,9 +153,9 @@ failing on a bad input.
 | `make scan-shift`, `make four-state` | scan shift through every chain, four-state simulation of the top |
 | `make flat-timing`, `make clock-insertion`, `make ir-share` | flat timing, clock insertion and skew, and the IR-drop share over both levels |
 | `make chan-check-floorplan`, `make top-check-floorplan` | the floorplan and scan check of each level |
-| `make restructure-compare` | each restructured unit against the frozen RTL of `0e28ba5` by random simulation, the CORDIC's carry-select first stage proven equal to the unit of `21476cf` register by register, and an altered copy of each that must fail (needs the repository's history) |
+| `make restructure-compare` | each restructured unit of `07b60a3` (the RTL of top runs 17 to 18) against the frozen RTL of `0e28ba5` by random simulation, the CORDIC's carry-select first stage proven equal to the unit of `21476cf` register by register, and an altered copy of each that must fail (needs the repository's history) |
 | `make cordic-accuracy`, `make track-loop` | the CORDIC's position error over every angle, and the tracker in closed loop |
-| `make track-candidates`, `make track-candidates-review` | tables of the peak measurements studied for the tracker's planned correction (a study on the model, not a check) |
+| `make track-candidates`, `make track-candidates-review`, `make track-candidates-bins` | tables of the peak measurements studied for the revised tracker (a study on the model, not a check); the review run also stops when the reference model's measurement differs from the study's `segment-mean` other than by the rules that the design review, section 10, added, which was not shown failing on a bad input |
 | `make eco-check`, `make chan-eco`, `make top-eco` | the late change: patched benches, the partition ECO and the top reassembled with it |
 | `make signoff` | every level to GDS, the sign-off command at every level and the checks above (outside CI, hours) |
 
