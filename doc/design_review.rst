@@ -205,23 +205,22 @@ following table lists the cases that held.
        one doubled product that beats the true lag on about half of the
        turns. A drift below half a lag per turn is never measured.
      - high
-     - The energy of the interpolated samples is accumulated for each lag,
-       and the peak is taken on the score normalized by it. The closed-loop
-       fault is not fixed. It needs a change of the correlator's score and a
-       measurement finer than one lag. A correction of both was derived on
-       the reference model (specification, section 4.5), and its review
-       (section 9) left four high findings. A revised measurement answers
-       them on the model's knots scenarios, and at zero drift on
-       low-contrast and gradient texture, but keeps a bias of about 0.05
-       lag per turn there at 1/4 lag per turn. It is not in the RTL.
-     - Bench run ``test=lags`` (every 1/8-pixel shift). The normalized score
-       still misses the true lag on many textures in exact arithmetic (46 of
-       76 turns with piecewise-linear textures), so the run draws textures
-       on which the model peaks right. ``make track-loop``
-       (``model/track_loop.py``, 200 updates on those textures without
-       selection) fails with 12.717 cells of error at zero drift and 7.061
-       cells at 1/4 lag per turn, against a bound of half a cell.
-       ``make track-loop-fault`` passes. This weakness stays open.
+     - The correlator was written again (specification, sections 4.2 to
+       4.5): one product per lag without doubling, a least-squares fit on
+       each side of lag 0, a vertex at 1/4096 lag for the tracker, turns
+       without a measured vertex coasting on a clamped rate, and the mean
+       advance taken off. The earlier normalized score and its study are
+       in section 4.5 and in sections 9 and 10 of this document. A bias of
+       about 0.05 lag per turn on texture of 1 to 3 LSB per pixel at 1/4
+       lag per turn stays open, with its cause traced (specification,
+       section 4.5).
+     - ``make track-loop`` passes on the reference model, 0.056 cell at zero
+       drift and 0.054 cell at 1/4 lag per turn over 200 turns, and
+       ``make track-loop-fault`` passes. On the RTL, bench run
+       ``test=tracker`` ends with 33 closed-loop updates at 1/4 lag per
+       turn whose reads match the model (0.055 cell), and ``test=lags``
+       plans textured shifts to the fit. Neither is in a routed layout yet
+       (top run 19p reached global route).
    * - DR-19
      - The last 20 to 50 cells of a scan never left, and they added into the
        next scan at aliased addresses.
