@@ -439,7 +439,7 @@ same build is listed below.
 - The closed-loop drift tracker of the signed-off layouts (top run 18) is
   not bounded. Its radius error reaches 12.717 cells after 200 turns at
   zero drift against a bound of 0.5 cell. The revised tracker RTL passes
-  ``make track-loop`` (0.056 cell) and every bench run, but was only placed
-  (top run 19p), so no hand-off view holds it.
+  ``make track-loop`` (0.056 cell) and every bench run, but was only taken
+  to a first detailed route (top run 19p), so no hand-off view holds it.
 - The block is not signed off, and each open item stands in
   ``signoff/pending`` with its figure and cause.

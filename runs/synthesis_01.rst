@@ -406,5 +406,6 @@ slow corner's setup was -0.412 ns, with the five failing endpoints in the
 CORDIC's step rounding and the spiral unit, paths that start at the
 PIXEL_STEP and PITCH configuration registers, as in top run 18 (-0.309 ns).
 No path of the tracker was among the 20 worst. At global route the same
-paths failed by up to 0.918 ns against 0.582 ns in top run 18 (run record
-of top run 19p).
+paths failed by up to 0.918 ns against 0.582 ns in top run 18, and by
+2.846 ns on the extracted first route, where placement had grown the cell
+area by 17% against the floorplan's 10% (run record of top run 19p).

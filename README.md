@@ -100,10 +100,13 @@ lag per turn over 200 turns). On the RTL every bench run passes, with the
 tracker run extended by 33 closed-loop updates at 1/4 lag per turn, and the
 unit testbench of the tracker (313 checks, expected values computed from the
 formulas apart from the model) passes. The top's own logic falls to 49,380
-cells. The revised RTL was placed and routed globally (top run 19p: -0.412 ns
-placed and -0.918 ns at global route at slow, against -0.309 and -0.582
-ns in run 18, with the failing paths outside the tracker and no overflow),
-but not routed, so no signed-off layout holds it, and the RTL is not declared frozen again. The next step is a
+cells. The revised RTL was taken to a first detailed route (top run 19p): -0.412
+ns placed and -0.918 ns at global route at slow, against -0.309 and
+-0.582 ns in run 18, with no overflow and the failing paths outside the
+tracker, but -2.846 ns on the extracted first route against -0.478 ns,
+with 10% more wire and 17% cell growth in placement against the
+floorplan's 10%. The run was stopped in its first repair round, so no
+signed-off layout holds the revised RTL, and the RTL is not declared frozen again. The next step is a
 build from an empty folder on it. The correlation uses new pixel 0 alone,
 where the requirements name the overlapping half (pixels 0 and 1), because
 pixel 1 could score only the negative lags (DR-61). On low-contrast and
