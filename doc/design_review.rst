@@ -219,8 +219,8 @@ following table lists the cases that held.
        ``make track-loop-fault`` passes. On the RTL, bench run
        ``test=tracker`` ends with 33 closed-loop updates at 1/4 lag per
        turn whose reads match the model (0.055 cell), and ``test=lags``
-       plans textured shifts to the fit. Neither is in a routed layout yet
-       (top run 19p reached global route).
+       plans textured shifts to the fit. No signed-off layout holds the revised
+       RTL yet (top run 19p was stopped after its first detailed route).
    * - DR-19
      - The last 20 to 50 cells of a scan never left, and they added into the
        next scan at aliased addresses.
