@@ -139,6 +139,7 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 18 so   tda_top   sign-off        +0.038    0.000     +0.050    0         0      1,069,473  Top run 18
 19p     tda_top   global route    -0.918    -14.72    0.000     0         n/a    n/a        Top run 19p
 19p     tda_top   route           -2.846    -46.99    -0.057    0         0      n/a        Top run 19p
+19q     tda_top   global route    -0.655    -2.565    0.000     0         n/a    n/a        Top run 19p
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

@@ -94,5 +94,41 @@ This was not traced further, and the cell growth was not broken down.
 - A copy of PITCH kept beside the tracker, or a pipeline register after
   the configuration copy, was not tried.
 
-The placed top is shown in ``runs/tda_top_19p_place.png``, written by
-``flow/common/image.tcl`` at placement and reduced to 2,000 pixels across.
+5. Run 19q
+==========
+
+Run 19q sized the west region for a placed growth of 17% in place of 10%
+(``floorplan_repair_growth``), the growth that run 19p had measured, and ran
+again from the floorplan to global route in the same folder. The region
+widened from 1,621.92 um to 1,700.16 um, and the die to 7,621.44 x 1,186.92
+um. The stages are compared in the following table.
+
+==========================  ==================  ==================
+Stage                       Run 19p             Run 19q
+==========================  ==================  ==================
+West region                 1,621.92 um         1,700.16 um
+Placed cell area            1,013,556 um2       971,241 um2
+Placement                   -0.412, 67,186      -0.050, 62,429
+Clock tree                  -0.050, 69,518      0.000, 64,697
+Global route                -0.918, 71,914      -0.655, 66,882
+Global route TNS            -14.72              -2.565
+Global route wire length    5,707,468 um        4,843,058 um
+Overflow                    0                   0
+==========================  ==================  ==================
+
+The wider region needed 4,757 fewer cells and 15% less wire at global
+route, less than run 18 (5,151,081 um). The CORDIC's step rounding no
+longer fails there. The worst endpoints are now the scan outputs in
+functional mode, against the port's output budget, and one spiral product::
+
+   scan_out[0]                              -0.655
+   scan_out[3]                              -0.584
+   scan_out[2]                              -0.392
+   u_spiral.pitch_low[30]$_DFF_PN0_         -0.275
+
+The flow keeps the growth of 17%. No detailed route ran on run 19q, and the
+scan output paths were not traced.
+
+The placed tops are shown in ``runs/tda_top_19p_place.png`` and
+``runs/tda_top_19q_place.png``, written by ``flow/common/image.tcl`` at
+placement and reduced to 2,000 pixels across.

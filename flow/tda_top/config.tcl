@@ -63,10 +63,13 @@ set synth_fast_cones {
 # the 15% that the region was once sized for, which left it at 62.1% (top
 # run 10), so it is sized for 7% and holds 65.2% after placement (top run 12).
 # Since the second timing-driven pass keeps its buffers, the cells grew by
-# about 10%, to 68.04% of the region at sign-off (top run 16), so it is
-# sized for 10%.
+# about 10%, to 68.04% of the region at sign-off (top run 16). With the
+# revised tracker, a region sized for 10% grew the placed cells by 17% and
+# missed by 2.846 ns on the first route (top run 19p), while one sized for
+# 17% grew them by 12% and came to -0.655 ns at global route, against
+# -0.918 ns (top run 19q), so it is sized for 17%.
 set floorplan_utilization     0.66
-set floorplan_repair_growth   0.10
+set floorplan_repair_growth   0.17
 set floorplan_channel         40.0
 set floorplan_south_strip     80.0
 set floorplan_east_strip      40.0

@@ -105,7 +105,9 @@ ns placed and -0.918 ns at global route at slow, against -0.309 and
 -0.582 ns in run 18, with no overflow and the failing paths outside the
 tracker, but -2.846 ns on the extracted first route against -0.478 ns,
 with 10% more wire and 17% cell growth in placement against the
-floorplan's 10%. The run was stopped in its first repair round, so no
+floorplan's 10%. The run was stopped in its first repair round. Sized for
+17% growth, the same netlist came to -0.655 ns at global route with 15%
+less wire (top run 19q), and the flow now sizes the region so. No
 signed-off layout holds the revised RTL, and the RTL is not declared frozen again. The next step is a
 build from an empty folder on it. The correlation uses new pixel 0 alone,
 where the requirements name the overlapping half (pixels 0 and 1), because
