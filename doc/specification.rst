@@ -672,10 +672,14 @@ the top's cells and the history SRAMs less the growth that the repair of
 global placement adds (DR-9). A denser region shortens the top's adder
 chains: at 52% the same netlist placed 0.16 ns worse (top runs 8 and 9).
 Placement that keeps the buffers of its second timing-driven pass grows the
-cells by about 9 to 10% (top runs 16 and 17), so the region is sized for 10%
-at a placement density of 0.76. In top run 17 it holds 61.4% at the
+cells by about 9 to 10% (top runs 16 and 17), and the region was sized for
+10% at a placement density of 0.76. In top run 17 it holds 61.4% at the
 floorplan and 65.88% on the final database, within the floorplan check's
-66% +/- 2. The west region is about 1.6 times the planned one, because the
+66% +/- 2. With the revised tracker a region so sized grew the cells by 17%
+and failed on the first route, and one sized for 17% grew them by 12% and
+met global route within 0.66 ns (top runs 19p and 19q), so the region is
+now sized for 17%. The figures below are those of the layouts that were
+signed off. The west region is about 1.6 times the planned one, because the
 top's own logic is about three times its planned size. The floorplan stage
 of top run 17 gives the figures of the following table.
 
