@@ -854,7 +854,18 @@ read. The findings and their coverage are listed in the following table.
        the encoder.
      - low
      - The text points to section 6.1, which sets the sense by DRAIN_LAG.
-     - Open: the RTL takes the offset from the scan angle f of the spiral unit, and no bench run checks adv on a descending scan
+     - The last phase of bench run ``tracker``, a closed loop of 16 turns
+       (13 updates) at 1/4 lag per turn on a descending scan (DRAIN_LAG
+       -4.0), compares PEAK, CORRECTION and RATE with the reference model
+       after every update and passes on the RTL. The test case generator
+       holds the model's M, c, rate, V and E in that loop equal to an
+       ascending run of the same wafer. The strips of a bin lie 300 apart
+       in angle there, because at the 680 of the other runs an offset taken
+       in the wrong sense gives the same adv. With the sense inverted in the
+       expected values alone, the run fails on RATE at the first update. The
+       200 updates of ``make track-loop``, mirrored to a descending scan by a
+       scratch script outside the repository, gave the ascending run's
+       errors exactly (0.056 and 0.054 cell at 0 and 1/4 lag per turn).
    * - DR-75
      - The order of the tracker's lines was not stated.
      - low

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import math
 import os
 import sys
@@ -1183,6 +1184,9 @@ READ_OFFSET = ref.TRACK_UPDATE + SETTLE_CYCLES
 INNER_WRAP_OFFSET = 700
 TRANSIT_OFFSET = 2040
 
+# Scan angle between the strips of one bin
+STRIP_ANGLE_STEP = 680
+
 # Strips on a bin whose history holds zero samples add nothing to any lag sum,
 # though they count among the correlated strips
 PROBE_ANGLE = 0x180000
@@ -1193,8 +1197,13 @@ def strip_radius(turn, angle):
     return 64 + PITCH_CELLS * (turn + angle / (1 << 22))
 
 
-def bin_angle(angle_bin, strip):
-    return (angle_bin << 11) + 100 + 680 * strip
+def bin_angle(angle_bin, strip, angle_step=STRIP_ANGLE_STEP):
+    return (angle_bin << 11) + 100 + angle_step * strip
+
+
+def encoder_angle(angle, descending):
+    """enc_angle of scan angle f, mirrored on a descending scan."""
+    return (1 << 22) - 1 - angle if descending else angle
 
 
 def prepared_bins(turn):
@@ -1222,10 +1231,11 @@ class Wafer:
     KNOTS = 7
     SHIFT_TOLERANCE = 24
 
-    def __init__(self, rng, shifts, spacing=5, select=True):
+    def __init__(self, rng, shifts, spacing=5, select=True, angle_step=STRIP_ANGLE_STEP):
         self.rng = rng
         self.spacing = spacing
         self.select = select
+        self.angle_step = angle_step
         self.shifts = list(shifts)
         self.drift = [0.0]
         for turn in range(1, len(self.shifts)):
@@ -1237,6 +1247,9 @@ class Wafer:
         for shift in shifts:
             self.shifts.append(shift)
             self.drift.append(self.drift[-1] + shift / 8.0)
+
+    def angle(self, angle_bin, strip):
+        return bin_angle(angle_bin, strip, self.angle_step)
 
     def physical(self, turn, angle):
         return strip_radius(turn, angle) + self.drift[turn]
@@ -1274,7 +1287,7 @@ class Wafer:
         for angle_bin in prepared_bins(turn):
             held = self.samples(turn, angle_bin, 0, bin_angle(angle_bin, 0), turn)
             for strip in range(STRIPS_PER_BIN):
-                samples = self.samples(turn + 1, angle_bin, strip, bin_angle(angle_bin, strip), turn)
+                samples = self.samples(turn + 1, angle_bin, strip, self.angle(angle_bin, strip), turn)
                 sums = [total + add for total, add in zip(sums, ref.strip_increments(samples, held))]
         vertex, edge, _ = ref.fit_peak(sums)
         return vertex, edge
@@ -1296,7 +1309,8 @@ class Wafer:
         raise ref.ScenarioError(f"no texture peaks at {self.shifts[turn + 1]} lags")
 
 
-def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False, probe=False):
+def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False, probe=False,
+             descending=False):
     """One compressed turn, starting with its wrap sample.
 
     Inside the peak window one strip in each of the next turn's bins writes
@@ -1306,27 +1320,32 @@ def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False,
     the tracker update has landed. Two transit samples half a turn apart make
     the next turn's first sample a wrap. No strip follows them, so each ends
     in STALE.
+
+    The layout and the wafer are given in the scan angle f. On a descending
+    scan every sample on enc_ carries (2^22 - 1) - f, so that its bins and
+    the order of its strips are the mirror of the ascending scan's.
     """
     wafer.plan(turn)
     origin = scenario.now()
     stamp = origin
     for angle_bin in prepared_bins(turn):
         angle = bin_angle(angle_bin, 0)
-        scenario.encoder(stamp, angle)
+        scenario.encoder(stamp, encoder_angle(angle, descending))
         levels, seed = wafer.levels(turn, angle_bin, 0, angle, turn)
         scenario.strip(stamp + STRIP_LEAD, levels, seed)
         stamp += 5
 
     # A wrap and its return inside the window count two turns and start nothing
     if inner_wrap:
-        scenario.encoder(origin + INNER_WRAP_OFFSET, transit_angles[1])
-        scenario.encoder(origin + INNER_WRAP_OFFSET + 5, bin_angle(prepared_bins(turn)[0], 0))
+        scenario.encoder(origin + INNER_WRAP_OFFSET, encoder_angle(transit_angles[1], descending))
+        scenario.encoder(origin + INNER_WRAP_OFFSET + 5,
+                         encoder_angle(bin_angle(prepared_bins(turn)[0], 0), descending))
 
     stamp = origin + ref.PEAK_WINDOW - STRIP_LEAD - 3
     for angle_bin in prepared_bins(turn - 1):
         for strip in range(STRIPS_PER_BIN):
-            angle = bin_angle(angle_bin, strip)
-            scenario.encoder(stamp, angle)
+            angle = wafer.angle(angle_bin, strip)
+            scenario.encoder(stamp, encoder_angle(angle, descending))
             if angle_bin in wafer.knots:
                 levels, seed = wafer.levels(turn, angle_bin, strip, angle, turn - 1)
             else:
@@ -1335,13 +1354,13 @@ def run_turn(scenario, wafer, turn, reads=(), read_masks=None, inner_wrap=False,
             stamp += wafer.spacing
     if probe:
         stamp = origin + ref.TRACK_UPDATE - 1 + turn % 2
-        scenario.encoder(stamp, PROBE_ANGLE)
+        scenario.encoder(stamp, encoder_angle(PROBE_ANGLE, descending))
         scenario.strip(stamp + STRIP_LEAD, [2048] * 4, noise_bits=0)
     for address in reads:
         mask = ALL_ONES if read_masks is None else read_masks.get(address, ALL_ONES)
         scenario.read(address, mask=mask, stamp=origin + READ_OFFSET)
-    scenario.encoder(origin + TRANSIT_OFFSET, transit_angles[0])
-    scenario.encoder(origin + TRANSIT_OFFSET + 5, transit_angles[1])
+    scenario.encoder(origin + TRANSIT_OFFSET, encoder_angle(transit_angles[0], descending))
+    scenario.encoder(origin + TRANSIT_OFFSET + 5, encoder_angle(transit_angles[1], descending))
     scenario.advance(origin + TURN_CYCLES)
     return origin
 
@@ -1485,7 +1504,7 @@ def case_lags(seed):
 
 
 def case_tracker(seed):
-    """Tracker on a drift that stops, its hold, the turns after rst_n, and the closed loop."""
+    """Tracker on a drift that stops, its hold, the turns after rst_n, and the closed loop in both senses."""
     use_history_half(True)
     scenario = Scenario("tracker", seed)
     correlator_start(scenario, track=True, alpha=0x8000, beta=0x2000)
@@ -1551,6 +1570,24 @@ def case_tracker(seed):
     scenario.wait_ready()
     scenario.quiet(SETTLE_CYCLES)
     loop_turns(scenario)
+
+    # Closed loop on a descending scan, which must track exactly as its ascending twin
+    scenario.configure([(DRAIN_LAG, DESCENDING_DRAIN_LAG), (CTRL, 3)])
+    scenario.reset_clk(scenario.now() + 10)
+    scenario.quiet(40)
+    scenario.settle()
+    scenario.wait_ready()
+    scenario.quiet(SETTLE_CYCLES)
+    twin_rng = copy.deepcopy(scenario.rng)
+    states = loop_turns(scenario, DESCENDING_TURNS, descending=True, angle_step=DESCENDING_ANGLE_STEP)
+    twin = descending_twin(seed, twin_rng)
+    for update, (falling, rising) in enumerate(zip(states, twin)):
+        if falling != rising:
+            raise ref.ScenarioError(f"descending loop: update {update} gives M, c, rate, V, E "
+                                    f"{falling}, the ascending twin {rising}")
+    if len(states) != len(twin):
+        raise ref.ScenarioError(f"descending loop: {len(states)} updates, the twin {len(twin)}")
+    scenario.notes.append(f"descending loop: equal to the ascending twin in all {len(states)} updates")
     return scenario
 
 
@@ -1558,20 +1595,28 @@ LOOP_TURNS = 36
 LOOP_DRIFT = 0.25
 LOOP_BOUND = 0.5
 
+# Descending loop. With the strips of a bin 680 apart, as in the other runs,
+# offsets taken in the wrong sense average 685 where 680 is right and give
+# the same adv, so the strips lie 300 apart here (1,065 in the wrong sense).
+DESCENDING_TURNS = 16
+DESCENDING_ANGLE_STEP = 300
+DESCENDING_DRAIN_LAG = 0x3F0
 
-def loop_turns(scenario):
+
+def loop_turns(scenario, turns=LOOP_TURNS, descending=False, angle_step=STRIP_ANGLE_STEP):
     """Closed-loop tracking of a steady drift of 1/4 lag per turn.
 
     Every texture is drawn once. The first sample after rst_n is no wrap,
     so turn 1 lays the first history that is correlated and the first update
     lands in turn 3. The update that closes turn k - 1 lands in turn k, so the
     correction after turn k is held against the true offset of turn k from
-    turn 1.
+    turn 1. Returns M, c, rate, V and E after every update.
     """
     use_history_half(False)
-    wafer = Wafer(scenario.rng, [0.0] + [LOOP_DRIFT] * LOOP_TURNS, select=False)
+    wafer = Wafer(scenario.rng, [0.0] + [LOOP_DRIFT] * turns, select=False, angle_step=angle_step)
     model = scenario.model
     updates = []
+    states = []
     track = model.track
 
     def counted(*values):
@@ -1580,21 +1625,33 @@ def loop_turns(scenario):
 
     model.track = counted
     worst = 0.0
-    for turn in range(LOOP_TURNS):
-        run_turn(scenario, wafer, turn, reads=(CORRECTION, RATE, PEAK) if turn >= 3 else ())
+    for turn in range(turns):
+        run_turn(scenario, wafer, turn, reads=(CORRECTION, RATE, PEAK) if turn >= 3 else (),
+                 descending=descending)
         if turn >= 3:
             if len(updates) != turn - 2:
                 raise ref.ScenarioError(f"loop: {len(updates)} updates after turn {turn}")
             error = model.c / 65536 - (wafer.drift[turn] - wafer.drift[1])
             worst = max(worst, abs(error))
+            states.append((model.measured, model.c, model.rate, model.peak_vertex, model.peak_edge))
+    name = "descending loop" if descending else "loop"
     if worst > LOOP_BOUND:
-        raise ref.ScenarioError(f"loop: tracked error {worst:.3f} cells beyond {LOOP_BOUND}")
-    scenario.notes.append(f"loop: {len(updates)} updates, largest tracked error {worst:.3f} cell")
+        raise ref.ScenarioError(f"{name}: tracked error {worst:.3f} cells beyond {LOOP_BOUND}")
+    scenario.notes.append(f"{name}: {len(updates)} updates, largest tracked error {worst:.3f} cell")
     model.track = track
     scenario.settle()
     scenario.disable_and_flush()
     scenario.check_registers([PEAK, CORRECTION, RATE])
     scenario.check_counters()
+    return states
+
+
+def descending_twin(seed, rng):
+    """The descending loop's states on an ascending scan of the same wafer, model only."""
+    twin = Scenario("tracker_twin", seed)
+    twin.rng = rng
+    correlator_start(twin, track=True, alpha=0x8000, beta=0x2000)
+    return loop_turns(twin, DESCENDING_TURNS, angle_step=DESCENDING_ANGLE_STEP)
 
 # ============================================================================
 # Tracker unit vectors
