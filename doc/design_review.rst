@@ -660,7 +660,9 @@ following table.
      - medium
      - Every width and the vertex that the rise takes are given with the
        RTL's text.
-     - DR-66, and unit testbench ``tda_correlator_tb``, case ``limit``
+     - DR-66, unit testbench ``tda_correlator_tb``, case ``limit``, and bench run
+       ``test=lags``, turn ``fit_right_shallow``, where the low three bits of
+       D - 4C move V by a quarter lag
    * - DR-51
      - Rounding half up is not defined for negative vertices. A divider on
        magnitudes rounds -32.5/64 to -33, and rounding away from zero

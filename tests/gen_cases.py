@@ -1428,6 +1428,11 @@ HISTORY_A = (30, -20, 10, 5)
 RAMP_RIGHT = (0, 0, 0, 64)
 RAMP_LEFT = (0, 64, 0, 0)
 
+# Right side with D = -36 and C = -16, so D - 4C = 28. Its low three bits
+# enter the division as the first dividend bits. Without them V would be 64
+# in place of 80.
+SHALLOW_RIGHT = (0, 66, -15, -16)
+
 # Strips with pixel 3 in the window's last cycle and in its first free cycle
 EDGE_PLAN = (
     ("window_last_cycle",
@@ -1441,9 +1446,9 @@ EDGE_PLAN = (
 )
 
 # Peaks of the fit: on each side, on each outer limit, at lag 0 with no rise,
-# equal rises, no concave side, and a turn with no correlated strip. On the
-# ramps w = 16 lag, so that the vertex of new sample n lies at n/8 lag on the
-# right and at -n/8 lag on the left.
+# equal rises, no concave side, a turn with no correlated strip, and a
+# shallow right side. On the ramps w = 16 lag, so that the vertex of new
+# sample n lies at n/8 lag on the right and at -n/8 lag on the left.
 FIT_PLAN = (
     ("fit_right", ((121, RAMP_RIGHT),), ((121, (20, 0, 0, 0), ref.PEAK_WINDOW + 7),),
      ((RAMP_RIGHT, (20, 0, 0, 0)),), (), (160, 0)),
@@ -1467,6 +1472,8 @@ FIT_PLAN = (
      ((RAMP_RIGHT, (-20, 0, 0, 0)),), (), None),
     ("fit_no_correlated_strip", ((123, RAMP_LEFT),), ((123, (30, 0, 0, 0), ref.PEAK_WINDOW - 20),),
      (), (), None),
+    ("fit_right_shallow", ((121, SHALLOW_RIGHT),), ((121, (-15, 0, 0, 0), ref.PEAK_WINDOW + 7),),
+     ((SHALLOW_RIGHT, (-15, 0, 0, 0)),), (), (80, 0)),
 )
 
 
