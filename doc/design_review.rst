@@ -113,9 +113,13 @@ The fourteen findings of the first review are listed in the following table.
        route ECO stage may delay a flop's clock by up to 0.15 ns past the
        latest top register for setup; in top run 17e, that stage on run
        17's route, the skew is 0.636 ns at slow with the means unchanged,
-       and top run 18 built the same layout from an empty folder.
+       and top run 18 built the same layout from an empty folder. Top run 20,
+       on the revised tracker RTL, misses the limit: the means lie within
+       0.363 ns, and the stage's clock delays take the skew to 0.846 ns at
+       slow (open, ``signoff/pending``).
      - ``make clock-insertion`` and ``make flat-timing`` on top runs 13e,
-       16, 17, 17e and 18, every hop passing
+       16, 17, 17e, 18 and 20, every hop passing; clock insertion fails on
+       run 20's skew at slow
    * - DR-9
      - 52% of the planned core could not be filled by the listed logic, and
        the flop count was overstated.
@@ -219,8 +223,11 @@ following table lists the cases that held.
        ``make track-loop-fault`` passes. On the RTL, bench run
        ``test=tracker`` ends with 33 closed-loop updates at 1/4 lag per
        turn whose reads match the model (0.055 cell), and ``test=lags``
-       plans textured shifts to the fit. No signed-off layout holds the revised
-       RTL yet (top run 19p was stopped after its first detailed route).
+       plans textured shifts to the fit. Its last phase repeats the loop on a
+       descending scan (DR-74). Top run 20 built the revised RTL from an
+       empty folder to a layout that meets setup and hold at sign-off, and
+       that misses only the clock skew limit, the west region's utilization
+       and the mutant bar (``signoff/pending``).
    * - DR-19
      - The last 20 to 50 cells of a scan never left, and they added into the
        next scan at aliased addresses.

@@ -436,10 +436,20 @@ same build is listed below.
 - Flat timing, clock insertion and the IR-drop share were run on top run
   13e as given in sections 6, 8 and 9. Every path of flat timing, both
   clock limits and every IR share pass.
-- The closed-loop drift tracker of the signed-off layouts (top run 18) is
-  not bounded. Its radius error reaches 12.717 cells after 200 turns at
-  zero drift against a bound of 0.5 cell. The revised tracker RTL passes
-  ``make track-loop`` (0.056 cell) and every bench run, but was only taken
-  to a first detailed route (top run 19p), so no hand-off view holds it.
+- Top run 20 is the build of every level from an empty folder at
+  ``ce8d0fc``, on the revised tracker RTL, which passes ``make track-loop``
+  (0.056 cell in 200 turns) and every bench run (run record of top run 20).
+  The partition and its ECO repeat run 18's layout and figures. The top met
+  setup and hold by its route ECO stage: +0.093 ns at slow and +0.034 ns at
+  fast at sign-off. Flat timing passes in both modes at both corners, with
+  the frozen and with the ECO partition (least hop setup 0.376 ns from
+  ``u_chan3`` to the top at slow, least hop hold 0.521 ns from ``u_chan0``
+  to the top at fast). Clock insertion is 3.790 ns at slow and 1.682 ns at
+  fast, and the skew across both levels is 0.846 ns at slow, over the
+  0.7 ns limit, and 0.373 ns at fast. The latest sink is a flop of the
+  CORDIC's rounding whose clock the route ECO delayed for setup. The west
+  region holds 62.93% at sign-off against 66% +/- 2. The IR share over both
+  levels is 0.2096% (VDD) and 0.1828% (VSS). ``make views`` wrote the
+  hand-off views of this build.
 - The block is not signed off, and each open item stands in
   ``signoff/pending`` with its figure and cause.

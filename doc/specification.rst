@@ -678,8 +678,10 @@ floorplan and 65.88% on the final database, within the floorplan check's
 66% +/- 2. With the revised tracker a region so sized grew the cells by 17%
 and failed on the first route, and one sized for 17% grew them by 12% and
 met global route within 0.66 ns (top runs 19p and 19q), so the region is
-now sized for 17%. The figures below are those of the layouts that were
-signed off. The west region is about 1.6 times the planned one, because the
+now sized for 17%. In top run 20, built so from an empty folder, the cells
+grew by 12% again and the region holds 62.93% at sign-off, below the
+check's 66% +/- 2, because the allowance exceeds the growth by 5 points.
+The figures below are those of the layouts that were signed off. The west region is about 1.6 times the planned one, because the
 top's own logic is about three times its planned size. The floorplan stage
 of top run 17 gives the figures of the following table.
 
@@ -880,6 +882,17 @@ fast. The skew across both levels is 0.636 ns at slow (0.064 ns inside the
 limit, 0.136 ns over the budget) and 0.240 ns at fast, with an insertion of
 3.504 ns and 1.544 ns; the latest sink is the delayed
 ``u_cordic.u_scale_x.step_round[1]``.
+
+The bound of 0.15 ns past the latest top register does not hold the skew
+within its limit when the balanced tree is itself near it. In top run 20,
+on the revised tracker RTL, the top's level mean came to 3.443 ns against
+3.080 to 3.109 ns for the partitions (a spread of 0.363 ns), the balanced
+tree held 0.688 ns from the earliest partition register at 2.944 ns to the
+latest top register at 3.632 ns, and the stage delayed
+``u_cordic.u_scale_x.step_round[0]`` to 3.790 ns. The skew across both
+levels is 0.846 ns at slow, over the 0.7 ns limit, and 0.373 ns at fast.
+The stage's clock delays must therefore also keep every sink within the
+limit of the earliest register of either level, less a margin.
 
 8.3 Partition Hops
 ~~~~~~~~~~~~~~~~~~

@@ -58,6 +58,8 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 22 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 17
 23     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top run 18
 23 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 18
+24     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top run 20
+24 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 20
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
 
 2. Top Level
@@ -81,7 +83,10 @@ first repair run again with sizing alone. Row 17et gives the last trial of
 the route ECO stage on run 17's route, with the figure that the stage
 claimed before its route, and rows 17e the committed stage on run 17's
 route in a copy of run 17's folder. Run 18 is the build of every level from
-an empty folder with the route ECO stage.
+an empty folder with the route ECO stage. Run 19r is run 19q's folder
+carried to GDS and signed off without ``--record``, and run 20 the build of
+every level from an empty folder on the revised tracker RTL, whose final
+DEF is run 19r's.
 
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -140,6 +145,11 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 19p     tda_top   global route    -0.918    -14.72    0.000     0         n/a    n/a        Top run 19p
 19p     tda_top   route           -2.846    -46.99    -0.057    0         0      n/a        Top run 19p
 19q     tda_top   global route    -0.655    -2.565    0.000     0         n/a    n/a        Top run 19p
+19r     tda_top   route repair    -0.553    -0.741    0.000     n/a       0      n/a        Top run 20
+19r     tda_top   GDS             0.000     0.000     0.000     0         0      1,040,789  Top run 20
+19r so  tda_top   sign-off        +0.093    0.000     +0.034    0         0      1,040,789  Top run 20
+20      tda_top   GDS             0.000     0.000     0.000     0         0      1,040,789  Top run 20
+20 so   tda_top   sign-off        +0.093    0.000     +0.034    0         0      1,040,789  Top run 20
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO
