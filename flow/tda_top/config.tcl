@@ -67,9 +67,13 @@ set synth_fast_cones {
 # revised tracker, a region sized for 10% grew the placed cells by 17% and
 # missed by 2.846 ns on the first route (top run 19p), while one sized for
 # 17% grew them by 12% and came to -0.655 ns at global route, against
-# -0.918 ns (top run 19q), so it is sized for 17%.
+# -0.918 ns (top run 19q). The same 17% left the region at 62.93% at
+# sign-off in top run 20, below the specification's 66% +/- 2. Between the
+# two runs the growth falls by about 0.7 points for each point of sizing
+# (17% at 10%, 12% at 17%), so a region sized for 14% should grow by about
+# 14% and hold about 66%; growth from 10.6% to 17.4% stays within the band.
 set floorplan_utilization     0.66
-set floorplan_repair_growth   0.17
+set floorplan_repair_growth   0.14
 set floorplan_channel         40.0
 set floorplan_south_strip     80.0
 set floorplan_east_strip      40.0
@@ -223,8 +227,16 @@ set cts_max_buffers           40
 # the same time from every output that a partition drives. With the target
 # moved by -0.38 ns the partition's scan_out[0] path read -1.071 ns at global
 # route against -0.749 ns in run 13 (top run 15e), and it has only the port
-# buffer at the top to repair.
-set cts_top_offset            0.0
+# buffer at the top to repair. Top run 20 balanced its sinks at 3.339 ns on
+# placement estimates (target 3.292 ns, 15 delay buffers at the root), and
+# its routed levels' means lay 0.363 ns apart at slow (top 3.443 ns,
+# partitions 3.080 to 3.109 ns), with skew 0.688 ns before the route ECO,
+# which left the ECO no room. Its partitions' scan outputs kept 0.617 ns
+# (sign-off) and 0.376 ns (flat timing, the least hop) in functional mode.
+# The target is moved by -0.25 ns: the means then lie about 0.11 ns apart,
+# the skew about 0.44 ns before the ECO, and the scan outputs keep about
+# 0.13 ns in flat timing.
+set cts_top_offset            -0.25
 
 # test_mode is held by case analysis in every mode, so it is buffered by a
 # design repair of its own after the tree
@@ -309,19 +321,29 @@ set repair_round_sizing       {3 4}
 # 160 ps typical in top run 17). A flop that still misses setup is delayed
 # by sg13g2_buf_2 cells on its clock pin, at most four, to +0.05 ns, while
 # the paths that it launches keep 0.5 ns and its clock stays within 0.15 ns
-# of the latest top register. That bounds the skew over both levels at
-# 0.15 ns above the 0.485 ns of top run 17, under the 0.7 ns limit; one
-# sg13g2_buf_2 adds about 0.105 ns at the slow corner (run 17 trial).
+# of the latest top register; one sg13g2_buf_2 adds about 0.105 ns at the
+# slow corner (run 17 trial). The latest top register alone did not bound
+# the skew: in top run 20 the tree held 0.688 ns and the ECO's delays took
+# it to 0.846 ns against the 0.7 ns limit. The clock is therefore also held
+# within closure_skew_limit less closure_skew_margin of the earliest
+# register of either level (a partition's registers from its clock pin and
+# the shortest clock tree path of its slow view), and a launching flop is
+# clocked no earlier than that window below the latest register. The
+# window is measured without the 5% derates, as the skew check measures it
+# (with them, run 20's tree read 0.788 ns for 0.688 ns); the margin covers
+# the step from the ECO's extraction to sign-off's.
 set closure_clock_slew       0.20
 set closure_setup_target     0.05
 set closure_setup_margin     0.05
 set closure_skew_buffer      sg13g2_buf_2
 set closure_skew_buffers     4
 set closure_skew_overshoot   0.15
+set closure_skew_limit       0.70
+set closure_skew_margin      0.02
 set closure_launch_margin    0.50
 # A flop that launches a missing path is clocked one tree level earlier, at
 # most two levels, onto a net with fewer than 8 loads, no earlier than the
-# earliest top register, and only while the paths into it keep 0.8 ns, which
+# earliest top register nor below the skew window, and only while the paths into it keep 0.8 ns, which
 # covers the 0.15 ns that each level takes from them. The step's rounding carry starts from all eleven
 # bits of the pixel step within a few picoseconds (top run 17), so an
 # endpoint takes up to twenty such moves.

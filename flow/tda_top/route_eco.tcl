@@ -15,8 +15,10 @@
 #    buffers, one at a time, until the flop meets closure_setup_target.
 #    A flop is delayed only while the paths that it launches keep
 #    closure_launch_margin and its clock arrives no later than the latest
-#    top register before the ECO plus closure_skew_overshoot, which bounds
-#    the skew over both levels (specification, section 8.2).
+#    top register before the ECO plus closure_skew_overshoot, nor later than
+#    the earliest register of either level plus closure_skew_limit less
+#    closure_skew_margin, which bounds the skew over both levels
+#    (specification, section 8.2).
 # 3. Sizing for setup and hold repair, as in the last rounds, then the nets of
 #    new, resized and moved cells are routed again.
 #
@@ -125,28 +127,106 @@ proc clock_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-# The latest clock arrival of the top's own registers before the ECO
+# The clock arrivals of both levels before the ECO, measured as the skew
+# check measures them, without the 5% derates of the constraints; the
+# derates are then set again from the constraints' own lines. A partition's
+# clock pin is no register of the top: the timing model gives it setup
+# arcs, so all_registers lists it, and its registers are measured from it.
+set partition_pins {}
+foreach partition $design_partitions {
+  lappend partition_pins [get_full_name [get_pins $partition/$design_clock]]
+}
+set handle [open $design_sdc]
+set sdc_derates [lsearch -all -inline -regexp [split [read $handle] "\n"] {^\s*set_timing_derate\M}]
+close $handle
+if {![llength $sdc_derates]} {
+  error "useful skew: $design_sdc sets no derates"
+}
+
+proc top_clock_arrivals {} {
+  global design_clock partition_pins
+  set arrivals [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $design_clock] -filter "is_clock==1"] {
+    set name [get_full_name $pin]
+    if {$name in $partition_pins} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    # A register that no clock reaches here reads an infinite arrival
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+      continue
+    }
+    dict set arrivals $name $arrival
+  }
+  foreach name $partition_pins {
+    set arrival [clock_arrival [get_pins $name]]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+      error "useful skew: no clock arrival at $name"
+    }
+    dict set arrivals $name $arrival
+  }
+  return $arrivals
+}
+
+set derated [top_clock_arrivals]
+foreach type {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $type
+  set_timing_derate -late 1.0 $type
+}
+set nominal [top_clock_arrivals]
+foreach line $sdc_derates {
+  eval $line
+}
+
 set latest 0.0
 set latest_pin ""
 set earliest 1e9
-foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $design_clock] -filter "is_clock==1"] {
-  set arrival [clock_arrival $pin]
-  # A register that no clock reaches here reads an infinite arrival
-  if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+dict for {name arrival} $nominal {
+  if {$name in $partition_pins} {
     continue
   }
   if {$arrival > $latest} {
     set latest $arrival
-    set latest_pin [get_full_name $pin]
+    set latest_pin $name
   }
   if {$arrival < $earliest} {
     set earliest $arrival
   }
 }
+if {$latest_pin eq ""} {
+  error "useful skew: no top register has a clock arrival"
+}
+# The ECO's own timing carries the derates: nominal times scale by the ratio
+# at the latest top register
+set derate_ratio [expr {[dict get $derated $latest_pin] / $latest}]
+
+# The partitions' registers are reached at their clock pin's arrival plus
+# the shortest to longest clock tree path of the partition's slow view (the
+# same figures that the top's tree is balanced to, DR-8)
+set handle [open $design_block_views/[lindex $design_blocks 0]_slow.lib]
+set view [read $handle]
+close $handle
+if {![regexp {timing_type\s*:\s*min_clock_tree_path;\s*cell_rise\S*\s*\{\s*values\("([0-9.]+)"} $view -> shortest]
+    || ![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\S*\s*\{\s*values\("([0-9.]+)"} $view -> longest]} {
+  error "useful skew: the partition's slow view gives no clock tree paths"
+}
+set partition_earliest 1e9
+set partition_latest 0.0
+foreach pin $partition_pins {
+  set arrival [dict get $nominal $pin]
+  set partition_earliest [expr {min($partition_earliest, $arrival + $shortest)}]
+  set partition_latest [expr {max($partition_latest, $arrival + $longest)}]
+}
+set level_earliest [expr {min($earliest, $partition_earliest)}]
+set level_latest [expr {max($latest, $partition_latest)}]
+set skew_window [expr {$closure_skew_limit - $closure_skew_margin}]
 puts "Useful skew: latest top register clock at $latest_pin"
-puts [format "Useful skew: earliest top register clock %.3f ns" $earliest]
-set arrival_cap [expr {$latest + $closure_skew_overshoot}]
-puts [format "Useful skew: latest top register clock %.3f ns, cap %.3f ns" $latest $arrival_cap]
+puts [format "Useful skew: without derates, top registers %.3f to %.3f ns, partition registers %.3f to %.3f ns, skew %.3f ns" \
+  $earliest $latest $partition_earliest $partition_latest [expr {$level_latest - $level_earliest}]]
+# The cap in the ECO's derated times
+set arrival_cap [expr {$derate_ratio * min($latest + $closure_skew_overshoot, $level_earliest + $skew_window)}]
+puts [format "Useful skew: derate ratio %.4f, latest top register clock %.3f ns, cap %.3f ns (derated)" \
+  $derate_ratio [dict get $derated $latest_pin] $arrival_cap]
 
 set endpoints {}
 foreach path [find_timing_paths -path_delay max -scene slow -sort_by_slack \
@@ -207,9 +287,21 @@ puts "Useful skew: $skew_buffers buffers on [llength $endpoints] flops"
 # its clock pin moves from its leaf net to the net that drives the leaf's
 # buffer, while the paths into it keep closure_input_margin, that net stays
 # within the kit's fanout limit and the flop's clock arrives no earlier than
-# the earliest top register. Each endpoint takes at most closure_advances
+# the earliest top register, nor earlier than the skew window below the
+# latest register of either level. Each endpoint takes at most closure_advances
 # such moves, each on the start of its worst path, and a flop moves at most
 # closure_advance_levels levels up its tree.
+# The floor of an advance: the earliest top register, and no earlier than
+# the latest register of either level after the useful skew less the skew
+# window
+set skew_latest $level_latest
+foreach name $endpoints {
+  set clock_pin [get_pins -of_objects [get_cells -of_objects [get_pins $name]] -filter "is_clock==1"]
+  set skew_latest [expr {max($skew_latest, [clock_arrival $clock_pin] / $derate_ratio)}]
+}
+set advance_floor [expr {$derate_ratio * max($earliest, $skew_latest - $skew_window)}]
+puts [format "Launch advance: floor %.3f ns (derated), latest register of either level %.3f ns (without derates)" \
+  $advance_floor $skew_latest]
 set clock_nets_moved {}
 set advanced [dict create]
 foreach name $endpoints {
@@ -262,9 +354,9 @@ foreach name $endpoints {
     set slack_before [get_property $pin slack_max]
     $iterm disconnect
     $iterm connect $parent
-    if {[clock_arrival $start] < $earliest} {
-      puts [format "Launch advance: %s kept, its clock would arrive at %.3f ns, before the earliest top register" \
-        $flop_name [clock_arrival $start]]
+    if {[clock_arrival $start] < $advance_floor} {
+      puts [format "Launch advance: %s kept, its clock would arrive at %.3f ns, before %.3f ns" \
+        $flop_name [clock_arrival $start] $advance_floor]
       $iterm disconnect
       $iterm connect $leaf
       break
