@@ -681,6 +681,10 @@ met global route within 0.66 ns (top runs 19p and 19q), so the region is
 now sized for 17%. In top run 20, built so from an empty folder, the cells
 grew by 12% again and the region holds 62.93% at sign-off, below the
 check's 66% +/- 2, because the allowance exceeds the growth by 5 points.
+Between the two allowances the growth fell by about 0.7 points for each
+point of allowance, so from commit 39edc88 the region is sized for 14%,
+where the growth should come to about 14% and leave the region near 66%;
+any growth from 10.6% to 17.4% keeps it within the check's band.
 The figures below are those of the layouts that were signed off. The west region is about 1.6 times the planned one, because the
 top's own logic is about three times its planned size. The floorplan stage
 of top run 17 gives the figures of the following table.
@@ -893,6 +897,25 @@ latest top register at 3.632 ns, and the stage delayed
 levels is 0.846 ns at slow, over the 0.7 ns limit, and 0.373 ns at fast.
 The stage's clock delays must therefore also keep every sink within the
 limit of the earliest register of either level, less a margin.
+
+The flow now does both. The top's target is moved by -0.15 ns
+(``cts_top_offset``). The tree's delay buffers stop within about 0.03 ns
+below and 0.05 ns above the target, so on run 20's arrivals the top's
+registers land 0.20 to 0.28 ns earlier, the level means about 0.1 to
+0.16 ns apart, and the skew before the route ECO at about 0.47 ns. The
+scan outputs that the partitions drive lose as much against the top's port
+budgets: they kept 0.617 ns (sign-off) and 0.376 ns (flat timing) in run
+20. A first tree with the target moved by -0.25 ns stopped 0.38 ns earlier
+than run 20's, which would have left the scan outputs about 0.05 ns in flat
+timing, and was built again (top run 21). The route ECO stage measures the arrivals of both levels without
+the 5% derates, as ``make clock-insertion`` does, with a partition's
+registers taken from its clock pin plus the shortest and longest clock tree
+paths of its slow view. A flop's clock is delayed only while it stays
+within 0.68 ns (the 0.7 ns limit less a 0.02 ns margin) of the earliest
+register of either level, and a launching flop is clocked earlier only
+while it stays within the same window below the latest register. On run
+20's route the stage so measured 0.693 ns before its changes (the check
+read 0.688 ns) and added two clock buffers where run 20 added five.
 
 8.3 Partition Hops
 ~~~~~~~~~~~~~~~~~~

@@ -233,10 +233,16 @@ set cts_max_buffers           40
 # partitions 3.080 to 3.109 ns), with skew 0.688 ns before the route ECO,
 # which left the ECO no room. Its partitions' scan outputs kept 0.617 ns
 # (sign-off) and 0.376 ns (flat timing, the least hop) in functional mode.
-# The target is moved by -0.25 ns: the means then lie about 0.11 ns apart,
-# the skew about 0.44 ns before the ECO, and the scan outputs keep about
-# 0.13 ns in flat timing.
-set cts_top_offset            -0.25
+# With the target moved by -0.25 ns and the region sized for 14% (top run
+# 21's first tree), the partition pins were estimated at 1.936 ns and the
+# sinks stopped at 2.960 ns below the target of 2.990 ns (11 delay buffers),
+# 0.38 ns earlier than run 20's, which would leave the scan outputs about
+# 0.05 ns in flat timing. The target is therefore moved by -0.15 ns: the
+# sinks then stop 0.03 ns below to 0.05 ns above it, about 0.20 to 0.28 ns
+# earlier than run 20's, the means lie about 0.1 to 0.16 ns apart, the
+# skew before the ECO is about 0.47 ns, and the scan outputs keep about
+# 0.15 ns in flat timing.
+set cts_top_offset            -0.15
 
 # test_mode is held by case analysis in every mode, so it is buffered by a
 # design repair of its own after the tree
