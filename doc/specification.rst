@@ -674,17 +674,22 @@ chains: at 52% the same netlist placed 0.16 ns worse (top runs 8 and 9).
 Placement that keeps the buffers of its second timing-driven pass grows the
 cells by about 9 to 10% (top runs 16 and 17), and the region was sized for
 10% at a placement density of 0.76. In top run 17 it holds 61.4% at the
-floorplan and 65.88% on the final database, within the floorplan check's
-66% +/- 2. With the revised tracker a region so sized grew the cells by 17%
+floorplan and 65.88% after global placement, within the floorplan check's
+66% +/- 2. The check (``make top-check-floorplan``) reads the database
+after global placement and scan stitching (``4_2_scan.odb``), where
+utilization is counted (DR-9); later repair adds about 3.5 points more,
+and the same region of top run 18 holds 69.71% on the final database. With the revised tracker a region so sized grew the cells by 17%
 and failed on the first route, and one sized for 17% grew them by 12% and
 met global route within 0.66 ns (top runs 19p and 19q), so the region is
 now sized for 17%. In top run 20, built so from an empty folder, the cells
-grew by 12% again and the region holds 62.93% at sign-off, below the
-check's 66% +/- 2, because the allowance exceeds the growth by 5 points.
+grew by 12% again and the region holds 62.93% after global placement,
+below the check's 66% +/- 2, because the allowance exceeds the growth by 5
+points (66.40% on the final database).
 Between the two allowances the growth fell by about 0.7 points for each
-point of allowance, so from commit 39edc88 the region is sized for 14%,
-where the growth should come to about 14% and leave the region near 66%;
-any growth from 10.6% to 17.4% keeps it within the check's band.
+point of allowance, so from commit 39edc88 the region is sized for 14%.
+In top run 21 it holds 65.03% after global placement, with the region's
+cells 11.8% above the floorplan's (10.0% in run 20), within the check's
+band.
 The figures below are those of the layouts that were signed off. The west region is about 1.6 times the planned one, because the
 top's own logic is about three times its planned size. The floorplan stage
 of top run 17 gives the figures of the following table.

@@ -167,8 +167,10 @@ limit, and the top's tree must land nearer the partitions' mean. Neither was
 changed in this run.
 
 The west region was sized for 17% placed growth, and the cells grew by 12%,
-so it holds 62.93% at sign-off against the 66% that the specification,
-section 6.2, sets. Sizing it for the growth that run 20 measured needs
+so it holds 62.93% against the 66% that the specification, section 6.2,
+sets. The check reads the database after global placement and scan
+stitching (``4_2_scan.odb``); the same script on the final database reads
+66.40% (run after the run, in top run 21's session). Sizing it for the growth that run 20 measured needs
 another top build.
 
 A stricter copy of the kit's antenna deck, which counts a diode only from

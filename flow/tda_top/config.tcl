@@ -63,15 +63,18 @@ set synth_fast_cones {
 # the 15% that the region was once sized for, which left it at 62.1% (top
 # run 10), so it is sized for 7% and holds 65.2% after placement (top run 12).
 # Since the second timing-driven pass keeps its buffers, the cells grew by
-# about 10%, to 68.04% of the region at sign-off (top run 16). With the
+# about 10%, to 68.04% of the region after global placement (top run 16),
+# the database that the floorplan check reads. With the
 # revised tracker, a region sized for 10% grew the placed cells by 17% and
 # missed by 2.846 ns on the first route (top run 19p), while one sized for
 # 17% grew them by 12% and came to -0.655 ns at global route, against
-# -0.918 ns (top run 19q). The same 17% left the region at 62.93% at
-# sign-off in top run 20, below the specification's 66% +/- 2. Between the
+# -0.918 ns (top run 19q). The same 17% left the region at 62.93% after
+# global placement in top run 20 (66.40% on the final database), below the
+# specification's 66% +/- 2. Between the
 # two runs the growth falls by about 0.7 points for each point of sizing
-# (17% at 10%, 12% at 17%), so a region sized for 14% should grow by about
-# 14% and hold about 66%; growth from 10.6% to 17.4% stays within the band.
+# (17% at 10%, 12% at 17%), so the region is sized for 14%. In top run 21
+# it holds 65.03% after global placement, with the region's cells 11.8%
+# above the floorplan's (10.0% in run 20).
 set floorplan_utilization     0.66
 set floorplan_repair_growth   0.14
 set floorplan_channel         40.0
