@@ -116,10 +116,14 @@ The fourteen findings of the first review are listed in the following table.
        and top run 18 built the same layout from an empty folder. Top run 20,
        on the revised tracker RTL, misses the limit: the means lie within
        0.363 ns, and the stage's clock delays take the skew to 0.846 ns at
-       slow (open, ``signoff/pending``).
+       slow. Top run 21 moved the top's target 0.15 ns earlier and held the
+       stage's delays within 0.68 ns of the earliest register of either
+       level: the means lie within 0.301 ns, and the skew is 0.731 ns at
+       slow, since the stage timed its new clock buffers before routing
+       and put the latest 0.087 ns early (open, ``signoff/pending``).
      - ``make clock-insertion`` and ``make flat-timing`` on top runs 13e,
-       16, 17, 17e, 18 and 20, every hop passing; clock insertion fails on
-       run 20's skew at slow
+       16, 17, 17e, 18, 20 and 21, every hop passing; clock insertion fails
+       on the skew at slow of runs 20 and 21
    * - DR-9
      - 52% of the planned core could not be filled by the listed logic, and
        the flop count was overstated.

@@ -448,8 +448,20 @@ same build is listed below.
   fast, and the skew across both levels is 0.846 ns at slow, over the
   0.7 ns limit, and 0.373 ns at fast. The latest sink is a flop of the
   CORDIC's rounding whose clock the route ECO delayed for setup. The west
-  region holds 62.93% at sign-off against 66% +/- 2. The IR share over both
+  region holds 62.93% after global placement, where the floorplan check
+  reads it, against 66% +/- 2 (66.40% on the final database). The IR share over both
   levels is 0.2096% (VDD) and 0.1828% (VSS). ``make views`` wrote the
   hand-off views of this build.
+- Top run 21 is run 20's folder, copied, with the top built again from
+  its floorplan at ``44a7024`` on a west region sized for 14% and a route
+  ECO bounded by the skew limit (run record of top run 21). The top
+  floorplan check passes (65.03%). Setup misses by 0.351 ns at slow on the
+  CORDIC's step rounding, in the flow and in flat timing, where every
+  partition hop passes (least hop setup 0.332 ns from ``u_chan3`` to the
+  top at slow, least hop hold 0.491 ns from the top to ``u_chan0`` at
+  fast). Clock insertion is 3.611 ns at slow and 1.591 ns at fast, and the
+  skew across both levels 0.731 ns at slow, over the 0.7 ns limit, and
+  0.282 ns at fast. Its top sign-off was not in when these notes were
+  written, and ``make views`` was not run on it.
 - The block is not signed off, and each open item stands in
   ``signoff/pending`` with its figure and cause.

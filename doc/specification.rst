@@ -922,6 +922,31 @@ while it stays within the same window below the latest register. On run
 20's route the stage so measured 0.693 ns before its changes (the check
 read 0.688 ns) and added two clock buffers where run 20 added five.
 
+In top run 21, built so on a west region sized for 14%, the tree balanced
+the top's sinks at 3.157 ns against a target of 3.090 ns, and
+``make clock-insertion`` measured the following arrivals, in ns at the slow
+corner.
+
+=========  ======  ======  ======
+Level      Min     Mean    Max
+=========  ======  ======  ======
+Top        3.104   3.317   3.611
+u_chan0    2.926   3.063   3.118
+u_chan1    2.963   3.099   3.154
+u_chan2    2.890   3.027   3.081
+u_chan3    2.880   3.017   3.072
+=========  ======  ======  ======
+
+The spread of the level means is 0.301 ns: the top's registers moved 0.06
+to 0.12 ns, less than the tree's estimate of 0.18 ns. The skew across both
+levels is 0.731 ns at slow, over the limit, and 0.282 ns at fast, with an
+insertion of 3.611 ns and 1.591 ns. The latest sink is
+``u_cordic.u_scale_y.step_round[0]``, which the route ECO delayed and put at
+3.524 ns, within its window; the check reads it 0.087 ns later, because
+the stage times a new clock buffer's net before the buffer is legalized and
+the net routed. The window's margin is therefore 0.11 ns, which no build
+has run yet.
+
 8.3 Partition Hops
 ~~~~~~~~~~~~~~~~~~
 

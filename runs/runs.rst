@@ -86,7 +86,9 @@ route in a copy of run 17's folder. Run 18 is the build of every level from
 an empty folder with the route ECO stage. Run 19r is run 19q's folder
 carried to GDS and signed off without ``--record``, and run 20 the build of
 every level from an empty folder on the revised tracker RTL, whose final
-DEF is run 19r's.
+DEF is run 19r's. Run 21 is run 20's folder, copied, with the top built
+again from its floorplan on a resized west region, a top tree moved
+earlier and a route ECO bounded by the skew limit.
 
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -150,6 +152,10 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 19r so  tda_top   sign-off        +0.093    0.000     +0.034    0         0      1,040,789  Top run 20
 20      tda_top   GDS             0.000     0.000     0.000     0         0      1,040,789  Top run 20
 20 so   tda_top   sign-off        +0.093    0.000     +0.034    0         0      1,040,789  Top run 20
+21      tda_top   placement       -0.245    -2.160    -0.138    n/a       n/a    n/a        Top run 21
+21      tda_top   global route    -0.503    -4.678    0.000     0         n/a    n/a        Top run 21
+21      tda_top   route repair    -0.739    -4.278    0.000     n/a       0      n/a        Top run 21
+21      tda_top   GDS             -0.351    -1.364    0.000     0         0      1,062,099  Top run 21
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

@@ -340,7 +340,13 @@ set repair_round_sizing       {3 4}
 # clocked no earlier than that window below the latest register. The
 # window is measured without the 5% derates, as the skew check measures it
 # (with them, run 20's tree read 0.788 ns for 0.688 ns); the margin covers
-# the step from the ECO's extraction to sign-off's.
+# the step from the ECO's extraction to sign-off's. The ECO times a new
+# clock buffer's net before it is legalized and routed: in top run 21 it put
+# u_cordic.u_scale_y.step_round[0] at 3.524 ns (3.700 ns derated), which the
+# skew check measured at 3.611 ns, and the skew came to 0.731 ns against
+# the 0.680 ns that the stage allowed (run 20: 0.038 ns later than the
+# stage's figure). Run 21 ran with a margin of 0.02 ns; it is now 0.11 ns,
+# which no build has run yet.
 set closure_clock_slew       0.20
 set closure_setup_target     0.05
 set closure_setup_margin     0.05
@@ -348,7 +354,7 @@ set closure_skew_buffer      sg13g2_buf_2
 set closure_skew_buffers     4
 set closure_skew_overshoot   0.15
 set closure_skew_limit       0.70
-set closure_skew_margin      0.02
+set closure_skew_margin      0.11
 set closure_launch_margin    0.50
 # A flop that launches a missing path is clocked one tree level earlier, at
 # most two levels, onto a net with fewer than 8 loads, no earlier than the
