@@ -42,8 +42,13 @@ moved by -0.15 ns instead (``44a7024``), and ``make signoff`` started again
 at 19:12 in the same folder. The floorplan, placement and the partition
 stages were kept by their stamps, and the tree was built again.
 
-Before the run, the changed route ECO stage ran alone on run 20's repaired
-route, in a folder of its own. Without derates it measured the levels at
+Beside the run's first stages, the changed route ECO stage ran on a copy
+of run 20's repaired route in a folder of its own. An earlier copy of the
+stage, started in that folder before the last edit of the script, was
+still running there. That copy stopped with an error that names a line
+of the edited script, so OpenROAD appears to read its script as it runs,
+and it wrote into the same log. The
+figures below are those of the last copy's report. Without derates it measured the levels at
 0.693 ns before its changes (the check had read 0.688 ns on run 20's
 balanced tree), capped the clock delays at 3.782 ns derated, added two
 clock buffers where run 20's stage had added five and came to -0.111 ns
@@ -137,10 +142,26 @@ misses setup.
 
 The final stage ended at 23:13 with setup at -0.351 ns, hold met and no DRC
 marker, and the top's two sign-off runs started at about 23:14. They were
-still running when these records were written (23:40), so their verdicts
-and the top's rows of ``runs/signoff.csv`` are not recorded here; with
-setup at -0.351 ns on the final database, the slack group cannot pass. The
-project's checks that ``make signoff`` had run by then gave:
+still running when these records were written (23:50), in DRC, LVS and
+mutants, so their verdicts and the top's rows of ``runs/signoff.csv`` are
+not recorded here. By then both levels had passed 20 groups (electrical 19
+of 19, clocks 16 of 16, power 4 of 4, gate simulation, equivalence) and
+failed three:
+
+- slack, 41 of 42: setup -0.3512 ns at func slow, nine of 14,679
+  endpoints missing by 1.364 ns in all;
+- routing, 5 of 6: one open net, ``eco_skew_net_1140010`` from the route
+  ECO's skew buffer ``eco_skew_1140013`` to
+  ``u_track.u_correlator.column[3].u_column.stage_term[9]``'s clock pin;
+- parasitics, 0 of 3: the same net has no parasitics at any corner.
+
+The route ECO stage thus left one of its new clock nets unrouted, and
+neither the stage nor the final stage checks for opens (the final stage
+counts DRC markers only). The stage inserted 31 buffers and took back 12
+that crossed the window, reusing their names, so the removal and
+re-insertion of a buffer is the likely cause; it was not traced.
+
+The project's checks that ``make signoff`` had run by then gave:
 
 ======================  ==========================================================
 Check                   Result
@@ -190,6 +211,8 @@ early. The margin of the window is therefore raised from 0.02 ns to
 Run 21 fixes the west region's utilization and holds the route ECO's clock
 moves near the skew limit, but it does not sign off:
 
+- The route ECO left one new clock net open, which sign-off's routing
+  and parasitics groups find and the flow does not.
 - The skew across both levels is 0.731 ns at slow against 0.7 ns, lower
   than run 20's 0.846 ns, because the route ECO's estimate of its delayed
   clocks was 0.087 ns short.
@@ -210,8 +233,11 @@ started.
 5. Not Done
 ===========
 
-- The top's sign-off verdicts of run 21 and its recorded figures were not
-  in when the records were written.
+- The top's sign-off verdicts of run 21 (DRC, LVS and mutants were still
+  running) and its recorded figures were not in when the records were
+  written.
+- The open clock net left by the route ECO was not traced to its cause,
+  and the stage was not given a check for opens.
 - Run 21 is a copy of run 20's folder with the top rebuilt from its
   floorplan, not a build from an empty folder.
 - ``make views`` was not run on run 21.

@@ -244,7 +244,11 @@ set cts_max_buffers           40
 # sinks then stop 0.03 ns below to 0.05 ns above it, about 0.20 to 0.28 ns
 # earlier than run 20's, the means lie about 0.1 to 0.16 ns apart, the
 # skew before the ECO is about 0.47 ns, and the scan outputs keep about
-# 0.15 ns in flat timing.
+# 0.15 ns in flat timing. Top run 21 measured less of a move: the sinks
+# stopped at 3.157 ns against the target of 3.090 ns, 0.18 ns earlier than
+# run 20's on the estimates, but the routed top registers came only 0.06
+# to 0.12 ns earlier, the means 0.301 ns apart, the skew before the ECO
+# 0.636 ns, and the scan outputs kept 0.332 ns in flat timing.
 set cts_top_offset            -0.15
 
 # test_mode is held by case analysis in every mode, so it is buffered by a

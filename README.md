@@ -53,16 +53,16 @@ sign-off was still running when these records were written.
 | Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 20's partition ECO, not run again | SIGNOFF PASS, 30 checks; 31 with `--release` | sign-off of `tda_chan_eco` |
 | Top setup, slow, extracted | WNS 0 | pass, +0.093 ns (func slow), TNS 0 | fails, -0.351 ns (TNS -1.364 ns) on the final database and in flat timing | pass, +0.038 ns (func slow), TNS 0 | sign-off, slack |
 | Top hold, every corner, extracted | WNS 0 | pass, least +0.034 ns (fast) | pass in flat timing, least +0.045 ns (fast) | pass, least +0.050 ns (fast) | sign-off, slack; flat timing |
-| Top electrical items | all pass | 19 of 19 | not in at landing | 19 of 19 | sign-off, electrical |
-| Top clock items | all pass | 16 of 16 | not in at landing | 16 of 16 | sign-off, clocks |
-| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | not in at landing | DRC 3 of 3, LVS 11 of 11 | sign-off |
+| Top electrical items | all pass | 19 of 19 | 19 of 19 | 19 of 19 | sign-off, electrical |
+| Top clock items | all pass | 16 of 16 | 16 of 16 | 16 of 16 | sign-off, clocks |
+| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | still running at landing; routing 5 of 6, one net of the route ECO open | DRC 3 of 3, LVS 11 of 11 | sign-off |
 | Clock insertion, both levels | at most 5.1 ns | 3.790 ns slow, 1.682 ns fast | 3.611 ns slow, 1.591 ns fast | 3.504 ns slow, 1.544 ns fast | `make clock-insertion` |
 | Clock skew, both levels | at most 0.7 ns | 0.846 ns slow (fails), 0.373 ns fast | 0.731 ns slow (fails), 0.282 ns fast | 0.636 ns slow, 0.240 ns fast | `make clock-insertion` |
 | Static IR drop, both levels added | at most 3% per rail | 0.2096% (VDD), 0.1828% (VSS) | not in at landing | 0.189% (VDD), 0.173% (VSS) | `make ir-share` |
 | Power, sustained workload | none | top 226.0 mW, each partition 44.1 mW | not in at landing | top 222.8 mW, each partition 44.1 mW | sign-off, power |
 | Top floorplan check | all pass | 84 of 85, west region at 62.93% against 66% +/- 2 (fails) | 85 of 85, west region at 65.03% | 85 of 85, west region at 65.88% | `make top-check-floorplan` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | running at landing; cannot pass with setup at -0.351 ns | SIGNOFF OPEN, 29 checks pass, mutants open | sign-off of `tda_top` |
-| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 226.2 mW) | running at landing | SIGNOFF OPEN, 29 checks pass, mutants open (power 223.0 mW) | sign-off of `tda_top_eco` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | running at landing; slack, routing and parasitics failed | SIGNOFF OPEN, 29 checks pass, mutants open | sign-off of `tda_top` |
+| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 226.2 mW) | running at landing; slack, routing and parasitics failed | SIGNOFF OPEN, 29 checks pass, mutants open (power 223.0 mW) | sign-off of `tda_top_eco` |
 | Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.093 ns, least hold 0.034 ns, least hop setup 0.376 ns and hold 0.521 ns; with the ECO partition each session's worst within 1 ps | fails in func slow on the top's setup (-0.351 ns); every hop passes, least hop setup 0.332 ns and hold 0.491 ns | passes in both modes at both corners; least setup 0.038 ns, least hold 0.050 ns, least hop setup 0.357 ns and hold 0.472 ns; with the ECO partition every group within 17 ps | `make flat-timing`, `make flat-timing-eco` |
 | Scan shift and four-state simulation | pass | pass, 7 chains | pass, 7 chains | pass, 7 chains | `make scan-shift`, `make four-state` |
 | Build from an empty folder | every level signs off | partitions pass; both top levels SIGNOFF OPEN on mutants alone; `make signoff` fails on the top's floorplan check and clock skew | not one: run 20's folder copied, the top rebuilt from its floorplan | partitions pass, also with `--release`; both top levels SIGNOFF OPEN on mutants alone | `make signoff` |
@@ -116,8 +116,11 @@ on the final database and in flat timing, where every partition hop
 passes. The skew is 0.731 ns at slow, because the ECO timed its new clock
 buffers before they were placed and routed and put the latest delayed
 flop 0.087 ns early; the window's margin is now 0.11 ns, which no build
-has run. The top's sign-off runs of run 21 were still running when these
-records were written. Meeting setup within the skew limit needs the step
+has run. The route ECO also left one of its new clock nets unrouted,
+which sign-off's routing and parasitics groups found and the flow's own
+checks did not. The top's sign-off runs of run 21 were still running in
+DRC, LVS and mutants when these records were written; slack, routing and
+parasitics had failed, and 20 groups had passed. Meeting setup within the skew limit needs the step
 rounding's path shortened in the datapath, an RTL change after the freeze
 that was not started.
 
