@@ -38,6 +38,7 @@ module tda_cfg_cdc (
   output logic [23:0] center_x,
   output logic [23:0] center_y,
   output logic [10:0] pixel_step,
+  output logic [12:0] step_triple,
   output logic [9:0]  drain_lag,
   output logic [5:0]  readout_delay,
   output logic [15:0] alpha,
@@ -46,7 +47,7 @@ module tda_cfg_cdc (
 );
 
   // Word layout, clears in the low bits
-  localparam int WIDTH = 3 + 2 + 4 * 24 + 11 + 10 + 6 + 3 * 16;
+  localparam int WIDTH = 3 + 2 + 4 * 24 + 11 + 13 + 10 + 6 + 3 * 16;
 
   localparam logic [WIDTH-1:0] DEFAULTS = {
     16'd0,                 // track_radius
@@ -54,6 +55,7 @@ module tda_cfg_cdc (
     16'd0,                 // alpha
     6'd16,                 // readout_delay
     10'd16,                // drain_lag
+    13'd3072,              // step_triple
     11'd1024,              // pixel_step
     24'd0,                 // center_y
     24'd0,                 // center_x
@@ -76,6 +78,7 @@ module tda_cfg_cdc (
 
   logic             copy_needed;
   logic             copy_needed_seen;
+  logic [12:0]      apb_step_triple;
 
   // ==========================================================================
   // APB side
@@ -115,12 +118,18 @@ module tda_cfg_cdc (
     end
   end
 
+  // The CORDIC's Booth digits select three times PIXEL_STEP. The triple is
+  // formed here and copied in the same word, so that it changes in the same
+  // clk cycle as PIXEL_STEP and its adder stays out of the product's cycle.
+  assign apb_step_triple = {2'b00, apb_pixel_step} + {1'b0, apb_pixel_step, 1'b0};
+
   assign source_word = {
     apb_track_radius,
     apb_beta,
     apb_alpha,
     apb_readout_delay,
     apb_drain_lag,
+    apb_step_triple,
     apb_pixel_step,
     apb_center_y,
     apb_center_x,
@@ -171,6 +180,7 @@ module tda_cfg_cdc (
     alpha,
     readout_delay,
     drain_lag,
+    step_triple,
     pixel_step,
     center_y,
     center_x,

@@ -7,8 +7,10 @@ module tda_cordic (
   input  logic        clk,
   input  logic        rst_n,
 
-  // Configuration
+  // Configuration; the triple of PIXEL_STEP is copied with it from the APB
+  // side, so that no adder lies ahead of the products' Booth selection
   input  logic [10:0] pixel_step,
+  input  logic [12:0] step_triple,
   input  logic [23:0] center_x,
   input  logic [23:0] center_y,
 
@@ -84,7 +86,6 @@ module tda_cordic (
   logic                           stage_second [1:STAGES];
 
   logic [25:0]                    radius_triple;
-  logic [12:0]                    step_triple;
   logic signed [UNIT_BITS-1:0]    unit_x;
   logic signed [UNIT_BITS-1:0]    unit_y;
 
@@ -245,7 +246,6 @@ module tda_cordic (
 
   assign unit_x      = stage_x[STAGES][VECTOR_BITS-1:VECTOR_BITS-UNIT_BITS];
   assign unit_y      = stage_y[STAGES][VECTOR_BITS-1:VECTOR_BITS-UNIT_BITS];
-  assign step_triple = {2'b00, pixel_step} + {1'b0, pixel_step, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -43,8 +43,16 @@ module tda_spiral (
   logic [15:0]        turns;
   logic               turns_overflowed;
 
-  logic [31:0]        pitch_low;
-  logic [23:0]        pitch_high;
+  logic [31:0]        pitch_low_rows [8];
+  logic [23:0]        pitch_high_rows [8];
+  logic [31:0]        pitch_low_sum_next;
+  logic [31:0]        pitch_low_carry_next;
+  logic [23:0]        pitch_high_sum_next;
+  logic [23:0]        pitch_high_carry_next;
+  logic [31:0]        pitch_low_sum;
+  logic [31:0]        pitch_low_carry;
+  logic [23:0]        pitch_high_sum;
+  logic [23:0]        pitch_high_carry;
   logic [31:0]        base_now;
   logic [31:0]        base_next;
   logic [31:0]        base_now_sum;
@@ -134,31 +142,67 @@ module tda_spiral (
   // Only bits 31:8 of the sum form the 16.8 radius, so the sums wrap at 32 bits.
   // A new turn count reaches the base three edges after the wrap, before the
   // next sample of a stream with samples at least three cycles apart.
+  // The products pitch x turns[7:0] and pitch x turns[15:8] (its low 24 bits)
+  // are registered in carry-save form, and both halves join the bases' trees,
+  // so that the products' carry chains move into the bases' single chain.
+  // Every sum is taken modulo its register's width, which leaves the bases
+  // the same bit for bit.
+  for (genvar row = 0; row < 8; row++) begin : g_pitch_row
+    assign pitch_low_rows[row]  = 32'(pitch & {24{turns[row]}}) << row;
+    assign pitch_high_rows[row] = 24'(pitch & {24{turns[8+row]}}) << row;
+  end
+
+  tda_cordic_tree #(
+    .WIDTH    (32),
+    .OPERANDS (8)
+  ) u_pitch_low_tree (
+    .operands ({pitch_low_rows[7], pitch_low_rows[6], pitch_low_rows[5], pitch_low_rows[4],
+                pitch_low_rows[3], pitch_low_rows[2], pitch_low_rows[1], pitch_low_rows[0]}),
+    .sum      (pitch_low_sum_next),
+    .carry    (pitch_low_carry_next)
+  );
+
+  tda_cordic_tree #(
+    .WIDTH    (24),
+    .OPERANDS (8)
+  ) u_pitch_high_tree (
+    .operands ({pitch_high_rows[7], pitch_high_rows[6], pitch_high_rows[5], pitch_high_rows[4],
+                pitch_high_rows[3], pitch_high_rows[2], pitch_high_rows[1], pitch_high_rows[0]}),
+    .sum      (pitch_high_sum_next),
+    .carry    (pitch_high_carry_next)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pitch_low  <= 32'd0;
-      pitch_high <= 24'd0;
+      pitch_low_sum    <= 32'd0;
+      pitch_low_carry  <= 32'd0;
+      pitch_high_sum   <= 24'd0;
+      pitch_high_carry <= 24'd0;
     end else begin
-      pitch_low  <= pitch * turns[7:0];
-      pitch_high <= 24'(pitch * turns[15:8]);
+      pitch_low_sum    <= pitch_low_sum_next;
+      pitch_low_carry  <= pitch_low_carry_next;
+      pitch_high_sum   <= pitch_high_sum_next;
+      pitch_high_carry <= pitch_high_carry_next;
     end
   end
 
   // Both bases are carry-save sums with one carry chain each
   tda_cordic_tree #(
     .WIDTH    (32),
-    .OPERANDS (4)
+    .OPERANDS (6)
   ) u_base_now_tree (
-    .operands ({{r0, 8'd0}, pitch_low, {pitch_high, 8'd0}, correction}),
+    .operands ({{r0, 8'd0}, pitch_low_sum, pitch_low_carry, {pitch_high_sum, 8'd0},
+                {pitch_high_carry, 8'd0}, correction}),
     .sum      (base_now_sum),
     .carry    (base_now_carry)
   );
 
   tda_cordic_tree #(
     .WIDTH    (32),
-    .OPERANDS (5)
+    .OPERANDS (7)
   ) u_base_next_tree (
-    .operands ({{r0, 8'd0}, pitch_low, {pitch_high, 8'd0}, correction, {8'd0, pitch}}),
+    .operands ({{r0, 8'd0}, pitch_low_sum, pitch_low_carry, {pitch_high_sum, 8'd0},
+                {pitch_high_carry, 8'd0}, correction, {8'd0, pitch}}),
     .sum      (base_next_sum),
     .carry    (base_next_carry)
   );

@@ -103,6 +103,7 @@ module tda_top #(
   logic [23:0]                    center_x;
   logic [23:0]                    center_y;
   logic [10:0]                    pixel_step;
+  logic [12:0]                    step_triple;
   logic [9:0]                     drain_lag;
   logic [5:0]                     readout_delay;
   logic [15:0]                    alpha;
@@ -313,6 +314,7 @@ module tda_top #(
     .center_x                  (center_x),
     .center_y                  (center_y),
     .pixel_step                (pixel_step),
+    .step_triple               (step_triple),
     .drain_lag                 (drain_lag),
     .readout_delay             (readout_delay),
     .alpha                     (alpha),
@@ -384,6 +386,7 @@ module tda_top #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .pixel_step     (pixel_step),
+    .step_triple    (step_triple),
     .center_x       (center_x),
     .center_y       (center_y),
     .capture_angle  (capture_angle),
