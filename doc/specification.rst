@@ -128,8 +128,13 @@ The stage before registers it from its own residual, so that from rotation 7
 on no addition of the residual lies ahead of the vector's. The stage of
 rotations 4 and 5 forms the direction of rotation 5 itself. The Booth digits
 of E select multiples of the radius and of PIXEL_STEP. The triple of the
-radius is registered at edge 12, and that of PIXEL_STEP is formed from its
-configuration register.
+radius is registered at edge 12. That of PIXEL_STEP is formed on the APB
+side and copied in the same configuration word as PIXEL_STEP, so that both
+change in the same clk cycle and no adder lies ahead of the Booth selection
+(top run 21 missed setup by 0.739 ns before its route ECO on the path
+through the triple's adder). ``make restructure-compare`` compares the copy
+and the CORDIC cycle by cycle with the units that formed the triple beside
+the products.
 
 The widths of the position path follow from the accuracy that the splitter
 needs, 1/8 cell at the largest radius of 32,768 cells, which is a relative
@@ -265,7 +270,9 @@ checks. The widths are derived in the following table.
 Quantity               Width            Derivation
 =====================  ===============  ==================================================
 PITCH x turns          32 bits          only r16 bits 31:8 reach the radius, so the sums
-                                        wrap at 2^32, PITCH x turns[15:8] to 24 bits
+                                        wrap at 2^32, PITCH x turns[15:8] to 24 bits;
+                                        both products are registered as sum and carry
+                                        and join the base's carry-save tree
 Radius base            32 bits          (R0 << 8) + PITCH x turns + c, and with PITCH
                                         added for a wrap sample, modulo 2^32
 PITCH x f              24 x 22 bits     enters above the base's 22 zero fraction bits in a
@@ -286,7 +293,13 @@ Queue entry            114 bits         bin 11, position 2 x 24, step and e 4 x 
 =====================  ===============  ==================================================
 
 The spiral unit keeps every bit, because PITCH and f span their registers
-and the low bits of PITCH x f carry into bit 22. The queue gives the
+and the low bits of PITCH x f carry into bit 22. The products PITCH x
+turns are kept in carry-save form because their carry chains, after the
+APB copy's register and the partial products, missed setup by 0.545 ns in
+top run 21 before its route ECO. Sum and carry are taken modulo the
+product's width, so the base is the same bit for bit, and ``make
+restructure-compare`` compares the unit cycle by cycle with the one that
+summed the products before their registers. The queue gives the
 ingress its stamps as 8 bits with the top bit 0.
 
 3. Drain Scheme and Limits

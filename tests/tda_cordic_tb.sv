@@ -48,6 +48,8 @@ module tda_cordic_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .pixel_step    (pixel_step),
+    // The configuration copy carries the triple with PIXEL_STEP
+    .step_triple   (13'(3 * pixel_step)),
     .center_x      (center_x),
     .center_y      (center_y),
     .capture_angle (capture_angle),

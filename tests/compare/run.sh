@@ -13,6 +13,10 @@ FROZEN_EQUIV=${FROZEN_EQUIV:-21476cf}
 # changed the MAC column and passes the angle offset through the CORDIC and
 # the spiral unit, so the compare takes them from the commit before it.
 RESTRUCTURED=${RESTRUCTURED:-07b60a3}
+# The RTL of top runs 20 and 21, before the step triple was copied with
+# PIXEL_STEP and the spiral's pitch products were kept in carry-save form;
+# the checkout's units are compared with it cycle by cycle
+PRIOR=${PRIOR:-db11f3d}
 BUILD=${COMPARE_BUILD:-build/compare}
 CELLS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$BUILD/frozen" "$BUILD/fault" "$BUILD/rtl"
@@ -121,4 +125,56 @@ else
   echo "cordic_equiv: the altered copy was not rejected"
   status=1
 fi
+# Retimed configuration paths: the checkout's spiral unit, configuration
+# copy and CORDIC against the same units at $PRIOR, each with an altered
+# copy that the bench must reject (the high product's carry left out of the
+# next-turn base; the triple formed with an OR in place of the addition)
+mkdir -p "$BUILD/prior" "$BUILD/retime_fault"
+for file in tda_spiral tda_cfg_cdc tda_cordic; do
+  git show "$PRIOR:rtl/$file.sv" | sed -E "s/\b$file\b/${file}_prior/" > "$BUILD/prior/$file.sv"
+done
+sed "s/{pitch_high_carry, 8'd0}, correction, {8'd0, pitch}}/{24'd0, 8'd0}, correction, {8'd0, pitch}}/" \
+  rtl/tda_spiral.sv > "$BUILD/retime_fault/tda_spiral.sv"
+sed "s/{2'b00, apb_pixel_step} + {1'b0, apb_pixel_step, 1'b0}/{2'b00, apb_pixel_step} | {1'b0, apb_pixel_step, 1'b0}/" \
+  rtl/tda_cfg_cdc.sv > "$BUILD/retime_fault/tda_cfg_cdc.sv"
+for file in tda_spiral tda_cfg_cdc; do
+  if cmp -s "rtl/$file.sv" "$BUILD/retime_fault/$file.sv"; then
+    echo "compare: the altered copy of $file is unchanged"
+    exit 1
+  fi
+done
+run_retime() {
+  local bench=$1 folder=$2
+  shift 2
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module "$bench" --Mdir "$folder" -o "$bench" "$@" \
+    "tests/compare/$bench.sv" > "$folder.build.log" 2>&1
+  "$folder/$bench" +verilator+quiet | grep -v '^- ' | tail -n 1
+}
+CORDIC_UNITS="rtl/tda_cordic_pkg.sv rtl/tda_cordic_sum.sv rtl/tda_cordic_stage.sv rtl/tda_cordic_tree.sv rtl/tda_cordic_scale.sv"
+declare -A RETIME_SOURCES=(
+  [spiral_retime_tb]="rtl/tda_cordic_tree.sv $BUILD/prior/tda_spiral.sv"
+  [position_retime_tb]="$CORDIC_UNITS rtl/tda_sync.sv rtl/tda_copy_cdc.sv $BUILD/prior/tda_cfg_cdc.sv $BUILD/prior/tda_cordic.sv rtl/tda_cordic.sv"
+)
+declare -A RETIME_CHANGED=(
+  [spiral_retime_tb]="tda_spiral"
+  [position_retime_tb]="tda_cfg_cdc"
+)
+for bench in spiral_retime_tb position_retime_tb; do
+  changed=${RETIME_CHANGED[$bench]}
+  # shellcheck disable=SC2086
+  result=$(run_retime "$bench" "$BUILD/$bench" ${RETIME_SOURCES[$bench]} "rtl/$changed.sv") \
+    || result="build or run error"
+  echo "$bench: $result"
+  [[ $result == "COMPARE PASS" ]] || status=1
+  # shellcheck disable=SC2086
+  result=$(run_retime "$bench" "$BUILD/${bench}_fault" ${RETIME_SOURCES[$bench]} "$BUILD/retime_fault/$changed.sv") \
+    || result="build or run error"
+  if [[ $result == "COMPARE FAIL" ]]; then
+    echo "$bench: fails on the altered copy, as it must"
+  else
+    echo "$bench: the altered copy gave '$result'"
+    status=1
+  fi
+done
 exit $status
