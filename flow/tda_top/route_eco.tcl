@@ -20,7 +20,8 @@
 #    closure_skew_margin, which bounds the skew over both levels
 #    (specification, section 8.2).
 # 3. Sizing for setup and hold repair, as in the last rounds, then the nets of
-#    new, resized and moved cells are routed again.
+#    new, resized and moved cells are routed again. A signal net left
+#    without wires is routed once more, and one still open stops the stage.
 #
 # The ECO reads the route that the rounds left (7_route) with its extraction,
 # and writes 7_eco and its extraction, with its figures in route_eco.txt.
@@ -454,6 +455,50 @@ for {set attempt 0} {1} {incr attempt} {
   puts "Route attempt $attempt rejected: [destroy_wires $rejected] more wires removed"
 }
 
+# Every signal net with two or more pins must hold wires. In top run 21 the
+# net from the one skew buffer kept on a correlator flop, whose second
+# buffer had been taken out again, was left without any wire by the
+# incremental routes while every other net was routed: the incremental
+# global route had given it no guides, and reconnecting its pins in a new
+# incremental session did not give it any either (a trial on run 21's
+# database). A net without wires is therefore made again under its own name,
+# which the incremental global route takes as a new net, and routed before
+# the antenna repair; a net still open after that repair stops the stage.
+proc open_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend open $net
+    }
+  }
+  return $open
+}
+set open [open_nets $block]
+set open_before [llength $open]
+if {[llength $open]} {
+  puts "ECO route: [llength $open] nets without wires: [lmap net $open {$net getName}]"
+  global_route -start_incremental
+  foreach net $open {
+    set name [$net getName]
+    if {[llength [$net getBTerms]]} {
+      error "ECO route: open net $name reaches a port and is not made again"
+    }
+    set fresh [odb::dbNet_create $block eco_open_net]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/route_eco_congestion.rpt
+  detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
+}
+
 set round 0
 while {[check_antennas -report_file $report_dir/route_antenna.rpt] && $round < $route_antenna_rounds} {
   repair_antennas sg13g2_antennanp -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
@@ -461,6 +506,12 @@ while {[check_antennas -report_file $report_dir/route_antenna.rpt] && $round < $
   detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
   incr round
 }
+
+set open [open_nets $block]
+if {[llength $open]} {
+  error "ECO route: nets still without wires: [lmap net $open {$net getName}]"
+}
+puts "ECO route: every signal net holds wires ($open_before routed again)"
 
 write_db $build_dir/7_eco.odb
 
@@ -473,4 +524,5 @@ foreach pin $clock_pins {
 }
 flow_write_figures $report_dir/route_eco.txt "Routed figures after the ECO" \
   [concat [flow_timing_figures] [list clock_slew_max_ns $worst_clock skew_buffers $skew_buffers \
-    clock_drivers_sized [dict size $clock_drivers] launch_advances [dict size $advanced]]]
+    clock_drivers_sized [dict size $clock_drivers] launch_advances [dict size $advanced] \
+    open_nets_rerouted $open_before]]
