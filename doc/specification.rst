@@ -396,15 +396,6 @@ tiled over the columns as in its section "Get Everything Together". At the
 default of 4 columns the row takes 4 cycles per strip, so every strip is
 correlated, where the requirements' estimate expected every other one.
 
-The lag matrix interpolates the 16 entries from the old samples as they
-arrive and registers the entries, not the samples, so that the
-interpolation lies in the cycle before the correlator's and each column's
-cycle holds only the step's select and 4n - w. With the samples registered
-and the entries formed after the register, that cycle missed setup by
-about 1 ns at global route in top run 22. The interpolation of zero
-samples is zero, so the registered entries follow the earlier form cycle
-for cycle, and ``make restructure-compare`` compares the two.
-
 Beside the sums, the correlator adds up the angle offset of every correlated
 strip over its bin's first strip (section 4.3).
 

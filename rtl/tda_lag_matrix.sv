@@ -21,17 +21,8 @@ module tda_lag_matrix (
   // Strip copy
   // --------------------------------------------------------------------------
 
-  // The entries are interpolated from the incoming samples and registered,
-  // so that the interpolation lies ahead of the register and not in the
-  // correlator's cycle, which forms 4n - w from the entries (top run 22
-  // missed setup by about 1 ns at global route on that path). The registered
-  // entries are those that the earlier copy of the three samples gave, cycle
-  // for cycle, since the interpolation of zero samples is zero.
   logic        copy_clk;
-  logic [31:8] old_view;
-  logic [143:0] entries_next;
-
-  assign old_view = old_samples;
+  logic [31:8] old_copy;
 
   // The gate stays open during reset, so that a reset without a falling edge
   // in simulation still clears the copy
@@ -44,10 +35,10 @@ module tda_lag_matrix (
 
   always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entries  <= '0;
+      old_copy <= '0;
       new_copy <= '0;
     end else begin
-      entries  <= entries_next;
+      old_copy <= old_samples;
       new_copy <= new_sample;
     end
   end
@@ -63,7 +54,7 @@ module tda_lag_matrix (
   logic signed [8:0] pair_difference [1:2];
 
   for (genvar b = 1; b <= 2; b++) begin : pair
-    assign pair_difference[b] = 9'(signed'(old_view[8*b+8 +: 8])) - 9'(signed'(old_view[8*b +: 8]));
+    assign pair_difference[b] = 9'(signed'(old_copy[8*b+8 +: 8])) - 9'(signed'(old_copy[8*b +: 8]));
   end
 
   for (genvar i = 0; i < 16; i++) begin : lag
@@ -72,10 +63,10 @@ module tda_lag_matrix (
 
     logic [8:0] doubled;
 
-    assign doubled = {old_view[8*BASE +: 8], 1'b0};
+    assign doubled = {old_copy[8*BASE +: 8], 1'b0};
 
     if (FRACTION == 0) begin : on_sample
-      assign entries_next[9*i +: 9] = doubled;
+      assign entries[9*i +: 9] = doubled;
     end else begin : between_samples
       logic signed [11:0] scaled;
       logic        [8:0]  offset;
@@ -83,7 +74,7 @@ module tda_lag_matrix (
       assign scaled = 12'(pair_difference[BASE]) * 12'(FRACTION) + 12'sd2;
       assign offset = 9'(scaled >>> 2);
 
-      assign entries_next[9*i +: 9] = doubled + offset;
+      assign entries[9*i +: 9] = doubled + offset;
     end
   end
 
