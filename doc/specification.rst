@@ -396,6 +396,19 @@ tiled over the columns as in its section "Get Everything Together". At the
 default of 4 columns the row takes 4 cycles per strip, so every strip is
 correlated, where the requirements' estimate expected every other one.
 
+The lag matrix registers the three old samples and, beside them, the
+differences b - a of the two sample pairs, formed from the incoming
+samples, so that the subtraction lies in the cycle before the correlator's.
+The correlator's cycle then holds the product f (b - a), the sum 2a +
+offset, the step's select and 4n - w. With the differences formed after
+the register, that cycle missed setup by about 1 ns at global route in top
+run 22. The difference of zero samples is zero, so the registered
+differences follow the earlier form cycle for cycle, and ``make
+restructure-compare`` compares the two. Registering the 16 entries instead
+moved the miss to the history's hold registers, whose selects and the
+whole interpolation then shared one cycle (-1.587 ns after the clock tree,
+trial 22b).
+
 Beside the sums, the correlator adds up the angle offset of every correlated
 strip over its bin's first strip (section 4.3).
 

@@ -24,6 +24,15 @@ module tda_lag_matrix (
   logic        copy_clk;
   logic [31:8] old_copy;
 
+  // The differences b - a of the two sample pairs are formed from the
+  // incoming samples and registered with them, so that their subtraction
+  // lies ahead of the register and not in the correlator's cycle (top run 22
+  // missed setup there by about 1 ns at global route). The difference of
+  // zero samples is zero, so the registered differences follow the earlier
+  // form cycle for cycle.
+  logic signed [8:0] pair_difference [1:2];
+  logic signed [8:0] difference_next [1:2];
+
   // The gate stays open during reset, so that a reset without a falling edge
   // in simulation still clears the copy
   tda_clock_gate u_copy_gate (
@@ -35,11 +44,15 @@ module tda_lag_matrix (
 
   always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
-      old_copy <= '0;
-      new_copy <= '0;
+      old_copy           <= '0;
+      new_copy           <= '0;
+      pair_difference[1] <= '0;
+      pair_difference[2] <= '0;
     end else begin
-      old_copy <= old_samples;
-      new_copy <= new_sample;
+      old_copy           <= old_samples;
+      new_copy           <= new_sample;
+      pair_difference[1] <= difference_next[1];
+      pair_difference[2] <= difference_next[2];
     end
   end
 
@@ -51,10 +64,12 @@ module tda_lag_matrix (
   // ((8-f)*a + f*b + 2) >>> 2 is formed as 2a + ((f*(b-a) + 2) >>> 2), which
   // is equal and shares b-a between the lags of one sample pair. The entry
   // lies within -256 to +254, so the sum is formed modulo 512.
-  logic signed [8:0] pair_difference [1:2];
+  logic [31:8] old_view;
+
+  assign old_view = old_samples;
 
   for (genvar b = 1; b <= 2; b++) begin : pair
-    assign pair_difference[b] = 9'(signed'(old_copy[8*b+8 +: 8])) - 9'(signed'(old_copy[8*b +: 8]));
+    assign difference_next[b] = 9'(signed'(old_view[8*b+8 +: 8])) - 9'(signed'(old_view[8*b +: 8]));
   end
 
   for (genvar i = 0; i < 16; i++) begin : lag

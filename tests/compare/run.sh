@@ -17,6 +17,9 @@ RESTRUCTURED=${RESTRUCTURED:-07b60a3}
 # PIXEL_STEP and the spiral's pitch products were kept in carry-save form;
 # the checkout's units are compared with it cycle by cycle
 PRIOR=${PRIOR:-db11f3d}
+# The lag matrix before its pair differences were registered, as top run 22
+# holds it
+PRIOR_LAG=${PRIOR_LAG:-f30a91d}
 BUILD=${COMPARE_BUILD:-build/compare}
 CELLS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$BUILD/frozen" "$BUILD/fault" "$BUILD/rtl"
@@ -125,19 +128,24 @@ else
   echo "cordic_equiv: the altered copy was not rejected"
   status=1
 fi
-# Retimed configuration paths: the checkout's spiral unit, configuration
-# copy and CORDIC against the same units at $PRIOR, each with an altered
-# copy that the bench must reject (the high product's carry left out of the
-# next-turn base; the triple formed with an OR in place of the addition)
+# Retimed paths: the checkout's spiral unit, configuration copy and CORDIC,
+# and lag matrix against the same units at $PRIOR (the lag matrix at
+# $PRIOR_LAG), each with an altered copy that the bench must reject (the
+# high product's carry left out of the next-turn base; the triple formed
+# with an OR in place of the addition; the interpolation's rounding half
+# left out)
 mkdir -p "$BUILD/prior" "$BUILD/retime_fault"
 for file in tda_spiral tda_cfg_cdc tda_cordic; do
   git show "$PRIOR:rtl/$file.sv" | sed -E "s/\b$file\b/${file}_prior/" > "$BUILD/prior/$file.sv"
 done
+git show "$PRIOR_LAG:rtl/tda_lag_matrix.sv" | sed -E "s/\btda_lag_matrix\b/tda_lag_matrix_prior/" \
+  > "$BUILD/prior/tda_lag_matrix.sv"
+sed "s/12'(FRACTION) + 12'sd2;/12'(FRACTION) + 12'sd0;/" rtl/tda_lag_matrix.sv > "$BUILD/retime_fault/tda_lag_matrix.sv"
 sed "s/{pitch_high_carry, 8'd0}, correction, {8'd0, pitch}}/{24'd0, 8'd0}, correction, {8'd0, pitch}}/" \
   rtl/tda_spiral.sv > "$BUILD/retime_fault/tda_spiral.sv"
 sed "s/{2'b00, apb_pixel_step} + {1'b0, apb_pixel_step, 1'b0}/{2'b00, apb_pixel_step} | {1'b0, apb_pixel_step, 1'b0}/" \
   rtl/tda_cfg_cdc.sv > "$BUILD/retime_fault/tda_cfg_cdc.sv"
-for file in tda_spiral tda_cfg_cdc; do
+for file in tda_spiral tda_cfg_cdc tda_lag_matrix; do
   if cmp -s "rtl/$file.sv" "$BUILD/retime_fault/$file.sv"; then
     echo "compare: the altered copy of $file is unchanged"
     exit 1
@@ -155,12 +163,14 @@ CORDIC_UNITS="rtl/tda_cordic_pkg.sv rtl/tda_cordic_sum.sv rtl/tda_cordic_stage.s
 declare -A RETIME_SOURCES=(
   [spiral_retime_tb]="rtl/tda_cordic_tree.sv $BUILD/prior/tda_spiral.sv"
   [position_retime_tb]="$CORDIC_UNITS rtl/tda_sync.sv rtl/tda_copy_cdc.sv $BUILD/prior/tda_cfg_cdc.sv $BUILD/prior/tda_cordic.sv rtl/tda_cordic.sv"
+  [lag_retime_tb]="$CELLS/sg13g2_stdcell.v $CELLS/sg13g2_udp.v rtl/tda_clock_gate.sv $BUILD/prior/tda_lag_matrix.sv"
 )
 declare -A RETIME_CHANGED=(
   [spiral_retime_tb]="tda_spiral"
   [position_retime_tb]="tda_cfg_cdc"
+  [lag_retime_tb]="tda_lag_matrix"
 )
-for bench in spiral_retime_tb position_retime_tb; do
+for bench in spiral_retime_tb position_retime_tb lag_retime_tb; do
   changed=${RETIME_CHANGED[$bench]}
   # shellcheck disable=SC2086
   result=$(run_retime "$bench" "$BUILD/$bench" ${RETIME_SOURCES[$bench]} "rtl/$changed.sv") \
