@@ -88,7 +88,12 @@ carried to GDS and signed off without ``--record``, and run 20 the build of
 every level from an empty folder on the revised tracker RTL, whose final
 DEF is run 19r's. Run 21 is run 20's folder, copied, with the top built
 again from its floorplan on a resized west region, a top tree moved
-earlier and a route ECO bounded by the skew limit.
+earlier and a route ECO bounded by the skew limit. Run 22 is run 21's
+folder, copied, with the top built again from its synthesis on retimed
+configuration paths; it was stopped in its first repair round. Rows 22b to
+22d are trials of the correlator's path, each from the synthesis in a
+folder of its own, and row 22g a trial of a full global route after the
+repairs on run 22's tree.
 
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -156,6 +161,16 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 21      tda_top   global route    -0.503    -4.678    0.000     0         n/a    n/a        Top run 21
 21      tda_top   route repair    -0.739    -4.278    0.000     n/a       0      n/a        Top run 21
 21      tda_top   GDS             -0.351    -1.364    0.000     0         0      1,062,099  Top run 21
+22      tda_top   placement       -0.441    -9.789    -0.235    n/a       n/a    n/a        Top run 22
+22      tda_top   clock tree      -0.042    -0.075    0.000     n/a       n/a    n/a        Top run 22
+22      tda_top   global route    -2.742    -34.31    0.000     0         n/a    n/a        Top run 22
+22      tda_top   route           -5.813    -119.2    -0.008    n/a       0      n/a        Top run 22
+22b     tda_top   placement       -0.623    -7.683    -0.183    n/a       n/a    n/a        Top run 22
+22b     tda_top   clock tree      -1.587    -27.27    0.000     n/a       n/a    n/a        Top run 22
+22c     tda_top   placement       -0.551    -3.723    n/a       n/a       n/a    n/a        Top run 22
+22d     tda_top   placement       0.000     0.000     -0.209    n/a       n/a    n/a        Top run 22
+22d     tda_top   clock tree      0.000     0.000     0.000     n/a       n/a    n/a        Top run 22
+22g     tda_top   global route    -2.698    -29.54    0.000     0         n/a    n/a        Top run 22
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

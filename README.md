@@ -136,7 +136,16 @@ tracker, lets turns without a measured vertex coast on a rate held to 1/4
 cell per turn, and takes the spiral's mean advance off (specification,
 sections 4.2 to 4.5). The changed sections were reviewed before the RTL
 (design review findings, section 10), and the reference model follows them
-bit for bit. The RTL is frozen again at `ae32c13`, which top run 20 holds.
+bit for bit. The RTL was frozen again at `ae32c13`, which top runs 20 and 21
+hold. Two later changes keep every output the same in every cycle and move
+a path that missed setup out of its cycle: `67936e6` copies the triple of
+`PIXEL_STEP` with it from the APB side and registers the spiral's products
+`PITCH` x turns in carry-save form (the two paths of run 21 before its route
+ECO), and `2724117` registers the lag matrix's pair differences beside its
+samples (the correlator's path of run 22). `make restructure-compare`
+compares each changed unit with the one before it cycle by cycle and fails
+on an altered copy, and the bench passes 16 of 16 runs. The RTL is frozen
+again at `2724117`, which top run 23 holds.
 
 On the RTL every bench run passes. The tracker run holds 33 closed-loop
 updates at 1/4 lag per turn on an ascending scan and 13 on a descending one
@@ -182,7 +191,7 @@ failing on a bad input.
 | `make scan-shift`, `make four-state` | scan shift through every chain, four-state simulation of the top |
 | `make flat-timing`, `make clock-insertion`, `make ir-share` | flat timing, clock insertion and skew, and the IR-drop share over both levels |
 | `make chan-check-floorplan`, `make top-check-floorplan` | the floorplan and scan check of each level |
-| `make restructure-compare` | each restructured unit of `07b60a3` (the RTL of top runs 17 to 18) against the frozen RTL of `0e28ba5` by random simulation, the CORDIC's carry-select first stage proven equal to the unit of `21476cf` register by register, and an altered copy of each that must fail (needs the repository's history) |
+| `make restructure-compare` | each restructured unit of `07b60a3` (the RTL of top runs 17 to 18) against the frozen RTL of `0e28ba5` by random simulation, the CORDIC's carry-select first stage proven equal to the unit of `21476cf` register by register, the checkout's spiral unit, configuration copy with CORDIC, and lag matrix against those of `db11f3d` and `f30a91d` cycle by cycle, and an altered copy of each that must fail (needs the repository's history) |
 | `make cordic-accuracy`, `make track-loop` | the CORDIC's position error over every angle, and the tracker in closed loop |
 | `make track-candidates`, `make track-candidates-review`, `make track-candidates-bins` | tables of the peak measurements studied for the revised tracker (a study on the model, not a check); the review run also stops when the reference model's measurement differs from the study's `segment-mean` other than by the rules that the design review, section 10, added, which was not shown failing on a bad input |
 | `make eco-check`, `make chan-eco`, `make top-eco` | the late change: patched benches, the partition ECO and the top reassembled with it |
