@@ -715,7 +715,13 @@ Between the two allowances the growth fell by about 0.7 points for each
 point of allowance, so from commit 39edc88 the region is sized for 14%.
 In top run 21 it holds 65.03% after global placement, with the region's
 cells 11.8% above the floorplan's (10.0% in run 20), within the check's
-band.
+band. With the lag matrix's pair differences registered (``2724117``),
+the same allowance left the cells 8.4% above the floorplan's and the region
+at 63.50% (top run 23), below the band, since placement no longer buffers
+the correlator's path. At 0.7 points of growth for each point of
+allowance, an allowance of 10% should grow the cells by about 11% and hold
+about 66.5%, so the region is sized for 10% from the commit after run 23;
+no build has run it.
 The figures below are those of the layouts that were signed off. The west region is about 1.6 times the planned one, because the
 top's own logic is about three times its planned size. The floorplan stage
 of top run 17 gives the figures of the following table.

@@ -72,11 +72,16 @@ set synth_fast_cones {
 # global placement in top run 20 (66.40% on the final database), below the
 # specification's 66% +/- 2. Between the
 # two runs the growth falls by about 0.7 points for each point of sizing
-# (17% at 10%, 12% at 17%), so the region is sized for 14%. In top run 21
-# it holds 65.03% after global placement, with the region's cells 11.8%
-# above the floorplan's (10.0% in run 20).
+# (17% at 10%, 12% at 17%), so the region was sized for 14%. In top run 21
+# it held 65.03% after global placement, with the region's cells 11.8%
+# above the floorplan's (10.0% in run 20). On the RTL with the lag matrix's
+# pair differences registered, the same 14% left the cells 8.4% above the
+# floorplan's and the region at 63.50% (top run 23), since placement no
+# longer buffers the correlator's path. At 0.7 points of growth for each
+# point of sizing, a region sized for 10% should grow them by about 11% and
+# hold about 66.5%; no build has run it.
 set floorplan_utilization     0.66
-set floorplan_repair_growth   0.14
+set floorplan_repair_growth   0.10
 set floorplan_channel         40.0
 set floorplan_south_strip     80.0
 set floorplan_east_strip      40.0
