@@ -120,10 +120,15 @@ The fourteen findings of the first review are listed in the following table.
        stage's delays within 0.68 ns of the earliest register of either
        level: the means lie within 0.301 ns, and the skew is 0.731 ns at
        slow, since the stage timed its new clock buffers before routing
-       and put the latest 0.087 ns early (open, ``signoff/pending``).
+       and put the latest 0.087 ns early. Top run 23, on the RTL of
+       ``2724117`` with the window's margin of 0.11 ns, built the same
+       tree: the stage measured the levels at 0.502 ns before its changes
+       and delayed five flops, the means lie within 0.177 ns, and the skew
+       is 0.541 ns at slow and 0.221 ns at fast. Run 23 is not a build from
+       an empty folder (``signoff/pending``, row ``clean_build``).
      - ``make clock-insertion`` and ``make flat-timing`` on top runs 13e,
-       16, 17, 17e, 18, 20 and 21, every hop passing; clock insertion fails
-       on the skew at slow of runs 20 and 21
+       16, 17, 17e, 18, 20, 21 and 23, every hop passing; clock insertion
+       fails on the skew at slow of runs 20 and 21 and passes on run 23
    * - DR-9
      - 52% of the planned core could not be filled by the listed logic, and
        the flop count was overstated.

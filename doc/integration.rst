@@ -463,5 +463,18 @@ same build is listed below.
   skew across both levels 0.731 ns at slow, over the 0.7 ns limit, and
   0.282 ns at fast. Its top sign-off was not in when these notes were
   written, and ``make views`` was not run on it.
+- Top run 22, on the retimed configuration paths of ``67936e6``, was
+  stopped in its first repair round on the correlator's path (run record
+  of top run 22). Top run 23 holds the RTL frozen again at ``2724117`` and
+  is trial 22d's folder with the top built from its global route on, not a
+  build from an empty folder (run record of top run 23). Flat timing
+  passes in both modes at both corners with the frozen partition: least
+  setup 0.050 ns at slow, least hold 0.037 ns at fast, least hop setup
+  0.329 ns from ``u_chan3`` to the top at slow and least hop hold 0.437 ns
+  from the top to ``u_chan0`` at fast. Clock insertion is 3.413 ns at slow
+  and 1.526 ns at fast, and the skew across both levels 0.541 ns at slow
+  and 0.221 ns at fast, within the 0.7 ns limit; the level means lie
+  0.177 ns apart at slow. Flat timing with the ECO partition, the IR share
+  and ``make views`` were not in or not run when these notes were written.
 - The block is not signed off, and each open item stands in
   ``signoff/pending`` with its figure and cause.

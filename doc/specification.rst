@@ -976,8 +976,13 @@ insertion of 3.611 ns and 1.591 ns. The latest sink is
 ``u_cordic.u_scale_y.step_round[0]``, which the route ECO delayed and put at
 3.524 ns, within its window; the check reads it 0.087 ns later, because
 the stage times a new clock buffer's net before the buffer is legalized and
-the net routed. The window's margin is therefore 0.11 ns, which no build
-has run yet.
+the net routed. The window's margin is therefore 0.11 ns. Top run 23
+(the RTL of ``2724117``, not a build from an empty folder) ran it: the
+stage measured the levels at 0.502 ns without derates before its changes
+and put its latest delayed flop, ``u_track.u_peak.work[10]``, at 3.389 ns,
+which the check reads at 3.413 ns. The level means lie 0.177 ns apart, and
+the skew across both levels is 0.541 ns at slow and 0.221 ns at fast, with
+an insertion of 3.413 ns and 1.526 ns.
 
 8.3 Partition Hops
 ~~~~~~~~~~~~~~~~~~

@@ -93,7 +93,8 @@ folder, copied, with the top built again from its synthesis on retimed
 configuration paths; it was stopped in its first repair round. Rows 22b to
 22d are trials of the correlator's path, each from the synthesis in a
 folder of its own, and row 22g a trial of a full global route after the
-repairs on run 22's tree.
+repairs on run 22's tree. Run 23 is trial 22d's folder with the top built
+from its global route on; its placement and clock tree are row 22d's.
 
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -171,6 +172,10 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 22d     tda_top   placement       0.000     0.000     -0.209    n/a       n/a    n/a        Top run 22
 22d     tda_top   clock tree      0.000     0.000     0.000     n/a       n/a    n/a        Top run 22
 22g     tda_top   global route    -2.698    -29.54    0.000     0         n/a    n/a        Top run 22
+23      tda_top   global route    -0.763    -4.783    0.000     0         n/a    n/a        Top run 23
+23      tda_top   route           -0.435    -1.409    0.000     n/a       0      n/a        Top run 23
+23      tda_top   route repair    -0.109    -0.109    0.000     n/a       0      n/a        Top run 23
+23      tda_top   GDS             +0.050    0.000     +0.037    0         0      1,039,065  Top run 23
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

@@ -354,8 +354,10 @@ set repair_round_sizing       {3 4}
 # u_cordic.u_scale_y.step_round[0] at 3.524 ns (3.700 ns derated), which the
 # skew check measured at 3.611 ns, and the skew came to 0.731 ns against
 # the 0.680 ns that the stage allowed (run 20: 0.038 ns later than the
-# stage's figure). Run 21 ran with a margin of 0.02 ns; it is now 0.11 ns,
-# which no build has run yet.
+# stage's figure). Run 21 ran with a margin of 0.02 ns and top run 23 with
+# 0.11 ns: its stage put u_track.u_peak.work[10] at 3.389 ns (3.558 ns
+# derated), the skew check measured it at 3.413 ns, and the skew came to
+# 0.541 ns.
 set closure_clock_slew       0.20
 set closure_setup_target     0.05
 set closure_setup_margin     0.05

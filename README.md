@@ -19,7 +19,7 @@ below and in `signoff/pending`.
 
 ![Top level after routing (top run 20, a build from an empty folder on the revised tracker RTL): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_20_final.png)
 
-Run 21's layout, which misses setup and the skew limit, is in `runs/tda_top_21_final.png`.
+Run 23's layout, on the RTL frozen at `2724117` in a copied folder, is in `runs/tda_top_23_final.png`.
 
 The routed partition is shown in `runs/tda_chan_final.png`. The picture is
 written by `flow/common/image.tcl` from run 20's final database at 4 um a
@@ -30,57 +30,62 @@ pixel.
 The table gives each target of the specification against two builds of
 every level from an empty folder by `make signoff SIGNOFF_RECORD=--record`,
 each on a fresh clone. Top run 20 at `ce8d0fc` holds the revised tracker
-RTL, which is frozen again at `ae32c13`. Top run 18 at
+RTL, which was frozen again at `ae32c13`. Top run 18 at
 `5be79ca` holds the RTL before the revised tracker. Run 18's top sign-off
 was stopped by the end of a session during DRC and run again by hand in the
 same folder. `runs/signoff.csv`, written by the sign-off command's
 `--record`, holds the figures of run 20 at every level, the partition's equal
-to run 18's. Top run 21 at `44a7024` is not such a build: it is run 20's
-folder, copied, with the top built again from its floorplan on the flow's
-fixes for run 20's two failed checks (run record of top run 21). Its top
-sign-off was still running when these records were written.
+to run 18's. Top run 23 at `2724117` is not such a build: it is the folder
+of trial 22d, which built the top through its clock tree on the RTL frozen
+again at `2724117`, with the top built from its global route on (run
+record of top run 23). Its top sign-off was still running in DRC, LVS,
+antenna and mutants when these records were written, and its figures are
+those of its final stage, of the project's checks and of the sign-off
+groups that had ended.
 
-| Target | Limit | Run 20 (`ce8d0fc`) | Run 21 (`44a7024`) | Run 18 (`5be79ca`) | Source |
+| Target | Limit | Run 20 (`ce8d0fc`) | Run 23 (`2724117`) | Run 18 (`5be79ca`) | Source |
 |---|---|---|---|---|---|
-| Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | as run 20 (same RTL) | 200 | bench run `test=workload` |
-| Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | as run 20 (same RTL) | 11 | `make latency` |
-| Closed-loop tracking, 200 turns | within 0.5 cell | 0.056 cell at zero drift, 0.054 cell at 1/4 lag per turn, ascending and descending scans alike (reference model, matched bit for bit by the RTL in bench run `test=tracker`) | as run 20 (same RTL) | 12.7 cells (fails) | `make track-loop`; bench run `test=tracker` |
-| Bench runs on the RTL | all pass | 16 of 16 | as run 20 (same RTL) | 16 of 16 | sign-off, bench |
-| Mutants caught, all modules | at least 26 of 30 | 24 of 30 (open) | as run 20 (same RTL) | 24 of 30 (open) | sign-off, mutants |
-| Mutants caught, control logic | at least 14 of 20 | 16 of 20; 17 of 20 on the bench at HEAD | as run 20 (same RTL) | 16 of 20 | sign-off, mutants |
-| Top's own logic, synthesized | at most 51,000 cells | 49,380 logic cells | as run 20 (same synthesis) | 50,754 logic cells | sign-off, size; synthesis record 9 and 10 |
+| Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | 200 | 200 | bench run `test=workload` |
+| Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | 11 | 11 | `make latency` |
+| Closed-loop tracking, 200 turns | within 0.5 cell | 0.056 cell at zero drift, 0.054 cell at 1/4 lag per turn, ascending and descending scans alike (reference model, matched bit for bit by the RTL in bench run `test=tracker`) | as run 20 (the tracker's RTL is unchanged) | 12.7 cells (fails) | `make track-loop`; bench run `test=tracker` |
+| Bench runs on the RTL | all pass | 16 of 16 | 16 of 16 | 16 of 16 | sign-off, bench |
+| Mutants caught, all modules | at least 26 of 30 | 24 of 30 (open) | 24 of 30 (open), the same six survivors | 24 of 30 (open) | sign-off, mutants |
+| Mutants caught, control logic | at least 14 of 20 | 16 of 20; 17 of 20 on the bench at HEAD | 17 of 20 | 16 of 20 | sign-off, mutants |
+| Top's own logic, synthesized | at most 51,000 cells | 49,380 logic cells | passes (size 2 of 2) | 50,754 logic cells | sign-off, size; synthesis record 9 and 10 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 20's partition, not run again | SIGNOFF PASS, 29 checks; 30 with `--release` | sign-off of `tda_chan` |
-| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 20's partition ECO, not run again | SIGNOFF PASS, 30 checks; 31 with `--release` | sign-off of `tda_chan_eco` |
-| Top setup, slow, extracted | WNS 0 | pass, +0.093 ns (func slow), TNS 0 | fails, -0.351 ns (TNS -1.364 ns) on the final database and in flat timing | pass, +0.038 ns (func slow), TNS 0 | sign-off, slack |
-| Top hold, every corner, extracted | WNS 0 | pass, least +0.034 ns (fast) | pass in flat timing, least +0.045 ns (fast) | pass, least +0.050 ns (fast) | sign-off, slack; flat timing |
+| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 20's partition ECO (same DEF), not run again | SIGNOFF PASS, 30 checks; 31 with `--release` | sign-off of `tda_chan_eco` |
+| Top setup, slow, extracted | WNS 0 | pass, +0.093 ns (func slow), TNS 0 | pass, +0.050 ns on the final database and in flat timing; sign-off slack 42 of 42 | pass, +0.038 ns (func slow), TNS 0 | sign-off, slack |
+| Top hold, every corner, extracted | WNS 0 | pass, least +0.034 ns (fast) | pass, least +0.037 ns (fast) | pass, least +0.050 ns (fast) | sign-off, slack; flat timing |
 | Top electrical items | all pass | 19 of 19 | 19 of 19 | 19 of 19 | sign-off, electrical |
 | Top clock items | all pass | 16 of 16 | 16 of 16 | 16 of 16 | sign-off, clocks |
-| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | still running at landing; routing 5 of 6, one net of the route ECO open | DRC 3 of 3, LVS 11 of 11 | sign-off |
-| Clock insertion, both levels | at most 5.1 ns | 3.790 ns slow, 1.682 ns fast | 3.611 ns slow, 1.591 ns fast | 3.504 ns slow, 1.544 ns fast | `make clock-insertion` |
-| Clock skew, both levels | at most 0.7 ns | 0.846 ns slow (fails), 0.373 ns fast | 0.731 ns slow (fails), 0.282 ns fast | 0.636 ns slow, 0.240 ns fast | `make clock-insertion` |
-| Static IR drop, both levels added | at most 3% per rail | 0.2096% (VDD), 0.1828% (VSS) | not in at landing | 0.189% (VDD), 0.173% (VSS) | `make ir-share` |
-| Power, sustained workload | none | top 226.0 mW, each partition 44.1 mW | not in at landing | top 222.8 mW, each partition 44.1 mW | sign-off, power |
-| Top floorplan check | all pass | 84 of 85, west region at 62.93% against 66% +/- 2 (fails) | 85 of 85, west region at 65.03% | 85 of 85, west region at 65.88% | `make top-check-floorplan` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | running at landing; slack, routing and parasitics failed | SIGNOFF OPEN, 29 checks pass, mutants open | sign-off of `tda_top` |
-| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 226.2 mW) | running at landing; slack, routing and parasitics failed | SIGNOFF OPEN, 29 checks pass, mutants open (power 223.0 mW) | sign-off of `tda_top_eco` |
-| Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.093 ns, least hold 0.034 ns, least hop setup 0.376 ns and hold 0.521 ns; with the ECO partition each session's worst within 1 ps | fails in func slow on the top's setup (-0.351 ns); every hop passes, least hop setup 0.332 ns and hold 0.491 ns | passes in both modes at both corners; least setup 0.038 ns, least hold 0.050 ns, least hop setup 0.357 ns and hold 0.472 ns; with the ECO partition every group within 17 ps | `make flat-timing`, `make flat-timing-eco` |
+| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | routing 6 of 6; DRC and LVS still running at landing | DRC 3 of 3, LVS 11 of 11 | sign-off |
+| Clock insertion, both levels | at most 5.1 ns | 3.790 ns slow, 1.682 ns fast | 3.413 ns slow, 1.526 ns fast | 3.504 ns slow, 1.544 ns fast | `make clock-insertion` |
+| Clock skew, both levels | at most 0.7 ns | 0.846 ns slow (fails), 0.373 ns fast | 0.541 ns slow, 0.221 ns fast; level means 0.177 ns apart | 0.636 ns slow, 0.240 ns fast | `make clock-insertion` |
+| Static IR drop, both levels added | at most 3% per rail | 0.2096% (VDD), 0.1828% (VSS) | not in at landing (sign-off IR group 2 of 2) | 0.189% (VDD), 0.173% (VSS) | `make ir-share` |
+| Power, sustained workload | none | top 226.0 mW, each partition 44.1 mW | not in at landing (sign-off power 4 of 4) | top 222.8 mW, each partition 44.1 mW | sign-off, power |
+| Top floorplan check | all pass | 84 of 85, west region at 62.93% against 66% +/- 2 (fails) | 84 of 85, west region at 63.50% against 66% +/- 2 (fails) | 85 of 85, west region at 65.88% | `make top-check-floorplan` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | running at landing; 23 groups passed, none failed | SIGNOFF OPEN, 29 checks pass, mutants open | sign-off of `tda_top` |
+| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 226.2 mW) | running at landing | SIGNOFF OPEN, 29 checks pass, mutants open (power 223.0 mW) | sign-off of `tda_top_eco` |
+| Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.093 ns, least hold 0.034 ns, least hop setup 0.376 ns and hold 0.521 ns; with the ECO partition each session's worst within 1 ps | passes in both modes at both corners; least setup 0.050 ns, least hold 0.037 ns, least hop setup 0.329 ns and hold 0.437 ns; with the ECO partition not in at landing | passes in both modes at both corners; least setup 0.038 ns, least hold 0.050 ns, least hop setup 0.357 ns and hold 0.472 ns; with the ECO partition every group within 17 ps | `make flat-timing`, `make flat-timing-eco` |
 | Scan shift and four-state simulation | pass | pass, 7 chains | pass, 7 chains | pass, 7 chains | `make scan-shift`, `make four-state` |
-| Build from an empty folder | every level signs off | partitions pass; both top levels SIGNOFF OPEN on mutants alone; `make signoff` fails on the top's floorplan check and clock skew | not one: run 20's folder copied, the top rebuilt from its floorplan | partitions pass, also with `--release`; both top levels SIGNOFF OPEN on mutants alone | `make signoff` |
+| Build from an empty folder | every level signs off | partitions pass; both top levels SIGNOFF OPEN on mutants alone; `make signoff` fails on the top's floorplan check and clock skew | not one: trial 22d's folder, the top built from its global route on | partitions pass, also with `--release`; both top levels SIGNOFF OPEN on mutants alone | `make signoff` |
 
 ## State
 
-The design is not signed off, and release 1.0 is not declared. Three
-items keep it from sign-off. At the top, 24 of 30 mutants over all modules
-are caught against 26, and no stimulus within the interface specification
-tells the six survivors apart at the ports (`signoff/pending`, row
-`tda_top:mutants:all`). Three rounds of better tests reached this figure,
-and the draw and the design stay as they are. On top run 20, the clock skew
-across both levels and the west region's utilization miss their limits
-(below). Top run 21 fixed the region (65.03%) and bounded the route ECO's
-clock delays by the skew limit, and then missed both setup (-0.351 ns on
-the CORDIC's step rounding) and, by 0.031 ns, the skew (0.731 ns), so on
-the revised tracker RTL the top has not met setup and the skew limit in
-one layout (`signoff/pending`, rows `top_setup` and `clock_skew`).
+The design is not signed off, and release 1.0 is not declared. At the top,
+24 of 30 mutants over all modules are caught against 26, and no stimulus
+within the interface specification tells the six survivors apart at the
+ports (`signoff/pending`, row `tda_top:mutants:all`). Three rounds of better
+tests reached this figure, and the draw and the design stay as they are;
+the draw of the RTL at `2724117` has the same six survivors. No build from
+an empty folder holds the RTL and the flow at HEAD (row `clean_build`). On
+top run 20, the last such build, the clock skew across both levels and the
+west region's utilization miss their limits (below). Top run 23, on the
+RTL at `2724117` in a copied folder, meets setup and hold on its final
+database and in flat timing, passes the clock insertion check (skew
+0.541 ns) and fails the top floorplan check (63.50%); its sign-off is in
+the run record of top run 23 as far as it had run when these records were
+written.
 
 Top run 20 is a build of every level from an empty folder at `ce8d0fc`
 on the revised tracker RTL, run without a change of checkout (run record of
@@ -104,25 +109,48 @@ region after global placement (`4_2_scan.odb`), where it holds 62.93%; on
 run 20's final database it holds 66.40%.
 
 Top run 21 is run 20's folder, copied, with the top built again from its
-floorplan at `44a7024` (run record of top run 21). The west region is
-sized for 14% placed growth and holds 65.03%, so the top floorplan check
-passes 85 of 85. The top's tree target is moved earlier by 0.15 ns, and
-the route ECO holds its clock delays within 0.68 ns of the earliest
-register of either level, measured without derates. The tree clocked the
-step rounding's capture flop 0.3 ns before its launching flops, the first
-route read -1.074 ns, the four repair rounds held -0.739 ns, and the ECO's
-window stopped the capture clock's delay short: setup misses by 0.351 ns
-on the final database and in flat timing, where every partition hop
-passes. The skew is 0.731 ns at slow, because the ECO timed its new clock
-buffers before they were placed and routed and put the latest delayed
-flop 0.087 ns early; the window's margin is now 0.11 ns, which no build
-has run. The route ECO also left one of its new clock nets unrouted,
-which sign-off's routing and parasitics groups found and the flow's own
-checks did not. The top's sign-off runs of run 21 were still running in
-DRC, LVS and mutants when these records were written; slack, routing and
-parasitics had failed, and 20 groups had passed. Meeting setup within the skew limit needs the step
-rounding's path shortened in the datapath, an RTL change after the freeze
-that was not started.
+floorplan at `44a7024` (run record of top run 21). Its west region holds
+65.03% and passes the top floorplan check, and its route ECO holds the
+clock delays within the skew window. It missed setup by 0.351 ns on the
+CORDIC's step rounding, the skew by 0.031 ns (0.731 ns), and its route ECO
+left one clock net without wires, which sign-off's routing, parasitics and
+LVS groups found.
+
+Top run 22 is run 21's folder, copied, with the top built again from its
+synthesis at `67936e6`, and run 21's two configuration paths no longer
+appear (run record of top run 22). The triple of `PIXEL_STEP` is copied
+with it from the APB side, and the spiral's products `PITCH` x turns are
+registered in carry-save form. The correlator's cycle, from the lag
+matrix's copy of the old samples through the interpolation, the step's
+select and 4n - w, then missed by 2.742 ns at global route and 5.813 ns at
+the first route, where three of its nets took detours of 101 to 172 fF
+beside the north history SRAM. The run was stopped in its first repair
+round. Of three trials judged at placement and after the clock tree, the
+one that registers the lag matrix's pair differences beside its samples
+placed with no setup miss and read +0.024 ns after the tree, and it is in
+`2724117`. The route ECO stage now checks every signal net for wires and
+routes a net without wires again as a new net, which on run 21's database
+routes the open clock net with no DRC marker.
+
+Top run 23 is trial 22d's folder with the top built from its global route
+on at `2724117`, the RTL frozen again, and the flow of `f30a91d` (run record
+of top run 23). The first route read -0.435 ns (run 21: -1.074 ns), the
+repair rounds came to -0.109 ns on the peak finder's work register, and the
+route ECO delayed five of its flops with six clock buffers, within a skew
+window that it measured at 0.502 ns before its changes; no net was left
+without wires. The final database meets setup by 0.050 ns at slow and hold
+by 0.037 ns at fast, with no DRC marker. The west region holds 63.50%
+after global placement, below the floorplan check's 66% +/- 2, because the
+cells grew by 8.4% against the 14% that the region was sized for; the flow
+at HEAD sizes it for 10%, which no build has run. Flat timing passes in both modes at both corners, with
+every hop (least hop setup 0.329 ns, hold 0.437 ns), and the clock
+insertion check passes: skew 0.541 ns at slow against 0.7 ns, the level
+means 0.177 ns apart, within the 0.2 ns budget. Scan shift, four-state
+simulation and the pixel latency pass. The top's sign-off had passed every
+group that had ended, slack, clocks, electrical and routing among them,
+and was still in DRC, LVS, antenna and mutants when these records were
+written; mutants on the same RTL give 24 of 30 with the same six
+survivors.
 
 The RTL was frozen at commit `21476cf`, and changed after the freeze twice.
 Commit `07b60a3` restructured the CORDIC's first stage alone, and `make
