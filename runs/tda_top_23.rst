@@ -92,16 +92,34 @@ detailed route ended with no DRC marker. The final stage read setup
 
 The final stage ended at 05:09, and the top's two sign-off runs and the
 project's checks started beside each other. When these records were
-written (05:50), the sign-off of ``tda_top`` had passed every group that had
-ended: lock, design, size, bench (16 of 16 runs), placement, coverage,
+written (06:05), the sign-off of ``tda_top`` had passed 26 groups: lock,
+design, size, bench (16 of 16 runs), placement, coverage, antenna,
 structure, grid, crossings, equivalence, parasitics (3 of 3), electrical
 (19 of 19), slack (42 of 42), corners, macros, exceptions, clocks (16 of
-16), constrained, SDC, routing (6 of 6), gate simulation, power (4 of 4)
-and IR (2 of 2). DRC, LVS, antenna and mutants were still running, so the
-verdicts and the top's rows of ``runs/signoff.csv`` are not recorded here.
-Mutants on the same RTL, run alone in another folder (``signoff run
-signoff/tda_top.toml --only lock,design,bench,mutants``), give 24 of 30 with
-the six survivors of the earlier draws, and 17 of 20 in the control logic.
+16), constrained, SDC, routing (6 of 6), gate simulation, power (4 of 4),
+IR (2 of 2) and RTL. Mutants are open at 24 of 30 with the six survivors of
+the earlier draws (17 of 20 in the control logic). DRC was still running.
+
+LVS failed on one item, and the top with the ECO partition ended SIGNOFF
+FAIL on DRC, LVS, power, IR and levels, each for one cause: the build
+folder had no sign-off reports of the partition levels. The folder of the
+trials was made by copying run 22's without its ``build/signoff`` folder,
+and ``make signoff`` with ``SIGNOFF_LEVELS="tda_top tda_top_eco"`` does not
+run the partition levels again, so ``build/signoff/tda_chan/report.json``
+and ``build/signoff/tda_chan_eco/report.json`` were missing::
+
+   ERROR lvs          11 of 12 items passed, 2053 s
+           error inside/tda_chan: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   ERROR drc          2 of 3 items passed, 850 s
+           error run: macro.report: there is no file build/signoff/tda_chan_eco/report.json
+
+Every other group of the top with the ECO partition passed (24), with
+mutants open as at the top. The partition's reports of run 20, whose
+partition and ECO partition have the same final DEF as this run's, were
+then copied into the folder, and the top's LVS and the five groups of the
+top with the ECO partition were started again with ``signoff run --only``
+in folders of their own (06:00). They had not ended when these records
+were written.
 
 The project's checks that ``make signoff`` had run by then gave:
 
@@ -143,8 +161,9 @@ u_chan3    2.873   3.009   3.064
 The skew runs from ``u_chan3``'s earliest register (2.873 ns) to
 ``u_track.u_peak.work[10]`` (3.413 ns), which the route ECO delayed with two
 buffers; the stage had measured the levels at 0.502 ns before its changes.
-The checks of the late change, the IR share and the sign-off of the top
-with the ECO partition had not ended. ``make views`` was not run.
+``make flat-timing-eco`` passes with the ECO partition, each session's
+worst within 1 ps of the frozen partition's. The checks of the late change
+and the IR share had not ended, and ``make views`` was not run.
 
 4. What the Run Decided
 =======================
@@ -158,4 +177,7 @@ with the ECO partition had not ended. ``make views`` was not run.
   database (run record of top run 22, section 4).
 - The west region sized for 14% is too large for this RTL, and the flow
   now sizes it for 10%; no build has run it (row ``top_floorplan``).
-- Run 23 is not a build from an empty folder (row ``clean_build``).
+- Run 23 is not a build from an empty folder (row ``clean_build``), and
+  its folder lacked the partition levels' sign-off reports, which failed
+  five groups of the top with the ECO partition and one LVS item of the
+  top for that cause alone.

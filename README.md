@@ -38,10 +38,9 @@ same folder. `runs/signoff.csv`, written by the sign-off command's
 to run 18's. Top run 23 at `2724117` is not such a build: it is the folder
 of trial 22d, which built the top through its clock tree on the RTL frozen
 again at `2724117`, with the top built from its global route on (run
-record of top run 23). Its top sign-off was still running in DRC, LVS,
-antenna and mutants when these records were written, and its figures are
-those of its final stage, of the project's checks and of the sign-off
-groups that had ended.
+record of top run 23). Its top sign-off was still running in DRC when
+these records were written, and its figures are those of its final stage,
+of the project's checks and of the sign-off groups that had ended.
 
 | Target | Limit | Run 20 (`ce8d0fc`) | Run 23 (`2724117`) | Run 18 (`5be79ca`) | Source |
 |---|---|---|---|---|---|
@@ -58,15 +57,15 @@ groups that had ended.
 | Top hold, every corner, extracted | WNS 0 | pass, least +0.034 ns (fast) | pass, least +0.037 ns (fast) | pass, least +0.050 ns (fast) | sign-off, slack; flat timing |
 | Top electrical items | all pass | 19 of 19 | 19 of 19 | 19 of 19 | sign-off, electrical |
 | Top clock items | all pass | 16 of 16 | 16 of 16 | 16 of 16 | sign-off, clocks |
-| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | routing 6 of 6; DRC and LVS still running at landing | DRC 3 of 3, LVS 11 of 11 | sign-off |
+| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | routing 6 of 6; LVS 11 of 12, the partition's sign-off report missing from the folder; DRC still running at landing | DRC 3 of 3, LVS 11 of 11 | sign-off |
 | Clock insertion, both levels | at most 5.1 ns | 3.790 ns slow, 1.682 ns fast | 3.413 ns slow, 1.526 ns fast | 3.504 ns slow, 1.544 ns fast | `make clock-insertion` |
 | Clock skew, both levels | at most 0.7 ns | 0.846 ns slow (fails), 0.373 ns fast | 0.541 ns slow, 0.221 ns fast; level means 0.177 ns apart | 0.636 ns slow, 0.240 ns fast | `make clock-insertion` |
 | Static IR drop, both levels added | at most 3% per rail | 0.2096% (VDD), 0.1828% (VSS) | not in at landing (sign-off IR group 2 of 2) | 0.189% (VDD), 0.173% (VSS) | `make ir-share` |
 | Power, sustained workload | none | top 226.0 mW, each partition 44.1 mW | not in at landing (sign-off power 4 of 4) | top 222.8 mW, each partition 44.1 mW | sign-off, power |
 | Top floorplan check | all pass | 84 of 85, west region at 62.93% against 66% +/- 2 (fails) | 84 of 85, west region at 63.50% against 66% +/- 2 (fails) | 85 of 85, west region at 65.88% | `make top-check-floorplan` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | running at landing; 23 groups passed, none failed | SIGNOFF OPEN, 29 checks pass, mutants open | sign-off of `tda_top` |
-| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 226.2 mW) | running at landing | SIGNOFF OPEN, 29 checks pass, mutants open (power 223.0 mW) | sign-off of `tda_top_eco` |
-| Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.093 ns, least hold 0.034 ns, least hop setup 0.376 ns and hold 0.521 ns; with the ECO partition each session's worst within 1 ps | passes in both modes at both corners; least setup 0.050 ns, least hold 0.037 ns, least hop setup 0.329 ns and hold 0.437 ns; with the ECO partition not in at landing | passes in both modes at both corners; least setup 0.038 ns, least hold 0.050 ns, least hop setup 0.357 ns and hold 0.472 ns; with the ECO partition every group within 17 ps | `make flat-timing`, `make flat-timing-eco` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | running in DRC at landing; 26 groups passed, mutants open, LVS failed on the missing partition report | SIGNOFF OPEN, 29 checks pass, mutants open | sign-off of `tda_top` |
+| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 226.2 mW) | SIGNOFF FAIL: 24 groups passed, mutants open, DRC, LVS, power, IR and levels failed on the missing partition reports | SIGNOFF OPEN, 29 checks pass, mutants open (power 223.0 mW) | sign-off of `tda_top_eco` |
+| Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.093 ns, least hold 0.034 ns, least hop setup 0.376 ns and hold 0.521 ns; with the ECO partition each session's worst within 1 ps | passes in both modes at both corners; least setup 0.050 ns, least hold 0.037 ns, least hop setup 0.329 ns and hold 0.437 ns; with the ECO partition each session's worst within 1 ps | passes in both modes at both corners; least setup 0.038 ns, least hold 0.050 ns, least hop setup 0.357 ns and hold 0.472 ns; with the ECO partition every group within 17 ps | `make flat-timing`, `make flat-timing-eco` |
 | Scan shift and four-state simulation | pass | pass, 7 chains | pass, 7 chains | pass, 7 chains | `make scan-shift`, `make four-state` |
 | Build from an empty folder | every level signs off | partitions pass; both top levels SIGNOFF OPEN on mutants alone; `make signoff` fails on the top's floorplan check and clock skew | not one: trial 22d's folder, the top built from its global route on | partitions pass, also with `--release`; both top levels SIGNOFF OPEN on mutants alone | `make signoff` |
 
@@ -146,11 +145,13 @@ at HEAD sizes it for 10%, which no build has run. Flat timing passes in both mod
 every hop (least hop setup 0.329 ns, hold 0.437 ns), and the clock
 insertion check passes: skew 0.541 ns at slow against 0.7 ns, the level
 means 0.177 ns apart, within the 0.2 ns budget. Scan shift, four-state
-simulation and the pixel latency pass. The top's sign-off had passed every
-group that had ended, slack, clocks, electrical and routing among them,
-and was still in DRC, LVS, antenna and mutants when these records were
-written; mutants on the same RTL give 24 of 30 with the same six
-survivors.
+simulation and the pixel latency pass. The top's sign-off passed 26
+groups, slack, clocks, electrical, routing, power and IR among them, and
+was still in DRC when these records were written; mutants are open at 24
+of 30 with the same six survivors. One LVS item of the top and five groups
+of the top with the ECO partition (DRC, LVS, power, IR, levels) failed
+because the copied folder lacked the partition levels' sign-off reports
+(run record of top run 23, section 3).
 
 The RTL was frozen at commit `21476cf`, and changed after the freeze twice.
 Commit `07b60a3` restructured the CORDIC's first stage alone, and `make
