@@ -118,8 +118,10 @@ mutants open as at the top. The partition's reports of run 20, whose
 partition and ECO partition have the same final DEF as this run's, were
 then copied into the folder, and the top's LVS and the five groups of the
 top with the ECO partition were started again with ``signoff run --only``
-in folders of their own (06:00). They had not ended when these records
-were written.
+in folders of their own (06:00). The top's LVS then passed 11 of 11
+(841 s); the groups of the top with the ECO partition had not ended when
+these records were written. ``runs/signoff.csv`` keeps run 20's figures,
+since run 23's sign-off is not whole.
 
 The project's checks that ``make signoff`` had run by then gave:
 

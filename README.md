@@ -57,7 +57,7 @@ of the project's checks and of the sign-off groups that had ended.
 | Top hold, every corner, extracted | WNS 0 | pass, least +0.034 ns (fast) | pass, least +0.037 ns (fast) | pass, least +0.050 ns (fast) | sign-off, slack; flat timing |
 | Top electrical items | all pass | 19 of 19 | 19 of 19 | 19 of 19 | sign-off, electrical |
 | Top clock items | all pass | 16 of 16 | 16 of 16 | 16 of 16 | sign-off, clocks |
-| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | routing 6 of 6; LVS 11 of 12, the partition's sign-off report missing from the folder; DRC still running at landing | DRC 3 of 3, LVS 11 of 11 | sign-off |
+| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | routing 6 of 6; LVS 11 of 12 with the partition's sign-off report missing from the folder, 11 of 11 run again with it; DRC still running at landing | DRC 3 of 3, LVS 11 of 11 | sign-off |
 | Clock insertion, both levels | at most 5.1 ns | 3.790 ns slow, 1.682 ns fast | 3.413 ns slow, 1.526 ns fast | 3.504 ns slow, 1.544 ns fast | `make clock-insertion` |
 | Clock skew, both levels | at most 0.7 ns | 0.846 ns slow (fails), 0.373 ns fast | 0.541 ns slow, 0.221 ns fast; level means 0.177 ns apart | 0.636 ns slow, 0.240 ns fast | `make clock-insertion` |
 | Static IR drop, both levels added | at most 3% per rail | 0.2096% (VDD), 0.1828% (VSS) | not in at landing (sign-off IR group 2 of 2) | 0.189% (VDD), 0.173% (VSS) | `make ir-share` |
@@ -150,7 +150,8 @@ groups, slack, clocks, electrical, routing, power and IR among them, and
 was still in DRC when these records were written; mutants are open at 24
 of 30 with the same six survivors. One LVS item of the top and five groups
 of the top with the ECO partition (DRC, LVS, power, IR, levels) failed
-because the copied folder lacked the partition levels' sign-off reports
+because the copied folder lacked the partition levels' sign-off reports;
+with run 20's partition reports copied in, the top's LVS passes 11 of 11
 (run record of top run 23, section 3).
 
 The RTL was frozen at commit `21476cf`, and changed after the freeze twice.
