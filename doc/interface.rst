@@ -784,11 +784,11 @@ The strip's angle offset is bits 10:0 of the scan angle f of its sample
 gives the sense (section 6.1). The strip that reads the word holds its
 offset as g_0.
 
-A restart happens at ``rst_n`` and in the landing cycle of a copy that
-raises the ``clk`` copy of enable. It clears the sums, the advance sum and
-the count of correlated strips, forgets the previous bin, cancels a peak
-window whose result has not been taken (section 13.7), and sets the scan
-turn count to 0. The scan turn count counts the wraps that reach the
+A restart happens at ``rst_n`` and in the cycle after the landing cycle of a
+copy that raises the ``clk`` copy of enable. It clears the sums, the advance
+sum and the count of correlated strips, forgets the previous bin, cancels and
+ends a peak window whose result has not been taken (section 13.7), and sets
+the scan turn count to 0. The scan turn count counts the wraps that reach the
 correlator since the restart and saturates at 2. A wrap reaches the
 correlator 2 cycles after its sample on ``enc_``, and a wrap that reaches it
 in the cycle of a restart is not counted and opens no window. A restart by
@@ -846,9 +846,9 @@ wrap sample in cycles w + 1 to w + 1537 falls inside the window. It counts
 as a turn and closes a turn without correlated strips, and it opens no
 window and changes neither the running search, PEAK nor the tracker.
 
-The result of the window is taken in cycle w + 1539. A restart whose landing
-cycle is w + 1538 or earlier cancels the window, so PEAK and the tracker
-stay unchanged. A later restart leaves the result and its update to
+The result of the window is taken in cycle w + 1539. A restart in cycle
+w + 1538 or earlier cancels the window, so PEAK and the tracker stay
+unchanged. A later restart leaves the result and its update to
 complete. The events of one window are listed below, in ``clk`` cycles from
 cycle w.
 
