@@ -1020,12 +1020,25 @@ hop in both directions (lanes east, status west) at both corners.
 
 Configuration is copied from ``pclk`` to ``clk`` and status back by toggle
 request and acknowledge handshakes with two-flop synchronizers and a held data
-bus. One round trip takes at most three ``pclk`` edges and four ``clk``
-edges, 3 x 20 + 4 x 8.51 = 94 ns or 4.7 ``pclk`` periods. A configuration
-write waits for at most one copy in flight and then lands within about ten
-periods. A status snapshot is at most three ``pclk`` edges old when it lands
-and is replaced within one round trip, about 7.7 periods in all. The
-interface bound of 16 ``pclk`` periods for both leaves a margin of about two.
+bus. A copy commits on the sixth destination edge after its request reaches
+the synchronizer: two edges in the synchronizer, the capture, two
+confirmations and the commit. The acknowledge takes two source edges, and the
+next copy starts on the third.
+
+A configuration write waits for at most one copy in flight, so it lands at
+most 6 ``clk``, 3 ``pclk`` and 6 ``clk`` edges after its access phase, 12 x
+8.51 + 3 x 20 = 162 ns or 8.1 ``pclk`` periods. A status snapshot lands at
+most six ``pclk`` edges after it is taken, and the next one is taken at most
+three ``clk`` edges after that landing and lands six ``pclk`` edges later. A
+snapshot is therefore at most 12 x 20 + 3 x 8.51 = 266 ns or 13.3 periods old
+at a ``pclk`` edge. The read data is registered on the edge that opens the
+access phase, so a read returns a snapshot at most 14.3 periods old at the end
+of its access phase. The request and acknowledge paths are constrained to
+one ``clk`` period without clock latency. At that length each of the three
+crossings in either chain adds up to 8.51 ns, which gives 15.6 periods for a
+status read and 9.4 for a configuration write. The interface bound of 16
+``pclk`` periods therefore leaves a margin of 0.4 to 1.7 periods for status
+and more than six for configuration.
 
 Each reset acts on its own domain alone (DR-6). ``rst_n`` must last 16
 ``clk`` cycles (136 ns). That covers the two-edge reset synchronizer and the
