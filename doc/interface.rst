@@ -330,7 +330,8 @@ lookup) are applied before an arriving entry is pushed.
 
 Samples enter the queue only while the strip input is open (section 5.2).
 While it is closed the queue is empty and nothing is counted in STALE, so
-that the counter does not fill during idle time.
+that the counter does not fill during idle time. Whether the age discards of
+the cycle in which the input closes are counted is free.
 
 An extra or a missing sample therefore costs at most one strip and never
 shifts later strips. Samples at least five cycles apart do not overflow the
@@ -454,10 +455,12 @@ Bit   Field         Access  Meaning
 CTRL and R0 to TRACK_RADIUS are copied from the ``pclk`` domain to the
 ``clk`` domain as one set by a toggle request and acknowledge handshake. A
 write to any of them starts a copy, and a write during a copy starts another
-after it, carrying the registers as they are then. The clear requests of a
-STATUS write travel with the next copy. A copy lands whole in one ``clk``
-cycle. STATUS, the counters, CORRECTION, RATE and PEAK are copied back from
-the ``clk`` domain continuously, as one snapshot taken in one ``clk`` cycle.
+after it. A copy carries the registers as they are in the ``pclk`` cycle in
+which it starts. The clear requests of a STATUS write travel with the next
+copy, and a STATUS write that sets a W1C bit starts one. A copy lands whole
+in one ``clk`` cycle. STATUS, the counters, CORRECTION, RATE and PEAK are
+copied back from the ``clk`` domain continuously, as one snapshot taken in one
+``clk`` cycle.
 
 With both domains out of reset, a write lands in the ``clk`` domain at most
 16 ``pclk`` periods after its access phase, and a status read returns a
@@ -468,24 +471,24 @@ The ``clk`` domain applies a landed copy in its landing cycle, as listed
 below. A strip in flight keeps the position, step and trailing point that it
 was given.
 
-==============================  ==================================================
-Values                          Applied
-==============================  ==================================================
-R0, PITCH                       to samples captured in the landing cycle or later,
-                                a sample keeps the values of its capture cycle
-PIXEL_STEP (position path),     to samples captured up to 12 (PIXEL_STEP) or 13
-CENTER_X, CENTER_Y              (CENTER_X, CENTER_Y) cycles before the landing
-                                cycle or later (section 6.2)
-PIXEL_STEP (drain index S),     to strips whose first pixel is on pix\_ in the
-DRAIN_LAG                       landing cycle or later
-READOUT_DELAY                   to lookups and age checks from the landing cycle on
-enable                          to starts from the landing cycle on, a rise
-                                restarts the correlator, a fall starts the flush
-track_enable, ALPHA, BETA,      at the next tracker update, PITCH (adv) in the
-TRACK_RADIUS, PIXEL_STEP (M),   next peak window
+=======================================  ==================================================
+Values                                   Applied
+=======================================  ==================================================
+R0, PITCH, DRAIN_LAG (sense of f, 13.2)  to samples captured in the landing cycle or later,
+                                         a sample keeps the values of its capture cycle
+PIXEL_STEP (position path),              to samples captured up to 12 (PIXEL_STEP) or 13
+CENTER_X, CENTER_Y                       (CENTER_X, CENTER_Y) cycles before the landing
+                                         cycle or later (section 6.2)
+PIXEL_STEP (drain index S),              to strips whose first pixel is on pix\_ in the
+DRAIN_LAG                                landing cycle or later
+READOUT_DELAY                            to lookups and age checks from the landing cycle on
+enable                                   to starts from the landing cycle on, a rise
+                                         restarts the correlator, a fall starts the flush
+track_enable, ALPHA, BETA,               at the next tracker update, PITCH (adv) in the
+TRACK_RADIUS, PIXEL_STEP (M),            next peak window
 PITCH (adv)
-STATUS clears                   in the landing cycle
-==============================  ==================================================
+STATUS clears                            in the landing cycle
+=======================================  ==================================================
 
 Because the landing cycle depends on the phase of the two clocks, a sample or
 strip near it may use either the old or the new values. A testbench changes
@@ -606,8 +609,9 @@ Configuration    write while a copy is in flight   A second copy follows, the la
 Configuration    copy landing and strip in flight  The strip keeps its values (section 8.4).
 STATUS flag      clear landing and a set in the    Set wins.
                  same cycle or later
-saturated flag   bc.clear and a saturation in      Set wins.
-                 the same cycle
+saturated flag   clear landing in cycle L and a    Set wins. A saturating pixel before cycle L - 6
+                 saturating pixel on ``pix_`` in    is cleared, and one after it sets the flag again.
+                 cycle L - 6
 Counter          several events in one cycle       Each is counted, the counter holds at 0xFFFF.
 APB              transfer during presetn           pready is 0, no transfer.
 APB              transfer during rst_n alone       Accepted, writes land after rst_n ends.
@@ -616,6 +620,8 @@ Output queue     four cells of one drain block     Enter together, leave one per
 Peak window      wrap inside an open window        Closes a turn without correlated strips, no update.
 Flush            fall of enable in the zero sweep  The flush waits until every partition is ready.
 Flush            rise of enable during the flush   No strip until flush_busy falls.
+Flush            fall of enable during a flush     Another flush follows it, and flush_busy stays 1
+                                                   until that one ends.
 ===============  ================================  ==================================================
 
 12. Scan and Test
@@ -722,8 +728,8 @@ exceed 2^26 + 8, which the model shows for every angle.
 13.4 Trailing Point and Overspeed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drain index u_idx is 0 after ``rst_n`` and advances by one, modulo 6,
-with every accepted strip, aborted strips included. With S = PIXEL_STEP and
+The drain index u_idx is 0 after ``rst_n``. Every accepted strip, aborted
+strips included, uses u_idx and then advances it by one, modulo 6. With S = PIXEL_STEP and
 D = signed(DRAIN_LAG) at the strip's first pixel::
 
    u_q10   = {-1024, 0, S, 2S, 3S, 3S + 1024}[u_idx]
