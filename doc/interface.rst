@@ -467,6 +467,35 @@ With both domains out of reset, a write lands in the ``clk`` domain at most
 snapshot taken at most 16 ``pclk`` periods earlier. Software that clears
 CTRL.enable therefore waits 32 ``pclk`` periods before it polls flush_busy.
 
+After ``presetn`` rises, the ``pclk`` domain leaves reset on its second edge
+and starts the copy of the defaults on its third. The defaults therefore land
+at most 3 ``pclk`` periods and 7 ``clk`` periods after the rise (120 ns),
+which counts six ``clk`` edges for the copy and one ``clk`` period of wire
+delay on its request. After ``rst_n`` rises, the full copy lands on the
+eighth ``clk`` edge after the rise (68 ns), two for the reset synchronizer
+and six for the copy, because the ``pclk`` side starts it while ``rst_n`` is
+still low.
+
+A snapshot taken in a given ``clk`` cycle holds every event that reaches the
+status values in that cycle or earlier. The following table gives the number
+of ``clk`` cycles from an event to the first cycle whose snapshot holds it.
+
+======================================  =================================  =======
+Event                                   Value                              Cycles
+======================================  =================================  =======
+pixel 3 of a complete strip on pix\_    STRIPS                             3
+first or aborting pixel on pix\_        DROPPED, NO_POSITION, strip_error  3
+first pixel of an accepted strip        overspeed                          6
+age discard or full-queue drop (6.2)    STALE, OVERFLOW                    2
+saturating pixel of channel c on pix\_  saturated, bit 4+c of STATUS       10 + 2c
+landing cycle of a fall of enable       flush_busy                         1
+======================================  =================================  =======
+
+The saturated flags of ``u_chan1`` to ``u_chan3`` take 2, 4 and 6 cycles
+longer than that of ``u_chan0``, because each partition adds one cycle to the
+pixel's way east and one to the flag's way back on the status lanes. PEAK,
+CORRECTION and RATE follow the cycles of section 13.7.
+
 The ``clk`` domain applies a landed copy in its landing cycle, as listed
 below. A strip in flight keeps the position, step and trailing point that it
 was given.
@@ -531,6 +560,9 @@ Counters, flags,        cleared                               kept
 turns, tracker, queue
 Partitions              zero sweep of the 512 addresses of    kept
                         each bank, ready 0 until it ends
+                        519 clk cycles after the top leaves
+                        reset (2 in the reset pipeline, 512
+                        in the sweep, 5 in status registers)
 Strip input             closed until ready and the copy       open until the defaults land
                         has landed
 Cells in flight         lost, cell_valid 0                    emitted
@@ -571,6 +603,13 @@ X0 = floor(pos_x) - 32, Y0 = floor(pos_y) - 16, and the cell's residues mx =
 emitted at x = X0 + ((mx - X0) mod 64) and y = Y0 + ((my - Y0) mod 32), both
 modulo 65,536. A partition's ``busy`` stays 1 until its sweep has read the
 last pair and its output queue is empty.
+
+flush_busy falls in the ``clk`` domain at most 2070 cycles after the cycle in
+which the top's broadcast word carries ``bc.flush``. ``u_chan3`` receives it 4
+cycles later and reads for 2048 cycles. Its ``busy`` falls 7 cycles after the
+last read, once the read pipeline and the output queue are empty, and reaches
+the top 5 cycles later. The top then holds flush_busy for 6 more cycles, so
+that the last cells of the other partitions reach the east edge.
 
 No strip is accepted while flush_busy is 1, even if CTRL.enable is 1 again.
 When flush_busy reads 0, every cell of the sweep has left the ``cell_``
