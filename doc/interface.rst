@@ -330,7 +330,8 @@ lookup) are applied before an arriving entry is pushed.
 
 Samples enter the queue only while the strip input is open (section 5.2).
 While it is closed the queue is empty and nothing is counted in STALE, so
-that the counter does not fill during idle time.
+that the counter does not fill during idle time. Whether the age discards of
+the cycle in which the input closes are counted is free.
 
 An extra or a missing sample therefore costs at most one strip and never
 shifts later strips. Samples at least five cycles apart do not overflow the
@@ -454,38 +455,69 @@ Bit   Field         Access  Meaning
 CTRL and R0 to TRACK_RADIUS are copied from the ``pclk`` domain to the
 ``clk`` domain as one set by a toggle request and acknowledge handshake. A
 write to any of them starts a copy, and a write during a copy starts another
-after it, carrying the registers as they are then. The clear requests of a
-STATUS write travel with the next copy. A copy lands whole in one ``clk``
-cycle. STATUS, the counters, CORRECTION, RATE and PEAK are copied back from
-the ``clk`` domain continuously, as one snapshot taken in one ``clk`` cycle.
+after it. A copy carries the registers as they are in the ``pclk`` cycle in
+which it starts. The clear requests of a STATUS write travel with the next
+copy, and a STATUS write that sets a W1C bit starts one. A copy lands whole
+in one ``clk`` cycle. STATUS, the counters, CORRECTION, RATE and PEAK are
+copied back from the ``clk`` domain continuously, as one snapshot taken in one
+``clk`` cycle.
 
 With both domains out of reset, a write lands in the ``clk`` domain at most
 16 ``pclk`` periods after its access phase, and a status read returns a
 snapshot taken at most 16 ``pclk`` periods earlier. Software that clears
 CTRL.enable therefore waits 32 ``pclk`` periods before it polls flush_busy.
 
+After ``presetn`` rises, the ``pclk`` domain leaves reset on its second edge
+and starts the copy of the defaults on its third. The defaults therefore land
+at most 3 ``pclk`` periods and 7 ``clk`` periods after the rise (120 ns),
+which counts six ``clk`` edges for the copy and one ``clk`` period of wire
+delay on its request. After ``rst_n`` rises, the full copy lands on the
+eighth ``clk`` edge after the rise (68 ns), two for the reset synchronizer
+and six for the copy, because the ``pclk`` side starts it while ``rst_n`` is
+still low.
+
+A snapshot taken in a given ``clk`` cycle holds every event that reaches the
+status values in that cycle or earlier. The following table gives the number
+of ``clk`` cycles from an event to the first cycle whose snapshot holds it.
+
+======================================  =================================  =======
+Event                                   Value                              Cycles
+======================================  =================================  =======
+pixel 3 of a complete strip on pix\_    STRIPS                             3
+first or aborting pixel on pix\_        DROPPED, NO_POSITION, strip_error  3
+first pixel of an accepted strip        overspeed                          6
+age discard or full-queue drop (6.2)    STALE, OVERFLOW                    2
+saturating pixel of channel c on pix\_  saturated, bit 4+c of STATUS       10 + 2c
+landing cycle of a fall of enable       flush_busy                         1
+======================================  =================================  =======
+
+The saturated flags of ``u_chan1`` to ``u_chan3`` take 2, 4 and 6 cycles
+longer than that of ``u_chan0``, because each partition adds one cycle to the
+pixel's way east and one to the flag's way back on the status lanes. PEAK,
+CORRECTION and RATE follow the cycles of section 13.7.
+
 The ``clk`` domain applies a landed copy in its landing cycle, as listed
 below. A strip in flight keeps the position, step and trailing point that it
 was given.
 
-==============================  ==================================================
-Values                          Applied
-==============================  ==================================================
-R0, PITCH                       to samples captured in the landing cycle or later,
-                                a sample keeps the values of its capture cycle
-PIXEL_STEP (position path),     to samples captured up to 12 (PIXEL_STEP) or 13
-CENTER_X, CENTER_Y              (CENTER_X, CENTER_Y) cycles before the landing
-                                cycle or later (section 6.2)
-PIXEL_STEP (drain index S),     to strips whose first pixel is on pix\_ in the
-DRAIN_LAG                       landing cycle or later
-READOUT_DELAY                   to lookups and age checks from the landing cycle on
-enable                          to starts from the landing cycle on, a rise
-                                restarts the correlator, a fall starts the flush
-track_enable, ALPHA, BETA,      at the next tracker update, PITCH (adv) in the
-TRACK_RADIUS, PIXEL_STEP (M),   next peak window
+=======================================  ==================================================
+Values                                   Applied
+=======================================  ==================================================
+R0, PITCH, DRAIN_LAG (sense of f, 13.2)  to samples captured in the landing cycle or later,
+                                         a sample keeps the values of its capture cycle
+PIXEL_STEP (position path),              to samples captured up to 12 (PIXEL_STEP) or 13
+CENTER_X, CENTER_Y                       (CENTER_X, CENTER_Y) cycles before the landing
+                                         cycle or later (section 6.2)
+PIXEL_STEP (drain index S),              to strips whose first pixel is on pix\_ in the
+DRAIN_LAG                                landing cycle or later
+READOUT_DELAY                            to lookups and age checks from the landing cycle on
+enable                                   to starts from the landing cycle on, a rise
+                                         restarts the correlator, a fall starts the flush
+track_enable, ALPHA, BETA,               at the next tracker update, PITCH (adv) in the
+TRACK_RADIUS, PIXEL_STEP (M),            next peak window
 PITCH (adv)
-STATUS clears                   in the landing cycle
-==============================  ==================================================
+STATUS clears                            in the landing cycle
+=======================================  ==================================================
 
 Because the landing cycle depends on the phase of the two clocks, a sample or
 strip near it may use either the old or the new values. A testbench changes
@@ -528,6 +560,9 @@ Counters, flags,        cleared                               kept
 turns, tracker, queue
 Partitions              zero sweep of the 512 addresses of    kept
                         each bank, ready 0 until it ends
+                        519 clk cycles after the top leaves
+                        reset (2 in the reset pipeline, 512
+                        in the sweep, 5 in status registers)
 Strip input             closed until ready and the copy       open until the defaults land
                         has landed
 Cells in flight         lost, cell_valid 0                    emitted
@@ -569,6 +604,13 @@ emitted at x = X0 + ((mx - X0) mod 64) and y = Y0 + ((my - Y0) mod 32), both
 modulo 65,536. A partition's ``busy`` stays 1 until its sweep has read the
 last pair and its output queue is empty.
 
+flush_busy falls in the ``clk`` domain at most 2070 cycles after the cycle in
+which the top's broadcast word carries ``bc.flush``. ``u_chan3`` receives it 4
+cycles later and reads for 2048 cycles. Its ``busy`` falls 7 cycles after the
+last read, once the read pipeline and the output queue are empty, and reaches
+the top 5 cycles later. The top then holds flush_busy for 6 more cycles, so
+that the last cells of the other partitions reach the east edge.
+
 No strip is accepted while flush_busy is 1, even if CTRL.enable is 1 again.
 When flush_busy reads 0, every cell of the sweep has left the ``cell_``
 ports. A cell lying outside the 64 x 32 window would appear at the aliased
@@ -606,8 +648,9 @@ Configuration    write while a copy is in flight   A second copy follows, the la
 Configuration    copy landing and strip in flight  The strip keeps its values (section 8.4).
 STATUS flag      clear landing and a set in the    Set wins.
                  same cycle or later
-saturated flag   bc.clear and a saturation in      Set wins.
-                 the same cycle
+saturated flag   clear landing in cycle L and a    Set wins. A saturating pixel before cycle L - 6
+                 saturating pixel on ``pix_`` in    is cleared, and one after it sets the flag again.
+                 cycle L - 6
 Counter          several events in one cycle       Each is counted, the counter holds at 0xFFFF.
 APB              transfer during presetn           pready is 0, no transfer.
 APB              transfer during rst_n alone       Accepted, writes land after rst_n ends.
@@ -616,6 +659,8 @@ Output queue     four cells of one drain block     Enter together, leave one per
 Peak window      wrap inside an open window        Closes a turn without correlated strips, no update.
 Flush            fall of enable in the zero sweep  The flush waits until every partition is ready.
 Flush            rise of enable during the flush   No strip until flush_busy falls.
+Flush            fall of enable during a flush     Another flush follows it, and flush_busy stays 1
+                                                   until that one ends.
 ===============  ================================  ==================================================
 
 12. Scan and Test
@@ -722,8 +767,8 @@ exceed 2^26 + 8, which the model shows for every angle.
 13.4 Trailing Point and Overspeed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drain index u_idx is 0 after ``rst_n`` and advances by one, modulo 6,
-with every accepted strip, aborted strips included. With S = PIXEL_STEP and
+The drain index u_idx is 0 after ``rst_n``. Every accepted strip, aborted
+strips included, uses u_idx and then advances it by one, modulo 6. With S = PIXEL_STEP and
 D = signed(DRAIN_LAG) at the strip's first pixel::
 
    u_q10   = {-1024, 0, S, 2S, 3S, 3S + 1024}[u_idx]
@@ -784,11 +829,11 @@ The strip's angle offset is bits 10:0 of the scan angle f of its sample
 gives the sense (section 6.1). The strip that reads the word holds its
 offset as g_0.
 
-A restart happens at ``rst_n`` and in the landing cycle of a copy that
-raises the ``clk`` copy of enable. It clears the sums, the advance sum and
-the count of correlated strips, forgets the previous bin, cancels a peak
-window whose result has not been taken (section 13.7), and sets the scan
-turn count to 0. The scan turn count counts the wraps that reach the
+A restart happens at ``rst_n`` and in the cycle after the landing cycle of a
+copy that raises the ``clk`` copy of enable. It clears the sums, the advance
+sum and the count of correlated strips, forgets the previous bin, cancels and
+ends a peak window whose result has not been taken (section 13.7), and sets
+the scan turn count to 0. The scan turn count counts the wraps that reach the
 correlator since the restart and saturates at 2. A wrap reaches the
 correlator 2 cycles after its sample on ``enc_``, and a wrap that reaches it
 in the cycle of a restart is not counted and opens no window. A restart by
@@ -846,9 +891,9 @@ wrap sample in cycles w + 1 to w + 1537 falls inside the window. It counts
 as a turn and closes a turn without correlated strips, and it opens no
 window and changes neither the running search, PEAK nor the tracker.
 
-The result of the window is taken in cycle w + 1539. A restart whose landing
-cycle is w + 1538 or earlier cancels the window, so PEAK and the tracker
-stay unchanged. A later restart leaves the result and its update to
+The result of the window is taken in cycle w + 1539. A restart in cycle
+w + 1538 or earlier cancels the window, so PEAK and the tracker stay
+unchanged. A later restart leaves the result and its update to
 complete. The events of one window are listed below, in ``clk`` cycles from
 cycle w.
 
