@@ -36,6 +36,7 @@ module tda_scan_ctrl (
   logic       enable_previous;
   logic       enable_fell;
   logic       fall_pending;
+  logic       tail_done;
   logic [5:0] wait_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -48,11 +49,14 @@ module tda_scan_ctrl (
 
   assign enable_fell = enable_previous && !enable;
 
-  // A fall during a running flush starts another one after it
+  assign tail_done = (state == TAIL) && (wait_count == 6'd0);
+
+  // A fall during a running flush starts another one straight after it,
+  // without a cycle in IDLE, so that flush_busy stays 1 in between
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fall_pending <= 1'b0;
-    end else if (state == IDLE) begin
+    end else if ((state == IDLE) || tail_done) begin
       fall_pending <= 1'b0;
     end else if (enable_fell) begin
       fall_pending <= 1'b1;
@@ -93,6 +97,9 @@ module tda_scan_ctrl (
         default: begin
           if (wait_count != 6'd0) begin
             wait_count <= wait_count - 6'd1;
+          end else if (enable_fell || fall_pending) begin
+            state      <= SETTLE;
+            wait_count <= SETTLE_CYCLES;
           end else begin
             state <= IDLE;
           end
