@@ -173,7 +173,10 @@ module tda_drain_point (
       magnitude_x      <= 6'd0;
       magnitude_y      <= 6'd0;
     end else begin
-      difference_valid <= strip_sent && have_previous && enable;
+      // A broadcast strip was accepted with enable 1, and have_previous falls
+      // only after a cycle with enable 0, so a strip accepted just before
+      // the input closes is still checked
+      difference_valid <= strip_sent && have_previous;
       if (!enable) begin
         have_previous <= 1'b0;
       end else if (strip_sent) begin
