@@ -53,12 +53,12 @@ module tda_spiral (
   logic [31:0]        pitch_low_carry;
   logic [23:0]        pitch_high_sum;
   logic [23:0]        pitch_high_carry;
-  logic [31:0]        base_now;
-  logic [31:0]        base_next;
-  logic [31:0]        base_now_sum;
-  logic [31:0]        base_now_carry;
-  logic [31:0]        base_next_sum;
-  logic [31:0]        base_next_carry;
+  logic [23:0]        capture_r0;
+  logic [23:0]        capture_pitch;
+  logic [31:0]        capture_correction;
+  logic [23:0]        wrap_pitch;
+  logic [31:0]        base_sum;
+  logic [31:0]        base_carry;
   logic               product_valid;
   logic [29:0]        product_0;
   logic [29:0]        product_1;
@@ -72,8 +72,8 @@ module tda_spiral (
   // ==========================================================================
 
   // The wrap is decided in the input cycle against the latest captured angle
-  // and registered with the sample, so that the radius cycle only selects
-  // between the two registered bases.
+  // and registered with the sample, so that the base's cycle only adds PITCH
+  // once more for it.
   // A step of more than half a turn upward needs the latest angle below half
   // a turn and the new one above it with larger low bits, and a downward one
   // the reverse, so one comparison of the low 21 bits decides it without a
@@ -139,13 +139,16 @@ module tda_spiral (
   // Radius base, (r0 << 8) + pitch x turns + correction
   // ==========================================================================
 
+  // A sample takes R0, PITCH and the correction of its cycle on the encoder
+  // port. The products pitch x turns[7:0] and pitch x turns[15:8] (its low
+  // 24 bits) are formed in that cycle and registered in carry-save form,
+  // and R0, PITCH and the correction are registered beside them, so that the
+  // base and the angle term of the next cycle take one PITCH.
+  // A new turn count reaches the products two edges after the wrap sample's
+  // cycle, in time for the next sample of a stream with samples at least two
+  // cycles apart; the wrap sample itself adds PITCH once more.
   // Only bits 31:8 of the sum form the 16.8 radius, so the sums wrap at 32 bits.
-  // A new turn count reaches the base three edges after the wrap, before the
-  // next sample of a stream with samples at least three cycles apart.
-  // The products pitch x turns[7:0] and pitch x turns[15:8] (its low 24 bits)
-  // are registered in carry-save form, and both halves join the bases' trees,
-  // so that the products' carry chains move into the bases' single chain.
-  // Every sum is taken modulo its register's width, which leaves the bases
+  // Every sum is taken modulo its register's width, which leaves the base
   // the same bit for bit.
   for (genvar row = 0; row < 8; row++) begin : g_pitch_row
     assign pitch_low_rows[row]  = 32'(pitch & {24{turns[row]}}) << row;
@@ -174,48 +177,37 @@ module tda_spiral (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pitch_low_sum    <= 32'd0;
-      pitch_low_carry  <= 32'd0;
-      pitch_high_sum   <= 24'd0;
-      pitch_high_carry <= 24'd0;
+      pitch_low_sum      <= 32'd0;
+      pitch_low_carry    <= 32'd0;
+      pitch_high_sum     <= 24'd0;
+      pitch_high_carry   <= 24'd0;
+      capture_r0         <= 24'd0;
+      capture_pitch      <= 24'd0;
+      capture_correction <= 32'd0;
     end else begin
-      pitch_low_sum    <= pitch_low_sum_next;
-      pitch_low_carry  <= pitch_low_carry_next;
-      pitch_high_sum   <= pitch_high_sum_next;
-      pitch_high_carry <= pitch_high_carry_next;
+      pitch_low_sum      <= pitch_low_sum_next;
+      pitch_low_carry    <= pitch_low_carry_next;
+      pitch_high_sum     <= pitch_high_sum_next;
+      pitch_high_carry   <= pitch_high_carry_next;
+      capture_r0         <= r0;
+      capture_pitch      <= pitch;
+      capture_correction <= correction;
     end
   end
 
-  // Both bases are carry-save sums with one carry chain each
-  tda_cordic_tree #(
-    .WIDTH    (32),
-    .OPERANDS (6)
-  ) u_base_now_tree (
-    .operands ({{r0, 8'd0}, pitch_low_sum, pitch_low_carry, {pitch_high_sum, 8'd0},
-                {pitch_high_carry, 8'd0}, correction}),
-    .sum      (base_now_sum),
-    .carry    (base_now_carry)
-  );
+  // The base is a carry-save sum with one carry chain, registered for the
+  // sample in the cycle after its capture
+  assign wrap_pitch = capture_pitch & {24{wrap}};
 
   tda_cordic_tree #(
     .WIDTH    (32),
     .OPERANDS (7)
-  ) u_base_next_tree (
-    .operands ({{r0, 8'd0}, pitch_low_sum, pitch_low_carry, {pitch_high_sum, 8'd0},
-                {pitch_high_carry, 8'd0}, correction, {8'd0, pitch}}),
-    .sum      (base_next_sum),
-    .carry    (base_next_carry)
+  ) u_base_tree (
+    .operands ({{capture_r0, 8'd0}, pitch_low_sum, pitch_low_carry, {pitch_high_sum, 8'd0},
+                {pitch_high_carry, 8'd0}, capture_correction, {8'd0, wrap_pitch}}),
+    .sum      (base_sum),
+    .carry    (base_carry)
   );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      base_now  <= 32'd0;
-      base_next <= 32'd0;
-    end else begin
-      base_now  <= base_now_sum + base_now_carry;
-      base_next <= base_next_sum + base_next_carry;
-    end
-  end
 
   // ==========================================================================
   // Sample radius, base + ((pitch x f) >> 22), over two edges
@@ -239,12 +231,13 @@ module tda_spiral (
       sample_valid  <= capture_valid;
       product_valid <= capture_valid;
       if (capture_valid) begin
-        product_0    <= pitch * capture_fraction[5:0];
-        product_1    <= pitch * capture_fraction[11:6];
-        product_2    <= pitch * capture_fraction[16:12];
-        product_3    <= pitch * capture_fraction[21:17];
-        product_base <= wrap ? base_next : base_now;
+        product_0    <= capture_pitch * capture_fraction[5:0];
+        product_1    <= capture_pitch * capture_fraction[11:6];
+        product_2    <= capture_pitch * capture_fraction[16:12];
+        product_3    <= capture_pitch * capture_fraction[21:17];
       end
+      // Loaded in every cycle, to keep a load enable off the base's carry chain
+      product_base  <= base_sum + base_carry;
     end
   end
 
