@@ -478,7 +478,8 @@ CENTER_X, CENTER_Y              (CENTER_X, CENTER_Y) cycles before the landing
                                 cycle or later (section 6.2)
 PIXEL_STEP (drain index S),     to strips whose first pixel is on pix\_ in the
 DRAIN_LAG                       landing cycle or later
-READOUT_DELAY                   to lookups and age checks from the landing cycle on
+READOUT_DELAY                   to lookups and age checks from the second cycle
+                                after the landing cycle on
 enable                          to starts from the landing cycle on, a rise
                                 restarts the correlator, a fall starts the flush
 track_enable, ALPHA, BETA,      at the next tracker update, PITCH (adv) in the

@@ -69,13 +69,16 @@ five cycles without stalling, and no unit has back-pressure.
 ~~~~~~~~~~~~~~~~~
 
 Each encoder sample leads its strip by at least 15 cycles (READOUT_DELAY of 16
-less the matching tolerance of one cycle). The CORDIC enters a sample's
-position into the queue 14 cycles after its cycle on ``enc_``, so the
-position is ready before the strip's first pixel, and the CORDIC latency
-stays out of the pixel latency. The 14 cycles are the input register, 11
-rotation stages and two product stages (DR-33). The entry can first be
-matched at age 15, so the margin of one cycle is used up at the smallest
-READOUT_DELAY of 16.
+less the matching tolerance of one cycle). A sample's position arrives in
+the queue at age 14, so the position is ready before the strip's first
+pixel, and the CORDIC latency stays out of the pixel latency. The CORDIC
+gives the position 14 edges after the sample's cycle on ``enc_``, through
+the input register, 11 rotation stages and two product stages (DR-33). The
+ingress judges a start on its registered pixels, so the queue makes the
+removals and the arrival of each port cycle one cycle later, and two
+registers hold the position until then. The entry can first be matched at
+age 15, so the margin of one cycle is used up at the smallest READOUT_DELAY
+of 16.
 
 The radius vector, the radial step and the unit vector of a sample all point
 along one direction, so the CORDIC rotates a unit vector alone and forms the
@@ -99,7 +102,10 @@ Edge   Stage
 4-12   micro-rotations 4 to 21, two per stage
 13     radix-8 Booth products of radius x E and PIXEL_STEP x E in
        carry-save form, rounding carry of the low halves, unit output e
-14     sums and center, entry into the position queue
+14     sums and center, first arrival register
+15     second arrival register
+16     entry into the position queue, with the removals of the port
+       cycle at age 14
 =====  ===================================================================
 
 The vector starts on an axis, so after micro-rotations 0 to 3 it is one of
@@ -286,10 +292,11 @@ Advance per axis       6 bits           an advance of 43/256 cell or more exceed
                                         limit alone, because 43^2 = 1849 > 1820
 Squared advances       11 bits, sum 12  42^2 = 1764
 Queue time stamp       7 bits           an age passes READOUT_DELAY + 1 <= 64 before it
-                                        is discarded, and the stale entries ahead leave
-                                        one per cycle, so every age stays below 128
-Queue entry            114 bits         bin 11, position 2 x 24, step and e 4 x 12,
-                                        stamp 7
+                                        is discarded, and every entry past it is
+                                        discarded in that cycle, so every age stays
+                                        below 128
+Queue entry            125 bits         bin 11, angle offset 11, position 2 x 24, step
+                                        and e 4 x 12, stamp 7
 =====================  ===============  ==================================================
 
 The spiral unit keeps every bit, because PITCH and f span their registers

@@ -300,8 +300,8 @@ class TdaModel:
     outcome independent of the clock phase.
     """
 
-    def __init__(self, cordic_latency=11):
-        self.cordic_latency = cordic_latency
+    def __init__(self, arrival_age=14):
+        self.arrival_age = arrival_age
         self.registers = {offset: reset for offset, (_, reset) in CONFIG_FIELDS.items()}
         self.emissions = []
         self.history = {}
@@ -528,7 +528,7 @@ class TdaModel:
         self.recent_radii = (self.recent_radii + [(time, radius)])[-3:]
         geometry = geo.strip_geometry(angle, radius, self.config[PIXEL_STEP],
                                       self.config[CENTER_X], self.config[CENTER_Y])
-        self.in_flight.append(QueueEntry(time, time + self.cordic_latency, geometry, angle,
+        self.in_flight.append(QueueEntry(time, time + self.arrival_age, geometry, angle,
                                          self.descending()))
 
     # ------------------------------------------------------------------------

@@ -21,7 +21,7 @@ module tda_enc_queue (
   input  logic [11:0] push_unit_x,
   input  logic [11:0] push_unit_y,
 
-  // Head, taken by an accepted strip
+  // Oldest entry after this cycle's age discards, taken by an accepted strip
   input  logic        pop,
   output logic        head_valid,
   output logic [7:0]  head_stamp,
@@ -42,47 +42,74 @@ module tda_enc_queue (
   output logic [11:0] candidate_unit_x,
   output logic [11:0] candidate_unit_y,
 
-  output logic        stale_event,
+  output logic [3:0]  stale_count,
   output logic        overflow_event
 );
 
-  localparam int DEPTH  = 8;
-  localparam int SEARCH = 4;
+  // The queue works one cycle behind the ports: the ingress judges a start
+  // on its registered pixels, so the lookup of a strip whose first pixel is
+  // on pix_ in cycle p is made here in cycle p + 1, and the age discards and
+  // arrivals of port cycle p are made in the same cycle. An age is counted
+  // from the sample's cycle on enc_ to that port cycle. The CORDIC gives its
+  // result at age 12, and the entry passes two registers to arrive at age 14,
+  // after the removals of its cycle.
+  localparam int DEPTH = 8;
 
-  // An entry is discarded once its age passes READOUT_DELAY + 1 <= 64, and
-  // the stale ones ahead of it leave one per cycle, so no age reaches 128.
-  // The stamps wrap at 7 bits, and the ports give them the ingress's 8.
+  // An entry is discarded once its age passes READOUT_DELAY + 1 <= 64, all
+  // such entries in one cycle, so no age reaches 128. The stamps wrap at 7
+  // bits, and the ports give them the ingress's 8.
   localparam int STAMP_BITS = 7;
   localparam int WIDTH      = STAMP_BITS + 2 * 11 + 2 * 24 + 4 * 12;
+  localparam int CANDIDATE  = WIDTH - 22;
 
-  // Cycles from the encoder port to the push, and from the candidate search to the first pixel
-  localparam logic [STAMP_BITS-1:0] LATENCY   = 7'd13;
-  localparam logic [STAMP_BITS-1:0] LOOKAHEAD = 7'd1;
+  // Age of a result leaving the CORDIC, and of an entry in its arrival cycle
+  localparam logic [STAMP_BITS-1:0] RESULT_AGE  = 7'd12;
+  localparam logic [STAMP_BITS-1:0] ARRIVAL_AGE = 7'd14;
 
   logic [STAMP_BITS-1:0] cycle_count;
-  logic [STAMP_BITS-1:0] push_stamp;
-  logic [WIDTH-1:0]      push_entry;
+  logic [WIDTH-1:0]      result_entry;
 
-  logic [DEPTH-1:0]      entry_valid;
-  logic [WIDTH-1:0]      entry [DEPTH];
+  // Results on their way to the queue, arriving in the next cycle and in this one
+  logic                  next_valid;
+  logic [WIDTH-1:0]      next_entry;
+  logic                  arrival_valid;
+  logic [WIDTH-1:0]      arrival_entry;
 
-  logic [STAMP_BITS-1:0] age_limit;
-  logic [STAMP_BITS-1:0] head_age;
-  logic                  stale;
-  logic                  remove;
-  logic [DEPTH-1:0]      kept_valid;
+  logic [WIDTH-1:0]      slot [DEPTH];
+  logic [2:0]            head_index;
+  logic [3:0]            count;
+  logic [DEPTH-1:0]      in_queue;
+
+  // READOUT_DELAY as applied to the removals of the next cycle
+  logic [5:0]            delay_next;
+
+  logic [STAMP_BITS-1:0] slot_age [DEPTH];
+  logic [DEPTH-1:0]      stale_flag;
+  logic [DEPTH-1:0]      stale_next;
+  logic [DEPTH-1:0]      stale;
+  logic [3:0]            stale_total;
+  logic [2:0]            head_slot;
+  logic [3:0]            removed;
+  logic                  full_kept;
   logic                  push;
-  logic [DEPTH-1:0]      load;
+  logic [2:0]            tail_slot;
 
-  logic [STAMP_BITS-1:0] search_age  [SEARCH];
-  logic [SEARCH-1:0]     not_too_old;
-  logic [SEARCH-1:0]     old_enough;
+  logic [DEPTH-1:0]      gone_slot;
+  logic [3:0]            gone_total;
+  logic [DEPTH-1:0]      kept_next;
+  logic [3:0]            kept_next_total;
+  logic                  arrival_counts;
+  logic                  arrival_kept;
+  logic                  next_kept;
+  logic [2:0]            match_slot;
+  logic                  match_in_queue;
   logic                  match;
-  logic [WIDTH-23:0]     match_entry;
+  logic [CANDIDATE-1:0]  match_entry;
+  logic [DEPTH-1:0]      window_slot;
   logic [STAMP_BITS-1:0] candidate_time;
 
   // ==========================================================================
-  // Time stamp
+  // Time stamp and arrival registers
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -93,91 +120,160 @@ module tda_enc_queue (
     end
   end
 
-  // Stamped with the cycle in which the sample was on the encoder port
-  assign push_stamp = cycle_count - LATENCY;
-  assign push_entry = {push_bin, push_offset, push_pos_x, push_pos_y, push_step_x, push_step_y,
-                       push_unit_x, push_unit_y, push_stamp};
+  // Stamped so that cycle_count - stamp is the age in this cycle's port terms
+  assign result_entry = {push_bin, push_offset, push_pos_x, push_pos_y, push_step_x, push_step_y,
+                         push_unit_x, push_unit_y, 7'(cycle_count - RESULT_AGE)};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid    <= 1'b0;
+      next_entry    <= '0;
+      arrival_valid <= 1'b0;
+      arrival_entry <= '0;
+    end else begin
+      next_valid    <= push_valid;
+      next_entry    <= result_entry;
+      arrival_valid <= next_valid;
+      arrival_entry <= next_entry;
+    end
+  end
 
   // ==========================================================================
-  // Removal and insertion
+  // READOUT_DELAY, applied two cycles after the copy, so that the candidate
+  // search two cycles ahead of a lookup uses the value of the lookup
   // ==========================================================================
 
-  assign age_limit = {1'b0, readout_delay} + 7'd1;
-  assign head_age  = cycle_count - entry[0][STAMP_BITS-1:0];
-  assign stale     = entry_valid[0] && (head_age > age_limit);
-  assign remove    = pop || stale;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_next <= 6'd0;
+    end else begin
+      delay_next <= readout_delay;
+    end
+  end
 
-  assign kept_valid = remove ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
-  assign push       = push_valid && input_open && !kept_valid[DEPTH-1];
+  // ==========================================================================
+  // Removal and insertion, a ring of eight slots from head_index
+  // ==========================================================================
 
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (index == 0) begin
-        load[index] = push && !kept_valid[index];
+      in_queue[index] = ({1'b0, 3'(index - head_index)} < count);
+      slot_age[index] = cycle_count - slot[index][STAMP_BITS-1:0];
+    end
+  end
+
+  // An entry is stale when its age exceeds READOUT_DELAY + 1, with the
+  // value of two cycles before. The flags are registered a cycle ahead, and
+  // the stale entries are the oldest ones, so their number places the head.
+  assign stale       = stale_flag & in_queue;
+  assign stale_total = 4'($countones(stale));
+  assign head_slot   = head_index + stale_total[2:0];
+  assign head_valid  = (stale_total != count);
+  assign {head_bin, head_offset, head_pos_x, head_pos_y, head_step_x, head_step_y} =
+    slot[head_slot][WIDTH-1:STAMP_BITS+24];
+  assign head_stamp  = {1'b0, slot[head_slot][STAMP_BITS-1:0]};
+
+  // Removals first, then the arrival is judged
+  assign removed   = stale_total + {3'd0, pop};
+  assign full_kept = (count == 4'd8) && (stale_total == 4'd0);
+  assign push      = arrival_valid && input_open && (!full_kept || pop);
+  assign tail_slot = head_index + count[2:0];
+
+  // Stale in the next cycle: the age then is one more, the limit delay_next + 1
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (push && (tail_slot == 3'(index))) begin
+        stale_next[index] = ({1'b0, ARRIVAL_AGE} > {2'd0, delay_next});
       end else begin
-        load[index] = push && !kept_valid[index] && kept_valid[index - 1];
+        stale_next[index] = ({1'b0, slot_age[index]} > {2'd0, delay_next});
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-    end else if (!input_open) begin
-      entry_valid <= '0;
+      head_index <= 3'd0;
+      count      <= 4'd0;
+      stale_flag <= '0;
     end else begin
-      entry_valid <= kept_valid | load;
+      stale_flag <= stale_next;
+      head_index <= head_index + removed[2:0];
+      if (!input_open) begin
+        count <= 4'd0;
+      end else begin
+        count <= count - removed + {3'd0, push};
+      end
     end
   end
 
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_slot
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry[index] <= '0;
-      end else if (load[index]) begin
-        entry[index] <= push_entry;
-      end else if (remove && index < DEPTH - 1) begin
-        entry[index] <= entry[(index + 1) % DEPTH];
+        slot[index] <= '0;
+      end else if (push && (tail_slot == 3'(index))) begin
+        slot[index] <= arrival_entry;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stale_event    <= 1'b0;
+      stale_count    <= 4'd0;
       overflow_event <= 1'b0;
     end else begin
-      stale_event    <= stale && !pop && input_open;
-      overflow_event <= push_valid && input_open && kept_valid[DEPTH-1];
+      stale_count    <= input_open ? stale_total : 4'd0;
+      overflow_event <= arrival_valid && input_open && full_kept && !pop;
     end
   end
 
-  assign head_valid = entry_valid[0];
-  assign {head_bin, head_offset, head_pos_x, head_pos_y, head_step_x, head_step_y} = entry[0][WIDTH-1:STAMP_BITS+24];
-  assign head_stamp = {1'b0, entry[0][STAMP_BITS-1:0]};
-
   // ==========================================================================
-  // Candidate search
+  // Candidate search, for the lookup two cycles later
   // ==========================================================================
 
-  // Entries are in arrival order and the stale ones leave one per cycle, so
-  // the match is the first of the oldest four that is not too old by then.
+  // The match of a lookup two cycles on is the oldest entry that is still
+  // queued then: not stale in this cycle, nor in the next, nor at the lookup.
+  // The entries that leave before are the oldest ones, so their number
+  // places the match; if every queued entry leaves, the match is the
+  // arrival of this cycle or of the next. A strip accepted in this cycle or
+  // the next rules out a lookup two cycles on, so no pop is assumed. The
+  // ingress accepts a strip only when the candidate is the head then.
   always_comb begin
-    for (int index = 0; index < SEARCH; index++) begin
-      search_age[index]  = cycle_count + LOOKAHEAD - entry[index][STAMP_BITS-1:0];
-      not_too_old[index] = entry_valid[index] && (search_age[index] <= age_limit);
-      old_enough[index]  = ({1'b0, search_age[index]} + 8'd1 >= {2'd0, readout_delay});
+    for (int index = 0; index < DEPTH; index++) begin
+      gone_slot[index] = stale_flag[index]
+                      || ({1'b0, slot_age[index]} > {2'd0, delay_next})
+                      || ({1'b0, slot_age[index]} >= {2'd0, readout_delay});
+      window_slot[index] = ({1'b0, slot_age[index]} + 8'd3 >= {2'd0, readout_delay});
+      kept_next[index] = !(stale_flag[index] || ({1'b0, slot_age[index]} > {2'd0, delay_next}));
     end
   end
 
+  // Queued entries are dropped when the input is closed in this cycle
+  assign gone_total      = 4'($countones(gone_slot & in_queue));
+  assign match_slot      = head_index + gone_total[2:0];
+  assign match_in_queue  = input_open && (gone_total != count);
+
+  // The arrival of this cycle is kept if the queue is not full after the
+  // stale discards, and it is still queued at the lookup, at ages 15 and 16
+  assign arrival_counts  = arrival_valid && input_open && !full_kept;
+  assign arrival_kept    = arrival_counts && (delay_next >= 6'd14) && (readout_delay >= 6'd15);
+
+  // The arrival of the next cycle, at age 15 at the lookup, is dropped if
+  // the queue is full then
+  assign kept_next_total = 4'($countones(kept_next & in_queue & {DEPTH{input_open}}))
+                         + {3'd0, arrival_counts && (delay_next >= 6'd14)};
+  assign next_kept       = next_valid && (kept_next_total != 4'd8)
+                         && (readout_delay >= 6'd14);
+
   always_comb begin
-    match       = 1'b0;
-    match_entry = entry[0][WIDTH-23:0];
-    for (int index = SEARCH - 1; index >= 0; index--) begin
-      if (not_too_old[index]) begin
-        match       = old_enough[index];
-        match_entry = entry[index][WIDTH-23:0];
-      end
+    if (match_in_queue) begin
+      match       = window_slot[match_slot];
+      match_entry = slot[match_slot][CANDIDATE-1:0];
+    end else if (arrival_kept) begin
+      match       = (readout_delay <= 6'd17);
+      match_entry = arrival_entry[CANDIDATE-1:0];
+    end else begin
+      match       = next_kept && (readout_delay <= 6'd16);
+      match_entry = next_entry[CANDIDATE-1:0];
     end
   end
 

@@ -112,6 +112,8 @@ module tda_ingress
   assign continuing  = all_valid && !any_first;
 
   assign spaced      = (since_start == 3'd5);
+  // The head is the oldest entry after this cycle's age discards, and the
+  // drain point was formed two cycles ahead for the entry that would be it
   assign position_ok = drain_hit && head_valid && (head_stamp == drain_stamp);
 
   // ==========================================================================

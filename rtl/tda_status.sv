@@ -17,7 +17,7 @@ module tda_status (
   input  logic        strip_done,
   input  logic [1:0]  dropped_count,
   input  logic        no_position_event,
-  input  logic        stale_event,
+  input  logic [3:0]  stale_count,
   input  logic        overflow_event,
   input  logic        strip_error_event,
   input  logic        overspeed_event,
@@ -37,6 +37,7 @@ module tda_status (
 
   logic [11:0] status_lanes;
   logic [16:0] dropped_sum;
+  logic [16:0] stale_sum;
 
   // ==========================================================================
   // Partition status
@@ -64,6 +65,7 @@ module tda_status (
   // ==========================================================================
 
   assign dropped_sum = {1'b0, dropped} + {15'd0, dropped_count};
+  assign stale_sum   = {1'b0, stale} + {13'd0, stale_count};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,8 +86,10 @@ module tda_status (
       if (no_position_event && !(&no_position)) begin
         no_position <= no_position + 16'd1;
       end
-      if (stale_event && !(&stale)) begin
-        stale <= stale + 16'd1;
+      if (stale_sum[16]) begin
+        stale <= 16'hFFFF;
+      end else begin
+        stale <= stale_sum[15:0];
       end
       if (overflow_event && !(&overflow)) begin
         overflow <= overflow + 16'd1;

@@ -145,7 +145,7 @@ module tda_top #(
   logic [11:0]                    candidate_step_y;
   logic [11:0]                    candidate_unit_x;
   logic [11:0]                    candidate_unit_y;
-  logic                           stale_event;
+  logic [3:0]                     stale_count;
   logic                           overflow_event;
 
   // Drain point
@@ -435,7 +435,7 @@ module tda_top #(
     .candidate_step_y (candidate_step_y),
     .candidate_unit_x (candidate_unit_x),
     .candidate_unit_y (candidate_unit_y),
-    .stale_event      (stale_event),
+    .stale_count      (stale_count),
     .overflow_event   (overflow_event)
   );
 
@@ -527,7 +527,7 @@ module tda_top #(
     .strip_done        (strip_valid),
     .dropped_count     (dropped_count),
     .no_position_event (no_position_event),
-    .stale_event       (stale_event),
+    .stale_count       (stale_count),
     .overflow_event    (overflow_event),
     .strip_error_event (strip_error_event),
     .overspeed_event   (overspeed_event),

@@ -93,7 +93,7 @@ def strip_data(levels, seed, per_channel=False, noise_bits=4):
 class Scenario:
     """Builds one bench run and its expectations from the reference model."""
 
-    default_latency = 11
+    default_latency = 14
 
     def __init__(self, name, seed=1):
         self.name = name
@@ -2665,7 +2665,7 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to build (default: all)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--check-latency", action="store_true",
-                        help="also build with a 12-cycle CORDIC and compare")
+                        help="also build with entries arriving at age 13 and compare")
     options = parser.parse_args()
 
     names = options.runs or list(BUILDERS) + list(UNIT_RUNS)
@@ -2680,15 +2680,15 @@ def main():
             continue
         scenario = BUILDERS[name](options.seed)
         if options.check_latency:
-            # Expectations must not depend on the CORDIC latency (11 or 12)
-            Scenario.default_latency = 12
+            # Expectations must not depend on the arrival age (14 or 13)
+            Scenario.default_latency = 13
             other = BUILDERS[name](options.seed)
-            Scenario.default_latency = 11
+            Scenario.default_latency = 14
             same_words = other.words == scenario.words
             same_cells = [(e.channel, e.x, e.y, e.data, e.optional) for e in other.model.emissions] == \
                 [(e.channel, e.x, e.y, e.data, e.optional) for e in scenario.model.emissions]
             if not (same_words and same_cells):
-                print(f"{name}: expectations change with a 12-cycle CORDIC")
+                print(f"{name}: expectations change with arrivals at age 13")
                 status = 1
         summary = scenario.finish()
         print(f"{name:12s} seed {options.seed}: {summary['commands']:6d} commands "
