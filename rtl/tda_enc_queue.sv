@@ -88,20 +88,22 @@ module tda_enc_queue (
   logic [DEPTH-1:0]      stale_next;
   logic [DEPTH-1:0]      stale;
   logic [3:0]            stale_total;
-  logic [2:0]            head_slot;
+  logic [DEPTH-1:0]      head_first;
+  logic [DEPTH-1:0]      head_select;
+  logic [WIDTH-1:0]      head_entry;
   logic [3:0]            removed;
   logic                  full_kept;
   logic                  push;
   logic [2:0]            tail_slot;
 
   logic [DEPTH-1:0]      gone_slot;
-  logic [3:0]            gone_total;
+  logic [DEPTH-1:0]      match_select;
+  logic [CANDIDATE-1:0]  queued_entry;
   logic [DEPTH-1:0]      kept_next;
   logic [3:0]            kept_next_total;
   logic                  arrival_counts;
   logic                  arrival_kept;
   logic                  next_kept;
-  logic [2:0]            match_slot;
   logic                  match_in_queue;
   logic                  match;
   logic [CANDIDATE-1:0]  match_entry;
@@ -163,15 +165,25 @@ module tda_enc_queue (
   end
 
   // An entry is stale when its age exceeds READOUT_DELAY + 1, with the
-  // value of two cycles before. The flags are registered a cycle ahead, and
-  // the stale entries are the oldest ones, so their number places the head.
+  // value of two cycles before. The flags are registered a cycle ahead. The
+  // stale entries are the oldest ones, so the head is the queued entry that
+  // is not stale and is the first or follows a stale one.
   assign stale       = stale_flag & in_queue;
   assign stale_total = 4'($countones(stale));
-  assign head_slot   = head_index + stale_total[2:0];
-  assign head_valid  = (stale_total != count);
+
+  always_comb begin
+    head_entry = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head_first[index]  = (head_index == 3'(index)) || stale[(index + DEPTH - 1) % DEPTH];
+      head_select[index] = in_queue[index] && !stale[index] && head_first[index];
+      head_entry         = head_entry | (slot[index] & {WIDTH{head_select[index]}});
+    end
+  end
+
+  assign head_valid = |head_select;
   assign {head_bin, head_offset, head_pos_x, head_pos_y, head_step_x, head_step_y} =
-    slot[head_slot][WIDTH-1:STAMP_BITS+24];
-  assign head_stamp  = {1'b0, slot[head_slot][STAMP_BITS-1:0]};
+    head_entry[WIDTH-1:STAMP_BITS+24];
+  assign head_stamp = {1'b0, head_entry[STAMP_BITS-1:0]};
 
   // Removals first, then the arrival is judged
   assign removed   = stale_total + {3'd0, pop};
@@ -247,10 +259,18 @@ module tda_enc_queue (
     end
   end
 
-  // Queued entries are dropped when the input is closed in this cycle
-  assign gone_total      = 4'($countones(gone_slot & in_queue));
-  assign match_slot      = head_index + gone_total[2:0];
-  assign match_in_queue  = input_open && (gone_total != count);
+  // The first queued entry that stays, as for the head. Queued entries are
+  // dropped when the input is closed in this cycle.
+  always_comb begin
+    queued_entry = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      match_select[index] = in_queue[index] && !gone_slot[index]
+                         && ((head_index == 3'(index)) || gone_slot[(index + DEPTH - 1) % DEPTH]);
+      queued_entry        = queued_entry | (slot[index][CANDIDATE-1:0] & {CANDIDATE{match_select[index]}});
+    end
+  end
+
+  assign match_in_queue = input_open && (|match_select);
 
   // The arrival of this cycle is kept if the queue is not full after the
   // stale discards, and it is still queued at the lookup, at ages 15 and 16
@@ -266,8 +286,8 @@ module tda_enc_queue (
 
   always_comb begin
     if (match_in_queue) begin
-      match       = window_slot[match_slot];
-      match_entry = slot[match_slot][CANDIDATE-1:0];
+      match       = |(window_slot & match_select);
+      match_entry = queued_entry;
     end else if (arrival_kept) begin
       match       = (readout_delay <= 6'd17);
       match_entry = arrival_entry[CANDIDATE-1:0];
