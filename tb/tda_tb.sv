@@ -31,6 +31,7 @@ module tda_tb;
   localparam logic [7:0] OP_FIGURE_STOP  = 8'h0E;
   localparam logic [7:0] OP_CHECK_CELLS  = 8'h0F;
   localparam logic [7:0] OP_STRIP        = 8'h10;
+  localparam logic [7:0] OP_READ_IF      = 8'h11;
   localparam logic [7:0] OP_HEADER       = 8'hF0;
   localparam logic [7:0] OP_END          = 8'hFF;
 
@@ -40,6 +41,7 @@ module tda_tb;
   localparam int APB_POLL       = 2;
   localparam int APB_RESET      = 3;
   localparam int APB_WRITE_PRST = 4;
+  localparam int APB_READ_IF    = 5;
 
   localparam int MAX_ERRORS = 40;
 
@@ -388,6 +390,9 @@ module tda_tb;
     logic        zero_ok;
     int          delay;
     int          length;
+    logic [11:0] addr_b;
+    logic [15:0] threshold;
+    logic [15:0] value_low;
   } apb_request_t;
 
   apb_request_t apb_queue [$];
@@ -443,6 +448,41 @@ module tda_tb;
     apb_immediate = 1'b1;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Conditional read: for outcomes that depend on a landing cycle that the
+  // stimulus cannot fix. Register addr (A) is read, then addr_b (B). B under
+  // the low 16 bits of mask must equal data[15:0] when A[15:0] >= threshold
+  // and value_low otherwise.
+  // --------------------------------------------------------------------------
+  int read_if_high;
+  int read_if_low;
+
+  task automatic read_if(input apb_request_t request);
+    logic [31:0] value_a;
+    logic [31:0] value_b;
+    logic        slverr;
+    logic [15:0] expected;
+    apb_transfer(1'b0, request.addr, 32'd0, value_a, slverr);
+    apb_transfer(1'b0, request.addr_b, 32'd0, value_b, slverr);
+    if (value_a[15:0] >= request.threshold) begin
+      read_if_high++;
+      expected = request.data[15:0];
+    end else begin
+      read_if_low++;
+      expected = request.value_low;
+    end
+    if (verbose) begin
+      $display("INFO conditional read %03h: %08h (threshold %0d), %03h: %08h, expected %04h under mask %04h",
+               request.addr, value_a, request.threshold, request.addr_b, value_b, expected,
+               request.mask[15:0]);
+    end
+    if ((value_b[15:0] & request.mask[15:0]) !== (expected & request.mask[15:0])) begin
+      report_error($sformatf("conditional read: %03h reads %0d (threshold %0d), so %03h must read %04h under mask %04h, got %08h",
+                             request.addr, value_a[15:0], request.threshold, request.addr_b, expected,
+                             request.mask[15:0], value_b));
+    end
+  endtask
+
   initial begin : apb_master
     apb_request_t request;
     logic [31:0]  read_data;
@@ -488,6 +528,9 @@ module tda_tb;
           end
           APB_RESET: begin
             apb_reset(request.length);
+          end
+          APB_READ_IF: begin
+            read_if(request);
           end
           APB_WRITE_PRST: begin
             apb_transfer(1'b1, request.addr, request.data, read_data, slverr);
@@ -796,6 +839,8 @@ module tda_tb;
     rst_high_edges   = RESET_QUIET_EDGES;
     prst_high_edges  = 3;
     error_count      = 0;
+    read_if_high     = 0;
+    read_if_low      = 0;
     emitted_count    = 0;
     unexpected_count = 0;
     quiet_cells      = 1'b0;
@@ -916,6 +961,21 @@ module tda_tb;
             apb_post(APB_READ, payload[11:0], payload[43:12], payload[75:44], payload[76], 0, 0,
                      payload[77]);
           end
+          OP_READ_IF: begin
+            apb_request_t request;
+            request.kind      = APB_READ_IF;
+            request.addr      = payload[11:0];
+            request.addr_b    = payload[23:12];
+            request.threshold = payload[39:24];
+            request.data      = {16'd0, payload[55:40]};
+            request.value_low = payload[71:56];
+            request.mask      = {16'd0, payload[87:72]};
+            request.slverr    = 1'b0;
+            request.zero_ok   = 1'b0;
+            request.delay     = 0;
+            request.length    = 0;
+            apb_queue.push_back(request);
+          end
           OP_APB_WAIT: begin
             apb_wait_idle();
             start_epoch();
@@ -996,6 +1056,10 @@ module tda_tb;
       count_figure_strips(figure_stream_strips);
       $display("INFO stream strips counted %0d over %0d cycles", figure_strips, figure_cycles);
       $display("FIGURE strips_per_kcycle %0d", longint'(figure_strips) * 1000 / figure_cycles);
+    end
+    if (read_if_high + read_if_low > 0) begin
+      $display("INFO conditional reads: %0d at or above their threshold, %0d below",
+               read_if_high, read_if_low);
     end
     $display("FIGURE cycles %0d", cycle);
     if (error_count > 0) begin

@@ -732,6 +732,7 @@ def case_encoder(seed):
     scenario.advance(origin + delay + 5 * 60)
     scenario.disable_and_flush()
     scenario.check_counters()
+    queue_checks(scenario)
     return scenario
 
 
@@ -1016,6 +1017,8 @@ def case_flush(seed):
     scenario.advance(origin + 24 + 5 * 100)
     scenario.disable_and_flush()
     scenario.check_counters()
+    two_flushes(scenario)
+    overspeed_at_close(scenario)
     return scenario
 
 
@@ -1152,6 +1155,7 @@ def case_geometry(seed):
     scenario.disable_and_flush()
     scenario.check_counters()
     scenario.check_registers([CTRL, R0, CENTER_X, PIXEL_STEP, ID])
+    pitch_copy(scenario)
     return scenario
 
 
@@ -2635,6 +2639,338 @@ def write_track_unit(seed):
         raise ref.ScenarioError(f"track unit: clamps {unit.clamps}, fine vertex seen in {unit.fine_seen} "
                                 f"of {measured} updates")
     return checks, unit
+
+
+# ============================================================================
+# Directed checks of the defect report of 7bb463f (issue 26, items 3 to 6)
+# ============================================================================
+#
+# Each phase follows the existing scenario of its run. The expected counter
+# and flag values are stated here from the interface datasheet, not taken
+# from the reference model, and read with expect_read. A phase starts with
+# rst_n alone, which clears the counters, flags, turns and queue (interface
+# 9.2), so that its reads are absolute, and its strips lie at one position,
+# so that no drain reaches their cells before the next rst_n loses them.
+# Where the outcome depends on a landing cycle that the stimulus cannot fix,
+# the phase sweeps the write over the cycles around the event and checks
+# each outcome with a conditional read (OP_READ_IF).
+
+OP_READ_IF = 0x11
+
+QUEUE_ANGLE = 0x0C4000
+
+
+def read_if(scenario, stamp, address, threshold, address_b, value_high, value_low, mask=0xFFFF):
+    """B under mask reads value_high when A[15:0] >= threshold, else value_low."""
+    scenario.emit(stamp, OP_READ_IF, (address & 0xFFF) | ((address_b & 0xFFF) << 12)
+                  | ((threshold & 0xFFFF) << 24) | ((value_high & 0xFFFF) << 40)
+                  | ((value_low & 0xFFFF) << 56) | ((mask & 0xFFFF) << 72))
+
+
+def expect_values(scenario, values, label):
+    """Settle, read each address with the datasheet's value, and note where the model differs."""
+    scenario.settle()
+    stamp = scenario.now()
+    for address, value in values.items():
+        expect_read(scenario, stamp, address, value)
+        model_value = scenario.model.apb_read(address)[0]
+        if model_value != value:
+            scenario.notes.append(f"{label}: the reference model reads {model_value:#x} at "
+                                  f"{address:03x}, the datasheet {value:#x}")
+    scenario.apb_wait()
+
+
+def fresh_clk_domain(scenario):
+    """rst_n alone: counters, flags, turns and queue cleared, the configuration copied again."""
+    scenario.settle()
+    stamp = scenario.now()
+    scenario.reset_clk(stamp, RESET_CLK_CYCLES)
+    scenario.quiet_cells(stamp + 1, True)
+    scenario.advance(stamp + RESET_CLK_CYCLES + 4)
+    scenario.wait_ready()
+    scenario.quiet_cells(0, False)
+    scenario.quiet(SETTLE_CYCLES)
+
+
+def quiet_strip(scenario, stamp):
+    """A strip of zero pixels at the queue checks' one position."""
+    scenario.strip(stamp, [0, 0, 0, 0], seed=1, noise_bits=0)
+
+
+def queue_checks(scenario):
+    """Item 3: arrivals after the removals of their cycle, and several discards a cycle."""
+    scenario.disable_and_flush()
+    settings = base_settings(radius_cells=1000, readout_delay=40)
+
+    # (a) READOUT_DELAY 40: samples at t to t + 7 fill the queue, a ninth at
+    # t + 28 arrives at t + 42, the cycle in which the entry of t is
+    # discarded at age 42. It is pushed, and all nine age out.
+    fresh_clk_domain(scenario)
+    scenario.configure(settings)
+    t = scenario.now() + 10
+    for index in range(8):
+        scenario.encoder(t + index, QUEUE_ANGLE)
+    scenario.encoder(t + 28, QUEUE_ANGLE)
+    scenario.advance(t + 29)
+    expect_values(scenario, {OVERFLOW: 0, STALE: 9, STRIPS: 0, NO_POSITION: 0}, "queue (a)")
+
+    # (a) with a lookup: a strip at t + 41 takes the entry of t, and the
+    # ninth sample, at t + 27, arrives in the same cycle
+    fresh_clk_domain(scenario)
+    scenario.configure(settings)
+    t = scenario.now() + 10
+    for index in range(8):
+        scenario.encoder(t + index, QUEUE_ANGLE)
+    scenario.encoder(t + 27, QUEUE_ANGLE)
+    quiet_strip(scenario, t + 41)
+    scenario.advance(t + 46)
+    expect_values(scenario, {OVERFLOW: 0, STALE: 8, STRIPS: 1, NO_POSITION: 0}, "queue (a) lookup")
+
+    # (b) the strip at L = t + 40 takes the oldest entry at age 40, and a
+    # ninth sample arrives at L + 1 with seven entries queued
+    fresh_clk_domain(scenario)
+    scenario.configure(settings)
+    t = scenario.now() + 10
+    for index in range(8):
+        scenario.encoder(t + index, QUEUE_ANGLE)
+    scenario.encoder(t + 27, QUEUE_ANGLE)
+    quiet_strip(scenario, t + 40)
+    scenario.advance(t + 45)
+    expect_values(scenario, {OVERFLOW: 0, STALE: 8, STRIPS: 1, NO_POSITION: 0}, "queue (b)")
+
+    # (b) at full rate: READOUT_DELAY 53, each sample 53 cycles before its
+    # strip, strips every 5 cycles at one position
+    fresh_clk_domain(scenario)
+    scenario.configure(base_settings(radius_cells=1000, readout_delay=53))
+    origin = scenario.now()
+    scenario.stream(origin, 60, QUEUE_ANGLE, 0, 53, 0x5301)
+    scenario.advance(origin + 53 + 5 * 60)
+    expect_values(scenario, {OVERFLOW: 0, NO_POSITION: 0, STRIPS: 60, STALE: 0, DROPPED: 0},
+                  "queue (b) full rate")
+
+    # (c) enable rises with a disagreeing start in every cycle from the write
+    # on, so that DROPPED counts the starts from the landing cycle L to the
+    # window's end E: L = E + 1 - DROPPED. A sample at s arrives at s + 14,
+    # and its strip follows at s + 40, after the window. The entry is queued
+    # and the strip accepted exactly when the arrival is in the landing
+    # cycle or later, L <= s + 14, that is DROPPED >= E - s - 13.
+    scenario.configure(base_settings(radius_cells=1000, readout_delay=40, enable=False))
+    scenario.disable_and_flush()
+    for rep in range(QUEUE_RISE_REPS):
+        fresh_clk_domain(scenario)
+        w = scenario.now() + 10
+        s = w + QUEUE_RISE_FIRST + rep
+        end = s + 39
+        scenario.encoder(s, QUEUE_ANGLE)
+        scenario.write(CTRL, 1, stamp=w)
+        for cycle in range(w + 1, end + 1):
+            scenario.pixel_cycle(cycle, 0xF, 0x1, [0, 0, 0, 0])
+        quiet_strip(scenario, s + 40)
+        scenario.advance(s + 45)
+        scenario.settle()
+        stamp = scenario.now()
+        threshold = end - s - 13
+        read_if(scenario, stamp, DROPPED, threshold, STRIPS, 1, 0)
+        read_if(scenario, stamp, DROPPED, threshold, NO_POSITION, 0, 1)
+        scenario.apb_wait()
+        # The sweep emits the strip's cells when it was accepted, which the
+        # conditional reads check
+        first = len(scenario.model.emissions)
+        scenario.write(CTRL, 0)
+        for emission in scenario.model.emissions[first:]:
+            emission.optional = True
+        scenario.apb_wait()
+        scenario.quiet(80)
+        scenario.model.flush_done()
+        scenario.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
+                      limit=16384, duration=2400)
+
+    # (d) entries of 40, 35, 30, 25, 20 and 15 cycles before a strip, and
+    # READOUT_DELAY lowered from 40 to 16 to land at or before the strip.
+    # Whatever the landing cycle, the five older entries age out (STALE 5)
+    # and the strip takes the entry of 15 cycles.
+    for rep in range(QUEUE_DELAY_REPS):
+        fresh_clk_domain(scenario)
+        scenario.configure(base_settings(radius_cells=1000, readout_delay=40))
+        origin = scenario.now() + 10
+        strip = origin + 40
+        for lead in (40, 35, 30, 25, 20, 15):
+            scenario.encoder(strip - lead, QUEUE_ANGLE)
+        scenario.write(READOUT_DELAY, 16, stamp=strip - QUEUE_DELAY_FIRST - rep)
+        quiet_strip(scenario, strip)
+        scenario.advance(strip + 5)
+        expect_values(scenario, {STALE: 5, STRIPS: 1, NO_POSITION: 0, OVERFLOW: 0},
+                      f"queue (d) write {QUEUE_DELAY_FIRST + rep} cycles before the strip")
+
+    # Leave the grid empty
+    fresh_clk_domain(scenario)
+
+
+QUEUE_RISE_FIRST = -6
+QUEUE_RISE_REPS = 16
+QUEUE_DELAY_FIRST = 6
+QUEUE_DELAY_REPS = 24
+
+
+def two_flushes(scenario):
+    """Item 6: flush_busy stays 1 from the first fall to the end of the second flush."""
+    scenario.disable_and_flush()
+    fresh_clk_domain(scenario)
+    scenario.configure(base_settings(radius_cells=2000, readout_delay=24))
+    s0 = scenario.now()
+    scenario.write(CTRL, 0, stamp=s0)
+    scenario.write(CTRL, 1, stamp=s0 + 200)
+    scenario.write(CTRL, 0, stamp=s0 + 300)
+    scenario.write(CTRL, 1, stamp=s0 + 400)
+    # An agreeing start in every cycle around the end of the first flush
+    # (its fall lands by s0 + 38 and the sweep of 2,048 pairs ends after
+    # s0 + 2,060) and well before the end of the second
+    for cycle in range(s0 + 1200, s0 + 3400):
+        scenario.pixel_cycle(cycle, 0xF, 0xF, [0, 0, 0, 0])
+    scenario.advance(s0 + 3400)
+    scenario.quiet(80)
+    scenario.model.flush_done()
+    scenario.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
+                  limit=16384, duration=4800)
+    expect_values(scenario, {NO_POSITION: 0, DROPPED: 0, STRIPS: 0, STATUS: ref.STATUS_READY},
+                  "two flushes")
+
+
+OVERSPEED_ANGLE = 0x060000
+OVERSPEED_JUMP = 0x2000
+OVERSPEED_FIRST = 0
+OVERSPEED_REPS = 18
+
+
+def overspeed_at_close(scenario):
+    """Item 5: a strip accepted one or two cycles before the input closes is checked."""
+    scenario.disable_and_flush()
+    scenario.configure(base_settings(radius_cells=300, readout_delay=24))
+    for rep in range(OVERSPEED_REPS):
+        fresh_clk_domain(scenario)
+        scenario.configure([(CTRL, 1)])
+        origin = scenario.now()
+        # Two strips at one angle, then the strip at A = origin + 34 whose
+        # sample lies 0x2000 (3.7 cells) further
+        scenario.encoder(origin, OVERSPEED_ANGLE)
+        scenario.strip(origin + 24, scenario.random_levels())
+        scenario.encoder(origin + 5, OVERSPEED_ANGLE)
+        scenario.strip(origin + 29, scenario.random_levels())
+        scenario.encoder(origin + 10, OVERSPEED_ANGLE + OVERSPEED_JUMP)
+        strip_a = origin + 34
+        scenario.strip(strip_a, scenario.random_levels())
+        # enable written 0, unknown to the model, to land around A
+        write = strip_a - OVERSPEED_FIRST - rep
+        scenario.emit(write, OP_APB_WRITE, CTRL | (0 << 12))
+        scenario.advance(strip_a + 6)
+        scenario.settle()
+        entry = scenario.model.previous_position
+        footprint = set()
+        geometry = geo.strip_geometry(OVERSPEED_ANGLE + OVERSPEED_JUMP, 300 << 8, 1024,
+                                      GRID_CENTER, GRID_CENTER)
+        for index in range(4):
+            footprint.update((x, y) for x, y, _ in
+                             geo.bilinear_split(*geo.pixel_position(*geometry[:4], index)))
+        if entry != geometry[:2]:
+            raise ref.ScenarioError("overspeed check: strip A not where expected")
+        # The sweep: A's cells leave when A was accepted
+        first = len(scenario.model.emissions)
+        scenario.model.flush()
+        for emission in scenario.model.emissions[first:]:
+            if (emission.x, emission.y) in footprint:
+                emission.optional = True
+        scenario.model.registers[CTRL] = 0
+        scenario.quiet(80)
+        scenario.model.flush_done()
+        scenario.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
+                      limit=16384, duration=2400)
+        scenario.settle()
+        # A was accepted when STRIPS reads 3; then overspeed must be set
+        read_if(scenario, scenario.now(), STRIPS, 3, STATUS, ref.STATUS_OVERSPEED, 0,
+                ref.STATUS_OVERSPEED)
+        scenario.apb_wait()
+    fresh_clk_domain(scenario)
+    scenario.configure([(CTRL, 1)])
+
+
+PITCH_TEST_REPS = 36
+PITCH_TEST_ANGLE = (1 << 20) - 4096
+PITCH_VALUES = (0x35000, 0x5000)
+
+
+def strip_cells(config, turns, angle, levels, seed):
+    """Cells of one strip alone on an empty grid: {(channel, x, y, data)}."""
+    radius = geo.spiral_radius(config[R0], config[PITCH], turns, 0, angle, False)
+    pos_x, pos_y, step_x, step_y, _, _ = geo.strip_geometry(angle, radius, config[PIXEL_STEP],
+                                                            config[CENTER_X], config[CENTER_Y])
+    grid = {}
+    for index, data in enumerate(strip_data(levels, seed)):
+        x, y = geo.pixel_position(pos_x, pos_y, step_x, step_y, index)
+        for cell_x, cell_y, weight in geo.bilinear_split(x, y):
+            for channel in range(4):
+                intensity, total = grid.get((channel, cell_x, cell_y), (0, 0))
+                intensity, total, _ = geo.cell_update(intensity, total, data[channel], weight)
+                grid[(channel, cell_x, cell_y)] = (intensity, total)
+    return {(channel, x, y, (intensity << 12) | total)
+            for (channel, x, y), (intensity, total) in grid.items() if intensity or total}
+
+
+def pitch_copy(scenario):
+    """Item 4: a sample next to a PITCH copy takes the old or the new PITCH, never both."""
+    scenario.disable_and_flush()
+    fresh_clk_domain(scenario)
+    settings = [
+        (CENTER_X, 20000 << 8),
+        (CENTER_Y, 20000 << 8),
+        (R0, 400 << 8),
+        (PITCH, PITCH_VALUES[1]),
+        (PIXEL_STEP, 0x300),
+        (DRAIN_LAG, 0x018),
+        (READOUT_DELAY, 20),
+        (ALPHA, 0),
+        (BETA, 0),
+        (TRACK_RADIUS, 0),
+        (CTRL, 1),
+    ]
+    scenario.configure(settings)
+    # One wrap, so that the turn count is 1
+    origin = scenario.now()
+    scenario.encoder(origin, 0x300000)
+    scenario.encoder(origin + 5, 0x000000)
+    scenario.advance(origin + 10)
+    scenario.settle()
+    if scenario.model.turns != 1:
+        raise ref.ScenarioError("PITCH check: turn count not 1")
+    for rep in range(PITCH_TEST_REPS):
+        new = PITCH_VALUES[rep % 2]
+        old = scenario.model.config[PITCH]
+        config_old = dict(scenario.model.config)
+        scenario.settle()
+        write = scenario.now()
+        scenario.write(PITCH, new, stamp=write)
+        sample = write + rep
+        levels = scenario.random_levels()
+        seed = int(scenario.rng.integers(0, 1 << 16))
+        scenario.encoder(sample, PITCH_TEST_ANGLE)
+        scenario.strip(sample + 20, levels, seed)
+        scenario.advance(sample + 26)
+        first = len(scenario.model.emissions)
+        scenario.disable_and_flush()
+        config_new = dict(config_old)
+        config_new[PITCH] = new
+        cells_old = strip_cells(config_old, 1, PITCH_TEST_ANGLE, levels, seed)
+        cells_new = strip_cells(config_new, 1, PITCH_TEST_ANGLE, levels, seed)
+        model_cells = {(e.channel, e.x, e.y, e.data) for e in scenario.model.emissions[first:]}
+        if model_cells != cells_new or old == new:
+            raise ref.ScenarioError("PITCH check: the model's cells are not those of the new PITCH")
+        # Either PITCH, in both terms of r16, is allowed; a mix is not
+        del scenario.model.emissions[first:]
+        for channel, x, y, data in sorted(cells_old | cells_new):
+            scenario.model.emissions.append(ref.Emission(channel, x, y, data, -1, (None, None),
+                                                         optional=True))
+        scenario.configure([(CTRL, 1)])
+    expect_values(scenario, {STRIPS: PITCH_TEST_REPS, NO_POSITION: 0, DROPPED: 0}, "PITCH copy")
+    fresh_clk_domain(scenario)
 
 
 BUILDERS = {
