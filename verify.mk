@@ -85,3 +85,15 @@ four-state-fault:
 .PHONY: restructure-compare
 restructure-compare:
 	bash tests/compare/run.sh
+
+# ----------------------------------------------------------------------------
+# Closed-loop drift tracking of the RTL
+# ----------------------------------------------------------------------------
+# tda_track driven with the strips of 200 turns on piecewise-linear textures
+# whose knots fall between the pixels, at a steady drift of 1/4 lag per turn
+# and at one that stops after 100 turns. Fails when |CORRECTION - true
+# radius offset| exceeds half a cell in any turn (specification 4.4), or when
+# the bench does not build or run. Also one of the benches of ci-units.
+.PHONY: track-loop-unit
+track-loop-unit:
+	UNIT_BUILD=build/unit bash scripts/unit_benches.sh tda_track_loop_tb
