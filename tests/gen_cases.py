@@ -2785,6 +2785,41 @@ def queue_checks(scenario):
         scenario.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
                       limit=16384, duration=2400)
 
+    # (c) at the end of a flush: enable falls and rises again at once, so
+    # that the input opens in the cycle F after the sweep, which DROPPED
+    # gives as above. The strip's cells are allowed in the next sweep.
+    quiet_cells = strip_cells(dict(base_settings(radius_cells=1000, readout_delay=40)), 0,
+                              QUEUE_ANGLE, [0, 0, 0, 0], 1, noise_bits=0)
+    for rep in range(QUEUE_FLUSH_REPS):
+        fresh_clk_domain(scenario)
+        scenario.configure([(CTRL, 1)])
+        w = scenario.now()
+        scenario.write(CTRL, 0, stamp=w)
+        scenario.write(CTRL, 1, stamp=w + 100)
+        s = w + QUEUE_FLUSH_FIRST + rep
+        end = s + 39
+        for cycle in range(s - 30, end + 1):
+            scenario.pixel_cycle(cycle, 0xF, 0x1, [0, 0, 0, 0])
+        scenario.encoder(s, QUEUE_ANGLE)
+        quiet_strip(scenario, s + 40)
+        scenario.advance(s + 45)
+        scenario.model.flush_done()
+        scenario.settle()
+        stamp = scenario.now()
+        threshold = end - s - 13
+        read_if(scenario, stamp, DROPPED, threshold, STRIPS, 1, 0)
+        read_if(scenario, stamp, DROPPED, threshold, NO_POSITION, 0, 1)
+        scenario.apb_wait()
+        scenario.write(CTRL, 0)
+        for channel, x, y, data in sorted(quiet_cells):
+            scenario.model.emissions.append(ref.Emission(channel, x, y, data, -1, (None, None),
+                                                         optional=True))
+        scenario.apb_wait()
+        scenario.quiet(80)
+        scenario.model.flush_done()
+        scenario.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
+                      limit=16384, duration=2400)
+
     # (d) entries of 40, 35, 30, 25, 20 and 15 cycles before a strip, and
     # READOUT_DELAY lowered from 40 to 16 to land at or before the strip.
     # Whatever the landing cycle, the five older entries age out (STALE 5)
@@ -2809,6 +2844,8 @@ def queue_checks(scenario):
 QUEUE_RISE_FIRST = -6
 QUEUE_RISE_REPS = 16
 QUEUE_DELAY_FIRST = 6
+QUEUE_FLUSH_FIRST = 2076
+QUEUE_FLUSH_REPS = 18
 QUEUE_DELAY_REPS = 24
 
 
@@ -2840,6 +2877,9 @@ OVERSPEED_ANGLE = 0x060000
 OVERSPEED_JUMP = 0x2000
 OVERSPEED_FIRST = 0
 OVERSPEED_REPS = 18
+OVERSPEED_PRESETN_FIRST = 0
+OVERSPEED_PRESETN_SPAN = 30
+OVERSPEED_PRESETN_REPS = 60
 
 
 def overspeed_at_close(scenario):
@@ -2889,8 +2929,51 @@ def overspeed_at_close(scenario):
         read_if(scenario, scenario.now(), STRIPS, 3, STATUS, ref.STATUS_OVERSPEED, 0,
                 ref.STATUS_OVERSPEED)
         scenario.apb_wait()
+
+    # The same with presetn alone, whose copy of the defaults closes the
+    # input (interface 9.2); the flags are kept. presetn starts from 0 to
+    # 29 cycles before A, twice, so that some closings fall before A or the
+    # second strip; the sweep may hold the cells of any leading strips.
+    for rep in range(OVERSPEED_PRESETN_REPS):
+        fresh_clk_domain(scenario)
+        scenario.configure(base_settings(radius_cells=300, readout_delay=24))
+        origin = scenario.now() + 40
+        strips = [(OVERSPEED_ANGLE, scenario.random_levels(), int(scenario.rng.integers(0, 1 << 16))),
+                  (OVERSPEED_ANGLE, scenario.random_levels(), int(scenario.rng.integers(0, 1 << 16))),
+                  (OVERSPEED_ANGLE + OVERSPEED_JUMP, scenario.random_levels(),
+                   int(scenario.rng.integers(0, 1 << 16)))]
+        for index, (angle, levels, seed) in enumerate(strips):
+            scenario.encoder(origin + 5 * index, angle)
+            scenario.strip(origin + 24 + 5 * index, levels, seed)
+        strip_a = origin + 34
+        scenario.emit(strip_a - OVERSPEED_PRESETN_FIRST - rep % OVERSPEED_PRESETN_SPAN,
+                      OP_RESET_APB, RESET_APB_PERIODS)
+        # The drain and the sweep leave the cells of the strips accepted
+        # before the closing: none, the first, the first two, or all three
+        first = len(scenario.model.emissions)
+        scenario.advance(strip_a + 6)
+        scenario.settle()
+        scenario.model.flush()
+        del scenario.model.emissions[first:]
+        config = dict(base_settings(radius_cells=300, readout_delay=24))
+        allowed = set()
+        for count in (1, 2):
+            allowed |= strips_cells(config, 0, strips[:count])
+        allowed |= strips_cells(config, 0, strips[2:])
+        for channel, x, y, data in sorted(allowed):
+            scenario.model.emissions.append(ref.Emission(channel, x, y, data, -1, (None, None),
+                                                         optional=True))
+        scenario.model.registers = {offset: reset for offset, (_, reset) in ref.CONFIG_FIELDS.items()}
+        scenario.quiet(120)
+        scenario.model.flush_done()
+        scenario.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
+                      limit=16384, duration=2400)
+        scenario.settle()
+        read_if(scenario, scenario.now(), STRIPS, 3, STATUS, ref.STATUS_OVERSPEED, 0,
+                ref.STATUS_OVERSPEED)
+        scenario.apb_wait()
     fresh_clk_domain(scenario)
-    scenario.configure([(CTRL, 1)])
+    scenario.configure(base_settings(radius_cells=300, readout_delay=24))
 
 
 PITCH_TEST_REPS = 36
@@ -2898,21 +2981,27 @@ PITCH_TEST_ANGLE = (1 << 20) - 4096
 PITCH_VALUES = (0x35000, 0x5000)
 
 
-def strip_cells(config, turns, angle, levels, seed):
-    """Cells of one strip alone on an empty grid: {(channel, x, y, data)}."""
-    radius = geo.spiral_radius(config[R0], config[PITCH], turns, 0, angle, False)
-    pos_x, pos_y, step_x, step_y, _, _ = geo.strip_geometry(angle, radius, config[PIXEL_STEP],
-                                                            config[CENTER_X], config[CENTER_Y])
+def strips_cells(config, turns, strips, noise_bits=4):
+    """Cells of strips (angle, levels, seed) on an empty grid: {(channel, x, y, data)}."""
     grid = {}
-    for index, data in enumerate(strip_data(levels, seed)):
-        x, y = geo.pixel_position(pos_x, pos_y, step_x, step_y, index)
-        for cell_x, cell_y, weight in geo.bilinear_split(x, y):
-            for channel in range(4):
-                intensity, total = grid.get((channel, cell_x, cell_y), (0, 0))
-                intensity, total, _ = geo.cell_update(intensity, total, data[channel], weight)
-                grid[(channel, cell_x, cell_y)] = (intensity, total)
+    for angle, levels, seed in strips:
+        radius = geo.spiral_radius(config[R0], config[PITCH], turns, 0, angle, False)
+        pos_x, pos_y, step_x, step_y, _, _ = geo.strip_geometry(angle, radius, config[PIXEL_STEP],
+                                                                config[CENTER_X], config[CENTER_Y])
+        for index, data in enumerate(strip_data(levels, seed, noise_bits=noise_bits)):
+            x, y = geo.pixel_position(pos_x, pos_y, step_x, step_y, index)
+            for cell_x, cell_y, weight in geo.bilinear_split(x, y):
+                for channel in range(4):
+                    intensity, total = grid.get((channel, cell_x, cell_y), (0, 0))
+                    intensity, total, _ = geo.cell_update(intensity, total, data[channel], weight)
+                    grid[(channel, cell_x, cell_y)] = (intensity, total)
     return {(channel, x, y, (intensity << 12) | total)
             for (channel, x, y), (intensity, total) in grid.items() if intensity or total}
+
+
+def strip_cells(config, turns, angle, levels, seed, noise_bits=4):
+    """Cells of one strip alone on an empty grid."""
+    return strips_cells(config, turns, [(angle, levels, seed)], noise_bits)
 
 
 def pitch_copy(scenario):
