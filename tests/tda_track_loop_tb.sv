@@ -41,7 +41,7 @@
 
 module tda_track_loop_tb;
 
-  localparam int    MAC_COLUMNS   = 4;
+  parameter  int    MAC_COLUMNS   = 4;
   localparam int    TURN_CYCLES   = 2100;
   localparam int    TURN_STRIPS   = 414;
   localparam int    STRIP_SPACING = 5;
