@@ -887,10 +887,14 @@ above lag 0 at V, which is never negative. One division gives both: with F
 F + 1) >>> 1 before their clamps. A side with C >= 0 gives Vf = 0, V = 0
 and R = 0. The side with the larger R is taken,
 with its Vf and V, and E = 1 when V is that side's outer limit (-448 or
-448). When both sides give R = 0 and both have C < 0, the score peaks at
-lag 0 within the rounding of V, and the turn gives V = 0, Vf = the sum of
-the two sides' Vf, and E = 0. Otherwise, when both sides give the same R,
-the turn has no peak: Vf = 0, V = 0 and E = 1.
+448). When both sides give R = 0 and both have C < 0, the fit of each side
+is highest at lag 0 within its own lags, and the turn gives V = 0, Vf = the
+sum of the two sides' Vf, and E = 0. The left Vf then lies between -32 and
+0 and the right Vf between 0 and 32, so the sum lies between -32 and 32. A
+right vertex at exactly +1/128 lag gives V = 1, Vf = 32 and R = 0, so it
+takes this rule when the left side is concave and gives no peak when it is
+not. In every other turn whose sides give the same R, the turn has no peak:
+Vf = 0, V = 0 and E = 1.
 
 13.8 Tracker
 ~~~~~~~~~~~~

@@ -434,10 +434,12 @@ A vertex is clamped to 7 lags on either side. A vertex at that limit lies
 beyond the range that the fit resolves, and a turn with no concave side or
 with equal rises carries no shift. Such turns are not measured, and the
 measured offset advances by the tracked rate instead. The one exception is a
-turn in which both sides are concave and neither rises above lag 0. Both
-parabolas then peak at lag 0, within the 1/128 lag of the rounding of V, so
-the turn measures a shift of the two sides' fine vertices added, which is
-the shift of a wafer that does not drift. Were it not measured, M would
+turn in which both sides are concave and neither rises above lag 0. The fit
+of each side is then highest at lag 0 within its own lags, to within the
+1/128 lag of the rounding of V, although either parabola can peak well
+beyond lag 0. Such a side's fine vertex is held to 0 by its clamp, and the
+turn measures a shift of the two sides' fine vertices added, at most 1/128
+lag either way. Were it not measured, M would
 coast on the rate of an earlier drift after the drift stops, because nearly
 every turn then peaks at lag 0. The rate is held to
 1/4 cell per turn, the largest step of the correction, so that a run of
