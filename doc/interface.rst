@@ -888,26 +888,26 @@ F + 1) >>> 1 before their clamps. A side with C >= 0 gives Vf = 0, V = 0
 and R = 0. The side with the larger R is taken,
 with its Vf and V, and E = 1 when V is that side's outer limit (-448 or
 448). When both sides give R = 0 and both have C < 0, the fit of each side
-is highest at lag 0 within its own lags, and the turn is at rest: V = 0,
-Vf = 0, E = 0 and Z = 1. A right vertex at exactly +1/128 lag gives V = 1,
-Vf = 32 and R = 0, so it takes this rule when the left side is concave and
-gives no peak when it is not. In every other turn whose sides give the same
-R, the turn has no peak: Vf = 0, V = 0 and E = 1. Z is 0 in every turn that
-is not at rest.
+is highest at lag 0 within its own lags, and the turn gives V = 0, Vf = the
+sum of the two sides' Vf, and E = 0. The left Vf then lies between -32 and
+0 and the right Vf between 0 and 32, so the sum lies between -32 and 32. A
+right vertex at exactly +1/128 lag gives V = 1, Vf = 32 and R = 0, so it
+takes this rule when the left side is concave and gives no peak when it is
+not. In every other turn whose sides give the same R, the turn has no peak:
+Vf = 0, V = 0 and E = 1.
 
 13.8 Tracker
 ~~~~~~~~~~~~
 
 M, c and rate are signed 40 bits with 16 fraction bits, are 0 after
 ``rst_n`` and keep their values through a restart by enable. When the window
-of a wrap in cycle w takes a peak Vf, V, E, Z with tracking allowed and N >= 1
+of a wrap in cycle w takes a peak Vf, V, E with tracking allowed and N >= 1
 strips correlated in the closed turn, the tracker computes the following
 lines in order, each with the values of the lines above::
 
    adv  = (PITCH * floor((A << 8) / N) + 2^29) >> 30
    step = rate                                     when E = 1
-   step = 0                                        when Z = 1
-   step = ((Vf * PIXEL_STEP) >>> 9) - adv          otherwise
+   step = ((Vf * PIXEL_STEP) >>> 9) - adv          when E = 0
    M    = M + step
    cp   = c + rate
    res  = M - cp
@@ -917,11 +917,10 @@ lines in order, each with the values of the lines above::
 PITCH is unsigned 8.16 cells per turn, PIXEL_STEP unsigned 0.10 cells per
 pixel, and ALPHA and BETA unsigned 0.16. adv is below 2^13. A turn whose
 vertex lies on an outer limit, or which has no peak, is not measured, and M
-then advances by the tracked rate. A turn at rest leaves M where it is. The
-change of c in one update is held to 1/4 cell, because a larger jump of the
-radius can leave a cell behind the trailing points, and rate is held to the
-same 1/4 cell per turn, so that turns that are not measured cannot drive it
-beyond what c can follow.
+then advances by the tracked rate. The change of c in one update is held to
+1/4 cell, because a larger jump of the radius can leave a cell behind the
+trailing points, and rate is held to the same 1/4 cell per turn, so that
+turns that are not measured cannot drive it beyond what c can follow.
 
 Tracking is allowed when track_enable is 1, at least two wraps have been
 counted since ``rst_n``, and radius >= TRACK_RADIUS << 8.

@@ -437,15 +437,11 @@ measured offset advances by the tracked rate instead. The one exception is a
 turn in which both sides are concave and neither rises above lag 0. The fit
 of each side is then highest at lag 0 within its own lags, to within the
 1/128 lag of the rounding of V, although either parabola can peak well
-beyond lag 0. Such a turn is taken to be at rest, and M holds. The fine
-vertices of its sides are not used, because at a knot of the texture whose
-slope changes sign the left side peaks at a mirror image of the right
-side's vertex, so their sum reads the advance of the turn's strips as about
-0 and walks M by the mean advance (DR-80). Were it taken as a turn without
-a peak, M would coast on the rate of an earlier drift after the drift stops,
-because nearly every turn then peaks at lag 0. A drift of less than about
-1/128 lag per turn is seen only in the turns whose vertex rounds away from
-lag 0. The rate is held to
+beyond lag 0. Such a side's fine vertex is held to 0 by its clamp, and the
+turn measures a shift of the two sides' fine vertices added, at most 1/128
+lag either way. Were it not measured, M would
+coast on the rate of an earlier drift after the drift stops, because nearly
+every turn then peaks at lag 0. The rate is held to
 1/4 cell per turn, the largest step of the correction, so that a run of
 such turns cannot drive it further than the correction can follow. A turn
 with no correlated strip gives no update.
