@@ -912,3 +912,125 @@ read. The findings and their coverage are listed in the following table.
      - low
      - Bits 15:11 read 0, and the count follows section 6.1.
      - Text, unused bits read 0 (interface specification, section 8.2)
+
+11. Findings of the Peak Rest Review
+====================================
+
+The rule of the peak that measures a turn whose two concave sides both give
+R = 0 (interface specification, section 13.7, and specification, section
+4.3) was reviewed before the RTL against the requirements and against
+sections 13.6 to 13.8 and 4.3 to 4.4, and against DR-58, DR-69 and DR-77.
+The reference model's side fit was run on hand sums (flat, one concave
+side, vertices on the lag 0 clamps, the vertex at +1/128 lag, equal rises,
+mirrored vertices at a knot), on 8,000 turns of featureless noise and on
+random pairs of concave sides. The closed loop of ``make track-loop`` (8
+bins, PITCH of 2 cells, PIXEL_STEP 1.0, ALPHA 0x8000, BETA 0x2000) was run
+with the rule and with three other forms of it patched into the model by
+scratch scripts outside the repository, at seed 1 unless stated. Neither the
+testbench nor the RTL was run. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-80
+     - At rest the true shift of a turn is the mean advance, about +10.5/4096
+       lag, but the sum of the two sides' Vf reads it low. Where the
+       texture's slope changes sign at the old sample, the left side peaks at
+       a mirror image of the right side's vertex, and hand sums with vertices
+       at +16/4096 and -16/4096 lag give Vf = 0. Such turns step M by -adv.
+       With no drift the rule was taken in 3,199 of 6,000 turns, and the
+       tracked error passed half a cell at turn 3,921 and reached 0.985
+       cell, against 0.411 cell without the rule. At seed 2 it reached 0.443
+       cell in 3,000 turns, against 0.062 cell with a step of 0.
+     - high
+     - Open, with DR-81. A turn that takes the rule must not step M by its
+       own reading of the advance. A step of 0 holds this case (0.198 cell over 6,000
+       turns) but fails DR-81.
+     - ``make track-loop`` with a row of 6,000 turns at rest
+   * - DR-81
+     - A turn enters the rule when its own fit reads within 1/128 lag of
+       lag 0, so under a slow drift the turns that read low are the ones
+       measured at rest. At a steady drift of 1/128 lag per turn (a true
+       shift of about 42.5/4096 lag) the rule was taken in 718 of 2,000
+       turns and the error passed half a cell at turn 966 (1.130 cell),
+       where the design without the rule stays within 0.355 cell. A step
+       of 0 fails too (0.938 cell, turn 1,208), and so does the rate
+       clamped to the rule's 1/128 lag less adv (0.760 cell, turn 1,589).
+     - high
+     - Open. The rule is not taken into the RTL until a form holds both
+       cases. The closest form run lets a turn that takes the rule coast on
+       the rate
+       clamped to 1/64 lag less adv. It held 0.474 cell at 1/128 lag per
+       turn and 0.339 cell when a drift of 1 lag per turn stops after 60
+       turns (1.073 cell without the rule, 0.214 cell with it), at seed 1
+       only, which leaves too little margin to adopt it.
+     - ``make track-loop`` with rows at 1/128 lag per turn, and a drift of
+       1 lag per turn that stops after 60 turns, at seeds 1 to 3
+   * - DR-82
+     - Section 4.4 of the specification still says that the 105 turns with
+       their vertex at lag 0 are not measured, and its table was run
+       without the rule. DR-58 counts those 105 held turns as its coverage,
+       and the unit case ``fit_zero`` expects V = 0 with E = 1, where both
+       of its sides are concave (C = -74,088 and -43,008) and the rule
+       takes it.
+     - medium
+     - Run ``make track-loop`` again once the model takes the rule and
+       restate section 4.4. DR-58 rests on ``fit_flat``, ``fit_convex`` and
+       the equal rises alone, and ``fit_zero`` expects V = 0 with E = 0.
+     - ``make track-loop``, and unit testbench ``tda_correlator_tb``, case
+       ``fit``
+   * - DR-83
+     - No case drives the rule's edges. ``fit_half_step`` has a flat left
+       side (C = 0), so the +1/128 lag vertex of DR-77 is never met with a
+       concave left side, and no case has one concave side with R = 0
+       beside a convex one. ``make track-candidates-review`` explains the
+       model's differences from ``segment-mean`` by a list of causes that
+       lacks the rule.
+     - medium
+     - Unit cases for the +1/128 lag vertex with a concave left side (taken
+       by the rule), a concave side with R = 0 beside a convex side (no
+       peak) and a mirrored knot (taken by the rule, Vf = 0). The rule is
+       added to the causes.
+     - Unit testbench ``tda_correlator_tb``, case ``fit``, and ``make
+       track-candidates-review``
+   * - DR-84
+     - The reason given in section 4.3 said that both parabolas peak at lag
+       0. A concave side gives R = 0 whenever its vertex lies beyond lag 0,
+       and hand sums with vertices at +3 lags on the left and -3 lags on the
+       right take the rule with V = 0 and Vf = 0 on both sides.
+     - low
+     - Each side's fit is highest at lag 0 within its own lags, and either
+       parabola can peak well beyond it. Corrected in the specification,
+       section 4.3.
+     - Text
+   * - DR-85
+     - The text dropped the case of DR-77. A right vertex at exactly +1/128
+       lag gives V = 1, Vf = 32 and R = 0, so it takes the rule beside a
+       concave left side and gives no peak beside one that is not.
+     - low
+     - Restated in the interface specification, section 13.7.
+     - Unit testbench ``tda_correlator_tb``, case ``fit`` (DR-83)
+   * - DR-86
+     - A turn with one flat side (C = 0) and the other side's vertex at lag
+       0, as in ``fit_half_step``, still has no peak, and M advances by the
+       rate in it.
+     - low
+     - Kept. A flat side cannot show that the score falls away from lag 0.
+       A strip's score is concave on every segment whose old samples
+       differ, so a textured turn has two concave sides.
+     - Unit testbench ``tda_correlator_tb``, case ``fit`` (``fit_half_step``)
+
+The rule leaves DR-58 standing. A flat turn has C = 0 on both sides and no
+peak, mirrored equal rises still give E = 1, and the rule was taken in 1 of
+8,000 turns of uncorrelated noise of 1 to 4 LSB. The sum of the two sides'
+Vf lies between -32 and 32 (161,805 random pairs of concave sides that took
+the rule), well inside the signed 16 bits of Vf, so the step of such a turn
+lies far inside the clamps of c and rate. The rounding of w (DR-69) moves a
+vertex into or out of the rule only as far as it moves any vertex.
