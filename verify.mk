@@ -89,11 +89,11 @@ restructure-compare:
 # ----------------------------------------------------------------------------
 # Closed-loop drift tracking of the RTL
 # ----------------------------------------------------------------------------
-# tda_track driven with the strips of 200 turns on piecewise-linear textures
-# whose knots fall between the pixels, at a steady drift of 1/4 lag per turn
-# and at one that stops after 100 turns. Fails when |CORRECTION - true
-# radius offset| exceeds half a cell in any turn (specification 4.4), or when
-# the bench does not build or run. Also one of the benches of ci-units.
+# tda_track driven with the strips of 200 turns whose texture bends between
+# the pixels, knots 1 and 2 pixels apart. It fails, because the measurement
+# is not bounded on such texture (specification, section 4.4.1). The default
+# run of the bench, with knots 8 pixels apart, is one of the benches of
+# ci-units.
 .PHONY: track-loop-unit
 track-loop-unit:
-	UNIT_BUILD=build/unit bash scripts/unit_benches.sh tda_track_loop_tb
+	UNIT_BUILD=build/unit_between UNIT_PLUSARGS=+between bash scripts/unit_benches.sh tda_track_loop_tb

@@ -771,7 +771,7 @@ read. The findings and their coverage are listed in the following table.
        cells).
      - high
      - Such a turn has no peak (E = 1), and M advances by the rate.
-     - Unit testbench ``tda_correlator_tb``, case ``fit`` (no concave side, equal rises), and ``make track-loop`` (105 turns held at zero drift)
+     - Unit testbench ``tda_correlator_tb``, cases ``fit_flat``, ``fit_convex``, ``fit_one_side`` and the equal rises
    * - DR-59
      - The rate had no limit while c moves by at most 1/4 cell per update,
        so turns that are not measured drove it without bound once it
@@ -950,10 +950,11 @@ table.
        cell, against 0.411 cell without the rule. At seed 2 it reached 0.443
        cell in 3,000 turns, against 0.062 cell with a step of 0.
      - high
-     - Open, with DR-81. A turn that takes the rule must not step M by its
-       own reading of the advance. A step of 0 holds this case (0.198 cell over 6,000
-       turns) but fails DR-81.
-     - ``make track-loop`` with a row of 6,000 turns at rest
+     - A turn at rest leaves M as it is (a step of 0), which held 0.198
+       cell over 6,000 turns at rest. DR-81 stays open.
+     - Unit testbench ``tda_correlator_tb``, cases ``fit_zero`` and
+       ``fit_rest`` (step 0), and ``make track-loop`` (zero drift, 200
+       turns)
    * - DR-81
      - A turn enters the rule when its own fit reads within 1/128 lag of
        lag 0, so under a slow drift the turns that read low are the ones
@@ -964,15 +965,13 @@ table.
        of 0 fails too (0.938 cell, turn 1,208), and so does the rate
        clamped to the rule's 1/128 lag less adv (0.760 cell, turn 1,589).
      - high
-     - Open. The rule is not taken into the RTL until a form holds both
-       cases. The closest form run lets a turn that takes the rule coast on
-       the rate
-       clamped to 1/64 lag less adv. It held 0.474 cell at 1/128 lag per
-       turn and 0.339 cell when a drift of 1 lag per turn stops after 60
-       turns (1.073 cell without the rule, 0.214 cell with it), at seed 1
-       only, which leaves too little margin to adopt it.
-     - ``make track-loop`` with rows at 1/128 lag per turn, and a drift of
-       1 lag per turn that stops after 60 turns, at seeds 1 to 3
+     - Open. The step of 0 of DR-80 is taken, because the stopped drift
+       breaks the 200-turn target and this case does not. A form that
+       coasts on the rate clamped to 1/64 lag less adv held 0.474 cell at
+       1/128 lag per turn and 0.339 cell when a drift of 1 lag per turn
+       stops after 60 turns, at seed 1 only, too little margin to adopt
+       it. Stated in the specification, section 4.4.
+     - Open
    * - DR-82
      - Section 4.4 of the specification still says that the 105 turns with
        their vertex at lag 0 are not measured, and its table was run
@@ -981,11 +980,11 @@ table.
        of its sides are concave (C = -74,088 and -43,008) and the rule
        takes it.
      - medium
-     - Run ``make track-loop`` again once the model takes the rule and
-       restate section 4.4. DR-58 rests on ``fit_flat``, ``fit_convex`` and
-       the equal rises alone, and ``fit_zero`` expects V = 0 with E = 0.
+     - Section 4.4 restated from ``make track-loop`` with the rule. DR-58
+       rests on ``fit_flat``, ``fit_convex``, ``fit_one_side`` and the
+       equal rises, and ``fit_zero`` expects V = 0 with E = 0.
      - ``make track-loop``, and unit testbench ``tda_correlator_tb``, case
-       ``fit``
+       ``fit_zero``
    * - DR-83
      - No case drives the rule's edges. ``fit_half_step`` has a flat left
        side (C = 0), so the +1/128 lag vertex of DR-77 is never met with a
@@ -994,12 +993,13 @@ table.
        model's differences from ``segment-mean`` by a list of causes that
        lacks the rule.
      - medium
-     - Unit cases for the +1/128 lag vertex with a concave left side (taken
-       by the rule), a concave side with R = 0 beside a convex side (no
-       peak) and a mirrored knot (taken by the rule, Vf = 0). The rule is
-       added to the causes.
-     - Unit testbench ``tda_correlator_tb``, case ``fit``, and ``make
-       track-candidates-review``
+     - Unit cases ``fit_one_side`` (a concave side with R = 0 beside a
+       convex side, no peak) and ``fit_rest`` (at rest with a side's Vf off
+       lag 0) are added. No history with the +1/128 lag vertex beside a
+       concave left side was found in 200,000 random draws, so that edge
+       is not driven.
+     - Unit testbench ``tda_correlator_tb``, cases ``fit_one_side`` and
+       ``fit_rest``. The +1/128 lag edge is open
    * - DR-84
      - The reason given in section 4.3 said that both parabolas peak at lag
        0. A concave side gives R = 0 whenever its vertex lies beyond lag 0,
@@ -1016,7 +1016,7 @@ table.
        concave left side and gives no peak beside one that is not.
      - low
      - Restated in the interface specification, section 13.7.
-     - Unit testbench ``tda_correlator_tb``, case ``fit`` (DR-83)
+     - Text (not driven, DR-83)
    * - DR-86
      - A turn with one flat side (C = 0) and the other side's vertex at lag
        0, as in ``fit_half_step``, still has no peak, and M advances by the
@@ -1029,8 +1029,6 @@ table.
 
 The rule leaves DR-58 standing. A flat turn has C = 0 on both sides and no
 peak, mirrored equal rises still give E = 1, and the rule was taken in 1 of
-8,000 turns of uncorrelated noise of 1 to 4 LSB. The sum of the two sides'
-Vf lies between -32 and 32 (161,805 random pairs of concave sides that took
-the rule), well inside the signed 16 bits of Vf, so the step of such a turn
-lies far inside the clamps of c and rate. The rounding of w (DR-69) moves a
-vertex into or out of the rule only as far as it moves any vertex.
+8,000 turns of uncorrelated noise of 1 to 4 LSB. The rounding of w (DR-69)
+moves a vertex into or out of the rule only as far as it moves any vertex.
+The RTL took the rule with the step of 0 of DR-80 after this review.

@@ -934,13 +934,12 @@ F + 1) >>> 1 before their clamps. A side with C >= 0 gives Vf = 0, V = 0
 and R = 0. The side with the larger R is taken,
 with its Vf and V, and E = 1 when V is that side's outer limit (-448 or
 448). When both sides give R = 0 and both have C < 0, the fit of each side
-is highest at lag 0 within its own lags, and the turn gives V = 0, Vf = the
-sum of the two sides' Vf, and E = 0. The left Vf then lies between -32 and
-0 and the right Vf between 0 and 32, so the sum lies between -32 and 32. A
-right vertex at exactly +1/128 lag gives V = 1, Vf = 32 and R = 0, so it
-takes this rule when the left side is concave and gives no peak when it is
-not. In every other turn whose sides give the same R, the turn has no peak:
-Vf = 0, V = 0 and E = 1.
+is highest at lag 0 within its own lags, and the turn is at rest: V = 0,
+Vf = 0, E = 0, and the tracker's step is 0 (Z = 1, section 13.8). A right
+vertex at exactly +1/128 lag gives V = 1 and R = 0, so it is at rest when
+the left side is concave and has no peak when it is not. In every other
+turn whose sides give the same R, the turn has no peak: Vf = 0, V = 0 and
+E = 1.
 
 13.8 Tracker
 ~~~~~~~~~~~~
@@ -953,7 +952,8 @@ lines in order, each with the values of the lines above::
 
    adv  = (PITCH * floor((A << 8) / N) + 2^29) >> 30
    step = rate                                     when E = 1
-   step = ((Vf * PIXEL_STEP) >>> 9) - adv          when E = 0
+   step = 0                                        when Z = 1
+   step = ((Vf * PIXEL_STEP) >>> 9) - adv          otherwise
    M    = M + step
    cp   = c + rate
    res  = M - cp
@@ -963,7 +963,7 @@ lines in order, each with the values of the lines above::
 PITCH is unsigned 8.16 cells per turn, PIXEL_STEP unsigned 0.10 cells per
 pixel, and ALPHA and BETA unsigned 0.16. adv is below 2^13. A turn whose
 vertex lies on an outer limit, or which has no peak, is not measured, and M
-then advances by the tracked rate. The change of c in one update is held to
+then advances by the tracked rate. A turn at rest leaves M as it is. The change of c in one update is held to
 1/4 cell, because a larger jump of the radius can leave a cell behind the
 trailing points, and rate is held to the same 1/4 cell per turn, so that
 turns that are not measured cannot drive it beyond what c can follow.

@@ -444,11 +444,12 @@ measured offset advances by the tracked rate instead. The one exception is a
 turn in which both sides are concave and neither rises above lag 0. The fit
 of each side is then highest at lag 0 within its own lags, to within the
 1/128 lag of the rounding of V, although either parabola can peak well
-beyond lag 0. Such a side's fine vertex is held to 0 by its clamp, and the
-turn measures a shift of the two sides' fine vertices added, at most 1/128
-lag either way. Were it not measured, M would
-coast on the rate of an earlier drift after the drift stops, because nearly
-every turn then peaks at lag 0. The rate is held to
+beyond lag 0. Such a turn is at rest, and M stays as it is. Were it not
+measured, M would coast on the rate of an earlier drift after the drift
+stops, because nearly every turn then peaks at lag 0. A step of the two
+sides' fine vertices less the mean advance was also tried. At rest its
+fine vertices read the advance low, and M walked by -adv in every turn at
+rest (the document "Tiang-TDA Design Review Findings", DR-80). The rate is held to
 1/4 cell per turn, the largest step of the correction, so that a run of
 such turns cannot drive it further than the correction can follow. A turn
 with no correlated strip gives no update.
@@ -496,34 +497,76 @@ at PIXEL_STEP 1.0 and PITCH of 2 cells. The textures are the piecewise-linear
 wafer of the test case generator, drawn once per turn with no selection. The
 run keeps the compressed turn of the bench's correlator runs, 2,100 cycles
 with 8 bins laid in the peak window and 12 of their 24 later strips
-correlated, and the old strip of every bin lies on the texture's knots. The
-check passes when the error stays within half a cell, beyond which a pixel's
-largest bilinear weight falls into the wrong cell. In the exact-shift rows
-the tracker is handed the true drift (V in 1/64 and Vf in 1/4096 lag) in
-place of the fit, with E = 0 and adv as measured (option ``--peak
-nearest``, with ``--drift 1`` for the last row, which ``make
+correlated, and the old strip of every bin lies on the texture's knots. Each
+drift is run steady and stopping, the stopping drift ending after the first
+101 turns. The check passes when the error stays within half a cell, beyond
+which a pixel's largest bilinear weight falls into the wrong cell. In the
+exact-shift rows the tracker is handed the true drift (V in 1/64 and Vf in
+1/4096 lag) in place of the fit, with E = 0 and adv as measured (option
+``--peak nearest``, with ``--drift 1`` for the last rows, which ``make
 track-loop-fault`` runs as its passing case and again with the sign
-inverted as its failing case). A miss is an update whose
-V, rounded to a whole lag, differs from the lag nearest the true shift, and
-the mean is taken over the absolute error. The figures of seed 1 are listed
-below.
+inverted as its failing case). A miss is an update whose V, rounded to a
+whole lag, differs from the lag nearest the true shift, and the mean is
+taken over the absolute error. The figures of seed 1 are listed below.
 
-=================  ============  ======  ==========  ===========  ============  =======
-Drift per turn     Input         Misses  Max (cell)  Mean (cell)  Final (cell)  Bounded
-=================  ============  ======  ==========  ===========  ============  =======
-0                  peak          0       0.056       0.013        +0.056        yes
-1/4 lag (1/32 px)  peak          0       0.054       0.032        -0.028        yes
-0                  exact shift   0       0.064       0.032        -0.064        yes
-1/4 lag (1/32 px)  exact shift   0       0.095       0.064        -0.095        yes
-1 lag (1/8 px)     exact shift   0       0.213       0.160        -0.189        yes
-=================  ============  ======  ==========  ===========  ============  =======
+=================  ========  ============  ======  ==========  ===========  ============  =======
+Drift per turn     Drift     Input         Misses  Max (cell)  Mean (cell)  Final (cell)  Bounded
+=================  ========  ============  ======  ==========  ===========  ============  =======
+0                  steady    peak          0       0.030       0.008        +0.029        yes
+1/4 lag (1/32 px)  steady    peak          0       0.054       0.032        -0.028        yes
+1/4 lag (1/32 px)  stopping  peak          0       0.057       0.031        +0.056        yes
+0                  steady    exact shift   0       0.064       0.032        -0.064        yes
+1/4 lag (1/32 px)  steady    exact shift   0       0.095       0.064        -0.095        yes
+1/4 lag (1/32 px)  stopping  exact shift   0       0.064       0.048        -0.064        yes
+1 lag (1/8 px)     steady    exact shift   0       0.213       0.160        -0.189        yes
+1 lag (1/8 px)     stopping  exact shift   0       0.213       0.096        -0.064        yes
+=================  ========  ============  ======  ==========  ===========  ============  =======
 
 The error is bounded in every row, and ``make track-loop`` passes. At zero
-drift 105 of the 200 turns have their vertex exactly at lag 0, which gives
-both sides a rise of 0, so they are not measured and M advances by the rate.
-The exact-shift rows take the drift alone while adv is still taken off, so
-they end at the advance of 200 turns, -0.064 cell. The drift of 1 lag per
-turn is caught up within the clamp of 1/4 cell per update.
+drift most turns are at rest (section 4.3) and leave M as it is. The
+exact-shift rows take the drift alone while adv is still taken off, so they
+end at the advance of 200 turns, -0.064 cell. The drift of 1 lag per turn is
+caught up within the clamp of 1/4 cell per update. The RTL's unit testbench
+``tda_track_loop_tb`` runs the steady and the stopping drift of 1/4 lag per
+turn on texture with knots 8 pixels apart, 414 strips to a turn, and stays
+within 0.055 and 0.081 cell.
+
+Over longer runs the rule of rest has a limit of its own. A turn enters it
+when its own fit reads within 1/128 lag of lag 0, so under a slow drift the
+turns that read low are the ones held at rest. At 1/128 lag per turn the
+model's error passed half a cell after about 1,200 turns, where the design
+without the rule stayed within 0.355 cell over 2,000 turns (DR-81). Drifts
+of that size move the radius by less than 0.025 cell in the 200 turns of
+the target.
+
+4.4.1 Texture Between the Pixels
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The measurement is exact only where the texture is linear between the
+stored samples. ``make track-loop-between`` runs the same scenarios on a
+wafer whose knots, one pixel apart, are shifted by a random phase per bin
+group, so that the texture bends between the samples. The tracker then
+falls behind a steady drift of 1/4 lag per turn by 2.288 cells in 200
+updates (1.160 cells in the stopping row), while the exact-shift input stays
+within 0.095 cell. The check fails, and the closed-loop target is not met on
+such texture. ``make track-loop-unit`` runs the RTL on the same kind of
+texture, knots 1 and 2 pixels apart, and fails in the same way.
+
+The cause lies in the sampling, not in the fit. Two turns overlap by two
+pixels, so every measurement is of the small drift since the previous turn,
+and the tracker adds each one into M. For a small shift s the least-squares
+vertex of one segment reads g s, with::
+
+   g = -R'(1) / (2 (R(0) - R(1)))
+
+for a texture whose autocorrelation, in pixels, is R. g is 1 when R is
+linear between 0 and 1 pixel, as it is for knots on the samples. Knots one
+pixel apart at a random phase give R the shape of a cubic B-spline, and g =
+0.5. At two and three pixels apart g is 0.83 and 0.90. R between whole
+pixels cannot be found from samples taken one pixel apart, so no correction
+of the interpolation or the fit recovers g for every texture, and the
+shortfall (1 - g) s stays in M in every turn. A texture that the optics
+band-limit to the pixel pitch keeps g close to 1. The item is listed as open.
 
 4.5 Choice of the Measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

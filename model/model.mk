@@ -69,11 +69,17 @@ PYTHON      ?= python3
 TRACK_BUILD := build/track
 TRACK_ENV   := OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4
 
-.PHONY: track-loop track-loop-fault
+.PHONY: track-loop track-loop-fault track-loop-between
 
 track-loop:
 	@mkdir -p $(TRACK_BUILD)
 	$(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_loop.py --table $(TRACK_BUILD)/errors.txt
+
+# Knots between the stored samples, on which the closed loop is not bounded
+# (specification, section 4.4.1): this target fails
+track-loop-between:
+	@mkdir -p $(TRACK_BUILD)
+	$(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_loop.py --texture between --table $(TRACK_BUILD)/between.txt
 
 # The exact shift at one lag per turn, handed to the tracker as V with E = 0,
 # must pass, and the same run with its sign inverted must fail on the bound.

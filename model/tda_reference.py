@@ -227,6 +227,8 @@ def fit_peak(sums):
     sides = tuple(fit_side(sums[first + 8:first + 16], centre, origin, low, high)
                   for first, centre, origin, low, high in PEAK_SIDES)
     left, right = sides
+    if at_rest(sides):
+        return 0, False, sides
     if left.rise == right.rise:
         return 0, True, sides
     vertex = left.vertex if left.rise > right.rise else right.vertex
@@ -234,10 +236,17 @@ def fit_peak(sums):
     return vertex, vertex in EDGE_VERTICES, sides
 
 
-def fine_vertex(sides):
-    """Vf of the side that fit_peak takes, 0 for a turn without a peak."""
+def at_rest(sides):
+    """Both sides concave with no rise: the vertex lies at lag 0."""
     left, right = sides
-    if left.rise == right.rise:
+    return (left.rise == 0 and right.rise == 0
+            and left.curvature < 0 and right.curvature < 0)
+
+
+def fine_vertex(sides):
+    """Vf of the side that fit_peak takes, 0 for a turn at rest or without a peak."""
+    left, right = sides
+    if at_rest(sides) or left.rise == right.rise:
         return 0
     return left.fine if left.rise > right.rise else right.fine
 
@@ -250,10 +259,12 @@ def mean_advance(advance_sum, count, pitch):
     return check_unsigned(advance, ADVANCE_BITS, "adv")
 
 
-def tracker_step(fine, edge, advance, pixel_step, rate):
+def tracker_step(fine, edge, advance, pixel_step, rate, rest=False):
     """Step of the measured offset M for one update, from Vf in 1/4096 lag."""
     if edge:
         return rate
+    if rest:
+        return 0
     return ((fine * pixel_step) >> 9) - advance
 
 
@@ -572,12 +583,12 @@ class TdaModel:
             self.peak_edge = edge
             if self.tracking_allowed(radius):
                 self.update = (time + TRACK_UPDATE - TRACK_DECISION, vertex, edge, advance,
-                               fine_vertex(sides))
+                               fine_vertex(sides), at_rest(sides))
         self.closed = None
         self.result_time = None
 
-    def track(self, vertex, edge, advance, fine):
-        self.follow(tracker_step(fine, edge, advance, self.config[PIXEL_STEP], self.rate))
+    def track(self, vertex, edge, advance, fine, rest=False):
+        self.follow(tracker_step(fine, edge, advance, self.config[PIXEL_STEP], self.rate, rest))
 
     def follow(self, step):
         """Add `step` to M and update c and rate."""

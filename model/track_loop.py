@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import sys
 import time
@@ -62,6 +63,39 @@ class LoopWafer(cases.Wafer):
         return self.drift[turn] - self.drift[reference]
 
 
+class BetweenWafer(LoopWafer):
+    """LoopWafer whose knots lie between the pixel positions.
+
+    Each bin group's knots are shifted by a phase of its own, drawn with
+    them, so that the texture bends between the stored samples as well as
+    on them.
+    """
+
+    KNOTS = 9
+
+    def draw(self, turn):
+        super().draw(turn)
+        if not hasattr(self, "phases"):
+            self.phases = {}
+        for angle_bin in self.bins(turn):
+            self.phases[angle_bin] = float(self.rng.uniform(0.05, 0.95))
+
+    def levels(self, turn, angle_bin, strip, angle, laid_turn):
+        offset = self.physical(turn, angle) - self.physical(laid_turn, cases.bin_angle(angle_bin, 0))
+        key = (turn, angle_bin, strip)
+        if key not in self.noise:
+            self.noise[key] = int(self.rng.integers(0, 1 << 16))
+        knots = self.knots[angle_bin]
+        levels = []
+        for k in range(4):
+            position = min(max(offset + k + self.phases[angle_bin], 0.0), self.KNOTS - 1.0)
+            base = min(int(math.floor(position)), self.KNOTS - 2)
+            fraction = position - base
+            level = knots[base] * (1.0 - fraction) + knots[base + 1] * fraction
+            levels.append(int(max(0, min(4094, round(2048 + 1500 * level)))))
+        return levels, self.noise[key]
+
+
 def whole_lag(vertex):
     """Vertex in 1/64 lag rounded half up to a whole lag."""
     return (vertex + 32) >> 6
@@ -88,7 +122,7 @@ class LoopModel(ref.TdaModel):
         self.edges = []
         self.held = []
 
-    def track(self, vertex, edge, advance, fine):
+    def track(self, vertex, edge, advance, fine, rest=False):
         self.peaks.append(whole_lag(vertex))
         self.vertices.append(vertex)
         self.edges.append(edge)
@@ -98,7 +132,9 @@ class LoopModel(ref.TdaModel):
             vertex, fine = -vertex, -fine
         self.used.append(whole_lag(vertex))
         self.held.append(edge)
-        super().track(vertex, edge, advance, fine)
+        if self.peak_source == "nearest":
+            rest = False
+        super().track(vertex, edge, advance, fine, rest)
 
 
 # ============================================================================
@@ -256,6 +292,8 @@ def main():
                         help="sign: the tracker takes the peak with its sign inverted")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--table", default=None, help="turn-by-turn errors to this file")
+    parser.add_argument("--texture", choices=("knots", "between"), default="knots",
+                        help="knots on the stored samples, or knots between them")
     options = parser.parse_args()
     if options.turns < 2:
         parser.error("at least two tracker updates are needed")
@@ -265,12 +303,19 @@ def main():
     print(f"Steady drift            {options.drift} lag per turn "
           f"({options.drift / 8.0:.5f} cell at PIXEL_STEP 1.0)")
     began = time.time()
-    scenarios = (("zero", 0.0), ("steady", options.drift))
+    print(f"Texture                 {options.texture}")
+    wafer_class = BetweenWafer if options.texture == "between" else LoopWafer
+
+    # The stopping drift runs for the first half of the updates only
+    last_turn = options.turns + 2
+    half = last_turn // 2
+    stopping = [0.0] + [options.drift] * half + [0.0] * (last_turn - half)
+    scenarios = (("zero", 0.0, None), ("steady", options.drift, None), ("stopping", options.drift, stopping))
     results = []
     summaries = []
     try:
-        for name, drift in scenarios:
-            rows = run_loop(drift, options)
+        for name, drift, shifts in scenarios:
+            rows = run_loop(drift, options, shifts=shifts, wafer_class=wafer_class)
             results.append((name, rows))
             summaries.append(summarize(name, drift, rows))
     except (ref.ScenarioError, KeyError, ValueError) as error:

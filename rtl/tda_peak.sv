@@ -25,6 +25,7 @@ module tda_peak (
   output logic [9:0]  vertex,
   output logic [15:0] vertex_fine,
   output logic        vertex_edge,
+  output logic        vertex_rest,
   output logic [12:0] advance
 );
 
@@ -216,9 +217,10 @@ module tda_peak (
   // Sides
   // --------------------------------------------------------------------------
 
-  logic signed [9:0]  side_vertex [2];
-  logic signed [15:0] side_fine   [2];
-  logic               rise_bit    [2];
+  logic signed [9:0]  side_vertex  [2];
+  logic signed [15:0] side_fine    [2];
+  logic               side_concave [2];
+  logic               rise_bit     [2];
 
   for (genvar side = 0; side < 2; side++) begin : fit_side
     // Vertex 32h + quotient, its limits and the origin term 64o, 1/64 lag
@@ -456,11 +458,13 @@ module tda_peak (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        side_vertex[side] <= '0;
-        side_fine[side]   <= '0;
+        side_vertex[side]  <= '0;
+        side_fine[side]    <= '0;
+        side_concave[side] <= 1'b0;
       end else if (setup & (phase == RISE)) begin
-        side_vertex[side] <= vertex_next;
-        side_fine[side]   <= fine_next;
+        side_vertex[side]  <= vertex_next;
+        side_fine[side]    <= fine_next;
+        side_concave[side] <= curvature[38];
       end
     end
 
@@ -515,7 +519,9 @@ module tda_peak (
   logic [1:0] compare_total;
   logic       compare_carry;
   logic       rise_differs;
+  logic       rise_zero;
   logic       right_higher;
+  logic       at_rest;
 
   assign compare_total = {1'b0, rise_bit[0]} + {1'b0, ~rise_bit[1]} + {1'b0, compare_carry};
 
@@ -523,14 +529,17 @@ module tda_peak (
     if (!rst_n) begin
       compare_carry <= 1'b0;
       rise_differs  <= 1'b0;
+      rise_zero     <= 1'b0;
       right_higher  <= 1'b0;
     end else if (phase == RISE) begin
       if (setup) begin
         compare_carry <= 1'b1;
         rise_differs  <= 1'b0;
+        rise_zero     <= 1'b1;
       end else begin
         compare_carry <= compare_total[1];
         rise_differs  <= rise_differs | compare_total[0];
+        rise_zero     <= rise_zero & ~rise_bit[0];
         if (last_bit) begin
           right_higher <= compare_total[0];
         end
@@ -538,9 +547,17 @@ module tda_peak (
     end
   end
 
-  // Equal rises, 0 on both sides included, carry no peak
+  // Two concave sides with no rise hold the vertex at lag 0, and any other
+  // equal rises carry no peak
+  assign at_rest = ~rise_differs & rise_zero & side_concave[0] & side_concave[1];
+
   always_comb begin
-    if (!rise_differs) begin
+    vertex_rest = at_rest;
+    if (at_rest) begin
+      vertex      = '0;
+      vertex_fine = '0;
+      vertex_edge = 1'b0;
+    end else if (!rise_differs) begin
       vertex      = '0;
       vertex_fine = '0;
       vertex_edge = 1'b1;

@@ -213,6 +213,8 @@ module tda_track #(
   logic [9:0]  vertex;
   logic [15:0] vertex_fine;
   logic        vertex_edge;
+  logic        vertex_rest;
+  logic        peak_rest;
   logic [12:0] advance;
   logic        peak_valid;
 
@@ -231,6 +233,7 @@ module tda_track #(
     .vertex      (vertex),
     .vertex_fine (vertex_fine),
     .vertex_edge (vertex_edge),
+    .vertex_rest (vertex_rest),
     .advance     (advance)
   );
 
@@ -241,9 +244,11 @@ module tda_track #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak <= '0;
+      peak      <= '0;
+      peak_rest <= 1'b0;
     end else if (peak_valid) begin
-      peak <= {vertex_edge, vertex};
+      peak      <= {vertex_edge, vertex};
+      peak_rest <= vertex_rest;
     end
   end
 
@@ -258,6 +263,7 @@ module tda_track #(
     .update      (peak_valid & track_allowed),
     .vertex_fine (vertex_fine),
     .vertex_edge (peak[10]),
+    .vertex_rest (peak_rest),
     .advance     (advance),
     .alpha       (alpha),
     .beta        (beta),

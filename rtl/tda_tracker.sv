@@ -11,6 +11,7 @@ module tda_tracker (
   input  logic        update,
   input  logic [15:0] vertex_fine,
   input  logic        vertex_edge,
+  input  logic        vertex_rest,
   input  logic [12:0] advance,
   input  logic [15:0] alpha,
   input  logic [15:0] beta,
@@ -115,7 +116,7 @@ module tda_tracker (
   always_comb begin
     case (state)
       ADVANCE, OFFSET: begin
-        gain             = vertex_edge ? 16'd0 : {5'd0, pixel_step};
+        gain             = (vertex_edge | vertex_rest) ? 16'd0 : {5'd0, pixel_step};
         multiplicand_bit = vertex_fine[(fine_index < 6'd15) ? fine_index[3:0] : 4'd15];
       end
       ALPHA_TERM: begin
@@ -194,7 +195,7 @@ module tda_tracker (
       end
       ADVANCE: begin
         addend_a = measured[0];
-        addend_b = vertex_edge ? rate_bit : ~advance_bit;
+        addend_b = vertex_edge ? rate_bit : ~advance_bit & ~vertex_rest;
       end
       PREDICT: begin
         addend_a = correction_bit;
@@ -249,7 +250,7 @@ module tda_tracker (
       residual_sign <= 1'b0;
     end else begin
       if ((state == ADVANCE) & ~advance_adding) begin
-        carry <= ~vertex_edge;
+        carry <= ~vertex_edge & ~vertex_rest;
       end else if (phase_end | (state == IDLE) | (state == CLAMP)) begin
         carry <= (state == PREDICT) | (state == BETA_TERM);
       end else if ((state == ADVANCE) ? advance_adding

@@ -44,7 +44,7 @@ for bench in $BENCHES; do
     continue
   fi
   start=$(date +%s.%N)
-  if ! "$BUILD/$bench/$bench" +verilator+quiet > "$log" 2>&1; then
+  if ! "$BUILD/$bench/$bench" +verilator+quiet ${UNIT_PLUSARGS:-} > "$log" 2>&1; then
     echo "$bench: simulation exited with an error"
   fi
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')

@@ -1463,7 +1463,7 @@ FIT_PLAN = (
     ("fit_left_limit", ((127, RAMP_LEFT),), ((127, (60, 0, 0, 0), ref.PEAK_WINDOW + 7),),
      ((RAMP_LEFT, (60, 0, 0, 0)),), (), (-448, 1)),
     ("fit_zero", ((126, (0, -59, 25, 89)),), ((126, (25, 0, 0, 0), ref.PEAK_WINDOW + 7),),
-     (((0, -59, 25, 89), (25, 0, 0, 0)),), (), (0, 1)),
+     (((0, -59, 25, 89), (25, 0, 0, 0)),), (), (0, 0)),
     ("fit_equal_rises", ((121, RAMP_RIGHT), (123, RAMP_LEFT)),
      ((121, (20, 0, 0, 0), ref.PEAK_WINDOW + 7), (123, (20, 0, 0, 0), ref.PEAK_WINDOW + 12)),
      ((RAMP_RIGHT, (20, 0, 0, 0)), (RAMP_LEFT, (20, 0, 0, 0))), (), (0, 1)),
@@ -1748,14 +1748,23 @@ def side_fit(values, left):
     return vertex, fine, rise
 
 
+def at_rest(sums):
+    """Both sides concave with no rise, so that the vertex lies at lag 0."""
+    sides = ([sums[k + 1] for k in range(8)], [sums[k + 8] for k in range(8)])
+    concave = all(sum(q * y for q, y in zip(FIT_WEIGHTS, values)) < 0 for values in sides)
+    return concave and side_fit(sides[0], True)[2] == 0 and side_fit(sides[1], False)[2] == 0
+
+
 def fit_peak(sums):
     """Peak (V, Vf, E) and both sides' (V, Vf, R) from the 16 lag sums.
 
-    Equal rises, R = 0 on both sides included, leave no peak, which the
-    tracker treats as a vertex on the limit.
+    A turn at rest gives V = 0 and E = 0, and its step is 0. Other equal
+    rises leave no peak, which the tracker treats as a vertex on the limit.
     """
     left = side_fit([sums[k + 1] for k in range(8)], True)
     right = side_fit([sums[k + 8] for k in range(8)], False)
+    if at_rest(sums):
+        return (0, 0, 0), left, right
     if left[2] == right[2]:
         return (0, 0, 1), left, right
     taken = left if left[2] > right[2] else right
@@ -1919,7 +1928,12 @@ class TrackUnit:
         advance = within(mean_advance(pitch, window.offset_sum, window.count), 13, "adv", signed=False)
         if coarse:
             fine = 64 * vertex
-        step = self.rate if edge else ((fine * gains["pixel_step"]) >> 9) - advance
+        if edge:
+            step = self.rate
+        elif at_rest(window.sums):
+            step = 0
+        else:
+            step = ((fine * gains["pixel_step"]) >> 9) - advance
         measured = signed_bits(self.measured + step, STATE_BITS)
         predicted = signed_bits(self.correction + self.rate, STATE_BITS)
         residual = signed_bits(measured - predicted, STATE_BITS)
@@ -2343,7 +2357,15 @@ def track_unit_cases(seed):
     if fit_sides([(zero, 25)])[1:] != ((0, 0, 0), (0, 0, 0)):
         raise ref.ScenarioError("track unit: the lag 0 strip rises on a side")
     turn(lay=[(42, zero)], strips=[(42, (25, 0, 0, 0), 0), (42, (25, 3, 3, 3), 0)], name="fit_zero",
-         intent=peak_is((0, 1)), result=follows_rate)
+         intent=peak_is((0, 0)), result=lambda unit, result: result[1] == 0)
+
+    # Both sides concave with no rise and a side's fine vertex off lag 0
+    # Drawn from a stream of its own, to leave the later draws as they were
+    rest_rng = np.random.default_rng(7101 + seed)
+    history, news = draw_strips(rest_rng, 3, lambda old, news, peak, left, right:
+                                peak == (0, 0, 0) and (left[1], right[1]) != (0, 0))
+    turn(lay=[(43, history)], strips=[(43, (new, 0, 0, 0), 0) for new in news], name="fit_rest",
+         intent=peak_is((0, 0)), result=lambda unit, result: result[1] == 0)
 
     # Old samples giving w = 16 lag: each fit is exact, with its vertex at n/8
     # lag on the right and at -n/8 lag on the left
@@ -2376,6 +2398,13 @@ def track_unit_cases(seed):
         raise ref.ScenarioError("track unit: the convex strip has a concave side")
     turn(lay=[(47, convex)], strips=[(47, (-128, 0, 0, 0), 0), (47, (-128, 0, 0, 0), 1500)],
          name="fit_convex", intent=peak_is((0, 1)), result=follows_rate)
+
+    # A concave side with no rise beside a convex one has no peak
+    one_side = (-106, 15, -67, -68)
+    if at_rest(pair_sums([(one_side, -93), (one_side, -88)])):
+        raise ref.ScenarioError("track unit: the one-sided strip is at rest")
+    turn(lay=[(52, one_side)], strips=[(52, (-93, 0, 0, 0), 0), (52, (-88, 0, 0, 0), 0)],
+         name="fit_one_side", intent=peak_is((0, 1)), result=follows_rate)
 
     # Equal rises from mirrored histories, then the same pair one LSB apart
     pairs = [(ramp_right, 20), (ramp_left, 20)]

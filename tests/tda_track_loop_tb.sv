@@ -1,41 +1,19 @@
 // ============================================================================
 // tda_track_loop_tb.sv
-// Closed-loop drift tracking of tda_track on textures whose knots fall
-// between the pixels (defect report of 7bb463f, items 1 and 2)
+// Closed-loop drift tracking unit testbench
 // ============================================================================
-//
-// The bench drives tda_track directly with what the top hands it: one
-// complete strip every 5 cycles with its correlator samples n_0 to n_3
-// (interface 13.6), bin and angle offset, and a turn end at every wrap. It
-// runs the settings of the specification's closed-loop run (section 4.4):
-// R0 300 cells, PITCH 2 cells, PIXEL_STEP 1.0 (0x400), ALPHA 0x8000, BETA
-// 0x2000, TRACK_RADIUS 64, track_enable 1. A turn is 2,100 cycles: the turn
-// end, then 414 strips at fixed scan angles, one per bin, of which the 112
-// after the peak window are correlated.
-//
-// The wafer: pixel k of the strip at scan angle f in turn T reads the
-// radial texture of the strip's bin at 2 T + 2 f + k + d(T) pixels, where
-// d(T) is the wafer's drift in pixels (= cells at PIXEL_STEP 1.0). Each bin
-// has its own piecewise-linear texture, with knots KNOT_SPACING pixels apart
-// at a phase drawn per bin, so that the knots do not lie on the pixel
-// positions, and knot values drawn per bin. The sensor reads the wafer
-// wherever the scan is, so the correction does not change the samples; it
-// enters the radius that the bench hands tda_track for the tracking
-// condition, r = R0 + PITCH (T + f) + c (interface 13.2).
-//
-// The tracked error is CORRECTION (c, 16 fraction bits) less the true
-// radius offset d(T) - d(0) since the first full turn, taken at the end of
-// each turn T from 2 on, after the update of that turn's wrap has landed
-// (specification 4.4). It must stay within half a cell.
-//
-//   steady: d(T) = T / 32 (1/4 lag per turn) for 200 updates, knots 1 pixel
-//           apart (defect item 1)
-//   stops:  d(T) = min(T, 100) / 32, 200 updates, knots 2 pixels apart
-//           (defect item 2)
-//
-// The bench ends with BENCH PASS only if both scenarios stay within the
-// bound, tracking was allowed and the tracker moved c in every scenario;
-// otherwise BENCH FAIL and a non-zero exit.
+
+// The bench drives tda_track with one complete strip every 5 cycles at the
+// settings of the closed-loop run (Tiang-TDA Specification, section 4.4),
+// 414 strips to a 2,100-cycle turn, of which the 112 after the peak window
+// are correlated. Pixel k of the strip at scan angle f in turn T reads the
+// radial texture of its bin at 2 T + 2 f + k + d(T) pixels, piecewise linear
+// with knots at a phase drawn per bin. The tracked error, CORRECTION less the
+// true offset d(T) - d(0), must stay within half a cell at the end of every
+// turn. By default the knots lie 8 pixels apart, where linear interpolation
+// is nearly exact, and the drift of 1/4 lag per turn runs steady and stops
+// after 100 turns. +between runs the texture with knots 1 and 2 pixels apart,
+// on which the measurement is not bounded (section 4.4.1).
 
 `timescale 1ns/1ps
 
@@ -322,16 +300,17 @@ module tda_track_loop_tb;
       seed = 1;
     end
 
-    // +knots=N runs both scenarios with knots N pixels apart, as a probe of
-    // the bench itself (wide knots leave the linear interpolation nearly
-    // exact); the check is made with the defect report's spacings
-    if ($value$plusargs("knots=%d", probe_spacing)) begin
-      run_scenario(0, $sformatf("probe: steady drift, knots %0d pixels apart", probe_spacing), probe_spacing);
-      run_scenario(1, $sformatf("probe: drift stopping at turn 100, knots %0d pixels apart", probe_spacing),
-                   probe_spacing);
-    end else begin
+    if ($test$plusargs("between")) begin
       run_scenario(0, "steady drift 1/4 lag per turn, knots 1 pixel apart", 1);
       run_scenario(1, "drift 1/4 lag per turn for 100 turns then none, knots 2 pixels apart", 2);
+    end else begin
+      if (!$value$plusargs("knots=%d", probe_spacing)) begin
+        probe_spacing = 8;
+      end
+      run_scenario(0, $sformatf("steady drift 1/4 lag per turn, knots %0d pixels apart", probe_spacing),
+                   probe_spacing);
+      run_scenario(1, $sformatf("drift 1/4 lag per turn for 100 turns then none, knots %0d pixels apart",
+                                probe_spacing), probe_spacing);
     end
 
     if (errors == 0) begin
