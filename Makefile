@@ -38,6 +38,11 @@ ci-function:
 ci-units:
 	UNIT_BUILD=build/ci/unit bash scripts/unit_benches.sh
 
+# The copy between the clocks alone
+.PHONY: copy-cdc
+copy-cdc:
+	UNIT_BUILD=build/unit bash scripts/unit_benches.sh tda_copy_cdc_tb
+
 ci-flow: chan-gpl-check chan-gpl-check-fault
 
 ci-early: chan-gpl-check top-synth

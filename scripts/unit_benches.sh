@@ -11,7 +11,7 @@ JOBS=${UNIT_JOBS:-4}
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 SRAM=$KIT/sg13g2_sram/verilog
 CELLS=$KIT/sg13g2_stdcell/verilog
-BENCHES=${*:-tda_bank_tb tda_correlator_tb tda_cordic_tb}
+BENCHES=${*:-tda_bank_tb tda_correlator_tb tda_cordic_tb tda_copy_cdc_tb}
 
 # Sources
 read -r -a RTL <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"

@@ -204,7 +204,7 @@ at 210.2 and 202.5.
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the sign-off command on the function group of the top (design,
-bench, coverage, mutants) and of the partition, the two unit testbenches, the
+bench, coverage, mutants) and of the partition, the unit testbenches, the
 partition's flow through global placement with its checks, the early
 constraint checks of both levels, the floorplan and scan check, and the pixel
 latency probe. Each of the project's own checks has a target that shows it
