@@ -39,9 +39,31 @@ ci-units:
 	UNIT_BUILD=build/ci/unit bash scripts/unit_benches.sh
 
 # The copy between the clocks alone
-.PHONY: copy-cdc
+.PHONY: copy-cdc copy-cdc-fault
 copy-cdc:
 	UNIT_BUILD=build/unit bash scripts/unit_benches.sh tda_copy_cdc_tb
+
+# The copy of 7bb463f commits a word mixed from the held word and the reset
+# word, and the bench must report it in both directions. Needs the
+# repository's history.
+COPY_FAULT_DIR := build/unit/copy_cdc_fault
+copy-cdc-fault:
+	@mkdir -p $(COPY_FAULT_DIR)
+	git show 7bb463f:rtl/tda_copy_cdc.sv > $(COPY_FAULT_DIR)/tda_copy_cdc.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tda_copy_cdc_tb \
+	  --Mdir $(COPY_FAULT_DIR) -o tda_copy_cdc_tb rtl/tda_sync.sv $(COPY_FAULT_DIR)/tda_copy_cdc.sv \
+	  tests/tda_copy_cdc_tb.sv > $(COPY_FAULT_DIR)/build.log 2>&1
+	@status=0; \
+	$(COPY_FAULT_DIR)/tda_copy_cdc_tb > $(COPY_FAULT_DIR)/run.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^BENCH FAIL" $(COPY_FAULT_DIR)/run.log \
+	  && grep -q "^ERROR .* configuration landed .*, mixed from two words" $(COPY_FAULT_DIR)/run.log \
+	  && grep -q "^ERROR .* status landed .*, mixed from two words" $(COPY_FAULT_DIR)/run.log; then \
+	  echo "copy-cdc-fault: the copy of 7bb463f landed mixed words in both directions, as it must"; \
+	else \
+	  cat $(COPY_FAULT_DIR)/run.log; \
+	  echo "copy-cdc-fault: the bench did not report mixed words on the copy of 7bb463f (exit $$status)"; \
+	  exit 1; \
+	fi
 
 ci-flow: chan-gpl-check chan-gpl-check-fault
 

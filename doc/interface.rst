@@ -520,8 +520,8 @@ Item                    rst_n alone                           presetn alone
 ======================  ====================================  ====================================
 APB registers           kept, writes accepted                 defaults, then copied to clk
 APB transfers           completed normally                    none, pready 0
-Status reads            the last copied values, or 0 when a   0 until the first copy lands
-                        copy in flight lands the reset word
+Status reads            the last copied values until the      0 until the first copy lands
+                        first copy after rst_n lands
 clk configuration       reset values, full copy requested     kept until the defaults land, then
                         when rst_n ends                       enable falls and the flush runs
 Counters, flags,        cleared                               kept
@@ -551,8 +551,8 @@ counted for the same reason.
 ~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``presetn`` for at
-least 4 ``pclk`` periods, so that the other domain sees the handshake levels
-of the reset domain return to their reset values.
+least 4 ``pclk`` periods, so that the other domain sees the reset and returns
+its side of each handshake to its reset level.
 
 10. End of Scan
 ---------------

@@ -27,6 +27,8 @@ module tda_copy_cdc #(
   logic             acknowledge;
   logic             acknowledge_seen;
   logic             load;
+  logic             source_running;
+  logic             source_running_seen;
 
   logic             staged;
   logic             staged_level;
@@ -52,6 +54,16 @@ module tda_copy_cdc #(
     end
   end
 
+  // Falls with the source reset, so that the other side can drop a word
+  // staged while the reset clears the held word
+  always_ff @(posedge source_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      source_running <= 1'b0;
+    end else begin
+      source_running <= 1'b1;
+    end
+  end
+
   tda_sync u_acknowledge_sync (
     .clk      (source_clk),
     .rst_n    (source_rst_n),
@@ -70,18 +82,29 @@ module tda_copy_cdc #(
     .sync_out (request_seen)
   );
 
-  // A source reset changes the held word without the handshake. The word is
-  // therefore staged and committed only after the request level has held for
-  // three more edges, long enough for a request that changed before the
-  // capture to show at the synchronizer output.
-  assign capture = (request_seen != acknowledge) && !staged;
-  assign commit  = staged && (request_seen == staged_level) && (confirm_count == 2'd2);
+  tda_sync u_running_sync (
+    .clk      (dest_clk),
+    .rst_n    (dest_rst_n),
+    .async_in (source_running),
+    .sync_out (source_running_seen)
+  );
+
+  // A source reset clears the held word without the handshake, and the
+  // request can already stand at its reset level. A word is therefore
+  // committed only after the request level and the source's running flag
+  // have held for three more edges, long enough for a change before the
+  // capture to show at the synchronizer outputs. While the source is seen in
+  // reset, no word is staged and the acknowledge returns to its reset level.
+  assign capture = source_running_seen && (request_seen != acknowledge) && !staged;
+  assign commit  = source_running_seen && staged && (request_seen == staged_level) && (confirm_count == 2'd2);
 
   always_ff @(posedge dest_clk or negedge dest_rst_n) begin
     if (!dest_rst_n) begin
       staged        <= 1'b0;
       staged_level  <= 1'b0;
       confirm_count <= 2'd0;
+    end else if (!source_running_seen) begin
+      staged        <= 1'b0;
     end else if (capture) begin
       staged        <= 1'b1;
       staged_level  <= request_seen;
@@ -109,7 +132,9 @@ module tda_copy_cdc #(
       dest_update <= 1'b0;
     end else begin
       dest_update <= commit;
-      if (commit) begin
+      if (!source_running_seen) begin
+        acknowledge <= 1'b0;
+      end else if (commit) begin
         acknowledge <= staged_level;
         dest_data   <= staged_data;
       end

@@ -16,7 +16,6 @@ module tda_copy_cdc_tb;
   localparam realtime          CLK_PERIOD   = 8.51;
   localparam realtime          PCLK_PERIOD  = 20.0;
   localparam realtime          UPPER_DELAY  = 1.0;
-  localparam realtime          RESET_LEAD   = 0.5;
   localparam realtime          RELEASE_Q    = 0.2;
   localparam realtime          WATCHDOG_NS  = 20000.0;
 
@@ -134,9 +133,17 @@ module tda_copy_cdc_tb;
   int status_landings;
   bit config_after_reset;
   bit status_after_reset;
+  bit config_staged_at_reset;
+  bit status_staged_at_reset;
 
   function automatic bit whole_word(logic [WIDTH-1:0] word, logic [WIDTH-1:0] reset_word);
     return (word == reset_word) || (word == FIRST_WORD) || (word == SECOND_WORD);
+  endfunction
+
+  // After a source reset the first word to land is the reset word, or the
+  // pending word when it was staged or committed before the reset
+  function automatic bit first_after_reset(logic [WIDTH-1:0] word, logic [WIDTH-1:0] reset_word, bit staged);
+    return (word == reset_word) || (staged && word == SECOND_WORD);
   endfunction
 
   always @(posedge clk) begin
@@ -146,7 +153,7 @@ module tda_copy_cdc_tb;
       if (!whole_word(config_dest_data, CONFIG_RESET)) begin
         $display("ERROR %0.2f ns  configuration landed %04h, mixed from two words", $realtime, config_dest_data);
         errors++;
-      end else if (config_after_reset && config_dest_data != CONFIG_RESET) begin
+      end else if (config_after_reset && !first_after_reset(config_dest_data, CONFIG_RESET, config_staged_at_reset)) begin
         $display("ERROR %0.2f ns  configuration landed %04h ahead of the defaults", $realtime, config_dest_data);
         errors++;
       end
@@ -163,7 +170,7 @@ module tda_copy_cdc_tb;
       if (!whole_word(status_dest_data, STATUS_RESET)) begin
         $display("ERROR %0.2f ns  status landed %04h, mixed from two words", $realtime, status_dest_data);
         errors++;
-      end else if (status_after_reset && status_dest_data != STATUS_RESET) begin
+      end else if (status_after_reset && !first_after_reset(status_dest_data, STATUS_RESET, status_staged_at_reset)) begin
         $display("ERROR %0.2f ns  status landed %04h ahead of the reset word", $realtime, status_dest_data);
         errors++;
       end
@@ -197,16 +204,21 @@ module tda_copy_cdc_tb;
   endtask
 
   realtime capture_edge;
+  realtime reset_lead;
 
   initial begin
+    // Lead of each reset before the capturing edge, negative for after it
+    reset_lead = 0.5;
+    void'($value$plusargs("reset_lead_ns=%f", reset_lead));
+
     errors             = 0;
     config_after_reset = 1'b0;
     status_after_reset = 1'b0;
-    rst_n        = 1'b0;
-    presetn      = 1'b0;
-    config_start = 1'b0;
-    config_data  = CONFIG_RESET;
-    status_data  = STATUS_RESET;
+    rst_n              = 1'b0;
+    presetn            = 1'b0;
+    config_start       = 1'b0;
+    config_data        = CONFIG_RESET;
+    status_data        = STATUS_RESET;
 
     // Both resets
     #100;
@@ -233,10 +245,11 @@ module tda_copy_cdc_tb;
       #(RELEASE_Q);
     end while (!u_config.capture);
     capture_edge = $realtime - RELEASE_Q;
-    #(CLK_PERIOD - RELEASE_Q - RESET_LEAD);
+    #(CLK_PERIOD - RELEASE_Q - reset_lead);
     $display("%0.2f ns  presetn asserted, capturing clk edge at %0.2f ns", $realtime, capture_edge + CLK_PERIOD);
-    presetn            = 1'b0;
-    config_after_reset = 1'b1;
+    presetn                = 1'b0;
+    config_after_reset     = 1'b1;
+    config_staged_at_reset = u_config.staged || config_update;
     #(4 * PCLK_PERIOD);
     @(posedge pclk);
     #(RELEASE_Q);
@@ -262,11 +275,12 @@ module tda_copy_cdc_tb;
       #(RELEASE_Q);
     end while (!u_status.capture);
     capture_edge = $realtime - RELEASE_Q;
-    #(PCLK_PERIOD - RELEASE_Q - RESET_LEAD);
+    #(PCLK_PERIOD - RELEASE_Q - reset_lead);
     $display("%0.2f ns  rst_n asserted, capturing pclk edge at %0.2f ns", $realtime, capture_edge + PCLK_PERIOD);
-    rst_n              = 1'b0;
-    status_data        = STATUS_RESET;
-    status_after_reset = 1'b1;
+    rst_n                  = 1'b0;
+    status_data            = STATUS_RESET;
+    status_after_reset     = 1'b1;
+    status_staged_at_reset = u_status.staged || status_update;
     #(16 * CLK_PERIOD);
     @(posedge clk);
     #(RELEASE_Q);
@@ -281,9 +295,10 @@ module tda_copy_cdc_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "copy testbench: %0d errors", errors);
     end
-    $display("BENCH FAIL");
-    $fatal(1, "copy testbench: %0d errors", errors);
   end
 
   // Watchdog

@@ -218,6 +218,7 @@ failing on a bad input.
 | `make views` | the top's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make model` | the Murphi model of the bank pipeline (outside CI) |
 | `make latency` | the pixel latency probe |
+| `make copy-cdc`, `make copy-cdc-fault` | the copy between the clocks with a reset of one domain just before the capturing edge, and the same bench on the copy of `7bb463f`, which must fail (needs the repository's history) |
 | `make scan-shift`, `make four-state` | scan shift through every chain, four-state simulation of the top |
 | `make flat-timing`, `make clock-insertion`, `make ir-share` | flat timing, clock insertion and skew, and the IR-drop share over both levels |
 | `make chan-check-floorplan`, `make top-check-floorplan` | the floorplan and scan check of each level |
