@@ -1078,9 +1078,15 @@ hop in both directions (lanes east, status west) at both corners.
 
 Configuration is copied from ``pclk`` to ``clk`` and status back by toggle
 request and acknowledge handshakes with two-flop synchronizers and a held data
-bus. A copy commits on the sixth destination edge after its request reaches
-the synchronizer: two edges in the synchronizer, the capture, two
-confirmations and the commit. The acknowledge takes two source edges, and the
+bus. A source reset clears the held word while the request may already stand
+at its reset level, so the source also sends a running flag, cleared by that
+reset, through a third synchronizer. The destination commits a captured word
+only after the request level and the running flag have held through two
+confirmation edges. While it sees the source in reset, it drops a staged word and returns
+its acknowledge to the reset level, so a copy in flight is abandoned on both
+sides and no word captured during a reset is applied. A copy commits on the
+sixth destination edge after its request reaches the synchronizer: two edges
+in the synchronizer, the capture, two confirmations and the commit. The acknowledge takes two source edges, and the
 next copy starts on the third.
 
 A configuration write waits for at most one copy in flight, so it lands at
@@ -1101,7 +1107,7 @@ and more than six for configuration.
 Each reset acts on its own domain alone (DR-6). ``rst_n`` must last 16
 ``clk`` cycles (136 ns). That covers the two-edge reset synchronizer and the
 reset pipeline to the partitions, and it gives the ``pclk`` side more than six
-edges to see the handshake levels return to their reset values, where its
+edges to see the running flag fall and return its acknowledge, where its
 synchronizers need three. ``presetn`` must last 4 ``pclk`` periods (80 ns),
 which covers its synchronizer and gives the ``clk`` side more than nine edges
 for the same purpose. The main reset is synchronized once in the top and
