@@ -4,10 +4,10 @@
 # ============================================================================
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 5608bd7..c09f8f2 100644
+index 73d6b91..8ba72d6 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -578,6 +578,10 @@ Bank cell        pixel update and drain clear      Slot order. The drain sees ev
+@@ -635,6 +635,10 @@ Bank cell        pixel update and drain clear      Slot order. The drain sees ev
                                                     earlier slots, a later update adds to zero.
  Bank cell        update and end-of-scan read       Cannot meet, no strip is accepted during the flush.
  Bank cell        drain and zero sweep              Drains during the sweep are dropped.
@@ -18,16 +18,16 @@ index 5608bd7..c09f8f2 100644
  Bank port A      pixel reads and drain read        One per cycle by slot. The four cells of a pixel,
                                                     and of a drain block, lie in four banks.
  History word     read and write of one bin         Read once and held on entering the bin, then the
-@@ -594,6 +598,8 @@ STATUS flag      clear landing and a set in the    Set wins.
-                  same cycle or later
- saturated flag   bc.clear and a saturation in      Set wins.
-                  the same cycle
+@@ -652,6 +656,8 @@ STATUS flag      clear landing and a set in the    Set wins.
+ saturated flag   clear landing in cycle L and a    Set wins. A saturating pixel before cycle L - 6
+                  saturating pixel on ``pix_`` in    is cleared, and one after it sets the flag again.
+                  cycle L - 6
 +saturated flag   full-scale update on a cell that  Not set. A later update below full scale that
 +                 it would overflow                 overflows the cell sets it.
  Counter          several events in one cycle       Each is counted, the counter holds at 0xFFFF.
  APB              transfer during presetn           pready is 0, no transfer.
  APB              transfer during rst_n alone       Accepted, writes land after rst_n ends.
-@@ -743,6 +749,14 @@ If sum' > 2^20 - 1 or wgt' > 4095, the cell is written back unchanged and the
+@@ -810,6 +816,14 @@ If sum' > 2^20 - 1 or wgt' > 4095, the cell is written back unchanged and the
  partition's saturated flag is set. An update with w = 0 writes the cell back
  unchanged. A drain or end-of-scan read writes 0.
  
@@ -43,10 +43,10 @@ index 5608bd7..c09f8f2 100644
  ~~~~~~~~~~~~~~~
  
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 9f7b4f6..55eaf05 100644
+index 1052e71..921eeb7 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -139,6 +139,20 @@ write port is one cycle by architecture. Drain clears are forwarded in the
+@@ -233,6 +233,20 @@ write port is one cycle by architecture. Drain clears are forwarded in the
  same way as writes of zero. The two fields saturate together, so that the
  mean of a saturated cell stays exact (DR-14).
  
@@ -67,7 +67,7 @@ index 9f7b4f6..55eaf05 100644
  The forwarding, clearing and abort rules were modelled in Murphi before the
  bank engine's RTL, cycle by cycle, and ``make model`` runs the model outside
  CI. The model has one bank of two addresses and one-bit intensity and weight
-@@ -500,11 +514,15 @@ every chain.
+@@ -1142,11 +1156,15 @@ every chain.
  10. ECO Provision
  -----------------
  
@@ -92,10 +92,10 @@ index 9f7b4f6..55eaf05 100644
 +AND together with its gate, so the AND has to be taken from the spares of
 +more than one group or from new cells.
 diff --git a/model/tda_reference.py b/model/tda_reference.py
-index 2ac227e..777b3e6 100644
+index b6e81de..995dbae 100644
 --- a/model/tda_reference.py
 +++ b/model/tda_reference.py
-@@ -78,6 +78,9 @@ TRACK_UPDATE = 1854
+@@ -80,6 +80,9 @@ TRACK_UPDATE = 1897
  # Cells drained this many cycles before rst_n may be lost with the output path
  RESET_LOSS_WINDOW = 40
  
@@ -105,7 +105,7 @@ index 2ac227e..777b3e6 100644
  
  def signed_field(value, bits):
      return geo.wrap_signed(value, bits)
-@@ -516,6 +519,8 @@ class TdaModel:
+@@ -673,6 +676,8 @@ class TdaModel:
          self.correlate_strip(time, strip)
  
      def update_cell(self, channel, cell_x, cell_y, pixel, weight, tag):
@@ -141,10 +141,10 @@ index 28fd270..76d9cba 100644
        read_emit          <= clear_valid & clear_emit & ~update_valid;
        read_tag           <= update_tag;
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 1709ac0..3a2f1fc 100644
+index 940b0a2..70d95cd 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -202,6 +202,16 @@ class Scenario:
+@@ -203,6 +203,16 @@ class Scenario:
              if tag is not None:
                  self.event(stamp + index, "tag", tag)
  
@@ -161,7 +161,7 @@ index 1709ac0..3a2f1fc 100644
      def random_levels(self, low=200, high=3800):
          return [int(v) for v in self.rng.integers(low, high, 4)]
  
-@@ -768,7 +778,7 @@ def case_strips(seed):
+@@ -859,7 +869,7 @@ def case_strips(seed):
  
  
  def case_saturation(seed):
@@ -170,7 +170,7 @@ index 1709ac0..3a2f1fc 100644
      scenario = Scenario("saturation", seed)
      start(scenario, radius_cells=1000, readout_delay=24)
      levels = (2048, 4000, 100, 0)
-@@ -797,9 +807,171 @@ def case_saturation(seed):
+@@ -888,9 +898,171 @@ def case_saturation(seed):
      scenario.check_registers([STATUS])
      scenario.disable_and_flush()
      scenario.check_counters()

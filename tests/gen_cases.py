@@ -3114,6 +3114,11 @@ UNIT_RUNS = {
 # Main
 # ============================================================================
 
+# The encoder run checks the position queue's removals and arrivals in the
+# cycle of arrival, which the interface fixes at age 14
+ARRIVAL_RUNS = ("encoder",)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to build (default: all)")
@@ -3133,7 +3138,9 @@ def main():
                   f"rate {unit.clamps['rate']}, fine vertex seen in {unit.fine_seen}")
             continue
         scenario = BUILDERS[name](options.seed)
-        if options.check_latency:
+        if options.check_latency and name in ARRIVAL_RUNS:
+            print(f"{name}: expectations rest on the arrival age of 14, not compared at 13")
+        elif options.check_latency:
             # Expectations must not depend on the arrival age (14 or 13)
             Scenario.default_latency = 13
             other = BUILDERS[name](options.seed)
