@@ -115,23 +115,23 @@ set_input_delay  {*}$apb_outside -min 0.0 [get_ports presetn]
 # Crossings between clk and pclk
 # ============================================================================
 # Each copy is a two-phase toggle handshake. The request, the acknowledge and
-# the source's running flag enter two-flop synchronizers. The held word
+# the source's resetting flag enter two-flop synchronizers. The held word
 # changes only with a toggle of the request or with a source reset, which
-# also clears the running flag. A staged word is committed only when the
-# request level and the running flag have held for three destination edges
+# also sets the resetting flag. A staged word is committed only when the
+# request level and the resetting flag have held for three destination edges
 # after its capture, so a word captured while either change spreads is
 # dropped. A bound of one clk period, taken without clock latency, keeps
 # every such path shorter than the synchronizer it races. The capture has no
 # hold relation to the launch.
 
-# Configuration copy request, running flag and word, pclk to clk
+# Configuration copy request, resetting flag and word, pclk to clk
 set_max_delay $clk_period -ignore_clock_latency \
-  -from [get_cells {u_cfg_cdc.u_copy.request$* u_cfg_cdc.u_copy.source_running$* u_cfg_cdc.u_copy.held_data*}] \
-  -to   [get_cells {u_cfg_cdc.u_copy.u_request_sync.stage1* u_cfg_cdc.u_copy.u_running_sync.stage1* \
+  -from [get_cells {u_cfg_cdc.u_copy.request$* u_cfg_cdc.u_copy.source_resetting$* u_cfg_cdc.u_copy.held_data*}] \
+  -to   [get_cells {u_cfg_cdc.u_copy.u_request_sync.stage1* u_cfg_cdc.u_copy.u_resetting_sync.stage1* \
                     u_cfg_cdc.u_copy.staged_data*}]
 set_false_path -hold \
-  -from [get_cells {u_cfg_cdc.u_copy.request$* u_cfg_cdc.u_copy.source_running$* u_cfg_cdc.u_copy.held_data*}] \
-  -to   [get_cells {u_cfg_cdc.u_copy.u_request_sync.stage1* u_cfg_cdc.u_copy.u_running_sync.stage1* \
+  -from [get_cells {u_cfg_cdc.u_copy.request$* u_cfg_cdc.u_copy.source_resetting$* u_cfg_cdc.u_copy.held_data*}] \
+  -to   [get_cells {u_cfg_cdc.u_copy.u_request_sync.stage1* u_cfg_cdc.u_copy.u_resetting_sync.stage1* \
                     u_cfg_cdc.u_copy.staged_data*}]
 
 # Configuration copy acknowledge and the request for a full copy after
@@ -143,14 +143,14 @@ set_false_path -hold \
   -from [get_cells {u_cfg_cdc.u_copy.acknowledge$* u_cfg_cdc.copy_needed$*}] \
   -to   [get_cells {u_cfg_cdc.u_copy.u_acknowledge_sync.stage1* u_cfg_cdc.u_needed_sync.stage1*}]
 
-# Status copy request, running flag and word, clk to pclk
+# Status copy request, resetting flag and word, clk to pclk
 set_max_delay $clk_period -ignore_clock_latency \
-  -from [get_cells {u_stat_cdc.u_copy.request$* u_stat_cdc.u_copy.source_running$* u_stat_cdc.u_copy.held_data*}] \
-  -to   [get_cells {u_stat_cdc.u_copy.u_request_sync.stage1* u_stat_cdc.u_copy.u_running_sync.stage1* \
+  -from [get_cells {u_stat_cdc.u_copy.request$* u_stat_cdc.u_copy.source_resetting$* u_stat_cdc.u_copy.held_data*}] \
+  -to   [get_cells {u_stat_cdc.u_copy.u_request_sync.stage1* u_stat_cdc.u_copy.u_resetting_sync.stage1* \
                     u_stat_cdc.u_copy.staged_data*}]
 set_false_path -hold \
-  -from [get_cells {u_stat_cdc.u_copy.request$* u_stat_cdc.u_copy.source_running$* u_stat_cdc.u_copy.held_data*}] \
-  -to   [get_cells {u_stat_cdc.u_copy.u_request_sync.stage1* u_stat_cdc.u_copy.u_running_sync.stage1* \
+  -from [get_cells {u_stat_cdc.u_copy.request$* u_stat_cdc.u_copy.source_resetting$* u_stat_cdc.u_copy.held_data*}] \
+  -to   [get_cells {u_stat_cdc.u_copy.u_request_sync.stage1* u_stat_cdc.u_copy.u_resetting_sync.stage1* \
                     u_stat_cdc.u_copy.staged_data*}]
 
 # Status copy acknowledge, pclk to clk

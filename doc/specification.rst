@@ -1079,9 +1079,9 @@ hop in both directions (lanes east, status west) at both corners.
 Configuration is copied from ``pclk`` to ``clk`` and status back by toggle
 request and acknowledge handshakes with two-flop synchronizers and a held data
 bus. A source reset clears the held word while the request may already stand
-at its reset level, so the source also sends a running flag, cleared by that
+at its reset level, so the source also sends a resetting flag, set by that
 reset, through a third synchronizer. The destination commits a captured word
-only after the request level and the running flag have held through two
+only after the request level and the resetting flag have held through two
 confirmation edges. While it sees the source in reset, it drops a staged word and returns
 its acknowledge to the reset level, so a copy in flight is abandoned on both
 sides and no word captured during a reset is applied. A copy commits on the
@@ -1107,7 +1107,7 @@ and more than six for configuration.
 Each reset acts on its own domain alone (DR-6). ``rst_n`` must last 16
 ``clk`` cycles (136 ns). That covers the two-edge reset synchronizer and the
 reset pipeline to the partitions, and it gives the ``pclk`` side more than six
-edges to see the running flag fall and return its acknowledge, where its
+edges to see the resetting flag rise and return its acknowledge, where its
 synchronizers need three. ``presetn`` must last 4 ``pclk`` periods (80 ns),
 which covers its synchronizer and gives the ``clk`` side more than nine edges
 for the same purpose. The main reset is synchronized once in the top and

@@ -27,7 +27,8 @@ module tda_copy_cdc #(
   logic             acknowledge;
   logic             acknowledge_seen;
   logic             load;
-  logic             source_running;
+  logic             source_resetting;
+  logic             source_resetting_seen;
   logic             source_running_seen;
 
   logic             staged;
@@ -54,13 +55,15 @@ module tda_copy_cdc #(
     end
   end
 
-  // Falls with the source reset, so that the other side can drop a word
-  // staged while the reset clears the held word
+  // Set by the source reset, so that the other side can drop a word staged
+  // while the reset clears the held word. It is set rather than cleared by
+  // the reset, so that synthesis cannot merge it with a ready flag of the
+  // same domain, and the crossing keeps its own source.
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
-      source_running <= 1'b0;
+      source_resetting <= 1'b1;
     end else begin
-      source_running <= 1'b1;
+      source_resetting <= 1'b0;
     end
   end
 
@@ -82,12 +85,14 @@ module tda_copy_cdc #(
     .sync_out (request_seen)
   );
 
-  tda_sync u_running_sync (
+  tda_sync u_resetting_sync (
     .clk      (dest_clk),
     .rst_n    (dest_rst_n),
-    .async_in (source_running),
-    .sync_out (source_running_seen)
+    .async_in (source_resetting),
+    .sync_out (source_resetting_seen)
   );
+
+  assign source_running_seen = ~source_resetting_seen;
 
   // A source reset clears the held word without the handshake, and the
   // request can already stand at its reset level. A word is therefore

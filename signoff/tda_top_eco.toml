@@ -123,11 +123,11 @@ reason = "registers are word-addressed and at most 24 bits wide, so the byte off
 # Copies between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_cdc.copy_needed", "u_cfg_cdc.u_copy.acknowledge", "u_cfg_cdc.u_copy.request", "u_cfg_cdc.u_copy.source_running", "u_stat_cdc.u_copy.acknowledge", "u_stat_cdc.u_copy.request", "u_stat_cdc.u_copy.source_running"]
-reason = "request, acknowledge and source-running flags of the two-phase toggle copy handshakes, and the copy-needed flag, each into a two-flop synchronizer"
+from   = ["u_cfg_cdc.copy_needed", "u_cfg_cdc.u_copy.acknowledge", "u_cfg_cdc.u_copy.request", "u_cfg_cdc.u_copy.source_resetting", "u_stat_cdc.u_copy.acknowledge", "u_stat_cdc.u_copy.request", "u_stat_cdc.u_copy.source_resetting"]
+reason = "request, acknowledge and source-resetting flags of the two-phase toggle copy handshakes, and the copy-needed flag, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_cdc.u_copy.held_data", "u_stat_cdc.u_copy.held_data"]
 to     = ["u_cfg_cdc.u_copy.staged_data", "u_stat_cdc.u_copy.staged_data"]
-reason = "the held word changes only with a toggle of its request or with a source reset, which also clears the source-running flag. The staged copy loads on the synchronized request and is committed only after the request level and that flag have held for three more destination edges, so a word captured while it changes is dropped"
+reason = "the held word changes only with a toggle of its request or with a source reset, which also sets the source-resetting flag. The staged copy loads on the synchronized request and is committed only after the request level and that flag have held for three more destination edges, so a word captured while it changes is dropped"
