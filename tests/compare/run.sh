@@ -131,9 +131,11 @@ fi
 # Retimed paths: the checkout's spiral unit, configuration copy and CORDIC,
 # and lag matrix against the same units at $PRIOR (the lag matrix at
 # $PRIOR_LAG), each with an altered copy that the bench must reject (the
-# high product's carry left out of the next-turn base; the triple formed
-# with an OR in place of the addition; the interpolation's rounding half
-# left out)
+# high product's carry left out of the base sum, the triple formed with an
+# OR in place of the addition, the interpolation's rounding half left out).
+# The spiral of $PRIOR took PITCH from the cycles beside the capture and
+# gave a new turn count to samples one cycle later, so its bench keeps PITCH
+# steady around every sample and no sample within two cycles after a wrap.
 mkdir -p "$BUILD/prior" "$BUILD/retime_fault"
 for file in tda_spiral tda_cfg_cdc tda_cordic; do
   git show "$PRIOR:rtl/$file.sv" | sed -E "s/\b$file\b/${file}_prior/" > "$BUILD/prior/$file.sv"
@@ -141,7 +143,7 @@ done
 git show "$PRIOR_LAG:rtl/tda_lag_matrix.sv" | sed -E "s/\btda_lag_matrix\b/tda_lag_matrix_prior/" \
   > "$BUILD/prior/tda_lag_matrix.sv"
 sed "s/12'(FRACTION) + 12'sd2;/12'(FRACTION) + 12'sd0;/" rtl/tda_lag_matrix.sv > "$BUILD/retime_fault/tda_lag_matrix.sv"
-sed "s/{pitch_high_carry, 8'd0}, correction, {8'd0, pitch}}/{24'd0, 8'd0}, correction, {8'd0, pitch}}/" \
+sed "s/{pitch_high_carry, 8'd0}, capture_correction/{24'd0, 8'd0}, capture_correction/" \
   rtl/tda_spiral.sv > "$BUILD/retime_fault/tda_spiral.sv"
 sed "s/{2'b00, apb_pixel_step} + {1'b0, apb_pixel_step, 1'b0}/{2'b00, apb_pixel_step} | {1'b0, apb_pixel_step, 1'b0}/" \
   rtl/tda_cfg_cdc.sv > "$BUILD/retime_fault/tda_cfg_cdc.sv"
