@@ -189,4 +189,36 @@ for bench in spiral_retime_tb position_retime_tb lag_retime_tb; do
     status=1
   fi
 done
+
+# Spiral radius of every sample against Tiang-TDA Interface, section 13.2,
+# with PITCH, R0 and the correction changed every few cycles. The altered
+# copy and the spiral of $BEFORE_CAPTURE, which took PITCH from the cycles
+# beside the capture, must both fail.
+BEFORE_CAPTURE=${BEFORE_CAPTURE:-67936e6}
+mkdir -p "$BUILD/before_capture"
+git show "$BEFORE_CAPTURE:rtl/tda_spiral.sv" > "$BUILD/before_capture/tda_spiral.sv"
+if cmp -s rtl/tda_spiral.sv "$BUILD/before_capture/tda_spiral.sv"; then
+  echo "compare: the spiral of $BEFORE_CAPTURE is the checkout's"
+  exit 1
+fi
+result=$(run_retime spiral_radius_tb "$BUILD/spiral_radius_tb" rtl/tda_cordic_tree.sv rtl/tda_spiral.sv) \
+  || result="build or run error"
+echo "spiral_radius_tb: $result"
+[[ $result == "COMPARE PASS" ]] || status=1
+result=$(run_retime spiral_radius_tb "$BUILD/spiral_radius_tb_fault" rtl/tda_cordic_tree.sv \
+  "$BUILD/retime_fault/tda_spiral.sv") || result="build or run error"
+if [[ $result == "COMPARE FAIL" ]]; then
+  echo "spiral_radius_tb: fails on the altered copy, as it must"
+else
+  echo "spiral_radius_tb: the altered copy gave '$result'"
+  status=1
+fi
+result=$(run_retime spiral_radius_tb "$BUILD/spiral_radius_tb_before" rtl/tda_cordic_tree.sv \
+  "$BUILD/before_capture/tda_spiral.sv") || result="build or run error"
+if [[ $result == "COMPARE FAIL" ]]; then
+  echo "spiral_radius_tb: fails on the spiral of $BEFORE_CAPTURE, as it must"
+else
+  echo "spiral_radius_tb: the spiral of $BEFORE_CAPTURE gave '$result'"
+  status=1
+fi
 exit $status
