@@ -304,10 +304,20 @@ and the low bits of PITCH x f carry into bit 22. The products PITCH x
 turns are kept in carry-save form because their carry chains, after the
 APB copy's register and the partial products, missed setup by 0.545 ns in
 top run 21 before its route ECO. Sum and carry are taken modulo the
-product's width, so the base is the same bit for bit, and ``make
-restructure-compare`` compares the unit cycle by cycle with the one that
-summed the products before their registers. The queue gives the
-ingress its stamps as 8 bits with the top bit 0.
+product's width, so the base is the same bit for bit. A new turn count
+reaches samples from the second cycle after the wrap sample on. The queue
+gives the ingress its stamps as 8 bits with the top bit 0.
+
+``make restructure-compare`` compares the unit cycle by cycle with the unit
+of commit ``db11f3d``, which summed the products before their registers.
+That unit took PITCH of the cycle before the capture for the turn term and
+of the cycle after it for the angle term, and gave a new turn count to
+samples from the third cycle after the wrap sample on. The compare
+therefore places no sample in the cycle of a PITCH change, in the two cycles
+before it or in the cycle after it, and none in the two cycles after a wrap
+sample. The same target checks the radius of every sample against section
+13.2 of "Tiang-TDA Interface" with PITCH, R0 and the correction changed every
+few cycles.
 
 3. Drain Scheme and Limits
 --------------------------
