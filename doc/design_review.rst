@@ -997,7 +997,9 @@ table.
        convex side, no peak) and ``fit_rest`` (at rest with a side's Vf off
        lag 0) are added. No history with the +1/128 lag vertex beside a
        concave left side was found in 200,000 random draws, so that edge
-       is not driven.
+       is not driven. ``make track-candidates-review`` finds the model's
+       measurement with the rule equal to ``segment-mean`` in every turn
+       but the three of the brightness row that its list already explains.
      - Unit testbench ``tda_correlator_tb``, cases ``fit_one_side`` and
        ``fit_rest``. The +1/128 lag edge is open
    * - DR-84
