@@ -2671,7 +2671,7 @@ def write_track_unit(seed):
 
 
 # ============================================================================
-# Directed checks of the defect report of 7bb463f (issue 26, items 3 to 6)
+# Directed checks of the queue, flush, overspeed and PITCH copy rules
 # ============================================================================
 #
 # Each phase follows the existing scenario of its run. The expected counter
@@ -2727,7 +2727,7 @@ def quiet_strip(scenario, stamp):
 
 
 def queue_checks(scenario):
-    """Item 3: arrivals after the removals of their cycle, and several discards a cycle."""
+    """Queue arrivals after the removals of their cycle, and several discards a cycle (interface 6.2)."""
     scenario.disable_and_flush()
     settings = base_settings(radius_cells=1000, readout_delay=40)
 
@@ -2879,7 +2879,7 @@ QUEUE_DELAY_REPS = 24
 
 
 def two_flushes(scenario):
-    """Item 6: flush_busy stays 1 from the first fall to the end of the second flush."""
+    """flush_busy stays 1 from the first fall to the end of the second flush (interface 8.3, 10)."""
     scenario.disable_and_flush()
     fresh_clk_domain(scenario)
     scenario.configure(base_settings(radius_cells=2000, readout_delay=24))
@@ -2912,7 +2912,7 @@ OVERSPEED_PRESETN_REPS = 60
 
 
 def overspeed_at_close(scenario):
-    """Item 5: a strip accepted one or two cycles before the input closes is checked."""
+    """A strip accepted one or two cycles before the input closes is checked for overspeed (interface 13.4)."""
     scenario.disable_and_flush()
     scenario.configure(base_settings(radius_cells=300, readout_delay=24))
     for rep in range(OVERSPEED_REPS):
@@ -3034,7 +3034,7 @@ def strip_cells(config, turns, angle, levels, seed, noise_bits=4):
 
 
 def pitch_copy(scenario):
-    """Item 4: a sample next to a PITCH copy takes the old or the new PITCH, never both."""
+    """A sample next to a PITCH copy takes the old or the new PITCH, never both (interface 8.4)."""
     scenario.disable_and_flush()
     fresh_clk_domain(scenario)
     settings = [
