@@ -555,9 +555,9 @@ def reset_edges(scenario):
     scenario.advance(origin + 24 + 5 * 30)
     scenario.settle()
 
-    # Main reset alone, with reads and a write while it is low. A status copy
-    # in flight when rst_n falls can land the reset values, so the status
-    # reads may also return 0.
+    # Main reset alone, with reads and a write while it is low. The status
+    # reads keep the last copied values, because a copy in flight when rst_n
+    # falls is abandoned.
     length = 400
     stamp = scenario.now()
     copied = {address: scenario.model.apb_read(address)[0] for address in (STRIPS, STATUS)}
@@ -567,7 +567,7 @@ def reset_edges(scenario):
     scenario.model.clk_in_reset_until = scenario.base + release + 2
     scenario.reset_windows.pop()
     for address, value in copied.items():
-        expect_read(scenario, stamp + 40, address, value, zero_ok=True)
+        expect_read(scenario, stamp + 40, address, value)
     for address in (CTRL, R0, PIXEL_STEP, DRAIN_LAG, READOUT_DELAY):
         expect_read(scenario, stamp + 40, address, scenario.model.registers[address])
     scenario.emit(stamp + 80, OP_APB_WRITE, READOUT_DELAY | (22 << 12))
@@ -1558,9 +1558,11 @@ def case_tracker(seed):
     scenario.settle()
     scenario.check_counters()
 
-    # A rise of enable restarts the correlator: two turns without a peak
+    # A rise of enable restarts the correlator: two turns without a peak.
+    # PIXEL_STEP just below one cell a pixel sets its low bits, which the
+    # tracker's step multiplies.
     scenario.disable_and_flush()
-    scenario.configure([(CTRL, 3)])
+    scenario.configure([(PIXEL_STEP, 1022), (CTRL, 3)])
     restart = len(wafer.shifts)
     more = [0, 0, -3, 0]
     wafer.extend(more)
@@ -1574,7 +1576,7 @@ def case_tracker(seed):
     scenario.check_counters()
 
     # Closed loop from a main reset, which clears M, c and rate
-    scenario.configure([(CTRL, 3)])
+    scenario.configure([(PIXEL_STEP, 1024), (CTRL, 3)])
     scenario.reset_clk(scenario.now() + 10)
     scenario.quiet(40)
     scenario.settle()
