@@ -70,6 +70,13 @@ scan is started as follows:
 To end a scan, clear ``enable`` and poll STATUS until ``flush_busy`` is 0.
 Every cell of the scan has then left the block.
 
+The drift tracker measures each turn's radial shift from samples one pixel
+apart. It holds the correction within half a cell over 200 turns only where
+the image is close to linear between pixels, as it is when the optics
+band-limit it to the pixel pitch. On texture that bends between pixels the
+measured shift falls short of the drift in every turn, and the correction
+falls behind (specification, section 4.4.1).
+
 5. Scan and Test
 ================
 
