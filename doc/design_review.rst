@@ -125,10 +125,13 @@ The fourteen findings of the first review are listed in the following table.
        tree: the stage measured the levels at 0.502 ns before its changes
        and delayed five flops, the means lie within 0.177 ns, and the skew
        is 0.541 ns at slow and 0.221 ns at fast. Run 23 is not a build from
-       an empty folder (``signoff/pending``, row ``clean_build``).
+       an empty folder (``signoff/pending``, row ``clean_build``). Top run
+       24, on the RTL of ``c67fca9``, needed no change from the stage, and
+       the skew is 0.384 ns at slow and 0.136 ns at fast.
      - ``make clock-insertion`` and ``make flat-timing`` on top runs 13e,
-       16, 17, 17e, 18, 20, 21 and 23, every hop passing; clock insertion
-       fails on the skew at slow of runs 20 and 21 and passes on run 23
+       16, 17, 17e, 18, 20, 21, 23 and 24, every hop passing; clock
+       insertion fails on the skew at slow of runs 20 and 21 and passes on
+       runs 23 and 24
    * - DR-9
      - 52% of the planned core could not be filled by the listed logic, and
        the flop count was overstated.

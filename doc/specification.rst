@@ -788,8 +788,9 @@ the same allowance left the cells 8.4% above the floorplan's and the region
 at 63.50% (top run 23), below the band, since placement no longer buffers
 the correlator's path. At 0.7 points of growth for each point of
 allowance, an allowance of 10% should grow the cells by about 11% and hold
-about 66.5%, so the region is sized for 10% from the commit after run 23;
-no build has run it.
+about 66.5%, so the region is sized for 10%. Top run 24 (``c67fca9``)
+grew the cells by 10.4% and holds 65.21% after global placement, within the
+band.
 The figures below are those of the layouts that were signed off. The west region is about 1.6 times the planned one, because the
 top's own logic is about three times its planned size. The floorplan stage
 of top run 17 gives the figures of the following table.
@@ -1050,7 +1051,11 @@ stage measured the levels at 0.502 ns without derates before its changes
 and put its latest delayed flop, ``u_track.u_peak.work[10]``, at 3.389 ns,
 which the check reads at 3.413 ns. The level means lie 0.177 ns apart, and
 the skew across both levels is 0.541 ns at slow and 0.221 ns at fast, with
-an insertion of 3.413 ns and 1.526 ns.
+an insertion of 3.413 ns and 1.526 ns. In top run 24 (``c67fca9``) the
+stage measured the levels at 0.407 ns without derates and made no change,
+since setup met after the first repair round. The skew across both levels
+is 0.384 ns at slow and 0.136 ns at fast, with an insertion of 3.247 ns and
+1.440 ns.
 
 8.3 Partition Hops
 ~~~~~~~~~~~~~~~~~~

@@ -60,6 +60,8 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 23 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 18
 24     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top run 20
 24 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 20
+25     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top run 24
+25 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 24
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
 
 2. Top Level
@@ -94,7 +96,11 @@ configuration paths; it was stopped in its first repair round. Rows 22b to
 22d are trials of the correlator's path, each from the synthesis in a
 folder of its own, and row 22g a trial of a full global route after the
 repairs on run 22's tree. Run 23 is trial 22d's folder with the top built
-from its global route on; its placement and clock tree are row 22d's.
+from its global route on; its placement and clock tree are row 22d's. Run
+24 is the build of this RTL (``c67fca9``) in a folder that started empty:
+the partition levels were built and signed off there first, at
+``7bb463f``, whose partition files are the same, and the top was then built
+from its synthesis.
 
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -176,6 +182,12 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 23      tda_top   route           -0.435    -1.409    0.000     n/a       0      n/a        Top run 23
 23      tda_top   route repair    -0.109    -0.109    0.000     n/a       0      n/a        Top run 23
 23      tda_top   GDS             +0.050    0.000     +0.037    0         0      1,039,065  Top run 23
+24      tda_top   placement       -0.216    -1.673    -0.179    n/a       n/a    982,011    Top run 24
+24      tda_top   clock tree      0.000     0.000     0.000     n/a       n/a    1,034,295  Top run 24
+24      tda_top   global route    -0.827    -2.925    0.000     0         n/a    1,049,598  Top run 24
+24      tda_top   route           -0.401    -3.687    0.000     n/a       0      n/a        Top run 24
+24      tda_top   route repair    +0.176    0.000     +0.038    n/a       0      n/a        Top run 24
+24      tda_top   GDS             +0.180    0.000     +0.038    0         0      1,050,148  Top run 24
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

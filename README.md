@@ -17,188 +17,92 @@ in four two-port bank SRAMs each, and drain finished cells on the east edge.
 The block holds 18 SRAMs. It is not signed off: the open items are listed
 below and in `signoff/pending`.
 
-![Top level after routing (top run 20, a build from an empty folder on the revised tracker RTL): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_20_final.png)
+![Top level after routing (top run 24, on the RTL with the seven mends at the ports): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_24_final.png)
 
-Run 23's layout, on the RTL frozen at `2724117` in a copied folder, is in `runs/tda_top_23_final.png`.
-
-The routed partition is shown in `runs/tda_chan_final.png`. The picture is
-written by `flow/common/image.tcl` from run 20's final database at 4 um a
+The routed partition is shown in `runs/tda_chan_final.png`. Both pictures
+are written by `flow/common/image.tcl` from the final database at 4 um a
 pixel.
 
 ## Targets and Results
 
-The table gives each target of the specification against two builds of
-every level from an empty folder by `make signoff SIGNOFF_RECORD=--record`,
-each on a fresh clone. Top run 20 at `ce8d0fc` holds the revised tracker
-RTL, which was frozen again at `ae32c13`. Top run 18 at
-`5be79ca` holds the RTL before the revised tracker. Run 18's top sign-off
-was stopped by the end of a session during DRC and run again by hand in the
-same folder. `runs/signoff.csv`, written by the sign-off command's
-`--record`, holds the figures of run 20 at every level, the partition's equal
-to run 18's. Top run 23 at `2724117` is not such a build: it is the folder
-of trial 22d, which built the top through its clock tree on the RTL frozen
-again at `2724117`, with the top built from its global route on (run
-record of top run 23). Its top sign-off was still running in DRC when
-these records were written, and its figures are those of its final stage,
-of the project's checks and of the sign-off groups that had ended.
+The table gives each target of the specification against top run 24, the
+build of the RTL at `c67fca9`, and top run 23, the layout of the RTL frozen
+at `2724117` before the mends. Run 24's folder started empty: the partition
+levels were built and signed off there at `7bb463f`, whose partition files
+and flow are those of `c67fca9`, and `make signoff SIGNOFF_LEVELS="tda_top
+tda_top_eco" SIGNOFF_RECORD=--record` then built the top from its synthesis
+and signed off both top levels (run record of top run 24). Run 23 is a
+copied folder with the top built from its global route on (run record of
+top run 23). `runs/signoff.csv`, written by the sign-off command's
+`--record`, holds @@CSV@@.
 
-| Target | Limit | Run 20 (`ce8d0fc`) | Run 23 (`2724117`) | Run 18 (`5be79ca`) | Source |
-|---|---|---|---|---|---|
-| Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | 200 | 200 | bench run `test=workload` |
-| Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | 11 | 11 | `make latency` |
-| Closed-loop tracking, 200 turns | within 0.5 cell | 0.056 cell at zero drift, 0.054 cell at 1/4 lag per turn, ascending and descending scans alike (reference model, matched bit for bit by the RTL in bench run `test=tracker`) | as run 20 (the tracker's RTL is unchanged) | 12.7 cells (fails) | `make track-loop`; bench run `test=tracker` |
-| Bench runs on the RTL | all pass | 16 of 16 | 16 of 16 | 16 of 16 | sign-off, bench |
-| Mutants caught, all modules | at least 26 of 30 | 24 of 30 (open) | 24 of 30 (open), the same six survivors | 24 of 30 (open) | sign-off, mutants |
-| Mutants caught, control logic | at least 14 of 20 | 16 of 20; 17 of 20 on the bench at HEAD | 17 of 20 | 16 of 20 | sign-off, mutants |
-| Top's own logic, synthesized | at most 51,000 cells | 49,380 logic cells | passes (size 2 of 2) | 50,754 logic cells | sign-off, size; synthesis record 9 and 10 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 20's partition, not run again | SIGNOFF PASS, 29 checks; 30 with `--release` | sign-off of `tda_chan` |
-| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 20's partition ECO (same DEF), not run again | SIGNOFF PASS, 30 checks; 31 with `--release` | sign-off of `tda_chan_eco` |
-| Top setup, slow, extracted | WNS 0 | pass, +0.093 ns (func slow), TNS 0 | pass, +0.050 ns on the final database and in flat timing; sign-off slack 42 of 42 | pass, +0.038 ns (func slow), TNS 0 | sign-off, slack |
-| Top hold, every corner, extracted | WNS 0 | pass, least +0.034 ns (fast) | pass, least +0.037 ns (fast) | pass, least +0.050 ns (fast) | sign-off, slack; flat timing |
-| Top electrical items | all pass | 19 of 19 | 19 of 19 | 19 of 19 | sign-off, electrical |
-| Top clock items | all pass | 16 of 16 | 16 of 16 | 16 of 16 | sign-off, clocks |
-| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | routing 6 of 6; LVS 11 of 12 with the partition's sign-off report missing from the folder, 11 of 11 run again with it; DRC still running at landing | DRC 3 of 3, LVS 11 of 11 | sign-off |
-| Clock insertion, both levels | at most 5.1 ns | 3.790 ns slow, 1.682 ns fast | 3.413 ns slow, 1.526 ns fast | 3.504 ns slow, 1.544 ns fast | `make clock-insertion` |
-| Clock skew, both levels | at most 0.7 ns | 0.846 ns slow (fails), 0.373 ns fast | 0.541 ns slow, 0.221 ns fast; level means 0.177 ns apart | 0.636 ns slow, 0.240 ns fast | `make clock-insertion` |
-| Static IR drop, both levels added | at most 3% per rail | 0.2096% (VDD), 0.1828% (VSS) | not in at landing (sign-off IR group 2 of 2) | 0.189% (VDD), 0.173% (VSS) | `make ir-share` |
-| Power, sustained workload | none | top 226.0 mW, each partition 44.1 mW | not in at landing (sign-off power 4 of 4) | top 222.8 mW, each partition 44.1 mW | sign-off, power |
-| Top floorplan check | all pass | 84 of 85, west region at 62.93% against 66% +/- 2 (fails) | 84 of 85, west region at 63.50% against 66% +/- 2 (fails) | 85 of 85, west region at 65.88% | `make top-check-floorplan` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | running in DRC at landing; 26 groups passed, mutants open, LVS failed on the missing partition report | SIGNOFF OPEN, 29 checks pass, mutants open | sign-off of `tda_top` |
-| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 226.2 mW) | SIGNOFF FAIL: 24 groups passed, mutants open, DRC, LVS, power, IR and levels failed on the missing partition reports | SIGNOFF OPEN, 29 checks pass, mutants open (power 223.0 mW) | sign-off of `tda_top_eco` |
-| Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.093 ns, least hold 0.034 ns, least hop setup 0.376 ns and hold 0.521 ns; with the ECO partition each session's worst within 1 ps | passes in both modes at both corners; least setup 0.050 ns, least hold 0.037 ns, least hop setup 0.329 ns and hold 0.437 ns; with the ECO partition each session's worst within 1 ps | passes in both modes at both corners; least setup 0.038 ns, least hold 0.050 ns, least hop setup 0.357 ns and hold 0.472 ns; with the ECO partition every group within 17 ps | `make flat-timing`, `make flat-timing-eco` |
-| Scan shift and four-state simulation | pass | pass, 7 chains | pass, 7 chains | pass, 7 chains | `make scan-shift`, `make four-state` |
-| Build from an empty folder | every level signs off | partitions pass; both top levels SIGNOFF OPEN on mutants alone; `make signoff` fails on the top's floorplan check and clock skew | not one: trial 22d's folder, the top built from its global route on | partitions pass, also with `--release`; both top levels SIGNOFF OPEN on mutants alone | `make signoff` |
+| Target | Limit | Run 24 (`c67fca9`) | Run 23 (`2724117`) | Source |
+|---|---|---|---|---|
+| Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | 200 | bench run `test=workload` |
+| Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | 11 | `make latency` |
+| Closed-loop tracking, 200 turns | within 0.5 cell | 0.030 cell at zero drift, 0.054 cell at 1/4 lag per turn, 0.057 cell when that drift stops (texture linear between pixels); 2.3 cells behind 1/4 lag per turn on texture that bends between pixels (fails, row `track_loop_between`) | 0.056 cell at zero drift, 0.054 cell at 1/4 lag per turn; a drift that stops is tracked on the old rate | `make track-loop`, `make track-loop-between`, `make track-loop-unit`; bench run `test=tracker` |
+| Bench runs on the RTL | all pass | 16 of 16 | 16 of 16 | sign-off, bench |
+| Mutants caught, all modules | at least 26 of 30 | 24 of 30 (open), the same six survivors | 24 of 30 (open), the same six survivors | sign-off, mutants |
+| Mutants caught, control logic | at least 14 of 20 | 17 of 20 | 17 of 20 | sign-off, mutants |
+| Top's own logic, synthesized | at most 51,000 cells | passes (size 2 of 2) | passes (size 2 of 2) | sign-off, size |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 20's partition, not run again | sign-off of `tda_chan` |
+| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 20's partition ECO, not run again | sign-off of `tda_chan_eco` |
+| Top setup, slow, extracted | WNS 0 | pass, +0.180 ns on the final database and in flat timing; sign-off slack 42 of 42 | pass, +0.050 ns | sign-off, slack |
+| Top hold, every corner, extracted | WNS 0 | pass, least +0.038 ns (fast) | pass, least +0.037 ns (fast) | sign-off, slack; flat timing |
+| Top electrical items | all pass | 19 of 19 | 19 of 19 | sign-off, electrical |
+| Top clock items | all pass | 16 of 16 | 16 of 16 | sign-off, clocks |
+| Top DRC and LVS | clean | @@DRCLVS@@ | LVS 11 of 11 with the partition's report copied in; DRC unfinished | sign-off |
+| Clock insertion, both levels | at most 5.1 ns | 3.247 ns slow, 1.440 ns fast | 3.413 ns slow, 1.526 ns fast | `make clock-insertion` |
+| Clock skew, both levels | at most 0.7 ns | 0.384 ns slow, 0.136 ns fast | 0.541 ns slow, 0.221 ns fast | `make clock-insertion` |
+| Static IR drop, both levels added | at most 3% per rail | @@IR@@ | not in | `make ir-share` |
+| Power, sustained workload | none | @@POWER@@ | not in | sign-off, power |
+| Top floorplan check | all pass | 85 of 85, west region at 65.21% | 84 of 85, west region at 63.50% (fails) | `make top-check-floorplan` |
+| Top sign-off | SIGNOFF PASS | @@TOP@@ | unfinished | sign-off of `tda_top` |
+| Top with the ECO partition | SIGNOFF PASS | @@TOPECO@@ | failed on the missing partition reports | sign-off of `tda_top_eco` |
+| Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.180 ns, least hold 0.038 ns, least hop setup 0.402 ns and hold 0.438 ns; with the ECO partition each session's worst within 1 ps | passes; least setup 0.050 ns, least hold 0.037 ns, least hop setup 0.329 ns and hold 0.437 ns | `make flat-timing`, `make flat-timing-eco` |
+| Scan shift and four-state simulation | pass | pass, 7 chains | pass, 7 chains | `make scan-shift`, `make four-state` |
+| Build from an empty folder | every level signs off | @@BUILD@@ | not one | `make signoff` |
 
 ## State
 
-The design is not signed off, and release 1.0 is not declared. At the top,
-24 of 30 mutants over all modules are caught against 26, and no stimulus
-within the interface specification tells the six survivors apart at the
-ports (`signoff/pending`, row `tda_top:mutants:all`). Three rounds of better
-tests reached this figure, and the draw and the design stay as they are;
-the draw of the RTL at `2724117` has the same six survivors. No build from
-an empty folder holds the RTL and the flow at HEAD (row `clean_build`). On
-top run 20, the last such build, the clock skew across both levels and the
-west region's utilization miss their limits (below). Top run 23, on the
-RTL at `2724117` in a copied folder, meets setup and hold on its final
-database and in flat timing, passes the clock insertion check (skew
-0.541 ns) and fails the top floorplan check (63.50%); its sign-off is in
-the run record of top run 23 as far as it had run when these records were
-written.
+The design is not signed off, and release 1.0 is not declared. The open
+items are listed in `signoff/pending`:
 
-Top run 20 is a build of every level from an empty folder at `ce8d0fc`
-on the revised tracker RTL, run without a change of checkout (run record of
-top run 20). The partition and its ECO give SIGNOFF PASS and repeat run 18's
-layout. The top's west region was sized for 17% placed growth. Its first
-repair round routed two nets of the CORDIC's rounding around a crowded
-area and fell to -1.715 ns, the later rounds sized it back to -0.553 ns, and
-the route ECO stage closed setup with five clock buffers on three flops and
-nine launch moves. At sign-off, setup meets by 0.093 ns at slow and hold by
-0.034 ns at fast, every electrical and clock item passes, and DRC and LVS
-are clean. The top and the top with the ECO partition give SIGNOFF OPEN
-with 29 checks passed and only mutants open. Two project checks fail on
-this layout. The clock skew across both
-levels is 0.846 ns at slow against the 0.7 ns limit, because the route
-ECO's clock delays are bounded from the latest top register and not from
-the earliest register of either level, on a balanced tree already at
-0.688 ns. The west region holds 62.93% against the specification's
-66% +/- 2, because the cells grew by 12% and not by 17%.
-Run 18, on the earlier RTL, passed both. The floorplan check reads the
-region after global placement (`4_2_scan.odb`), where it holds 62.93%; on
-run 20's final database it holds 66.40%.
+- At the top, 24 of 30 mutants over all modules are caught against 26. No
+  stimulus within the interface specification tells the six survivors apart
+  at the ports (row `tda_top:mutants:all`).
+- On texture that bends between pixels the drift tracker falls behind the
+  drift, 2.3 cells in 200 turns at 1/4 lag per turn with knots one pixel
+  apart (row `track_loop_between`, specification, section 4.4.1). Samples
+  one pixel apart cannot tell the texture between pixels, so the measurement
+  reads a fraction of each turn's shift, and the tracker adds the shortfall
+  of every turn. On texture that is linear between pixels the tracker holds
+  0.057 cell (`make track-loop`).
+- No `make signoff` from an empty folder at one commit holds this RTL
+  (row `clean_build`). Top run 24 is the nearest: its folder started empty,
+  and its partition levels were built at an earlier commit with the same
+  partition files.
 
-Top run 21 is run 20's folder, copied, with the top built again from its
-floorplan at `44a7024` (run record of top run 21). Its west region holds
-65.03% and passes the top floorplan check, and its route ECO holds the
-clock delays within the skew window. It missed setup by 0.351 ns on the
-CORDIC's step rounding, the skew by 0.031 ns (0.731 ns), and its route ECO
-left one clock net without wires, which sign-off's routing, parasitics and
-LVS groups found.
+The RTL was frozen at `2724117` and changed after the freeze to mend seven
+defects found at the ports. Each change has a test that fails on the RTL of
+`7bb463f` and passes now, and the reference model follows it bit for bit:
 
-Top run 22 is run 21's folder, copied, with the top built again from its
-synthesis at `67936e6`, and run 21's two configuration paths no longer
-appear (run record of top run 22). The triple of `PIXEL_STEP` is copied
-with it from the APB side, and the spiral's products `PITCH` x turns are
-registered in carry-save form. The correlator's cycle, from the lag
-matrix's copy of the old samples through the interpolation, the step's
-select and 4n - w, then missed by 2.742 ns at global route and 5.813 ns at
-the first route, where three of its nets took detours of 101 to 172 fF
-beside the north history SRAM. The run was stopped in its first repair
-round. Of three trials judged at placement and after the clock tree, the
-one that registers the lag matrix's pair differences beside its samples
-placed with no setup miss and read +0.024 ns after the tree, and it is in
-`2724117`. The route ECO stage now checks every signal net for wires and
-routes a net without wires again as a new net, which on run 21's database
-routes the open clock net with no DRC marker.
+| Unit | Behaviour now | Interface | Test |
+|---|---|---|---|
+| `tda_peak`, `tda_tracker` | a turn whose two concave sides give no rise is at rest and leaves M as it is, so that a drift that stops is no longer tracked on the old rate | 13.7, 13.8 | `tda_track_loop_tb` (stopping drift), `tda_correlator_tb` cases `fit_zero`, `fit_rest` |
+| `tda_enc_queue`, `tda_ingress` | arrivals judged after the removals of their cycle, every stale entry discarded in its cycle, a strip matched behind stale entries | 6.2 | bench run `test=encoder` |
+| `tda_spiral` | a sample takes the PITCH of its capture cycle in both terms of its radius | 8.4, 13.2 | bench run `test=geometry`, `make restructure-compare` (`spiral_radius_tb`) |
+| `tda_drain_point` | a strip accepted one or two cycles before the input closes is checked for overspeed | 13.4 | bench run `test=flush` |
+| `tda_scan_ctrl` | flush_busy stays 1 from a fall of enable to the end of a second flush that follows it | 8.3, 10 | bench run `test=flush` |
+| `tda_copy_cdc` | a word staged while its source is in reset is dropped, so no copy mixed from two words lands | 9.2 | `make copy-cdc`, bench run `test=resets` |
 
-Top run 23 is trial 22d's folder with the top built from its global route
-on at `2724117`, the RTL frozen again, and the flow of `f30a91d` (run record
-of top run 23). The first route read -0.435 ns (run 21: -1.074 ns), the
-repair rounds came to -0.109 ns on the peak finder's work register, and the
-route ECO delayed five of its flops with six clock buffers, within a skew
-window that it measured at 0.502 ns before its changes; no net was left
-without wires. The final database meets setup by 0.050 ns at slow and hold
-by 0.037 ns at fast, with no DRC marker. The west region holds 63.50%
-after global placement, below the floorplan check's 66% +/- 2, because the
-cells grew by 8.4% against the 14% that the region was sized for; the flow
-at HEAD sizes it for 10%, which no build has run. Flat timing passes in both modes at both corners, with
-every hop (least hop setup 0.329 ns, hold 0.437 ns), and the clock
-insertion check passes: skew 0.541 ns at slow against 0.7 ns, the level
-means 0.177 ns apart, within the 0.2 ns budget. Scan shift, four-state
-simulation and the pixel latency pass. The top's sign-off passed 26
-groups, slack, clocks, electrical, routing, power and IR among them, and
-was still in DRC when these records were written; mutants are open at 24
-of 30 with the same six survivors. One LVS item of the top and five groups
-of the top with the ECO partition (DRC, LVS, power, IR, levels) failed
-because the copied folder lacked the partition levels' sign-off reports;
-with run 20's partition reports copied in, the top's LVS passes 11 of 11
-(run record of top run 23, section 3).
-
-The RTL was frozen at commit `21476cf`, and changed after the freeze twice.
-Commit `07b60a3` restructured the CORDIC's first stage alone, and `make
-restructure-compare` proves the changed unit equal to the unit of
-`21476cf` register by register. Commits `ab20568`, `718f5a6` and `ae32c13`
-revised the tracker (DR-18), because the tracker of the earlier RTL was not
-bounded in closed loop (12.7 cells in 200 turns). It now forms one product
-per lag into 35-bit sums, fits a least-squares parabola on each side of lag
-0 with its vertex at 1/64 lag for the choice and 1/4096 lag for the
-tracker, lets turns without a measured vertex coast on a rate held to 1/4
-cell per turn, and takes the spiral's mean advance off (specification,
-sections 4.2 to 4.5). The changed sections were reviewed before the RTL
-(design review findings, section 10), and the reference model follows them
-bit for bit. The RTL was frozen again at `ae32c13`, which top runs 20 and 21
-hold. Two later changes keep every output the same in every cycle and move
-a path that missed setup out of its cycle: `67936e6` copies the triple of
-`PIXEL_STEP` with it from the APB side and registers the spiral's products
-`PITCH` x turns in carry-save form (the two paths of run 21 before its route
-ECO), and `2724117` registers the lag matrix's pair differences beside its
-samples (the correlator's path of run 22). `make restructure-compare`
-compares each changed unit with the one before it cycle by cycle and fails
-on an altered copy, and the bench passes 16 of 16 runs. The RTL is frozen
-again at `2724117`, which top run 23 holds.
-
-On the RTL every bench run passes. The tracker run holds 33 closed-loop
-updates at 1/4 lag per turn on an ascending scan and 13 on a descending one
-(DR-74), each compared with the reference model after every update. The
-unit testbench of the tracker (313 checks, expected values computed from the
-formulas apart from the model) passes. The correlation uses new pixel 0
-alone, where the requirements name the overlapping half (pixels 0 and 1),
-because pixel 1 could score only the negative lags (DR-61). On low-contrast
-and gradient texture of 1 to 3 LSB per pixel, a bias of about 0.05 lag per
-turn at a drift of 1/4 lag per turn remains, which probes traced to the
-noise and the half-LSB rounding of the held samples (specification, section
-4.5).
-
-The late change (full-scale pixels add nothing) is a patch in `eco/` and a
-metal-only ECO on the partition's database (`flow/eco/`, 13 spare cells, no
-cell added), signed off by `signoff/tda_chan_eco.toml`. A stricter copy of
-the kit's antenna deck, which counts a diode only from the layer that joins
-it, was written by hand outside the repository and run on run 20's top
-layout (run 19r's GDS, whose DEF is the same). It took 41 minutes and marks
-three gates of the top's west region at cumulative ratios of 210.2, 202.5
-and 200.6 against 200. The sign-off antenna check passes on the same GDS,
-and no repair was made. On top run 17e's GDS the same deck marked two gates,
-at 210.2 and 202.5.
+The measurement of the peak itself was reviewed again before the RTL
+(design review findings, section 11). The rule of rest holds a drift that
+stops, and over long runs it misses a very slow drift: at 1/128 lag per turn
+the model passed half a cell after about 1,200 turns (DR-81, open). A sample
+in the first cycle after a wrap sample still takes the old turn count,
+where the interface lets samples come in any cycle (specification, section
+2.5); the bench keeps samples further apart, and this was not mended.
 
 ## Building and Testing
 
@@ -222,14 +126,18 @@ failing on a bad input.
 | `make scan-shift`, `make four-state` | scan shift through every chain, four-state simulation of the top |
 | `make flat-timing`, `make clock-insertion`, `make ir-share` | flat timing, clock insertion and skew, and the IR-drop share over both levels |
 | `make chan-check-floorplan`, `make top-check-floorplan` | the floorplan and scan check of each level |
-| `make restructure-compare` | each restructured unit of `07b60a3` (the RTL of top runs 17 to 18) against the frozen RTL of `0e28ba5` by random simulation, the CORDIC's carry-select first stage proven equal to the unit of `21476cf` register by register, the checkout's spiral unit, configuration copy with CORDIC, and lag matrix against those of `db11f3d` and `f30a91d` cycle by cycle, and an altered copy of each that must fail (needs the repository's history) |
-| `make cordic-accuracy`, `make track-loop` | the CORDIC's position error over every angle, and the tracker in closed loop |
+| `make restructure-compare` | each restructured unit of `07b60a3` against the frozen RTL of `0e28ba5` by random simulation, the CORDIC's carry-select first stage proven equal to the unit of `21476cf` register by register, the configuration copy with CORDIC and the lag matrix against those of `db11f3d` and `f30a91d` cycle by cycle, the spiral unit against that of `db11f3d` on the inputs where both agree and its radius against interface section 13.2 on every input, and an altered copy of each that must fail (needs the repository's history) |
+| `make cordic-accuracy`, `make track-loop` | the CORDIC's position error over every angle, and the tracker in closed loop on the reference model, steady and stopping drifts |
+| `make track-loop-between`, `make track-loop-unit` | the closed loop on texture that bends between pixels, on the reference model and on the RTL's `tda_track`; both fail (row `track_loop_between`) |
 | `make track-candidates`, `make track-candidates-review`, `make track-candidates-bins` | tables of the peak measurements studied for the revised tracker (a study on the model, not a check); the review run also stops when the reference model's measurement differs from the study's `segment-mean` other than by the rules that the design review, section 10, added, which was not shown failing on a bad input |
 | `make eco-check`, `make chan-eco`, `make top-eco` | the late change: patched benches, the partition ECO and the top reassembled with it |
 | `make signoff` | every level to GDS, the sign-off command at every level and the checks above (outside CI, hours) |
 
-Each check above, the study tables aside, has a target with the suffix
-`-fault` that shows it failing on a bad input.
+Each check above, the study tables and the two closed-loop targets on
+texture between pixels aside, has a target with the suffix `-fault` that
+shows it failing on a bad input. Those two fail on the design itself, and
+the default run of `tda_track_loop_tb` in `ci-units` failed on the peak of
+`7bb463f` (1.351 cells with a drift that stops).
 
 ## Tools
 
