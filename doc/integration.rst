@@ -483,5 +483,17 @@ same build is listed below.
   and 0.221 ns at fast, within the 0.7 ns limit; the level means lie
   0.177 ns apart at slow. Flat timing with the ECO partition, the IR share
   and ``make views`` were not in or not run when these notes were written.
+- Top run 24 holds the RTL of ``c67fca9``, with the seven mends at the
+  ports, in a folder that started empty, with the partition levels built
+  there at ``7bb463f`` on the same partition files (run record of top run
+  24). The top meets setup by 0.180 ns at slow and hold by 0.038 ns at fast
+  with no change from the route ECO stage. Flat timing passes in both modes
+  at both corners, with the frozen and with the ECO partition (least hop
+  setup 0.402 ns from ``u_chan3`` to the top at slow, least hop hold
+  0.438 ns from the top to ``u_chan0`` at fast). Clock insertion is
+  3.247 ns at slow and 1.440 ns at fast, and the skew across both levels
+  0.384 ns at slow and 0.136 ns at fast. The west region holds 65.21% after
+  global placement. The IR share over both levels is 0.1974% (VDD) and
+  0.1712% (VSS). ``make views`` was not run on it.
 - The block is not signed off, and each open item stands in
   ``signoff/pending`` with its figure and cause.

@@ -97,14 +97,68 @@ the path closed in the flow.
 3. Checks
 =========
 
-@@CHECKS@@
+The project's checks ran on the final databases in the same ``make
+signoff``. Their results are listed in the following table.
+
+==========================  ===============================================================
+Check                       Result
+==========================  ===============================================================
+Top floorplan               85 of 85, west region at 65.21% after global placement
+Partition floorplan         64 of 64
+Scan shift                  pass, 7 chains (2,221 flops at most)
+Four-state simulation       pass
+Pixel latency               pass, 11 cycles to ``u_chan3``
+Flat timing                 pass in both modes at both corners: least setup 0.180 ns,
+                            least hold 0.038 ns, least hop setup 0.402 ns (``u_chan3``
+                            to the top, scan outputs in functional mode), least hop
+                            hold 0.438 ns (the top to ``u_chan0``, fast)
+Flat timing, ECO partition  pass, each session's worst within 1 ps of the above
+Clock insertion and skew    pass: 3.247 ns and 0.384 ns at slow, 1.440 ns and
+                            0.136 ns at fast
+Partition ECO check         pass, 5,246 compare points agree
+IR share, both levels       pass: 0.1974% (VDD) and 0.1712% (VSS) against 3%
+==========================  ===============================================================
 
 4. Sign-off
 ===========
 
-@@SIGNOFF@@
+The first ``make signoff``, with the partition levels left out, ended
+at 18:47. ``tda_top`` gave SIGNOFF FAIL on its levels group alone, with 28
+groups passed and mutants open::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tda_chan: build/signoff/tda_chan/report.json says PASS, but changed since: rtl/tda_copy_cdc.sv, rtl/tda_drain_point.sv, rtl/tda_enc_queue.sv, rtl/tda_ingress.sv, rtl/tda_peak.sv and 6 more
+
+The partition's sign-off runs the top's bench through the partition and
+reads the whole RTL, so its report from ``7bb463f`` no longer stood.
+``tda_top_eco`` gave SIGNOFF OPEN, its mutants at 22 of 30, because its
+patched tree had been made before the tests that catch the draw's two new
+survivors. ``make signoff SIGNOFF_RECORD=--record`` was then run in the
+same folder at ``6ab4aa9``, which changes no design file. It found every
+stage up to date, made the patched tree again and signed off all four
+levels, and its ``--record`` wrote ``runs/signoff.csv``. The verdicts are
+listed below.
+
+============  ============  ============================================================
+Level         Verdict       Groups
+============  ============  ============================================================
+tda_chan      SIGNOFF PASS  29 passed
+tda_chan_eco  SIGNOFF PASS  30 passed
+tda_top       SIGNOFF OPEN  29 passed, mutants open at 24 of 30 (bar 26), 17 of 20 in
+                            the control logic
+tda_top_eco   SIGNOFF OPEN  29 passed, mutants open at 24 of 30 (bar 26)
+============  ============  ============================================================
+
+Slack passes 42 of 42 items at both top levels, with setup +0.180 ns and
+hold +0.038 ns. Electrical 19 of 19, clocks 16 of 16, DRC 3 of 3, LVS 11 of
+11, power (228.0 mW for the top with its partitions, 228.2 mW with the ECO
+partition) and IR pass. The six mutant survivors are those of
+``signoff/pending``, row ``tda_top:mutants:all``.
 
 5. Not Run
 ==========
 
-@@NOTRUN@@
+``make views`` and the stricter antenna deck were not run on this layout.
+The ninth slot of the queue was not built. The closed-loop targets on
+texture between pixels fail on this RTL (``signoff/pending``, row
+``track_loop_between``).

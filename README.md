@@ -27,14 +27,16 @@ pixel.
 
 The table gives each target of the specification against top run 24, the
 build of the RTL at `c67fca9`, and top run 23, the layout of the RTL frozen
-at `2724117` before the mends. Run 24's folder started empty: the partition
-levels were built and signed off there at `7bb463f`, whose partition files
-and flow are those of `c67fca9`, and `make signoff SIGNOFF_LEVELS="tda_top
-tda_top_eco" SIGNOFF_RECORD=--record` then built the top from its synthesis
-and signed off both top levels (run record of top run 24). Run 23 is a
+at `2724117` before the mends. Run 24's folder started empty. The partition
+was built there at `7bb463f`, whose partition files and flow are those of
+`c67fca9`, and `make signoff SIGNOFF_LEVELS="tda_top tda_top_eco"` then
+built the top from its synthesis at `c67fca9`. `make signoff
+SIGNOFF_RECORD=--record` in the same folder at `6ab4aa9`, whose design
+files are those of `c67fca9` with later tests, found every stage up to date
+and signed off all four levels (run record of top run 24). Run 23 is a
 copied folder with the top built from its global route on (run record of
 top run 23). `runs/signoff.csv`, written by the sign-off command's
-`--record`, holds @@CSV@@.
+`--record`, holds the figures of run 24 at every level.
 
 | Target | Limit | Run 24 (`c67fca9`) | Run 23 (`2724117`) | Source |
 |---|---|---|---|---|
@@ -51,17 +53,17 @@ top run 23). `runs/signoff.csv`, written by the sign-off command's
 | Top hold, every corner, extracted | WNS 0 | pass, least +0.038 ns (fast) | pass, least +0.037 ns (fast) | sign-off, slack; flat timing |
 | Top electrical items | all pass | 19 of 19 | 19 of 19 | sign-off, electrical |
 | Top clock items | all pass | 16 of 16 | 16 of 16 | sign-off, clocks |
-| Top DRC and LVS | clean | @@DRCLVS@@ | LVS 11 of 11 with the partition's report copied in; DRC unfinished | sign-off |
+| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | LVS 11 of 11 with the partition's report copied in; DRC unfinished | sign-off |
 | Clock insertion, both levels | at most 5.1 ns | 3.247 ns slow, 1.440 ns fast | 3.413 ns slow, 1.526 ns fast | `make clock-insertion` |
 | Clock skew, both levels | at most 0.7 ns | 0.384 ns slow, 0.136 ns fast | 0.541 ns slow, 0.221 ns fast | `make clock-insertion` |
-| Static IR drop, both levels added | at most 3% per rail | @@IR@@ | not in | `make ir-share` |
-| Power, sustained workload | none | @@POWER@@ | not in | sign-off, power |
+| Static IR drop, both levels added | at most 3% per rail | 0.1974% (VDD), 0.1712% (VSS) | not in | `make ir-share` |
+| Power, sustained workload | none | top 228.1 mW, each partition 44.1 mW | not in | sign-off, power |
 | Top floorplan check | all pass | 85 of 85, west region at 65.21% | 84 of 85, west region at 63.50% (fails) | `make top-check-floorplan` |
-| Top sign-off | SIGNOFF PASS | @@TOP@@ | unfinished | sign-off of `tda_top` |
-| Top with the ECO partition | SIGNOFF PASS | @@TOPECO@@ | failed on the missing partition reports | sign-off of `tda_top_eco` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | unfinished | sign-off of `tda_top` |
+| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 228.2 mW) | failed on the missing partition reports | sign-off of `tda_top_eco` |
 | Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.180 ns, least hold 0.038 ns, least hop setup 0.402 ns and hold 0.438 ns; with the ECO partition each session's worst within 1 ps | passes; least setup 0.050 ns, least hold 0.037 ns, least hop setup 0.329 ns and hold 0.437 ns | `make flat-timing`, `make flat-timing-eco` |
 | Scan shift and four-state simulation | pass | pass, 7 chains | pass, 7 chains | `make scan-shift`, `make four-state` |
-| Build from an empty folder | every level signs off | @@BUILD@@ | not one | `make signoff` |
+| Build from an empty folder | every level signs off | partitions pass; both top levels SIGNOFF OPEN on mutants alone, every project check passing; the partition was built at an earlier commit with the same partition files (row `clean_build`) | not one | `make signoff` |
 
 ## State
 
@@ -96,13 +98,15 @@ defects found at the ports. Each change has a test that fails on the RTL of
 | `tda_scan_ctrl` | flush_busy stays 1 from a fall of enable to the end of a second flush that follows it | 8.3, 10 | bench run `test=flush` |
 | `tda_copy_cdc` | a word staged while its source is in reset is dropped, so no copy mixed from two words lands | 9.2 | `make copy-cdc`, bench run `test=resets` |
 
+The RTL is frozen again at `c67fca9`, which top run 24 holds.
+
 The measurement of the peak itself was reviewed again before the RTL
 (design review findings, section 11). The rule of rest holds a drift that
 stops, and over long runs it misses a very slow drift: at 1/128 lag per turn
 the model passed half a cell after about 1,200 turns (DR-81, open). A sample
 in the first cycle after a wrap sample still takes the old turn count,
 where the interface lets samples come in any cycle (specification, section
-2.5); the bench keeps samples further apart, and this was not mended.
+2.5). The bench keeps samples further apart, and this was not mended.
 
 ## Building and Testing
 
