@@ -57,7 +57,7 @@ top run 23). `runs/signoff.csv`, written by the sign-off command's
 | Clock insertion, both levels | at most 5.1 ns | 3.247 ns slow, 1.440 ns fast | 3.413 ns slow, 1.526 ns fast | `make clock-insertion` |
 | Clock skew, both levels | at most 0.7 ns | 0.384 ns slow, 0.136 ns fast | 0.541 ns slow, 0.221 ns fast | `make clock-insertion` |
 | Static IR drop, both levels added | at most 3% per rail | 0.1974% (VDD), 0.1712% (VSS) | not in | `make ir-share` |
-| Power, sustained workload | none | top 228.1 mW, each partition 44.1 mW | not in | sign-off, power |
+| Power, sustained workload | none | top 228.0 mW, each partition 44.1 mW | not in | sign-off, power |
 | Top floorplan check | all pass | 85 of 85, west region at 65.21% | 84 of 85, west region at 63.50% (fails) | `make top-check-floorplan` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | unfinished | sign-off of `tda_top` |
 | Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 228.2 mW) | failed on the missing partition reports | sign-off of `tda_top_eco` |
