@@ -279,8 +279,9 @@ PITCH x turns          32 bits          only r16 bits 31:8 reach the radius, so 
                                         wrap at 2^32, PITCH x turns[15:8] to 24 bits;
                                         both products are registered as sum and carry
                                         and join the base's carry-save tree
-Radius base            32 bits          (R0 << 8) + PITCH x turns + c, and with PITCH
-                                        added for a wrap sample, modulo 2^32
+Radius base            32 bits          (R0 << 8) + PITCH x turns + c, with PITCH added
+                                        for a wrap sample and for a sample one cycle
+                                        after one, modulo 2^32
 PITCH x f              24 x 22 bits     enters above the base's 22 zero fraction bits in a
                                         54-bit sum, of which bits 53:30 are the radius
 u_q10                  s14              -1024 to 3 x 2047 + 1024 = 7165
@@ -305,8 +306,12 @@ turns are kept in carry-save form because their carry chains, after the
 APB copy's register and the partial products, missed setup by 0.545 ns in
 top run 21 before its route ECO. Sum and carry are taken modulo the
 product's width, so the base is the same bit for bit. A new turn count
-reaches samples from the second cycle after the wrap sample on. The queue
-gives the ingress its stamps as 8 bits with the top bit 0.
+reaches the products from the second cycle after the wrap sample on. The
+wrap sample and a sample in the next cycle add PITCH once more to their
+base (twice for a wrap sample that follows a wrap sample in the next
+cycle), so that every sample takes the turn count of its own cycle, as
+section 13.2 of "Tiang-TDA Interface" gives it for samples in any cycle.
+The queue gives the ingress its stamps as 8 bits with the top bit 0.
 
 ``make restructure-compare`` compares the unit cycle by cycle with the unit
 of commit ``db11f3d``, which summed the products before their registers.
@@ -316,8 +321,9 @@ samples from the third cycle after the wrap sample on. The compare
 therefore places no sample in the cycle of a PITCH change, in the two cycles
 before it or in the cycle after it, and none in the two cycles after a wrap
 sample. The same target checks the radius of every sample against section
-13.2 of "Tiang-TDA Interface" with PITCH, R0 and the correction changed every
-few cycles.
+13.2 of "Tiang-TDA Interface" with samples in any cycle, some of them in the
+cycle after a wrap sample and some of those wraps themselves, and with
+PITCH, R0 and the correction changed every few cycles.
 
 3. Drain Scheme and Limits
 --------------------------

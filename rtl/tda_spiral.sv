@@ -37,6 +37,7 @@ module tda_spiral (
   logic               latest_seen;
   logic               next_wrap;
   logic               capture_wrap;
+  logic               wrap_before;
   logic               step_up;
   logic               step_down;
   logic               wrap;
@@ -57,6 +58,7 @@ module tda_spiral (
   logic [23:0]        capture_pitch;
   logic [31:0]        capture_correction;
   logic [23:0]        wrap_pitch;
+  logic [23:0]        wrap_before_pitch;
   logic [31:0]        base_sum;
   logic [31:0]        base_carry;
   logic               product_valid;
@@ -120,8 +122,10 @@ module tda_spiral (
       turns            <= 16'd0;
       turns_overflowed <= 1'b0;
       turn_end         <= 1'b0;
+      wrap_before      <= 1'b0;
     end else begin
-      turn_end <= wrap;
+      turn_end    <= wrap;
+      wrap_before <= wrap;
       if (wrap) begin
         turns <= turns + 16'd1;
         if (&turns) begin
@@ -145,8 +149,11 @@ module tda_spiral (
   // and R0, PITCH and the correction are registered beside them, so that the
   // base and the angle term of the next cycle take one PITCH.
   // A new turn count reaches the products two edges after the wrap sample's
-  // cycle, in time for the next sample of a stream with samples at least two
-  // cycles apart; the wrap sample itself adds PITCH once more.
+  // cycle. The products of the wrap sample and of a sample in the next cycle
+  // still hold the count before the wrap, so each of them adds PITCH once
+  // more in its base cycle (a sample that is itself a wrap and follows a
+  // wrap sample adds it twice). Every sample thus takes the turn count of its
+  // own cycle on the encoder port.
   // Only bits 31:8 of the sum form the 16.8 radius, so the sums wrap at 32 bits.
   // Every sum is taken modulo its register's width, which leaves the base
   // the same bit for bit.
@@ -197,14 +204,19 @@ module tda_spiral (
 
   // The base is a carry-save sum with one carry chain, registered for the
   // sample in the cycle after its capture
-  assign wrap_pitch = capture_pitch & {24{wrap}};
+  // wrap is the captured sample's own wrap, and wrap_before that of the
+  // sample captured one cycle earlier, whose count the products do not hold
+  // yet
+  assign wrap_pitch        = capture_pitch & {24{wrap}};
+  assign wrap_before_pitch = capture_pitch & {24{wrap_before}};
 
   tda_cordic_tree #(
     .WIDTH    (32),
-    .OPERANDS (7)
+    .OPERANDS (8)
   ) u_base_tree (
     .operands ({{capture_r0, 8'd0}, pitch_low_sum, pitch_low_carry, {pitch_high_sum, 8'd0},
-                {pitch_high_carry, 8'd0}, capture_correction, {8'd0, wrap_pitch}}),
+                {pitch_high_carry, 8'd0}, capture_correction, {8'd0, wrap_pitch},
+                {8'd0, wrap_before_pitch}}),
     .sum      (base_sum),
     .carry    (base_carry)
   );

@@ -1156,6 +1156,7 @@ def case_geometry(seed):
     scenario.check_counters()
     scenario.check_registers([CTRL, R0, CENTER_X, PIXEL_STEP, ID])
     pitch_copy(scenario)
+    wrap_neighbours(scenario)
     return scenario
 
 
@@ -3090,6 +3091,71 @@ def pitch_copy(scenario):
                                                          optional=True))
         scenario.configure([(CTRL, 1)])
     expect_values(scenario, {STRIPS: PITCH_TEST_REPS, NO_POSITION: 0, DROPPED: 0}, "PITCH copy")
+    fresh_clk_domain(scenario)
+
+
+WRAP_NEIGHBOUR_REPS = 8
+WRAP_LOW_ANGLE = 0x000800
+WRAP_HIGH_ANGLE = 0x300000
+
+
+def wrap_neighbours(scenario):
+    """A sample in the cycle after a wrap sample takes the new turn count (interface 13.2).
+
+    Every second neighbour is a wrap itself and takes the count of both wraps.
+    """
+    scenario.disable_and_flush()
+    fresh_clk_domain(scenario)
+    settings = [
+        (CENTER_X, 20000 << 8),
+        (CENTER_Y, 20000 << 8),
+        (R0, 400 << 8),
+        (PITCH, PITCH_VALUES[0]),
+        (PIXEL_STEP, 0x300),
+        (DRAIN_LAG, 0x018),
+        (READOUT_DELAY, 20),
+        (ALPHA, 0),
+        (BETA, 0),
+        (TRACK_RADIUS, 0),
+        (CTRL, 1),
+    ]
+    scenario.configure(settings)
+    origin = scenario.now()
+    scenario.encoder(origin, WRAP_HIGH_ANGLE)
+    scenario.advance(origin + 5)
+    scenario.settle()
+    high = True
+    for rep in range(WRAP_NEIGHBOUR_REPS):
+        double = rep % 2 == 1
+        # A step of more than half a turn from the latest angle is a wrap
+        wrap_angle = WRAP_LOW_ANGLE if high else WRAP_HIGH_ANGLE
+        if double:
+            neighbour = WRAP_HIGH_ANGLE if high else WRAP_LOW_ANGLE
+        else:
+            neighbour = wrap_angle + 0x0F0000
+            high = not high
+        turns_before = scenario.model.turns
+        levels = scenario.random_levels()
+        seed = int(scenario.rng.integers(0, 1 << 16))
+        wrap = scenario.now()
+        scenario.encoder(wrap, wrap_angle)
+        scenario.encoder(wrap + 1, neighbour)
+        # The wrap sample's entry is past READOUT_DELAY + 1 when the strip takes
+        # the neighbour's at READOUT_DELAY + 1, so only the neighbour can match
+        scenario.strip(wrap + 22, levels, seed)
+        scenario.advance(wrap + 28)
+        first = len(scenario.model.emissions)
+        scenario.disable_and_flush()
+        if scenario.model.turns != turns_before + (2 if double else 1):
+            raise ref.ScenarioError("wrap neighbour check: the turn count did not step")
+        cells = strip_cells(scenario.model.config, scenario.model.turns, neighbour, levels, seed)
+        model_cells = {(e.channel, e.x, e.y, e.data) for e in scenario.model.emissions[first:]}
+        if model_cells != cells:
+            raise ref.ScenarioError("wrap neighbour check: the model's cells are not those of "
+                                    "the new turn count")
+        scenario.configure([(CTRL, 1)])
+    expect_values(scenario, {STRIPS: WRAP_NEIGHBOUR_REPS, NO_POSITION: 0, DROPPED: 0},
+                  "wrap neighbour")
     fresh_clk_domain(scenario)
 
 

@@ -191,7 +191,8 @@ for bench in spiral_retime_tb position_retime_tb lag_retime_tb; do
 done
 
 # Spiral radius of every sample against Tiang-TDA Interface, section 13.2,
-# with PITCH, R0 and the correction changed every few cycles. The altered
+# with samples in any cycle (the cycle after a wrap sample too) and PITCH, R0
+# and the correction changed every few cycles. The altered
 # copy and the spiral of $BEFORE_CAPTURE, which took PITCH from the cycles
 # beside the capture, must both fail.
 BEFORE_CAPTURE=${BEFORE_CAPTURE:-67936e6}

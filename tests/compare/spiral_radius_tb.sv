@@ -34,6 +34,8 @@ module spiral_radius_tb;
   int          pitch_moved = 0;
   int          pitch_moved_after = 0;
   int          after_wrap = 0;
+  int          next_to_wrap = 0;
+  int          wrap_after_wrap = 0;
   int          wraps = 0;
   int          cycles;
   logic [21:0] angle = '0;
@@ -82,8 +84,9 @@ module spiral_radius_tb;
       end
       descending = (($urandom % 50) == 0) ? !descending : descending;
 
-      // Samples two or more cycles apart
-      sample = rst_n && cycle - sample_cycle >= 2 && ($urandom % 2) == 0;
+      // Samples in any cycle, so that some follow a wrap sample in the next
+      // cycle, and some of those are wraps themselves
+      sample = rst_n && ($urandom % 2) == 0;
       enc_valid = sample;
       enc_angle = angle;
       issued[cycle % 4] = sample;
@@ -105,6 +108,12 @@ module spiral_radius_tb;
         end
         if (cycle - wrap_cycle == 2) begin
           after_wrap++;
+        end
+        if (cycle - wrap_cycle == 1) begin
+          next_to_wrap++;
+          if (wrap) begin
+            wrap_after_wrap++;
+          end
         end
         if (wrap) begin
           wrap_cycle = cycle;
@@ -143,9 +152,12 @@ module spiral_radius_tb;
 
     $display("spiral radius: %0d cycles, %0d samples, %0d wraps, %0d two cycles after a wrap",
              cycles, samples, wraps, after_wrap);
+    $display("spiral radius: %0d samples one cycle after a wrap, %0d of them wraps",
+             next_to_wrap, wrap_after_wrap);
     $display("spiral radius: %0d samples with PITCH new in their cycle, %0d in the next, %0d mismatches",
              pitch_moved, pitch_moved_after, mismatches);
-    if (mismatches == 0 && pitch_moved > 10000 && pitch_moved_after > 10000 && after_wrap > 1000) begin
+    if (mismatches == 0 && pitch_moved > 10000 && pitch_moved_after > 10000 && after_wrap > 1000
+        && next_to_wrap > 1000 && wrap_after_wrap > 1000) begin
       $display("COMPARE PASS");
     end else begin
       $display("COMPARE FAIL");
