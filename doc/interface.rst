@@ -467,6 +467,14 @@ With both domains out of reset, a write lands in the ``clk`` domain at most
 snapshot taken at most 16 ``pclk`` periods earlier. Software that clears
 CTRL.enable therefore waits 32 ``pclk`` periods before it polls flush_busy.
 
+A write that finds no copy in flight lands sooner: at most one ``pclk``
+period and seven ``clk`` periods after its access phase (80 ns), which
+counts one ``pclk`` edge to start the copy, six ``clk`` edges for the copy
+and one ``clk`` period of wire delay on its request. No copy is in flight
+when no write to CTRL, R0 to TRACK_RADIUS or STATUS came in the 8 ``pclk``
+periods before the access phase, and both domains have been out of reset
+for 16 ``pclk`` periods.
+
 After ``presetn`` rises, the ``pclk`` domain leaves reset on its second edge
 and starts the copy of the defaults on its third. The defaults therefore land
 at most 3 ``pclk`` periods and 7 ``clk`` periods after the rise (120 ns),

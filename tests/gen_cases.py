@@ -627,7 +627,7 @@ def probe_strip(scenario, lead, angle):
 
 
 def case_handshake(seed):
-    """Resets in every cycle of a configuration copy."""
+    """Resets in every cycle of a configuration copy, and the landing of a write from idle."""
     scenario = Scenario("handshake", seed)
     start(scenario, radius_cells=1000, readout_delay=20)
     angle = 0x080000
@@ -687,7 +687,60 @@ def case_handshake(seed):
     scenario.advance(origin + 24 + 5 * 60)
     scenario.disable_and_flush()
     scenario.check_counters()
+    copy_latency_idle(scenario)
     return scenario
+
+
+# A write with no copy in flight lands at most one pclk period and seven clk
+# periods after its access phase (interface 8.4). The bench starts a write
+# posted in clk cycle w on the next falling pclk edge and ends its access
+# phase on the rising edge 1.5 pclk periods later, at most 2.5 pclk periods
+# (50 ns) after cycle w, with no wait state. The landing cycle L therefore
+# lies at most 70 ns + 7 clk periods, 15.2 clk periods, after cycle w, and
+# COPY_IDLE_LANDING whole cycles bound L - w.
+COPY_IDLE_REPS = 12
+COPY_IDLE_WINDOW = 40
+COPY_IDLE_LANDING = 16
+
+
+def copy_latency_idle(scenario):
+    """A write that finds no copy in flight lands within its bound (interface 8.4).
+
+    Each repetition starts from rst_n alone and a quiet interval, so that
+    the copy of the defaults has landed and no copy is in flight, and writes
+    CTRL.enable 1 in cycle w, one cycle later in each repetition, so that the
+    write meets the copy at other phases of the two clocks. A disagreeing
+    start is on pix_ in every cycle from w + 1 to the window's end
+    E = w + COPY_IDLE_WINDOW, so that DROPPED counts the starts from the
+    landing cycle L on: L = E + 1 - DROPPED, and L <= w + COPY_IDLE_LANDING
+    when DROPPED >= COPY_IDLE_WINDOW + 1 - COPY_IDLE_LANDING. A copy that
+    starts only after another copy has ended, as when copies run back to
+    back, lands up to a full copy later.
+    """
+    scenario.configure(base_settings(radius_cells=1000, readout_delay=40, enable=False))
+    scenario.disable_and_flush()
+    threshold = COPY_IDLE_WINDOW + 1 - COPY_IDLE_LANDING
+    for rep in range(COPY_IDLE_REPS):
+        fresh_clk_domain(scenario)
+        w = scenario.now() + 10 + rep
+        end = w + COPY_IDLE_WINDOW
+        scenario.write(CTRL, 1, stamp=w)
+        for cycle in range(w + 1, end + 1):
+            scenario.pixel_cycle(cycle, 0xF, 0x1, [0, 0, 0, 0])
+        scenario.advance(end + 5)
+        scenario.settle()
+        stamp = scenario.now()
+        # STRIPS is 0 here: the read expects 0 when DROPPED reaches the
+        # threshold and 0xFFFF, which it cannot read, when it does not
+        read_if(scenario, stamp, DROPPED, threshold, STRIPS, 0, 0xFFFF)
+        scenario.apb_wait()
+        scenario.write(CTRL, 0)
+        scenario.apb_wait()
+        scenario.quiet(80)
+        scenario.model.flush_done()
+        scenario.poll(STATUS, ref.STATUS_READY, ref.STATUS_READY | ref.STATUS_FLUSH_BUSY,
+                      limit=16384, duration=2400)
+    fresh_clk_domain(scenario)
 
 
 def case_encoder(seed):

@@ -103,10 +103,15 @@ The RTL is frozen again at `c67fca9`, which top run 24 holds.
 The measurement of the peak itself was reviewed again before the RTL
 (design review findings, section 11). The rule of rest holds a drift that
 stops, and over long runs it misses a very slow drift: at 1/128 lag per turn
-the model passed half a cell after about 1,200 turns (DR-81, open). A sample
-in the first cycle after a wrap sample still takes the old turn count,
-where the interface lets samples come in any cycle (specification, section
-2.5). The bench keeps samples further apart, and this was not mended.
+the model passed half a cell after about 1,200 turns (DR-81, open).
+
+A sample in the cycle after a wrap sample took the turn count before the
+wrap, where the interface lets samples come in any cycle (section 13.2).
+Its base now adds PITCH once more (`tda_spiral`, specification, section
+2.5). The bench run `test=geometry` places eight such samples, every second
+one a wrap itself, and fails on the RTL of `f1c899f`; `spiral_radius_tb`
+in `make restructure-compare` now places samples in any cycle and fails on
+the earlier unit.
 
 ## Building and Testing
 
