@@ -334,9 +334,11 @@ set repair_design_max_fanout  1000
 set repair_round_margins      {0.30 0.10 0.10}
 set repair_round_sizing       {3 4}
 # Scripted ECO of the last violations on the repaired route (route_eco.tcl).
-# Clock sinks are held at 0.20 ns at the slow corner, which is about 136 ps
-# at the typical corner where the limit is 150 ps (0.2355 ns slow read
-# 160 ps typical in top run 17). A flop that still misses setup is delayed
+# Clock sinks are held at 0.18 ns at the slow corner, below the typical
+# corner's limit of 150 ps even on a leaf whose wire sets its slew (0.2355 ns
+# slow read 160 ps typical in top run 17, and 0.2211 ns read 173 ps on a
+# 670 um leaf in top run 25). A leaf that sizing leaves over it is split.
+# A flop that still misses setup is delayed
 # by sg13g2_buf_2 cells on its clock pin, at most four, to +0.05 ns, while
 # the paths that it launches keep 0.5 ns and its clock stays within 0.15 ns
 # of the latest top register; one sg13g2_buf_2 adds about 0.105 ns at the
@@ -358,7 +360,11 @@ set repair_round_sizing       {3 4}
 # 0.11 ns: its stage put u_track.u_peak.work[10] at 3.389 ns (3.558 ns
 # derated), the skew check measured it at 3.413 ns, and the skew came to
 # 0.541 ns.
-set closure_clock_slew       0.20
+set closure_clock_slew       0.18
+# Top run 25's sign-off DRC found a Metal2 notch (M2.b) of 5 nm at the via
+# stack on the X pin of _56942_ (sg13g2_a21o_1) at (1068.48, 575.23), which
+# the router's check passes; the cell is moved and its nets routed again
+set closure_moves            {_56942_}
 set closure_setup_target     0.05
 set closure_setup_margin     0.05
 set closure_skew_buffer      sg13g2_buf_2

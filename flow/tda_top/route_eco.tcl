@@ -10,7 +10,8 @@
 # 1. Clock leaves: the driver of every clock net whose sinks are slower than
 #    closure_clock_slew at the slow corner is sized up, one drive strength
 #    at a time (top run 17: an sg13g2_buf_8 leaf of six history output flops
-#    at 0.2355 ns slow, 160 ps against 150 ps at the typical corner).
+#    at 0.2355 ns slow, 160 ps against 150 ps at the typical corner), and a
+#    leaf that is still over it is split in two.
 # 2. Useful skew: the clock pin of each flop that still misses setup gets
 #    buffers, one at a time, until the flop meets closure_setup_target.
 #    A flop is delayed only while the paths that it launches keep
@@ -95,6 +96,7 @@ foreach pin $clock_pins {
   }
 }
 set clock_over 0
+set clock_split {}
 dict for {name pin} $clock_drivers {
   set driver [get_cells $name]
   set before [get_property $driver ref_name]
@@ -113,13 +115,72 @@ dict for {name pin} $clock_drivers {
       set worst [expr {max($worst, [get_property $sink slew_max])}]
     }
   }
-  if {$worst > $closure_clock_slew} {
-    incr clock_over
-  }
   puts [format "Clock slew: %s %s -> %s, worst sink %.4f -> %.4f ns (target %.3f ns)" \
     $name $before [get_property $driver ref_name] $worst_before $worst $closure_clock_slew]
+  if {$worst > $closure_clock_slew} {
+    lappend clock_split $name
+  }
 }
-puts "Clock slew: [dict size $clock_drivers] drivers over the target, $clock_over still over"
+
+# A leaf whose sinks lie far apart stays slow on its wire whatever drives it
+# (top run 25: seven history lookup flops over 670 um, 0.221 ns at slow
+# behind an sg13g2_buf_16). Its sinks are halved along the longer side of
+# their box, and the half further from the driver gets a copy of the driver
+# at its centre, fed from the driver's own input net.
+set clock_nets_split {}
+foreach name $clock_split {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set leaf [[$inst findITerm X] getNet]
+  set sinks {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    incr clock_over
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set groups [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
+  set location [$inst getLocation]
+  set far {}
+  set far_distance -1
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+    if {$distance > $far_distance} {
+      set far $group
+      set far_distance $distance
+      set centre [list $x $y]
+    }
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+  $copy setLocation {*}$centre
+  $copy setOrient R0
+  $copy setPlacementStatus PLACED
+  set net [odb::dbNet_create $block [$leaf getName]_split]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm X] connect $net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend clock_nets_split $input $leaf $net
+  puts [format "Clock slew: %s split, %d of %d sinks to %s, %.0f um away" \
+    $name [llength $far] [llength $sinks] ${name}_split [expr {$far_distance * $to_um}]]
+}
+puts "Clock slew: [dict size $clock_drivers] drivers over the target, [llength $clock_split] split, $clock_over without sinks to split"
 
 # ----------------------------------------------------------------------------
 # 2. Useful skew on the flops that still miss setup
@@ -378,6 +439,20 @@ repair_timing -setup -setup_margin $closure_setup_margin -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $closure_setup_margin
 
+# Cells whose pin access broke a layout rule at sign-off, though the router's
+# own check passed, are moved by two sites, so that their nets are routed
+# again to other access points
+foreach name $closure_moves {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "route ECO: no cell $name to move"
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x - 2 * $site}] $y
+  puts "Moved $name by two sites"
+}
+
 # Only new and resized cells move in legalization
 set held {}
 foreach inst [$block getInsts] {
@@ -422,7 +497,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [concat $touched $clock_nets_moved]
+set touched [concat $touched $clock_nets_moved $clock_nets_split]
 puts "ECO: $changed cells new, resized or moved; wires removed: [destroy_wires $touched] nets"
 global_route -end_incremental -congestion_report_file $report_dir/route_eco_congestion.rpt
 
