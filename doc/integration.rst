@@ -495,5 +495,20 @@ same build is listed below.
   0.384 ns at slow and 0.136 ns at fast. The west region holds 65.21% after
   global placement. The IR share over both levels is 0.1974% (VDD) and
   0.1712% (VSS). ``make views`` was not run on it.
+- Top run 25 is the build of every level from an empty folder at
+  ``b9be04c``, with the route ECO stage and the top sign-offs run again at
+  ``b0fe155`` in the same folder (run record of top run 25). Every level
+  gives SIGNOFF PASS, with mutants at 26 of 30 at both top levels, and every
+  check of ``make signoff`` passes. The top meets setup by 0.250 ns at slow
+  and hold by 0.032 ns at fast. Flat timing passes in both modes at both
+  corners, with the frozen and with the ECO partition (least hop setup
+  0.322 ns from ``u_chan3`` to the top at slow, least hop hold 0.421 ns from
+  the top to ``u_chan0`` at fast). Clock insertion is 3.325 ns at slow and
+  1.464 ns at fast, and the skew across both levels 0.462 ns at slow and
+  0.158 ns at fast. The west region holds 64.82% after global placement.
+  The IR share over both levels is 0.2114% (VDD) and 0.1948% (VSS) on the
+  first pass. The stricter antenna deck marks the same two gates of
+  ``tda_chan`` as before, at 210.2 and 202.5, and nothing in the top's own
+  logic. ``make views`` wrote the hand-off views of this build.
 - The block is not signed off, and each open item stands in
   ``signoff/pending`` with its figure and cause.

@@ -796,7 +796,7 @@ the correlator's path. At 0.7 points of growth for each point of
 allowance, an allowance of 10% should grow the cells by about 11% and hold
 about 66.5%, so the region is sized for 10%. Top run 24 (``c67fca9``)
 grew the cells by 10.4% and holds 65.21% after global placement, within the
-band.
+band, and top run 25 (``b0fe155``) holds 64.82%.
 The figures below are those of the layouts that were signed off. The west region is about 1.6 times the planned one, because the
 top's own logic is about three times its planned size. The floorplan stage
 of top run 17 gives the figures of the following table.
@@ -1061,7 +1061,9 @@ an insertion of 3.413 ns and 1.526 ns. In top run 24 (``c67fca9``) the
 stage measured the levels at 0.407 ns without derates and made no change,
 since setup met after the first repair round. The skew across both levels
 is 0.384 ns at slow and 0.136 ns at fast, with an insertion of 3.247 ns and
-1.440 ns.
+1.440 ns. In top run 25 (``b0fe155``) the stage found no flop to delay or
+advance, and the skew is 0.462 ns at slow and 0.158 ns at fast, with an
+insertion of 3.325 ns and 1.464 ns.
 
 8.3 Partition Hops
 ~~~~~~~~~~~~~~~~~~

@@ -62,6 +62,8 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 24 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 20
 25     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top run 24
 25 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 24
+26     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top run 25
+26 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 25
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
 
 2. Top Level
@@ -100,7 +102,10 @@ from its global route on; its placement and clock tree are row 22d's. Run
 24 is the build of this RTL (``c67fca9``) in a folder that started empty:
 the partition levels were built and signed off there first, at
 ``7bb463f``, whose partition files are the same, and the top was then built
-from its synthesis.
+from its synthesis. Run 25 is the build of every level from an empty folder
+at ``b9be04c``; its route ECO stage, final stage and top sign-offs were run
+again in the same folder at ``b0fe155``, which changed that stage alone, and
+its rows give the second pass where the two differ.
 
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -188,6 +193,14 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 24      tda_top   route           -0.401    -3.687    0.000     n/a       0      n/a        Top run 24
 24      tda_top   route repair    +0.176    0.000     +0.038    n/a       0      n/a        Top run 24
 24      tda_top   GDS             +0.180    0.000     +0.038    0         0      1,050,148  Top run 24
+25      tda_top   placement       -0.019    -0.019    -0.210    n/a       n/a    976,176    Top run 25
+25      tda_top   clock tree      +0.060    0.000     +0.047    n/a       n/a    1,032,121  Top run 25
+25      tda_top   global route    -0.555    -1.600    +0.100    0         n/a    1,050,648  Top run 25
+25      tda_top   route           -0.254    -1.510    0.000     n/a       0      n/a        Top run 25
+25      tda_top   route repair    -0.878    -643.6    0.000     n/a       0      n/a        Top run 25
+25      tda_top   route ECO       +0.250    0.000     +0.032    n/a       0      n/a        Top run 25
+25      tda_top   GDS             +0.250    0.000     +0.032    0         0      1,051,229  Top run 25
+25 so   tda_top   sign-off        +0.250    0.000     +0.032    0         0      1,051,229  Top run 25
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

@@ -14,10 +14,11 @@ strip against the previous turn to track the radial drift, and holds the APB
 registers. Four instances of the hardened channel partition `tda_chan` split
 every pixel bilinearly over four grid cells, accumulate intensity and weight
 in four two-port bank SRAMs each, and drain finished cells on the east edge.
-The block holds 18 SRAMs. It is not signed off: the open items are listed
-below and in `signoff/pending`.
+The block holds 18 SRAMs. Every level gives SIGNOFF PASS in top run 25,
+but the block is not signed off: the open items are listed below and in
+`signoff/pending`.
 
-![Top level after routing (top run 24, on the RTL with the seven mends at the ports): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_24_final.png)
+![Top level after routing (top run 25): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_25_final.png)
 
 The routed partition is shown in `runs/tda_chan_final.png`. Both pictures
 are written by `flow/common/image.tcl` from the final database at 4 um a
@@ -25,54 +26,50 @@ pixel.
 
 ## Targets and Results
 
-The table gives each target of the specification against top run 24, the
-build of the RTL at `c67fca9`, and top run 23, the layout of the RTL frozen
-at `2724117` before the mends. Run 24's folder started empty. The partition
-was built there at `7bb463f`, whose partition files and flow are those of
-`c67fca9`, and `make signoff SIGNOFF_LEVELS="tda_top tda_top_eco"` then
-built the top from its synthesis at `c67fca9`. `make signoff
-SIGNOFF_RECORD=--record` in the same folder at `6ab4aa9`, whose design
-files are those of `c67fca9` with later tests, found every stage up to date
-and signed off all four levels (run record of top run 24). Run 23 is a
-copied folder with the top built from its global route on (run record of
-top run 23). `runs/signoff.csv`, written by the sign-off command's
-`--record`, holds the figures of run 24 at every level.
+The table gives each target of the specification against top run 25 and
+top run 24. Run 25 is the build of every level from an empty folder at
+`b9be04c` by `make signoff SIGNOFF_RECORD=--record`. That sign-off failed
+at both top levels on one clock leaf's slew at the typical corner and one
+Metal2 notch, and `make signoff SIGNOFF_LEVELS="tda_top tda_top_eco"
+SIGNOFF_RECORD=--record` in the same folder at `b0fe155`, which changed the
+route ECO stage alone, redid that stage and everything after it (run record
+of top run 25). Run 24 is the build of the RTL of `c67fca9`, whose top
+levels were open on mutants (run record of top run 24). `runs/signoff.csv`,
+written by the sign-off command's `--record`, holds the figures of run 25
+at every level.
 
-| Target | Limit | Run 24 (`c67fca9`) | Run 23 (`2724117`) | Source |
+| Target | Limit | Run 25 (`b0fe155`) | Run 24 (`c67fca9`) | Source |
 |---|---|---|---|---|
 | Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | 200 | bench run `test=workload` |
 | Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | 11 | `make latency` |
-| Closed-loop tracking, 200 turns | within 0.5 cell | 0.030 cell at zero drift, 0.054 cell at 1/4 lag per turn, 0.057 cell when that drift stops (texture linear between pixels); 2.3 cells behind 1/4 lag per turn on texture that bends between pixels (fails, row `track_loop_between`) | 0.056 cell at zero drift, 0.054 cell at 1/4 lag per turn; a drift that stops is tracked on the old rate | `make track-loop`, `make track-loop-between`, `make track-loop-unit`; bench run `test=tracker` |
+| Closed-loop tracking, 200 turns | within 0.5 cell | 0.030 cell at zero drift, 0.054 cell at 1/4 lag per turn, 0.057 cell when that drift stops (texture linear between pixels); 2.3 cells behind 1/4 lag per turn on texture that bends between pixels (fails, row `track_loop_between`) | the same | `make track-loop`, `make track-loop-between`, `make track-loop-unit`; bench run `test=tracker` |
 | Bench runs on the RTL | all pass | 16 of 16 | 16 of 16 | sign-off, bench |
-| Mutants caught, all modules | at least 26 of 30 | 24 of 30 (open), the same six survivors | 24 of 30 (open), the same six survivors | sign-off, mutants |
+| Mutants caught, all modules | at least 26 of 30 | 26 of 30, four survivors | 24 of 30 (open), six survivors | sign-off, mutants |
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | 17 of 20 | sign-off, mutants |
-| Top's own logic, synthesized | at most 51,000 cells | passes (size 2 of 2) | passes (size 2 of 2) | sign-off, size |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 20's partition, not run again | sign-off of `tda_chan` |
-| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 20's partition ECO, not run again | sign-off of `tda_chan_eco` |
-| Top setup, slow, extracted | WNS 0 | pass, +0.180 ns on the final database and in flat timing; sign-off slack 42 of 42 | pass, +0.050 ns | sign-off, slack |
-| Top hold, every corner, extracted | WNS 0 | pass, least +0.038 ns (fast) | pass, least +0.037 ns (fast) | sign-off, slack; flat timing |
+| Top's own logic, synthesized | at most 51,000 cells, buffers and ties aside | 49,040 | passes (size 2 of 2) | sign-off, size |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | sign-off of `tda_chan` |
+| Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | sign-off of `tda_chan_eco` |
+| Top setup, slow, extracted | WNS 0 | pass, +0.250 ns on the final database and in flat timing; sign-off slack 42 of 42 | pass, +0.180 ns | sign-off, slack |
+| Top hold, every corner, extracted | WNS 0 | pass, least +0.032 ns (fast) | pass, least +0.038 ns (fast) | sign-off, slack; flat timing |
 | Top electrical items | all pass | 19 of 19 | 19 of 19 | sign-off, electrical |
 | Top clock items | all pass | 16 of 16 | 16 of 16 | sign-off, clocks |
-| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | LVS 11 of 11 with the partition's report copied in; DRC unfinished | sign-off |
-| Clock insertion, both levels | at most 5.1 ns | 3.247 ns slow, 1.440 ns fast | 3.413 ns slow, 1.526 ns fast | `make clock-insertion` |
-| Clock skew, both levels | at most 0.7 ns | 0.384 ns slow, 0.136 ns fast | 0.541 ns slow, 0.221 ns fast | `make clock-insertion` |
-| Static IR drop, both levels added | at most 3% per rail | 0.1974% (VDD), 0.1712% (VSS) | not in | `make ir-share` |
-| Power, sustained workload | none | top 228.0 mW, each partition 44.1 mW | not in | sign-off, power |
-| Top floorplan check | all pass | 85 of 85, west region at 65.21% | 84 of 85, west region at 63.50% (fails) | `make top-check-floorplan` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open | unfinished | sign-off of `tda_top` |
-| Top with the ECO partition | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, mutants open (power 228.2 mW) | failed on the missing partition reports | sign-off of `tda_top_eco` |
-| Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.180 ns, least hold 0.038 ns, least hop setup 0.402 ns and hold 0.438 ns; with the ECO partition each session's worst within 1 ps | passes; least setup 0.050 ns, least hold 0.037 ns, least hop setup 0.329 ns and hold 0.437 ns | `make flat-timing`, `make flat-timing-eco` |
+| Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | DRC 3 of 3, LVS 11 of 11 | sign-off |
+| Clock insertion, both levels | at most 5.1 ns | 3.325 ns slow, 1.464 ns fast | 3.247 ns slow, 1.440 ns fast | `make clock-insertion` |
+| Clock skew, both levels | at most 0.7 ns | 0.462 ns slow, 0.158 ns fast | 0.384 ns slow, 0.136 ns fast | `make clock-insertion` |
+| Static IR drop, both levels added | at most 3% per rail | 0.2114% (VDD), 0.1948% (VSS), first pass | 0.1974% (VDD), 0.1712% (VSS) | `make ir-share` |
+| Power, sustained workload | none | top 227.9 mW, each partition 44.1 mW | top 228.0 mW | sign-off, power |
+| Top floorplan check | all pass | 85 of 85, west region at 64.82% | 85 of 85, west region at 65.21% | `make top-check-floorplan` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF OPEN, mutants open | sign-off of `tda_top` |
+| Top with the ECO partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power 228.1 mW) | SIGNOFF OPEN, mutants open | sign-off of `tda_top_eco` |
+| Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.250 ns, least hold 0.032 ns, least hop setup 0.322 ns and hold 0.421 ns; the same with the ECO partition | passes; least setup 0.180 ns, least hold 0.038 ns | `make flat-timing`, `make flat-timing-eco` |
 | Scan shift and four-state simulation | pass | pass, 7 chains | pass, 7 chains | `make scan-shift`, `make four-state` |
-| Build from an empty folder | every level signs off | partitions pass; both top levels SIGNOFF OPEN on mutants alone, every project check passing; the partition was built at an earlier commit with the same partition files (row `clean_build`) | not one | `make signoff` |
+| Build from an empty folder | every level signs off | every level and check passes in one folder, the route ECO stage and top sign-offs redone at a later commit (row `clean_build`) | top levels open on mutants | `make signoff` |
 
 ## State
 
 The design is not signed off, and release 1.0 is not declared. The open
 items are listed in `signoff/pending`:
 
-- At the top, 24 of 30 mutants over all modules are caught against 26. No
-  stimulus within the interface specification tells the six survivors apart
-  at the ports (row `tda_top:mutants:all`).
 - On texture that bends between pixels the drift tracker falls behind the
   drift, 2.3 cells in 200 turns at 1/4 lag per turn with knots one pixel
   apart (row `track_loop_between`, specification, section 4.4.1). Samples
@@ -80,14 +77,26 @@ items are listed in `signoff/pending`:
   reads a fraction of each turn's shift, and the tracker adds the shortfall
   of every turn. On texture that is linear between pixels the tracker holds
   0.057 cell (`make track-loop`).
-- No `make signoff` from an empty folder at one commit holds this RTL
-  (row `clean_build`). Top run 24 is the nearest: its folder started empty,
-  and its partition levels were built at an earlier commit with the same
-  partition files.
+- The build that signs off every level is not one `make signoff` at one
+  commit (row `clean_build`). Top run 25 started from an empty folder at
+  `b9be04c`, and its route ECO stage and top sign-offs ran again at
+  `b0fe155`, which changed that stage alone.
+
+At the top 26 of 30 mutants are caught, the bar. The four survivors are
+believed equivalent at the ports, though no proof was run. Survivors 4 and
+25 lose the reset of `read_update` (`u_chan3`, bank 3) and `pix_out`
+(`u_chan2`); each loads a value that is itself held at 0 in the partition's
+reset, which spans at least four `clk` edges. Survivor 14 loses the reset of
+`phase_reg` (`u_chan0`): every accepted strip sets the phase to 0, and before
+the first one the zero sweep has cleared every cell, so a drain in another
+cycle emits nothing. Survivor 27 reads bank 3 of `u_chan0` in every cycle,
+and the extra reads reach only registers that the output queue loads with
+`emit_valid` alone.
 
 The RTL was frozen at `2724117` and changed after the freeze to mend seven
-defects found at the ports. Each change has a test that fails on the RTL of
-`7bb463f` and passes now, and the reference model follows it bit for bit:
+defects found at the ports and one found later. Each change has a test that
+fails on the RTL before it and passes now, and the reference model follows
+it bit for bit:
 
 | Unit | Behaviour now | Interface | Test |
 |---|---|---|---|
@@ -97,21 +106,24 @@ defects found at the ports. Each change has a test that fails on the RTL of
 | `tda_drain_point` | a strip accepted one or two cycles before the input closes is checked for overspeed | 13.4 | bench run `test=flush` |
 | `tda_scan_ctrl` | flush_busy stays 1 from a fall of enable to the end of a second flush that follows it | 8.3, 10 | bench run `test=flush` |
 | `tda_copy_cdc` | a word staged while its source is in reset is dropped, so no copy mixed from two words lands | 9.2 | `make copy-cdc`, bench run `test=resets` |
+| `tda_spiral` | a sample in the cycle after a wrap sample takes the new turn count (`de8647d`) | 13.2 | bench run `test=geometry` (fails on `f1c899f`), `make restructure-compare` (`spiral_radius_tb`, samples in any cycle) |
 
-The RTL is frozen again at `c67fca9`, which top run 24 holds.
+The RTL is frozen again at `de8647d`, which top run 25 holds. The handshake
+bench run also checks that a write which finds no copy in flight lands
+within one `pclk` period and seven `clk` periods (interface, section 8.4);
+a copy of `tda_cfg_cdc` whose copies run back to back fails it.
 
 The measurement of the peak itself was reviewed again before the RTL
 (design review findings, section 11). The rule of rest holds a drift that
 stops, and over long runs it misses a very slow drift: at 1/128 lag per turn
 the model passed half a cell after about 1,200 turns (DR-81, open).
 
-A sample in the cycle after a wrap sample took the turn count before the
-wrap, where the interface lets samples come in any cycle (section 13.2).
-Its base now adds PITCH once more (`tda_spiral`, specification, section
-2.5). The bench run `test=geometry` places eight such samples, every second
-one a wrap itself, and fails on the RTL of `f1c899f`; `spiral_radius_tb`
-in `make restructure-compare` now places samples in any cycle and fails on
-the earlier unit.
+The stricter copy of the kit's antenna deck marks two gates of `tda_chan` at
+cumulative ratios of 210.2 and 202.5 against 200, on the partition's GDS and
+on the top's GDS of run 25's first pass, and nothing in the top's own logic
+(run record of top run 25, section 4). They are left, since ratios up to 220
+may stand by the kit's notes. `make views` wrote the hand-off views of run
+25's final databases.
 
 ## Building and Testing
 
