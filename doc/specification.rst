@@ -971,8 +971,10 @@ stays within 0.15 ns of the latest top register and the paths that it
 launches keep 0.5 ns; a flop that launches a missing path is clocked up to
 two tree levels earlier, no earlier than the earliest top register. The
 stage also sizes up any clock leaf driver whose sinks are slower than
-0.20 ns at slow, about 136 ps at the typical corner against its 150 ps
-limit. The skew across both levels may thus grow by up to 0.15 ns over that
+0.18 ns at slow, and splits a leaf that sizing leaves slower, because a
+leaf whose wire sets its slew reads 0.78 of its slow slew at the typical
+corner, where the limit is 150 ps (top run 25: 0.221 ns at slow and
+173 ps at typical on a leaf of 670 um). The skew across both levels may thus grow by up to 0.15 ns over that
 of the balanced tree, within the 0.7 ns limit but not within the 0.5 ns
 budget. In top run 17e, the stage run on run 17's route, and in top run
 18, built from an empty folder with the same result, it delayed the
