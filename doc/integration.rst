@@ -506,8 +506,8 @@ same build is listed below.
   the top to ``u_chan0`` at fast). Clock insertion is 3.325 ns at slow and
   1.464 ns at fast, and the skew across both levels 0.462 ns at slow and
   0.158 ns at fast. The west region holds 64.82% after global placement.
-  The IR share over both levels is 0.2114% (VDD) and 0.1948% (VSS) on the
-  first pass. The stricter antenna deck marks the same two gates of
+  The IR share over both levels is 0.2114% (VDD) and 0.1948% (VSS) on
+  both passes. The stricter antenna deck marks the same two gates of
   ``tda_chan`` as before, at 210.2 and 202.5, and nothing in the top's own
   logic. ``make views`` wrote the hand-off views of this build.
 - The block is not signed off, and each open item stands in

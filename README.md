@@ -56,7 +56,7 @@ at every level.
 | Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | DRC 3 of 3, LVS 11 of 11 | sign-off |
 | Clock insertion, both levels | at most 5.1 ns | 3.325 ns slow, 1.464 ns fast | 3.247 ns slow, 1.440 ns fast | `make clock-insertion` |
 | Clock skew, both levels | at most 0.7 ns | 0.462 ns slow, 0.158 ns fast | 0.384 ns slow, 0.136 ns fast | `make clock-insertion` |
-| Static IR drop, both levels added | at most 3% per rail | 0.2114% (VDD), 0.1948% (VSS), first pass | 0.1974% (VDD), 0.1712% (VSS) | `make ir-share` |
+| Static IR drop, both levels added | at most 3% per rail | 0.2114% (VDD), 0.1948% (VSS) | 0.1974% (VDD), 0.1712% (VSS) | `make ir-share` |
 | Power, sustained workload | none | top 227.9 mW, each partition 44.1 mW | top 228.0 mW | sign-off, power |
 | Top floorplan check | all pass | 85 of 85, west region at 64.82% | 85 of 85, west region at 65.21% | `make top-check-floorplan` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF OPEN, mutants open | sign-off of `tda_top` |
