@@ -602,8 +602,9 @@ its side of each handshake to its reset level.
 ---------------
 
 When the ``clk`` copy of CTRL.enable falls, STATUS.flush_busy rises and the
-top waits 12 cycles for the accepted strips to reach the grid, and until every
-partition is ready. It then sends ``bc.flush``. Each partition reads all 2048
+top waits until 14 cycles after the landing cycle of the fall, for the
+accepted strips to reach the grid, and until every partition is ready. It
+then sends ``bc.flush``. Each partition reads all 2048
 (bank, address) pairs one per cycle, emits every nonzero cell and clears it.
 The coordinates of a cell are those congruent to its bank and address that
 lie nearest the position of the latest strip (``pos_x``, ``pos_y``). With
@@ -619,6 +620,8 @@ cycles later and reads for 2048 cycles. Its ``busy`` falls 7 cycles after the
 last read, once the read pipeline and the output queue are empty, and reaches
 the top 5 cycles later. The top then holds flush_busy for 6 more cycles, so
 that the last cells of the other partitions reach the east edge.
+Starts are judged again at most 2084 cycles after the landing cycle of the
+fall, once every partition is ready.
 
 No strip is accepted while flush_busy is 1, even if CTRL.enable is 1 again.
 When flush_busy reads 0, every cell of the sweep has left the ``cell_``

@@ -82,6 +82,9 @@ items are listed in `signoff/pending`:
   `b9be04c`, and its route ECO stage and top sign-offs ran again at
   `b0fe155`, which changed that stage alone.
 
+The correlation uses new pixel 0 alone, where the requirements name the
+overlapping half (specification, section 4.2).
+
 At the top 26 of 30 mutants are caught, the bar. The four survivors are
 believed equivalent at the ports, though no proof was run. Survivors 4 and
 25 lose the reset of `read_update` (`u_chan3`, bank 3) and `pix_out`
