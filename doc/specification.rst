@@ -564,25 +564,66 @@ wafer whose knots, one pixel apart, are shifted by a random phase per bin
 group, so that the texture bends between the samples. The tracker then
 falls behind a steady drift of 1/4 lag per turn by 2.288 cells in 200
 updates (1.160 cells in the stopping row), while the exact-shift input stays
-within 0.095 cell. The check fails, and the closed-loop target is not met on
-such texture. ``make track-loop-unit`` runs the RTL on the same kind of
-texture, knots 1 and 2 pixels apart, and fails in the same way.
+within 0.095 cell. ``make track-loop-unit`` runs the RTL's ``tda_track``
+on 414 strips to a 2,100-cycle turn, pixel k of the strip at scan angle f
+in turn T reading its bin's texture at 2 T + 2 f + k + d(T) pixels. With
+knots one pixel apart and a steady drift of 1/4 lag per turn it is 2.823
+cells behind at turn 201, and with knots two pixels apart and a drift that
+stops after 100 turns it is 0.537 cell behind at turn 100 and 0.508 cell at
+turn 200. Both checks fail, and the closed-loop target is not met on such
+texture.
 
-The cause lies in the sampling, not in the fit. Two turns overlap by two
-pixels, so every measurement is of the small drift since the previous turn,
-and the tracker adds each one into M. For a small shift s the least-squares
-vertex of one segment reads g s, with::
+For a small shift s the least-squares vertex of one segment reads g s,
+with::
 
    g = -R'(1) / (2 (R(0) - R(1)))
 
 for a texture whose autocorrelation, in pixels, is R. g is 1 when R is
 linear between 0 and 1 pixel, as it is for knots on the samples. Knots one
 pixel apart at a random phase give R the shape of a cubic B-spline, and g =
-0.5. At two and three pixels apart g is 0.83 and 0.90. R between whole
-pixels cannot be found from samples taken one pixel apart, so no correction
-of the interpolation or the fit recovers g for every texture, and the
-shortfall (1 - g) s stays in M in every turn. A texture that the optics
-band-limit to the pixel pitch keeps g close to 1. The item is listed as open.
+0.5. At two and three pixels apart g is 0.83 and 0.90. Two turns overlap by
+two pixels, so each radius is seen in two turns only, every measurement is
+of the drift since the previous turn, and the tracker adds each one into M.
+The shortfall (1 - g) s of every turn stays in M.
+
+No measurement of these samples can do better on every texture, so the
+design does not try. Take a texture t_A that is linear between the stored
+samples on a wafer drifting d per turn, and a second wafer drifting d / 2.
+In every bin and turn let w be the monotone, piecewise-linear map of the
+radius that keeps the radius of every stored sample and carries each
+correlated pixel's radius on the second wafer to that pixel's radius on the
+first. The second wafer's texture t_B = t_A(w) is piecewise linear, bends
+between the stored samples where w bends, and gives every pixel of every
+strip the same level as the first wafer. The history, the correlator, the
+peak and the tracker, or any other circuit fed those samples, then set the
+same correction on both wafers, while the true offsets part by d / 2 per
+turn. ``make track-twin`` (script ``model/track_twin.py``) builds both
+wafers on the scenario of ``make track-loop`` at d = 1/4 lag and runs the
+reference model on each. All 6,472 strips and all 200 corrections are the
+same, w's slope is 2.000 after stored pixel 2 and 0.984 before pixel 3,
+and the offsets part by 3.141 cells at the last update. The tracker holds
+the first wafer within 0.054 cell and is 3.113 cells off on the second. Any
+design is off by at least 1.570 cells on one of the two, so the target
+cannot hold both on texture linear between the stored samples and on every
+texture that bends between them. ``make track-twin-fault`` drops the warp,
+and the samples of 4,848 strips then differ, as they must.
+
+Holding M against an accumulated offset does not escape this: the only
+offset the samples hold is the shift since the previous turn, and the
+second wafer shows that even that is not fixed by them. A measurement
+tuned to one family of bending texture, such as knots one pixel apart at a
+random phase, reads the warped twins of that family, which bend between the
+pixels too, wrong by the drift between them. The rule of rest (section
+4.3) takes the fit's own reading of a turn whose two sides are highest at
+lag 0, and holds a drift that stops. Coasting on the rate in such turns, as
+the design did before the rule, leaves M advancing after a drift stops
+(section 4.3), and the two wafers above defeat it as they defeat any other
+rule.
+
+What would change the result lies outside the block: optics that
+band-limit the texture to the pixel pitch keep g close to 1, and a radial
+reference that does not move with the wafer would give the accumulated
+offset. The item is listed as open.
 
 4.5 Choice of the Measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -98,6 +98,26 @@ track-loop-fault:
 	else \
 	  cat $(TRACK_BUILD)/sign.log; echo "track-loop-fault: FAIL, the inverted peak is not caught (exit status $$status)"; exit 1; fi
 
+# Two wafers whose samples are the same in every strip and whose drifts are
+# 1/4 and 1/8 lag per turn: texture linear between the stored samples, and
+# the same texture through a warp that bends it between them (specification,
+# section 4.4.1). Passes when the samples and corrections match and the
+# offsets part by 3.141 cells in 200 updates.
+.PHONY: track-twin track-twin-fault
+track-twin:
+	@mkdir -p $(TRACK_BUILD)
+	$(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_twin.py
+
+# The same run with the warp dropped must fail: world B's samples then differ
+track-twin-fault:
+	@mkdir -p $(TRACK_BUILD)
+	@status=0; $(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_twin.py --fault identity \
+	  > $(TRACK_BUILD)/twin_fault.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^TWIN FAIL [1-9][0-9]* strips" $(TRACK_BUILD)/twin_fault.log; then \
+	  echo "track-twin-fault: PASS, $$(grep '^TWIN FAIL' $(TRACK_BUILD)/twin_fault.log | cut -d' ' -f3-)"; \
+	else \
+	  cat $(TRACK_BUILD)/twin_fault.log; echo "track-twin-fault: FAIL, the run without the warp is not caught (exit status $$status)"; exit 1; fi
+
 # Every peak candidate through the same scenarios, three runs at a time, each
 # on one thread so that the table repeats
 CANDIDATE_ENV       := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1
