@@ -75,7 +75,10 @@ apart. It holds the correction within half a cell over 200 turns only where
 the image is close to linear between pixels, as it is when the optics
 band-limit it to the pixel pitch. On texture that bends between pixels the
 measured shift falls short of the drift in every turn, and the correction
-falls behind (specification, section 4.4.1).
+falls behind. No measurement of the samples can hold both kinds of texture,
+because a texture that bends between the stored samples can give exactly the
+samples of a linear one drifting at another rate (specification, section
+4.4.1).
 
 5. Scan and Test
 ================
@@ -438,8 +441,9 @@ same build is listed below.
   that joins it, was written again by hand and run on the GDS of top run
   13e. It marks two gates at cumulative ratios of 200.7 and 210.2 against
   200, one in the top and one in the partition (run record of top runs 13d,
-  13e and 14, section 6). On top run 17e's GDS it marks two gates of the
-  top at 210.2 and 202.5 (run record of top run 17e, section 4).
+  13e and 14, section 6). On top run 17e's GDS it marks two gates at
+  210.2 and 202.5 (run record of top run 17e, section 4), the ratios that
+  it places in ``tda_chan`` on top run 25.
 - Flat timing, clock insertion and the IR-drop share were run on top run
   13e as given in sections 6, 8 and 9. Every path of flat timing, both
   clock limits and every IR share pass.

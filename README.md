@@ -42,7 +42,7 @@ at every level.
 |---|---|---|---|---|
 | Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | 200 | bench run `test=workload` |
 | Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | 11 | `make latency` |
-| Closed-loop tracking, 200 turns | within 0.5 cell | 0.030 cell at zero drift, 0.054 cell at 1/4 lag per turn, 0.057 cell when that drift stops (texture linear between pixels); 2.3 cells behind 1/4 lag per turn on texture that bends between pixels (fails, row `track_loop_between`) | the same | `make track-loop`, `make track-loop-between`, `make track-loop-unit`; bench run `test=tracker` |
+| Closed-loop tracking, 200 turns | within 0.5 cell | 0.030 cell at zero drift, 0.054 cell at 1/4 lag per turn, 0.057 cell when that drift stops (texture linear between pixels); 2.3 cells behind 1/4 lag per turn on texture that bends between pixels (fails, row `track_loop_between`, and no design can meet both, `make track-twin`) | the same | `make track-loop`, `make track-loop-between`, `make track-loop-unit`, `make track-twin`; bench run `test=tracker` |
 | Bench runs on the RTL | all pass | 16 of 16 | 16 of 16 | sign-off, bench |
 | Mutants caught, all modules | at least 26 of 30 | 26 of 30, four survivors | 24 of 30 (open), six survivors | sign-off, mutants |
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | 17 of 20 | sign-off, mutants |
@@ -72,11 +72,13 @@ items are listed in `signoff/pending`:
 
 - On texture that bends between pixels the drift tracker falls behind the
   drift, 2.3 cells in 200 turns at 1/4 lag per turn with knots one pixel
-  apart (row `track_loop_between`, specification, section 4.4.1). Samples
-  one pixel apart cannot tell the texture between pixels, so the measurement
-  reads a fraction of each turn's shift, and the tracker adds the shortfall
-  of every turn. On texture that is linear between pixels the tracker holds
-  0.057 cell (`make track-loop`).
+  apart on the model and 2.8 cells on the RTL (row `track_loop_between`,
+  specification, section 4.4.1). On texture that is linear between pixels
+  it holds 0.057 cell (`make track-loop`). No measurement of these samples
+  can hold both: `make track-twin` builds a second wafer whose texture bends
+  between the stored samples and whose drift is half as fast, with the same
+  level in every pixel of every strip, so any design sets the same
+  correction on both while their offsets part by 3.141 cells in 200 turns.
 - The build that signs off every level is not one `make signoff` at one
   commit (row `clean_build`). Top run 25 started from an empty folder at
   `b9be04c`, and its route ECO stage and top sign-offs ran again at
@@ -153,6 +155,7 @@ failing on a bad input.
 | `make restructure-compare` | each restructured unit of `07b60a3` against the frozen RTL of `0e28ba5` by random simulation, the CORDIC's carry-select first stage proven equal to the unit of `21476cf` register by register, the configuration copy with CORDIC and the lag matrix against those of `db11f3d` and `f30a91d` cycle by cycle, the spiral unit against that of `db11f3d` on the inputs where both agree and its radius against interface section 13.2 on every input, and an altered copy of each that must fail (needs the repository's history) |
 | `make cordic-accuracy`, `make track-loop` | the CORDIC's position error over every angle, and the tracker in closed loop on the reference model, steady and stopping drifts |
 | `make track-loop-between`, `make track-loop-unit` | the closed loop on texture that bends between pixels, on the reference model and on the RTL's `tda_track`; both fail (row `track_loop_between`) |
+| `make track-twin`, `make track-twin-fault` | two wafers, one of them with texture bending between the stored samples, that give the same samples and drift apart, run on the reference model; the fault run drops the warp and must see the samples differ |
 | `make track-candidates`, `make track-candidates-review`, `make track-candidates-bins` | tables of the peak measurements studied for the revised tracker (a study on the model, not a check); the review run also stops when the reference model's measurement differs from the study's `segment-mean` other than by the rules that the design review, section 10, added, which was not shown failing on a bad input |
 | `make eco-check`, `make chan-eco`, `make top-eco` | the late change: patched benches, the partition ECO and the top reassembled with it |
 | `make signoff` | every level to GDS, the sign-off command at every level and the checks above (outside CI, hours) |
