@@ -606,11 +606,10 @@ the first wafer within 0.054 cell and is 3.113 cells off on the second. Any
 design is off by at least 1.570 cells on one of the two, so the target
 cannot hold both on texture linear between the stored samples and on every
 texture that bends between them. The same holds for a wafer whose texture
-stays fixed over the turns, as in ``make track-loop-unit``. The radii of all
-samples of a bin keep their order on both wafers at these drifts, because
-two samples of a bin closer than a drift step lie in the same turn or one
-turn apart and move by the same step, so one warp per bin serves every
-turn. ``make track-twin-fault`` drops the warp,
+stays fixed over the turns, as in ``make track-loop-unit``. One warp per bin then
+serves every turn, because the radii of all samples of a bin keep their
+order on both wafers while a turn's drift lies between twice the radial
+spread of a bin's strips (0.001 pixel) and one pixel. ``make track-twin-fault`` drops the warp,
 and the samples of 4,848 strips then differ, as they must.
 
 Holding M against an accumulated offset does not escape this: the only
