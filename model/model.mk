@@ -108,15 +108,23 @@ track-twin:
 	@mkdir -p $(TRACK_BUILD)
 	$(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_twin.py
 
-# The same run with the warp dropped must fail: world B's samples then differ
+# The same run must fail with the warp dropped (the samples differ), with one
+# warp folded (not monotone) and with one noise seed changed
 track-twin-fault:
 	@mkdir -p $(TRACK_BUILD)
-	@status=0; $(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_twin.py --fault identity \
-	  > $(TRACK_BUILD)/twin_fault.log 2>&1 || status=$$?; \
-	if [ $$status -eq 1 ] && grep -q "^TWIN FAIL [1-9][0-9]* strips" $(TRACK_BUILD)/twin_fault.log; then \
-	  echo "track-twin-fault: PASS, $$(grep '^TWIN FAIL' $(TRACK_BUILD)/twin_fault.log | cut -d' ' -f3-)"; \
-	else \
-	  cat $(TRACK_BUILD)/twin_fault.log; echo "track-twin-fault: FAIL, the run without the warp is not caught (exit status $$status)"; exit 1; fi
+	@for fault in identity fold seed; do \
+	  case $$fault in \
+	    identity) expect="TWIN FAIL [1-9][0-9]* strips";; \
+	    fold)     expect="TWIN FAIL could not run.*not monotone";; \
+	    seed)     expect="TWIN FAIL 1 strips";; \
+	  esac; \
+	  status=0; $(TRACK_ENV) $(PYTHON) $(MODEL_DIR)/track_twin.py --fault $$fault \
+	    > $(TRACK_BUILD)/twin_$$fault.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^$$expect" $(TRACK_BUILD)/twin_$$fault.log; then \
+	    echo "track-twin-fault: PASS, $$fault: $$(grep '^TWIN FAIL' $(TRACK_BUILD)/twin_$$fault.log | cut -d' ' -f3-)"; \
+	  else \
+	    cat $(TRACK_BUILD)/twin_$$fault.log; echo "track-twin-fault: FAIL, fault $$fault is not caught (exit status $$status)"; exit 1; fi; \
+	done
 
 # Every peak candidate through the same scenarios, three runs at a time, each
 # on one thread so that the table repeats

@@ -121,8 +121,10 @@ class LoopModel(ref.TdaModel):
         self.vertices = []
         self.edges = []
         self.held = []
+        self.rests = []
 
     def track(self, vertex, edge, advance, fine, rest=False):
+        self.rests.append(rest)
         self.peaks.append(whole_lag(vertex))
         self.vertices.append(vertex)
         self.edges.append(edge)
@@ -134,6 +136,15 @@ class LoopModel(ref.TdaModel):
         self.held.append(edge)
         if self.peak_source == "nearest":
             rest = False
+        super().track(vertex, edge, advance, fine, rest)
+
+
+class CoastModel(LoopModel):
+    """LoopModel whose turns at rest advance M by the rate, as turns without a peak do."""
+
+    def track(self, vertex, edge, advance, fine, rest=False):
+        if rest:
+            edge, rest = True, False
         super().track(vertex, edge, advance, fine, rest)
 
 
@@ -241,6 +252,7 @@ def run_loop(drift, options, model_class=LoopModel, shifts=None, wafer_class=Loo
             "vertex": model.vertices[-1] if model.vertices else None,
             "edge": model.edges[-1] if model.edges else None,
             "held": model.held[-1] if model.held else None,
+            "rest": model.rests[-1] if model.rests else None,
             "exact": model.exact_vertex,
         })
     return rows
@@ -252,6 +264,7 @@ def summarize(name, drift, rows):
     slope = np.polyfit(np.arange(late.size), late, 1)[0] if late.size > 1 else 0.0
     misses = sum(1 for row in rows if row["used"] != row["nearest"])
     held = sum(1 for row in rows if row.get("held"))
+    rests = sum(1 for row in rows if row.get("rest"))
     return {
         "name": name,
         "drift": drift,
@@ -261,6 +274,7 @@ def summarize(name, drift, rows):
         "slope": float(slope),
         "misses": misses,
         "held": held,
+        "rests": rests,
         "updates": len(rows),
     }
 
@@ -294,6 +308,8 @@ def main():
     parser.add_argument("--table", default=None, help="turn-by-turn errors to this file")
     parser.add_argument("--texture", choices=("knots", "between"), default="knots",
                         help="knots on the stored samples, or knots between them")
+    parser.add_argument("--rest", choices=("rule", "coast"), default="rule",
+                        help="coast: a turn at rest advances M by the rate instead of leaving it")
     options = parser.parse_args()
     if options.turns < 2:
         parser.error("at least two tracker updates are needed")
@@ -305,6 +321,8 @@ def main():
     began = time.time()
     print(f"Texture                 {options.texture}")
     wafer_class = BetweenWafer if options.texture == "between" else LoopWafer
+    model_class = CoastModel if options.rest == "coast" else LoopModel
+    print(f"Turns at rest           {'advance by the rate' if options.rest == 'coast' else 'leave M as it is'}")
 
     # The stopping drift runs for the first half of the updates only
     last_turn = options.turns + 2
@@ -315,7 +333,8 @@ def main():
     summaries = []
     try:
         for name, drift, shifts in scenarios:
-            rows = run_loop(drift, options, shifts=shifts, wafer_class=wafer_class)
+            rows = run_loop(drift, options, model_class=model_class, shifts=shifts,
+                            wafer_class=wafer_class)
             results.append((name, rows))
             summaries.append(summarize(name, drift, rows))
     except (ref.ScenarioError, KeyError, ValueError) as error:
@@ -326,15 +345,15 @@ def main():
 
     # Summary table
     print()
-    print(f"{'scenario':9s} {'lag/turn':>8s} {'updates':>7s} {'misses':>6s} {'held':>5s} "
+    print(f"{'scenario':9s} {'lag/turn':>8s} {'updates':>7s} {'misses':>6s} {'held':>5s} {'rest':>5s} "
           f"{'max':>8s} {'mean':>8s} {'final':>8s} {'late slope':>11s}")
     for item in summaries:
         print(f"{item['name']:9s} {item['drift']:8.3f} {item['updates']:7d} {item['misses']:6d} "
-              f"{item['held']:5d} {item['max']:8.3f} {item['mean']:8.3f} {item['final']:+8.3f} "
-              f"{item['slope']:+11.5f}")
+              f"{item['held']:5d} {item['rests']:5d} {item['max']:8.3f} {item['mean']:8.3f} "
+              f"{item['final']:+8.3f} {item['slope']:+11.5f}")
     print("(misses: updates whose V, rounded to a whole lag, differs from the lag nearest the "
-          "true shift; held: updates that the tracker took with E = 1; errors in cells, mean of the absolute error, "
-          "slope in cells per turn over the second half)")
+          "true shift; held: updates that the tracker took with E = 1; rest: updates at rest; "
+          "errors in cells, mean of the absolute error, slope in cells per turn over the second half)")
     print(f"Run time {time.time() - began:.1f} s")
 
     worst = max(summaries, key=lambda item: item["max"])

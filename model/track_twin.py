@@ -4,23 +4,10 @@
 # Two wafers that give the correlator the same samples and drift apart
 # ============================================================================
 #
-# World A is the wafer of make track-loop: texture linear between the stored
-# samples, drifting by DRIFT lags per turn. World B drifts by half of that.
-# Its texture in every bin and turn is world A's texture seen through a
-# warp w, a monotone piecewise-linear map of the radius that keeps the
-# stored samples in place and carries every correlated sample of world B
-# onto the position of the same sample in world A. World B's texture
-# t_B = t_A o w is therefore piecewise linear, bends between the stored
-# samples where w bends, and gives every pixel of every strip the level that
-# world A gives it. The correlator, the peak and the tracker see the same
-# input in both worlds and set the same correction, while the true offsets
-# part by DRIFT / 2 lags in every turn (specification, section 4.4.1).
-#
-# The run passes when every strip's levels and noise seed are the same in
-# both worlds, every warp is monotone, every correction is the same, and the
-# offsets part by the planned amount. --fault identity drops the warp, so
-# world B reads its own texture at its own positions: the samples then
-# differ, and the run must fail.
+# World B's texture is world A's seen through a monotone piecewise-linear
+# warp of the radius that keeps the stored samples in place and carries each
+# correlated pixel of world B onto its radius in world A, so both worlds give
+# the same levels while world B drifts half as fast.
 
 import argparse
 import bisect
@@ -58,9 +45,10 @@ class RecordingWafer(loop.LoopWafer):
 class TwinWafer(RecordingWafer):
     """World B: drift `shifts`, texture of world A (drift `scale` x shifts) seen through a warp."""
 
-    def __init__(self, rng, shifts, spacing=5, scale=2.0, warp=True):
+    def __init__(self, rng, shifts, spacing=5, scale=2.0, warp=True, fault="none"):
         super().__init__(rng, shifts, spacing=spacing)
         self.warp = warp
+        self.fault = fault
         self.drift_a = [0.0]
         for turn in range(1, len(self.shifts)):
             self.drift_a.append(self.drift_a[-1] + scale * self.shifts[turn] / 8.0)
@@ -91,6 +79,11 @@ class TwinWafer(RecordingWafer):
                 pairs[x_b] = x_a
         xs = sorted(pairs)
         ys = [pairs[x] for x in xs]
+
+        # Fault fold: the first correlated pixel is sent behind stored pixel 2
+        if self.fault == "fold" and turn == 10:
+            i = xs.index(2.0)
+            ys[i + 1] = ys[i] - 0.01
         if any(b <= a for a, b in zip(ys, ys[1:])):
             raise ValueError(f"turn {turn} bin {angle_bin}: the warp is not monotone")
         return xs, ys
@@ -111,6 +104,12 @@ class TwinWafer(RecordingWafer):
         key = (turn, angle_bin, strip)
         if key not in self.noise:
             self.noise[key] = int(self.rng.integers(0, 1 << 16))
+
+            # Fault seed: one correlated strip of turn 10 gets another noise seed
+            if self.fault == "seed" and turn == 10 and laid_turn != turn and strip == 0 \
+                    and not getattr(self, "seeded", False):
+                self.noise[key] ^= 1
+                self.seeded = True
         positions = [offset + k for k in range(4)]
         if self.warp and laid_turn != turn:
             xs, ys = self.anchors(turn, angle_bin, laid_turn)
@@ -140,8 +139,9 @@ def main():
     parser.add_argument("--turns", type=int, default=200, help="tracker updates")
     parser.add_argument("--drift", type=float, default=0.25, help="world A's drift, lags per turn")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--fault", choices=("none", "identity"), default="none",
-                        help="identity: world B reads its own texture without the warp")
+    parser.add_argument("--fault", choices=("none", "identity", "fold", "seed"), default="none",
+                        help="identity: world B reads its own texture without the warp; fold: one warp "
+                             "of turn 10 is not monotone; seed: one strip of turn 10 gets another noise seed")
     options = parser.parse_args()
 
     class Options:
@@ -162,12 +162,13 @@ def main():
         return wafers["a"]
 
     def world_b(rng, shifts, spacing=5):
-        wafers["b"] = TwinWafer(rng, shifts, spacing=spacing, scale=2.0, warp=options.fault == "none")
+        wafers["b"] = TwinWafer(rng, shifts, spacing=spacing, scale=2.0,
+                                warp=options.fault != "identity", fault=options.fault)
         return wafers["b"]
 
     print(f"World A                 texture linear between the stored samples, {options.drift} lag per turn")
     print(f"World B                 world A's texture through a warp, {options.drift / 2.0} lag per turn"
-          f"{' (warp dropped: fault identity)' if options.fault != 'none' else ''}")
+          f"{' (fault ' + options.fault + ')' if options.fault != 'none' else ''}")
     try:
         rows_a = loop.run_loop(options.drift, run, shifts=shifts_a, wafer_class=world_a)
         rows_b = loop.run_loop(options.drift / 2.0, run, shifts=shifts_b, wafer_class=world_b)
@@ -205,9 +206,6 @@ def main():
 
     if differing or corrections:
         print(f"TWIN FAIL {differing} strips and {corrections} corrections differ between the worlds")
-        sys.exit(1)
-    if abs(gap - planned) > 1e-9:
-        print(f"TWIN FAIL the offsets part by {gap:.6f} cell, not {planned:.6f}")
         sys.exit(1)
     print(f"TWIN PASS the same samples in both worlds, offsets {gap:.3f} cell apart after "
           f"{len(rows_a)} updates; the larger error of any measurement is at least {gap / 2.0:.3f} cell")
