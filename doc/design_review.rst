@@ -1037,3 +1037,137 @@ peak, mirrored equal rises still give E = 1, and the rule was taken in 1 of
 8,000 turns of uncorrelated noise of 1 to 4 LSB. The rounding of w (DR-69)
 moves a vertex into or out of the rule only as far as it moves any vertex.
 The RTL took the rule with the step of 0 of DR-80 after this review.
+
+12. Findings of the Texture Between the Pixels Review
+=====================================================
+
+Section 4.4.1 of the specification, which bounds the closed loop on texture
+that bends between the pixels with two wafers that give the same samples,
+was reviewed against the requirements, sections 4.2 to 4.4 and 13.7 to
+13.8 of the interface specification, and section 11 above. ``make
+track-twin``, ``make track-twin-fault``, ``make track-loop``, ``make
+track-loop-between``, ``make track-loop-unit`` and ``model/track_loop.py
+--texture between --peak nearest`` were run, and every figure of the
+section was reproduced. Scratch scripts outside the repository compared the
+rule of rest with coasting on the rate at seeds 1 to 3, divided the
+vertex by a fixed gain, evaluated g for other spectra, dithered the
+sampling phase in a Monte Carlo of the segment vertex, and searched for one
+warp per bin over 202 turns of a texture that stays fixed. Neither the RTL
+nor the top-level testbench was run, and no estimator of g from the data
+was built. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-87
+     - The twin bounds the design over all textures, but the text
+       concluded that nothing inside the block could serve the family of
+       the checks. The second wafer bends within 1/64 cell of the stored
+       samples. The two families of the checks differ in (R(0) - R(2)) /
+       (R(0) - R(1)) of the stored samples (1 for knots on the samples,
+       4/3 for knots one pixel apart), so a gain taken from the sums could
+       serve both.
+     - high
+     - The section states the twin as a bound over all textures. The gain
+       is listed as not tried, because the same ratio of 1 also belongs to
+       texture flat to the Nyquist rate (g = 0.5) and to knots half a pixel
+       apart or closer (g = 0), so a gain from it must assume the family of
+       the wafer's texture. The row ``track_loop_between`` stays open.
+     - ``make track-twin`` as the bound. The gain is open
+   * - DR-88
+     - "Optics that band-limit the texture to the pixel pitch keep g close
+       to 1" is wrong by the section's own formula. A flat spectrum to the
+       Nyquist rate gives g = 0.5, and a Gaussian autocorrelation gives
+       0.77 and 0.94 at a standard deviation of 1 and 2 pixels, where the
+       target needs g above 0.92.
+     - medium
+     - The specification, section 4.4.1, and the integration notes,
+       section 4, give the required g and the smoothness that reaches it.
+     - Text. No closed-loop run on smoothed texture
+   * - DR-89
+     - The twin cannot rank the rule of rest against coasting on the rate.
+       On knots one pixel apart the rule reaches 2.288, 2.412 and 2.273
+       cells steady and 1.221, 1.216 and 1.003 cells stopping (seeds 1 to
+       3), against 1.665, 1.559 and 1.377 and 0.883, 0.814 and 0.616 for
+       coasting. On knots on the samples coasting reaches 0.219 to 0.315
+       cell after the drift stops, where the rule holds 0.057.
+     - medium
+     - Kept. Coasting misses the target on bending texture as well, and
+       leaves M advancing after a stop on linear texture. The trade-off is
+       given in a table of section 4.4.1 from ``model/track_loop.py
+       --rest coast``.
+     - ``model/track_loop.py --rest coast``, with and without ``--texture
+       between``, seeds 1 to 3
+   * - DR-90
+     - The rule of rest was said to take the fit's own reading. A turn at
+       rest has a step of 0 and leaves M as it is, and the fit's reading
+       less adv is the form that DR-80 rejected.
+     - low
+     - Reworded.
+     - Text
+   * - DR-91
+     - g = 0.5 did not match the runs. The model falls 36% short of the
+       drift and the RTL 45%, and dividing the vertex by 0.5 overshoots to
+       +1.760 cells.
+     - low
+     - g is given as the value over many bins, with the shortfall of each
+       run beside it.
+     - ``make track-loop-between``, ``make track-loop-unit``
+   * - DR-92
+     - Maximum and final errors were mixed, and the exact-shift figure of
+       0.095 cell came from a run that ``make track-loop-between`` does not
+       make.
+     - low
+     - One table of the largest errors, each row naming its run.
+     - Text
+   * - DR-93
+     - The twin is built per bin and turn. Whether one warp serves a
+       texture that stays fixed over the turns was not stated. One exists
+       over 202 turns for drifts of 1/64 lag per turn and more, and not at
+       1/128 lag, where the offsets part by only 0.098 cell in 200 turns.
+     - low
+     - Section 4.4.1 gives the drift range over which one warp per bin
+       serves all turns.
+     - Text. No twin on the geometry of ``tda_track_loop_tb``
+   * - DR-94
+     - ``make track-twin-fault`` showed only the check of differing samples
+       failing, and the check of the offsets' gap compared the script's
+       own drifts.
+     - low
+     - The fault target also folds one warp and changes one noise seed,
+       and each must fail with its own message. The gap is reported, not
+       checked.
+     - ``make track-twin-fault``
+   * - DR-95
+     - The pending row ``track_loop_between`` gave the earlier reason, and
+       the README did not list the twin targets.
+     - low
+     - Both restated.
+     - Text
+   * - DR-96
+     - The section strung facts with colons, repeated "every" and ", so",
+       told history and gave its results in prose.
+     - low
+     - Rewritten with one table.
+     - Text
+   * - DR-97
+     - "A radial reference that does not move with the wafer" had the
+       frame backwards. The accumulated offset needs a reference on the
+       wafer, read in the tool's frame.
+     - low
+     - Reworded.
+     - Text
+
+The review found no measurement inside the requirements' architecture that
+escapes the twin. A history resampled at the correction, the accumulated
+grid, pixel 1 and the separate channels all rest on the same samples and
+corrections. A scan pitch that steps by a fraction of a pixel from turn to
+turn gave a mean gain of 1.000 to 1.001 over eight phases in the Monte
+Carlo on stationary texture, but it lies outside the block and was not run
+in closed loop.

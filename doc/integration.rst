@@ -73,7 +73,8 @@ Every cell of the scan has then left the block.
 The drift tracker measures each turn's radial shift from samples one pixel
 apart. It holds the correction within half a cell over 200 turns only where
 the image is close to linear between pixels, as it is when the optics
-band-limit it to the pixel pitch. On texture that bends between pixels the
+smooth it over about two pixels. Band-limiting to the pixel pitch alone is
+not enough. On texture that bends between pixels the
 measured shift falls short of the drift in every turn, and the correction
 falls behind. No measurement of the samples can hold both kinds of texture,
 because a texture that bends between the stored samples can give exactly the

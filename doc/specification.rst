@@ -559,75 +559,99 @@ the target.
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The measurement is exact only where the texture is linear between the
-stored samples. ``make track-loop-between`` runs the same scenarios on a
-wafer whose knots, one pixel apart, are shifted by a random phase per bin
-group, so that the texture bends between the samples. The tracker then
-falls behind a steady drift of 1/4 lag per turn by 2.288 cells in 200
-updates (1.160 cells in the stopping row), while the exact-shift input stays
-within 0.095 cell. ``make track-loop-unit`` runs the RTL's ``tda_track``
-on 414 strips to a 2,100-cycle turn, pixel k of the strip at scan angle f
-in turn T reading its bin's texture at 2 T + 2 f + k + d(T) pixels. With
-knots one pixel apart and a steady drift of 1/4 lag per turn it is 2.823
-cells behind at turn 201, and with knots two pixels apart and a drift that
-stops after 100 turns it is 0.537 cell behind at turn 100 and 0.508 cell at
-turn 200. Both checks fail, and the closed-loop target is not met on such
-texture.
-
-For a small shift s the least-squares vertex of one segment reads g s,
-with::
+stored samples. For a small shift s the least-squares vertex of one segment
+reads g s, with::
 
    g = -R'(1) / (2 (R(0) - R(1)))
 
-for a texture whose autocorrelation, in pixels, is R. g is 1 when R is
-linear between 0 and 1 pixel, as it is for knots on the samples. Knots one
-pixel apart at a random phase give R the shape of a cubic B-spline, and g =
-0.5. At two and three pixels apart g is 0.83 and 0.90. Two turns overlap by
-two pixels, so each radius is seen in two turns only, every measurement is
-of the drift since the previous turn, and the tracker adds each one into M.
-The shortfall (1 - g) s of every turn stays in M.
+for a texture whose autocorrelation in pixels is R. g is 1 for knots on the
+stored samples and 0.5 for knots one pixel apart at a random phase, where R
+is a cubic B-spline. Knots two and three pixels apart give 0.83 and 0.90.
+Texture with a flat spectrum up to the Nyquist rate of the pixels (R(t) =
+sinc t) gives 0.5 as well, and a Gaussian autocorrelation of standard
+deviation 1 and 2 pixels gives 0.77 and 0.94. Two turns overlap by two
+pixels, and each radius is seen in two turns only. Each measurement is
+therefore of the drift since the previous turn, the tracker adds it into M,
+and the shortfall (1 - g) s stays there. Holding half a cell over 200 turns
+at 1/4 lag per turn needs g above 0.92.
 
-No measurement of these samples can do better on every texture, so the
-design does not try. Take a texture t_A that is linear between the stored
-samples on a wafer drifting d per turn, and a second wafer drifting d / 2.
-In every bin and turn let w be the monotone, piecewise-linear map of the
-radius that keeps the radius of every stored sample and carries each
-correlated pixel's radius on the second wafer to that pixel's radius on the
-first. The second wafer's texture t_B = t_A(w) is piecewise linear, bends
-between the stored samples where w bends, and gives every pixel of every
-strip the same level as the first wafer. The history, the correlator, the
-peak and the tracker, or any other circuit fed those samples, then set the
-same correction on both wafers, while the true offsets part by d / 2 per
-turn. ``make track-twin`` (script ``model/track_twin.py``) builds both
-wafers on the scenario of ``make track-loop`` at d = 1/4 lag and runs the
-reference model on each. All 6,472 strips and all 200 corrections are the
-same, w's slope is 2.000 after stored pixel 2 and 0.984 before pixel 3,
-and the offsets part by 3.141 cells at the last update. The tracker holds
-the first wafer within 0.054 cell and is 3.113 cells off on the second. Any
-design is off by at least 1.570 cells on one of the two, so the target
-cannot hold both on texture linear between the stored samples and on every
-texture that bends between them. The same holds for a wafer whose texture
-stays fixed over the turns, as in ``make track-loop-unit``. One warp per bin then
-serves every turn, because the radii of all samples of a bin keep their
-order on both wafers while a turn's drift lies between twice the radial
-spread of a bin's strips (0.001 pixel) and one pixel. ``make track-twin-fault`` drops the warp,
-and the samples of 4,848 strips then differ, as they must.
+The following table gives the largest tracked error over 200 updates at
+seed 1, with the rule of rest of section 4.3 and with turns at rest
+advanced by the rate instead (option ``--rest coast`` of
+``model/track_loop.py``). The model rows are ``make track-loop`` and ``make
+track-loop-between`` on the compressed turns of section 4.4, and the second
+texture has knots one pixel apart at a random phase per bin group. The RTL
+rows are ``make track-loop-unit``, which drives ``tda_track`` with 414
+strips to a 2,100-cycle turn, pixel k of the strip at scan angle f in turn
+T reading its bin's fixed texture at 2 T + 2 f + k + d(T) pixels. The twin
+rows are ``make track-twin``, described below.
 
-Holding M against an accumulated offset does not escape this: the only
-offset the samples hold is the shift since the previous turn, and the
-second wafer shows that even that is not fixed by them. A measurement
-tuned to one family of bending texture, such as knots one pixel apart at a
-random phase, reads the warped twins of that family, which bend between the
-pixels too, wrong by the drift between them. The rule of rest (section
-4.3) takes the fit's own reading of a turn whose two sides are highest at
-lag 0, and holds a drift that stops. Coasting on the rate in such turns, as
-the design did before the rule, leaves M advancing after a drift stops
-(section 4.3), and the two wafers above defeat it as they defeat any other
-rule.
+==========  ===================================  ===========================  =============  ==========  ===========
+Run         Texture                              Drift per turn               Turns at rest  Rule        Coast
+                                                                                             (cell)      (cell)
+==========  ===================================  ===========================  =============  ==========  ===========
+Model       knots on the samples                 0                            105            0.030       0.056
+Model       knots on the samples                 1/4 lag                      0              0.054       0.054
+Model       knots on the samples                 1/4 lag, stops at turn 101   50             0.057       0.219
+Model       knots 1 pixel apart                  0                            103            0.039       0.094
+Model       knots 1 pixel apart                  1/4 lag                      30             2.288       1.665
+Model       knots 1 pixel apart                  1/4 lag, stops at turn 101   71             1.221       0.883
+Model       knots 1 pixel apart, exact shift     1/4 lag                      0              0.095       0.095
+RTL         knots 1 pixel apart                  1/4 lag                                     2.823
+RTL         knots 2 pixels apart                 1/4 lag, stops at turn 101                  0.537
+Twin A      knots on the samples                 1/4 lag                      0              0.054
+Twin B      A's texture bent by the warp         1/8 lag                      0              3.113
+==========  ===================================  ===========================  =============  ==========  ===========
 
-What would change the result lies outside the block: optics that
-band-limit the texture to the pixel pitch keep g close to 1, and a radial
-reference that does not move with the wafer would give the accumulated
-offset. The item is listed as open.
+At seeds 2 and 3 the steady drift on knots one pixel apart reaches 2.412 and
+2.273 cells with the rule and 1.559 and 1.377 with coasting, and the same
+drift stopping reaches 1.216 and 1.003 against 0.814 and 0.616. At seed 1
+the model falls 36% short of the drift and the RTL 45%, on 24 and 112
+correlated strips a turn, where 1 - g is 0.5 over many bins. Coasting
+repeats the rate in the turns that the rule holds, and so falls behind less
+on bending texture, but it still misses the target more than threefold. On
+knots on the samples it leaves M advancing after a drift stops, by about
+0.001 cell per turn and 0.219 to 0.315 cell at turn 200 over the three
+seeds. The rule is kept.
+
+No measurement of these samples can meet the target on every texture. Take
+a texture t_A that is linear between the stored samples on a wafer drifting
+d per turn, and a second wafer drifting d / 2. In each bin and turn let w be
+the monotone, piecewise-linear map of the radius that keeps the radius of
+the stored samples and carries each correlated pixel's radius on the second
+wafer to that pixel's radius on the first. The second wafer's texture t_B =
+t_A(w) is piecewise linear, bends between the stored samples where w bends,
+and gives each pixel of each strip the same level as the first wafer. The
+history, the correlator, the peak and the tracker, or any other circuit fed
+those samples, then set the same correction on both wafers, while the true
+offsets part by d / 2 per turn. On the scenario of ``make track-loop`` at d =
+1/4 lag, ``make track-twin`` finds all 6,472 strips and all 200
+corrections the same on both wafers and the offsets 3.141 cells apart at
+the end. w's slope is 2.000 after stored pixel 2 and 0.984 before pixel 3.
+Any design is then off by at least 1.570 cells on one of the two wafers.
+``make track-twin-fault`` drops the warp, folds one warp and changes one
+noise seed, and each fault makes the run fail. The same bound holds for a
+wafer whose texture stays fixed over the turns, as in ``make
+track-loop-unit``. One warp per bin then serves all turns, because the radii
+of the samples of a bin keep their order on both wafers while a turn's drift
+lies between twice the radial spread of a bin's strips (0.001 pixel) and one
+pixel.
+
+The twin bounds the design over all textures, not on one family. Measuring
+against the history resampled at the correction, or against the accumulated
+grid, uses the same samples and corrections and does not escape it. A gain
+taken from the sums could serve the two families of the checks, whose ratio
+(R(0) - R(2)) / (R(0) - R(1)) is 1 for knots on the samples and 4/3 for
+knots one pixel apart. Texture with a flat spectrum to the Nyquist rate also
+gives 1 with g = 0.5, so such a gain has to assume the family of the
+wafer's texture. It was not tried.
+
+Outside the block, texture that the optics smooth over about two pixels
+brings g above 0.92. A scan pitch that steps by a fraction of a pixel from
+turn to turn would spread the phase between turns and could average out
+the bias of the segment fit, which has not been run in closed loop. A
+reference mark on the wafer, read in the tool's frame, would give the
+accumulated offset. The item is listed as open.
 
 4.5 Choice of the Measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
