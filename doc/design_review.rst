@@ -125,7 +125,7 @@ The fourteen findings of the first review are listed in the following table.
        tree: the stage measured the levels at 0.502 ns before its changes
        and delayed five flops, the means lie within 0.177 ns, and the skew
        is 0.541 ns at slow and 0.221 ns at fast. Run 23 is not a build from
-       an empty folder (``signoff/pending``, row ``clean_build``). Top run
+       an empty folder. Top run
        24, on the RTL of ``c67fca9``, needed no change from the stage, and
        the skew is 0.384 ns at slow and 0.136 ns at fast.
      - ``make clock-insertion`` and ``make flat-timing`` on top runs 13e,

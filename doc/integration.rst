@@ -515,5 +515,12 @@ same build is listed below.
   both passes. The stricter antenna deck marks the same two gates of
   ``tda_chan`` as before, at 210.2 and 202.5, and nothing in the top's own
   logic. ``make views`` wrote the hand-off views of this build.
-- The block is not signed off, and each open item stands in
-  ``signoff/pending`` with its figure and cause.
+- Top run 26 is ``make signoff SIGNOFF_RECORD=--record`` at ``9535b13``
+  from an empty folder (run record of top run 26). Every level gives
+  SIGNOFF PASS and every check of ``make signoff`` passes at one commit.
+  Its final DEF and netlist are those of run 25's second pass, and every
+  figure above repeats. The stricter antenna deck marks the same two gates
+  of ``tda_chan`` on its GDS.
+- Release 1.0 is not declared, because the closed-loop target on texture
+  that bends between pixels is not met. It stands in ``signoff/pending``
+  with its figure and cause.

@@ -64,6 +64,8 @@ Run    Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    
 25 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 24
 26     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top run 25
 26 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 25
+27     tda_chan  GDS             0.000     0         0.000     0         0      265,931  Top run 26
+27 so  tda_chan  sign-off        +0.196    0         +0.052    0         0      265,931  Top run 26
 =====  ========  ==============  ========  ========  ========  ========  =====  =======  ===========================
 
 2. Top Level
@@ -105,7 +107,10 @@ the partition levels were built and signed off there first, at
 from its synthesis. Run 25 is the build of every level from an empty folder
 at ``b9be04c``; its route ECO stage, final stage and top sign-offs were run
 again in the same folder at ``b0fe155``, which changed that stage alone, and
-its rows give the second pass where the two differ.
+its rows give the second pass where the two differ. Run 26 is ``make
+signoff SIGNOFF_RECORD=--record`` at ``9535b13`` from an empty folder,
+every level at one commit; its final DEF and netlist are those of run 25's
+second pass.
 
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC    Area       Record
@@ -201,6 +206,14 @@ Run     Level     Stage reached   WNS       TNS       Hold      Overflow  DRC   
 25      tda_top   route ECO       +0.250    0.000     +0.032    n/a       0      n/a        Top run 25
 25      tda_top   GDS             +0.250    0.000     +0.032    0         0      1,051,229  Top run 25
 25 so   tda_top   sign-off        +0.250    0.000     +0.032    0         0      1,051,229  Top run 25
+26      tda_top   placement       -0.019    -0.019    -0.210    n/a       n/a    976,176    Top run 26
+26      tda_top   clock tree      +0.060    0.000     +0.047    n/a       n/a    1,032,121  Top run 26
+26      tda_top   global route    -0.555    -1.600    +0.100    0         n/a    1,050,648  Top run 26
+26      tda_top   route           -0.254    -1.510    0.000     n/a       0      n/a        Top run 26
+26      tda_top   route repair    -0.878    -643.6    0.000     n/a       0      n/a        Top run 26
+26      tda_top   route ECO       +0.250    0.000     +0.032    n/a       0      n/a        Top run 26
+26      tda_top   GDS             +0.250    0.000     +0.032    0         0      1,051,229  Top run 26
+26 so   tda_top   sign-off        +0.250    0.000     +0.032    0         0      1,051,229  Top run 26
 ======  ========  ==============  ========  ========  ========  ========  =====  =========  ===========================
 
 3. Channel Partition ECO

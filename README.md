@@ -14,11 +14,12 @@ strip against the previous turn to track the radial drift, and holds the APB
 registers. Four instances of the hardened channel partition `tda_chan` split
 every pixel bilinearly over four grid cells, accumulate intensity and weight
 in four two-port bank SRAMs each, and drain finished cells on the east edge.
-The block holds 18 SRAMs. Every level gives SIGNOFF PASS in top run 25,
-but the block is not signed off: the open items are listed below and in
-`signoff/pending`.
+The block holds 18 SRAMs. Every level gives SIGNOFF PASS in top run 26,
+one `make signoff` at one commit. The closed-loop target on texture that
+bends between pixels is not met, so release 1.0 is not declared (section
+State and `signoff/pending`).
 
-![Top level after routing (top run 25): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_25_final.png)
+![Top level after routing (top run 26): the west region with the two history SRAMs, and u_chan0 to u_chan3](runs/tda_top_26_final.png)
 
 The routed partition is shown in `runs/tda_chan_final.png`. Both pictures
 are written by `flow/common/image.tcl` from the final database at 4 um a
@@ -26,63 +27,66 @@ pixel.
 
 ## Targets and Results
 
-The table gives each target of the specification against top run 25 and
-top run 24. Run 25 is the build of every level from an empty folder at
-`b9be04c` by `make signoff SIGNOFF_RECORD=--record`. That sign-off failed
-at both top levels on one clock leaf's slew at the typical corner and one
-Metal2 notch, and `make signoff SIGNOFF_LEVELS="tda_top tda_top_eco"
-SIGNOFF_RECORD=--record` in the same folder at `b0fe155`, which changed the
-route ECO stage alone, redid that stage and everything after it (run record
-of top run 25). Run 24 is the build of the RTL of `c67fca9`, whose top
-levels were open on mutants (run record of top run 24). `runs/signoff.csv`,
-written by the sign-off command's `--record`, holds the figures of run 25
-at every level.
+The table gives each target of the specification against top runs 26 and
+25. Run 26 is `make signoff SIGNOFF_RECORD=--record` at `9535b13` from an
+empty folder, which built and signed off every level at one commit (run
+record of top run 26). Run 25 built every level from an empty folder at
+`b9be04c`, failed at both top levels on one clock leaf's slew and one
+Metal2 notch, and signed off after the route ECO stage of `b0fe155` was run
+again in the same folder (run record of top run 25). Run 26's final DEF and
+netlist are those of run 25's second pass, so the two columns agree.
+`runs/signoff.csv`, written by the sign-off command's `--record`, holds the
+figures of run 26 at every level, which equal run 25's.
 
-| Target | Limit | Run 25 (`b0fe155`) | Run 24 (`c67fca9`) | Source |
+| Target | Limit | Run 26 (`9535b13`) | Run 25 (`b0fe155`) | Source |
 |---|---|---|---|---|
 | Throughput, strips whose updates all reach the grid | at least 200 per 1,000 cycles | 200 | 200 | bench run `test=workload` |
 | Pixel to its last grid update, `u_chan3` | at most 12 cycles | 11 | 11 | `make latency` |
 | Closed-loop tracking, 200 turns | within 0.5 cell | 0.030 cell at zero drift, 0.054 cell at 1/4 lag per turn, 0.057 cell when that drift stops (texture linear between pixels); 2.3 cells behind 1/4 lag per turn on texture that bends between pixels (fails, row `track_loop_between`, and no design can meet both, `make track-twin`) | the same | `make track-loop`, `make track-loop-between`, `make track-loop-unit`, `make track-twin`; bench run `test=tracker` |
 | Bench runs on the RTL | all pass | 16 of 16 | 16 of 16 | sign-off, bench |
-| Mutants caught, all modules | at least 26 of 30 | 26 of 30, four survivors | 24 of 30 (open), six survivors | sign-off, mutants |
+| Mutants caught, all modules | at least 26 of 30 | 26 of 30, four survivors | 26 of 30, four survivors | sign-off, mutants |
 | Mutants caught, control logic | at least 14 of 20 | 17 of 20 | 17 of 20 | sign-off, mutants |
-| Top's own logic, synthesized | at most 51,000 cells, buffers and ties aside | 49,040 | passes (size 2 of 2) | sign-off, size |
+| Top's own logic, synthesized | at most 51,000 cells, buffers and ties aside | 49,040 | 49,040 | sign-off, size |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | sign-off of `tda_chan` |
 | Partition ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | sign-off of `tda_chan_eco` |
-| Top setup, slow, extracted | WNS 0 | pass, +0.250 ns on the final database and in flat timing; sign-off slack 42 of 42 | pass, +0.180 ns | sign-off, slack |
-| Top hold, every corner, extracted | WNS 0 | pass, least +0.032 ns (fast) | pass, least +0.038 ns (fast) | sign-off, slack; flat timing |
+| Top setup, slow, extracted | WNS 0 | pass, +0.250 ns on the final database and in flat timing; sign-off slack 42 of 42 | pass, +0.250 ns on the final database and in flat timing; sign-off slack 42 of 42 | sign-off, slack |
+| Top hold, every corner, extracted | WNS 0 | pass, least +0.032 ns (fast) | pass, least +0.032 ns (fast) | sign-off, slack; flat timing |
 | Top electrical items | all pass | 19 of 19 | 19 of 19 | sign-off, electrical |
 | Top clock items | all pass | 16 of 16 | 16 of 16 | sign-off, clocks |
 | Top DRC and LVS | clean | DRC 3 of 3, LVS 11 of 11 | DRC 3 of 3, LVS 11 of 11 | sign-off |
-| Clock insertion, both levels | at most 5.1 ns | 3.325 ns slow, 1.464 ns fast | 3.247 ns slow, 1.440 ns fast | `make clock-insertion` |
-| Clock skew, both levels | at most 0.7 ns | 0.462 ns slow, 0.158 ns fast | 0.384 ns slow, 0.136 ns fast | `make clock-insertion` |
-| Static IR drop, both levels added | at most 3% per rail | 0.2114% (VDD), 0.1948% (VSS) | 0.1974% (VDD), 0.1712% (VSS) | `make ir-share` |
-| Power, sustained workload | none | top 227.9 mW, each partition 44.1 mW | top 228.0 mW | sign-off, power |
-| Top floorplan check | all pass | 85 of 85, west region at 64.82% | 85 of 85, west region at 65.21% | `make top-check-floorplan` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF OPEN, mutants open | sign-off of `tda_top` |
-| Top with the ECO partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power 228.1 mW) | SIGNOFF OPEN, mutants open | sign-off of `tda_top_eco` |
-| Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.250 ns, least hold 0.032 ns, least hop setup 0.322 ns and hold 0.421 ns; the same with the ECO partition | passes; least setup 0.180 ns, least hold 0.038 ns | `make flat-timing`, `make flat-timing-eco` |
+| Clock insertion, both levels | at most 5.1 ns | 3.325 ns slow, 1.464 ns fast | 3.325 ns slow, 1.464 ns fast | `make clock-insertion` |
+| Clock skew, both levels | at most 0.7 ns | 0.462 ns slow, 0.158 ns fast | 0.462 ns slow, 0.158 ns fast | `make clock-insertion` |
+| Static IR drop, both levels added | at most 3% per rail | 0.2114% (VDD), 0.1948% (VSS) | 0.2114% (VDD), 0.1948% (VSS) | `make ir-share` |
+| Power, sustained workload | none | top 227.9 mW, each partition 44.1 mW | top 227.9 mW, each partition 44.1 mW | sign-off, power |
+| Top floorplan check | all pass | 85 of 85, west region at 64.82% | 85 of 85, west region at 64.82% | `make top-check-floorplan` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | sign-off of `tda_top` |
+| Top with the ECO partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power 228.1 mW) | SIGNOFF PASS, 30 checks (power 228.1 mW) | sign-off of `tda_top_eco` |
+| Flat timing across both levels | every path passes | passes in both modes at both corners; least setup 0.250 ns, least hold 0.032 ns, least hop setup 0.322 ns and hold 0.421 ns; the same with the ECO partition | passes in both modes at both corners; least setup 0.250 ns, least hold 0.032 ns, least hop setup 0.322 ns and hold 0.421 ns; the same with the ECO partition | `make flat-timing`, `make flat-timing-eco` |
 | Scan shift and four-state simulation | pass | pass, 7 chains | pass, 7 chains | `make scan-shift`, `make four-state` |
-| Build from an empty folder | every level signs off | every level and check passes in one folder, the route ECO stage and top sign-offs redone at a later commit (row `clean_build`) | top levels open on mutants | `make signoff` |
+| Build from an empty folder | every level signs off | SIGNOFF PASS at every level and every check passes, one `make signoff` at `9535b13` | every level and check passes in one folder, the route ECO stage and top sign-offs redone at `b0fe155` | `make signoff` |
 
 ## State
 
-The design is not signed off, and release 1.0 is not declared. The open
-items are listed in `signoff/pending`:
+Every level gives SIGNOFF PASS in top run 26, one `make signoff` at one
+commit from an empty folder, and every check of `make signoff` passes.
+Release 1.0 is not declared, because one target of the specification is
+not met (`signoff/pending`, row `track_loop_between`).
 
-- On texture that bends between pixels the drift tracker falls behind the
-  drift, 2.3 cells in 200 turns at 1/4 lag per turn with knots one pixel
-  apart on the model and 2.8 cells on the RTL (row `track_loop_between`,
-  specification, section 4.4.1). On texture that is linear between pixels
-  it holds 0.057 cell (`make track-loop`). No measurement of these samples
-  can hold both: `make track-twin` builds a second wafer whose texture bends
-  between the stored samples and whose drift is half as fast, with the same
-  level in every pixel of every strip, so any design sets the same
-  correction on both while their offsets part by 3.141 cells in 200 turns.
-- The build that signs off every level is not one `make signoff` at one
-  commit (row `clean_build`). Top run 25 started from an empty folder at
-  `b9be04c`, and its route ECO stage and top sign-offs ran again at
-  `b0fe155`, which changed that stage alone.
+On texture that bends between pixels the drift tracker falls behind the
+drift, 2.3 cells in 200 turns at 1/4 lag per turn with knots one pixel
+apart on the model and 2.8 cells on the RTL (specification, section 4.4.1).
+On texture that is linear between pixels it holds 0.057 cell (`make
+track-loop`). No measurement of these samples can hold both kinds of
+texture. `make track-twin` builds a second wafer whose texture bends
+between the stored samples and whose drift is half as fast, with the same
+level in each pixel of each strip, so any design sets the same correction
+on both while their offsets part by 3.141 cells in 200 turns. The section
+was reviewed against the runs (design review findings, section 12). A gain
+taken from the correlation sums could serve the two textures of the checks
+but must assume the family of the wafer's texture, and it was not tried.
+Advancing M by the rate in turns at rest falls behind less on bending
+texture but still misses the target, and leaves M moving after a drift
+stops, so the rule of rest is kept.
 
 The correlation uses new pixel 0 alone, where the requirements name the
 overlapping half (specification, section 4.2).
@@ -113,7 +117,7 @@ it bit for bit:
 | `tda_copy_cdc` | a word staged while its source is in reset is dropped, so no copy mixed from two words lands | 9.2 | `make copy-cdc`, bench run `test=resets` |
 | `tda_spiral` | a sample in the cycle after a wrap sample takes the new turn count (`de8647d`) | 13.2 | bench run `test=geometry` (fails on `f1c899f`), `make restructure-compare` (`spiral_radius_tb`, samples in any cycle) |
 
-The RTL is frozen again at `de8647d`, which top run 25 holds. The handshake
+The RTL is frozen again at `de8647d`, which top runs 25 and 26 hold. The handshake
 bench run also checks that a write which finds no copy in flight lands
 within one `pclk` period and seven `clk` periods (interface, section 8.4);
 a copy of `tda_cfg_cdc` whose copies run back to back fails it.
