@@ -97,9 +97,9 @@ on the top's final GDS of this run. It marks the same two gates of
 
 Ratios up to 220 may stand by the kit's notes, so no diode was added.
 
-5. Not Run
-==========
+5. Views and Open Items
+=======================
 
-``make views`` was not run on this build, whose final databases equal run
-25's, for which it was run. The closed-loop targets on texture between
+``make views`` wrote the hand-off views of this build after its sign-off.
+The closed-loop targets on texture between
 pixels fail on this RTL (``signoff/pending``, row ``track_loop_between``).

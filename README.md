@@ -129,10 +129,10 @@ the model passed half a cell after about 1,200 turns (DR-81, open).
 
 The stricter copy of the kit's antenna deck marks two gates of `tda_chan` at
 cumulative ratios of 210.2 and 202.5 against 200, on the partition's GDS and
-on the top's GDS of run 25's first pass, and nothing in the top's own logic
-(run record of top run 25, section 4). They are left, since ratios up to 220
+on the top's GDS of runs 25 and 26, and nothing in the top's own logic (run
+record of top run 26, section 4). They are left, since ratios up to 220
 may stand by the kit's notes. `make views` wrote the hand-off views of run
-25's final databases.
+26's final databases.
 
 ## Building and Testing
 
