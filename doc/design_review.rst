@@ -1078,7 +1078,9 @@ was built. The findings are listed in the following table.
        is listed as not tried, because the same ratio of 1 also belongs to
        texture flat to the Nyquist rate (g = 0.5) and to knots half a pixel
        apart or closer (g = 0), so a gain from it must assume the family of
-       the wafer's texture. The row ``track_loop_between`` stays open.
+       the wafer's texture. Knots two pixels apart on the samples (g = 1)
+       and at a random phase (g = 0.83) give ratios of 2.5 and 2.67. The
+       row ``track_loop_between`` stays open.
      - ``make track-twin`` as the bound. The gain is open
    * - DR-88
      - "Optics that band-limit the texture to the pixel pitch keep g close
