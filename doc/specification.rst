@@ -644,7 +644,7 @@ taken from the sums could serve the two families of the checks, whose ratio
 (R(0) - R(2)) / (R(0) - R(1)) is 1 for knots on the samples and 4/3 for
 knots one pixel apart. Texture with a flat spectrum to the Nyquist rate also
 gives 1 with g = 0.5, so such a gain has to assume the family of the
-wafer's texture. Within one family it is steep as well. Knots two pixels
+wafer's texture. Between close textures it is steep as well. Knots two pixels
 apart on the stored samples, linear between them with g = 1, give a ratio
 of 2.5, and knots two pixels apart at a random phase give 2.67 with g =
 0.83. It was not tried.
